@@ -1,0 +1,182 @@
+clearwing-sorter specification
+==============================
+
+clearwing-sorter is the spike sorter of a four-shank neural recording probe.
+Each shank delivers 64 channels at 30 kHz.
+The sorter correlates 32 stored templates against the signal, takes the best match above a threshold, subtracts the fitted template from the signal and repeats, so that overlapping spikes are separated.
+Every sorted spike leaves as one 32-bit event on the core clock.
+The block is built in IHP SG13G2 at 118 MHz for a ten-year implant grade, as four identical hardened partitions (``shank_sorter``) under a shared top (``clearwing_sorter``).
+
+Ports, registers, event words and reset behaviour are given in the interface document (Interface).
+This document gives the function, the numbers that the reference model and the testbench rely on, and the physical plan.
+
+Data flow
+---------
+
+Each partition sorts one shank in blocks of 16 frames (533.3 us, 62,933 core cycles).
+
+#. The ring writer stores every sample slot of its lane as a 16-bit residual in the residual ring, which holds four blocks.
+#. When block n+2 is complete, the scheduler scans block n: for each template and each of the 16 offsets it computes the correlation c, the amplitude a and writes a to the score map.
+#. It then runs rounds of select, subtract and rescan until no candidate is left, the round limit is reached or the block deadline comes.
+#. Each subtracted spike is queued as an event. Block n's events are released in offset order after its done marker.
+#. The top merges the four partitions' events in time order, adds the shank number and sends them on ``evt_data``.
+
+The scan of block n needs samples up to 46 of the ring window (offset 15 plus 31), so it waits for block n+2.
+The ring writer fills block n+3 meanwhile, and block n+4 takes block n's slot.
+Block n must therefore be finished when block n+3 is complete, which is the next block's scan start.
+
+Arithmetic
+----------
+
+All values are two's complement unless marked unsigned. The reference model follows these formulas bit for bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - definition
+   * - residual r
+     - 16
+     - 16 x sample when stored; saturated to [-32768, 32767] after each subtract
+   * - weight w
+     - 8
+     - from the template store
+   * - correlation c[t][o]
+     - 32
+     - sum over slot j = 0..7 and k = 0..31 of w[t][j][k] x r[f_t + j][s_n + o + k], where f_t is the template's first channel and s_n the ring position of block n's first sample
+   * - amplitude a[t][o]
+     - 16
+     - saturate((c x R_t) >> shift_t), with R_t unsigned 16 bits, the 48-bit product shifted arithmetically (rounding toward minus infinity)
+   * - score
+     - 38, unsigned
+     - floor(a x a x E_t / 65536), with E_t unsigned 24 bits
+   * - subtracted value
+     - 16
+     - (a x w + 128) >> 8, arithmetic
+   * - event amplitude
+     - 9, unsigned
+     - a[14:6]
+
+The amplitude has eight fraction bits against the residual, so a spike equal to A times the template gives a = 256 A when R_t / 2^shift_t = 256 / E_t.
+The host computes E_t, R_t and shift_t when it loads a template. A template whose R_t is zero never wins.
+Ring positions are taken modulo 64.
+
+Offset 16, the first sample of block n+1, is computed too, by the guard lane, and kept as g[t] = a[t][16].
+
+Selection
+---------
+
+A map read takes the winner of the round from the score map and the guard amplitudes:
+
+- Offset o of template t is a candidate if a[t][o] > 0, a[t][o] >= |a[t][o+1]| (with a[t][16] = g[t]), and, for o > 0, a[t][o] >= |a[t][o-1]|.
+  A spike that starts just after the block boundary scores higher at offset 16, so it is left to the next block.
+- Each template's best candidate is the one with the largest a, the lowest offset on a tie.
+- The winner is the template whose best candidate has the largest score above ``THRESHOLD``, the lowest template number on a tie.
+  Within one template the score grows with a, so the best candidate is also the template's best score.
+
+An inverted spike gives a < 0 and is never selected or subtracted.
+
+Scheduler
+---------
+
+For block n the scheduler runs:
+
+#. A full scan of templates 0 to 31, every offset and the guard.
+#. Up to ``ROUNDS`` rounds, where ``ROUNDS`` = 10 / ceil(16 / ``LANES``) (10 at 16 lanes, 5 at 8). A round is a map read; if there is a winner, the subtract of the winner at its offset and amplitude, the event, and the rescan of every template whose eight channels share one with the winner's (first channels at most 7 apart, the winner included), in ascending template order, every offset and the guard.
+#. After the last allowed round, one more map read. A winner found there is not subtracted; the block counts one ``LIMIT_EXITS``.
+#. The done marker.
+
+The loop ends early when a map read finds no winner.
+A rescan set of more than 16 templates counts one ``WIDE_RESCANS``.
+
+Deadline
+~~~~~~~~
+
+The deadline of block n is the store of the last slot of block n+3.
+A round starts only while at least 12 slots of block n+3 are still to be stored, which leaves 737 cycles for a map read (256) and a subtract (at most about 300).
+A subtract is never cut.
+At the deadline a map read or rescan in progress is abandoned, the done marker is queued with bit 1 set, and ``DEADLINE_EXITS`` counts one.
+No core write ever reaches block n+4's slot while the writer fills it.
+
+Events
+~~~~~~
+
+An event (block n, offset, template, a[14:6]) is queued when its subtract completes.
+The event queue has two buffers of ``ROUNDS`` + 1 entries.
+A buffer is released to the top only when its done marker is in, with its events in order of offset, then template, then detection, and the done marker last.
+If both buffers are still held when a block's scan should start, the scheduler waits and counts one ``QUEUE_WAITS``.
+If the deadline passes while it waits, the block is closed without a scan, with bit 1 of its done marker set.
+
+Ring writer
+-----------
+
+The sample side counts slots from the release of ``rst_smp_n`` (interface, Sample stream) and survives a core reset.
+For every slot it passes one word through a four-entry asynchronous FIFO with Gray-coded pointers: the residual, a present flag, a slip flag and the slot's frame count and channel.
+The FIFO is reset as one unit: each side is reset by its own reset and by the other's, synchronized into its clock.
+
+The core side stores each word at ring position (frame mod 64) of its channel, a zero residual for a missing sample.
+After any reset it starts at a word of channel 0 whose frame count is a multiple of 16, and the scheduler starts once three blocks are stored from there.
+The writer's store takes priority over the core's other access to the residual store in that cycle.
+A block's missing samples and slips are counted, and a missing sample sets bit 0 of the block's done marker.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - contents
+     - word address
+   * - ``u_tmpl0``, ``u_tmpl1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - templates 0 to 15 and 16 to 31, eight weights a word, earliest sample in bits 7:0
+     - {t[3:0], slot[2:0], quarter[1:0]}
+   * - ``u_resid0``, ``u_resid1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - channels 0 to 31 and 32 to 63, four consecutive ring positions a word, earliest in bits 15:0
+     - {channel[4:0], position[5:2]}
+   * - ``u_score``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - a[t][o], two offsets a word, even offset in bits 15:0
+     - {t[4:0], o[3:1]}
+
+Each macro sits behind a wrapper that ties the BIST port off and A_DLY to 1.
+Its read data go straight into a register at the macro, because A_CLK to A_DOUT takes 6.42 to 6.56 ns at the slow corner and about 7.4 ns of the 8.47 ns period with the aging derate.
+
+Top
+---
+
+The register port, the register block and the configuration bus, the merge and the timestamp are on ``clk_core``, apart from the register side of the port on ``clk_reg``.
+
+Merge
+~~~~~
+
+Each shank has a 16-entry queue at the top, more than one block of events (11 entries at 16 lanes).
+The merge sends block B, starting with the block of the first entry that reaches any queue after a reset.
+
+- An entry older than B (block difference modulo 4096 of 2048 or more) is dropped at the head of its queue. Events dropped so count in ``DROPPED``.
+- When every enabled shank that is not skipped shows an entry of block B at its head, the merge sends the event with the lowest offset, the lowest shank on a tie. When all those heads are done markers, it removes them and moves to block B+1.
+- While the merge waits with at least one done marker of B at a head and an enabled shank's queue empty, a timer runs. After ``TIMEOUT`` cycles, every enabled shank with an empty queue is skipped for block B and its ``LANE_LOST`` bit is set. Its later entries of block B are dropped.
+- A done marker with bit 0 set sets the shank's ``MISSING`` bit.
+- ``SHANK_ENABLE`` is taken when the merge moves to a new block. A shank that is disabled then has its queue flushed.
+
+The partitions start each block on the same slot, so their done markers come at most one block period minus the 8,300-cycle scan apart. The default ``TIMEOUT`` of 58,000 cycles lies above that spread and keeps a skipped block's events within five block periods.
+
+Register port and configuration bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register side forwards ``reg_req`` to the core through a synchronizer as a level, and the core side executes the access once on its rising edge, holds the read data and returns an acknowledge level.
+The register side raises ``reg_ack`` from the synchronized acknowledge, with ``reg_rdata`` taken from the held data, which are stable by then.
+The core's reset state is synchronized into the register side, and the register side's reset state into the core, to give the reset rules of the interface.
+Shank accesses go out on the ``cfg_`` bus to the addressed partition.
+
+Test
+----
+
+``scan_mode`` holds every asynchronous reset released and bypasses the reset synchronizers.
+``scan_en`` selects shift.
+Chains stay within one clock domain and never end on a synchronizer's first stage.
+Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on ``scan_en``.

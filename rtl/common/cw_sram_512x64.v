@@ -1,0 +1,32 @@
+// Single-port 512x64 SRAM with bit mask, BIST port tied off.
+module cw_sram_512x64 (
+  input  wire        clk,
+  input  wire        enable,
+  input  wire        write,
+  input  wire [8:0]  addr,
+  input  wire [63:0] wdata,
+  input  wire [63:0] wmask,
+  output wire [63:0] rdata
+);
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_mem (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write),
+    .A_REN       (~write),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (rdata),
+    .A_BM        (wmask),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+endmodule
