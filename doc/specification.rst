@@ -180,3 +180,107 @@ Test
 ``scan_en`` selects shift.
 Chains stay within one clock domain and never end on a synchronizer's first stage.
 Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on ``scan_en``.
+
+Budgets
+-------
+
+Cycle budget
+~~~~~~~~~~~~
+
+A block lasts 16 frames of 33.33 us, 533.3 us or 62,933 cycles of ``clk_core``.
+At 16 lanes one pass covers all 16 offsets and the guard, so a template takes 8 channels by 32 weights, 256 cycles.
+The table gives the plan at 16 lanes. The measured figure is ``FIGURE block_cycles`` of the workload run (runs/).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - full scan, 32 templates of 256 cycles, window preloads hidden
+     - 8,300
+   * - ten rounds of map read (256), subtract (about 170) and rescan (16 templates of 256) with overhead
+     - 46,200
+   * - final map read
+     - 256
+   * - ring writer stalls, one per slot at most
+     - 1,024
+   * - total, against 62,933
+     - about 55,800 (11% margin)
+
+At 8 lanes the scan takes two passes, so five rounds fill about 61,800 cycles (2% margin).
+Sixteen lanes are therefore built.
+The subtractor takes whole template words and writes four samples a residual word, which keeps a subtract near 170 cycles. A byte-wide subtract would need 256 cycles and break the 8-lane budget.
+
+Event latency
+~~~~~~~~~~~~~
+
+Let block n start at time T, with P = 533.3 us.
+
+- Block n+2 is complete at T + 3P, and the scan of block n starts then.
+- The loop ends by the deadline at T + 4P, and the block's events leave the partition after its done marker.
+- The merge sends them as soon as every enabled shank has closed the block, which is by T + 4P plus a few cycles.
+
+A spike in block n therefore leaves by about 4P = 2.133 ms, against the limit of 5P = 2.667 ms.
+The fifth period covers an ``evt_ready`` stall of up to 62,000 cycles (0.525 ms), which still leaves 933 cycles to send the 40 events of a full block.
+A block whose shank is skipped after ``TIMEOUT`` leaves by T + 3P + 8,300 + 58,000 cycles, about 4.06P.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The kit gives A_CLK to A_DOUT of 6.42 to 6.59 ns at the slow corner for the loads and clock slews here.
+The aging derate (1.05 x 1.08 = 1.134) makes that about 7.4 ns.
+With 250 ps of uncertainty and a flip-flop setup of about 0.1 ns, about 0.45 ns remains of the 8.474 ns period, and only if the macro and its capture register share their clock arrival.
+So A_DOUT drives a register next to the macro pins, and the SRAMs are not clocked early.
+Address and write data leave registers and have about 5 ns to spare.
+
+Clocking
+--------
+
+Every non-leaf clock net runs on Metal4 and Metal5 under a non-default rule of double width and double spacing, from the top's port through the partitions. Leaf nets use the default rule.
+
+- ``clk_core`` enters at the north-centre port. A Metal5 trunk runs along the north strip with taps to each partition's clock pin above its logic column. Inside a partition a Metal4 spine runs down the logic column, with Metal5 branches into the SRAM pin channels, where the SRAM clock pins sit mid-edge.
+- ``clk_smp`` enters at the south-centre port and runs along the south strip to each partition's south pin. ``clk_reg`` stays in the north strip.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+The cap is 5.1 ns to every sink, partitions included, in every mode.
+The aging derate stretches clock cells by 8% on top of OCV, so an insertion that reads 4.5 ns in ``func`` reads about 4.86 ns in ``aging``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ``func`` budget (ns)
+   * - port to partition clock pins (top tree)
+     - 2.2
+   * - partition pin to its sinks
+     - 2.3
+   * - held back for aging and margin
+     - 0.6
+   * - cap
+     - 5.1
+
+Skew is limited to 0.6 ns, because the packetizer shares the root and takes events synchronously. It is split as 0.35 ns inside a partition, gated branches balanced against free ones, and 0.25 ns across the partition pins and the top's registers.
+The tree is built and repaired to 0.2 ns transition at the slow corner, since the clock-pin slew limit at the typical corner is 150 ps and typical slews are about 0.65 of slow ones. Clock gates drive at most about five sinks or one buffer, and that level counts in the insertion budget.
+
+Power
+-----
+
+Partitions carry their grid on Metal5 and TopMetal1, with supply pins on TopMetal1. Metal5 straps cross the SRAMs' Metal4 supply pins (VDD, VDDARRAY and VSS).
+The top owns TopMetal2 and joins the partitions' TopMetal1 pins from it.
+Signals route on Metal1 to Metal5 at both levels.
+The static IR-drop limit is 2% per rail, 24 mV at 1.2 V. Drops of the two levels add, so it is shared as 1.2% (14.4 mV) inside a partition and 0.8% (9.6 mV) at the top.
+
+Implant rules
+-------------
+
+The implant qualification's rules are applied by a script to a run-time copy of the installed platform, and they only tighten it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - reason
+   * - non-default rule of double width and double spacing on Metal4 and Metal5 for every non-leaf clock net
+     - clock trunks carry the highest switching current, and the wider wire halves their current density over ten years of operation
