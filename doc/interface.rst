@@ -424,7 +424,7 @@ Top registers
    * - 0x004
      - ``TIMEOUT``
      - RW
-     - 16384
+     - 58000
      - block-close timeout in core cycles, 20 bits
    * - 0x005
      - ``MERGE_BLOCK``
@@ -559,8 +559,8 @@ Resets
      - the sample-domain frame count, the SRAM contents (templates stay, the ring is refilled)
    * - ``rst_smp_n``
      - 4 ``clk_smp`` periods (521 ns)
-     - the frame count and each sample FIFO on both sides
-     - configuration, counters and the merge; the core restarts its ring at the next block boundary
+     - the frame count, each sample FIFO on both sides, and through a synchronizer each partition's scheduler and event queue and the merge's queues and open block, because block numbers restart from 0
+     - configuration, counters and the SRAM contents; the core restarts its ring at the next block boundary
    * - ``rst_reg_n``
      - 4 ``clk_reg`` periods (320 ns)
      - the register side of the port

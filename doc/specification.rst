@@ -117,6 +117,7 @@ The FIFO is reset as one unit: each side is reset by its own reset and by the ot
 
 The core side stores each word at ring position (frame mod 64) of its channel, a zero residual for a missing sample.
 After any reset it starts at a word of channel 0 whose frame count is a multiple of 16, and the scheduler starts once three blocks are stored from there.
+A sample reset, synchronized into ``clk_core``, also clears the scheduler and the event queue, because the stored blocks no longer match the new block numbers. Configuration and counters stay.
 The writer's store takes priority over the core's other access to the residual store in that cycle.
 A block's missing samples and slips are counted, and a missing sample sets bit 0 of the block's done marker.
 
@@ -159,9 +160,11 @@ The merge sends block B, starting with the block of the first entry that reaches
 
 - An entry older than B (block difference modulo 4096 of 2048 or more) is dropped at the head of its queue. Events dropped so count in ``DROPPED``.
 - When every enabled shank that is not skipped shows an entry of block B at its head, the merge sends the event with the lowest offset, the lowest shank on a tie. When all those heads are done markers, it removes them and moves to block B+1.
-- While the merge waits with at least one done marker of B at a head and an enabled shank's queue empty, a timer runs. After ``TIMEOUT`` cycles, every enabled shank with an empty queue is skipped for block B and its ``LANE_LOST`` bit is set. Its later entries of block B are dropped.
+- A shank whose head is an entry of a later block than B has finished with B.
+- While an enabled shank's queue is empty and another enabled shank shows an entry of block B or later, a timer runs. It restarts whenever that wait ends. After ``TIMEOUT`` cycles, every enabled shank with an empty queue is skipped for block B and its ``LANE_LOST`` bit is set. Its later entries of block B are dropped.
 - A done marker with bit 0 set sets the shank's ``MISSING`` bit.
-- ``SHANK_ENABLE`` is taken when the merge moves to a new block. A shank that is disabled then has its queue flushed.
+- ``SHANK_ENABLE`` is taken when the merge moves to a new block. A disabled shank's queue is flushed without counting. With every shank disabled the merge closes its block and opens again at the first entry of an enabled shank.
+- A sample reset flushes the queues and closes the open block, since block numbers restart from 0.
 
 The partitions start each block on the same slot, so their done markers come at most one block period minus the 8,300-cycle scan apart. The default ``TIMEOUT`` of 58,000 cycles lies above that spread and keeps a skipped block's events within five block periods.
 
