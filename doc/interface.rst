@@ -303,7 +303,8 @@ Sample stream
 -------------
 
 The front end runs from ``clk_smp`` and ``rst_smp_n``.
-After ``rst_smp_n`` is released, clock cycle i (counted from 0 at the first rising edge with the reset high) belongs to sample slot i/4 (integer division).
+The sorter leaves sample reset three rising edges of ``clk_smp`` after ``rst_smp_n`` is released (two synchronizer stages and the release stage).
+Clock cycle i, counted from 0 at the fourth rising edge that sees ``rst_smp_n`` high, belongs to sample slot i/4 (integer division).
 Slot s carries channel s mod 64 of frame s/64, so a frame is 64 slots or 256 clocks, 33.33 us, and a block is 16 frames.
 The front end drives ``smp_valid`` high for one clock within the slot, with the sample on ``smp_data``, and raises ``smp_frame`` with it in the slot of channel 0.
 If several clocks of one slot carry ``smp_valid``, the last one is taken.

@@ -1,0 +1,228 @@
+import numpy as np
+
+# CONSTANTS
+CHANNELS = 64
+SLOTS_PER_FRAME = 64
+FRAMES_PER_BLOCK = 16
+SLOTS_PER_BLOCK = SLOTS_PER_FRAME * FRAMES_PER_BLOCK
+TEMPLATES = 32
+TEMPLATE_CHANNELS = 8
+TEMPLATE_SAMPLES = 32
+WINDOW = 48
+OFFSETS = 16
+
+
+def rounds_for_lanes(lanes):
+    return 10 // -(-16 // lanes)
+
+
+def saturate(value, bits):
+    high = (1 << (bits - 1)) - 1
+    low = -(1 << (bits - 1))
+    return np.clip(value, low, high)
+
+
+# TEMPLATES
+class Template:
+    """8 channels by 32 samples of 8-bit weights and the host's scale words."""
+
+    def __init__(self, weights, first, energy=None, shift=None, scale=None):
+        self.weights = np.asarray(weights, dtype=np.int64).reshape(TEMPLATE_CHANNELS, TEMPLATE_SAMPLES)
+        assert self.weights.min() >= -128 and self.weights.max() <= 127
+        assert 0 <= first <= CHANNELS - TEMPLATE_CHANNELS
+        self.first = first
+        if energy is None:
+            energy, shift, scale = host_scale(self.weights)
+        self.energy = energy
+        self.shift = shift
+        self.scale = scale
+
+    def energy_word(self):
+        return (self.energy & 0xFFFFFF) | ((self.shift & 0x3F) << 24)
+
+    def scale_word(self):
+        return (self.scale & 0xFFFF) | ((self.first & 0x3F) << 16)
+
+    def units(self):
+        """The 64 TMPL_DATA units in TMPL_ADDR order from the template's base."""
+        words = []
+        for slot in range(TEMPLATE_CHANNELS):
+            for quarter in range(4):
+                for half in range(2):
+                    word = 0
+                    for byte in range(4):
+                        weight = int(self.weights[slot, 8 * quarter + 4 * half + byte])
+                        word |= (weight & 0xFF) << (8 * byte)
+                    words.append(word)
+        return words
+
+
+def blank_template(first=0):
+    """A template slot that is never loaded: R = 0, so it never wins."""
+    return Template(np.zeros((TEMPLATE_CHANNELS, TEMPLATE_SAMPLES)), first, 0, 0, 0)
+
+
+def host_scale(weights):
+    """E, shift and R as a host would set them: R / 2^shift close to 256 / E, R in 15 to 16 bits."""
+    energy = int((np.asarray(weights, dtype=np.int64) ** 2).sum())
+    if energy == 0:
+        return 0, 0, 0
+    shift = 0
+    while (256 << shift) // energy < 32768 and shift < 63:
+        shift += 1
+    scale = min(((256 << shift) + energy // 2) // energy, 0xFFFF)
+    return energy, shift, scale
+
+
+# ARITHMETIC
+def amplitude(correlation, template):
+    product = np.asarray(correlation, dtype=np.int64) * template.scale
+    return saturate(product >> template.shift, 16)
+
+
+def score(amp, template):
+    amp = np.asarray(amp, dtype=np.int64)
+    return (amp * amp * template.energy) >> 16
+
+
+def subtracted(amp, weights):
+    return (amp * np.asarray(weights, dtype=np.int64) + 128) >> 8
+
+
+def event_amplitude(amp):
+    return (int(amp) >> 6) & 0x1FF
+
+
+def event_word(timestamp, shank, template, amp9):
+    return ((timestamp & 0xFFFF) << 16) | ((shank & 3) << 14) | ((template & 31) << 9) | (amp9 & 0x1FF)
+
+
+# RING WRITER
+def ring_from_lane(sample, valid, frame_mark, start_frame=0):
+    """Residuals by channel and frame of one lane, with missing samples and slips by block.
+
+    The arrays are indexed by slot. Only frames from start_frame on are stored,
+    as the core starts at a block boundary after a reset.
+    """
+    sample = np.asarray(sample, dtype=np.int64)
+    valid = np.asarray(valid, dtype=bool)
+    frame_mark = np.asarray(frame_mark, dtype=bool)
+    frames = len(sample) // SLOTS_PER_FRAME
+    assert sample.min() >= -512 and sample.max() <= 511
+    stored = np.where(valid, 16 * sample, 0)[:frames * SLOTS_PER_FRAME]
+    residual = np.zeros((CHANNELS, frames + WINDOW), dtype=np.int64)
+    residual[:, :frames] = stored.reshape(frames, CHANNELS).T
+    residual[:, :start_frame] = 0
+    channel = np.arange(frames * SLOTS_PER_FRAME) % SLOTS_PER_FRAME
+    block = np.arange(frames * SLOTS_PER_FRAME) // SLOTS_PER_BLOCK
+    valid = valid[:frames * SLOTS_PER_FRAME]
+    frame_mark = frame_mark[:frames * SLOTS_PER_FRAME]
+    slip = (frame_mark & (channel != 0)) | (valid & (channel == 0) & ~frame_mark)
+    counted = np.arange(frames * SLOTS_PER_FRAME) >= start_frame * SLOTS_PER_FRAME
+    missing = np.bincount(block[counted & ~valid], minlength=frames // FRAMES_PER_BLOCK + 1)
+    slips = np.bincount(block[counted & slip], minlength=frames // FRAMES_PER_BLOCK + 1)
+    return residual, missing, slips
+
+
+# SCHEDULER
+class BlockResult:
+    def __init__(self, block):
+        self.block = block
+        self.events = []          # (offset, template, amplitude a, round) in round order
+        self.limit_exit = False
+        self.wide_rescans = 0
+
+
+class Shank:
+    """One partition: its templates, threshold and residual ring."""
+
+    def __init__(self, templates, threshold, lanes=16):
+        assert len(templates) == TEMPLATES
+        self.templates = templates
+        self.threshold = threshold
+        self.rounds = rounds_for_lanes(lanes)
+
+    def correlate(self, residual, start, t):
+        template = self.templates[t]
+        window = residual[template.first:template.first + TEMPLATE_CHANNELS, start:start + WINDOW]
+        taps = np.lib.stride_tricks.sliding_window_view(window, TEMPLATE_SAMPLES, axis=1)[:, :OFFSETS + 1]
+        correlations = np.einsum("cok,ck->o", taps, template.weights)
+        assert np.abs(correlations).max() < (1 << 31)
+        return amplitude(correlations, template)
+
+    def map_read(self, amps):
+        best = None
+        for t in range(TEMPLATES):
+            a = amps[t]
+            candidate = None
+            for offset in range(OFFSETS):
+                value = int(a[offset])
+                if value <= 0 or value < abs(int(a[offset + 1])):
+                    continue
+                if offset > 0 and value < abs(int(a[offset - 1])):
+                    continue
+                if candidate is None or value > candidate[1]:
+                    candidate = (offset, value)
+            if candidate is None:
+                continue
+            value_score = int(score(candidate[1], self.templates[t]))
+            if value_score <= self.threshold:
+                continue
+            if best is None or value_score > best[3]:
+                best = (t, candidate[0], candidate[1], value_score)
+        return best
+
+    def subtract(self, residual, start, t, offset, amp):
+        template = self.templates[t]
+        rows = slice(template.first, template.first + TEMPLATE_CHANNELS)
+        columns = slice(start + offset, start + offset + TEMPLATE_SAMPLES)
+        residual[rows, columns] = saturate(residual[rows, columns] - subtracted(amp, template.weights), 16)
+
+    def rescan_set(self, winner):
+        first = self.templates[winner].first
+        return [t for t in range(TEMPLATES) if abs(self.templates[t].first - first) <= 7]
+
+    def sort_block(self, residual, block, max_subtracts=None):
+        """Full scan, rounds and the final map read of one block, in place on the residual.
+
+        The model has no clock. max_subtracts stands for a deadline that comes after that many
+        subtracts, so a caller can list every outcome a deadline can give.
+        """
+        start = block * FRAMES_PER_BLOCK
+        result = BlockResult(block)
+        amps = [self.correlate(residual, start, t) for t in range(TEMPLATES)]
+        for round_index in range(self.rounds):
+            if max_subtracts is not None and round_index >= max_subtracts:
+                return result
+            winner = self.map_read(amps)
+            if winner is None:
+                return result
+            t, offset, amp, _ = winner
+            self.subtract(residual, start, t, offset, amp)
+            result.events.append((offset, t, amp, round_index))
+            rescan = self.rescan_set(t)
+            if len(rescan) > 16:
+                result.wide_rescans += 1
+            for u in rescan:
+                amps[u] = self.correlate(residual, start, u)
+        if max_subtracts is None or max_subtracts > self.rounds:
+            result.limit_exit = self.map_read(amps) is not None
+        return result
+
+
+# MERGE
+def merged_events(results_by_shank):
+    """Merge order of all events: timestamp, shank, then the partition's order (template, detection).
+
+    results_by_shank maps a shank to its BlockResults. Returns tuples
+    (timestamp, shank, template, round, amplitude a, word).
+    """
+    events = []
+    for shank, results in results_by_shank.items():
+        for result in results:
+            for offset, t, amp, round_index in result.events:
+                timestamp = (result.block * FRAMES_PER_BLOCK + offset) & 0xFFFF
+                word = event_word(timestamp, shank, t, event_amplitude(amp))
+                events.append((timestamp, shank, t, round_index, amp, word))
+    events.sort(key=lambda e: (e[0], e[1], e[2], e[3]))
+    return events

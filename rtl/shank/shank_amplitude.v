@@ -1,0 +1,148 @@
+// Amplitudes of one template pass, written to the score map.
+module shank_amplitude #(
+  parameter LANES = 16
+) (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        abort,
+  input  wire        job_start,
+  input  wire [4:0]  job_template,
+  input  wire        job_pass,
+  input  wire [15:0] scale,          // R of job_template, in the job_start cycle
+  input  wire [5:0]  shift,
+  output wire [4:0]  result_index,
+  input  wire [31:0] result_value,
+  output wire        multiply_load,
+  output wire [31:0] multiply_operand,
+  output wire [15:0] multiply_scale,
+  input  wire        multiply_busy,
+  input  wire        multiply_done,
+  input  wire [47:0] product,
+  output reg         score_write,
+  output reg  [7:0]  score_addr,
+  output reg  [31:0] score_data,
+  output reg  [31:0] score_mask,
+  input  wire [4:0]  guard_index,
+  output wire        guard_clear,    // a[t][15] >= |g[t]|
+  output wire        busy
+);
+
+  localparam integer PASS_COUNT = 16 / LANES - 1;
+  localparam [0:0]   LAST_PASS  = PASS_COUNT[0:0];
+  localparam [4:0]   LANE_LAST  = LANES[4:0];
+  localparam [4:0]   PASS_BASE  = LANES[4:0];
+
+  function [16:0] magnitude;
+    input [15:0] value;
+    begin
+      magnitude = value[15] ? (17'd0 - {1'b1, value}) : {1'b0, value};
+    end
+  endfunction
+
+  reg        active;
+  reg        loads_done;
+  reg [4:0]  template;
+  reg        pass;
+  reg [15:0] scale_held;
+  reg [5:0]  shift_held;
+  reg [4:0]  next_lane;
+  reg [4:0]  flight_lane;
+  reg [15:0] last_amplitude;          // offset 15, waiting for the guard lane
+  reg [31:0] operand;                 // correlation of next_lane
+  reg        operand_ready;
+  reg [31:0] guard_flags;
+
+  wire [4:0] final_lane = (pass == LAST_PASS) ? LANE_LAST : LANE_LAST - 5'd1;
+
+  // The correlation is registered before the multiplier takes it, which
+  // keeps the result multiplexer out of the multiplier's first addition.
+  assign multiply_load    = active && !loads_done && !multiply_busy && operand_ready;
+  assign multiply_operand = operand;
+  assign multiply_scale   = scale_held;
+  assign result_index     = next_lane;
+
+  // SHIFT AND SATURATE
+  wire signed [47:0] shifted    = $signed(product) >>> shift_held;
+  wire               above      = !shifted[47] && (|shifted[46:15]);
+  wire               below      = shifted[47] && !(&shifted[46:15]);
+  wire [15:0]        amplitude  = above ? 16'h7fff : below ? 16'h8000 : shifted[15:0];
+  wire [4:0]         offset     = (pass ? PASS_BASE : 5'd0) + flight_lane;
+  wire               guard_lane = flight_lane == LANE_LAST;
+  wire               finished   = multiply_done && active && !abort;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand       <= 32'd0;
+      operand_ready <= 1'b0;
+    end else begin
+      operand       <= result_value;
+      operand_ready <= !(job_start || multiply_load);
+    end
+  end
+
+  // JOB CONTROL
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active      <= 1'b0;
+      loads_done  <= 1'b0;
+      template    <= 5'd0;
+      pass        <= 1'b0;
+      scale_held  <= 16'd0;
+      shift_held  <= 6'd0;
+      next_lane   <= 5'd0;
+      flight_lane <= 5'd0;
+    end else if (abort) begin
+      active     <= 1'b0;
+      loads_done <= 1'b0;
+    end else if (job_start) begin
+      active     <= 1'b1;
+      loads_done <= 1'b0;
+      template   <= job_template;
+      pass       <= job_pass;
+      scale_held <= scale;
+      shift_held <= shift;
+      next_lane  <= 5'd0;
+    end else begin
+      if (multiply_load) begin
+        flight_lane <= next_lane;
+        next_lane   <= next_lane + 5'd1;
+        if (next_lane == final_lane)
+          loads_done <= 1'b1;
+      end
+      if (finished && flight_lane == final_lane)
+        active <= 1'b0;
+    end
+  end
+
+  // WRITES
+  // The guard amplitude is needed only to compare with a[t][15], which
+  // the same pass computes, so only the outcome is kept.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      score_write    <= 1'b0;
+      score_addr     <= 8'd0;
+      score_data     <= 32'd0;
+      score_mask     <= 32'd0;
+      last_amplitude <= 16'd0;
+      guard_flags    <= 32'd0;
+    end else begin
+      score_write <= 1'b0;
+      if (finished) begin
+        if (guard_lane) begin
+          guard_flags[template] <= !last_amplitude[15] &&
+                                   {1'b0, last_amplitude} >= magnitude(amplitude);
+        end else begin
+          score_write <= 1'b1;
+          score_addr  <= {template, offset[3:1]};
+          score_data  <= {amplitude, amplitude};
+          score_mask  <= offset[0] ? 32'hffff0000 : 32'h0000ffff;
+        end
+        last_amplitude <= amplitude;
+      end
+    end
+  end
+
+  assign guard_clear = guard_flags[guard_index];
+  assign busy        = active | score_write;
+
+endmodule

@@ -1,0 +1,241 @@
+// Subtraction of the winning template, scaled by its amplitude, from the residual ring.
+module shank_subtractor (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        start,
+  input  wire [4:0]  template,
+  input  wire [3:0]  offset,
+  input  wire [15:0] amplitude,
+  input  wire [5:0]  first_channel,
+  input  wire [1:0]  block_slot,
+  input  wire        freeze,          // the ring writer holds the residual store
+  output wire        template_read,
+  output wire        template_macro,
+  output wire [8:0]  template_addr,
+  input  wire [63:0] template_q,
+  output wire        resid_request,
+  output wire        resid_write,
+  output wire        resid_bank,
+  output wire [8:0]  resid_addr,
+  output wire [63:0] resid_data,
+  output wire [63:0] resid_mask,
+  input  wire [63:0] resid0_q,
+  input  wire [63:0] resid1_q,
+  output reg         busy
+);
+
+  // Every residual word takes two steps. The first fetches weights and
+  // writes back the word three places further down the pipeline, the
+  // second reads the word. A ring store freezes all steps, which is safe
+  // because a store never changes the read outputs of the macros.
+
+  reg [4:0]  held_template;
+  reg [3:0]  held_offset;
+  reg [15:0] held_amplitude;
+  reg [5:0]  held_channel;
+  reg [1:0]  held_slot;
+  reg        phase;
+
+  // word feed, channel slot and word of the span
+  reg        feeding;
+  reg [2:0]  feed_slot;
+  reg [3:0]  feed_word;
+
+  wire [1:0] alignment = held_offset[1:0];
+  wire [3:0] last_word = (alignment == 2'd0) ? 4'd7 : 4'd8;
+  wire [5:0] feed_channel = held_channel + {3'd0, feed_slot};
+  wire [3:0] feed_position  = {held_slot, held_offset[3:2]} + feed_word;
+
+  function [3:0] lanes_of;            // lanes of residual word m that hold span samples
+    input [3:0] word;
+    input [1:0] align;
+    integer i;
+    reg [5:0] position;
+    begin
+      for (i = 0; i < 4; i = i + 1) begin
+        position    = {word, 2'b00} + i[5:0];
+        lanes_of[i] = (position >= {4'd0, align}) && (position <= {4'd0, align} + 6'd31);
+      end
+    end
+  endfunction
+
+  // stages after the feed
+  reg        load_valid;
+  reg [3:0]  load_word;
+  reg        multiply_valid;
+  reg        multiply_odd;
+  reg [3:0]  multiply_lanes;
+  reg [9:0]  multiply_target;
+  reg        write_valid;
+  reg [3:0]  write_lanes;
+  reg [9:0]  write_target;       // {bank, address}
+  reg [9:0]  load_target;
+
+  wire step = busy && !freeze;
+
+  assign template_macro = held_template[4];
+  assign template_read  = busy && !phase && feeding && !feed_word[0] && feed_word != 4'd8;
+  assign template_addr  = {held_template[3:0], feed_slot, feed_word[2:1]};
+  assign resid_request  = busy && (phase ? feeding : write_valid);
+  assign resid_write    = !phase;
+  assign resid_bank     = phase ? feed_channel[5] : write_target[9];
+  assign resid_addr     = phase ? {feed_channel[4:0], feed_position} : write_target[8:0];
+
+  // CONTROL
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy            <= 1'b0;
+      held_template   <= 5'd0;
+      held_offset     <= 4'd0;
+      held_amplitude  <= 16'd0;
+      held_channel    <= 6'd0;
+      held_slot       <= 2'd0;
+      phase           <= 1'b0;
+      feeding         <= 1'b0;
+      feed_slot       <= 3'd0;
+      feed_word       <= 4'd0;
+      load_valid      <= 1'b0;
+      load_word       <= 4'd0;
+      load_target     <= 10'd0;
+      multiply_valid  <= 1'b0;
+      multiply_odd   <= 1'b0;
+      multiply_lanes  <= 4'd0;
+      multiply_target <= 10'd0;
+      write_valid     <= 1'b0;
+      write_lanes     <= 4'd0;
+      write_target    <= 10'd0;
+    end else if (start && !busy) begin
+      busy           <= 1'b1;
+      held_template  <= template;
+      held_offset    <= offset;
+      held_amplitude <= amplitude;
+      held_channel   <= first_channel;
+      held_slot      <= block_slot;
+      phase          <= 1'b0;
+      feeding        <= 1'b1;
+      feed_slot      <= 3'd0;
+      feed_word      <= 4'd0;
+      load_valid     <= 1'b0;
+      multiply_valid <= 1'b0;
+      write_valid    <= 1'b0;
+    end else if (step) begin
+      phase <= !phase;
+      if (phase) begin
+        write_valid     <= multiply_valid;
+        write_lanes     <= multiply_lanes;
+        write_target    <= multiply_target;
+        multiply_valid  <= load_valid;
+        multiply_odd   <= load_word[0];
+        multiply_lanes  <= lanes_of(load_word, alignment);
+        multiply_target <= load_target;
+        load_valid      <= feeding;
+        load_word       <= feed_word;
+        load_target     <= {feed_channel[5], feed_channel[4:0], feed_position};
+        if (feeding) begin
+          if (feed_word == last_word) begin
+            feed_word <= 4'd0;
+            if (feed_slot == 3'd7)
+              feeding <= 1'b0;
+            else
+              feed_slot <= feed_slot + 3'd1;
+          end else begin
+            feed_word <= feed_word + 4'd1;
+          end
+        end
+        if (!feeding && !load_valid && !multiply_valid)
+          busy <= 1'b0;
+      end
+    end
+  end
+
+  // DATAPATH
+  // byte b of chunk h is weight 8h + b - alignment
+  reg  [63:0] chunk;
+  reg  [23:0] previous_top;       // top three weights of the word before
+  reg  [63:0] residual_word;
+  reg  [23:0] product_low;
+  reg  [23:0] product_high;
+  reg  [63:0] result_word;
+
+  wire [63:0]  fetched     = (load_word == 4'd8) ? 64'd0 : template_q;
+  wire [63:0]  earlier     = (load_word == 4'd0) ? 64'd0 : {previous_top, 40'd0};
+  wire [127:0] joined      = {fetched, earlier} << (8 * alignment);
+  wire [2:0]   byte_base   = phase ? {load_word[0], 2'b00} : {multiply_odd, 2'b10};
+  wire [7:0]   weight_low  = chunk[8*byte_base +: 8];
+  wire [7:0]   weight_high = chunk[8*(byte_base + 3'd1) +: 8];
+  wire [11:0]  digits_low;
+  wire [11:0]  digits_high;
+  wire [23:0]  scaled_low;
+  wire [23:0]  scaled_high;
+
+  shank_booth_digits u_digits_low (
+    .weight (weight_low),
+    .digits (digits_low)
+  );
+
+  shank_booth_digits u_digits_high (
+    .weight (weight_high),
+    .digits (digits_high)
+  );
+
+  shank_booth_product u_product_low (
+    .digits  (digits_low),
+    .value   (held_amplitude),
+    .product (scaled_low)
+  );
+
+  shank_booth_product u_product_high (
+    .digits  (digits_high),
+    .value   (held_amplitude),
+    .product (scaled_high)
+  );
+
+  function [15:0] subtract;           // saturate(r - ((p + 128) >>> 8))
+    input [15:0] residual;
+    input [23:0] product;
+    reg   [15:0] rounded;
+    reg   [16:0] difference;
+    begin
+      rounded    = product[23:8] + {15'd0, product[7]};
+      difference = {residual[15], residual} - {rounded[15], rounded};
+      if (difference[16] != difference[15])
+        subtract = difference[16] ? 16'h8000 : 16'h7fff;
+      else
+        subtract = difference[15:0];
+    end
+  endfunction
+
+  // lanes 0 and 1 in the first step of a word, 2 and 3 in the second
+  wire [31:0] residual_pair = phase ? residual_word[63:32] : residual_word[31:0];
+  wire [15:0] new_low       = subtract(residual_pair[15:0], product_low);
+  wire [15:0] new_high      = subtract(residual_pair[31:16], product_high);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chunk         <= 64'd0;
+      previous_top  <= 24'd0;
+      residual_word <= 64'd0;
+      product_low   <= 24'd0;
+      product_high  <= 24'd0;
+      result_word   <= 64'd0;
+    end else if (step) begin
+      product_low  <= scaled_low;
+      product_high <= scaled_high;
+      if (!phase) begin
+        if (load_valid && !load_word[0]) begin
+          chunk         <= joined[127:64];
+          previous_top  <= fetched[63:40];
+        end
+        result_word[31:0] <= {new_high, new_low};
+      end else begin
+        residual_word      <= load_target[9] ? resid1_q : resid0_q;
+        result_word[63:32] <= {new_high, new_low};
+      end
+    end
+  end
+
+  assign resid_data = result_word;
+  assign resid_mask = {{16{write_lanes[3]}}, {16{write_lanes[2]}},
+                       {16{write_lanes[1]}}, {16{write_lanes[0]}}};
+
+endmodule

@@ -1,0 +1,58 @@
+// Per-template energy, shift, reciprocal energy and first channel.
+module shank_template_bank (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        scan_en,
+  input  wire        write,            // registered with index and value
+  input  wire [4:0]  write_index,
+  input  wire [51:0] write_value,      // {first channel, R, shift, E}
+  input  wire [4:0]  channel_index,
+  output wire [5:0]  first_channel,
+  input  wire [4:0]  read_index,
+  output wire [51:0] read_value
+);
+
+  // Every template has its own clock gate, so the entries need no
+  // enable multiplexers. A register write updates the whole entry, the
+  // configuration block merging the half that was not addressed.
+  reg [31:0] write_enable;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      write_enable <= 32'd0;
+    else
+      write_enable <= write ? (32'd1 << write_index) : 32'd0;
+  end
+
+  wire [32*6-1:0]  channels;
+  wire [32*52-1:0] values;
+
+  genvar t;
+  generate
+    for (t = 0; t < 32; t = t + 1) begin : template
+      wire       entry_clk;
+      reg [51:0] entry;
+
+      cw_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write_enable[t]),
+        .test_enable (scan_en),
+        .gclk        (entry_clk)
+      );
+
+      always @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n)
+          entry <= 52'd0;
+        else
+          entry <= write_value;
+      end
+
+      assign channels[6*t +: 6]  = entry[51:46];
+      assign values[52*t +: 52]  = entry;
+    end
+  endgenerate
+
+  assign first_channel = channels[6*channel_index +: 6];
+  assign read_value    = values[52*read_index +: 52];
+
+endmodule

@@ -1,0 +1,978 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import sys
+
+import numpy as np
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+import sorter_model as model  # noqa: E402
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+
+# TIMING
+SMP_NS = 130.208
+SLOT_NS = 4 * SMP_NS
+FRAME_SLOTS = model.SLOTS_PER_FRAME
+BLOCK_FRAMES = model.FRAMES_PER_BLOCK
+BLOCK_SLOTS = model.SLOTS_PER_BLOCK
+BLOCK_NS = BLOCK_SLOTS * SLOT_NS
+BLOCK_CYCLES = 62933
+TRANSFER_NS = 500.0          # four-phase transfer through both synchronizers, estimated for the schedule
+CORE_RESET_NS = 521
+SMP_RESET_NS = 521
+REG_RESET_NS = 320
+TIMEOUT_RESET = 58000        # the merge's default; the register table gives 16384, which the merge's spread rules out
+
+# REGISTERS
+ID = 0x000
+SHANK_ENABLE = 0x001
+LANE_LOST = 0x002
+MISSING = 0x003
+TIMEOUT = 0x004
+MERGE_BLOCK = 0x005
+DROPPED = 0x008
+
+CTRL = 0x00
+THRESHOLD = 0x01
+TMPL_ADDR = 0x02
+TMPL_DATA = 0x03
+STATUS = 0x04
+BLOCKS = 0x08
+EVENTS = 0x09
+DEADLINE_EXITS = 0x0A
+LIMIT_EXITS = 0x0B
+WIDE_RESCANS = 0x0C
+QUEUE_WAITS = 0x0D
+SLIPS = 0x0E
+MISSING_SAMPLES = 0x0F
+MAX_BLOCK_CYCLES = 0x10
+TMPL_ENERGY = 0x40
+TMPL_SCALE = 0x60
+
+SHANK_COUNTERS = (BLOCKS, EVENTS, DEADLINE_EXITS, LIMIT_EXITS, WIDE_RESCANS, QUEUE_WAITS, SLIPS,
+                  MISSING_SAMPLES, MAX_BLOCK_CYCLES)
+
+
+def shank_reg(shank, offset):
+    return 0x080 + 0x80 * shank + offset
+
+
+# COMMANDS
+OP_END = 0x00
+OP_WRITE = 0x01
+OP_READ = 0x02
+OP_READ_RANGE = 0x03
+OP_WAIT_NS = 0x04
+OP_WAIT_SLOT = 0x05
+OP_RESET = 0x07
+OP_READY = 0x08
+OP_SMPSEG = 0x09
+OP_EVTSEG = 0x0A
+OP_WAIT_EVENTS = 0x0B
+OP_READ_STORE = 0x0C
+OP_READ_VAR = 0x0D
+OP_FIGURES = 0x0E
+OP_WATCHDOG = 0x10
+OP_RELEASE = 0x11
+OP_READ_ONEOF = 0x13
+OP_SET_VAR = 0x14
+OP_READ_COUNT = 0x15
+OP_CHECK_VAR = 0x16
+
+RESET_CORE = 1
+RESET_SMP = 2
+RESET_REG = 4
+
+RESET_BLOCKING = 1
+RESET_ON_REQUEST = 2
+RESET_CORE_CYCLES = 4
+RESET_ALIGN_REG = 8
+RESET_AT_SLOT = 16
+
+READY_HIGH = 0
+READY_RANDOM = 1
+READY_STALL_AFTER_EVENT = 2
+
+STORE_SET = 0
+STORE_MAX = 1
+
+CMP_EQ = 0
+CMP_GE = 1
+CMP_LE = 2
+
+# bench variables
+VAR_RECEIVED = 0        # + shank: events received since the last core reset
+VAR_INCOMPLETE = 4      # + shank: prefix groups that lost events
+VAR_BLOCK_CYCLES = 16
+VAR_LANES = 17
+VAR_EXECUTED = 20
+VAR_AT_ZERO = 21
+VAR_ADDRESS = 22
+
+# entry modes
+EXACT = 0
+PREFIX = 1
+ANY = 2
+
+
+# TEMPLATES
+def spike_template(rng, first, smooth, peak=70):
+    """A biphasic spike over 8 channels, mixed with random texture so that templates stay apart."""
+    k = np.arange(model.TEMPLATE_SAMPLES)
+    weights = np.zeros((model.TEMPLATE_CHANNELS, model.TEMPLATE_SAMPLES))
+    centre = rng.uniform(8, 14)
+    width = rng.uniform(1.5, 2.5)
+    for j in range(model.TEMPLATE_CHANNELS):
+        lag = centre + rng.uniform(-2, 2)
+        trough = -np.exp(-0.5 * ((k - lag) / width) ** 2)
+        rebound = 0.4 * np.exp(-0.5 * ((k - lag - 3 * width) / (2 * width)) ** 2)
+        weights[j] = rng.uniform(0.3, 1.0) * (trough + rebound)
+    texture = rng.uniform(-1, 1, weights.shape)
+    weights = smooth * weights / np.abs(weights).max() + (1 - smooth) * texture
+    return model.Template(np.round(weights * peak / np.abs(weights).max()), first)
+
+
+class Setup:
+    """One shank's templates and threshold as the host programs them."""
+
+    def __init__(self, firsts, loaded, rng, smooth):
+        self.templates = []
+        for t in range(model.TEMPLATES):
+            if t in loaded:
+                self.templates.append(spike_template(rng, firsts[t], smooth))
+            else:
+                self.templates.append(model.blank_template(firsts[t]))
+        self.threshold = 0
+
+    def loaded(self):
+        return [t for t in range(model.TEMPLATES) if self.templates[t].scale != 0]
+
+    def set_threshold(self, gain, fraction=0.25):
+        scores = []
+        for t in self.loaded():
+            template = self.templates[t]
+            amp = int(model.amplitude(16 * gain * template.energy, template))
+            scores.append(int(model.score(amp, template)))
+        self.threshold = int(min(scores) * fraction)
+
+
+def cluster_layout(rng, loaded_per_cluster=3):
+    """Two clusters of 16 templates, first channels 0 to 7 and 49 to 56, so that every rescan set holds 16."""
+    order = rng.permutation(model.TEMPLATES)
+    cluster_a = sorted(int(t) for t in order[:16])
+    cluster_b = sorted(int(t) for t in order[16:])
+    firsts = [0] * model.TEMPLATES
+    for i, t in enumerate(cluster_a):
+        firsts[t] = i % 8
+    for i, t in enumerate(cluster_b):
+        firsts[t] = 49 + i % 8
+    picks_a = [t for t in cluster_a if firsts[t] in (0, 3, 7)][:loaded_per_cluster]
+    picks_b = [t for t in cluster_b if firsts[t] in (49, 52, 56)][:loaded_per_cluster]
+    return firsts, set(picks_a) | set(picks_b)
+
+
+def spread_layout(rng, loaded_firsts):
+    """Four templates on each first channel 0, 8, ..., 56, so that a rescan set holds 4."""
+    firsts = [8 * (t % 8) for t in range(model.TEMPLATES)]
+    loaded = set()
+    for first in loaded_firsts:
+        choices = [t for t in range(model.TEMPLATES) if firsts[t] == first and t not in loaded]
+        loaded.add(int(rng.choice(choices)))
+    return firsts, loaded
+
+
+def wide_layout(rng, loaded_firsts):
+    """All 32 first channels within 0 to 7, so that every rescan set holds all 32 templates."""
+    firsts = [t % 8 for t in range(model.TEMPLATES)]
+    loaded = set()
+    for first in loaded_firsts:
+        loaded.add(int(rng.choice([t for t in range(model.TEMPLATES) if firsts[t] == first])))
+    return firsts, loaded
+
+
+# STIMULUS
+class SampleEpoch:
+    """Four lanes from one release of rst_smp_n, by slot."""
+
+    def __init__(self, blocks, rng, noise=3):
+        self.slots = blocks * BLOCK_SLOTS
+        self.frames = self.slots // FRAME_SLOTS
+        self.analog = np.zeros((4, model.CHANNELS, self.frames + 64))
+        self.noise = rng.integers(-noise, noise + 1, (4, model.CHANNELS, self.frames))
+        slot = np.arange(self.slots)
+        self.valid = np.ones((4, self.slots), dtype=bool)
+        self.mark = np.tile(slot % FRAME_SLOTS == 0, (4, 1))
+        self.position = np.array([(slot + lane + 3) % 4 for lane in range(4)])
+        self.earlier = np.zeros((4, self.slots), dtype=bool)
+        self.truth = [dict() for _ in range(4)]
+
+    def inject(self, lane, index, template, frame, gain):
+        first = template.first
+        self.analog[lane, first:first + 8, frame:frame + 32] += gain * template.weights
+        if gain > 0:
+            self.truth[lane][(frame, index)] = gain
+
+    def clear_lane(self, lane):
+        self.analog[lane] = 0
+        self.truth[lane] = dict()
+
+    def values(self, lane):
+        return np.round(self.analog[lane, :, :self.frames]) + self.noise[lane]
+
+    def samples(self, lane):
+        return np.clip(self.values(lane), -512, 511).astype(np.int64).T.reshape(-1)
+
+    def clipped(self):
+        return sum(int((np.abs(self.values(lane) + 0.5) > 512).sum()) for lane in range(4))
+
+    def words(self):
+        words = np.zeros(self.slots, dtype=np.uint64)
+        for lane in range(4):
+            field = (self.samples(lane) & 0x3FF).astype(np.uint64)
+            field |= self.valid[lane].astype(np.uint64) << np.uint64(10)
+            field |= self.mark[lane].astype(np.uint64) << np.uint64(11)
+            field |= self.position[lane].astype(np.uint64) << np.uint64(12)
+            field |= self.earlier[lane].astype(np.uint64) << np.uint64(14)
+            words |= field << np.uint64(16 * lane)
+        return words
+
+    def ring(self, lane, start_block):
+        return model.ring_from_lane(self.samples(lane), self.valid[lane], self.mark[lane],
+                                    start_block * BLOCK_FRAMES)
+
+
+def sort_lane(epoch, setup, lane, start_block, last_block, lanes, skip=(), caps=None):
+    residual, missing, slips = epoch.ring(lane, start_block)
+    sorter = model.Shank(setup.templates, setup.threshold, lanes)
+    results = []
+    for block in range(start_block, last_block + 1):
+        if block in skip:
+            continue
+        cap = None if caps is None else caps.get(block)
+        results.append(sorter.sort_block(residual, block, cap))
+    return results, missing, slips
+
+
+def as_injected(epoch, results, lane, blocks):
+    found = set()
+    for result in results:
+        if result.block in blocks:
+            found |= {(result.block * BLOCK_FRAMES + offset, t) for offset, t, _, _ in result.events}
+    injected = {key for key in epoch.truth[lane] if key[0] // BLOCK_FRAMES in blocks}
+    return found == injected
+
+
+# EXPECTED EVENTS
+class EventEpoch:
+    def __init__(self, smp_epoch):
+        self.smp_epoch = smp_epoch
+        self.entries = []
+
+
+class Run:
+    def __init__(self, name, lanes, seed):
+        self.name = name
+        self.lanes = lanes
+        self.rounds = model.rounds_for_lanes(lanes)
+        self.rng = np.random.default_rng(seed)
+        self.commands = []
+        self.smp_epochs = []
+        self.evt_epochs = []
+        self.groups = 0
+        self.clock_ns = 0.0
+        self.epoch_start_ns = 0.0
+
+    # command words
+    def command(self, op, sub=0, aux=0, a=0, b=0, c=0, text=""):
+        self.commands.append([(op & 0xFF) << 120 | (sub & 0xFF) << 112 | (aux & 0xFFFF) << 96
+                              | (a & 0xFFFFFFFF) << 64 | (b & 0xFFFFFFFF) << 32 | (c & 0xFFFFFFFF), text])
+
+    def write(self, addr, data, text=None):
+        self.command(OP_WRITE, a=addr, b=data, text="write %03x" % addr if text is None else text)
+        self.clock_ns += TRANSFER_NS
+
+    def read(self, addr, expect, mask=0xFFFFFFFF, text=None):
+        self.command(OP_READ, a=addr, b=expect & mask, c=mask, text=text or "read %03x" % addr)
+        self.clock_ns += TRANSFER_NS
+
+    def read_range(self, addr, low, high, text=None):
+        self.command(OP_READ_RANGE, a=addr, b=low, c=high, text=text or "read %03x in range" % addr)
+        self.clock_ns += TRANSFER_NS
+
+    def read_oneof(self, addr, first, second, text=None):
+        self.command(OP_READ_ONEOF, a=addr, b=first, c=second, text=text or "read %03x one of two" % addr)
+        self.clock_ns += TRANSFER_NS
+
+    def read_store(self, addr, var, how=STORE_SET, shift=0, mask=0xFFFFFFFF, text=None):
+        self.command(OP_READ_STORE, sub=var, aux=how, a=addr, b=shift, c=mask, text=text or "store %03x" % addr)
+        self.clock_ns += TRANSFER_NS
+
+    def read_var(self, addr, var, compare=CMP_EQ, offset=0, text=None):
+        self.command(OP_READ_VAR, sub=var, aux=compare, a=addr, b=offset,
+                     text=text or "read %03x against bench variable %d" % (addr, var))
+        self.clock_ns += TRANSFER_NS
+
+    def read_count(self, addr, counted, other, var, also=None, text=None):
+        self.command(OP_READ_COUNT, sub=var, aux=0 if also is None else also + 1, a=addr, b=counted, c=other,
+                     text=text or "read %03x, count %08x" % (addr, counted))
+        self.clock_ns += TRANSFER_NS
+
+    def set_var(self, var, value):
+        self.command(OP_SET_VAR, sub=var, a=value, text="bench variable %d = %d" % (var, value))
+
+    def check_var(self, var, value, compare=CMP_EQ, against_var=False, text=None):
+        self.command(OP_CHECK_VAR, sub=var, aux=compare | (8 if against_var else 0), a=value,
+                     text=text or "check bench variable %d" % var)
+
+    def wait_ns(self, ns):
+        self.command(OP_WAIT_NS, a=int(ns), text="wait %d ns" % ns)
+        self.clock_ns += ns
+
+    def wait_slot(self, slot, extra_ns=0.0, strict=True, text=None):
+        epoch = len(self.smp_epochs) - 1
+        self.command(OP_WAIT_SLOT, sub=epoch, aux=int(strict), a=slot, b=int(extra_ns * 1000),
+                     text=text or "wait for slot %d" % slot)
+        target = self.epoch_start_ns + slot * SLOT_NS + extra_ns
+        if strict and self.clock_ns > target:
+            raise SystemExit("%s: schedule late for slot %d by %.0f ns" % (self.name, slot, self.clock_ns - target))
+        self.clock_ns = max(self.clock_ns, target)
+
+    def reset(self, mask, length_ns, delay=0, flags=RESET_BLOCKING, new_epoch=None, slot=None, offset_ns=0,
+              text=None):
+        """Assert the resets in mask for length_ns, after a delay, or offset_ns after the first edge of a slot."""
+        if slot is not None:
+            flags |= RESET_AT_SLOT
+            delay = slot | int(offset_ns) << 16
+        self.command(OP_RESET, sub=mask, aux=flags, a=delay, b=int(length_ns * 1000),
+                     c=0xFFFFFFFF if new_epoch is None else new_epoch, text=text or "reset %d" % mask)
+        start = self.clock_ns
+        if slot is not None:
+            start = max(start, self.epoch_start_ns + slot * SLOT_NS + offset_ns)
+        if flags & RESET_BLOCKING:
+            self.clock_ns = start + length_ns
+        if mask & RESET_SMP:
+            self.epoch_start_ns = start + length_ns + SMP_NS
+
+    def release(self, mask):
+        self.command(OP_RELEASE, sub=mask, text="release %d" % mask)
+        if mask & RESET_SMP:
+            self.clock_ns += SMP_NS
+            self.epoch_start_ns = self.clock_ns
+
+    def ready(self, mode, parameter=0, block=0, text=None):
+        self.command(OP_READY, sub=mode, a=parameter, b=block, text=text or "evt_ready mode %d %d" % (mode, parameter))
+
+    def wait_events(self, epoch, index, timeout_ns):
+        self.command(OP_WAIT_EVENTS, sub=epoch, a=index, b=int(timeout_ns / 1000),
+                     text="wait for entry %d of event epoch %d" % (index, epoch))
+
+    # configuration
+    def startup(self, release_smp=True):
+        self.command(OP_WATCHDOG, text="watchdog")
+        self.wait_ns(300)
+        self.release(RESET_CORE | RESET_REG)
+        if release_smp:
+            self.wait_ns(200)
+            self.release(RESET_SMP)
+        for shank in range(4):
+            self.read(shank_reg(shank, STATUS), self.lanes << 8, 0x1F00,
+                      text="LANES of shank %d as the cases assume" % shank)
+
+    def configure(self, setups, weights=True, timeout=58000, shanks=range(4)):
+        for shank in shanks:
+            templates = setups[shank].templates
+            if weights:
+                previous = None
+                for t in setups[shank].loaded():
+                    if previous != t - 1:
+                        self.write(shank_reg(shank, TMPL_ADDR), 64 * t, text="shank %d template %d" % (shank, t))
+                    for unit in templates[t].units():
+                        self.write(shank_reg(shank, TMPL_DATA), unit, text="")
+                    previous = t
+            for t in range(model.TEMPLATES):
+                if templates[t].energy_word():
+                    self.write(shank_reg(shank, TMPL_ENERGY + t), templates[t].energy_word(),
+                               text="energy %d.%d" % (shank, t))
+                if templates[t].scale_word():
+                    self.write(shank_reg(shank, TMPL_SCALE + t), templates[t].scale_word(),
+                               text="scale %d.%d" % (shank, t))
+            self.write(shank_reg(shank, THRESHOLD), setups[shank].threshold, text="threshold %d" % shank)
+        if timeout is not None:
+            self.write(TIMEOUT, timeout, text="timeout")
+
+    # model and expected events
+    def new_smp_epoch(self, blocks, noise=3):
+        epoch = SampleEpoch(blocks, self.rng, noise)
+        self.smp_epochs.append(epoch)
+        return epoch
+
+    def make_setups(self, layout_function, smooth=0.3, gain_floor=0.8):
+        setups = []
+        for _ in range(4):
+            firsts, loaded = layout_function(self.rng)
+            setup = Setup(firsts, loaded, self.rng, smooth)
+            setup.set_threshold(gain_floor)
+            setups.append(setup)
+        return setups
+
+    def fill(self, epoch, setups, lane, blocks, per_block, gains=(0.8, 1.5), offsets=range(16), start_block=0,
+             check_blocks=None, skip=(), attempts=80):
+        """Inject per_block spikes in each block and redraw until the model sorts them as injected."""
+        check_blocks = blocks if check_blocks is None else check_blocks
+        loaded = setups[lane].loaded()
+        for _ in range(attempts):
+            epoch.clear_lane(lane)
+            for block in blocks:
+                offsets_drawn = self.rng.choice(list(offsets), per_block, replace=per_block > len(offsets))
+                templates_drawn = self.rng.permutation(np.resize(loaded, per_block))
+                for offset, t in zip(offsets_drawn, templates_drawn):
+                    frame = block * BLOCK_FRAMES + int(offset)
+                    epoch.inject(lane, int(t), setups[lane].templates[int(t)], frame, self.rng.uniform(*gains))
+            if len(epoch.truth[lane]) != per_block * len(blocks):
+                continue
+            results, _, _ = sort_lane(epoch, setups[lane], lane, start_block, max(blocks) + 2, self.lanes, skip)
+            clean = not any(r.limit_exit for r in results if r.block in check_blocks)
+            if clean and as_injected(epoch, results, lane, check_blocks):
+                return
+        raise SystemExit("%s: no stimulus sorts as injected on lane %d" % (self.name, lane))
+
+    def sort(self, epoch, setups, start_block, last_block, skip=None, caps=None):
+        results = {}
+        counts = {}
+        for lane in range(4):
+            lane_skip = () if skip is None else skip.get(lane, ())
+            lane_caps = None if caps is None else caps.get(lane)
+            results[lane], missing, slips = sort_lane(epoch, setups[lane], lane, start_block, last_block,
+                                                      self.lanes, lane_skip, lane_caps)
+            counts[lane] = (missing, slips)
+        return results, counts
+
+    def expect(self, smp_index, results, mode=None, figure=None, latency=None):
+        mode = mode or (lambda shank, block: EXACT)
+        figure = figure or (lambda shank, block: False)
+        latency = latency or (lambda shank, block: True)
+        epoch = EventEpoch(smp_index)
+        truth = self.smp_epochs[smp_index].truth
+        groups = {}
+        for timestamp, shank, t, round_index, amp, word in model.merged_events(results):
+            block = timestamp // BLOCK_FRAMES
+            if (shank, block) not in groups:
+                groups[(shank, block)] = self.groups
+                self.groups += 1
+            epoch.entries.append(dict(word=word, group=groups[(shank, block)], round=round_index,
+                                      mode=mode(shank, block), true=(timestamp, t) in truth[shank],
+                                      figure=figure(shank, block), latency=latency(shank, block)))
+        assert self.groups < 4096
+        self.evt_epochs.append(epoch)
+        return len(self.evt_epochs) - 1
+
+    def await_epoch(self, epoch_index, timeout_ns):
+        """Wait for the last exact event, giving up before the sample stream runs out."""
+        entries = self.evt_epochs[epoch_index].entries
+        exact = [i for i, entry in enumerate(entries) if entry["mode"] == EXACT]
+        stream_end = self.epoch_start_ns + self.smp_epochs[-1].slots * SLOT_NS
+        timeout_ns = min(timeout_ns, stream_end - self.clock_ns - 0.1 * BLOCK_NS)
+        if exact:
+            self.wait_events(epoch_index, exact[-1], timeout_ns)
+
+    def check_counters(self, shank, values):
+        for offset, value in values.items():
+            if isinstance(value, tuple):
+                self.read_range(shank_reg(shank, offset), value[0], value[1],
+                                text="counter %02x of shank %d in range" % (offset, shank))
+            else:
+                self.read(shank_reg(shank, offset), value, text="counter %02x of shank %d" % (offset, shank))
+
+    def finish(self, figures=False):
+        if figures:
+            self.command(OP_FIGURES, text="figures")
+        self.command(OP_END, text="end")
+
+    # files
+    def save(self, directory):
+        header = "// %s: generated by tests/cases/generate.py\n" % self.name
+        smp_words = []
+        evt_words = []
+        tables = []
+        for index, epoch in enumerate(self.smp_epochs):
+            tables.append([OP_SMPSEG << 120 | index << 112 | len(smp_words) << 64 | epoch.slots << 32,
+                           "sample epoch %d" % index])
+            smp_words.extend(int(word) for word in epoch.words())
+        for index, epoch in enumerate(self.evt_epochs):
+            tables.append([OP_EVTSEG << 120 | index << 112 | len(evt_words) << 64
+                           | len(epoch.entries) << 32 | epoch.smp_epoch, "event epoch %d" % index])
+            for entry in epoch.entries:
+                evt_words.append(entry["word"] | entry["group"] << 32 | entry["round"] << 44 | entry["mode"] << 48
+                                 | int(entry["true"]) << 51 | int(entry["figure"]) << 52
+                                 | int(entry["latency"]) << 53)
+        watchdog_us = int(self.clock_ns * 1.25 / 1000) + 300
+        for command in self.commands:
+            if command[0] >> 120 == OP_WATCHDOG:
+                command[0] |= watchdog_us << 64
+                command[1] = "watchdog at %d us" % watchdog_us
+        commands = tables + self.commands
+        assert len(commands) <= 8192 and len(smp_words) <= 32768 and len(evt_words) <= 4096
+        with open(os.path.join(directory, self.name + ".cmd"), "w") as out:
+            out.write(header)
+            for index, (word, text) in enumerate(commands):
+                out.write("%032x  // %d %s\n" % (word, index, text) if text else "%032x\n" % word)
+        with open(os.path.join(directory, self.name + ".smp"), "w") as out:
+            out.write(header)
+            out.writelines("%016x\n" % word for word in smp_words)
+        with open(os.path.join(directory, self.name + ".evt"), "w") as out:
+            out.write(header)
+            out.writelines("%016x\n" % word for word in evt_words)
+
+
+def stall_on_release(run, block, cycles):
+    """evt_ready drops for a number of cycles once the first event of a block has left."""
+    run.wait_slot(int((block + 3.05) * BLOCK_SLOTS), text="arm a stall for block %d" % block)
+    run.ready(READY_STALL_AFTER_EVENT, cycles, block,
+              text="evt_ready low for %d cycles after the first event of block %d" % (cycles, block))
+
+
+def lone_spikes(epoch, setup, lane, placements, rng):
+    """One spike per region, so that no two spikes share a channel."""
+    by_region = {setup.templates[t].first: t for t in setup.loaded()}
+    for frame, first in placements:
+        t = by_region[first]
+        epoch.inject(lane, t, setup.templates[t], frame, rng.uniform(0.8, 1.4))
+
+
+def crowd(epoch, setup, lane, block, count):
+    """count spikes on the loaded templates, the last two the weakest, repeats of a template 7 or more apart."""
+    templates = setup.loaded()
+    for i in range(count):
+        t = templates[i % len(templates)]
+        offset = 2 * i if i < len(templates) else (2 * (i - len(templates)) + 9) % 16
+        gain = 1.4 - 0.05 * i if i < count - 2 else 0.75
+        epoch.inject(lane, t, setup.templates[t], block * BLOCK_FRAMES + offset, gain)
+
+
+def register_reset_trials(run, shank, spare, delays_ns):
+    """rst_reg_n in each step of a window write: the write lands once or not at all."""
+    for trial, delay_ns in enumerate(delays_ns):
+        address = 64 * spare + trial % 64
+        old = 0x5A000000 | trial
+        new = 0xA5000000 | trial
+        run.write(shank_reg(shank, TMPL_ADDR), address)
+        run.write(shank_reg(shank, TMPL_DATA), old)
+        run.write(shank_reg(shank, TMPL_ADDR), address)
+        run.reset(RESET_REG, REG_RESET_NS, delay=delay_ns * 1000, flags=RESET_ON_REQUEST,
+                  text="rst_reg_n %d ns after the request" % delay_ns)
+        run.write(shank_reg(shank, TMPL_DATA), new, text="window write cut by rst_reg_n")
+        run.wait_ns(REG_RESET_NS + 400)
+        run.read_oneof(shank_reg(shank, TMPL_ADDR), address, address + 1, text="window written once or not at all")
+        run.write(shank_reg(shank, TMPL_ADDR), address)
+        run.read_oneof(shank_reg(shank, TMPL_DATA), old, new)
+        run.read(shank_reg(shank, TMPL_ADDR), address + 1)
+
+
+# RUNS
+def build_workload(run):
+    setups = run.make_setups(cluster_layout)
+    epoch = run.new_smp_epoch(7)
+    for lane in range(4):
+        run.fill(epoch, setups, lane, [0, 1, 2, 3], run.rounds)
+    results, _ = run.sort(epoch, setups, 0, 3)
+    for lane in range(4):
+        assert all(r.wide_rescans == 0 and not r.limit_exit for r in results[lane])
+
+    run.startup()
+    run.configure(setups)
+    run.wait_slot(3 * BLOCK_SLOTS - 64, text="configuration done before the first scan")
+    index = run.expect(0, results, mode=lambda shank, block: EXACT if block < 2 else ANY,
+                       figure=lambda shank, block: block < 2)
+    run.await_epoch(index, 3 * BLOCK_NS)
+    run.clock_ns = run.epoch_start_ns + 5.0 * BLOCK_NS
+    for lane in range(4):
+        run.read_store(shank_reg(lane, MAX_BLOCK_CYCLES), VAR_BLOCK_CYCLES, STORE_MAX)
+    run.read_store(shank_reg(0, STATUS), VAR_LANES, STORE_SET, 8, 0x1F)
+    for lane in range(4):
+        run.check_counters(lane, {DEADLINE_EXITS: 0, LIMIT_EXITS: 0, WIDE_RESCANS: 0, QUEUE_WAITS: 0, SLIPS: 0,
+                                  MISSING_SAMPLES: 0, BLOCKS: (2, 3), MAX_BLOCK_CYCLES: (8192, BLOCK_CYCLES - 737)})
+    run.read(LANE_LOST, 0)
+    run.read(MISSING, 0)
+    for lane in range(4):
+        run.read(DROPPED + lane, 0)
+    run.finish(figures=True)
+
+
+def build_boundary(run):
+    rng = run.rng
+    regions = [8 * i for i in range(8)]
+    setups = []
+    for lane in range(3):
+        firsts, loaded = spread_layout(rng, regions)
+        setups.append(Setup(firsts, loaded, rng, smooth=0.7 if lane < 2 else 0.3))
+    # shank 3: every first channel within 0 to 7; block 0 on channels 0 to 6, block 1 on 8 to 14
+    firsts, loaded = wide_layout(rng, [0, 0, 7, 7])
+    setups.append(Setup(firsts, loaded, rng, smooth=0.3))
+    for t in setups[3].loaded():
+        weights = setups[3].templates[t].weights.copy()
+        weights[7 if firsts[t] == 0 else 0] = 0
+        setups[3].templates[t] = model.Template(weights, firsts[t])
+    for lane, gain in enumerate((0.6, 0.8, 0.6, 0.8)):
+        setups[lane].set_threshold(gain)
+    early = [t for t in setups[3].loaded() if firsts[t] == 0]
+    late = [t for t in setups[3].loaded() if firsts[t] == 7]
+
+    before = run.new_smp_epoch(1)
+    run.startup()
+    # rst_smp_n alone at its minimum length while the templates load, 30 ns after a sample edge
+    reset_slot = 470
+    run.reset(RESET_SMP, SMP_RESET_NS, flags=0, slot=reset_slot, offset_ns=3 * SMP_NS + 30.0, new_epoch=1,
+              text="rst_smp_n alone")
+    epoch = run.new_smp_epoch(6)
+    epoch.position[:, 0] = 0
+
+    # R1: lone spikes at offsets 12 to 15 and 0 to 3 of the next block, and 0 to 3 of block 0
+    lone_spikes(epoch, setups[0], 0, [(12 + i, regions[i]) for i in range(4)]
+                + [(BLOCK_FRAMES + i, regions[4 + i]) for i in range(4)], rng)
+    lone_spikes(epoch, setups[1], 1, [(i, regions[i]) for i in range(4)], rng)
+    # R2: two spikes on separate channels and one inverted spike
+    by_region = {setups[1].templates[t].first: t for t in setups[1].loaded()}
+    pair = (by_region[32], by_region[48])
+    inverted = by_region[40]
+    epoch.inject(1, pair[0], setups[1].templates[pair[0]], BLOCK_FRAMES + 4, 1.1)
+    epoch.inject(1, pair[1], setups[1].templates[pair[1]], BLOCK_FRAMES + 9, 0.9)
+    epoch.inject(1, inverted, setups[1].templates[inverted], BLOCK_FRAMES + 6, -0.9)
+    # R10: twelve spikes in block 0 and eleven in block 1
+    crowd(epoch, setups[2], 2, 0, 12)
+    crowd(epoch, setups[2], 2, 1, 11)
+    # R3: ten spikes on 32 templates that share channels, so that block 0 ends at its deadline
+    for _ in range(40):
+        epoch.clear_lane(3)
+        for i in range(run.rounds):
+            t = early[i % 2]
+            epoch.inject(3, t, setups[3].templates[t], int(rng.integers(0, 16)), rng.uniform(0.8, 1.5))
+        for i, offset in enumerate(rng.choice(range(4, 16), 3, replace=False)):
+            t = late[i % 2]
+            epoch.inject(3, t, setups[3].templates[t], BLOCK_FRAMES + int(offset), rng.uniform(0.8, 1.5))
+        outcomes = set()
+        for cap in range(run.rounds + 1):
+            capped, _, _ = sort_lane(epoch, setups[3], 3, 0, 3, run.lanes, caps={0: cap})
+            outcomes.add(tuple((r.block, tuple(r.events)) for r in capped[1:]))
+        full, _, _ = sort_lane(epoch, setups[3], 3, 0, 3, run.lanes)
+        if len(outcomes) == 1 and len(full[0].events) == run.rounds and as_injected(epoch, full, 3, [1]):
+            break
+    else:
+        raise SystemExit("boundary: later blocks depend on where the deadline falls")
+
+    # slips, a second valid in one slot, and every valid position
+    base = BLOCK_SLOTS
+    epoch.mark[1, base + 5 * FRAME_SLOTS + 17] = True
+    epoch.mark[1, base + 9 * FRAME_SLOTS] = False
+    epoch.mark[1, base + 12 * FRAME_SLOTS + 63] = True
+    epoch.position[0, 1:] = 0
+    epoch.position[2, 1:] = 3
+    for slot in range(base, base + 3000, 7):
+        epoch.position[1, slot] = 3
+        epoch.earlier[1, slot] = True
+
+    results, counts = run.sort(epoch, setups, 0, 3)
+    assert as_injected(epoch, results[0], 0, [0, 1, 2])
+    assert as_injected(epoch, [r for r in results[1] if r.block == 0], 1, [0])
+    block_1 = [r for r in results[1] if r.block == 1][0]
+    assert {(o, t) for o, t, _, _ in block_1.events} == {(4, pair[0]), (9, pair[1])}, block_1.events
+    limit = {lane: sum(r.limit_exit for r in results[lane] if r.block < 2) for lane in range(4)}
+    assert limit == {0: 0, 1: 0, 2: 2, 3: 0}, limit
+    assert all(r.wide_rescans == 0 for lane in range(3) for r in results[lane])
+    wide_block_1 = [r for r in results[3] if r.block == 1][0].wide_rescans
+    assert wide_block_1 == 3
+
+    run.configure(setups)
+    run.wait_slot(3 * BLOCK_SLOTS - 64, text="configuration done before the first scan")
+    run.expect(0, {lane: [] for lane in range(4)})
+    index = run.expect(1, results, mode=lambda shank, block: (PREFIX if shank == 3 else EXACT) if block == 0
+                       else EXACT if block == 1 else ANY)
+    run.ready(READY_RANDOM, 160, text="evt_ready high three cycles in five")
+    stall_on_release(run, 0, 40000)
+    # rst_reg_n in each step of a window write to a blank template of shank 0, while the blocks are sorted
+    spare = [t for t in range(model.TEMPLATES) if t not in setups[0].loaded()][0]
+    run.wait_slot(3 * BLOCK_SLOTS + 100)
+    register_reset_trials(run, 0, spare, range(0, 720, 20))
+    run.reset(RESET_REG, REG_RESET_NS, flags=RESET_BLOCKING | RESET_ALIGN_REG, text="rst_reg_n alone")
+    run.read(shank_reg(1, THRESHOLD), setups[1].threshold, text="access in the first cycle after the release")
+    run.await_epoch(index, 3 * BLOCK_NS)
+    run.clock_ns = max(run.clock_ns, run.epoch_start_ns + 4.7 * BLOCK_NS)
+    for lane in range(4):
+        missing, slips = counts[lane]
+        run.check_counters(lane, {LIMIT_EXITS: limit[lane], SLIPS: int(slips[:4].sum()), MISSING_SAMPLES: 0,
+                                  QUEUE_WAITS: 0, DEADLINE_EXITS: int(lane == 3), BLOCKS: (2, 3)})
+        run.read_var(shank_reg(lane, EVENTS), VAR_RECEIVED + lane)
+    run.read_var(shank_reg(3, DEADLINE_EXITS), VAR_INCOMPLETE + 3, text="block 0 of shank 3 lost its late rounds")
+    run.read_var(shank_reg(3, WIDE_RESCANS), VAR_RECEIVED + 3, CMP_LE, text="one wide rescan for each event at most")
+    run.read_var(shank_reg(3, WIDE_RESCANS), VAR_RECEIVED + 3, CMP_GE, -1)
+    run.read(MISSING, 0)
+    run.read(LANE_LOST, 0)
+    run.read(SHANK_ENABLE, 0xF)
+
+    # rst_core_n alone after the events, with a request raised during the reset
+    run.ready(READY_HIGH)
+    run.expect(1, {lane: [] for lane in range(4)})
+    run.reset(RESET_CORE, CORE_RESET_NS, flags=0, new_epoch=2, text="rst_core_n alone")
+    run.wait_ns(CORE_RESET_NS - 60)
+    run.read(shank_reg(2, THRESHOLD), 0xFFFFFFFF, text="request raised in the core reset")
+    run.read(shank_reg(2, STATUS), 0, 0x2, text="no scan since the reset")
+    run.read(shank_reg(3, EVENTS), 0)
+    run.wait_ns(20000)
+    run.finish()
+
+
+def build_backpressure(run):
+    setups = run.make_setups(lambda rng: spread_layout(rng, [0, 8, 16, 32, 40, 56]))
+    before = run.new_smp_epoch(1)
+    run.startup()
+    run.configure(setups, weights=True, timeout=None, shanks=[0])
+    # every reset together at the minimum length, as a word crosses; shank 0 keeps its templates
+    epoch = run.new_smp_epoch(8)
+    epoch.position[:, 0] = 0
+    for lane in range(4):
+        run.fill(epoch, setups, lane, [0, 1, 2], run.rounds)
+    results, _ = run.sort(epoch, setups, 0, 3)
+    run.expect(0, {lane: [] for lane in range(4)})
+    index = run.expect(1, results, mode=lambda shank, block: EXACT if block < 3 else ANY,
+                       latency=lambda shank, block: block == 0)
+    run.reset(RESET_CORE | RESET_SMP | RESET_REG, CORE_RESET_NS, slot=500, offset_ns=2 * SMP_NS + 12.0,
+              new_epoch=index, text="every reset together")
+    run.read(TIMEOUT, TIMEOUT_RESET, text="access in the first cycle after the release")
+    run.read(shank_reg(0, THRESHOLD), 0xFFFFFFFF)
+    run.configure(setups, shanks=[1, 2, 3])
+    run.configure(setups, weights=False, shanks=[0])
+    run.wait_slot(3 * BLOCK_SLOTS - 64, text="configuration done before the first scan")
+    stall_on_release(run, 0, 62000)
+    stall_on_release(run, 1, 2 * BLOCK_CYCLES)
+    run.await_epoch(index, 5 * BLOCK_NS)
+    run.clock_ns = run.epoch_start_ns + 6.4 * BLOCK_NS
+    for lane in range(4):
+        run.read_var(shank_reg(lane, EVENTS), VAR_RECEIVED + lane)
+        run.check_counters(lane, {DEADLINE_EXITS: 0, QUEUE_WAITS: 0, LIMIT_EXITS: 0, MISSING_SAMPLES: 0})
+    for lane in range(4):
+        run.read(DROPPED + lane, 0)
+    run.read(LANE_LOST, 0)
+    run.read(MISSING, 0)
+    run.finish()
+
+
+def build_lanes(run):
+    setups = run.make_setups(lambda rng: spread_layout(rng, [0, 8, 16, 32, 40, 56]))
+    timeout = 20000
+    epoch = run.new_smp_epoch(7)
+    restart = 1
+    # shank 2 sorts from block 2 on; its lane stops for three block periods from 0.6 of block 1
+    stop = (BLOCK_SLOTS + 614, 4 * BLOCK_SLOTS + 614)
+    epoch.valid[2, stop[0]:stop[1]] = False
+    # a whole frame of shank 0 drops out; the slots are still counted, so later timestamps hold
+    dropout = (BLOCK_SLOTS + 14 * FRAME_SLOTS, BLOCK_SLOTS + 15 * FRAME_SLOTS)
+    epoch.valid[0, dropout[0]:dropout[1]] = False
+    for lane in (0, 1, 3):
+        run.fill(epoch, setups, lane, [1, 2], 6, offsets=range(12), start_block=restart)
+    results, counts = run.sort(epoch, setups, restart, 3, skip={2: (1,)})
+    assert all(not r.events for r in results[2])
+
+    run.startup()
+    run.configure(setups, timeout=None, shanks=[0])
+    # rst_core_n alone at its minimum length two core cycles after a sample edge, with a request raised in it
+    run.reset(RESET_CORE, CORE_RESET_NS, flags=0, slot=430, offset_ns=SMP_NS + 17.0, new_epoch=1,
+              text="rst_core_n alone")
+    run.expect(0, {lane: [] for lane in range(4)})
+    index = run.expect(0, results, mode=lambda shank, block: EXACT if block < 3 else ANY)
+    run.wait_slot(430, CORE_RESET_NS - 40.0)
+    run.write(shank_reg(2, CTRL), 0, text="request raised in the core reset: sorting of shank 2 off")
+    run.read(shank_reg(2, CTRL), 0)
+    run.read(shank_reg(0, THRESHOLD), 0xFFFFFFFF, text="configuration reset")
+    run.configure(setups, shanks=[1, 2, 3], timeout=None)
+    run.configure(setups, weights=False, timeout=timeout, shanks=[0])
+    run.wait_slot((restart + 3) * BLOCK_SLOTS - 64, text="configuration done before the first scan")
+    run.wait_slot(int(4.66 * BLOCK_SLOTS), text="block 1 closed without shank 2")
+    run.read(LANE_LOST, 0b0100, text="shank 2 skipped for block 1")
+    run.write(shank_reg(2, CTRL), 1, text="sorting of shank 2 on before the scan of block 2")
+    run.write(LANE_LOST, 0b0100, text="clear lane lost")
+    run.read(LANE_LOST, 0)
+    stall_on_release(run, 2, 15000)
+    run.await_epoch(index, 3 * BLOCK_NS)
+    run.clock_ns = run.epoch_start_ns + 5.5 * BLOCK_NS
+    run.read(LANE_LOST, 0, text="no skip once shank 2 sorts again")
+    run.read(MISSING, 0b0101, text="shanks 0 and 2 closed blocks with missing samples")
+    run.write(MISSING, 0b0101)
+    run.read(MISSING, 0)
+    run.check_counters(0, {MISSING_SAMPLES: dropout[1] - dropout[0]})
+    run.check_counters(2, {MISSING_SAMPLES: stop[1] - stop[0]})
+    for lane in (1, 3):
+        run.check_counters(lane, {MISSING_SAMPLES: 0})
+    for lane in range(4):
+        run.read(DROPPED + lane, 0)
+    run.read(SHANK_ENABLE, 0xF)
+    run.finish()
+
+
+def build_registers(run):
+    rng = run.rng
+    run.startup(release_smp=False)
+
+    # reset values
+    top = {ID: 0xC1EA5047, SHANK_ENABLE: 0xF, LANE_LOST: 0, MISSING: 0, TIMEOUT: TIMEOUT_RESET, MERGE_BLOCK: 0}
+    for addr, value in top.items():
+        run.read(addr, value, text="reset value of %03x" % addr)
+    for lane in range(4):
+        run.read(DROPPED + lane, 0)
+    shank_resets = {CTRL: 1, THRESHOLD: 0xFFFFFFFF, TMPL_ADDR: 0, STATUS: run.lanes << 8}
+    for offset in SHANK_COUNTERS:
+        shank_resets[offset] = 0
+    for t in range(model.TEMPLATES):
+        shank_resets[TMPL_ENERGY + t] = 0
+        shank_resets[TMPL_SCALE + t] = 0
+    for lane in range(4):
+        for offset, value in shank_resets.items():
+            run.read(shank_reg(lane, offset), value, text="reset value of shank %d %02x" % (lane, offset))
+
+    # read and write, unused bits read zero
+    for addr, mask in {SHANK_ENABLE: 0xF, TIMEOUT: 0xFFFFF}.items():
+        for pattern in (0xFFFFFFFF, 0xA5A5A5A5, 0x5A5A5A5A, 0):
+            run.write(addr, pattern)
+            run.read(addr, pattern & mask)
+    run.write(SHANK_ENABLE, 0xF)
+    run.write(TIMEOUT, TIMEOUT_RESET)
+    writable = {CTRL: 0x1, THRESHOLD: 0xFFFFFFFF, TMPL_ADDR: 0x7FF}
+    for t in (0, 13, 31):
+        writable[TMPL_ENERGY + t] = 0x3FFFFFFF
+        writable[TMPL_SCALE + t] = 0x3FFFFF
+    for lane in range(4):
+        for offset, mask in writable.items():
+            for pattern in (0xFFFFFFFF, 0x3C5AA5C3 ^ (lane * 0x01010101), 0):
+                run.write(shank_reg(lane, offset), pattern)
+                run.read(shank_reg(lane, offset), pattern & mask)
+        run.write(shank_reg(lane, CTRL), 1)
+        run.write(shank_reg(lane, THRESHOLD), 0xFFFFFFFF)
+
+    # read-only registers ignore writes
+    run.write(ID, 0)
+    run.read(ID, 0xC1EA5047)
+    run.write(MERGE_BLOCK, 0xFFF)
+    run.read(MERGE_BLOCK, 0)
+    for lane in range(4):
+        run.write(shank_reg(lane, STATUS), 0xFFFFFFFF)
+        run.read(shank_reg(lane, STATUS), run.lanes << 8)
+
+    # reserved and undefined addresses
+    undefined = [0x006, 0x007, 0x00C, 0x00F, 0x040, 0x07F, 0x280, 0x2FF, 0x300, 0x3A7, 0x3FF]
+    for lane in range(4):
+        undefined += [shank_reg(lane, offset) for offset in (0x05, 0x07, 0x11, 0x3F)]
+    for addr in undefined:
+        run.write(addr, 0xFFFFFFFF)
+        run.read(addr, 0, text="undefined %03x reads zero" % addr)
+    run.read(SHANK_ENABLE, 0xF, text="undefined writes change nothing")
+    run.read(TIMEOUT, TIMEOUT_RESET)
+    for lane in range(4):
+        run.read(shank_reg(lane, THRESHOLD), 0xFFFFFFFF)
+        run.read(shank_reg(lane, CTRL), 1)
+
+    # template window: increments on writes and reads, read-back, wrap, one store per shank
+    for lane in range(4):
+        base = 2040 if lane == 0 else int(rng.integers(0, 2048 - 40))
+        words = [int(w) for w in rng.integers(0, 1 << 32, 16, dtype=np.uint64)]
+        run.write(shank_reg(lane, TMPL_ADDR), base)
+        for word in words:
+            run.write(shank_reg(lane, TMPL_DATA), word)
+        run.read(shank_reg(lane, TMPL_ADDR), (base + len(words)) % 2048, text="window increments on writes")
+        run.write(shank_reg(lane, TMPL_ADDR), base)
+        for word in words:
+            run.read(shank_reg(lane, TMPL_DATA), word, text="window read-back")
+        run.read(shank_reg(lane, TMPL_ADDR), (base + len(words)) % 2048, text="window increments on reads")
+    for lane in range(4):
+        run.write(shank_reg(lane, TMPL_ADDR), 100 + lane)
+        run.write(shank_reg(lane, TMPL_DATA), 0x11111111 * (lane + 1))
+    for lane in range(4):
+        run.write(shank_reg(lane, TMPL_ADDR), 100 + lane)
+        run.read(shank_reg(lane, TMPL_DATA), 0x11111111 * (lane + 1), text="template stores are separate")
+
+    # rst_core_n in every core cycle of a window write: it lands once or not at all, and the next one follows it
+    for cycle in range(88):
+        address = 0x600 + cycle
+        marker = 0x11000000 | cycle
+        old = 0x33000000 | cycle
+        new = 0xCC000000 | cycle
+        run.write(shank_reg(1, TMPL_ADDR), 0)
+        run.write(shank_reg(1, TMPL_DATA), marker)
+        run.write(shank_reg(1, TMPL_ADDR), address)
+        run.write(shank_reg(1, TMPL_DATA), old)
+        run.write(shank_reg(1, TMPL_ADDR), address)
+        run.reset(RESET_CORE, CORE_RESET_NS, delay=cycle, flags=RESET_ON_REQUEST | RESET_CORE_CYCLES,
+                  text="rst_core_n %d core cycles after the request" % cycle)
+        run.write(shank_reg(1, TMPL_DATA), new, text="window write cut by rst_core_n")
+        run.wait_ns(CORE_RESET_NS)
+        # a write forwarded after the reset lands at address 0 and leaves TMPL_ADDR at 1
+        run.read_range(shank_reg(1, TMPL_ADDR), 0, 1, text="TMPL_ADDR reset, or one write after the reset")
+        run.read_store(shank_reg(1, TMPL_ADDR), VAR_ADDRESS)
+        run.set_var(VAR_EXECUTED, 0)
+        run.set_var(VAR_AT_ZERO, 0)
+        run.write(shank_reg(1, TMPL_ADDR), 0)
+        run.read_count(shank_reg(1, TMPL_DATA), new, marker, VAR_AT_ZERO, also=VAR_EXECUTED)
+        run.check_var(VAR_AT_ZERO, VAR_ADDRESS, against_var=True, text="address 0 written only by a late write")
+        run.write(shank_reg(1, TMPL_ADDR), address)
+        run.read_count(shank_reg(1, TMPL_DATA), new, old, VAR_EXECUTED)
+        run.check_var(VAR_EXECUTED, 1, CMP_LE, text="the write executed once or not at all")
+        run.write(shank_reg(1, TMPL_DATA), 0x77000000 | cycle, text="the next write lands at the next address")
+        run.write(shank_reg(1, TMPL_ADDR), address + 1)
+        run.read(shank_reg(1, TMPL_DATA), 0x77000000 | cycle)
+
+    # reads cut by a core reset return the value or zero
+    for cycle in range(0, 88, 4):
+        run.reset(RESET_CORE, CORE_RESET_NS, delay=cycle, flags=RESET_ON_REQUEST | RESET_CORE_CYCLES)
+        run.read_oneof(ID, 0xC1EA5047, 0, text="read cut by rst_core_n")
+        run.wait_ns(CORE_RESET_NS)
+    run.read(TIMEOUT, TIMEOUT_RESET)
+
+    # sample counters from a stopped lane and slips, cleared by a write
+    epoch = run.new_smp_epoch(1)
+    stopped = (100, 137)
+    epoch.valid[0, stopped[0]:stopped[1]] = False
+    epoch.mark[2, 1 * FRAME_SLOTS + 9] = True
+    epoch.mark[2, 2 * FRAME_SLOTS] = False
+    epoch.position[:, 0] = 0
+    run.release(RESET_SMP)
+    run.wait_slot(200)
+    run.read(shank_reg(0, STATUS), 1, 0x3, text="ring writer running, no scan yet")
+    run.read(shank_reg(0, MISSING_SAMPLES), stopped[1] - stopped[0])
+    run.read(shank_reg(1, MISSING_SAMPLES), 0)
+    run.read(shank_reg(2, SLIPS), 2)
+    run.read(shank_reg(3, SLIPS), 0)
+    run.write(shank_reg(0, MISSING_SAMPLES), 0)
+    run.write(shank_reg(2, SLIPS), 0)
+    run.read(shank_reg(0, MISSING_SAMPLES), 0, text="counter cleared by a write")
+    run.read(shank_reg(2, SLIPS), 0)
+    run.finish()
+
+
+BUILDERS = {
+    "workload": build_workload,
+    "boundary": build_boundary,
+    "backpressure": build_backpressure,
+    "lanes": build_lanes,
+    "registers": build_registers,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lanes", type=int, default=16, choices=(8, 16))
+    parser.add_argument("--out", default=HERE)
+    parser.add_argument("runs", nargs="*", default=list(BUILDERS))
+    options = parser.parse_args()
+    for seed, name in enumerate(BUILDERS):
+        if name not in options.runs:
+            continue
+        run = Run(name, options.lanes, 1000 + seed)
+        BUILDERS[name](run)
+        run.save(options.out)
+        clipped = sum(epoch.clipped() for epoch in run.smp_epochs)
+        entries = sum(len(epoch.entries) for epoch in run.evt_epochs)
+        print("%-13s %5.2f ms, %4d commands, %4d expected events, %d clipped samples"
+              % (name, run.clock_ns / 1e6, len(run.commands), entries, clipped))
+
+
+if __name__ == "__main__":
+    main()
