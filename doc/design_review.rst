@@ -29,7 +29,7 @@ The status column gives the state at the commit that carries this file. The test
      - A round that starts just before the deadline either writes its subtract into the slot that the ring writer refills, or is cut halfway and leaves a remainder that is reported in the next block.
      - serious
      - The subtract is atomic. A round starts only while 12 slots (737 cycles) of block n+3 remain. The deadline cuts only a map read or a rescan. The event is queued when its subtract completes.
-     - scheduler assertion that no core write reaches the slot being filled; bench run ``deadline`` where it is built (tb/pending otherwise).
+     - scheduler assertion, active in every run, that no core write reaches the slot being filled; bench run ``boundary`` closes a block at its deadline inside a rescan. The deadline in every cycle of a round is in tb/pending.
    * - R4
      - A round limit of 10 x LANES / 16 promises seven rounds at 12 lanes, but 16 offsets need two passes, so only five fit and every block runs into its deadline.
      - serious
@@ -44,22 +44,22 @@ The status column gives the state at the commit that carries this file. The test
      - A reset of one domain alone leaves the sample FIFO pointers apart, so every later sample lands on the wrong channel. Partitions that leave reset one sample clock apart number different blocks.
      - serious
      - The FIFO is reset as one unit from either reset and carries the slot's frame count and channel. The core restarts at a block boundary and scans after three new blocks. Resets are synchronized once at the top and released to every partition on the same edge.
-     - bench runs ``reset_core``, ``reset_smp`` and ``reset_all``: events of every shank compared with the model restarted at the next block boundary.
+     - bench runs ``boundary`` (sample reset alone), ``lanes`` (core reset alone in mid-traffic, sample reset with a block open) and ``backpressure`` (all resets together): events of every shank compared with the model restarted at the next block boundary. A reset in every phase of a pointer transfer is in tb/pending.
    * - R7
      - A shank that never sends its done marker holds the merge for good, so the other shanks' events miss the latency limit or are lost.
      - serious
      - A block-close timeout after the other shanks' done markers skips the late shank for that block, drops and counts its late events and sets a sticky lane-lost bit. Shank enables change only at a block boundary, with a flush.
-     - bench run ``lane_loss``: shank 2 stops closing blocks; shanks 0, 1 and 3 stay within latency and ``LANE_LOST`` bit 2 is set; after re-enabling, time order holds.
+     - bench run ``lanes``: shank 2 stops closing blocks; shanks 0, 1 and 3 stay within latency and ``LANE_LOST`` bit 2 is set; sorting back on, time order holds.
    * - R8
      - With one block of queue in the partition and no stated queue at the top, an ``evt_ready`` stall of about 15,000 cycles stalls every scheduler and loses spikes.
      - serious
      - Two blocks of queue in each partition and 16 entries per shank at the top. Queue waits are counted. The tolerated stall (62,000 cycles) is stated.
-     - bench run ``stall``: ten spikes per block with ``evt_ready`` low for 15,000, 40,000 and 62,000 cycles loses nothing and keeps the latency; a two-period stall gives the counted loss and order recovers.
+     - bench runs ``boundary``, ``lanes`` and ``backpressure``: full blocks with ``evt_ready`` low for 15,000, 40,000 and 62,000 cycles lose nothing and keep the latency; a two-period stall also loses nothing with these queues. The loss path (about 3.6 periods) is in tb/pending.
    * - R9
      - Across a reset of one domain, ``reg_ack`` can rise with data from logic in reset, or a window write runs twice and shifts the rest of a template by one word.
      - minor
      - ``reg_ack`` is held low while the core is in reset, and the core side ignores the request while the register side is in reset. Minimum reset lengths are specified.
-     - bench run ``reset_reg``: a reset of each domain in every cycle from ``reg_req`` rising to ``reg_ack`` falling, with each transfer executed once or not at all.
+     - bench runs ``boundary`` (``rst_reg_n`` in each step of a window write) and ``lanes`` (``rst_core_n`` in each of 52 core cycles from ``reg_req`` rising to ``reg_ack`` falling): each transfer executes once or not at all.
    * - R10
      - An eleventh spike in a block, left by the round limit, is reported one block late at offset 0, and nothing counts it.
      - minor
@@ -89,7 +89,7 @@ The status column gives the state at the commit that carries this file. The test
      - A shank whose lane drops out for a stretch of frames loses its frame count against the others, so its block numbers lag and the merge drops its events until a sample reset.
      - serious
      - Frames are numbered by counting sample clocks from the common release of ``rst_smp_n``, four clocks a slot, whether or not a sample arrives. A missing sample is stored as zero and counted, and frame marks are only checked.
-     - bench run ``lane_loss`` (valid held low for three periods: timestamps stay right, ``MISSING`` set); a dropout of one whole frame is in tb/pending.
+     - bench run ``lanes``: a lane stopped for three periods and a whole-frame dropout on shank 0 keep their timestamps and set ``MISSING``.
    * - S2
      - Templates A and B share channels. A spike of A that starts at offset 16 of block n makes B win at offset 15, since B's own guard score is lower. B is reported and subtracted, and A's remainder is missed in block n+1. A model written from the same rule makes the same error.
      - serious
@@ -99,4 +99,4 @@ The status column gives the state at the commit that carries this file. The test
      - A core reset after the core has executed a template-window write, but before its acknowledge has crossed, makes the core execute the write again after the reset, at the reset template address.
      - serious
      - A core reset withdraws a forwarded request at the register side. After the reset the request is acknowledged without being executed again. Requests raised during the reset are forwarded afterwards.
-     - bench run ``reset_core`` (a core reset during a forwarded window write; the next write lands at the right address).
+     - bench run ``lanes``: a core reset in each cycle of a forwarded window write; ``TMPL_ADDR`` shows one execution or none.

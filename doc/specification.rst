@@ -211,7 +211,9 @@ The table gives the plan at 16 lanes. The measured figure is ``FIGURE block_cycl
      - about 55,800 (11% margin)
 
 At 8 lanes the scan takes two passes, so five rounds fill about 61,800 cycles (2% margin).
-Sixteen lanes are therefore built.
+Sixteen lanes give the larger margin, but the first synthesis decided the lane count.
+At 16 lanes the partition mapped to about 40,600 logic cells in this kit, at 8 lanes to 30,751, against the estimate of 18,000, so 8 lanes are built (``LANES`` = 8, ``ROUNDS`` = 5).
+The workload's worst block then takes 60,229 cycles, 96% of the period (runs/).
 The subtractor takes whole template words and writes four samples a residual word, which keeps a subtract near 170 cycles. A byte-wide subtract would need 256 cycles and break the 8-lane budget.
 
 Event latency

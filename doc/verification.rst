@@ -13,7 +13,8 @@ It counts ``WIDE_RESCANS``, missing samples and slips, packs event words and mer
 
 The model has no clock.
 A deadline is modelled as a cap on the subtractions of one block, so the generator can list every outcome that a deadline can give.
-Cases other than the deadline case therefore keep every block well inside its period: the workload's blocks take the planned budget of about 55,000 of the 62,933 cycles, and the other runs' blocks less than half of it.
+Cases other than the deadline case therefore keep every block inside its period.
+At 8 lanes the workload's blocks take about 60,200 of the 62,933 cycles, and the other runs' blocks about half of that.
 
 Cases
 -----
@@ -24,6 +25,9 @@ Cases
 - ``NAME.smp``: every slot of the four lanes, with the valid clock within the slot, the frame mark and a second, earlier valid where a case needs one;
 - ``NAME.evt``: the expected events in merge order.
 
+The cases are written for the built lane count, 8 (``ROUNDS`` = 5).
+``--lanes 16`` writes them for a 16-lane build, and every run reads ``STATUS`` to check that the build matches.
+
 The generator draws spikes from the loaded templates and redraws a block until the model sorts exactly the injected spikes (template and timestamp), so the workload's figure counts real spikes.
 Each expected event carries a mode:
 
@@ -31,7 +35,8 @@ Each expected event carries a mode:
 - prefix: the events of one shank and block must be the first rounds of the model's order (a block closed at its deadline);
 - any: it may come or not, in order (blocks cut by a reset, or scanned just before the run ends).
 
-The model is run again from the next block boundary after a core or sample reset, as the specification's restart rule requires.
+The model is run again from the next block boundary after a core reset, and from block 0 after a sample reset, as the specification's restart rule requires.
+The generator keeps its own schedule of the run and stops with an error when a timed step (a reset at a slot, the end of the configuration before the first scan) cannot be met. The testbench checks the same points and fails when the design is slower than the schedule.
 
 Testbench
 ---------
@@ -39,9 +44,10 @@ Testbench
 ``tb/clearwing_tb.sv`` instantiates the design as ``dut`` without parameter overrides and selects its run with ``+test=NAME``.
 The clocks start at different phases, ``clk_core`` at ``+period_ns`` (8.474 ns by default), ``clk_smp`` at 130.208 ns and ``clk_reg`` at 80 ns.
 
-- The lanes follow the sample-stream rules: slots of four ``clk_smp`` cycles counted from the release of ``rst_smp_n``, one valid per slot in any of its clocks, the frame mark on channel 0.
-- The register host is four-phase and sends the next request as soon as ``reg_ack`` is low.
+- The lanes follow the sample-stream rules. Cycle 0 of the slot count is the fourth ``clk_smp`` edge that sees ``rst_smp_n`` high, a slot is four cycles, and each slot carries one valid in any of its cycles with the frame mark on channel 0.
+- The register host is four-phase. It raises the next request on the ``clk_reg`` falling edge at which it sees ``reg_ack`` low, so back-to-back transfers run at the port's own rate of six ``clk_reg`` cycles.
 - The event monitor takes a word on each rising edge with ``evt_valid`` and ``evt_ready`` high and fails on a missing, extra, reordered or wrong event. It also fails when ``evt_valid`` is high in a core reset, and when an event leaves later than 2,666,667 ns after the ``clk_smp`` edge that delivered channel 0 of its first frame.
+- ``evt_ready`` is high, random (one ``$urandom`` for four cycles), or low for a set number of cycles after the first event of a given block.
 - A watchdog ends every run at 1.25 times its planned length.
 
 The workload prints ``FIGURE block_cycles`` (the largest ``MAX_BLOCK_CYCLES`` of the four shanks), ``FIGURE spikes_per_block`` (the fewest events that match an injected spike in one sorted block), ``FIGURE lanes`` (``STATUS`` bits 12:8) and ``FIGURE event_latency_ns``.
@@ -49,39 +55,54 @@ The workload prints ``FIGURE block_cycles`` (the largest ``MAX_BLOCK_CYCLES`` of
 Test plan
 ---------
 
+Every sorting run needs three blocks of ring fill before its first scan, so we keep the number of runs small and put the register tests into the idle parts of the sorting runs: the register map into the backpressure run's fill, and the core-reset trials into the lanes run's first block, which its own core reset throws away.
+
 .. list-table::
    :header-rows: 1
+   :widths: 12 52 14 10 12
 
    * - run
      - what it covers
      - review cases
      - simulated
+     - status
    * - ``workload``
-     - ten spikes per block on every shank, rescan sets of exactly 16 templates, blocks 0 and 1 sorted and checked against the injected spikes, figures, status counters
-     - R4, R13
-     - 2.7 ms
+     - five spikes per block (``ROUNDS`` at 8 lanes) on every shank at the full sample rate, rescan sets of exactly 16 templates, blocks 0 and 1 checked against the injected spikes, figures, status counters
+     - R4, R5, R13
+     - 2.67 ms
+     - pass
    * - ``boundary``
-     - lone spikes at offsets 0 to 3 and 12 to 15, two spikes with an inverted one, 11 and 12 spikes in a block, a block closed at its deadline inside 32-template rescans, rescan sets over 16, slips, every valid clock and a doubled valid, ``rst_smp_n`` alone during the template load, ``rst_reg_n`` in each step of a window write while events leave, ``rst_reg_n`` alone with an access in its first cycle, a 40,000-cycle stall, ``rst_core_n`` alone after the events
+     - lone spikes at offsets 0 to 3 and 12 to 15, two spikes with an inverted one, 11 and 12 spikes in a block (``LIMIT_EXITS``), a block closed at its deadline inside 32-template rescans, rescan sets over 16, slips and their clearing write, every valid clock and a doubled valid, ``rst_smp_n`` alone during the template load, a 62,000-cycle stall after the deadline-closed block with the latency checked, ``rst_reg_n`` in each step of a window write while events leave, ``rst_reg_n`` alone with an access in its first cycle, ``rst_core_n`` alone after the events with a request raised in it
      - R1, R2, R3, R6, R8, R9, R10
-     - 2.8 ms
+     - 2.73 ms
+     - pass
    * - ``backpressure``
-     - ``evt_ready`` low for 62,000 cycles and for two block periods, every reset together during sample traffic, templates kept through it
-     - R6, R8
-     - 3.7 ms
+     - every reset together during sample traffic, templates kept through it, an access in the first cycle after the release, reset values and read and write of every register, read-only and reserved addresses, the template window with its wrap, ``evt_ready`` low for two block periods with nothing lost
+     - R6, R8, R9
+     - 3.14 ms
+     - pass
    * - ``lanes``
-     - sorting of shank 2 off with ``SHANK_ENABLE`` set, ``LANE_LOST`` and latency of the other shanks, shank 2's lane stopped for three block periods, a whole-frame dropout on shank 0, sorting back on, ``rst_core_n`` alone with a request raised in it, a 15,000-cycle stall
-     - R6, R7, R8
-     - 2.9 ms
-   * - ``registers``
-     - reset values, read and write of every register, read-only and reserved addresses, the template window, ``rst_core_n`` in each core cycle of a window write and of a read, sample counters and their clearing writes
-     - R9
-     - 1.2 ms
+     - ``rst_core_n`` in each of 52 core cycles from ``reg_req`` rising to ``reg_ack`` falling of a window write and of a read, during sample traffic; ``rst_core_n`` alone with a request raised in it, templates kept and sorting restarted at the next block; shank 2 absent (sorting off), the merge timer, ``LANE_LOST`` and the latency of the other shanks; shank 2's lane stopped for three block periods and a whole-frame dropout on shank 0 with timestamps kept and ``MISSING`` set; sorting back on; ``SHANK_ENABLE`` cleared for shank 1 with its queue flushed and not counted; 40,000 and 15,000-cycle stalls; ``rst_smp_n`` alone while the merge has a block open
+     - R6, R7, R8, R9, S1, S3
+     - 3.06 ms
+     - pass
+   * - (flow)
+     - insertion, skew and clock slew to every sink, routing overflow of the pin channels
+     - R5, R11, R12, R14
+     - 
+     - own scripts, not the testbench
+   * - (none)
+     - cross-template guard at the block boundary
+     - S2
+     - 
+     - open in the specification, listed as pending
 
-The five runs simulate about 13.3 ms together.
+The four runs simulate about 11.6 ms together and take 24 to 28 s in the sign-off build of the testbench, about 0.4 to 0.5 ms of simulated time for each second.
+The simulation time goes into the design itself: Verilator evaluates about 380 triggers of the design's asynchronously reset and gated flip-flops at every time step, and the testbench's own processes (mostly the three clock generators) take about 5% of the profile.
 Cases that are not built, and why, are listed in the testbench's pending list.
 
 Running
 -------
 
-``tb/run_bench.sh`` builds the testbench with Verilator (``--binary --timing``) over the RTL, the kit's SRAM models and its standard-cell models, into ``build/bench``, and runs the named runs or all of them.
+``tb/run_bench.sh`` builds the testbench with Verilator over the RTL and the kit's SRAM and standard-cell models, into ``build/bench``, with the options of the sign-off build (``--timing``, ``-DFUNCTIONAL``, ``--x-initial unique``, ``-O1``), and runs the named runs or all of them with their wall time.
 ``+trace`` prints every register access and event.

@@ -183,22 +183,22 @@ module clearwing_tb;
       smp_epoch++;
       if (smp_epoch >= EPOCHS || smp_count[smp_epoch] == 0)
         fail($sformatf("no sample epoch %0d in the case", smp_epoch));
-      smp_cycle = -1;
-      drive_samples(0);
+      // The sorter leaves sample reset on the third clk_smp edge, so slot 0 starts on the fourth.
+      smp_cycle = -4;
       while (rst_smp_n) begin
         @(posedge clk_smp or negedge rst_smp_n);
         if (!rst_smp_n)
           break;
         smp_cycle++;
-        if (smp_cycle == 0) begin
+        if (smp_cycle == -3 && $realtime - smp_release_time < 1.0)
+          fail("rst_smp_n released on a clk_smp edge");
+        if (smp_cycle == 0)
           smp_start[smp_epoch] = $realtime;
-          if ($realtime - smp_release_time < 1.0)
-            fail("rst_smp_n released on a clk_smp edge");
-        end
         @(negedge clk_smp or negedge rst_smp_n);
         if (!rst_smp_n)
           break;
-        drive_samples(smp_cycle + 1);
+        if (smp_cycle >= -1)
+          drive_samples(smp_cycle + 1);
       end
       smp_valid = 4'd0;
       smp_frame = 4'd0;
@@ -207,14 +207,17 @@ module clearwing_tb;
   end
 
   // REGISTER PORT HOST
-  event request_raised;
+  int requests_raised = 0;
+  realtime host_free_time = -1.0;
 
   task automatic reg_access(input bit write, input logic [9:0] addr, input logic [31:0] data,
                             output logic [31:0] rdata, output bit aborted);
     int guard;
     aborted = 1'b0;
     rdata = 32'd0;
-    @(negedge clk_reg);
+    // A request directly after the last one starts on the negedge that saw reg_ack fall.
+    if ($realtime != host_free_time)
+      @(negedge clk_reg);
     guard = 0;
     while (!rst_reg_n || reg_ack) begin
       @(negedge clk_reg);
@@ -225,7 +228,7 @@ module clearwing_tb;
     reg_addr = addr;
     reg_wdata = data;
     reg_req = 1'b1;
-    -> request_raised;
+    requests_raised++;
     guard = 0;
     forever begin
       @(negedge clk_reg or negedge rst_reg_n);
@@ -255,6 +258,7 @@ module clearwing_tb;
       if (++guard > ACK_TIMEOUT)
         fail($sformatf("reg_ack does not fall after %s of %03x", write ? "write" : "read", addr));
     end
+    host_free_time = $realtime;
   endtask
 
   task automatic reg_read(input logic [9:0] addr, output logic [31:0] rdata);
@@ -271,7 +275,10 @@ module clearwing_tb;
   int stall_block;
   int stall_cycles;
   int stall_left = 0;
+  logic [31:0] ready_draws = 32'd0;
+  int draws_left = 0;
 
+  // One $urandom gives the draws of four cycles.
   always @(posedge clk_core) begin
     if (stall_left > 0) begin
       stall_left <= stall_left - 1;
@@ -281,7 +288,13 @@ module clearwing_tb;
       stall_left <= stall_cycles - 1;
       evt_ready <= 1'b0;
     end else if (ready_mode == 1) begin
-      evt_ready <= $urandom_range(255) < ready_probability;
+      if (draws_left == 0) begin
+        ready_draws = $urandom;
+        draws_left = 4;
+      end
+      evt_ready <= int'(ready_draws[7:0]) < ready_probability;
+      ready_draws = ready_draws >> 8;
+      draws_left--;
     end else begin
       evt_ready <= 1'b1;
     end
@@ -428,9 +441,9 @@ module clearwing_tb;
 
   // RESETS
   task automatic apply_reset(input logic [7:0] mask, input logic [15:0] flags, input int delay,
-                             input longint length_ps, input int new_epoch);
+                             input longint length_ps, input int new_epoch, input int requests_before);
     if (flags[1])
-      @(request_raised);
+      wait (requests_raised > requests_before);
     if (flags[2]) begin
       repeat (delay) @(posedge clk_core);
       #1.0;
@@ -541,7 +554,7 @@ module clearwing_tb;
           close_epoch();
           if (observe)
             fail("events observed, not checked");
-          $display("clearwing_tb: %0d events checked", received_total);
+          $display("clearwing_tb: %0d events checked, end at %0.1f us", received_total, $realtime / 1000.0);
           if (!finished)
             $display("BENCH PASS");
           finished = 1'b1;
@@ -606,11 +619,12 @@ module clearwing_tb;
         end
         OP_READ_COUNT: begin
           reg_read(arg_a[9:0], value);
-          check_read(value, value == arg_b || value == arg_c, $sformatf("%08x or %08x", arg_b, arg_c));
+          if (!aux[8])
+            check_read(value, value == arg_b || value == arg_c, $sformatf("%08x or %08x", arg_b, arg_c));
           if (value == arg_b) begin
             vars[int'(sub)]++;
-            if (aux != 0)
-              vars[int'(aux) - 1]++;
+            if (aux[7:0] != 0)
+              vars[int'(aux[7:0]) - 1]++;
           end
         end
         OP_SET_VAR: begin
@@ -637,15 +651,16 @@ module clearwing_tb;
         end
         OP_RESET: begin
           if (aux[0])
-            apply_reset(sub, aux, int'(arg_a), longint'(arg_b), int'(signed'(arg_c)));
+            apply_reset(sub, aux, int'(arg_a), longint'(arg_b), int'(signed'(arg_c)), requests_raised);
           else begin
             automatic logic [7:0] mask = sub;
             automatic logic [15:0] flags = aux;
             automatic int delay = int'(arg_a);
             automatic longint length = longint'(arg_b);
             automatic int epoch = int'(signed'(arg_c));
+            automatic int requests_before = requests_raised;
             fork
-              apply_reset(mask, flags, delay, length, epoch);
+              apply_reset(mask, flags, delay, length, epoch, requests_before);
             join_none
           end
         end

@@ -31,6 +31,7 @@ module clearwing_sorter (
   wire         core_up_reg;
   wire         link_reg_rst_n;
   wire         link_core_rst_n;
+  wire         merge_rst_n;
 
   wire         port_request;
   wire         port_acknowledge;
@@ -80,7 +81,8 @@ module clearwing_sorter (
     .reg_rst_n        (reg_rst_n),
     .core_up_reg      (core_up_reg),
     .link_reg_rst_n   (link_reg_rst_n),
-    .link_core_rst_n  (link_core_rst_n)
+    .link_core_rst_n  (link_core_rst_n),
+    .merge_rst_n      (merge_rst_n)
   );
 
   // REGISTER PORT
@@ -143,7 +145,7 @@ module clearwing_sorter (
   // EVENT MERGE
   event_merge u_event_merge (
     .clk_core          (clk_core),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (merge_rst_n),
     .shank_valid       (shank_valid),
     .shank_data        (shank_data),
     .shank_ready       (shank_ready),

@@ -13,13 +13,15 @@ module reset_control (
   output wire       reg_rst_n,         // register side of the port
   output wire       core_up_reg,       // core out of reset, on clk_reg
   output wire       link_reg_rst_n,    // register side or core in reset, on clk_reg
-  output wire       link_core_rst_n    // core or register side in reset, on clk_core
+  output wire       link_core_rst_n,   // core or register side in reset, on clk_core
+  output wire       merge_rst_n        // core or sample reset, on clk_core
 );
 
   wire core_sync_n;
   wire smp_sync_n;
   wire core_in_reg_n;
   wire reg_in_core_n;
+  wire smp_in_core_n;
 
   // SYNCHRONIZERS
   cw_reset_sync u_core_sync (
@@ -57,6 +59,14 @@ module reset_control (
     .rst_n_in  (rst_reg_n),
     .scan_mode (scan_mode),
     .rst_n_out (reg_in_core_n)
+  );
+
+  // A sample reset restarts the block numbers, so the merge restarts with them.
+  cw_reset_sync u_smp_in_core (
+    .clk       (clk_core),
+    .rst_n_in  (rst_smp_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (smp_in_core_n)
   );
 
   // RELEASE STAGE
@@ -108,5 +118,6 @@ module reset_control (
   assign core_up_reg = core_in_reg_n;
   assign link_reg_rst_n = reg_rst_n & core_in_reg_n;
   assign link_core_rst_n = core_rst_n & reg_in_core_n;
+  assign merge_rst_n = core_rst_n & smp_in_core_n;
 
 endmodule

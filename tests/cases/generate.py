@@ -14,16 +14,17 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 # TIMING
 SMP_NS = 130.208
 SLOT_NS = 4 * SMP_NS
+RELEASE_EDGES = 4            # cycle 0 of the slot count is the fourth clk_smp edge after the release
 FRAME_SLOTS = model.SLOTS_PER_FRAME
 BLOCK_FRAMES = model.FRAMES_PER_BLOCK
 BLOCK_SLOTS = model.SLOTS_PER_BLOCK
 BLOCK_NS = BLOCK_SLOTS * SLOT_NS
 BLOCK_CYCLES = 62933
-TRANSFER_NS = 500.0          # four-phase transfer through both synchronizers, estimated for the schedule
+TRANSFER_NS = 480.0          # four-phase transfer, six clk_reg cycles through both synchronizers
 CORE_RESET_NS = 521
 SMP_RESET_NS = 521
 REG_RESET_NS = 320
-TIMEOUT_RESET = 58000        # the merge's default; the register table gives 16384, which the merge's spread rules out
+TIMEOUT_RESET = 58000
 
 # REGISTERS
 ID = 0x000
@@ -315,7 +316,9 @@ class Run:
         self.clock_ns += TRANSFER_NS
 
     def read_count(self, addr, counted, other, var, also=None, text=None):
-        self.command(OP_READ_COUNT, sub=var, aux=0 if also is None else also + 1, a=addr, b=counted, c=other,
+        """Count a read that gives counted; other=None takes any other value."""
+        aux = (0 if also is None else also + 1) | (0x100 if other is None else 0)
+        self.command(OP_READ_COUNT, sub=var, aux=aux, a=addr, b=counted, c=other or 0,
                      text=text or "read %03x, count %08x" % (addr, counted))
         self.clock_ns += TRANSFER_NS
 
@@ -349,17 +352,20 @@ class Run:
                      c=0xFFFFFFFF if new_epoch is None else new_epoch, text=text or "reset %d" % mask)
         start = self.clock_ns
         if slot is not None:
-            start = max(start, self.epoch_start_ns + slot * SLOT_NS + offset_ns)
+            start = self.epoch_start_ns + slot * SLOT_NS + offset_ns
+            if self.clock_ns > start:
+                raise SystemExit("%s: schedule late for a reset at slot %d by %.0f ns"
+                                 % (self.name, slot, self.clock_ns - start))
         if flags & RESET_BLOCKING:
             self.clock_ns = start + length_ns
         if mask & RESET_SMP:
-            self.epoch_start_ns = start + length_ns + SMP_NS
+            self.epoch_start_ns = start + length_ns + RELEASE_EDGES * SMP_NS
 
     def release(self, mask):
         self.command(OP_RELEASE, sub=mask, text="release %d" % mask)
         if mask & RESET_SMP:
             self.clock_ns += SMP_NS
-            self.epoch_start_ns = self.clock_ns
+            self.epoch_start_ns = self.clock_ns + (RELEASE_EDGES - 1) * SMP_NS
 
     def ready(self, mode, parameter=0, block=0, text=None):
         self.command(OP_READY, sub=mode, a=parameter, b=block, text=text or "evt_ready mode %d %d" % (mode, parameter))
@@ -380,7 +386,7 @@ class Run:
             self.read(shank_reg(shank, STATUS), self.lanes << 8, 0x1F00,
                       text="LANES of shank %d as the cases assume" % shank)
 
-    def configure(self, setups, weights=True, timeout=58000, shanks=range(4)):
+    def configure(self, setups, weights=True, timeout=58000, shanks=range(4), scales=True):
         for shank in shanks:
             templates = setups[shank].templates
             if weights:
@@ -391,6 +397,8 @@ class Run:
                     for unit in templates[t].units():
                         self.write(shank_reg(shank, TMPL_DATA), unit, text="")
                     previous = t
+            if not scales:
+                continue
             for t in range(model.TEMPLATES):
                 if templates[t].energy_word():
                     self.write(shank_reg(shank, TMPL_ENERGY + t), templates[t].energy_word(),
@@ -526,6 +534,13 @@ class Run:
             out.writelines("%016x\n" % word for word in evt_words)
 
 
+def planned_cycles(run, spikes, rescan_templates):
+    """Core cycles from scan start to done marker, from the budget: passes of 256 cycles, map reads, subtracts."""
+    passes = -(-model.OFFSETS // run.lanes)
+    rounds = min(spikes, run.rounds)
+    return 256 * passes * (model.TEMPLATES + rounds * rescan_templates) + (rounds + 1) * 256 + rounds * 300
+
+
 def stall_on_release(run, block, cycles):
     """evt_ready drops for a number of cycles once the first event of a block has left."""
     run.wait_slot(int((block + 3.05) * BLOCK_SLOTS), text="arm a stall for block %d" % block)
@@ -622,7 +637,7 @@ def build_boundary(run):
     before = run.new_smp_epoch(1)
     run.startup()
     # rst_smp_n alone at its minimum length while the templates load, 30 ns after a sample edge
-    reset_slot = 470
+    reset_slot = 60
     run.reset(RESET_SMP, SMP_RESET_NS, flags=0, slot=reset_slot, offset_ns=3 * SMP_NS + 30.0, new_epoch=1,
               text="rst_smp_n alone")
     epoch = run.new_smp_epoch(6)
@@ -642,13 +657,15 @@ def build_boundary(run):
     # R10: twelve spikes in block 0 and eleven in block 1
     crowd(epoch, setups[2], 2, 0, 12)
     crowd(epoch, setups[2], 2, 1, 11)
-    # R3: ten spikes on 32 templates that share channels, so that block 0 ends at its deadline
+    # R3: a full block of spikes on 32 templates that share channels, so that block 0 ends at its deadline;
+    # block 1 carries as many as fit in its period
+    late_count = max(n for n in range(1, 4) if planned_cycles(run, n, 32) < BLOCK_CYCLES - 1024 - 737 - 4000)
     for _ in range(40):
         epoch.clear_lane(3)
         for i in range(run.rounds):
             t = early[i % 2]
             epoch.inject(3, t, setups[3].templates[t], int(rng.integers(0, 16)), rng.uniform(0.8, 1.5))
-        for i, offset in enumerate(rng.choice(range(4, 16), 3, replace=False)):
+        for i, offset in enumerate(rng.choice(range(4, 16), late_count, replace=False)):
             t = late[i % 2]
             epoch.inject(3, t, setups[3].templates[t], BLOCK_FRAMES + int(offset), rng.uniform(0.8, 1.5))
         outcomes = set()
@@ -681,7 +698,7 @@ def build_boundary(run):
     assert limit == {0: 0, 1: 0, 2: 2, 3: 0}, limit
     assert all(r.wide_rescans == 0 for lane in range(3) for r in results[lane])
     wide_block_1 = [r for r in results[3] if r.block == 1][0].wide_rescans
-    assert wide_block_1 == 3
+    assert wide_block_1 == late_count
 
     run.configure(setups)
     run.wait_slot(3 * BLOCK_SLOTS - 64, text="configuration done before the first scan")
@@ -689,7 +706,7 @@ def build_boundary(run):
     index = run.expect(1, results, mode=lambda shank, block: (PREFIX if shank == 3 else EXACT) if block == 0
                        else EXACT if block == 1 else ANY)
     run.ready(READY_RANDOM, 160, text="evt_ready high three cycles in five")
-    stall_on_release(run, 0, 40000)
+    stall_on_release(run, 0, 62000)
     # rst_reg_n in each step of a window write to a blank template of shank 0, while the blocks are sorted
     spare = [t for t in range(model.TEMPLATES) if t not in setups[0].loaded()][0]
     run.wait_slot(3 * BLOCK_SLOTS + 100)
@@ -703,6 +720,8 @@ def build_boundary(run):
         run.check_counters(lane, {LIMIT_EXITS: limit[lane], SLIPS: int(slips[:4].sum()), MISSING_SAMPLES: 0,
                                   QUEUE_WAITS: 0, DEADLINE_EXITS: int(lane == 3), BLOCKS: (2, 3)})
         run.read_var(shank_reg(lane, EVENTS), VAR_RECEIVED + lane)
+    run.write(shank_reg(1, SLIPS), 0)
+    run.read(shank_reg(1, SLIPS), 0, text="counter cleared by a write")
     run.read_var(shank_reg(3, DEADLINE_EXITS), VAR_INCOMPLETE + 3, text="block 0 of shank 3 lost its late rounds")
     run.read_var(shank_reg(3, WIDE_RESCANS), VAR_RECEIVED + 3, CMP_LE, text="one wide rescan for each event at most")
     run.read_var(shank_reg(3, WIDE_RESCANS), VAR_RECEIVED + 3, CMP_GE, -1)
@@ -726,7 +745,7 @@ def build_backpressure(run):
     setups = run.make_setups(lambda rng: spread_layout(rng, [0, 8, 16, 32, 40, 56]))
     before = run.new_smp_epoch(1)
     run.startup()
-    run.configure(setups, weights=True, timeout=None, shanks=[0])
+    run.configure(setups, timeout=None, shanks=[0], scales=False)
     # every reset together at the minimum length, as a word crosses; shank 0 keeps its templates
     epoch = run.new_smp_epoch(8)
     epoch.position[:, 0] = 0
@@ -735,18 +754,17 @@ def build_backpressure(run):
     results, _ = run.sort(epoch, setups, 0, 3)
     run.expect(0, {lane: [] for lane in range(4)})
     index = run.expect(1, results, mode=lambda shank, block: EXACT if block < 3 else ANY,
-                       latency=lambda shank, block: block == 0)
-    run.reset(RESET_CORE | RESET_SMP | RESET_REG, CORE_RESET_NS, slot=500, offset_ns=2 * SMP_NS + 12.0,
+                       latency=lambda shank, block: block > 0)
+    run.reset(RESET_CORE | RESET_SMP | RESET_REG, CORE_RESET_NS, slot=400, offset_ns=2 * SMP_NS + 12.0,
               new_epoch=index, text="every reset together")
     run.read(TIMEOUT, TIMEOUT_RESET, text="access in the first cycle after the release")
-    run.read(shank_reg(0, THRESHOLD), 0xFFFFFFFF)
+    register_map_checks(run, {0: setups[0].loaded()})
     run.configure(setups, shanks=[1, 2, 3])
     run.configure(setups, weights=False, shanks=[0])
     run.wait_slot(3 * BLOCK_SLOTS - 64, text="configuration done before the first scan")
-    stall_on_release(run, 0, 62000)
-    stall_on_release(run, 1, 2 * BLOCK_CYCLES)
-    run.await_epoch(index, 5 * BLOCK_NS)
-    run.clock_ns = run.epoch_start_ns + 6.4 * BLOCK_NS
+    stall_on_release(run, 0, 2 * BLOCK_CYCLES)
+    run.await_epoch(index, 4 * BLOCK_NS)
+    run.clock_ns = run.epoch_start_ns + 5.6 * BLOCK_NS
     for lane in range(4):
         run.read_var(shank_reg(lane, EVENTS), VAR_RECEIVED + lane)
         run.check_counters(lane, {DEADLINE_EXITS: 0, QUEUE_WAITS: 0, LIMIT_EXITS: 0, MISSING_SAMPLES: 0})
@@ -769,29 +787,42 @@ def build_lanes(run):
     dropout = (BLOCK_SLOTS + 14 * FRAME_SLOTS, BLOCK_SLOTS + 15 * FRAME_SLOTS)
     epoch.valid[0, dropout[0]:dropout[1]] = False
     for lane in (0, 1, 3):
-        run.fill(epoch, setups, lane, [1, 2], 6, offsets=range(12), start_block=restart)
+        run.fill(epoch, setups, lane, [1, 2], run.rounds, offsets=range(12), start_block=restart)
     results, counts = run.sort(epoch, setups, restart, 3, skip={2: (1,)})
     assert all(not r.events for r in results[2])
+    # shank 1 is disabled when the merge moves to block 2, so its later events are flushed
+    sent = dict(results)
+    sent[1] = [r for r in results[1] if r.block < 2]
 
     run.startup()
-    run.configure(setups, timeout=None, shanks=[0])
+    core_reset_trials(run, 1, 52)
+    run.configure(setups, timeout=None, shanks=[0], scales=False)
     # rst_core_n alone at its minimum length two core cycles after a sample edge, with a request raised in it
-    run.reset(RESET_CORE, CORE_RESET_NS, flags=0, slot=430, offset_ns=SMP_NS + 17.0, new_epoch=1,
+    reset_slot = BLOCK_SLOTS - 24
+    run.wait_slot(reset_slot - 8, text="core reset trials done within block 0")
+    run.reset(RESET_CORE, CORE_RESET_NS, flags=0, slot=reset_slot, offset_ns=SMP_NS + 17.0, new_epoch=1,
               text="rst_core_n alone")
     run.expect(0, {lane: [] for lane in range(4)})
-    index = run.expect(0, results, mode=lambda shank, block: EXACT if block < 3 else ANY)
-    run.wait_slot(430, CORE_RESET_NS - 40.0)
+    index = run.expect(0, sent, mode=lambda shank, block: EXACT if block < 3 else ANY)
+    run.wait_slot(reset_slot, CORE_RESET_NS - 40.0)
     run.write(shank_reg(2, CTRL), 0, text="request raised in the core reset: sorting of shank 2 off")
     run.read(shank_reg(2, CTRL), 0)
     run.read(shank_reg(0, THRESHOLD), 0xFFFFFFFF, text="configuration reset")
     run.configure(setups, shanks=[1, 2, 3], timeout=None)
     run.configure(setups, weights=False, timeout=timeout, shanks=[0])
     run.wait_slot((restart + 3) * BLOCK_SLOTS - 64, text="configuration done before the first scan")
-    run.wait_slot(int(4.66 * BLOCK_SLOTS), text="block 1 closed without shank 2")
+    run.read(shank_reg(0, STATUS), 1, 0x3, text="ring writer running, no scan yet")
+    stall_on_release(run, 1, 40000)
+    waiting = planned_cycles(run, run.rounds, 4) / BLOCK_CYCLES
+    run.wait_slot(int((restart + 3 + waiting + 0.4 * timeout / BLOCK_CYCLES) * BLOCK_SLOTS))
+    run.read(LANE_LOST, 0, text="the merge waits for shank 2 until the timeout")
+    closed = waiting + timeout / BLOCK_CYCLES + 0.03
+    run.wait_slot(int((restart + 3 + closed) * BLOCK_SLOTS), text="block 1 closed without shank 2")
     run.read(LANE_LOST, 0b0100, text="shank 2 skipped for block 1")
     run.write(shank_reg(2, CTRL), 1, text="sorting of shank 2 on before the scan of block 2")
     run.write(LANE_LOST, 0b0100, text="clear lane lost")
     run.read(LANE_LOST, 0)
+    run.write(SHANK_ENABLE, 0b1101, text="shank 1 off from the next block the merge opens")
     stall_on_release(run, 2, 15000)
     run.await_epoch(index, 3 * BLOCK_NS)
     run.clock_ns = run.epoch_start_ns + 5.5 * BLOCK_NS
@@ -801,17 +832,34 @@ def build_lanes(run):
     run.read(MISSING, 0)
     run.check_counters(0, {MISSING_SAMPLES: dropout[1] - dropout[0]})
     run.check_counters(2, {MISSING_SAMPLES: stop[1] - stop[0]})
+    run.write(shank_reg(0, MISSING_SAMPLES), 0)
+    run.read(shank_reg(0, MISSING_SAMPLES), 0, text="counter cleared by a write")
     for lane in (1, 3):
         run.check_counters(lane, {MISSING_SAMPLES: 0})
     for lane in range(4):
-        run.read(DROPPED + lane, 0)
-    run.read(SHANK_ENABLE, 0xF)
+        run.read(DROPPED + lane, 0, text="flushed events of shank 1 not counted")
+    run.read(SHANK_ENABLE, 0b1101)
+
+    # rst_smp_n alone closes the open block
+    run.read(shank_reg(0, STATUS), run.lanes << 8 | 0x3, text="ring writer running, scanning started")
+    run.read(MERGE_BLOCK, 0x1003, text="block 3 open")
+    run.new_smp_epoch(1)
+    run.expect(1, {lane: [] for lane in range(4)})
+    run.reset(RESET_SMP, SMP_RESET_NS, new_epoch=2, text="rst_smp_n alone while the merge is open")
+    run.wait_ns(2000)
+    run.read(MERGE_BLOCK, 0, 0x1000, text="no block open after the sample reset")
+    run.read(SHANK_ENABLE, 0b1101)
+    run.wait_ns(5000)
     run.finish()
 
 
-def build_registers(run):
+def register_map_checks(run, kept):
+    """Reset values, read and write, read-only and undefined addresses and the template window.
+
+    Samples flow meanwhile, so STATUS bit 0 is not checked. Templates in kept[shank] must stay intact,
+    and every register is left at its reset value.
+    """
     rng = run.rng
-    run.startup(release_smp=False)
 
     # reset values
     top = {ID: 0xC1EA5047, SHANK_ENABLE: 0xF, LANE_LOST: 0, MISSING: 0, TIMEOUT: TIMEOUT_RESET, MERGE_BLOCK: 0}
@@ -819,13 +867,14 @@ def build_registers(run):
         run.read(addr, value, text="reset value of %03x" % addr)
     for lane in range(4):
         run.read(DROPPED + lane, 0)
-    shank_resets = {CTRL: 1, THRESHOLD: 0xFFFFFFFF, TMPL_ADDR: 0, STATUS: run.lanes << 8}
+    shank_resets = {CTRL: 1, THRESHOLD: 0xFFFFFFFF, TMPL_ADDR: 0}
     for offset in SHANK_COUNTERS:
         shank_resets[offset] = 0
     for t in range(model.TEMPLATES):
         shank_resets[TMPL_ENERGY + t] = 0
         shank_resets[TMPL_SCALE + t] = 0
     for lane in range(4):
+        run.read(shank_reg(lane, STATUS), run.lanes << 8, 0xFFFFFFFE, text="reset value of shank %d STATUS" % lane)
         for offset, value in shank_resets.items():
             run.read(shank_reg(lane, offset), value, text="reset value of shank %d %02x" % (lane, offset))
 
@@ -855,7 +904,7 @@ def build_registers(run):
     run.read(MERGE_BLOCK, 0)
     for lane in range(4):
         run.write(shank_reg(lane, STATUS), 0xFFFFFFFF)
-        run.read(shank_reg(lane, STATUS), run.lanes << 8)
+        run.read(shank_reg(lane, STATUS), run.lanes << 8, 0xFFFFFFFE)
 
     # reserved and undefined addresses
     undefined = [0x006, 0x007, 0x00C, 0x00F, 0x040, 0x07F, 0x280, 0x2FF, 0x300, 0x3A7, 0x3FF]
@@ -871,8 +920,10 @@ def build_registers(run):
         run.read(shank_reg(lane, CTRL), 1)
 
     # template window: increments on writes and reads, read-back, wrap, one store per shank
+    spare = {lane: [t for t in range(model.TEMPLATES) if t not in kept.get(lane, ())] for lane in range(4)}
+    wrap_lane = [lane for lane in range(4) if 0 in spare[lane] and 31 in spare[lane]][0]
     for lane in range(4):
-        base = 2040 if lane == 0 else int(rng.integers(0, 2048 - 40))
+        base = 2040 if lane == wrap_lane else 64 * spare[lane][1] + int(rng.integers(0, 48))
         words = [int(w) for w in rng.integers(0, 1 << 32, 16, dtype=np.uint64)]
         run.write(shank_reg(lane, TMPL_ADDR), base)
         for word in words:
@@ -882,69 +933,57 @@ def build_registers(run):
         for word in words:
             run.read(shank_reg(lane, TMPL_DATA), word, text="window read-back")
         run.read(shank_reg(lane, TMPL_ADDR), (base + len(words)) % 2048, text="window increments on reads")
+    common = [t for t in spare[0] if all(t in spare[lane] for lane in range(4))][0]
     for lane in range(4):
-        run.write(shank_reg(lane, TMPL_ADDR), 100 + lane)
+        run.write(shank_reg(lane, TMPL_ADDR), 64 * common + 20 + lane)
         run.write(shank_reg(lane, TMPL_DATA), 0x11111111 * (lane + 1))
     for lane in range(4):
-        run.write(shank_reg(lane, TMPL_ADDR), 100 + lane)
+        run.write(shank_reg(lane, TMPL_ADDR), 64 * common + 20 + lane)
         run.read(shank_reg(lane, TMPL_DATA), 0x11111111 * (lane + 1), text="template stores are separate")
+    for lane in range(4):
+        run.write(shank_reg(lane, TMPL_ADDR), 0)
 
-    # rst_core_n in every core cycle of a window write: it lands once or not at all, and the next one follows it
-    for cycle in range(88):
-        address = 0x600 + cycle
-        marker = 0x11000000 | cycle
-        old = 0x33000000 | cycle
+
+def core_reset_trials(run, shank, cycles):
+    """rst_core_n in every core cycle of a window write, and of a read.
+
+    Trial k cuts a write to address 0x600 + k, which trial k - 1 has filled. The write lands once or
+    not at all, a write forwarded after the reset lands at address 0, and the next write follows it,
+    which trial k + 1 reads back.
+    """
+    first = 0x600
+    run.write(shank_reg(shank, TMPL_ADDR), first)
+    run.write(shank_reg(shank, TMPL_DATA), 0x77FFFFFF)
+    for cycle in range(cycles):
+        address = first + cycle
+        old = 0x77FFFFFF if cycle == 0 else 0x77000000 | (cycle - 1)
         new = 0xCC000000 | cycle
-        run.write(shank_reg(1, TMPL_ADDR), 0)
-        run.write(shank_reg(1, TMPL_DATA), marker)
-        run.write(shank_reg(1, TMPL_ADDR), address)
-        run.write(shank_reg(1, TMPL_DATA), old)
-        run.write(shank_reg(1, TMPL_ADDR), address)
+        run.write(shank_reg(shank, TMPL_ADDR), address)
         run.reset(RESET_CORE, CORE_RESET_NS, delay=cycle, flags=RESET_ON_REQUEST | RESET_CORE_CYCLES,
                   text="rst_core_n %d core cycles after the request" % cycle)
-        run.write(shank_reg(1, TMPL_DATA), new, text="window write cut by rst_core_n")
-        run.wait_ns(CORE_RESET_NS)
+        run.write(shank_reg(shank, TMPL_DATA), new, text="window write cut by rst_core_n")
+        run.clock_ns += CORE_RESET_NS
         # a write forwarded after the reset lands at address 0 and leaves TMPL_ADDR at 1
-        run.read_range(shank_reg(1, TMPL_ADDR), 0, 1, text="TMPL_ADDR reset, or one write after the reset")
-        run.read_store(shank_reg(1, TMPL_ADDR), VAR_ADDRESS)
+        run.read_store(shank_reg(shank, TMPL_ADDR), VAR_ADDRESS)
+        run.check_var(VAR_ADDRESS, 1, CMP_LE, text="TMPL_ADDR reset, or one write after the reset")
         run.set_var(VAR_EXECUTED, 0)
         run.set_var(VAR_AT_ZERO, 0)
-        run.write(shank_reg(1, TMPL_ADDR), 0)
-        run.read_count(shank_reg(1, TMPL_DATA), new, marker, VAR_AT_ZERO, also=VAR_EXECUTED)
+        run.write(shank_reg(shank, TMPL_ADDR), 0)
+        run.read_count(shank_reg(shank, TMPL_DATA), new, None, VAR_AT_ZERO, also=VAR_EXECUTED)
         run.check_var(VAR_AT_ZERO, VAR_ADDRESS, against_var=True, text="address 0 written only by a late write")
-        run.write(shank_reg(1, TMPL_ADDR), address)
-        run.read_count(shank_reg(1, TMPL_DATA), new, old, VAR_EXECUTED)
+        run.write(shank_reg(shank, TMPL_ADDR), address)
+        run.read_count(shank_reg(shank, TMPL_DATA), new, old, VAR_EXECUTED)
         run.check_var(VAR_EXECUTED, 1, CMP_LE, text="the write executed once or not at all")
-        run.write(shank_reg(1, TMPL_DATA), 0x77000000 | cycle, text="the next write lands at the next address")
-        run.write(shank_reg(1, TMPL_ADDR), address + 1)
-        run.read(shank_reg(1, TMPL_DATA), 0x77000000 | cycle)
+        run.write(shank_reg(shank, TMPL_DATA), 0x77000000 | cycle, text="the next write lands at the next address")
+    run.write(shank_reg(shank, TMPL_ADDR), first + cycles)
+    run.read(shank_reg(shank, TMPL_DATA), 0x77000000 | (cycles - 1))
 
     # reads cut by a core reset return the value or zero
-    for cycle in range(0, 88, 4):
+    for cycle in range(0, cycles, 4):
         run.reset(RESET_CORE, CORE_RESET_NS, delay=cycle, flags=RESET_ON_REQUEST | RESET_CORE_CYCLES)
         run.read_oneof(ID, 0xC1EA5047, 0, text="read cut by rst_core_n")
-        run.wait_ns(CORE_RESET_NS)
+        run.clock_ns += CORE_RESET_NS
     run.read(TIMEOUT, TIMEOUT_RESET)
-
-    # sample counters from a stopped lane and slips, cleared by a write
-    epoch = run.new_smp_epoch(1)
-    stopped = (100, 137)
-    epoch.valid[0, stopped[0]:stopped[1]] = False
-    epoch.mark[2, 1 * FRAME_SLOTS + 9] = True
-    epoch.mark[2, 2 * FRAME_SLOTS] = False
-    epoch.position[:, 0] = 0
-    run.release(RESET_SMP)
-    run.wait_slot(200)
-    run.read(shank_reg(0, STATUS), 1, 0x3, text="ring writer running, no scan yet")
-    run.read(shank_reg(0, MISSING_SAMPLES), stopped[1] - stopped[0])
-    run.read(shank_reg(1, MISSING_SAMPLES), 0)
-    run.read(shank_reg(2, SLIPS), 2)
-    run.read(shank_reg(3, SLIPS), 0)
-    run.write(shank_reg(0, MISSING_SAMPLES), 0)
-    run.write(shank_reg(2, SLIPS), 0)
-    run.read(shank_reg(0, MISSING_SAMPLES), 0, text="counter cleared by a write")
-    run.read(shank_reg(2, SLIPS), 0)
-    run.finish()
 
 
 BUILDERS = {
@@ -952,13 +991,12 @@ BUILDERS = {
     "boundary": build_boundary,
     "backpressure": build_backpressure,
     "lanes": build_lanes,
-    "registers": build_registers,
 }
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lanes", type=int, default=16, choices=(8, 16))
+    parser.add_argument("--lanes", type=int, default=8, choices=(8, 16))
     parser.add_argument("--out", default=HERE)
     parser.add_argument("runs", nargs="*", default=list(BUILDERS))
     options = parser.parse_args()
