@@ -1,0 +1,121 @@
+include = "signoff/clearwing_sorter.limits.toml"
+design = "design.json"
+patience = 2
+
+[files]
+synth = "build/flow/clearwing_sorter/results/ihp-sg13g2/clearwing_sorter/base/1_2_yosys.v"
+odb = "build/flow/clearwing_sorter/results/ihp-sg13g2/clearwing_sorter/base/6_final.odb"
+gds = "build/flow/clearwing_sorter/results/ihp-sg13g2/clearwing_sorter/base/6_final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/clearwing_sorter.sdc"]
+
+[[mode]]
+name = "aging"
+sdc = ["constraints/clearwing_sorter.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/clearwing_sorter.sdc"]
+
+# PORT BUDGETS
+
+# Shift keeps about each interface's share of the 40 ns period.
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [20.0, 20.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "evt_*"
+modes = ["shift"]
+input_ns = [18.0, 18.0]
+output_ns = [18.0, 18.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [16.0, 16.0]
+output_ns = [16.0, 16.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# The tester drives and strobes each chain a quarter of its clock's period
+# from the edge; the clk_core chains bind in func and aging.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "aging"]
+input_ns = [0.0, 2.1185]
+output_ns = [0.0, 2.1185]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Clocks and the asynchronous resets have a driver and no budget.
+[[timing.port]]
+name = "clk_*"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "rst_*"
+driver = "sg13g2_buf_2"
+
+# MACROS
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "shank_sorter"
+lef = "build/flow/shank_sorter/results/ihp-sg13g2/shank_sorter/base/shank_sorter.lef"
+gds = "build/flow/shank_sorter/results/ihp-sg13g2/shank_sorter/base/6_final.gds"
+lib = { slow = "build/flow/shank_sorter/results/ihp-sg13g2/shank_sorter/base/shank_sorter_slow.lib", typical = "build/flow/shank_sorter/results/ihp-sg13g2/shank_sorter/base/shank_sorter_typ.lib", fast = "build/flow/shank_sorter/results/ihp-sg13g2/shank_sorter/base/shank_sorter_fast.lib" }
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_smp_n", "rst_reg_n"]
+modes = ["func", "aging"]
+reason = "outside pins, asserted asynchronously; each reaches only two-stage reset synchronizers: in its own clock, on the other side of the register port for rst_core_n and rst_reg_n, and on clk_core for the merge for rst_smp_n"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port_reg.request*", "u_reg_port_core.acknowledge*"]
+reason = "four-phase request and acknowledge levels of the register port, each through a cw_sync2"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port_reg.command_*", "u_register_block.access_rdata*"]
+reason = "command and read data are held from before the level that covers them rises until after it falls, and are taken only on the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_reset_control.release_stages*"]
+to = ["u_shank*"]
+reason = "released partition resets; inside shank_sorter each reaches the other clock only through a cw_reset_sync, which the partition's own sign-off checks"
+
+# TEST
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis; the ports stand in the RTL with the top's chain outputs tied low"

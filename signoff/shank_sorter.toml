@@ -1,0 +1,149 @@
+include = "signoff/shank_sorter.limits.toml"
+design = "designs/shank_sorter.json"
+
+[files]
+synth = "build/flow/shank_sorter/results/ihp-sg13g2/shank_sorter/base/1_2_yosys.v"
+odb = "build/flow/shank_sorter/results/ihp-sg13g2/shank_sorter/base/6_final.odb"
+gds = "build/flow/shank_sorter/results/ihp-sg13g2/shank_sorter/base/6_final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/shank_sorter.sdc"]
+
+[[mode]]
+name = "aging"
+sdc = ["constraints/shank_sorter.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shank_sorter.sdc"]
+
+# PORT BUDGETS
+
+# The top's register, buffers and wire take half the clk_core period on the
+# configuration bus and the event ports, and a quarter on the resets, whose
+# release stages sit beside the partition.
+[[timing.port]]
+name = "cfg_*"
+modes = ["func", "aging"]
+input_ns = [0.0, 4.237]
+output_ns = [0.0, 4.237]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "evt_*"
+modes = ["func", "aging"]
+input_ns = [0.0, 4.237]
+output_ns = [0.0, 4.237]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func", "aging"]
+input_ns = [0.0, 2.1185]
+driver = "sg13g2_buf_2"
+
+# The top's 65 ns sample budget plus 2 ns for its port buffer and the south strip.
+[[timing.port]]
+name = "smp_*"
+modes = ["func", "aging"]
+input_ns = [65.0, 67.0]
+driver = "sg13g2_buf_2"
+
+# Shift keeps the same shares of the 40 ns period.
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "evt_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "rst_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [20.0, 22.0]
+driver = "sg13g2_buf_2"
+
+# The tester drives and strobes each chain a quarter of its clock's period
+# from the edge; the clk_core chains bind in func and aging.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "aging"]
+input_ns = [0.0, 2.1185]
+output_ns = [0.0, 2.1185]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# The clocks come from the top's tree, taken as a small buffer here.
+[[timing.port]]
+name = "clk_*"
+driver = "sg13g2_buf_2"
+
+# MEMORIES
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# TEST
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis; the ports stand in the RTL with outputs tied low"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_front.write_*", "u_ring_writer.read_*"]
+reason = "Gray-coded pointers of the sample FIFO, each bit through a cw_sync2; synthesis may take a Gray pointer's top bit from its binary count, which is the same bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sample_front.entry*"]
+reason = "sample FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_smp.meta", "u_core_reset_smp.sync"]
+modes = ["func", "aging"]
+reason = "the core reset also clears the sample side of the FIFO, through a reset synchronizer on clk_smp"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n"]
+to = ["u_smp_reset_core.meta", "u_smp_reset_core.sync"]
+modes = ["func", "aging"]
+reason = "the sample reset also clears the core side of the FIFO, through a reset synchronizer on clk_core"
