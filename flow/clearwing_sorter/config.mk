@@ -1,0 +1,110 @@
+CW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+CW_TOP_DIR := $(CW_ROOT)/flow/clearwing_sorter
+CW_COMMON_DIR := $(CW_ROOT)/flow/common
+
+export DESIGN_NAME = clearwing_sorter
+export DESIGN_NICKNAME = clearwing_sorter
+export PLATFORM = ihp-sg13g2
+
+# DESIGN
+# shank_sorter stays a black box, defined by the partition's Liberty view and
+# placed as its abstract. Its RTL is read for the ports alone.
+TOP_RTL ?= $(sort $(wildcard $(CW_ROOT)/rtl/top/*.v)) \
+           $(sort $(wildcard $(CW_ROOT)/rtl/common/*.v)) \
+           $(sort $(wildcard $(CW_ROOT)/rtl/shank/*.v))
+export VERILOG_FILES = $(TOP_RTL)
+export SYNTH_BLACKBOXES = shank_sorter
+
+CW_TOP_SDC ?= $(CW_ROOT)/constraints/clearwing_sorter.sdc
+ifeq ($(wildcard $(CW_TOP_SDC)),)
+  $(error clearwing_sorter: constraints $(CW_TOP_SDC) not found)
+endif
+export SDC_FILE = $(CW_TOP_SDC)
+# The clock hook reads the SDC again after the tree is built, when SDC_FILE is unset
+export CW_SDC_FILE = $(CW_TOP_SDC)
+
+# PARTITION VIEWS
+# CW_SHANK_VIEWS names a folder with shank_sorter.lef and one Liberty view a
+# corner. The default holds the provisional views that top.mk writes from the
+# partition's own database. The partition's handed-over abstract lands in its
+# results folder under the same names.
+CW_SHANK_VIEWS ?= $(CW_ROOT)/build/flow/clearwing_sorter/abstract
+SHANK_VARIANT ?= base
+CW_SHANK_GDS ?= $(CW_ROOT)/build/flow/shank_sorter/results/ihp-sg13g2/shank_sorter/$(SHANK_VARIANT)/6_final.gds
+export ADDITIONAL_LEFS = $(CW_SHANK_VIEWS)/shank_sorter.lef
+export ADDITIONAL_SLOW_LIBS = $(CW_SHANK_VIEWS)/shank_sorter_slow.lib
+export ADDITIONAL_FAST_LIBS = $(CW_SHANK_VIEWS)/shank_sorter_fast.lib
+export ADDITIONAL_TYP_LIBS = $(CW_SHANK_VIEWS)/shank_sorter_typ.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export ADDITIONAL_GDS = $(CW_SHANK_GDS)
+
+# CORNERS
+export CORNERS ?= slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8474
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+# Four partitions of 1611.36 x 1515.78 um in one row with 39.84 um channels,
+# a south strip of 9 rows (34.02 um) and a north strip of 29 rows (109.62 um).
+# The margins are 20.16 um at the sides and 5 rows (18.90 um) at the south
+# and north, since the core must start on a row. Margins and channels are
+# whole track pitches, so the partitions' tracks continue ours.
+export CW_SHANK_WIDTH = 1611.36
+export CW_SHANK_HEIGHT = 1515.78
+export CW_CHANNEL = 39.84
+export CW_SOUTH_STRIP = 34.02
+export DIE_AREA = 0 0 6605.28 1697.22
+export CORE_AREA = 20.16 18.90 6585.12 1678.32
+export MAKE_TRACKS = $(PLATFORM_DIR)/make_tracks.tcl
+export LAYER_PARASITICS_FILE = $(CW_COMMON_DIR)/set_rc.tcl
+export FASTROUTE_TCL = $(CW_COMMON_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(CW_TOP_DIR)/scan_replace.tcl
+export IO_CONSTRAINTS = $(CW_TOP_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(CW_TOP_DIR)/macro_place.tcl
+export TAPCELL_TCL = $(CW_TOP_DIR)/tapcell.tcl
+export PDN_TCL = $(CW_TOP_DIR)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+
+# Timing-driven placement stopped in its rebuffering of scan_en (RSZ-2008,
+# wire step options empty), so the top is placed for wire length and the
+# resizing step repairs it.
+export GPL_TIMING_DRIVEN = 0
+
+# The partitions' abstracts block every routing layer, and the placer's own
+# congestion estimate reads their whole area as overflowed. Global routing
+# gives the estimate instead (congestion-top).
+export GPL_ROUTABILITY_DRIVEN = 0
+
+export PRE_GLOBAL_PLACE_TCL = $(CW_TOP_DIR)/release_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(CW_COMMON_DIR)/scan_stitch.tcl
+export CW_SCAN_CHAINS = 16:clk_core 17:clk_reg
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                  -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(CW_COMMON_DIR)/clock_repair.tcl
+export CW_CLOCK_PORTS = clk_core clk_smp clk_reg
+# The partitions carry the tree on, so a net into one is non-leaf
+export CW_CLOCK_THROUGH = shank_sorter
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(CW_TOP_DIR)/global_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,55 @@
+source [file join [file dirname [file normalize [info script]]] .. common global_route.tcl]
+
+# ANTENNA DIODES AT THE PARTITION EDGES
+# A partition's abstract has no antenna values, so check_antennas cannot see
+# a long top wire into its gates. A diode goes beside each partition input
+# pin and beside each gate that a partition output drives.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set ::diode_count 0
+
+proc add_diode {block diode net x y} {
+  set inst [odb::dbInst_create $block $diode "partition_diode_$::diode_count"]
+  [$inst findITerm A] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr ::diode_count
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "shank_sorter"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      # Just outside the partition edge that holds the pin
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        continue
+      }
+      if {$y > ([$box yMin] + [$box yMax]) / 2} {
+        set y [expr {[$box yMax] + $row_height}]
+      } else {
+        set y [expr {[$box yMin] - 2 * $row_height}]
+      }
+      add_diode $block $diode $net $x $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] ne "BLOCK"} {
+          lassign [[$load getInst] getLocation] x y
+          add_diode $block $diode $net $x $y
+        }
+      }
+    }
+  }
+}
+global_connect
+detailed_placement
+utl::info FLW 971 "global_route: $::diode_count antenna diodes at the partition edges"

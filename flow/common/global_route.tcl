@@ -1,0 +1,9 @@
+# ROUTING LAYER ADJUSTMENTS
+# Metal2 carries most pin access and Metal1 the rails, so both are eased
+# ahead of the upper layers.
+set_global_routing_layer_adjustment Metal1 0.8
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_routing_layers -signal Metal1-Metal5 -clock Metal4-Metal5

@@ -1,0 +1,122 @@
+CW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CW_BUILD := $(CW_ROOT)/build
+CW_PLATFORM_HOME := $(CW_BUILD)/platform
+CW_PLATFORM_SOURCE := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# One run at a time, eight threads, so that placement is reproducible
+NUM_CORES := 8
+SHANK_VARIANT ?= base
+TOP_VARIANT ?= base
+
+CW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+          PLATFORM_HOME=$(CW_PLATFORM_HOME) NUM_CORES=$(NUM_CORES)
+SHANK_ORFS = $(CW_ORFS) DESIGN_CONFIG=$(CW_ROOT)/flow/shank_sorter/config.mk \
+             WORK_HOME=$(CW_BUILD)/flow/shank_sorter FLOW_VARIANT=$(SHANK_VARIANT)
+TOP_ORFS = $(CW_ORFS) DESIGN_CONFIG=$(CW_ROOT)/flow/clearwing_sorter/config.mk \
+           WORK_HOME=$(CW_BUILD)/flow/clearwing_sorter FLOW_VARIANT=$(TOP_VARIANT) \
+           SHANK_VARIANT=$(SHANK_VARIANT)
+SHANK_RESULTS = $(CW_BUILD)/flow/shank_sorter/results/ihp-sg13g2/shank_sorter/$(SHANK_VARIANT)
+SHANK_LOGS = $(CW_BUILD)/flow/shank_sorter/logs/ihp-sg13g2/shank_sorter/$(SHANK_VARIANT)
+
+# PLATFORM COPY
+CW_PLATFORM = $(CW_PLATFORM_HOME)/ihp-sg13g2/config.mk
+$(CW_PLATFORM): $(CW_ROOT)/flow/platform/implant_rules.tcl
+	tclsh $< $(CW_PLATFORM_SOURCE) $(CW_PLATFORM_HOME)/ihp-sg13g2
+	touch $@
+
+.PHONY: platform
+platform: $(CW_PLATFORM)
+
+# SHANK PARTITION
+.PHONY: synth-shank floorplan-shank place-shank cts-shank route-shank final-shank \
+        abstract-shank abstract-early-shank check-floorplan-shank check-floorplan-bad-shank picture-shank clean-shank
+synth-shank: $(CW_PLATFORM)
+	$(SHANK_ORFS) synth
+
+floorplan-shank: $(CW_PLATFORM)
+	$(SHANK_ORFS) floorplan
+
+# Global placement with the chains stitched, as CI runs it
+place-shank: $(CW_PLATFORM)
+	$(SHANK_ORFS) 3_3_place_gp
+
+cts-shank: $(CW_PLATFORM)
+	$(SHANK_ORFS) cts
+
+route-shank: $(CW_PLATFORM)
+	$(SHANK_ORFS) route
+
+final-shank: $(CW_PLATFORM)
+	$(SHANK_ORFS) finish
+
+# With several corners loaded, every view gets the slow clock-to-output, so
+# each Liberty view is written in a session of its own.
+SHANK_ABSTRACT = $(SHANK_ORFS) run RUN_SCRIPT=$(CW_ROOT)/flow/common/abstract.tcl
+abstract-shank: final-shank
+	$(SHANK_ABSTRACT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow
+	$(SHANK_ABSTRACT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
+	$(SHANK_ABSTRACT) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ
+
+# Views from the built tree, so that the top can start before the
+# partition is routed. Their clock latency is the tree's, not the routed one.
+abstract-early-shank: cts-shank
+	$(SHANK_ABSTRACT) CORNERS=slow ABSTRACT_SOURCE=4_cts RUN_LOG_NAME_STEM=abstract_slow
+	$(SHANK_ABSTRACT) CORNERS=fast ABSTRACT_SOURCE=4_cts RUN_LOG_NAME_STEM=abstract_fast
+	$(SHANK_ABSTRACT) CORNERS=typ ABSTRACT_SOURCE=4_cts RUN_LOG_NAME_STEM=abstract_typ
+
+check-floorplan-shank: place-shank
+	CW_CHECK_DB=$(SHANK_RESULTS)/3_3_place_gp.odb \
+	CW_CHECK_CONFIG=$(CW_ROOT)/flow/shank_sorter/config.mk \
+	  openroad -no_init -exit $(CW_ROOT)/flow/scripts/check_floorplan.tcl
+
+# Layout picture of a stage, for example make picture-shank STAGE=3_3_place_gp
+STAGE ?= 3_3_place_gp
+picture-shank:
+	mkdir -p $(CW_BUILD)/flow/pictures
+	CW_PICTURE_DB=$(SHANK_RESULTS)/$(STAGE).odb \
+	CW_PICTURE=$(CW_BUILD)/flow/pictures/shank_sorter_$(STAGE).png \
+	  openroad -no_init -exit $(CW_ROOT)/flow/scripts/layout_picture.tcl
+
+# The check must fail on a copy with known faults
+check-floorplan-bad-shank: place-shank
+	CW_GOOD_DB=$(SHANK_RESULTS)/3_3_place_gp.odb CW_BAD_DB=$(SHANK_RESULTS)/bad_floorplan.odb \
+	  openroad -no_init -exit $(CW_ROOT)/tests/cases/floorplan_bad/make_bad_floorplan.tcl
+	CW_CHECK_DB=$(SHANK_RESULTS)/bad_floorplan.odb \
+	CW_CHECK_CONFIG=$(CW_ROOT)/flow/shank_sorter/config.mk \
+	  openroad -no_init -exit $(CW_ROOT)/flow/scripts/check_floorplan.tcl; \
+	  test $$? -eq 1
+
+# Any other stage of the partition's flow, for example shank-grt
+shank-%: $(CW_PLATFORM)
+	$(SHANK_ORFS) $*
+
+clean-shank:
+	rm -rf $(CW_BUILD)/flow/shank_sorter/*/ihp-sg13g2/shank_sorter/$(SHANK_VARIANT)
+
+# TOP
+# The partition's views must exist first (abstract-shank, or
+# abstract-early-shank for a start before the partition is routed).
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top clean-top
+synth-top: $(CW_PLATFORM)
+	$(TOP_ORFS) synth
+
+floorplan-top: $(CW_PLATFORM)
+	$(TOP_ORFS) floorplan
+
+place-top: $(CW_PLATFORM)
+	$(TOP_ORFS) 3_3_place_gp
+
+cts-top: $(CW_PLATFORM)
+	$(TOP_ORFS) cts
+
+route-top: $(CW_PLATFORM)
+	$(TOP_ORFS) route
+
+final-top: $(CW_PLATFORM)
+	$(TOP_ORFS) finish
+
+top-%: $(CW_PLATFORM)
+	$(TOP_ORFS) $*
+
+clean-top:
+	rm -rf $(CW_BUILD)/flow/clearwing_sorter/*/ihp-sg13g2/clearwing_sorter/$(TOP_VARIANT)

@@ -1,0 +1,87 @@
+CW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+CW_SHANK_DIR := $(CW_ROOT)/flow/shank_sorter
+CW_COMMON_DIR := $(CW_ROOT)/flow/common
+CW_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export DESIGN_NAME = shank_sorter
+export DESIGN_NICKNAME = shank_sorter
+export PLATFORM = ihp-sg13g2
+
+# DESIGN
+SHANK_RTL ?= $(sort $(wildcard $(CW_ROOT)/rtl/shank/*.v)) \
+             $(sort $(wildcard $(CW_ROOT)/rtl/common/*.v))
+export VERILOG_FILES = $(SHANK_RTL)
+
+CW_SHANK_SDC ?= $(CW_ROOT)/constraints/shank_sorter.sdc
+ifeq ($(wildcard $(CW_SHANK_SDC)),)
+  $(error shank_sorter: constraints $(CW_SHANK_SDC) not found)
+endif
+export SDC_FILE = $(CW_SHANK_SDC)
+# The clock hook reads the SDC again after the tree is built, when SDC_FILE is unset
+export CW_SDC_FILE = $(CW_SHANK_SDC)
+
+# MEMORIES
+CW_SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(CW_SRAMS),$(CW_SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(CW_SRAMS),$(CW_SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(CW_SRAMS),$(CW_SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(CW_SRAMS),$(CW_SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export ADDITIONAL_GDS = $(foreach m,$(CW_SRAMS),$(CW_SRAM_DIR)/gds/$(m).gds)
+
+# CORNERS
+export CORNERS ?= slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+# Flat, so that the scan and clock hooks edit one netlist. Registers marked
+# (* keep *) in the RTL, the weight copies among them, stay apart.
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8474
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+# Sized by outline.tcl from the first synthesis: 30,751 logic cells with scan
+# and five SRAMs at 52% of the core. The outline is fixed from here on.
+export DIE_AREA = 0 0 1611.36 1515.78
+export CORE_AREA = 10.08 11.34 1601.28 1504.44
+export MAKE_TRACKS = $(PLATFORM_DIR)/make_tracks.tcl
+export LAYER_PARASITICS_FILE = $(CW_COMMON_DIR)/set_rc.tcl
+export FASTROUTE_TCL = $(CW_COMMON_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(CW_COMMON_DIR)/scan_replace.tcl
+export IO_CONSTRAINTS = $(CW_SHANK_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(CW_SHANK_DIR)/macro_place.tcl
+export CW_MACRO_HALO = 10
+export PDN_TCL = $(CW_SHANK_DIR)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(CW_COMMON_DIR)/scan_stitch.tcl
+export CW_SCAN_CHAINS = 0:clk_core 1:clk_core 2:clk_core 3:clk_smp
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree too. The builder's own root rule
+# is left off, since the hook assigns CW_CLOCK_2W2S to every non-leaf net.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                  -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(CW_COMMON_DIR)/clock_repair.tcl
+export CW_CLOCK_PORTS = clk_core clk_smp
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# ROUTING
+# A few overflowing edges at the SRAM pin rows are left to the detailed router
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
+                           -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(CW_COMMON_DIR)/global_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
