@@ -238,6 +238,44 @@ With 250 ps of uncertainty and a flip-flop setup of about 0.1 ns, about 0.45 ns 
 So A_DOUT drives a register next to the macro pins, and the SRAMs are not clocked early.
 Address and write data leave registers and have about 5 ns to spare.
 
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is sized from the first synthesis at 8 lanes so that standard cells and macros fill 52% of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - um2
+   * - four RM_IHPSG13_1P_512x64 (784.48 x 191.34 each)
+     - 600,410
+   * - one RM_IHPSG13_1P_256x32 (416.64 x 118.78)
+     - 49,488
+   * - standard cells after the scan swap (30,751 logic cells)
+     - 588,992
+   * - total
+     - 1,238,890
+   * - core at 52%
+     - 2,382,000
+
+The core is 1,591.2 x 1,493.1 um (2,375,820 um2, 52.1%) inside a die of 1,611.36 x 1,515.78 um, about 12% wider and 12% taller than the first plan, because the cell count came out higher than estimated.
+
+- The five SRAMs form the west column, 784.5 um wide. From the north: ``u_tmpl0`` (pins down) and ``u_tmpl1`` (mirrored, pins up) face the template channel, ``u_score`` sits against the logic column with its pins down, and ``u_resid1`` (pins down) and ``u_resid0`` (mirrored, pins up) face the residual channel at the south.
+- Every SRAM signal pin is on the macro's bottom edge, so the facing pairs share one channel. A channel's height is set from its signal nets at the Metal3 and Metal5 track pitch after the global-route adjustment, and the height left over in the column is shared between the channels, so the window load and subtractor datapath can be placed in them.
+- The logic column fills the east half. The north-edge pins (configuration bus, events, scan) and the south-edge pins (samples) are on Metal4, centred over the logic column, with the clock pins in the middle of each group.
+
+Top
+~~~
+
+The top is 6,605.28 x 1,697.22 um (3.9:1). The four partitions sit in one row in R0 at y = 52.92 um, at x = 20.16, 1,671.36, 3,322.56 and 4,973.76 um, with 39.84 um plain channels between them.
+The south strip (34 um) carries the sample lanes straight up into each partition's south pins and the ``clk_smp`` trunk from the south-centre port.
+The north strip (110 um) holds the top logic: about 10,600 logic cells, the four merge queues above their partitions and the merge, register block and event output at the centre beside the ``evt_`` and ``reg_`` pins.
+The channels carry placement blockages, so no top cell lands in them.
+
 Clocking
 --------
 

@@ -35,6 +35,12 @@ Each expected event carries a mode:
 - prefix: the events of one shank and block must be the first rounds of the model's order (a block closed at its deadline);
 - any: it may come or not, in order (blocks cut by a reset, or scanned just before the run ends).
 
+The event word carries only bits 14 to 6 of the amplitude, and with spike-shaped templates an error of a few thousand in the correlation does not reach those bits.
+The backpressure run therefore uses selection templates: one weight per channel, from a small set of magnitudes (1 to 7) that gives every template of a shank the same energy of 33 to 56.
+A spike then correlates only at its own offset, an error of 16 in the correlation moves the event amplitude, and scores are set to the unit by choosing the spike's gain and one of its samples.
+Each of its first three blocks ends on one decision: a fifth round between two candidates whose scores differ by at most 4096, a winner that scores one above ``THRESHOLD``, and a fifth round between two templates of equal score beside a spike that scores exactly ``THRESHOLD``.
+Templates 0 and 31, the ends of the map read's order, carry the strongest spikes, and the 14 events of each shank cover every correlation lane.
+
 The model is run again from the next block boundary after a core reset, and from block 0 after a sample reset, as the specification's restart rule requires.
 The generator keeps its own schedule of the run and stops with an error when a timed step (a reset at a slot, the end of the configuration before the first scan) cannot be met. The testbench checks the same points and fails when the design is slower than the schedule.
 
@@ -45,8 +51,9 @@ Testbench
 The clocks start at different phases, ``clk_core`` at ``+period_ns`` (8.474 ns by default), ``clk_smp`` at 130.208 ns and ``clk_reg`` at 80 ns.
 
 - The lanes follow the sample-stream rules. Cycle 0 of the slot count is the fourth ``clk_smp`` edge that sees ``rst_smp_n`` high, a slot is four cycles, and each slot carries one valid in any of its cycles with the frame mark on channel 0.
-- The register host is four-phase. It raises the next request on the ``clk_reg`` falling edge at which it sees ``reg_ack`` low, so back-to-back transfers run at the port's own rate of six ``clk_reg`` cycles.
-- The event monitor takes a word on each rising edge with ``evt_valid`` and ``evt_ready`` high and fails on a missing, extra, reordered or wrong event. It also fails when ``evt_valid`` is high in a core reset, and when an event leaves later than 2,666,667 ns after the ``clk_smp`` edge that delivered channel 0 of its first frame.
+- The register host is four-phase. It raises the next request on the ``clk_reg`` falling edge at which it sees ``reg_ack`` low, so back-to-back transfers run at the port's own rate of six ``clk_reg`` cycles. Every 16th request is held one cycle after ``reg_ack`` rises.
+- The event monitor takes a word on each rising edge with ``evt_valid`` and ``evt_ready`` high and fails on a missing, extra, reordered or wrong event. It also fails when ``evt_valid`` is high in a core reset, when a word that was not taken changes or is withdrawn, and when an event leaves later than 2,666,667 ns after the ``clk_smp`` edge that delivered channel 0 of its first frame.
+- ``reg_ack`` must stay high until ``reg_req`` falls, unless a reset intervenes, and ``reg_rdata`` must not change while ``reg_ack`` is high.
 - ``evt_ready`` is high, random (one ``$urandom`` for four cycles), or low for a set number of cycles after the first event of a given block.
 - A watchdog ends every run at 1.25 times its planned length.
 
@@ -77,14 +84,14 @@ Every sorting run needs three blocks of ring fill before its first scan, so we k
      - 2.73 ms
      - pass
    * - ``backpressure``
-     - every reset together during sample traffic, templates kept through it, an access in the first cycle after the release, reset values and read and write of every register, read-only and reserved addresses, the template window with its wrap, ``evt_ready`` low for two block periods with nothing lost
+     - every reset together during sample traffic, templates kept through it, an access in the first cycle after the release, reset values and read and write of every register, read-only and reserved addresses, the template window with its wrap, ``evt_ready`` low for two block periods with nothing lost; selection templates on every shank: a fifth-round near tie, an exact tie between templates, scores one above and equal to ``THRESHOLD`` (changed between blocks 1 and 2), templates 0 and 31, ``MAX_BLOCK_CYCLES`` cleared during a scan, every counter at the end
      - R6, R8, R9
-     - 3.14 ms
+     - 3.17 ms
      - pass
    * - ``lanes``
-     - ``rst_core_n`` in each of 52 core cycles from ``reg_req`` rising to ``reg_ack`` falling of a window write and of a read, during sample traffic; ``rst_core_n`` alone with a request raised in it, templates kept and sorting restarted at the next block; shank 2 absent (sorting off), the merge timer, ``LANE_LOST`` and the latency of the other shanks; shank 2's lane stopped for three block periods and a whole-frame dropout on shank 0 with timestamps kept and ``MISSING`` set; sorting back on; ``SHANK_ENABLE`` cleared for shank 1 with its queue flushed and not counted; 40,000 and 15,000-cycle stalls; ``rst_smp_n`` alone while the merge has a block open
+     - ``rst_core_n`` in each of 52 core cycles from ``reg_req`` rising to ``reg_ack`` falling of a window write and of a read, during sample traffic; ``rst_core_n`` alone with a request raised in it, templates kept and sorting restarted at the next block; shank 2 absent (sorting off), the merge timer, ``LANE_LOST`` and the latency of the other shanks; shank 2's lane stopped for three block periods and a whole-frame dropout on shank 0 with timestamps kept and ``MISSING`` set; sorting back on; ``SHANK_ENABLE`` cleared for shank 1 with its queue flushed and not counted; 40,000 and 15,000-cycle stalls; a 500-cycle ``TIMEOUT`` that skips shank 0 for block 2, whose late events are dropped and counted in ``DROPPED``\ 0 and cleared by a write; ``rst_smp_n`` alone while the merge has a block open
      - R6, R7, R8, R9, S1, S3
-     - 3.06 ms
+     - 3.03 ms
      - pass
    * - (flow)
      - insertion, skew and clock slew to every sink, routing overflow of the pin channels
@@ -97,7 +104,7 @@ Every sorting run needs three blocks of ring fill before its first scan, so we k
      - 
      - open in the specification, listed as pending
 
-The four runs simulate about 11.6 ms together and take 24 to 28 s in the sign-off build of the testbench, about 0.4 to 0.5 ms of simulated time for each second.
+The four runs simulate about 11.6 ms together and take 23 to 31 s in the sign-off build of the testbench, about 0.4 to 0.5 ms of simulated time for each second.
 The simulation time goes into the design itself: Verilator evaluates about 380 triggers of the design's asynchronously reset and gated flip-flops at every time step, and the testbench's own processes (mostly the three clock generators) take about 5% of the profile.
 Cases that are not built, and why, are listed in the testbench's pending list.
 

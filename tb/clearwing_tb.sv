@@ -243,6 +243,15 @@ module clearwing_tb;
         fail($sformatf("no reg_ack for %s of %03x", write ? "write" : "read", addr));
     end
     rdata = reg_rdata;
+    // Every 16th request is held one cycle longer, which keeps reg_ack high for a second cycle.
+    if (requests_raised % 16 == 0) begin
+      @(negedge clk_reg or negedge rst_reg_n);
+      if (!rst_reg_n) begin
+        reg_req = 1'b0;
+        aborted = 1'b1;
+        return;
+      end
+    end
     reg_req = 1'b0;
     if (trace)
       $display("%0.3f us: %s %03x %08x", $realtime / 1000.0, write ? "write" : "read ", addr, write ? data : rdata);
@@ -267,6 +276,23 @@ module clearwing_tb;
     if (aborted)
       fail($sformatf("read of %03x cut by rst_reg_n", addr));
   endtask
+
+  // reg_ack holds until reg_req falls, and reg_rdata with it
+  logic ack_seen = 1'b0;
+  logic request_seen = 1'b0;
+  logic [31:0] ack_data;
+  int reset_quiet = 0;
+
+  always @(posedge clk_reg) begin
+    reset_quiet = (!rst_core_n || !rst_reg_n) ? 0 : reset_quiet + 1;
+    if (ack_seen && reg_ack && reg_rdata != ack_data)
+      fail($sformatf("reg_rdata changed from %08x to %08x while reg_ack was high", ack_data, reg_rdata));
+    if (ack_seen && !reg_ack && request_seen && reset_quiet > 4)
+      fail("reg_ack fell while reg_req was high");
+    ack_seen = reg_ack;
+    request_seen = reg_req;
+    ack_data = reg_rdata;
+  end
 
   // EVENT READY
   int ready_mode = 0;
@@ -427,6 +453,10 @@ module clearwing_tb;
     vars[VAR_RECEIVED + int'(word[15:14])]++;
   endtask
 
+  // A word not taken stays on the port until it is.
+  logic held_valid = 1'b0;
+  logic [31:0] held_data;
+
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       core_reset_cycles++;
@@ -434,9 +464,13 @@ module clearwing_tb;
         fail("evt_valid high during a core reset");
     end else begin
       core_reset_cycles = 0;
+      if (held_valid && !(evt_valid && evt_data == held_data))
+        fail($sformatf("event %s withdrawn or changed while evt_ready was low", describe(held_data)));
       if (evt_valid && evt_ready)
         take_event(evt_data);
     end
+    held_valid = rst_core_n && evt_valid && !evt_ready;
+    held_data = evt_data;
   end
 
   // RESETS

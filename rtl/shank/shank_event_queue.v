@@ -92,6 +92,9 @@ module shank_event_queue #(
   reg [3:0]           release_index;
   reg [ROUNDS*18-1:0] release_entries;
 
+  // a finished collect buffer that cannot move on while the release buffer drains
+  assign both_held = collect_state != FREE && release_busy;
+
   wire        take_item = release_busy && (!evt_valid || evt_ready);
   wire [17:0] item      = release_entries[18*release_index +: 18];
 

@@ -147,6 +147,13 @@ class Setup:
                 self.templates.append(model.blank_template(firsts[t]))
         self.threshold = 0
 
+    @classmethod
+    def from_templates(cls, templates, threshold):
+        setup = cls.__new__(cls)
+        setup.templates = templates
+        setup.threshold = threshold
+        return setup
+
     def loaded(self):
         return [t for t in range(model.TEMPLATES) if self.templates[t].scale != 0]
 
@@ -191,6 +198,40 @@ def wide_layout(rng, loaded_firsts):
     for first in loaded_firsts:
         loaded.add(int(rng.choice([t for t in range(model.TEMPLATES) if firsts[t] == first])))
     return firsts, loaded
+
+
+# SELECTION TEMPLATES
+# Small weight sets, one per shank, so that every template of a shank has the same energy and
+# the amplitude shows the correlation to a few units of its lowest bits.
+WEIGHT_SETS = ((3, 3, 2, 2, 2, 1, 1, 1), (5, 2, 2, 1, 1, 1, 1, 1), (6, 2, 1, 1, 1, 1, 1, 1), (7, 1, 1, 1, 1, 1, 1, 1))
+
+
+def tap_template(rng, first, magnitudes):
+    """One weight in each channel, so that a spike correlates only at its own offset."""
+    weights = np.zeros((model.TEMPLATE_CHANNELS, model.TEMPLATE_SAMPLES))
+    for slot, magnitude in enumerate(rng.permutation(magnitudes)):
+        weights[slot, rng.integers(0, model.TEMPLATE_SAMPLES)] = rng.choice([-1, 1]) * magnitude
+    return model.Template(weights, first)
+
+
+def selection_setup(rng, magnitudes):
+    """Templates 31 and 0 for the strong spikes, a pair and a tie pair of equal weights, each in its own region."""
+    middle = [int(t) for t in rng.permutation(np.arange(1, 31))[:4]]
+    roles = dict(strong=(31, 0), pair=tuple(sorted(middle[:2])), tie=tuple(sorted(middle[2:])))
+    designed = [31, 0, *roles["pair"], *roles["tie"]]
+    regions = [int(r) for r in rng.permutation(8)]
+    firsts = [0] * model.TEMPLATES
+    for t, region in zip(designed, regions):
+        firsts[t] = 8 * region
+    others = [t for t in range(model.TEMPLATES) if t not in designed]
+    for i, t in enumerate(others):
+        firsts[t] = 8 * (i % 8)
+    templates = [model.blank_template(firsts[t]) for t in range(model.TEMPLATES)]
+    for t in designed[:5]:
+        templates[t] = tap_template(rng, firsts[t], magnitudes)
+    tie = roles["tie"]
+    templates[tie[1]] = model.Template(templates[tie[0]].weights, firsts[tie[1]])
+    return Setup.from_templates(templates, 0), roles
 
 
 # STIMULUS
@@ -244,13 +285,15 @@ class SampleEpoch:
                                     start_block * BLOCK_FRAMES)
 
 
-def sort_lane(epoch, setup, lane, start_block, last_block, lanes, skip=(), caps=None):
+def sort_lane(epoch, setup, lane, start_block, last_block, lanes, skip=(), caps=None, thresholds=None):
     residual, missing, slips = epoch.ring(lane, start_block)
     sorter = model.Shank(setup.templates, setup.threshold, lanes)
     results = []
     for block in range(start_block, last_block + 1):
         if block in skip:
             continue
+        if thresholds is not None and block in thresholds:
+            sorter.threshold = thresholds[block]
         cap = None if caps is None else caps.get(block)
         results.append(sorter.sort_block(residual, block, cap))
     return results, missing, slips
@@ -427,18 +470,20 @@ class Run:
 
     def fill(self, epoch, setups, lane, blocks, per_block, gains=(0.8, 1.5), offsets=range(16), start_block=0,
              check_blocks=None, skip=(), attempts=80):
-        """Inject per_block spikes in each block and redraw until the model sorts them as injected."""
+        """Inject per_block spikes (a number, or one for each block) and redraw until the model sorts them as injected."""
         check_blocks = blocks if check_blocks is None else check_blocks
+        counts = per_block if isinstance(per_block, dict) else {block: per_block for block in blocks}
         loaded = setups[lane].loaded()
         for _ in range(attempts):
             epoch.clear_lane(lane)
             for block in blocks:
-                offsets_drawn = self.rng.choice(list(offsets), per_block, replace=per_block > len(offsets))
-                templates_drawn = self.rng.permutation(np.resize(loaded, per_block))
+                count = counts[block]
+                offsets_drawn = self.rng.choice(list(offsets), count, replace=count > len(offsets))
+                templates_drawn = self.rng.permutation(np.resize(loaded, count))
                 for offset, t in zip(offsets_drawn, templates_drawn):
                     frame = block * BLOCK_FRAMES + int(offset)
                     epoch.inject(lane, int(t), setups[lane].templates[int(t)], frame, self.rng.uniform(*gains))
-            if len(epoch.truth[lane]) != per_block * len(blocks):
+            if len(epoch.truth[lane]) != sum(counts.values()):
                 continue
             results, _, _ = sort_lane(epoch, setups[lane], lane, start_block, max(blocks) + 2, self.lanes, skip)
             clean = not any(r.limit_exit for r in results if r.block in check_blocks)
@@ -446,14 +491,15 @@ class Run:
                 return
         raise SystemExit("%s: no stimulus sorts as injected on lane %d" % (self.name, lane))
 
-    def sort(self, epoch, setups, start_block, last_block, skip=None, caps=None):
+    def sort(self, epoch, setups, start_block, last_block, skip=None, caps=None, thresholds=None):
         results = {}
         counts = {}
         for lane in range(4):
             lane_skip = () if skip is None else skip.get(lane, ())
             lane_caps = None if caps is None else caps.get(lane)
+            lane_thresholds = None if thresholds is None else thresholds[lane]
             results[lane], missing, slips = sort_lane(epoch, setups[lane], lane, start_block, last_block,
-                                                      self.lanes, lane_skip, lane_caps)
+                                                      self.lanes, lane_skip, lane_caps, lane_thresholds)
             counts[lane] = (missing, slips)
         return results, counts
 
@@ -564,6 +610,124 @@ def crowd(epoch, setup, lane, block, count):
         offset = 2 * i if i < len(templates) else (2 * (i - len(templates)) + 9) % 16
         gain = 1.4 - 0.05 * i if i < count - 2 else 0.75
         epoch.inject(lane, t, setup.templates[t], block * BLOCK_FRAMES + offset, gain)
+
+
+def spike_amplitude(epoch, lane, template, frame):
+    """a of a template at a first sample, from the stored samples alone."""
+    channels = slice(template.first, template.first + model.TEMPLATE_CHANNELS)
+    frames = slice(frame, frame + model.TEMPLATE_SAMPLES)
+    values = np.round(epoch.analog[lane, channels, frames]) + epoch.noise[lane, channels, frames]
+    valid = epoch.valid[lane].reshape(-1, FRAME_SLOTS).T[channels, frames]
+    window = np.clip(values, -512, 511) * valid
+    return int(model.amplitude(int((16 * window * template.weights).sum()), template))
+
+
+def tuned_spike(epoch, lane, t, template, frame, amplitudes, accept, rng, fail=True):
+    """Inject a spike whose amplitude a passes accept, drawn from the gains and steps on its smallest weight."""
+    low, high = amplitudes
+    slots, taps = np.nonzero(template.weights)
+    smallest = int(np.argmin(np.abs(template.weights[slots, taps])))
+    position = (lane, template.first + slots[smallest], frame + taps[smallest])
+    choices = []
+    for gain in np.linspace(low / 4096 - 1.5, high / 4096 + 1.5, 100):
+        epoch.inject(lane, t, template, frame, gain)
+        for step in range(-3, 4):
+            epoch.analog[position] += step
+            amp = spike_amplitude(epoch, lane, template, frame)
+            if low <= amp <= high and accept(amp):
+                choices.append((gain, step, amp))
+            epoch.analog[position] -= step
+        remove_spike(epoch, lane, t, template, frame, gain)
+    if not choices:
+        if fail:
+            raise SystemExit("no gain fits template %d at frame %d of lane %d" % (t, frame, lane))
+        return None
+    gain, step, amp = choices[int(rng.integers(len(choices)))]
+    epoch.inject(lane, t, template, frame, gain)
+    epoch.analog[position] += step
+    return amp
+
+
+def remove_spike(epoch, lane, t, template, frame, gain):
+    epoch.inject(lane, t, template, frame, -gain)
+    epoch.truth[lane].pop((frame, t), None)
+
+
+def selection_blocks(run, epoch, lane, setup, roles):
+    """Blocks 0 to 2 of one shank, each decided by one comparison, with the thresholds they need.
+
+    Block 0 holds four strong spikes and a pair whose scores differ by at most 4096, so the
+    fifth round must take the higher one. Block 1 ends on a spike that scores one above THRESHOLD.
+    Block 2 holds four strong spikes, two templates of equal score, of which the lower number must
+    win the fifth round, and a spike that scores exactly THRESHOLD. The 14 events cover all lanes.
+    """
+    rng = run.rng
+    templates = setup.templates
+    energy = templates[31].energy
+    pair = roles["pair"]
+    tie = roles["tie"]
+
+    def score(amp):
+        return int(model.score(amp, templates[31]))
+
+    def spike(block, t, offset, amplitudes, accept=lambda amp: True, fail=True):
+        frame = block * BLOCK_FRAMES + offset
+        return tuned_spike(epoch, lane, t, templates[t], frame, amplitudes, accept, rng, fail)
+
+    while True:
+        order = [int(o) for o in rng.permutation(model.OFFSETS)]
+        if order[5] % 8 != order[15] % 8:
+            break
+    strong_high = (28000, 30000)
+    strong_low = (24000, 27000)
+    middle = (19000, 21000)
+    edge = (13000, 15500)
+
+    # block 0: near tie of the pair
+    spike(0, 31, order[0], strong_high)
+    spike(0, 31, order[1], strong_high)
+    spike(0, 0, order[2], strong_low)
+    spike(0, 0, order[3], strong_low)
+    for _ in range(100):
+        lower = score(spike(0, pair[0], order[5], middle))
+        if spike(0, pair[1], order[4], middle, lambda amp: 0 < score(amp) - lower <= 4096 and score(amp) & 4096,
+                 fail=False):
+            break
+        channels = slice(templates[pair[0]].first, templates[pair[0]].first + model.TEMPLATE_CHANNELS)
+        epoch.analog[lane, channels, order[5]:order[5] + model.TEMPLATE_SAMPLES] = 0
+        epoch.truth[lane].pop((order[5], pair[0]), None)
+    else:
+        raise SystemExit("no near tie on lane %d" % lane)
+
+    # block 1: one above THRESHOLD; a is drawn so that E x a has bit 4 set, which a lost low bit
+    # of the score's products would show
+    spike(1, 31, order[6], strong_high)
+    spike(1, 0, order[7], strong_low)
+    spike(1, 0, order[8], strong_low)
+    above = spike(1, pair[0], order[9], edge, lambda amp: (energy * amp) & 16)
+
+    # block 2: exact tie and a score equal to THRESHOLD
+    spike(2, 31, order[10], strong_high)
+    spike(2, 31, order[11], strong_high)
+    spike(2, 0, order[12], strong_low)
+    spike(2, 0, order[13], strong_low)
+    equal = spike(2, pair[1], order[0], edge)
+    first = spike(2, tie[0], order[14], middle)
+    source = templates[tie[0]]
+    target = templates[tie[1]]
+    for slot, k in zip(*np.nonzero(source.weights)):
+        epoch.noise[lane, target.first + slot, 2 * BLOCK_FRAMES + order[15] + k] = \
+            epoch.noise[lane, source.first + slot, 2 * BLOCK_FRAMES + order[14] + k]
+    assert spike(2, tie[1], order[15], middle, lambda amp: amp == first) == first
+
+    thresholds = {0: score(above) - 1, 2: score(equal)}
+    setup.threshold = thresholds[0]
+    outcome = [
+        ({(order[0], 31), (order[1], 31), (order[2], 0), (order[3], 0), (order[4], pair[1])}, True),
+        ({(order[6], 31), (order[7], 0), (order[8], 0), (order[9], pair[0])}, False),
+        ({(order[10], 31), (order[11], 31), (order[12], 0), (order[13], 0), (order[14], tie[0])}, True),
+    ]
+    return thresholds, outcome
 
 
 def register_reset_trials(run, shank, spare, delays_ns):
@@ -742,16 +906,28 @@ def build_boundary(run):
 
 
 def build_backpressure(run):
-    setups = run.make_setups(lambda rng: spread_layout(rng, [0, 8, 16, 32, 40, 56]))
+    rng = run.rng
+    setups = []
+    roles = []
+    for lane in range(4):
+        setup, role = selection_setup(rng, WEIGHT_SETS[lane])
+        setups.append(setup)
+        roles.append(role)
     before = run.new_smp_epoch(1)
-    run.startup()
-    run.configure(setups, timeout=None, shanks=[0], scales=False)
     # every reset together at the minimum length, as a word crosses; shank 0 keeps its templates
     epoch = run.new_smp_epoch(8)
     epoch.position[:, 0] = 0
+    thresholds = {}
     for lane in range(4):
-        run.fill(epoch, setups, lane, [0, 1, 2], run.rounds)
-    results, _ = run.sort(epoch, setups, 0, 3)
+        thresholds[lane], outcome = selection_blocks(run, epoch, lane, setups[lane], roles[lane])
+        sorted_lane, _, _ = sort_lane(epoch, setups[lane], lane, 0, 2, run.lanes, thresholds=thresholds[lane])
+        for result, (events, limit_exit) in zip(sorted_lane, outcome):
+            assert {(o, t) for o, t, _, _ in result.events} == events, (lane, result.block, result.events)
+            assert result.limit_exit == limit_exit, (lane, result.block)
+    results, _ = run.sort(epoch, setups, 0, 3, thresholds=thresholds)
+
+    run.startup()
+    run.configure(setups, timeout=None, shanks=[0], scales=False)
     run.expect(0, {lane: [] for lane in range(4)})
     index = run.expect(1, results, mode=lambda shank, block: EXACT if block < 3 else ANY,
                        latency=lambda shank, block: block > 0)
@@ -763,11 +939,25 @@ def build_backpressure(run):
     run.configure(setups, weights=False, shanks=[0])
     run.wait_slot(3 * BLOCK_SLOTS - 64, text="configuration done before the first scan")
     stall_on_release(run, 0, 2 * BLOCK_CYCLES)
+
+    # MAX_BLOCK_CYCLES cleared while block 1 is scanned reads zero until the block closes
+    run.wait_slot(4 * BLOCK_SLOTS + 40, text="block 1 scanning")
+    for lane in range(4):
+        run.read_range(shank_reg(lane, MAX_BLOCK_CYCLES), 8192, BLOCK_CYCLES - 737, text="block 0 closed")
+        run.write(shank_reg(lane, MAX_BLOCK_CYCLES), 0)
+        run.read(shank_reg(lane, MAX_BLOCK_CYCLES), 0, text="cleared during a scan")
+
+    # block 2 is decided on a score equal to THRESHOLD
+    run.wait_slot(5 * BLOCK_SLOTS + 20, text="block 1 closed, block 2 not yet read")
+    for lane in range(4):
+        run.write(shank_reg(lane, THRESHOLD), thresholds[lane][2], text="threshold of block 2 on shank %d" % lane)
+
     run.await_epoch(index, 4 * BLOCK_NS)
     run.clock_ns = run.epoch_start_ns + 5.6 * BLOCK_NS
     for lane in range(4):
         run.read_var(shank_reg(lane, EVENTS), VAR_RECEIVED + lane)
-        run.check_counters(lane, {DEADLINE_EXITS: 0, QUEUE_WAITS: 0, LIMIT_EXITS: 0, MISSING_SAMPLES: 0})
+        run.check_counters(lane, {DEADLINE_EXITS: 0, QUEUE_WAITS: 0, LIMIT_EXITS: 2, MISSING_SAMPLES: 0,
+                                  WIDE_RESCANS: 0, SLIPS: 0, BLOCKS: 3, MAX_BLOCK_CYCLES: (8192, BLOCK_CYCLES - 737)})
     for lane in range(4):
         run.read(DROPPED + lane, 0)
     run.read(LANE_LOST, 0)
@@ -786,13 +976,19 @@ def build_lanes(run):
     # a whole frame of shank 0 drops out; the slots are still counted, so later timestamps hold
     dropout = (BLOCK_SLOTS + 14 * FRAME_SLOTS, BLOCK_SLOTS + 15 * FRAME_SLOTS)
     epoch.valid[0, dropout[0]:dropout[1]] = False
-    for lane in (0, 1, 3):
+    # block 2 carries a full block on shank 0, which closes it long after the others, and one spike on shank 3
+    for lane in (0, 1):
         run.fill(epoch, setups, lane, [1, 2], run.rounds, offsets=range(12), start_block=restart)
+    run.fill(epoch, setups, 3, [1, 2], {1: run.rounds, 2: 1}, offsets=range(12), start_block=restart)
     results, counts = run.sort(epoch, setups, restart, 3, skip={2: (1,)})
     assert all(not r.events for r in results[2])
-    # shank 1 is disabled when the merge moves to block 2, so its later events are flushed
+    # shank 1 is disabled when the merge moves to block 2, so its later events are flushed;
+    # shank 0 is skipped for block 2 after a short timeout, so its events of block 2 are dropped
     sent = dict(results)
     sent[1] = [r for r in results[1] if r.block < 2]
+    sent[0] = [r for r in results[0] if r.block != 2]
+    dropped = sum(len(r.events) for r in results[0] if r.block == 2)
+    assert dropped == run.rounds
 
     run.startup()
     core_reset_trials(run, 1, 52)
@@ -823,10 +1019,18 @@ def build_lanes(run):
     run.write(LANE_LOST, 0b0100, text="clear lane lost")
     run.read(LANE_LOST, 0)
     run.write(SHANK_ENABLE, 0b1101, text="shank 1 off from the next block the merge opens")
+    # The merge reaches block 2 after the block 1 timeout and stall, 60,000 cycles after block 1's first done
+    # marker, so shank 0 closes block 2 about 2,900 cycles after that, well past this timeout.
+    run.write(TIMEOUT, 500, text="short timeout for block 2")
     stall_on_release(run, 2, 15000)
     run.await_epoch(index, 3 * BLOCK_NS)
     run.clock_ns = run.epoch_start_ns + 5.5 * BLOCK_NS
-    run.read(LANE_LOST, 0, text="no skip once shank 2 sorts again")
+    run.wait_slot(int(5.65 * BLOCK_SLOTS), text="shank 0 has closed block 2")
+    run.read(LANE_LOST, 0b0001, text="shank 0 skipped for block 2, shank 2 sorts again")
+    run.read(DROPPED, dropped, text="late events of shank 0 dropped and counted")
+    run.read_var(shank_reg(0, EVENTS), VAR_RECEIVED, offset=dropped, text="events of shank 0 sent or dropped")
+    run.write(DROPPED, 0)
+    run.read(DROPPED, 0, text="counter cleared by a write")
     run.read(MISSING, 0b0101, text="shanks 0 and 2 closed blocks with missing samples")
     run.write(MISSING, 0b0101)
     run.read(MISSING, 0)
@@ -836,7 +1040,7 @@ def build_lanes(run):
     run.read(shank_reg(0, MISSING_SAMPLES), 0, text="counter cleared by a write")
     for lane in (1, 3):
         run.check_counters(lane, {MISSING_SAMPLES: 0})
-    for lane in range(4):
+    for lane in range(1, 4):
         run.read(DROPPED + lane, 0, text="flushed events of shank 1 not counted")
     run.read(SHANK_ENABLE, 0b1101)
 
