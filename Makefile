@@ -5,7 +5,7 @@ JOBS      ?= 8
 TOP       := clearwing_sorter
 PARTITION := shank_sorter
 
-.PHONY: all cases lock check-function check-mutants check-early ci signoff clean
+.PHONY: all cases guard-cross lock check-function check-mutants check-early ci signoff clean
 
 all: ci
 
@@ -13,6 +13,11 @@ all: ci
 
 cases:
 	python3 tests/cases/generate.py
+
+# A listed miss, outside the bench of record: it fails until review row S2 is settled.
+guard-cross:
+	python3 tests/cases/generate.py guard_cross
+	sh tb/run_bench.sh guard_cross
 
 # SIGN-OFF, FUNCTION
 

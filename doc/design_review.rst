@@ -94,7 +94,7 @@ The status column gives the state at the commit that carries this file. The test
      - Templates A and B share channels. A spike of A that starts at offset 16 of block n makes B win at offset 15, since B's own guard score is lower. B is reported and subtracted, and A's remainder is missed in block n+1. A model written from the same rule makes the same error.
      - serious
      - Still open. The rule needs a cross-template guard: hold back an offset-15 winner when a template that shares a channel scores higher at offset 16, and scan offset -1 in the next block.
-     - listed in tb/pending as a directed case that is expected to fail on the present rule.
+     - directed case ``guard_cross`` (``make guard-cross``): it fails on the present design, with an event for B at offset 15 where one for A at the next block's offset 0 is expected. Listed in tb/pending.
    * - S3
      - A core reset after the core has executed a template-window write, but before its acknowledge has crossed, makes the core execute the write again after the reset, at the reset template address.
      - serious

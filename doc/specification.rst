@@ -77,6 +77,8 @@ A map read takes the winner of the round from the score map and the guard amplit
 
 An inverted spike gives a < 0 and is never selected or subtracted.
 
+The guard compares a template only with itself. A spike of one template that starts at offset 16 can therefore let another template that shares its channels win at offset 15, and the spike is then reported as the wrong template (design review, S2). The rule that closes this, holding back an offset-15 winner while a channel-sharing template scores higher at offset 16 and scanning offset -1 in the next block, is not yet part of this specification.
+
 Scheduler
 ---------
 

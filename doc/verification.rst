@@ -98,11 +98,11 @@ Every sorting run needs three blocks of ring fill before its first scan, so we k
      - R5, R11, R12, R14
      - 
      - own scripts, not the testbench
-   * - (none)
-     - cross-template guard at the block boundary
+   * - ``guard_cross``
+     - a spike of template 12 at offset 16 of block 1, with template 13 on the same channels scoring 0.8 of it at offset 15 and 0.64 at offset 16, threshold 0.3; one event of template 12 at timestamp 32 expected. Written only when named, and not a run of record
      - S2
-     - 
-     - open in the specification, listed as pending
+     - 3.20 ms
+     - fails: template 13 is reported at timestamp 31 and template 12 is missed, as the present rule and the model give (S2 open)
 
 The four runs simulate about 11.6 ms together and take 23 to 31 s in the sign-off build of the testbench, about 0.4 to 0.5 ms of simulated time for each second.
 The simulation time goes into the design itself: Verilator evaluates about 380 triggers of the design's asynchronously reset and gated flip-flops at every time step, and the testbench's own processes (mostly the three clock generators) take about 5% of the profile.
@@ -113,3 +113,4 @@ Running
 
 ``tb/run_bench.sh`` builds the testbench with Verilator over the RTL and the kit's SRAM and standard-cell models, into ``build/bench``, with the options of the sign-off build (``--timing``, ``-DFUNCTIONAL``, ``--x-initial unique``, ``-O1``), and runs the named runs or all of them with their wall time.
 ``+trace`` prints every register access and event.
+``make guard-cross`` writes the directed case ``guard_cross`` and runs it with ``tb/run_bench.sh guard_cross``. It is a listed miss, so it fails until the selection rule of review row S2 is settled.

@@ -749,6 +749,50 @@ def register_reset_trials(run, shank, spare, delays_ns):
         run.read(shank_reg(shank, TMPL_ADDR), address + 1)
 
 
+def shifted(weights, lag):
+    """Weights moved lag samples later within the template, zero filled."""
+    moved = np.zeros_like(weights)
+    if lag >= 0:
+        moved[:, lag:] = weights[:, :weights.shape[1] - lag]
+    else:
+        moved[:, :lag] = weights[:, -lag:]
+    return moved
+
+
+def cosine(x, y):
+    return float((x * y).sum() / np.sqrt((x * x).sum() * (y * y).sum()))
+
+
+def guard_pair(rng, first, early=0.9, aligned=0.8, peak=70):
+    """Templates A and B on the same channels. B matches A's waveform by early when started one sample
+    before it and by aligned when started with it.
+
+    B is built from A one sample late, A itself and a texture with no part along A within four
+    samples of either, so that B correlates with a spike of A only near these two offsets.
+    """
+    for _ in range(100):
+        a = spike_template(rng, first, smooth=1.0, peak=peak)
+        weights = a.weights.astype(float)
+        late = shifted(weights, 1)
+        r = cosine(late, weights)
+        p = (early - aligned * r) / (1 - r * r)
+        q = (aligned - early * r) / (1 - r * r)
+        rest = 1 - (p * p + q * q + 2 * p * q * r)
+        if rest <= 0:
+            continue
+        near = np.array([shifted(weights, lag).ravel() for lag in range(-4, 5)]).T
+        basis, _ = np.linalg.qr(near)
+        texture = rng.uniform(-1, 1, weights.size)
+        texture = (texture - basis @ (basis.T @ texture)).reshape(weights.shape)
+        direction = (p * late / np.sqrt((late * late).sum()) + q * weights / np.sqrt((weights * weights).sum())
+                     + np.sqrt(rest) * texture / np.sqrt((texture * texture).sum()))
+        b = model.Template(np.round(direction * peak / np.abs(direction).max()), first)
+        if (abs(cosine(b.weights, late) - early) < 0.005 and abs(cosine(b.weights, weights) - aligned) < 0.005
+                and cosine(b.weights, shifted(weights, 2)) < early - 0.02):
+            return a, b
+    raise SystemExit("no template pair with the asked correlations")
+
+
 # RUNS
 def build_workload(run):
     setups = run.make_setups(cluster_layout)
@@ -1190,11 +1234,80 @@ def core_reset_trials(run, shank, cycles):
     run.read(TIMEOUT, TIMEOUT_RESET)
 
 
+# LISTED MISSES
+def build_guard_cross(run):
+    """A spike of template A at offset 16 of block 1, with template B on the same channels (review row S2).
+
+    The expected events are the correct outcome, one event of A at block 2 offset 0. The present
+    selection rule, which the model follows, reports B at block 1 offset 15 instead and then misses A.
+    """
+    block = 1
+    a_index, b_index = 12, 13
+    first = 24
+    templates = [model.blank_template() for _ in range(model.TEMPLATES)]
+    templates[a_index], templates[b_index] = guard_pair(run.rng, first)
+    setup = Setup.from_templates(templates, 0)
+    epoch = run.new_smp_epoch(7)
+    frame = (block + 1) * BLOCK_FRAMES
+    epoch.inject(0, a_index, templates[a_index], frame, run.rng.uniform(1.0, 1.4))
+
+    # scores of block 1 before any subtract; the threshold is 0.3 of A's score at offset 16
+    residual, _, _ = epoch.ring(0, 0)
+    sorter = model.Shank(templates, 0, run.lanes)
+    start = block * BLOCK_FRAMES
+    amps = {t: sorter.correlate(residual, start, t) for t in (a_index, b_index)}
+    scores = {t: model.score(amps[t], templates[t]) for t in (a_index, b_index)}
+    unit = int(scores[a_index][16]) / 100
+    setup.threshold = int(30 * unit)
+    print("guard_cross: block %d, THRESHOLD %d (30 in units of A's score at offset 16 / 100)"
+          % (block, setup.threshold))
+    for name, t in (("A", a_index), ("B", b_index)):
+        for offset in (14, 15, 16):
+            print("  %s (template %2d) offset %2d: a %6d, score %10d = %5.1f"
+                  % (name, t, offset, amps[t][offset], scores[t][offset], scores[t][offset] / unit))
+
+    # the present rule, as the model has it
+    present, _, _ = sort_lane(epoch, setup, 0, 0, 3, run.lanes)
+    events = [(r.block, o, t) for r in present for o, t, _, _ in r.events]
+    assert events == [(block, 15, b_index)], events
+    sorter.threshold = setup.threshold
+    sorter.sort_block(residual, block)
+    left = sorter.correlate(residual, start + BLOCK_FRAMES, a_index)[0]
+    print("  model, present rule: %s; A's score left at block %d offset 0: %.1f"
+          % (", ".join("template %d at block %d offset %d" % (t, b, o) for b, o, t in events), block + 1,
+             model.score(left, templates[a_index]) / unit))
+
+    # The corrected rule holds B back in block 1, because A scores higher at offset 16 on shared channels,
+    # and sorts A in block 2, where it beats B at offset -1. That is the model's sort with block 1 left alone.
+    assert scores[a_index][16] > scores[b_index][15]
+    correct, _, _ = sort_lane(epoch, setup, 0, 0, 3, run.lanes, skip=(block,))
+    events = [(r.block, o, t) for r in correct for o, t, _, _ in r.events]
+    assert events == [(block + 1, 0, a_index)], events
+    amp = [event[2] for r in correct if r.block == block + 1 for event in r.events][0]
+    print("  expected: template %d at block %d offset 0, event amplitude %d"
+          % (a_index, block + 1, model.event_amplitude(amp)))
+
+    run.startup()
+    run.configure([setup], shanks=[0])
+    run.wait_slot(3 * BLOCK_SLOTS - 64, text="configuration done before the first scan")
+    index = run.expect(0, {0: correct, 1: [], 2: [], 3: []})
+    run.await_epoch(index, 3 * BLOCK_NS)
+    run.clock_ns = run.epoch_start_ns + 6.0 * BLOCK_NS
+    run.read_var(shank_reg(0, EVENTS), VAR_RECEIVED)
+    run.check_counters(0, {DEADLINE_EXITS: 0, LIMIT_EXITS: 0, MISSING_SAMPLES: 0, SLIPS: 0})
+    run.finish()
+
+
 BUILDERS = {
     "workload": build_workload,
     "boundary": build_boundary,
     "backpressure": build_backpressure,
     "lanes": build_lanes,
+}
+
+# Written only when named. Their expected events are the specified outcome, which the design misses.
+LISTED_MISSES = {
+    "guard_cross": build_guard_cross,
 }
 
 
@@ -1204,11 +1317,15 @@ def main():
     parser.add_argument("--out", default=HERE)
     parser.add_argument("runs", nargs="*", default=list(BUILDERS))
     options = parser.parse_args()
-    for seed, name in enumerate(BUILDERS):
+    builders = dict(BUILDERS, **LISTED_MISSES)
+    unknown = [name for name in options.runs if name not in builders]
+    if unknown:
+        parser.error("unknown run %s; runs: %s" % (", ".join(unknown), ", ".join(builders)))
+    for seed, name in enumerate(builders):
         if name not in options.runs:
             continue
         run = Run(name, options.lanes, 1000 + seed)
-        BUILDERS[name](run)
+        builders[name](run)
         run.save(options.out)
         clipped = sum(epoch.clipped() for epoch in run.smp_epochs)
         entries = sum(len(epoch.entries) for epoch in run.evt_epochs)
