@@ -6,15 +6,11 @@ CW_PLATFORM_SOURCE := $(FLOW_HOME)/platforms/ihp-sg13g2
 # One run at a time, eight threads, so that placement is reproducible
 NUM_CORES := 8
 SHANK_VARIANT ?= base
-TOP_VARIANT ?= base
 
 CW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
           PLATFORM_HOME=$(CW_PLATFORM_HOME) NUM_CORES=$(NUM_CORES)
 SHANK_ORFS = $(CW_ORFS) DESIGN_CONFIG=$(CW_ROOT)/flow/shank_sorter/config.mk \
              WORK_HOME=$(CW_BUILD)/flow/shank_sorter FLOW_VARIANT=$(SHANK_VARIANT)
-TOP_ORFS = $(CW_ORFS) DESIGN_CONFIG=$(CW_ROOT)/flow/clearwing_sorter/config.mk \
-           WORK_HOME=$(CW_BUILD)/flow/clearwing_sorter FLOW_VARIANT=$(TOP_VARIANT) \
-           SHANK_VARIANT=$(SHANK_VARIANT)
 SHANK_RESULTS = $(CW_BUILD)/flow/shank_sorter/results/ihp-sg13g2/shank_sorter/$(SHANK_VARIANT)
 SHANK_LOGS = $(CW_BUILD)/flow/shank_sorter/logs/ihp-sg13g2/shank_sorter/$(SHANK_VARIANT)
 
@@ -65,7 +61,7 @@ abstract-early-shank: cts-shank
 	$(SHANK_ABSTRACT) CORNERS=typ ABSTRACT_SOURCE=4_cts RUN_LOG_NAME_STEM=abstract_typ
 
 check-floorplan-shank: place-shank
-	CW_CHECK_DB=$(SHANK_RESULTS)/3_3_place_gp.odb \
+	CW_CHECK_DB=$(SHANK_RESULTS)/3_3_place_gp.odb CW_START_DB=$(SHANK_RESULTS)/2_floorplan.odb \
 	CW_CHECK_CONFIG=$(CW_ROOT)/flow/shank_sorter/config.mk \
 	  openroad -no_init -exit $(CW_ROOT)/flow/scripts/check_floorplan.tcl
 
@@ -81,7 +77,7 @@ picture-shank:
 check-floorplan-bad-shank: place-shank
 	CW_GOOD_DB=$(SHANK_RESULTS)/3_3_place_gp.odb CW_BAD_DB=$(SHANK_RESULTS)/bad_floorplan.odb \
 	  openroad -no_init -exit $(CW_ROOT)/tests/cases/floorplan_bad/make_bad_floorplan.tcl
-	CW_CHECK_DB=$(SHANK_RESULTS)/bad_floorplan.odb \
+	CW_CHECK_DB=$(SHANK_RESULTS)/bad_floorplan.odb CW_START_DB=$(SHANK_RESULTS)/2_floorplan.odb \
 	CW_CHECK_CONFIG=$(CW_ROOT)/flow/shank_sorter/config.mk \
 	  openroad -no_init -exit $(CW_ROOT)/flow/scripts/check_floorplan.tcl; \
 	  test $$? -eq 1
@@ -92,31 +88,3 @@ shank-%: $(CW_PLATFORM)
 
 clean-shank:
 	rm -rf $(CW_BUILD)/flow/shank_sorter/*/ihp-sg13g2/shank_sorter/$(SHANK_VARIANT)
-
-# TOP
-# The partition's views must exist first (abstract-shank, or
-# abstract-early-shank for a start before the partition is routed).
-.PHONY: synth-top floorplan-top place-top cts-top route-top final-top clean-top
-synth-top: $(CW_PLATFORM)
-	$(TOP_ORFS) synth
-
-floorplan-top: $(CW_PLATFORM)
-	$(TOP_ORFS) floorplan
-
-place-top: $(CW_PLATFORM)
-	$(TOP_ORFS) 3_3_place_gp
-
-cts-top: $(CW_PLATFORM)
-	$(TOP_ORFS) cts
-
-route-top: $(CW_PLATFORM)
-	$(TOP_ORFS) route
-
-final-top: $(CW_PLATFORM)
-	$(TOP_ORFS) finish
-
-top-%: $(CW_PLATFORM)
-	$(TOP_ORFS) $*
-
-clean-top:
-	rm -rf $(CW_BUILD)/flow/clearwing_sorter/*/ihp-sg13g2/clearwing_sorter/$(TOP_VARIANT)

@@ -1,4 +1,5 @@
-# Usage: CW_CHECK_DB=placed.odb CW_CHECK_CONFIG=flow/shank_sorter/config.mk \
+# Usage: CW_CHECK_DB=placed.odb CW_START_DB=2_floorplan.odb \
+#        CW_CHECK_CONFIG=flow/shank_sorter/config.mk \
 #        openroad -no_init -exit check_floorplan.tcl
 # Exits 1 on any miss and 2 when it cannot run.
 
@@ -12,7 +13,7 @@ proc pass {text} {
   puts "ok:   $text"
 }
 
-foreach name {CW_CHECK_DB CW_CHECK_CONFIG} {
+foreach name {CW_CHECK_DB CW_START_DB CW_CHECK_CONFIG} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
     puts "check_floorplan: $name must name an existing file"
     exit 2
@@ -77,9 +78,14 @@ if {$clock_min eq "Metal4" && $clock_max eq "Metal5"} {
 }
 
 # UTILIZATION
+# Starting utilization is read from the floorplan, before placement adds its
+# buffers, so the floorplan database is opened beside the placed one.
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $::env(CW_START_DB)
+set start_block [[$start_db getChip] getBlock]
 set cell_area 0
 set macro_area 0
-foreach inst [$block getInsts] {
+foreach inst [$start_block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
   if {[$master getType] eq "BLOCK"} {
@@ -88,12 +94,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {double([$core dx]) * [$core dy]}]
+set start_core [$start_block getCoreArea]
+set core_area [expr {double([$start_core dx]) * [$start_core dy]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-if {abs($utilization - 52.0) <= 2.0} {
-  pass [format "utilization %.1f%% (cells and SRAMs over the core)" $utilization]
+if {abs($utilization - 52.0) <= 1.0} {
+  pass [format "starting utilization %.1f%% (cells and SRAMs over the core)" $utilization]
 } else {
-  miss [format "utilization %.1f%%, the start is 52%%" $utilization]
+  miss [format "starting utilization %.1f%%, the target is 52%%" $utilization]
 }
 
 # MACROS
