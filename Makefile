@@ -36,9 +36,12 @@ check-mutants:
 -include flow/top.mk
 
 # EARLY SIGN-OFF
-# The partition is judged on its placed database, the top on its synthesized netlist.
+# The partition is judged on its placed database, the top on its synthesized
+# netlist with the partition's views written from that placed database.
 
-check-early: place-shank synth-top
+check-early: place-shank
+	$(MAKE) --no-print-directory provisional-views-top
+	$(MAKE) --no-print-directory synth-top
 	$(SIGNOFF) run signoff/$(PARTITION).toml --early $(SHANK_RESULTS)/3_3_place_gp.odb --out build/signoff-ci/$(PARTITION)-early
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff-ci/$(TOP)-early
 

@@ -8,7 +8,7 @@ module shank_amplitude #(
   input  wire        job_start,
   input  wire [4:0]  job_template,
   input  wire        job_pass,
-  input  wire [15:0] scale,          // R of job_template, in the job_start cycle
+  input  wire [15:0] scale,          // R of job_template, in the cycle after job_start
   input  wire [5:0]  shift,
   output wire [4:0]  result_index,
   input  wire [31:0] result_value,
@@ -43,6 +43,7 @@ module shank_amplitude #(
   reg        loads_done;
   reg [4:0]  template;
   reg        pass;
+  reg        parameters_due;          // scale and shift arrive in this cycle
   reg [15:0] scale_held;
   reg [5:0]  shift_held;
   reg [4:0]  next_lane;
@@ -87,8 +88,6 @@ module shank_amplitude #(
       loads_done  <= 1'b0;
       template    <= 5'd0;
       pass        <= 1'b0;
-      scale_held  <= 16'd0;
-      shift_held  <= 6'd0;
       next_lane   <= 5'd0;
       flight_lane <= 5'd0;
     end else if (abort) begin
@@ -99,8 +98,6 @@ module shank_amplitude #(
       loads_done <= 1'b0;
       template   <= job_template;
       pass       <= job_pass;
-      scale_held <= scale;
-      shift_held <= shift;
       next_lane  <= 5'd0;
     end else begin
       if (multiply_load) begin
@@ -111,6 +108,50 @@ module shank_amplitude #(
       end
       if (finished && flight_lane == final_lane)
         active <= 1'b0;
+    end
+  end
+
+  // The template's parameters come one cycle after the job start. The
+  // first load waits for a refreshed operand, so it never sees them late.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parameters_due <= 1'b0;
+      scale_held     <= 16'd0;
+      shift_held     <= 6'd0;
+    end else begin
+      parameters_due <= job_start && !abort;
+      if (parameters_due) begin
+        scale_held <= scale;
+        shift_held <= shift;
+      end
+    end
+  end
+
+  // SETTLED AMPLITUDE
+  // The saturated amplitude is registered with its place before it is
+  // written or compared, since the shift and the comparison together do
+  // not fit in a cycle.
+  reg        settled;
+  reg        settled_guard;
+  reg [4:0]  settled_template;
+  reg [3:0]  settled_offset;
+  reg [15:0] settled_amplitude;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settled           <= 1'b0;
+      settled_guard     <= 1'b0;
+      settled_template  <= 5'd0;
+      settled_offset    <= 4'd0;
+      settled_amplitude <= 16'd0;
+    end else begin
+      settled <= finished;
+      if (finished) begin
+        settled_guard     <= guard_lane;
+        settled_template  <= template;
+        settled_offset    <= offset[3:0];
+        settled_amplitude <= amplitude;
+      end
     end
   end
 
@@ -127,22 +168,22 @@ module shank_amplitude #(
       guard_flags    <= 32'd0;
     end else begin
       score_write <= 1'b0;
-      if (finished) begin
-        if (guard_lane) begin
-          guard_flags[template] <= !last_amplitude[15] &&
-                                   {1'b0, last_amplitude} >= magnitude(amplitude);
+      if (settled) begin
+        if (settled_guard) begin
+          guard_flags[settled_template] <= !last_amplitude[15] &&
+                                           {1'b0, last_amplitude} >= magnitude(settled_amplitude);
         end else begin
           score_write <= 1'b1;
-          score_addr  <= {template, offset[3:1]};
-          score_data  <= {amplitude, amplitude};
-          score_mask  <= offset[0] ? 32'hffff0000 : 32'h0000ffff;
+          score_addr  <= {settled_template, settled_offset[3:1]};
+          score_data  <= {settled_amplitude, settled_amplitude};
+          score_mask  <= settled_offset[0] ? 32'hffff0000 : 32'h0000ffff;
         end
-        last_amplitude <= amplitude;
+        last_amplitude <= settled_amplitude;
       end
     end
   end
 
   assign guard_clear = guard_flags[guard_index];
-  assign busy        = active | score_write;
+  assign busy        = active | settled | score_write;
 
 endmodule

@@ -56,6 +56,7 @@ module shank_config #(
   reg [10:0] template_addr;
   reg        read_macro;
   reg        read_high;
+  reg        entry_ready;             // bank_read_value holds the entry at addr
   reg [15:0] max_cycles;
 
   wire execute    = state == EXECUTE;
@@ -169,6 +170,7 @@ module shank_config #(
       template_addr <= 11'd0;
       read_macro    <= 1'b0;
       read_high     <= 1'b0;
+      entry_ready   <= 1'b0;
       bank_write    <= 1'b0;
       bank_index    <= 5'd0;
       bank_value    <= 52'd0;
@@ -177,29 +179,34 @@ module shank_config #(
       bank_write <= 1'b0;
 
       case (state)
+        // The access is captured in every idle cycle, which keeps cfg_req
+        // off the enables of the captured bits. The request stays high in
+        // the cycle of the acknowledge.
         IDLE: begin
-          // the request stays high in the cycle of the acknowledge
-          if (cfg_req && !cfg_ack) begin
-            addr  <= cfg_addr;
-            write <= cfg_write;
-            data  <= cfg_wdata;
+          addr  <= cfg_addr;
+          write <= cfg_write;
+          data  <= cfg_wdata;
+          if (cfg_req && !cfg_ack)
             state <= EXECUTE;
-          end
         end
 
         EXECUTE: begin
           if (addr == 7'h03) begin
             state <= WINDOW;
           end else if (per_template) begin
-            if (!bank_read_busy) begin
+            // the read port is registered, so the entry comes a cycle
+            // after one in which the port was free
+            entry_ready <= !bank_read_busy;
+            if (entry_ready) begin
               if (write) begin
                 bank_write <= 1'b1;
                 bank_index <= addr[4:0];
                 bank_value <= merged;
               end
-              cfg_rdata <= write ? 32'd0 : template_value;
-              cfg_ack   <= 1'b1;
-              state     <= IDLE;
+              cfg_rdata   <= write ? 32'd0 : template_value;
+              cfg_ack     <= 1'b1;
+              entry_ready <= 1'b0;
+              state       <= IDLE;
             end
           end else begin
             if (write) begin

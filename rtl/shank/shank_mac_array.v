@@ -13,7 +13,7 @@ module shank_mac_array #(
   input  wire                    byte_valid,
   input  wire [2:0]              byte_index,
   input  wire [(LANES+1)*16-1:0] taps,
-  input  wire                    sum_first,
+  input  wire                    product_first,   // token at the products starts a template pass
   input  wire                    result_load,     // registered, also the result clock enable
   input  wire [4:0]              result_index,
   output wire [31:0]             result_value
@@ -86,12 +86,12 @@ module shank_mac_array #(
       reg  [31:0] result;
 
       shank_mac_lane u_lane (
-        .clk       (lane_clk),
-        .rst_n     (rst_n),
-        .digits    (group_digits[12*(o/4) +: 12]),
-        .sample    (taps[16*o +: 16]),
-        .sum_first (sum_first),
-        .sum       (sum)
+        .clk           (lane_clk),
+        .rst_n         (rst_n),
+        .digits        (group_digits[12*(o/4) +: 12]),
+        .sample        (taps[16*o +: 16]),
+        .product_first (product_first),
+        .sum           (sum)
       );
 
       always @(posedge result_clk or negedge rst_n) begin

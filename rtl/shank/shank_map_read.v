@@ -9,7 +9,7 @@ module shank_map_read (
   input  wire [31:0] score_q,
   output wire [4:0]  guard_index,
   input  wire        guard_clear,
-  output wire        energy_claim,
+  output reg         energy_claim,
   output wire [4:0]  energy_index,
   input  wire [23:0] energy,
   output wire        multiply_load,    // first product E * a, on the shared multiplier
@@ -25,10 +25,15 @@ module shank_map_read (
   output reg  [15:0] winner_amplitude
 );
 
-  function [16:0] magnitude;
+  // value >= |other|, with value taken as unsigned. A negative other is
+  // added rather than negated, so each case is a single carry chain.
+  function covers;
     input [15:0] value;
+    input [15:0] other;
+    reg   [16:0] total;
     begin
-      magnitude = value[15] ? (17'd0 - {1'b1, value}) : {1'b0, value};
+      total  = {1'b0, value} + {1'b0, other};
+      covers = other[15] ? total[16] : (value >= other);
     end
   endfunction
 
@@ -64,21 +69,24 @@ module shank_map_read (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word1_valid <= 1'b0;
-      word1_addr  <= 8'd0;
-      word_valid  <= 1'b0;
-      word_addr   <= 8'd0;
-      flush       <= 1'b0;
+      word1_valid  <= 1'b0;
+      word1_addr   <= 8'd0;
+      word_valid   <= 1'b0;
+      word_addr    <= 8'd0;
+      flush        <= 1'b0;
+      energy_claim <= 1'b0;
     end else if (abort) begin
-      word1_valid <= 1'b0;
-      word_valid  <= 1'b0;
-      flush       <= 1'b0;
+      word1_valid  <= 1'b0;
+      word_valid   <= 1'b0;
+      flush        <= 1'b0;
+      energy_claim <= 1'b0;
     end else begin
-      word1_valid <= reading;
-      word1_addr  <= read_addr;
-      word_valid  <= word1_valid;
-      word_addr   <= word1_addr;
-      flush       <= word_valid && word_addr == 8'hff;
+      word1_valid  <= reading;
+      word1_addr   <= read_addr;
+      word_valid   <= word1_valid;
+      word_addr    <= word1_addr;
+      flush        <= word_valid && word_addr == 8'hff;
+      energy_claim <= word1_valid && word1_addr[2:0] == 3'd7;
     end
   end
 
@@ -86,38 +94,99 @@ module shank_map_read (
   // Each word brings a[2m] and a[2m+1]. Offset 2m-1 of the word before
   // is judged now that its right neighbour is known. Offset 15 waits for
   // the next template's first word, or for the flush after the last one.
+  // The comparisons within the words are registered first, and the
+  // running best of the template is updated in the cycle after.
   wire [4:0]  word_template = word_addr[7:3];
   wire [2:0]  word_index    = word_addr[2:0];
   wire [15:0] even_value    = score_q[15:0];
   wire [15:0] odd_value     = score_q[31:16];
+  wire        boundary      = flush || word_index == 3'd0;
   wire        closing       = flush || (word_valid && word_index == 3'd0 && word_template != 5'd0);
 
   reg  [15:0] previous_even;
   reg  [15:0] previous_odd;
+  reg         guard_held;
+  reg         energy_due;         // the energy claimed in the cycle before arrives
+  reg  [23:0] energy_held;
+
+  // offset 15 still needs its guard
+  wire        odd_local     = !previous_odd[15] && previous_odd != 16'd0 &&
+                              covers(previous_odd, previous_even) &&
+                              (boundary || covers(previous_odd, even_value));
+  wire        even_local    = !even_value[15] && even_value != 16'd0 &&
+                              covers(even_value, odd_value) &&
+                              (word_index == 3'd0 || covers(even_value, previous_odd));
+
+  assign guard_index  = word_template;
+  assign energy_index = word_template;
+
+  // JUDGED WORD
+  reg         judge_word;
+  reg         judge_flush;
+  reg         judge_closing;
+  reg         judge_boundary;
+  reg  [4:0]  judge_template;
+  reg  [2:0]  judge_index;
+  reg         judge_odd;
+  reg         judge_even;
+  reg         judge_even_above;   // even value above the odd value of the word before
+  reg  [15:0] judge_odd_value;
+  reg  [15:0] judge_even_value;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_even    <= 16'd0;
+      previous_odd     <= 16'd0;
+      guard_held       <= 1'b0;
+      energy_due       <= 1'b0;
+      energy_held      <= 24'd0;
+      judge_word       <= 1'b0;
+      judge_flush      <= 1'b0;
+      judge_closing    <= 1'b0;
+      judge_boundary   <= 1'b0;
+      judge_template   <= 5'd0;
+      judge_index      <= 3'd0;
+      judge_odd        <= 1'b0;
+      judge_even       <= 1'b0;
+      judge_even_above <= 1'b0;
+      judge_odd_value  <= 16'd0;
+      judge_even_value <= 16'd0;
+    end else begin
+      judge_word       <= !abort && word_valid;
+      judge_flush      <= !abort && flush;
+      judge_closing    <= !abort && closing;
+      judge_boundary   <= boundary;
+      judge_template   <= word_template;
+      judge_index      <= word_index;
+      judge_odd        <= odd_local;
+      judge_even       <= even_local;
+      judge_even_above <= even_value > previous_odd;
+      judge_odd_value  <= previous_odd;
+      judge_even_value <= even_value;
+      energy_due       <= !abort && energy_claim;
+      if (energy_due)
+        energy_held <= energy;
+      if (!abort && word_valid) begin
+        previous_even <= even_value;
+        previous_odd  <= odd_value;
+        if (word_index == 3'd7)
+          guard_held <= guard_clear;
+      end
+    end
+  end
+
+  // RUNNING BEST
   reg         best_valid;
   reg  [3:0]  best_offset;
   reg  [15:0] best_value;
-  reg         guard_held;
-  reg  [23:0] energy_held;
 
-  wire [16:0] odd_magnitude   = {1'b0, previous_odd};
-  wire        right_clear     = (word_index == 3'd0 || flush) ? guard_held :
-                                odd_magnitude >= magnitude(even_value);
-  wire        odd_candidate   = !previous_odd[15] && previous_odd != 16'd0 && right_clear &&
-                                odd_magnitude >= magnitude(previous_even);
-  wire [16:0] even_magnitude  = {1'b0, even_value};
-  wire        even_candidate  = !even_value[15] && even_value != 16'd0 &&
-                                even_magnitude >= magnitude(odd_value) &&
-                                (word_index == 3'd0 || even_magnitude >= magnitude(previous_odd));
-  wire        odd_better      = odd_candidate && (!best_valid || previous_odd > best_value);
-  wire        after_valid     = best_valid || odd_candidate;
-  wire [3:0]  after_offset    = odd_better ? {word_index - 3'd1, 1'b1} : best_offset;
-  wire [15:0] after_value     = odd_better ? previous_odd : best_value;
-  wire        even_better     = even_candidate && (!after_valid || even_value > after_value);
-
-  assign guard_index  = word_template;
-  assign energy_claim = word_valid && word_index == 3'd7;
-  assign energy_index = word_template;
+  wire        odd_candidate = judge_odd && (!judge_boundary || guard_held);
+  wire        odd_better    = odd_candidate && (!best_valid || judge_odd_value > best_value);
+  wire        after_valid   = best_valid || odd_candidate;
+  wire [3:0]  after_offset  = odd_better ? {judge_index - 3'd1, 1'b1} : best_offset;
+  wire [15:0] after_value   = odd_better ? judge_odd_value : best_value;
+  wire        even_above    = odd_better ? judge_even_above : judge_even_value > best_value;
+  wire        even_better   = judge_even && (!after_valid || even_above);
 
   // completed template, handed to the score
   reg        closed_valid;
@@ -127,40 +196,30 @@ module shank_map_read (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      previous_even   <= 16'd0;
-      previous_odd    <= 16'd0;
       best_valid      <= 1'b0;
       best_offset     <= 4'd0;
       best_value      <= 16'd0;
-      guard_held      <= 1'b0;
-      energy_held     <= 24'd0;
       closed_valid    <= 1'b0;
       closed_template <= 5'd0;
       closed_offset   <= 4'd0;
       closed_value    <= 16'd0;
     end else begin
       closed_valid <= 1'b0;
-      if (!abort && closing) begin
+      if (!abort && judge_closing) begin
         closed_valid    <= after_valid;
-        closed_template <= flush ? 5'd31 : word_template - 5'd1;
+        closed_template <= judge_flush ? 5'd31 : judge_template - 5'd1;
         closed_offset   <= odd_better ? 4'd15 : best_offset;
-        closed_value    <= odd_better ? previous_odd : best_value;
+        closed_value    <= after_value;
       end
-      if (!abort && word_valid) begin
-        previous_even <= even_value;
-        previous_odd  <= odd_value;
-        if (word_index == 3'd0) begin
-          best_valid  <= even_candidate;
+      if (!abort && judge_word) begin
+        if (judge_index == 3'd0) begin
+          best_valid  <= judge_even;
           best_offset <= 4'd0;
-          best_value  <= even_value;
+          best_value  <= judge_even_value;
         end else begin
-          best_valid  <= after_valid || even_candidate;
-          best_offset <= even_better ? {word_index, 1'b0} : after_offset;
-          best_value  <= even_better ? even_value : after_value;
-        end
-        if (word_index == 3'd7) begin
-          guard_held  <= guard_clear;
-          energy_held <= energy;
+          best_valid  <= after_valid || judge_even;
+          best_offset <= even_better ? {judge_index, 1'b0} : after_offset;
+          best_value  <= even_better ? judge_even_value : after_value;
         end
       end
     end
@@ -245,8 +304,8 @@ module shank_map_read (
   end
 
   // BUSY
-  wire working = reading | word1_valid | word_valid | flush | closed_valid |
-                 first_pending | second_busy | second_done;
+  wire working = reading | word1_valid | word_valid | flush | judge_word | judge_flush |
+                 closed_valid | first_pending | second_busy | second_done;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)

@@ -28,7 +28,7 @@ module shank_scan_sequencer #(
   output wire [2:0]  byte_index,
   output wire        window_valid,     // token entering the lanes next cycle
   output wire [4:0]  window_step,
-  output wire        sum_first,        // token at the accumulators starts a template pass
+  output wire        product_first,    // token at the products starts a template pass
   output reg         result_load,      // last token of a template pass
   output wire [4:0]  result_template,
   output wire        result_pass,
@@ -62,19 +62,24 @@ module shank_scan_sequencer #(
   wire [5:0] run_first = lowest_set(run_mask);
 
   // FETCH WALK
+  // The channel and ring position of the next fetch are registers, so the
+  // residual store's address and enable leave flops. A new template takes
+  // one cycle to look up its first channel.
   reg       fetch_active;
+  reg       fetch_ready;
   reg [4:0] fetch_template;
   reg       fetch_pass;
   reg [2:0] fetch_channel_slot;
   reg [3:0] fetch_index;
+  reg [5:0] fetch_channel;
+  reg [3:0] fetch_position;
 
   wire [5:0] fetch_next      = lowest_set(mask & ~((32'd2 << fetch_template) - 32'd1));
   wire       fetch_in_shadow = fetch_index < SHADOW_WORDS;
   wire       fetch_issue     = fetch_request && fetch_grant;
-  wire [5:0] fetch_channel   = first_channel + {3'd0, fetch_channel_slot};
-  wire [3:0] fetch_position  = {base_slot, 2'b00} + (fetch_pass ? PASS_WORDS : 4'd0) + fetch_index;
+  wire [3:0] unit_position   = {base_slot, 2'b00} + (fetch_pass ? PASS_WORDS : 4'd0);
 
-  assign fetch_request = fetch_active &&
+  assign fetch_request = fetch_active && fetch_ready &&
                          (fetch_in_shadow ? (fetch_index != 4'd0 || shadow_open) : stream_space);
   assign fetch_bank    = fetch_channel[5];
   assign fetch_addr    = {fetch_channel[4:0], fetch_position};
@@ -87,37 +92,53 @@ module shank_scan_sequencer #(
       mask               <= 32'd0;
       base_slot          <= 2'd0;
       fetch_active       <= 1'b0;
+      fetch_ready        <= 1'b0;
       fetch_template     <= 5'd0;
       fetch_pass         <= 1'b0;
       fetch_channel_slot <= 3'd0;
       fetch_index        <= 4'd0;
+      fetch_channel      <= 6'd0;
+      fetch_position     <= 4'd0;
     end else if (abort) begin
       fetch_active <= 1'b0;
     end else if (run_start) begin
       mask               <= run_mask;
       base_slot          <= block_slot;
       fetch_active       <= run_first[5];
+      fetch_ready        <= 1'b0;
       fetch_template     <= run_first[4:0];
       fetch_pass         <= 1'b0;
       fetch_channel_slot <= 3'd0;
       fetch_index        <= 4'd0;
+      fetch_position     <= {block_slot, 2'b00};
+    end else if (fetch_active && !fetch_ready) begin
+      fetch_ready   <= 1'b1;
+      fetch_channel <= first_channel;
     end else if (fetch_issue) begin
       if (fetch_index != LAST_WORD) begin
-        fetch_index <= fetch_index + 4'd1;
+        fetch_index    <= fetch_index + 4'd1;
+        fetch_position <= fetch_position + 4'd1;
       end else begin
         fetch_index <= 4'd0;
         if (fetch_channel_slot != 3'd7) begin
           fetch_channel_slot <= fetch_channel_slot + 3'd1;
+          fetch_channel      <= fetch_channel + 6'd1;
+          fetch_position     <= unit_position;
         end else begin
           fetch_channel_slot <= 3'd0;
           if (fetch_pass != LAST_PASS) begin
-            fetch_pass <= 1'b1;
+            fetch_pass     <= 1'b1;
+            fetch_channel  <= fetch_channel - 6'd7;
+            fetch_position <= unit_position + PASS_WORDS;
           end else begin
-            fetch_pass <= 1'b0;
-            if (fetch_next[5])
+            fetch_pass     <= 1'b0;
+            fetch_position <= {base_slot, 2'b00};
+            if (fetch_next[5]) begin
               fetch_template <= fetch_next[4:0];
-            else
+              fetch_ready    <= 1'b0;
+            end else begin
               fetch_active <= 1'b0;
+            end
           end
         end
       end
@@ -203,6 +224,7 @@ module shank_scan_sequencer #(
   wire [13:0] token2 = stage_token[14*1 +: 14];
   wire [13:0] token3 = stage_token[14*2 +: 14];
   wire [13:0] token4 = stage_token[14*3 +: 14];
+  wire [13:0] token5 = stage_token[14*4 +: 14];
   wire [13:0] token6 = stage_token[14*5 +: 14];
   wire [13:0] token7 = stage_token[14*6 +: 14];
 
@@ -212,7 +234,7 @@ module shank_scan_sequencer #(
   assign byte_index      = token3[2:0];
   assign window_valid    = stage_valid[4];
   assign window_step     = token4[4:0];
-  assign sum_first       = token6[7:0] == 8'd0;
+  assign product_first   = token5[7:0] == 8'd0;
   assign result_template = token7[13:9];
   assign result_pass     = token7[8];
 

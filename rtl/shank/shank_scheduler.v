@@ -73,6 +73,9 @@ module shank_scheduler #(
   reg [3:0]  round;
   reg [5:0]  member_index;
   reg [5:0]  member_count;
+  reg        member_valid;       // member_first holds the first channel of member_slot
+  reg [4:0]  member_slot;
+  reg [5:0]  member_first;
 
   // Blocks from next_block up to ready_block wait for a buffer. All but the
   // newest have passed their deadline and are closed without a scan.
@@ -82,7 +85,7 @@ module shank_scheduler #(
   wire run_done  = !run_busy && !run_start;
   wire map_done  = !map_busy && !map_start;
 
-  wire [6:0] channel_distance = {1'b0, first_channel} - {1'b0, subtract_channel};
+  wire [6:0] channel_distance = {1'b0, member_first} - {1'b0, subtract_channel};
   wire       member           = (channel_distance[6] ? (7'd0 - channel_distance) : channel_distance) <= 7'd7;
 
   assign block_slot    = current_block[1:0];
@@ -125,6 +128,9 @@ module shank_scheduler #(
       round            <= 4'd0;
       member_index     <= 6'd0;
       member_count     <= 6'd0;
+      member_valid     <= 1'b0;
+      member_slot      <= 5'd0;
+      member_first     <= 6'd0;
       run_start        <= 1'b0;
       run_mask         <= 32'd0;
       abort            <= 1'b0;
@@ -244,18 +250,26 @@ module shank_scheduler #(
             subtract_channel <= first_channel;
             member_index     <= 6'd0;
             member_count     <= 6'd0;
+            member_valid     <= 1'b0;
             run_mask         <= 32'd0;
             state            <= SUBTRACT;
           end
         end
 
+        // The rescan set is built during the subtract, one template a
+        // cycle, with its first channel registered before the comparison.
         SUBTRACT: begin
+          member_valid <= !member_index[5];
           if (!member_index[5]) begin
-            run_mask[member_index[4:0]] <= member;
-            member_count                <= member_count + {5'd0, member};
-            member_index                <= member_index + 6'd1;
+            member_first <= first_channel;
+            member_slot  <= member_index[4:0];
+            member_index <= member_index + 6'd1;
           end
-          if (!subtract_busy && !subtract_start && member_index[5]) begin
+          if (member_valid) begin
+            run_mask[member_slot] <= member;
+            member_count          <= member_count + {5'd0, member};
+          end
+          if (!subtract_busy && !subtract_start && member_index[5] && !member_valid) begin
             queue_push     <= 1'b1;
             push_offset    <= winner_offset;
             push_template  <= winner_template;

@@ -219,7 +219,8 @@ module shank_sorter #(
 
   // TEMPLATE PARAMETERS
   // Port B serves the amplitude unit at a job start and the map read once
-  // per template. The configuration bus takes the cycles between.
+  // per template. The configuration bus takes the cycles between. The read
+  // data are registered, so each user takes them a cycle after its claim.
   wire        result_load;
   wire [4:0]  result_template;
   wire        energy_claim;
@@ -343,7 +344,7 @@ module shank_sorter #(
   wire [2:0]  byte_index;
   wire        window_valid;
   wire [4:0]  window_step;
-  wire        sum_first;
+  wire        product_first;
   wire        result_pass;
   wire [(LANES+1)*16-1:0] taps;
   wire [4:0]  result_index;
@@ -385,7 +386,7 @@ module shank_sorter #(
     .byte_index      (byte_index),
     .window_valid    (window_valid),
     .window_step     (window_step),
-    .sum_first       (sum_first),
+    .product_first   (product_first),
     .result_load     (result_load),
     .result_template (result_template),
     .result_pass     (result_pass),
@@ -418,21 +419,21 @@ module shank_sorter #(
   shank_mac_array #(
     .LANES (LANES)
   ) u_mac_array (
-    .clk          (clk_core),
-    .lane_clk     (lane_clk),
-    .rst_n        (rst_core_n),
-    .scan_en      (scan_en),
-    .tmpl0_q      (tmpl0_q),
-    .tmpl1_q      (tmpl1_q),
-    .word_load    (word_load),
-    .word_macro   (word_macro),
-    .byte_valid   (byte_valid),
-    .byte_index   (byte_index),
-    .taps         (taps),
-    .sum_first    (sum_first),
-    .result_load  (result_load),
-    .result_index (result_index),
-    .result_value (result_value)
+    .clk           (clk_core),
+    .lane_clk      (lane_clk),
+    .rst_n         (rst_core_n),
+    .scan_en       (scan_en),
+    .tmpl0_q       (tmpl0_q),
+    .tmpl1_q       (tmpl1_q),
+    .word_load     (word_load),
+    .word_macro    (word_macro),
+    .byte_valid    (byte_valid),
+    .byte_index    (byte_index),
+    .taps          (taps),
+    .product_first (product_first),
+    .result_load   (result_load),
+    .result_index  (result_index),
+    .result_value  (result_value)
   );
 
   // AMPLITUDES

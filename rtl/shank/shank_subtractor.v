@@ -32,19 +32,20 @@ module shank_subtractor (
   reg [4:0]  held_template;
   reg [3:0]  held_offset;
   reg [15:0] held_amplitude;
-  reg [5:0]  held_channel;
   reg [1:0]  held_slot;
   reg        phase;
 
-  // word feed, channel slot and word of the span
+  // word feed, channel slot and word of the span, with the residual
+  // channel and ring position kept as registers for the store address
   reg        feeding;
   reg [2:0]  feed_slot;
   reg [3:0]  feed_word;
+  reg [5:0]  feed_channel;
+  reg [3:0]  feed_position;
 
-  wire [1:0] alignment = held_offset[1:0];
-  wire [3:0] last_word = (alignment == 2'd0) ? 4'd7 : 4'd8;
-  wire [5:0] feed_channel = held_channel + {3'd0, feed_slot};
-  wire [3:0] feed_position  = {held_slot, held_offset[3:2]} + feed_word;
+  wire [1:0] alignment  = held_offset[1:0];
+  wire [3:0] last_word  = (alignment == 2'd0) ? 4'd7 : 4'd8;
+  wire [3:0] span_start = {held_slot, held_offset[3:2]};
 
   function [3:0] lanes_of;            // lanes of residual word m that hold span samples
     input [3:0] word;
@@ -63,7 +64,6 @@ module shank_subtractor (
   reg        load_valid;
   reg [3:0]  load_word;
   reg        multiply_valid;
-  reg        multiply_odd;
   reg [3:0]  multiply_lanes;
   reg [9:0]  multiply_target;
   reg        write_valid;
@@ -88,17 +88,17 @@ module shank_subtractor (
       held_template   <= 5'd0;
       held_offset     <= 4'd0;
       held_amplitude  <= 16'd0;
-      held_channel    <= 6'd0;
       held_slot       <= 2'd0;
       phase           <= 1'b0;
       feeding         <= 1'b0;
       feed_slot       <= 3'd0;
       feed_word       <= 4'd0;
+      feed_channel    <= 6'd0;
+      feed_position   <= 4'd0;
       load_valid      <= 1'b0;
       load_word       <= 4'd0;
       load_target     <= 10'd0;
       multiply_valid  <= 1'b0;
-      multiply_odd   <= 1'b0;
       multiply_lanes  <= 4'd0;
       multiply_target <= 10'd0;
       write_valid     <= 1'b0;
@@ -109,12 +109,13 @@ module shank_subtractor (
       held_template  <= template;
       held_offset    <= offset;
       held_amplitude <= amplitude;
-      held_channel   <= first_channel;
       held_slot      <= block_slot;
       phase          <= 1'b0;
       feeding        <= 1'b1;
       feed_slot      <= 3'd0;
       feed_word      <= 4'd0;
+      feed_channel   <= first_channel;
+      feed_position  <= {block_slot, offset[3:2]};
       load_valid     <= 1'b0;
       multiply_valid <= 1'b0;
       write_valid    <= 1'b0;
@@ -125,7 +126,6 @@ module shank_subtractor (
         write_lanes     <= multiply_lanes;
         write_target    <= multiply_target;
         multiply_valid  <= load_valid;
-        multiply_odd   <= load_word[0];
         multiply_lanes  <= lanes_of(load_word, alignment);
         multiply_target <= load_target;
         load_valid      <= feeding;
@@ -133,13 +133,17 @@ module shank_subtractor (
         load_target     <= {feed_channel[5], feed_channel[4:0], feed_position};
         if (feeding) begin
           if (feed_word == last_word) begin
-            feed_word <= 4'd0;
-            if (feed_slot == 3'd7)
+            feed_word     <= 4'd0;
+            feed_position <= span_start;
+            if (feed_slot == 3'd7) begin
               feeding <= 1'b0;
-            else
-              feed_slot <= feed_slot + 3'd1;
+            end else begin
+              feed_slot    <= feed_slot + 3'd1;
+              feed_channel <= feed_channel + 6'd1;
+            end
           end else begin
-            feed_word <= feed_word + 4'd1;
+            feed_word     <= feed_word + 4'd1;
+            feed_position <= feed_position + 4'd1;
           end
         end
         if (!feeding && !load_valid && !multiply_valid)
@@ -153,51 +157,80 @@ module shank_subtractor (
   reg  [63:0] chunk;
   reg  [23:0] previous_top;       // top three weights of the word before
   reg  [63:0] residual_word;
-  reg  [23:0] product_low;
-  reg  [23:0] product_high;
+  reg  [11:0] digits_low;
+  reg  [11:0] digits_high;
+  reg  [29:0] product_low;        // {carry, upper >>> 4, lower >>> 8}
+  reg  [29:0] product_high;
   reg  [63:0] result_word;
 
-  wire [63:0]  fetched     = (load_word == 4'd8) ? 64'd0 : template_q;
-  wire [63:0]  earlier     = (load_word == 4'd0) ? 64'd0 : {previous_top, 40'd0};
-  wire [127:0] joined      = {fetched, earlier} << (8 * alignment);
-  wire [2:0]   byte_base   = phase ? {load_word[0], 2'b00} : {multiply_odd, 2'b10};
-  wire [7:0]   weight_low  = chunk[8*byte_base +: 8];
-  wire [7:0]   weight_high = chunk[8*(byte_base + 3'd1) +: 8];
-  wire [11:0]  digits_low;
-  wire [11:0]  digits_high;
-  wire [23:0]  scaled_low;
-  wire [23:0]  scaled_high;
+  wire [63:0]  fetched = (load_word == 4'd8) ? 64'd0 : template_q;
+  wire [63:0]  earlier = (load_word == 4'd0) ? 64'd0 : {previous_top, 40'd0};
+  wire [127:0] joined  = {fetched, earlier} << (8 * alignment);
+
+  // The weight pair of the next step is selected and recoded one step
+  // ahead. Lanes 0 and 1 of an even word come from the chunk that is
+  // loaded in the same step.
+  wire [15:0]  next_pair = phase        ? (load_word[0] ? chunk[63:48] : chunk[31:16]) :
+                           load_word[0] ? chunk[47:32] : joined[79:64];
+  wire [11:0]  next_low;
+  wire [11:0]  next_high;
+  wire [39:0]  scaled_low;
+  wire [39:0]  scaled_high;
 
   shank_booth_digits u_digits_low (
-    .weight (weight_low),
-    .digits (digits_low)
+    .weight (next_pair[7:0]),
+    .digits (next_low)
   );
 
   shank_booth_digits u_digits_high (
-    .weight (weight_high),
-    .digits (digits_high)
+    .weight (next_pair[15:8]),
+    .digits (next_high)
   );
 
-  shank_booth_product u_product_low (
-    .digits  (digits_low),
+  // A product p = lower + 16 upper comes from two half products, where
+  // lower and upper hold weight bits 3:0 and 7:4. The rounded value
+  // floor((p + 128) / 256) is registered as the three terms that sum to
+  // it, so neither stage holds the product's and the subtract's carry.
+  shank_booth_product u_product_low_lower (
+    .digits  (digits_low[5:0]),
     .value   (held_amplitude),
-    .product (scaled_low)
+    .product (scaled_low[19:0])
   );
 
-  shank_booth_product u_product_high (
-    .digits  (digits_high),
+  shank_booth_product u_product_low_upper (
+    .digits  (digits_low[11:6]),
     .value   (held_amplitude),
-    .product (scaled_high)
+    .product (scaled_low[39:20])
   );
 
-  function [15:0] subtract;           // saturate(r - ((p + 128) >>> 8))
+  shank_booth_product u_product_high_lower (
+    .digits  (digits_high[5:0]),
+    .value   (held_amplitude),
+    .product (scaled_high[19:0])
+  );
+
+  shank_booth_product u_product_high_upper (
+    .digits  (digits_high[11:6]),
+    .value   (held_amplitude),
+    .product (scaled_high[39:20])
+  );
+
+  function [29:0] rounding_terms;      // {carry, upper >>> 4, lower >>> 8}
+    input [39:0] halves;               // {upper, lower}
+    reg   [9:0]  below;
+    begin
+      below          = {2'd0, halves[7:0]} + {2'd0, halves[23:20], 4'd0} + 10'd128;
+      rounding_terms = {below[9:8], halves[39:24], halves[19:8]};
+    end
+  endfunction
+
+  function [15:0] subtract;            // saturate(r - ((p + 128) >>> 8))
     input [15:0] residual;
-    input [23:0] product;
-    reg   [15:0] rounded;
+    input [29:0] terms;
     reg   [16:0] difference;
     begin
-      rounded    = product[23:8] + {15'd0, product[7]};
-      difference = {residual[15], residual} - {rounded[15], rounded};
+      difference = {residual[15], residual} - {terms[27], terms[27:12]} -
+                   {{5{terms[11]}}, terms[11:0]} - {15'd0, terms[29:28]};
       if (difference[16] != difference[15])
         subtract = difference[16] ? 16'h8000 : 16'h7fff;
       else
@@ -205,28 +238,33 @@ module shank_subtractor (
     end
   endfunction
 
-  // lanes 0 and 1 in the first step of a word, 2 and 3 in the second
-  wire [31:0] residual_pair = phase ? residual_word[63:32] : residual_word[31:0];
-  wire [15:0] new_low       = subtract(residual_pair[15:0], product_low);
-  wire [15:0] new_high      = subtract(residual_pair[31:16], product_high);
+  // Lanes 0 and 1 are subtracted in the first step of a word, 2 and 3 in
+  // the second, after the upper half of the word has moved down.
+  wire [15:0] new_low  = subtract(residual_word[15:0], product_low);
+  wire [15:0] new_high = subtract(residual_word[31:16], product_high);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chunk         <= 64'd0;
       previous_top  <= 24'd0;
       residual_word <= 64'd0;
-      product_low   <= 24'd0;
-      product_high  <= 24'd0;
+      digits_low    <= 12'd0;
+      digits_high   <= 12'd0;
+      product_low   <= 30'd0;
+      product_high  <= 30'd0;
       result_word   <= 64'd0;
     end else if (step) begin
-      product_low  <= scaled_low;
-      product_high <= scaled_high;
+      digits_low   <= next_low;
+      digits_high  <= next_high;
+      product_low  <= rounding_terms(scaled_low);
+      product_high <= rounding_terms(scaled_high);
       if (!phase) begin
         if (load_valid && !load_word[0]) begin
           chunk         <= joined[127:64];
           previous_top  <= fetched[63:40];
         end
-        result_word[31:0] <= {new_high, new_low};
+        residual_word[31:0] <= residual_word[63:32];
+        result_word[31:0]   <= {new_high, new_low};
       end else begin
         residual_word      <= load_target[9] ? resid1_q : resid0_q;
         result_word[63:32] <= {new_high, new_low};

@@ -9,7 +9,7 @@ module shank_template_bank (
   input  wire [4:0]  channel_index,
   output wire [5:0]  first_channel,
   input  wire [4:0]  read_index,
-  output wire [51:0] read_value
+  output reg  [51:0] read_value        // entry at read_index in the cycle before
 );
 
   // Every template has its own clock gate, so the entries need no
@@ -53,6 +53,14 @@ module shank_template_bank (
   endgenerate
 
   assign first_channel = channels[6*channel_index +: 6];
-  assign read_value    = values[52*read_index +: 52];
+
+  // The read port is registered, so the index multiplexer and the
+  // selection of its user are not in front of the user's logic.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      read_value <= 52'd0;
+    else
+      read_value <= values[52*read_index +: 52];
+  end
 
 endmodule
