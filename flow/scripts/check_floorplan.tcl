@@ -154,6 +154,11 @@ dict for {name spec} $expected {
   if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
     miss "$name lies outside the core"
   }
+  # Origins on the kit's 5 nm manufacturing grid
+  set grid [expr {round(0.005 * [$block getDbUnitsPerMicron])}]
+  if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+    miss "$name is off the manufacturing grid"
+  }
 
   # Keep-out: the halo toward the logic column, a row at least on the others
   set covered 0
