@@ -215,7 +215,7 @@ The table gives the plan at 16 lanes. The measured figure is ``FIGURE block_cycl
 At 8 lanes the scan takes two passes, so five rounds fill about 61,800 cycles (2% margin).
 Sixteen lanes give the larger margin, but the first synthesis decided the lane count.
 At 16 lanes the partition mapped to about 40,600 logic cells in this kit, at 8 lanes to 30,751, against the estimate of 18,000, so 8 lanes are built (``LANES`` = 8, ``ROUNDS`` = 5).
-The workload's worst block then takes 60,229 cycles, 96% of the period (runs/).
+The workload's worst block then takes 60,248 cycles, 96% of the period (runs/).
 The subtractor takes whole template words and writes four samples a residual word, which keeps a subtract near 170 cycles. A byte-wide subtract would need 256 cycles and break the 8-lane budget.
 
 Event latency
@@ -246,7 +246,7 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is sized from the first synthesis at 8 lanes so that standard cells and macros fill 52% of the core.
+The partition is sized from the synthesis at 8 lanes, after the timing fixes, so that standard cells and macros fill 52% of the core.
 
 .. list-table::
    :header-rows: 1
@@ -257,14 +257,14 @@ The partition is sized from the first synthesis at 8 lanes so that standard cell
      - 600,410
    * - one RM_IHPSG13_1P_256x32 (416.64 x 118.78)
      - 49,488
-   * - standard cells after the scan swap (30,751 logic cells)
-     - 588,992
+   * - standard cells after the scan swap (31,799 logic cells)
+     - 613,969
    * - total
-     - 1,238,890
+     - 1,263,867
    * - core at 52%
-     - 2,382,000
+     - 2,430,500
 
-The core is 1,591.2 x 1,493.1 um (2,375,820 um2, 52.1%) inside a die of 1,611.36 x 1,515.78 um, about 12% wider and 12% taller than the first plan, because the cell count came out higher than estimated.
+The core is 1,607.52 x 1,508.22 um (2,424,494 um2, 52.1%) inside a die of 1,627.68 x 1,530.90 um, about 13% wider and 13% taller than the first plan, because the cell count came out higher than estimated.
 
 - The five SRAMs form the west column, 784.5 um wide. From the north: ``u_tmpl0`` (pins down) and ``u_tmpl1`` (mirrored, pins up) face the template channel, ``u_score`` sits against the logic column with its pins down, and ``u_resid1`` (pins down) and ``u_resid0`` (mirrored, pins up) face the residual channel at the south.
 - Every SRAM signal pin is on the macro's bottom edge, so the facing pairs share one channel. A channel's height is set from its signal nets at the Metal3 and Metal5 track pitch after the global-route adjustment, and the height left over in the column is shared between the channels, so the window load and subtractor datapath can be placed in them.
@@ -273,7 +273,7 @@ The core is 1,591.2 x 1,493.1 um (2,375,820 um2, 52.1%) inside a die of 1,611.36
 Top
 ~~~
 
-The top is 6,605.28 x 1,697.22 um (3.9:1). The four partitions sit in one row in R0 at y = 52.92 um, at x = 20.16, 1,671.36, 3,322.56 and 4,973.76 um, with 39.84 um plain channels between them.
+The top is 6,670.56 x 1,712.34 um (3.9:1). The four partitions sit in one row in R0 at y = 52.92 um, at x = 20.16, 1,687.68, 3,355.20 and 5,022.72 um, with 39.84 um plain channels between them.
 The south strip (34 um) carries the sample lanes straight up into each partition's south pins and the ``clk_smp`` trunk from the south-centre port.
 The north strip (110 um) holds the top logic: about 10,600 logic cells, the four merge queues above their partitions and the merge, register block and event output at the centre beside the ``evt_`` and ``reg_`` pins.
 The channels carry placement blockages, so no top cell lands in them.

@@ -34,4 +34,8 @@ The estimate looks to have been made for a kit with smaller cells. The locked si
 
 At 8 lanes the workload's worst block takes 60,229 of the 62,933 cycles (bench run ``workload``, commit b6802bb), 4% margin.
 
-The partition is sized from the 8-lane count: 30,751 logic cells with scan flops and the five SRAMs (649,898 um2) at 52% of the core give a die of 1,611.36 x 1,515.78 um.
+The partition was first sized from the 8-lane count: 30,751 logic cells with scan flops and the five SRAMs (649,898 um2) at 52% of the core gave a die of 1,611.36 x 1,515.78 um.
+The timing fixes of run shank-placement added registers (variant ``rtlfix``: 31,799 logic cells, 5,894 flip-flops, commit 6caa0af), which read 53.2% on that outline.
+``flow/shank_sorter/outline.tcl`` sized it again: 1,627.68 x 1,530.90 um, 52.1% at the floorplan (variant ``p2``).
+
+The top maps to 10,577 logic cells (11,705 with buffers and ties, 2,573 flip-flops) against the estimate of 12,000 (run top-placement).

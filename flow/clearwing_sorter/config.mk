@@ -49,17 +49,17 @@ export ABC_CLOCK_PERIOD_IN_PS = 8474
 export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
-# Four partitions of 1611.36 x 1515.78 um in one row with 39.84 um channels,
+# Four partitions of 1627.68 x 1530.90 um in one row with 39.84 um channels,
 # a south strip of 9 rows (34.02 um) and a north strip of 29 rows (109.62 um).
 # The margins are 20.16 um at the sides and 5 rows (18.90 um) at the south
 # and north, since the core must start on a row. Margins and channels are
 # whole track pitches, so the partitions' tracks continue ours.
-export CW_SHANK_WIDTH = 1611.36
-export CW_SHANK_HEIGHT = 1515.78
+export CW_SHANK_WIDTH = 1627.68
+export CW_SHANK_HEIGHT = 1530.90
 export CW_CHANNEL = 39.84
 export CW_SOUTH_STRIP = 34.02
-export DIE_AREA = 0 0 6605.28 1697.22
-export CORE_AREA = 20.16 18.90 6585.12 1678.32
+export DIE_AREA = 0 0 6670.56 1712.34
+export CORE_AREA = 20.16 18.90 6650.40 1693.44
 export MAKE_TRACKS = $(PLATFORM_DIR)/make_tracks.tcl
 export LAYER_PARASITICS_FILE = $(CW_COMMON_DIR)/set_rc.tcl
 export FASTROUTE_TCL = $(CW_COMMON_DIR)/fastroute.tcl

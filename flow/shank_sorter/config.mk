@@ -42,10 +42,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 8474
 export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
-# Sized by outline.tcl from the first synthesis: 30,751 logic cells with scan
-# and five SRAMs at 52% of the core. The outline is fixed from here on.
-export DIE_AREA = 0 0 1611.36 1515.78
-export CORE_AREA = 10.08 11.34 1601.28 1504.44
+# Sized by outline.tcl: 31,799 logic cells after the timing fixes, with scan,
+# and five SRAMs at 52% of the core. The outline is fixed at RTL freeze.
+export DIE_AREA = 0 0 1627.68 1530.90
+export CORE_AREA = 10.08 11.34 1617.60 1519.56
 export MAKE_TRACKS = $(PLATFORM_DIR)/make_tracks.tcl
 export LAYER_PARASITICS_FILE = $(CW_COMMON_DIR)/set_rc.tcl
 export FASTROUTE_TCL = $(CW_COMMON_DIR)/fastroute.tcl
@@ -65,9 +65,11 @@ export CW_SCAN_CHAINS = 0:clk_core 1:clk_core 2:clk_core 3:clk_smp
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree too. The builder's own root rule
 # is left off, since the hook assigns CW_CLOCK_2W2S to every non-leaf net.
+# Trunk buffers 300 um apart: at 100 um the slow-corner insertion was
+# 3.3 ns, at 300 um 2.8 ns, with SRAM clock pins at 0.22 ns.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 300
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
@@ -80,8 +82,5 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
 # ROUTING
-# A few overflowing edges at the SRAM pin rows are left to the detailed router
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
-                           -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(CW_COMMON_DIR)/global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

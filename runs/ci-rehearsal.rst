@@ -1,0 +1,16 @@
+CI rehearsal on a clean checkout
+================================
+
+Run: the steps of ``make ci`` one by one in a fresh clone of commit 0b9304f, with an empty ``HOME`` and the shared folder beside it, on this machine.
+
+- ``check-function``: lock, design and bench passed at both levels (bench 23 s and 22 s).
+- ``place-shank``: passed.
+- ``check-floorplan-shank`` failed::
+
+      MISS: utilization 54.0%, the start is 52%
+      check_floorplan: 1 misses
+
+  The check read the utilization from the placed database, which carries the placer's buffers. It now reads the starting utilization from ``2_floorplan.odb`` beside the placed database (52.3% there), holds it within one point, and also checks that the SRAM origins lie on the manufacturing grid (commits a7694c8 and later).
+- ``check-floorplan-bad-shank``: the check reported six misses on the planted copy and exited 1, as the step requires.
+- ``check-early`` failed at first because the top's synthesis needs the partition's views, which CI has no tree database to write from. It now writes provisional views from the placed partition first. Both levels then passed lock, constrained, exceptions and sdc (SIGNOFF PARTIAL).
+- ``check-mutants`` was run outside the clone (runs/mutants.rst).
