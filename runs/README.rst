@@ -45,7 +45,7 @@ One row per run that decided something. Timing is at the slow corner with ideal 
      - -0.43
      - 0
      - not run
-     - die 2,442,475
+     - die 2,442,467
    * - shank-placement
      - partition, rtlfix
      - 6caa0af
@@ -55,7 +55,7 @@ One row per run that decided something. Timing is at the slow corner with ideal 
      - 
      - 
      - not run
-     - die 2,442,475
+     - die 2,442,467
    * - shank-placement
      - partition, p2
      - 6caa0af
