@@ -8,15 +8,27 @@ It is built in IHP SG13G2 at 118 MHz for a ten-year implant grade, as four ident
 
 ## Status
 
-The design is not signed off. The RTL is complete at `LANES` = 8 and passes its testbench; both levels are in the trial-placement stage.
+The design is not signed off. The RTL is complete at `LANES` = 8 and passes its testbench and the mutant check at the top.
+Both levels are placed at 118 MHz within the trial target; clock trees, routing, GDS and the full `signoff run` are not done yet.
 Each figure names the run in runs/ that made it and the commit it ran on.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| block cycles, workload | at most 62,933 | 60,229 | bench `workload`, b6802bb |
-| spikes per block x 16 / lanes | at least 10 | 5 x 16 / 8 = 10 | bench `workload`, b6802bb |
-| event latency | at most 2,666,667 ns | 2,110,342 ns | bench `workload`, b6802bb |
-| partition logic cells (estimate 18,000) | at most 54,000 synthesized | 30,751 | runs/sizing-lanes.rst |
+| block cycles, workload | at most 62,933 | 60,248 | bench `workload`, 6caa0af |
+| spikes per block x 16 / lanes | at least 10 | 5 x 16 / 8 = 10 | bench `workload`, 6caa0af |
+| event latency | at most 2,666,667 ns | 2,110,512 ns | bench `workload`, 6caa0af |
+| partition placed, slow corner, `func` / `aging` WNS | at least -0.42 ns | +0.82 / +0.43 ns | runs/shank-placement.rst, `p2`, 6caa0af |
+| top placed, slow corner, `func` / `aging` WNS (provisional partition views) | at least -0.42 ns | +1.152 / +0.625 ns | runs/top-placement.rst, `p2`, 6caa0af |
+| partition starting utilization | 52% | 52.1% | runs/shank-placement.rst, `p2`, 6caa0af |
+| partition logic cells (estimate 18,000) | at most 54,000 synthesized | 31,799 | runs/sizing-lanes.rst, 6caa0af |
+| top logic cells (estimate 12,000) | at most 36,000 synthesized | 10,577 | runs/top-placement.rst |
+| mutants, top | 85% / 70% | 86.7% / 75% and pass | runs/mutants.rst, 6caa0af |
+| clock insertion, skew, clock slew, IR drop, DRC, LVS | per the specification | not run | |
+
+Sizes: partition 1,627.68 x 1,530.90 um, die 6,670.56 x 1,712.34 um (3.9:1).
+Open items are listed in signoff/pending and tb/pending. Known open design faults: review row S2 (a spike at offset 16 can be reported as a channel-sharing template, `make guard-cross` fails on it).
+
+![placed top](doc/images/clearwing_sorter_placed.png)
 
 ## Using the repository
 
@@ -31,6 +43,7 @@ Required tools, all on the project's machine image:
 
 | target | what it does |
 |---|---|
+| `make guard-cross` | the directed case of review row S2, a listed miss that fails on the present rule |
 | `make cases` | regenerates the testbench's stimulus and expected results in tests/cases/ |
 | `make check-function` | `signoff run --only lock,design,bench` at both levels |
 | `make check-mutants` | the mutant check at both levels |
