@@ -4,7 +4,7 @@ Design review
 The plan was read against the requirements by readers who had no part in it, working concrete cases through it.
 Each row is a fault that they showed with numbers, the change that the specification now carries, and the test or run that covers it.
 Rows R1 to R14 come from the first reading of the plan and S1 to S3 from a second one.
-The status column gives the state at the commit that carries this file. The testbench's own list of cases not yet built is tb/pending.
+The status column gives the state at the commit that carries this file. Cases not yet built are listed in signoff/pending.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ The status column gives the state at the commit that carries this file. The test
      - A round that starts just before the deadline either writes its subtract into the slot that the ring writer refills, or is cut halfway and leaves a remainder that is reported in the next block.
      - serious
      - The subtract is atomic. A round starts only while 12 slots (737 cycles) of block n+3 remain. The deadline cuts only a map read or a rescan. The event is queued when its subtract completes.
-     - scheduler assertion, active in every run, that no core write reaches the slot being filled; bench run ``boundary`` closes a block at its deadline inside a rescan. The deadline in every cycle of a round is in tb/pending.
+     - scheduler assertion, active in every run, that no core write reaches the slot being filled; bench run ``boundary`` closes a block at its deadline inside a rescan. The deadline in every cycle of a round is in signoff/pending.
    * - R4
      - A round limit of 10 x LANES / 16 promises seven rounds at 12 lanes, but 16 offsets need two passes, so only five fit and every block runs into its deadline.
      - serious
@@ -44,7 +44,7 @@ The status column gives the state at the commit that carries this file. The test
      - A reset of one domain alone leaves the sample FIFO pointers apart, so every later sample lands on the wrong channel. Partitions that leave reset one sample clock apart number different blocks.
      - serious
      - The FIFO is reset as one unit from either reset and carries the slot's frame count and channel. The core restarts at a block boundary and scans after three new blocks. Resets are synchronized once at the top and released to every partition on the same edge.
-     - bench runs ``boundary`` (sample reset alone), ``lanes`` (core reset alone in mid-traffic, sample reset with a block open) and ``backpressure`` (all resets together): events of every shank compared with the model restarted at the next block boundary. A reset in every phase of a pointer transfer is in tb/pending.
+     - bench runs ``boundary`` (sample reset alone), ``lanes`` (core reset alone in mid-traffic, sample reset with a block open) and ``backpressure`` (all resets together): events of every shank compared with the model restarted at the next block boundary. A reset in every phase of a pointer transfer is in signoff/pending.
    * - R7
      - A shank that never sends its done marker holds the merge for good, so the other shanks' events miss the latency limit or are lost.
      - serious
@@ -54,7 +54,7 @@ The status column gives the state at the commit that carries this file. The test
      - With one block of queue in the partition and no stated queue at the top, an ``evt_ready`` stall of about 15,000 cycles stalls every scheduler and loses spikes.
      - serious
      - Two blocks of queue in each partition and 16 entries per shank at the top. Queue waits are counted. The tolerated stall (62,000 cycles) is stated.
-     - bench runs ``boundary``, ``lanes`` and ``backpressure``: full blocks with ``evt_ready`` low for 15,000, 40,000 and 62,000 cycles lose nothing and keep the latency; a two-period stall also loses nothing with these queues. The loss path (about 3.6 periods) is in tb/pending.
+     - bench runs ``boundary``, ``lanes`` and ``backpressure``: full blocks with ``evt_ready`` low for 15,000, 40,000 and 62,000 cycles lose nothing and keep the latency; a two-period stall also loses nothing with these queues. The loss path (about 3.6 periods) is in signoff/pending.
    * - R9
      - Across a reset of one domain, ``reg_ack`` can rise with data from logic in reset, or a window write runs twice and shifts the rest of a template by one word.
      - minor
@@ -94,7 +94,7 @@ The status column gives the state at the commit that carries this file. The test
      - Templates A and B share channels. A spike of A that starts at offset 16 of block n makes B win at offset 15, since B's own guard score is lower. B is reported and subtracted, and A's remainder is missed in block n+1. A model written from the same rule makes the same error.
      - serious
      - Still open. The rule needs a cross-template guard: hold back an offset-15 winner when a template that shares a channel scores higher at offset 16, and scan offset -1 in the next block.
-     - directed case ``guard_cross`` (``make guard-cross``): it fails on the present design, with an event for B at offset 15 where one for A at the next block's offset 0 is expected. Listed in tb/pending.
+     - directed case ``guard_cross`` (``make guard-cross``): it fails on the present design, with an event for B at offset 15 where one for A at the next block's offset 0 is expected. Listed in signoff/pending.
    * - S3
      - A core reset after the core has executed a template-window write, but before its acknowledge has crossed, makes the core execute the write again after the reset, at the reset template address.
      - serious

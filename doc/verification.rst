@@ -106,7 +106,7 @@ Every sorting run needs three blocks of ring fill before its first scan, so we k
 
 The four runs simulate about 11.6 ms together and take 23 to 31 s in the sign-off build of the testbench, about 0.4 to 0.5 ms of simulated time for each second.
 The simulation time goes into the design itself: Verilator evaluates about 380 triggers of the design's asynchronously reset and gated flip-flops at every time step, and the testbench's own processes (mostly the three clock generators) take about 5% of the profile.
-Cases that are not built, and why, are listed in the testbench's pending list.
+Cases that are not built, and why, are listed in signoff/pending.
 
 Running
 -------

@@ -26,7 +26,7 @@ Each figure names the run in runs/ that made it and the commit it ran on.
 | clock insertion, skew, clock slew, IR drop, DRC, LVS | per the specification | not run | |
 
 Sizes: partition 1,627.68 x 1,530.90 um, die 6,670.56 x 1,712.34 um (3.9:1).
-Open items are listed in signoff/pending and tb/pending. Known open design faults: review row S2 (a spike at offset 16 can be reported as a channel-sharing template, `make guard-cross` fails on it).
+Open items, the cases not yet built among them, are listed in signoff/pending. Known open design faults: review row S2 (a spike at offset 16 can be reported as a channel-sharing template, `make guard-cross` fails on it).
 
 ![placed top](doc/images/clearwing_sorter_placed.png)
 
