@@ -46,5 +46,12 @@ The run also found that the event queue's ``both_held`` output was never driven,
      - pass
      - pass
      - 874
+   * - ``shank_sorter``
+     - 6caa0af
+     - 25 of 30 (83.3%), open in signoff/pending
+     - pass
+     - 510
 
 The survivors that are left change nothing at the ports within the runs' time: a saturating counter's last step (65,534 slips), a synchronizer stage stuck at a value the clocks never reach, the score SRAM's output during writes that nothing reads, and a template-parameter write that collides with a map read in one cycle, which cannot be placed from the ports. The top's bar is met exactly, so one more survivor fails it.
+
+The pipelining of commit 6caa0af redrew the partition's mutants. One more survivor than allowed is left: the guard lane's second Booth row with its sign bit stuck, which moves the guard amplitude by a fraction of one unit and decides a block only where a[15] and the guard amplitude tie to within one. A tuned tie in the boundary run was tried and not found in a sweep of 201 gains, so the item stands in signoff/pending.
