@@ -329,3 +329,9 @@ The implant qualification's rules are applied by a script to a run-time copy of 
      - reason
    * - non-default rule of double width and double spacing on Metal4 and Metal5 for every non-leaf clock net
      - clock trunks carry the highest switching current, and the wider wire halves their current density over ten years of operation
+   * - ``DCCURRENTDENSITY`` halved on every routing and cut layer
+     - the implant runs without pause for ten years, so electromigration margin is doubled
+   * - antenna ratios lowered by 10%
+     - gate oxide damaged in processing is not screened out by an early-life test in an implant
+   * - routing tracks at 0.48 um (x) and 0.42 um (y) on Metal1 to Metal5
+     - the platform's tracks miss the cells' grid, which slows the router and leaves off-grid pin access
