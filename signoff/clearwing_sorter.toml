@@ -2,10 +2,15 @@ include = "signoff/clearwing_sorter.limits.toml"
 design = "design.json"
 patience = 2
 
+# The flow variants that are judged, for example -D variant=t2 -D shank=r1
+[vars]
+variant = "base"
+shank = "base"
+
 [files]
-synth = "build/flow/clearwing_sorter/results/ihp-sg13g2/clearwing_sorter/base/1_2_yosys.v"
-odb = "build/flow/clearwing_sorter/results/ihp-sg13g2/clearwing_sorter/base/6_final.odb"
-gds = "build/flow/clearwing_sorter/results/ihp-sg13g2/clearwing_sorter/base/6_final.gds"
+synth = "build/flow/clearwing_sorter/results/ihp-sg13g2/clearwing_sorter/$variant/1_2_yosys.v"
+odb = "build/flow/clearwing_sorter/results/ihp-sg13g2/clearwing_sorter/$variant/6_final.odb"
+gds = "build/flow/clearwing_sorter/results/ihp-sg13g2/clearwing_sorter/$variant/6_final.gds"
 
 # MODES
 
@@ -84,9 +89,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "shank_sorter"
-lef = "build/flow/shank_sorter/results/ihp-sg13g2/shank_sorter/base/shank_sorter.lef"
-gds = "build/flow/shank_sorter/results/ihp-sg13g2/shank_sorter/base/6_final.gds"
-lib = { slow = "build/flow/shank_sorter/results/ihp-sg13g2/shank_sorter/base/shank_sorter_slow.lib", typical = "build/flow/shank_sorter/results/ihp-sg13g2/shank_sorter/base/shank_sorter_typ.lib", fast = "build/flow/shank_sorter/results/ihp-sg13g2/shank_sorter/base/shank_sorter_fast.lib" }
+lef = "build/flow/shank_sorter/results/ihp-sg13g2/shank_sorter/$shank/shank_sorter.lef"
+gds = "build/flow/shank_sorter/results/ihp-sg13g2/shank_sorter/$shank/6_final.gds"
+lib = { slow = "build/flow/shank_sorter/results/ihp-sg13g2/shank_sorter/$shank/shank_sorter_slow.lib", typical = "build/flow/shank_sorter/results/ihp-sg13g2/shank_sorter/$shank/shank_sorter_typ.lib", fast = "build/flow/shank_sorter/results/ihp-sg13g2/shank_sorter/$shank/shank_sorter_fast.lib" }
 
 # CROSSINGS
 
@@ -119,3 +124,20 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; the ports stand in the RTL with the top's chain outputs tied low"
+
+# COVERAGE
+
+[[coverage.exclude]]
+module = "shank_config"
+text = ["default: begin"]
+reason = "state has three bits and five codes, IDLE to WINDOW_DATA, and every assignment writes one of them, so codes 5 to 7 never occur"
+
+[[coverage.exclude]]
+module = "shank_scheduler"
+text = ["default: begin"]
+reason = "state has four bits and nine codes, IDLE to CLOSE, and every assignment writes one of them, so codes 9 to 15 never occur"
+
+[[coverage.exclude]]
+module = "shank_window"
+text = ["shadow_count <= shadow_push ? 4'd1 : 4'd0;"]
+reason = "a shadow word never arrives in the cycle of a shadow load: the first unit of a run waits for a full shadow, and later units are fetched about six cycles ahead of their load, which only a ring store can delay, by one cycle and at most once a sample slot (61 cycles); the least margin seen over every run is five cycles"

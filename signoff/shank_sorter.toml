@@ -1,10 +1,14 @@
 include = "signoff/shank_sorter.limits.toml"
 design = "designs/shank_sorter.json"
 
+# The flow variant that is judged, for example -D variant=r1
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/shank_sorter/results/ihp-sg13g2/shank_sorter/base/1_2_yosys.v"
-odb = "build/flow/shank_sorter/results/ihp-sg13g2/shank_sorter/base/6_final.odb"
-gds = "build/flow/shank_sorter/results/ihp-sg13g2/shank_sorter/base/6_final.gds"
+synth = "build/flow/shank_sorter/results/ihp-sg13g2/shank_sorter/$variant/1_2_yosys.v"
+odb = "build/flow/shank_sorter/results/ihp-sg13g2/shank_sorter/$variant/6_final.odb"
+gds = "build/flow/shank_sorter/results/ihp-sg13g2/shank_sorter/$variant/6_final.gds"
 
 # MODES
 
@@ -147,3 +151,20 @@ from = ["rst_smp_n"]
 to = ["u_smp_reset_core.meta", "u_smp_reset_core.sync"]
 modes = ["func", "aging"]
 reason = "the sample reset also clears the core side of the FIFO, through a reset synchronizer on clk_core"
+
+# COVERAGE
+
+[[coverage.exclude]]
+module = "shank_config"
+text = ["default: begin"]
+reason = "state has three bits and five codes, IDLE to WINDOW_DATA, and every assignment writes one of them, so codes 5 to 7 never occur"
+
+[[coverage.exclude]]
+module = "shank_scheduler"
+text = ["default: begin"]
+reason = "state has four bits and nine codes, IDLE to CLOSE, and every assignment writes one of them, so codes 9 to 15 never occur"
+
+[[coverage.exclude]]
+module = "shank_window"
+text = ["shadow_count <= shadow_push ? 4'd1 : 4'd0;"]
+reason = "a shadow word never arrives in the cycle of a shadow load: the first unit of a run waits for a full shadow, and later units are fetched about six cycles ahead of their load, which only a ring store can delay, by one cycle and at most once a sample slot (61 cycles); the least margin seen over every run is five cycles"

@@ -19,6 +19,73 @@ proc tree_cell {master} {
 }
 set through [expr {[info exists ::env(CW_CLOCK_THROUGH)] ? $::env(CW_CLOCK_THROUGH) : {}}]
 
+# FANOUT OF THE TREE
+# Over a small sink region the builder's H-tree can end with one buffer that
+# drives 32 cluster buffers, four times the kit's fanout limit of 8. Such a
+# net's loads are split by position into groups of at most 8, each behind a
+# new buffer of the tree's own cell.
+proc split_clock_net {net master} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set columns [expr {int(ceil(sqrt($groups)))}]
+  set per_column [expr {int(ceil(double([llength $loads]) / $columns))}]
+  set loads [lsort -integer -index 1 $loads]
+  set added 0
+  for {set c 0} {$c < $columns} {incr c} {
+    set column [lsort -integer -index 2 [lrange $loads [expr {$c * $per_column}] [expr {($c + 1) * $per_column - 1}]]]
+    for {set start 0} {$start < [llength $column]} {incr start 8} {
+      set group [lrange $column $start [expr {$start + 7}]]
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load iterm x y
+        lappend pins [get_pins [$iterm getName]]
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      set location [list [expr {$sum_x / [llength $group] / double($dbu)}] [expr {$sum_y / [llength $group] / double($dbu)}]]
+      insert_buffer -buffer_cell $master -load_pins $pins -location $location \
+        -buffer_name [$net getName]_split -net_name [$net getName]_split
+      incr added
+    }
+  }
+  return $added
+}
+
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  if {![tree_cell [$master getName]] || [regexp {lgcp} [$master getName]]} {
+    continue
+  }
+  set fanout 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr fanout
+    }
+  }
+  if {$fanout > 8} {
+    incr split [split_clock_net $net [$master getName]]
+  }
+}
+utl::info FLW 943 "clock_repair: $split buffers added under tree nets over fanout 8"
+detailed_placement
+
 set pending {}
 foreach port $::env(CW_CLOCK_PORTS) {
   set bterm [$block findBTerm $port]

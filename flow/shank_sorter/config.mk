@@ -70,9 +70,14 @@ export CW_SCAN_CHAINS = 0:clk_core 1:clk_core 2:clk_core 3:clk_smp
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 300
+# The trial tree put up to five SRAMs and clock gates on one leaf buffer
+# (0.40 pF, 0.44 ns at A_CLK, 0.41 ns of SRAM hold time at the fast corner).
+# A macro cluster of 100 um gives each SRAM a leaf of its own.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                  -macro_clustering_size 4 \
+                  -macro_clustering_max_diameter 100 \
                   -distance_between_buffers $(CTS_BUF_DISTANCE) \
                   -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -81,6 +86,12 @@ export CW_CLOCK_PORTS = clk_core clk_smp
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
+# Routed slew read up to 1.53 ns on nets repaired to 1.0 ns on estimates
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(CW_COMMON_DIR)/global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(CW_COMMON_DIR)/route_eco.tcl
+export CW_ECO_HOLD_MARGIN = 0.05
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
