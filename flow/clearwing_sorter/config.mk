@@ -73,6 +73,8 @@ export PDN_TCL = $(CW_TOP_DIR)/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Timing-driven placement stopped in its rebuffering of scan_en (RSZ-2008,
 # wire step options empty), so the top is placed for wire length and the
@@ -91,10 +93,15 @@ export CW_SCAN_CHAINS = 16:clk_core 17:clk_reg
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# The trunk runs 3.3 mm from the north-centre port to the outer partitions,
+# so its buffers stand 300 um apart, as in the partition. Each partition
+# takes a leaf of its own: clustered, one buffer drove all four clock pins
+# over 5 mm of wire (2.47 ns of slew at u_shank0, 1.3 ns of wire delay).
+export CTS_BUF_DISTANCE = 300
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                  -macro_clustering_size 1 \
                   -distance_between_buffers $(CTS_BUF_DISTANCE) \
                   -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -102,9 +109,13 @@ export POST_CTS_TCL = $(CW_COMMON_DIR)/clock_repair.tcl
 export CW_CLOCK_PORTS = clk_core clk_smp clk_reg
 # The partitions carry the tree on, so a net into one is non-leaf
 export CW_CLOCK_THROUGH = shank_sorter
+# Partition clock pins and tree loads over 400 um away get buffers of their own
+export CW_CLOCK_FAR_UM = 400
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(CW_TOP_DIR)/global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(CW_COMMON_DIR)/route_eco.tcl
+export CW_ECO_HOLD_MARGIN = 0.05
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,5 +1,12 @@
 source [file join [file dirname [file normalize [info script]]] .. common global_route.tcl]
 
+# The merge, register block and event queues crowd the centre of the north
+# strip, where the first global route overflowed 401 horizontal edges with
+# the partition's adjustments and took the rule off a clock net to relieve
+# them. Metal3 and Metal5 give up less here.
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal5 0.1
+
 # ANTENNA DIODES AT THE PARTITION EDGES
 # A partition's abstract has no antenna values, so check_antennas cannot see
 # a long top wire into its gates. A diode goes beside each partition input
