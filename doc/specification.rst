@@ -309,6 +309,19 @@ The aging derate stretches clock cells by 8% on top of OCV, so an insertion that
 Skew is limited to 0.6 ns, because the packetizer shares the root and takes events synchronously. It is split as 0.35 ns inside a partition, gated branches balanced against free ones, and 0.25 ns across the partition pins and the top's registers.
 The tree is built and repaired to 0.2 ns transition at the slow corner, since the clock-pin slew limit at the typical corner is 150 ps and typical slews are about 0.65 of slow ones. Clock gates drive at most about five sinks or one buffer, and that level counts in the insertion budget.
 
+Tree construction
+~~~~~~~~~~~~~~~~~
+
+The flow's tree builder makes the tree from ``sg13g2_buf_16``, with register clusters of at most 8 sinks within 60 um and buffers 300 um apart on the trunk.
+Its output is corrected by the clock hook before timing repair:
+
+- A tree net with more than 8 loads is split by position into groups of at most 8, each behind a new buffer, since the kit's fanout limit of 8 binds clock nets too. The builder's H-tree over a small sink region (the window's two gated branches, ``clk_smp``) ends with one buffer for 32 cluster buffers.
+- SRAMs and clock gates are clustered within 100 um only, so each SRAM has a leaf buffer of its own.
+- At the top, each partition takes its own macro leaf, and a buffer stands just outside each partition clock pin. Any tree load over 400 um from its driver also gets a buffer beside it, because the builder's leaves for the few ``clk_smp`` reset stages span the die.
+- Every net of the tree that reaches no register or SRAM clock pin directly takes the rule ``CW_CLOCK_2W2S``, and global routing keeps clock nets on Metal4 and Metal5.
+
+The SDC is then read again with the tree marked as built, so that the port budgets follow the tree, and setup and hold are repaired with the test controls left free.
+
 Power
 -----
 

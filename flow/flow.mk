@@ -88,3 +88,26 @@ shank-%: $(CW_PLATFORM)
 
 clean-shank:
 	rm -rf $(CW_BUILD)/flow/shank_sorter/*/ihp-sg13g2/shank_sorter/$(SHANK_VARIANT)
+
+# ECO ROUND
+# A further post-route repair in CW_REPAIR_MODE on the routed partition,
+# written as variant $(SHANK_VARIANT)_eco and finished from there.
+SHANK_ECO_VARIANT = $(SHANK_VARIANT)_eco
+SHANK_ECO_ORFS = $(CW_ORFS) DESIGN_CONFIG=$(CW_ROOT)/flow/shank_sorter/config.mk \
+                 WORK_HOME=$(CW_BUILD)/flow/shank_sorter FLOW_VARIANT=$(SHANK_ECO_VARIANT)
+CW_REPAIR_MODE ?= aging
+
+.PHONY: eco-shank
+eco-shank: $(CW_PLATFORM)
+	test -f $(SHANK_RESULTS)/5_2_route.odb
+	for folder in results logs objects reports; do \
+	  rm -rf $(CW_BUILD)/flow/shank_sorter/$$folder/ihp-sg13g2/shank_sorter/$(SHANK_ECO_VARIANT); \
+	  cp -a $(CW_BUILD)/flow/shank_sorter/$$folder/ihp-sg13g2/shank_sorter/$(SHANK_VARIANT) \
+	    $(CW_BUILD)/flow/shank_sorter/$$folder/ihp-sg13g2/shank_sorter/$(SHANK_ECO_VARIANT); \
+	done
+	cd $(CW_BUILD)/flow/shank_sorter/results/ihp-sg13g2/shank_sorter/$(SHANK_ECO_VARIANT) && \
+	  rm -f 5_3_* 5_route.* 6_* shank_sorter.lef shank_sorter_*.lib
+	$(SHANK_ECO_ORFS) run RUN_SCRIPT=$(CW_ROOT)/flow/common/eco_round.tcl \
+	  CW_REPAIR_MODE=$(CW_REPAIR_MODE) RUN_LOG_NAME_STEM=5_4_eco_round
+	$(SHANK_ECO_ORFS) finish
+	$(MAKE) --no-print-directory abstract-shank SHANK_VARIANT=$(SHANK_ECO_VARIANT)

@@ -97,7 +97,7 @@ proc split_clock_net {net dbu} {
       set count [llength $group]
       set location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]
       insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location $location \
-        -buffer_name [$net getName]_split -net_name [$net getName]_split
+        -buffer_name [$net getName]_split_buffer -net_name [$net getName]_split
       incr added
     }
   }
@@ -156,7 +156,7 @@ dict for {net sinks} [expr {$far_limit < 0 ? {} : [tree_nets $block $through]}] 
     }
     insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins [$iterm getName]] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name [$net getName]_far -net_name [$net getName]_far
+      -buffer_name [$net getName]_far_buffer -net_name [$net getName]_far
     incr far_buffers
   }
 }

@@ -16,6 +16,13 @@ proc extract_routed {} {
 
 extract_routed
 set ::clock_tree_built 1
+
+# The flow repairs in func. A later round on the routed database can take
+# the aging mode, whose late derate binds setup and whose late capture
+# clocks bind hold.
+if {[info exists ::env(CW_REPAIR_MODE)]} {
+  set ::SIGNOFF_MODE $::env(CW_REPAIR_MODE)
+}
 source $::env(CW_SDC_FILE)
 unset_case_analysis [get_ports {scan_mode scan_en}]
 report_worst_slack -max
