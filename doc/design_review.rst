@@ -54,7 +54,7 @@ The status column gives the state at the commit that carries this file. Cases no
      - With one block of queue in the partition and no stated queue at the top, an ``evt_ready`` stall of about 15,000 cycles stalls every scheduler and loses spikes.
      - serious
      - Two blocks of queue in each partition and 16 entries per shank at the top. Queue waits are counted. The tolerated stall (62,000 cycles) is stated.
-     - bench runs ``boundary``, ``lanes`` and ``backpressure``: full blocks with ``evt_ready`` low for 15,000, 40,000 and 62,000 cycles lose nothing and keep the latency; a two-period stall also loses nothing with these queues. The loss path (about 3.6 periods) is in signoff/pending.
+     - bench runs ``boundary``, ``lanes`` and ``backpressure``: full blocks with ``evt_ready`` low for 15,000, 40,000 and 62,000 cycles lose nothing and keep the latency. In ``backpressure`` a stall of 5.7 periods keeps blocks 0 to 3, block 5 waits for a queue buffer past its deadline and is closed unscanned with ``QUEUE_WAITS`` and ``DEADLINE_EXITS`` counted, and block 6 is sorted in order again.
    * - R9
      - Across a reset of one domain, ``reg_ack`` can rise with data from logic in reset, or a window write runs twice and shifts the rest of a template by one word.
      - minor

@@ -13,7 +13,8 @@ It counts ``WIDE_RESCANS``, missing samples and slips, packs event words and mer
 
 The model has no clock.
 A deadline is modelled as a cap on the subtractions of one block, so the generator can list every outcome that a deadline can give.
-Cases other than the deadline case therefore keep every block inside its period.
+A block that waits for a queue buffer past its deadline and is closed unscanned has a cap of zero.
+Other blocks are kept inside their period.
 At 8 lanes the workload's blocks take about 60,200 of the 62,933 cycles, and the other runs' blocks about half of that.
 
 Cases
@@ -39,7 +40,9 @@ The event word carries only bits 14 to 6 of the amplitude, and with spike-shaped
 The backpressure run therefore uses selection templates: one weight per channel, from a small set of magnitudes (1 to 7) that gives every template of a shank the same energy of 33 to 56.
 A spike then correlates only at its own offset, an error of 16 in the correlation moves the event amplitude, and scores are set to the unit by choosing the spike's gain and one of its samples.
 Each of its first three blocks ends on one decision: a fifth round between two candidates whose scores differ by at most 4096, a winner that scores one above ``THRESHOLD``, and a fifth round between two templates of equal score beside a spike that scores exactly ``THRESHOLD``.
-Templates 0 and 31, the ends of the map read's order, carry the strongest spikes, and the 14 events of each shank cover every correlation lane.
+Templates 0 and 31, the ends of the map read's order, carry the strongest spikes, and the 14 events of each shank in blocks 0 to 2 cover every correlation lane.
+Each shank also loads one tap template with every weight negative, scaled for shift 0 (R = 256 / E rounded), so that a moves in steps of 16 R and bits 6 to 14 of the product c x R reach the event word.
+Its spike at offset 15 of block 2 lies one to three of those steps below its spike at offset 16 and must be held back by the guard, and its spike in block 3 has bit 7 of a clear.
 
 The model is run again from the next block boundary after a core reset, and from block 0 after a sample reset, as the specification's restart rule requires.
 The generator keeps its own schedule of the run and stops with an error when a timed step (a reset at a slot, the end of the configuration before the first scan) cannot be met. The testbench checks the same points and fails when the design is slower than the schedule.
@@ -54,7 +57,8 @@ The clocks start at different phases, ``clk_core`` at ``+period_ns`` (8.474 ns b
 - The register host is four-phase. It raises the next request on the ``clk_reg`` falling edge at which it sees ``reg_ack`` low, so back-to-back transfers run at the port's own rate of six ``clk_reg`` cycles. Every 16th request is held one cycle after ``reg_ack`` rises.
 - The event monitor takes a word on each rising edge with ``evt_valid`` and ``evt_ready`` high and fails on a missing, extra, reordered or wrong event. It also fails when ``evt_valid`` is high in a core reset, when a word that was not taken changes or is withdrawn, and when an event leaves later than 2,666,667 ns after the ``clk_smp`` edge that delivered channel 0 of its first frame.
 - ``reg_ack`` must stay high until ``reg_req`` falls, unless a reset intervenes, and ``reg_rdata`` must not change while ``reg_ack`` is high.
-- ``evt_ready`` is high, random (one ``$urandom`` for four cycles), or low for a set number of cycles after the first event of a given block.
+- ``evt_ready`` is high, random (one ``$urandom`` for four cycles), or low for a set number of cycles once a given number of events of a given block or later have been taken.
+- ``scan_mode`` is low except at the start of the boundary run, where it is raised while the resets are asserted.
 - A watchdog ends every run at 1.25 times its planned length.
 
 The workload prints ``FIGURE block_cycles`` (the largest ``MAX_BLOCK_CYCLES`` of the four shanks), ``FIGURE spikes_per_block`` (the fewest events that match an injected spike in one sorted block), ``FIGURE lanes`` (``STATUS`` bits 12:8) and ``FIGURE event_latency_ns``.
@@ -79,14 +83,14 @@ Every sorting run needs three blocks of ring fill before its first scan, so we k
      - 2.67 ms
      - pass
    * - ``boundary``
-     - lone spikes at offsets 0 to 3 and 12 to 15, two spikes with an inverted one, 11 and 12 spikes in a block (``LIMIT_EXITS``), a block closed at its deadline inside 32-template rescans, rescan sets over 16, slips and their clearing write, every valid clock and a doubled valid, ``rst_smp_n`` alone during the template load, a 62,000-cycle stall after the deadline-closed block with the latency checked, ``rst_reg_n`` in each step of a window write while events leave, ``rst_reg_n`` alone with an access in its first cycle, ``rst_core_n`` alone after the events with a request raised in it
+     - ``scan_mode`` during the resets, with the port answering while ``rst_core_n`` is low; lone spikes at offsets 0 to 3 and 12 to 15, two spikes with an inverted one, 11 and 12 spikes in a block (``LIMIT_EXITS``), a block closed at its deadline inside 32-template rescans, rescan sets over 16, slips and their clearing write, every valid clock and a doubled valid, ``rst_smp_n`` alone during the template load, a 62,000-cycle stall after the deadline-closed block with the latency checked, ``rst_reg_n`` in each step of a window write while events leave, ``rst_reg_n`` alone with an access in its first cycle, ``rst_core_n`` alone after the events with a request raised in it
      - R1, R2, R3, R6, R8, R9, R10
      - 2.73 ms
      - pass
    * - ``backpressure``
-     - every reset together during sample traffic, templates kept through it, an access in the first cycle after the release, reset values and read and write of every register, read-only and reserved addresses, the template window with its wrap, ``evt_ready`` low for two block periods with nothing lost; selection templates on every shank: a fifth-round near tie, an exact tie between templates, scores one above and equal to ``THRESHOLD`` (changed between blocks 1 and 2), templates 0 and 31, ``MAX_BLOCK_CYCLES`` cleared during a scan, every counter at the end
-     - R6, R8, R9
-     - 3.17 ms
+     - every reset together during sample traffic, templates kept through it, an access in the first cycle after the release, reset values and read and write of every register, read-only and reserved addresses, the template window with its wrap; selection templates on every shank: a fifth-round near tie, an exact tie between templates, scores one above and equal to ``THRESHOLD`` (changed between blocks 1 and 2), templates 0 and 31, a shift-0 template held back at offset 15 by a slightly higher offset 16 and sorted with bit 7 of a clear; ``evt_ready`` low for 5.7 block periods once every shank has sent an event: blocks 0 to 3 kept, block 5 waits for a queue buffer past its deadline and is closed unscanned, with ``QUEUE_WAITS`` and ``DEADLINE_EXITS`` counted, and block 6 sorted again; ``MAX_BLOCK_CYCLES`` cleared during a scan, every counter at the end
+     - R1, R6, R8, R9
+     - 5.38 ms
      - pass
    * - ``lanes``
      - ``rst_core_n`` in each of 52 core cycles from ``reg_req`` rising to ``reg_ack`` falling of a window write and of a read, during sample traffic; ``rst_core_n`` alone with a request raised in it, templates kept and sorting restarted at the next block; shank 2 absent (sorting off), the merge timer, ``LANE_LOST`` and the latency of the other shanks; shank 2's lane stopped for three block periods and a whole-frame dropout on shank 0 with timestamps kept and ``MISSING`` set; sorting back on; ``SHANK_ENABLE`` cleared for shank 1 with its queue flushed and not counted; 40,000 and 15,000-cycle stalls; a 500-cycle ``TIMEOUT`` that skips shank 0 for block 2, whose late events are dropped and counted in ``DROPPED``\ 0 and cleared by a write; ``rst_smp_n`` alone while the merge has a block open
@@ -104,7 +108,7 @@ Every sorting run needs three blocks of ring fill before its first scan, so we k
      - 3.20 ms
      - fails: template 13 is reported at timestamp 31 and template 12 is missed, as the present rule and the model give (S2 open)
 
-The four runs simulate about 11.6 ms together and take 23 to 31 s in the sign-off build of the testbench, about 0.4 to 0.5 ms of simulated time for each second.
+The four runs simulate about 13.8 ms together. In the sign-off build of the testbench that is about 26 s on an idle machine, at 0.5 to 0.6 ms of simulated time for each second, and we measured 36 s at a load of about 3.
 The simulation time goes into the design itself: Verilator evaluates about 380 triggers of the design's asynchronously reset and gated flip-flops at every time step, and the testbench's own processes (mostly the three clock generators) take about 5% of the profile.
 Cases that are not built, and why, are listed in signoff/pending.
 

@@ -87,4 +87,4 @@ One row per run that decided something. Timing is at the slow corner with ideal 
      - not run
      - die 11,422,267
 
-Records: sizing-lanes.rst, shank-placement.rst, top-placement.rst, shank-route-trial.rst, mutants.rst, ci-rehearsal.rst.
+Records: sizing-lanes.rst, shank-placement.rst, top-placement.rst, shank-route-trial.rst, mutants.rst, coverage.rst, ci-rehearsal.rst.

@@ -34,6 +34,7 @@ module clearwing_tb;
   localparam logic [7:0] OP_SET_VAR = 8'h14;
   localparam logic [7:0] OP_READ_COUNT = 8'h15;
   localparam logic [7:0] OP_CHECK_VAR = 8'h16;
+  localparam logic [7:0] OP_SCAN_MODE = 8'h17;
 
   localparam int MODE_EXACT = 0;
   localparam int MODE_PREFIX = 1;
@@ -83,6 +84,7 @@ module clearwing_tb;
   logic [39:0] smp_data = 40'd0;
   logic [3:0] smp_valid = 4'd0;
   logic [3:0] smp_frame = 4'd0;
+  logic scan_mode = 1'b0;
   logic [17:0] scan_out;
 
   clearwing_sorter dut (
@@ -104,7 +106,7 @@ module clearwing_tb;
     .smp_data  (smp_data),
     .smp_valid (smp_valid),
     .smp_frame (smp_frame),
-    .scan_mode (1'b0),
+    .scan_mode (scan_mode),
     .scan_en   (1'b0),
     .scan_in   (18'd0),
     .scan_out  (scan_out)
@@ -300,6 +302,7 @@ module clearwing_tb;
   bit stall_armed = 1'b0;
   int stall_block;
   int stall_cycles;
+  int stall_after = 1;                           // events of stall_block or later to let through
   int stall_left = 0;
   logic [31:0] ready_draws = 32'd0;
   int draws_left = 0;
@@ -309,6 +312,10 @@ module clearwing_tb;
     if (stall_left > 0) begin
       stall_left <= stall_left - 1;
       evt_ready <= 1'b0;
+    end else if (stall_armed && evt_valid && evt_ready && int'(evt_data[31:20]) >= stall_block
+                 && stall_after > 1) begin
+      stall_after <= stall_after - 1;
+      evt_ready <= 1'b1;
     end else if (stall_armed && evt_valid && evt_ready && int'(evt_data[31:20]) >= stall_block) begin
       stall_armed <= 1'b0;
       stall_left <= stall_cycles - 1;
@@ -720,6 +727,7 @@ module clearwing_tb;
             default: begin
               stall_block = int'(arg_b);
               stall_cycles = int'(arg_a);
+              stall_after = int'(arg_c);
               stall_armed = 1'b1;
             end
           endcase
@@ -735,6 +743,9 @@ module clearwing_tb;
         end
         OP_FIGURES: begin
           print_figures();
+        end
+        OP_SCAN_MODE: begin
+          scan_mode = sub[0];
         end
         default: fail($sformatf("command %0d: unknown operation %02x", pc, op));
       endcase

@@ -81,6 +81,7 @@ OP_READ_ONEOF = 0x13
 OP_SET_VAR = 0x14
 OP_READ_COUNT = 0x15
 OP_CHECK_VAR = 0x16
+OP_SCAN_MODE = 0x17
 
 RESET_CORE = 1
 RESET_SMP = 2
@@ -234,6 +235,26 @@ def selection_setup(rng, magnitudes):
     return Setup.from_templates(templates, 0), roles
 
 
+def add_guard_template(setup, roles, magnitudes, rng):
+    """A tap template with every weight negative, in a region of its own, scaled for shift 0.
+
+    With shift 0 the amplitude is c x R itself, so bits 6 to 14 of the serial product reach the
+    event word, where the normal shift of 12 or more drops them. R is the nearest to 256 / E.
+    Every weight has bit 3 set, so the second Booth digit of each product has its negate bit set.
+    """
+    used = {setup.templates[t].first for t in setup.loaded()}
+    free = sorted(set(range(0, model.CHANNELS, 8)) - used)
+    first = int(rng.choice(free))
+    spare = [t for t in range(model.TEMPLATES) if setup.templates[t].first == first]
+    t = int(rng.choice(spare))
+    weights = np.zeros((model.TEMPLATE_CHANNELS, model.TEMPLATE_SAMPLES))
+    for slot, magnitude in enumerate(rng.permutation(magnitudes)):
+        weights[slot, rng.integers(0, model.TEMPLATE_SAMPLES)] = -magnitude
+    energy = int((weights ** 2).sum())
+    setup.templates[t] = model.Template(weights, first, energy, 0, (256 + energy // 2) // energy)
+    roles["guard"] = t
+
+
 # STIMULUS
 class SampleEpoch:
     """Four lanes from one release of rst_smp_n, by slot."""
@@ -320,6 +341,7 @@ class Run:
         self.name = name
         self.lanes = lanes
         self.rounds = model.rounds_for_lanes(lanes)
+        self.seed = seed
         self.rng = np.random.default_rng(seed)
         self.commands = []
         self.smp_epochs = []
@@ -410,17 +432,26 @@ class Run:
             self.clock_ns += SMP_NS
             self.epoch_start_ns = self.clock_ns + (RELEASE_EDGES - 1) * SMP_NS
 
-    def ready(self, mode, parameter=0, block=0, text=None):
-        self.command(OP_READY, sub=mode, a=parameter, b=block, text=text or "evt_ready mode %d %d" % (mode, parameter))
+    def ready(self, mode, parameter=0, block=0, after=1, text=None):
+        self.command(OP_READY, sub=mode, a=parameter, b=block, c=after,
+                     text=text or "evt_ready mode %d %d" % (mode, parameter))
 
     def wait_events(self, epoch, index, timeout_ns):
         self.command(OP_WAIT_EVENTS, sub=epoch, a=index, b=int(timeout_ns / 1000),
                      text="wait for entry %d of event epoch %d" % (index, epoch))
 
     # configuration
-    def startup(self, release_smp=True):
+    def startup(self, release_smp=True, scan_check=False):
         self.command(OP_WATCHDOG, text="watchdog")
         self.wait_ns(300)
+        if scan_check:
+            # scan_mode holds every reset released, so the port answers while rst_core_n is still low
+            self.command(OP_SCAN_MODE, sub=1, text="scan_mode high during the resets")
+            self.release(RESET_REG)
+            self.read(ID, 0xC1EA5047, text="top logic released by scan_mode")
+            self.read(shank_reg(0, THRESHOLD), 0xFFFFFFFF, text="partition released by scan_mode")
+            self.command(OP_SCAN_MODE, sub=0, text="scan_mode low, resets in force again")
+            self.wait_ns(300)
         self.release(RESET_CORE | RESET_REG)
         if release_smp:
             self.wait_ns(200)
@@ -587,11 +618,11 @@ def planned_cycles(run, spikes, rescan_templates):
     return 256 * passes * (model.TEMPLATES + rounds * rescan_templates) + (rounds + 1) * 256 + rounds * 300
 
 
-def stall_on_release(run, block, cycles):
-    """evt_ready drops for a number of cycles once the first event of a block has left."""
+def stall_on_release(run, block, cycles, after=1):
+    """evt_ready drops for a number of cycles once a number of events of a block or later have left."""
     run.wait_slot(int((block + 3.05) * BLOCK_SLOTS), text="arm a stall for block %d" % block)
-    run.ready(READY_STALL_AFTER_EVENT, cycles, block,
-              text="evt_ready low for %d cycles after the first event of block %d" % (cycles, block))
+    run.ready(READY_STALL_AFTER_EVENT, cycles, block, after,
+              text="evt_ready low for %d cycles after event %d of block %d" % (cycles, after, block))
 
 
 def lone_spikes(epoch, setup, lane, placements, rng):
@@ -622,7 +653,7 @@ def spike_amplitude(epoch, lane, template, frame):
     return int(model.amplitude(int((16 * window * template.weights).sum()), template))
 
 
-def tuned_spike(epoch, lane, t, template, frame, amplitudes, accept, rng, fail=True):
+def tuned_spike(epoch, lane, t, template, frame, amplitudes, accept, rng, fail=True, steps=3):
     """Inject a spike whose amplitude a passes accept, drawn from the gains and steps on its smallest weight."""
     low, high = amplitudes
     slots, taps = np.nonzero(template.weights)
@@ -631,7 +662,7 @@ def tuned_spike(epoch, lane, t, template, frame, amplitudes, accept, rng, fail=T
     choices = []
     for gain in np.linspace(low / 4096 - 1.5, high / 4096 + 1.5, 100):
         epoch.inject(lane, t, template, frame, gain)
-        for step in range(-3, 4):
+        for step in range(-steps, steps + 1):
             epoch.analog[position] += step
             amp = spike_amplitude(epoch, lane, template, frame)
             if low <= amp <= high and accept(amp):
@@ -728,6 +759,23 @@ def selection_blocks(run, epoch, lane, setup, roles):
         ({(order[10], 31), (order[11], 31), (order[12], 0), (order[13], 0), (order[14], tie[0])}, True),
     ]
     return thresholds, outcome
+
+
+def guard_blocks(epoch, lane, setup, roles, rng):
+    """Spikes of the shift-0 template around the guard, and one with bit 7 of a clear.
+
+    The spike at offset 15 of block 2 would be the fifth winner there, but a spike at offset 16
+    scores one to three correlation steps (16 R each) above it, so it must not be a candidate.
+    Both later spikes are events of block 3.
+    """
+    t = roles["guard"]
+    template = setup.templates[t]
+    step = 16 * template.scale
+    early = tuned_spike(epoch, lane, t, template, 2 * BLOCK_FRAMES + 15, (22000, 23500), lambda amp: True, rng)
+    tuned_spike(epoch, lane, t, template, 3 * BLOCK_FRAMES, (early + step, early + 3 * step), lambda amp: True, rng,
+                steps=8)
+    offset = int(rng.integers(1, 16))
+    tuned_spike(epoch, lane, t, template, 3 * BLOCK_FRAMES + offset, (19000, 21000), lambda amp: not amp & 128, rng)
 
 
 def register_reset_trials(run, shank, spare, delays_ns):
@@ -843,7 +891,7 @@ def build_boundary(run):
     late = [t for t in setups[3].loaded() if firsts[t] == 7]
 
     before = run.new_smp_epoch(1)
-    run.startup()
+    run.startup(scan_check=True)
     # rst_smp_n alone at its minimum length while the templates load, 30 ns after a sample edge
     reset_slot = 60
     run.reset(RESET_SMP, SMP_RESET_NS, flags=0, slot=reset_slot, offset_ns=3 * SMP_NS + 30.0, new_epoch=1,
@@ -957,32 +1005,57 @@ def build_backpressure(run):
         setup, role = selection_setup(rng, WEIGHT_SETS[lane])
         setups.append(setup)
         roles.append(role)
+    # The guard template draws from its own generator, so the other spikes stay as they were.
+    guard_rng = np.random.default_rng(run.seed + 100)
+    for lane in range(4):
+        add_guard_template(setups[lane], roles[lane], WEIGHT_SETS[lane], guard_rng)
     before = run.new_smp_epoch(1)
     # every reset together at the minimum length, as a word crosses; shank 0 keeps its templates
-    epoch = run.new_smp_epoch(8)
+    epoch = run.new_smp_epoch(11)
     epoch.position[:, 0] = 0
     thresholds = {}
     for lane in range(4):
         thresholds[lane], outcome = selection_blocks(run, epoch, lane, setups[lane], roles[lane])
+        guard_blocks(epoch, lane, setups[lane], roles[lane], guard_rng)
         sorted_lane, _, _ = sort_lane(epoch, setups[lane], lane, 0, 2, run.lanes, thresholds=thresholds[lane])
         for result, (events, limit_exit) in zip(sorted_lane, outcome):
             assert {(o, t) for o, t, _, _ in result.events} == events, (lane, result.block, result.events)
             assert result.limit_exit == limit_exit, (lane, result.block)
-    results, _ = run.sort(epoch, setups, 0, 3, thresholds=thresholds)
+        # Block 3 fills the queues behind the long stall, block 5 waits for a buffer past its deadline
+        # and is closed unscanned, so its spikes never come, and block 6 is sorted again.
+        pair = roles[lane]["pair"]
+        for block, picks in ((3, (31, 0, pair[0])), (5, (31, 0)), (6, (31, 0, pair[0]))):
+            offsets = [int(o) for o in guard_rng.permutation(np.arange(1, model.OFFSETS))]
+            for t, offset in zip(picks, offsets):
+                gain = guard_rng.uniform(4.5, 6)
+                epoch.inject(lane, t, setups[lane].templates[t], block * BLOCK_FRAMES + offset, gain)
+    skipped = {lane: {5: 0} for lane in range(4)}
+    results, _ = run.sort(epoch, setups, 0, 6, caps=skipped, thresholds=thresholds)
+    for lane in range(4):
+        assert [len(r.events) for r in results[lane]] == [5, 4, 5, 5, 0, 0, 3], (lane, results[lane])
 
     run.startup()
     run.configure(setups, timeout=None, shanks=[0], scales=False)
     run.expect(0, {lane: [] for lane in range(4)})
-    index = run.expect(1, results, mode=lambda shank, block: EXACT if block < 3 else ANY,
-                       latency=lambda shank, block: block > 0)
-    run.reset(RESET_CORE | RESET_SMP | RESET_REG, CORE_RESET_NS, slot=400, offset_ns=2 * SMP_NS + 12.0,
+    index = run.expect(1, results, latency=lambda shank, block: block > 5)
+    run.reset(RESET_CORE | RESET_SMP | RESET_REG, CORE_RESET_NS, slot=440, offset_ns=2 * SMP_NS + 12.0,
               new_epoch=index, text="every reset together")
     run.read(TIMEOUT, TIMEOUT_RESET, text="access in the first cycle after the release")
     register_map_checks(run, {0: setups[0].loaded()})
     run.configure(setups, shanks=[1, 2, 3])
     run.configure(setups, weights=False, shanks=[0])
     run.wait_slot(3 * BLOCK_SLOTS - 64, text="configuration done before the first scan")
-    stall_on_release(run, 0, 2 * BLOCK_CYCLES)
+    # Block 0's events leave about 3.5 block periods into the epoch. The stall starts once every shank
+    # has sent one of them, so that blocks 0 to 2 fit each top queue and block 3 its release buffer
+    # whatever the output registers hold. Block 4 then stays in the collect buffer and block 5 waits
+    # past its deadline. evt_ready rises about 0.2 block periods later, in time for block 6.
+    merged = model.merged_events(results)
+    seen = set()
+    for taken, event in enumerate(merged, 1):
+        seen.add(event[1])
+        if len(seen) == 4:
+            break
+    stall_on_release(run, 0, int(5.7 * BLOCK_CYCLES), after=taken)
 
     # MAX_BLOCK_CYCLES cleared while block 1 is scanned reads zero until the block closes
     run.wait_slot(4 * BLOCK_SLOTS + 40, text="block 1 scanning")
@@ -996,12 +1069,14 @@ def build_backpressure(run):
     for lane in range(4):
         run.write(shank_reg(lane, THRESHOLD), thresholds[lane][2], text="threshold of block 2 on shank %d" % lane)
 
-    run.await_epoch(index, 4 * BLOCK_NS)
-    run.clock_ns = run.epoch_start_ns + 5.6 * BLOCK_NS
+    run.await_epoch(index, 5 * BLOCK_NS)
+    run.clock_ns = run.epoch_start_ns + 9.6 * BLOCK_NS
     for lane in range(4):
         run.read_var(shank_reg(lane, EVENTS), VAR_RECEIVED + lane)
-        run.check_counters(lane, {DEADLINE_EXITS: 0, QUEUE_WAITS: 0, LIMIT_EXITS: 2, MISSING_SAMPLES: 0,
-                                  WIDE_RESCANS: 0, SLIPS: 0, BLOCKS: 3, MAX_BLOCK_CYCLES: (8192, BLOCK_CYCLES - 737)})
+        limit = sum(r.limit_exit for r in results[lane])
+        # block 5 waits past its deadline, and block 6 may wait again while the queues drain
+        run.check_counters(lane, {DEADLINE_EXITS: 1, QUEUE_WAITS: (1, 2), LIMIT_EXITS: limit, MISSING_SAMPLES: 0,
+                                  WIDE_RESCANS: 0, SLIPS: 0, BLOCKS: 7, MAX_BLOCK_CYCLES: (8192, BLOCK_CYCLES - 737)})
     for lane in range(4):
         run.read(DROPPED + lane, 0)
     run.read(LANE_LOST, 0)

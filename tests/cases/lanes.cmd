@@ -2483,7 +2483,7 @@
 0500000100000fc00000000000000000  // 2481 configuration done before the first scan
 02000000000000840000000100000003  // 2482 ring writer running, no scan yet
 05000001000010330000000000000000  // 2483 arm a stall for block 1
-0802000000009c400000000100000000  // 2484 evt_ready low for 40000 cycles after the first event of block 1
+0802000000009c400000000100000001  // 2484 evt_ready low for 40000 cycles after event 1 of block 1
 05000001000012640000000000000000  // 2485 wait for slot 4708
 020000000000000200000000ffffffff  // 2486 the merge waits for shank 2 until the timeout
 05000001000013460000000000000000  // 2487 block 1 closed without shank 2
@@ -2494,7 +2494,7 @@
 01000000000000010000000d00000000  // 2492 shank 1 off from the next block the merge opens
 0100000000000004000001f400000000  // 2493 short timeout for block 2
 05000001000014330000000000000000  // 2494 arm a stall for block 2
-0802000000003a980000000200000000  // 2495 evt_ready low for 15000 cycles after the first event of block 2
+0802000000003a980000000200000001  // 2495 evt_ready low for 15000 cycles after event 1 of block 2
 0b0100000000000f000003da00000000  // 2496 wait for entry 15 of event epoch 1
 05000001000016990000000000000000  // 2497 shank 0 has closed block 2
 020000000000000200000001ffffffff  // 2498 shank 0 skipped for block 2, shank 2 sorts again
