@@ -88,14 +88,14 @@ own-checks-bad: $(OWN_CHECKS_BAD)
 
 .PHONY: build-shank build-top signoff-shank signoff-top handoff
 
-# The partition is judged after its ECO round, and the top is built on
-# that round's views and GDS.
-SHANK_SIGNED = $(SHANK_VARIANT)_eco
+# The partition that is judged, and whose views and GDS the top is built
+# on. The ECO round (eco-shank) stops on a routed database read back from
+# disk, so it is not part of the build yet.
+SHANK_SIGNED = $(SHANK_VARIANT)
 SHANK_SIGNED_RESULTS = $(CW_BUILD)/flow/shank_sorter/results/ihp-sg13g2/shank_sorter/$(SHANK_SIGNED)
 
 build-shank:
-	$(MAKE) --no-print-directory final-shank
-	$(MAKE) --no-print-directory eco-shank
+	$(MAKE) --no-print-directory abstract-shank
 
 build-top:
 	$(MAKE) --no-print-directory final-top SHANK_VARIANT=$(SHANK_SIGNED) CW_SHANK_VIEWS=$(SHANK_SIGNED_RESULTS)

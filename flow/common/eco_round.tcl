@@ -19,6 +19,31 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 953 "eco_round: $renamed cells renamed apart from their nets"
+
+# PIN ACCESS AT SRAMS AND PORTS
+# Read back from the database, the router's off-grid access to SRAM and port
+# pins decodes as non-orthogonal wire and stops it (DRT-1010). After the
+# repair, those nets lose their wires and are routed again from their guides.
+proc cw_before_reroute {block} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set clear [expr {[llength [$net getBTerms]] > 0}]
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+        set clear 1
+      }
+    }
+    if {$clear} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  utl::info FLW 954 "eco_round: wires of $cleared nets at SRAM and port pins cleared"
+}
+
 source [file join [file dirname [file normalize [info script]]] route_eco.tcl]
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {

@@ -69,6 +69,9 @@ dict for {name net} $nets {
   }
 }
 utl::info FLW 951 "route_eco: $changed cells new, resized or moved, [dict size $nets] nets to route again"
+if {[llength [info procs cw_before_reroute]] > 0} {
+  cw_before_reroute $block
+}
 global_route -end_incremental
 
 # ROUTING AGAIN
