@@ -26,9 +26,10 @@ define cw_layout_expect_failure
 endef
 
 # SCAN FLUSH
-SCAN_SHANK_NETLIST ?= $(SHANK_RESULTS)/6_final.v
+# The final netlists are the ones that sign-off writes from each database
+SCAN_SHANK_NETLIST ?= $(CW_ROOT)/build/signoff/shank_sorter/layout/final.v
 SCAN_SHANK_CHAINS ?= $(SHANK_RESULTS)/scan_chains.txt
-SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+SCAN_TOP_NETLIST ?= $(CW_ROOT)/build/signoff/clearwing_sorter/layout/final.v
 SCAN_TOP_CHAINS ?= $(TOP_RESULTS)/scan_chains.txt
 
 SCAN_FLUSH = python3 $(CW_ROOT)/checks/scan_flush/scan_flush.py --threads $(CHECK_THREADS) \

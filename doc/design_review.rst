@@ -69,12 +69,12 @@ The status column gives the state at the commit that carries this file. Cases no
      - An insertion split of 2.4 + 2.5 ns with 0.2 ns in reserve ignores that the aging derate stretches clock cells by 8%, so 4.9 ns in ``func`` reads about 5.25 ns in ``aging``, over the 5.1 ns cap.
      - serious
      - The ``func`` budget is 2.2 ns to the partition pins and 2.3 ns inside, with 0.6 ns held back. The cap is checked in every mode.
-     - own insertion script to every sink, flat, in ``func`` and ``aging`` at the slow corner (not run yet).
+     - own insertion check to every sink, flat, in ``func`` and ``aging`` at the slow corner (``make check-clock-latency-shank`` and ``-top``); partition 2.369 / 2.512 ns in runs/signoff-pass1.rst.
    * - R12
      - Clocking the SRAMs 0.3 ns early, on top of the 0.27 to 0.33 ns gated-versus-free skew seen at this size, gives 0.87 to 0.93 ns of skew against 0.6.
      - serious
      - No early SRAM clock. Skew is split as 0.35 ns inside a partition and 0.25 ns across partitions and top registers.
-     - own skew script to every sink including SRAM clock pins, flat, in ``func`` and ``aging`` (not run yet).
+     - own skew check to every sink including SRAM clock pins, flat, in ``func`` and ``aging``; partition 0.518 / 0.557 ns against its 0.35 ns share, listed open in signoff/pending.
    * - R13
      - At 8 lanes, five rounds with a one-byte-a-cycle subtract take about 63,180 cycles, over the 62,933 of a block.
      - serious at 8 lanes
@@ -84,7 +84,7 @@ The status column gives the state at the commit that carries this file. Cases no
      - A tree built to the 0.5 ns clock transition limit fails the 150 ps clock-pin slew that sign-off reads at the typical corner.
      - serious
      - The tree is built and repaired to 0.2 ns at the slow corner, and clock gates drive about five sinks or a buffer.
-     - sign-off clocks item after the tree and after routing; own clock-slew script at every corner (not run yet).
+     - sign-off clocks item after routing (passes on the partition); own clock-slew check at every corner, 0.585 ns at the partition's clock port at the slow corner, listed open.
    * - S1
      - A shank whose lane drops out for a stretch of frames loses its frame count against the others, so its block numbers lag and the merge drops its events until a sample reset.
      - serious
