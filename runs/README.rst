@@ -87,4 +87,35 @@ One row per run that decided something. Timing is at the slow corner with ideal 
      - not run
      - die 11,422,267
 
-Records: sizing-lanes.rst, shank-placement.rst, top-placement.rst, shank-route-trial.rst, mutants.rst, coverage.rst, ci-rehearsal.rst.
+   * - shank-route
+     - partition, r1
+     - 188d92a
+     - routed, post-route repair, final
+     - +0.43 (func, flow)
+     - 
+     - +0.05 (both corners, flow)
+     - 0
+     - 0 router markers
+     - 57% after routing
+   * - signoff-pass1
+     - partition, r1n
+     - 535a427
+     - full signoff run
+     - +0.357 / -0.326
+     - -16.13
+     - +0.001 (aging, fast)
+     - 0
+     - 9,784 in sign-off's rule check
+     - 
+   * - top-route
+     - top, t5
+     - 6efd903
+     - routed, post-route repair, final
+     - +0.11 (func, flow); -0.259 / -0.994 in sign-off
+     - 
+     - +0.05 (flow); -0.028 (aging, fast) in sign-off
+     - 0
+     - 0 router markers; 9,978 in sign-off's rule check
+     - 
+
+Records: sizing-lanes.rst, shank-placement.rst, top-placement.rst, shank-route-trial.rst, mutants.rst, coverage.rst, ci-rehearsal.rst, shank-route.rst, top-route.rst, signoff-pass1.rst, rtl-freeze.rst.

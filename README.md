@@ -4,55 +4,82 @@ clearwing-sorter is the template-subtraction spike sorter of a four-shank neural
 Each shank delivers 64 channels at 30 kHz. The sorter correlates 32 stored templates against each 16-sample block, subtracts the best match above threshold and rescans until the overlapping spikes of the block are separated, and sends one 32-bit event per spike in time order.
 It is built in IHP SG13G2 at 118 MHz for a ten-year implant grade, as four identical hardened partitions (`shank_sorter`, five SRAMs each) under a shared top (`clearwing_sorter`).
 
-![placed partition](doc/images/shank_sorter_placed.png)
+![routed partition](doc/images/shank_sorter_routed.png)
 
 ## Status
 
-The design is not signed off. The RTL is complete at `LANES` = 8 and passes its testbench and the mutant check at the top.
-Both levels are placed at 118 MHz within the trial target; clock trees, routing, GDS and the full `signoff run` are not done yet.
-Each figure names the run in runs/ that made it and the commit it ran on.
+The design is not signed off. The RTL is frozen at commit 6caa0af (`LANES` = 8), and both levels have been routed to GDS and run through the whole `signoff run`; the misses stand in signoff/pending.
+Each figure names the run in runs/ that made it. `r1n` is the routed partition with its clashing cell names corrected, `t5` the routed top.
 
-| target | limit | measured | run, commit |
+| target | limit | measured | run |
 |---|---|---|---|
-| block cycles, workload | at most 62,933 | 60,248 | bench `workload`, 6caa0af |
-| spikes per block x 16 / lanes | at least 10 | 5 x 16 / 8 = 10 | bench `workload`, 6caa0af |
-| event latency | at most 2,666,667 ns | 2,110,512 ns | bench `workload`, 6caa0af |
-| partition placed, slow corner, `func` / `aging` WNS | at least -0.42 ns | +0.82 / +0.43 ns | runs/shank-placement.rst, `p2`, 6caa0af |
-| top placed, slow corner, `func` / `aging` WNS (provisional partition views) | at least -0.42 ns | +1.152 / +0.625 ns | runs/top-placement.rst, `p2`, 6caa0af |
-| partition starting utilization | 52% | 52.1% | runs/shank-placement.rst, `p2`, 6caa0af |
-| partition logic cells (estimate 18,000) | at most 54,000 synthesized | 31,799 | runs/sizing-lanes.rst, 6caa0af |
-| top logic cells (estimate 12,000) | at most 36,000 synthesized | 10,577 | runs/top-placement.rst |
-| mutants, top | 85% / 70% | 86.7% / 75% and pass | runs/mutants.rst, 6caa0af |
-| clock insertion, skew, clock slew, IR drop, DRC, LVS | per the specification | not run | |
+| block cycles, workload | at most 62,933 | 60,248 | bench `workload` |
+| spikes per block x 16 / lanes | at least 10 | 5 x 16 / 8 = 10 | bench `workload` |
+| event latency | at most 2,666,667 ns | 2,110,512 ns | bench `workload` |
+| coverage, lines / branches | at least 90% / 90% | partition 98.20% / 98.29%, top 98.54% / 98.65% | runs/coverage.rst |
+| mutants, all / control | 85% / 70% | partition 93.3% / 85%, top 86.7% / 85% | runs/mutants.rst |
+| partition setup, slow corner, `func` / `aging` | at least 0 | +0.357 / -0.326 ns (228 SRAM read endpoints) | runs/signoff-pass1.rst, `r1n` |
+| partition hold, every mode and corner | at least 0 | +0.001 ns (`aging`, fast) | runs/signoff-pass1.rst, `r1n` |
+| partition clock insertion / skew, slow, `func` and `aging` (own check, with the port's driver) | budget 2.3 / 0.35 ns | 2.369 / 0.518 and 2.512 / 0.557 ns | runs/signoff-pass1.rst, `r1n` |
+| partition clock transition, slow / typical / fast (own check) | 0.5 ns | 0.585 / 0.440 / 0.372 ns | runs/signoff-pass1.rst, `r1n` |
+| partition data transition | 1.0 ns | 1.226 ns (25 pins) | runs/signoff-pass1.rst, `r1n` |
+| partition starting utilization (own check) | 52% | 52.13% | runs/signoff-pass1.rst, `r1n` |
+| partition scan flush (own check) | every chain | 4 chains flush (1,902, 1,902, 1,901, 181) | runs/signoff-pass1.rst, `r1n` |
+| partition clock routing rule (own check) | Metal4/Metal5, double width | 670 lower-layer shapes on 158 of 251 non-leaf nets | runs/signoff-pass1.rst, `r1n` |
+| partition LVS / routing rules | clean | LVS clean; 9,779 minimum-area and 5 spacing markers | runs/signoff-pass1.rst, `r1n` |
+| top setup, slow corner, `func` / `aging` (partitions by their views) | at least 0 | -0.259 / -0.994 ns (merge to shank 0's queue) | runs/signoff-pass1.rst, `t5` |
+| top hold, every mode and corner | at least 0 | -0.028 ns (`aging`, fast, 2 endpoints) | runs/signoff-pass1.rst, `t5` |
+| `clk_core` insertion, flat to every sink, `func` / `aging`, slow (own check) | at most 5.1 ns | 3.589 / 3.835 ns | runs/signoff-pass1.rst, `t5` on `r1n` |
+| `clk_core` skew, flat to every sink, `func` / `aging`, slow (own check) | at most 0.6 ns | 0.779 / 0.845 ns | runs/signoff-pass1.rst, `t5` on `r1n` |
+| top scan flush (own check) | every chain | 18 chains flush | runs/signoff-pass1.rst, `t5` |
+| top supply grid | VSS in one piece | 2,000 and more filler VSS pins cut off in the north strip | runs/signoff-pass1.rst, `t5` |
+| top clock routing rule (own check) | Metal4/Metal5, double width | 304 lower-layer shapes on 91 of 229 non-leaf nets | runs/signoff-pass1.rst, `t5` |
+| four-state simulation (own check) | no control output unknown after reset | passes | CI |
 
-Sizes: partition 1,627.68 x 1,530.90 um, die 6,670.56 x 1,712.34 um (3.9:1).
+Margins for hand-off: in `aging` the partition misses setup by 0.326 ns and the top by 0.994 ns, and the flat `clk_core` insertion keeps 1.27 ns to the 5.1 ns cap in `aging` (1.51 ns in `func`).
+
+Sizes, fixed at RTL freeze: partition die 1,627.68 x 1,530.90 um (core 10.08 11.34 1,617.60 1,519.56), top die 6,670.56 x 1,712.34 um (core 20.16 18.90 6,650.40 1,693.44, 3.9:1), partitions in R0 at y 52.92 um and x 20.16, 1,687.68, 3,355.20 and 5,022.72 um.
 Open items, the cases not yet built among them, are listed in signoff/pending. Known open design faults: review row S2 (a spike at offset 16 can be reported as a channel-sharing template, `make guard-cross` fails on it).
 
-![placed top](doc/images/clearwing_sorter_placed.png)
+![routed top](doc/images/clearwing_sorter_routed.png)
 
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls.
-It runs the sign-off function checks of both levels, the partition's flow to global placement, early sign-off of both levels and the floorplan check, and prints one summary line.
+It runs the function sign-off of both levels with coverage and mutants, the four-state simulation, the partition's flow to global placement with the floorplan and utilization checks, and early sign-off of both levels. The four-state, floorplan and utilization checks also run on their failing inputs. It prints one summary line.
+
+`make signoff` rebuilds both levels from this checkout to GDS, the partition first, runs `signoff run` at each level and every own check below, and prints one line a step. It takes hours and runs outside CI.
 
 Required tools, all on the project's machine image:
 
 - `signoff`, the project's sign-off command, which judges every check and gives the verdict
 - OpenROAD-flow-scripts with OpenROAD and Yosys (`$FLOW_HOME`), and the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`)
-- Verilator 5 for the testbench, Python 3 with NumPy for the reference model and case generator
+- Verilator 5 for the testbench and the scan flush, Icarus Verilog for the four-state simulation, Python 3 with NumPy for the reference model and case generator
 
 | target | what it does |
 |---|---|
-| `make guard-cross` | the directed case of review row S2, a listed miss that fails on the present rule |
 | `make cases` | regenerates the testbench's stimulus and expected results in tests/cases/ |
-| `make check-function` | `signoff run --only lock,design,bench` at both levels |
-| `make check-mutants` | the mutant check at both levels |
-| `make synth-shank`, `floorplan-shank`, `place-shank`, `cts-shank`, `route-shank`, `final-shank`, `abstract-shank` | the partition's flow by stage |
-| `make synth-top`, `floorplan-top`, `place-top` | the top's flow by stage |
-| `make check-early` | `signoff run --early` on the placed partition and the synthesized top |
-| `make ci` | all of the above that CI runs |
+| `make guard-cross` | the directed case of review row S2, a listed miss that fails on the present rule |
+| `make check-function`, `check-mutants`, `check-early` | `signoff run` with `--only lock,design,bench,coverage`, `--only mutants` and `--early` |
+| `make synth-shank` ... `final-shank`, `abstract-shank`, `eco-shank` | the partition's flow by stage, its timing views one corner a session, and the post-route ECO round |
+| `make synth-top` ... `final-top` | the top's flow by stage |
+| `make own-checks`, `own-checks-bad` | the project's own checks, and each of them on its failing input |
+| `make signoff` | everything above, from a clean checkout to GDS and sign-off |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff |
 
-Builds go to build/, which is kept out of the repository.
+The own checks cover what the command does not measure:
+
+| check | target | limit |
+|---|---|---|
+| scan flush of every chain, final netlists | `check-scan-shank`, `check-scan-top` | every chain flushes after its length |
+| four-state simulation (Icarus) | `check-four-state` | no control output unknown after reset |
+| flat timing across the hierarchy, every mode and corner | `check-flat-timing-shank`, `check-flat-timing-top` | no negative slack |
+| `clk_core` insertion and skew to every sink, flat, `func` and `aging`, slow corner | `check-clock-latency-shank`, `check-clock-latency-top` | 5.1 ns, 0.6 ns |
+| clock transition at every clock-tree pin, each corner and mode | `check-clock-slew-shank`, `check-clock-slew-top` | 0.5 ns |
+| clock routing rule on each routed database | `check-clock-rule-shank`, `check-clock-rule-top` | non-leaf clock wire on Metal4 and Metal5 at double width, lower layers only at pins |
+| starting utilization of the partition | `check-utilization-shank` | 52% |
+
+Builds go to build/, which is kept out of the repository. Flow variants are chosen with `SHANK_VARIANT` and `TOP_VARIANT`, and sign-off takes them as `-D variant=` and `-D shank=`.
 
 ## Documents
 
