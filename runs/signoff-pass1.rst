@@ -58,7 +58,13 @@ It fails:
         error drop/VSS: VSS is not in one piece; see the check grid
 
 The top's timing in sign-off reads the partitions through their Liberty views. The merge's path to shank 0's queue was the worst at placement (+1.152 ns in ``func``) and runs about 2 mm. The VSS fault is the one that stopped the flow's final report (runs/top-route.rst), and LVS shows its extent: the partitions' VSS pins are not joined to the top's VSS, while VDD is whole. The top's grid script joins the partitions from TopMetal2 by a macro grid, and its VSS connection is the first thing to read in the next pass.
-The top's mutant, ``levels``, ``goals`` and ``record`` checks and its separate DRC run were still running when this record was written, and their results are not recorded here.
+The top's mutant check passed (2,302 s) and ``goals`` passed. ``levels`` failed because no finished run of the partition had judged its GDS yet, and ``record`` because runs/signoff.csv does not exist yet. The verdict line read:
+
+::
+
+  SIGNOFF FAIL clearwing_sorter (not signed off): 22 passed; failed: grid, routing, ir, lvs, slack, electrical, levels, record; not applicable: frozen, rebuilt, faults; not run: drc
+
+The separate DRC run of the top was still running when this record was written, and its result is not recorded here.
 
 Own checks
 ----------
@@ -89,6 +95,6 @@ Own checks
      - not finished when this record was written
    * - flat timing, setup / hold WNS
      - FAIL, ``aging`` slow setup -0.326 ns; hold +0.001 ns at worst
-     - not finished when this record was written
+     - FAIL, ``func`` slow setup -0.259 ns, ``aging`` slow -0.994 ns (616 endpoints), ``aging`` fast hold -0.068 ns (3 endpoints)
 
 Every miss above stands in signoff/pending with its figure.
