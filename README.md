@@ -8,7 +8,7 @@ It is built in IHP SG13G2 at 118 MHz for a ten-year implant grade, as four ident
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 6caa0af (`LANES` = 8), and both levels have been routed to GDS and run through the whole `signoff run`; the misses stand in signoff/pending.
+The design is not signed off. The RTL is frozen at commit 6caa0af (`LANES` = 8), and both levels have been routed to GDS and run through the whole `signoff run` (the top's DRC in a run of its own); the top's verdict is SIGNOFF FAIL and every miss stands in signoff/pending.
 Each figure names the run in runs/ that made it. `r1n` is the routed partition with its clashing cell names corrected, `t5` the routed top.
 
 | target | limit | measured | run |
@@ -31,6 +31,7 @@ Each figure names the run in runs/ that made it. `r1n` is the routed partition w
 | top hold, every mode and corner | at least 0 | -0.028 ns (`aging`, fast, 2 endpoints) | runs/signoff-pass1.rst, `t5` |
 | `clk_core` insertion, flat to every sink, `func` / `aging`, slow (own check) | at most 5.1 ns | 3.589 / 3.835 ns | runs/signoff-pass1.rst, `t5` on `r1n` |
 | `clk_core` skew, flat to every sink, `func` / `aging`, slow (own check) | at most 0.6 ns | 0.779 / 0.845 ns | runs/signoff-pass1.rst, `t5` on `r1n` |
+| flat timing across the hierarchy, every mode and corner (own check) | no negative slack | setup -0.259 (`func`) / -0.994 ns (`aging`), hold -0.068 ns (`aging`, fast) | runs/signoff-pass1.rst, `t5` on `r1n` |
 | top scan flush (own check) | every chain | 18 chains flush | runs/signoff-pass1.rst, `t5` |
 | top supply grid | VSS in one piece | 2,000 and more filler VSS pins cut off in the north strip | runs/signoff-pass1.rst, `t5` |
 | top clock routing rule (own check) | Metal4/Metal5, double width | 304 lower-layer shapes on 91 of 229 non-leaf nets | runs/signoff-pass1.rst, `t5` |
