@@ -30,7 +30,7 @@ It fails:
 
 The setup miss is the SRAM read path of runs/shank-route.rst.
 The minimum-area markers were not in the trial route, which passed this check with no post-route stage, and ``r1`` before the renaming gives the same 9,784 (``--only routing``). We take the stage's second detailed route in one session to lose the router's patches. The next pass must either repair before detailed routing or run the router's final pass once more, and check this item.
-Power and static IR drop pass, the drop fed from the partition's 66 VSS and 63 VDD pin shapes on TopMetal1 with ideal supplies. The DRC deck and the mutant check were still running when this record was written (after 80 minutes), so the partition's verdict is not recorded here; the mutant check passed on the same testbench and RTL in runs/mutants.rst.
+Power and static IR drop pass, the drop fed from the partition's 66 VSS and 63 VDD pin shapes on TopMetal1 with ideal supplies. The mutant check passed (5,769 s into the run). The DRC deck was still running when this record was written, after more than 100 minutes, so the partition's verdict is not recorded here.
 
 Top
 ---
