@@ -107,8 +107,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CW_COMMON_DIR)/clock_repair.tcl
 export CW_CLOCK_PORTS = clk_core clk_smp clk_reg
+export CW_PORT_BUFFERS = clk_core clk_smp clk_reg \
+                         scan_in[16] scan_in[17] scan_out[16] scan_out[17]
+# Aging binds both setup and hold, so every repair after the tree takes it
+export CW_REPAIR_MODE = aging
 # The partitions carry the tree on, so a net into one is non-leaf
 export CW_CLOCK_THROUGH = shank_sorter
+# The partitions' clk_core pins are balanced to the top's registers with the
+# slow view's clock tree paths
+export CW_BALANCE_VIEW = $(CW_SHANK_VIEWS)/shank_sorter_slow.lib
 # Partition clock pins and tree loads over 400 um away get buffers of their own
 export CW_CLOCK_FAR_UM = 400
 export HOLD_SLACK_MARGIN = 0.05

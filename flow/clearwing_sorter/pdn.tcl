@@ -16,6 +16,15 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 13.6
   -extend_to_boundary
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.00 -pitch 50.40 -offset 10.00 \
   -extend_to_boundary
+
+# CHANNEL STRAPS
+# The partitions cut the TopMetal1 straps, and no TopMetal2 strap lands on
+# both a strip and a partition, so the south strip, the north strip and the
+# straps over the partitions were three grids of VSS. A pair of TopMetal1
+# straps down the middle of each 39.84 um channel joins them.
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -spacing 15.24 -pitch 1667.52 \
+  -offset 1637.68 -number_of_straps 3 -extend_to_boundary
+
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -104,6 +104,136 @@ proc split_clock_net {net dbu} {
   return $added
 }
 
+# SRAM CLOCKS
+# Each SRAM set aside before the tree (sram_clock.tcl) gets a buffer of the
+# tree's cell at its clock pin, driven from the input of the nearest leaf
+# buffer of its own ungated clock. It then arrives with the registers, and
+# shares their tree but for the last stage.
+proc ungated_leaf_buffers {block port} {
+  set pending [list [[$block findBTerm $port] getNet]]
+  set leaves {}
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [input_loads $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^sg13g2_(buf|clkbuf)_} $master]} {
+        continue
+      }
+      set output [$inst findITerm X]
+      set out_net [$output getNet]
+      if {$out_net eq "NULL"} {
+        continue
+      }
+      set registers 0
+      foreach load [input_loads $out_net] {
+        if {![tree_cell [[[$load getInst] getMaster] getName]]} {
+          incr registers
+        }
+      }
+      if {$registers > 0} {
+        lappend leaves [list $inst $net]
+      }
+      lappend pending $out_net
+    }
+  }
+  return $leaves
+}
+
+set hung 0
+if {[info exists ::cw_sram_clocks]} {
+  foreach entry $::cw_sram_clocks {
+    lassign $entry sram_name port
+    set sram [$block findInst $sram_name]
+    set pin [$sram findITerm A_CLK]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best {}
+    set best_distance -1
+    foreach leaf [ungated_leaf_buffers $block $port] {
+      lassign $leaf buffer parent
+      if {[llength [input_loads $parent]] >= 8} {
+        continue
+      }
+      lassign [$buffer getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $parent
+        set best_distance $distance
+      }
+    }
+    if {$best eq {}} {
+      utl::error FLW 962 "clock_repair: no leaf buffer of $port with room for $sram_name"
+    }
+    set name [string map {. _} $sram_name]_clock
+    set buffer [odb::dbInst_create $block $tree_master ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm X] connect $net
+    $pin connect $net
+    set box [$sram getBBox]
+    if {$pin_y > ([$box yMin] + [$box yMax]) / 2} {
+      set y [expr {[$box yMax] + $row_height}]
+    } else {
+      set y [expr {[$box yMin] - 2 * $row_height}]
+    }
+    $buffer setLocation [expr {$pin_x - [$tree_master getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 963 "clock_repair: $sram_name hung on [$best getName], leaf [expr {$best_distance / $dbu}] um away"
+    incr hung
+  }
+}
+global_connect
+
+# The edits above bypass the resizer, which refuses insert_buffer (EST-0104)
+# until the parasitics are estimated again.
+estimate_parasitics -placement
+
+# PORT BUFFERS
+# The clock ports' budget driver reached the root buffers in the middle of
+# the core over 0.18 pF of wire (0.58 ns of slew), and the chain stitch joins
+# scan ports straight to their flops. Each port named in CW_PORT_BUFFERS gets
+# a buffer beside it, and a clock port's is kept out of later repair.
+set port_buffers 0
+foreach port [expr {[info exists ::env(CW_PORT_BUFFERS)] ? $::env(CW_PORT_BUFFERS) : {}}] {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    utl::error FLW 964 "clock_repair: no port $port to buffer"
+  }
+  set net [$bterm getNet]
+  set box [$bterm getBBox]
+  set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  set name [regsub -all {[][]} $port _]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set loads [input_loads $net]
+    set clock [expr {$port in $::env(CW_CLOCK_PORTS)}]
+    if {!$clock && [llength $loads] == 1
+        && [regexp {^sg13g2_(buf|dlygate)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set cell [expr {$clock ? "sg13g2_buf_16" : "sg13g2_buf_4"}]
+    insert_buffer -buffer_cell $cell -net [$net getName] -location $location \
+      -buffer_name ${name}_port_buffer -net_name ${name}_port
+  } else {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [llength [$net getITerms]] == 1
+        && [regexp {^sg13g2_buf} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins [get_ports $port] \
+      -location $location -buffer_name ${name}_port_buffer
+  }
+  incr port_buffers
+}
+foreach port $::env(CW_CLOCK_PORTS) {
+  foreach inst [$block getInsts] {
+    if {[string match ${port}_port_buffer* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+utl::info FLW 965 "clock_repair: $port_buffers port buffers added"
+
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -200,8 +330,72 @@ dict for {net sinks} [tree_nets $block $through] {
 }
 utl::info FLW 942 "clock_repair: CW_CLOCK_2W2S on $non_leaf non-leaf clock nets, $leaf leaf nets on the default rule"
 
+# PARTITION BALANCE
+# The builder balances a partition's clock pin with its view's clock tree
+# path, and the first top's registers came out later than every partition
+# register (flat at the slow corner, 3.34 to 3.59 ns against 2.81 to
+# 3.41 ns). Buffers go in front of each partition's clk_core pin until the
+# middle of its registers' range, from the view's shortest and longest
+# clock tree path, is within 60 ps of the middle of the top registers'
+# range. This is judged in func, whose derates the views share.
+proc view_clock_paths {view} {
+  set channel [open $view]
+  set text [read $channel]
+  close $channel
+  set start [string first {pin("clk_core")} $text]
+  set body [string range $text $start [expr {$start + 4000}]]
+  if {$start < 0 || ![regexp {min_clock_tree_path;[^"]*"([0-9.]+)"} $body -> shortest]
+      || ![regexp {max_clock_tree_path;[^"]*"([0-9.]+)"} $body -> longest]} {
+    utl::error FLW 966 "clock_repair: no clock tree path of clk_core in $view"
+  }
+  return [list $shortest $longest]
+}
+
+set balanced 0
+if {[info exists ::env(CW_BALANCE_VIEW)]} {
+  lassign [view_clock_paths $::env(CW_BALANCE_VIEW)] view_shortest view_longest
+  set ::clock_tree_built 1
+  source $::env(CW_SDC_FILE)
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni $through} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set top_middle [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $through} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/clk_core]
+    for {set count 0} {$count < 8} {incr count} {
+      set middle [expr {[get_property $pin arrival_max_rise] + ($view_shortest + $view_longest) / 2}]
+      if {$top_middle - $middle < 0.06} {
+        break
+      }
+      set driver [[[$inst findITerm clk_core] getNet] getFirstOutput]
+      lassign [$driver getAvgXY] found x y
+      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name [$inst getName]_clock_balance -net_name [$inst getName]_clock_balance
+      [[$inst findITerm clk_core] getNet] setNonDefaultRule $rule
+      estimate_parasitics -placement
+      incr balanced
+    }
+    utl::info FLW 967 "clock_repair: [$inst getName] clk_core middle [format %.3f $middle] ns against the top's [format %.3f $top_middle] ns after $count buffers"
+  }
+}
+utl::info FLW 968 "clock_repair: $balanced buffers balance the partitions to the top's registers"
+
 # CONSTRAINTS AFTER THE TREE
+# Repair takes the aging mode where CW_REPAIR_MODE says so. Its late derate
+# binds setup and its late capture clocks bind hold, so func is met with it.
 set ::clock_tree_built 1
+if {[info exists ::env(CW_REPAIR_MODE)]} {
+  set ::SIGNOFF_MODE $::env(CW_REPAIR_MODE)
+}
 source $::env(CW_SDC_FILE)
 
 # The test controls stay free while repairing, so that shift paths get their

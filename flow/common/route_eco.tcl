@@ -5,21 +5,21 @@
 set block [ord::get_db_block]
 
 # ROUTED PARASITICS
-define_process_corner -ext_model_index 0 X
-proc extract_routed {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file join $::env(RESULTS_DIR) 5_2_route_eco.spef]
-  write_spef $spef
-  read_spef $spef
-  file delete $spef
-}
-
-extract_routed
+# extract_parasitics drops the router's patches from the database that it
+# reads, which left 9,779 minimum-area markers behind. The routed design is
+# extracted from a copy in a session of its own.
+set spef [file join $::env(RESULTS_DIR) 5_2_route_eco.spef]
+set copy [file join $::env(RESULTS_DIR) 5_2_route_eco.odb]
+write_db $copy
+set ::env(CW_EXTRACT_DB) $copy
+set ::env(CW_EXTRACT_SPEF) $spef
+exec $::env(OPENROAD_EXE) -no_init -threads $::env(NUM_CORES) -exit \
+  [file join [file dirname [info script]] extract_copy.tcl] >@ stdout 2>@ stderr
+file delete $copy
+read_spef $spef
 set ::clock_tree_built 1
 
-# The flow repairs in func. A later round on the routed database can take
-# the aging mode, whose late derate binds setup and whose late capture
-# clocks bind hold.
+# Repair takes the mode that the tree hook took (CW_REPAIR_MODE)
 if {[info exists ::env(CW_REPAIR_MODE)]} {
   set ::SIGNOFF_MODE $::env(CW_REPAIR_MODE)
 }
@@ -36,8 +36,13 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+# Nets that the repair changes take global-route estimates, and the rest
+# keep their extracted parasitics.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+estimate_parasitics -global_routing
+read_spef $spef
+file delete $spef
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -hold -setup_margin 0.0 -hold_margin $::env(CW_ECO_HOLD_MARGIN) \
   -repair_tns 100 -skip_pin_swap
 detailed_placement
@@ -81,7 +86,7 @@ if {[repair_antennas]} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
 }
 
-extract_routed
+# No extraction here, since it would drop the new patches. The final
+# report extracts the finished database.
 report_worst_slack -max
 report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -80,9 +80,16 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -macro_clustering_max_diameter 100 \
                   -distance_between_buffers $(CTS_BUF_DISTANCE) \
                   -apply_ndr none
+# The SRAMs come off the clock net for the builder and are hung on the
+# register tree after it (sram_clock.tcl, clock_repair.tcl).
+export PRE_CTS_TCL = $(CW_COMMON_DIR)/sram_clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CW_COMMON_DIR)/clock_repair.tcl
 export CW_CLOCK_PORTS = clk_core clk_smp
+export CW_PORT_BUFFERS = clk_core clk_smp scan_in[0] scan_in[1] scan_in[2] scan_in[3] \
+                         scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+# Aging binds both setup and hold, so every repair after the tree takes it
+export CW_REPAIR_MODE = aging
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
