@@ -89,6 +89,19 @@ shank-%: $(CW_PLATFORM)
 clean-shank:
 	rm -rf $(CW_BUILD)/flow/shank_sorter/*/ihp-sg13g2/shank_sorter/$(SHANK_VARIANT)
 
+# SUPPLY CONNECTION
+# Variant $(SHANK_VARIANT)c: a finished partition whose dont-touch cells
+# missed global_connect, with every supply pin connected (supply_connect.tcl)
+.PHONY: connect-shank
+connect-shank:
+	test -f $(SHANK_RESULTS)/6_final.odb
+	for folder in results logs reports; do \
+	  rm -rf $(CW_BUILD)/flow/shank_sorter/$$folder/ihp-sg13g2/shank_sorter/$(SHANK_VARIANT)c; \
+	  cp -a $(CW_BUILD)/flow/shank_sorter/$$folder/ihp-sg13g2/shank_sorter/$(SHANK_VARIANT) \
+	    $(CW_BUILD)/flow/shank_sorter/$$folder/ihp-sg13g2/shank_sorter/$(SHANK_VARIANT)c; \
+	done
+	CW_CONNECT_DB=$(SHANK_RESULTS)c/6_final.odb openroad -no_init -exit $(CW_ROOT)/flow/common/supply_connect.tcl
+
 # ECO ROUND
 # A further post-route repair in CW_REPAIR_MODE on the routed partition,
 # written as variant $(SHANK_VARIANT)_eco and finished from there.

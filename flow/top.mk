@@ -74,6 +74,18 @@ final-top: $(CW_PLATFORM)
 top-%: $(CW_PLATFORM)
 	$(CW_TOP_ORFS) $*
 
+# SUPPLY CONNECTION
+# Variant $(TOP_VARIANT)c, as connect-shank
+.PHONY: connect-top
+connect-top:
+	test -f $(TOP_RESULTS)/6_final.odb
+	for folder in results logs reports; do \
+	  rm -rf $(CW_TOP_BUILD)/$$folder/ihp-sg13g2/clearwing_sorter/$(TOP_VARIANT)c; \
+	  cp -a $(CW_TOP_BUILD)/$$folder/ihp-sg13g2/clearwing_sorter/$(TOP_VARIANT) \
+	    $(CW_TOP_BUILD)/$$folder/ihp-sg13g2/clearwing_sorter/$(TOP_VARIANT)c; \
+	done
+	CW_CONNECT_DB=$(TOP_RESULTS)c/6_final.odb openroad -no_init -exit $(CW_ROOT)/flow/common/supply_connect.tcl
+
 clean-top:
 	rm -rf $(CW_TOP_BUILD)/*/ihp-sg13g2/clearwing_sorter/$(TOP_VARIANT)
 

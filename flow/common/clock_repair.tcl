@@ -193,7 +193,8 @@ estimate_parasitics -placement
 # The clock ports' budget driver reached the root buffers in the middle of
 # the core over 0.18 pF of wire (0.58 ns of slew), and the chain stitch joins
 # scan ports straight to their flops. Each port named in CW_PORT_BUFFERS gets
-# a buffer beside it, and a clock port's is kept out of later repair.
+# a buffer beside it. Repair leaves clock nets alone, so the clock ports'
+# buffers stay; a dont-touch mark would keep global_connect off them too.
 set port_buffers 0
 foreach port [expr {[info exists ::env(CW_PORT_BUFFERS)] ? $::env(CW_PORT_BUFFERS) : {}}] {
   set bterm [$block findBTerm $port]
@@ -224,13 +225,6 @@ foreach port [expr {[info exists ::env(CW_PORT_BUFFERS)] ? $::env(CW_PORT_BUFFER
       -location $location -buffer_name ${name}_port_buffer
   }
   incr port_buffers
-}
-foreach port $::env(CW_CLOCK_PORTS) {
-  foreach inst [$block getInsts] {
-    if {[string match ${port}_port_buffer* [$inst getName]]} {
-      $inst setDoNotTouch 1
-    }
-  }
 }
 utl::info FLW 965 "clock_repair: $port_buffers port buffers added"
 
