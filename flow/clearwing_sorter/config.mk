@@ -73,7 +73,8 @@ export PDN_TCL = $(CW_TOP_DIR)/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-export SLEW_MARGIN = 20
+# Partition outputs drove long top wires at up to 1.27 ns in sign-off (t6)
+export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 
 # Timing-driven placement stopped in its rebuffering of scan_en (RSZ-2008,
@@ -119,7 +120,10 @@ export CW_BALANCE_VIEW = $(CW_SHANK_VIEWS)/shank_sorter_slow.lib
 # Partition clock pins and tree loads over 400 um away get buffers of their own
 export CW_CLOCK_FAR_UM = 400
 export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
+# The flow's last repair read +0.021 ns in aging on the merge path to shank
+# 0's queue, where sign-off, with the slow corner's larger wire capacitance,
+# read -0.278 ns (t6). Setup repair keeps that 0.3 ns in hand.
+export SETUP_SLACK_MARGIN = 0.3
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(CW_TOP_DIR)/global_route.tcl
