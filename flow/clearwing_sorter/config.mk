@@ -129,4 +129,6 @@ export SETUP_SLACK_MARGIN = 0.3
 export PRE_GLOBAL_ROUTE_TCL = $(CW_TOP_DIR)/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(CW_COMMON_DIR)/route_eco.tcl
 export CW_ECO_HOLD_MARGIN = 0.05
+# The detailed-route stage keeps only its own variables, CW_ ones among them
+export CW_ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

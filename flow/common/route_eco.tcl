@@ -43,7 +43,7 @@ estimate_parasitics -global_routing
 read_spef $spef
 file delete $spef
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(CW_ECO_HOLD_MARGIN) \
+repair_timing -setup -hold -setup_margin $::env(CW_ECO_SETUP_MARGIN) -hold_margin $::env(CW_ECO_HOLD_MARGIN) \
   -repair_tns 100 -skip_pin_swap
 detailed_placement
 check_placement -verbose
