@@ -1,0 +1,68 @@
+Second sign-off pass
+====================
+
+Runs:
+
+- ``make abstract-shank SHANK_VARIANT=r2`` from the placed database of ``r1`` (commit 7b8df39 flow, 6caa0af RTL), then ``make connect-shank SHANK_VARIANT=r2`` into ``r2c`` (commit 1231f2d). Eight threads. Tree to the three timing views took 83 minutes, 63 of them in detailed routing with the post-route stage.
+- ``make final-top TOP_VARIANT=t6 SHANK_VARIANT=r2`` from a new floorplan (the supply grid changed), on the views of ``r2``, then ``make connect-top TOP_VARIANT=t6`` into ``t6c``.
+- ``signoff run signoff/shank_sorter.toml -D variant=r2c -j 6 --record`` with every check.
+- ``signoff run signoff/clearwing_sorter.toml -D variant=t6c -D shank=r2c -j 5 --record --only`` every check but ``drc``. The kit's latch-up deck alone took 2 hours 16 minutes on the partition, so the top's DRC, at four times the area, was left out of this pass.
+- The own checks of both levels on the netlists and parasitics that these runs wrote.
+
+What changed
+------------
+
+Each change answers a miss of runs/signoff-pass1.rst.
+
+- SRAM read path (partition ``aging`` setup -0.326 ns). The tree builder put the five SRAMs and 36 clock gates on a macro tree that met the register tree only at the port, and padded it with ten delay buffers. The read path from ``A_DOUT`` to its capture register then carried the ``aging`` derate on two separate 2 ns branches, about 0.44 ns. The SRAM clock pins now come off the net before the builder (``sram_clock.tcl``), and the clock hook hangs each on a buffer beside it, driven from the input of the nearest register leaf buffer (24 to 45 um away). The SRAM then shares the tree with the registers but for the last stage.
+- Minimum-area markers (9,779 in the partition, 9,975 at the top). ``extract_parasitics`` drops the router's patches from the database that it reads, and the post-route stage extracted its own database twice. It now extracts a copy in a session of its own and reads the SPEF, and nothing extracts the routed database before it is written.
+- Slew repair on wire-load models (EST-0027). The post-route stage now estimates changed nets from global routing and keeps the extracted parasitics elsewhere.
+- Clock port net (0.585 ns) and unbuffered scan ports. The clock hook puts a buffer beside each clock and scan port named in ``CW_PORT_BUFFERS``.
+- ``aging`` misses at both levels. Repair after the tree and after routing takes the ``aging`` mode, whose late derate binds setup and whose late capture clocks bind hold.
+- Top VSS in three pieces. No TopMetal2 strap landed on both a strip and a partition, and the partitions cut every TopMetal1 strap, so the south strip, the north strip and the straps over the partitions were separate VSS grids (VDD was joined only because one strap happened to overlap the partitions' south edge). A pair of TopMetal1 straps now runs down the middle of each channel. ``check_power_grid`` passes at the floorplan.
+- Flat ``clk_core`` skew (0.779 ns). The top's registers arrived after every partition register. The clock hook now adds buffers in front of each partition's ``clk_core`` pin until the middle of the partition's range, from the slow view's shortest and longest clock tree path, is within 60 ps of the middle of the top registers' range (one or two buffers a partition in ``t6``).
+
+The clock port buffers were first marked dont-touch, which kept ``global_connect`` off them, and sign-off's grid check found their VDD and VSS on no net. ``r2c`` and ``t6c`` are ``r2`` and ``t6`` with those four supply pins connected by ``supply_connect.tcl``, layout unchanged, and the mark is gone from the flow.
+
+Partition ``r2c``
+-----------------
+
+At the tree the ``aging`` setup slack read +0.31 ns (placement parasitics), after 339 hold buffers. Global routing ended with no overflow; its repair took nine ``aging`` setup misses (-0.268 ns) to +0.025 ns. Detailed routing reached zero markers, and the post-route stage read:
+
+::
+
+  worst slack max 0.29
+  worst slack min -0.04
+  [INFO RSZ-0034] Found 36 slew violations.
+  [INFO RSZ-0036] Found 4 capacitance violations.
+  [INFO RSZ-0046] Found 77 endpoints with hold violations.
+  [INFO FLW-0951] route_eco: 175 cells new, resized or moved, 374 nets to route again
+
+Its second detailed route ended at zero markers, and the final report read +0.29 ns of setup in ``aging``.
+
+Sign-off passes lock, design, size, structure, equivalence, rtl, crossings, bench, gatesim, coverage, mutants, placement, macros, grid, antenna, parasitics, corners, exceptions, constrained, clocks, sdc, LVS, power and IR. Setup and hold pass in every mode at every corner, and the routing rules pass: the run reports those two checks as failed only because the pending rows of ``r1n`` were still in signoff/pending when it started (``nothing fails under the pending row ...: remove the row``). The same holds for ``port_buffers``. The rows are gone now.
+It fails electrical:
+
+::
+
+  FAIL  electrical   16 of 29 items passed
+        fail slew/func/slow_1p08V_125C: 19 pins over; worst wire17231/A 1.19 ns (at most 1), _60434_/Y 1.189 ns (at most 1)
+        fail capacitance/func/slow_1p08V_125C: 3 pins over; worst u_tmpl1.u_mem/A_DOUT[0] 80.59 fF (at most 64), u_score.u_mem/A_DOUT[0] 77.01 fF (at most 64)
+
+The post-route stage repaired 36 slew misses on global-route estimates, and the nets that it routed again read slower once extracted. Two SRAM outputs still drive their capture register's wire unbuffered.
+
+Top ``t6c``
+-----------
+
+The clock hook added five port buffers, 30 buffers beside partition pins and distant loads, and six balance buffers; ``aging`` setup read +0.13 ns at the tree. The post-route stage found the merge path to shank 0's queue at -0.335 ns in ``aging`` and repaired it to +0.021 ns. The flow's final report found both supplies whole (``PSM-0040 All shapes on net VSS are connected``), where ``t5``'s had stopped on VSS.
+
+Sign-off passes lock, design, size, structure, equivalence, rtl, crossings, bench, coverage, antenna, parasitics, corners, placement, grid, routing, power, IR, macros, constrained, clocks, exceptions, sdc and gatesim. LVS now finds VSS in one piece, and leaves only the partition inside open. It fails:
+
+::
+
+  FAIL  slack        56 of 57 items passed
+        fail setup/aging/slow_1p08V_125C: -0.27781 ns (at least 0), u_event_merge.u_timestamp.open$_DFFE_PN0P_/Q to u_event_merge.queues[0].u_queue.in_ready$_DFF_PN0_/D; 3 of 5358 endpoints miss, by 0.5095 ns in all
+  FAIL  electrical
+        fail slew/func/slow_1p08V_125C: 22 pins over; worst _13666_/A 1.273 ns (at most 1), partition_diode_214/A 1.273 ns (at most 1)
+
+The merge path crosses from the centre of the north strip to shank 0's queue through six wire buffers. The flow read +0.021 ns on it where sign-off reads -0.278 ns: sign-off's slow corner takes the extracted capacitance times 1.12, which the flow's extraction does not. The slew misses are on partition outputs that drive long top wires with a diode at the far end.
