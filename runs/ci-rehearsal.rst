@@ -14,3 +14,8 @@ Run: the steps of ``make ci`` one by one in a fresh clone of commit 0b9304f, wit
 - ``check-floorplan-bad-shank``: the check reported six misses on the planted copy and exited 1, as the step requires.
 - ``check-early`` failed at first because the top's synthesis needs the partition's views, which CI has no tree database to write from. It now writes provisional views from the placed partition first. Both levels then passed lock, constrained, exceptions and sdc (SIGNOFF PARTIAL).
 - ``check-mutants`` was run outside the clone (runs/mutants.rst).
+
+Second rehearsal
+----------------
+
+Run: ``.ci/run`` in a fresh clone of commit dc5ce89 beside the shared folder, with an empty ``HOME``, while two flow runs and a sign-off run shared the machine. All ten steps passed (``ci: 10 passed, 0 failed``) in 43 minutes 48 seconds.

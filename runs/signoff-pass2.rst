@@ -66,3 +66,37 @@ Sign-off passes lock, design, size, structure, equivalence, rtl, crossings, benc
         fail slew/func/slow_1p08V_125C: 22 pins over; worst _13666_/A 1.273 ns (at most 1), partition_diode_214/A 1.273 ns (at most 1)
 
 The merge path crosses from the centre of the north strip to shank 0's queue through six wire buffers. The flow read +0.021 ns on it where sign-off reads -0.278 ns: sign-off's slow corner takes the extracted capacitance times 1.12, which the flow's extraction does not. The slew misses are on partition outputs that drive long top wires with a diode at the far end.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - partition ``r2c``
+     - top ``t6c``
+   * - scan flush
+     - PASS, 4 chains
+     - PASS, 18 chains, 0 to 15 through the partitions
+   * - starting utilization
+     - PASS, 52.13%
+     - 
+   * - clock routing rule
+     - FAIL, 636 lower-layer shapes on 146 of 229 non-leaf nets (670 on 158 of 251 in ``r1n``)
+     - FAIL, 307 shapes on 72 of 172 non-leaf nets (304 on 91 of 229 in ``t5``)
+   * - ``clk_core`` insertion, slow, ``func`` / ``aging``
+     - 1.920 / 2.047 ns (budget 2.3 ns, with the port's driver)
+     - PASS flat, 3.425 / 3.662 ns
+   * - ``clk_core`` skew, slow, ``func`` / ``aging``
+     - 0.474 / 0.499 ns (share 0.35 ns)
+     - PASS flat, 0.516 / 0.548 ns (0.779 / 0.845 ns in ``t5``)
+   * - clock transition, slow / typical / fast
+     - PASS, 0.256 / 0.223 / 0.204 ns (0.585 ns in ``r1n``)
+     - see below
+   * - flat timing, setup / hold WNS
+     - PASS, ``aging`` slow setup +0.092 ns, hold +0.014 ns (``aging``, fast)
+     - FAIL, ``aging`` slow setup -0.278 ns (3 endpoints); the other five sessions pass, hold +0.014 ns at worst
+
+Flat, the top's registers now arrive within the partitions' range (2.969 to 3.223 ns against 2.909 to 3.425 ns in ``func``), and the skew is that of a partition (0.473 ns) plus the spread of the partition pins. Inside the partition the registers behind the MAC array's result gate arrive earliest (1.446 ns) and the subtractor and SRAM read registers latest (1.920 ns).
+The partition's clock transition passes the 0.5 ns limit of the check, but five leaf-buffer inputs read 0.25 to 0.256 ns at the slow corner, over the 0.2 ns to which the tree should be repaired. The clock routing rule still fails at both levels: half of the partition's offending shapes lie within 3.8 um of a pin of their net, against the check's 2 um, and the longest reach 24 um on Metal3.

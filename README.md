@@ -8,8 +8,9 @@ It is built in IHP SG13G2 at 118 MHz for a ten-year implant grade, as four ident
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 6caa0af (`LANES` = 8), and both levels have been routed to GDS and run through the whole `signoff run` (the top's DRC in a run of its own); the top's verdict is SIGNOFF FAIL and every miss stands in signoff/pending.
-Each figure names the run in runs/ that made it. `r1n` is the routed partition with its clashing cell names corrected, `t5` the routed top.
+The design is not signed off. The RTL is frozen at commit 6caa0af (`LANES` = 8). Both levels have been routed to GDS twice and run through `signoff run`; the second pass is runs/signoff-pass2.rst.
+The partition `r2c` fails electrical (19 slew pins and two SRAM outputs over their capacitance), and its DRC deck had not finished when this state was written. The top `t6c` fails `aging` setup by 0.278 ns on three endpoints, with electrical, LVS inside the partition and levels open; its DRC was not run.
+Each figure names the run in runs/ that made it. `r2c` and `t6c` are the routed partition and top with their clock port buffers' supply pins connected.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -18,26 +19,27 @@ Each figure names the run in runs/ that made it. `r1n` is the routed partition w
 | event latency | at most 2,666,667 ns | 2,110,512 ns | bench `workload` |
 | coverage, lines / branches | at least 90% / 90% | partition 98.20% / 98.29%, top 98.54% / 98.65% | runs/coverage.rst |
 | mutants, all / control | 85% / 70% | partition 93.3% / 85%, top 86.7% / 85% | runs/mutants.rst |
-| partition setup, slow corner, `func` / `aging` | at least 0 | +0.357 / -0.326 ns (228 SRAM read endpoints) | runs/signoff-pass1.rst, `r1n` |
-| partition hold, every mode and corner | at least 0 | +0.001 ns (`aging`, fast) | runs/signoff-pass1.rst, `r1n` |
-| partition clock insertion / skew, slow, `func` and `aging` (own check, with the port's driver) | budget 2.3 / 0.35 ns | 2.369 / 0.518 and 2.512 / 0.557 ns | runs/signoff-pass1.rst, `r1n` |
-| partition clock transition, slow / typical / fast (own check) | 0.5 ns | 0.585 / 0.440 / 0.372 ns | runs/signoff-pass1.rst, `r1n` |
-| partition data transition | 1.0 ns | 1.226 ns (25 pins) | runs/signoff-pass1.rst, `r1n` |
-| partition starting utilization (own check) | 52% | 52.13% | runs/signoff-pass1.rst, `r1n` |
-| partition scan flush (own check) | every chain | 4 chains flush (1,902, 1,902, 1,901, 181) | runs/signoff-pass1.rst, `r1n` |
-| partition clock routing rule (own check) | Metal4/Metal5, double width | 670 lower-layer shapes on 158 of 251 non-leaf nets | runs/signoff-pass1.rst, `r1n` |
-| partition LVS / routing rules | clean | LVS clean; 9,779 minimum-area and 5 spacing markers | runs/signoff-pass1.rst, `r1n` |
-| top setup, slow corner, `func` / `aging` (partitions by their views) | at least 0 | -0.259 / -0.994 ns (merge to shank 0's queue) | runs/signoff-pass1.rst, `t5` |
-| top hold, every mode and corner | at least 0 | -0.028 ns (`aging`, fast, 2 endpoints) | runs/signoff-pass1.rst, `t5` |
-| `clk_core` insertion, flat to every sink, `func` / `aging`, slow (own check) | at most 5.1 ns | 3.589 / 3.835 ns | runs/signoff-pass1.rst, `t5` on `r1n` |
-| `clk_core` skew, flat to every sink, `func` / `aging`, slow (own check) | at most 0.6 ns | 0.779 / 0.845 ns | runs/signoff-pass1.rst, `t5` on `r1n` |
-| flat timing across the hierarchy, every mode and corner (own check) | no negative slack | setup -0.259 (`func`) / -0.994 ns (`aging`), hold -0.068 ns (`aging`, fast) | runs/signoff-pass1.rst, `t5` on `r1n` |
-| top scan flush (own check) | every chain | 18 chains flush | runs/signoff-pass1.rst, `t5` |
-| top supply grid | VSS in one piece | 2,000 and more filler VSS pins cut off in the north strip | runs/signoff-pass1.rst, `t5` |
-| top clock routing rule (own check) | Metal4/Metal5, double width | 304 lower-layer shapes on 91 of 229 non-leaf nets | runs/signoff-pass1.rst, `t5` |
+| partition setup, slow corner, `func` / `aging` | at least 0 | +0.687 / +0.092 ns | runs/signoff-pass2.rst, `r2c` |
+| partition hold, every mode and corner | at least 0 | +0.014 ns (`aging`, fast) | runs/signoff-pass2.rst, `r2c` |
+| partition data transition / SRAM output load | 1.0 ns / 64 fF | 1.19 ns (19 pins) / 80.6 fF | runs/signoff-pass2.rst, `r2c` |
+| partition routing rules, LVS, grid, IR | clean | pass | runs/signoff-pass2.rst, `r2c` |
+| partition clock insertion / skew, slow, `func` and `aging` (own check, with the port's driver) | budget 2.3 / 0.35 ns | 1.920 / 0.474 and 2.047 / 0.499 ns | runs/signoff-pass2.rst, `r2c` |
+| partition clock transition, slow / typical / fast (own check) | 0.5 ns | 0.256 / 0.223 / 0.204 ns | runs/signoff-pass2.rst, `r2c` |
+| partition starting utilization (own check) | 52% | 52.13% | runs/signoff-pass2.rst, `r2c` |
+| partition scan flush (own check) | every chain | 4 chains flush | runs/signoff-pass2.rst, `r2c` |
+| partition clock routing rule (own check) | Metal4/Metal5, double width | 636 lower-layer shapes on 146 of 229 non-leaf nets | runs/signoff-pass2.rst, `r2c` |
+| top setup, slow corner, `func` / `aging` (partitions by their views) | at least 0 | +0.398 / -0.278 ns (merge to shank 0's queue, 3 endpoints) | runs/signoff-pass2.rst, `t6c` |
+| top hold, every mode and corner | at least 0 | +0.057 ns (`aging`, fast) | runs/signoff-pass2.rst, `t6c` |
+| top data transition | 1.0 ns | 1.273 ns (22 pins on partition outputs) | runs/signoff-pass2.rst, `t6c` |
+| top supply grid, routing rules, IR | clean | pass | runs/signoff-pass2.rst, `t6c` |
+| `clk_core` insertion, flat to every sink, `func` / `aging`, slow (own check) | at most 5.1 ns | 3.425 / 3.662 ns | runs/signoff-pass2.rst, `t6c` on `r2c` |
+| `clk_core` skew, flat to every sink, `func` / `aging`, slow (own check) | at most 0.6 ns | 0.516 / 0.548 ns | runs/signoff-pass2.rst, `t6c` on `r2c` |
+| flat timing across the hierarchy, every mode and corner (own check) | no negative slack | `aging` slow setup -0.278 ns (3 endpoints); the rest pass, hold +0.014 ns at worst | runs/signoff-pass2.rst, `t6c` on `r2c` |
+| top scan flush (own check) | every chain | 18 chains flush | runs/signoff-pass2.rst, `t6c` |
+| top clock routing rule (own check) | Metal4/Metal5, double width | 307 lower-layer shapes on 72 of 172 non-leaf nets | runs/signoff-pass2.rst, `t6c` |
 | four-state simulation (own check) | no control output unknown after reset | passes | CI |
 
-Margins for hand-off: in `aging` the partition misses setup by 0.326 ns and the top by 0.994 ns, and the flat `clk_core` insertion keeps 1.27 ns to the 5.1 ns cap in `aging` (1.51 ns in `func`).
+Margins for hand-off: the partition keeps 0.092 ns of setup in `aging` and 0.014 ns of hold; the top misses `aging` setup by 0.278 ns; the flat `clk_core` insertion keeps 1.44 ns to the 5.1 ns cap in `aging` and the flat skew 0.052 ns to its 0.6 ns limit.
 
 Sizes, fixed at RTL freeze: partition die 1,627.68 x 1,530.90 um (core 10.08 11.34 1,617.60 1,519.56), top die 6,670.56 x 1,712.34 um (core 20.16 18.90 6,650.40 1,693.44, 3.9:1), partitions in R0 at y 52.92 um and x 20.16, 1,687.68, 3,355.20 and 5,022.72 um.
 Open items, the cases not yet built among them, are listed in signoff/pending. Known open design faults: review row S2 (a spike at offset 16 can be reported as a channel-sharing template, `make guard-cross` fails on it).
@@ -62,8 +64,8 @@ Required tools, all on the project's machine image:
 | `make cases` | regenerates the testbench's stimulus and expected results in tests/cases/ |
 | `make guard-cross` | the directed case of review row S2, a listed miss that fails on the present rule |
 | `make check-function`, `check-mutants`, `check-early` | `signoff run` with `--only lock,design,bench,coverage`, `--only mutants` and `--early` |
-| `make synth-shank` ... `final-shank`, `abstract-shank`, `eco-shank` | the partition's flow by stage, its timing views one corner a session, and the post-route ECO round |
-| `make synth-top` ... `final-top` | the top's flow by stage |
+| `make synth-shank` ... `final-shank`, `abstract-shank`, `eco-shank`, `connect-shank` | the partition's flow by stage, its timing views one corner a session, the post-route ECO round, and the supply connection of a finished variant |
+| `make synth-top` ... `final-top`, `connect-top` | the top's flow by stage, and the supply connection of a finished variant |
 | `make own-checks`, `own-checks-bad` | the project's own checks, and each of them on its failing input |
 | `make signoff` | everything above, from a clean checkout to GDS and sign-off |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff |
