@@ -82,8 +82,13 @@ global_route -end_incremental
 # ROUTING AGAIN
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
-if {[repair_antennas]} {
+# One diode and one route left a Metal3 net at a ratio of 234 in t7, so
+# repair and route again while check_antennas still finds a violation.
+set round 0
+while {[check_antennas] && $round < 4} {
+  repair_antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
+  incr round
 }
 
 # No extraction here, since it would drop the new patches. The final
