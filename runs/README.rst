@@ -118,4 +118,25 @@ One row per run that decided something. Timing is at the slow corner with ideal 
      - 0 router markers; 9,978 in sign-off's rule check
      - 
 
-Records: sizing-lanes.rst, shank-placement.rst, top-placement.rst, shank-route-trial.rst, mutants.rst, coverage.rst, ci-rehearsal.rst, shank-route.rst, top-route.rst, signoff-pass1.rst, rtl-freeze.rst.
+   * - signoff-pass2
+     - partition, r2c
+     - 1231f2d
+     - full signoff run
+     - +0.687 / +0.092
+     - 0
+     - +0.014 (aging, fast)
+     - 0
+     - routing rules and DRC pass (density not checked)
+     - 
+   * - signoff-pass2
+     - top, t6c
+     - 1231f2d
+     - signoff run without drc
+     - +0.398 / -0.278
+     - -0.51
+     - +0.057 (aging, fast)
+     - 0
+     - routing rules pass; DRC not run
+     - 
+
+Records: sizing-lanes.rst, shank-placement.rst, top-placement.rst, shank-route-trial.rst, mutants.rst, coverage.rst, ci-rehearsal.rst, shank-route.rst, top-route.rst, signoff-pass1.rst, signoff-pass2.rst, rtl-freeze.rst.

@@ -51,21 +51,52 @@ It fails electrical:
 
 The post-route stage repaired 36 slew misses on global-route estimates, and the nets that it routed again read slower once extracted. Two SRAM outputs still drive their capture register's wire unbuffered.
 
+The kit's DRC decks found nothing (``PASS  drc  3 of 3 items passed, 9053 s``); the latch-up deck took most of that time, and sign-off notes that density was not checked. The mutant check passed (3,203 s), and ``record`` failed only on the stale row ``shank_sorter:record`` while it wrote the partition's 17 figures to runs/signoff.csv. The verdict line read:
+
+::
+
+  SIGNOFF FAIL shank_sorter (not signed off): 25 passed; failed: routing, slack, electrical, record; not applicable: frozen, rebuilt, levels, goals, faults
+
+Of these, only the slew and capacitance items of electrical fail on the design itself.
+
 Top ``t6c``
 -----------
 
 The clock hook added five port buffers, 30 buffers beside partition pins and distant loads, and six balance buffers; ``aging`` setup read +0.13 ns at the tree. The post-route stage found the merge path to shank 0's queue at -0.335 ns in ``aging`` and repaired it to +0.021 ns. The flow's final report found both supplies whole (``PSM-0040 All shapes on net VSS are connected``), where ``t5``'s had stopped on VSS.
 
-Sign-off passes lock, design, size, structure, equivalence, rtl, crossings, bench, coverage, antenna, parasitics, corners, placement, grid, routing, power, IR, macros, constrained, clocks, exceptions, sdc and gatesim. LVS now finds VSS in one piece, and leaves only the partition inside open. It fails:
+Sign-off passes lock, design, size, structure, equivalence, rtl, crossings, bench, coverage, antenna, parasitics, corners, placement, grid, routing, power, IR, macros, constrained, clocks, exceptions, sdc and gatesim. LVS now finds VSS in one piece, and leaves only the partition inside open. It fails slack, with electrical open under its pending row:
 
 ::
 
   FAIL  slack        56 of 57 items passed
         fail setup/aging/slow_1p08V_125C: -0.27781 ns (at least 0), u_event_merge.u_timestamp.open$_DFFE_PN0P_/Q to u_event_merge.queues[0].u_queue.in_ready$_DFF_PN0_/D; 3 of 5358 endpoints miss, by 0.5095 ns in all
-  FAIL  electrical
+  OPEN  electrical   25 of 28 items passed
         fail slew/func/slow_1p08V_125C: 22 pins over; worst _13666_/A 1.273 ns (at most 1), partition_diode_214/A 1.273 ns (at most 1)
 
-The merge path crosses from the centre of the north strip to shank 0's queue through six wire buffers. The flow read +0.021 ns on it where sign-off reads -0.278 ns: sign-off's slow corner takes the extracted capacitance times 1.12, which the flow's extraction does not. The slew misses are on partition outputs that drive long top wires with a diode at the far end.
+The merge path crosses from the centre of the north strip to shank 0's queue through six wire buffers. The flow read +0.021 ns on it where sign-off reads -0.278 ns. We take the difference to come from sign-off's slow corner, which multiplies the extracted capacitance by 1.12, while the flow's extraction is nominal. The slew misses are on partition outputs that drive long top wires with a diode at the far end.
+The mutant check passed (2,092 s), ``goals`` passed, and ``record`` wrote 18 figures to runs/signoff.csv. The verdict line read:
+
+::
+
+  SIGNOFF FAIL clearwing_sorter (not signed off): 25 passed; failed: slack; open: lvs, electrical, levels; not applicable: frozen, rebuilt, faults, record; not run: drc
+
+Top ``t7c``, a follow-up
+------------------------
+
+``t7`` routes ``t6``'s tree again with a 0.3 ns setup margin in every repair after it and a 30% slew margin (commits ae1bb95 and 920a55c), and ``t7c`` connects its clock port buffers as ``t6c``. The post-route stage repaired the merge path from -0.263 ns to +0.320 ns in its own reading. Sign-off was run with the same checks as for ``t6c``, without ``--record``, into its own folder:
+
+::
+
+  FAIL  antenna      0 of 1 items passed
+        fail nets: 1 nets break an antenna rule: net2806 on Metal3 at fanout2799/A (ratio 233.71, at most 180.00)
+  OPEN  electrical   25 of 28 items passed
+        fail slew/func/slow_1p08V_125C: 15 pins over; worst wire4348/A 1.217 ns (at most 1)
+  OPEN  slack        56 of 57 items passed
+        fail setup/aging/slow_1p08V_125C: -0.036347 ns (at least 0), u_event_merge.skip[0]$_DFFE_PN0P_/Q to u_event_merge.queues[0].u_queue.in_ready$_DFF_PN0_/D; 1 of 5358 endpoints miss, by 0.03635 ns in all
+
+Both are reported as open because signoff/pending holds rows for them, written for ``t6c``.
+
+The margin took the setup miss from -0.278 ns on three endpoints to -0.036 ns on one, and the slew misses from 22 to 15 pins, but the post-route stage's single antenna repair left one net over its ratio. The stage now repairs and routes again while ``check_antennas`` finds a violation (commit 2d31c96), which no run has tried yet. ``t6c`` stays the run of record.
 
 Own checks
 ----------

@@ -9,7 +9,7 @@ It is built in IHP SG13G2 at 118 MHz for a ten-year implant grade, as four ident
 ## Status
 
 The design is not signed off. The RTL is frozen at commit 6caa0af (`LANES` = 8). Both levels have been routed to GDS twice and run through `signoff run`; the second pass is runs/signoff-pass2.rst.
-The partition `r2c` fails electrical (19 slew pins and two SRAM outputs over their capacitance), and its DRC deck had not finished when this state was written. The top `t6c` fails `aging` setup by 0.278 ns on three endpoints, with electrical, LVS inside the partition and levels open; its DRC was not run.
+The partition `r2c` passes DRC, LVS, timing and the routing rules, and fails electrical (19 slew pins and two SRAM outputs over their capacitance); sign-off did not check density. The top `t6c` fails `aging` setup by 0.278 ns on three endpoints, with electrical, LVS inside the partition and levels open; its DRC was not run.
 Each figure names the run in runs/ that made it. `r2c` and `t6c` are the routed partition and top with their clock port buffers' supply pins connected.
 
 | target | limit | measured | run |
@@ -22,7 +22,7 @@ Each figure names the run in runs/ that made it. `r2c` and `t6c` are the routed 
 | partition setup, slow corner, `func` / `aging` | at least 0 | +0.687 / +0.092 ns | runs/signoff-pass2.rst, `r2c` |
 | partition hold, every mode and corner | at least 0 | +0.014 ns (`aging`, fast) | runs/signoff-pass2.rst, `r2c` |
 | partition data transition / SRAM output load | 1.0 ns / 64 fF | 1.19 ns (19 pins) / 80.6 fF | runs/signoff-pass2.rst, `r2c` |
-| partition routing rules, LVS, grid, IR | clean | pass | runs/signoff-pass2.rst, `r2c` |
+| partition DRC, routing rules, LVS, grid, IR | clean | pass (density not checked) | runs/signoff-pass2.rst, `r2c` |
 | partition clock insertion / skew, slow, `func` and `aging` (own check, with the port's driver) | budget 2.3 / 0.35 ns | 1.920 / 0.474 and 2.047 / 0.499 ns | runs/signoff-pass2.rst, `r2c` |
 | partition clock transition, slow / typical / fast (own check) | 0.5 ns | 0.256 / 0.223 / 0.204 ns | runs/signoff-pass2.rst, `r2c` |
 | partition starting utilization (own check) | 52% | 52.13% | runs/signoff-pass2.rst, `r2c` |
