@@ -57,7 +57,13 @@ The kit's DRC decks found nothing (``PASS  drc  3 of 3 items passed, 9053 s``); 
 
   SIGNOFF FAIL shank_sorter (not signed off): 25 passed; failed: routing, slack, electrical, record; not applicable: frozen, rebuilt, levels, goals, faults
 
-Of these, only the slew and capacitance items of electrical fail on the design itself.
+Of these, only the slew and capacitance items of electrical fail on the design itself. With the stale rows removed, ``signoff run signoff/shank_sorter.toml -D variant=r2c --only slack,routing,electrical`` read:
+
+::
+
+  OPEN  electrical   16 of 28 items passed
+  PASS  slack        63 of 63 items passed
+  PASS  routing      6 of 6 items passed
 
 Top ``t6c``
 -----------
