@@ -102,7 +102,7 @@ Top ``t7c``, a follow-up
 
 Both are reported as open because signoff/pending holds rows for them, written for ``t6c``.
 
-The margin took the setup miss from -0.278 ns on three endpoints to -0.036 ns on one, and the slew misses from 22 to 15 pins, but the post-route stage's single antenna repair left one net over its ratio. The stage now repairs and routes again while ``check_antennas`` finds a violation (commit 2d31c96), which no run has tried yet. ``t6c`` stays the run of record.
+The margin took the setup miss from -0.278 ns on three endpoints to -0.036 ns on one, and the slew misses from 22 to 15 pins, but the post-route stage's single antenna repair left one net over its ratio. The stage now repairs and routes again while ``check_antennas`` finds a violation (commit 2d31c96), which no run has tried yet. Grid, routing, IR, power and the timing constraint checks passed as for ``t6c``; the run was stopped before LVS and the mutant check to free the machine. ``t6c`` stays the run of record.
 
 Own checks
 ----------
