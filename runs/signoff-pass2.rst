@@ -130,7 +130,7 @@ Own checks
      - PASS flat, 0.516 / 0.548 ns (0.779 / 0.845 ns in ``t5``)
    * - clock transition, slow / typical / fast
      - PASS, 0.256 / 0.223 / 0.204 ns (0.585 ns in ``r1n``)
-     - see below
+     - PASS flat, 0.256 / 0.223 / 0.204 ns, the top's own tree at most 0.206 ns (``clk_smp``)
    * - flat timing, setup / hold WNS
      - PASS, ``aging`` slow setup +0.092 ns, hold +0.014 ns (``aging``, fast)
      - FAIL, ``aging`` slow setup -0.278 ns (3 endpoints); the other five sessions pass, hold +0.014 ns at worst

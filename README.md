@@ -35,6 +35,7 @@ Each figure names the run in runs/ that made it. `r2c` and `t6c` are the routed 
 | `clk_core` insertion, flat to every sink, `func` / `aging`, slow (own check) | at most 5.1 ns | 3.425 / 3.662 ns | runs/signoff-pass2.rst, `t6c` on `r2c` |
 | `clk_core` skew, flat to every sink, `func` / `aging`, slow (own check) | at most 0.6 ns | 0.516 / 0.548 ns | runs/signoff-pass2.rst, `t6c` on `r2c` |
 | flat timing across the hierarchy, every mode and corner (own check) | no negative slack | `aging` slow setup -0.278 ns (3 endpoints); the rest pass, hold +0.014 ns at worst | runs/signoff-pass2.rst, `t6c` on `r2c` |
+| clock transition at every tree pin, flat, slow / typical / fast (own check) | 0.5 ns | 0.256 / 0.223 / 0.204 ns | runs/signoff-pass2.rst, `t6c` on `r2c` |
 | top scan flush (own check) | every chain | 18 chains flush | runs/signoff-pass2.rst, `t6c` |
 | top clock routing rule (own check) | Metal4/Metal5, double width | 307 lower-layer shapes on 72 of 172 non-leaf nets | runs/signoff-pass2.rst, `t6c` |
 | four-state simulation (own check) | no control output unknown after reset | passes | CI |
