@@ -9,7 +9,7 @@ It is built in IHP SG13G2 at 118 MHz for a ten-year implant grade, as four ident
 ## Status
 
 The design is not signed off. The RTL is frozen at commit 6caa0af (`LANES` = 8). Both levels have been routed to GDS twice and run through `signoff run`; the second pass is runs/signoff-pass2.rst.
-The partition `r2c` passes DRC, LVS, timing and the routing rules, and fails electrical (19 slew pins and two SRAM outputs over their capacitance); sign-off did not check density. The top `t6c` fails `aging` setup by 0.278 ns on three endpoints, with electrical, LVS inside the partition and levels open; its DRC was not run.
+The partition `r2c` passes DRC, LVS, timing and the routing rules, and fails electrical (19 slew pins and two SRAM outputs over their capacitance); sign-off did not check density. The top `t6c` fails `aging` setup by 0.278 ns on three endpoints, with electrical, LVS inside the partition and levels open. The top's DRC was not run: the kit's latch-up deck took 2 h 16 min on the partition alone, and the top is four times the area.
 Each figure names the run in runs/ that made it. `r2c` and `t6c` are the routed partition and top with their clock port buffers' supply pins connected.
 
 | target | limit | measured | run |
