@@ -19,3 +19,8 @@ Second rehearsal
 ----------------
 
 Run: ``.ci/run`` in a fresh clone of commit dc5ce89 beside the shared folder, with an empty ``HOME``, while two flow runs and a sign-off run shared the machine. All ten steps passed (``ci: 10 passed, 0 failed``) in 43 minutes 48 seconds.
+
+Third rehearsal
+---------------
+
+Run: ``.ci/run`` in a fresh clone of commit d9004ef, as above, with the machine otherwise nearly idle. All ten steps passed (``ci: 10 passed, 0 failed``). The commits after it change only README.md, runs/ and signoff/pending.
