@@ -106,6 +106,14 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -distance_between_buffers $(CTS_BUF_DISTANCE) \
                   -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
+# Partition outputs drove long top wires to 1.27 ns in t6c: each output
+# with a load over 60 um away gets a buffer beside its pin before the tree.
+export PRE_CTS_TCL = $(CW_COMMON_DIR)/pre_cts.tcl
+export CW_PRE_CTS_SCRIPTS = macro_output_buffers.tcl
+export CW_OUTPUT_BUFFER_MASTERS = shank_sorter
+export CW_OUTPUT_BUFFER_UM = 60
+export CW_OUTPUT_BUFFER_GAP_UM = 2
+export CW_OUTPUT_BUFFER_CELL = sg13g2_buf_4
 export POST_CTS_TCL = $(CW_COMMON_DIR)/clock_repair.tcl
 export CW_CLOCK_PORTS = clk_core clk_smp clk_reg
 export CW_PORT_BUFFERS = clk_core clk_smp clk_reg \
@@ -131,4 +139,7 @@ export POST_DETAIL_ROUTE_TCL = $(CW_COMMON_DIR)/route_eco.tcl
 export CW_ECO_HOLD_MARGIN = 0.05
 # The detailed-route stage keeps only its own variables, CW_ ones among them
 export CW_ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+# As in the partition: slow-corner capacitance, and a second round
+export CW_ECO_CAP_SCALE = 1.12
+export CW_ECO_ROUNDS = 2
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -19,7 +19,12 @@ set ::diode_count 0
 
 proc add_diode {block diode net x y} {
   set inst [odb::dbInst_create $block $diode "partition_diode_$::diode_count"]
+  # A partition output's short net to its buffer is kept from the repair
+  # (macro_output_buffers.tcl), and takes its diode all the same.
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$inst findITerm A] connect $net
+  $net setDoNotTouch $kept
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   incr ::diode_count

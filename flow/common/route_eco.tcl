@@ -1,97 +1,148 @@
 # Runs after detailed routing. Estimates before routing miss some long nets'
 # slew and the fast corner's hold at SRAM inputs, so the routed design is
 # extracted, repaired and routed again where cells were added or moved.
+# Nets that a round changes are repaired on global-route estimates and read
+# differently once routed (19 slew pins up to 1.19 ns in r2c), so a second
+# round extracts and repairs them again: CW_ECO_ROUNDS rounds, the last ones
+# only while the extracted design still breaks a slew, capacitance or
+# timing margin.
 
 set block [ord::get_db_block]
-
-# ROUTED PARASITICS
-# extract_parasitics drops the router's patches from the database that it
-# reads, which left 9,779 minimum-area markers behind. The routed design is
-# extracted from a copy in a session of its own.
-set spef [file join $::env(RESULTS_DIR) 5_2_route_eco.spef]
-set copy [file join $::env(RESULTS_DIR) 5_2_route_eco.odb]
-write_db $copy
-set ::env(CW_EXTRACT_DB) $copy
-set ::env(CW_EXTRACT_SPEF) $spef
-exec $::env(OPENROAD_EXE) -no_init -threads $::env(NUM_CORES) -exit \
-  [file join [file dirname [info script]] extract_copy.tcl] >@ stdout 2>@ stderr
-file delete $copy
-read_spef $spef
 set ::clock_tree_built 1
+set ::cw_eco_dir [file dirname [file normalize [info script]]]
 
 # Repair takes the mode that the tree hook took (CW_REPAIR_MODE)
 if {[info exists ::env(CW_REPAIR_MODE)]} {
   set ::SIGNOFF_MODE $::env(CW_REPAIR_MODE)
 }
-source $::env(CW_SDC_FILE)
-unset_case_analysis [get_ports {scan_mode scan_en}]
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+set cw_rounds [expr {[info exists ::env(CW_ECO_ROUNDS)] ? $::env(CW_ECO_ROUNDS) : 2}]
+# The slow corner's max-RC wires: sign-off reads them at 1.12 times the
+# nominal extraction's capacitance (about 11% over nominal, as the kit's
+# flow rules give), so the repair reads the same.
+set cw_cap_scale [expr {[info exists ::env(CW_ECO_CAP_SCALE)] ? $::env(CW_ECO_CAP_SCALE) : 1.0}]
 
-# PLACEMENT BEFORE THE REPAIR
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-# REPAIR
-# Nets that the repair changes take global-route estimates, and the rest
-# keep their extracted parasitics.
-global_route -start_incremental
-estimate_parasitics -global_routing
-read_spef $spef
-file delete $spef
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -hold -setup_margin $::env(CW_ECO_SETUP_MARGIN) -hold_margin $::env(CW_ECO_HOLD_MARGIN) \
-  -repair_tns 100 -skip_pin_swap
-detailed_placement
-check_placement -verbose
-
-# NETS TO ROUTE AGAIN
-# Every net on a new, resized or moved cell loses its wires, so that the
-# router connects it afresh from the new guides.
-set changed 0
-set nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+# ROUTED PARASITICS
+# extract_parasitics drops the router's patches from the database that it
+# reads, which left 9,779 minimum-area markers behind. The routed design is
+# extracted from a copy in a session of its own, and its capacitance unit
+# scaled to the corner.
+proc cw_extract {round} {
+  set spef [file join $::env(RESULTS_DIR) 5_2_route_eco_$round.spef]
+  set copy [file join $::env(RESULTS_DIR) 5_2_route_eco_$round.odb]
+  write_db $copy
+  set ::env(CW_EXTRACT_DB) $copy
+  set ::env(CW_EXTRACT_SPEF) $spef
+  exec $::env(OPENROAD_EXE) -no_init -threads $::env(NUM_CORES) -exit \
+    [file join $::cw_eco_dir extract_copy.tcl] >@ stdout 2>@ stderr
+  file delete $copy
+  if {$::cw_cap_scale != 1.0} {
+    exec sed -i "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $::cw_cap_scale PF/" $spef
+    if {[catch {exec grep -c "^\\*C_UNIT $::cw_cap_scale PF\$" $spef} found] || $found != 1} {
+      utl::error FLW 986 "route_eco: capacitance unit of $spef not scaled"
     }
   }
+  return $spef
 }
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+# Violations on the extracted design that the round's repair would take on:
+# slew and capacitance with the repair's margins, and setup and hold slack
+# under their margins.
+proc cw_violations {} {
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  utl::info FLW 987 "route_eco: extracted slew misses $slew, capacitance misses $cap, setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
+  return [expr {$slew > 0 || $cap > 0
+                || $setup < $::env(CW_ECO_SETUP_MARGIN)
+                || $hold < $::env(CW_ECO_HOLD_MARGIN)}]
+}
+
+proc cw_eco_round {block round} {
+  set spef [cw_extract $round]
+  read_spef $spef
+  source $::env(CW_SDC_FILE)
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  if {$round > 1 && ![cw_violations]} {
+    file delete $spef
+    utl::info FLW 988 "route_eco: round $round not needed"
+    return 0
+  }
+
+  # PLACEMENT BEFORE THE REPAIR
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  # REPAIR
+  # Nets that the repair changes take global-route estimates, and the rest
+  # keep their extracted parasitics.
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  read_spef $spef
+  file delete $spef
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_timing -setup -hold -setup_margin $::env(CW_ECO_SETUP_MARGIN) -hold_margin $::env(CW_ECO_HOLD_MARGIN) \
+    -repair_tns 100 -skip_pin_swap
+  detailed_placement
+  check_placement -verbose
+
+  # NETS TO ROUTE AGAIN
+  # Every net on a new, resized or moved cell loses its wires, so that the
+  # router connects it afresh from the new guides.
+  set changed 0
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 951 "route_eco: round $round, $changed cells new, resized or moved, [dict size $nets] nets to route again"
+  if {[llength [info procs cw_before_reroute]] > 0} {
+    cw_before_reroute $block
+  }
+  global_route -end_incremental
+
+  # ROUTING AGAIN
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
+  # One diode and one route left a Metal3 net at a ratio of 234 in t7, so
+  # repair and route again while check_antennas still finds a violation.
+  set antenna 0
+  while {[check_antennas] && $antenna < 4} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
+    incr antenna
+  }
+  return $changed
+}
+
+for {set round 1} {$round <= $cw_rounds} {incr round} {
+  if {[cw_eco_round $block $round] == 0 && $round > 1} {
+    break
   }
 }
-utl::info FLW 951 "route_eco: $changed cells new, resized or moved, [dict size $nets] nets to route again"
-if {[llength [info procs cw_before_reroute]] > 0} {
-  cw_before_reroute $block
-}
-global_route -end_incremental
 
-# ROUTING AGAIN
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
-# One diode and one route left a Metal3 net at a ratio of 234 in t7, so
-# repair and route again while check_antennas still finds a violation.
-set round 0
-while {[check_antennas] && $round < 4} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
-  incr round
-}
-
-# No extraction here, since it would drop the new patches. The final
-# report extracts the finished database.
+# No extraction of this database, since it would drop the new patches. The
+# final report extracts the finished database.
 report_worst_slack -max
 report_worst_slack -min

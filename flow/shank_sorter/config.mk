@@ -80,9 +80,16 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -macro_clustering_max_diameter 100 \
                   -distance_between_buffers $(CTS_BUF_DISTANCE) \
                   -apply_ndr none
-# The SRAMs come off the clock net for the builder and are hung on the
-# register tree after it (sram_clock.tcl, clock_repair.tcl).
-export PRE_CTS_TCL = $(CW_COMMON_DIR)/sram_clock.tcl
+# Before the tree: SRAM outputs with a load over 60 um away get a buffer
+# beside the pin (macro_output_buffers.tcl); the SRAMs come off the clock
+# net for the builder and are hung on the register tree after it
+# (sram_clock.tcl, clock_repair.tcl).
+export PRE_CTS_TCL = $(CW_COMMON_DIR)/pre_cts.tcl
+export CW_PRE_CTS_SCRIPTS = macro_output_buffers.tcl sram_clock.tcl
+export CW_OUTPUT_BUFFER_MASTERS = RM_IHPSG13_*
+export CW_OUTPUT_BUFFER_UM = 60
+export CW_OUTPUT_BUFFER_GAP_UM = 2
+export CW_OUTPUT_BUFFER_CELL = sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CW_COMMON_DIR)/clock_repair.tcl
 export CW_CLOCK_PORTS = clk_core clk_smp
@@ -103,4 +110,9 @@ export POST_DETAIL_ROUTE_TCL = $(CW_COMMON_DIR)/route_eco.tcl
 export CW_ECO_HOLD_MARGIN = 0.05
 # The detailed-route stage keeps only its own variables, CW_ ones among them
 export CW_ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+# The post-route repair reads the slow corner's max-RC capacitance, as
+# sign-off does, and takes a second round on the nets that the first routed
+# again (19 slew pins in r2c on nets repaired to nominal wires).
+export CW_ECO_CAP_SCALE = 1.12
+export CW_ECO_ROUNDS = 2
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
