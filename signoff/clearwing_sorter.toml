@@ -93,6 +93,15 @@ lef = "build/flow/shank_sorter/results/ihp-sg13g2/shank_sorter/$shank/shank_sort
 gds = "build/flow/shank_sorter/results/ihp-sg13g2/shank_sorter/$shank/6_final.gds"
 lib = { slow = "build/flow/shank_sorter/results/ihp-sg13g2/shank_sorter/$shank/shank_sorter_slow.lib", typical = "build/flow/shank_sorter/results/ihp-sg13g2/shank_sorter/$shank/shank_sorter_typ.lib", fast = "build/flow/shank_sorter/results/ihp-sg13g2/shank_sorter/$shank/shank_sorter_fast.lib" }
 
+# DECKS
+# The kit's main rules only: its extra rules are left out, as at a release
+# of over 10,000 cells. On the partition, a quarter of the top's area, the
+# extra rules' latch-up deck alone took 2 h 16 min, and at the top two of
+# the extra decks held 14 GB each. The partition's own run checks the extra
+# rules on its layout; the top's channels and strips are not checked by them.
+[decks]
+extra_rules = false
+
 # CROSSINGS
 
 [[crossing]]
