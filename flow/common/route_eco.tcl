@@ -19,7 +19,7 @@ set cw_rounds [expr {[info exists ::env(CW_ECO_ROUNDS)] ? $::env(CW_ECO_ROUNDS) 
 # The slow corner's max-RC wires: sign-off reads them at 1.12 times the
 # nominal extraction's capacitance (about 11% over nominal, as the kit's
 # flow rules give), so the repair reads the same.
-set cw_cap_scale [expr {[info exists ::env(CW_ECO_CAP_SCALE)] ? $::env(CW_ECO_CAP_SCALE) : 1.0}]
+set ::cw_cap_scale [expr {[info exists ::env(CW_ECO_CAP_SCALE)] ? $::env(CW_ECO_CAP_SCALE) : 1.0}]
 
 # ROUTED PARASITICS
 # extract_parasitics drops the router's patches from the database that it
