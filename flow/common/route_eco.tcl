@@ -58,6 +58,66 @@ proc cw_violations {} {
                 || $hold < $::env(CW_ECO_HOLD_MARGIN)}]
 }
 
+# LONG WIRES ON WEAK DRIVERS
+# repair_design left an xnor2_1 driving 390 um of wire to its first wire
+# buffer (1.23 ns after both rounds in r3) and re-buffered none of it. Each
+# net that the extracted design finds over its slew limit, with a standard
+# cell driver and its farthest load over CW_ECO_DRIVER_UM away, gets a
+# CW_OUTPUT_BUFFER_CELL beside the driver. Clock nets are the tree hook's.
+proc cw_driver_buffers {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set far [expr {([info exists ::env(CW_ECO_DRIVER_UM)] ? $::env(CW_ECO_DRIVER_UM) : 100) * $dbu}]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 3
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      continue
+    }
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]
+        || [string match clknet* [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] $net
+  }
+  set count 0
+  dict for {name net} $nets {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found px py
+    set reach 0
+    foreach term [$net getITerms] {
+      lassign [$term getAvgXY] found x y
+      set reach [expr {max($reach, abs($x - $px) + abs($y - $py))}]
+    }
+    foreach term [$net getBTerms] {
+      lassign [$term getFirstPinLocation] found x y
+      set reach [expr {max($reach, abs($x - $px) + abs($y - $py))}]
+    }
+    if {$reach <= $far} {
+      continue
+    }
+    insert_buffer -buffer_cell $::env(CW_OUTPUT_BUFFER_CELL) -net $name \
+      -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] \
+      -buffer_name cw_drvbuf
+    incr count
+  }
+  utl::info FLW 989 "route_eco: [dict size $nets] nets over their slew limit, $count buffered beside a driver"
+}
+
 proc cw_eco_round {block round} {
   set spef [cw_extract $round]
   read_spef $spef
@@ -85,6 +145,7 @@ proc cw_eco_round {block round} {
   estimate_parasitics -global_routing
   read_spef $spef
   file delete $spef
+  cw_driver_buffers $block
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup -hold -setup_margin $::env(CW_ECO_SETUP_MARGIN) -hold_margin $::env(CW_ECO_HOLD_MARGIN) \
     -repair_tns 100 -skip_pin_swap
