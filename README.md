@@ -8,9 +8,10 @@ It is built in IHP SG13G2 at 118 MHz for a ten-year implant grade, as four ident
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 6caa0af (`LANES` = 8). Both levels have been routed to GDS twice and run through `signoff run`; the second pass is runs/signoff-pass2.rst.
-The partition `r2c` passes DRC, LVS, timing and the routing rules, and fails electrical (19 slew pins and two SRAM outputs over their capacitance); sign-off did not check density. The top `t6c` fails `aging` setup by 0.278 ns on three endpoints, with electrical, LVS inside the partition and levels open. The top's DRC was not run: the kit's latch-up deck took 2 h 16 min on the partition alone, and the top is four times the area.
-Each figure names the run in runs/ that made it. `r2c` and `t6c` are the routed partition and top with their clock port buffers' supply pins connected.
+The design is not signed off. The RTL is frozen at commit 6caa0af (`LANES` = 8). Both levels have been routed to GDS three times and run through `signoff run`; the third pass is runs/signoff-pass3.rst.
+The partition `r3` passes every check of its full run, DRC with the kit's extra rules and LVS among them, except electrical: five pins on three nets are over their slew limit at the slow corner. The flow's fix for those nets was tried in `r4`, routed from `r3`'s global route: sign-off's electrical and slack checks on `r4` are in runs/signoff-pass3.rst, and `r4` has had no full run.
+The top `t9` fails the macro view check: it was built from the placed database of `t6`, which carries the partition abstract of `r2`, while the partition under it is `r3` (the two LEFs differ only in the west edge of their obstructions). Its LVS inside the partition and its levels check stay open until the partition's own run passes. Its timing and DRC results are in runs/signoff-pass3.rst.
+Each figure names the run in runs/ that made it.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -19,25 +20,25 @@ Each figure names the run in runs/ that made it. `r2c` and `t6c` are the routed 
 | event latency | at most 2,666,667 ns | 2,110,512 ns | bench `workload` |
 | coverage, lines / branches | at least 90% / 90% | partition 98.20% / 98.29%, top 98.54% / 98.65% | runs/coverage.rst |
 | mutants, all / control | 85% / 70% | partition 93.3% / 85%, top 86.7% / 85% | runs/mutants.rst |
-| partition setup, slow corner, `func` / `aging` | at least 0 | +0.687 / +0.092 ns | runs/signoff-pass2.rst, `r2c` |
-| partition hold, every mode and corner | at least 0 | +0.014 ns (`aging`, fast) | runs/signoff-pass2.rst, `r2c` |
-| partition data transition / SRAM output load | 1.0 ns / 64 fF | 1.19 ns (19 pins) / 80.6 fF | runs/signoff-pass2.rst, `r2c` |
-| partition DRC, routing rules, LVS, grid, IR | clean | pass (density not checked) | runs/signoff-pass2.rst, `r2c` |
-| partition clock insertion / skew, slow, `func` and `aging` (own check, with the port's driver) | budget 2.3 / 0.35 ns | 1.920 / 0.474 and 2.047 / 0.499 ns | runs/signoff-pass2.rst, `r2c` |
-| partition clock transition, slow / typical / fast (own check) | 0.5 ns | 0.256 / 0.223 / 0.204 ns | runs/signoff-pass2.rst, `r2c` |
-| partition starting utilization (own check) | 52% | 52.13% | runs/signoff-pass2.rst, `r2c` |
-| partition scan flush (own check) | every chain | 4 chains flush | runs/signoff-pass2.rst, `r2c` |
-| partition clock routing rule (own check) | Metal4/Metal5, double width | 636 lower-layer shapes on 146 of 229 non-leaf nets | runs/signoff-pass2.rst, `r2c` |
+| partition setup, slow corner, `func` / `aging` | at least 0 | +0.793 / +0.204 ns | runs/signoff-pass3.rst, `r3` |
+| partition hold, every mode and corner | at least 0 | +0.001 ns (`aging`, fast; +0.0002 ns in `r4`) | runs/signoff-pass3.rst, `r3` |
+| partition data transition / SRAM output load | 1.0 ns / 64 fF | 1.23 ns (5 pins on 3 nets) / met; `r4` meets both | runs/signoff-pass3.rst, `r3`, `r4` |
+| partition DRC, routing rules, LVS, grid, IR | clean | pass, the kit's extra rules included (density not checked) | runs/signoff-pass3.rst, `r3` |
+| partition clock insertion / skew, slow, `func` and `aging` (own check, with the port's driver) | budget 2.3 / 0.35 ns | 1.880 / 0.430 and 2.006 / 0.454 ns | runs/signoff-pass3.rst, `r3` |
+| partition clock transition, slow / typical / fast (own check) | 0.5 ns | 0.257 / 0.213 / 0.183 ns | runs/signoff-pass3.rst, `r3` |
+| partition starting utilization (own check) | 52% | 52.13% | runs/signoff-pass3.rst, `r3` |
+| partition scan flush (own check) | every chain | 4 chains flush | runs/signoff-pass3.rst, `r3` |
+| partition clock routing rule (own check) | Metal4/Metal5, double width | 626 lower-layer shapes on 148 of 229 non-leaf nets | runs/signoff-pass3.rst, `r3` |
 | top setup, slow corner, `func` / `aging` (partitions by their views) | at least 0 | +0.398 / -0.278 ns (merge to shank 0's queue, 3 endpoints) | runs/signoff-pass2.rst, `t6c` |
 | top hold, every mode and corner | at least 0 | +0.057 ns (`aging`, fast) | runs/signoff-pass2.rst, `t6c` |
 | top data transition | 1.0 ns | 1.273 ns (22 pins on partition outputs) | runs/signoff-pass2.rst, `t6c` |
 | top supply grid, routing rules, IR | clean | pass | runs/signoff-pass2.rst, `t6c` |
-| `clk_core` insertion, flat to every sink, `func` / `aging`, slow (own check) | at most 5.1 ns | 3.425 / 3.662 ns | runs/signoff-pass2.rst, `t6c` on `r2c` |
-| `clk_core` skew, flat to every sink, `func` / `aging`, slow (own check) | at most 0.6 ns | 0.516 / 0.548 ns | runs/signoff-pass2.rst, `t6c` on `r2c` |
+| `clk_core` insertion, flat to every sink, `func` / `aging`, slow (own check) | at most 5.1 ns | 3.297 / 3.526 ns | runs/signoff-pass3.rst, `t9` on `r3` |
+| `clk_core` skew, flat to every sink, `func` / `aging`, slow (own check) | at most 0.6 ns | 0.487 / 0.518 ns | runs/signoff-pass3.rst, `t9` on `r3` |
 | flat timing across the hierarchy, every mode and corner (own check) | no negative slack | `aging` slow setup -0.278 ns (3 endpoints); the rest pass, hold +0.014 ns at worst | runs/signoff-pass2.rst, `t6c` on `r2c` |
 | clock transition at every tree pin, flat, slow / typical / fast (own check) | 0.5 ns | 0.256 / 0.223 / 0.204 ns | runs/signoff-pass2.rst, `t6c` on `r2c` |
-| top scan flush (own check) | every chain | 18 chains flush | runs/signoff-pass2.rst, `t6c` |
-| top clock routing rule (own check) | Metal4/Metal5, double width | 307 lower-layer shapes on 72 of 172 non-leaf nets | runs/signoff-pass2.rst, `t6c` |
+| top scan flush (own check) | every chain | 18 chains flush | runs/signoff-pass3.rst, `t9` |
+| top clock routing rule (own check) | Metal4/Metal5, double width | 321 lower-layer shapes on 78 of 167 non-leaf nets | runs/signoff-pass3.rst, `t9` |
 | four-state simulation (own check) | no control output unknown after reset | passes | CI |
 
 Margins for hand-off: the partition keeps 0.092 ns of setup in `aging` and 0.014 ns of hold; the top misses `aging` setup by 0.278 ns; the flat `clk_core` insertion keeps 1.44 ns to the 5.1 ns cap in `aging` and the flat skew 0.052 ns to its 0.6 ns limit.
