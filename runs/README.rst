@@ -139,4 +139,35 @@ One row per run that decided something. Timing is at the slow corner with ideal 
      - routing rules pass; DRC not run
      - 
 
-Records: sizing-lanes.rst, shank-placement.rst, top-placement.rst, shank-route-trial.rst, mutants.rst, coverage.rst, ci-rehearsal.rst, shank-route.rst, top-route.rst, signoff-pass1.rst, signoff-pass2.rst, rtl-freeze.rst.
+   * - signoff-pass3
+     - partition, r3
+     - 6fc1669
+     - full signoff run
+     - +0.793 / +0.204
+     - 0
+     - +0.001 (aging, fast)
+     - 0
+     - DRC with extra rules, routing rules and LVS pass; 5 slew pins open
+     - 
+   * - signoff-pass3
+     - partition, r4
+     - 5a42efd
+     - electrical and slack only
+     - setup +0.202 (worst)
+     - 0
+     - +0.0002
+     - 0
+     - not run; every electrical item passes
+     - 
+   * - signoff-pass3
+     - top, t9 on r3
+     - 5a42efd
+     - full signoff run, DRC main rules
+     - +0.918 / +0.309
+     - 
+     - +0.032 (aging, fast)
+     - 0
+     - routing rules pass; DRC not finished in the session
+     - 
+
+Records: sizing-lanes.rst, shank-placement.rst, top-placement.rst, shank-route-trial.rst, mutants.rst, coverage.rst, ci-rehearsal.rst, shank-route.rst, top-route.rst, signoff-pass1.rst, signoff-pass2.rst, signoff-pass3.rst, rtl-freeze.rst.

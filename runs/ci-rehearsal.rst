@@ -24,3 +24,8 @@ Third rehearsal
 ---------------
 
 Run: ``.ci/run`` in a fresh clone of commit d9004ef, as above, with the machine otherwise nearly idle. All ten steps passed (``ci: 10 passed, 0 failed``) in 35 minutes 26 seconds. The commits after it change only README.md, runs/ and signoff/pending.
+
+Fourth rehearsal
+----------------
+
+Run: ``.ci/run`` in a fresh clone of commit 7ab2f17, as above, while a partition sign-off run and a top flow run shared the machine. All ten steps passed (``ci: 10 passed, 0 failed``) in 41 minutes 9 seconds. The commits after it change only README.md, runs/, doc/images/ and signoff/pending.

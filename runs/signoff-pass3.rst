@@ -100,4 +100,100 @@ The deck ran 590 rules and found nothing; the GDS held every wire and cell of th
 Top ``t9``
 ----------
 
-TOP_SECTION
+Before the tree 216 partition outputs took a buffer beside their pins; the clock hook added five port buffers, 30 buffers beside partition pins and distant loads and two balance buffers, and ``aging`` setup read +0.30 ns at the tree. The post-route stage read, on its extraction at the slow corner's capacitance:
+
+::
+
+  worst slack max -0.64                 (before round 1; the merge path to shank 0's queue at -0.521 ns)
+  [INFO FLW-0989] route_eco: 15 nets over their slew limit, 15 buffered beside a driver
+  [INFO FLW-0951] route_eco: round 1, 310 cells new, resized or moved, 599 nets to route again
+  [INFO FLW-0987] route_eco: extracted slew misses 5, capacitance misses 0, setup -0.091 ns, hold 0.058 ns
+  [INFO FLW-0951] route_eco: round 2, 17 cells new, resized or moved, 34 nets to route again
+  worst slack max 0.32
+
+In its second round ``repair_timing`` reported no setup violation against its 0.3 ns margin, although the round's own reading had just given -0.091 ns; the final database, extracted the same way in a session of its own, read +0.309 ns with no slew or capacitance miss. Which endpoint the -0.091 ns belonged to was not recorded.
+
+Sign-off, every check, DRC on the main rules (``-j 4``, beside the partition's run):
+
+::
+
+  PASS  design, size, structure, equiv, crossings, antenna, coverage, grid, placement, bench, routing, rtl, gatesim, power
+  FAIL  macros       6 of 7 items passed, 940 s
+        fail lef/shank_sorter: 6 differences from the LEF that the layout was made with: the obstructions on Metal1, the obstructions on Metal2, the obstructions on Metal3, the obstructions on Metal4, the obstructions on Metal5 and 1 more
+  OPEN  lvs          10 of 11 items passed, 1307 s
+        error inside/shank_sorter: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first [open: ...]
+
+The run had not finished when this record was written, about 1 h 55 min after its start: the two tiled DRC decks had run for over 1 h 30 min beside the partition's latch-up deck, a flow run and the own checks, and slack, electrical, IR, mutants, levels and record waited for them. To have slack and electrical, ``signoff run signoff/clearwing_sorter.toml -D variant=t9 -D shank=r3 --only slack,electrical --out build/signoff-t9-timing`` was run beside it:
+
+::
+
+  PASS  slack        57 of 57 items passed, 140 s
+  figures: period_ns=8.474 setup_slack_ns=0.30888 hold_slack_ns=0.032025
+
+and electrical passed every item. The partition outputs that drove 1.273 ns in ``t6c`` now meet the limit, and the merge path that failed by 0.278 ns keeps 0.309 ns.
+
+Setup and hold from sign-off's own timing tables (timing/MODE/CORNER/sta.tsv), worst of each kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - slow setup (ns)
+     - slow hold (ns)
+     - fast hold (ns)
+   * - ``func``
+     - +0.918
+     - +0.270
+     - +0.075
+   * - ``aging``
+     - +0.309 (``queues[2].in_ready``, the merge path of ``t6c``)
+     - +0.224
+     - +0.032
+   * - ``shift``
+     - +17.768
+     - +0.270
+     - +0.075
+
+No slew, capacitance or fanout limit is broken at any corner in those tables. The macro view check fails because ``t9`` started from ``t6``'s placed database: the top's database holds the partition abstract that it was floorplanned with (``r2``), and ``r3``'s abstract differs from it in the west edge of the obstructions on six layers (x 1.775 um against 1.295 um). The top was therefore routed against the larger obstruction. OpenDB does not remove a frozen master's obstruction, so the database cannot take the new abstract in place: the top has to be rebuilt from its floorplan on the partition that it is signed off with, which a build from a clean checkout does.
+
+``t9``'s folders began as copies of ``t6``'s up to placement; their dates were renewed so that the flow started at the tree, since ``r3``'s new views made every earlier stage look out of date. A build from a clean checkout runs every stage, floorplan included, on the partition's final views.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - partition ``r3``
+     - top ``t9`` on ``r3``
+   * - scan flush
+     - PASS, 4 chains (1,902 / 1,902 / 1,901 / 181 cycles)
+     - PASS, 18 chains, 0 to 15 through the partitions
+   * - starting utilization
+     - PASS, 52.13% (56.78% after routing)
+     - 
+   * - clock routing rule
+     - FAIL, 626 lower-layer shapes on 148 of 229 non-leaf nets
+     - FAIL, 321 shapes on 78 of 167 non-leaf nets
+   * - ``clk_core`` insertion, slow, ``func`` / ``aging``
+     - 1.880 / 2.006 ns (budget 2.3 ns, with the port's driver)
+     - PASS flat, 3.297 / 3.526 ns
+   * - ``clk_core`` skew, slow, ``func`` / ``aging``
+     - 0.430 / 0.454 ns (share 0.35 ns)
+     - PASS flat, 0.487 / 0.518 ns
+   * - clock transition, slow / typical / fast
+     - PASS, 0.257 / 0.213 / 0.183 ns
+     - PASS flat, 0.257 / 0.213 / 0.183 ns
+   * - flat timing, worst setup / hold
+     - PASS, ``aging`` slow +0.204 ns, hold +0.001 ns (``aging``, fast)
+     - PASS, ``aging`` slow +0.204 ns, hold +0.001 ns (``aging``, fast), both inside the partitions
+
+Open after this pass
+--------------------
+
+- The partition of record must be routed with the weak-driver buffering (as ``r4``) and run in full, and the top rebuilt from its floorplan on it; only then can the top's macro view, LVS inside and levels checks pass.
+- Hold at the fast corner has no margin at either level (0.001 ns in ``r3``, 0.15 ps in ``r4``): the post-route repair reads the slow corner only.
+- The top's DRC, IR and mutant checks of ``t9`` did not finish in the session; its DRC on the main rules passed on ``t6c``.
+- The clock routing rule fails at both levels, and the partition's skew stays over its 0.35 ns share.
+- In ``t9``'s second post-route round the stage read -0.091 ns of setup and ``repair_timing`` found nothing to repair; the endpoint was not recorded.

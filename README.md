@@ -9,8 +9,8 @@ It is built in IHP SG13G2 at 118 MHz for a ten-year implant grade, as four ident
 ## Status
 
 The design is not signed off. The RTL is frozen at commit 6caa0af (`LANES` = 8). Both levels have been routed to GDS three times and run through `signoff run`; the third pass is runs/signoff-pass3.rst.
-The partition `r3` passes every check of its full run, DRC with the kit's extra rules and LVS among them, except electrical: five pins on three nets are over their slew limit at the slow corner. The flow's fix for those nets was tried in `r4`, routed from `r3`'s global route: sign-off's electrical and slack checks on `r4` are in runs/signoff-pass3.rst, and `r4` has had no full run.
-The top `t9` fails the macro view check: it was built from the placed database of `t6`, which carries the partition abstract of `r2`, while the partition under it is `r3` (the two LEFs differ only in the west edge of their obstructions). Its LVS inside the partition and its levels check stay open until the partition's own run passes. Its timing and DRC results are in runs/signoff-pass3.rst.
+The partition `r3` passes every check of its full run, DRC with the kit's extra rules and LVS among them, except electrical: five pins on three nets are over their slew limit at the slow corner. The flow's fix for those nets was tried in `r4`, routed again from `r3`'s global route: sign-off's electrical check passes every item on `r4` and its slack check passes with 0.15 ps of hold, but `r4` has had no full run and the top is not built on it.
+The top `t9` fails the macro view check: it was built from the placed database of `t6`, which carries the partition abstract of `r2`, while the partition under it is `r3` (the two LEFs differ only in the west edge of their obstructions). Its LVS inside the partition and its levels check stay open until the partition's own run passes. Its slack and electrical checks pass (setup +0.309 ns in `aging`, hold +0.032 ns); its DRC, IR and mutant checks had not finished at this commit.
 Each figure names the run in runs/ that made it.
 
 | target | limit | measured | run |
@@ -29,19 +29,19 @@ Each figure names the run in runs/ that made it.
 | partition starting utilization (own check) | 52% | 52.13% | runs/signoff-pass3.rst, `r3` |
 | partition scan flush (own check) | every chain | 4 chains flush | runs/signoff-pass3.rst, `r3` |
 | partition clock routing rule (own check) | Metal4/Metal5, double width | 626 lower-layer shapes on 148 of 229 non-leaf nets | runs/signoff-pass3.rst, `r3` |
-| top setup, slow corner, `func` / `aging` (partitions by their views) | at least 0 | +0.398 / -0.278 ns (merge to shank 0's queue, 3 endpoints) | runs/signoff-pass2.rst, `t6c` |
-| top hold, every mode and corner | at least 0 | +0.057 ns (`aging`, fast) | runs/signoff-pass2.rst, `t6c` |
-| top data transition | 1.0 ns | 1.273 ns (22 pins on partition outputs) | runs/signoff-pass2.rst, `t6c` |
-| top supply grid, routing rules, IR | clean | pass | runs/signoff-pass2.rst, `t6c` |
+| top setup, slow corner, `func` / `aging` (partitions by their views) | at least 0 | +0.918 / +0.309 ns; slack passes 57 of 57 items | runs/signoff-pass3.rst, `t9` |
+| top hold, every mode and corner | at least 0 | +0.032 ns (`aging`, fast) | runs/signoff-pass3.rst, `t9` |
+| top data transition | 1.0 ns | pass at every corner (electrical) | runs/signoff-pass3.rst, `t9` |
+| top supply grid, routing rules, IR | clean | grid, routing rules, antenna and power pass; IR and DRC had not finished at this commit | runs/signoff-pass3.rst, `t9` |
 | `clk_core` insertion, flat to every sink, `func` / `aging`, slow (own check) | at most 5.1 ns | 3.297 / 3.526 ns | runs/signoff-pass3.rst, `t9` on `r3` |
 | `clk_core` skew, flat to every sink, `func` / `aging`, slow (own check) | at most 0.6 ns | 0.487 / 0.518 ns | runs/signoff-pass3.rst, `t9` on `r3` |
-| flat timing across the hierarchy, every mode and corner (own check) | no negative slack | `aging` slow setup -0.278 ns (3 endpoints); the rest pass, hold +0.014 ns at worst | runs/signoff-pass2.rst, `t6c` on `r2c` |
-| clock transition at every tree pin, flat, slow / typical / fast (own check) | 0.5 ns | 0.256 / 0.223 / 0.204 ns | runs/signoff-pass2.rst, `t6c` on `r2c` |
+| flat timing across the hierarchy, every mode and corner (own check) | no negative slack | pass; `aging` slow setup +0.204 ns and hold +0.001 ns (`aging`, fast), both inside the partition | runs/signoff-pass3.rst, `t9` on `r3` |
+| clock transition at every tree pin, flat, slow / typical / fast (own check) | 0.5 ns | 0.257 / 0.213 / 0.183 ns | runs/signoff-pass3.rst, `t9` on `r3` |
 | top scan flush (own check) | every chain | 18 chains flush | runs/signoff-pass3.rst, `t9` |
 | top clock routing rule (own check) | Metal4/Metal5, double width | 321 lower-layer shapes on 78 of 167 non-leaf nets | runs/signoff-pass3.rst, `t9` |
 | four-state simulation (own check) | no control output unknown after reset | passes | CI |
 
-Margins for hand-off: the partition keeps 0.092 ns of setup in `aging` and 0.014 ns of hold; the top misses `aging` setup by 0.278 ns; the flat `clk_core` insertion keeps 1.44 ns to the 5.1 ns cap in `aging` and the flat skew 0.052 ns to its 0.6 ns limit.
+Margins for hand-off: the partition `r3` keeps 0.204 ns of setup in `aging` and 0.001 ns of hold (`aging`, fast), too little to hand off, and `r4` keeps 0.15 ps; the top `t9` keeps 0.309 ns of `aging` setup and 0.032 ns of hold in sign-off's timing tables; the flat `clk_core` insertion keeps 1.57 ns to the 5.1 ns cap in `aging` and the flat skew 0.082 ns to its 0.6 ns limit. The hold margin is the weakest figure: the post-route repair runs at the slow corner only.
 
 Sizes, fixed at RTL freeze: partition die 1,627.68 x 1,530.90 um (core 10.08 11.34 1,617.60 1,519.56), top die 6,670.56 x 1,712.34 um (core 20.16 18.90 6,650.40 1,693.44, 3.9:1), partitions in R0 at y 52.92 um and x 20.16, 1,687.68, 3,355.20 and 5,022.72 um.
 Open items, the cases not yet built among them, are listed in signoff/pending. Known open design faults: review row S2 (a spike at offset 16 can be reported as a channel-sharing template, `make guard-cross` fails on it).
