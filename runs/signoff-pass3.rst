@@ -194,6 +194,6 @@ Open after this pass
 
 - The partition of record must be routed with the weak-driver buffering (as ``r4``) and run in full, and the top rebuilt from its floorplan on it; only then can the top's macro view, LVS inside and levels checks pass.
 - Hold at the fast corner has no margin at either level (0.001 ns in ``r3``, 0.15 ps in ``r4``): the post-route repair reads the slow corner only.
-- The top's DRC, IR and mutant checks of ``t9`` did not finish in the session; its DRC on the main rules passed on ``t6c``.
+- The top's DRC, IR and mutant checks of ``t9`` had not finished when this record was written; its DRC on the main rules passed on ``t6c``.
 - The clock routing rule fails at both levels, and the partition's skew stays over its 0.35 ns share.
 - In ``t9``'s second post-route round the stage read -0.091 ns of setup and ``repair_timing`` found nothing to repair; the endpoint was not recorded.
