@@ -95,7 +95,7 @@ Top DRC of ``t6c``
         note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
         note: density was not checked
 
-The deck ran 590 rules and found nothing; the GDS held every wire and cell of the database. The row is gone.
+The deck ran 590 rules and found nothing; the GDS held every wire and cell of the database. The row is gone. The partitions were black boxes in that run: ``r2c``'s own run had passed DRC and LVS on the same GDS, so the checked GDS held only the top's cells (50 of them, 89.5 MB).
 
 Top ``t9``
 ----------
@@ -123,7 +123,7 @@ Sign-off, every check, DRC on the main rules (``-j 4``, beside the partition's r
   OPEN  lvs          10 of 11 items passed, 1307 s
         error inside/shank_sorter: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first [open: ...]
 
-The run had not finished when this record was written, about 1 h 55 min after its start: the two tiled DRC decks had run for over 1 h 30 min beside the partition's latch-up deck, a flow run and the own checks, and slack, electrical, IR, mutants, levels and record waited for them. To have slack and electrical, ``signoff run signoff/clearwing_sorter.toml -D variant=t9 -D shank=r3 --only slack,electrical --out build/signoff-t9-timing`` was run beside it:
+The run did not finish. Its DRC started before ``r3``'s own run had passed DRC and LVS, so sign-off had nothing to show that the partition was clean and checked it flat with the top: 269 cells and 150.7 MB in the checked GDS, the two tiled decks at 11 to 15 GB, still running after 1 h 50 min (the same decks took 3 minutes on ``t6c``). Slack, electrical, IR, mutants, levels and record waited for them. The run was stopped and DRC run again on its own once ``r3``'s run had passed (below). To have slack and electrical, ``signoff run signoff/clearwing_sorter.toml -D variant=t9 -D shank=r3 --only slack,electrical --out build/signoff-t9-timing`` was run beside it:
 
 ::
 
@@ -197,3 +197,8 @@ Open after this pass
 - The top's DRC, IR and mutant checks of ``t9`` had not finished when this record was written; its DRC on the main rules passed on ``t6c``.
 - The clock routing rule fails at both levels, and the partition's skew stays over its 0.35 ns share.
 - In ``t9``'s second post-route round the stage read -0.091 ns of setup and ``repair_timing`` found nothing to repair; the endpoint was not recorded.
+
+Top DRC of ``t9``
+-----------------
+
+``signoff run signoff/clearwing_sorter.toml -D variant=t9 -D shank=r3 --only drc -j 2 --out build/signoff-t9-drc``, started after ``r3``'s run had passed DRC and LVS, on the main rules: it had not finished when this record was written.

@@ -10,7 +10,7 @@ It is built in IHP SG13G2 at 118 MHz for a ten-year implant grade, as four ident
 
 The design is not signed off. The RTL is frozen at commit 6caa0af (`LANES` = 8). Both levels have been routed to GDS three times and run through `signoff run`; the third pass is runs/signoff-pass3.rst.
 The partition `r3` passes every check of its full run, DRC with the kit's extra rules and LVS among them, except electrical: five pins on three nets are over their slew limit at the slow corner. The flow's fix for those nets was tried in `r4`, routed again from `r3`'s global route: sign-off's electrical check passes every item on `r4` and its slack check passes with 0.15 ps of hold, but `r4` has had no full run and the top is not built on it.
-The top `t9` fails the macro view check: it was built from the placed database of `t6`, which carries the partition abstract of `r2`, while the partition under it is `r3` (the two LEFs differ only in the west edge of their obstructions). Its LVS inside the partition and its levels check stay open until the partition's own run passes. Its slack and electrical checks pass (setup +0.309 ns in `aging`, hold +0.032 ns); its DRC, IR and mutant checks had not finished at this commit.
+The top `t9` fails the macro view check: it was built from the placed database of `t6`, which carries the partition abstract of `r2`, while the partition under it is `r3` (the two LEFs differ only in the west edge of their obstructions). Its LVS inside the partition and its levels check stay open until the partition's own run passes. Its slack and electrical checks pass (setup +0.309 ns in `aging`, hold +0.032 ns); its full run was stopped with DRC, IR and mutants unfinished, since it checked the partitions flat (it started before the partition's run had passed), and the top's DRC was run again on its own.
 Each figure names the run in runs/ that made it.
 
 | target | limit | measured | run |
