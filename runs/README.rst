@@ -167,7 +167,7 @@ One row per run that decided something. Timing is at the slow corner with ideal 
      - 
      - +0.032 (aging, fast)
      - 0
-     - routing rules pass; DRC not finished when recorded
+     - routing rules and DRC (main rules, partitions as black boxes) pass
      - 
 
 Records: sizing-lanes.rst, shank-placement.rst, top-placement.rst, shank-route-trial.rst, mutants.rst, coverage.rst, ci-rehearsal.rst, shank-route.rst, top-route.rst, signoff-pass1.rst, signoff-pass2.rst, signoff-pass3.rst, rtl-freeze.rst.

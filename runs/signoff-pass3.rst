@@ -194,11 +194,20 @@ Open after this pass
 
 - The partition of record must be routed with the weak-driver buffering (as ``r4``) and run in full, and the top rebuilt from its floorplan on it; only then can the top's macro view, LVS inside and levels checks pass.
 - Hold at the fast corner has no margin at either level (0.001 ns in ``r3``, 0.15 ps in ``r4``): the post-route repair reads the slow corner only.
-- The top's DRC, IR and mutant checks of ``t9`` had not finished when this record was written; its DRC on the main rules passed on ``t6c``.
+- The top's IR and mutant checks of ``t9`` were not run to the end; its DRC on the main rules passes, the partitions as black boxes.
 - The clock routing rule fails at both levels, and the partition's skew stays over its 0.35 ns share.
 - In ``t9``'s second post-route round the stage read -0.091 ns of setup and ``repair_timing`` found nothing to repair; the endpoint was not recorded.
 
 Top DRC of ``t9``
 -----------------
 
-``signoff run signoff/clearwing_sorter.toml -D variant=t9 -D shank=r3 --only drc -j 2 --out build/signoff-t9-drc``, started after ``r3``'s run had passed DRC and LVS, on the main rules: it had not finished when this record was written.
+``signoff run signoff/clearwing_sorter.toml -D variant=t9 -D shank=r3 --only drc -j 2 --out build/signoff-t9-drc``, started after ``r3``'s run had passed DRC and LVS, on the main rules, in 22 min 30 s and 4.6 GB:
+
+::
+
+  PASS  drc          3 of 3 items passed, 1346 s
+        note: black boxes, not checked inside: shank_sorter (passed in build/signoff/shank_sorter/report.json)
+        note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+        note: density was not checked
+
+The top's IR and mutant checks of ``t9`` were not run again.

@@ -10,7 +10,7 @@ It is built in IHP SG13G2 at 118 MHz for a ten-year implant grade, as four ident
 
 The design is not signed off. The RTL is frozen at commit 6caa0af (`LANES` = 8). Both levels have been routed to GDS three times and run through `signoff run`; the third pass is runs/signoff-pass3.rst.
 The partition `r3` passes every check of its full run, DRC with the kit's extra rules and LVS among them, except electrical: five pins on three nets are over their slew limit at the slow corner. The flow's fix for those nets was tried in `r4`, routed again from `r3`'s global route: sign-off's electrical check passes every item on `r4` and its slack check passes with 0.15 ps of hold, but `r4` has had no full run and the top is not built on it.
-The top `t9` fails the macro view check: it was built from the placed database of `t6`, which carries the partition abstract of `r2`, while the partition under it is `r3` (the two LEFs differ only in the west edge of their obstructions). Its LVS inside the partition and its levels check stay open until the partition's own run passes. Its slack and electrical checks pass (setup +0.309 ns in `aging`, hold +0.032 ns); its full run was stopped with DRC, IR and mutants unfinished, since it checked the partitions flat (it started before the partition's run had passed), and the top's DRC was run again on its own.
+The top `t9` fails the macro view check: it was built from the placed database of `t6`, which carries the partition abstract of `r2`, while the partition under it is `r3` (the two LEFs differ only in the west edge of their obstructions). Its LVS inside the partition and its levels check stay open until the partition's own run passes. Its slack and electrical checks pass (setup +0.309 ns in `aging`, hold +0.032 ns); its full run was stopped with DRC, IR and mutants unfinished, since it checked the partitions flat (it started before the partition's run had passed); DRC run again on its own, the partitions as black boxes, passes on the kit's main rules.
 Each figure names the run in runs/ that made it.
 
 | target | limit | measured | run |
@@ -32,7 +32,7 @@ Each figure names the run in runs/ that made it.
 | top setup, slow corner, `func` / `aging` (partitions by their views) | at least 0 | +0.918 / +0.309 ns; slack passes 57 of 57 items | runs/signoff-pass3.rst, `t9` |
 | top hold, every mode and corner | at least 0 | +0.032 ns (`aging`, fast) | runs/signoff-pass3.rst, `t9` |
 | top data transition | 1.0 ns | pass at every corner (electrical) | runs/signoff-pass3.rst, `t9` |
-| top supply grid, routing rules, IR | clean | grid, routing rules, antenna and power pass; IR and DRC had not finished at this commit | runs/signoff-pass3.rst, `t9` |
+| top supply grid, routing rules, IR | clean | grid, routing rules, antenna, power and DRC (main rules) pass; IR not run to the end | runs/signoff-pass3.rst, `t9` |
 | `clk_core` insertion, flat to every sink, `func` / `aging`, slow (own check) | at most 5.1 ns | 3.297 / 3.526 ns | runs/signoff-pass3.rst, `t9` on `r3` |
 | `clk_core` skew, flat to every sink, `func` / `aging`, slow (own check) | at most 0.6 ns | 0.487 / 0.518 ns | runs/signoff-pass3.rst, `t9` on `r3` |
 | flat timing across the hierarchy, every mode and corner (own check) | no negative slack | pass; `aging` slow setup +0.204 ns and hold +0.001 ns (`aging`, fast), both inside the partition | runs/signoff-pass3.rst, `t9` on `r3` |
