@@ -21,16 +21,16 @@ shank_sorter,bench_block_cycles,60248
 shank_sorter,bench_event_latency_ns,2.11051e+06
 shank_sorter,bench_lanes,8
 shank_sorter,bench_spikes_per_block,5
-shank_sorter,cell_area_um2,727239
+shank_sorter,cell_area_um2,727602
 shank_sorter,core_area_um2,2.42449e+06
 shank_sorter,die_area_um2,2.49182e+06
 shank_sorter,excepted_endpoints,352
 shank_sorter,exceptions,5
-shank_sorter,hold_slack_ns,0.001009
+shank_sorter,hold_slack_ns,0.000153
 shank_sorter,max_delays_ns,48.474
 shank_sorter,period_ns,8.474
-shank_sorter,power_mw,33.4143
-shank_sorter,setup_slack_ns,0.204421
+shank_sorter,power_mw,33.414
+shank_sorter,setup_slack_ns,0.201817
 shank_sorter,synth_cells,39726
 shank_sorter,timed_endpoints,55232
-shank_sorter,wire_length_um,2.00614e+06
+shank_sorter,wire_length_um,2.00519e+06
