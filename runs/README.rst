@@ -170,4 +170,25 @@ One row per run that decided something. Timing is at the slow corner with ideal 
      - routing rules and DRC (main rules, partitions as black boxes) pass
      - 
 
-Records: sizing-lanes.rst, shank-placement.rst, top-placement.rst, shank-route-trial.rst, mutants.rst, coverage.rst, ci-rehearsal.rst, shank-route.rst, top-route.rst, signoff-pass1.rst, signoff-pass2.rst, signoff-pass3.rst, rtl-freeze.rst.
+   * - signoff-pass4
+     - partition, r4
+     - 5a42efd
+     - full signoff run, SIGNOFF PASS
+     - +0.790 / +0.202
+     - 0
+     - +0.00015 (aging, fast)
+     - 0
+     - DRC with extra rules, routing rules, LVS and IR pass
+     - cells 727,602
+   * - signoff-pass4
+     - top, t10 on r4
+     - 369f4cf
+     - full signoff run, DRC main rules
+     - +0.764 / +0.115
+     - 0
+     - +0.056 (aging, fast)
+     - 0
+     - DRC (main rules), LVS, routing rules and IR pass, partitions as black boxes
+     - cells 323,760
+
+Records: sizing-lanes.rst, shank-placement.rst, top-placement.rst, shank-route-trial.rst, mutants.rst, coverage.rst, ci-rehearsal.rst, shank-route.rst, top-route.rst, signoff-pass1.rst, signoff-pass2.rst, signoff-pass3.rst, signoff-pass4.rst, rtl-freeze.rst.

@@ -3,20 +3,20 @@ clearwing_sorter,bench_block_cycles,60248
 clearwing_sorter,bench_event_latency_ns,2.11051e+06
 clearwing_sorter,bench_lanes,8
 clearwing_sorter,bench_spikes_per_block,5
-clearwing_sorter,cell_area_um2,321308
+clearwing_sorter,cell_area_um2,323760
 clearwing_sorter,core_area_um2,1.11026e+07
 clearwing_sorter,die_area_um2,1.14223e+07
 clearwing_sorter,excepted_endpoints,548
 clearwing_sorter,exceptions,11
-clearwing_sorter,hold_slack_ns,0.057279
+clearwing_sorter,hold_slack_ns,0.055575
 clearwing_sorter,max_delays_ns,48.474
 clearwing_sorter,period_ns,8.474
-clearwing_sorter,power_mw,26.6531
-clearwing_sorter,setup_slack_ns,-0.277812
+clearwing_sorter,power_mw,160.188
+clearwing_sorter,setup_slack_ns,0.11545
 clearwing_sorter,spike_capacity,10
 clearwing_sorter,synth_cells,11705
 clearwing_sorter,timed_endpoints,17413
-clearwing_sorter,wire_length_um,1.64464e+06
+clearwing_sorter,wire_length_um,1.65733e+06
 shank_sorter,bench_block_cycles,60248
 shank_sorter,bench_event_latency_ns,2.11051e+06
 shank_sorter,bench_lanes,8

@@ -8,9 +8,10 @@ It is built in IHP SG13G2 at 118 MHz for a ten-year implant grade, as four ident
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 6caa0af (`LANES` = 8). Both levels have been routed to GDS three times and run through `signoff run`; the third pass is runs/signoff-pass3.rst.
-The partition `r3` passes every check of its full run, DRC with the kit's extra rules and LVS among them, except electrical: five pins on three nets are over their slew limit at the slow corner. The flow's fix for those nets was tried in `r4`, routed again from `r3`'s global route: sign-off's electrical check passes every item on `r4` and its slack check passes with 0.15 ps of hold, but `r4` has had no full run and the top is not built on it.
-The top `t9` fails the macro view check: it was built from the placed database of `t6`, which carries the partition abstract of `r2`, while the partition under it is `r3` (the two LEFs differ only in the west edge of their obstructions). Its LVS inside the partition and its levels check stay open until the partition's own run passes. Its slack and electrical checks pass (setup +0.309 ns in `aging`, hold +0.032 ns); its full run was stopped with DRC, IR and mutants unfinished, since it checked the partitions flat (it started before the partition's run had passed); DRC run again on its own, the partitions as black boxes, passes on the kit's main rules.
+The RTL is frozen at commit 6caa0af (`LANES` = 8). Both levels have been routed to GDS four times and run through `signoff run`; the fourth pass is runs/signoff-pass4.rst.
+The partition `r4` is signed off: its full run, DRC with the kit's extra rules, LVS, IR and mutants among its checks, ends in SIGNOFF PASS. Its hold margin at the fast corner in `aging` is 0.15 ps, a pass without margin.
+The top `t10`, rebuilt from synthesis on the views and abstract of `r4`, is signed off: its full run ends in SIGNOFF PASS with the partitions as black boxes in DRC and LVS, DRC on the kit's main rules. Its first full run had failed LVS and levels only on two pending rows written for the earlier partition; the rows were removed and the run repeated.
+The project's own clock routing rule still fails at both levels, and the partition's clock skew is over its 0.35 ns share; both are listed in signoff/pending. `make signoff` has not yet been run end to end from a clean checkout: `r4` was routed again from the global route of earlier variants.
 Each figure names the run in runs/ that made it.
 
 | target | limit | measured | run |
@@ -20,28 +21,28 @@ Each figure names the run in runs/ that made it.
 | event latency | at most 2,666,667 ns | 2,110,512 ns | bench `workload` |
 | coverage, lines / branches | at least 90% / 90% | partition 98.20% / 98.29%, top 98.54% / 98.65% | runs/coverage.rst |
 | mutants, all / control | 85% / 70% | partition 93.3% / 85%, top 86.7% / 85% | runs/mutants.rst |
-| partition setup, slow corner, `func` / `aging` | at least 0 | +0.793 / +0.204 ns | runs/signoff-pass3.rst, `r3` |
-| partition hold, every mode and corner | at least 0 | +0.001 ns (`aging`, fast; +0.0002 ns in `r4`) | runs/signoff-pass3.rst, `r3` |
-| partition data transition / SRAM output load | 1.0 ns / 64 fF | 1.23 ns (5 pins on 3 nets) / met; `r4` meets both | runs/signoff-pass3.rst, `r3`, `r4` |
-| partition DRC, routing rules, LVS, grid, IR | clean | pass, the kit's extra rules included (density not checked) | runs/signoff-pass3.rst, `r3` |
-| partition clock insertion / skew, slow, `func` and `aging` (own check, with the port's driver) | budget 2.3 / 0.35 ns | 1.880 / 0.430 and 2.006 / 0.454 ns | runs/signoff-pass3.rst, `r3` |
-| partition clock transition, slow / typical / fast (own check) | 0.5 ns | 0.257 / 0.213 / 0.183 ns | runs/signoff-pass3.rst, `r3` |
-| partition starting utilization (own check) | 52% | 52.13% | runs/signoff-pass3.rst, `r3` |
-| partition scan flush (own check) | every chain | 4 chains flush | runs/signoff-pass3.rst, `r3` |
-| partition clock routing rule (own check) | Metal4/Metal5, double width | 626 lower-layer shapes on 148 of 229 non-leaf nets | runs/signoff-pass3.rst, `r3` |
-| top setup, slow corner, `func` / `aging` (partitions by their views) | at least 0 | +0.918 / +0.309 ns; slack passes 57 of 57 items | runs/signoff-pass3.rst, `t9` |
-| top hold, every mode and corner | at least 0 | +0.032 ns (`aging`, fast) | runs/signoff-pass3.rst, `t9` |
-| top data transition | 1.0 ns | pass at every corner (electrical) | runs/signoff-pass3.rst, `t9` |
-| top supply grid, routing rules, IR | clean | grid, routing rules, antenna, power and DRC (main rules) pass; IR not run to the end | runs/signoff-pass3.rst, `t9` |
-| `clk_core` insertion, flat to every sink, `func` / `aging`, slow (own check) | at most 5.1 ns | 3.297 / 3.526 ns | runs/signoff-pass3.rst, `t9` on `r3` |
-| `clk_core` skew, flat to every sink, `func` / `aging`, slow (own check) | at most 0.6 ns | 0.487 / 0.518 ns | runs/signoff-pass3.rst, `t9` on `r3` |
-| flat timing across the hierarchy, every mode and corner (own check) | no negative slack | pass; `aging` slow setup +0.204 ns and hold +0.001 ns (`aging`, fast), both inside the partition | runs/signoff-pass3.rst, `t9` on `r3` |
-| clock transition at every tree pin, flat, slow / typical / fast (own check) | 0.5 ns | 0.257 / 0.213 / 0.183 ns | runs/signoff-pass3.rst, `t9` on `r3` |
-| top scan flush (own check) | every chain | 18 chains flush | runs/signoff-pass3.rst, `t9` |
-| top clock routing rule (own check) | Metal4/Metal5, double width | 321 lower-layer shapes on 78 of 167 non-leaf nets | runs/signoff-pass3.rst, `t9` |
+| partition setup, slow corner, `func` / `aging` | at least 0 | +0.790 / +0.202 ns | runs/signoff-pass4.rst, `r4` |
+| partition hold, every mode and corner | at least 0 | +0.00015 ns (`aging`, fast) | runs/signoff-pass4.rst, `r4` |
+| partition data transition / SRAM output load | 1.0 ns / 64 fF | met at every corner (electrical) | runs/signoff-pass4.rst, `r4` |
+| partition DRC, routing rules, LVS, grid, IR | clean | pass, the kit's extra rules included (density not checked) | runs/signoff-pass4.rst, `r4` |
+| partition clock insertion / skew, slow, `func` and `aging` (own check, with the port's driver) | budget 2.3 / 0.35 ns | 1.878 / 0.428 and 2.003 / 0.452 ns | runs/signoff-pass4.rst, `r4` |
+| partition clock transition, slow / typical / fast (own check) | 0.5 ns | 0.255 / 0.212 / 0.182 ns | runs/signoff-pass4.rst, `r4` |
+| partition starting utilization (own check) | 52% | 52.13% | runs/signoff-pass4.rst, `r4` |
+| partition scan flush (own check) | every chain | 4 chains flush | runs/signoff-pass4.rst, `r4` |
+| partition clock routing rule (own check) | Metal4/Metal5, double width | 626 lower-layer shapes on 148 of 229 non-leaf nets | runs/signoff-pass4.rst, `r4` |
+| top setup, slow corner, `func` / `aging` (partitions by their views) | at least 0 | +0.764 / +0.115 ns | runs/signoff-pass4.rst, `t10` |
+| top hold, every mode and corner | at least 0 | +0.056 ns (`aging`, fast) | runs/signoff-pass4.rst, `t10` |
+| top data transition | 1.0 ns | met at every corner (electrical) | runs/signoff-pass4.rst, `t10` |
+| top DRC, LVS, supply grid, routing rules, IR | clean | pass, the kit's main rules, partitions as black boxes after their own run passed | runs/signoff-pass4.rst, `t10` |
+| `clk_core` insertion, flat to every sink, `func` / `aging`, slow (own check) | at most 5.1 ns | 3.290 / 3.518 ns | runs/signoff-pass4.rst, `t10` on `r4` |
+| `clk_core` skew, flat to every sink, `func` / `aging`, slow (own check) | at most 0.6 ns | 0.470 / 0.501 ns | runs/signoff-pass4.rst, `t10` on `r4` |
+| flat timing across the hierarchy, every mode and corner (own check) | no negative slack | pass; `aging` slow setup +0.115 ns on the top's merge path, hold +0.000 ns (`aging`, fast) inside the partitions | runs/signoff-pass4.rst, `t10` on `r4` |
+| clock transition at every tree pin, flat, slow / typical / fast (own check) | 0.5 ns | 0.255 / 0.212 / 0.182 ns | runs/signoff-pass4.rst, `t10` on `r4` |
+| top scan flush (own check) | every chain | 18 chains flush, 0 to 15 through the partitions | runs/signoff-pass4.rst, `t10` |
+| top clock routing rule (own check) | Metal4/Metal5, double width | 304 lower-layer shapes on 65 of 169 non-leaf nets | runs/signoff-pass4.rst, `t10` |
 | four-state simulation (own check) | no control output unknown after reset | passes | CI |
 
-Margins for hand-off: the partition `r3` keeps 0.204 ns of setup in `aging` and 0.001 ns of hold (`aging`, fast), too little to hand off, and `r4` keeps 0.15 ps; the top `t9` keeps 0.309 ns of `aging` setup and 0.032 ns of hold in sign-off's timing tables; the flat `clk_core` insertion keeps 1.57 ns to the 5.1 ns cap in `aging` and the flat skew 0.082 ns to its 0.6 ns limit. The hold margin is the weakest figure: the post-route repair runs at the slow corner only.
+Margins for hand-off: the partition `r4` keeps 0.202 ns of setup in `aging` but only 0.15 ps of hold at the fast corner in `aging`, too little to hand off, since the post-route repair read the fast corner on the slow corner's wire capacitance; the top `t10` keeps 0.115 ns of `aging` setup and 0.056 ns of hold; the flat `clk_core` insertion keeps 1.58 ns to the 5.1 ns cap in `aging` and the flat skew 0.099 ns to its 0.6 ns limit.
 
 Sizes, fixed at RTL freeze: partition die 1,627.68 x 1,530.90 um (core 10.08 11.34 1,617.60 1,519.56), top die 6,670.56 x 1,712.34 um (core 20.16 18.90 6,650.40 1,693.44, 3.9:1), partitions in R0 at y 52.92 um and x 20.16, 1,687.68, 3,355.20 and 5,022.72 um.
 Open items, the cases not yet built among them, are listed in signoff/pending. Known open design faults: review row S2 (a spike at offset 16 can be reported as a channel-sharing template, `make guard-cross` fails on it).
