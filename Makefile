@@ -98,7 +98,7 @@ build-shank:
 	$(MAKE) --no-print-directory abstract-shank
 
 build-top:
-	$(MAKE) --no-print-directory final-top SHANK_VARIANT=$(SHANK_SIGNED) CW_SHANK_VIEWS=$(SHANK_SIGNED_RESULTS)
+	$(MAKE) --no-print-directory abstract-top SHANK_VARIANT=$(SHANK_SIGNED) CW_SHANK_VIEWS=$(SHANK_SIGNED_RESULTS)
 
 signoff-shank:
 	$(SIGNOFF) run signoff/$(PARTITION).toml -D variant=$(SHANK_SIGNED) -j $(JOBS) \
@@ -137,6 +137,7 @@ handoff:
 	cp $(SIGNOFF_OUT)/$(PARTITION)/parasitics/*.spef $(HANDOFF)/$(PARTITION)/
 	cp constraints/$(PARTITION).sdc $(HANDOFF)/$(PARTITION)/
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/$(TOP)/$(TOP).gds
+	cp $(TOP_RESULTS)/$(TOP).lef $(TOP_RESULTS)/$(TOP)_*.lib $(HANDOFF)/$(TOP)/
 	cp $(SIGNOFF_OUT)/$(TOP)/layout/final.v $(HANDOFF)/$(TOP)/$(TOP).v
 	cp $(SIGNOFF_OUT)/$(TOP)/parasitics/*.spef $(HANDOFF)/$(TOP)/
 	cp constraints/$(TOP).sdc $(HANDOFF)/$(TOP)/

@@ -70,6 +70,15 @@ route-top: $(CW_PLATFORM)
 final-top: $(CW_PLATFORM)
 	$(CW_TOP_ORFS) finish
 
+# Timing views and abstract of the top for chip integration, one corner a
+# session as for the partition
+TOP_ABSTRACT = $(CW_TOP_ORFS) run RUN_SCRIPT=$(CW_ROOT)/flow/common/abstract.tcl
+.PHONY: abstract-top
+abstract-top: final-top
+	$(TOP_ABSTRACT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow
+	$(TOP_ABSTRACT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
+	$(TOP_ABSTRACT) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ
+
 # Any other stage of the top's flow, for example top-grt
 top-%: $(CW_PLATFORM)
 	$(CW_TOP_ORFS) $*

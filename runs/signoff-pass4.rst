@@ -186,3 +186,8 @@ Own checks of ``t10`` on ``r4``
      - PASS, 0.255 / 0.212 / 0.182 ns
    * - clock routing rule
      - FAIL, 304 lower-layer shapes on 65 of 169 non-leaf nets (321 on 78 of 167 in ``t9``)
+
+Hand-off views
+--------------
+
+``make abstract-top TOP_VARIANT=t10`` wrote the top's LEF and its three Liberty views, one corner a session as for the partition (82 s), and ``make handoff SHANK_VARIANT=r4 TOP_VARIANT=t10`` then collected GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff. The top's views had not been written before; ``make signoff`` now builds them with the top.
