@@ -191,4 +191,15 @@ One row per run that decided something. Timing is at the slow corner with ideal 
      - DRC (main rules), LVS, routing rules and IR pass, partitions as black boxes
      - cells 323,760
 
-Records: sizing-lanes.rst, shank-placement.rst, top-placement.rst, shank-route-trial.rst, mutants.rst, coverage.rst, ci-rehearsal.rst, shank-route.rst, top-route.rst, signoff-pass1.rst, signoff-pass2.rst, signoff-pass3.rst, signoff-pass4.rst, rtl-freeze.rst.
+   * - shank-clock-trial
+     - partition, r5
+     - 369f4cf and the changes of the record
+     - electrical and slack only
+     - +0.851 / +0.279
+     - 0
+     - +0.018 (aging, fast)
+     - 0
+     - not run; clock skew 0.279 / 0.291 ns
+     - 
+
+Records: sizing-lanes.rst, shank-placement.rst, top-placement.rst, shank-route-trial.rst, mutants.rst, coverage.rst, ci-rehearsal.rst, shank-route.rst, top-route.rst, signoff-pass1.rst, signoff-pass2.rst, signoff-pass3.rst, signoff-pass4.rst, shank-clock-trial.rst, rtl-freeze.rst.

@@ -29,3 +29,8 @@ Fourth rehearsal
 ----------------
 
 Run: ``.ci/run`` in a fresh clone of commit 7ab2f17, as above, while a partition sign-off run and a top flow run shared the machine. All ten steps passed (``ci: 10 passed, 0 failed``) in 41 minutes 9 seconds. The commits after it change only README.md, runs/, doc/images/ and signoff/pending.
+
+Fifth rehearsal
+---------------
+
+Run: ``.ci/run`` in a fresh clone of commit 97d3014 beside the shared folder, with an empty ``HOME``, while a partition flow run shared the machine. All ten steps passed (``ci: 10 passed, 0 failed``) in 39 minutes 51 seconds. The commits after it change the hand-off targets, settings and hooks that the flow uses after placement, and records, none of which a CI step reaches.

@@ -139,7 +139,8 @@ export POST_DETAIL_ROUTE_TCL = $(CW_COMMON_DIR)/route_eco.tcl
 export CW_ECO_HOLD_MARGIN = 0.05
 # The detailed-route stage keeps only its own variables, CW_ ones among them
 export CW_ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
-# As in the partition: slow-corner capacitance, and a second round
+# As in the partition: each corner's capacitance, and a second round
 export CW_ECO_CAP_SCALE = 1.12
+export CW_ECO_FAST_CAP_SCALE = 0.88
 export CW_ECO_ROUNDS = 2
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

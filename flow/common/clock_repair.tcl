@@ -304,6 +304,11 @@ dict for {net sinks} [expr {$far_limit < 0 ? {} : [tree_nets $block $through]}] 
 utl::info FLW 945 "clock_repair: $swapped small tree buffers sized to sg13g2_buf_16"
 detailed_placement
 
+# BRANCH BALANCE
+if {[info exists ::env(CW_BALANCE_SKEW)]} {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+}
+
 # CLOCK RULE
 # Every net of the tree that reaches no register or SRAM clock pin is
 # non-leaf. It takes the double-width, double-spacing rule of the platform

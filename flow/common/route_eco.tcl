@@ -16,16 +16,28 @@ if {[info exists ::env(CW_REPAIR_MODE)]} {
   set ::SIGNOFF_MODE $::env(CW_REPAIR_MODE)
 }
 set cw_rounds [expr {[info exists ::env(CW_ECO_ROUNDS)] ? $::env(CW_ECO_ROUNDS) : 2}]
-# The slow corner's max-RC wires: sign-off reads them at 1.12 times the
-# nominal extraction's capacitance (about 11% over nominal, as the kit's
-# flow rules give), so the repair reads the same.
+# Sign-off reads the slow corner on max-RC wires and the fast one on
+# min-RC wires, at 1.12 and 0.88 times the nominal extraction's
+# capacitance. The repair reads each corner the same way: with the slow
+# SPEF at both corners it read fast hold on 27% more wire capacitance than
+# sign-off and left it without margin (0.15 ps in r4).
 set ::cw_cap_scale [expr {[info exists ::env(CW_ECO_CAP_SCALE)] ? $::env(CW_ECO_CAP_SCALE) : 1.0}]
+set ::cw_fast_cap_scale [expr {[info exists ::env(CW_ECO_FAST_CAP_SCALE)] ? $::env(CW_ECO_FAST_CAP_SCALE) : 1.0}]
+set ::cw_corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {}}]
 
 # ROUTED PARASITICS
 # extract_parasitics drops the router's patches from the database that it
 # reads, which left 9,779 minimum-area markers behind. The routed design is
-# extracted from a copy in a session of its own, and its capacitance unit
-# scaled to the corner.
+# extracted from a copy in a session of its own, and a SPEF is written for
+# each corner with its capacitance unit scaled.
+proc cw_corner_scale {corner} {
+  switch -glob -- $corner {
+    slow* {return $::cw_cap_scale}
+    fast* {return $::cw_fast_cap_scale}
+    default {return 1.0}
+  }
+}
+
 proc cw_extract {round} {
   set spef [file join $::env(RESULTS_DIR) 5_2_route_eco_$round.spef]
   set copy [file join $::env(RESULTS_DIR) 5_2_route_eco_$round.odb]
@@ -35,13 +47,39 @@ proc cw_extract {round} {
   exec $::env(OPENROAD_EXE) -no_init -threads $::env(NUM_CORES) -exit \
     [file join $::cw_eco_dir extract_copy.tcl] >@ stdout 2>@ stderr
   file delete $copy
-  if {$::cw_cap_scale != 1.0} {
-    exec sed -i "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $::cw_cap_scale PF/" $spef
-    if {[catch {exec grep -c "^\\*C_UNIT $::cw_cap_scale PF\$" $spef} found] || $found != 1} {
-      utl::error FLW 986 "route_eco: capacitance unit of $spef not scaled"
+
+  set spefs [dict create]
+  set corners [expr {[llength $::cw_corners] > 0 ? $::cw_corners : {slow}}]
+  foreach corner $corners {
+    set scale [cw_corner_scale $corner]
+    set target [file join $::env(RESULTS_DIR) 5_2_route_eco_${round}_$corner.spef]
+    file copy -force $spef $target
+    if {$scale != 1.0} {
+      exec sed -i "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $scale PF/" $target
+      if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $target} found] || $found != 1} {
+        utl::error FLW 986 "route_eco: capacitance unit of $target not scaled"
+      }
     }
+    dict set spefs $corner $target
   }
-  return $spef
+  file delete $spef
+  return $spefs
+}
+
+proc cw_read_spefs {spefs} {
+  if {[llength $::cw_corners] == 0} {
+    read_spef [dict get $spefs slow]
+    return
+  }
+  dict for {corner spef} $spefs {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc cw_delete_spefs {spefs} {
+  dict for {corner spef} $spefs {
+    file delete $spef
+  }
 }
 
 # Violations on the extracted design that the round's repair would take on:
@@ -53,6 +91,8 @@ proc cw_violations {} {
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
   utl::info FLW 987 "route_eco: extracted slew misses $slew, capacitance misses $cap, setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
+  report_checks -path_delay max -group_path_count 3 -format end
+  report_checks -path_delay min -group_path_count 3 -format end
   return [expr {$slew > 0 || $cap > 0
                 || $setup < $::env(CW_ECO_SETUP_MARGIN)
                 || $hold < $::env(CW_ECO_HOLD_MARGIN)}]
@@ -119,15 +159,15 @@ proc cw_driver_buffers {block} {
 }
 
 proc cw_eco_round {block round} {
-  set spef [cw_extract $round]
-  read_spef $spef
+  set spefs [cw_extract $round]
+  cw_read_spefs $spefs
   source $::env(CW_SDC_FILE)
   unset_case_analysis [get_ports {scan_mode scan_en}]
   report_worst_slack -max
   report_worst_slack -min
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   if {$round > 1 && ![cw_violations]} {
-    file delete $spef
+    cw_delete_spefs $spefs
     utl::info FLW 988 "route_eco: round $round not needed"
     return 0
   }
@@ -143,8 +183,8 @@ proc cw_eco_round {block round} {
   # keep their extracted parasitics.
   global_route -start_incremental
   estimate_parasitics -global_routing
-  read_spef $spef
-  file delete $spef
+  cw_read_spefs $spefs
+  cw_delete_spefs $spefs
   cw_driver_buffers $block
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup -hold -setup_margin $::env(CW_ECO_SETUP_MARGIN) -hold_margin $::env(CW_ECO_HOLD_MARGIN) \

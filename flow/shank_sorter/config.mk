@@ -92,6 +92,9 @@ export CW_OUTPUT_BUFFER_GAP_UM = 2
 export CW_OUTPUT_BUFFER_CELL = sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CW_COMMON_DIR)/clock_repair.tcl
+# Registers hung one stage short and gates without a delay buffer arrive
+# up to 0.15 ns early (skew 0.43 ns in r3 against the 0.35 ns share)
+export CW_BALANCE_SKEW = 0.24
 export CW_CLOCK_PORTS = clk_core clk_smp
 export CW_PORT_BUFFERS = clk_core clk_smp scan_in[0] scan_in[1] scan_in[2] scan_in[3] \
                          scan_out[0] scan_out[1] scan_out[2] scan_out[3]
@@ -110,9 +113,11 @@ export POST_DETAIL_ROUTE_TCL = $(CW_COMMON_DIR)/route_eco.tcl
 export CW_ECO_HOLD_MARGIN = 0.05
 # The detailed-route stage keeps only its own variables, CW_ ones among them
 export CW_ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
-# The post-route repair reads the slow corner's max-RC capacitance, as
-# sign-off does, and takes a second round on the nets that the first routed
-# again (19 slew pins in r2c on nets repaired to nominal wires).
+# The post-route repair reads the slow corner's max-RC and the fast corner's
+# min-RC capacitance, as sign-off does, and takes a second round on the nets
+# that the first routed again (19 slew pins in r2c on nets repaired to
+# nominal wires).
 export CW_ECO_CAP_SCALE = 1.12
+export CW_ECO_FAST_CAP_SCALE = 0.88
 export CW_ECO_ROUNDS = 2
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,122 @@
+# BRANCH BALANCE
+# Registers that the builder hangs straight on a branch buffer arrive one
+# stage early (0.11 to 0.15 ns at the slow corner in r4), and the window and
+# MAC result gates have no delay buffer ahead of them. A shallow register
+# gets a leaf buffer of the tree's cell, and a buffer goes in front of a
+# gate's CLK pin while its earliest register is more than CW_BALANCE_SKEW
+# below the latest register of the clock. Judged on placement estimates.
+proc branch_depth {iterm} {
+  set depth 0
+  set gate ""
+  set current $iterm
+  while {1} {
+    set driver [[$current getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match *lgcp* [[$inst getMaster] getName]]} {
+      set gate $inst
+      break
+    }
+    incr depth
+    set current [$inst findITerm A]
+    if {$current eq "NULL"} {
+      break
+    }
+  }
+  return [list $gate $depth]
+}
+
+proc clock_sinks {block} {
+  set sinks {}
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    lassign [branch_depth $iterm] gate depth
+    set key [expr {$gate eq "" ? "free" : [$gate getName]}]
+    dict lappend sinks $key [list $iterm $depth]
+  }
+  return $sinks
+}
+
+set ::clock_tree_built 1
+source $::env(CW_SDC_FILE)
+set dbu [$block getDbUnitsPerMicron]
+
+# SHALLOW REGISTERS
+set leaf_buffers 0
+dict for {branch members} [clock_sinks $block] {
+  set deepest 0
+  foreach member $members {
+    set deepest [expr {max($deepest, [lindex $member 1])}]
+  }
+  set shallow {}
+  foreach member $members {
+    lassign $member iterm depth
+    if {$depth < $deepest} {
+      dict lappend shallow [[$iterm getNet] getName] $iterm
+    }
+  }
+  dict for {net iterms} $shallow {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lappend pins [get_pins [$iterm getName]]
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $iterms]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
+      -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
+      -buffer_name ${net}_leaf_buffer -net_name ${net}_leaf
+    incr leaf_buffers
+  }
+}
+utl::info FLW 972 "clock_balance: $leaf_buffers leaf buffers under shallow registers"
+
+# GATED BRANCHES
+set limit [expr {[info exists ::env(CW_BALANCE_SKEW)] ? $::env(CW_BALANCE_SKEW) : 0.30}]
+set gate_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set sinks [clock_sinks $block]
+  set latest 0
+  dict for {branch members} $sinks {
+    foreach member $members {
+      set latest [expr {max($latest, [get_property [get_pins [[lindex $member 0] getName]] arrival_max_rise])}]
+    }
+  }
+  set added 0
+  dict for {branch members} $sinks {
+    if {$branch eq "free"} {
+      continue
+    }
+    set earliest 1e9
+    foreach member $members {
+      set earliest [expr {min($earliest, [get_property [get_pins [[lindex $member 0] getName]] arrival_max_rise])}]
+    }
+    if {$latest - $earliest <= $limit} {
+      continue
+    }
+    set gate [$block findInst $branch]
+    set clock_pin [$gate findITerm CLK]
+    lassign [$clock_pin getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins [$clock_pin getName]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name [string map {. _} $branch]_balance_buffer -net_name [string map {. _} $branch]_balance
+    utl::info FLW 973 "clock_balance: $branch earliest [format %.3f $earliest] ns against [format %.3f $latest] ns, buffer $round added"
+    incr added
+  }
+  incr gate_buffers $added
+  if {$added == 0} {
+    break
+  }
+}
+utl::info FLW 974 "clock_balance: $gate_buffers buffers in front of clock gates"
+detailed_placement
+estimate_parasitics -placement
