@@ -11,7 +11,7 @@ It is built in IHP SG13G2 at 118 MHz for a ten-year implant grade, as four ident
 The RTL is frozen at commit 6caa0af (`LANES` = 8). Both levels have been routed to GDS four times and run through `signoff run`; the fourth pass is runs/signoff-pass4.rst.
 The partition `r4` is signed off: its full run, DRC with the kit's extra rules, LVS, IR and mutants among its checks, ends in SIGNOFF PASS. Its hold margin at the fast corner in `aging` is 0.15 ps, a pass without margin.
 The top `t10`, rebuilt from synthesis on the views and abstract of `r4`, is signed off: its full run ends in SIGNOFF PASS with the partitions as black boxes in DRC and LVS, DRC on the kit's main rules. Its first full run had failed LVS and levels only on two pending rows written for the earlier partition; the rows were removed and the run repeated.
-The project's own clock routing rule still fails at both levels, and the partition's clock skew is over its 0.35 ns share; both are listed in signoff/pending. `make signoff` has not yet been run end to end from a clean checkout: `r4` was routed again from the global route of earlier variants.
+The project's own clock routing rule still fails at both levels, and the partition's clock skew is over its 0.35 ns share; both are listed in signoff/pending. The trial `r5` (runs/shank-clock-trial.rst) brought the skew to 0.279 / 0.291 ns and the fast-corner hold to 18 ps with a branch balance and a per-corner post-route repair, which the flow now has; no signed-off build uses them yet. `make signoff` has not yet been run end to end from a clean checkout: `r4` was routed again from the global route of earlier variants.
 Each figure names the run in runs/ that made it.
 
 | target | limit | measured | run |
