@@ -85,12 +85,18 @@ set_input_delay {*}$sample_reference -max $sample_budget $sample_inputs
 set_input_delay {*}$sample_reference -min $sample_budget $sample_inputs
 
 # clk_core: events
+# The packetizer's registers hang on the same root within the 0.6 ns skew, so
+# their edge can come 0.6 ns before or after ours. The minimum delays take that
+# skew with the kit's flip-flop (sg13g2_dfrbp_1): 0.12 ns fastest clock to
+# output, and 0.10 ns hold at a 0.5 ns clock transition.
+set event_input_min [expr {-0.6 + 0.12}]
+set event_output_min [expr {-(0.6 + 0.10)}]
 set core_reference [at_mean_arrival clk_core]
 set_input_delay {*}$core_reference -max $event_budget [get_ports evt_ready]
-set_input_delay {*}$core_reference -min $event_budget [get_ports evt_ready]
+set_input_delay {*}$core_reference -min $event_input_min [get_ports evt_ready]
 set event_outputs [get_ports {evt_valid evt_data*}]
 set_output_delay {*}$core_reference -max $event_budget $event_outputs
-set_output_delay {*}$core_reference -min $event_budget $event_outputs
+set_output_delay {*}$core_reference -min $event_output_min $event_outputs
 
 # clk_reg: register port
 set register_reference [at_mean_arrival clk_reg]

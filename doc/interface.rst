@@ -346,6 +346,8 @@ The packetizer may hold ``evt_ready`` low.
 A stall of up to 62,000 cycles loses nothing and keeps every event within five block periods of its spike.
 A longer stall first fills the top's queues, then the partitions' queues, and then the schedulers wait. A scheduler that waits past its block deadline closes the block early, which is counted.
 
+The event ports are timed on ``clk_core`` from its mean arrival at the block's registers: 3.8 ns maximum input and output delay, and minimums of -0.70 ns on ``evt_valid`` and ``evt_data`` and -0.48 ns on ``evt_ready``, which allow the packetizer's clock 0.6 ns either side of ours (specification, Event port timing).
+
 Partition event entry
 ---------------------
 

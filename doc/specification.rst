@@ -231,6 +231,19 @@ A spike in block n therefore leaves by about 4P = 2.133 ms, against the limit of
 The fifth period covers an ``evt_ready`` stall of up to 62,000 cycles (0.525 ms), which still leaves 933 cycles to send the 40 events of a full block.
 A block whose shank is skipped after ``TIMEOUT`` leaves by T + 3P + 8,300 + 58,000 cycles, about 4.06P.
 
+Event port timing
+~~~~~~~~~~~~~~~~~
+
+The packetizer takes the events on ``clk_core`` from the same root, so its registers and ours see the same edge within the 0.6 ns skew limit, in either direction.
+The port delays are set from the mean clock arrival at our registers.
+
+- The maximum input and output delays are 3.8 ns, the requirements' budget.
+- The minimum output delay is -(0.6 + 0.10) = -0.70 ns on ``evt_valid`` and ``evt_data``. A packetizer register clocked 0.6 ns after ours must still hold the old word for its hold time, which is 0.10 ns for the kit's ``sg13g2_dfrbp_1`` at the slow corner with a 0.5 ns clock transition (0.06 ns at the fast corner).
+- The minimum input delay is -0.6 + 0.12 = -0.48 ns on ``evt_ready``. A packetizer register clocked 0.6 ns before ours changes its output 0.12 ns after its edge at the earliest, the kit flip-flop's fastest clock to output at the fast corner.
+
+Both minimums are below zero, so the hold repair delays the event outputs by about 0.7 ns and ``evt_ready`` by about 0.5 ns at the fast corner. The slow corner still leaves the output path 8.474 - 3.8 - 0.25 = 4.4 ns.
+The same minimums hold in ``shift``, since the clock root is shared in every mode.
+
 SRAM read path
 ~~~~~~~~~~~~~~
 

@@ -42,8 +42,8 @@ load_ff = 20
 [[timing.port]]
 name = "evt_*"
 modes = ["func", "aging"]
-input_ns = [3.8, 3.8]
-output_ns = [3.8, 3.8]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
@@ -72,3 +72,6 @@ min = 10
 figure = "bench_event_latency_ns"
 max = 2666667
 
+[[goal]]
+figure = "die_area_um2"
+max = 11422267

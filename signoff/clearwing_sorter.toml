@@ -39,8 +39,8 @@ load_ff = 20
 [[timing.port]]
 name = "evt_*"
 modes = ["shift"]
-input_ns = [18.0, 18.0]
-output_ns = [18.0, 18.0]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 

@@ -2,7 +2,7 @@
 set -e
 cd "$(dirname "$0")/.."
 
-BUILD=build/bench
+BUILD=${BENCH_BUILD:-build/bench}
 KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
 RUNS=${*:-"workload boundary backpressure lanes"}
 PERIOD=${PERIOD_NS:-8.474}
