@@ -93,8 +93,8 @@ The status column gives the state at the commit that carries this file. Cases no
    * - S2
      - Templates A and B share channels. A spike of A that starts at offset 16 of block n makes B win at offset 15, since B's own guard score is lower. B is reported and subtracted, and A's remainder is missed in block n+1. A model written from the same rule makes the same error.
      - serious
-     - Still open. The rule needs a cross-template guard: hold back an offset-15 winner when a template that shares a channel scores higher at offset 16, and scan offset -1 in the next block.
-     - directed case ``guard_cross`` (``make guard-cross``): it fails on the present design, with an event for B at offset 15 where one for A at the next block's offset 0 is expected. Listed in signoff/pending.
+     - A template whose guard amplitude exceeds its own offset 15 and scores above ``THRESHOLD`` sets a crossing flag, which holds back offset 15 of every template with a first channel at most 7 from its own. The next block scans offset -1 for exactly the templates that its predecessor's last map read held back, leaving weight column 0 out, so the scan and its subtract never touch the slot that the writer fills. A winner there is queued as an early entry (partition event bit 31), which the merge sends first in its block with timestamp 16 x block - 1. At 8 lanes the rule needs no lane and no residual read, 608 register bits and 16 cycles a scan run, and the tolerated ``evt_ready`` stall for an early event is 58,000 cycles.
+     - directed case ``guard_cross`` (``make guard-cross``): the model gives its expected event, A at the next block's offset 0 (timestamp 32). The RTL does not follow the rule yet and reports B at offset 15. Listed in signoff/pending.
    * - S3
      - A core reset after the core has executed a template-window write, but before its acknowledge has crossed, makes the core execute the write again after the reset, at the reset template address.
      - serious

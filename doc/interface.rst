@@ -235,7 +235,7 @@ Its resets arrive already synchronized, released on the same clock edge in every
      - the top takes the entry
    * - ``evt_data``
      - out
-     - 31
+     - 32
      - ``clk_core``
      - north
      - partition event entry
@@ -342,8 +342,9 @@ Event word
      - bits 14 to 6 of the fitted amplitude a (a is positive)
 
 Events leave in order of timestamp, and events with one timestamp in order of shank, then as each partition ordered them (template, then order of detection).
+The one exception is an early event, a spike at offset 15 of block B-1 that block B decided at offset -1 (specification, Selection). It leaves with block B, after every event of its timestamp that block B-1 gave on any shank.
 The packetizer may hold ``evt_ready`` low.
-A stall of up to 62,000 cycles loses nothing and keeps every event within five block periods of its spike.
+A stall of up to 58,000 cycles loses nothing and keeps every event within five block periods of its spike. Events other than early ones keep the limit up to 62,000 cycles.
 A longer stall first fills the top's queues, then the partitions' queues, and then the schedulers wait. A scheduler that waits past its block deadline closes the block early, which is counted.
 
 The event ports are timed on ``clk_core`` from its mean arrival at the block's registers: 3.8 ns maximum input and output delay, and minimums of -0.70 ns on ``evt_valid`` and ``evt_data`` and -0.48 ns on ``evt_ready``, which allow the packetizer's clock 0.6 ns either side of ours (specification, Event port timing).
@@ -357,6 +358,9 @@ Partition event entry
    * - bits
      - field
      - meaning
+   * - 31
+     - early
+     - 1: the spike starts at offset 15 of the block before, the offset field holds 15 and the timestamp is 16 x block - 1; 0 in a done marker
    * - 30
      - done
      - 1: the block-done marker, which follows every event of its block

@@ -24,6 +24,7 @@ Each partition sorts one shank in blocks of 16 frames (533.3 us, 62,933 core cyc
 The scan of block n needs samples up to 46 of the ring window (offset 15 plus 31), so it waits for block n+2.
 The ring writer fills block n+3 meanwhile, and block n+4 takes block n's slot.
 Block n must therefore be finished when block n+3 is complete, which is the next block's scan start.
+Offset -1, which block n scans only for the templates that block n-1 held back at offset 15 (Selection), uses samples 0 to 30 of block n, so the scan never reads block n-1's slot.
 
 Arithmetic
 ----------
@@ -45,6 +46,9 @@ All values are two's complement unless marked unsigned. The reference model foll
    * - correlation c[t][o]
      - 32
      - sum over slot j = 0..7 and k = 0..31 of w[t][j][k] x r[f_t + j][s_n + o + k], where f_t is the template's first channel and s_n the ring position of block n's first sample
+   * - correlation c[t][-1]
+     - 32
+     - the same sum over k = 1..31 only, so weight column 0 and ring position s_n - 1 are left out
    * - amplitude a[t][o]
      - 16
      - saturate((c x R_t) >> shift_t), with R_t unsigned 16 bits, the 48-bit product shifted arithmetically (rounding toward minus infinity)
@@ -53,7 +57,7 @@ All values are two's complement unless marked unsigned. The reference model foll
      - floor(a x a x E_t / 65536), with E_t unsigned 24 bits
    * - subtracted value
      - 16
-     - (a x w + 128) >> 8, arithmetic
+     - (a x w + 128) >> 8, arithmetic; at offset -1 only for k = 1..31
    * - event amplitude
      - 9, unsigned
      - a[14:6]
@@ -63,29 +67,96 @@ The host computes E_t, R_t and shift_t when it loads a template. A template whos
 Ring positions are taken modulo 64.
 
 Offset 16, the first sample of block n+1, is computed too, by the guard lane, and kept as g[t] = a[t][16].
+Offset -1 is computed by the same lane in the first of the two passes at 8 lanes (Selection, Lanes and map), and a[t][-1] is kept for the templates that block n-1 held back.
 
 Selection
 ---------
 
-A map read takes the winner of the round from the score map and the guard amplitudes:
+A map read takes the winner of the round from the score map, the guard amplitudes and the offset -1 amplitudes:
 
-- Offset o of template t is a candidate if a[t][o] > 0, a[t][o] >= |a[t][o+1]| (with a[t][16] = g[t]), and, for o > 0, a[t][o] >= |a[t][o-1]|.
+- Offset o of template t, from 0 to 15, is a candidate if a[t][o] > 0, a[t][o] >= \|a[t][o+1]\| (with a[t][16] = g[t]) and, where offset o-1 is taken, a[t][o] >= \|a[t][o-1]\|.
+  Offset -1 is taken only for the templates in the held set of block n-1, so offset 0 of any other template has no left neighbour.
   A spike that starts just after the block boundary scores higher at offset 16, so it is left to the next block.
-- Each template's best candidate is the one with the largest a, the lowest offset on a tie.
+- Offset 15 of template t is held back, and is no candidate, if it meets these conditions and the crossing flag of a template whose first channel is at most 7 from t's (t included) is set.
+- Offset -1 of a template in the held set of block n-1 is a candidate if a[t][-1] > 0 and a[t][-1] >= \|a[t][0]\|.
+- Each template's best candidate is the one with the largest a, the lowest offset on a tie (-1 before 0).
 - The winner is the template whose best candidate has the largest score above ``THRESHOLD``, the lowest template number on a tie.
   Within one template the score grows with a, so the best candidate is also the template's best score.
 
-An inverted spike gives a < 0 and is never selected or subtracted.
+The crossing flag of template u is set when g[u] > \|a[u][15]\| and floor(g[u] x g[u] x E_u / 65536) > ``THRESHOLD``, so when u's own guard holds u back and its offset 16 would pass the threshold.
+It is formed when u's pass over offset 16 ends, with ``THRESHOLD`` as it is then.
+A ``THRESHOLD`` write during a block's scan therefore reaches only the flags of the templates scanned after it, and the reference model takes one ``THRESHOLD`` for each block.
 
-The guard compares a template only with itself. A spike of one template that starts at offset 16 can therefore let another template that shares its channels win at offset 15, and the spike is then reported as the wrong template (design review, S2). The rule that closes this, holding back an offset-15 winner while a channel-sharing template scores higher at offset 16 and scanning offset -1 in the next block, is not yet part of this specification.
+The held set of block n holds the templates whose offset 15 was held back by the last map read that block n completed, the final map read included.
+Block n+1 takes offset -1 for exactly these templates.
+The set is empty after any reset, and a block that is not scanned (sorting off, or closed while it waits for a queue buffer) hands an empty set to the next.
+
+An inverted spike gives a < 0 and is never selected or subtracted. It sets no crossing flag, which needs g > 0.
+A template whose R_t is zero has a = 0 at every offset, so it is never a candidate and never sets its flag.
+
+Boundary crossing
+~~~~~~~~~~~~~~~~~
+
+The guard alone compares a template only with itself.
+A spike of template A that starts at offset 16 then lets a template B on shared channels, which matches A one sample early, win at offset 15. B is subtracted and A's remainder is missed in block n+1 (design review, S2).
+In the directed case ``guard_cross`` A scores 100 at offset 16, B scores 80 at offset 15 and 64 at offset 16, and ``THRESHOLD`` is 30.
+B passes its own guard, but A's crossing flag holds it back, so block 1 sends nothing.
+In block 2, A at offset 0 (100) beats B at offset -1 (80). After A's subtract B's offset -1 scores 0.002 on the same scale, and one event of A leaves at timestamp 32.
+
+We hold back on a flag rather than on a comparison of scores (B held while a channel-sharing template scores higher at offset 16).
+In both, a template counts only when its own guard holds it back, because one that peaks at offset 15 competes with B in block n itself.
+The comparison needs every template's offset-16 score at each map read, 32 scores of 38 bits beside the map, and each template's offset-15 score besides the score of its best candidate, two more serial products within the eight cycles that the map read spends on a template.
+The flag is one bit for each template, formed in the scan from values that the lanes have just produced.
+Of the offsets 15 that score above ``THRESHOLD`` it holds back every one that the comparison would, because an offset-16 score above B's is above ``THRESHOLD`` too.
+In addition it holds back offset-15 spikes that outscore the crossing template, such as a spike beside a weaker one at offset 16 on shared channels, or a lone spike whose shape makes a channel-sharing template cross.
+These are sorted in block n+1 against offset 0 in order of score, and an offset-15 spike keeps its timestamp as an early event (Events).
+The price is latency and a round of block n+1, covered under Budgets.
+
+The reach is one sample.
+A template whose best match to a spike at offset 16 lies two or more samples early peaks at offset 14 or below, where no guard looks, and this rule does not cover it.
+
+Offset -1 and the ring
+~~~~~~~~~~~~~~~~~~~~~~
+
+While block n is scanned, the writer fills block n+3 into block n-1's slot one frame at a time.
+Ring position s_n - 1, sample 15 of block n-1, therefore stays intact until frame 15 of block n+3 is stored, in slots 960 to 1,023 of the fill (channel c at slot 960 + c), about 59,000 + 61.5 c cycles after the scan start.
+The workload's worst block runs for 60,248 cycles (runs/), so its last rescans come after that point, and an offset -1 over all 32 weights would depend on the cycle at which each rescan runs, which neither the model nor the testbench can follow.
+Offset -1 therefore leaves weight column 0 out (Arithmetic) and reads samples 0 to 30 of block n only.
+A subtract at offset -1 writes samples 0 to 30 with template columns 1 to 31, which are words 0 to 7 of each channel (64 words). The word of positions s_n - 4 to s_n - 1 is never written, and block n-1 is closed by then and never read again.
+
+Leaving column 0 out scales a clean spike's a[t][-1] by 1 - E0_t / E_t, where E0_t is the energy of column 0.
+A template that starts on the baseline, as recorded spikes do, has E0_t close to 0. The workload's templates, whose weights are spread evenly, lose about 3%.
+After a subtract at offset -1 about E0_t / E_t of the spike is left, which scores about (E0_t / E_t)^2 of it, far below ``THRESHOLD``.
+
+The earlier rules still hold:
+
+- A lone spike that starts one to four samples after the boundary scores higher at offset 16 than at 15, so its own guard leaves it to the next block. There offset -1 is not taken for its template, or lies below offset 0. Its crossing flag can also hold back a channel-sharing template at offset 15, which then meets it in the next block.
+- Lone spikes at offsets 12 to 15 are taken in their own block, unless a crossing flag on shared channels holds back the one at offset 15.
+- A spike is never reported twice. An offset-15 spike is either subtracted in block n or left untouched and held back. One that block n subtracts leaves a remainder far below ``THRESHOLD``, so it is not taken again at offset -1 even if the last map read of block n held its template back.
+
+Lanes and map
+~~~~~~~~~~~~~
+
+At 8 lanes the first pass computes offsets 0 to 7 on lanes 0 to 7. Its extra lane gave offset 8, which the second pass computes again, and now gives offset -1 instead.
+It takes lane 0's tap one step late, and zero at the first step of each channel, so column 0 is left out by construction.
+The second pass is unchanged (offsets 8 to 15 and the guard), the window still holds 48 samples, and offset -1 adds no residual read.
+At 16 lanes offset -1 needs a lane of its own (``LANES`` + 2 lanes) with the same delayed tap.
+
+The amplitude unit converts nine results in each pass, one more in the first.
+The crossing flag needs two serial products (E_u x g[u], then times g[u]) and a comparison with ``THRESHOLD``, 16 cycles, which fit in the second pass beside the nine conversions (72 of its 256 cycles).
+After the last template of a scan run they delay the map read by 16 cycles.
+
+``u_score`` holds a[t][0] to a[t][15] of every template and has no free word.
+Beside it the map read keeps a[t][-1] of the 32 templates (16 bits each), the 32 crossing flags, and the held sets of the block in progress and of the block before, 608 flip-flops in all.
+The hold test of template t is the OR of the crossing flags of the templates whose first channels are at most 7 from t's, the same comparison that forms the rescan set.
 
 Scheduler
 ---------
 
 For block n the scheduler runs:
 
-#. A full scan of templates 0 to 31, every offset and the guard.
-#. Up to ``ROUNDS`` rounds, where ``ROUNDS`` = 10 / ceil(16 / ``LANES``) (10 at 16 lanes, 5 at 8). A round is a map read; if there is a winner, the subtract of the winner at its offset and amplitude, the event, and the rescan of every template whose eight channels share one with the winner's (first channels at most 7 apart, the winner included), in ascending template order, every offset and the guard.
+#. A full scan of templates 0 to 31, every offset and the guard, and offset -1 of the templates in the held set of block n-1.
+#. Up to ``ROUNDS`` rounds, where ``ROUNDS`` = 10 / ceil(16 / ``LANES``) (10 at 16 lanes, 5 at 8). A round is a map read; if there is a winner, the subtract of the winner at its offset and amplitude, the event, and the rescan of every template whose eight channels share one with the winner's (first channels at most 7 apart, the winner included), in ascending template order, every offset and the guard, and offset -1 where it is taken.
 #. After the last allowed round, one more map read. A winner found there is not subtracted; the block counts one ``LIMIT_EXITS``.
 #. The done marker.
 
@@ -99,14 +170,16 @@ The deadline of block n is the store of the last slot of block n+3.
 A round starts only while at least 12 slots of block n+3 are still to be stored, which leaves 737 cycles for a map read (256) and a subtract (at most about 300).
 A subtract is never cut.
 At the deadline a map read or rescan in progress is abandoned, the done marker is queued with bit 1 set, and ``DEADLINE_EXITS`` counts one.
-No core write ever reaches block n+4's slot while the writer fills it.
+No core write ever reaches block n+4's slot while the writer fills it, and no read or write of block n's scan touches block n-1's slot, which the writer fills then (Selection, Offset -1 and the ring).
+At a deadline exit the held set is the one of the last map read that the block completed.
 
 Events
 ~~~~~~
 
 An event (block n, offset, template, a[14:6]) is queued when its subtract completes.
+A winner at offset -1 is queued as an early entry of block n with offset 15 and the early bit set. It belongs to offset 15 of block n-1, timestamp 16 n - 1.
 The event queue has two buffers of ``ROUNDS`` + 1 entries.
-A buffer is released to the top only when its done marker is in, with its events in order of offset, then template, then detection, and the done marker last.
+A buffer is released to the top only when its done marker is in, with its events in order of offset, early entries first, then template, then detection, and the done marker last.
 If both buffers are still held when a block's scan should start, the scheduler waits and counts one ``QUEUE_WAITS``.
 If the deadline passes while it waits, the block is closed without a scan, with bit 1 of its done marker set.
 
@@ -146,6 +219,8 @@ Memories
      - a[t][o], two offsets a word, even offset in bits 15:0
      - {t[4:0], o[3:1]}
 
+The offset -1 amplitudes, crossing flags and held sets are registers beside ``u_score`` (Selection, Lanes and map).
+
 Each macro sits behind a wrapper that ties the BIST port off and A_DLY to 1.
 Its read data go straight into a register at the macro, because A_CLK to A_DOUT takes 6.42 to 6.56 ns at the slow corner and about 7.4 ns of the 8.47 ns period with the aging derate.
 
@@ -161,12 +236,17 @@ Each shank has a 16-entry queue at the top, more than one block of events (11 en
 The merge sends block B, starting with the block of the first entry that reaches any queue after a reset.
 
 - An entry older than B (block difference modulo 4096 of 2048 or more) is dropped at the head of its queue. Events dropped so count in ``DROPPED``.
-- When every enabled shank that is not skipped shows an entry of block B at its head, the merge sends the event with the lowest offset, the lowest shank on a tie. When all those heads are done markers, it removes them and moves to block B+1.
+- When every enabled shank that is not skipped shows an entry of block B at its head, the merge sends the event with the lowest offset, early entries before offset 0, the lowest shank on a tie. When all those heads are done markers, it removes them and moves to block B+1.
 - A shank whose head is an entry of a later block than B has finished with B.
 - While an enabled shank's queue is empty and another enabled shank shows an entry of block B or later, a timer runs. It restarts whenever that wait ends. After ``TIMEOUT`` cycles, every enabled shank with an empty queue is skipped for block B and its ``LANE_LOST`` bit is set. Its later entries of block B are dropped.
 - A done marker with bit 0 set sets the shank's ``MISSING`` bit.
 - ``SHANK_ENABLE`` is taken when the merge moves to a new block. A disabled shank's queue is flushed without counting. With every shank disabled the merge closes its block and opens again at the first entry of an enabled shank.
 - A sample reset flushes the queues and closes the open block, since block numbers restart from 0.
+
+The top forms the timestamp as 16 x block + offset, less 16 for an early entry, modulo 65536.
+An early entry of block B therefore carries the timestamp of offset 15 of block B-1, whose events the merge has already sent.
+Timestamps never decrease, but an early event follows every event of its timestamp that block B-1 found, on any shank.
+No entry can come for a block that the merge has closed, because an early entry is queued in the buffer of the block that found it, ahead of that block's done marker. A shank skipped for block B loses its early entries of B with the rest, counted in ``DROPPED``.
 
 The partitions start each block on the same slot, so their done markers come at most one block period minus the 8,300-cycle scan apart. The default ``TIMEOUT`` of 58,000 cycles lies above that spread and keeps a skipped block's events within five block periods.
 
@@ -218,6 +298,13 @@ At 16 lanes the partition mapped to about 40,600 logic cells in this kit, at 8 l
 The workload's worst block then takes 60,248 cycles, 96% of the period (runs/).
 The subtractor takes whole template words and writes four samples a residual word, which keeps a subtract near 170 cycles. A byte-wide subtract would need 256 cycles and break the 8-lane budget.
 
+The boundary crossing rule (Selection) adds no lane and no residual read at 8 lanes.
+It adds 16 cycles at the end of each scan run, at most six a block (the full scan and five rescans), 96 cycles.
+The map read stays at 256 cycles, and a subtract at offset -1 touches 64 residual words against up to 72, so the 737-cycle round guard of the Deadline section still holds.
+We estimate the workload's worst block at about 60,350 cycles (95.9%), pending the bench on a design that follows the rule.
+A held spike takes a round of the next block. With ``ROUNDS`` spikes in every block, each hold therefore leaves one spike at the round limit of the next block, counted in ``LIMIT_EXITS``.
+The 608 flip-flops of the rule come to about 26,000 um2 at the 42.6 um2 per flip-flop of the sizing run (runs/), about 1% of the partition's core.
+
 Event latency
 ~~~~~~~~~~~~~
 
@@ -230,6 +317,10 @@ Let block n start at time T, with P = 533.3 us.
 A spike in block n therefore leaves by about 4P = 2.133 ms, against the limit of 5P = 2.667 ms.
 The fifth period covers an ``evt_ready`` stall of up to 62,000 cycles (0.525 ms), which still leaves 933 cycles to send the 40 events of a full block.
 A block whose shank is skipped after ``TIMEOUT`` leaves by T + 3P + 8,300 + 58,000 cycles, about 4.06P.
+
+An early event (Selection) starts at T + 15P/16 and leaves with block n+1, by T + 5P, so 4 1/16 P = 2.167 ms after its first sample.
+Of the fifth period it keeps 15P/16, 59,000 cycles, which leaves a tolerated stall of 58,000 cycles (0.49 ms) beside the 933 cycles for sending a full block.
+A stall between 58,000 and 62,000 cycles keeps every other event within the limit.
 
 Event port timing
 ~~~~~~~~~~~~~~~~~
@@ -334,6 +425,27 @@ Its output is corrected by the clock hook before timing repair:
 - Every net of the tree that reaches no register or SRAM clock pin directly takes the rule ``CW_CLOCK_2W2S``, and global routing keeps clock nets on Metal4 and Metal5.
 
 The SDC is then read again with the tree marked as built, so that the port budgets follow the tree, and setup and hold are repaired with the test controls left free.
+
+Clock routing
+~~~~~~~~~~~~~
+
+Every non-leaf clock net must run on Metal4 and Metal5 at double width and spacing, with lower layers only at pin access.
+Pin access is the part of a net below Metal4 that lies within 1.5 um of the bounding box of one of its own pins.
+The figure comes from the cells and the tracks:
+
+- The tree's pins are on Metal1, and the smallest of them (the clock gate's ``CLK``, 0.30 x 0.44 um) takes a single Via1. The via stack to Metal4 stands over the pin or at its edge.
+- A double-width Metal4 wire (0.40 um) with double spacing (0.42 um) blocks the 0.48 um track on each side of its own, so it takes three tracks, 1.44 um. The first group of three free tracks can begin up to that far from the stack, so the Metal3 jog that joins them reaches at most 1.44 um beyond the pin, which we round to 1.5 um.
+
+Anything below Metal4 farther from the net's own pins breaks the rule, even where it lies within the access of another clock net's pin.
+
+The detailed router takes the global route's layers only as a cost, so it joined nearby tree cells on Metal3 when all nets were routed together (626 such shapes in run ``r4``).
+The flow therefore routes the non-leaf clock nets before any other net, in the first step of detailed routing:
+
+#. Every other signal net is taken off its pins, with its guides, and Metal1 to Metal3 are blocked over the whole block except a window of 1.5 um around each pin of the non-leaf clock nets.
+#. The router connects the clock nets, which can only use Metal4 and Metal5 between the windows.
+#. A net that still runs below Metal4 outside its own windows, through a neighbour's, loses its wires and is routed again in a pass where only its own windows are open, beside the lower shapes that the other clock nets already have. Nets whose windows do not meet share a pass.
+#. The blockages are removed, the other nets are put back on their pins, and the router connects them around the finished clock wires.
+
 
 Power
 -----

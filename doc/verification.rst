@@ -8,8 +8,8 @@ Reference model
 ---------------
 
 ``model/sorter_model.py`` follows the specification's Arithmetic, Selection and Scheduler sections bit for bit.
-It stores each slot as a residual, scans every template at the 16 offsets and the guard, and runs ``ROUNDS`` rounds of map read, subtract and rescan, then the final map read that counts ``LIMIT_EXITS``.
-It counts ``WIDE_RESCANS``, missing samples and slips, packs event words and merges the shanks in the order of the interface (timestamp, shank, template, detection).
+It stores each slot as a residual, scans every template at the 16 offsets and the guard, and offset -1 for the templates that the block before held back, and runs ``ROUNDS`` rounds of map read, subtract and rescan, then the final map read that counts ``LIMIT_EXITS``.
+It counts ``WIDE_RESCANS``, missing samples and slips, packs event words and merges the shanks in the order of the merge (block, offset with early entries first, shank, template, detection), which is the interface's order.
 
 The model has no clock.
 A deadline is modelled as a cap on the subtractions of one block, so the generator can list every outcome that a deadline can give.
@@ -106,7 +106,7 @@ Every sorting run needs three blocks of ring fill before its first scan, so we k
      - a spike of template 12 at offset 16 of block 1, with template 13 on the same channels scoring 0.8 of it at offset 15 and 0.64 at offset 16, threshold 0.3; one event of template 12 at timestamp 32 expected. Written only when named, and not a run of record
      - S2
      - 3.20 ms
-     - fails: template 13 is reported at timestamp 31 and template 12 is missed, as the present rule and the model give (S2 open)
+     - fails: template 13 is reported at timestamp 31 and template 12 is missed, because the RTL does not follow the boundary crossing rule yet; the model gives the expected event
 
 The four runs simulate about 13.8 ms together. In the sign-off build of the testbench that is about 26 s on an idle machine, at 0.5 to 0.6 ms of simulated time for each second, and we measured 36 s at a load of about 3.
 The simulation time goes into the design itself: Verilator evaluates about 380 triggers of the design's asynchronously reset and gated flip-flops at every time step, and the testbench's own processes (mostly the three clock generators) take about 5% of the profile.
@@ -117,4 +117,137 @@ Running
 
 ``tb/run_bench.sh`` builds the testbench with Verilator over the RTL and the kit's SRAM and standard-cell models, into ``build/bench``, with the options of the sign-off build (``--timing``, ``-DFUNCTIONAL``, ``--x-initial unique``, ``-O1``), and runs the named runs or all of them with their wall time.
 ``+trace`` prints every register access and event.
-``make guard-cross`` writes the directed case ``guard_cross`` and runs it with ``tb/run_bench.sh guard_cross``. It is a listed miss, so it fails until the selection rule of review row S2 is settled.
+``make guard-cross`` writes the directed case ``guard_cross`` and runs it with ``tb/run_bench.sh guard_cross``. It is a listed miss, so it fails until the RTL follows the boundary crossing rule of review row S2.
+
+Unit benches
+------------
+
+A few units are also checked on their own, where the top-level runs cannot place a reset or a clock edge to the cycle.
+Each bench is a folder ``tb/unit/NAME`` with its testbench and ``run.sh``, which builds it with Verilator (``--binary --timing -j 2``, ``-O1``) into ``build/unit/NAME`` and passes only if the bench's last line is ``UNIT PASS NAME``.
+The benches look inside their units where that is needed, but every expected value comes from the interface and the specification.
+
+Sample FIFO
+~~~~~~~~~~~
+
+``tb/unit/sample_fifo`` holds the top's reset synchronizers (``reset_control``) and partition 0's sample FIFO, connected as in ``shank_sorter``: the two cross-domain reset synchronizers, ``shank_sample_front``, the two pointer synchronizers and ``shank_ring_writer``.
+``clk_core`` and ``clk_smp`` run at 8.474 and 130.208 ns with phases drawn from the seed.
+The lane follows the sample-stream rules with random samples in a random clock of each slot. About one slot in 16 has no sample, one in 11 has a second, earlier valid and one in 32 carries its frame mark out of place.
+
+Every reset is held for exactly its minimum length of four ``clk_smp`` periods (520.8 ns), in four kinds: ``rst_core_n`` alone, ``rst_smp_n`` alone, both together, and both overlapping, the second starting a random time into the first.
+Each kind is asserted in each of 64 ``clk_core`` cycles around one word's push, from just before the push edge to the next push. That covers the write pointer's crossing into ``clk_core``, the pop and the read pointer's crossing back.
+The bench records which of six steps the transfer was in at each assertion (write pointer not yet sampled, in the first stage or seen but not popped, then read pointer not yet sampled, in the first stage or seen) and fails if a kind misses one.
+A core reset alone is swept over the transfer of a block's first word, because the restart after it must not take that word.
+After the power-up from random values, six rounds of each kind start from a random state: every register that the reset clears is set to a random value (for ``rst_core_n`` alone the slot count is kept), the unit runs from that state for 2 to 8 ``clk_smp`` periods, and then the reset is applied.
+
+The bench checks:
+
+- no word is stored and ``running`` is low while either reset is low;
+- the first word stored after a reset is channel 0 of the first block boundary pushed after the last reset ended. The next boundary is accepted instead only if the first one was pushed within three ``clk_smp`` periods of the release, while the FIFO's write side may still wait for its synchronizer (up to three ``clk_core`` and two ``clk_smp`` edges, about 285 ns);
+- every later word is the next slot, with its channel, ring position, bank and address, its residual (16 times the sample, or zero for a missing sample) and its missing and slip flags, so no word is added, lost or stale;
+- every slot pushed is stored within one slot;
+- ``block_complete`` comes at the end of the third block stored after the restart and at every block end after it, never earlier, with ``complete_block`` numbered from the slot count since the last ``rst_smp_n``. This shows that the frame count survives ``rst_core_n``. The block's missing flag is checked at the same point;
+- a synchronized pointer always holds a value that its source held one to two destination clocks earlier, and each pointer moves one Gray step at a time.
+
+The configuration counters that survive ``rst_smp_n`` are outside this unit.
+The bench repeats the connections of ``shank_sorter`` rather than instantiating it, so a fault in that wiring is left to the top-level runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - resets
+     - simulated
+     - result
+   * - ``sh tb/unit/sample_fifo/run.sh 1``
+     - 281 (70, 70, 71 and 70 of the four kinds, each with all six steps)
+     - 79.5 ms
+     - pass, 23 s build and 13 s run at a load of about 17
+   * - seeds 2 to 5
+     - 281 each
+     - 79.7 to 80.1 ms
+     - pass, 13 to 17 s each; seed 3 restarted one block later once, after a boundary pushed 281.5 ns after a core reset ended
+
+Most of the time goes into the core-alone sweep, because each of its trials waits for a block boundary twice.
+
+Planted faults, each in a copy of the RTL under ``build/unit/sample_fifo-fault`` with ``RTL=`` pointing the bench at it (seed 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - first failure
+   * - FIFO write side reset by ``rst_smp_n`` only, the fault of review row R6
+     - ``UNIT FAIL sample_fifo: restart at position 16, expected slot 2048 (frame 32 channel 0), the first block boundary after the reset at 6746.517 us``
+   * - slot count reset with the FIFO, so ``rst_core_n`` clears it
+     - ``UNIT FAIL sample_fifo: residual 1c30 for slot 1 (frame 0 channel 1), expected 1650 at 4833.478 us``
+   * - mutant 25 of the sign-off run: first stage of read-pointer bit 1 stuck at 1
+     - ``UNIT FAIL sample_fifo: read pointer seen on clk_smp as 010, a value it did not hold at 1.366 us``
+
+Mutant 25 is caught only by the pointer check. With that check taken out of a scratch copy of the bench, the mutant passed every other check over seeds 1 and 2.
+It cannot be seen in the stored words at the specified clocks. The mutant only makes the write side see the FIFO full with one or three words unread. The core pops every word within about four ``clk_core`` cycles of its push and the read pointer is back two ``clk_smp`` edges later, so the FIFO is empty at every push, and a reset of either domain empties both sides together. A false full would need a core period above about 87 ns.
+The sign-off's mutant check runs the top-level bench, so mutant 25 stays a survivor there.
+
+Register port
+~~~~~~~~~~~~~
+
+``tb/unit/register_port`` holds ``reset_control``, ``reg_port_reg``, ``reg_port_core``, ``register_block`` and shank 0's ``shank_config``.
+A model of the template store grants a window access in one cycle of three at random and keeps its contents through a reset. Shanks 1 to 3 are replaced by stubs that answer in one cycle.
+``clk_core``, ``clk_reg`` and ``clk_smp`` run at 8.474, 80 and 130.208 ns with phases drawn from the seed.
+The host is four-phase. It changes its outputs on the falling edge of ``clk_reg``, drops ``reg_req`` once it sees ``reg_ack`` and raises the next request in the first cycle that ``reg_ack`` is low. A reset of the register side abandons its transfer.
+
+The bench runs:
+
+- both resets from the power-up state, then 40 back-to-back transfers;
+- ``rst_core_n`` alone (520.8 ns), ``rst_reg_n`` alone (320 ns) and both, in each of 96 ``clk_core`` cycles from ``reg_req`` rising, for a window write, a window read, a read of ``ID`` and a write of ``SHANK_ENABLE``. The longest transfer without a reset took 85 cycles, and the bench fails if a kind and access have no reset after ``reg_ack`` fell. Each trial ends with reads of ``TMPL_ADDR`` and ``SHANK_ENABLE`` raised in the first ``clk_reg`` cycle after the reset;
+- requests raised at eight points during each kind of reset and in the first cycle after it;
+- eight rounds of each kind from a random state of the registers that the reset clears;
+- 40 back-to-back transfers with ``clk_reg`` at 20 ns, then 8 at 80 ns.
+
+A monitor counts executions where they take effect: a top register access in the cycle of ``access_start``, a shank register in ``shank_config``'s execute cycle, and a window access at its grant. A model of the registers follows those executions and every core reset.
+The bench checks:
+
+- every execution belongs to the open transfer, and none runs twice;
+- a transfer that no reset met after its request rose executes exactly once, also when it was raised during a reset, and a read returns the model's value;
+- a transfer met by ``rst_core_n`` is still acknowledged and executes once or not at all, and a read returns its value or zero;
+- the reads after each trial return the model's ``TMPL_ADDR`` and ``SHANK_ENABLE``, so a window access run twice shows at the port;
+- ``reg_ack`` is low whenever ``rst_core_n`` or the core's own reset is low, rises only while ``reg_req`` is high, falls only after ``reg_req`` falls, and ``reg_rdata`` holds while it is high;
+- no access starts while ``rst_reg_n`` is low;
+- the forwarded request rises only while the core's acknowledge is low, and the acknowledge rises only while the request is high.
+
+The 20 ns segment runs ``clk_reg`` at four times the interface's 12.5 MHz, outside the specified clocks.
+We keep it because it checks the handshake's own rule, that a new request waits until the previous acknowledge has left the register side's synchronizer. At 80 ns the core drops its acknowledge within about three ``clk_core`` cycles of the request falling, before the register side can accept again, so the rule is never tested there. No reset is applied in this segment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - trials
+     - simulated
+     - result
+   * - ``sh tb/unit/register_port/run.sh 1``
+     - 1,152 reset offsets, 108 raised requests, 24 random starts, 3,935 transfers, 104 not executed, 67 reads answered with zero
+     - 2.64 ms
+     - pass, 40 s build and 1 s run at a load of about 23
+   * - seeds 2 to 7
+     - the same trials
+     - 2.6 ms
+     - pass, about 1 s each
+
+Planted faults under ``build/unit/register_port-fault`` (seed 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - first failure
+   * - forwarded request no longer withdrawn by a core reset, the fault of review row S3
+     - ``UNIT FAIL register_port: transfer 82 (write of 083) executed twice at 50.258 us``
+   * - ``reg_ack`` reset by the register side's reset only, the fault of review row R9
+     - ``UNIT FAIL register_port: reg_ack is high after rst_core_n fell at 92.221 us``
+   * - mutant 13 of the sign-off run: ``~acknowledge_sync`` stuck at 1 in ``accept``
+     - ``UNIT FAIL register_port: transfer 3887 (read of 083) acknowledged after 0 executions at 2623.424 us``
+
+Mutant 13 passes every trial at 80 ns and fails only in the 20 ns segment, where the register side takes the previous acknowledge for the new request. The top-level bench runs ``clk_reg`` at 80 ns only, so the mutant stays a survivor of the sign-off's mutant check.
+
+Review rows R9 and S3 are covered here at every cycle of a transfer.
+For the sample FIFO, the rows ``case-reset-fifo-every-phase`` and ``case-reset-random-start`` of signoff/pending are covered at the unit level. Their top-level form, events compared with the model after such a reset, is still not built. ``case-reset-smp-restart-events`` concerns the merge and is not covered by these benches.

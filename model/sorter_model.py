@@ -128,21 +128,24 @@ def ring_from_lane(sample, valid, frame_mark, start_frame=0):
 class BlockResult:
     def __init__(self, block):
         self.block = block
-        self.events = []          # (offset, template, amplitude a, round) in round order
+        self.events = []          # (offset, template, amplitude a, round) in round order, offset -1 early
         self.limit_exit = False
         self.wide_rescans = 0
+        self.held = set()         # offset 15 held back by the last map read, taken at offset -1 next block
 
 
 class Shank:
-    """One partition: its templates, threshold and residual ring."""
+    """One partition: its templates, threshold and residual ring, from one start of the ring writer."""
 
     def __init__(self, templates, threshold, lanes=16):
         assert len(templates) == TEMPLATES
         self.templates = templates
         self.threshold = threshold
         self.rounds = rounds_for_lanes(lanes)
+        self.previous = None
 
     def correlate(self, residual, start, t):
+        """a[t][0] to a[t][16]."""
         template = self.templates[t]
         window = residual[template.first:template.first + TEMPLATE_CHANNELS, start:start + WINDOW]
         taps = np.lib.stride_tricks.sliding_window_view(window, TEMPLATE_SAMPLES, axis=1)[:, :OFFSETS + 1]
@@ -150,16 +153,44 @@ class Shank:
         assert np.abs(correlations).max() < (1 << 31)
         return amplitude(correlations, template)
 
-    def map_read(self, amps):
+    def correlate_early(self, residual, start, t):
+        """a[t][-1] without weight column 0, whose sample is in the slot that the writer fills."""
+        template = self.templates[t]
+        window = residual[template.first:template.first + TEMPLATE_CHANNELS, start:start + TEMPLATE_SAMPLES - 1]
+        correlation = int((window * template.weights[:, 1:]).sum())
+        assert abs(correlation) < (1 << 31)
+        return int(amplitude(correlation, template))
+
+    def shares(self, t, u):
+        return abs(self.templates[t].first - self.templates[u].first) <= 7
+
+    def crossing(self, amps):
+        """Templates whose guard amplitude exceeds |a[t][15]| and scores above THRESHOLD."""
+        return [int(amps[t][OFFSETS]) > abs(int(amps[t][OFFSETS - 1]))
+                and int(score(int(amps[t][OFFSETS]), self.templates[t])) > self.threshold
+                for t in range(TEMPLATES)]
+
+    def map_read(self, amps, early=None):
+        """The round's winner (template, offset, a, score) or None, and the templates held back at offset 15."""
+        early = early or {}
+        crossing = self.crossing(amps)
         best = None
+        held = set()
         for t in range(TEMPLATES):
-            a = amps[t]
+            a = [int(value) for value in amps[t]]
             candidate = None
+            if t in early and early[t] > 0 and early[t] >= abs(a[0]):
+                candidate = (-1, early[t])
             for offset in range(OFFSETS):
-                value = int(a[offset])
-                if value <= 0 or value < abs(int(a[offset + 1])):
+                value = a[offset]
+                if value <= 0 or value < abs(a[offset + 1]):
                     continue
-                if offset > 0 and value < abs(int(a[offset - 1])):
+                if offset > 0 and value < abs(a[offset - 1]):
+                    continue
+                if offset == 0 and t in early and value < abs(early[t]):
+                    continue
+                if offset == OFFSETS - 1 and any(crossing[u] and self.shares(t, u) for u in range(TEMPLATES)):
+                    held.add(t)
                     continue
                 if candidate is None or value > candidate[1]:
                     candidate = (offset, value)
@@ -170,31 +201,38 @@ class Shank:
                 continue
             if best is None or value_score > best[3]:
                 best = (t, candidate[0], candidate[1], value_score)
-        return best
+        return best, held
 
     def subtract(self, residual, start, t, offset, amp):
         template = self.templates[t]
         rows = slice(template.first, template.first + TEMPLATE_CHANNELS)
-        columns = slice(start + offset, start + offset + TEMPLATE_SAMPLES)
-        residual[rows, columns] = saturate(residual[rows, columns] - subtracted(amp, template.weights), 16)
+        skipped = 1 if offset < 0 else 0
+        columns = slice(start + offset + skipped, start + offset + TEMPLATE_SAMPLES)
+        weights = template.weights[:, skipped:]
+        residual[rows, columns] = saturate(residual[rows, columns] - subtracted(amp, weights), 16)
 
     def rescan_set(self, winner):
-        first = self.templates[winner].first
-        return [t for t in range(TEMPLATES) if abs(self.templates[t].first - first) <= 7]
+        return [t for t in range(TEMPLATES) if self.shares(winner, t)]
 
     def sort_block(self, residual, block, max_subtracts=None):
         """Full scan, rounds and the final map read of one block, in place on the residual.
 
         The model has no clock. max_subtracts stands for a deadline that comes after that many
-        subtracts, so a caller can list every outcome a deadline can give.
+        subtracts, so a caller can list every outcome a deadline can give. A cap of zero completes
+        no map read, as for a block closed without a scan. Offset -1 is taken only for the templates
+        that the block before, sorted by this Shank, held back.
         """
         start = block * FRAMES_PER_BLOCK
         result = BlockResult(block)
+        previous = self.previous
+        self.previous = result
+        taken = previous.held if previous is not None and previous.block == block - 1 else set()
         amps = [self.correlate(residual, start, t) for t in range(TEMPLATES)]
+        early = {t: self.correlate_early(residual, start, t) for t in taken}
         for round_index in range(self.rounds):
             if max_subtracts is not None and round_index >= max_subtracts:
                 return result
-            winner = self.map_read(amps)
+            winner, result.held = self.map_read(amps, early)
             if winner is None:
                 return result
             t, offset, amp, _ = winner
@@ -205,14 +243,17 @@ class Shank:
                 result.wide_rescans += 1
             for u in rescan:
                 amps[u] = self.correlate(residual, start, u)
+                if u in early:
+                    early[u] = self.correlate_early(residual, start, u)
         if max_subtracts is None or max_subtracts > self.rounds:
-            result.limit_exit = self.map_read(amps) is not None
+            winner, result.held = self.map_read(amps, early)
+            result.limit_exit = winner is not None
         return result
 
 
 # MERGE
 def merged_events(results_by_shank):
-    """Merge order of all events: timestamp, shank, then the partition's order (template, detection).
+    """Merge order of all events: block, offset (-1 first), shank, then the partition's order (template, detection).
 
     results_by_shank maps a shank to its BlockResults. Returns tuples
     (timestamp, shank, template, round, amplitude a, word).
@@ -223,6 +264,7 @@ def merged_events(results_by_shank):
             for offset, t, amp, round_index in result.events:
                 timestamp = (result.block * FRAMES_PER_BLOCK + offset) & 0xFFFF
                 word = event_word(timestamp, shank, t, event_amplitude(amp))
-                events.append((timestamp, shank, t, round_index, amp, word))
-    events.sort(key=lambda e: (e[0], e[1], e[2], e[3]))
-    return events
+                events.append(((result.block, offset, shank, t, round_index),
+                               (timestamp, shank, t, round_index, amp, word)))
+    events.sort(key=lambda e: e[0])
+    return [event for _, event in events]

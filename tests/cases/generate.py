@@ -994,6 +994,24 @@ def build_boundary(run):
     run.read(shank_reg(2, STATUS), 0, 0x2, text="no scan since the reset")
     run.read(shank_reg(3, EVENTS), 0)
     run.wait_ns(20000)
+
+    # rst_smp_n alone with shank 3 silent, so that the merge skips it for block 0 of the new epoch.
+    # Its top queue restarts empty at slot 0, which still holds its first entry of the last epoch,
+    # also of block 0, and the skip must not take that stale entry for a late event.
+    assert sum(len(r.events) + 1 for r in results[3]) <= 16, "queue 3 wraps before the sample reset"
+    for lane in (1, 2, 3):
+        run.write(shank_reg(lane, CTRL), 0, text="sorting of shank %d off" % lane)
+    run.write(SHANK_ENABLE, 0b1001, text="the merge waits for shanks 0 and 3")
+    run.write(TIMEOUT, 1000, text="short timeout")
+    run.new_smp_epoch(4)
+    index = run.expect(2, {lane: [] for lane in range(4)})
+    reset_slot = int((run.clock_ns - run.epoch_start_ns) / SLOT_NS) + 2
+    run.reset(RESET_SMP, SMP_RESET_NS, slot=reset_slot, offset_ns=3 * SMP_NS + 30.0, new_epoch=index,
+              text="rst_smp_n alone after the core reset")
+    run.wait_slot(int(3.4 * BLOCK_SLOTS), text="block 0 closed by shank 0 alone")
+    run.read(LANE_LOST, 0b1000, text="shank 3 skipped for block 0")
+    run.read(DROPPED + 3, 0, text="nothing dropped from the empty queue of shank 3")
+    run.read(MERGE_BLOCK, 0x1001, text="block 1 open")
     run.finish()
 
 
@@ -1313,8 +1331,9 @@ def core_reset_trials(run, shank, cycles):
 def build_guard_cross(run):
     """A spike of template A at offset 16 of block 1, with template B on the same channels (review row S2).
 
-    The expected events are the correct outcome, one event of A at block 2 offset 0. The present
-    selection rule, which the model follows, reports B at block 1 offset 15 instead and then misses A.
+    B scores 0.8 of A at offset 15, so A's guard crossing holds B back in block 1, and in block 2 A at
+    offset 0 beats B at offset -1. The expected events are one event of A at block 2 offset 0, the
+    same as when block 1 is not sorted at all.
     """
     block = 1
     a_index, b_index = 12, 13
@@ -1340,27 +1359,22 @@ def build_guard_cross(run):
         for offset in (14, 15, 16):
             print("  %s (template %2d) offset %2d: a %6d, score %10d = %5.1f"
                   % (name, t, offset, amps[t][offset], scores[t][offset], scores[t][offset] / unit))
+    early = sorter.correlate_early(residual, start + BLOCK_FRAMES, b_index)
+    print("  B at block %d offset -1: a %6d, score %5.1f"
+          % (block + 1, early, model.score(early, templates[b_index]) / unit))
 
-    # the present rule, as the model has it
-    present, _, _ = sort_lane(epoch, setup, 0, 0, 3, run.lanes)
-    events = [(r.block, o, t) for r in present for o, t, _, _ in r.events]
-    assert events == [(block, 15, b_index)], events
-    sorter.threshold = setup.threshold
-    sorter.sort_block(residual, block)
-    left = sorter.correlate(residual, start + BLOCK_FRAMES, a_index)[0]
-    print("  model, present rule: %s; A's score left at block %d offset 0: %.1f"
-          % (", ".join("template %d at block %d offset %d" % (t, b, o) for b, o, t in events), block + 1,
-             model.score(left, templates[a_index]) / unit))
-
-    # The corrected rule holds B back in block 1, because A scores higher at offset 16 on shared channels,
-    # and sorts A in block 2, where it beats B at offset -1. That is the model's sort with block 1 left alone.
-    assert scores[a_index][16] > scores[b_index][15]
-    correct, _, _ = sort_lane(epoch, setup, 0, 0, 3, run.lanes, skip=(block,))
+    # B passes its own guard at offset 15, so only the crossing of A's guard holds it back
+    assert amps[b_index][15] >= abs(amps[b_index][16]) and amps[a_index][16] > abs(amps[a_index][15])
+    assert scores[b_index][15] > setup.threshold
+    correct, _, _ = sort_lane(epoch, setup, 0, 0, 3, run.lanes)
     events = [(r.block, o, t) for r in correct for o, t, _, _ in r.events]
     assert events == [(block + 1, 0, a_index)], events
-    amp = [event[2] for r in correct if r.block == block + 1 for event in r.events][0]
-    print("  expected: template %d at block %d offset 0, event amplitude %d"
-          % (a_index, block + 1, model.event_amplitude(amp)))
+    assert correct[block].held == {b_index} and not correct[block + 1].held, [r.held for r in correct]
+    unsorted, _, _ = sort_lane(epoch, setup, 0, 0, 3, run.lanes, skip=(block,))
+    assert [r.events for r in unsorted] == [r.events for r in correct if r.block != block]
+    amp = correct[block + 1].events[0][2]
+    print("  expected: template %d at block %d offset 0, event amplitude %d (B held back in block %d)"
+          % (a_index, block + 1, model.event_amplitude(amp), block))
 
     run.startup()
     run.configure([setup], shanks=[0])
