@@ -87,7 +87,7 @@ check-four-state-bad:
 # CLOCK ROUTING RULE
 CLOCK_RULE_SHANK_DB ?= $(SHANK_RESULTS)/6_final.odb
 CLOCK_RULE_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
-CLOCK_ACCESS_UM ?= 2.0
+CLOCK_ACCESS_UM ?= 1.5
 
 # Database, configuration and output folder; the offending shapes are listed
 # in offending.txt there.
@@ -105,7 +105,7 @@ check-clock-rule-top:
 	$(call cw_clock_rule,$(CLOCK_RULE_TOP_DB),$(CW_ROOT)/flow/clearwing_sorter/config.mk,$(CW_CHECKS_BUILD)/clock_rule_top)
 
 # The routed database may break the rule already, so the bad copy must also
-# show each of its three faults.
+# show each of its four faults.
 define cw_clock_rule_bad
 	mkdir -p $(3)
 	CW_GOOD_DB=$(1) CW_BAD_DB=$(3)/bad.odb \
@@ -116,6 +116,9 @@ define cw_clock_rule_bad
 	for fault in "without CW_CLOCK_2W2S" "have no routed wire" "Metal4 segment 0.20 um wide"; do \
 	  grep -q "$$fault" $(3)/check.log || { echo "$@: FAIL, the check missed the fault '$$fault'"; exit 1; }; \
 	done; \
+	stray=$$(cat $(3)/stray_net.txt); \
+	grep -F "$$stray " $(3)/offending.txt | grep -q "Metal3 segment" || \
+	  { echo "$@: FAIL, the check missed the Metal3 segment on $$stray"; exit 1; }; \
 	(exit $$status); \
 	$(cw_layout_expect_failure)
 endef

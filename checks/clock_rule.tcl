@@ -22,11 +22,11 @@ foreach name {CW_CHECK_DB CW_CHECK_CONFIG} {
     cannot_run "$name must name an existing file"
   }
 }
-# Lower-layer shapes must lie within this reach of a pin of their net. Two
-# microns cover the via stack over a cell pin and a stub to a Metal4 track
-# beside it, since a double-width wire with its spacing takes about three
-# of the 0.48 um tracks.
-set access_um [expr {[info exists ::env(CW_ACCESS_UM)] ? $::env(CW_ACCESS_UM) : 2.0}]
+# Lower-layer shapes must lie within this reach of a pin of their own net:
+# the via stack over the pin and a Metal3 jog across the three 0.48 um
+# Metal4 tracks that a double-width wire with its spacing takes, 1.44 um,
+# rounded to 1.5 um (specification, Clock routing).
+set access_um [expr {[info exists ::env(CW_ACCESS_UM)] ? $::env(CW_ACCESS_UM) : 1.5}]
 set rule_name CW_CLOCK_2W2S
 set upper_layers {Metal4 Metal5}
 
