@@ -5,7 +5,8 @@ JOBS      ?= 8
 TOP       := clearwing_sorter
 PARTITION := shank_sorter
 
-.PHONY: all cases guard-cross lock check-function check-mutants check-early ci signoff clean
+.PHONY: all cases guard-cross lock check-function check-mutants check-early check-units ci ci-summary signoff clean
+.PHONY: check-function-shank check-function-top check-mutants-shank check-mutants-top
 
 all: ci
 
@@ -24,16 +25,49 @@ guard-cross:
 lock:
 	$(SIGNOFF) lock
 
-check-function:
-	$(SIGNOFF) run signoff/$(PARTITION).toml --only lock,design,bench,coverage -j $(JOBS) --out build/signoff-ci/$(PARTITION)-function
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage -j $(JOBS) --out build/signoff-ci/$(TOP)-function
+# One target a level, so that CI can run the levels side by side
+LEVEL_shank := $(PARTITION)
+LEVEL_top := $(TOP)
+FUNCTION_JOBS ?= $(JOBS)
+MUTANT_JOBS ?= $(JOBS)
 
-check-mutants:
-	$(SIGNOFF) run signoff/$(PARTITION).toml --only mutants -j $(JOBS) --out build/signoff-ci/$(PARTITION)-mutants
-	$(SIGNOFF) run signoff/$(TOP).toml --only mutants -j $(JOBS) --out build/signoff-ci/$(TOP)-mutants
+check-function: check-function-shank check-function-top
+check-mutants: check-mutants-shank check-mutants-top
+
+check-function-shank check-function-top: check-function-%:
+	$(SIGNOFF) run signoff/$(LEVEL_$*).toml --only lock,design,bench,coverage -j $(FUNCTION_JOBS) \
+	  --out build/signoff-ci/$(LEVEL_$*)-function
+
+check-mutants-shank check-mutants-top: check-mutants-%:
+	$(SIGNOFF) run signoff/$(LEVEL_$*).toml --only mutants -j $(MUTANT_JOBS) --out build/signoff-ci/$(LEVEL_$*)-mutants
+
+# UNIT BENCHES
+# Each tb/unit/NAME/run.sh exits non-zero on a failure and prints the line
+# UNIT PASS NAME when it passes. A run without that line fails, and so does a
+# checkout with no bench at all.
+
+check-units:
+	@benches=$$(ls tb/unit/*/run.sh 2>/dev/null); \
+	if [ -z "$$benches" ]; then echo "check-units: FAIL, no unit bench found (tb/unit/*/run.sh)"; exit 1; fi; \
+	passed=0; failed=0; \
+	for bench in $$benches; do \
+	  name=$$(basename $$(dirname $$bench)); start=$$(date +%s); \
+	  output=$$(bash $$bench 2>&1); status=$$?; \
+	  printf '%s\n' "$$output"; \
+	  if [ $$status -eq 0 ] && printf '%s\n' "$$output" | grep -qx "UNIT PASS $$name"; then \
+	    passed=$$((passed + 1)); verdict=PASS; \
+	  else \
+	    failed=$$((failed + 1)); verdict="FAIL, exit status $$status"; \
+	    [ $$status -eq 0 ] && verdict="FAIL, no line UNIT PASS $$name"; \
+	  fi; \
+	  echo "check-units: $$name $$verdict, $$(($$(date +%s) - start)) s"; \
+	done; \
+	echo "check-units: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 -include flow/flow.mk
 -include flow/top.mk
+-include flow/handoff.mk
 -include checks/checks_layout.mk
 -include checks/checks_timing.mk
 
@@ -44,28 +78,63 @@ check-mutants:
 check-early: place-shank
 	$(MAKE) --no-print-directory provisional-views-top
 	$(MAKE) --no-print-directory synth-top
-	$(SIGNOFF) run signoff/$(PARTITION).toml --early $(SHANK_RESULTS)/3_3_place_gp.odb --out build/signoff-ci/$(PARTITION)-early
-	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff-ci/$(TOP)-early
+	$(SIGNOFF) run signoff/$(PARTITION).toml --early $(SHANK_RESULTS)/3_3_place_gp.odb -j $(JOBS) \
+	  --out build/signoff-ci/$(PARTITION)-early
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(JOBS) \
+	  --out build/signoff-ci/$(TOP)-early
 
 # CONTINUOUS INTEGRATION
-# Every step runs, and the summary line counts them.
+# Two groups share the machine's 15 cores. The first holds the 8 threads that
+# the partition's flow is pinned to; after early sign-off it hands them to the
+# function runs of both levels (3 each) and to the short checks (2). The second
+# runs the mutants at 7, top first because it takes longest.
 
-CI_STEPS := check-function check-mutants check-four-state check-four-state-bad \
-            place-shank check-floorplan-shank check-floorplan-bad-shank \
-            check-utilization-shank check-utilization-shank-bad check-early
+CI_OUT := build/ci
+CI_LAYOUT := place-shank check-floorplan-shank check-floorplan-bad-shank \
+             check-utilization-shank check-utilization-shank-bad check-early
+CI_FUNCTION := check-function-shank check-function-top
+CI_SHORT := check-four-state check-four-state-bad check-units
+CI_MUTANTS := check-mutants-top check-mutants-shank
+CI_STEPS := $(CI_LAYOUT) $(CI_FUNCTION) $(CI_SHORT) $(CI_MUTANTS)
 
+# Each step writes its log and a .result line (verdict, seconds) in build/ci
 ci:
-	@mkdir -p build/ci
+	@rm -rf $(CI_OUT); mkdir -p $(CI_OUT); date +%s > $(CI_OUT)/started
+	@run() { \
+	  for step; do \
+	    start=$$(date +%s); echo "ci: $$step started"; \
+	    if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then verdict=passed; else verdict=FAILED; fi; \
+	    seconds=$$(($$(date +%s) - start)); \
+	    echo "$$verdict $$seconds" > $(CI_OUT)/$$step.result; \
+	    echo "ci: $$step $$verdict, $$((seconds / 60)) min $$((seconds % 60)) s"; \
+	  done; \
+	}; \
+	export FUNCTION_JOBS=3 MUTANT_JOBS=7; \
+	{ run $(CI_LAYOUT); \
+	  for step in $(CI_FUNCTION); do run $$step & done; \
+	  run $(CI_SHORT); wait; } & \
+	run $(CI_MUTANTS) & \
+	wait
+	@$(MAKE) --no-print-directory ci-summary
+
+# A step without a .result line did not finish, and counts as failed
+ci-summary:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
-	  else \
-	    failed=$$((failed + 1)); echo "ci: $$step FAILED"; tail -n 40 build/ci/$$step.log; \
-	  fi; \
+	  verdict="did not finish"; seconds=0; \
+	  if [ -f $(CI_OUT)/$$step.result ]; then read verdict seconds < $(CI_OUT)/$$step.result; fi; \
+	  if [ "$$verdict" = passed ]; then passed=$$((passed + 1)); continue; fi; \
+	  failed=$$((failed + 1)); \
+	  echo "ci: $$step $$verdict, last lines of $(CI_OUT)/$$step.log:"; \
+	  tail -n 40 $(CI_OUT)/$$step.log 2>/dev/null | sed 's/^/    /'; \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	for step in $(CI_STEPS); do \
+	  if [ -f $(CI_OUT)/$$step.result ]; then read verdict seconds < $(CI_OUT)/$$step.result; \
+	  else verdict="did not finish"; seconds=0; fi; \
+	  printf '  %-30s %-8s %3d min %2d s\n' $$step "$$verdict" $$((seconds / 60)) $$((seconds % 60)); \
+	done; \
+	total=$$(($$(date +%s) - $$(cat $(CI_OUT)/started))); \
+	echo "ci: $$passed passed, $$failed failed in $$((total / 60)) min $$((total % 60)) s"; \
 	test $$failed -eq 0
 
 # FULL SIGN-OFF
@@ -86,7 +155,7 @@ SIGNOFF_STEPS := build-shank build-top signoff-shank signoff-top $(OWN_CHECKS) $
 own-checks: $(OWN_CHECKS)
 own-checks-bad: $(OWN_CHECKS_BAD)
 
-.PHONY: build-shank build-top signoff-shank signoff-top handoff
+.PHONY: build-shank build-top signoff-shank signoff-top
 
 # The partition that is judged, and whose views and GDS the top is built
 # on. The ECO round (eco-shank) stops on a routed database read back from
@@ -123,21 +192,3 @@ signoff:
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
-
-# HAND-OFF VIEWS
-# GDS, abstract, timing views, netlist, parasitics and constraints of each level
-
-HANDOFF := build/handoff
-
-handoff:
-	mkdir -p $(HANDOFF)/$(PARTITION) $(HANDOFF)/$(TOP)
-	cp $(SHANK_SIGNED_RESULTS)/6_final.gds $(HANDOFF)/$(PARTITION)/$(PARTITION).gds
-	cp $(SHANK_SIGNED_RESULTS)/$(PARTITION).lef $(SHANK_SIGNED_RESULTS)/$(PARTITION)_*.lib $(HANDOFF)/$(PARTITION)/
-	cp $(SIGNOFF_OUT)/$(PARTITION)/layout/final.v $(HANDOFF)/$(PARTITION)/$(PARTITION).v
-	cp $(SIGNOFF_OUT)/$(PARTITION)/parasitics/*.spef $(HANDOFF)/$(PARTITION)/
-	cp constraints/$(PARTITION).sdc $(HANDOFF)/$(PARTITION)/
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/$(TOP)/$(TOP).gds
-	cp $(TOP_RESULTS)/$(TOP).lef $(TOP_RESULTS)/$(TOP)_*.lib $(HANDOFF)/$(TOP)/
-	cp $(SIGNOFF_OUT)/$(TOP)/layout/final.v $(HANDOFF)/$(TOP)/$(TOP).v
-	cp $(SIGNOFF_OUT)/$(TOP)/parasitics/*.spef $(HANDOFF)/$(TOP)/
-	cp constraints/$(TOP).sdc $(HANDOFF)/$(TOP)/

@@ -34,3 +34,105 @@ Fifth rehearsal
 ---------------
 
 Run: ``.ci/run`` in a fresh clone of commit 97d3014 beside the shared folder, with an empty ``HOME``, while a partition flow run shared the machine. All ten steps passed (``ci: 10 passed, 0 failed``) in 39 minutes 51 seconds. The commits after it change the hand-off targets, settings and hooks that the flow uses after placement, and records, none of which a CI step reaches.
+
+Sixth rehearsal: two groups side by side
+----------------------------------------
+
+``make ci`` used to run its steps one after another, each sign-off run at ``-j 8``. It now runs two groups side by side, pinned to the machine's 15 cores:
+
+- The first group holds the 8 threads that the partition's flow is pinned to (``NUM_CORES``). It places the partition, runs the floorplan and utilization checks with their failing inputs, and runs early sign-off of both levels, now also at ``-j 8``. It then gives its threads to the function sign-off of each level at ``-j 3`` and to the short checks (two threads): the four-state simulation, its failing input and the unit benches.
+- The second group runs the mutants at ``-j 7``, the top first because it takes longest, then the partition.
+
+The function and mutant runs are now one target a level, so the summary counts 13 steps. ``check-units`` is new. It runs every ``tb/unit/*/run.sh`` and fails when there is none.
+
+Run: ``.ci/run`` under ``nice -n 5`` in a fresh clone of commit 27607c3 with the new ``Makefile`` and ``.ci/run``, with an empty ``HOME`` and an empty build folder. It ended with::
+
+    ci: 12 passed, 1 failed in 34 min 45 s
+
+The one failure is ``check-units``, because the commit has no unit bench yet::
+
+    check-units: FAIL, no unit bench found (tb/unit/*/run.sh)
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - step
+     - threads
+     - time
+   * - 1
+     - ``place-shank``
+     - 8
+     - 11 min 25 s
+   * - 1
+     - ``check-floorplan-shank``
+     - 1
+     - 35 s
+   * - 1
+     - ``check-floorplan-bad-shank``
+     - 1
+     - 22 s
+   * - 1
+     - ``check-utilization-shank``
+     - 1
+     - 1 s
+   * - 1
+     - ``check-utilization-shank-bad``
+     - 1
+     - 2 s
+   * - 1
+     - ``check-early``
+     - 8
+     - 4 min 8 s
+   * - 1
+     - ``check-function-shank``
+     - 3
+     - 2 min 39 s
+   * - 1
+     - ``check-function-top``
+     - 3
+     - 2 min 48 s
+   * - 1
+     - ``check-four-state``
+     - 1
+     - 3 s
+   * - 1
+     - ``check-four-state-bad``
+     - 1
+     - 4 s
+   * - 1
+     - ``check-units``
+     - 2
+     - failed at once
+   * - 2
+     - ``check-mutants-top``
+     - 7
+     - 20 min 23 s
+   * - 2
+     - ``check-mutants-shank``
+     - 7
+     - 14 min 22 s
+
+The first group was done after 19 min 21 s. The mutants are the critical path at 34 min 45 s. The sign-off runs that overlapped wrote only into their own folders under ``build/signoff-ci``.
+
+The machine was far from idle. Over the run the load average was 21 on 15 cores (38 samples a minute apart, highest 27): an 8-thread and a 4-thread OpenROAD session, a second mutant run of the top at normal priority, Verilator builds and simulations of unit benches, OpenSTA sessions and Python scripts. Our steps ran at a lower priority, so they slowed more than the rest. Global placement took 9 min 12 s, against 5 min 39 s in flow run r4. The top's mutants took 1,220 s at ``-j 7``, against 874 s at ``-j 6`` on commit 6caa0af.
+
+We then copied the five unit benches of the working tree, not yet committed, into the clone and ran ``make check-units`` on its own under the same load. All passed in 4 min 25 s (``counters`` 34 s, ``parameters`` 37 s, ``register_port`` 32 s, ``sample_fifo`` 35 s, ``scheduler_deadline`` 127 s). This fits in the first group, which waits for the mutants anyway.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rehearsal
+     - steps passed
+     - time
+     - beside it
+   * - fifth
+     - 10 of 10
+     - 39 min 51 s
+     - a partition flow run
+   * - sixth
+     - 12 of 13
+     - 34 min 45 s
+     - load average 21 on 15 cores
+
+The 20-minute aim was not reached in this run. The earlier mutant times at ``-j 6`` suggest that the second group would take about 20 minutes on an idle machine, but we have not measured that. The bench counts most, because every mutant runs it again. Sign-off notes at the top that "the runs took 49 s in all; over 40 s makes gatesim and mutants slow".
