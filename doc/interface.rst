@@ -540,6 +540,7 @@ Offsets are within the shank's region (``cfg_addr``).
 
 A counter that increments in the cycle of a clearing write is cleared.
 A sticky bit that is set in the cycle of its clearing write stays set.
+A ``TMPL_ENERGY`` or ``TMPL_SCALE`` write waits for a free cycle of the parameter store, so a map read that takes the same template's parameters meanwhile uses the old or the new value, never a mix, and the other half of the entry is kept.
 Unused bits read zero.
 
 Template store

@@ -251,3 +251,210 @@ Mutant 13 passes every trial at 80 ns and fails only in the 20 ns segment, where
 
 Review rows R9 and S3 are covered here at every cycle of a transfer.
 For the sample FIFO, the rows ``case-reset-fifo-every-phase`` and ``case-reset-random-start`` of signoff/pending are covered at the unit level. Their top-level form, events compared with the model after such a reset, is still not built. ``case-reset-smp-restart-events`` concerns the merge and is not covered by these benches.
+
+Scheduler deadline
+~~~~~~~~~~~~~~~~~~
+
+``tb/unit/scheduler_deadline`` runs the whole partition, ``shank_sorter``, with the kit's SRAM and cell models. It and the next two benches build at ``-O2``.
+It looks inside only at the handshakes between the scheduler and its units (``map_start``, ``map_busy``, ``subtract_start``, ``subtract_busy``, ``run_start``, ``queue_close``, ``abort``, ``energy_load``), the ring writer's ``block_complete``, the core's port to the residual store and the residual SRAM's contents, all named at the top of the bench.
+
+Every template has one weight of 64 at sample 0 on each of its eight channels, E = 32768, R = 1 and shift 7.
+A spike of sample value S then gives a = 64 S, an event amplitude of S and a subtract that leaves exactly zero.
+Templates 0 to 4 start on channels 0, 8, 16, 24 and 32, so each rescan set is the winner alone.
+Every block carries one spike of each, S = 300 down to 140, so the five rounds take them in template order and the final map read finds no winner.
+Templates 5 to 31 share channels 56 to 63 and a small spike there (S = 10), which makes each of them a candidate in every map read with a score under ``THRESHOLD``.
+
+The bench drives ``clk_smp`` itself.
+While block n is scanned it fills block n+3 at 12 core cycles a slot and stops with 12 slots left.
+Once round 1's map read has started, so that the round was allowed, it sends the next 11 slots at about 4 core cycles a slot and pushes the last slot just after a chosen core edge.
+The push reaches ``block_complete`` a fixed 4 core edges later, which the bench measures once and checks at every placement.
+Block n+4 is sent only after block n's done marker.
+
+Each placement has a block of its own. Edges are counted from the start of the map read:
+
+- round 1, edges 52 to 1,035: its map read (to edge 278), the edge on which the map read's end meets the deadline (279), the cycle between map read and subtract (280), the subtract (281 to 431), and the rescan of the winner with the check of round 2 (432 to 1,035);
+- the final map read, edges 0 to 280: busy (0 to 278), its end (279) and the edge after it;
+- a block with exactly 12 slots left at every check, in which all five rounds run, and a block with 11 left at round 2's check, which refuses the round.
+
+The first block measures the steps: scan 16,475 cycles, map read and the cycle after it 281, subtract 151, rescan and check 604, final map read 279.
+The seed shuffles the placements, which are shared between two simulations of one thread each.
+
+For every block the bench checks:
+
+- a subtract begun before the deadline completes: the residual of its eight channels at the spike reads 16 S in the SRAM before the subtract and 0 after it, and its event (block, offset, template, amplitude) is queued;
+- no map read, subtract or rescan starts after the deadline, and round 1's subtract starts exactly when the deadline comes after edge 280;
+- the entries come in offset order with the done marker last, whose bit 1 is set for every placement in round 1 and up to edge 278 of the final map read, and clear in the first block and after the final map read's end. Bit 0 is clear;
+- ``DEADLINE_EXITS``, read after every block, equals the number of done markers with bit 1;
+- no core write reaches the ring slot of the writer's next store (for a subtract that the deadline meets, see below);
+- after an ``abort`` the map read starts no product on the shared multiplier until its next start;
+- at the end ``BLOCKS`` and ``EVENTS`` match, and ``LIMIT_EXITS``, ``WIDE_RESCANS``, ``QUEUE_WAITS``, ``SLIPS`` and ``MISSING_SAMPLES`` read 0.
+
+The block after a placement is itself checked, so a unit that an abort leaves in a wrong state shows there.
+
+The sample stream runs faster than the specified 7.68 MHz.
+For the fill that only shortens the run, and the FIFO takes it, because the core pops each word within a few cycles.
+For the last 12 slots it is what makes most placements possible.
+At 7.68 MHz the round guard (specification, Deadline) puts the deadline at least 11 slot periods, about 676 core cycles, after the check that allowed a round, and the round's map read and subtract end 433 cycles after that check.
+At the specified clocks the deadline can therefore fall in a rescan from about its 245th cycle, in a check and in the final map read, but never in a round's map read, in the cycle after it or in its subtract. These are the scheduler's deadline exits at lines 230, 245 and 280 of ``shank_scheduler`` that signoff/pending names.
+Edges 0 to 51 of a round's map read cannot be reached even at the fastest stream that the FIFO takes. The final map read is the same unit and covers the map read from edge 0.
+
+A deadline inside a subtract (151 placements) lets the subtract run on, as specified, and its writes reach block n's ring slot, which the writer fills next.
+The design's ring guard (the assertion in ``shank_sorter``) treats that slot as filled from the deadline on, and it failed when we left it on for one such placement (``shank_sorter.v:676: Assertion failed``).
+The bench therefore switches that assertion off from the push of the last slot to the deadline, and past it only while such a subtract runs. It holds block n+4 back until the block has closed and checks meanwhile that no core write reaches block n+3's slot.
+At 7.68 MHz a subtract ends at least about 240 cycles before the deadline, so the case does not arise in operation.
+
+On edge 279 of the final map read its end and the deadline meet, and the specification does not say which wins.
+The bench accepts either there. The design closes the block with bit 1 set and counts it.
+
+Nor does the specification say in so many words how a block closes when the round guard refuses a round.
+We read the guard as part of the deadline, so the bench expects bit 1 and a count in ``DEADLINE_EXITS`` for the refused round, as the design gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - placements
+     - result
+   * - ``sh tb/unit/scheduler_deadline/run.sh 1``
+     - 1,265 in two parts (633 and 632): 1,264 blocks closed at the deadline and one after the final map read's end, 1,110 aborts, 151 deadlines inside a subtract
+     - pass, 33 s build and 102 s run at a load of about 15
+   * - seed 2
+     - the same placements in another order, 1,110 aborts, 151 inside a subtract
+     - pass, 110 s run at a load of about 13
+
+It takes longer than the other unit benches, because every placement needs a full scan of its block.
+
+Planted faults, each in a copy of the RTL under ``build/unit`` with ``RTL=`` pointing the bench at it (seed 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - first failure
+   * - PREPARE ignores the deadline (``build/unit/scheduler_deadline-fault``)
+     - ``block 17: a step started after the deadline at edge 368128 (deadline on edge 280 of round 1)``
+   * - mutant 97 of the sign-off run: ``abort`` stuck at 0 in the map read's ``!abort && judge_closing`` (``build/unit/scheduler_deadline-mutant97``)
+     - ``block 9: the map read loaded the multiplier after its abort (deadline on edge 163 of round 1)``, and in the other part on edge 99 of the final map read
+
+Counters and sticky bits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/unit/counters`` holds shank 0's ``shank_config`` and the top's ``register_block``, driven at their own ports: the count inputs of the eight shank counters, ``dropped_increment``, ``lane_lost_set``, ``missing_set``, the ``cfg_`` request and the top's access strobe.
+It looks at nothing inside them.
+
+A write is taken to execute on the edge that raises its acknowledge (``cfg_ack`` of the partition, ``access_done`` of the top), when the interface counts the request complete.
+The bench measures that edge once for every register and checks it again at every placement.
+
+It covers:
+
+- the eight shank counters, ``BLOCKS`` to ``MISSING_SAMPLES``, and ``DROPPED``\ 0 to 3: from a preload of 1 to 5, one increment on each edge from two before the clearing write's request to three after the write executes. An increment in the cycle of the clearing write is cleared (interface, Shank registers), so the register must read 0 for an increment up to that edge and 1 after it;
+- bits 0 to 3 of ``LANE_LOST`` and ``MISSING``, each from clear and from set: one set on each edge of the same range, against a write of 1 to that bit. A bit set in the cycle of its clearing write stays set, so it must read 0 only for a set before that edge;
+- a write of 0101 to each sticky register with every bit set, which must leave 1010;
+- increments held through a clearing write, which must count from the edge after it;
+- every counter incremented on 65,534, then 65,535, then 65,635 consecutive edges, which must read 65,534, 65,535 and 65,535, and count from 0 again after a clear.
+
+``MAX_BLOCK_CYCLES`` is cleared by a write and takes a new maximum when a block closes, but it is not a counter that increments, and the interface states no outcome for a maximum that arrives in the cycle of its clearing write.
+We did not test that case and give no outcome for it here. In the RTL the clear wins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checked reads
+     - result
+   * - ``sh tb/unit/counters/run.sh 1``, and seeds 2 and 3
+     - 514 each
+     - pass, 26 s build and under 1 s run
+
+Planted faults:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - first failure
+   * - ``LANE_LOST`` clear wins over a set in the same cycle (``build/unit/counters-fault``)
+     - ``LANE_LOST bit 1 reads 0 after a set in the cycle of its clearing write, expected 1``
+   * - mutant 18 of the sign-off run: bit 0 of the saturation constant inverted in the ``SLIPS`` counter alone, planted as a copy of ``shank_counter`` (``build/unit/counters-mutant18``)
+     - ``SLIPS reads 65534 after 65,535 increments, expected 65535``
+
+Template parameters
+~~~~~~~~~~~~~~~~~~~
+
+``tb/unit/parameters`` runs the partition with the same kind of sample stream and single-tap templates as the scheduler bench, but only templates 0 to 4 have a nonzero R, and template 2's spike is the largest, so it wins round 1.
+It looks inside at ``map_start``, ``run_start``, ``queue_close``, at ``energy_claim`` and ``energy_index``, which mark the cycle in which the map read takes a template's E from the parameter store, and at the amplitude unit's job start, pass and multiplier loads.
+Every block closes before its deadline.
+
+In each block one write reaches ``TMPL_ENERGY``\ 2 or ``TMPL_SCALE``\ 2, its request sampled on one edge from 10 before to 6 after the edge on which round 1's map read claims template 2's E.
+The ``TMPL_ENERGY``\ 2 write lowers E from 32,768 to 100, which puts template 2's score under ``THRESHOLD``.
+The ``TMPL_SCALE``\ 2 write rewrites its present value (R = 1, first channel 16), which shares a store entry with E.
+
+Neither the specification nor the interface states an outcome for this collision.
+The interface allows the old or the new weights, in no fixed order, for a template read while it is written (Template store), and says nothing of ``TMPL_ENERGY`` and ``TMPL_SCALE``.
+We did not make up a rule. The bench checks only what must hold in either order:
+
+- the block's events are those of the old E (all five) or of the new E (four, as template 2 never wins);
+- ``TMPL_ENERGY``\ 2 reads the written value afterwards and ``TMPL_SCALE``\ 2 its own;
+- the rewrite of ``TMPL_SCALE``\ 2 leaves every block as it is without it.
+
+In every seed the map read took the new E for requests sampled up to 5 edges before the claim and the old E from 4 before.
+
+The bench also counts the amplitude unit's loads of the shared multiplier in each job: one for each amplitude of its pass, 8 in the first pass (offsets 0 to 7) and 9 in the second (offsets 8 to 15 and the guard).
+When the first pass also computes offset -1 (specification, Lanes and map), the first count becomes 9, and the partition entry that the scheduler and parameter benches read grows to 32 bits (``ENTRY_BITS`` in both).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - blocks
+     - result
+   * - ``sh tb/unit/parameters/run.sh 1``, and seeds 2 and 3
+     - 35, 2,578 amplitude jobs
+     - pass, 27 s build and 5 to 7 s run
+
+Planted faults:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - first failure
+   * - a parameter write takes the store entry without waiting for a free read port (``build/unit/parameters-fault``)
+     - ``TMPL_SCALE reads 00080001, expected 00100001``
+   * - mutant 107 of the sign-off run: the amplitude unit's last-lane compare stuck at 0, so ``loads_done`` is never set (``build/unit/parameters-mutant107``)
+     - ``amplitude job 1 loaded the multiplier 9 times, expected 8``
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+Of the seven survivors of the top's sign-off run, four sit in the partition's core units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - unit test
+     - why no port shows it
+   * - 18, ``SLIPS`` saturating at 65,534
+     - counters, saturation
+     - 65,535 slips need 34 ms of samples
+   * - 97, the map read closing a template in the cycle of its abort
+     - scheduler deadline: an abandoned map read starts no product on the shared multiplier
+     - the extra products end 16 cycles after the abort, and their winner is cleared by the next map read's start
+   * - 107, one extra amplitude product after the last lane
+     - parameters: one multiplier load for each amplitude of a pass
+     - nothing reads the extra product, which is done before the multiplier's next user starts, at least 17 cycles later
+   * - 94, the score SRAM's read enable held high during writes
+     - none
+     - below
+
+Mutant 97 is seen only when the template that the map read closes in the abort cycle has a candidate, which is why templates 5 to 31 of the scheduler bench carry a spike under the threshold.
+
+Mutant 94 has no test.
+With ``A_REN`` high, a score write also loads the written word into the macro's read data.
+Those data have one user, the map read, which takes each word two cycles after its own read, and the scheduler never lets a score write fall inside a map read: a map read starts only after the amplitude unit's last write, and the next scan or rescan only after the map read ends.
+No specified operation therefore brings the read data of a write to any unit, and the ports and every unit's outputs stay the same.
+Only the wrapper's own read data differ, and neither the specification nor the wrapper states their value during a write, so a test there would check a rule of our own making.
+The parameters bench passes with the mutant.
+
+The pending rows ``case-deadline-every-cycle``, ``case-deadline-ring-assertion``, ``case-counter-clear-collision``, ``case-sticky-clear-collision``, ``case-counter-saturation`` and ``case-parameter-write-in-map-read`` are covered at the unit level, with the limits given above. Their top-level form is still not built, and the sign-off's mutant check runs the top-level bench, so mutants 18, 94, 97 and 107 stay survivors there.
