@@ -22,7 +22,8 @@ foreach name {CW_CHECK_DB CW_CHECK_CONFIG} {
     cannot_run "$name must name an existing file"
   }
 }
-# Lower-layer shapes must lie within this reach of a pin of their own net:
+# Every point of a lower-layer shape must lie within this reach of a pin of
+# its own net:
 # the via stack over the pin and a Metal3 jog across the three 0.48 um
 # Metal4 tracks that a double-width wire with its spacing takes, 1.44 um,
 # rounded to 1.5 um (specification, Clock routing).
@@ -174,6 +175,44 @@ proc wire_shapes {wire} {
   return $shapes
 }
 
+# Whether the access zones of the net's pins (each pin box grown by the
+# access reach) together cover the box: what is left of it after each zone
+# is cut away must be nothing
+proc covered {box pins grow} {
+  set pieces [list $box]
+  foreach pin $pins {
+    lassign $pin px0 py0 px1 py1
+    set zx0 [expr {$px0 - $grow}]
+    set zy0 [expr {$py0 - $grow}]
+    set zx1 [expr {$px1 + $grow}]
+    set zy1 [expr {$py1 + $grow}]
+    set next {}
+    foreach piece $pieces {
+      lassign $piece x0 y0 x1 y1
+      if {$x1 <= $zx0 || $x0 >= $zx1 || $y1 <= $zy0 || $y0 >= $zy1} {
+        lappend next $piece
+        continue
+      }
+      if {$x0 < $zx0} {
+        lappend next [list $x0 $y0 $zx0 $y1]
+      }
+      if {$x1 > $zx1} {
+        lappend next [list $zx1 $y0 $x1 $y1]
+      }
+      set cx0 [expr {max($x0, $zx0)}]
+      set cx1 [expr {min($x1, $zx1)}]
+      if {$y0 < $zy0} {
+        lappend next [list $cx0 $y0 $cx1 $zy0]
+      }
+      if {$y1 > $zy1} {
+        lappend next [list $cx0 $zy1 $cx1 $y1]
+      }
+    }
+    set pieces $next
+  }
+  return [expr {[llength $pieces] == 0}]
+}
+
 # How far a shape reaches beyond the nearest pin box of its net
 proc pin_reach {box pins} {
   lassign $box x0 y0 x1 y1
@@ -236,7 +275,7 @@ foreach net $non_leaf {
       continue
     }
     set reach [pin_reach $box $pins]
-    if {$reach ne "" && $reach <= $access} {
+    if {$reach ne "" && [covered $box $pins $access]} {
       incr access_shapes
       continue
     }
