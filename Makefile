@@ -15,7 +15,7 @@ all: ci
 cases:
 	python3 tests/cases/generate.py
 
-# A listed miss, outside the bench of record: it fails until review row S2 is settled.
+# The directed case of review row S2 alone; it is also a run of record.
 guard-cross:
 	python3 tests/cases/generate.py guard_cross
 	sh tb/run_bench.sh guard_cross

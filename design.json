@@ -84,7 +84,8 @@
       "+test=workload",
       "+test=boundary",
       "+test=backpressure",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=guard_cross"
     ]
   },
   "spec": "doc/specification.rst",

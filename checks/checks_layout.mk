@@ -17,6 +17,20 @@ CW_LAYOUT_OPENROAD = openroad -no_init -exit -threads 1
         check-utilization-shank check-utilization-shank-bad
 
 # The bad-input targets pass when the check exits with 1 on their input
+# A miss that stands in signoff/pending under KEY is reported as listed and
+# lets the step pass; a listed key whose check passes is stale and fails, as
+# sign-off treats its own pending rows. Any other status stays a failure.
+define cw_listed
+	status=$$?; listed=$$(grep -c "^$(1) " $(CW_ROOT)/signoff/pending); \
+	if [ $$status -eq 1 ] && [ $$listed -gt 0 ]; then \
+	  echo "$@: LISTED MISS, signoff/pending row $(1)"; \
+	elif [ $$status -eq 0 ] && [ $$listed -gt 0 ]; then \
+	  echo "$@: FAIL, the check passes but signoff/pending still lists $(1)"; exit 1; \
+	else \
+	  exit $$status; \
+	fi
+endef
+
 define cw_layout_expect_failure
 	status=$$?; if [ $$status -eq 1 ]; then \
 	  echo "$@: PASS, the check failed on the bad input"; \
@@ -146,7 +160,8 @@ define cw_utilization
 endef
 
 check-utilization-shank:
-	$(call cw_utilization,$(UTILIZATION_START_DB),$(UTILIZATION_FINAL_DB),$(CW_CHECKS_BUILD)/utilization_shank)
+	$(call cw_utilization,$(UTILIZATION_START_DB),$(UTILIZATION_FINAL_DB),$(CW_CHECKS_BUILD)/utilization_shank); \
+	$(call cw_listed,utilization-shank)
 
 check-utilization-shank-bad:
 	mkdir -p $(CW_CHECKS_BUILD)/utilization_shank_bad

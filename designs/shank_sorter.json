@@ -74,7 +74,8 @@
       "+test=workload",
       "+test=boundary",
       "+test=backpressure",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=guard_cross"
     ],
     "instance": "dut.u_shank0"
   },

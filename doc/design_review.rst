@@ -3,7 +3,7 @@ Design review
 
 The plan was read against the requirements by readers who had no part in it, working concrete cases through it.
 Each row is a fault that they showed with numbers, the change that the specification now carries, and the test or run that covers it.
-Rows R1 to R14 come from the first reading of the plan and S1 to S3 from a second one.
+Rows R1 to R14 come from the first reading of the plan and S1 to S3 from a second one. S2a to S2g come from a reading of the boundary crossing rule that row S2 introduced, and the fix column of S2 gives the rule as it stands after them.
 The status column gives the state at the commit that carries this file. Cases not yet built are listed in signoff/pending.
 
 .. list-table::
@@ -53,8 +53,8 @@ The status column gives the state at the commit that carries this file. Cases no
    * - R8
      - With one block of queue in the partition and no stated queue at the top, an ``evt_ready`` stall of about 15,000 cycles stalls every scheduler and loses spikes.
      - serious
-     - Two blocks of queue in each partition and 16 entries per shank at the top. Queue waits are counted. The tolerated stall (62,000 cycles) is stated.
-     - bench runs ``boundary``, ``lanes`` and ``backpressure``: full blocks with ``evt_ready`` low for 15,000, 40,000 and 62,000 cycles lose nothing and keep the latency. In ``backpressure`` a stall of 5.7 periods keeps blocks 0 to 3, block 5 waits for a queue buffer past its deadline and is closed unscanned with ``QUEUE_WAITS`` and ``DEADLINE_EXITS`` counted, and block 6 is sorted in order again.
+     - Two blocks of queue in each partition and 16 entries per shank at the top. Queue waits are counted. The tolerated stall is stated: 62,000 cycles, and 58,000 for an early event, which starts a sixteenth of a period before its block.
+     - bench runs ``boundary``, ``lanes`` and ``backpressure``: full blocks with ``evt_ready`` low for 15,000, 40,000 and 62,000 cycles lose nothing and keep the latency. Bench run ``guard_cross``: a 58,000-cycle stall holds an early event behind a block that closes about 60,000 cycles into its scan, with the latency checked. In ``backpressure`` a stall of 5.7 periods keeps blocks 0 to 3, block 5 waits for a queue buffer past its deadline and is closed unscanned with ``QUEUE_WAITS`` and ``DEADLINE_EXITS`` counted, and block 6 is sorted in order again.
    * - R9
      - Across a reset of one domain, ``reg_ack`` can rise with data from logic in reset, or a window write runs twice and shifts the rest of a template by one word.
      - minor
@@ -93,8 +93,43 @@ The status column gives the state at the commit that carries this file. Cases no
    * - S2
      - Templates A and B share channels. A spike of A that starts at offset 16 of block n makes B win at offset 15, since B's own guard score is lower. B is reported and subtracted, and A's remainder is missed in block n+1. A model written from the same rule makes the same error.
      - serious
-     - A template whose guard amplitude exceeds its own offset 15 and scores above ``THRESHOLD`` sets a crossing flag, which holds back offset 15 of every template with a first channel at most 7 from its own. The next block scans offset -1 for exactly the templates that its predecessor's last map read held back, leaving weight column 0 out, so the scan and its subtract never touch the slot that the writer fills. A winner there is queued as an early entry (partition event bit 31), which the merge sends first in its block with timestamp 16 x block - 1. At 8 lanes the rule needs no lane and no residual read, 608 register bits and 16 cycles a scan run, and the tolerated ``evt_ready`` stall for an early event is 58,000 cycles.
-     - directed case ``guard_cross`` (``make guard-cross``): the model gives its expected event, A at the next block's offset 0 (timestamp 32). The RTL does not follow the rule yet and reports B at offset 15. Listed in signoff/pending.
+     - Each scan pass over offset 16 forms a crossing score for its template: the offset-16 score when the template's own guard holds it back and that score is above ``THRESHOLD``, else 0. A list of four entries keeps the largest in a 16-bit floating form. At the map read, a template whose best candidate is offset 15 holds it back while the largest listed crossing score of the templates that share its channels (itself included) is above its offset-15 score, and its own guard at offset 15 gives way to this test while any such score is listed. A map read holds at most four templates, the lowest numbers first, and leaves a fifth to its own guard. The next block scans offset -1 for exactly the templates that the last map read held back, leaving weight column 0 out, so the scan and its subtract never touch the slot that the writer fills. A winner there is queued as an early entry (partition event bit 31), which the merge sends first in its block with timestamp 16 x block - 1. ``THRESHOLD`` is latched at each scan start. At 8 lanes the rule adds no lane, residual read or map-read cycle. It needs 276 flip-flops, a second pair of score products in the map read and 17 cycles a scan run. A register for every template would take 1,824 flip-flops and raise the partition's starting utilization to about 55%. With 32 spike-shaped templates on random channels and three spikes a block, the lists left 187 and 241 of 600 spikes missed or extra, against 181 and 222 with a register for every template and 210 and 245 under the guard alone (reference model, two sets of 40 draws of six blocks). With texture templates, in the workload and in 20 such draws with five spikes a block, the lists change no event.
+     - bench run ``guard_cross`` (shank 1): a lone spike of A at offset 16 of block 1 gives one event of A at timestamp 32, the model's expected event, with B held back in block 1. On shank 1 a fifth crossing replaces the weakest entry, and on shank 2 a map read that would hold seven templates holds four and leaves the rest to their own guard. Until the RTL follows the rule the run fails (signoff/pending).
+   * - S2a
+     - The crossing score looks one sample back. Two spike-shaped templates on shared channels, B matching a spike of A best three samples early: a lone A spike at offset 16 lets B win at offset 13 of block n, where no crossing score reaches. B is reported and A missed. Of 180 such pairs with a lone spike at offset 0, 1 or 2 of block n+1, 123, 148 and 167 sorted correctly under the first form of the rule (a crossing flag), and 123, 148 and 164 under the rule as it stands, with its lists as with a register for every template (reference model on the same pairs), against 180 each in mid-block.
+     - serious
+     - None. A reach of four samples needs three more lanes and about 2,048 flip-flops at 8 lanes. The limit is stated in the specification (Selection, Boundary crossing). Texture templates, the workload's kind, sort every such layout correctly.
+     - open; no case
+   * - S2b
+     - A crossing flag held back every offset 15 on shared channels, also a spike that outscored the crossing template. The held spike stayed in the residual for the rest of block n, and its side lobe won as a phantom. Texture templates 12 and 13 on first channels 24 and 25, 12 at offset 15 with gain 1.47 and 13 at offset 16 with gain 1.06: a phantom of 12 at timestamp 28. In spike-shaped layouts of three templates, 6 of 106 that the earlier guard sorted right went wrong.
+     - serious for spike-shaped templates in dense layouts, minor for texture templates
+     - The hold compares scores: offset 15 is held back only while a crossing score on shared channels is above its own score. The reference model then gives the two true events of the case.
+     - bench run ``guard_cross`` (shank 1): template 21 at offset 15 of block 1 outscores the crossing score of template 20 at offset 16 and is reported in block 1. A flag would hold it back.
+   * - S2c
+     - Offset -1 leaves weight column 0 out, so its amplitude is low by the share of the energy in that column. With 12% to 35% there, a lone held spike lost at offset -1 to the crossing template at offset 0, which was reported in its place (33 of 40 such pairs). With a less similar crossing template, 12 of 18 strong held spikes were reported twice, the second time for the remainder that the low amplitude left.
+     - serious for templates with more than about 10% of their energy in column 0
+     - The score comparison holds no clean lone spike, and the same families then sort 40 of 40 with no double report. The interface asks the host to keep column 0 at or below 10% of a template's energy, and the specification states that a held spike above about 120 times ``THRESHOLD`` can still be reported twice at that bound. Zeroing column 0 in the stored template is no fix, because the data keep their column-0 energy.
+     - no case; the workload's templates hold about 3% of their energy in column 0
+   * - S2d
+     - A real spike at offset 15, with a stronger spike of a channel-sharing template one or two samples later, scores higher at its own offset 16 than at 15. Its own guard drops it, no hold applies, and it is found one sample late in block n+1 with a low amplitude. Template 13 at offset 15 with gain 0.89 and template 12 at offset 1 of block 2 with gain 1.50 gave 13 at timestamp 32 with amplitude field 40 (31 and 46 in mid-block). 12 of 600 directed spike-shaped cases.
+     - minor
+     - While any crossing score on shared channels is set, offset 15 drops its own guard and the hold test decides. The reference model then gives 13 as an early event at timestamp 31 with field 46.
+     - bench run ``backpressure``: a tap template's spike at offset 15 of block 2, just below its own spike at offset 16, is held back by its own crossing score and found at offset -1 of block 3 on every shank; bench run ``guard_cross``, shanks 0 and 2.
+   * - S2e
+     - A held spike that is found at offset -1 takes one of the next block's rounds. Two blocks of five spikes (the allowance at 8 lanes) with a spike at offset 15 of the first held back end the second on the round limit, and one spike is lost. In 30 draws of such block pairs with texture templates, 30 lost a spike under the crossing flag and 14 under the rule as it stands, with its lists as with a register for every template (reference model on the same draws).
+     - minor, counted in ``LIMIT_EXITS``, but short of the five spikes a block that requirement 3 allows at 8 lanes
+     - None. No sixth round fits at 8 lanes. The specification states the loss as a known limit of the rule (Budgets, Cycle budget).
+     - bench run ``backpressure``: block 2's held spike takes a round of block 3, which ends on the round limit with one spike lost and ``LIMIT_EXITS`` at 3 on every shank. A workload-style case of two full blocks is not built.
+   * - S2f
+     - The crossing result was formed with ``THRESHOLD`` as it stood when a template's pass ended, and the map read used the value of its own time. A write during block 1's scan of ``guard_cross``, from the reset value to the case's, after template 12's pass, let B win at timestamp 31 and A was missed. The model, with one value a block, cannot predict such an outcome.
+     - minor
+     - ``THRESHOLD`` is latched at each block's scan start and used for the crossing scores and every map read of the block. The interface states that a write takes effect at the next scan start.
+     - bench run ``guard_cross`` (shank 3): ``THRESHOLD`` raised to all ones during block 2's scan; block 2 must still give its five events. Bench run ``backpressure`` writes its threshold for block 2 after block 1 closes and before block 2's scan.
+   * - S2g
+     - No case reached the early-event path. Partition bit 31, the early entry's block tag and offset, the timestamp 16 x block - 1, the merge's order around an early event and the 58,000-cycle stall were unchecked, and the case generator grouped an early event with the block before.
+     - serious
+     - ``guard_cross`` carries early events and joins the runs of record. The generator groups an early event with the block that found it.
+     - bench run ``guard_cross``: timestamp 31 from block 1 on shanks 0 to 2, then the early events of shanks 0 and 2, then timestamp 32, and a 58,000-cycle stall before the second early event. Bench run ``backpressure``: an early event on every shank in block 3.
    * - S3
      - A core reset after the core has executed a template-window write, but before its acknowledge has crossed, makes the core execute the write again after the reset, at the reset template address.
      - serious

@@ -466,7 +466,7 @@ Offsets are within the shank's region (``cfg_addr``).
      - ``THRESHOLD``
      - RW
      - 0xFFFFFFFF
-     - a candidate wins only with a score above this value
+     - a candidate wins only with a score above this value. Each block's scan start latches the value for the whole block, so a write takes effect at the next scan start. A write executed in the cycle of a scan start reaches that block or the next, in no fixed order.
    * - 0x02
      - ``TMPL_ADDR``
      - RW
@@ -550,6 +550,8 @@ Template t has 8 channels (first channel to first channel + 7) by 32 samples of 
 ``TMPL_ADDR`` holds {t[4:0], channel slot[2:0], quarter[1:0], half}.
 The 32-bit unit at that address holds the weights of samples 8 x quarter + 4 x half to 8 x quarter + 4 x half + 3, the earliest in bits 7:0.
 The store is shared with the scheduler. A window access waits for a free store cycle, and a scheduler that reads a template while it is written sees the old or the new weights, in no fixed order. Templates should be changed while ``CTRL`` bit 0 is clear or between blocks whose results are not needed.
+
+The weights of sample 0 (the first column of every channel slot) should carry at most 10% of the template's energy E. Offset -1 leaves that column out, so an early event's amplitude is low by that share of E, and a larger share can report a strong held spike twice (specification, Offset -1 and the ring).
 
 Resets
 ------

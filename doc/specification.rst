@@ -72,48 +72,121 @@ Offset -1 is computed by the same lane in the first of the two passes at 8 lanes
 Selection
 ---------
 
-A map read takes the winner of the round from the score map, the guard amplitudes and the offset -1 amplitudes:
+Every comparison with ``THRESHOLD`` in block n uses the value that ``THRESHOLD`` held at the start of block n's scan, which is latched then (interface, Shank registers).
+A write during a scan therefore reaches the next block only.
 
-- Offset o of template t, from 0 to 15, is a candidate if a[t][o] > 0, a[t][o] >= \|a[t][o+1]\| (with a[t][16] = g[t]) and, where offset o-1 is taken, a[t][o] >= \|a[t][o-1]\|.
-  Offset -1 is taken only for the templates in the held set of block n-1, so offset 0 of any other template has no left neighbour.
-  A spike that starts just after the block boundary scores higher at offset 16, so it is left to the next block.
-- Offset 15 of template t is held back, and is no candidate, if it meets these conditions and the crossing flag of a template whose first channel is at most 7 from t's (t included) is set.
-- Offset -1 of a template in the held set of block n-1 is a candidate if a[t][-1] > 0 and a[t][-1] >= \|a[t][0]\|.
+When the pass of template u over offset 16 ends, in the full scan and in every rescan of u, u's crossing score is formed:
+
+- X[u] = floor(g[u] x g[u] x E_u / 65536), 38 bits unsigned, if g[u] > \|a[u][15]\| and that score is above ``THRESHOLD``;
+- X[u] = 0 otherwise.
+
+X[u] is not zero only when u's own guard holds u back at offset 15 and u's offset 16 would win.
+It goes into the crossing list in the floating form X'[u] (Crossing and held lists).
+For template t, M[t] is the largest X' in the list among the entries whose template has its first channel at most 7 from t's, t included, and 0 if there is none. This is the same comparison that forms the rescan set.
+
+A map read takes the winner of the round from the score map, the guard amplitudes, the offset -1 amplitudes and the crossing list:
+
+- Offset o of template t, from 0 to 14, is a candidate if a[t][o] > 0, a[t][o] >= \|a[t][o+1]\| and, where offset o-1 is taken, a[t][o] >= \|a[t][o-1]\|.
+- Offset 15 is a candidate under the same conditions with a[t][16] = g[t], except that the condition a[t][15] >= \|g[t]\| is dropped when M[t] > 0.
+- Offset -1 is taken only for the templates in the held list of block n-1, so offset 0 of any other template has no left neighbour. Offset -1 is a candidate if a[t][-1] > 0 and a[t][-1] >= \|a[t][0]\|.
 - Each template's best candidate is the one with the largest a, the lowest offset on a tie (-1 before 0).
+- If t's best candidate is offset 15 and M[t] is above s'[t], the floating form of floor(a[t][15] x a[t][15] x E_t / 65536), the hold test applies. While the map read's held list has fewer than four templates, offset 15 is held back: t joins the list, and its best candidate becomes the best of its other candidates, by the same rule. With four in the list, t is not held, and its best candidate is the one it would have with M[t] = 0: offset 15 if a[t][15] >= \|g[t]\|, else the best of its other candidates.
+- The hold test is made only on the best candidate, and a held template joins the list whether or not its offset-15 score is above ``THRESHOLD``.
 - The winner is the template whose best candidate has the largest score above ``THRESHOLD``, the lowest template number on a tie.
   Within one template the score grows with a, so the best candidate is also the template's best score.
 
-The crossing flag of template u is set when g[u] > \|a[u][15]\| and floor(g[u] x g[u] x E_u / 65536) > ``THRESHOLD``, so when u's own guard holds u back and its offset 16 would pass the threshold.
-It is formed when u's pass over offset 16 ends, with ``THRESHOLD`` as it is then.
-A ``THRESHOLD`` write during a block's scan therefore reaches only the flags of the templates scanned after it, and the reference model takes one ``THRESHOLD`` for each block.
-
-The held set of block n holds the templates whose offset 15 was held back by the last map read that block n completed, the final map read included.
+The held list of block n is the one of the last map read that block n completed, the final map read included.
 Block n+1 takes offset -1 for exactly these templates.
-The set is empty after any reset, and a block that is not scanned (sorting off, or closed while it waits for a queue buffer) hands an empty set to the next.
+The list is empty after any reset, and a block that is not scanned (sorting off, or closed while it waits for a queue buffer) hands an empty list to the next.
 
-An inverted spike gives a < 0 and is never selected or subtracted. It sets no crossing flag, which needs g > 0.
-A template whose R_t is zero has a = 0 at every offset, so it is never a candidate and never sets its flag.
+An inverted spike gives a < 0 and is never selected or subtracted. Its template's crossing score stays 0, because g < 0 fails g > \|a[15]\|.
+A template whose R_t is zero has a = 0 at every offset, so it is never a candidate and its crossing score is 0.
+
+Crossing and held lists
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Crossings and holds are rare, a few in a block at most, so the rule keeps two short lists rather than a register for every template.
+
+Scores go into the lists in a 16-bit floating form s' = m x 2^e, with a 5-bit exponent e and an 11-bit mantissa m that keeps its leading one.
+A score s below 2048 has e = 0 and m = s.
+A larger score has e = (bit length of s) - 11 and m = floor(s / 2^e), so it is truncated toward zero to its 11 leading bits and m lies between 1024 and 2047. A 38-bit score gives e = 27 at most.
+The form is stored as {e, m}, and two forms compare as these 16-bit unsigned numbers.
+Because s' is the largest value of the form at or below s, a value of the form is above s' exactly when it is above s. The hold test can therefore compare M[t] with the full offset-15 score.
+
+The crossing list has four entries, at positions 0 to 3. Each holds a template number, that template's first channel and an X'. An entry with X' = 0 is empty.
+The list is cleared at the start of each block's scan.
+When u's crossing score is formed, the list changes as follows:
+
+#. If u has an entry, the entry takes the new X'[u], and it is emptied if X[u] = 0.
+#. Otherwise, if X[u] > 0 and an entry is empty, u takes the empty entry at the lowest position.
+#. Otherwise, if X[u] > 0, u replaces the entry with the smallest X', the lowest position among equal ones, but only if X'[u] is larger. On a tie the older entry stays.
+
+The passes over offset 16 end in ascending template order within the full scan and within each rescan, and the list changes in that order.
+A crossing that finds no place is lost for the rest of the block, unless a later rescan of its template forms it again.
+
+Each map read builds its own held list of at most four template numbers.
+It walks the templates in ascending order, so the list holds the four lowest templates that the map read holds back, in ascending order.
+A template that finds the list full, the fifth or a later one, is left to its own guard as stated above.
+Neither a crossing without a place nor such a template is counted, because every counter register of the interface already holds a count of its own. Such a template is sorted as under its own guard alone, and the fault of row S2 can come back for it (Boundary crossing).
+When the scheduler acts on the map read, its list becomes the held list of the block. A map read abandoned at the deadline leaves the list that was there.
+Block n+1 keeps a[t][-1] beside each entry of the held list of block n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - flip-flops
+   * - crossing list, 4 entries of template (5 bits), first channel (6) and X' (16)
+     - 108
+   * - held list of the map read in progress, 4 entries of template (5) and valid bit
+     - 24
+   * - held list of block n, from its last completed map read, 4 entries of template and valid bit
+     - 24
+   * - held list of block n-1, 4 entries of template, valid bit and a[t][-1] (16)
+     - 88
+   * - ``THRESHOLD`` latched at the scan start
+     - 32
+   * - total
+     - 276
+
+The entry keeps its template's first channel, so the map read compares four registers with t's first channel and does not look the four templates up.
 
 Boundary crossing
 ~~~~~~~~~~~~~~~~~
 
 The guard alone compares a template only with itself.
-A spike of template A that starts at offset 16 then lets a template B on shared channels, which matches A one sample early, win at offset 15. B is subtracted and A's remainder is missed in block n+1 (design review, S2).
-In the directed case ``guard_cross`` A scores 100 at offset 16, B scores 80 at offset 15 and 64 at offset 16, and ``THRESHOLD`` is 30.
-B passes its own guard, but A's crossing flag holds it back, so block 1 sends nothing.
-In block 2, A at offset 0 (100) beats B at offset -1 (80). After A's subtract B's offset -1 scores 0.002 on the same scale, and one event of A leaves at timestamp 32.
+A spike of template A that starts at offset 16 then lets a template B on shared channels, which matches A one sample early, win at offset 15. B is subtracted, and A's remainder is missed in block n+1 (design review, S2).
+The crossing score closes this. In the directed case ``guard_cross`` (shank 1) A scores 100 at offset 16 and 77.6 at offset 15, B scores 81.4 at offset 15 and 63.3 at offset 16, and ``THRESHOLD`` is 30.
+B passes its own guard, but M[B] = X'[A], 100 on this scale, is above B's 81.4, so B is held back. A's own offset 15 is held back as well, because M[A] = 100 is above 77.6.
+In block 2 A at offset 0 (100) beats both offsets -1, A is subtracted, and B's offset -1 falls to 0.0002 on the same scale. One event of A leaves at timestamp 32, as if block 1 had not been sorted.
 
-We hold back on a flag rather than on a comparison of scores (B held while a channel-sharing template scores higher at offset 16).
-In both, a template counts only when its own guard holds it back, because one that peaks at offset 15 competes with B in block n itself.
-The comparison needs every template's offset-16 score at each map read, 32 scores of 38 bits beside the map, and each template's offset-15 score besides the score of its best candidate, two more serial products within the eight cycles that the map read spends on a template.
-The flag is one bit for each template, formed in the scan from values that the lanes have just produced.
-Of the offsets 15 that score above ``THRESHOLD`` it holds back every one that the comparison would, because an offset-16 score above B's is above ``THRESHOLD`` too.
-In addition it holds back offset-15 spikes that outscore the crossing template, such as a spike beside a weaker one at offset 16 on shared channels, or a lone spike whose shape makes a channel-sharing template cross.
-These are sorted in block n+1 against offset 0 in order of score, and an offset-15 spike keeps its timestamp as an early event (Events).
-The price is latency and a round of block n+1, covered under Budgets.
+The hold compares scores, because a held spike stays in the residual for the rest of block n.
+Holding every offset 15 beside a crossing above ``THRESHOLD`` also held spikes that outscore the crossing template. Their side lobes could then win as phantom events in block n (design review, S2b), and lone spikes were sent through offset -1, whose amplitude is low by the energy of weight column 0 (S2c).
+With the comparison, a clean lone spike at offset 15 is never held, apart from noise, because no template's score on it exceeds the score of its own template at the aligned offset.
+
+The own guard of offset 15 is dropped when M[t] > 0, because a real spike at offset 15 beside a stronger spike on shared channels at offset 16 can score higher at offset 16 of its own template than at 15.
+The guard would drop it, and it would be found one sample late in block n+1 with a low amplitude (S2d). With the guard dropped, the hold test decides whether it is taken in block n or at offset -1 of block n+1, where it keeps its timestamp as an early event (Events).
+In the second part of ``guard_cross`` (shanks 0 and 2) template 21 starts at offset 15 of block 1 and template 20, on shared channels, at offset 16 with a score 2.5 times higher. Template 21 is held back, and block 2 takes template 20 at offset 0 in its first round and template 21 at offset -1 in its second.
+
+The lists fill up only in crowded blocks.
+In the workload no block forms more than one crossing and no map read holds more than one template, and the boundary run reaches four holds in one map read.
+A template that finds a list full is sorted as under its own guard alone, so the fault of row S2 can come back for it, as two more parts of ``guard_cross`` show:
+
+- On shank 1 five templates cross in block 1. Template 16, which forms a pair with 17 like A and B, has the weakest crossing, and the fifth crossing (template 25) replaces it. Template 17 is then taken at offset 15 with timestamp 31, and the spike of 16 is missed.
+- On shank 2 three more such pairs bring the templates that a map read would hold to seven. The held list takes 21, 22, 23 and 26. Template 27, the fifth, is the A of its pair and loses offset 15 to its own guard, and 29, the seventh, is a B and is taken at offset 15.
+
+The earlier rules still hold:
+
+- A lone spike that starts one to four samples after the boundary scores higher at offset 16 than at 15. Its template's offset 15 is no candidate, or is held back by the template's own crossing score, and in block n+1 its offset -1 lies below its offset 0. It is taken at its own offset.
+- Lone spikes at offsets 12 to 15 are taken in their own block.
+- A spike at offset 15 that a map read holds back stays in the residual. A later map read of block n can take it once the crossing template has been subtracted. Otherwise block n+1 decides it at offset -1, if the last map read of block n held it back.
+- A spike that block n subtracts at offset 15 leaves a remainder far below ``THRESHOLD``, so it is not taken again at offset -1 even if the last map read of block n holds its template back.
 
 The reach is one sample.
-A template whose best match to a spike at offset 16 lies two or more samples early peaks at offset 14 or below, where no guard looks, and this rule does not cover it.
+A template whose best match to a spike at offset 16 lies two or more samples early peaks at offset 14 or below, where no crossing score reaches, so the fault of row S2 stays open for such pairs.
+With spike-shaped templates this leaves about a third of the lone spikes that start at offset 16 sorted wrongly, as a phantom of the other template or with the spike missed (design review, S2a).
+A reach of four samples would need three more lanes and about 2,048 more flip-flops at 8 lanes, and is not built.
+The workload's texture templates are not affected.
 
 Offset -1 and the ring
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -124,15 +197,10 @@ The workload's worst block runs for 60,248 cycles (runs/), so its last rescans c
 Offset -1 therefore leaves weight column 0 out (Arithmetic) and reads samples 0 to 30 of block n only.
 A subtract at offset -1 writes samples 0 to 30 with template columns 1 to 31, which are words 0 to 7 of each channel (64 words). The word of positions s_n - 4 to s_n - 1 is never written, and block n-1 is closed by then and never read again.
 
-Leaving column 0 out scales a clean spike's a[t][-1] by 1 - E0_t / E_t, where E0_t is the energy of column 0.
-A template that starts on the baseline, as recorded spikes do, has E0_t close to 0. The workload's templates, whose weights are spread evenly, lose about 3%.
-After a subtract at offset -1 about E0_t / E_t of the spike is left, which scores about (E0_t / E_t)^2 of it, far below ``THRESHOLD``.
-
-The earlier rules still hold:
-
-- A lone spike that starts one to four samples after the boundary scores higher at offset 16 than at 15, so its own guard leaves it to the next block. There offset -1 is not taken for its template, or lies below offset 0. Its crossing flag can also hold back a channel-sharing template at offset 15, which then meets it in the next block.
-- Lone spikes at offsets 12 to 15 are taken in their own block, unless a crossing flag on shared channels holds back the one at offset 15.
-- A spike is never reported twice. An offset-15 spike is either subtracted in block n or left untouched and held back. One that block n subtracts leaves a remainder far below ``THRESHOLD``, so it is not taken again at offset -1 even if the last map read of block n held its template back.
+Leaving column 0 out scales a clean spike's a[t][-1] by 1 - e_t, where e_t = E0_t / E_t and E0_t is the energy of column 0.
+The host keeps e_t at or below 10% (interface, Template store). Templates that start on the baseline have e_t close to 0, and the workload's templates, whose weights are spread evenly, about 3%.
+The subtract at offset -1 uses that low amplitude, so e_t (1 - e_t) of the spike stays along columns 1 to 31 and scores e_t^2 (1 - e_t)^2 of it at offset -1, 0.8% at e_t = 10%.
+A held spike of a template at the 10% bound that scores more than about 120 times ``THRESHOLD`` can therefore be reported twice at offset -1, in two rounds of block n+1 (design review, S2c).
 
 Lanes and map
 ~~~~~~~~~~~~~
@@ -143,19 +211,24 @@ The second pass is unchanged (offsets 8 to 15 and the guard), the window still h
 At 16 lanes offset -1 needs a lane of its own (``LANES`` + 2 lanes) with the same delayed tap.
 
 The amplitude unit converts nine results in each pass, one more in the first.
-The crossing flag needs two serial products (E_u x g[u], then times g[u]) and a comparison with ``THRESHOLD``, 16 cycles, which fit in the second pass beside the nine conversions (72 of its 256 cycles).
-After the last template of a scan run they delay the map read by 16 cycles.
+The crossing score needs two serial products (E_u x g[u], then times g[u]) and its comparisons with \|a[u][15]\| and the latched ``THRESHOLD``, 16 cycles, and the crossing list changes in the cycle after. This fits in the second pass beside the nine conversions (72 of its 256 cycles).
+After the last template of a scan run it delays the map read by 17 cycles.
 
-``u_score`` holds a[t][0] to a[t][15] of every template and has no free word.
-Beside it the map read keeps a[t][-1] of the 32 templates (16 bits each), the 32 crossing flags, and the held sets of the block in progress and of the block before, 608 flip-flops in all.
-The hold test of template t is the OR of the crossing flags of the templates whose first channels are at most 7 from t's, the same comparison that forms the rescan set.
+The map read still spends eight cycles on each template, 256 in all.
+While it reads a template's words it forms M[t] from the four entries of the crossing list, and it keeps two candidates: the best one, and the best among offsets -1 to 14, with a flag for whether offset 15 meets its own guard.
+The existing pair of serial products forms the score of the first, and a second pair of the same widths forms the score of the second in the same eight cycles.
+The hold test then passes one of the two on to the winner comparison, whether t is held or finds the held list full, so no template is read twice.
+The map read is therefore not longer than before, and the round guard of the Deadline section is unchanged.
+A map read that read such templates a second time would need eight more cycles for each. The templates left to their own guard are not limited to four, so the round guard would not cover it.
+
+``u_score`` holds a[t][0] to a[t][15] of every template and has no free word. The lists and the latched ``THRESHOLD`` are registers beside it (Crossing and held lists).
 
 Scheduler
 ---------
 
 For block n the scheduler runs:
 
-#. A full scan of templates 0 to 31, every offset and the guard, and offset -1 of the templates in the held set of block n-1.
+#. A full scan of templates 0 to 31, every offset and the guard, and offset -1 of the templates in the held list of block n-1.
 #. Up to ``ROUNDS`` rounds, where ``ROUNDS`` = 10 / ceil(16 / ``LANES``) (10 at 16 lanes, 5 at 8). A round is a map read; if there is a winner, the subtract of the winner at its offset and amplitude, the event, and the rescan of every template whose eight channels share one with the winner's (first channels at most 7 apart, the winner included), in ascending template order, every offset and the guard, and offset -1 where it is taken.
 #. After the last allowed round, one more map read. A winner found there is not subtracted; the block counts one ``LIMIT_EXITS``.
 #. The done marker.
@@ -171,7 +244,7 @@ A round starts only while at least 12 slots of block n+3 are still to be stored,
 A subtract is never cut.
 At the deadline a map read or rescan in progress is abandoned, the done marker is queued with bit 1 set, and ``DEADLINE_EXITS`` counts one.
 No core write ever reaches block n+4's slot while the writer fills it, and no read or write of block n's scan touches block n-1's slot, which the writer fills then (Selection, Offset -1 and the ring).
-At a deadline exit the held set is the one of the last map read that the block completed.
+At a deadline exit the held list is the one of the last map read that the block completed.
 
 Events
 ~~~~~~
@@ -219,7 +292,7 @@ Memories
      - a[t][o], two offsets a word, even offset in bits 15:0
      - {t[4:0], o[3:1]}
 
-The offset -1 amplitudes, crossing flags and held sets are registers beside ``u_score`` (Selection, Lanes and map).
+The crossing list, the held lists with their offset -1 amplitudes and the latched ``THRESHOLD`` are registers beside ``u_score`` (Selection, Crossing and held lists).
 
 Each macro sits behind a wrapper that ties the BIST port off and A_DLY to 1.
 Its read data go straight into a register at the macro, because A_CLK to A_DOUT takes 6.42 to 6.56 ns at the slow corner and about 7.4 ns of the 8.47 ns period with the aging derate.
@@ -298,12 +371,20 @@ At 16 lanes the partition mapped to about 40,600 logic cells in this kit, at 8 l
 The workload's worst block then takes 60,248 cycles, 96% of the period (runs/).
 The subtractor takes whole template words and writes four samples a residual word, which keeps a subtract near 170 cycles. A byte-wide subtract would need 256 cycles and break the 8-lane budget.
 
-The boundary crossing rule (Selection) adds no lane and no residual read at 8 lanes.
-It adds 16 cycles at the end of each scan run, at most six a block (the full scan and five rescans), 96 cycles.
-The map read stays at 256 cycles, and a subtract at offset -1 touches 64 residual words against up to 72, so the 737-cycle round guard of the Deadline section still holds.
+The boundary crossing rule (Selection) adds no lane, no residual read and no map-read cycle at 8 lanes.
+It adds 17 cycles at the end of each scan run, at most six a block (the full scan and five rescans), 102 cycles.
+A subtract at offset -1 touches 64 residual words against up to 72, so the 737-cycle round guard of the Deadline section still holds.
 We estimate the workload's worst block at about 60,350 cycles (95.9%), pending the bench on a design that follows the rule.
-A held spike takes a round of the next block. With ``ROUNDS`` spikes in every block, each hold therefore leaves one spike at the round limit of the next block, counted in ``LIMIT_EXITS``.
-The 608 flip-flops of the rule come to about 26,000 um2 at the 42.6 um2 per flip-flop of the sizing run (runs/), about 1% of the partition's core.
+
+A spike that is held back and found at offset -1 takes a round of block n+1.
+If block n+1 carries ``ROUNDS`` spikes of its own, the round limit then leaves one spike, counted in ``LIMIT_EXITS``.
+At 8 lanes, two blocks in a row with five spikes each can therefore lose one when a spike at offset 15 of the first is held back. This falls short of the five spikes a block that the lane count is to allow, and is a known limit of the rule (design review, S2e).
+No sixth round fits at 8 lanes, since a round with a rescan of 16 templates takes about 8,600 cycles.
+The workload finds no spike at offset -1, and the backpressure run loses one spike this way in its block 3 on every shank (Verification).
+
+The 276 flip-flops of the rule (Selection, Crossing and held lists) come to about 11,800 um2 at the 42.6 um2 per flip-flop of the sizing run (runs/), 0.5% of the partition's core.
+With them the partition's starting utilization rises from 52.1% to about 52.6%, before the second pair of score products and the comparisons of the lists, which the first synthesis that follows the rule will show.
+A register for every template's crossing score and offset -1 amplitude would take 1,824 flip-flops and about 55%.
 
 Event latency
 ~~~~~~~~~~~~~
@@ -430,7 +511,8 @@ Clock routing
 ~~~~~~~~~~~~~
 
 Every non-leaf clock net must run on Metal4 and Metal5 at double width and spacing, with lower layers only at pin access.
-Pin access is the part of a net below Metal4 that lies within 1.5 um of the bounding box of one of its own pins.
+Pin access is the part of a net below Metal4 of which every point lies within 1.5 um of the bounding box of one of the net's own pins.
+Two pins of one net less than 3 um apart therefore share their access, and a jog between them on Metal2 or Metal3 is pin access of both.
 The figure comes from the cells and the tracks:
 
 - The tree's pins are on Metal1, and the smallest of them (the clock gate's ``CLK``, 0.30 x 0.44 um) takes a single Via1. The via stack to Metal4 stands over the pin or at its edge.
@@ -443,8 +525,11 @@ The flow therefore routes the non-leaf clock nets before any other net, in the f
 
 #. Every other signal net is taken off its pins, with its guides, and Metal1 to Metal3 are blocked over the whole block except a window of 1.5 um around each pin of the non-leaf clock nets.
 #. The router connects the clock nets, which can only use Metal4 and Metal5 between the windows.
-#. A net that still runs below Metal4 outside its own windows, through a neighbour's, loses its wires and is routed again in a pass where only its own windows are open, beside the lower shapes that the other clock nets already have. Nets whose windows do not meet share a pass.
-#. The blockages are removed, the other nets are put back on their pins, and the router connects them around the finished clock wires.
+#. The finished clock wires are marked fixed and lose their guides, since the router routes again every net that has guides and keeps fixed wires as they are.
+#. The blockages are removed, the other nets are put back on their pins, and the router connects them around the finished clock wires. The clock nets become ordinary routed nets again when the stage ends.
+
+The windows are 1.2 um, less than the 1.5 um of the rule, because the router lets a segment's end reach up to 0.16 um into a blockage.
+Where no free Metal4 track for a double-width wire lies within a window, the router still runs the stub out on Metal3 through the blockage. Routing such a net again alone, open only at its own pins, gave the same stub, so these remain as misses of the rule.
 
 
 Power

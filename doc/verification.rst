@@ -10,6 +10,7 @@ Reference model
 ``model/sorter_model.py`` follows the specification's Arithmetic, Selection and Scheduler sections bit for bit.
 It stores each slot as a residual, scans every template at the 16 offsets and the guard, and offset -1 for the templates that the block before held back, and runs ``ROUNDS`` rounds of map read, subtract and rescan, then the final map read that counts ``LIMIT_EXITS``.
 It counts ``WIDE_RESCANS``, missing samples and slips, packs event words and merges the shanks in the order of the merge (block, offset with early entries first, shank, template, detection), which is the interface's order.
+It changes the crossing list after every pass over offset 16 in template order, as the scan and rescans do, builds a held list in each map read, and takes one ``THRESHOLD`` for each block, the value latched at the block's scan start.
 
 The model has no clock.
 A deadline is modelled as a cap on the subtractions of one block, so the generator can list every outcome that a deadline can give.
@@ -36,13 +37,17 @@ Each expected event carries a mode:
 - prefix: the events of one shank and block must be the first rounds of the model's order (a block closed at its deadline);
 - any: it may come or not, in order (blocks cut by a reset, or scanned just before the run ends).
 
+Modes, the figure and the latency check are set for each shank and block, and an early event counts with the block that found it, whose release carries it.
+
 The event word carries only bits 14 to 6 of the amplitude, and with spike-shaped templates an error of a few thousand in the correlation does not reach those bits.
 The backpressure run therefore uses selection templates: one weight per channel, from a small set of magnitudes (1 to 7) that gives every template of a shank the same energy of 33 to 56.
 A spike then correlates only at its own offset, an error of 16 in the correlation moves the event amplitude, and scores are set to the unit by choosing the spike's gain and one of its samples.
 Each of its first three blocks ends on one decision: a fifth round between two candidates whose scores differ by at most 4096, a winner that scores one above ``THRESHOLD``, and a fifth round between two templates of equal score beside a spike that scores exactly ``THRESHOLD``.
 Templates 0 and 31, the ends of the map read's order, carry the strongest spikes, and the 14 events of each shank in blocks 0 to 2 cover every correlation lane.
 Each shank also loads one tap template with every weight negative, scaled for shift 0 (R = 256 / E rounded), so that a moves in steps of 16 R and bits 6 to 14 of the product c x R reach the event word.
-Its spike at offset 15 of block 2 lies one to three of those steps below its spike at offset 16 and must be held back by the guard, and its spike in block 3 has bit 7 of a clear.
+Its spike at offset 15 of block 2 lies one to three of those steps below its spike at offset 16, so the template's own crossing score holds it back, and block 3 finds it at offset -1 as an early event.
+That takes one of block 3's rounds, and block 3 ends on the round limit with one of its own spikes lost, the loss of review row S2e.
+Its third spike, in block 3, has bit 7 of a clear. Shanks 1 and 2 lose that spike at the round limit, and shanks 0 and 3 keep it.
 
 The model is run again from the next block boundary after a core reset, and from block 0 after a sample reset, as the specification's restart rule requires.
 The generator keeps its own schedule of the run and stops with an error when a timed step (a reset at a slot, the end of the configuration before the first scan) cannot be met. The testbench checks the same points and fails when the design is slower than the schedule.
@@ -85,13 +90,13 @@ Every sorting run needs three blocks of ring fill before its first scan, so we k
    * - ``boundary``
      - ``scan_mode`` during the resets, with the port answering while ``rst_core_n`` is low; lone spikes at offsets 0 to 3 and 12 to 15, two spikes with an inverted one, 11 and 12 spikes in a block (``LIMIT_EXITS``), a block closed at its deadline inside 32-template rescans, rescan sets over 16, slips and their clearing write, every valid clock and a doubled valid, ``rst_smp_n`` alone during the template load, a 62,000-cycle stall after the deadline-closed block with the latency checked, ``rst_reg_n`` in each step of a window write while events leave, ``rst_reg_n`` alone with an access in its first cycle, ``rst_core_n`` alone after the events with a request raised in it
      - R1, R2, R3, R6, R8, R9, R10
-     - 2.73 ms
+     - 4.40 ms
      - pass
    * - ``backpressure``
-     - every reset together during sample traffic, templates kept through it, an access in the first cycle after the release, reset values and read and write of every register, read-only and reserved addresses, the template window with its wrap; selection templates on every shank: a fifth-round near tie, an exact tie between templates, scores one above and equal to ``THRESHOLD`` (changed between blocks 1 and 2), templates 0 and 31, a shift-0 template held back at offset 15 by a slightly higher offset 16 and sorted with bit 7 of a clear; ``evt_ready`` low for 5.7 block periods once every shank has sent an event: blocks 0 to 3 kept, block 5 waits for a queue buffer past its deadline and is closed unscanned, with ``QUEUE_WAITS`` and ``DEADLINE_EXITS`` counted, and block 6 sorted again; ``MAX_BLOCK_CYCLES`` cleared during a scan, every counter at the end
-     - R1, R6, R8, R9
+     - every reset together during sample traffic, templates kept through it, an access in the first cycle after the release, reset values and read and write of every register, read-only and reserved addresses, the template window with its wrap; selection templates on every shank: a fifth-round near tie, an exact tie between templates, scores one above and equal to ``THRESHOLD`` (written after block 1 closes and latched at block 2's scan start), templates 0 and 31, a shift-0 template whose spike at offset 15 of block 2 lies just below its spike at offset 16, held back by its own crossing score and found at offset -1 of block 3 as an early event on every shank, block 3 then ending on the round limit with one spike lost, a spike with bit 7 of a clear; ``evt_ready`` low for 5.7 block periods once every shank has sent an event: blocks 0 to 3 kept, block 5 waits for a queue buffer past its deadline and is closed unscanned, with ``QUEUE_WAITS`` and ``DEADLINE_EXITS`` counted, and block 6 sorted again; ``MAX_BLOCK_CYCLES`` cleared during a scan, every counter at the end
+     - R1, R6, R8, R9, S2d, S2e, S2f, S2g
      - 5.38 ms
-     - pass
+     - passed with the expected events of the earlier guard. The present ones, with the early events and ``LIMIT_EXITS`` at 3, need a design that follows the boundary crossing rule
    * - ``lanes``
      - ``rst_core_n`` in each of 52 core cycles from ``reg_req`` rising to ``reg_ack`` falling of a window write and of a read, during sample traffic; ``rst_core_n`` alone with a request raised in it, templates kept and sorting restarted at the next block; shank 2 absent (sorting off), the merge timer, ``LANE_LOST`` and the latency of the other shanks; shank 2's lane stopped for three block periods and a whole-frame dropout on shank 0 with timestamps kept and ``MISSING`` set; sorting back on; ``SHANK_ENABLE`` cleared for shank 1 with its queue flushed and not counted; 40,000 and 15,000-cycle stalls; a 500-cycle ``TIMEOUT`` that skips shank 0 for block 2, whose late events are dropped and counted in ``DROPPED``\ 0 and cleared by a write; ``rst_smp_n`` alone while the merge has a block open
      - R6, R7, R8, R9, S1, S3
@@ -103,12 +108,13 @@ Every sorting run needs three blocks of ring fill before its first scan, so we k
      - 
      - own scripts, not the testbench
    * - ``guard_cross``
-     - a spike of template 12 at offset 16 of block 1, with template 13 on the same channels scoring 0.8 of it at offset 15 and 0.64 at offset 16, threshold 0.3; one event of template 12 at timestamp 32 expected. Written only when named, and not a run of record
-     - S2
-     - 3.20 ms
-     - fails: template 13 is reported at timestamp 31 and template 12 is missed, because the RTL does not follow the boundary crossing rule yet; the model gives the expected event
+     - the boundary crossing rule on three shanks, with template 2 at offset 15 of block 1 on each. Shank 1: a lone spike of template 12 at offset 16 of block 1, with template 13 on the same channels scoring 0.81 of it at offset 15 and 0.63 at offset 16 and ``THRESHOLD`` at 0.3, gives one event of template 12 at timestamp 32. Template 21 at offset 15 outscores the crossing of template 20 at offset 16 and is taken in block 1. Shanks 0 and 2: template 21 at offset 15 under a spike of template 20 at offset 16 that scores 2.5 times higher is held back and found at offset -1 of block 2 (early events with timestamp 31, after the timestamp-31 events of block 1 on all shanks and before timestamp 32). Shank 1 also has five crossings in block 1, so that the fifth replaces the weakest entry of the crossing list and template 17 is taken at offset 15 in place of the spike of template 16. Shank 2 has three more pairs like templates 12 and 13, so that a map read would hold seven templates: it holds four, template 27 is left to its own guard and template 29 is taken at offset 15. Shank 3: a full block 2 with rescans of 16 templates, and ``THRESHOLD`` raised to all ones during its scan, which must not change block 2. ``evt_ready`` low for 58,000 cycles after the first early event, with the latency of the second checked
+     - S2, R8, S2b, S2d, S2f, S2g
+     - 3.91 ms
+     - not run: the design does not follow the rule yet
 
-The four runs simulate about 13.8 ms together. In the sign-off build of the testbench that is about 26 s on an idle machine, at 0.5 to 0.6 ms of simulated time for each second, and we measured 36 s at a load of about 3.
+The five runs simulate about 19.4 ms together (the generator's schedule). When the four runs without ``guard_cross`` simulated 13.8 ms, the sign-off build of the testbench took about 26 s on an idle machine, at 0.5 to 0.6 ms of simulated time for each second, and we measured 36 s at a load of about 3.
+At that rate the five runs need about 32 to 39 s, close to the 40 s that the bench is given in design.json. This has not been measured.
 The simulation time goes into the design itself: Verilator evaluates about 380 triggers of the design's asynchronously reset and gated flip-flops at every time step, and the testbench's own processes (mostly the three clock generators) take about 5% of the profile.
 Cases that are not built, and why, are listed in signoff/pending.
 
@@ -117,7 +123,7 @@ Running
 
 ``tb/run_bench.sh`` builds the testbench with Verilator over the RTL and the kit's SRAM and standard-cell models, into ``build/bench``, with the options of the sign-off build (``--timing``, ``-DFUNCTIONAL``, ``--x-initial unique``, ``-O1``), and runs the named runs or all of them with their wall time.
 ``+trace`` prints every register access and event.
-``make guard-cross`` writes the directed case ``guard_cross`` and runs it with ``tb/run_bench.sh guard_cross``. It is a listed miss, so it fails until the RTL follows the boundary crossing rule of review row S2.
+``make guard-cross`` writes the case ``guard_cross`` alone and runs it with ``tb/run_bench.sh guard_cross``.
 
 Unit benches
 ------------

@@ -85,6 +85,13 @@ def score(amp, template):
     return (amp * amp * template.energy) >> 16
 
 
+def short_score(value):
+    """A score truncated toward zero to 11 leading bits, as (e, m) for m x 2^e; the pairs compare as {e, m}."""
+    value = int(value)
+    exponent = max(value.bit_length() - 11, 0)
+    return exponent, value >> exponent
+
+
 def subtracted(amp, weights):
     return (amp * np.asarray(weights, dtype=np.int64) + 128) >> 8
 
@@ -125,17 +132,34 @@ def ring_from_lane(sample, valid, frame_mark, start_frame=0):
 
 
 # SCHEDULER
+CROSSING_ENTRIES = 4
+HELD_ENTRIES = 4
+
+
+def largest(candidates):
+    """The candidate (offset, a) with the largest a, the lowest offset on a tie."""
+    best = None
+    for offset, value in sorted(candidates):
+        if best is None or value > best[1]:
+            best = (offset, value)
+    return best
+
+
 class BlockResult:
     def __init__(self, block):
         self.block = block
         self.events = []          # (offset, template, amplitude a, round) in round order, offset -1 early
         self.limit_exit = False
         self.wide_rescans = 0
-        self.held = set()         # offset 15 held back by the last map read, taken at offset -1 next block
+        self.held = []            # offset 15 held back by the last map read, taken at offset -1 next block
+        self.crossings = []       # crossing list after the last pass, [template, (e, m)] or None by position
 
 
 class Shank:
     """One partition: its templates, threshold and residual ring, from one start of the ring writer."""
+
+    crossing_entries = CROSSING_ENTRIES
+    held_entries = HELD_ENTRIES
 
     def __init__(self, templates, threshold, lanes=16):
         assert len(templates) == TEMPLATES
@@ -164,36 +188,62 @@ class Shank:
     def shares(self, t, u):
         return abs(self.templates[t].first - self.templates[u].first) <= 7
 
-    def crossing(self, amps):
-        """Templates whose guard amplitude exceeds |a[t][15]| and scores above THRESHOLD."""
-        return [int(amps[t][OFFSETS]) > abs(int(amps[t][OFFSETS - 1]))
-                and int(score(int(amps[t][OFFSETS]), self.templates[t])) > self.threshold
-                for t in range(TEMPLATES)]
+    def crossing(self, amps, t):
+        """X[t] in short form: t's guard score when its own guard holds it back and it is above THRESHOLD, else 0."""
+        guard = int(amps[t][OFFSETS])
+        guard_score = int(score(guard, self.templates[t]))
+        if guard > abs(int(amps[t][OFFSETS - 1])) and guard_score > self.threshold:
+            return short_score(guard_score)
+        return 0, 0
 
-    def map_read(self, amps, early=None):
-        """The round's winner (template, offset, a, score) or None, and the templates held back at offset 15."""
+    def enter_crossing(self, entries, t, form):
+        """Update the crossing list, [template, X'] or None by position, after t's pass over offset 16."""
+        for entry in entries:
+            if entry is not None and entry[0] == t:
+                entries[entries.index(entry)] = [t, form] if form[1] else None
+                return
+        if not form[1]:
+            return
+        if None in entries:
+            entries[entries.index(None)] = [t, form]
+            return
+        smallest = min(range(len(entries)), key=lambda i: (entries[i][1], i))
+        if form > entries[smallest][1]:
+            entries[smallest] = [t, form]
+
+    def map_read(self, amps, crossings, early=None):
+        """The round's winner (template, offset, a, score) or None, and the held list in template order."""
         early = early or {}
-        crossing = self.crossing(amps)
         best = None
-        held = set()
+        held = []
         for t in range(TEMPLATES):
             a = [int(value) for value in amps[t]]
-            candidate = None
+            near = [entry[1] for entry in crossings if entry is not None and self.shares(t, entry[0])]
+            crossing_max = max(near, default=(0, 0))
+            candidates = []
             if t in early and early[t] > 0 and early[t] >= abs(a[0]):
-                candidate = (-1, early[t])
+                candidates.append((-1, early[t]))
             for offset in range(OFFSETS):
                 value = a[offset]
-                if value <= 0 or value < abs(a[offset + 1]):
+                if value <= 0:
+                    continue
+                if offset < OFFSETS - 1 and value < abs(a[offset + 1]):
                     continue
                 if offset > 0 and value < abs(a[offset - 1]):
                     continue
                 if offset == 0 and t in early and value < abs(early[t]):
                     continue
-                if offset == OFFSETS - 1 and any(crossing[u] and self.shares(t, u) for u in range(TEMPLATES)):
-                    held.add(t)
-                    continue
-                if candidate is None or value > candidate[1]:
-                    candidate = (offset, value)
+                candidates.append((offset, value))
+            guarded = [c for c in candidates if c[0] != OFFSETS - 1 or c[1] >= abs(a[OFFSETS])]
+            others = [c for c in candidates if c[0] != OFFSETS - 1]
+            candidate = largest(candidates if crossing_max[1] else guarded)
+            if candidate is not None and candidate[0] == OFFSETS - 1 \
+                    and crossing_max > short_score(score(candidate[1], self.templates[t])):
+                if len(held) < self.held_entries:
+                    held.append(t)
+                    candidate = largest(others)
+                else:
+                    candidate = largest(guarded)
             if candidate is None:
                 continue
             value_score = int(score(candidate[1], self.templates[t]))
@@ -226,13 +276,17 @@ class Shank:
         result = BlockResult(block)
         previous = self.previous
         self.previous = result
-        taken = previous.held if previous is not None and previous.block == block - 1 else set()
+        taken = previous.held if previous is not None and previous.block == block - 1 else []
         amps = [self.correlate(residual, start, t) for t in range(TEMPLATES)]
         early = {t: self.correlate_early(residual, start, t) for t in taken}
+        crossings = [None] * self.crossing_entries
+        for t in range(TEMPLATES):
+            self.enter_crossing(crossings, t, self.crossing(amps, t))
+        result.crossings = crossings
         for round_index in range(self.rounds):
             if max_subtracts is not None and round_index >= max_subtracts:
                 return result
-            winner, result.held = self.map_read(amps, early)
+            winner, result.held = self.map_read(amps, crossings, early)
             if winner is None:
                 return result
             t, offset, amp, _ = winner
@@ -245,8 +299,9 @@ class Shank:
                 amps[u] = self.correlate(residual, start, u)
                 if u in early:
                     early[u] = self.correlate_early(residual, start, u)
+                self.enter_crossing(crossings, u, self.crossing(amps, u))
         if max_subtracts is None or max_subtracts > self.rounds:
-            winner, result.held = self.map_read(amps, early)
+            winner, result.held = self.map_read(amps, crossings, early)
             result.limit_exit = winner is not None
         return result
 
@@ -256,7 +311,8 @@ def merged_events(results_by_shank):
     """Merge order of all events: block, offset (-1 first), shank, then the partition's order (template, detection).
 
     results_by_shank maps a shank to its BlockResults. Returns tuples
-    (timestamp, shank, template, round, amplitude a, word).
+    (timestamp, shank, template, round, amplitude a, word, block), where block is the block that found
+    the event, one above the timestamp's for an early event.
     """
     events = []
     for shank, results in results_by_shank.items():
@@ -265,6 +321,6 @@ def merged_events(results_by_shank):
                 timestamp = (result.block * FRAMES_PER_BLOCK + offset) & 0xFFFF
                 word = event_word(timestamp, shank, t, event_amplitude(amp))
                 events.append(((result.block, offset, shank, t, round_index),
-                               (timestamp, shank, t, round_index, amp, word)))
+                               (timestamp, shank, t, round_index, amp, word, result.block)))
     events.sort(key=lambda e: e[0])
     return [event for _, event in events]

@@ -8,6 +8,7 @@ module shank_event_queue #(
   input  wire [11:0] open_block,
   input  wire        push,
   input  wire [3:0]  push_offset,
+  input  wire        push_early,
   input  wire [4:0]  push_template,
   input  wire [8:0]  push_amplitude,
   input  wire        close,
@@ -16,7 +17,7 @@ module shank_event_queue #(
   output wire        both_held,
   output reg         evt_valid,
   input  wire        evt_ready,
-  output reg  [30:0] evt_data
+  output reg  [31:0] evt_data
 );
 
   localparam [1:0] FREE = 2'd0;
@@ -29,8 +30,11 @@ module shank_event_queue #(
   reg [1:0]  collect_flags;
   reg [3:0]  collect_count;
 
-  wire [17:0]          push_entry = {push_offset, push_template, push_amplitude};
-  wire [ROUNDS*18-1:0] collect_entries;
+  // An entry is {early, offset, template, amplitude}. Early entries sort
+  // before offset 0, so the key inverts the early bit.
+  wire [18:0]          push_entry = {push_early, push_offset, push_template, push_amplitude};
+  wire [9:0]           push_key   = {!push_early, push_offset, push_template};
+  wire [ROUNDS*19-1:0] collect_entries;
   wire [ROUNDS:0]      later;         // entry holds a key above the new event
   wire                 transfer;
 
@@ -39,17 +43,18 @@ module shank_event_queue #(
   genvar i;
   generate
     for (i = 0; i < ROUNDS; i = i + 1) begin : collect
-      reg [17:0] entry;
+      reg [18:0] entry;
 
-      wire       shift_up = (i > 0) ? later[(i > 0) ? i - 1 : 0] : 1'b0;
-      wire [17:0] below   = (i > 0) ? collect_entries[18*((i > 0) ? i - 1 : 0) +: 18] : 18'd0;
+      wire        shift_up = (i > 0) ? later[(i > 0) ? i - 1 : 0] : 1'b0;
+      wire [18:0] below    = (i > 0) ? collect_entries[19*((i > 0) ? i - 1 : 0) +: 19] : 19'd0;
+      wire [9:0]  key      = {!entry[18], entry[17:9]};
 
       // events with an equal key keep their order of detection
-      assign later[i] = (i < collect_count) && (entry[17:9] > push_entry[17:9]);
+      assign later[i] = (i < collect_count) && (key > push_key);
 
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-          entry <= 18'd0;
+          entry <= 19'd0;
         else if (push && collect_state == OPEN) begin
           if (shift_up)
             entry <= below;
@@ -58,7 +63,7 @@ module shank_event_queue #(
         end
       end
 
-      assign collect_entries[18*i +: 18] = entry;
+      assign collect_entries[19*i +: 19] = entry;
     end
   endgenerate
 
@@ -90,13 +95,13 @@ module shank_event_queue #(
   reg [1:0]           release_flags;
   reg [3:0]           release_count;
   reg [3:0]           release_index;
-  reg [ROUNDS*18-1:0] release_entries;
+  reg [ROUNDS*19-1:0] release_entries;
 
   // a finished collect buffer that cannot move on while the release buffer drains
   assign both_held = collect_state != FREE && release_busy;
 
   wire        take_item = release_busy && (!evt_valid || evt_ready);
-  wire [17:0] item      = release_entries[18*release_index +: 18];
+  wire [18:0] item      = release_entries[19*release_index +: 19];
 
   assign transfer = collect_state == DONE && !release_busy;
 
@@ -107,9 +112,9 @@ module shank_event_queue #(
       release_flags   <= 2'd0;
       release_count   <= 4'd0;
       release_index   <= 4'd0;
-      release_entries <= {(ROUNDS*18){1'b0}};
+      release_entries <= {(ROUNDS*19){1'b0}};
       evt_valid       <= 1'b0;
-      evt_data        <= 31'd0;
+      evt_data        <= 32'd0;
     end else begin
       if (transfer) begin
         release_busy    <= 1'b1;
@@ -123,10 +128,10 @@ module shank_event_queue #(
       if (take_item) begin
         evt_valid <= 1'b1;
         if (release_index == release_count) begin
-          evt_data     <= {1'b1, release_block, 4'd0, 5'd0, 7'd0, release_flags};
+          evt_data     <= {2'b01, release_block, 4'd0, 5'd0, 7'd0, release_flags};
           release_busy <= 1'b0;
         end else begin
-          evt_data      <= {1'b0, release_block, item};
+          evt_data      <= {item[18], 1'b0, release_block, item[17:0]};
           release_index <= release_index + 4'd1;
         end
       end else if (evt_ready) begin

@@ -1,6 +1,7 @@
 // Weight broadcast, correlation lanes and the result bank of one template pass.
 module shank_mac_array #(
-  parameter LANES = 16
+  parameter LANES      = 16,
+  parameter LANE_COUNT = (LANES < 16) ? LANES + 1 : LANES + 2
 ) (
   input  wire                    clk,
   input  wire                    lane_clk,        // gated while the array is idle
@@ -12,15 +13,14 @@ module shank_mac_array #(
   input  wire                    word_macro,
   input  wire                    byte_valid,
   input  wire [2:0]              byte_index,
-  input  wire [(LANES+1)*16-1:0] taps,
+  input  wire [LANE_COUNT*16-1:0] taps,
   input  wire                    product_first,   // token at the products starts a template pass
   input  wire                    result_load,     // registered, also the result clock enable
   input  wire [4:0]              result_index,
   output wire [31:0]             result_value
 );
 
-  localparam LANE_COUNT  = LANES + 1;
-  localparam GROUP_COUNT = LANES / 4 + 1;
+  localparam GROUP_COUNT = (LANE_COUNT + 3) / 4;
 
   // WEIGHT STREAM
   reg  [63:0] weight_word;

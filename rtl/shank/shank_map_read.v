@@ -12,16 +12,30 @@ module shank_map_read (
   output reg         energy_claim,
   output wire [4:0]  energy_index,
   input  wire [23:0] energy,
+  input  wire [5:0]  energy_channel,   // first channel, read with E
   output wire        multiply_load,    // first product E * a, on the shared multiplier
   output wire [31:0] multiply_operand,
   output wire [15:0] multiply_scale,
   input  wire        multiply_done,
   input  wire [47:0] product,
   input  wire [31:0] threshold,
+  input  wire        early_write,      // a[t][-1] of the scan
+  input  wire [4:0]  early_template,
+  input  wire [15:0] early_amplitude,
+  input  wire        cross_load,       // E * g of a crossing score is on the product
+  input  wire [4:0]  cross_template,
+  input  wire [5:0]  cross_channel,
+  input  wire [15:0] cross_value,
+  input  wire        cross_valid,
+  output reg         cross_done,
+  input  wire        block_start,      // a block is taken
+  input  wire        block_follows,    // and the block before it was scanned
+  input  wire        held_commit,      // the scheduler acts on the map read's outcome
   output reg         busy,
   output reg         winner_valid,
   output reg  [4:0]  winner_template,
   output reg  [3:0]  winner_offset,
+  output reg         winner_early,     // offset -1, given as offset 15 of the block before
   output reg  [15:0] winner_amplitude
 );
 
@@ -36,6 +50,41 @@ module shank_map_read (
       covers = other[15] ? total[16] : (value >= other);
     end
   endfunction
+
+  // first channels at most 7 apart
+  function near;
+    input [5:0] first;
+    input [5:0] other;
+    reg   [6:0] distance;
+    begin
+      distance = {1'b0, first} - {1'b0, other};
+      near     = distance[6:3] == 4'b0000 || (distance[6:3] == 4'b1111 && distance[2:0] != 3'd0);
+    end
+  endfunction
+
+  // {e, m}: the score truncated to its 11 leading bits, m x 2^e
+  function [15:0] short_form;
+    input [37:0] value;
+    integer i;
+    reg [5:0] exponent;
+    begin
+      exponent = 6'd0;
+      for (i = 11; i < 38; i = i + 1)
+        if (value[i])
+          exponent = i[5:0] - 6'd10;
+      short_form = {exponent[4:0], value[exponent +: 11]};
+    end
+  endfunction
+
+  // THRESHOLD OF THE BLOCK
+  reg [31:0] block_threshold;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      block_threshold <= 32'd0;
+    else if (block_start)
+      block_threshold <= threshold;
+  end
 
   // READ
   reg       reading;
@@ -90,6 +139,77 @@ module shank_map_read (
     end
   end
 
+  // HELD LISTS
+  // Each list holds up to four templates in the order they were held.
+  // The list of the block before also keeps each template's a[t][-1]
+  // from the scans of this block.
+  reg [19:0] building;            // map read in progress
+  reg [2:0]  building_count;
+  reg [19:0] completed;           // held list of this block
+  reg [2:0]  completed_count;
+  reg [19:0] taken;               // held list of the block before
+  reg [3:0]  taken_valid;
+  wire [63:0] taken_minus;        // a[t][-1] of each taken entry
+
+  genvar k;
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : taken_entry
+      reg [15:0] minus;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          minus <= 16'd0;
+        else if (early_write && taken_valid[k] && taken[5*k +: 5] == early_template)
+          minus <= early_amplitude;
+      end
+
+      assign taken_minus[16*k +: 16] = minus;
+    end
+  endgenerate
+
+  // The held list of a block is that of the last map read whose outcome the
+  // scheduler acted on, and it passes only to the block that follows.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      completed       <= 20'd0;
+      completed_count <= 3'd0;
+      taken           <= 20'd0;
+      taken_valid     <= 4'd0;
+    end else if (block_start) begin
+      completed_count <= 3'd0;
+      taken           <= completed;
+      taken_valid     <= block_follows ? ~(4'b1111 << completed_count) : 4'd0;
+    end else if (held_commit) begin
+      completed       <= building;
+      completed_count <= building_count;
+    end
+  end
+
+  // LOOKUPS
+  // Offset -1 of the template comes from the matching entry of the list
+  // of the block before.
+  reg  [15:0] minus_value;
+  reg         minus_taken;
+
+  wire [4:0] lookup_template = word1_addr[7:3];
+  wire [3:0] lookup_match    = {taken_valid[3] && taken[19:15] == lookup_template,
+                                taken_valid[2] && taken[14:10] == lookup_template,
+                                taken_valid[1] && taken[9:5] == lookup_template,
+                                taken_valid[0] && taken[4:0] == lookup_template};
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      minus_value <= 16'd0;
+      minus_taken <= 1'b0;
+    end else begin
+      minus_taken <= |lookup_match;
+      minus_value <= ({16{lookup_match[0]}} & taken_minus[15:0]) |
+                     ({16{lookup_match[1]}} & taken_minus[31:16]) |
+                     ({16{lookup_match[2]}} & taken_minus[47:32]) |
+                     ({16{lookup_match[3]}} & taken_minus[63:48]);
+    end
+  end
+
   // CANDIDATES
   // Each word brings a[2m] and a[2m+1]. Offset 2m-1 of the word before
   // is judged now that its right neighbour is known. Offset 15 waits for
@@ -113,9 +233,12 @@ module shank_map_read (
   wire        odd_local     = !previous_odd[15] && previous_odd != 16'd0 &&
                               covers(previous_odd, previous_even) &&
                               (boundary || covers(previous_odd, even_value));
+  wire        even_left     = (word_index == 3'd0) ? (!minus_taken || covers(even_value, minus_value)) :
+                                                     covers(even_value, previous_odd);
   wire        even_local    = !even_value[15] && even_value != 16'd0 &&
-                              covers(even_value, odd_value) &&
-                              (word_index == 3'd0 || covers(even_value, previous_odd));
+                              covers(even_value, odd_value) && even_left;
+  wire        minus_local   = minus_taken && !minus_value[15] && minus_value != 16'd0 &&
+                              covers(minus_value, even_value);
 
   assign guard_index  = word_template;
   assign energy_index = word_template;
@@ -130,40 +253,46 @@ module shank_map_read (
   reg         judge_odd;
   reg         judge_even;
   reg         judge_even_above;   // even value above the odd value of the word before
+  reg         judge_minus;
   reg  [15:0] judge_odd_value;
   reg  [15:0] judge_even_value;
+  reg  [15:0] judge_minus_value;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      previous_even    <= 16'd0;
-      previous_odd     <= 16'd0;
-      guard_held       <= 1'b0;
-      energy_due       <= 1'b0;
-      energy_held      <= 24'd0;
-      judge_word       <= 1'b0;
-      judge_flush      <= 1'b0;
-      judge_closing    <= 1'b0;
-      judge_boundary   <= 1'b0;
-      judge_template   <= 5'd0;
-      judge_index      <= 3'd0;
-      judge_odd        <= 1'b0;
-      judge_even       <= 1'b0;
-      judge_even_above <= 1'b0;
-      judge_odd_value  <= 16'd0;
-      judge_even_value <= 16'd0;
+      previous_even     <= 16'd0;
+      previous_odd      <= 16'd0;
+      guard_held        <= 1'b0;
+      energy_due        <= 1'b0;
+      energy_held       <= 24'd0;
+      judge_word        <= 1'b0;
+      judge_flush       <= 1'b0;
+      judge_closing     <= 1'b0;
+      judge_boundary    <= 1'b0;
+      judge_template    <= 5'd0;
+      judge_index       <= 3'd0;
+      judge_odd         <= 1'b0;
+      judge_even        <= 1'b0;
+      judge_even_above  <= 1'b0;
+      judge_minus       <= 1'b0;
+      judge_odd_value   <= 16'd0;
+      judge_even_value  <= 16'd0;
+      judge_minus_value <= 16'd0;
     end else begin
-      judge_word       <= !abort && word_valid;
-      judge_flush      <= !abort && flush;
-      judge_closing    <= !abort && closing;
-      judge_boundary   <= boundary;
-      judge_template   <= word_template;
-      judge_index      <= word_index;
-      judge_odd        <= odd_local;
-      judge_even       <= even_local;
-      judge_even_above <= even_value > previous_odd;
-      judge_odd_value  <= previous_odd;
-      judge_even_value <= even_value;
-      energy_due       <= !abort && energy_claim;
+      judge_word        <= !abort && word_valid;
+      judge_flush       <= !abort && flush;
+      judge_closing     <= !abort && closing;
+      judge_boundary    <= boundary;
+      judge_template    <= word_template;
+      judge_index       <= word_index;
+      judge_odd         <= odd_local;
+      judge_even        <= even_local;
+      judge_even_above  <= even_value > previous_odd;
+      judge_minus       <= minus_local;
+      judge_odd_value   <= previous_odd;
+      judge_even_value  <= even_value;
+      judge_minus_value <= minus_value;
+      energy_due        <= !abort && energy_claim;
       if (energy_due)
         energy_held <= energy;
       if (!abort && word_valid) begin
@@ -175,130 +304,384 @@ module shank_map_read (
     end
   end
 
+  // CROSSING LIST
+  // Four entries of {template, first channel, X'}, X' being the crossing
+  // score in short form. An entry with X' = 0 is empty.
+  reg  [19:0] cross_templates;
+  reg  [23:0] cross_channels;
+  reg  [63:0] cross_forms;
+
+  wire [3:0]  cross_full = {|cross_forms[63:48], |cross_forms[47:32], |cross_forms[31:16], |cross_forms[15:0]};
+
+  // The template's first channel arrives with its E, in the cycle before
+  // the template closes. Which entries lie on shared channels is
+  // registered then, and M[t] is formed from them as the template closes.
+  reg  [3:0]  near_entries;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      near_entries <= 4'd0;
+    else if (energy_due)
+      near_entries <= cross_full & {near(energy_channel, cross_channels[23:18]),
+                                    near(energy_channel, cross_channels[17:12]),
+                                    near(energy_channel, cross_channels[11:6]),
+                                    near(energy_channel, cross_channels[5:0])};
+  end
+
+  wire [15:0] near_form0  = near_entries[0] ? cross_forms[15:0] : 16'd0;
+  wire [15:0] near_form1  = near_entries[1] ? cross_forms[31:16] : 16'd0;
+  wire [15:0] near_form2  = near_entries[2] ? cross_forms[47:32] : 16'd0;
+  wire [15:0] near_form3  = near_entries[3] ? cross_forms[63:48] : 16'd0;
+  wire [15:0] near_pair0  = (near_form1 > near_form0) ? near_form1 : near_form0;
+  wire [15:0] near_pair1  = (near_form3 > near_form2) ? near_form3 : near_form2;
+  wire [15:0] crossing_max = (near_pair1 > near_pair0) ? near_pair1 : near_pair0;
+  wire        crossing_near = |near_entries;
+
   // RUNNING BEST
+  // The running best before offset 15 is the best among offsets -1 to 14,
+  // which the hold test falls back on. With a crossing on shared channels
+  // offset 15 needs no guard, and a best candidate there is tested.
   reg         best_valid;
   reg  [3:0]  best_offset;
+  reg         best_early;
   reg  [15:0] best_value;
 
-  wire        odd_candidate = judge_odd && (!judge_boundary || guard_held);
+  wire        odd_candidate = judge_odd && (!judge_boundary || guard_held || crossing_near);
   wire        odd_better    = odd_candidate && (!best_valid || judge_odd_value > best_value);
   wire        after_valid   = best_valid || odd_candidate;
   wire [3:0]  after_offset  = odd_better ? {judge_index - 3'd1, 1'b1} : best_offset;
+  wire        after_early   = !odd_better && best_early;
   wire [15:0] after_value   = odd_better ? judge_odd_value : best_value;
   wire        even_above    = odd_better ? judge_even_above : judge_even_value > best_value;
   wire        even_better   = judge_even && (!after_valid || even_above);
 
-  // completed template, handed to the score
+  // completed template, handed to the scores: the best candidate and the
+  // best without offset 15
   reg        closed_valid;
   reg [4:0]  closed_template;
   reg [3:0]  closed_offset;
+  reg        closed_early;
   reg [15:0] closed_value;
+  reg        closed_tested;       // offset 15 with a crossing on shared channels
+  reg        closed_guarded;      // offset 15 meets its own guard
+  reg [15:0] closed_limit;        // M[t]
+  reg        closed_other_valid;
+  reg [3:0]  closed_other_offset;
+  reg        closed_other_early;
+  reg [15:0] closed_other_value;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      best_valid      <= 1'b0;
-      best_offset     <= 4'd0;
-      best_value      <= 16'd0;
-      closed_valid    <= 1'b0;
-      closed_template <= 5'd0;
-      closed_offset   <= 4'd0;
-      closed_value    <= 16'd0;
+      best_valid          <= 1'b0;
+      best_offset         <= 4'd0;
+      best_early          <= 1'b0;
+      best_value          <= 16'd0;
+      closed_valid        <= 1'b0;
+      closed_template     <= 5'd0;
+      closed_offset       <= 4'd0;
+      closed_early        <= 1'b0;
+      closed_value        <= 16'd0;
+      closed_tested       <= 1'b0;
+      closed_guarded      <= 1'b0;
+      closed_limit        <= 16'd0;
+      closed_other_valid  <= 1'b0;
+      closed_other_offset <= 4'd0;
+      closed_other_early  <= 1'b0;
+      closed_other_value  <= 16'd0;
     end else begin
       closed_valid <= 1'b0;
       if (!abort && judge_closing) begin
-        closed_valid    <= after_valid;
-        closed_template <= judge_flush ? 5'd31 : judge_template - 5'd1;
-        closed_offset   <= odd_better ? 4'd15 : best_offset;
-        closed_value    <= after_value;
+        closed_valid        <= after_valid;
+        closed_template     <= judge_flush ? 5'd31 : judge_template - 5'd1;
+        closed_offset       <= odd_better ? 4'd15 : best_offset;
+        closed_early        <= after_early;
+        closed_value        <= after_value;
+        closed_tested       <= odd_better && crossing_near;
+        closed_guarded      <= guard_held;
+        closed_limit        <= crossing_max;
+        closed_other_valid  <= best_valid;
+        closed_other_offset <= best_offset;
+        closed_other_early  <= best_early;
+        closed_other_value  <= best_value;
       end
+      // Offset -1 and offset 0 are both candidates only when equal, and
+      // then offset -1 is taken.
       if (!abort && judge_word) begin
         if (judge_index == 3'd0) begin
-          best_valid  <= judge_even;
-          best_offset <= 4'd0;
-          best_value  <= judge_even_value;
+          best_valid  <= judge_minus || judge_even;
+          best_offset <= judge_minus ? 4'd15 : 4'd0;
+          best_early  <= judge_minus;
+          best_value  <= judge_minus ? judge_minus_value : judge_even_value;
         end else begin
           best_valid  <= after_valid || judge_even;
           best_offset <= even_better ? {judge_index, 1'b0} : after_offset;
+          best_early  <= !even_better && after_early;
           best_value  <= even_better ? judge_even_value : after_value;
         end
       end
     end
   end
 
-  // SCORE floor(a * a * E / 65536) IN TWO SERIAL PRODUCTS
+  // SCORES floor(a * a * E / 65536) IN TWO SERIAL PRODUCTS EACH
+  // The best candidate takes the shared multiplier and the square
+  // multiplier, and the best without offset 15 a pair of its own, in the
+  // same cycles.
   reg                first_pending;
   wire               first_done = multiply_done && first_pending;
   wire               second_busy;
   wire               second_done;
   wire signed [56:0] second_product;
+  wire signed [47:0] other_product;
+  wire               other_busy;
+  wire               other_done;
+  wire signed [56:0] other_square;
+  wire               other_square_busy;
+  wire               other_square_done;
 
   reg  [4:0]  first_template;
   reg  [3:0]  first_offset;
+  reg         first_early;
   reg  [15:0] first_value;
+  reg         first_tested;
+  reg         first_guarded;
+  reg  [15:0] first_limit;
+  reg         first_other_valid;
+  reg  [3:0]  first_other_offset;
+  reg         first_other_early;
+  reg  [15:0] first_other_value;
   reg  [4:0]  second_template;
   reg  [3:0]  second_offset;
+  reg         second_early;
   reg  [15:0] second_value;
+  reg         second_tested;
+  reg         second_guarded;
+  reg  [37:0] second_limit;       // M[t] as a score
+  reg         second_other_valid;
+  reg  [3:0]  second_other_offset;
+  reg         second_other_early;
+  reg  [15:0] second_other_value;
   reg  [37:0] winner_score;
+  reg         cross_pending;
 
   assign multiply_load    = closed_valid;
   assign multiply_operand = {8'd0, energy_held};
   assign multiply_scale   = closed_value;
 
+  // Between map reads the square multiplier forms the crossing scores.
   shank_serial_multiplier #(
     .WIDTH (41)
   ) u_square_product (
     .clk          (clk),
     .rst_n        (rst_n),
     .clear        (abort),
-    .load         (first_done),
+    .load         (first_done || cross_load),
     .multiplicand (product[40:0]),
-    .multiplier   (first_value),
+    .multiplier   (cross_load ? cross_value : first_value),
     .product      (second_product),
     .busy         (second_busy),
     .done         (second_done)
   );
 
-  wire [37:0] score = second_product[53:16];
+  shank_serial_multiplier #(
+    .WIDTH (32)
+  ) u_other_product (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clear        (abort),
+    .load         (closed_valid),
+    .multiplicand ({8'd0, energy_held}),
+    .multiplier   (closed_other_value),
+    .product      (other_product),
+    .busy         (other_busy),
+    .done         (other_done)
+  );
+
+  shank_serial_multiplier #(
+    .WIDTH (41)
+  ) u_other_square (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clear        (abort),
+    .load         (other_done),
+    .multiplicand (other_product[40:0]),
+    .multiplier   (first_other_value),
+    .product      (other_square),
+    .busy         (other_square_busy),
+    .done         (other_square_done)
+  );
+
+  wire [37:0] score       = second_product[53:16];
+  wire [37:0] other_score = other_square[53:16];
+  wire        above       = score > {6'd0, block_threshold};
+  wire        other_above = other_score > {6'd0, block_threshold};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_pending    <= 1'b0;
-      first_template   <= 5'd0;
-      first_offset     <= 4'd0;
-      first_value      <= 16'd0;
-      second_template  <= 5'd0;
-      second_offset    <= 4'd0;
-      second_value     <= 16'd0;
-      winner_valid     <= 1'b0;
-      winner_template  <= 5'd0;
-      winner_offset    <= 4'd0;
-      winner_amplitude <= 16'd0;
-      winner_score     <= 38'd0;
+      first_pending       <= 1'b0;
+      first_template      <= 5'd0;
+      first_offset        <= 4'd0;
+      first_early         <= 1'b0;
+      first_value         <= 16'd0;
+      first_tested        <= 1'b0;
+      first_guarded       <= 1'b0;
+      first_limit         <= 16'd0;
+      first_other_valid   <= 1'b0;
+      first_other_offset  <= 4'd0;
+      first_other_early   <= 1'b0;
+      first_other_value   <= 16'd0;
+      second_template     <= 5'd0;
+      second_offset       <= 4'd0;
+      second_early        <= 1'b0;
+      second_value        <= 16'd0;
+      second_tested       <= 1'b0;
+      second_guarded      <= 1'b0;
+      second_limit        <= 38'd0;
+      second_other_valid  <= 1'b0;
+      second_other_offset <= 4'd0;
+      second_other_early  <= 1'b0;
+      second_other_value  <= 16'd0;
     end else begin
       if (closed_valid)
         first_pending <= 1'b1;
       else if (first_done || abort)
         first_pending <= 1'b0;
       if (closed_valid) begin
-        first_template <= closed_template;
-        first_offset   <= closed_offset;
-        first_value    <= closed_value;
+        first_template     <= closed_template;
+        first_offset       <= closed_offset;
+        first_early        <= closed_early;
+        first_value        <= closed_value;
+        first_tested       <= closed_tested;
+        first_guarded      <= closed_guarded;
+        first_limit        <= closed_limit;
+        first_other_valid  <= closed_other_valid;
+        first_other_offset <= closed_other_offset;
+        first_other_early  <= closed_other_early;
+        first_other_value  <= closed_other_value;
       end
       if (first_done) begin
-        second_template <= first_template;
-        second_offset   <= first_offset;
-        second_value    <= first_value;
+        second_template     <= first_template;
+        second_offset       <= first_offset;
+        second_early        <= first_early;
+        second_value        <= first_value;
+        second_tested       <= first_tested;
+        second_guarded      <= first_guarded;
+        second_limit        <= {27'd0, first_limit[10:0]} << first_limit[15:11];
+        second_other_valid  <= first_other_valid;
+        second_other_offset <= first_other_offset;
+        second_other_early  <= first_other_early;
+        second_other_value  <= first_other_value;
       end
-      if (start) begin
-        winner_valid <= 1'b0;
-      end else if (second_done && !abort) begin
-        if (score > {6'd0, threshold} && (!winner_valid || score > winner_score)) begin
-          winner_valid     <= 1'b1;
-          winner_template  <= second_template;
-          winner_offset    <= second_offset;
-          winner_amplitude <= second_value;
-          winner_score     <= score;
-        end
+    end
+  end
+
+  // HOLD TEST AND WINNER
+  // M[t] is above the short form of the offset-15 score exactly when its
+  // value is above the score itself.
+  wire       decide     = second_done && !cross_pending && !abort;
+  wire       crossed    = second_tested && second_limit > score;
+  wire       held       = crossed && building_count != 3'd4;
+  wire       use_other  = crossed && (held || !second_guarded);
+  wire       main_wins  = above && (!winner_valid || score > winner_score);
+  wire       other_wins = second_other_valid && other_above && (!winner_valid || other_score > winner_score);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      building         <= 20'd0;
+      building_count   <= 3'd0;
+      winner_valid     <= 1'b0;
+      winner_template  <= 5'd0;
+      winner_offset    <= 4'd0;
+      winner_early     <= 1'b0;
+      winner_amplitude <= 16'd0;
+      winner_score     <= 38'd0;
+    end else if (start) begin
+      building_count <= 3'd0;
+      winner_valid   <= 1'b0;
+    end else if (decide) begin
+      if (held) begin
+        building[5*building_count[1:0] +: 5] <= second_template;
+        building_count                       <= building_count + 3'd1;
+      end
+      if (use_other ? other_wins : main_wins) begin
+        winner_valid     <= 1'b1;
+        winner_template  <= second_template;
+        winner_offset    <= use_other ? second_other_offset : second_offset;
+        winner_early     <= use_other ? second_other_early : second_early;
+        winner_amplitude <= use_other ? second_other_value : second_value;
+        winner_score     <= use_other ? other_score : score;
+      end
+    end
+  end
+
+  // CROSSING SCORES
+  // X[u] is u's offset-16 score when its own guard holds it back and that
+  // score is above the block's THRESHOLD, and zero otherwise. Its short
+  // form is registered, and the list changes in the cycle after.
+  reg [4:0]  cross_target;
+  reg [5:0]  cross_first;
+  reg        cross_allowed;
+  reg        cross_enter;
+  reg [15:0] cross_form;
+  reg [1:0]  smallest;            // entry with the smallest X', lowest position on a tie
+
+  wire [3:0]  cross_match = cross_full & {cross_templates[19:15] == cross_target,
+                                          cross_templates[14:10] == cross_target,
+                                          cross_templates[9:5] == cross_target,
+                                          cross_templates[4:0] == cross_target};
+  wire [1:0]  match_index = cross_match[0] ? 2'd0 : cross_match[1] ? 2'd1 : cross_match[2] ? 2'd2 : 2'd3;
+  wire [1:0]  empty_index = !cross_full[0] ? 2'd0 : !cross_full[1] ? 2'd1 : !cross_full[2] ? 2'd2 : 2'd3;
+  wire [15:0] form0       = cross_forms[15:0];
+  wire [15:0] form1       = cross_forms[31:16];
+  wire [15:0] form2       = cross_forms[47:32];
+  wire [15:0] form3       = cross_forms[63:48];
+  wire        low_pick    = form1 < form0;
+  wire        high_pick   = form3 < form2;
+  wire [15:0] low_form    = low_pick ? form1 : form0;
+  wire [15:0] high_form   = high_pick ? form3 : form2;
+  wire [1:0]  low_index   = {1'b0, low_pick};
+  wire [1:0]  high_index  = {1'b1, high_pick};
+  wire [15:0] cross_least = cross_forms[16*smallest +: 16];
+
+  wire        cross_replace = !(|cross_match) && cross_form != 16'd0;
+  wire [1:0]  cross_place   = (|cross_match) ? match_index :
+                              (&cross_full) ? smallest : empty_index;
+  wire        cross_write   = (|cross_match) || (cross_replace && (!(&cross_full) || cross_form > cross_least));
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cross_pending   <= 1'b0;
+      cross_target    <= 5'd0;
+      cross_first     <= 6'd0;
+      cross_allowed   <= 1'b0;
+      cross_enter     <= 1'b0;
+      cross_form      <= 16'd0;
+      smallest        <= 2'd0;
+      cross_done      <= 1'b0;
+      cross_templates <= 20'd0;
+      cross_channels  <= 24'd0;
+      cross_forms     <= 64'd0;
+    end else begin
+      cross_enter <= 1'b0;
+      cross_done  <= cross_enter;
+      if (block_start) begin
+        cross_forms <= 64'd0;
+      end else if (cross_enter && cross_write) begin
+        cross_templates[5*cross_place +: 5]  <= cross_target;
+        cross_channels[6*cross_place +: 6]   <= cross_first;
+        cross_forms[16*cross_place +: 16]    <= cross_form;
+      end
+      if (abort) begin
+        cross_pending <= 1'b0;
+      end else if (cross_load) begin
+        cross_pending <= 1'b1;
+        cross_target  <= cross_template;
+        cross_first   <= cross_channel;
+        cross_allowed <= cross_valid;
+      end else if (cross_pending && second_done) begin
+        cross_pending <= 1'b0;
+        cross_enter   <= 1'b1;
+        cross_form    <= (cross_allowed && above) ? short_form(score) : 16'd0;
+        smallest      <= (high_form < low_form) ? high_index : low_index;
       end
     end
   end

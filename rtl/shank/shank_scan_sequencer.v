@@ -28,6 +28,7 @@ module shank_scan_sequencer #(
   output wire [2:0]  byte_index,
   output wire        window_valid,     // token entering the lanes next cycle
   output wire [4:0]  window_step,
+  output wire        window_pass,
   output wire        product_first,    // token at the products starts a template pass
   output reg         result_load,      // last token of a template pass
   output wire [4:0]  result_template,
@@ -234,6 +235,7 @@ module shank_scan_sequencer #(
   assign byte_index      = token3[2:0];
   assign window_valid    = stage_valid[4];
   assign window_step     = token4[4:0];
+  assign window_pass     = token4[8];
   assign product_first   = token5[7:0] == 8'd0;
   assign result_template = token7[13:9];
   assign result_pass     = token7[8];

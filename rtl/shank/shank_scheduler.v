@@ -16,6 +16,7 @@ module shank_scheduler #(
   output reg  [11:0] queue_block,
   output reg         queue_push,
   output reg  [3:0]  push_offset,
+  output reg         push_early,
   output reg  [4:0]  push_template,
   output reg  [8:0]  push_amplitude,
   output reg         queue_close,
@@ -30,9 +31,13 @@ module shank_scheduler #(
   input  wire [5:0]  first_channel,
   output reg         map_start,
   input  wire        map_busy,
+  output reg         block_start,
+  output reg         block_follows,
+  output reg         held_commit,
   input  wire        winner_valid,
   input  wire [4:0]  winner_template,
   input  wire [3:0]  winner_offset,
+  input  wire        winner_early,
   input  wire [15:0] winner_amplitude,
   output reg         subtract_start,
   output reg  [5:0]  subtract_channel,
@@ -69,6 +74,7 @@ module shank_scheduler #(
   reg        deadline_hit;
   reg        close_deadline;
   reg        scanned;
+  reg        last_scanned;       // the block before was scanned
   reg        wait_counted;
   reg [3:0]  round;
   reg [5:0]  member_index;
@@ -125,6 +131,7 @@ module shank_scheduler #(
       deadline_hit     <= 1'b0;
       close_deadline   <= 1'b0;
       scanned          <= 1'b0;
+      last_scanned     <= 1'b0;
       round            <= 4'd0;
       member_index     <= 6'd0;
       member_count     <= 6'd0;
@@ -135,12 +142,16 @@ module shank_scheduler #(
       run_mask         <= 32'd0;
       abort            <= 1'b0;
       map_start        <= 1'b0;
+      block_start      <= 1'b0;
+      block_follows    <= 1'b0;
+      held_commit      <= 1'b0;
       subtract_start   <= 1'b0;
       subtract_channel <= 6'd0;
       queue_open       <= 1'b0;
       queue_block      <= 12'd0;
       queue_push       <= 1'b0;
       push_offset      <= 4'd0;
+      push_early       <= 1'b0;
       push_template    <= 5'd0;
       push_amplitude   <= 9'd0;
       queue_close      <= 1'b0;
@@ -158,6 +169,8 @@ module shank_scheduler #(
       run_start        <= 1'b0;
       abort            <= 1'b0;
       map_start        <= 1'b0;
+      block_start      <= 1'b0;
+      held_commit      <= 1'b0;
       subtract_start   <= 1'b0;
       queue_open       <= 1'b0;
       queue_push       <= 1'b0;
@@ -189,6 +202,8 @@ module shank_scheduler #(
             current_block <= next_block;
             queue_open    <= 1'b1;
             queue_block   <= next_block;
+            block_start   <= 1'b1;
+            block_follows <= last_scanned && next_block == current_block + 12'd1;
             deadline_hit  <= 1'b0;
             round         <= 4'd0;
             if (take_scan) begin
@@ -235,6 +250,7 @@ module shank_scheduler #(
             if (winner_valid) begin
               state <= PREPARE;
             end else begin
+              held_commit    <= 1'b1;
               close_deadline <= 1'b0;
               state          <= CLOSE;
             end
@@ -246,6 +262,7 @@ module shank_scheduler #(
             close_deadline <= 1'b1;
             state          <= CLOSE;
           end else begin
+            held_commit      <= 1'b1;
             subtract_start   <= 1'b1;
             subtract_channel <= first_channel;
             member_index     <= 6'd0;
@@ -272,6 +289,7 @@ module shank_scheduler #(
           if (!subtract_busy && !subtract_start && member_index[5] && !member_valid) begin
             queue_push     <= 1'b1;
             push_offset    <= winner_offset;
+            push_early     <= winner_early;
             push_template  <= winner_template;
             push_amplitude <= winner_amplitude[14:6];
             count_events   <= 1'b1;
@@ -293,6 +311,7 @@ module shank_scheduler #(
             close_deadline <= 1'b1;
             state          <= CLOSE;
           end else if (map_done) begin
+            held_commit    <= 1'b1;
             count_limit    <= winner_valid;
             close_deadline <= 1'b0;
             state          <= CLOSE;
@@ -305,6 +324,7 @@ module shank_scheduler #(
           count_blocks   <= 1'b1;
           count_deadline <= close_deadline;
           cycles_valid   <= scanned;
+          last_scanned   <= scanned;
           scanned        <= 1'b0;
           state          <= IDLE;
         end
@@ -313,6 +333,11 @@ module shank_scheduler #(
           state <= IDLE;
         end
       endcase
+
+      // Block numbers restart after a sample reset, so no held set passes
+      // across one.
+      if (!ring_running)
+        last_scanned <= 1'b0;
     end
   end
 

@@ -12,7 +12,7 @@ module shank_sorter #(
   output wire [31:0] cfg_rdata,
   output wire        evt_valid,
   input  wire        evt_ready,
-  output wire [30:0] evt_data,
+  output wire [31:0] evt_data,
   input  wire        clk_smp,
   input  wire        rst_smp_n,
   input  wire [9:0]  smp_data,
@@ -24,7 +24,8 @@ module shank_sorter #(
   output wire [3:0]  scan_out
 );
 
-  localparam ROUNDS = 10 / (16 / LANES);
+  localparam ROUNDS     = 10 / (16 / LANES);
+  localparam LANE_COUNT = (LANES < 16) ? LANES + 1 : LANES + 2;
 
   // chains are stitched after synthesis
   assign scan_out = 4'd0;
@@ -253,6 +254,7 @@ module shank_sorter #(
   wire [11:0] queue_block;
   wire        queue_push;
   wire [3:0]  push_offset;
+  wire        push_early;
   wire [4:0]  push_template;
   wire [8:0]  push_amplitude;
   wire        queue_close;
@@ -266,9 +268,13 @@ module shank_sorter #(
   wire [4:0]  fetch_template;
   wire        map_start;
   wire        map_busy;
+  wire        block_start;
+  wire        block_follows;
+  wire        held_commit;
   wire        winner_valid;
   wire [4:0]  winner_template;
   wire [3:0]  winner_offset;
+  wire        winner_early;
   wire [15:0] winner_amplitude;
   wire        subtract_start;
   wire [5:0]  subtract_channel;
@@ -291,6 +297,7 @@ module shank_sorter #(
     .queue_block      (queue_block),
     .queue_push       (queue_push),
     .push_offset      (push_offset),
+    .push_early       (push_early),
     .push_template    (push_template),
     .push_amplitude   (push_amplitude),
     .queue_close      (queue_close),
@@ -305,9 +312,13 @@ module shank_sorter #(
     .first_channel    (first_channel),
     .map_start        (map_start),
     .map_busy         (map_busy),
+    .block_start      (block_start),
+    .block_follows    (block_follows),
+    .held_commit      (held_commit),
     .winner_valid     (winner_valid),
     .winner_template  (winner_template),
     .winner_offset    (winner_offset),
+    .winner_early     (winner_early),
     .winner_amplitude (winner_amplitude),
     .subtract_start   (subtract_start),
     .subtract_channel (subtract_channel),
@@ -344,9 +355,10 @@ module shank_sorter #(
   wire [2:0]  byte_index;
   wire        window_valid;
   wire [4:0]  window_step;
+  wire        window_pass;
   wire        product_first;
   wire        result_pass;
-  wire [(LANES+1)*16-1:0] taps;
+  wire [LANE_COUNT*16-1:0] taps;
   wire [4:0]  result_index;
   wire [31:0] result_value;
 
@@ -386,6 +398,7 @@ module shank_sorter #(
     .byte_index      (byte_index),
     .window_valid    (window_valid),
     .window_step     (window_step),
+    .window_pass     (window_pass),
     .product_first   (product_first),
     .result_load     (result_load),
     .result_template (result_template),
@@ -410,6 +423,7 @@ module shank_sorter #(
     .resid1_q     (resid1_q),
     .window_valid (window_valid),
     .window_step  (window_step),
+    .window_pass  (window_pass),
     .taps         (taps),
     .shadow_full  (shadow_full),
     .shadow_open  (shadow_open),
@@ -437,14 +451,24 @@ module shank_sorter #(
   );
 
   // AMPLITUDES
-  // One serial multiplier serves the amplitudes during a scan and the
-  // first product of the scores during a map read.
+  // One serial multiplier serves the amplitudes and the first product of
+  // the crossing scores during a scan, and the first product of the scores
+  // during a map read.
   wire        score_write;
   wire [7:0]  score_write_addr;
   wire [31:0] score_data;
   wire [31:0] score_mask;
   wire [4:0]  guard_index;
   wire        guard_clear;
+  wire        early_write;
+  wire [4:0]  early_template;
+  wire [15:0] early_amplitude;
+  wire        cross_load;
+  wire [4:0]  cross_template;
+  wire [5:0]  cross_channel;
+  wire [15:0] cross_value;
+  wire        cross_valid;
+  wire        cross_done;
   wire        amplitude_load;
   wire [31:0] amplitude_operand;
   wire [15:0] amplitude_scale;
@@ -480,6 +504,8 @@ module shank_sorter #(
     .job_pass         (result_pass),
     .scale            (port_value[45:30]),
     .shift            (port_value[29:24]),
+    .energy           (port_value[23:0]),
+    .channel          (port_value[51:46]),
     .result_index     (result_index),
     .result_value     (result_value),
     .multiply_load    (amplitude_load),
@@ -494,6 +520,15 @@ module shank_sorter #(
     .score_mask       (score_mask),
     .guard_index      (guard_index),
     .guard_clear      (guard_clear),
+    .early_write      (early_write),
+    .early_template   (early_template),
+    .early_amplitude  (early_amplitude),
+    .cross_load       (cross_load),
+    .cross_template   (cross_template),
+    .cross_channel    (cross_channel),
+    .cross_value      (cross_value),
+    .cross_valid      (cross_valid),
+    .cross_done       (cross_done),
     .busy             (amplitude_busy)
   );
 
@@ -514,16 +549,30 @@ module shank_sorter #(
     .energy_claim     (energy_claim),
     .energy_index     (energy_index),
     .energy           (port_value[23:0]),
+    .energy_channel   (port_value[51:46]),
     .multiply_load    (energy_load),
     .multiply_operand (energy_operand),
     .multiply_scale   (energy_scale),
     .multiply_done    (product_done),
     .product          (product),
     .threshold        (threshold),
+    .early_write      (early_write),
+    .early_template   (early_template),
+    .early_amplitude  (early_amplitude),
+    .cross_load       (cross_load),
+    .cross_template   (cross_template),
+    .cross_channel    (cross_channel),
+    .cross_value      (cross_value),
+    .cross_valid      (cross_valid),
+    .cross_done       (cross_done),
+    .block_start      (block_start),
+    .block_follows    (block_follows),
+    .held_commit      (held_commit),
     .busy             (map_busy),
     .winner_valid     (winner_valid),
     .winner_template  (winner_template),
     .winner_offset    (winner_offset),
+    .winner_early     (winner_early),
     .winner_amplitude (winner_amplitude)
   );
 
@@ -544,6 +593,7 @@ module shank_sorter #(
     .start          (subtract_start),
     .template       (winner_template),
     .offset         (winner_offset),
+    .early          (winner_early),
     .amplitude      (winner_amplitude),
     .first_channel  (subtract_channel),
     .block_slot     (block_slot),
@@ -573,6 +623,7 @@ module shank_sorter #(
     .open_block     (queue_block),
     .push           (queue_push),
     .push_offset    (push_offset),
+    .push_early     (push_early),
     .push_template  (push_template),
     .push_amplitude (push_amplitude),
     .close          (queue_close),

@@ -5,6 +5,7 @@ module shank_subtractor (
   input  wire        start,
   input  wire [4:0]  template,
   input  wire [3:0]  offset,
+  input  wire        early,           // offset -1, given as offset 15 of the block before
   input  wire [15:0] amplitude,
   input  wire [5:0]  first_channel,
   input  wire [1:0]  block_slot,
@@ -28,11 +29,17 @@ module shank_subtractor (
   // writes back the word three places further down the pipeline, the
   // second reads the word. A ring store freezes all steps, which is safe
   // because a store never changes the read outputs of the macros.
+  //
+  // Offset -1 runs as offset 15 of the block before with weight column 0
+  // left out. Column 0 is alone in the first word of each channel, which
+  // lies in the slot that the writer fills, so that word is neither read
+  // nor written, though it still takes its steps and its template fetch.
 
   reg [4:0]  held_template;
   reg [3:0]  held_offset;
   reg [15:0] held_amplitude;
   reg [1:0]  held_slot;
+  reg        held_early;
   reg        phase;
 
   // word feed, channel slot and word of the span, with the residual
@@ -50,12 +57,13 @@ module shank_subtractor (
   function [3:0] lanes_of;            // lanes of residual word m that hold span samples
     input [3:0] word;
     input [1:0] align;
+    input       skip;                 // weight column 0 is left out
     integer i;
     reg [5:0] position;
     begin
       for (i = 0; i < 4; i = i + 1) begin
         position    = {word, 2'b00} + i[5:0];
-        lanes_of[i] = (position >= {4'd0, align}) && (position <= {4'd0, align} + 6'd31);
+        lanes_of[i] = (position >= {4'd0, align} + {5'd0, skip}) && (position <= {4'd0, align} + 6'd31);
       end
     end
   endfunction
@@ -71,12 +79,14 @@ module shank_subtractor (
   reg [9:0]  write_target;       // {bank, address}
   reg [9:0]  load_target;
 
-  wire step = busy && !freeze;
+  wire step      = busy && !freeze;
+  wire skip_read = held_early && feed_word == 4'd0;
+  wire skip_load = held_early && load_word == 4'd0;
 
   assign template_macro = held_template[4];
   assign template_read  = busy && !phase && feeding && !feed_word[0] && feed_word != 4'd8;
   assign template_addr  = {held_template[3:0], feed_slot, feed_word[2:1]};
-  assign resid_request  = busy && (phase ? feeding : write_valid);
+  assign resid_request  = busy && (phase ? feeding && !skip_read : write_valid);
   assign resid_write    = !phase;
   assign resid_bank     = phase ? feed_channel[5] : write_target[9];
   assign resid_addr     = phase ? {feed_channel[4:0], feed_position} : write_target[8:0];
@@ -89,6 +99,7 @@ module shank_subtractor (
       held_offset     <= 4'd0;
       held_amplitude  <= 16'd0;
       held_slot       <= 2'd0;
+      held_early      <= 1'b0;
       phase           <= 1'b0;
       feeding         <= 1'b0;
       feed_slot       <= 3'd0;
@@ -109,13 +120,14 @@ module shank_subtractor (
       held_template  <= template;
       held_offset    <= offset;
       held_amplitude <= amplitude;
-      held_slot      <= block_slot;
+      held_slot      <= block_slot - {1'b0, early};
+      held_early     <= early;
       phase          <= 1'b0;
       feeding        <= 1'b1;
       feed_slot      <= 3'd0;
       feed_word      <= 4'd0;
       feed_channel   <= first_channel;
-      feed_position  <= {block_slot, offset[3:2]};
+      feed_position  <= {block_slot - {1'b0, early}, offset[3:2]};
       load_valid     <= 1'b0;
       multiply_valid <= 1'b0;
       write_valid    <= 1'b0;
@@ -125,8 +137,8 @@ module shank_subtractor (
         write_valid     <= multiply_valid;
         write_lanes     <= multiply_lanes;
         write_target    <= multiply_target;
-        multiply_valid  <= load_valid;
-        multiply_lanes  <= lanes_of(load_word, alignment);
+        multiply_valid  <= load_valid && !skip_load;
+        multiply_lanes  <= lanes_of(load_word, alignment, held_early);
         multiply_target <= load_target;
         load_valid      <= feeding;
         load_word       <= feed_word;

@@ -1,6 +1,7 @@
 // Residual sample window that feeds the correlation lanes.
 module shank_window #(
-  parameter LANES = 16
+  parameter LANES      = 16,
+  parameter LANE_COUNT = (LANES < 16) ? LANES + 1 : LANES + 2
 ) (
   input  wire                   clk,
   input  wire                   lane_clk,       // gated while the array is idle
@@ -15,7 +16,8 @@ module shank_window #(
   input  wire [63:0]            resid1_q,
   input  wire                   window_valid,
   input  wire [4:0]             window_step,
-  output wire [(LANES+1)*16-1:0] taps,
+  input  wire                   window_pass,
+  output wire [LANE_COUNT*16-1:0] taps,
   output wire                   shadow_full,
   output wire                   shadow_open,
   output wire                   stream_space
@@ -153,17 +155,38 @@ module shank_window #(
   // One sample leaves the bottom every step, and every fourth step the next
   // word enters the top four places. Outside a run the register shifts
   // freely, since the first step of every unit reloads it.
+  wire [TAP_COUNT*16-1:0] shift_next = shadow_load ? shadow :
+                                       stream_pop  ? {stream_head, shift[(TAP_COUNT-3)*16-1:16]} :
+                                                     {16'd0, shift[TAP_COUNT*16-1:16]};
+
   always @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n)
       shift <= {(TAP_COUNT*16){1'b0}};
-    else if (shadow_load)
-      shift <= shadow;
-    else if (stream_pop)
-      shift <= {stream_head, shift[(TAP_COUNT-3)*16-1:16]};
     else
-      shift <= {16'd0, shift[TAP_COUNT*16-1:16]};
+      shift <= shift_next;
   end
 
-  assign taps = shift[(LANES+1)*16-1:0];
+  // OFFSET -1 TAP
+  // The last lane takes the sample that lane 0 had one step before, and
+  // zero at the first step of a channel, so offset -1 leaves weight
+  // column 0 out. At 8 lanes the same lane is the guard lane in the second
+  // pass. Its sample is selected ahead of its register, which keeps the
+  // multiplexer out of the lane's product stage.
+  localparam SHIFT_TAPS = LANE_COUNT - 1;
+
+  reg [15:0] last_tap;
+
+  always @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n)
+      last_tap <= 16'd0;
+    else if (window_pass)
+      last_tap <= shift_next[16*LANES +: 16];
+    else if (shadow_load)
+      last_tap <= 16'd0;
+    else
+      last_tap <= shift[15:0];
+  end
+
+  assign taps = {last_tap, shift[SHIFT_TAPS*16-1:0]};
 
 endmodule

@@ -52,7 +52,7 @@ module clearwing_sorter (
 
   wire [3:0]   shank_valid;
   wire [3:0]   shank_ready;
-  wire [123:0] shank_data;
+  wire [127:0] shank_data;
 
   wire [3:0]   shank_enable;
   wire [19:0]  timeout;
@@ -184,7 +184,7 @@ module clearwing_sorter (
     .cfg_rdata  (cfg_rdata[31:0]),
     .evt_valid  (shank_valid[0]),
     .evt_ready  (shank_ready[0]),
-    .evt_data   (shank_data[30:0]),
+    .evt_data   (shank_data[31:0]),
     .clk_smp    (clk_smp),
     .rst_smp_n  (shank_smp_rst_n[0]),
     .smp_data   (smp_data[9:0]),
@@ -207,7 +207,7 @@ module clearwing_sorter (
     .cfg_rdata  (cfg_rdata[63:32]),
     .evt_valid  (shank_valid[1]),
     .evt_ready  (shank_ready[1]),
-    .evt_data   (shank_data[61:31]),
+    .evt_data   (shank_data[63:32]),
     .clk_smp    (clk_smp),
     .rst_smp_n  (shank_smp_rst_n[1]),
     .smp_data   (smp_data[19:10]),
@@ -230,7 +230,7 @@ module clearwing_sorter (
     .cfg_rdata  (cfg_rdata[95:64]),
     .evt_valid  (shank_valid[2]),
     .evt_ready  (shank_ready[2]),
-    .evt_data   (shank_data[92:62]),
+    .evt_data   (shank_data[95:64]),
     .clk_smp    (clk_smp),
     .rst_smp_n  (shank_smp_rst_n[2]),
     .smp_data   (smp_data[29:20]),
@@ -253,7 +253,7 @@ module clearwing_sorter (
     .cfg_rdata  (cfg_rdata[127:96]),
     .evt_valid  (shank_valid[3]),
     .evt_ready  (shank_ready[3]),
-    .evt_data   (shank_data[123:93]),
+    .evt_data   (shank_data[127:96]),
     .clk_smp    (clk_smp),
     .rst_smp_n  (shank_smp_rst_n[3]),
     .smp_data   (smp_data[39:30]),

@@ -3,7 +3,7 @@ module event_merge (
   input  wire         clk_core,
   input  wire         core_rst_n,
   input  wire [3:0]   shank_valid,
-  input  wire [123:0] shank_data,
+  input  wire [127:0] shank_data,
   output wire [3:0]   shank_ready,
   input  wire [3:0]   shank_enable,
   input  wire [19:0]  timeout,
@@ -17,7 +17,7 @@ module event_merge (
   output reg  [3:0]   dropped_increment
 );
 
-  wire [123:0] head;
+  wire [127:0] head;
   wire [3:0]   present;
   wire [3:0]   pop;
   wire [3:0]   flush;
@@ -32,7 +32,7 @@ module event_merge (
   reg  [3:0]   class_done;
   reg  [3:0]   class_current;  // head belongs to the current block
   reg  [3:0]   class_older;
-  reg  [15:0]  class_offset;
+  reg  [19:0]  class_order;    // {not early, offset}, so early entries come before offset 0
   wire [47:0]  distance;
   integer      shank;
   integer      marker;
@@ -49,15 +49,15 @@ module event_merge (
         .clk_core   (clk_core),
         .core_rst_n (core_rst_n),
         .in_valid   (shank_valid[index]),
-        .in_data    (shank_data[index*31 +: 31]),
+        .in_data    (shank_data[index*32 +: 32]),
         .in_ready   (shank_ready[index]),
         .pop        (pop[index]),
         .flush      (flush[index]),
-        .head       (head[index*31 +: 31]),
+        .head       (head[index*32 +: 32]),
         .present    (present[index])
       );
 
-      assign distance[index*12 +: 12] = head[index*31 + 18 +: 12] - current_block;
+      assign distance[index*12 +: 12] = head[index*32 + 18 +: 12] - current_block;
     end
   endgenerate
 
@@ -69,14 +69,14 @@ module event_merge (
       class_done <= 4'd0;
       class_current <= 4'd0;
       class_older <= 4'd0;
-      class_offset <= 16'd0;
+      class_order <= 20'd0;
     end else begin
       for (shank = 0; shank < 4; shank = shank + 1) begin
         class_present[shank] <= present[shank];
-        class_done[shank] <= present[shank] & head[shank*31 + 30];
+        class_done[shank] <= present[shank] & head[shank*32 + 30];
         class_current[shank] <= present[shank] & (distance[shank*12 +: 12] == 12'd0);
         class_older[shank] <= present[shank] & distance[shank*12 + 11];
-        class_offset[shank*4 +: 4] <= present[shank] ? head[shank*31 + 14 +: 4] : 4'd0;
+        class_order[shank*5 +: 5] <= present[shank] ? {~head[shank*32 + 31], head[shank*32 + 14 +: 4]} : 5'd0;
       end
     end
   end
@@ -107,22 +107,22 @@ module event_merge (
 
   // LOWEST OFFSET
   // Ties go to the lower shank.
-  wire [3:0] offset0 = class_offset[3:0];
-  wire [3:0] offset1 = class_offset[7:4];
-  wire [3:0] offset2 = class_offset[11:8];
-  wire [3:0] offset3 = class_offset[15:12];
+  wire [4:0] order0 = class_order[4:0];
+  wire [4:0] order1 = class_order[9:5];
+  wire [4:0] order2 = class_order[14:10];
+  wire [4:0] order3 = class_order[19:15];
 
-  wire       low_pick1 = waiting_event[1] & (~waiting_event[0] | (offset1 < offset0));
-  wire       high_pick3 = waiting_event[3] & (~waiting_event[2] | (offset3 < offset2));
-  wire [3:0] low_offset = low_pick1 ? offset1 : offset0;
-  wire [3:0] high_offset = high_pick3 ? offset3 : offset2;
+  wire       low_pick1 = waiting_event[1] & (~waiting_event[0] | (order1 < order0));
+  wire       high_pick3 = waiting_event[3] & (~waiting_event[2] | (order3 < order2));
+  wire [4:0] low_order = low_pick1 ? order1 : order0;
+  wire [4:0] high_order = high_pick3 ? order3 : order2;
   wire       low_valid = |waiting_event[1:0];
   wire       high_valid = |waiting_event[3:2];
-  wire       pick_high = high_valid & (~low_valid | (high_offset < low_offset));
+  wire       pick_high = high_valid & (~low_valid | (high_order < low_order));
 
   wire [1:0] chosen = pick_high ? {1'b1, high_pick3} : {1'b0, low_pick1};
   wire [3:0] chosen_select = 4'b0001 << chosen;
-  wire [3:0] chosen_offset = pick_high ? high_offset : low_offset;
+  wire [4:0] chosen_order = pick_high ? high_order : low_order;
 
   reg [13:0] chosen_payload;
   reg [11:0] first_block;
@@ -144,8 +144,8 @@ module event_merge (
     chosen_payload = 14'd0;
     first_block = 12'd0;
     for (source = 0; source < 4; source = source + 1) begin
-      chosen_payload = chosen_payload | (head[source*31 +: 14] & {14{chosen_select[source]}});
-      first_block = first_block | (head[source*31 + 18 +: 12] & {12{first_select[source]}});
+      chosen_payload = chosen_payload | (head[source*32 +: 14] & {14{chosen_select[source]}});
+      first_block = first_block | (head[source*32 + 18 +: 12] & {12{first_select[source]}});
     end
   end
 
@@ -165,7 +165,8 @@ module event_merge (
     .first_block (first_block),
     .advance     (do_move),
     .close       (do_move & ~|shank_enable),
-    .offset      (chosen_offset),
+    .early       (~chosen_order[4]),
+    .offset      (chosen_order[3:0]),
     .block       (current_block),
     .open        (open),
     .stamp       (stamp)
@@ -220,7 +221,7 @@ module event_merge (
       dropped_increment <= {4{do_drop}} & droppable & ~class_done;
 
       for (marker = 0; marker < 4; marker = marker + 1) begin
-        missing_set[marker] <= shank_valid[marker] & shank_ready[marker] & shank_data[marker*31 + 30] & shank_data[marker*31];
+        missing_set[marker] <= shank_valid[marker] & shank_ready[marker] & shank_data[marker*32 + 30] & shank_data[marker*32];
       end
     end
   end

@@ -3,19 +3,19 @@ module event_queue (
   input  wire        clk_core,
   input  wire        core_rst_n,
   input  wire        in_valid,
-  input  wire [30:0] in_data,
+  input  wire [31:0] in_data,
   output reg         in_ready,
   input  wire        pop,
   input  wire        flush,
-  output reg  [30:0] head,
+  output reg  [31:0] head,
   output reg         present
 );
 
   reg  [3:0]   write_pointer;
   reg  [3:0]   read_pointer;
   reg  [4:0]   count;
-  reg  [30:0]  selected;
-  wire [495:0] storage;
+  reg  [31:0]  selected;
+  wire [511:0] storage;
   integer      slot;
 
   wire        push = in_valid & in_ready;
@@ -28,7 +28,7 @@ module event_queue (
   genvar index;
   generate
     for (index = 0; index < 16; index = index + 1) begin : entries
-      reg [30:0] value;
+      reg [31:0] value;
 
       always @(posedge clk_core) begin
         if (write_select[index]) begin
@@ -36,14 +36,14 @@ module event_queue (
         end
       end
 
-      assign storage[index*31 +: 31] = value;
+      assign storage[index*32 +: 32] = value;
     end
   endgenerate
 
   always @(*) begin
-    selected = 31'd0;
+    selected = 32'd0;
     for (slot = 0; slot < 16; slot = slot + 1) begin
-      selected = selected | (storage[slot*31 +: 31] & {31{read_select[slot]}});
+      selected = selected | (storage[slot*32 +: 32] & {32{read_select[slot]}});
     end
   end
 
@@ -57,7 +57,7 @@ module event_queue (
       read_pointer <= 4'd0;
       count <= 5'd0;
       in_ready <= 1'b0;
-      head <= 31'd0;
+      head <= 32'd0;
       present <= 1'b0;
     end else begin
       if (push) begin

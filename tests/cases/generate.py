@@ -541,8 +541,7 @@ class Run:
         epoch = EventEpoch(smp_index)
         truth = self.smp_epochs[smp_index].truth
         groups = {}
-        for timestamp, shank, t, round_index, amp, word in model.merged_events(results):
-            block = timestamp // BLOCK_FRAMES
+        for timestamp, shank, t, round_index, amp, word, block in model.merged_events(results):
             if (shank, block) not in groups:
                 groups[(shank, block)] = self.groups
                 self.groups += 1
@@ -1082,8 +1081,8 @@ def build_backpressure(run):
         run.write(shank_reg(lane, MAX_BLOCK_CYCLES), 0)
         run.read(shank_reg(lane, MAX_BLOCK_CYCLES), 0, text="cleared during a scan")
 
-    # block 2 is decided on a score equal to THRESHOLD
-    run.wait_slot(5 * BLOCK_SLOTS + 20, text="block 1 closed, block 2 not yet read")
+    # block 2 is decided on a score equal to THRESHOLD, which block 2 latches at its scan start
+    run.wait_slot(5 * BLOCK_SLOTS - 64, text="block 1 closed, block 2 not yet scanned")
     for lane in range(4):
         run.write(shank_reg(lane, THRESHOLD), thresholds[lane][2], text="threshold of block 2 on shank %d" % lane)
 
@@ -1327,63 +1326,163 @@ def core_reset_trials(run, shank, cycles):
     run.read(TIMEOUT, TIMEOUT_RESET)
 
 
-# LISTED MISSES
+# BOUNDARY CROSSING
 def build_guard_cross(run):
-    """A spike of template A at offset 16 of block 1, with template B on the same channels (review row S2).
+    """Spikes at the boundary of blocks 1 and 2 that the crossing rule decides (review row S2).
 
-    B scores 0.8 of A at offset 15, so A's guard crossing holds B back in block 1, and in block 2 A at
-    offset 0 beats B at offset -1. The expected events are one event of A at block 2 offset 0, the
-    same as when block 1 is not sorted at all.
+    Templates 12 (A) and 13 (B) share channels, and B matches A one sample early. A lone spike of A
+    at offset 16 of block 1 makes B score 0.8 of it at offset 15, so A's crossing score holds B back,
+    and block 2 gives one event of A at offset 0, as if block 1 were not sorted. Templates 20 (C) and
+    21 (D) share channels too. A spike of D at offset 15 of block 1 under a stronger spike of C at
+    offset 16 is held back by C's crossing and found in block 2 at offset -1, an early event with
+    timestamp 31. Under a weaker spike of C it outscores the crossing and is taken in block 1.
+    Shanks 0 and 2 carry the early event and shank 1 the lone A and the weaker C, each with template
+    2 at offset 15 of block 1 on channels of its own.
+
+    The lists of the rule fill up on shanks 1 and 2. Shank 1 has five crossings in block 1. Templates
+    16 and 17 are a pair like A and B, the crossing of 16 is the weakest and is replaced by the fifth
+    (template 25, a noisy copy of 24), so 17 is taken at offset 15 and 16 is missed, the outcome of
+    row S2 that the limit brings back. Shank 2 has three more such pairs, so that its map reads would
+    hold seven templates. The held list takes D, 22, 23 and 26. Template 27, the fifth, is left to its
+    own guard, which drops its offset 15, and 29, the seventh, is taken at offset 15.
+
+    Shank 3 carries a full block 2 with rescans of 16 templates, which closes block 2 late, and its
+    THRESHOLD is raised during the scan of block 2, which must sort with the value latched at its scan
+    start. evt_ready stays low for 58,000 cycles from the early event of shank 0, so the early event of
+    shank 2 leaves close to its latency limit.
     """
+    rng = run.rng
     block = 1
-    a_index, b_index = 12, 13
-    first = 24
-    templates = [model.blank_template() for _ in range(model.TEMPLATES)]
-    templates[a_index], templates[b_index] = guard_pair(run.rng, first)
-    setup = Setup.from_templates(templates, 0)
-    epoch = run.new_smp_epoch(7)
+    a_index, b_index, c_index, d_index, lone_index = 12, 13, 20, 21, 2
     frame = (block + 1) * BLOCK_FRAMES
-    epoch.inject(0, a_index, templates[a_index], frame, run.rng.uniform(1.0, 1.4))
+    templates = [model.blank_template(8 * (t % 8)) for t in range(model.TEMPLATES)]
+    templates[a_index], templates[b_index] = guard_pair(rng, 24)
+    templates[c_index] = spike_template(rng, 40, smooth=0.3)
+    templates[d_index] = spike_template(rng, 41, smooth=0.3)
+    templates[lone_index] = spike_template(rng, 56, smooth=0.3)
+    setup = Setup.from_templates(templates, 0)
+
+    # shank 3: 16 templates on first channels 0 to 7, three of them loaded
+    cluster = [t for t in range(model.TEMPLATES) if t not in (a_index, b_index, c_index, d_index, lone_index)][:16]
+    heavy_firsts = [24 + 8 * (t % 4) for t in range(model.TEMPLATES)]
+    for i, t in enumerate(cluster):
+        heavy_firsts[t] = i % 8
+    heavy_loaded = [t for t in cluster if heavy_firsts[t] in (0, 3, 7)][:3]
+    heavy = Setup(heavy_firsts, heavy_loaded, rng, smooth=0.3)
+    heavy.set_threshold(0.8)
+    setups = [setup, setup, setup, heavy]
+
+    epoch = run.new_smp_epoch(8)
+    for lane in (0, 1, 2):
+        epoch.inject(lane, lone_index, templates[lone_index], frame - 1, rng.uniform(1.0, 1.4))
+    epoch.inject(1, a_index, templates[a_index], frame, rng.uniform(1.0, 1.4))
+    epoch.inject(1, c_index, templates[c_index], frame, rng.uniform(0.8, 1.0))
+    epoch.inject(1, d_index, templates[d_index], frame - 1, rng.uniform(1.3, 1.5))
+    for lane in (0, 2):
+        epoch.inject(lane, c_index, templates[c_index], frame, rng.uniform(1.4, 1.6))
+        epoch.inject(lane, d_index, templates[d_index], frame - 1, rng.uniform(0.8, 1.0))
+    run.fill(epoch, setups, 3, [block + 1], run.rounds)
+
+    # shank 1: five crossings in block 1, so that the fifth replaces the weakest entry of the list
+    e_index, f_index, s_index, copy_index = 16, 17, 24, 25
+    crowded = list(templates)
+    crowded[e_index], crowded[f_index] = guard_pair(rng, 8)
+    crowded[s_index] = spike_template(rng, 32, smooth=0.3)
+    texture = rng.integers(-6, 7, crowded[s_index].weights.shape)
+    crowded[copy_index] = model.Template(np.clip(crowded[s_index].weights + texture, -127, 127), 32)
+    crowd = Setup.from_templates(crowded, 0)
+    setups[1] = crowd
+    # The crossing of 16 comes to about 0.55 of A's, the weakest of the five, which still leaves 17 above
+    # THRESHOLD at offset 15.
+    a_gain = epoch.truth[1][(frame, a_index)]
+    e_gain = a_gain * np.sqrt(0.55 * templates[a_index].energy / crowded[e_index].energy)
+    epoch.inject(1, e_index, crowded[e_index], frame, e_gain)
+    epoch.inject(1, s_index, crowded[s_index], frame, rng.uniform(1.2, 1.4))
+
+    # shank 2: three more pairs like A and B, so that a map read has seven templates to hold
+    stacked = list(templates)
+    pairs = ((22, 23, 0), (27, 26, 8), (28, 29, 16))
+    for x_index, y_index, first in pairs:
+        stacked[x_index], stacked[y_index] = guard_pair(rng, first)
+    stack = Setup.from_templates(stacked, 0)
+    setups[2] = stack
+    for x_index, _, _ in pairs:
+        x_gain = a_gain * np.sqrt(templates[a_index].energy / stacked[x_index].energy)
+        epoch.inject(2, x_index, stacked[x_index], frame, x_gain)
 
     # scores of block 1 before any subtract; the threshold is 0.3 of A's score at offset 16
-    residual, _, _ = epoch.ring(0, 0)
+    residual, _, _ = epoch.ring(1, 0)
     sorter = model.Shank(templates, 0, run.lanes)
     start = block * BLOCK_FRAMES
     amps = {t: sorter.correlate(residual, start, t) for t in (a_index, b_index)}
     scores = {t: model.score(amps[t], templates[t]) for t in (a_index, b_index)}
     unit = int(scores[a_index][16]) / 100
     setup.threshold = int(30 * unit)
+    crowd.threshold = setup.threshold
+    stack.threshold = setup.threshold
     print("guard_cross: block %d, THRESHOLD %d (30 in units of A's score at offset 16 / 100)"
           % (block, setup.threshold))
     for name, t in (("A", a_index), ("B", b_index)):
         for offset in (14, 15, 16):
             print("  %s (template %2d) offset %2d: a %6d, score %10d = %5.1f"
                   % (name, t, offset, amps[t][offset], scores[t][offset], scores[t][offset] / unit))
-    early = sorter.correlate_early(residual, start + BLOCK_FRAMES, b_index)
-    print("  B at block %d offset -1: a %6d, score %5.1f"
-          % (block + 1, early, model.score(early, templates[b_index]) / unit))
 
-    # B passes its own guard at offset 15, so only the crossing of A's guard holds it back
+    # B passes its own guard at offset 15, so only A's crossing score holds it back
     assert amps[b_index][15] >= abs(amps[b_index][16]) and amps[a_index][16] > abs(amps[a_index][15])
-    assert scores[b_index][15] > setup.threshold
-    correct, _, _ = sort_lane(epoch, setup, 0, 0, 3, run.lanes)
-    events = [(r.block, o, t) for r in correct for o, t, _, _ in r.events]
-    assert events == [(block + 1, 0, a_index)], events
-    assert correct[block].held == {b_index} and not correct[block + 1].held, [r.held for r in correct]
-    unsorted, _, _ = sort_lane(epoch, setup, 0, 0, 3, run.lanes, skip=(block,))
-    assert [r.events for r in unsorted] == [r.events for r in correct if r.block != block]
-    amp = correct[block + 1].events[0][2]
-    print("  expected: template %d at block %d offset 0, event amplitude %d (B held back in block %d)"
-          % (a_index, block + 1, model.event_amplitude(amp), block))
+    assert scores[b_index][15] > setup.threshold and scores[a_index][16] > scores[b_index][15]
+    raised = {lane: {} for lane in range(3)}
+    raised[3] = {block + 2: 0xFFFFFFFF}
+    results, _ = run.sort(epoch, setups, 0, 4, thresholds=raised)
+    events = {lane: sorted((r.block, o, t) for r in results[lane] for o, t, _, _ in r.events) for lane in range(3)}
+    assert events[0] == [(block, 15, lone_index), (block + 1, -1, d_index), (block + 1, 0, c_index)], events[0]
+    assert d_index in results[0][block].held
+    assert events[1] == [(block, 15, lone_index), (block, 15, f_index), (block, 15, d_index), (block + 1, 0, a_index),
+                         (block + 1, 0, c_index), (block + 1, 0, s_index)], events[1]
+    assert {b_index, a_index} <= set(results[1][block].held) and d_index not in results[1][block].held
+    assert events[2] == [(block, 15, lone_index), (block, 15, 29), (block + 1, -1, d_index), (block + 1, 0, c_index),
+                         (block + 1, 0, 22), (block + 1, 0, 27)], events[2]
+    assert results[2][block].held == [d_index, 22, 23, 26]
+    for lane in (0, 3):
+        assert as_injected(epoch, results[lane], lane, [block, block + 1])
+    for lane in range(4):
+        assert not any(r.limit_exit or r.wide_rescans for r in results[lane])
+
+    # with room for every template the lists would give the true events
+    roomy_cases = ((1, "crossing_entries", (block + 1, 0, e_index)), (2, "held_entries", (block + 1, 0, 28)))
+    for lane, entries, truth in roomy_cases:
+        residual, _, _ = epoch.ring(lane, 0)
+        roomy = model.Shank(setups[lane].templates, setups[lane].threshold, run.lanes)
+        setattr(roomy, entries, model.TEMPLATES)
+        found = [(r.block, o, t) for r in (roomy.sort_block(residual, b) for b in range(4)) for o, t, _, _ in r.events]
+        assert truth in found and truth not in events[lane], (lane, found)
+    for lane in (0, 1, 2):
+        for r in results[lane][block:block + 2]:
+            for offset, t, amp, _ in r.events:
+                print("  shank %d block %d offset %2d: template %2d, event amplitude %d"
+                      % (lane, r.block, offset, t, model.event_amplitude(amp)))
+
+    # the stall starts once the early event of shank 0 has been taken
+    merged = model.merged_events(results)
+    later = [event for event in merged if event[0] >= BLOCK_FRAMES]
+    taken = [i for i, event in enumerate(later, 1) if event[1] == 0 and event[6] == block + 1 and event[0] < frame][0]
+    assert later[taken][1:3] == (2, d_index) and later[taken][0] == frame - 1
 
     run.startup()
-    run.configure([setup], shanks=[0])
+    run.configure(setups)
     run.wait_slot(3 * BLOCK_SLOTS - 64, text="configuration done before the first scan")
-    index = run.expect(0, {0: correct, 1: [], 2: [], 3: []})
-    run.await_epoch(index, 3 * BLOCK_NS)
-    run.clock_ns = run.epoch_start_ns + 6.0 * BLOCK_NS
-    run.read_var(shank_reg(0, EVENTS), VAR_RECEIVED)
-    run.check_counters(0, {DEADLINE_EXITS: 0, LIMIT_EXITS: 0, MISSING_SAMPLES: 0, SLIPS: 0})
+    index = run.expect(0, results)
+    stall_on_release(run, block, 58000, after=taken)
+    run.wait_slot(5 * BLOCK_SLOTS + 32, text="block 2 scanning")
+    run.write(shank_reg(3, THRESHOLD), 0xFFFFFFFF, text="threshold of shank 3 raised from block 3 on")
+    run.await_epoch(index, 4 * BLOCK_NS)
+    run.clock_ns = run.epoch_start_ns + 7.3 * BLOCK_NS
+    for lane in range(4):
+        run.read_var(shank_reg(lane, EVENTS), VAR_RECEIVED + lane)
+        run.check_counters(lane, {DEADLINE_EXITS: 0, LIMIT_EXITS: 0, QUEUE_WAITS: 0, WIDE_RESCANS: 0,
+                                  MISSING_SAMPLES: 0, SLIPS: 0})
+    run.read(LANE_LOST, 0)
+    for lane in range(4):
+        run.read(DROPPED + lane, 0)
     run.finish()
 
 
@@ -1392,10 +1491,6 @@ BUILDERS = {
     "boundary": build_boundary,
     "backpressure": build_backpressure,
     "lanes": build_lanes,
-}
-
-# Written only when named. Their expected events are the specified outcome, which the design misses.
-LISTED_MISSES = {
     "guard_cross": build_guard_cross,
 }
 
@@ -1406,15 +1501,14 @@ def main():
     parser.add_argument("--out", default=HERE)
     parser.add_argument("runs", nargs="*", default=list(BUILDERS))
     options = parser.parse_args()
-    builders = dict(BUILDERS, **LISTED_MISSES)
-    unknown = [name for name in options.runs if name not in builders]
+    unknown = [name for name in options.runs if name not in BUILDERS]
     if unknown:
-        parser.error("unknown run %s; runs: %s" % (", ".join(unknown), ", ".join(builders)))
-    for seed, name in enumerate(builders):
+        parser.error("unknown run %s; runs: %s" % (", ".join(unknown), ", ".join(BUILDERS)))
+    for seed, name in enumerate(BUILDERS):
         if name not in options.runs:
             continue
         run = Run(name, options.lanes, 1000 + seed)
-        builders[name](run)
+        BUILDERS[name](run)
         run.save(options.out)
         clipped = sum(epoch.clipped() for epoch in run.smp_epochs)
         entries = sum(len(epoch.entries) for epoch in run.evt_epochs)

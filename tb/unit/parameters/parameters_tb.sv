@@ -17,10 +17,11 @@ module parameters_tb;
   wire       abort          = dut.abort;
 
   // products of the shared multiplier in each amplitude job at 8 lanes:
-  // offsets 0 to 7 in the first pass, offsets 8 to 15 and the guard in the last
+  // offsets 0 to 7 and -1 in the first pass, offsets 8 to 15, the guard and
+  // the first product of the crossing score in the last
   localparam int LANES = 8;
-  localparam int FIRST_PASS_PRODUCTS = 8;
-  localparam int LAST_PASS_PRODUCTS  = 9;
+  localparam int FIRST_PASS_PRODUCTS = 9;
+  localparam int LAST_PASS_PRODUCTS  = 10;
 
   // TIMING
   localparam real CORE_HALF  = 4.237;
@@ -48,7 +49,7 @@ module parameters_tb;
   localparam int  PLACE_LAST  = 6;     // last
 
   // CLOCKS AND DESIGN
-  localparam int ENTRY_BITS = 31;      // partition event entry, done flag in bit 30
+  localparam int ENTRY_BITS = 32;      // partition event entry, done flag in bit 30
   logic        clk_core = 1'b0;
   logic        clk_smp = 1'b0;
   logic        rst_core_n = 1'b0;

@@ -56,7 +56,7 @@ module scheduler_deadline_tb;
   localparam int FINAL     = 3;
 
   // CLOCKS AND DESIGN
-  localparam int ENTRY_BITS = 31;      // partition event entry, done flag in bit 30
+  localparam int ENTRY_BITS = 32;      // partition event entry, done flag in bit 30
   logic        clk_core = 1'b0;
   logic        clk_smp = 1'b0;
   logic        rst_core_n = 1'b0;
