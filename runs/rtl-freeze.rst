@@ -100,3 +100,19 @@ Scaled from the floorplan's cell area, that puts the partition's starting utiliz
 
 Not run on the changed RTL: coverage, mutants, gate-level simulation, equivalence and every physical check. The routed databases of record (``r4``, ``t10``) are older than the RTL, so the sign-off's rtl check cannot pass on them until both levels are built again.
 At 16 lanes the RTL passes lint, and a copy with ``LANES`` set to 16 passes the workload (55,610 block cycles, 10 spikes a block), lanes and ``guard_cross`` cases written for 16 lanes. The generator stops on the boundary case at 16 lanes ("queue 3 wraps before the sample reset"), so that case was not run.
+
+Held and crossing list writes by decoded position
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's mutant check runs the benches on the RTL as Yosys reads it, and with no mutant on, ``guard_cross`` failed there at both levels while it passed on the RTL itself:
+
+.. code-block:: text
+
+   with no mutant on, run test=guard_cross of clearwing_tb does not pass on the RTL as Yosys reads it: BENCH FAIL guard_cross: unexpected event (timestamp 31 = block 1 offset 15, shank 2, template 23, amplitude 74), next expected (timestamp 31 = block 1 offset 15, shank 2, template 29, amplitude 72) at 2381.284 us
+
+The cause was found by running the bench with the map read alone replaced by Yosys's reading of it (same passes as the check's, written back as Verilog) and printing the crossing list of shank 2 in both runs.
+The map read wrote its held list and its crossing list with variable part-selects (``building[5*building_count[1:0] +: 5]``, ``cross_forms[16*cross_place +: 16]`` and the template and channel fields beside it).
+Yosys reads such a write as a mask and a part-select of the new value shifted by minus the offset, ``cross_form[-16 +: 64]`` for entry 1, and Verilator reads a part-select that starts below bit 0 as unknown, so in that reading only entry 0 of each list was ever written.
+The writes now go through a loop over the four positions with a comparison each, which both read the same way; the logic that they describe is the same.
+With the change, the bench with Yosys's reading of the map read passes ``guard_cross``, as the RTL does.
+No other RTL file writes a variable part-select outside a loop over constants.

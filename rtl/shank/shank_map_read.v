@@ -577,6 +577,7 @@ module shank_map_read (
   // HOLD TEST AND WINNER
   // M[t] is above the short form of the offset-15 score exactly when its
   // value is above the score itself.
+  integer    entry;
   wire       decide     = second_done && !cross_pending && !abort;
   wire       crossed    = second_tested && second_limit > score;
   wire       held       = crossed && building_count != 3'd4;
@@ -598,9 +599,13 @@ module shank_map_read (
       building_count <= 3'd0;
       winner_valid   <= 1'b0;
     end else if (decide) begin
+      // Entries are written by a decoded position rather than a variable
+      // part-select, which Yosys reads as a shift by a negative offset.
       if (held) begin
-        building[5*building_count[1:0] +: 5] <= second_template;
-        building_count                       <= building_count + 3'd1;
+        for (entry = 0; entry < 4; entry = entry + 1)
+          if (building_count[1:0] == entry)
+            building[5*entry +: 5] <= second_template;
+        building_count <= building_count + 3'd1;
       end
       if (use_other ? other_wins : main_wins) begin
         winner_valid     <= 1'b1;
@@ -623,6 +628,7 @@ module shank_map_read (
   reg        cross_enter;
   reg [15:0] cross_form;
   reg [1:0]  smallest;            // entry with the smallest X', lowest position on a tie
+  integer    place;
 
   wire [3:0]  cross_match = cross_full & {cross_templates[19:15] == cross_target,
                                           cross_templates[14:10] == cross_target,
@@ -666,9 +672,12 @@ module shank_map_read (
       if (block_start) begin
         cross_forms <= 64'd0;
       end else if (cross_enter && cross_write) begin
-        cross_templates[5*cross_place +: 5]  <= cross_target;
-        cross_channels[6*cross_place +: 6]   <= cross_first;
-        cross_forms[16*cross_place +: 16]    <= cross_form;
+        for (place = 0; place < 4; place = place + 1)
+          if (cross_place == place) begin
+            cross_templates[5*place +: 5] <= cross_target;
+            cross_channels[6*place +: 6]  <= cross_first;
+            cross_forms[16*place +: 16]   <= cross_form;
+          end
       end
       if (abort) begin
         cross_pending <= 1'b0;
