@@ -98,6 +98,31 @@ connect-top:
 clean-top:
 	rm -rf $(CW_TOP_BUILD)/*/ihp-sg13g2/clearwing_sorter/$(TOP_VARIANT)
 
+# ECO ROUND
+# As eco-shank: one more post-route repair on the routed top, read from disk,
+# written as variant $(TOP_VARIANT)_eco and finished from there.
+TOP_ECO_VARIANT = $(TOP_VARIANT)_eco
+CW_TOP_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                  PLATFORM_HOME=$(CW_PLATFORM_HOME) NUM_CORES=$(NUM_CORES) \
+                  DESIGN_CONFIG=$(CW_ROOT)/flow/clearwing_sorter/config.mk \
+                  WORK_HOME=$(CW_TOP_BUILD) FLOW_VARIANT=$(TOP_ECO_VARIANT) \
+                  SHANK_VARIANT=$(SHANK_VARIANT) CW_SHANK_VIEWS=$(CW_SHANK_VIEWS)
+
+.PHONY: eco-top
+eco-top: $(CW_PLATFORM)
+	test -f $(TOP_RESULTS)/5_2_route.odb
+	for folder in results logs objects reports; do \
+	  rm -rf $(CW_TOP_BUILD)/$$folder/ihp-sg13g2/clearwing_sorter/$(TOP_ECO_VARIANT); \
+	  cp -a $(CW_TOP_BUILD)/$$folder/ihp-sg13g2/clearwing_sorter/$(TOP_VARIANT) \
+	    $(CW_TOP_BUILD)/$$folder/ihp-sg13g2/clearwing_sorter/$(TOP_ECO_VARIANT); \
+	done
+	cd $(CW_TOP_BUILD)/results/ihp-sg13g2/clearwing_sorter/$(TOP_ECO_VARIANT) && \
+	  rm -f 5_3_* 5_route.* 6_* clearwing_sorter.lef clearwing_sorter_*.lib
+	$(CW_TOP_ECO_ORFS) run RUN_SCRIPT=$(CW_ROOT)/flow/common/eco_round.tcl \
+	  CW_REPAIR_MODE=$(CW_REPAIR_MODE) RUN_LOG_NAME_STEM=5_4_eco_round
+	$(CW_TOP_ECO_ORFS) finish
+	$(MAKE) --no-print-directory abstract-top TOP_VARIANT=$(TOP_ECO_VARIANT)
+
 # PLACED TOP REPORTS
 .PHONY: timing-top congestion-top picture-top
 

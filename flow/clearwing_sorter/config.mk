@@ -135,12 +135,17 @@ export SETUP_SLACK_MARGIN = 0.3
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(CW_TOP_DIR)/global_route.tcl
+# Non-leaf clock nets first, as in the partition
+export PRE_DETAIL_ROUTE_TCL = $(CW_COMMON_DIR)/clock_first.tcl
+export CW_CLOCK_ACCESS_UM = 1.5
+export CW_CLOCK_WINDOW_UM = 1.2
 export POST_DETAIL_ROUTE_TCL = $(CW_COMMON_DIR)/route_eco.tcl
 export CW_ECO_HOLD_MARGIN = 0.05
 # The detailed-route stage keeps only its own variables, CW_ ones among them
 export CW_ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
-# As in the partition: each corner's capacitance, and a second round
+# As in the partition: each corner's capacitance, and further rounds while
+# the extracted design still misses a margin
 export CW_ECO_CAP_SCALE = 1.12
 export CW_ECO_FAST_CAP_SCALE = 0.88
-export CW_ECO_ROUNDS = 2
+export CW_ECO_ROUNDS = 3
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

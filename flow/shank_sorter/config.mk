@@ -109,15 +109,21 @@ export CAP_MARGIN = 20
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(CW_COMMON_DIR)/global_route.tcl
+# Non-leaf clock nets are routed before the other nets, open on Metal1 to
+# Metal3 only in windows at their pins: the clock rule's pin access of
+# 1.5 um, less 0.3 um that a segment end can reach past a window's edge.
+export PRE_DETAIL_ROUTE_TCL = $(CW_COMMON_DIR)/clock_first.tcl
+export CW_CLOCK_ACCESS_UM = 1.5
+export CW_CLOCK_WINDOW_UM = 1.2
 export POST_DETAIL_ROUTE_TCL = $(CW_COMMON_DIR)/route_eco.tcl
 export CW_ECO_HOLD_MARGIN = 0.05
 # The detailed-route stage keeps only its own variables, CW_ ones among them
 export CW_ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 # The post-route repair reads the slow corner's max-RC and the fast corner's
-# min-RC capacitance, as sign-off does, and takes a second round on the nets
-# that the first routed again (19 slew pins in r2c on nets repaired to
-# nominal wires).
+# min-RC capacitance, as sign-off does, and takes further rounds on the nets
+# that the one before routed again while the extracted design still misses a
+# margin (19 slew pins in r2c on nets repaired to nominal wires).
 export CW_ECO_CAP_SCALE = 1.12
 export CW_ECO_FAST_CAP_SCALE = 0.88
-export CW_ECO_ROUNDS = 2
+export CW_ECO_ROUNDS = 3
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
