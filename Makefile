@@ -169,26 +169,45 @@ build-shank:
 build-top:
 	$(MAKE) --no-print-directory abstract-top SHANK_VARIANT=$(SHANK_SIGNED) CW_SHANK_VIEWS=$(SHANK_SIGNED_RESULTS)
 
+# The full sign-off renews runs/signoff.csv (RECORD= leaves it as it is)
+RECORD ?= --record
+JOBS_SHANK_SIGNOFF ?= $(JOBS)
 signoff-shank:
-	$(SIGNOFF) run signoff/$(PARTITION).toml -D variant=$(SHANK_SIGNED) -j $(JOBS) \
+	$(SIGNOFF) run signoff/$(PARTITION).toml -D variant=$(SHANK_SIGNED) -j $(JOBS_SHANK_SIGNOFF) $(RECORD) \
 	  --out $(SIGNOFF_OUT)/$(PARTITION)
 
 signoff-top:
-	$(SIGNOFF) run signoff/$(TOP).toml -D variant=$(TOP_VARIANT) -D shank=$(SHANK_SIGNED) -j $(JOBS) \
+	$(SIGNOFF) run signoff/$(TOP).toml -D variant=$(TOP_VARIANT) -D shank=$(SHANK_SIGNED) -j $(JOBS) $(RECORD) \
 	  --out $(SIGNOFF_OUT)/$(TOP)
 
+# The partition's sign-off (7 threads) runs beside the top's build (8), which
+# only needs the partition's views; the top's sign-off follows its build,
+# and the own checks come last. Each step's log is in build/signoff-logs.
+SIGNOFF_SHANK_JOBS ?= 7
 signoff:
-	@mkdir -p build/signoff-logs
-	@passed=0; failed=0; \
+	@mkdir -p build/signoff-logs; rm -f build/signoff-logs/*.result; date +%s > build/signoff-logs/started
+	@run() { \
+	  for step; do \
+	    echo "signoff: $$step started"; start=$$(date +%s); \
+	    case $$step in check-*) variant=SHANK_VARIANT=$(SHANK_SIGNED);; *) variant=;; esac; \
+	    if $(MAKE) --no-print-directory $$step $$variant JOBS_SHANK_SIGNOFF=$(SIGNOFF_SHANK_JOBS) \
+	        > build/signoff-logs/$$step.log 2>&1; then verdict=passed; else verdict=FAILED; fi; \
+	    echo "$$verdict $$(($$(date +%s) - start))" > build/signoff-logs/$$step.result; \
+	    echo "signoff: $$step $$verdict"; \
+	    grep -h -E "^SIGNOFF |: (PASS|FAIL)" build/signoff-logs/$$step.log | tail -n 5; \
+	    [ $$verdict = passed ] || [ $$step != build-shank ] || return 1; \
+	  done; \
+	}; \
+	if run build-shank; then \
+	  { run build-top signoff-top & run signoff-shank & wait; }; \
+	  run $(OWN_CHECKS) $(OWN_CHECKS_BAD); \
+	fi; \
+	passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
-	  case $$step in check-*) variant=SHANK_VARIANT=$(SHANK_SIGNED);; *) variant=;; esac; \
-	  if $(MAKE) --no-print-directory $$step $$variant > build/signoff-logs/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); echo "signoff: $$step passed"; \
-	  else \
-	    failed=$$((failed + 1)); echo "signoff: $$step FAILED"; \
-	  fi; \
-	  grep -h -E "^SIGNOFF |: (PASS|FAIL)" build/signoff-logs/$$step.log | tail -n 5; \
+	  verdict="did not run"; seconds=0; \
+	  if [ -f build/signoff-logs/$$step.result ]; then read verdict seconds < build/signoff-logs/$$step.result; fi; \
+	  if [ "$$verdict" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  printf '  %-30s %-11s %4d min\n' $$step "$$verdict" $$((seconds / 60)); \
 	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
+	echo "signoff: $$passed passed, $$failed failed in $$((($$(date +%s) - $$(cat build/signoff-logs/started)) / 60)) min"; \
 	test $$failed -eq 0
