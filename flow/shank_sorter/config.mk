@@ -58,13 +58,14 @@ export CW_MACRO_HALO = 10
 export PDN_TCL = $(CW_SHANK_DIR)/pdn.tcl
 
 # PLACEMENT
-# The S2 logic raised the cells to 58% of the core with the SRAMs. At 0.60
-# the placer packed the logic against the SRAMs' east edge and left a third
-# of the logic column empty, and global routing overflowed by 1 to 3 tracks
-# where the score SRAM's channel meets that column (x 700-785 um, y 670-760
-# um), taking the clock rule off clock nets to relieve it (GRT-0273). At
-# 0.50 the logic spreads east over the whole column.
-export PLACE_DENSITY = 0.50
+# The S2 logic raised the cells to 58% of the core with the SRAMs. The
+# placer filled the channels between the SRAMs (score channel mouth
+# overflowed at 0.60), and at 0.50 it spread logic deep into them, whose
+# nets then crossed the SRAMs, where no vertical track is free (1,358
+# overflowed edges). The channels now take at most 30% of their area
+# (macro_place.tcl), so the column holds the rest at 0.60.
+export PLACE_DENSITY = 0.60
+export CW_CHANNEL_DENSITY = 30
 export POST_GLOBAL_PLACE_TCL = $(CW_COMMON_DIR)/scan_stitch.tcl
 export CW_SCAN_CHAINS = 0:clk_core 1:clk_core 2:clk_core 3:clk_smp
 
