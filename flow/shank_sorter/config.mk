@@ -63,9 +63,10 @@ export PDN_TCL = $(CW_SHANK_DIR)/pdn.tcl
 # overflowed at 0.60), and at 0.50 it spread logic deep into them, whose
 # nets then crossed the SRAMs, where no vertical track is free (1,358
 # overflowed edges). The channels now take at most 30% of their area
-# (macro_place.tcl), so the column holds the rest at 0.60.
+# (channels.tcl), so the column holds the rest at 0.60.
 export PLACE_DENSITY = 0.60
 export CW_CHANNEL_DENSITY = 30
+export PRE_GLOBAL_PLACE_TCL = $(CW_SHANK_DIR)/channels.tcl
 export POST_GLOBAL_PLACE_TCL = $(CW_COMMON_DIR)/scan_stitch.tcl
 export CW_SCAN_CHAINS = 0:clk_core 1:clk_core 2:clk_core 3:clk_smp
 

@@ -164,25 +164,3 @@ dict for {name inst} $macros {
 set score_box [[dict get $macros u_score] getBBox]
 set above_box [[dict get $macros u_tmpl1] getBBox]
 odb::dbBlockage_create $block [$core xMin] [$score_box yMin] [$score_box xMin] [$above_box yMin]
-
-# CHANNEL DENSITY
-# Logic placed deep in two channels and joined across the SRAM between them
-# overflowed global routing (no vertical track over an SRAM), and logic
-# packed into the score channel overflowed its mouth. The channels take
-# only a share of their area, enough for the SRAMs' own registers and
-# buffers, and the rest of the logic goes to the column.
-foreach {lower upper} {u_resid0 u_resid1 u_resid1 u_score u_tmpl1 u_tmpl0} {
-  set lower_box [[dict get $macros $lower] getBBox]
-  set upper_box [[dict get $macros $upper] getBBox]
-  set x0 [$core xMin]
-  set north [expr {[dict get $pin_side $lower] eq "north" ? $row_height : $halo}]
-  set south [expr {[dict get $pin_side $upper] eq "south" ? $row_height : $halo}]
-  set y0 [expr {[$lower_box yMax] + [to_dbu $north]}]
-  set x1 [expr {max([$lower_box xMax], [$upper_box xMax]) + [to_dbu $halo]}]
-  set y1 [expr {[$upper_box yMin] - [to_dbu $south]}]
-  set channel [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
-  $channel setMaxDensity $::env(CW_CHANNEL_DENSITY)
-  utl::info FLW 927 [format "macro_place: channel %s-%s (%.2f %.2f) (%.2f %.2f) at most %s%% placed" \
-    $lower $upper [microns $x0] [microns $y0] [microns $x1] [microns $y1] $::env(CW_CHANNEL_DENSITY)]
-}
-
