@@ -67,7 +67,7 @@ export PDN_TCL = $(CW_SHANK_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.60
 export CW_CHANNEL_DENSITY = 30
 export PRE_GLOBAL_PLACE_TCL = $(CW_SHANK_DIR)/channels.tcl
-export POST_GLOBAL_PLACE_TCL = $(CW_COMMON_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(CW_SHANK_DIR)/global_place_done.tcl
 export CW_SCAN_CHAINS = 0:clk_core 1:clk_core 2:clk_core 3:clk_smp
 
 # CLOCK TREE
