@@ -135,10 +135,6 @@ export SETUP_SLACK_MARGIN = 0.3
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(CW_TOP_DIR)/global_route.tcl
-# Non-leaf clock nets first, as in the partition
-export PRE_DETAIL_ROUTE_TCL = $(CW_COMMON_DIR)/clock_first.tcl
-export CW_CLOCK_ACCESS_UM = 1.5
-export CW_CLOCK_WINDOW_UM = 1.2
 export POST_DETAIL_ROUTE_TCL = $(CW_COMMON_DIR)/route_eco.tcl
 export CW_ECO_HOLD_MARGIN = 0.05
 # The detailed-route stage keeps only its own variables, CW_ ones among them

@@ -44,13 +44,6 @@ proc cw_before_reroute {block} {
   utl::info FLW 954 "eco_round: wires of $cleared nets at SRAM and port pins cleared"
 }
 
-# CLOCK NETS
-# The clock nets routed first by the detailed-route stage have no guides, so
-# they go back to the FIXED wires that the router leaves in place.
-set ::cw_clock_first_procs_only 1
-source [file join [file dirname [file normalize [info script]]] clock_first.tcl]
-cw_freeze [cw_clock_nets $block]
-
 source [file join [file dirname [file normalize [info script]]] route_eco.tcl]
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {

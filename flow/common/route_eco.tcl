@@ -211,21 +211,11 @@ proc cw_eco_round {block round} {
       }
     }
   }
-  # A clock net routed first (clock_first.tcl) that loses its wires here is
-  # routed again by the router like any other net
-  set clocks 0
   dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    if {[$net getWireType] eq "FIXED"} {
-      $net setWireType ROUTED
-      incr clocks
-    }
-  }
-  if {$clocks > 0} {
-    utl::warn FLW 979 "route_eco: round $round routes $clocks clock nets again without their pin windows"
   }
   utl::info FLW 951 "route_eco: round $round, $changed cells new, resized or moved, [dict size $nets] nets to route again"
   if {[llength [info procs cw_before_reroute]] > 0} {
@@ -241,9 +231,6 @@ proc cw_eco_round {block round} {
   set antenna 0
   while {[check_antennas] && $antenna < 4} {
     repair_antennas
-    if {[llength [info procs cw_thaw_changed]] > 0} {
-      cw_thaw_changed $block
-    }
     detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
     incr antenna
   }
@@ -270,6 +257,3 @@ unset_case_analysis [get_ports {scan_mode scan_en}]
 cw_violations
 report_worst_slack -max
 report_worst_slack -min
-if {[llength [info procs cw_release_clocks]] > 0} {
-  cw_release_clocks $block
-}

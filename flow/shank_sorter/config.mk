@@ -117,12 +117,6 @@ export CAP_MARGIN = 20
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(CW_COMMON_DIR)/global_route.tcl
-# Non-leaf clock nets are routed before the other nets, open on Metal1 to
-# Metal3 only in windows at their pins: the clock rule's pin access of
-# 1.5 um, less 0.3 um that a segment end can reach past a window's edge.
-export PRE_DETAIL_ROUTE_TCL = $(CW_COMMON_DIR)/clock_first.tcl
-export CW_CLOCK_ACCESS_UM = 1.5
-export CW_CLOCK_WINDOW_UM = 1.2
 export POST_DETAIL_ROUTE_TCL = $(CW_COMMON_DIR)/route_eco.tcl
 export CW_ECO_HOLD_MARGIN = 0.05
 # The detailed-route stage keeps only its own variables, CW_ ones among them
