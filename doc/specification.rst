@@ -520,17 +520,9 @@ The figure comes from the cells and the tracks:
 
 Anything below Metal4 farther from the net's own pins breaks the rule, even where it lies within the access of another clock net's pin.
 
-The detailed router takes the global route's layers only as a cost, so it joined nearby tree cells on Metal3 when all nets were routed together (626 such shapes in run ``r4``).
-The flow therefore routes the non-leaf clock nets before any other net, in the first step of detailed routing:
-
-#. Every other signal net is taken off its pins, with its guides, and Metal1 to Metal3 are blocked over the whole block except a window of 1.5 um around each pin of the non-leaf clock nets.
-#. The router connects the clock nets, which can only use Metal4 and Metal5 between the windows.
-#. The finished clock wires are marked fixed and lose their guides, since the router routes again every net that has guides and keeps fixed wires as they are.
-#. The blockages are removed, the other nets are put back on their pins, and the router connects them around the finished clock wires. The clock nets become ordinary routed nets again when the stage ends.
-
-The windows are 1.2 um, less than the 1.5 um of the rule, because the router lets a segment's end reach up to 0.16 um into a blockage.
-Where no free Metal4 track for a double-width wire lies within a window, the router still runs the stub out on Metal3 through the blockage. Routing such a net again alone, open only at its own pins, gave the same stub, so these remain as misses of the rule.
-
+The detailed router takes the global route's layers only as a cost, so it joins nearby tree cells on Metal3 when all nets are routed together (626 such shapes in run ``r4``).
+Routing the non-leaf clock nets first, alone, with Metal1 to Metal3 blocked outside windows at their pins, and keeping their wires fixed while the other nets were routed, was tried on the partition and is not in the flow (run record "Clock routing rule"). The clock pass left stubs on Metal3 wherever no free Metal4 track for a double-width wire lay within a window, and the router then made no progress around the fixed clock wires.
+The rule is therefore a listed miss at both levels, with the figures of the runs of record.
 
 Power
 -----
