@@ -172,7 +172,7 @@ The lists fill up only in crowded blocks.
 In the workload no block forms more than one crossing and no map read holds more than one template, and the boundary run reaches four holds in one map read.
 A template that finds a list full is sorted as under its own guard alone, so the fault of row S2 can come back for it, as two more parts of ``guard_cross`` show:
 
-- On shank 1 five templates cross in block 1. Template 16, which forms a pair with 17 like A and B, has the weakest crossing, and the fifth crossing (template 25) replaces it. Template 17 is then taken at offset 15 with timestamp 31, and the spike of 16 is missed.
+- On shank 1 five templates cross in block 1. Template 22, which forms a pair with 23 like A and B, has the weakest crossing, at position 2 of the list, and the fifth crossing (template 25) replaces it. Template 23 is then taken at offset 15 with timestamp 31, and the spike of 22 is missed.
 - On shank 2 three more such pairs bring the templates that a map read would hold to seven. The held list takes 21, 22, 23 and 26. Template 27, the fifth, is the A of its pair and loses offset 15 to its own guard, and 29, the seventh, is a B and is taken at offset 15.
 
 The earlier rules still hold:

@@ -108,10 +108,10 @@ Every sorting run needs three blocks of ring fill before its first scan, so we k
      - 
      - own scripts, not the testbench
    * - ``guard_cross``
-     - the boundary crossing rule on three shanks, with template 2 at offset 15 of block 1 on each. Shank 1: a lone spike of template 12 at offset 16 of block 1, with template 13 on the same channels scoring 0.81 of it at offset 15 and 0.63 at offset 16 and ``THRESHOLD`` at 0.3, gives one event of template 12 at timestamp 32. Template 21 at offset 15 outscores the crossing of template 20 at offset 16 and is taken in block 1. Shanks 0 and 2: template 21 at offset 15 under a spike of template 20 at offset 16 that scores 2.5 times higher is held back and found at offset -1 of block 2 (early events with timestamp 31, after the timestamp-31 events of block 1 on all shanks and before timestamp 32). Shank 1 also has five crossings in block 1, so that the fifth replaces the weakest entry of the crossing list and template 17 is taken at offset 15 in place of the spike of template 16. Shank 2 has three more pairs like templates 12 and 13, so that a map read would hold seven templates: it holds four, template 27 is left to its own guard and template 29 is taken at offset 15. Shank 3: a full block 2 with rescans of 16 templates, and ``THRESHOLD`` raised to all ones during its scan, which must not change block 2. ``evt_ready`` low for 58,000 cycles after the first early event, with the latency of the second checked
+     - the boundary crossing rule on three shanks, with template 2 at offset 15 of block 1 on each. Shank 1: a lone spike of template 12 at offset 16 of block 1, with template 13 on the same channels scoring 0.81 of it at offset 15 and 0.63 at offset 16 and ``THRESHOLD`` at 0.3, gives one event of template 12 at timestamp 32. Template 21 at offset 15 outscores the crossing of template 20 at offset 16 and is taken in block 1. Shanks 0 and 2: template 21 at offset 15 under a spike of template 20 at offset 16 that scores 2.5 times higher is held back and found at offset -1 of block 2 (early events with timestamp 31, after the timestamp-31 events of block 1 on all shanks and before timestamp 32). Shank 1 also has five crossings in block 1, so that the fifth replaces the weakest entry of the crossing list, which sits at position 2 of the list, and template 23 is taken at offset 15 in place of the spike of template 22. Shank 2 has three more pairs like templates 12 and 13, so that a map read would hold seven templates: it holds four, template 27 is left to its own guard and template 29 is taken at offset 15. At the boundary of blocks 2 and 3 shank 2 has templates 4 and 5 on one first channel, each as a spike with an inverted spike one sample away: the guard amplitude of 4 lies one to eight above its offset-15 amplitude, which holds 5 back, and in block 3 the offset -1 amplitude of 5 lies at most seven above its offset-0 amplitude, so that bit 3 decides each comparison. Shank 0 also has template 21 at offset 9 of block 1 with the lowest amplitude that scores above ``THRESHOLD``, its candidate while its offset 15 is held back, and in block 2 template 14 at offset 15 one mantissa step below the crossing of template 12 in entry 1 of the list, which holds it back to offset -1 of block 3. Shank 3: a full block 2 with rescans of 16 templates, and ``THRESHOLD`` raised to all ones during its scan, which must not change block 2. ``evt_ready`` low for 58,000 cycles after the first early event, with the latency of the second checked
      - S2, R8, S2b, S2d, S2f, S2g
      - 3.91 ms
-     - not run: the design does not follow the rule yet
+     - passes
 
 The five runs simulate about 19.4 ms together (the generator's schedule). When the four runs without ``guard_cross`` simulated 13.8 ms, the sign-off build of the testbench took about 26 s on an idle machine, at 0.5 to 0.6 ms of simulated time for each second, and we measured 36 s at a load of about 3.
 At that rate the five runs need about 32 to 39 s, close to the 40 s that the bench is given in design.json. This has not been measured.

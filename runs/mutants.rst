@@ -66,6 +66,31 @@ The run also found that the event queue's ``both_held`` output was never driven,
      - 27 of 30 (90%)
      - 17 of 20 (85%)
      - 1,593
+   * - ``clearwing_sorter``
+     - ed3485f
+     - 24 of 30 (80%)
+     - 17 of 20 (85%)
+     - 703
+   * - ``clearwing_sorter``
+     - ed3485f and the ``guard_cross`` extension below
+     - 26 of 30 (86.7%)
+     - 17 of 20 (85%)
+     - 1,000
+   * - ``shank_sorter``
+     - ed3485f, with and without the extension
+     - 23 of 30 (76.7%)
+     - 15 of 20 (75%)
+     - 669, 648
+   * - ``clearwing_sorter``
+     - ed3485f and both ``guard_cross`` extensions below
+     - 26 of 30 (86.7%)
+     - 17 of 20 (85%)
+     - 937
+   * - ``shank_sorter``
+     - ed3485f and both ``guard_cross`` extensions below
+     - 26 of 30 (86.7%)
+     - 15 of 20 (75%)
+     - 707
 
 The survivors that are left change nothing at the ports within the runs' time: a saturating counter's last step (65,534 slips), a synchronizer stage stuck at a value the clocks never reach, the score SRAM's output during writes that nothing reads, and a template-parameter write that collides with a map read in one cycle, which cannot be placed from the ports. The top's bar is met exactly, so one more survivor fails it.
 
@@ -170,3 +195,124 @@ The six survivors left have no test or recorded reason of their own yet, and eac
 - Survivor 94, the write strobe of shank 1's score SRAM stuck at 0 in its read enable: open.
 - Survivor 97, ``abort`` stuck at 0 in the closing offset of shank 2's map read: open.
 - Survivor 107, the last-lane compare of shank 0's amplitude unit stuck at 0: open.
+
+S2 map read draw
+----------------
+
+The S2 change of the map read (crossing list, held lists and a second pair of serial multipliers for the best candidate without offset 15) redrew the top's mutants. On commit ed3485f the whole draw fell two short::
+
+    fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent, 1 set aside)
+    survivor 2 (all): rtl/shank/shank_window.v:179: u_shank3.u_window.last_tap is never reset
+    survivor 14 (all): rtl/shank/shank_serial_multiplier.v:52: u_shank0.u_map_read.u_other_square.partial[29] stuck at 0 in 'partial[WIDTH+1:BOTTOM] + carries[WIDTH+1:BOTTOM]', in the logic of u_shank0.u_map_read.u_other_square.running_high (Yosys's $add, pin A, bit 8 of 22)
+    survivor 32 (all): rtl/shank/shank_map_read.v:332: u_shank0.u_map_read.near_form1[0] stuck at 0 (Yosys's $mux, pin Y, bit 0 of 16)
+
+Survivors 15, 19 and 25 of this draw are the old 13, 18 and 25 above. Of the three new ones:
+
+- Survivor 14 clears bit 29 of a step's partial sum in the upper half of ``u_other_square``, which forms the score of a template's best candidate without offset 15. That score is compared only while the template's offset 15 is held back, or fails its own guard beside a crossing, and in no run did the changed score of such a candidate decide a comparison.
+- Survivor 32 takes bit 0 off X' of crossing entry 1 where M[t] is formed, so M[t] falls by one step of the mantissa when that mantissa is odd. It decides a hold only for an offset-15 score within that step below X', and no run placed one there.
+- Survivor 2 removes the reset of the offset -1 and guard tap. No port shows it (below).
+
+We extended ``guard_cross`` on shank 0, in blocks that the run already sorts. The testbench and the RTL are unchanged.
+
+- Template 21 (D) starts again at offset 9 of block 1, with a = 1,548, the lowest a whose score (9,228,234) is above ``THRESHOLD`` (9,224,508). The crossing of template 20 holds D's offset 15 back for the whole block, so this spike is D's candidate, scored by the second pair of multipliers, and it is taken in the second round. With the mutant its score reads 7,098,314, the map read finds no winner and the block ends without the event.
+- In block 2 template 2 and template 12 (A) start at offset 16, so the full scan puts template 2's crossing in entry 0 and A's in entry 1, with X'[A] = 1,121 x 2^15. Template 14 (Q) is loaded on channels 31 to 38, which share only channel 31 with A, and starts at offset 15 with a score of 36,725,321, whose short form is 1,120 x 2^15. M[Q] = 36,732,928 holds Q back, as the fourth of the held list after templates 2, 12 and 13, and block 3 takes it at offset -1 as an early event with timestamp 47. With the mutant M[Q] reads 36,700,160, and Q is taken at offset 15 in block 2 with the full amplitude.
+
+The generator finds the tie by search with the model: A's gain is drawn again until the mantissa of X'[A] is odd, and Q's gain and a step on its smallest weight are tried until Q's short form is one step below.
+The catch of survivor 14 rests on the value of a. With D's energy, the mutant puts about two thirds of the a values up to 10% above the lowest one under ``THRESHOLD``, and 1,548 is one of them.
+Shank 0 now sends 7 events in place of 3. Block 3 closes while the 58,000-cycle stall still holds the early event of shank 2, so the run ends at the same time.
+
+We ran the sign-off's mutant bench of the draw (``bench0/obj/bench`` of the run above) from the extended tree with ``+test=guard_cross +verilator+rand+reset+1``::
+
+    +signoff_mutant=14   BENCH FAIL guard_cross: missing event (timestamp 25 = block 1 offset 9, shank 0, template 21, amplitude 24) at 2363.557 us
+    +signoff_mutant=32   BENCH FAIL guard_cross: unexpected event (timestamp 47 = block 2 offset 15, shank 0, template 14, amplitude 46), next expected (timestamp 47 = block 2 offset 15, shank 0, template 14, amplitude 45) at 3670.993 us
+    +signoff_mutant=150  BENCH PASS
+
+On the RTL itself the five runs pass (``BENCH_BUILD=build/bench sh tb/run_bench.sh workload boundary backpressure lanes guard_cross``, 31.2 s at a load of about 5), and so does the sign-off's bench check (``--only lock,design,bench``, 10 of 10 items).
+Run times on one binary, before and after the extension, two passes each at a load of 4 to 9 on the 15 cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - simulated (ms)
+     - wall time before (s)
+     - wall time after (s)
+   * - ``workload``
+     - 2.67
+     - 4.1, 3.6
+     - 3.7, 4.0
+   * - ``boundary``
+     - 4.55
+     - 6.9, 6.4
+     - 7.3, 6.6
+   * - ``backpressure``
+     - 5.38
+     - 8.2, 7.7
+     - 7.9, 8.1
+   * - ``lanes``
+     - 3.03
+     - 4.6, 4.4
+     - 4.0, 4.5
+   * - ``guard_cross``
+     - 3.69
+     - 5.7, 5.7
+     - 5.7, 5.6
+   * - total
+     - 19.32
+     - 29.5, 27.8
+     - 28.6, 28.8
+
+The top's mutant run on the extended bench (``signoff run signoff/clearwing_sorter.toml --only mutants -j 4``) catches both in ``guard_cross``::
+
+    PASS  mutants      2 of 2 items passed, 1000 s
+            all pass 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent, 1 set aside)
+            control pass 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+            note: survivor 2 (all): rtl/shank/shank_window.v:179: u_shank3.u_window.last_tap is never reset
+            note: survivor 15 (all): rtl/top/reg_port_reg.v:33: '~acknowledge_sync' stuck at 1, in the logic of u_reg_port_reg.accept
+            note: survivor 19 (all): rtl/shank/shank_counter.v:16: bit 0 of a constant inverted in 'count != 16'hffff', in the logic of u_shank1.u_config.u_slips.count (Yosys's $ne, pin B, bit 0 of 16)
+            note: survivor 25 (all): rtl/common/cw_sync2.v:12: u_shank0.u_read_pointer_sync.pointer_bit[1].u_sync.meta stuck at 1
+            note: survivor 95 (control): rtl/common/cw_sram_256x32.v:16: u_shank1.u_score.write stuck at 0 in '~write', in the logic of u_shank1.u_score.rdata
+            note: survivor 103 (control): rtl/shank/shank_serial_multiplier.v:61: u_shank1.u_map_read.u_other_product.busy stuck at 1
+            note: survivor 107 (control): rtl/shank/shank_map_read.v:676: 'cross_place == place' stuck at 0 as the condition of 'if (cross_place == place) begin', in the logic of u_shank1.u_map_read.cross_templates
+
+The whole draw meets its bar exactly. No port reaches the four survivors left within the runs' time:
+
+- 2, ``last_tap`` without its reset: after any reset the first lane-clock edge loads it from the shift register, which the reset cleared, and the lane's product register takes its old value only in that edge, times the zero Booth digits of the reset weight copies.
+- 15, ``~acknowledge_sync`` stuck at 1: with ``clk_reg`` at 80 ns the core drops its acknowledge within about three core cycles, so the register side sees it low before it can accept again (Verification, Register port, where the 20 ns segment catches it).
+- 19, ``SLIPS`` stopping at 65,534: 65,535 slips need 34 ms of samples (Verification, Counters and sticky bits).
+- 25, a read-pointer synchronizer stage stuck at 1: it only gives a false FIFO full, which needs a core period above about 87 ns (Verification, Sample FIFO).
+
+Of the control survivors, 95 is the score SRAM's read enable during writes (Verification, Mutant survivors). Survivor 103 (``u_other_product`` kept running after its product) and survivor 107 (entry 3 of the crossing list keeping its old template number) were not studied here.
+
+The partition's draw (``signoff run signoff/shank_sorter.toml --only mutants``) fell three short on ed3485f, with or without the shank 0 extension::
+
+    FAIL  mutants      1 of 2 items passed, 648 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (2 others proved equivalent)
+
+Five of its seven survivors of the whole draw sit in the S2 logic. We extended ``guard_cross`` on shanks 1 and 2 for three of them:
+
+- Survivor 26, bit 0 of ``smallest`` stuck at 1: on shank 1 the pair of templates 16 and 17 became 22 and 23, so the weakest crossing of block 1 sits at position 2 of the list and not at position 1. With the mutant the fifth crossing is compared with the wrong entry, and template 23 is held back where it must be taken at offset 15.
+- Survivor 30, bit 3 of \|a[15]\| stuck at 1 in the amplitude unit's ``cross_valid``: shank 2 loads templates 4 and 5 on one first channel (32) and, at the boundary of blocks 2 and 3, a spike of each with an inverted spike one sample away, tuned with the model so that the guard amplitude of 4 lies one to eight above its \|a[15]\|, whose bit 3 is clear. Template 4's crossing then holds 5 back, and with the mutant 5 is taken in block 2.
+- Survivor 23, bit 3 of ``minus_value`` stuck at 0 in ``minus_local``: in the same case template 5's a[-1] in block 3 lies at most seven above \|a[0]\| with bit 3 set, so the mutant drops template 5's early event.
+
+With each mutant planted, by hand in a scratch copy of the RTL and through the sign-off's own mutant bench::
+
+    23   BENCH FAIL guard_cross: missing event (timestamp 47 = block 2 offset 15, shank 2, template 5, amplitude 52) at 3671.027 us
+    26   BENCH FAIL guard_cross: missing event (timestamp 31 = block 1 offset 15, shank 1, template 23, amplitude 44) at 2333.152 us
+    30   BENCH FAIL guard_cross: unexpected event (... shank 2, template 5, amplitude 54), next expected (... amplitude 52) at 3670.993 us
+
+The two extensions together (shank 0 for the top's draw, shanks 1 and 2 for the partition's) make ``guard_cross`` 3.91 ms long with 26 expected events; the other four runs are unchanged, and the five runs pass in 23.5 s at a load of about 12.
+On that bench both draws pass (``--only mutants``, top at 4 threads, partition at 3, beside a flow run)::
+
+    clearwing_sorter  PASS  mutants  2 of 2 items passed, 937 s
+        all pass 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent, 1 set aside)
+        control pass 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+    shank_sorter      PASS  mutants  2 of 2 items passed, 707 s
+        all 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+        control 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+
+Both meet their bar exactly. The partition's four survivors of the whole draw are left without a port that reaches them in the runs' time:
+
+- 3, ``abort`` stuck at 1 before the crossing square: the map read starts ten cycles earlier after each scan run, but the crossing list is still written five cycles before its first use, so only the block's cycle count moves (60,307 against 60,367 cycles in the workload). No run checks that count to the cycle, because no document states it.
+- 10, bit 40 of ``u_other_square``'s multiplicand stuck at 0: the multiplicand is E x a with a 24-bit E and a 16-bit a, so it stays below 2^40 and the bit is never set.
+- 14 and 21, a write-pointer synchronizer stage without reset and the core reset synchronizer's first stage stuck at 1, as in the earlier draws.

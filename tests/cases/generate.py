@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import itertools
 import os
 import sys
 
@@ -652,14 +653,14 @@ def spike_amplitude(epoch, lane, template, frame):
     return int(model.amplitude(int((16 * window * template.weights).sum()), template))
 
 
-def tuned_spike(epoch, lane, t, template, frame, amplitudes, accept, rng, fail=True, steps=3):
+def tuned_spike(epoch, lane, t, template, frame, amplitudes, accept, rng, fail=True, steps=3, spread=1.5):
     """Inject a spike whose amplitude a passes accept, drawn from the gains and steps on its smallest weight."""
     low, high = amplitudes
     slots, taps = np.nonzero(template.weights)
     smallest = int(np.argmin(np.abs(template.weights[slots, taps])))
     position = (lane, template.first + slots[smallest], frame + taps[smallest])
     choices = []
-    for gain in np.linspace(low / 4096 - 1.5, high / 4096 + 1.5, 100):
+    for gain in np.linspace(low / 4096 - spread, high / 4096 + spread, 100):
         epoch.inject(lane, t, template, frame, gain)
         for step in range(-steps, steps + 1):
             epoch.analog[position] += step
@@ -681,6 +682,69 @@ def tuned_spike(epoch, lane, t, template, frame, amplitudes, accept, rng, fail=T
 def remove_spike(epoch, lane, t, template, frame, gain):
     epoch.inject(lane, t, template, frame, -gain)
     epoch.truth[lane].pop((frame, t), None)
+
+
+def tied_spike(epoch, lane, setup, t, frame, crossing_index, rng, steps=3):
+    """Inject a spike of t at offset 15 whose score lies one mantissa step below X' of a crossing template.
+
+    The crossing's mantissa must be odd, so that the step is its bit 0. Gains and steps on t's
+    smallest weight are tried against the model's scores of the block, with every spike in place.
+    """
+    template = setup.templates[t]
+    sorter = model.Shank(setup.templates, setup.threshold)
+    start = frame - model.OFFSETS + 1
+    slots, taps = np.nonzero(template.weights)
+    smallest = int(np.argmin(np.abs(template.weights[slots, taps])))
+    position = (lane, template.first + slots[smallest], frame + taps[smallest])
+
+    def scores():
+        residual, _, _ = epoch.ring(lane, 0)
+        amps = {u: sorter.correlate(residual, start, u) for u in (t, crossing_index)}
+        exponent, mantissa = sorter.crossing(amps, crossing_index)
+        own = amps[t][model.OFFSETS - 1]
+        tied = (mantissa & 1 and own >= abs(amps[t][model.OFFSETS - 2])
+                and model.short_score(model.score(own, template)) == (exponent, mantissa - 1))
+        return tied, exponent, mantissa
+
+    _, exponent, mantissa = scores()
+    aim = np.sqrt((mantissa << exponent) * 65536 / template.energy) / 4096
+    choices = []
+    for gain in np.linspace(0.96 * aim, 1.04 * aim, 200):
+        epoch.inject(lane, t, template, frame, gain)
+        for step in range(-steps, steps + 1):
+            epoch.analog[position] += step
+            if scores()[0]:
+                choices.append((gain, step))
+            epoch.analog[position] -= step
+        remove_spike(epoch, lane, t, template, frame, gain)
+    if not choices:
+        return False
+    gain, step = choices[int(rng.integers(len(choices)))]
+    epoch.inject(lane, t, template, frame, gain)
+    epoch.analog[position] += step
+    return True
+
+
+def tuned_pair(epoch, lane, t, template, frames, gain, knobs, accept, rng, steps=4):
+    """A spike of t at frames[0] and an inverted one at frames[1], whose gain and steps on the samples of
+    knobs are drawn until accept(residual) holds. A knob (frame, k) is the sample at frame + k on the
+    channel with the largest weight in column k."""
+    epoch.inject(lane, t, template, frames[0], gain)
+    positions = [(lane, template.first + int(np.argmax(np.abs(template.weights[:, k]))), frame + k)
+                 for frame, k in knobs]
+    trials = list(itertools.product(np.linspace(0.9 * gain, 1.1 * gain, 240),
+                                    *[range(-steps, steps + 1)] * len(positions)))
+    for index in rng.permutation(len(trials)):
+        inverse, *shift = trials[index]
+        epoch.inject(lane, t, template, frames[1], -inverse)
+        for position, step in zip(positions, shift):
+            epoch.analog[position] += step
+        if accept(epoch.ring(lane, 0)[0]):
+            return
+        for position, step in zip(positions, shift):
+            epoch.analog[position] -= step
+        epoch.inject(lane, t, template, frames[1], inverse)
+    raise SystemExit("no inverted spike of template %d fits at frame %d of lane %d" % (t, frames[1], lane))
 
 
 def selection_blocks(run, epoch, lane, setup, roles):
@@ -1340,11 +1404,24 @@ def build_guard_cross(run):
     2 at offset 15 of block 1 on channels of its own.
 
     The lists of the rule fill up on shanks 1 and 2. Shank 1 has five crossings in block 1. Templates
-    16 and 17 are a pair like A and B, the crossing of 16 is the weakest and is replaced by the fifth
-    (template 25, a noisy copy of 24), so 17 is taken at offset 15 and 16 is missed, the outcome of
-    row S2 that the limit brings back. Shank 2 has three more such pairs, so that its map reads would
-    hold seven templates. The held list takes D, 22, 23 and 26. Template 27, the fifth, is left to its
-    own guard, which drops its offset 15, and 29, the seventh, is taken at offset 15.
+    22 and 23 are a pair like A and B, the crossing of 22 is the weakest, at position 2 of the list, and
+    is replaced by the fifth (template 25, a noisy copy of 24), so 23 is taken at offset 15 and 22 is
+    missed, the outcome of row S2 that the limit brings back. Shank 2 has three more such pairs, so that
+    its map reads would hold seven templates. The held list takes D, 22, 23 and 26. Template 27, the
+    fifth, is left to its own guard, which drops its offset 15, and 29, the seventh, is taken at offset 15.
+
+    Shank 2 also carries two near ties at the boundary of blocks 2 and 3, each a spike and an inverted
+    spike of one template a sample apart. Templates 4 (U) and 5 (V) share first channel 32 but no channel.
+    U starts at offset 16 over an inverted U at offset 15, so its guard amplitude lies just above |a[15]|,
+    and its crossing holds back V at offset 15. V starts at offset 15 over an inverted V at offset 16, so
+    in block 3 its a[-1] lies just above |a[0]|. Block 3 takes U at offset 0 and V at offset -1.
+
+    Shank 0 also carries two cases of the map read's scores. D starts again at offset 3 to 10 of block 1
+    with the lowest a that scores above THRESHOLD. While D's offset 15 is held back, that spike is D's
+    candidate, scored by the map read's second pair of multipliers, and it is taken in block 1. In block 2
+    template 2 and A start at offset 16, so A's crossing is entry 1 of the list, and template 14 (Q), on
+    A's last channel and seven more, starts at offset 15 with a score one mantissa step below A's X'. Q is
+    held back by that single step, the fourth template of the held list, and found at offset -1 of block 3.
 
     Shank 3 carries a full block 2 with rescans of 16 templates, which closes block 2 late, and its
     THRESHOLD is raised during the scan of block 2, which must sort with the value latched at its scan
@@ -1384,7 +1461,7 @@ def build_guard_cross(run):
     run.fill(epoch, setups, 3, [block + 1], run.rounds)
 
     # shank 1: five crossings in block 1, so that the fifth replaces the weakest entry of the list
-    e_index, f_index, s_index, copy_index = 16, 17, 24, 25
+    e_index, f_index, s_index, copy_index = 22, 23, 24, 25
     crowded = list(templates)
     crowded[e_index], crowded[f_index] = guard_pair(rng, 8)
     crowded[s_index] = spike_template(rng, 32, smooth=0.3)
@@ -1430,20 +1507,97 @@ def build_guard_cross(run):
     # B passes its own guard at offset 15, so only A's crossing score holds it back
     assert amps[b_index][15] >= abs(amps[b_index][16]) and amps[a_index][16] > abs(amps[a_index][15])
     assert scores[b_index][15] > setup.threshold and scores[a_index][16] > scores[b_index][15]
+
+    # shank 0: D again at a low offset of block 1, with the lowest a that scores above THRESHOLD. It is
+    # D's candidate while D's offset 15 is held back.
+    d_template = templates[d_index]
+    fallback_offset = int(rng.integers(3, 11))
+    lowest = int(np.sqrt(setup.threshold * 65536 / d_template.energy))
+    while model.score(lowest, d_template) <= setup.threshold:
+        lowest += 1
+    tuned_spike(epoch, 0, d_index, d_template, block * BLOCK_FRAMES + fallback_offset, (lowest, lowest),
+                lambda amp: True, rng, spread=0.01)
+
+    # shank 0, block 2: template 2 and A cross, in that order, so A's X' is entry 1 of the list.
+    # Template 14 (Q), on A's last channel and seven more, starts at offset 15 one mantissa step below it.
+    q_index = 14
+    edge = list(templates)
+    edge[q_index] = spike_template(rng, 31, smooth=0.3)
+    setups[0] = Setup.from_templates(edge, setup.threshold)
+    tie_frame = (block + 2) * BLOCK_FRAMES
+    epoch.inject(0, lone_index, templates[lone_index], tie_frame, rng.uniform(1.0, 1.4))
+    for _ in range(20):
+        gain = rng.uniform(1.0, 1.4)
+        epoch.inject(0, a_index, templates[a_index], tie_frame, gain)
+        if tied_spike(epoch, 0, setups[0], q_index, tie_frame - 1, a_index, rng):
+            break
+        remove_spike(epoch, 0, a_index, templates[a_index], tie_frame, gain)
+    else:
+        raise SystemExit("no spike of template %d ties the crossing of A on lane 0" % q_index)
+
+    # shank 2, blocks 2 and 3: U (template 4) on channels 32 to 35 and V (template 5) on 36 to 39, both with
+    # first channel 32. U's guard amplitude lies one to eight above |a[15]|, whose bit 3 is clear, and V's
+    # a[-1] in block 3 at most seven above |a[0]|, with bit 3 set, so that bit 3 decides either comparison.
+    u_index, v_index = 4, 5
+    next_frame = frame + BLOCK_FRAMES
+    u_weights = spike_template(rng, 32, smooth=0.3).weights.copy()
+    u_weights[4:] = 0
+    stacked[u_index] = model.Template(u_weights, 32)
+    # V's column 0 carries 3% of its energy or more, which sets its offset 15 in block 2 and its offset -1
+    # in block 3 apart in the event word
+    while True:
+        v_weights = spike_template(rng, 32, smooth=0.3).weights.copy()
+        v_weights[:4] = 0
+        if (v_weights[:, 0] ** 2).sum() >= 0.03 * (v_weights ** 2).sum():
+            break
+    stacked[v_index] = model.Template(v_weights, 32)
+    stack_sorter = model.Shank(stacked, stack.threshold, run.lanes)
+
+    def u_tied(residual):
+        amps = stack_sorter.correlate(residual, next_frame - model.OFFSETS, u_index)
+        guard, aligned = int(amps[16]), -int(amps[15])
+        return (aligned > 0 and not aligned & 8 and aligned < guard <= aligned + 8
+                and model.score(guard, stacked[u_index]) > stack.threshold)
+
+    # V's event from offset 15 of block 2 must differ from its early event, which has the same timestamp
+    def v_tied(residual):
+        early = stack_sorter.correlate_early(residual, next_frame, v_index)
+        first = -int(stack_sorter.correlate(residual, next_frame, v_index)[0])
+        aligned = int(stack_sorter.correlate(residual, next_frame - model.OFFSETS, v_index)[15])
+        return (early & 8 and early - 8 < first <= early
+                and model.event_amplitude(early) != model.event_amplitude(aligned))
+
+    u_gain = rng.uniform(1.3, 1.5)
+    # U's knobs move a[15] without g and g without a[15]. V's first knob moves a[-1] more than a[0], and its
+    # second moves a[0] alone.
+    last = model.TEMPLATE_SAMPLES - 1
+    tuned_pair(epoch, 2, u_index, stacked[u_index], (next_frame, next_frame - 1), u_gain,
+               ((next_frame - 1, 0), (next_frame, last)), u_tied, rng)
+    column = 1 + int(np.argmax(np.abs(stacked[v_index].weights[:, 1:last]).max(axis=0)))
+    tuned_pair(epoch, 2, v_index, stacked[v_index], (next_frame - 1, next_frame), 0.7 * u_gain,
+               ((next_frame - 1, column), (next_frame, last)), v_tied, rng)
+
     raised = {lane: {} for lane in range(3)}
     raised[3] = {block + 2: 0xFFFFFFFF}
     results, _ = run.sort(epoch, setups, 0, 4, thresholds=raised)
     events = {lane: sorted((r.block, o, t) for r in results[lane] for o, t, _, _ in r.events) for lane in range(3)}
-    assert events[0] == [(block, 15, lone_index), (block + 1, -1, d_index), (block + 1, 0, c_index)], events[0]
+    assert events[0] == [(block, fallback_offset, d_index), (block, 15, lone_index), (block + 1, -1, d_index),
+                         (block + 1, 0, c_index), (block + 2, -1, q_index), (block + 2, 0, lone_index),
+                         (block + 2, 0, a_index)], events[0]
     assert d_index in results[0][block].held
-    assert events[1] == [(block, 15, lone_index), (block, 15, f_index), (block, 15, d_index), (block + 1, 0, a_index),
+    assert [entry[0] for entry in results[0][block + 1].crossings[:2]] == [lone_index, a_index]
+    assert q_index in results[0][block + 1].held
+    assert events[1] == [(block, 15, lone_index), (block, 15, d_index), (block, 15, f_index), (block + 1, 0, a_index),
                          (block + 1, 0, c_index), (block + 1, 0, s_index)], events[1]
+    assert [entry[0] for entry in results[1][block].crossings] == [a_index, c_index, copy_index, s_index]
     assert {b_index, a_index} <= set(results[1][block].held) and d_index not in results[1][block].held
     assert events[2] == [(block, 15, lone_index), (block, 15, 29), (block + 1, -1, d_index), (block + 1, 0, c_index),
-                         (block + 1, 0, 22), (block + 1, 0, 27)], events[2]
+                         (block + 1, 0, 22), (block + 1, 0, 27), (block + 2, -1, v_index),
+                         (block + 2, 0, u_index)], events[2]
+    assert results[2][block + 1].held == [v_index]
     assert results[2][block].held == [d_index, 22, 23, 26]
-    for lane in (0, 3):
-        assert as_injected(epoch, results[lane], lane, [block, block + 1])
+    assert as_injected(epoch, results[0], 0, [block, block + 1, block + 2])
+    assert as_injected(epoch, results[3], 3, [block, block + 1])
     for lane in range(4):
         assert not any(r.limit_exit or r.wide_rescans for r in results[lane])
 
@@ -1456,7 +1610,7 @@ def build_guard_cross(run):
         found = [(r.block, o, t) for r in (roomy.sort_block(residual, b) for b in range(4)) for o, t, _, _ in r.events]
         assert truth in found and truth not in events[lane], (lane, found)
     for lane in (0, 1, 2):
-        for r in results[lane][block:block + 2]:
+        for r in results[lane][block:block + 3]:
             for offset, t, amp, _ in r.events:
                 print("  shank %d block %d offset %2d: template %2d, event amplitude %d"
                       % (lane, r.block, offset, t, model.event_amplitude(amp)))
