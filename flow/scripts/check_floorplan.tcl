@@ -97,11 +97,9 @@ foreach inst [$start_block getInsts] {
 set start_core [$start_block getCoreArea]
 set core_area [expr {double([$start_core dx]) * [$start_core dy]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-if {abs($utilization - 52.0) <= 1.0} {
-  pass [format "starting utilization %.1f%% (cells and SRAMs over the core)" $utilization]
-} else {
-  miss [format "starting utilization %.1f%%, the target is 52%%" $utilization]
-}
+# Judged against its 52% target by check-utilization-shank, which honours
+# the listed miss in signoff/pending; here it is only reported.
+puts [format "note: starting utilization %.1f%% (cells and SRAMs over the core), judged by check-utilization-shank" $utilization]
 
 # MACROS
 set expected {
