@@ -113,10 +113,12 @@ define cw_clock_rule
 endef
 
 check-clock-rule-shank:
-	$(call cw_clock_rule,$(CLOCK_RULE_SHANK_DB),$(CW_ROOT)/flow/shank_sorter/config.mk,$(CW_CHECKS_BUILD)/clock_rule_shank)
+	$(call cw_clock_rule,$(CLOCK_RULE_SHANK_DB),$(CW_ROOT)/flow/shank_sorter/config.mk,$(CW_CHECKS_BUILD)/clock_rule_shank); \
+	$(call cw_listed,clock-rule-shank)
 
 check-clock-rule-top:
-	$(call cw_clock_rule,$(CLOCK_RULE_TOP_DB),$(CW_ROOT)/flow/clearwing_sorter/config.mk,$(CW_CHECKS_BUILD)/clock_rule_top)
+	$(call cw_clock_rule,$(CLOCK_RULE_TOP_DB),$(CW_ROOT)/flow/clearwing_sorter/config.mk,$(CW_CHECKS_BUILD)/clock_rule_top); \
+	$(call cw_listed,clock-rule-top)
 
 # The routed database may break the rule already, so the bad copy must also
 # show each of its four faults.
