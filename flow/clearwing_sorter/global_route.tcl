@@ -3,8 +3,10 @@ source [file join [file dirname [file normalize [info script]]] .. common global
 # The merge, register block and event queues crowd the centre of the north
 # strip, where the first global route overflowed 401 horizontal edges with
 # the partition's adjustments and took the rule off a clock net to relieve
-# them. Metal3 and Metal5 give up less here.
-set_global_routing_layer_adjustment Metal3 0.3
+# them. Metal3 and Metal5 give up less here. With the partition's 32-bit
+# event port the strip's first row over shank 1's north pins overflowed by
+# one track at 0.3 (cfg_rdata[28] and its output buffer), so Metal3 keeps 0.2.
+set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal5 0.1
 
 # ANTENNA DIODES AT THE PARTITION EDGES
