@@ -181,8 +181,10 @@ signoff-top:
 	  --out $(SIGNOFF_OUT)/$(TOP)
 
 # The partition's sign-off (7 threads) runs beside the top's build (8), which
-# only needs the partition's views; the top's sign-off follows its build,
-# and the own checks come last. Each step's log is in build/signoff-logs.
+# only needs the partition's views. The top's sign-off waits for both, since
+# its levels check reads the partition's passing run and its DRC and LVS
+# then take the partitions as black boxes. The own checks come last. Each
+# step's log is in build/signoff-logs.
 SIGNOFF_SHANK_JOBS ?= 7
 signoff:
 	@mkdir -p build/signoff-logs; rm -f build/signoff-logs/*.result; date +%s > build/signoff-logs/started
@@ -199,8 +201,8 @@ signoff:
 	  done; \
 	}; \
 	if run build-shank; then \
-	  { run build-top signoff-top & run signoff-shank & wait; }; \
-	  run $(OWN_CHECKS) $(OWN_CHECKS_BAD); \
+	  { run build-top & run signoff-shank & wait; }; \
+	  run signoff-top $(OWN_CHECKS) $(OWN_CHECKS_BAD); \
 	fi; \
 	passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
