@@ -1,6 +1,7 @@
 # Usage: tclsh long_clock_wire.tcl IN.spef OUT.spef NET_PATTERN FACTOR
-# Copies a SPEF with the resistance and capacitance of the first net that matches NET_PATTERN multiplied by FACTOR,
-# as if its wire were that much longer.
+# Copies a SPEF with the resistance and capacitance of the net of largest total capacitance among those that match
+# NET_PATTERN multiplied by FACTOR, as if its wire were that much longer. The tree hook's short split-off nets also
+# match the pattern, and one of them barely moves the skew.
 
 lassign $argv input output pattern factor
 if {[llength $argv] != 4 || ![string is double -strict $factor]} {
@@ -8,17 +9,30 @@ if {[llength $argv] != 4 || ![string is double -strict $factor]} {
   exit 2
 }
 
+# LARGEST MATCHING NET
 set source [open $input r]
-set target [open $output w]
+set names [dict create]
 set index ""
 set name ""
+set largest -1
+while {[gets $source line] >= 0} {
+  if {[regexp {^(\*\d+) (\S+)$} $line -> key net] && [string match $pattern $net]} {
+    dict set names $key $net
+  } elseif {[regexp {^\*D_NET (\S+) (\S+)} $line -> key total]} {
+    if {([dict exists $names $key] || [string match $pattern $key]) && $total > $largest} {
+      set index $key
+      set name [expr {[dict exists $names $key] ? [dict get $names $key] : $key}]
+      set largest $total
+    }
+  }
+}
+close $source
+
+set source [open $input r]
+set target [open $output w]
 set section ""
 set scaled 0
 while {[gets $source line] >= 0} {
-  if {$index eq "" && [regexp {^(\*\d+) (\S+)$} $line -> key net] && [string match $pattern $net]} {
-    set index $key
-    set name $net
-  }
 
   # NET SECTION
   if {[regexp {^\*D_NET (\S+) (\S+)} $line -> key total]} {
