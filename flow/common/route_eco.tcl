@@ -211,13 +211,6 @@ proc cw_eco_round {block round} {
       }
     }
   }
-  # A round that changes no cell leaves every wire as it is, so that an ECO
-  # round with nothing to fix leaves the database as it was read.
-  if {$changed == 0} {
-    global_route -end_incremental
-    utl::info FLW 950 "route_eco: round $round changed no cell, no net routed again"
-    return 0
-  }
   dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -245,7 +238,7 @@ proc cw_eco_round {block round} {
 }
 
 for {set round 1} {$round <= $cw_rounds} {incr round} {
-  if {[cw_eco_round $block $round] == 0} {
+  if {[cw_eco_round $block $round] == 0 && $round > 1} {
     break
   }
 }
