@@ -28,11 +28,11 @@ The views in this note are those of the present signed-off build:
      - sign-off
    * - ``shank_sorter`` (partition)
      - ``SHANK_VARIANT``, ``SHANK_COMMIT``
-     - ``r4`` at 5a42efd
+     - ``base`` at dd497cc
      - PASS
    * - ``clearwing_sorter`` (top)
      - ``TOP_VARIANT``, ``TOP_COMMIT``
-     - ``t10`` at 369f4cf
+     - ``base`` at dd497cc
      - PASS
 
 .. end generated build
@@ -126,7 +126,7 @@ North edge, with the register port west of ``clk_core`` and the event port east 
      - 0.20
      - 2994.72
      -
-     - ``sg13g2_buf_4``
+     - ``sg13g2_buf_2``
    * - ``scan_in[0]`` to ``scan_in[17]``
      - input
      - Metal4
@@ -210,21 +210,21 @@ North edge, with the register port west of ``clk_core`` and the event port east 
      - 0.20
      - 3348.00
      -
-     - ``sg13g2_buf_1``
+     - ``sg13g2_dlygate4sd3_1``
    * - ``evt_ready``
      - input
      - Metal4
      - 0.20
      - 3350.88
      -
-     - ``sg13g2_buf_1``
+     - ``sg13g2_dlygate4sd3_1``
    * - ``evt_data[0]`` to ``evt_data[31]``
      - output
      - Metal4
      - 0.20
      - 3353.76 to 3443.04
      - 2.88
-     - ``sg13g2_buf_1``
+     - ``sg13g2_dlygate4sd3_1``
 
 .. end generated pins-north
 
@@ -397,7 +397,7 @@ The LEF also lists short shapes at the outline: the ends of the TopMetal2 straps
 The specification's IR-drop limit is 2% per rail (24 mV), shared between the levels because their drops add: 1.2% inside a partition and 0.8% at the top.
 Sign-off feeds each net over all of its pin shapes as an ideal supply, so the figures under Aging and insertion margins hold only if the chip holds every TopMetal2 strap at the supply along its length.
 TopMetal2 is the kit's highest layer and the abstract blocks it over the whole outline, so the chip can reach the straps only at their ends, and the top's TopMetal1 straps at the north and south edges.
-A strap of 6,670.56 x 4.00 um has 24.2 ohm at 0.0145 ohm per square. Fed from both ends only, at the top's 160.2 mW (run ``t10``) spread evenly over the 34 straps of a net and along them, about 3.9 mA a strap, it adds about 12 mV, or 1.0% of the supply, more than the top's 0.8% share (estimate, hand arithmetic).
+A strap of 6,670.56 x 4.00 um has 24.2 ohm at 0.0145 ohm per square. Fed from both ends only, at the top's 207.4 mW (run of record, four partitions included) spread evenly over the 34 straps of a net and along them, about 5.1 mA a strap, it adds about 15 mV, or 1.3% of the supply, more than the top's 0.8% share (estimate, hand arithmetic).
 The chip should therefore feed both the strap ends and the TopMetal1 ends, and its own IR analysis must include the block's grid.
 
 Clocks
@@ -430,68 +430,68 @@ The last column is the window of 0.6 ns either side of the mean in which the pac
    * - ``func``
      - slow
      - 33
-     - 2.662
-     - 2.977
-     - 2.800
-     - 2.20 to 3.40
+     - 2.707
+     - 3.109
+     - 2.888
+     - 2.29 to 3.49
    * - ``func``
      - typical
      - 33
-     - 1.721
-     - 1.938
-     - 1.809
-     - 1.21 to 2.41
+     - 1.749
+     - 2.014
+     - 1.867
+     - 1.27 to 2.47
    * - ``func``
      - fast
      - 33
-     - 1.207
-     - 1.374
-     - 1.272
-     - 0.67 to 1.87
-   * - ``aging``
-     - slow
-     - 33
-     - 2.662
-     - 3.194
-     - 2.907
-     - 2.31 to 3.51
-   * - ``aging``
-     - typical
-     - 33
-     - 1.721
-     - 2.072
-     - 1.875
-     - 1.27 to 2.48
-   * - ``aging``
-     - fast
-     - 33
-     - 1.207
-     - 1.464
-     - 1.317
+     - 1.233
+     - 1.425
+     - 1.318
      - 0.72 to 1.92
+   * - ``aging``
+     - slow
+     - 33
+     - 2.707
+     - 3.336
+     - 2.999
+     - 2.40 to 3.60
+   * - ``aging``
+     - typical
+     - 33
+     - 1.749
+     - 2.155
+     - 1.936
+     - 1.34 to 2.54
+   * - ``aging``
+     - fast
+     - 33
+     - 1.233
+     - 1.521
+     - 1.365
+     - 0.77 to 1.96
    * - ``shift``
      - slow
      - 33
-     - 2.662
-     - 2.977
-     - 2.800
-     - 2.20 to 3.40
+     - 2.707
+     - 3.109
+     - 2.888
+     - 2.29 to 3.49
    * - ``shift``
      - typical
      - 33
-     - 1.721
-     - 1.938
-     - 1.809
-     - 1.21 to 2.41
+     - 1.749
+     - 2.014
+     - 1.867
+     - 1.27 to 2.47
    * - ``shift``
      - fast
      - 33
-     - 1.207
-     - 1.374
-     - 1.272
-     - 0.67 to 1.87
+     - 1.233
+     - 1.425
+     - 1.318
+     - 0.72 to 1.92
 
-Run ``t10``, from the hand-off's reports.
+Run ``base``, from the hand-off's reports.
 
 .. end generated event-window
 
@@ -546,8 +546,7 @@ For the packetizer this means:
 - ``evt_ready`` must arrive by 3.8 ns after the mean arrival, and may change from 0.48 ns before it. That covers a packetizer register clocked 0.6 ns before ours with a clock to output of 0.12 ns.
 
 The derivation of the minimums is in the specification (Event port timing).
-The run ``t10`` was built and signed off before these minimums were set, with both minimums at 3.8 ns, and under the present SDC its event ports miss them.
-The table gives the worst setup and hold slack of each interface in each mode and corner. The next build's hold repair must add the delay that the specification plans, about 0.7 ns on the event outputs and 0.5 ns on ``evt_ready``.
+The table gives the worst setup and hold slack of each interface in each mode and corner, under these minimums. The top's hold repair added the delay that they need on the event port registers.
 
 .. begin generated port-slack
 
@@ -563,69 +562,69 @@ The table gives the worst setup and hold slack of each interface in each mode an
      - registers output, setup / hold (ns)
    * - ``func``
      - slow
-     - +3.635 / -0.218
-     - +3.440 / -0.272
-     - +63.084 / +65.509
-     - +45.436 / +32.372
-     - +46.781 / +32.493
+     - +1.495 / +1.382
+     - +1.589 / +1.333
+     - +62.848 / +65.568
+     - +45.434 / +32.385
+     - +46.866 / +32.464
    * - ``func``
      - typical
-     - +3.917 / -0.400
-     - +3.846 / -0.403
-     - +63.798 / +65.272
-     - +46.321 / +32.206
-     - +47.169 / +32.284
+     - +2.608 / +0.563
+     - +2.671 / +0.617
+     - +63.657 / +65.306
+     - +46.370 / +32.208
+     - +47.218 / +32.270
    * - ``func``
      - fast
-     - +4.109 / -0.538
-     - +4.019 / -0.445
-     - +64.190 / +65.141
-     - +46.846 / +32.120
-     - +47.387 / +32.165
+     - +3.229 / +0.105
+     - +3.241 / +0.242
+     - +64.111 / +65.159
+     - +46.880 / +32.118
+     - +47.415 / +32.163
    * - ``aging``
      - slow
-     - +3.572 / -0.218
-     - +3.200 / -0.487
-     - +62.963 / +65.416
-     - +45.246 / +32.329
-     - +46.704 / +32.493
+     - +1.261 / +1.382
+     - +1.195 / +1.114
+     - +62.727 / +65.475
+     - +45.245 / +32.341
+     - +46.796 / +32.464
    * - ``aging``
      - typical
-     - +3.882 / -0.404
-     - +3.693 / -0.533
-     - +63.723 / +65.214
-     - +46.204 / +32.179
-     - +47.123 / +32.284
+     - +2.464 / +0.563
+     - +2.426 / +0.481
+     - +63.582 / +65.248
+     - +46.257 / +32.181
+     - +47.176 / +32.270
    * - ``aging``
      - fast
-     - +4.086 / -0.538
-     - +3.919 / -0.535
-     - +64.139 / +65.102
-     - +46.771 / +32.103
-     - +47.359 / +32.165
+     - +3.135 / +0.105
+     - +3.076 / +0.150
+     - +64.060 / +65.120
+     - +46.807 / +32.100
+     - +47.388 / +32.163
    * - ``shift``
      - slow
-     - +20.961 / -0.217
-     - +20.766 / -0.272
-     - +17.876 / +20.509
-     - +21.436 / +16.372
-     - +22.781 / +16.494
+     - +18.821 / +1.382
+     - +18.915 / +1.333
+     - +17.640 / +20.568
+     - +21.434 / +16.385
+     - +22.866 / +16.464
    * - ``shift``
      - typical
-     - +21.243 / -0.400
-     - +21.172 / -0.403
-     - +18.590 / +20.272
-     - +22.321 / +16.206
-     - +23.169 / +16.284
+     - +19.934 / +0.563
+     - +19.997 / +0.617
+     - +18.449 / +20.306
+     - +22.370 / +16.208
+     - +23.218 / +16.270
    * - ``shift``
      - fast
-     - +21.435 / -0.538
-     - +21.345 / -0.445
-     - +18.982 / +20.141
-     - +22.846 / +16.120
-     - +23.387 / +16.165
+     - +20.555 / +0.105
+     - +20.567 / +0.242
+     - +18.903 / +20.159
+     - +22.880 / +16.118
+     - +23.415 / +16.163
 
-Run ``t10``, the present SDC, from the hand-off's reports.
+Run ``base``, the present SDC, from the hand-off's reports.
 
 .. end generated port-slack
 
@@ -649,7 +648,7 @@ Scan
 The block has 18 chains, each within one clock, so no lock-up latches are needed.
 ``scan_mode`` high holds every asynchronous reset released and bypasses the reset synchronizers, and ``scan_en`` high selects shift. Both are held low in functional operation.
 Shift runs every clock at 25 MHz, and the tester drives and strobes each chain a quarter of a period from the edge.
-Every chain was flushed in the project's own simulation on the final netlists of runs ``r4`` and ``t10``.
+Every chain was flushed in the project's own simulation on the final netlists of the run of record (``base`` at both levels).
 
 .. begin generated scan
 
@@ -664,33 +663,33 @@ Every chain was flushed in the project's own simulation on the final netlists of
    * - 0, 4, 8, 12
      - ``clk_core``
      - chain 0 of each partition
-     - 1902
-     - ``r4``
+     - 2161
+     - ``base``
    * - 1, 5, 9, 13
      - ``clk_core``
      - chain 1 of each partition
-     - 1902
-     - ``r4``
+     - 2161
+     - ``base``
    * - 2, 6, 10, 14
      - ``clk_core``
      - chain 2 of each partition
-     - 1901
-     - ``r4``
+     - 2160
+     - ``base``
    * - 3, 7, 11, 15
      - ``clk_smp``
      - chain 3 of each partition
      - 181
-     - ``r4``
+     - ``base``
    * - 16
      - ``clk_core``
      - top
-     - 2478
-     - ``t10``
+     - 2562
+     - ``base``
    * - 17
      - ``clk_reg``
      - top
      - 82
-     - ``t10``
+     - ``base``
 
 .. end generated scan
 
@@ -704,7 +703,7 @@ The block needs no halo of its own. Its DRC ran on the block alone (the top on t
 Antennas at the edge
 --------------------
 
-Sign-off's antenna check passes on every net of both levels. At the partition edges the top's flow places a diode beside each partition input and beside each gate that a partition output drives (532 in run ``t10``), because the partition's abstract states no antenna values.
+Sign-off's antenna check passes on every net of both levels. At the partition edges the top's flow places a diode beside each partition input and beside each gate that a partition output drives (536 in the run of record), because the partition's abstract states no antenna values.
 The block's own abstract states none either, and a chip antenna check cannot see the gates behind the block's input pins.
 Every port reaches one buffer pin and no diode:
 
@@ -721,45 +720,63 @@ Every port reaches one buffer pin and no diode:
      - diodes
    * - input
      - ``sg13g2_buf_1/A``
-     - 100
+     - 99
      - gate 0.1807
-     - 305
+     - 269
      - 0
    * - input
      - ``sg13g2_buf_16/A``
      - 3
      - gate 1.4508
+     - 33
+     - 0
+   * - input
+     - ``sg13g2_buf_2/A``
+     - 1
+     - gate 0.2132
      - 31
      - 0
    * - input
      - ``sg13g2_buf_4/A``
-     - 11
+     - 10
      - gate 0.3146
-     - 63
+     - 110
      - 0
    * - input
      - ``sg13g2_buf_8/A``
      - 5
      - gate 0.7254
-     - 546
+     - 597
+     - 0
+   * - input
+     - ``sg13g2_dlygate4sd3_1/A``
+     - 1
+     - gate 0.1092
+     - 25
      - 0
    * - output
      - ``sg13g2_buf_1/X``
-     - 78
+     - 45
      - diffusion 0.7086
-     - 296
+     - 325
      - 0
    * - output
      - ``sg13g2_buf_4/X``
      - 5
      - diffusion 1.4136
-     - 1307
+     - 1329
      - 0
    * - output
      - ``sg13g2_buf_8/X``
      - 1
      - diffusion 2.8272
-     - 2521
+     - 2530
+     - 0
+   * - output
+     - ``sg13g2_dlygate4sd3_1/X``
+     - 33
+     - diffusion 0.6772
+     - 178
      - 0
 
 .. end generated antenna
@@ -792,20 +809,20 @@ Setup at the slow corner, and the part that aging takes:
      - taken by aging (ns)
      - run
    * - partition, sign-off
-     - +0.790
-     - +0.202
-     - 0.588
-     - ``r4``
+     - +0.684
+     - +0.156
+     - 0.528
+     - ``base``
    * - top, sign-off, partitions by their views (estimate)
-     - +0.764
-     - +0.115
-     - 0.649
-     - ``t10``
+     - +0.804
+     - +0.212
+     - 0.592
+     - ``base``
    * - top, flat across the hierarchy (own check)
-     - +0.764
-     - +0.115
-     - 0.649
-     - ``t10 on r4``
+     - +0.779
+     - +0.156
+     - 0.623
+     - ``base on base``
 
 .. end generated margins-setup
 
@@ -824,62 +841,62 @@ Hold at every corner:
      - run
    * - partition, sign-off
      - ``func``
-     - +0.229
-     - +0.097
-     - +0.024
-     - ``r4``
+     - +0.136
+     - +0.085
+     - +0.050
+     - ``base``
    * - partition, sign-off
      - ``aging``
-     - +0.172
-     - +0.061
-     - +0.000
-     - ``r4``
+     - +0.120
+     - +0.074
+     - +0.022
+     - ``base``
    * - partition, sign-off
      - ``shift``
-     - +0.229
-     - +0.097
-     - +0.024
-     - ``r4``
+     - +0.136
+     - +0.085
+     - +0.050
+     - ``base``
    * - top, sign-off, partitions by their views (estimate)
      - ``func``
      - +0.263
      - +0.146
      - +0.073
-     - ``t10``
+     - ``base``
    * - top, sign-off, partitions by their views (estimate)
      - ``aging``
      - +0.220
      - +0.119
-     - +0.056
-     - ``t10``
+     - +0.055
+     - ``base``
    * - top, sign-off, partitions by their views (estimate)
      - ``shift``
      - +0.263
      - +0.146
      - +0.073
-     - ``t10``
+     - ``base``
    * - top, flat (own check)
      - ``func``
-     - +0.229
+     - +0.136
      - not run
-     - +0.024
-     - ``t10 on r4``
+     - +0.050
+     - ``base on base``
    * - top, flat (own check)
      - ``aging``
-     - +0.172
+     - +0.120
      - not run
-     - +0.000
-     - ``t10 on r4``
+     - +0.022
+     - ``base on base``
    * - top, flat (own check)
      - ``shift``
-     - +0.229
+     - +0.136
      - not run
-     - +0.024
-     - ``t10 on r4``
+     - +0.050
+     - ``base on base``
 
 .. end generated margins-hold
 
-The partition's hold margin at the fast corner in ``aging`` is 0.15 ps, a pass without margin, and it shows flat at the top as +0.000 ns.
+The partition's hold margin at the fast corner in ``aging`` is 0.022 ns, and it reads the same flat at the top.
 
 ``clk_core`` insertion to every sink and skew at the slow corner, flat through the partitions, against the specification's 5.1 ns cap and 0.6 ns skew, and inside one partition against its 2.3 ns budget and 0.35 ns share:
 
@@ -898,41 +915,41 @@ The partition's hold margin at the fast corner in ``aging`` is 0.15 ps, a pass w
      - run
    * - ``func``
      - every sink, flat from the block's pin
-     - 2.820
-     - 3.290
-     - 1.810 to the 5.1 cap
-     - 0.470
-     - 0.130 to the 0.6 limit
-     - ``t10`` on ``r4``
+     - 2.942
+     - 3.345
+     - 1.755 to the 5.1 cap
+     - 0.403
+     - 0.197 to the 0.6 limit
+     - ``base`` on ``base``
    * - ``aging``
      - every sink, flat from the block's pin
-     - 3.017
-     - 3.518
-     - 1.582 to the 5.1 cap
-     - 0.501
-     - 0.099 to the 0.6 limit
-     - ``t10`` on ``r4``
+     - 3.158
+     - 3.580
+     - 1.520 to the 5.1 cap
+     - 0.421
+     - 0.179 to the 0.6 limit
+     - ``base`` on ``base``
    * - ``func``
      - a partition's sinks, from the partition's pin
-     - 1.450
-     - 1.878
-     - 0.422 to the 2.3 budget
-     - 0.428
-     - over the 0.35 share by 0.078
-     - ``r4``
+     - 1.701
+     - 1.958
+     - 0.342 to the 2.3 budget
+     - 0.257
+     - 0.093 to the 0.35 share
+     - ``base``
    * - ``aging``
      - a partition's sinks, from the partition's pin
-     - 1.551
-     - 2.003
-     - 0.297 to the 2.3 budget
-     - 0.452
-     - over the 0.35 share by 0.102
-     - ``r4``
+     - 1.822
+     - 2.096
+     - 0.204 to the 2.3 budget
+     - 0.273
+     - 0.077 to the 0.35 share
+     - ``base``
 
 .. end generated margins-clock
 
 Both levels' figures include about 0.05 ns for the ``sg13g2_buf_2`` that the constraints put at each level's ``clk_core`` pin.
-The partition's skew is over its 0.35 ns share, an open item of the partition, while the flat skew meets the 0.6 ns limit.
+The partition's skew is within its 0.35 ns share, and the flat skew within the 0.6 ns limit.
 
 Clock transition at every pin of the clock trees, worst over the three modes, against the 0.5 ns limit:
 
@@ -947,15 +964,15 @@ Clock transition at every pin of the clock trees, worst over the three modes, ag
      - fast (ns, margin)
      - run
    * - partition
-     - 0.255 (0.245)
-     - 0.212 (0.288)
-     - 0.182 (0.318)
-     - ``r4``
+     - 0.217 (0.283)
+     - 0.181 (0.319)
+     - 0.162 (0.338)
+     - ``base``
    * - top, flat
-     - 0.255 (0.245)
-     - 0.212 (0.288)
-     - 0.182 (0.318)
-     - ``t10 on r4``
+     - 0.217 (0.283)
+     - 0.181 (0.319)
+     - 0.162 (0.338)
+     - ``base on base``
 
 .. end generated margins-slew
 
@@ -975,31 +992,31 @@ Static IR drop against each level's share of the 2% per rail:
      - run
    * - partition
      - ``VDD``
-     - 0.080
-     - 0.96
+     - 0.118
+     - 1.41
      - 1.2
-     - 1.120
-     - ``r4``
+     - 1.082
+     - ``base``
    * - partition
      - ``VSS``
-     - 0.084
-     - 1.00
+     - 0.093
+     - 1.11
      - 1.2
-     - 1.117
-     - ``r4``
+     - 1.107
+     - ``base``
    * - top (estimate)
      - ``VDD``
-     - 0.110
-     - 1.32
+     - 0.116
+     - 1.39
      - 0.8
-     - 0.690
-     - ``t10``
+     - 0.684
+     - ``base``
    * - top (estimate)
      - ``VSS``
-     - 0.098
-     - 1.17
+     - 0.091
+     - 1.09
      - 0.8
-     - 0.703
-     - ``t10``
+     - 0.709
+     - ``base``
 
 .. end generated margins-ir

@@ -8,44 +8,45 @@ It is built in IHP SG13G2 at 118 MHz for a ten-year implant grade, as four ident
 
 ## Status
 
-The RTL is frozen at commit 6caa0af (`LANES` = 8). Both levels have been routed to GDS four times and run through `signoff run`; the fourth pass is runs/signoff-pass4.rst.
-The partition `r4` is signed off: its full run, DRC with the kit's extra rules, LVS, IR and mutants among its checks, ends in SIGNOFF PASS. Its hold margin at the fast corner in `aging` is 0.15 ps, a pass without margin.
-The top `t10`, rebuilt from synthesis on the views and abstract of `r4`, is signed off: its full run ends in SIGNOFF PASS with the partitions as black boxes in DRC and LVS, DRC on the kit's main rules. Its first full run had failed LVS and levels only on two pending rows written for the earlier partition; the rows were removed and the run repeated.
-The project's own clock routing rule still fails at both levels, and the partition's clock skew is over its 0.35 ns share; both are listed in signoff/pending. The trial `r5` (runs/shank-clock-trial.rst) brought the skew to 0.279 / 0.291 ns and the fast-corner hold to 18 ps with a branch balance and a per-corner post-route repair, which the flow now has; no signed-off build uses them yet. `make signoff` has not yet been run end to end from a clean checkout: `r4` was routed again from the global route of earlier variants.
+Both levels are signed off on one build from a clean checkout: the partition `base` and the top `base` on it, with the RTL of the S2 boundary-crossing rule, end in SIGNOFF PASS (runs/signoff-pass5.rst). The build's clone moved forward during the pass; its flow files are those of commit ec0abaa, and the sign-off runs used the tests of that commit. The partition's run includes the kit's extra DRC rules; the top's DRC is on the main rules with the partitions as black boxes after their own run passed.
+Two of the project's own checks stand as listed misses in signoff/pending: the clock routing rule at both levels (three attempts were allowed and one has been made, runs/clock-rule.rst), and the partition's starting utilization, 56.3% against 52%, since the S2 logic grew the partition from 31,799 to 38,562 logic cells on the outline fixed at RTL freeze.
+The steps of `make signoff` were run by their own targets after its first run stopped at the top's global route; `make signoff` now runs them in that order. The ECO stage (`make eco-shank`) now starts on a routed partition read back from disk, but has not yet been shown to leave a routed database clean (signoff/pending, `eco-round`). The hand-off views of this build were collected and checked by `make handoff`; no release has been made yet.
 Each figure names the run in runs/ that made it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| block cycles, workload | at most 62,933 | 60,248 | bench `workload` |
+| block cycles, workload | at most 62,933 | 60,367 | bench `workload`, runs/signoff-pass5.rst |
 | spikes per block x 16 / lanes | at least 10 | 5 x 16 / 8 = 10 | bench `workload` |
-| event latency | at most 2,666,667 ns | 2,110,512 ns | bench `workload` |
-| coverage, lines / branches | at least 90% / 90% | partition 98.20% / 98.29%, top 98.54% / 98.65% | runs/coverage.rst |
-| mutants, all / control | 85% / 70% | partition 93.3% / 85%, top 86.7% / 85% | runs/mutants.rst |
-| partition setup, slow corner, `func` / `aging` | at least 0 | +0.790 / +0.202 ns | runs/signoff-pass4.rst, `r4` |
-| partition hold, every mode and corner | at least 0 | +0.00015 ns (`aging`, fast) | runs/signoff-pass4.rst, `r4` |
-| partition data transition / SRAM output load | 1.0 ns / 64 fF | met at every corner (electrical) | runs/signoff-pass4.rst, `r4` |
-| partition DRC, routing rules, LVS, grid, IR | clean | pass, the kit's extra rules included (density not checked) | runs/signoff-pass4.rst, `r4` |
-| partition clock insertion / skew, slow, `func` and `aging` (own check, with the port's driver) | budget 2.3 / 0.35 ns | 1.878 / 0.428 and 2.003 / 0.452 ns | runs/signoff-pass4.rst, `r4` |
-| partition clock transition, slow / typical / fast (own check) | 0.5 ns | 0.255 / 0.212 / 0.182 ns | runs/signoff-pass4.rst, `r4` |
-| partition starting utilization (own check) | 52% | 52.13% | runs/signoff-pass4.rst, `r4` |
-| partition scan flush (own check) | every chain | 4 chains flush | runs/signoff-pass4.rst, `r4` |
-| partition clock routing rule (own check) | Metal4/Metal5, double width | 626 lower-layer shapes on 148 of 229 non-leaf nets | runs/signoff-pass4.rst, `r4` |
-| top setup, slow corner, `func` / `aging` (partitions by their views) | at least 0 | +0.764 / +0.115 ns | runs/signoff-pass4.rst, `t10` |
-| top hold, every mode and corner | at least 0 | +0.056 ns (`aging`, fast) | runs/signoff-pass4.rst, `t10` |
-| top data transition | 1.0 ns | met at every corner (electrical) | runs/signoff-pass4.rst, `t10` |
-| top DRC, LVS, supply grid, routing rules, IR | clean | pass, the kit's main rules, partitions as black boxes after their own run passed | runs/signoff-pass4.rst, `t10` |
-| `clk_core` insertion, flat to every sink, `func` / `aging`, slow (own check) | at most 5.1 ns | 3.290 / 3.518 ns | runs/signoff-pass4.rst, `t10` on `r4` |
-| `clk_core` skew, flat to every sink, `func` / `aging`, slow (own check) | at most 0.6 ns | 0.470 / 0.501 ns | runs/signoff-pass4.rst, `t10` on `r4` |
-| flat timing across the hierarchy, every mode and corner (own check) | no negative slack | pass; `aging` slow setup +0.115 ns on the top's merge path, hold +0.000 ns (`aging`, fast) inside the partitions | runs/signoff-pass4.rst, `t10` on `r4` |
-| clock transition at every tree pin, flat, slow / typical / fast (own check) | 0.5 ns | 0.255 / 0.212 / 0.182 ns | runs/signoff-pass4.rst, `t10` on `r4` |
-| top scan flush (own check) | every chain | 18 chains flush, 0 to 15 through the partitions | runs/signoff-pass4.rst, `t10` |
-| top clock routing rule (own check) | Metal4/Metal5, double width | 304 lower-layer shapes on 65 of 169 non-leaf nets | runs/signoff-pass4.rst, `t10` |
-| four-state simulation (own check) | no control output unknown after reset | passes | CI |
+| event latency | at most 2,666,667 ns | 2,111,528 ns | bench `workload` |
+| coverage, lines / branches | at least 90% / 90% | pass at both levels (sign-off coverage) | runs/signoff-pass5.rst |
+| mutants, all / control | 85% / 70% | partition 86.7% / 75%, top 86.7% / 85% | runs/mutants.rst |
+| partition logic cells, `LANES` = 8 | estimate 18,000 (the sign-off's cell ceiling is twice that) | 38,562 at synthesis, buffers, ties and SRAMs aside (6,671 flip-flops) | runs/signoff-pass5.rst |
+| top logic cells | estimate 12,000 | 11,020 at synthesis, buffers and ties aside (2,657 flip-flops) | runs/signoff-pass5.rst |
+| partition setup, slow corner, `func` / `aging` | at least 0 | +0.684 / +0.156 ns | runs/signoff-pass5.rst |
+| partition hold, every mode and corner | at least 0 | +0.022 ns (`aging`, fast) | runs/signoff-pass5.rst |
+| partition data transition / SRAM output load | 1.0 ns / 64 fF | met at every corner (electrical) | runs/signoff-pass5.rst |
+| partition DRC, routing rules, LVS, grid, IR | clean | pass, the kit's extra rules included (density not checked) | runs/signoff-pass5.rst |
+| partition clock insertion / skew, slow, `func` / `aging` (own check, with the port's driver) | budget 2.3 / 0.35 ns | 1.958 / 0.257 and 2.096 / 0.273 ns | runs/signoff-pass5.rst |
+| partition clock transition, slow / typical / fast (own check) | 0.5 ns | 0.217 / 0.181 / 0.162 ns | runs/signoff-pass5.rst |
+| partition starting utilization (own check) | 52% | 56.3%, listed miss | runs/signoff-pass5.rst |
+| partition scan flush (own check) | every chain | 4 chains flush | runs/signoff-pass5.rst |
+| partition clock routing rule (own check) | Metal4/Metal5, double width | 1,404 lower-layer shapes on 277 of 479 non-leaf nets, listed miss | runs/signoff-pass5.rst |
+| top setup, slow corner, `func` / `aging` (partitions by their views) | at least 0 | +0.804 / +0.212 ns | runs/signoff-pass5.rst |
+| top hold, every mode and corner, event ports at their minimum delays | at least 0 | +0.055 ns (`aging`, fast) | runs/signoff-pass5.rst |
+| top data transition | 1.0 ns | met at every corner (electrical) | runs/signoff-pass5.rst |
+| top DRC, LVS, supply grid, routing rules, IR | clean | pass, the kit's main rules, partitions as black boxes after their own run passed | runs/signoff-pass5.rst |
+| `clk_core` insertion, flat to every sink, `func` / `aging`, slow (own check) | at most 5.1 ns | 3.345 / 3.580 ns | runs/signoff-pass5.rst |
+| `clk_core` skew, flat to every sink, `func` / `aging`, slow (own check) | at most 0.6 ns | 0.403 / 0.421 ns | runs/signoff-pass5.rst |
+| flat timing across the hierarchy, every mode and corner (own check) | no negative slack, hold at least +0.010 ns | pass; `aging` slow setup +0.156 ns and hold +0.022 ns (`aging`, fast), both inside the partitions | runs/signoff-pass5.rst |
+| clock transition at every tree pin, flat, slow / typical / fast (own check) | 0.5 ns | 0.217 / 0.181 / 0.162 ns | runs/signoff-pass5.rst |
+| top scan flush (own check) | every chain | 18 chains flush, 0 to 15 through the partitions | runs/signoff-pass5.rst |
+| top clock routing rule (own check) | Metal4/Metal5, double width | 471 lower-layer shapes on 91 of 235 non-leaf nets, listed miss | runs/signoff-pass5.rst |
+| four-state simulation (own check) | no control output unknown after reset | passes | runs/signoff-pass5.rst |
 
-Margins for hand-off: the partition `r4` keeps 0.202 ns of setup in `aging` but only 0.15 ps of hold at the fast corner in `aging`, too little to hand off, since the post-route repair read the fast corner on the slow corner's wire capacitance; the top `t10` keeps 0.115 ns of `aging` setup and 0.056 ns of hold; the flat `clk_core` insertion keeps 1.58 ns to the 5.1 ns cap in `aging` and the flat skew 0.099 ns to its 0.6 ns limit.
+Margins for hand-off: the partition keeps 0.156 ns of setup in `aging` and 0.022 ns of hold at the fast corner in `aging`, and the top 0.212 ns and 0.055 ns; flat across the hierarchy the worst hold is +0.022 ns, the `clk_core` insertion keeps 1.52 ns to the 5.1 ns cap in `aging` and the flat skew 0.179 ns to its 0.6 ns limit.
 
 Sizes, fixed at RTL freeze: partition die 1,627.68 x 1,530.90 um (core 10.08 11.34 1,617.60 1,519.56), top die 6,670.56 x 1,712.34 um (core 20.16 18.90 6,650.40 1,693.44, 3.9:1), partitions in R0 at y 52.92 um and x 20.16, 1,687.68, 3,355.20 and 5,022.72 um.
-Open items, the cases not yet built among them, are listed in signoff/pending. Known open design faults: review row S2 (a spike at offset 16 can be reported as a channel-sharing template, `make guard-cross` fails on it).
+Open items, the cases not yet built among them, are listed in signoff/pending.
 
 ![routed top](doc/images/clearwing_sorter_routed.png)
 
@@ -65,7 +66,7 @@ Required tools, all on the project's machine image:
 | target | what it does |
 |---|---|
 | `make cases` | regenerates the testbench's stimulus and expected results in tests/cases/ |
-| `make guard-cross` | the directed case of review row S2, a listed miss that fails on the present rule |
+| `make guard-cross` | the directed case of review row S2, which passes on the present rule |
 | `make check-function`, `check-mutants`, `check-early` | `signoff run` with `--only lock,design,bench,coverage`, `--only mutants` and `--early` |
 | `make synth-shank` ... `final-shank`, `abstract-shank`, `eco-shank`, `connect-shank` | the partition's flow by stage, its timing views one corner a session, the post-route ECO round, and the supply connection of a finished variant |
 | `make synth-top` ... `final-top`, `abstract-top`, `connect-top` | the top's flow by stage, its timing views one corner a session, and the supply connection of a finished variant |
