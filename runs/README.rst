@@ -201,5 +201,55 @@ One row per run that decided something. Timing is at the slow corner with ideal 
      - 0
      - not run; clock skew 0.279 / 0.291 ns
      - 
+   * - signoff-pass5
+     - partition, base (density 0.60)
+     - ed3485f's parent
+     - global route, stopped
+     - 
+     - 
+     - 
+     - 107 gcells after 25 extra iterations, rule off five clock nets
+     - not run
+     - 
+   * - signoff-pass5
+     - partition, base (density 0.50)
+     - ed3485f
+     - global route, stopped
+     - 
+     - 
+     - 
+     - 1,491 gcells after 25 extra iterations
+     - not run
+     - 
+   * - clock-rule
+     - partition, base (clock nets first)
+     - c75588c
+     - detailed route, stopped
+     - 
+     - 
+     - 
+     - 0
+     - stalled at 10% of the first iteration
+     - 
+   * - signoff-pass5
+     - partition, base (channels at 30%)
+     - flow of ec0abaa
+     - full signoff run, SIGNOFF PASS
+     - +0.684 / +0.156
+     - 0
+     - +0.022 (aging, fast)
+     - 0
+     - DRC with extra rules, routing rules, LVS and IR pass
+     - cells 857,119
+   * - signoff-pass5
+     - top, base on base
+     - flow of ec0abaa
+     - full signoff run, SIGNOFF PASS
+     - +0.804 / +0.212
+     - 0
+     - +0.055 (aging, fast)
+     - 0
+     - DRC (main rules), LVS, routing rules and IR pass, partitions as black boxes
+     - cells 339,180
 
-Records: sizing-lanes.rst, shank-placement.rst, top-placement.rst, shank-route-trial.rst, mutants.rst, coverage.rst, ci-rehearsal.rst, shank-route.rst, top-route.rst, signoff-pass1.rst, signoff-pass2.rst, signoff-pass3.rst, signoff-pass4.rst, shank-clock-trial.rst, rtl-freeze.rst.
+Records: sizing-lanes.rst, shank-placement.rst, top-placement.rst, shank-route-trial.rst, mutants.rst, coverage.rst, ci-rehearsal.rst, shank-route.rst, top-route.rst, signoff-pass1.rst, signoff-pass2.rst, signoff-pass3.rst, signoff-pass4.rst, shank-clock-trial.rst, rtl-freeze.rst, event-port-hold.rst, clock-rule.rst, signoff-pass5.rst.
