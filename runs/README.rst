@@ -203,7 +203,7 @@ One row per run that decided something. Timing is at the slow corner with ideal 
      - 
    * - signoff-pass5
      - partition, base (density 0.60)
-     - ed3485f's parent
+     - ff198df
      - global route, stopped
      - 
      - 
