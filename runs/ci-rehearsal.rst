@@ -136,3 +136,30 @@ We then copied the five unit benches of the working tree, not yet committed, int
      - load average 21 on 15 cores
 
 The 20-minute aim was not reached in this run. The earlier mutant times at ``-j 6`` suggest that the second group would take about 20 minutes on an idle machine, but we have not measured that. The bench counts most, because every mutant runs it again. Sign-off notes at the top that "the runs took 49 s in all; over 40 s makes gatesim and mutants slow".
+
+Seventh and eighth rehearsals
+-----------------------------
+
+Run: ``env -i PATH=... HOME=<empty> PDK_ROOT=... FLOW_HOME=... bash .ci/run`` in fresh clones beside the shared folder.
+
+The seventh, on commit 56922fb, ran beside the partition's flow run (8 threads) and the tail of two mutant runs: 12 passed and ``check-floorplan-shank`` failed in 18 min 18 s::
+
+    MISS: starting utilization 56.3%, the target is 52%
+    check_floorplan: 1 misses
+
+The floorplan check judged the starting utilization a second time, without the listed-miss row that ``check-utilization-shank`` honours. It now only reports the figure (commit 44f24fa), and the utilization check alone judges it.
+
+The eighth, on commit 56f9c45, ran beside an ECO round of the partition (6 threads) and the top's release sign-off (4 threads), at a load average of about 22 on the 15 cores:
+
+.. code-block:: text
+
+   ci: place-shank passed, 9 min 3 s
+   ci: check-early passed, 1 min 57 s
+   ci: check-function-top passed, 0 min 56 s
+   ci: check-function-shank passed, 0 min 56 s
+   ci: check-units passed, 2 min 20 s
+   ci: check-mutants-top passed, 13 min 48 s
+   ci: check-mutants-shank passed, 6 min 12 s
+   ci: 13 passed, 0 failed in 20 min 0 s
+
+The mutants of both levels are the critical path, as before, and the run meets the 20-minute aim under that load.
