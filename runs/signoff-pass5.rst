@@ -255,7 +255,14 @@ ECO round from disk
    [INFO FLW-0951] route_eco: round 3, 465 cells new, resized or moved, 953 nets to route again
 
 The first round found nothing to repair, but the SRAM and port nets are routed again in every round, since their wires read back from disk are incomplete, and the new wires took fast-corner hold from +0.022 to -0.025 ns at SRAM input pins. We stopped the run in its third round to try a round that routes nothing when no cell changes (commit c156356); its last reading then found unrouted nets and hold -0.023 ns at ``u_tmpl1.u_mem/A_BM[63]`` (FLW 952), which confirmed that the reroute is needed, and the change was reverted.
-A second full run of the stage (6 threads) was started on the reverted flow; its result is not part of this record. The row ``eco-round`` stays in signoff/pending.
+A second full run of the stage on the reverted flow (6 threads) repeated the first two rounds to the figure and ended its third round short of clean:
+
+.. code-block:: text
+
+   [INFO FLW-0951] route_eco: round 3, 465 cells new, resized or moved, 953 nets to route again
+   [INFO FLW-0987] route_eco: extracted slew misses 0, capacitance misses 0, setup 0.158 ns, hold -0.001 ns
+
+Each round's hold repair at the SRAM input pins is undone in part by the next reroute of the SRAM nets, so the rounds do not converge. The row ``eco-round`` stays in signoff/pending.
 
 Hand-off views
 --------------
@@ -268,5 +275,5 @@ Not run or not met
 - The clock routing rule fails at both levels (listed).
 - The partition's starting utilization is 56.3% against 52% (listed).
 - The ECO round has not left a routed database clean (listed).
-- ``signoff run --release`` was started on the partition only, and its result is not part of this record; the top has had none.
+- ``signoff run --release`` passed at both levels on this build, after the runs above (partition ``SIGNOFF PASS shank_sorter: 30 passed``, top ``SIGNOFF PASS clearwing_sorter: 31 passed``, ``record`` 19 and 20 items). No release has been made, since the clock rule still has attempts to make.
 - The partition's placement density and channel share were judged on three global routes of this build and on no other build.
