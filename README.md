@@ -10,7 +10,7 @@ It is built in IHP SG13G2 at 118 MHz for a ten-year implant grade, as four ident
 
 On one build from a clean checkout, the partition `base` and the top `base` on it, with the RTL of the S2 boundary-crossing rule, both end in SIGNOFF PASS (runs/signoff-pass5.rst). The build's clone moved forward during the pass; its flow files are those of commit ec0abaa, and the sign-off runs used the benches of that commit. The partition's run includes the kit's extra DRC rules; the top's DRC is on the main rules with the partitions as black boxes after their own run passed.
 The design is not signed off yet, because two of the project's own checks fail and stand as listed misses in signoff/pending: the clock routing rule at both levels (three attempts were allowed and one has been made, runs/clock-rule.rst), and the partition's starting utilization, 56.3% against 52%, since the S2 logic grew the partition from 31,799 to 38,562 logic cells on the outline fixed at RTL freeze.
-The steps of `make signoff` were run by their own targets after its first run stopped at the top's global route; `make signoff` now runs them in that order. The ECO stage (`make eco-shank`) now starts on a routed partition read back from disk, but has not yet been shown to leave a routed database clean (signoff/pending, `eco-round`). The hand-off views of this build were collected and checked by `make handoff`; no release has been made yet.
+The steps of `make signoff` were run by their own targets after its first run stopped at the top's global route; `make signoff` now runs them in that order. The ECO stage (`make eco-shank`) now starts on a routed partition read back from disk, but has not yet been shown to leave a routed database clean (signoff/pending, `eco-round`). The hand-off views of this build were collected and checked by `make handoff`, and `signoff run --release` passes at both levels on it; no release has been made yet, since the clock rule still has attempts to make.
 Each figure names the run in runs/ that made it.
 
 | target | limit | measured | run |
