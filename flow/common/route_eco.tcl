@@ -218,9 +218,6 @@ proc cw_eco_round {block round} {
     }
   }
   utl::info FLW 951 "route_eco: round $round, $changed cells new, resized or moved, [dict size $nets] nets to route again"
-  if {[llength [info procs cw_before_reroute]] > 0} {
-    cw_before_reroute $block
-  }
   global_route -end_incremental
 
   # ROUTING AGAIN
