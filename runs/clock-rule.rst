@@ -30,4 +30,62 @@ The same global route without the step reached the end of that iteration in abou
 The fixed clock wires take tracks next to the pins of nearby cells, and the router's search around them did not finish.
 The step was taken out of the flow in the next commit, and the rule stays a listed miss at both levels (signoff/pending, ``clock-rule-shank`` and ``clock-rule-top``), with the figures of the runs of record.
 
-Not tried: a clock pass whose wires are kept as ordinary routed wires with guides confined to Metal4 and Metal5, and a pass that reroutes the strays with wider windows; either needs the router to keep the clock wires in its own later iterations, which it did not do for guides alone in ``r4``.
+Attempt 2: strays routed again after the full route, behind blockages
+---------------------------------------------------------------------
+
+The main route is left as it is, and only the non-leaf clock nets that it ran below Metal4 away from their pins are routed again: each loses its wires, every other net keeps its wires as FIXED without guides, and Metal1 to Metal3 are blocked except in windows of 1.2 um around the pins of the nets being routed (flow/scripts/clock_reroute.tcl, on the routed partition of the clean-checkout build, variant ``base``, read from disk, 8 threads).
+The runs below were made with scratch drivers of the same steps; flow/scripts/clock_reroute_trial.tcl and ``make clock-trial-shank`` were written from them afterwards and have not been run themselves.
+The pass was to run inside the route stage, after the main route and before the post-route repair, so it was first tried in a router session that had already routed: the SRAM and port nets were routed again from disk first, as the ECO round does (1,396 nets, 347 s).
+
+.. code-block:: text
+
+   [INFO FLW-0990] clock_reroute: 315 of 479 clock nets below Metal4 away from their pins after the main route
+   [INFO FLW-0991] clock_reroute: 315 clock nets routed again, 8892 blockages on Metal1 to Metal3, 47962 nets fixed
+   [INFO DRT-0199]   Number of violations = 1443.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0992] clock_reroute: 262 of 479 clock nets below Metal4 away from their pins after the pass
+
+(315 and not 277 nets before the pass, since the SRAM clock nets and the port net were among the nets routed again from disk.)
+Of the 1,701 lower-layer shapes left on the 262 nets, 1,529 lie outside every window, on blocked area, and the router reported no short with them: a router that has already run in a session keeps its own copy of the design and takes cell and net changes from the database, but not blockages made after its first run.
+The pass is therefore of no use inside the route stage.
+
+The same pass in a router session of its own (the database written after the SRAM and port nets were routed, read again) did take the blockages, and counted them against everything already under them:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1063729.
+   Viol/Layer      Metal1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+   Metal Spacing    12256  56541      0  18188      0    274      0    436
+   Short            55110 809892      1 110173      3    235      6    263
+
+These are the other nets' FIXED wires and the cells' pins under the blockages, which no rip-up can clear; after 17 iterations (about 50 minutes, on a machine shared with two other runs) 1,058,531 markers were left and the run was stopped.
+The iteration limit given to the router for the pass (``-droute_end_iter 3``) was not kept.
+
+Attempt 3: strays routed again with the router's layer range at Metal4 and Metal5
+---------------------------------------------------------------------------------
+
+Since a blockage over FIXED wires counts as a short, the third attempt uses no blockage: the same post-route pass, in a router session of its own straight on the routed partition read from disk (the FIXED SRAM and port nets read without DRT-1010), with the router's layer range set to Metal4-Metal5 for the pass, so that the clock nets may use only vias below Metal4, at their pins' access points.
+
+.. code-block:: text
+
+   [INFO FLW-0990] clock_reroute: 277 of 479 clock nets below Metal4 away from their pins after the main route
+   [INFO FLW-0991] clock_reroute: 277 clock nets routed again, 0 blockages on Metal1 to Metal3, 48000 nets fixed
+   [INFO DRT-0199]   Number of violations = 1997.
+   [INFO DRT-0199]   Number of violations = 815.
+   ...
+   [INFO DRT-0199]   Number of violations = 553.   (iteration 10)
+   Viol/Layer      Metal2 Metal3 Metal4 Metal5
+   Metal Spacing       10     11    160     87
+   Short                4    148    124      9
+
+The markers went 1,997, 815, 852, 688, 642, 628, 600, 576, 567, 566, 553 and 546 over twelve iterations (about 48 minutes, on a machine shared with two other runs), and the run was stopped.
+They are the double-width wires on Metal4 and Metal5 against FIXED signal wires, and the via landings on Metal2 and Metal3 at the pins against FIXED wires beside them: with every other net fixed, the Metal4 and Metal5 tracks next to the clustered tree cells that the signal route took are not free for a wire of 0.40 um at 0.42 um spacing, and the router has no layer range for one net, so it cannot let the signal nets move while it keeps the clock nets above Metal3.
+
+Result
+------
+
+The three attempts (clock nets first and fixed; strays after the route behind blockages; strays after the route on a Metal4-Metal5 layer range) all miss.
+The router confines a net to layers only through blockages or a layer range that hold for every net at once, so a clock net can be kept above Metal3 only while the other nets stand still, and then either the clock nets (attempts 2 and 3) or the other nets (attempt 1) find no room.
+The rows ``clock-rule-shank`` and ``clock-rule-top`` stay pending with the figures of the clean-checkout build, which are the best made: 1,404 lower-layer shapes on 277 of 479 non-leaf nets in the partition and 471 on 91 of 235 at the top.
+Not tried: space kept free for the tree on Metal4 and Metal5 (placement padding at the tree cells, or routing blockages on Metal4 and Metal5 for the signal route along the tree's global route), which needs a new placement and route of both levels.
