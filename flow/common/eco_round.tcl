@@ -20,39 +20,50 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 953 "eco_round: $renamed cells renamed apart from their nets"
 
-# PIN ACCESS AT SRAMS AND PORTS
-# Read back from the database, the router's off-grid access to SRAM and port
-# pins decodes as non-orthogonal wire and stops it (DRT-1010), and left as
-# they are, those nets read as unrouted (FLW 952). They lose their wires and
-# are routed again from their guides once, before the first round. Cleared
-# again in every round, their new wires undid part of each hold repair at
-# the SRAM input pins, and hold went +0.022, -0.025, +0.002, -0.001 ns over
-# three rounds on the clean-checkout partition.
-proc cw_reroute_pin_nets {block} {
-  set cleared 0
+# WIRES READ FROM DISK
+# The router reads a routed database from disk with losses, and writes back
+# what it read: its off-grid access to SRAM and port pins decodes as
+# non-orthogonal wire and stops it (DRT-1010) while those nets are of the
+# ROUTED type, and the nets that it writes back from such a reading are
+# broken. With the SRAM and port nets routed again from their guides before
+# the first round, 71 clock nets of the clean-checkout partition and 70 of
+# its top came back open at pins and short of minimum area on Metal4 and
+# Metal5; with every net FIXED, the clock port net clk_smp came back with
+# no connection to its port (no SPEF could be written for it). Every routed
+# net is therefore FIXED for each run of the router, with its wires copied
+# before and put back after it, so that the nets which the rounds do not
+# change leave the stage as they came; a net that a repair changes has lost
+# its wires and is routed afresh. The nets stay ROUTED between the router's
+# runs: FIXED through the repair, the top's incremental global route stopped
+# (GRT-0183, heap underflow during 3D maze routing).
+rename detailed_route cw_detailed_route
+proc detailed_route {args} {
+  set block [ord::get_db_block]
+  set saved {}
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    if {[$net isSpecial] || [$net getWireType] ne "ROUTED"} {
       continue
     }
-    set clear [expr {[llength [$net getBTerms]] > 0}]
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
-        set clear 1
-      }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
     }
-    if {$clear} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    $net setWireType FIXED
+    lappend saved $net $copy
+  }
+  cw_detailed_route {*}$args
+  foreach {net copy} $saved {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
+    $copy attach $net
+    $net setWireType ROUTED
   }
-  utl::info FLW 954 "eco_round: wires of $cleared nets at SRAM and port pins cleared"
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
-  if {![design_is_routed]} {
-    utl::error FLW 955 "eco_round: SRAM and port nets not routed again"
-  }
+  utl::info FLW 956 "eco_round: wires of [expr {[llength $saved] / 2}] nets kept as FIXED through the router and put back"
 }
-cw_reroute_pin_nets $block
 
 source [file join [file dirname [file normalize [info script]]] route_eco.tcl]
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
