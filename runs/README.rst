@@ -251,5 +251,55 @@ One row per run that decided something. Timing is at the slow corner with ideal 
      - 0
      - DRC (main rules), LVS, routing rules and IR pass, partitions as black boxes
      - cells 339,180
+   * - clock-rule
+     - partition, base (attempt 2, strays behind blockages, route session)
+     - 6f1e956
+     - clock nets routed again after the route
+     - 
+     - 
+     - 
+     - 
+     - 0 markers; 262 of 315 stray nets left
+     - 
+   * - clock-rule
+     - partition, base (attempt 2, session of its own)
+     - 6f1e956
+     - clock pass, stopped
+     - 
+     - 
+     - 
+     - 
+     - 1,058,531 markers after 17 iterations
+     - 
+   * - clock-rule
+     - partition, base (attempt 3, Metal4-Metal5 layer range)
+     - 6f1e956
+     - clock pass, stopped
+     - 
+     - 
+     - 
+     - 
+     - 546 markers after 12 iterations
+     - 
+   * - eco-round
+     - partition, base_eco (SRAM and port nets routed again once)
+     - 0a98897
+     - ECO round, partial sign-off
+     - +0.206 aging (flow's extraction)
+     - 
+     - +0.046 (flow's extraction)
+     - 
+     - 71 clock nets open, Min_Area on Metal4/5
+     - 
+   * - eco-round
+     - top, base_eco on base (FIXED around each router run)
+     - 1945329
+     - ECO round, partial sign-off
+     - +0.301 aging (flow's extraction)
+     - 
+     - +0.055 (flow's extraction)
+     - 
+     - 12 shorts, DRC M2.b 3, M5.b 1, M5.e 1
+     - 
 
-Records: sizing-lanes.rst, shank-placement.rst, top-placement.rst, shank-route-trial.rst, mutants.rst, coverage.rst, ci-rehearsal.rst, shank-route.rst, top-route.rst, signoff-pass1.rst, signoff-pass2.rst, signoff-pass3.rst, signoff-pass4.rst, shank-clock-trial.rst, rtl-freeze.rst, event-port-hold.rst, clock-rule.rst, signoff-pass5.rst.
+Records: sizing-lanes.rst, shank-placement.rst, top-placement.rst, shank-route-trial.rst, mutants.rst, coverage.rst, ci-rehearsal.rst, shank-route.rst, top-route.rst, signoff-pass1.rst, signoff-pass2.rst, signoff-pass3.rst, signoff-pass4.rst, shank-clock-trial.rst, rtl-freeze.rst, event-port-hold.rst, clock-rule.rst, signoff-pass5.rst, eco-round.rst, release-1.0.rst.
