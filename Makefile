@@ -158,8 +158,8 @@ own-checks-bad: $(OWN_CHECKS_BAD)
 .PHONY: build-shank build-top signoff-shank signoff-top
 
 # The partition that is judged, and whose views and GDS the top is built
-# on. The ECO round (eco-shank) stops on a routed database read back from
-# disk, so it is not part of the build yet.
+# on. The ECO round (eco-shank) has not yet left a routed database clean
+# (signoff/pending, eco-round), so it is not part of the build.
 SHANK_SIGNED = $(SHANK_VARIANT)
 SHANK_SIGNED_RESULTS = $(CW_BUILD)/flow/shank_sorter/results/ihp-sg13g2/shank_sorter/$(SHANK_SIGNED)
 

@@ -29,23 +29,118 @@ utl::info FLW 953 "eco_round: $renamed cells renamed apart from their nets"
 # the first round, 71 clock nets of the clean-checkout partition and 70 of
 # its top came back open at pins and short of minimum area on Metal4 and
 # Metal5; with every net FIXED, the clock port net clk_smp came back with
-# no connection to its port (no SPEF could be written for it). Every routed
-# net is therefore FIXED for each run of the router, with its wires copied
-# before and put back after it, so that the nets which the rounds do not
-# change leave the stage as they came; a net that a repair changes has lost
-# its wires and is routed afresh. The nets stay ROUTED between the router's
-# runs: FIXED through the repair, the top's incremental global route stopped
-# (GRT-0183, heap underflow during 3D maze routing).
+# no connection to its port (no SPEF could be written for it). The nets that
+# it reads with losses, those at SRAM, partition and port pins and the clock
+# nets, are therefore FIXED for each run of the router, with their wires
+# copied before and put back after it; the router may move every other net,
+# whose wires it reads whole, to make room for a re-routed one. A net that a
+# repair changes has lost its wires and is routed afresh. The nets stay
+# ROUTED between the router's runs: FIXED through the repair, the top's
+# incremental global route stopped (GRT-0183, heap underflow during 3D maze
+# routing). With every net FIXED and put back, the top kept 12 shorts where
+# the router had moved FIXED wires to make room; with only these, 2 (run
+# record ECO round from disk).
+proc cw_read_with_losses {net} {
+  if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"
+      || [llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Wires as they stand when a round's repair starts, and its cells: a net
+# that loses its wires in the repair although none of its cells changed (two
+# nets of the partition in a round that changed no cell, whose global route
+# was taken again) gets its wires back instead of a new route.
+rename global_route cw_global_route
+proc global_route {args} {
+  if {"-start_incremental" in $args} {
+    set block [ord::get_db_block]
+    foreach {net copy} $::cw_round_wires {
+      odb::dbWire_destroy $copy
+    }
+    set ::cw_round_wires {}
+    set ::cw_round_cells [dict create]
+    foreach inst [$block getInsts] {
+      dict set ::cw_round_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      set copy [odb::dbWire_create $block]
+      $copy append [$net getWire]
+      lappend ::cw_round_wires $net $copy
+    }
+  }
+  cw_global_route {*}$args
+}
+set cw_round_wires {}
+set cw_round_cells [dict create]
+
+proc cw_restore_unchanged {block} {
+  set restored 0
+  set kept {}
+  foreach {net copy} $::cw_round_wires {
+    if {[$net getWire] ne "NULL"} {
+      lappend kept $net $copy
+      continue
+    }
+    set same 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {![dict exists $::cw_round_cells $name]
+          || [dict get $::cw_round_cells $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        set same 0
+        break
+      }
+    }
+    if {$same} {
+      $copy attach $net
+      incr restored
+    } else {
+      odb::dbWire_destroy $copy
+    }
+  }
+  set ::cw_round_wires $kept
+  return $restored
+}
+
+# A run of the router with no net to route is left out: on the partition,
+# whose rounds changed no cell, the router still moved a net into a clock
+# wire that it had read with losses (one short, run record ECO round from
+# disk).
 rename detailed_route cw_detailed_route
 proc detailed_route {args} {
   set block [ord::get_db_block]
+  set restored [cw_restore_unchanged $block]
+  if {$restored > 0} {
+    utl::info FLW 958 "eco_round: wires of $restored nets on unchanged cells put back"
+  }
+  set open 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr open
+    }
+  }
+  if {$open == 0} {
+    utl::info FLW 957 "eco_round: no net to route, router not run"
+    return
+  }
   set saved {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWireType] ne "ROUTED"} {
       continue
     }
     set wire [$net getWire]
-    if {$wire eq "NULL"} {
+    if {$wire eq "NULL" || ![cw_read_with_losses $net]} {
       continue
     }
     set copy [odb::dbWire_create $block]
@@ -62,7 +157,7 @@ proc detailed_route {args} {
     $copy attach $net
     $net setWireType ROUTED
   }
-  utl::info FLW 956 "eco_round: wires of [expr {[llength $saved] / 2}] nets kept as FIXED through the router and put back"
+  utl::info FLW 956 "eco_round: $open nets routed, wires of [expr {[llength $saved] / 2}] SRAM, port and clock nets kept as FIXED through the router and put back"
 }
 
 source [file join [file dirname [file normalize [info script]]] route_eco.tcl]
