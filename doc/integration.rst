@@ -13,7 +13,7 @@ Views
 The netlists and parasitics are the ones that sign-off wrote and judged on that layout.
 The hand-off first checks that each sign-off report names the databases it collects, unchanged since the run, then reads every view back in a fresh session (reports/open_*.log).
 reports/BUILD records the runs, the commits that built them and the sign-off verdicts, and reports/SHA256SUMS the files.
-For the present build the top's GDS was merged again from the same DEF and partition GDS after its sign-off run, so its hash differs from the one that sign-off recorded. reports/BUILD names it with that reason.
+The present build is release 1.0 (runs/release-1.0.rst), built from a clean checkout of commit 6f1e956 by ``make signoff`` with ``signoff run --release`` at both levels; every collected file matched its sign-off hash (``2 of 2 files as signed off`` for the partition, ``7 of 7`` for the top).
 
 The views in this note are those of the present signed-off build:
 
@@ -28,11 +28,11 @@ The views in this note are those of the present signed-off build:
      - sign-off
    * - ``shank_sorter`` (partition)
      - ``SHANK_VARIANT``, ``SHANK_COMMIT``
-     - ``base`` at dd497cc
+     - ``base`` at 6f1e956
      - PASS
    * - ``clearwing_sorter`` (top)
      - ``TOP_VARIANT``, ``TOP_COMMIT``
-     - ``base`` at dd497cc
+     - ``base`` at 6f1e956
      - PASS
 
 .. end generated build

@@ -117,5 +117,86 @@ Sign-off's checks of the top's ECO database:
 
 (LVS was not run.) Every short pairs a net that the rounds routed again (net724, net5995, _04429_, net4544, net4073, net3303 and _05912_ have new wire lengths; net4544 went from 493 to 805 um) with a net whose wires were put back unchanged (net4531, net3750, net3938, net3364), all between y 1,639 and 1,658 um, below the north edge.
 The likeliest cause, not proven: the router made room for the new wires by editing wires that it had been given as FIXED, and putting those back undid the room; the router's own markers on the FIXED wires (310 in the partition) also went to zero, which it could only do by editing them.
-So the stage leaves the top with shorts, and it has not been shown clean at either level: the partition's empty round under this version is being checked (below), and a round that changes cells there meets the same cause.
-The row ``eco-round`` stays pending.
+
+Version 5: only the nets read with losses FIXED and put back
+------------------------------------------------------------
+
+Only the nets that the router reads with losses, those at SRAM, partition and port pins and the clock nets, are FIXED, copied and put back around each run of the router; the router may move every other net to make room for a re-routed one (flow/common/eco_round.tcl; the runs used the same code with an earlier text of message FLW 956).
+
+.. code-block:: text
+
+   top (4 threads)
+   [INFO FLW-0951] route_eco: round 1, 18 cells new, resized or moved, 36 nets to route again
+   [INFO FLW-0956] eco_round: wires of 1306 nets kept as FIXED through the router and put back
+   [INFO FLW-0987] route_eco: extracted slew misses 0, capacitance misses 0, setup 0.189 ns, hold 0.055 ns
+   [INFO FLW-0951] route_eco: round 2, 9 cells new, resized or moved, 17 nets to route again
+   [INFO FLW-0987] route_eco: extracted slew misses 0, capacitance misses 0, setup 0.274 ns, hold 0.055 ns
+   [INFO FLW-0951] route_eco: round 3, 13 cells new, resized or moved, 27 nets to route again
+   [INFO FLW-0987] route_eco: extracted slew misses 0, capacitance misses 0, setup 0.317 ns, hold 0.055 ns
+
+   PASS  placement, antenna, electrical, parasitics, slack, corners, clocks
+   FAIL  routing      4 of 8 items passed
+           fail shorts: 2 shorts: _05912_ to clknet_leaf_132_clk_core_regs on Metal2 at 3985.895 1657.352 um, net3097 to net5183 on Metal4 at 5745.120 1609.020 um
+           fail rules/Metal_Spacing/Metal5: 6 ... clknet_1_0_0_clk_core_regs and net4544 at 3084.020 1642.880 um ...
+   FAIL  drc          3 of 5 items passed
+           fail rule/M5.b: 3 ... at (1932.28, 1619.36), (1944.10, 1619.36), (3087.49, 1642.88)
+           fail rule/M5.e: 3 ... at the same places
+   FAIL  lvs          9 of 10 items passed
+           fail shorts: 2 shorts: _05912_ [_09529_/Y] with clknet_leaf_132_clk_core_regs [...$_DFFE_PP_/CLK], net3097 [fanout3098/X] with net5183 [u_shank3/cfg_req]
+
+The shorts fell from 12 to 2, and each pairs a re-routed net with a net that was put back (a clock net, and the partition pin net of ``u_shank3/cfg_req``), as the cause above would have it.
+On the partition the rounds changed no cell (hold +0.022 ns, setup +0.156 ns, as before the stage), but the router still ran, on nets that it moved itself, and sign-off's checks (DRC not run) found one short:
+
+.. code-block:: text
+
+   FAIL  routing      4 of 8 items passed
+           fail shorts: 1 shorts: clknet_0_u_template_bank.template[4].entry_clk to net19219 on Metal4 at 1211.040 1345.470 um
+   FAIL  lvs          10 of 11 items passed
+           fail shorts: 1 shorts: clknet_0_u_template_bank.template[4].entry_clk [clkbuf_2_3_0_u_template_bank.template[4].entry_clk/A] with net19219 [place19220/X]
+
+(placement, antenna, electrical, parasitics, corners, slack and clocks passed.)
+``net19219`` is an ordinary net that no round changed: the router moved it against a double-width clock wire that it had read with losses.
+Version 6: no router run without an open net, wires of unchanged nets put back (commit 8f2fe4b)
+-----------------------------------------------------------------------------------------------
+
+Two changes, from the partition's run above: the router is not run when no net is open, and a net that loses its wires in a repair although none of its cells changed gets the wires back that it had when the round's repair started (the partition's rounds that changed no cell each left two such nets, whose global route the repair had taken again).
+
+.. code-block:: text
+
+   partition (4 threads)
+   [INFO FLW-0951] route_eco: round 1, 0 cells new, resized or moved, 0 nets to route again
+   [INFO FLW-0958] eco_round: wires of 2 nets on unchanged cells put back
+   [INFO FLW-0957] eco_round: no net to route, router not run
+   [INFO FLW-0987] route_eco: extracted slew misses 0, capacitance misses 0, setup 0.156 ns, hold 0.022 ns
+   [INFO FLW-0951] route_eco: round 2, 0 cells new, resized or moved, 0 nets to route again
+   [INFO FLW-0958] eco_round: wires of 2 nets on unchanged cells put back
+   [INFO FLW-0957] eco_round: no net to route, router not run
+   PASS  placement, antenna, parasitics, electrical, corners, slack, routing, clocks, lvs
+   (DRC not run)
+
+The finished ECO partition's DEF equals that of ``base`` byte for byte (``cmp``), nets and components included, so on the partition the stage runs as an empty round and leaves the routed database as it was, which passed every sign-off check in the fifth pass and the release.
+
+.. code-block:: text
+
+   top (4 threads)
+   [INFO FLW-0951] route_eco: round 1, 18 cells new, resized or moved, 36 nets to route again
+   [INFO FLW-0958] eco_round: wires of 4 nets on unchanged cells put back
+   [INFO FLW-0956] eco_round: 36 nets routed, wires of 1306 SRAM, port and clock nets kept as FIXED through the router and put back
+   [INFO FLW-0987] route_eco: extracted slew misses 0, capacitance misses 0, setup 0.186 ns, hold 0.055 ns
+   [INFO FLW-0951] route_eco: round 2, 20 cells new, resized or moved, 38 nets to route again
+   [INFO FLW-0958] eco_round: wires of 17 nets on unchanged cells put back
+   [INFO FLW-0987] route_eco: extracted slew misses 0, capacitance misses 0, setup 0.274 ns, hold 0.055 ns
+   [INFO FLW-0951] route_eco: round 3, 5 cells new, resized or moved, 12 nets to route again
+   [INFO FLW-0958] eco_round: wires of 21 nets on unchanged cells put back
+   [INFO FLW-0987] route_eco: extracted slew misses 0, capacitance misses 0, setup 0.308 ns, hold 0.055 ns
+
+.. code-block:: text
+
+   PASS  placement, antenna, parasitics, electrical, slack, corners, clocks
+   FAIL  routing      4 of 8 items passed, 328 s
+           fail shorts: 2 shorts: _05912_ to clknet_leaf_132_clk_core_regs on Metal2 at 3985.895 1657.352 um, net3097 to net5183 on Metal4 at 5745.120 1609.020 um
+           fail rules/Metal_Spacing/Metal5: 6 ... clknet_1_0_0_clk_core_regs and net4544 at 3084.020 1642.880 um ...
+
+The top's rounds change cells, so this version runs them as version 5 did, and the same two shorts remain (DRC and LVS of this database were still running when this record was written; under version 5 they failed on the same places).
+
+The row ``eco-round`` stays pending: a round that changes cells next to a clock or partition-pin net leaves shorts at the top, since the router, which reads those nets with losses, moves them to make room and putting them back undoes the room; neither a reading without losses nor a router that leaves FIXED wires alone is in reach of the flow's commands.

@@ -8,10 +8,15 @@ It is built in IHP SG13G2 at 118 MHz for a ten-year implant grade, as four ident
 
 ## Status
 
-On one build from a clean checkout, the partition `base` and the top `base` on it, with the RTL of the S2 boundary-crossing rule, both end in SIGNOFF PASS (runs/signoff-pass5.rst). The build's clone moved forward during the pass; its flow files are those of commit ec0abaa, and the sign-off runs used the benches of that commit. The partition's run includes the kit's extra DRC rules; the top's DRC is on the main rules with the partitions as black boxes after their own run passed.
-The design is not signed off yet, because two of the project's own checks fail and stand as listed misses in signoff/pending: the clock routing rule at both levels (three attempts were allowed and one has been made, runs/clock-rule.rst), and the partition's starting utilization, 56.3% against 52%, since the S2 logic grew the partition from 31,799 to 38,562 logic cells on the outline fixed at RTL freeze.
-The steps of `make signoff` were run by their own targets after its first run stopped at the top's global route; `make signoff` now runs them in that order. The ECO stage (`make eco-shank`) now starts on a routed partition read back from disk, but has not yet been shown to leave a routed database clean (signoff/pending, `eco-round`). The hand-off views of this build were collected and checked by `make handoff`, and `signoff run --release` passes at both levels on it; no release has been made yet, since the clock rule still has attempts to make.
-Each figure names the run in runs/ that made it.
+Release 1.0 is commit 6f1e956 (runs/release-1.0.rst). It was built from a clean clone of that commit, with build/ linked to an empty folder under /var/cache, by one `make signoff RECORD=--release`: both levels from synthesis to GDS, `signoff run --release` at each level, and every own check. Both levels end in SIGNOFF PASS under `--release`, the partition with 30 checks and the top with 31, and every figure that sign-off records equals runs/signoff.csv of the fifth pass (runs/signoff-pass5.rst), whose build it repeats: the global route, the post-route rounds and every recorded figure read the same. Under `--release` the command does not run the kit's extra DRC rules on a design of over 10,000 cells; they passed on the partition in the fifth pass. Later commits change only the ECO stage (flow/common/eco_round.tcl, not part of `make signoff`), comments, the documents and records, and signoff/pending.
+
+The release stands with listed misses, each a row in signoff/pending with its figure:
+- the clock routing rule at both levels: 1,404 lower-layer shapes on 277 of 479 non-leaf clock nets in the partition and 471 on 91 of 235 at the top; three attempts to make the router obey it all missed (runs/clock-rule.rst);
+- the partition's starting utilization, 56.3% against 52%, since the S2 logic grew the partition from 31,799 to 38,562 logic cells on the outline fixed at RTL freeze;
+- the ECO stage from disk (`make eco-shank`, `make eco-top`): on the partition it runs as an empty round and leaves the database as it was; at the top its three rounds leave two shorts between re-routed nets and clock or partition-pin wires that the router reads with losses (runs/eco-round.rst, row `eco-round`);
+- the S2 rule's reach and round limit (`s2-reach`, `s2-round-limit`) and the cases not yet built (`case-*`).
+The hand-off views of the release build were collected and checked by `make handoff`, and doc/integration.rst gives them with their runs.
+Each figure below names the run in runs/ that made it; the release build repeats every one of them.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -43,7 +48,7 @@ Each figure names the run in runs/ that made it.
 | top clock routing rule (own check) | Metal4/Metal5, double width | 471 lower-layer shapes on 91 of 235 non-leaf nets, listed miss | runs/signoff-pass5.rst |
 | four-state simulation (own check) | no control output unknown after reset | passes | runs/signoff-pass5.rst |
 
-Margins for hand-off: the partition keeps 0.156 ns of setup in `aging` and 0.022 ns of hold at the fast corner in `aging`, and the top 0.212 ns and 0.055 ns; flat across the hierarchy the worst hold is +0.022 ns, the `clk_core` insertion keeps 1.52 ns to the 5.1 ns cap in `aging` and the flat skew 0.179 ns to its 0.6 ns limit.
+Margins for hand-off (release 1.0): the partition keeps 0.156 ns of setup in `aging` and 0.022 ns of hold at the fast corner in `aging`, and the top 0.212 ns and 0.055 ns; flat across the hierarchy the worst hold is +0.022 ns, the `clk_core` insertion keeps 1.52 ns to the 5.1 ns cap in `aging` and the flat skew 0.179 ns to its 0.6 ns limit.
 
 Sizes, fixed at RTL freeze: partition die 1,627.68 x 1,530.90 um (core 10.08 11.34 1,617.60 1,519.56), top die 6,670.56 x 1,712.34 um (core 20.16 18.90 6,650.40 1,693.44, 3.9:1), partitions in R0 at y 52.92 um and x 20.16, 1,687.68, 3,355.20 and 5,022.72 um.
 Open items, the cases not yet built among them, are listed in signoff/pending.
@@ -70,6 +75,7 @@ Required tools, all on the project's machine image:
 | `make check-function`, `check-mutants`, `check-early` | `signoff run` with `--only lock,design,bench,coverage`, `--only mutants` and `--early` |
 | `make synth-shank` ... `final-shank`, `abstract-shank`, `eco-shank`, `connect-shank` | the partition's flow by stage, its timing views one corner a session, the post-route ECO round, and the supply connection of a finished variant |
 | `make synth-top` ... `final-top`, `abstract-top`, `eco-top`, `connect-top` | the top's flow by stage, its timing views one corner a session, the post-route ECO round, and the supply connection of a finished variant |
+| `make clock-trial-shank` | attempts 2 and 3 of the clock routing rule on the routed partition, a trial outside the flow (runs/clock-rule.rst) |
 | `make own-checks`, `own-checks-bad` | the project's own checks, and each of them on its failing input |
 | `make signoff` | everything above, from a clean checkout to GDS and sign-off |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff |
