@@ -141,4 +141,13 @@ Hand-off
 
 ``python3 doc/integration_tables.py`` then refilled doc/integration.rst from this build; every generated figure came out as before and only the build's commit changed (dd497cc to 6f1e956).
 
+Layout pictures
+---------------
+
+The routed pictures of both levels (flow/scripts/layout_picture.tcl on each level's 6_final database) came out byte for byte as in the fifth pass, from which doc/images/shank_sorter_routed.png and doc/images/clearwing_sorter_routed.png were made.
+
+.. image:: ../doc/images/shank_sorter_routed.png
+
+.. image:: ../doc/images/clearwing_sorter_routed.png
+
 Commits after 6f1e956 change the ECO stage (flow/common/eco_round.tcl, not part of ``make signoff``), a Makefile comment, README, doc/integration.rst tables, runs/ and signoff/pending, so ``make signoff`` builds the same design from each of them.
