@@ -522,7 +522,7 @@ Anything below Metal4 farther from the net's own pins breaks the rule, even wher
 
 The detailed router takes the global route's layers only as a cost, so it joins nearby tree cells on Metal3 when all nets are routed together (626 such shapes in run ``r4``).
 Routing the non-leaf clock nets first, alone, with Metal1 to Metal3 blocked outside windows at their pins, and keeping their wires fixed while the other nets were routed, was tried on the partition and is not in the flow (run record "Clock routing rule"). The clock pass left stubs on Metal3 wherever no free Metal4 track for a double-width wire lay within a window, and the router then made no progress around the fixed clock wires.
-Routing again, after the full route, only the clock nets that broke the rule, with every other net fixed, was tried twice more: behind the same blockages, and with the router's layer range set to Metal4 and Metal5. Neither finished: blockages over the other nets' fixed wires count as shorts that no rip-up can clear, and with the layer range the double-width wires found no free tracks beside the fixed signal wires. The router confines a net to layers only for all nets at once.
+Routing again, after the full route, only the clock nets that broke the rule, with every other net fixed, was tried twice more: behind the same blockages, and with the router's layer range set to Metal4 and Metal5. Both missed: a router session that has already routed does not take up new blockages, and in a session of its own the blockages over the other nets' fixed wires count as shorts that no rip-up can clear; with the layer range the double-width wires found no free tracks beside the fixed signal wires. The router confines a net to layers only for all nets at once.
 The rule is therefore a listed miss at both levels, with the figures of the runs of record.
 
 Power
