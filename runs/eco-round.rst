@@ -196,7 +196,12 @@ The finished ECO partition's DEF equals that of ``base`` byte for byte (``cmp``)
    FAIL  routing      4 of 8 items passed, 328 s
            fail shorts: 2 shorts: _05912_ to clknet_leaf_132_clk_core_regs on Metal2 at 3985.895 1657.352 um, net3097 to net5183 on Metal4 at 5745.120 1609.020 um
            fail rules/Metal_Spacing/Metal5: 6 ... clknet_1_0_0_clk_core_regs and net4544 at 3084.020 1642.880 um ...
+   FAIL  drc          3 of 5 items passed, 774 s
+           fail rule/M5.b: 3 of '5.17. M5.b: Min. Metal5 space or notch: 0.21 um.' at (1932.28, 1619.36), (1944.10, 1619.36), (3087.49, 1642.88)
+           fail rule/M5.e: 3 ... at the same places
+   FAIL  lvs          9 of 10 items passed, 723 s
+           fail shorts: 2 shorts: _05912_ [_09529_/Y] with clknet_leaf_132_clk_core_regs [...$_DFFE_PP_/CLK], net3097 [fanout3098/X] with net5183 [u_shank3/cfg_req]
 
-The top's rounds change cells, so this version runs them as version 5 did, and the same two shorts remain (DRC and LVS of this database were still running when this record was written; under version 5 they failed on the same places).
+The top's rounds change cells, so this version runs them as version 5 did, and the same two shorts and Metal5 spacing misses remain.
 
 The row ``eco-round`` stays pending: a round that changes cells next to a clock or partition-pin net leaves shorts at the top, since the router, which reads those nets with losses, moves them to make room and putting them back undoes the room; neither a reading without losses nor a router that leaves FIXED wires alone is in reach of the flow's commands.
