@@ -163,3 +163,14 @@ The eighth, on commit 56f9c45, ran beside an ECO round of the partition (6 threa
    ci: 13 passed, 0 failed in 20 min 0 s
 
 The mutants of both levels are the critical path, as before, and the run meets the 20-minute aim under that load.
+
+Ninth rehearsal
+---------------
+
+Run: ``.ci/run`` in a fresh clone of commit 8f2fe4b beside the shared folder, with an empty ``HOME``, while the release build's own checks, its hand-off and an ECO sign-off run (4 threads) shared the machine:
+
+.. code-block:: text
+
+   ci: 13 passed, 0 failed in 17 min 46 s
+
+The commits after 8f2fe4b change README.md, doc/ and runs/ text and signoff/pending rows only.
