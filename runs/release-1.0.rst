@@ -150,4 +150,4 @@ The routed pictures of both levels (flow/scripts/layout_picture.tcl on each leve
 
 .. image:: ../doc/images/clearwing_sorter_routed.png
 
-Commits after 6f1e956 change the ECO stage (flow/common/eco_round.tcl, not part of ``make signoff``), a Makefile comment, README, doc/integration.rst tables, runs/ and signoff/pending, so ``make signoff`` builds the same design from each of them.
+Commits after 6f1e956 change the ECO stage (flow/common/eco_round.tcl, not part of ``make signoff``), a Makefile comment, README, doc/integration.rst and doc/specification.rst text, runs/ and signoff/pending, so ``make signoff`` builds the same design from each of them.
