@@ -174,3 +174,14 @@ Run: ``.ci/run`` in a fresh clone of commit 8f2fe4b beside the shared folder, wi
    ci: 13 passed, 0 failed in 17 min 46 s
 
 The commits after 8f2fe4b change README.md, doc/ and runs/ text and signoff/pending rows only.
+
+Tenth rehearsal
+---------------
+
+Run: ``.ci/run`` in a fresh clone of commit 1235b12, with an empty ``HOME`` and only ``PATH``, ``HOME``, ``PDK_ROOT`` and ``FLOW_HOME`` in the environment, on an otherwise idle machine:
+
+.. code-block:: text
+
+   ci: 13 passed, 0 failed in 17 min 4 s
+
+The commit after it changes runs/ text only.
