@@ -184,4 +184,4 @@ Run: ``.ci/run`` in a fresh clone of commit 1235b12, with an empty ``HOME`` and 
 
    ci: 13 passed, 0 failed in 17 min 4 s
 
-The commit after it changes runs/ text only.
+The commits after it change runs/ text only.
