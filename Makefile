@@ -194,6 +194,7 @@ signoff:
 	    case $$step in check-*) variant=SHANK_VARIANT=$(SHANK_SIGNED);; *) variant=;; esac; \
 	    if $(MAKE) --no-print-directory $$step $$variant JOBS_SHANK_SIGNOFF=$(SIGNOFF_SHANK_JOBS) \
 	        > build/signoff-logs/$$step.log 2>&1; then verdict=passed; else verdict=FAILED; fi; \
+	    if [ $$verdict = passed ] && grep -q ": LISTED MISS," build/signoff-logs/$$step.log; then verdict=listed-miss; fi; \
 	    echo "$$verdict $$(($$(date +%s) - start))" > build/signoff-logs/$$step.result; \
 	    echo "signoff: $$step $$verdict"; \
 	    grep -h -E "^SIGNOFF |: (PASS|FAIL)" build/signoff-logs/$$step.log | tail -n 5; \
@@ -204,12 +205,16 @@ signoff:
 	  { run build-top & run signoff-shank & wait; }; \
 	  run signoff-top $(OWN_CHECKS) $(OWN_CHECKS_BAD); \
 	fi; \
-	passed=0; failed=0; \
+	passed=0; listed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  verdict="did not run"; seconds=0; \
 	  if [ -f build/signoff-logs/$$step.result ]; then read verdict seconds < build/signoff-logs/$$step.result; fi; \
-	  if [ "$$verdict" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  case "$$verdict" in \
+	    passed) passed=$$((passed + 1));; \
+	    listed-miss) listed=$$((listed + 1)); verdict="listed miss";; \
+	    *) failed=$$((failed + 1));; \
+	  esac; \
 	  printf '  %-30s %-11s %4d min\n' $$step "$$verdict" $$((seconds / 60)); \
 	done; \
-	echo "signoff: $$passed passed, $$failed failed in $$((($$(date +%s) - $$(cat build/signoff-logs/started)) / 60)) min"; \
+	echo "signoff: $$passed passed, $$listed listed misses (signoff/pending), $$failed failed in $$((($$(date +%s) - $$(cat build/signoff-logs/started)) / 60)) min"; \
 	test $$failed -eq 0
