@@ -120,6 +120,23 @@ check-clock-rule-top:
 	$(call cw_clock_rule,$(CLOCK_RULE_TOP_DB),$(CW_ROOT)/flow/clearwing_sorter/config.mk,$(CW_CHECKS_BUILD)/clock_rule_top); \
 	$(call cw_listed,clock-rule-top)
 
+# Strays of a clock rule run sorted by their place in the tree, with the
+# global route's guides and the Metal4 tracks over their pins (run record
+# Clock routing rule); run after the check, whose list they read
+.PHONY: clock-classes-shank clock-classes-top
+define cw_clock_classes
+	CW_CLASS_DB=$(1) CW_CLASS_GRT=$(dir $(1))5_1_grt.odb CW_CLASS_STRAYS=$(3)/offending.txt \
+	CW_CLASS_CONFIG=$(2) CW_CLASS_OUT=$(3)/classes.txt CW_CLASS_LIST=$(3)/strays.txt \
+	  $(CW_LAYOUT_OPENROAD) -log $(3)/classes.log $(CW_ROOT)/flow/scripts/clock_stray_classes.tcl > /dev/null; \
+	status=$$?; cat $(3)/classes.txt; (exit $$status)
+endef
+
+clock-classes-shank:
+	$(call cw_clock_classes,$(CLOCK_RULE_SHANK_DB),$(CW_ROOT)/flow/shank_sorter/config.mk,$(CW_CHECKS_BUILD)/clock_rule_shank)
+
+clock-classes-top:
+	$(call cw_clock_classes,$(CLOCK_RULE_TOP_DB),$(CW_ROOT)/flow/clearwing_sorter/config.mk,$(CW_CHECKS_BUILD)/clock_rule_top)
+
 # The routed database may break the rule already, so the bad copy must also
 # show each of its four faults.
 define cw_clock_rule_bad
