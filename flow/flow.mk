@@ -102,22 +102,6 @@ connect-shank:
 	done
 	CW_CONNECT_DB=$(SHANK_RESULTS)c/6_final.odb openroad -no_init -exit $(CW_ROOT)/flow/common/supply_connect.tcl
 
-# CLOCK RULE TRIAL
-# Attempts 2 and 3 of the clock routing rule (run record Clock routing rule):
-# the non-leaf clock nets that the route ran below Metal4 routed again on the
-# routed partition, read from disk, in build/trials/clock_reroute. Not part
-# of the flow; CLOCK_TRIAL_ARGS picks the attempt, for example
-# CLOCK_TRIAL_ARGS="CW_CLOCK_LAYERS_ONLY=1 CW_CLOCK_NO_CLEANUP=1" for attempt 3.
-CLOCK_TRIAL_ARGS ?=
-.PHONY: clock-trial-shank
-clock-trial-shank:
-	test -f $(SHANK_RESULTS)/5_2_route.odb
-	mkdir -p $(CW_BUILD)/trials/clock_reroute
-	env CW_TRIAL_DB=$(SHANK_RESULTS)/5_2_route.odb CW_TRIAL_OUT=$(CW_BUILD)/trials/clock_reroute $(CLOCK_TRIAL_ARGS) \
-	  openroad -no_init -threads $(NUM_CORES) -exit $(CW_ROOT)/flow/scripts/clock_reroute_trial.tcl \
-	  > $(CW_BUILD)/trials/clock_reroute/trial.log
-	$(MAKE) --no-print-directory check-clock-rule-shank CLOCK_RULE_SHANK_DB=$(CW_BUILD)/trials/clock_reroute/clock_reroute.odb
-
 # ECO ROUND
 # A further post-route repair in CW_REPAIR_MODE on the routed partition,
 # written as variant $(SHANK_VARIANT)_eco and finished from there.
