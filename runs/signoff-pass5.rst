@@ -14,7 +14,7 @@ Runs, all in one clone of main with build/ linked to an empty folder under /var/
 Partition placement
 -------------------
 
-The S2 logic raised the partition to 38,640 logic cells, 56.3% of the core with the SRAMs at the start of placement against 52% in the specification (listed miss ``utilization-shank``).
+The S2 logic raised the partition to 38,562 logic cells, 56.3% of the core with the SRAMs at the start of placement against 52% in the specification (listed miss ``utilization-shank``).
 Three placements were judged at global routing:
 
 .. list-table::
