@@ -4,6 +4,7 @@ Design review
 The plan was read against the requirements by readers who had no part in it, working concrete cases through it.
 Each row is a fault that they showed with numbers, the change that the specification now carries, and the test or run that covers it.
 Rows R1 to R14 come from the first reading of the plan and S1 to S3 from a second one. S2a to S2g come from a reading of the boundary crossing rule that row S2 introduced, and the fix column of S2 gives the rule as it stands after them.
+C1 to C4 come from a reading of the clock routing structure of release 1.1 (specification, Clock routing) against the requirements, before its first whole build.
 The status column gives the state at the commit that carries this file. Cases not yet built are listed in signoff/pending.
 
 .. list-table::
@@ -135,3 +136,23 @@ The status column gives the state at the commit that carries this file. Cases no
      - serious
      - A core reset withdraws a forwarded request at the register side. After the reset the request is acknowledged without being executed again. Requests raised during the reset are forwarded afterwards.
      - bench run ``lanes``: a core reset in each cycle of a forwarded window write; ``TMPL_ADDR`` shows one execution or none.
+   * - C1
+     - A non-leaf net whose route from the clock pass breaks the antenna rule is a special net while the stage's antenna repair runs, and that repair passes special nets by (ANT-0014). In the trial pass on the partition, ``clknet_1_1__leaf_clk_core`` read a Metal4 ratio of 274 against 180 at a clock gate's ``CLK`` pin and would have reached sign-off unrepaired.
+     - serious
+     - The clock pass checks antennas itself. It puts a diode on such a net with every other cell fixed, routes the net again in its own layer range and hands the diode to the stage with its place. The stage stops when a violation stays.
+     - trial of the route stage's hook on release 1.0's global route: one diode, no antenna violation after the clock nets are released; the antenna check of the release 1.1 sign-off.
+   * - C2
+     - The ECO stage from disk repairs and legalises with the tree cells free. The top's post-route repair of release 1.0 moved ``clkbuf_5_27_1_clk_core_regs`` by 0.48 um, and in the ECO stage its two non-leaf nets would lose their wires and be routed again with every layer open.
+     - serious for the clock routing rule
+     - The ECO stage locks every cell on a non-leaf net through its rounds.
+     - not run: the ECO stage is not part of ``make signoff`` (signoff/pending, ``eco-round``).
+   * - C3
+     - The spacing obstructions lined only the clock's segments. 1,102 of 7,988 Metal4 and Metal5 via pads of the trial pass lie more than 0.21 um from any segment of their net, mostly where a stack goes straight from Via3 to Via4 at a pin, and a signal wire could pass them at the layer's own spacing.
+     - minor
+     - Obstructions also line the Metal4 and Metal5 pads of the clock's vias (12,802 obstructions in the partition against 4,809).
+     - the hook's count in the route log. The clock rule check measures layer, width and reach, not spacing.
+   * - C4
+     - With the clock nets held as special nets on their pins, the router crashed in its last step of the main route (signal 11 in ``dbITerm::setAccessPoint``) in a trial on the partition.
+     - serious
+     - Held nets are taken off their pins and ports whenever the router runs, and put back on them for timing and extraction.
+     - trial of the main route with the nets off their pins: the router finished and wrote the design; the release 1.1 build's route stages.

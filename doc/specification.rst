@@ -520,10 +520,19 @@ The figure comes from the cells and the tracks:
 
 Anything below Metal4 farther from the net's own pins breaks the rule, even where it lies within the access of another clock net's pin.
 
-The detailed router takes the global route's layers only as a cost, so it joins nearby tree cells on Metal3 when all nets are routed together (626 such shapes in run ``r4``).
-Routing the non-leaf clock nets first, alone, with Metal1 to Metal3 blocked outside windows at their pins, and keeping their wires fixed while the other nets were routed, was tried on the partition and is not in the flow (run record "Clock routing rule"). The clock pass left stubs on Metal3 wherever no free Metal4 track for a double-width wire lay within a window, and the router then made no progress around the fixed clock wires.
-Routing again, after the full route, only the clock nets that broke the rule, with every other net fixed, was tried twice more: behind the same blockages, and with the router's layer range set to Metal4 and Metal5. Both missed: a router session that has already routed does not take up new blockages, and in a session of its own the blockages over the other nets' fixed wires count as shorts that no rip-up can clear; with the layer range the double-width wires found no free tracks beside the fixed signal wires. The router confines a net to layers only for all nets at once.
-The rule is therefore a listed miss at both levels, with the figures of the runs of record.
+The detailed router takes the global route's layers only as a cost.
+Each pin's gcell (7.2 um) carries guides from Metal1 to Metal4, and when all nets were routed together the router finished access jogs and joined nearby tree cells on Metal2 and Metal3 inside them, because a short lower-layer link is cheaper than two via stacks.
+In release 1.0 that left 1,404 stray shapes on 277 of 479 non-leaf nets in the partition: 54% were access jogs that ran past the reach, 39% links between two tree cells 3 to 20 um apart, and 74% lay inside the net's own guides, while three free Metal4 tracks stood over 75% of the nearest pins.
+The cause was the router's choice of layer, not a lack of Metal4 tracks (run record "Clock routing rule", cause by class).
+
+The non-leaf nets are therefore routed before every other net, on Metal4 and Metal5 alone, and held while the rest is routed:
+
+1. Clock pass. At the start of the detailed-route stage a copy of the design is written, and in a router session of its own, with every other net taken off its pins, the non-leaf nets are routed with the router's layer range set to Metal4 and Metal5. A Metal1 pin is then reached only by a via stack at one of its access points, so every lower-layer shape is pin access by construction. A net that then breaks the antenna rule gets a diode placed by the pass, with every other cell fixed, and is routed again in the same layer range. The pass must end without a routing or antenna violation. Its wires and diodes are written out and encoded again in the stage's own session, shape for shape. The pass needs a session of its own because the router keeps the layer range, obstructions and nets of its first run in a session for every later run there (after a pass in the stage's own session, the main route stood at 10% of its first iteration).
+2. Held. In the stage's session each non-leaf net becomes a special net whose shapes are its routed wire. Metal4 and Metal5 obstructions as wide as the rule's extra spacing (0.21 um) line every clock segment, so that signal wires keep the double spacing, and the tree cells are locked. The router takes special shapes as fixed, so the signal route, the antenna repair and the post-route repair rounds go around the tree and never route a clock net again. The held nets are also off their pins and ports whenever the router runs, since the router stops on the pins of special nets, and on them for timing.
+3. Released. At the end of the stage's post-route repair the non-leaf nets become routed nets again with their wires unchanged, the obstructions are removed and the tree cells unlocked. The repair's extraction copies are written with the clock nets as routed nets, so that the repair reads the tree's wires as sign-off does.
+
+The ECO stage from disk keeps every cell of a non-leaf net locked through its rounds, so that no clock net is routed again there.
+The three earlier attempts, which worked on the router after a tree and a signal route were in place, are in the run record.
 
 Power
 -----

@@ -34,7 +34,7 @@ Attempt 2: strays routed again after the full route, behind blockages
 ---------------------------------------------------------------------
 
 The main route is left as it is, and only the non-leaf clock nets that it ran below Metal4 away from their pins are routed again: each loses its wires, every other net keeps its wires as FIXED without guides, and Metal1 to Metal3 are blocked except in windows of 1.2 um around the pins of the nets being routed (flow/scripts/clock_reroute.tcl, on the routed partition of the clean-checkout build, variant ``base``, read from disk, 8 threads).
-The runs below were made with scratch drivers of the same steps; flow/scripts/clock_reroute_trial.tcl and ``make clock-trial-shank`` were written from them afterwards and have not been run themselves.
+The runs below were made with scratch drivers of the same steps. A driver, flow/scripts/clock_reroute_trial.tcl, and a target, ``make clock-trial-shank``, were written from them afterwards and were never run themselves; both were taken out after commit 6f1e956, which still has them with flow/scripts/clock_reroute.tcl.
 The pass was to run inside the route stage, after the main route and before the post-route repair, so it was first tried in a router session that had already routed: the SRAM and port nets were routed again from disk first, as the ECO round does (1,396 nets, 347 s).
 
 .. code-block:: text
@@ -82,10 +82,65 @@ Since a blockage over FIXED wires counts as a short, the third attempt uses no b
 The markers went 1,997, 815, 852, 688, 642, 628, 600, 576, 567, 566, 553 and 546 over twelve iterations (about 48 minutes, on a machine shared with two other runs), and the run was stopped.
 They are the double-width wires on Metal4 and Metal5 against FIXED signal wires, and the via landings on Metal2 and Metal3 at the pins against FIXED wires beside them: with every other net fixed, the Metal4 and Metal5 tracks next to the clustered tree cells that the signal route took are not free for a wire of 0.40 um at 0.42 um spacing, and the router has no layer range for one net, so it cannot let the signal nets move while it keeps the clock nets above Metal3.
 
-Result
-------
+Result of attempts 1 to 3
+-------------------------
 
 The three attempts (clock nets first and fixed; strays after the route behind blockages; strays after the route on a Metal4-Metal5 layer range) all miss.
 The router confines a net to layers only through blockages or a layer range that hold for every net at once, so a clock net can be kept above Metal3 only while the other nets stand still, and then either the clock nets (attempts 2 and 3) or the other nets (attempt 1) find no room.
 The rows ``clock-rule-shank`` and ``clock-rule-top`` stay pending with the figures of the clean-checkout build, which are the best made: 1,404 lower-layer shapes on 277 of 479 non-leaf nets in the partition and 471 on 91 of 235 at the top.
 Not tried: space kept free for the tree on Metal4 and Metal5 (placement padding at the tree cells, or routing blockages on Metal4 and Metal5 for the signal route along the tree's global route), which needs a new placement and route of both levels.
+
+Cause by class
+--------------
+
+``make clock-classes-shank`` and ``make clock-classes-top`` (flow/scripts/clock_stray_classes.tcl) read the stray list of the clock rule check with the routed and the globally routed database, and sort every stray shape by the net's place in the tree, the two pins of the net nearest to it, their gcells, the net's global-route guides and the Metal4 tracks over the pins in the final layout.
+They were run on the release 1.0 build (commit 6f1e956, variant ``base`` of both levels), in 18 s and 6 s.
+
+.. list-table:: Partition, 1,404 stray shapes on 277 of 479 non-leaf nets
+   :header-rows: 1
+
+   * - class
+     - shapes
+     - nets (stray / all)
+     - access jog / link of two pins / dip
+     - inside own guide
+     - free Metal4 run over the nearest pin
+   * - cluster level (nets into cluster buffers)
+     - 847
+     - 165 / 263
+     - 60% / 32% / 8%
+     - 70%
+     - 81%
+   * - root and trunk
+     - 335
+     - 78 / 172
+     - 48% / 45% / 7%
+     - 80%
+     - 57%
+   * - fanout split
+     - 121
+     - 14 / 15
+     - 49% / 51% / 0%
+     - 79%
+     - 96%
+   * - clock-gate inputs
+     - 66
+     - 12 / 15
+     - 50% / 50% / 0%
+     - 85%
+     - 48%
+   * - total
+     - 1,404
+     - 277 / 479
+     - 54% / 39% / 7%
+     - 74%
+     - 75%
+
+Branch balance (22 shapes on all 5 nets), the SRAM leaves (11 on 2 of 5) and the port net (2) make up the rest.
+At the top (471 shapes on 91 of 235 nets) the cluster level has 206 shapes, the north-strip register tree 175, the buffers beside distant loads 29 (each a Metal2 or Metal3 link from the buffer to the load beside it), the partition-pin nets 26 (links from the buffer to the antenna diode and the partition pin, where the partition's obstruction takes Metal4), the fanout split 20 and the trunk to the partitions 13; 65% are links of two pins, mostly 3 to 20 um apart in adjacent gcells, and a free Metal4 run stood over 90% of the nearest pins.
+
+The global route gave no stray net a lower-layer guide away from its pins' gcells, except two ``clk_core`` far-buffer nets at the top.
+Every pin's gcell (7.2 um) carries guides from Metal1 to Metal4, and three quarters of the strays lie inside them; no two nearest pins were less than 3 um apart.
+So the router did not run out of Metal4: it finished access jogs on Metal3 and Metal2 a median 3.4 um from the pin, and linked tree cells in neighbouring gcells below Metal4, because inside the guides that is cheaper than two via stacks.
+Where no free Metal4 run stood over a pin (25% in the partition), signal wires (42%), other clock nets (33%) and supply vias (26%) took it, mostly at clock gates and the trunk's buffers, which abut other tree cells.
+A tree that the router is free to route below Metal4 will be routed there, whatever its placement; the structure has to take that choice away from it.

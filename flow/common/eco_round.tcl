@@ -160,7 +160,28 @@ proc detailed_route {args} {
   utl::info FLW 956 "eco_round: $open nets routed, wires of [expr {[llength $saved] / 2}] SRAM, port and clock nets kept as FIXED through the router and put back"
 }
 
+# TREE CELLS IN PLACE
+# A moved tree cell has its non-leaf nets routed again with every layer
+# open, which breaks the clock routing rule, so those cells stay locked
+set locked {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$rule getName] ne "CW_CLOCK_2W2S"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+
 source [file join [file dirname [file normalize [info script]]] route_eco.tcl]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 952 "eco_round: the design has unrouted nets"

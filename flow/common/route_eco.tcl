@@ -9,6 +9,13 @@
 
 set block [ord::get_db_block]
 set ::clock_tree_built 1
+
+# Clock nets held by clock_route.tcl are on their pins for timing and off
+# them while the router runs
+set ::cw_held [expr {[info procs cw_clock_on] ne ""}]
+if {$::cw_held} {
+  cw_clock_on
+}
 set ::cw_eco_dir [file dirname [file normalize [info script]]]
 
 # Repair takes the mode that the tree hook took (CW_REPAIR_MODE)
@@ -41,7 +48,16 @@ proc cw_corner_scale {corner} {
 proc cw_extract {round} {
   set spef [file join $::env(RESULTS_DIR) 5_2_route_eco_$round.spef]
   set copy [file join $::env(RESULTS_DIR) 5_2_route_eco_$round.odb]
+  # Clock nets that clock_route.tcl holds as special wires are written as
+  # routed nets, so that the extraction reads their wires as sign-off does
+  set held [expr {[info procs cw_clock_regular] ne "" && [llength $::cw_clock_copies] > 0}]
+  if {$held} {
+    cw_clock_regular
+  }
   write_db $copy
+  if {$held} {
+    cw_clock_special
+  }
   set ::env(CW_EXTRACT_DB) $copy
   set ::env(CW_EXTRACT_SPEF) $spef
   exec $::env(OPENROAD_EXE) -no_init -threads $::env(NUM_CORES) -exit \
@@ -221,6 +237,9 @@ proc cw_eco_round {block round} {
   global_route -end_incremental
 
   # ROUTING AGAIN
+  if {$::cw_held} {
+    cw_clock_off
+  }
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
   # One diode and one route left a Metal3 net at a ratio of 234 in t7, so
@@ -231,6 +250,9 @@ proc cw_eco_round {block round} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
     incr antenna
   }
+  if {$::cw_held} {
+    cw_clock_on
+  }
   return $changed
 }
 
@@ -238,6 +260,11 @@ for {set round 1} {$round <= $cw_rounds} {incr round} {
   if {[cw_eco_round $block $round] == 0 && $round > 1} {
     break
   }
+}
+
+# CLOCK NETS RELEASED
+if {$::cw_held} {
+  cw_clock_release
 }
 
 # LAST READING
