@@ -154,5 +154,5 @@ The status column gives the state at the commit that carries this file. Cases no
    * - C4
      - With the clock nets held as special nets on their pins, the router crashed in its last step of the main route (signal 11 in ``dbITerm::setAccessPoint``) in a trial on the partition.
      - serious
-     - Held nets are taken off their pins and ports whenever the router runs, and put back on them for timing and extraction.
+     - Held nets are taken off their cells' pins, and lose any guide that a repair round's global route gave them, whenever the router runs. They are put back on their pins for timing and extraction.
      - trial of the main route with the nets off their pins: the router finished and wrote the design; the release 1.1 build's route stages.

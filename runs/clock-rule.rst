@@ -144,3 +144,36 @@ Every pin's gcell (7.2 um) carries guides from Metal1 to Metal4, and three quart
 So the router did not run out of Metal4: it finished access jogs on Metal3 and Metal2 a median 3.4 um from the pin, and linked tree cells in neighbouring gcells below Metal4, because inside the guides that is cheaper than two via stacks.
 Where no free Metal4 run stood over a pin (25% in the partition), signal wires (42%), other clock nets (33%) and supply vias (26%) took it, mostly at clock gates and the trunk's buffers, which abut other tree cells.
 A tree that the router is free to route below Metal4 will be routed there, whatever its placement; the structure has to take that choice away from it.
+
+Attempt 4: clock nets first, in a session of their own, and held
+-----------------------------------------------------------------
+
+Attempts 1 to 3 tried to keep the router off the lower layers around a signal route that shared its session.
+The cause by class says that the choice of layer is the router's, so attempt 4 takes the choice away: the non-leaf nets are routed first, alone, with the router's layer range at Metal4 and Metal5, and are then held as fixed shapes while every other net is routed (specification, Clock routing).
+Each step was first tried on release 1.0's partition after its global route (``5_1_grt.odb`` of the release build, 8 threads, scratch drivers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - what was run
+     - result
+   * - clock pass
+     - every other net off its pins, layer range Metal4-Metal5, ``detailed_route`` in a fresh session
+     - 0 violations after 3 iterations (1,037, 22, 20, 0) in 66 s; clock rule check: PASS, 0 strays on 479 nets (Metal4 55.2 mm, Metal5 63.5 mm, no Metal2 or Metal3 wire)
+   * - pass after pin access
+     - the same pass after ``pin_access`` in the same session, as the global-route stage would run it
+     - FAIL, 1,027 strays on 237 nets: the router kept the full layer range of its first run
+   * - main route in the pass's session
+     - other nets back on their pins, layer range Metal1-Metal5, clock nets FIXED without guides (and, in a second trial, ROUTED with guides)
+     - the first iteration stood at 10% (1:03 and 0:41 into it) for minutes, as attempt 1 did; both stopped
+   * - main route, fresh session, clock nets special
+     - the pass's wires as special wires, ``detailed_route`` from the pass's database
+     - first iteration 4:04 at 6 threads, 14,314 markers (release 1.0: 3:59 at 8 threads, 15,977); the router then crashed writing pin access points (signal 11 in ``dbITerm::setAccessPoint``)
+   * - as above, clock nets also off their pins
+     - the held nets taken off their pins for the router's run
+     - first iteration 4:12 at 7 threads, 14,346 markers; the router finished and wrote the design; clock rule check on it: PASS, 0 strays
+
+The stage's hooks (flow/common/clock_route.tcl before the detailed route, clock_pass.tcl as its separate session, wire_transfer.tcl to carry the wires over exactly, and the release at the end of route_eco.tcl) were then run on the same global route of both levels.
+On the partition the pass put one diode on ``clknet_1_1__leaf_clk_core``, whose route broke the antenna rule (review row C1), and after the release the clock nets had no antenna violation and passed the clock rule check.
+At the top the first run of the hooks stopped in the first post-route repair round with DRT-0222 (``Pin clk_core is not visited by any guide``): the round's global route had given the held port nets guides, so the router tried to route them again. Taking the port pins off as well crashed the router as it read a port without a net (``TopLayerBTermHandler``), so the hooks instead clear any guide of a held net before each router run (review row C4).

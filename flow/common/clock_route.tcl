@@ -175,9 +175,10 @@ proc cw_clock_regular {} {
 
 # The router crashes writing pin access points for the pins of special nets
 # (dbITerm::setAccessPoint in its last step), so the held nets are also off
-# their pins whenever the router runs, and on them for timing. Port pins go
-# off too, or the router wants a guide to a held port net (DRT-0222 on
-# clk_core in a repair round).
+# their pins whenever the router runs, and on them for timing. Their port
+# pins stay, since the router crashes on a port without a net; a repair
+# round's global route can give a held net guides, which are cleared, or
+# the router asks for one at the port (DRT-0222 on clk_core).
 proc cw_clock_off {} {
   set ::cw_clock_pins {}
   foreach net $::cw_clock_nets {
@@ -185,16 +186,13 @@ proc cw_clock_off {} {
       lappend ::cw_clock_pins $iterm $net
       $iterm disconnect
     }
-    foreach bterm [$net getBTerms] {
-      lappend ::cw_clock_pins $bterm $net
-      $bterm disconnect
-    }
+    $net clearGuides
   }
 }
 
 proc cw_clock_on {} {
-  foreach {term net} $::cw_clock_pins {
-    $term connect $net
+  foreach {iterm net} $::cw_clock_pins {
+    $iterm connect $net
   }
   set ::cw_clock_pins {}
 }
