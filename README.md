@@ -75,6 +75,7 @@ Required tools, all on the project's machine image:
 | `make check-function`, `check-mutants`, `check-early` | `signoff run` with `--only lock,design,bench,coverage`, `--only mutants` and `--early` |
 | `make synth-shank` ... `final-shank`, `abstract-shank`, `eco-shank`, `connect-shank` | the partition's flow by stage, its timing views one corner a session, the post-route ECO round, and the supply connection of a finished variant |
 | `make synth-top` ... `final-top`, `abstract-top`, `eco-top`, `connect-top` | the top's flow by stage, its timing views one corner a session, the post-route ECO round, and the supply connection of a finished variant |
+| `make clock-classes-shank`, `clock-classes-top` | the clock rule check's strays sorted by their place in the tree, after `check-clock-rule-shank` or `-top` |
 | `make own-checks`, `own-checks-bad` | the project's own checks, and each of them on its failing input |
 | `make signoff` | everything above, from a clean checkout to GDS and sign-off |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff |
