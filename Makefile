@@ -104,6 +104,7 @@ ci:
 	  for step; do \
 	    start=$$(date +%s); echo "ci: $$step started"; \
 	    if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then verdict=passed; else verdict=FAILED; fi; \
+	    if [ $$verdict = passed ] && grep -q ": LISTED MISS," $(CI_OUT)/$$step.log; then verdict=listed-miss; fi; \
 	    seconds=$$(($$(date +%s) - start)); \
 	    echo "$$verdict $$seconds" > $(CI_OUT)/$$step.result; \
 	    echo "ci: $$step $$verdict, $$((seconds / 60)) min $$((seconds % 60)) s"; \
@@ -119,11 +120,12 @@ ci:
 
 # A step without a .result line did not finish, and counts as failed
 ci-summary:
-	@passed=0; failed=0; \
+	@passed=0; listed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  verdict="did not finish"; seconds=0; \
 	  if [ -f $(CI_OUT)/$$step.result ]; then read verdict seconds < $(CI_OUT)/$$step.result; fi; \
 	  if [ "$$verdict" = passed ]; then passed=$$((passed + 1)); continue; fi; \
+	  if [ "$$verdict" = listed-miss ]; then listed=$$((listed + 1)); continue; fi; \
 	  failed=$$((failed + 1)); \
 	  echo "ci: $$step $$verdict, last lines of $(CI_OUT)/$$step.log:"; \
 	  tail -n 40 $(CI_OUT)/$$step.log 2>/dev/null | sed 's/^/    /'; \
@@ -131,10 +133,11 @@ ci-summary:
 	for step in $(CI_STEPS); do \
 	  if [ -f $(CI_OUT)/$$step.result ]; then read verdict seconds < $(CI_OUT)/$$step.result; \
 	  else verdict="did not finish"; seconds=0; fi; \
-	  printf '  %-30s %-8s %3d min %2d s\n' $$step "$$verdict" $$((seconds / 60)) $$((seconds % 60)); \
+	  [ "$$verdict" = listed-miss ] && verdict="listed miss"; \
+	  printf '  %-30s %-11s %3d min %2d s\n' $$step "$$verdict" $$((seconds / 60)) $$((seconds % 60)); \
 	done; \
 	total=$$(($$(date +%s) - $$(cat $(CI_OUT)/started))); \
-	echo "ci: $$passed passed, $$failed failed in $$((total / 60)) min $$((total % 60)) s"; \
+	echo "ci: $$passed passed, $$listed listed misses (signoff/pending), $$failed failed in $$((total / 60)) min $$((total % 60)) s"; \
 	test $$failed -eq 0
 
 # FULL SIGN-OFF
