@@ -76,7 +76,14 @@ if {$loaded != [llength $::cw_clock_nets]} {
 # SPACING
 # Special wires keep only the layer's own spacing to other nets. Metal4 and
 # Metal5 obstructions as wide as the rule's extra spacing line each clock
-# segment and via pad there, so that signal wires keep the rule's spacing.
+# segment, via pad and patch there, so that signal wires keep the rule's
+# spacing.
+proc cw_halo {block rule layer x0 y0 x1 y1} {
+  set extra [expr {[[$rule getLayerRule $layer] getSpacing] - [$layer getSpacing]}]
+  return [odb::dbObstruction_create $block $layer \
+    [expr {$x0 - $extra}] [expr {$y0 - $extra}] [expr {$x1 + $extra}] [expr {$y1 + $extra}]]
+}
+
 set ::cw_clock_halos {}
 foreach net $::cw_clock_nets {
   set iterator [odb::dbWirePathItr]
@@ -104,10 +111,14 @@ foreach net $::cw_clock_nets {
         if {[$layer getName] ni {Metal4 Metal5}} {
           continue
         }
-        set extra [expr {[[$rule getLayerRule $layer] getSpacing] - [$layer getSpacing]}]
-        lappend ::cw_clock_halos [odb::dbObstruction_create $block $layer \
-          [expr {$x0 - $extra}] [expr {$y0 - $extra}] [expr {$x1 + $extra}] [expr {$y1 + $extra}]]
+        lappend ::cw_clock_halos {*}[cw_halo $block $rule $layer $x0 $y0 $x1 $y1]
       }
+    }
+  }
+  foreach patch [cw_wire_patches [cw_wire_ops [$net getWire]]] {
+    lassign $patch name x0 y0 x1 y1
+    if {$name in {Metal4 Metal5}} {
+      lappend ::cw_clock_halos {*}[cw_halo $block $rule [$tech findLayer $name] $x0 $y0 $x1 $y1]
     }
   }
 }
@@ -152,6 +163,12 @@ proc cw_clock_special {} {
             [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
         }
       }
+    }
+    # The path iterator passes the router's patches by, and signal wires
+    # ran into them (95 spacing and 11 short markers in the partition)
+    foreach patch [cw_wire_patches [cw_wire_ops $wire]] {
+      lassign $patch layer x0 y0 x1 y1
+      odb::dbSBox_create $swire [[[ord::get_db] getTech] findLayer $layer] $x0 $y0 $x1 $y1 NONE
     }
     set copy [odb::dbWire_create $block]
     $copy append $wire

@@ -28,7 +28,7 @@ proc cw_wire_ops {wire} {
         lappend ops [list path [[$decoder getLayer] getName] [$decoder getWireType] {}]
       } \
       $::odb::dbWireDecoder_JUNCTION {
-        lappend ops [list junction [$decoder getJunctionValue] [$decoder getWireType] {}]
+        lappend ops [list junction [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType] {}]
       } \
       $::odb::dbWireDecoder_SHORT {
         lappend ops [list short [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType] {}]
@@ -100,7 +100,7 @@ proc cw_wire_load {net ops} {
         }
       }
       junction {
-        lassign $args junction type rule
+        lassign $args junction layer type rule
         if {$rule eq ""} {
           $encoder newPath [dict get $ids $junction] $type
         } else {
@@ -144,4 +144,44 @@ proc cw_wire_load {net ops} {
     }
   }
   $encoder end
+}
+
+# Patches of a wire as {layer x0 y0 x1 y1}, placed from the point or via
+# that each hangs from
+proc cw_wire_patches {ops} {
+  set tech [[ord::get_db] getTech]
+  set block [ord::get_db_block]
+  set patches {}
+  set layer ""
+  set point {}
+  foreach op $ops {
+    set args [lassign $op kind]
+    switch -- $kind {
+      path {
+        set layer [lindex $args 0]
+        set point {}
+      }
+      junction - short - vwire {
+        set layer [lindex $args 1]
+        set point {}
+      }
+      point - point_ext {
+        set point [lrange $args 0 1]
+      }
+      tech_via - via {
+        set via [expr {$kind eq "tech_via" ? [$tech findVia [lindex $args 0]] : [$block findVia [lindex $args 0]]}]
+        set bottom [[$via getBottomLayer] getName]
+        set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
+      }
+      rect {
+        if {[llength $point] != 2} {
+          error "a patch on $layer hangs from no point"
+        }
+        lassign $point x y
+        lassign $args x0 y0 x1 y1
+        lappend patches [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+      }
+    }
+  }
+  return $patches
 }
