@@ -177,3 +177,18 @@ Each step was first tried on release 1.0's partition after its global route (``5
 The stage's hooks (flow/common/clock_route.tcl before the detailed route, clock_pass.tcl as its separate session, wire_transfer.tcl to carry the wires over exactly, and the release at the end of route_eco.tcl) were then run on the same global route of both levels.
 On the partition the pass put one diode on ``clknet_1_1__leaf_clk_core``, whose route broke the antenna rule (review row C1), and after the release the clock nets had no antenna violation and passed the clock rule check.
 At the top the first run of the hooks stopped in the first post-route repair round with DRT-0222 (``Pin clk_core is not visited by any guide``): the round's global route had given the held port nets guides, so the router tried to route them again. Taking the port pins off as well crashed the router as it read a port without a net (``TopLayerBTermHandler``), so the hooks instead clear any guide of a held net before each router run (review row C4).
+
+The first release build with the hooks (a clean clone of commit efa72a0) routed the partition with no stray, and its sign-off then failed routing and LVS:
+
+.. code-block:: text
+
+   FAIL  routing      4 of 10 items passed, 480 s
+           fail rules/Metal_Spacing/Metal2: 83 ... _00806_ and u_template_bank.template[1].entry_clk at 1206.240 1301.765 um, ...
+           fail rules/Metal_Spacing/Metal4: 11 ...
+           fail rules/Short/Metal3: 10 ...
+           fail shorts: 11 shorts: clknet_leaf_5_clk_core to net15086 on Metal2 at 1247.520 1290.320 um, ...
+   FAIL  lvs          10 of 11 items passed, 566 s
+
+Every marker paired a held clock net with a signal net, and 90 of the 95 spacing markers were on signal nets that the main route had routed, not a repair round.
+At the first marker the clock net's Metal2 patch under its via stack (1206.14, 1301.85 to 1206.34, 1302.42) stood 0.17 um from the signal's wire: the hold had made special shapes of the wire's segments and vias but not of its 5,495 patches (2,177 on Metal2, 2,177 on Metal3, 866 on Metal4 and 275 on Metal5), which the path iterator passes by, so the router never saw them.
+The hold now makes special shapes of the patches too, and lines those on Metal4 and Metal5 with spacing obstructions (19,745 special shapes and 13,943 obstructions in the partition, against 14,250 and 12,802), and the build was started again from a clean clone.
