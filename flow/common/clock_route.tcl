@@ -123,6 +123,20 @@ foreach net $::cw_clock_nets {
   }
 }
 
+# PATCHES BELOW METAL4
+# The placer's check counts a special box below Metal4 over a cell as a
+# blocked layer (DPL-0010 on 1,685 tree cells in a repair round), so the
+# clock pass's patches on Metal1 to Metal3 are held as obstructions instead
+set ::cw_clock_patches {}
+foreach net $::cw_clock_nets {
+  foreach patch [cw_wire_patches [cw_wire_ops [$net getWire]]] {
+    lassign $patch name x0 y0 x1 y1
+    if {$name ni {Metal4 Metal5}} {
+      lappend ::cw_clock_patches [odb::dbObstruction_create $block [$tech findLayer $name] $x0 $y0 $x1 $y1]
+    }
+  }
+}
+
 # TREE CELLS IN PLACE
 # Repairs later in the stage legalise new cells, which must not move a
 # tree cell away from its held wires
@@ -168,7 +182,9 @@ proc cw_clock_special {} {
     # ran into them (95 spacing and 11 short markers in the partition)
     foreach patch [cw_wire_patches [cw_wire_ops $wire]] {
       lassign $patch layer x0 y0 x1 y1
-      odb::dbSBox_create $swire [[[ord::get_db] getTech] findLayer $layer] $x0 $y0 $x1 $y1 NONE
+      if {$layer in {Metal4 Metal5}} {
+        odb::dbSBox_create $swire [[[ord::get_db] getTech] findLayer $layer] $x0 $y0 $x1 $y1 NONE
+      }
     }
     set copy [odb::dbWire_create $block]
     $copy append $wire
@@ -217,8 +233,8 @@ proc cw_clock_on {} {
 proc cw_clock_release {} {
   cw_clock_on
   cw_clock_regular
-  foreach halo $::cw_clock_halos {
-    odb::dbObstruction_destroy $halo
+  foreach obstruction [concat $::cw_clock_halos $::cw_clock_patches] {
+    odb::dbObstruction_destroy $obstruction
   }
   foreach inst $::cw_clock_locked {
     $inst setPlacementStatus PLACED
@@ -229,4 +245,4 @@ proc cw_clock_release {} {
 set ::cw_clock_pins {}
 cw_clock_special
 cw_clock_off
-utl::info FLW 1013 "clock_route: [llength $::cw_clock_nets] clock nets held as special wires off [expr {[llength $::cw_clock_pins] / 2}] pins, [llength $::cw_clock_halos] spacing obstructions, [llength $::cw_clock_locked] tree cells locked"
+utl::info FLW 1013 "clock_route: [llength $::cw_clock_nets] clock nets held as special wires off [expr {[llength $::cw_clock_pins] / 2}] pins, [llength $::cw_clock_patches] patches and [llength $::cw_clock_halos] spacing obstructions, [llength $::cw_clock_locked] tree cells locked"
