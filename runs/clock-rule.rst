@@ -192,3 +192,78 @@ The first release build with the hooks (a clean clone of commit efa72a0) routed 
 Every marker paired a held clock net with a signal net, and 90 of the 95 spacing markers were on signal nets that the main route had routed, not a repair round.
 At the first marker the clock net's Metal2 patch under its via stack (1206.14, 1301.85 to 1206.34, 1302.42) stood 0.17 um from the signal's wire: the hold had made special shapes of the wire's segments and vias but not of its 5,495 patches (2,177 on Metal2, 2,177 on Metal3, 866 on Metal4 and 275 on Metal5), which the path iterator passes by, so the router never saw them.
 The hold now makes special shapes of the patches too, and lines those on Metal4 and Metal5 with spacing obstructions (19,745 special shapes and 13,943 obstructions in the partition, against 14,250 and 12,802), and the build was started again from a clean clone.
+
+The second release build (a clean clone of commit 0578166) stopped in the partition's first post-route repair round:
+
+.. code-block:: text
+
+   [WARNING DPL-0010] Blocked layers check failed (1685).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The placer's check counts a special shape below Metal4 over a cell as a blocked layer, and the patches held as special boxes stood on the Metal2 and Metal3 pads over every tree cell's pins (a scratch session on the hold counted 1,171 such cells, none once the lower patches were taken off).
+The patches below Metal4 are now held as routing obstructions (4,354 in the partition), which the router takes as fixed shapes and the placer's check passes by; those on Metal4 and Metal5 stay special boxes (commit 26c31f3).
+With the end of the session near, the hooks were then tried again on the partition's global route of that build, rather than in a third clean-clone build: the detailed-route stage and everything after it (variant ``base``, 8 threads), its timing views, and a top built on those views from synthesis.
+
+Trial of the present flow at both levels
+----------------------------------------
+
+The partition's detailed-route stage and everything after it ran with the hooks of commit 26c31f3 on the global route of the second release build, which the hooks do not change (3,287,844 um, no overflow, as in release 1.0); the top was then built from synthesis on that partition's views, and both levels were judged by ``signoff run`` (12 and 8 threads, without ``--record``) and the own timing checks:
+
+.. code-block:: text
+
+   [INFO FLW-1006] clock_pass: 1 diodes on the clock nets after 1 antenna repairs
+   [INFO FLW-1013] clock_route: 479 clock nets held as special wires off 2162 pins, 4354 patches and 13943 spacing obstructions, 1685 tree cells locked
+   [INFO DRT-0199]   Number of violations = 14455.        (first iteration of the main route, 2:59)
+   [INFO FLW-1014] clock_route: 479 clock nets released as routed nets
+   [INFO FLW-0987] route_eco: extracted slew misses 0, capacitance misses 0, setup 0.179 ns, hold 0.021 ns
+   clock_rule: PASS, 479 non-leaf nets, 0 offending shapes on 0 of them, 0 without the rule, 0 unrouted
+   SIGNOFF PASS shank_sorter: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - trial
+   * - partition clock rule (own check)
+     - 1,404 shapes on 277 of 479 nets
+     - 0 on 479
+   * - partition non-leaf wire, Metal2 / Metal3 / Metal4 / Metal5
+     - 1.2 / 2.6 / 53.3 / 61.6 mm
+     - 0 / 0 / 55.2 / 63.5 mm
+   * - partition setup ``aging`` slow / hold ``aging`` fast
+     - +0.156 / +0.022 ns
+     - +0.179 / +0.021 ns
+   * - partition insertion / skew, slow, ``func`` and ``aging`` (own check)
+     - 1.958 / 0.257, 2.096 / 0.273 ns
+     - 1.960 / 0.263, 2.098 / 0.280 ns
+   * - partition clock transition, slow / typical / fast (own check)
+     - 0.217 / 0.181 / 0.162 ns
+     - 0.219 / 0.183 / 0.163 ns
+   * - partition DRC with the kit's extra rules, routing, LVS
+     - pass (fifth pass)
+     - pass (DRC 0 markers, 2,544 s)
+   * - partition route stage
+     - 45 min
+     - 29 min
+   * - top clock rule (own check)
+     - 471 shapes on 91 of 235 nets
+     - 4 on 4 of 232
+   * - top setup ``aging`` slow / hold, after the post-route rounds
+     - +0.212 / +0.055 ns (sign-off)
+     - +0.271 / +0.051 ns (the stage's last extraction)
+
+.. image:: ../doc/images/shank_sorter_clock_trial.png
+
+The partition's layout of the trial, with the clock nets drawn.
+
+The top's four strays are the entries into the partitions' ``clk_core`` pins, one at each partition (class ``partition pin`` of ``make clock-classes-top``):
+
+.. code-block:: text
+
+   clknet_1_0_3_clk_core_far6412      Metal4 segment 0.20 um wide   1.99 um at (1298.78, 1583.61)   reach 1.78 um
+   clknet_1_0_3_clk_core_far6413      Metal4 segment 0.20 um wide   1.46 um at (2967.26, 1584.14)   reach 1.78 um
+
+The partition's abstract obstructs Metal4 over the whole partition up to its edge, so the router enters the 0.40 um pin with a single-width wire and starts the double-width one on the next track that keeps the rule's spacing to the obstruction, 1.78 um out of the north edge; at the south edge (``clk_smp``) the same entry ends 1.36 um out and passes.
+No tree cell can stand within reach, since the row that touches a partition is cut and the first row starts 3.78 um off the edge.
+Two fixes were tried on the top in scratch sessions and failed: a ``clk_core`` pin 1.24 um wide in the partition's view (the entry stayed 1.78 um), and a short row over each pin for the pin's antenna diode (the power grid then stopped, PDN-0179, unable to repair the channels).
