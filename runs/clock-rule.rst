@@ -264,6 +264,7 @@ The top's four strays are the entries into the partitions' ``clk_core`` pins, on
    clknet_1_0_3_clk_core_far6412      Metal4 segment 0.20 um wide   1.99 um at (1298.78, 1583.61)   reach 1.78 um
    clknet_1_0_3_clk_core_far6413      Metal4 segment 0.20 um wide   1.46 um at (2967.26, 1584.14)   reach 1.78 um
 
-The partition's abstract obstructs Metal4 over the whole partition up to its edge, so the router enters the 0.40 um pin with a single-width wire and starts the double-width one on the next track that keeps the rule's spacing to the obstruction, 1.78 um out of the north edge; at the south edge (``clk_smp``) the same entry ends 1.36 um out and passes.
+The router reaches the 0.40 um Metal4 pin on its own layer with a single-width wire and starts the double-width one 1.78 um out of the north edge; at the south edge (``clk_smp``) the same entry ends 1.36 um out and passes.
 No tree cell can stand within reach, since the row that touches a partition is cut and the first row starts 3.78 um off the edge.
-Two fixes were tried on the top in scratch sessions and failed: a ``clk_core`` pin 1.24 um wide in the partition's view (the entry stayed 1.78 um), and a short row over each pin for the pin's antenna diode (the power grid then stopped, PDN-0179, unable to repair the channels).
+Three changes were tried on the top in scratch sessions, each judged by the clock pass alone, and none helped: a ``clk_core`` pin 1.24 um wide in the partition's view and the view's Metal4 obstruction cut back 1.5 um around the pin and 3 um into the partition left the entry at 1.78 um, so the cause is the router's access to a macro pin rather than the view's obstruction; a short row over each pin for the pin's antenna diode stopped the power grid (PDN-0179, unable to repair the channels).
+Not tried: a row at the partition edge with its own rails, and access to the pin by a via from Metal5 (a Metal5 pin shape with the view's Metal5 obstruction cut back).
