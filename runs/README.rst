@@ -281,6 +281,46 @@ One row per run that decided something. Timing is at the slow corner with ideal 
      - 
      - 546 markers after 12 iterations
      - 
+   * - clock-rule
+     - partition, base (attempt 4, first release build)
+     - efa72a0
+     - sign-off
+     - +0.179 aging (flow's extraction)
+     - 
+     - +0.021 (flow's extraction)
+     - none
+     - routing and LVS fail: 11 shorts, 95 spacing at unheld patches
+     - 
+   * - clock-rule
+     - partition, base (attempt 4, second release build)
+     - 0578166
+     - route stage, stopped
+     - 
+     - 
+     - 
+     - none
+     - DPL-0010 blocked layers on 1,685 tree cells
+     - 
+   * - clock-rule
+     - partition, base (attempt 4, trial from the second build's global route)
+     - 26c31f3
+     - sign-off
+     - +0.637 / +0.179
+     - 0
+     - +0.021 (aging, fast)
+     - none
+     - pass (extra rules included); clock rule 0 strays
+     - 
+   * - clock-rule
+     - top, base on the trial partition (attempt 4)
+     - 26c31f3
+     - sign-off
+     - 
+     - 
+     - +0.051 (flow's extraction)
+     - none
+     - clock rule 4 strays at the partitions' clk_core pins
+     - 
    * - eco-round
      - partition, base_eco (SRAM and port nets routed again once)
      - 0a98897

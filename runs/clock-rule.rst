@@ -267,4 +267,5 @@ The top's four strays are the entries into the partitions' ``clk_core`` pins, on
 The router reaches the 0.40 um Metal4 pin on its own layer with a single-width wire and starts the double-width one 1.78 um out of the north edge; at the south edge (``clk_smp``) the same entry ends 1.36 um out and passes.
 No tree cell can stand within reach, since the row that touches a partition is cut and the first row starts 3.78 um off the edge.
 Three changes were tried on the top in scratch sessions, each judged by the clock pass alone, and none helped: a ``clk_core`` pin 1.24 um wide in the partition's view and the view's Metal4 obstruction cut back 1.5 um around the pin and 3 um into the partition left the entry at 1.78 um, so the cause is the router's access to a macro pin rather than the view's obstruction; a short row over each pin for the pin's antenna diode stopped the power grid (PDN-0179, unable to repair the channels).
-Not tried: a row at the partition edge with its own rails, and access to the pin by a via from Metal5 (a Metal5 pin shape with the view's Metal5 obstruction cut back).
+A Metal5 shape on the same pin, with the view's Metal4 and Metal5 obstructions cut back around it, did not bring a via entry either: the router kept the single-width Metal4 entries, now 1.78 to 2.20 um out.
+Not tried: a row at the partition edge with rails of its own, so that a tree cell's pin can stand within reach of the entry.
