@@ -186,8 +186,8 @@ Run: ``.ci/run`` in a fresh clone of commit 1235b12, with an empty ``HOME`` and 
 
 The commits after it change runs/ text only.
 
-Eleventh and twelfth rehearsals
--------------------------------
+Eleventh to thirteenth rehearsals
+---------------------------------
 
 Run: ``.ci/run`` in fresh clones with an empty ``HOME`` and only ``PATH``, ``HOME``, ``PDK_ROOT`` and ``FLOW_HOME`` in the environment, each beside a release build of eight threads.
 The eleventh, on commit 03df6cc, ended ``ci: 13 passed, 0 failed in 18 min 32 s``.
@@ -200,3 +200,5 @@ The twelfth, on commit 0578166, is the first with the step table's listed misses
    ci: 12 passed, 1 listed misses (signoff/pending), 0 failed in 18 min 30 s
 
 Function sign-off coverage in the twelfth: partition lines 98.5% (1,274 of 1,293) and branches 98.6% (570 of 578), top lines 98.8% (1,518 of 1,537) and branches 98.9% (696 of 704).
+
+The thirteenth, on commit 979f2ca, beside the trial top's sign-off, ended ``ci: 12 passed, 1 listed misses (signoff/pending), 0 failed in 18 min 2 s``; the commits after it change runs/ text and the closing record only.
