@@ -249,13 +249,32 @@ The partition's detailed-route stage and everything after it ran with the hooks 
    * - top clock rule (own check)
      - 471 shapes on 91 of 235 nets
      - 4 on 4 of 232
-   * - top setup ``aging`` slow / hold, after the post-route rounds
-     - +0.212 / +0.055 ns (sign-off)
-     - +0.271 / +0.051 ns (the stage's last extraction)
+   * - top setup ``aging`` slow / hold (sign-off)
+     - +0.212 / +0.055 ns
+     - +0.271 / +0.051 ns
+   * - top flat ``clk_core`` insertion / skew, slow, ``func`` and ``aging`` (own check)
+     - 3.345 / 0.403, 3.580 / 0.421 ns
+     - 3.354 / 0.424, 3.590 / 0.444 ns
 
 .. image:: ../doc/images/shank_sorter_clock_trial.png
 
 The partition's layout of the trial, with the clock nets drawn.
+
+The top's sign-off of the trial is not a verdict on its layout: the partition's passing run stood in another folder when the top's run started, so the check ``levels`` found no run that judged the partition's GDS, and the checks that rest on it failed with it.
+
+.. code-block:: text
+
+   ERROR lvs          10 of 11 items passed, 482 s
+           error inside/shank_sorter: nothing shows that this macro is clean: ... sign that off first
+   FAIL  drc          3 of 4 items passed, 3678 s
+           fail rule/metal1_pin_Offgrid: 18432 ... at (5798.36, 1414.74) in clearwing_sorter, ...
+   FAIL  levels       0 of 1 items passed, 0 s
+   FAIL  record       19 of 20 items passed, 0 s
+           fail power_mw: 28.5, recorded as 207.35 (within 4.15)
+   SIGNOFF FAIL clearwing_sorter (not signed off): 27 passed; failed: drc, lvs, levels, record
+
+Every DRC marker lies inside a partition, which a top run with its partitions' runs in place checks as a black box, and the power leaves out the partitions for the same reason; routing, antenna, parasitics, slack, electrical and the 23 other checks passed.
+The top's routing and LVS with the structure are therefore still to be judged in the release build.
 
 The top's four strays are the entries into the partitions' ``clk_core`` pins, one at each partition (class ``partition pin`` of ``make clock-classes-top``):
 
