@@ -202,7 +202,7 @@ The second release build (a clean clone of commit 0578166) stopped in the partit
 
 The placer's check counts a special shape below Metal4 over a cell as a blocked layer, and the patches held as special boxes stood on the Metal2 and Metal3 pads over every tree cell's pins (a scratch session on the hold counted 1,171 such cells, none once the lower patches were taken off).
 The patches below Metal4 are now held as routing obstructions (4,354 in the partition), which the router takes as fixed shapes and the placer's check passes by; those on Metal4 and Metal5 stay special boxes (commit 26c31f3).
-With the end of the session near, the hooks were then tried again on the partition's global route of that build, rather than in a third clean-clone build: the detailed-route stage and everything after it (variant ``base``, 8 threads), its timing views, and a top built on those views from synthesis.
+The hooks were then tried again on the partition's global route of that build rather than in a third clean-clone build, which could not finish with the release steps in the time left: the detailed-route stage and everything after it (variant ``base``, 8 threads), its timing views, and a top built on those views from synthesis.
 
 Trial of the present flow at both levels
 ----------------------------------------

@@ -8,7 +8,7 @@ It is built in IHP SG13G2 at 118 MHz for a ten-year implant grade, as four ident
 
 ## Status
 
-Release 1.1, which is to meet the clock routing rule at both levels, is not yet built. The flow on main now routes the non-leaf clock nets first, alone, on Metal4 and Metal5, and holds them while every other net is routed (specification, Clock routing; run record Clock routing rule, attempt 4). In a trial of the partition with it, the detailed-route stage and everything after it on the global route of a clean-clone build, the clock rule check finds no stray shape (1,404 in release 1.0) and sign-off passes routing and LVS. A trial of the top keeps 4 single-width Metal4 shapes where the router enters the partitions' `clk_core` pins (471 in release 1.0), which stay a listed miss. No clean-clone build of main has yet been signed off, so release 1.0 below remains the signed-off release, and its figures are the ones in the table.
+Release 1.1, which is to meet the clock routing rule at both levels, is not yet built. The flow on main now routes the non-leaf clock nets first, alone, on Metal4 and Metal5, and holds them while every other net is routed (specification, Clock routing; run record Clock routing rule, attempt 4). In a trial of the partition with it, the detailed-route stage and everything after it on the global route of a clean-clone build, the clock rule check finds no stray shape (1,404 in release 1.0) and the partition signs off (`SIGNOFF PASS`, 30 checks, the kit's extra DRC rules included). A trial top built on it keeps 4 single-width Metal4 shapes where the router enters the partitions' `clk_core` pins (471 in release 1.0), which stay a listed miss, and its routing and LVS with the structure are still to be judged by sign-off. No clean-clone build of main has yet been signed off, so release 1.0 below remains the signed-off release, and its figures are the ones in the table.
 
 Release 1.0 is commit 6f1e956 (runs/release-1.0.rst). It was built from a clean clone of that commit, with build/ linked to an empty folder under /var/cache, by one `make signoff RECORD=--release`: both levels from synthesis to GDS, `signoff run --release` at each level, and every own check. Both levels end in SIGNOFF PASS under `--release`, the partition with 30 checks and the top with 31, and every figure that sign-off records equals runs/signoff.csv of the fifth pass (runs/signoff-pass5.rst), whose build it repeats: the global route, the post-route rounds and every recorded figure read the same. Under `--release` the command does not run the kit's extra DRC rules on a design of over 10,000 cells; they passed on the partition in the fifth pass. Later commits change only the ECO stage (flow/common/eco_round.tcl, not part of `make signoff`), comments, the documents and records, and signoff/pending.
 
