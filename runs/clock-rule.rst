@@ -288,3 +288,23 @@ No tree cell can stand within reach, since the row that touches a partition is c
 Three changes were tried on the top in scratch sessions, each judged by the clock pass alone, and none helped: a ``clk_core`` pin 1.24 um wide in the partition's view and the view's Metal4 obstruction cut back 1.5 um around the pin and 3 um into the partition left the entry at 1.78 um, so the cause is the router's access to a macro pin rather than the view's obstruction; a short row over each pin for the pin's antenna diode stopped the power grid (PDN-0179, unable to repair the channels).
 A Metal5 shape on the same pin, with the view's Metal4 and Metal5 obstructions cut back around it, did not bring a via entry either: the router kept the single-width Metal4 entries, now 1.78 to 2.20 um out.
 Not tried: a row at the partition edge with rails of its own, so that a tree cell's pin can stand within reach of the entry.
+
+Partition-pin entries at the rule's width
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The narrow entries are the router's taper: near each pin that it reaches it narrows a wire of the rule to the layer's own width.
+In the clock pass's wire of ``clknet_1_0_3_clk_core_far6412`` the entry is a path without the rule from (1298.88, 1583.61), inside the pin (1298.68 to 1299.08, 1583.02 to 1583.82), to (1298.88, 1585.50), where the path of the rule begins; at the two partitions whose pins lie off the top's Metal4 tracks, the narrow part is the entry, a wrong-way Metal4 jog to the wide wire's track and a short run along it.
+The clock pass now gives each narrow Metal4 or Metal5 path that starts or ends on a partition's pin, and each narrow path joined to such a path in turn, the rule's width before it writes its wires out (flow/common/wide_entries.tcl, at the top only, ``CW_CLOCK_WIDE_ENTRIES``).
+
+Trial on the trial top (the same scratch copy, the detailed-route stage from its global route, 7 threads, 29 min):
+
+.. code-block:: text
+
+   [INFO FLW-1007] clock_pass: 12 narrow paths at partition pins given the rule's width
+   [INFO FLW-0987] route_eco: extracted slew misses 0, capacitance misses 0, setup 0.271 ns, hold 0.051 ns
+   clock_rule: PASS, 232 non-leaf nets, 0 offending shapes on 0 of them, 0 without the rule, 0 unrouted
+
+The 12 paths are the four ``clk_core`` entries (one path each at the two on-track pins, three at the two off-track ones) and the four ``clk_smp`` entries at the south edge, which had passed narrow.
+The route stage ended with no routing marker, and its repair figures equal those of the trial before the change.
+Before the route, a scratch session widened the same paths in the trial top's routed database and found no Metal4 shape of another net within 0.42 um of them, and the clock rule check on that database passed with 0 shapes.
+The top's DRC and LVS with the wide entries are judged by the release build's sign-off.

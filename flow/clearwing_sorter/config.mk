@@ -138,6 +138,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(CW_TOP_DIR)/global_route.tcl
 # Non-leaf clock nets routed alone on Metal4 and Metal5 first, and held
 # while the other nets are routed
 export PRE_DETAIL_ROUTE_TCL = $(CW_COMMON_DIR)/clock_route.tcl
+# The router narrows the wire into each partition's clk_core pin for 1.78 um
+# past the partition's edge; the clock pass draws those entries at the
+# rule's width (flow/common/wide_entries.tcl)
+export CW_CLOCK_WIDE_ENTRIES = 1
 export POST_DETAIL_ROUTE_TCL = $(CW_COMMON_DIR)/route_eco.tcl
 export CW_ECO_HOLD_MARGIN = 0.05
 # The detailed-route stage keeps only its own variables, CW_ ones among them

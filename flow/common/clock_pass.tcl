@@ -3,6 +3,7 @@
 # range only in the first run of a session, so this pass cannot share the
 # stage's session, whose router has already read the full range.
 source [file join [file dirname [file normalize [info script]]] wire_transfer.tcl]
+source [file join [file dirname [file normalize [info script]]] wide_entries.tcl]
 read_db $::env(CW_CLOCK_PASS_DB)
 set block [ord::get_db_block]
 
@@ -80,12 +81,24 @@ close $channel
 utl::info FLW 1006 "clock_pass: $diodes diodes on the clock nets after $repairs antenna repairs"
 
 # WIRES OUT
+# A level with hardened partitions (CW_CLOCK_WIDE_ENTRIES) gets its entries
+# into their clock pins at the rule's width (wide_entries.tcl)
+set wide_entries [expr {[info exists ::env(CW_CLOCK_WIDE_ENTRIES)] && $::env(CW_CLOCK_WIDE_ENTRIES)}]
+set widened 0
 set channel [open $::env(CW_CLOCK_PASS_WIRES) w]
 foreach net $clock_nets {
   if {[$net getWire] eq "NULL"} {
     utl::error FLW 1003 "clock_pass: [$net getName] was not routed"
   }
-  puts $channel [list [$net getName] [cw_wire_ops [$net getWire]]]
+  set ops [cw_wire_ops [$net getWire]]
+  if {$wide_entries} {
+    lassign [cw_wide_entries $net $ops CW_CLOCK_2W2S] ops count
+    incr widened $count
+  }
+  puts $channel [list [$net getName] $ops]
 }
 close $channel
+if {$wide_entries} {
+  utl::info FLW 1007 "clock_pass: $widened narrow paths at partition pins given the rule's width"
+}
 utl::info FLW 1004 "clock_pass: wires of [llength $clock_nets] clock nets written"

@@ -104,7 +104,8 @@ proc cw_wire_load {net ops} {
         if {$rule eq ""} {
           $encoder newPath [dict get $ids $junction] $type
         } else {
-          error "junction with a rule not handled"
+          $encoder newPath [dict get $ids $junction] $type \
+            [[$tech findNonDefaultRule $rule] getLayerRule [$tech findLayer $layer]]
         }
       }
       short {
