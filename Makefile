@@ -104,7 +104,7 @@ ci:
 	  for step; do \
 	    start=$$(date +%s); echo "ci: $$step started"; \
 	    if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then verdict=passed; else verdict=FAILED; fi; \
-	    if [ $$verdict = passed ] && grep -q ": LISTED MISS," $(CI_OUT)/$$step.log; then verdict=listed-miss; fi; \
+	    if [ $$verdict = passed ] && grep -q "^$$step: LISTED MISS," $(CI_OUT)/$$step.log; then verdict=listed-miss; fi; \
 	    seconds=$$(($$(date +%s) - start)); \
 	    echo "$$verdict $$seconds" > $(CI_OUT)/$$step.result; \
 	    echo "ci: $$step $$verdict, $$((seconds / 60)) min $$((seconds % 60)) s"; \
@@ -197,7 +197,7 @@ signoff:
 	    case $$step in check-*) variant=SHANK_VARIANT=$(SHANK_SIGNED);; *) variant=;; esac; \
 	    if $(MAKE) --no-print-directory $$step $$variant JOBS_SHANK_SIGNOFF=$(SIGNOFF_SHANK_JOBS) \
 	        > build/signoff-logs/$$step.log 2>&1; then verdict=passed; else verdict=FAILED; fi; \
-	    if [ $$verdict = passed ] && grep -q ": LISTED MISS," build/signoff-logs/$$step.log; then verdict=listed-miss; fi; \
+	    if [ $$verdict = passed ] && grep -q "^$$step: LISTED MISS," build/signoff-logs/$$step.log; then verdict=listed-miss; fi; \
 	    echo "$$verdict $$(($$(date +%s) - start))" > build/signoff-logs/$$step.result; \
 	    echo "signoff: $$step $$verdict"; \
 	    grep -h -E "^SIGNOFF |: (PASS|FAIL)" build/signoff-logs/$$step.log | tail -n 5; \

@@ -528,7 +528,7 @@ The cause was the router's choice of layer, not a lack of Metal4 tracks (run rec
 The non-leaf nets are therefore routed before every other net, on Metal4 and Metal5 alone, and held while the rest is routed:
 
 1. Clock pass. At the start of the detailed-route stage a copy of the design is written, and in a router session of its own, with every other net taken off its pins, the non-leaf nets are routed with the router's layer range set to Metal4 and Metal5. A Metal1 pin is then reached only by a via stack at one of its access points, so every lower-layer shape is pin access by construction. A net that then breaks the antenna rule gets a diode placed by the pass, with every other cell fixed, and is routed again in the same layer range. The pass must end without a routing or antenna violation. Its wires and diodes are written out and encoded again in the stage's own session, shape for shape. The pass needs a session of its own because the router keeps the layer range, obstructions and nets of its first run in a session for every later run there (after a pass in the stage's own session, the main route stood at 10% of its first iteration).
-   Near each pin that it reaches, the router narrows a wire of the rule to the layer's own width (its taper). At a cell's pin the narrow part stays within the pin access, but at a partition's ``clk_core`` pin, which the top reaches on Metal4 itself, it ran 1.78 um past the partition's edge, past the access. At the top (``CW_CLOCK_WIDE_ENTRIES``) the pass therefore gives each narrow Metal4 or Metal5 path that starts or ends on a partition's pin, and each narrow path joined to such a path in turn (a wrong-way jog from an off-track pin to the wide wire's track), the rule's width before its wires are written out. The pin is 0.40 um wide, as the wide wire is, so the wide path covers it exactly.
+   Near each pin that it reaches, the router narrows a wire of the rule to the layer's own width (its taper). At a cell's pin the narrow part stays within the pin access, but at a partition's ``clk_core`` pin, which the top reaches on Metal4 itself, it ran 1.78 um past the partition's edge, past the access. At the top (``CW_CLOCK_WIDE_ENTRIES``) the pass therefore gives the rule's width to the narrow Metal4 and Metal5 paths that start or end on a partition's pin, and to each narrow path joined to such a path in turn (a wrong-way jog from an off-track pin to the wide wire's track), wherever the wide wire's centre line lies more than the rule's spacing and half its width (0.62 um) from the partition's outline; nearer the outline the paths stay narrow, so the narrow part ends about 0.7 um from the partition's edge. The entries are not all centred on their pins, and the partition's view covers all of its Metal4 but the pins with an obstruction, so a wide wire inside or beside the outline shorts the obstruction (a first version that widened the whole entry left 7 shorts and 2 spacing misses with the partitions in the routing check).
 2. Held. In the stage's session each non-leaf net becomes a special net whose shapes are its routed wire with the router's patches on Metal4 and Metal5. Its patches below Metal4 are held as obstructions, because the placer's check counts a special shape there over a cell as a blocked layer. Metal4 and Metal5 obstructions as wide as the rule's extra spacing (0.21 um) line every clock segment, via pad and patch there, so that signal wires keep the double spacing, and the tree cells are locked. The router takes special shapes as fixed, so the signal route, the antenna repair and the post-route repair rounds go around the tree and never route a clock net again. The held nets are also off their cells' pins, without guides, whenever the router runs, since the router stops on the pins of special nets, and on them for timing.
 3. Released. At the end of the stage's post-route repair the non-leaf nets become routed nets again with their wires unchanged, the obstructions are removed and the tree cells unlocked. The repair's extraction copies are written with the clock nets as routed nets, so that the repair reads the tree's wires as sign-off does.
 

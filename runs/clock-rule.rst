@@ -308,3 +308,20 @@ The 12 paths are the four ``clk_core`` entries (one path each at the two on-trac
 The route stage ended with no routing marker, and its repair figures equal those of the trial before the change.
 Before the route, a scratch session widened the same paths in the trial top's routed database and found no Metal4 shape of another net within 0.42 um of them, and the clock rule check on that database passed with 0 shapes.
 The top's DRC and LVS with the wide entries are judged by the release build's sign-off.
+
+The first version widened every path of the entry, inside the partition's outline too.
+In the release 1.1 build (clean clone of 2764b0a, the top built after a fast-forward to 7e5dd8f, see the release record) the top's clock rule check passed with 0 shapes, but its sign-off failed the routing check on the wide entries:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 7 items passed, 283 s
+           fail rules/Metal_Spacing/Metal4: 2 in .../routing/violations.txt: clknet_1_0_3_clk_core_far6413 and inst:u_shank1 at 2966.927 1583.930 um, clknet_1_1_3_clk_core_far6411 and inst:u_shank3 at 6301.968 1583.930 um
+           fail rules/Short/Metal4: 7 in .../routing/violations.txt: clknet_1_0_3_clk_core_far6413 and inst:u_shank1 at 2966.648 1583.610 um, clknet_1_0_3_clk_smp_far6416 and inst:u_shank0 at 1238.648 53.130 um, clknet_1_0_3_clk_smp_far6416 and inst:u_shank0 at 1238.688 53.130 um and 4 more
+
+The partition's view covers all of its Metal4 with one obstruction (5.615 to 1,617.600 um by the full height) and leaves only the pins.
+Where the router's entry is not centred on the pin (``clk_core`` of ``u_shank1``: pin 2966.200 to 2966.600 um, entry at 2966.495 um), the wide path ran 0.095 um into the obstruction beside the pin, and the widened wrong-way jog at 1584.24 um came 0.22 um from the outline, which the routing check's spacing to the wide obstruction does not allow; the narrow jog, 0.32 um away, had passed.
+The scratch test before it had measured spacing only to the top's own shapes.
+
+The second version widens only where the wide wire's centre line lies more than 0.62 um (the rule's Metal4 spacing, 0.42 um, and half its width) from the partition's outline, sampled every 5 nm along each segment; the wide piece starts there without extension and the rest of the entry stays as the router drew it.
+Applied in a scratch session to the trial top's clock pass wires, loaded into the release build's routed top: 8 wide pieces (one on each ``clk_core`` and ``clk_smp`` entry, from 1584.445 um up at the north edge and up to 52.295 um at the south), the clock rule check passed with 0 shapes, and the router's checker in 12 um boxes around the eight entries gave the same markers as on the release build's own database (3 same-net Metal4 spacing markers at two ``clk_smp`` jogs at 51.04 to 51.44 um, in the router's own wires, which the sign-off's routing check did not report).
+That checker did not report the shorts with the partitions that the sign-off found either, so only the sign-off of a new build judges the second version.

@@ -140,7 +140,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(CW_TOP_DIR)/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(CW_COMMON_DIR)/clock_route.tcl
 # The router narrows the wire into each partition's clk_core pin for 1.78 um
 # past the partition's edge; the clock pass draws those entries at the
-# rule's width (flow/common/wide_entries.tcl)
+# rule's width where the wide wire keeps the rule's spacing from the
+# partition's outline (flow/common/wide_entries.tcl)
 export CW_CLOCK_WIDE_ENTRIES = 1
 export POST_DETAIL_ROUTE_TCL = $(CW_COMMON_DIR)/route_eco.tcl
 export CW_ECO_HOLD_MARGIN = 0.05
