@@ -99,6 +99,6 @@ foreach net $clock_nets {
 }
 close $channel
 if {$wide_entries} {
-  utl::info FLW 1007 "clock_pass: $widened narrow paths at partition pins given the rule's width"
+  utl::info FLW 1007 "clock_pass: $widened wide pieces on the narrow entries at partition pins"
 }
 utl::info FLW 1004 "clock_pass: wires of [llength $clock_nets] clock nets written"
