@@ -10,7 +10,9 @@
 # partition's outline. Nearer the outline they stay narrow: the entry is
 # not centred on every pin, and the partition's obstruction covers all of
 # its Metal4 but the pins (a first version that widened the whole entry
-# left 7 shorts and 2 spacing misses with the partitions at sign-off).
+# left 7 shorts and 2 spacing misses with the partitions at sign-off), and
+# each narrow part is long enough that the wide piece's overhang keeps the
+# layer's spacing from a narrow jog before it.
 
 # Pin boxes {layer x0 y0 x1 y1} and outlines {x0 y0 x1 y1} of the
 # hardened blocks that the net reaches
@@ -75,8 +77,9 @@ proc cw_outline_distance {x y outlines} {
 
 # A segment's pieces {wide x0 y0 x1 y1}: wide where its centre line lies
 # farther than keep from every outline, sampled every 5 nm; a segment that
-# comes near an outline only in its middle stays narrow
-proc cw_segment_pieces {x0 y0 x1 y1 outlines keep} {
+# comes near an outline only in its middle stays narrow, and a narrow part
+# is at least min_narrow long
+proc cw_segment_pieces {x0 y0 x1 y1 outlines keep min_narrow} {
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set steps [expr {max(1, $length / 5)}]
   set far {}
@@ -93,6 +96,19 @@ proc cw_segment_pieces {x0 y0 x1 y1 outlines keep} {
   }
   set near_inside [lsearch [lrange $far $first $last] 0]
   if {$near_inside >= 0} {
+    return [list [list 0 $x0 $y0 $x1 $y1]]
+  }
+  # A narrow part keeps at least min_narrow, so that the wide piece's
+  # overhang stands the layer's spacing off a narrow jog at the segment's
+  # end (a notch of 0.105 um broke the spacing rule at two entries)
+  set least [expr {int(ceil($min_narrow / 5.0))}]
+  if {$first > 0 && $first < $least} {
+    set first $least
+  }
+  if {$last < $steps && $steps - $last < $least} {
+    set last [expr {$steps - $least}]
+  }
+  if {$first > $last} {
     return [list [list 0 $x0 $y0 $x1 $y1]]
   }
   set pieces {}
@@ -209,11 +225,13 @@ proc cw_wide_entries {net ops rule_name} {
     }
     set layer_rule [$rule getLayerRule [$tech findLayer $layer]]
     set keep [expr {[$layer_rule getSpacing] + [$layer_rule getWidth] / 2}]
+    set tech_layer [$tech findLayer $layer]
+    set min_narrow [expr {[$tech_layer getSpacing] + [$tech_layer getWidth] / 2}]
     set used {}
     for {set k 0} {$k + 1 < [llength $points]} {incr k} {
       lassign [lindex $points $k] xa ya op_a
       lassign [lindex $points [expr {$k + 1}]] xb yb op_b
-      foreach piece [cw_segment_pieces $xa $ya $xb $yb $outlines $keep] {
+      foreach piece [cw_segment_pieces $xa $ya $xb $yb $outlines $keep $min_narrow] {
         lassign $piece is_wide x0 y0 x1 y1
         lappend result [list path $layer ROUTED [expr {$is_wide ? $rule_name : ""}]]
         foreach {x y} [list $x0 $y0 $x1 $y1] end_op [list $op_a $op_b] {
