@@ -3,7 +3,7 @@ Power-up state
 
 Sign-off's gate simulation (gatesim) runs every bench test on the synthesis netlist and on the final netlist from three random starts (seeds 1 to 3) and from all ones: every register without a reset and every memory word starts at a value drawn from the seed.
 Release 1.0 and the first top of the release 1.1 build passed it at both levels.
-The second top of the release 1.1 build (commit d6a1451, entries widened away from the partitions' outline) failed it in one run:
+The second top of the release 1.1 build (commit b0276ea, entries widened away from the partitions' outline) failed it in one run:
 
 .. code-block:: text
 
