@@ -34,6 +34,21 @@ The bench binaries of that sign-off run (RTL, synthesis netlist, final netlist) 
      - 2, 9, 19 (3 of 24)
      - ``LIMIT_EXITS`` of shank 1 at 1 (seed 2), an unexpected event of amplitude 511 (seeds 9 and 19)
 
-So the RTL itself depends on the start value of state that no reset clears: after the resets of the workload's first commands, some registers or memory words that were never written steer the crossing product or a score, and a spike of amplitude 511 or a counter step follows.
-A chip powers up with such state at arbitrary values, so this is a fault of the design, not of the simulation; the cause is not yet found, and its fix is an RTL change, outside release 1.1 (row ``power-up-state`` in signoff/pending).
-Sign-off draws only three seeds, so whether a build passes gatesim depends on which registers the draw reaches; release 1.0 passed it with the same fault in its RTL.
+The time stamp of the assertion, ``[6000]``, is in picoseconds rounded to the bench's 1 ns unit: the assertion fires at 5.537 ns, the first rising edge of ``clk_core``, long before the bench releases the resets at 300 ns.
+
+Cause
+-----
+
+A trace of the failing seeds with builds of copies of the RTL and bench (extra prints, Verilator options of the sign-off bench build) found that the failures come from the simulator's handling of an asynchronous reset that is low from time zero, not from the RTL:
+
+- The bench holds ``rst_core_n`` low from time zero, so the reset nets have no falling edge. Verilator then clears a flip-flop with an asynchronous clear only at a clock edge while the reset is low, and never behind a clock gate that stays closed.
+- Each partition's core reset comes from a release stage of the top's reset control (``u_reset_control.release_stages[k].core_released``), a register that starts at its random value. Where it starts at 1, the partition is out of reset until the first ``clk_core`` edge, and on that edge its flip-flops are clocked from their random values: the assertion at shank_amplitude line 249 (the crossing product's state not clear when a job starts) fires. These are 7 of the 8 RTL failures; the netlists carry no assertions, and the design is in reset one edge later.
+- Where it starts at 0, the partition's reset net never falls, and the 32 entries of each template bank (first channel, R, shift and E), each on its own gated clock whose enable the reset clears at the first edge, keep their random values. The workload never writes one template of each shank (12, 11, 18 and 15) and writes only one half of most others, so it relies on their reset value of 0; a random first channel put template 12 into a rescan set (``WIDE_RESCANS`` at 4, seed 1), and random R, shift and E let a never-written template win with a saturated amplitude (the events of amplitude 511 in the netlist runs, whose partitions are simulated from their RTL).
+
+In silicon an asynchronous clear acts on the level: while ``rst_core_n`` is low, the release stages and every partition flip-flop with a clear are held at 0, gated or not, as the interface document's Resets section states. So a chip does not see this, provided the reset is asserted at power-up.
+With the SRAM contents random as well and a reset that reaches every flip-flop (the reset nets forced from 1 to 0 after time zero), 72 of 72 seeds passed, so in the workload no SRAM content reaches the control path before it is written.
+
+The fix belongs in the bench: release and assert ``rst_core_n`` again at the pins after time zero, with assertions off until then, so that the second assertion reaches every flip-flop as an edge.
+In the scratch builds that bench change passed seeds 1 to 72 of the workload (the unchanged bench failed 26 of them: 15 on the first-edge assertion and 11 from the template bank), and seed 1 of the other four tests.
+It changes the bench of both levels, so their sign-off runs, coverage and mutants must run again with it; it is not part of release 1.1 (row ``power-up-state`` in signoff/pending).
+The same trace found that the workload, guard_cross, lanes and backpressure cases release ``rst_core_n`` and ``rst_reg_n`` 300 ns after the start, shorter than the interface document's minimum lengths of 521 ns and 320 ns; that is not the cause, and is left as it is.
