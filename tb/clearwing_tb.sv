@@ -72,6 +72,23 @@ module clearwing_tb;
   logic rst_core_n = 1'b0;
   logic rst_smp_n = 1'b0;
   logic rst_reg_n = 1'b0;
+
+  // POWER-ON RESET
+  // A reset net that starts low has no falling edge, so the simulator clears
+  // an asynchronous-reset flop only at a clock edge, and never behind a
+  // closed clock gate, where silicon clears it on the level. Release and
+  // assert rst_core_n again once the clocks run, so that the second
+  // assertion reaches every flop by its edge (run record Power-up state).
+  // Assertions wait for it, since the state before it is the power-up one.
+  initial begin
+    $assertoff;
+    #30.0;
+    rst_core_n = 1'b1;
+    #70.0;
+    rst_core_n = 1'b0;
+    #1.0;
+    $asserton;
+  end
   logic evt_valid;
   logic evt_ready = 1'b1;
   logic [31:0] evt_data;
