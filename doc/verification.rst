@@ -65,6 +65,7 @@ The clocks start at different phases, ``clk_core`` at ``+period_ns`` (8.474 ns b
 - ``evt_ready`` is high, random (one ``$urandom`` for four cycles), or low for a set number of cycles once a given number of events of a given block or later have been taken.
 - ``scan_mode`` is low except at the start of the boundary run, where it is raised while the resets are asserted.
 - A watchdog ends every run at 1.25 times its planned length.
+- Every run starts with a power-on reset: ``rst_core_n`` is low from time zero, released at 30 ns and asserted again at 100 ns, with assertions off until 101 ns. A reset that is low from time zero has no edge, and the simulator then clears an asynchronous-reset register only at a clock edge and never behind a closed clock gate, which left template parameters at their random start values in sign-off's gate simulation (run record Power-up state); the second assertion clears every register by its edge, as the level does in silicon. The run's own commands then release the resets.
 
 The workload prints ``FIGURE block_cycles`` (the largest ``MAX_BLOCK_CYCLES`` of the four shanks), ``FIGURE spikes_per_block`` (the fewest events that match an injected spike in one sorted block), ``FIGURE lanes`` (``STATUS`` bits 12:8) and ``FIGURE event_latency_ns``.
 
