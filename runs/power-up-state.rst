@@ -50,5 +50,6 @@ With the SRAM contents random as well and a reset that reaches every flip-flop (
 
 The fix belongs in the bench: release and assert ``rst_core_n`` again at the pins after time zero, with assertions off until then, so that the second assertion reaches every flip-flop as an edge.
 In the scratch builds that bench change passed seeds 1 to 72 of the workload (the unchanged bench failed 26 of them: 15 on the first-edge assertion and 11 from the template bank), and seed 1 of the other four tests.
-It changes the bench of both levels, so their sign-off runs, coverage and mutants must run again with it; it is not part of release 1.1 (row ``power-up-state`` in signoff/pending).
+The bench change (commit 8579965) is in release 1.1: both levels' sign-off runs of the release build were made with it (see the release record).
+The same three bench binaries of the top's sign-off run with it (RTL, synthesis netlist, final netlist of the third top) passed the workload at seeds 1 to 24, 72 of 72 runs; with the earlier bench the binaries of the second top's sign-off run failed 18 of the 72.
 The same trace found that the workload, guard_cross, lanes and backpressure cases release ``rst_core_n`` and ``rst_reg_n`` 300 ns after the start, shorter than the interface document's minimum lengths of 521 ns and 320 ns; that is not the cause, and is left as it is.
