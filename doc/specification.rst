@@ -535,6 +535,8 @@ The non-leaf nets are therefore routed before every other net, on Metal4 and Met
 The ECO stage from disk keeps every cell of a non-leaf net locked through its rounds, so that no clock net is routed again there.
 The three earlier attempts, which worked on the router after a tree and a signal route were in place, are in the run record.
 
+As built in release 1.1, the clock pass routes 479 non-leaf nets in the partition and 232 at the top, with one antenna diode in the partition (after one repair) and none at the top, and the clock rule check finds no stray shape at either level. The tree's figures: partition ``clk_core`` insertion and skew 1.960 / 0.263 ns (``func``) and 2.098 / 0.280 ns (``aging``) at the slow corner, flat to every sink 3.356 / 0.427 ns and 3.592 / 0.446 ns, and the largest clock transition 0.219 / 0.183 / 0.163 ns at the slow, typical and fast corners (run record Release 1.1).
+
 Power
 -----
 

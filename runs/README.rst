@@ -342,4 +342,45 @@ One row per run that decided something. Timing is at the slow corner with ideal 
      - 12 shorts, DRC M2.b 3, M5.b 1, M5.e 1
      - 
 
-Records: sizing-lanes.rst, shank-placement.rst, top-placement.rst, shank-route-trial.rst, mutants.rst, coverage.rst, ci-rehearsal.rst, shank-route.rst, top-route.rst, signoff-pass1.rst, signoff-pass2.rst, signoff-pass3.rst, signoff-pass4.rst, shank-clock-trial.rst, rtl-freeze.rst, event-port-hold.rst, clock-rule.rst, signoff-pass5.rst, eco-round.rst, release-1.0.rst.
+   * - release-1.1
+     - partition, base (clean clone)
+     - 2764b0a, fast-forwarded to 7e5dd8f in its route stage (signed at 8579965 and 357fcbe)
+     - sign-off, --record and --release
+     - +0.637 / +0.179
+     - 0
+     - +0.021 (aging, fast)
+     - none
+     - pass (extra rules in the record run); clock rule 0 strays
+     - 856,814 (cells)
+   * - release-1.1
+     - top, base, first (entries widened inside the outline)
+     - 7e5dd8f
+     - sign-off, --record
+     - 
+     - 
+     - +0.051 (flow's extraction)
+     - none
+     - routing: 7 Metal4 shorts, 2 spacing with the partitions; clock rule 0 strays
+     - 
+   * - release-1.1
+     - top, base, second (entries widened 0.62 um off the outline)
+     - b0276ea
+     - sign-off, --record
+     - 
+     - 
+     - +0.047 (flow's extraction)
+     - none
+     - routing and M4.b: 2 notches of 0.105 um; gatesim seed 2 failed (power-up state)
+     - 
+   * - release-1.1
+     - top, base, third (narrow parts at least 0.31 um)
+     - b785510 (signed at 8579965 and 357fcbe)
+     - sign-off, --record and --release
+     - +0.867 / +0.281
+     - 0
+     - +0.047 (aging, fast)
+     - none
+     - pass (main rules, partitions as black boxes); clock rule 0 strays
+     - 339,110 (cells)
+
+Records: sizing-lanes.rst, shank-placement.rst, top-placement.rst, shank-route-trial.rst, mutants.rst, coverage.rst, ci-rehearsal.rst, shank-route.rst, top-route.rst, signoff-pass1.rst, signoff-pass2.rst, signoff-pass3.rst, signoff-pass4.rst, shank-clock-trial.rst, rtl-freeze.rst, event-port-hold.rst, clock-rule.rst, signoff-pass5.rst, eco-round.rst, release-1.0.rst, power-up-state.rst, release-1.1.rst.

@@ -325,3 +325,17 @@ The scratch test before it had measured spacing only to the top's own shapes.
 The second version widens only where the wide wire's centre line lies more than 0.62 um (the rule's Metal4 spacing, 0.42 um, and half its width) from the partition's outline, sampled every 5 nm along each segment; the wide piece starts there without extension and the rest of the entry stays as the router drew it.
 Applied in a scratch session to the trial top's clock pass wires, loaded into the release build's routed top: 8 wide pieces (one on each ``clk_core`` and ``clk_smp`` entry, from 1584.445 um up at the north edge and up to 52.295 um at the south), the clock rule check passed with 0 shapes, and the router's checker in 12 um boxes around the eight entries gave the same markers as on the release build's own database (3 same-net Metal4 spacing markers at two ``clk_smp`` jogs at 51.04 to 51.44 um, in the router's own wires, which the sign-off's routing check did not report).
 That checker did not report the shorts with the partitions that the sign-off found either, so only the sign-off of a new build judges the second version.
+
+Release build
+~~~~~~~~~~~~~
+
+In the release 1.1 build the second version's top (commit b0276ea) passed the clock rule check with 0 shapes and the routing check's shorts and spacing with the partitions were gone, but the routing check and the DRC found a notch of 0.105 um at the two off-track entries, between the narrow wrong-way jog's upper edge (1584.34 um) and the wide piece's overhang, which began at 1584.445 um:
+
+.. code-block:: text
+
+   fail rules/Metal_Spacing/Metal4: 2 in .../routing/violations.txt: clknet_1_0_3_clk_core_far6413 at 2967.310 1584.392 um, clknet_1_1_3_clk_core_far6411 at 6302.350 1584.392 um
+   fail rule/M4.b: 2 of '5.17. M4.b: Min. Metal4 space or notch: 0.21 μm.' at (2967.12, 1584.39) in clearwing_sorter, (6302.16, 1584.39) in clearwing_sorter
+
+The third version (commit b785510) keeps each narrow part of a segment at least the layer's spacing and half the narrow width (0.31 um) long, so the wide piece at those two entries starts at 1584.55 um.
+Its top, the detailed-route stage and after again on the same global route, passed the clock rule check with 0 shapes on 232 non-leaf nets and signed off with 30 checks, routing, DRC and LVS among them (run record Release 1.1).
+Each version was judged by the sign-off of a whole top, since the router's checker in a scratch session did not show the shorts with the partitions' obstruction.
