@@ -28,11 +28,11 @@ The views in this note are those of the present signed-off build:
      - sign-off
    * - ``shank_sorter`` (partition)
      - ``SHANK_VARIANT``, ``SHANK_COMMIT``
-     - ``base`` at 6f1e956
+     - ``base`` at 357fcbe
      - PASS
    * - ``clearwing_sorter`` (top)
      - ``TOP_VARIANT``, ``TOP_COMMIT``
-     - ``base`` at 6f1e956
+     - ``base`` at 357fcbe
      - PASS
 
 .. end generated build
@@ -133,7 +133,7 @@ North edge, with the register port west of ``clk_core`` and the event port east 
      - 0.20
      - 2997.60 to 3046.56
      - 2.88
-     - ``sg13g2_buf_1``, ``sg13g2_buf_4``, ``sg13g2_buf_8``
+     - ``sg13g2_buf_1``, ``sg13g2_buf_4``, ``sg13g2_buf_8``, ``sg13g2_dlygate4sd3_1``
    * - ``scan_out[0]`` to ``scan_out[17]``
      - output
      - Metal4
@@ -430,66 +430,66 @@ The last column is the window of 0.6 ns either side of the mean in which the pac
    * - ``func``
      - slow
      - 33
-     - 2.707
-     - 3.109
-     - 2.888
-     - 2.29 to 3.49
+     - 2.699
+     - 3.078
+     - 2.872
+     - 2.27 to 3.47
    * - ``func``
      - typical
      - 33
-     - 1.749
-     - 2.014
-     - 1.867
-     - 1.27 to 2.47
+     - 1.744
+     - 1.991
+     - 1.855
+     - 1.25 to 2.46
    * - ``func``
      - fast
      - 33
-     - 1.233
-     - 1.425
-     - 1.318
-     - 0.72 to 1.92
+     - 1.231
+     - 1.410
+     - 1.309
+     - 0.71 to 1.91
    * - ``aging``
      - slow
      - 33
-     - 2.707
-     - 3.336
-     - 2.999
-     - 2.40 to 3.60
+     - 2.699
+     - 3.303
+     - 2.982
+     - 2.38 to 3.58
    * - ``aging``
      - typical
      - 33
-     - 1.749
-     - 2.155
-     - 1.936
-     - 1.34 to 2.54
+     - 1.744
+     - 2.132
+     - 1.924
+     - 1.32 to 2.52
    * - ``aging``
      - fast
      - 33
-     - 1.233
-     - 1.521
-     - 1.365
-     - 0.77 to 1.96
+     - 1.231
+     - 1.504
+     - 1.355
+     - 0.76 to 1.96
    * - ``shift``
      - slow
      - 33
-     - 2.707
-     - 3.109
-     - 2.888
-     - 2.29 to 3.49
+     - 2.699
+     - 3.078
+     - 2.872
+     - 2.27 to 3.47
    * - ``shift``
      - typical
      - 33
-     - 1.749
-     - 2.014
-     - 1.867
-     - 1.27 to 2.47
+     - 1.744
+     - 1.991
+     - 1.855
+     - 1.25 to 2.46
    * - ``shift``
      - fast
      - 33
-     - 1.233
-     - 1.425
-     - 1.318
-     - 0.72 to 1.92
+     - 1.231
+     - 1.410
+     - 1.309
+     - 0.71 to 1.91
 
 Run ``base``, from the hand-off's reports.
 
@@ -562,67 +562,67 @@ The table gives the worst setup and hold slack of each interface in each mode an
      - registers output, setup / hold (ns)
    * - ``func``
      - slow
-     - +1.495 / +1.382
-     - +1.589 / +1.333
-     - +62.848 / +65.568
-     - +45.434 / +32.385
-     - +46.866 / +32.464
+     - +1.581 / +1.323
+     - +1.602 / +1.340
+     - +62.878 / +65.553
+     - +45.463 / +32.378
+     - +46.809 / +32.483
    * - ``func``
      - typical
-     - +2.608 / +0.563
-     - +2.671 / +0.617
-     - +63.657 / +65.306
-     - +46.370 / +32.208
-     - +47.218 / +32.270
+     - +2.643 / +0.542
+     - +2.695 / +0.609
+     - +63.660 / +65.295
+     - +46.380 / +32.209
+     - +47.184 / +32.278
    * - ``func``
      - fast
-     - +3.229 / +0.105
-     - +3.241 / +0.242
-     - +64.111 / +65.159
-     - +46.880 / +32.118
-     - +47.415 / +32.163
+     - +3.267 / +0.074
+     - +3.234 / +0.250
+     - +64.114 / +65.150
+     - +46.885 / +32.122
+     - +47.394 / +32.165
    * - ``aging``
      - slow
-     - +1.261 / +1.382
-     - +1.195 / +1.114
-     - +62.727 / +65.475
-     - +45.245 / +32.341
-     - +46.796 / +32.464
+     - +1.353 / +1.323
+     - +1.208 / +1.121
+     - +62.757 / +65.460
+     - +45.277 / +32.335
+     - +46.735 / +32.483
    * - ``aging``
      - typical
-     - +2.464 / +0.563
-     - +2.426 / +0.481
-     - +63.582 / +65.248
-     - +46.257 / +32.181
-     - +47.176 / +32.270
+     - +2.502 / +0.542
+     - +2.451 / +0.473
+     - +63.585 / +65.237
+     - +46.268 / +32.182
+     - +47.140 / +32.278
    * - ``aging``
      - fast
-     - +3.135 / +0.105
-     - +3.076 / +0.150
-     - +64.060 / +65.120
-     - +46.807 / +32.100
-     - +47.388 / +32.163
+     - +3.174 / +0.074
+     - +3.069 / +0.158
+     - +64.063 / +65.111
+     - +46.814 / +32.104
+     - +47.367 / +32.165
    * - ``shift``
      - slow
-     - +18.821 / +1.382
-     - +18.915 / +1.333
-     - +17.640 / +20.568
-     - +21.434 / +16.385
-     - +22.866 / +16.464
+     - +18.907 / +1.323
+     - +18.928 / +1.340
+     - +17.670 / +20.553
+     - +21.463 / +16.378
+     - +22.809 / +16.483
    * - ``shift``
      - typical
-     - +19.934 / +0.563
-     - +19.997 / +0.617
-     - +18.449 / +20.306
-     - +22.370 / +16.208
-     - +23.218 / +16.270
+     - +19.969 / +0.542
+     - +20.021 / +0.609
+     - +18.452 / +20.295
+     - +22.380 / +16.209
+     - +23.184 / +16.278
    * - ``shift``
      - fast
-     - +20.555 / +0.105
-     - +20.567 / +0.242
-     - +18.903 / +20.159
-     - +22.880 / +16.118
-     - +23.415 / +16.163
+     - +20.593 / +0.074
+     - +20.560 / +0.250
+     - +18.906 / +20.150
+     - +22.885 / +16.122
+     - +23.394 / +16.165
 
 Run ``base``, the present SDC, from the hand-off's reports.
 
@@ -722,7 +722,7 @@ Every port reaches one buffer pin and no diode:
      - ``sg13g2_buf_1/A``
      - 99
      - gate 0.1807
-     - 269
+     - 271
      - 0
    * - input
      - ``sg13g2_buf_16/A``
@@ -734,7 +734,7 @@ Every port reaches one buffer pin and no diode:
      - ``sg13g2_buf_2/A``
      - 1
      - gate 0.2132
-     - 31
+     - 30
      - 0
    * - input
      - ``sg13g2_buf_4/A``
@@ -744,21 +744,21 @@ Every port reaches one buffer pin and no diode:
      - 0
    * - input
      - ``sg13g2_buf_8/A``
-     - 5
+     - 4
      - gate 0.7254
-     - 597
+     - 151
      - 0
    * - input
      - ``sg13g2_dlygate4sd3_1/A``
-     - 1
+     - 2
      - gate 0.1092
-     - 25
-     - 0
+     - 299
+     - 2
    * - output
      - ``sg13g2_buf_1/X``
      - 45
      - diffusion 0.7086
-     - 325
+     - 324
      - 0
    * - output
      - ``sg13g2_buf_4/X``
@@ -770,7 +770,7 @@ Every port reaches one buffer pin and no diode:
      - ``sg13g2_buf_8/X``
      - 1
      - diffusion 2.8272
-     - 2530
+     - 2532
      - 0
    * - output
      - ``sg13g2_dlygate4sd3_1/X``
@@ -809,19 +809,19 @@ Setup at the slow corner, and the part that aging takes:
      - taken by aging (ns)
      - run
    * - partition, sign-off
-     - +0.684
-     - +0.156
-     - 0.528
+     - +0.637
+     - +0.179
+     - 0.458
      - ``base``
    * - top, sign-off, partitions by their views (estimate)
-     - +0.804
-     - +0.212
-     - 0.592
+     - +0.867
+     - +0.281
+     - 0.586
      - ``base``
    * - top, flat across the hierarchy (own check)
-     - +0.779
-     - +0.156
-     - 0.623
+     - +0.801
+     - +0.179
+     - 0.622
      - ``base on base``
 
 .. end generated margins-setup
@@ -841,57 +841,57 @@ Hold at every corner:
      - run
    * - partition, sign-off
      - ``func``
-     - +0.136
+     - +0.137
      - +0.085
      - +0.050
      - ``base``
    * - partition, sign-off
      - ``aging``
-     - +0.120
-     - +0.074
-     - +0.022
+     - +0.121
+     - +0.075
+     - +0.021
      - ``base``
    * - partition, sign-off
      - ``shift``
-     - +0.136
+     - +0.137
      - +0.085
      - +0.050
      - ``base``
    * - top, sign-off, partitions by their views (estimate)
      - ``func``
-     - +0.263
-     - +0.146
-     - +0.073
+     - +0.266
+     - +0.147
+     - +0.070
      - ``base``
    * - top, sign-off, partitions by their views (estimate)
      - ``aging``
-     - +0.220
-     - +0.119
-     - +0.055
+     - +0.223
+     - +0.121
+     - +0.047
      - ``base``
    * - top, sign-off, partitions by their views (estimate)
      - ``shift``
-     - +0.263
-     - +0.146
-     - +0.073
+     - +0.266
+     - +0.147
+     - +0.070
      - ``base``
    * - top, flat (own check)
      - ``func``
-     - +0.136
+     - +0.137
      - not run
-     - +0.050
+     - +0.030
      - ``base on base``
    * - top, flat (own check)
      - ``aging``
-     - +0.120
+     - +0.121
      - not run
-     - +0.022
+     - +0.021
      - ``base on base``
    * - top, flat (own check)
      - ``shift``
-     - +0.136
+     - +0.137
      - not run
-     - +0.050
+     - +0.030
      - ``base on base``
 
 .. end generated margins-hold
@@ -915,35 +915,35 @@ The partition's hold margin at the fast corner in ``aging`` is 0.022 ns, and it 
      - run
    * - ``func``
      - every sink, flat from the block's pin
-     - 2.942
-     - 3.345
-     - 1.755 to the 5.1 cap
-     - 0.403
-     - 0.197 to the 0.6 limit
+     - 2.930
+     - 3.356
+     - 1.744 to the 5.1 cap
+     - 0.427
+     - 0.173 to the 0.6 limit
      - ``base`` on ``base``
    * - ``aging``
      - every sink, flat from the block's pin
-     - 3.158
-     - 3.580
-     - 1.520 to the 5.1 cap
-     - 0.421
-     - 0.179 to the 0.6 limit
+     - 3.145
+     - 3.592
+     - 1.508 to the 5.1 cap
+     - 0.446
+     - 0.154 to the 0.6 limit
      - ``base`` on ``base``
    * - ``func``
      - a partition's sinks, from the partition's pin
-     - 1.701
-     - 1.958
-     - 0.342 to the 2.3 budget
-     - 0.257
-     - 0.093 to the 0.35 share
+     - 1.697
+     - 1.960
+     - 0.340 to the 2.3 budget
+     - 0.263
+     - 0.087 to the 0.35 share
      - ``base``
    * - ``aging``
      - a partition's sinks, from the partition's pin
-     - 1.822
-     - 2.096
-     - 0.204 to the 2.3 budget
-     - 0.273
-     - 0.077 to the 0.35 share
+     - 1.818
+     - 2.098
+     - 0.202 to the 2.3 budget
+     - 0.280
+     - 0.070 to the 0.35 share
      - ``base``
 
 .. end generated margins-clock
@@ -964,14 +964,14 @@ Clock transition at every pin of the clock trees, worst over the three modes, ag
      - fast (ns, margin)
      - run
    * - partition
-     - 0.217 (0.283)
-     - 0.181 (0.319)
-     - 0.162 (0.338)
+     - 0.219 (0.281)
+     - 0.183 (0.317)
+     - 0.163 (0.337)
      - ``base``
    * - top, flat
-     - 0.217 (0.283)
-     - 0.181 (0.319)
-     - 0.162 (0.338)
+     - 0.219 (0.281)
+     - 0.183 (0.317)
+     - 0.163 (0.337)
      - ``base on base``
 
 .. end generated margins-slew
@@ -1006,17 +1006,17 @@ Static IR drop against each level's share of the 2% per rail:
      - ``base``
    * - top (estimate)
      - ``VDD``
-     - 0.116
-     - 1.39
+     - 0.117
+     - 1.41
      - 0.8
-     - 0.684
+     - 0.683
      - ``base``
    * - top (estimate)
      - ``VSS``
-     - 0.091
-     - 1.09
+     - 0.104
+     - 1.25
      - 0.8
-     - 0.709
+     - 0.696
      - ``base``
 
 .. end generated margins-ir

@@ -8,49 +8,48 @@ It is built in IHP SG13G2 at 118 MHz for a ten-year implant grade, as four ident
 
 ## Status
 
-Release 1.1, which is to meet the clock routing rule at both levels, is not yet built. The flow on main now routes the non-leaf clock nets first, alone, on Metal4 and Metal5, and holds them while every other net is routed (specification, Clock routing; run record Clock routing rule, attempt 4). In a trial of the partition with it, the detailed-route stage and everything after it on the global route of a clean-clone build, the clock rule check finds no stray shape (1,404 in release 1.0) and the partition signs off (`SIGNOFF PASS`, 30 checks, the kit's extra DRC rules included). A trial top built on it keeps 4 single-width Metal4 shapes where the router enters the partitions' `clk_core` pins (471 in release 1.0), which stay a listed miss, and its routing and LVS with the structure are still to be judged by sign-off. No clean-clone build of main has yet been signed off, so release 1.0 below remains the signed-off release, and its figures are the ones in the table.
+Release 1.1 is commit 357fcbe (runs/release-1.1.rst). It meets the clock routing rule at both levels: the non-leaf clock nets are routed first, alone, on Metal4 and Metal5, and held while every other net is routed, and at the top the entries into the partitions' clock pins are drawn at the rule's width (specification, Clock routing). The clock rule check finds no stray shape at either level (1,404 in the partition and 471 at the top in release 1.0). It was built in a clean clone with build/ linked to an empty folder under /var/cache: the partition once, the top three times on it, with the fixes of the first two tops' sign-off misses committed between them (runs/release-1.1.rst gives each run and commit). Both levels end in SIGNOFF PASS with `--record` (the partition with 29 checks, the top with 30) and under `signoff run --release` (`SIGNOFF PASS shank_sorter: 30 passed`, `SIGNOFF PASS clearwing_sorter: 31 passed`), and every figure that sign-off records lies within its tolerance of runs/signoff.csv. The release also gives the bench a power-on reset with an edge: with a reset low from time zero, the simulator left template parameters behind closed clock gates at their random start values, and the sign-off's gate simulation of the second top failed at one of its random seeds (runs/power-up-state.rst). No RTL changed.
 
-Release 1.0 is commit 6f1e956 (runs/release-1.0.rst). It was built from a clean clone of that commit, with build/ linked to an empty folder under /var/cache, by one `make signoff RECORD=--release`: both levels from synthesis to GDS, `signoff run --release` at each level, and every own check. Both levels end in SIGNOFF PASS under `--release`, the partition with 30 checks and the top with 31, and every figure that sign-off records equals runs/signoff.csv of the fifth pass (runs/signoff-pass5.rst), whose build it repeats: the global route, the post-route rounds and every recorded figure read the same. Under `--release` the command does not run the kit's extra DRC rules on a design of over 10,000 cells; they passed on the partition in the fifth pass. Later commits change only the ECO stage (flow/common/eco_round.tcl, not part of `make signoff`), comments, the documents and records, and signoff/pending.
+Release 1.0 is commit 6f1e956 (runs/release-1.0.rst); that commit is unchanged, and its build is described there.
 
 The release stands with listed misses, each a row in signoff/pending with its figure:
-- the clock routing rule at both levels: 1,404 lower-layer shapes on 277 of 479 non-leaf clock nets in the partition and 471 on 91 of 235 at the top; three attempts to make the router obey it all missed (runs/clock-rule.rst);
 - the partition's starting utilization, 56.3% against 52%, since the S2 logic grew the partition from 31,799 to 38,562 logic cells on the outline fixed at RTL freeze;
-- the ECO stage from disk (`make eco-shank`, `make eco-top`): on the partition it runs as an empty round and leaves the database as it was; at the top its three rounds leave two shorts between re-routed nets and clock or partition-pin wires that the router reads with losses (runs/eco-round.rst, row `eco-round`);
+- the ECO stage from disk (`make eco-shank`, `make eco-top`): on the partition it runs as an empty round and leaves the database as it was; at the top its three rounds leave two shorts between re-routed nets and clock or partition-pin wires that the router reads with losses (runs/eco-round.rst, row `eco-round`); it was not run on the release 1.1 build;
 - the S2 rule's reach and round limit (`s2-reach`, `s2-round-limit`) and the cases not yet built (`case-*`).
 The hand-off views of the release build were collected and checked by `make handoff`, and doc/integration.rst gives them with their runs.
-Each figure below names the run in runs/ that made it; the release build repeats every one of them.
+Each figure below names the run in runs/ that made it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| block cycles, workload | at most 62,933 | 60,367 | bench `workload`, runs/signoff-pass5.rst |
-| spikes per block x 16 / lanes | at least 10 | 5 x 16 / 8 = 10 | bench `workload` |
-| event latency | at most 2,666,667 ns | 2,111,528 ns | bench `workload` |
-| coverage, lines / branches | at least 90% / 90% | partition 98.5% / 98.6% (1,274 of 1,293 lines, 570 of 578 branches), top 98.8% / 98.9% (1,518 of 1,537, 696 of 704) | CI rehearsal on 0578166, runs/ci-rehearsal.rst |
-| mutants, all / control | 85% / 70% | partition 86.7% / 75%, top 86.7% / 85% | runs/mutants.rst |
-| partition logic cells, `LANES` = 8 | estimate 18,000 (the sign-off's cell ceiling is twice that) | 38,562 at synthesis, buffers, ties and SRAMs aside (6,671 flip-flops) | runs/signoff-pass5.rst |
-| top logic cells | estimate 12,000 | 11,020 at synthesis, buffers and ties aside (2,657 flip-flops) | runs/signoff-pass5.rst |
-| partition setup, slow corner, `func` / `aging` | at least 0 | +0.684 / +0.156 ns | runs/signoff-pass5.rst |
-| partition hold, every mode and corner | at least 0 | +0.022 ns (`aging`, fast) | runs/signoff-pass5.rst |
-| partition data transition / SRAM output load | 1.0 ns / 64 fF | met at every corner (electrical) | runs/signoff-pass5.rst |
-| partition DRC, routing rules, LVS, grid, IR | clean | pass, the kit's extra rules included (density not checked) | runs/signoff-pass5.rst |
-| partition clock insertion / skew, slow, `func` / `aging` (own check, with the port's driver) | budget 2.3 / 0.35 ns | 1.958 / 0.257 and 2.096 / 0.273 ns | runs/signoff-pass5.rst |
-| partition clock transition, slow / typical / fast (own check) | 0.5 ns | 0.217 / 0.181 / 0.162 ns | runs/signoff-pass5.rst |
-| partition starting utilization (own check) | 52% | 56.3%, listed miss | runs/signoff-pass5.rst |
-| partition scan flush (own check) | every chain | 4 chains flush | runs/signoff-pass5.rst |
-| partition clock routing rule (own check) | Metal4/Metal5, double width | 1,404 lower-layer shapes on 277 of 479 non-leaf nets, listed miss | runs/signoff-pass5.rst |
-| top setup, slow corner, `func` / `aging` (partitions by their views) | at least 0 | +0.804 / +0.212 ns | runs/signoff-pass5.rst |
-| top hold, every mode and corner, event ports at their minimum delays | at least 0 | +0.055 ns (`aging`, fast) | runs/signoff-pass5.rst |
-| top data transition | 1.0 ns | met at every corner (electrical) | runs/signoff-pass5.rst |
-| top DRC, LVS, supply grid, routing rules, IR | clean | pass, the kit's main rules, partitions as black boxes after their own run passed | runs/signoff-pass5.rst |
-| `clk_core` insertion, flat to every sink, `func` / `aging`, slow (own check) | at most 5.1 ns | 3.345 / 3.580 ns | runs/signoff-pass5.rst |
-| `clk_core` skew, flat to every sink, `func` / `aging`, slow (own check) | at most 0.6 ns | 0.403 / 0.421 ns | runs/signoff-pass5.rst |
-| flat timing across the hierarchy, every mode and corner (own check) | no negative slack, hold at least +0.010 ns | pass; `aging` slow setup +0.156 ns and hold +0.022 ns (`aging`, fast), both inside the partitions | runs/signoff-pass5.rst |
-| clock transition at every tree pin, flat, slow / typical / fast (own check) | 0.5 ns | 0.217 / 0.181 / 0.162 ns | runs/signoff-pass5.rst |
-| top scan flush (own check) | every chain | 18 chains flush, 0 to 15 through the partitions | runs/signoff-pass5.rst |
-| top clock routing rule (own check) | Metal4/Metal5, double width | 471 lower-layer shapes on 91 of 235 non-leaf nets, listed miss | runs/signoff-pass5.rst |
-| four-state simulation (own check) | no control output unknown after reset | passes | runs/signoff-pass5.rst |
+| block cycles, workload | at most 62,933 | 60,367 | bench `workload`, runs/release-1.1.rst |
+| spikes per block x 16 / lanes | at least 10 | 5 x 16 / 8 = 10 | bench `workload`, runs/release-1.1.rst |
+| event latency | at most 2,666,667 ns | 2,111,528 ns | bench `workload`, runs/release-1.1.rst |
+| coverage, lines / branches | at least 90% / 90% | partition 98.5% / 98.6% (1,274 of 1,293 lines, 570 of 578 branches), top 98.8% / 98.9% (1,518 of 1,537, 696 of 704) | CI rehearsal on 0578166, runs/ci-rehearsal.rst (before the bench's power-on reset) |
+| mutants, all / control | 85% / 70% | partition 86.7% / 75%, top 86.7% / 85% | runs/release-1.1.rst |
+| partition logic cells, `LANES` = 8 | estimate 18,000 (the sign-off's cell ceiling is twice that) | 38,562 at synthesis, buffers, ties and SRAMs aside (6,671 flip-flops) | runs/release-1.1.rst |
+| top logic cells | estimate 12,000 | 11,020 at synthesis, buffers and ties aside (2,657 flip-flops) | runs/signoff-pass5.rst (synthesis unchanged since) |
+| partition setup, slow corner, `func` / `aging` | at least 0 | +0.637 / +0.179 ns | runs/release-1.1.rst |
+| partition hold, every mode and corner | at least 0 | +0.021 ns (`aging`, fast) | runs/release-1.1.rst |
+| partition data transition / SRAM output load | 1.0 ns / 64 fF | met at every corner (electrical) | runs/release-1.1.rst |
+| partition DRC, routing rules, LVS, grid, IR | clean | pass, the kit's extra rules included in the record run (density not checked) | runs/release-1.1.rst |
+| partition clock insertion / skew, slow, `func` / `aging` (own check, with the port's driver) | budget 2.3 / 0.35 ns | 1.960 / 0.263 and 2.098 / 0.280 ns | runs/release-1.1.rst |
+| partition clock transition, slow / typical / fast (own check) | 0.5 ns | 0.219 / 0.183 / 0.163 ns | runs/release-1.1.rst |
+| partition starting utilization (own check) | 52% | 56.3%, listed miss | runs/release-1.1.rst |
+| partition scan flush (own check) | every chain | 4 chains flush | runs/release-1.1.rst |
+| partition clock routing rule (own check) | Metal4/Metal5, double width | 0 lower-layer or single-width shapes on 479 non-leaf nets (1,404 on 277 in release 1.0) | runs/release-1.1.rst |
+| top setup, slow corner, `func` / `aging` (partitions by their views) | at least 0 | +0.867 / +0.281 ns | runs/release-1.1.rst |
+| top hold, every mode and corner, event ports at their minimum delays | at least 0 | +0.047 ns (`aging`, fast) | runs/release-1.1.rst |
+| top data transition | 1.0 ns | met at every corner (electrical) | runs/release-1.1.rst |
+| top DRC, LVS, supply grid, routing rules, IR | clean | pass, the kit's main rules, partitions as black boxes after their own run passed | runs/release-1.1.rst |
+| `clk_core` insertion, flat to every sink, `func` / `aging`, slow (own check) | at most 5.1 ns | 3.356 / 3.592 ns | runs/release-1.1.rst |
+| `clk_core` skew, flat to every sink, `func` / `aging`, slow (own check) | at most 0.6 ns | 0.427 / 0.446 ns | runs/release-1.1.rst |
+| flat timing across the hierarchy, every mode and corner (own check) | no negative slack, hold at least +0.010 ns | pass; `aging` slow setup +0.179 ns and hold +0.021 ns (`aging`, fast), both inside the partitions | runs/release-1.1.rst |
+| clock transition at every tree pin, flat, slow / typical / fast (own check) | 0.5 ns | 0.219 / 0.183 / 0.163 ns | runs/release-1.1.rst |
+| top scan flush (own check) | every chain | 18 chains flush, 0 to 15 through the partitions | runs/release-1.1.rst |
+| top clock routing rule (own check) | Metal4/Metal5, double width | 0 lower-layer or single-width shapes on 232 non-leaf nets (471 on 91 of 235 in release 1.0) | runs/release-1.1.rst |
+| four-state simulation (own check) | no control output unknown after reset | passes | runs/release-1.1.rst |
 
-Margins for hand-off (release 1.0): the partition keeps 0.156 ns of setup in `aging` and 0.022 ns of hold at the fast corner in `aging`, and the top 0.212 ns and 0.055 ns; flat across the hierarchy the worst hold is +0.022 ns, the `clk_core` insertion keeps 1.52 ns to the 5.1 ns cap in `aging` and the flat skew 0.179 ns to its 0.6 ns limit.
+Margins for hand-off (release 1.1): the partition keeps 0.179 ns of setup in `aging` and 0.021 ns of hold at the fast corner in `aging`, and the top 0.281 ns and 0.047 ns; flat across the hierarchy the worst hold is +0.021 ns, the `clk_core` insertion keeps 1.51 ns to the 5.1 ns cap in `aging` and the flat skew 0.154 ns to its 0.6 ns limit.
 
 Sizes, fixed at RTL freeze: partition die 1,627.68 x 1,530.90 um (core 10.08 11.34 1,617.60 1,519.56), top die 6,670.56 x 1,712.34 um (core 20.16 18.90 6,650.40 1,693.44, 3.9:1), partitions in R0 at y 52.92 um and x 20.16, 1,687.68, 3,355.20 and 5,022.72 um.
 Open items, the cases not yet built among them, are listed in signoff/pending.
