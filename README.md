@@ -61,7 +61,7 @@ Open items, the cases not yet built among them, are listed in signoff/pending.
 The test command is `make ci`, which `.ci/run` calls.
 It runs the function sign-off of both levels with coverage and mutants, the four-state simulation, the partition's flow to global placement with the floorplan and utilization checks, and early sign-off of both levels. The four-state, floorplan and utilization checks also run on their failing inputs. It prints one summary line.
 
-`make signoff` rebuilds both levels from this checkout to GDS, the partition first, runs `signoff run` at each level and every own check below, and prints one line a step, with an own check that fails as a listed miss counted apart. It runs outside CI. On the 15-core machine, the release 1.1 build took 50 minutes for the partition, 38 for each top (the detailed-route stage alone, with the clock pass, 39), 42 for the partition's sign-off and 18 to 20 for the top's (runs/release-1.1.rst), and release 1.0's 60 and 56 minutes for the builds (runs/release-1.0.rst), but a clean-checkout run of commit 170a3a8 took 324 minutes (build-shank 127, build-top 115, signoff-shank 104 minutes), so plan for six hours.
+`make signoff` rebuilds both levels from this checkout to GDS, the partition first, runs `signoff run` at each level and every own check below, and prints one line a step, with an own check that fails as a listed miss counted apart. It runs outside CI. On the 15-core machine, the release 1.1 build took 50 minutes for the partition, 26 to 41 for each of its three tops (the detailed-route stage with the clock pass 22 to 39; the later two rebuilt from the route stage with other runs beside them), 42 for the partition's sign-off and 18 to 20 for the top's (runs/release-1.1.rst), and release 1.0's 60 and 56 minutes for the builds (runs/release-1.0.rst), but a clean-checkout run of commit 170a3a8 took 324 minutes (build-shank 127, build-top 115, signoff-shank 104 minutes), so plan for six hours.
 
 Required tools, all on the project's machine image:
 
