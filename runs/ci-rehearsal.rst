@@ -202,3 +202,6 @@ The twelfth, on commit 0578166, is the first with the step table's listed misses
 Function sign-off coverage in the twelfth: partition lines 98.5% (1,274 of 1,293) and branches 98.6% (570 of 578), top lines 98.8% (1,518 of 1,537) and branches 98.9% (696 of 704).
 
 The thirteenth, on commit 979f2ca, beside the trial top's sign-off, ended ``ci: 12 passed, 1 listed misses (signoff/pending), 0 failed in 18 min 2 s``; the commits after it change runs/ text and the closing record only.
+
+The fourteenth, on commit 259ec67 (release 1.1's documents, the bench with its power-on reset), with the machine otherwise idle, ended ``ci: 12 passed, 1 listed misses (signoff/pending), 0 failed in 17 min 26 s`` (check-mutants-top 11 min 6 s, check-mutants-shank 6 min 20 s).
+Its function sign-off coverage equals the twelfth's: partition lines 98.5% (1,274 of 1,293) and branches 98.6% (570 of 578), top lines 98.8% (1,518 of 1,537) and branches 98.9% (696 of 704).

@@ -24,7 +24,7 @@ Each figure below names the run in runs/ that made it.
 | block cycles, workload | at most 62,933 | 60,367 | bench `workload`, runs/release-1.1.rst |
 | spikes per block x 16 / lanes | at least 10 | 5 x 16 / 8 = 10 | bench `workload`, runs/release-1.1.rst |
 | event latency | at most 2,666,667 ns | 2,111,528 ns | bench `workload`, runs/release-1.1.rst |
-| coverage, lines / branches | at least 90% / 90% | partition 98.5% / 98.6% (1,274 of 1,293 lines, 570 of 578 branches), top 98.8% / 98.9% (1,518 of 1,537, 696 of 704) | CI rehearsal on 0578166, runs/ci-rehearsal.rst (before the bench's power-on reset) |
+| coverage, lines / branches | at least 90% / 90% | partition 98.5% / 98.6% (1,274 of 1,293 lines, 570 of 578 branches), top 98.8% / 98.9% (1,518 of 1,537, 696 of 704) | CI rehearsal on 259ec67, runs/ci-rehearsal.rst (as on 0578166, before the bench's power-on reset) |
 | mutants, all / control | 85% / 70% | partition 86.7% / 75%, top 86.7% / 85% | runs/release-1.1.rst |
 | partition logic cells, `LANES` = 8 | estimate 18,000 (the sign-off's cell ceiling is twice that) | 38,562 at synthesis, buffers, ties and SRAMs aside (6,671 flip-flops) | runs/release-1.1.rst |
 | top logic cells | estimate 12,000 | 11,020 at synthesis, buffers and ties aside (2,657 flip-flops) | runs/signoff-pass5.rst (synthesis unchanged since) |
