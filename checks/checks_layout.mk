@@ -104,10 +104,11 @@ CLOCK_RULE_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
 CLOCK_ACCESS_UM ?= 1.5
 
 # Database, configuration and output folder; the offending shapes are listed
-# in offending.txt there.
+# in offending.txt there, and those below the rule's spacing in spacing.txt.
 define cw_clock_rule
 	mkdir -p $(3)
-	CW_CHECK_DB=$(1) CW_CHECK_CONFIG=$(2) CW_CLOCK_REPORT=$(3)/offending.txt CW_ACCESS_UM=$(CLOCK_ACCESS_UM) \
+	CW_CHECK_DB=$(1) CW_CHECK_CONFIG=$(2) CW_CLOCK_REPORT=$(3)/offending.txt \
+	CW_CLOCK_SPACING_REPORT=$(3)/spacing.txt CW_ACCESS_UM=$(CLOCK_ACCESS_UM) \
 	  $(CW_LAYOUT_OPENROAD) -log $(3)/check.log $(CW_ROOT)/checks/clock_rule.tcl > /dev/null; \
 	status=$$?; grep -E "^(clock_rule|MISS|ok|        )" $(3)/check.log; (exit $$status)
 endef
@@ -138,7 +139,7 @@ clock-classes-top:
 	$(call cw_clock_classes,$(CLOCK_RULE_TOP_DB),$(CW_ROOT)/flow/clearwing_sorter/config.mk,$(CW_CHECKS_BUILD)/clock_rule_top)
 
 # The routed database may break the rule already, so the bad copy must also
-# show each of its four faults.
+# show each of its five faults.
 define cw_clock_rule_bad
 	mkdir -p $(3)
 	CW_GOOD_DB=$(1) CW_BAD_DB=$(3)/bad.odb \
@@ -146,12 +147,16 @@ define cw_clock_rule_bad
 	  { tail -n 5 $(3)/make_bad.log; exit 1; }
 	$(call cw_clock_rule,$(3)/bad.odb,$(2),$(3)); \
 	status=$$?; \
-	for fault in "without CW_CLOCK_2W2S" "have no routed wire" "Metal4 segment 0.20 um wide"; do \
+	for fault in "without CW_CLOCK_2W2S" "have no routed wire" "Metal4 segment 0.20 um wide" \
+	  "below double spacing outside pin access"; do \
 	  grep -q "$$fault" $(3)/check.log || { echo "$@: FAIL, the check missed the fault '$$fault'"; exit 1; }; \
 	done; \
 	stray=$$(cat $(3)/stray_net.txt); \
 	grep -F "$$stray " $(3)/offending.txt | grep -q "Metal3 segment" || \
 	  { echo "$@: FAIL, the check missed the Metal3 segment on $$stray"; exit 1; }; \
+	crowded=$$(cat $(3)/crowded_net.txt); \
+	grep -F "$$crowded " $(3)/spacing.txt | grep -v "at pin access" | grep -q "0.300 um .* net clock_rule_bad_neighbour" || \
+	  { echo "$@: FAIL, the check missed clock_rule_bad_neighbour beside $$crowded"; exit 1; }; \
 	(exit $$status); \
 	$(cw_layout_expect_failure)
 endef
