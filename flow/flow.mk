@@ -124,3 +124,14 @@ eco-shank: $(CW_PLATFORM)
 	  CW_REPAIR_MODE=$(CW_REPAIR_MODE) RUN_LOG_NAME_STEM=5_4_eco_round
 	$(SHANK_ECO_ORFS) finish
 	$(MAKE) --no-print-directory abstract-shank SHANK_VARIANT=$(SHANK_ECO_VARIANT)
+
+# AREA BY UNIT
+# Cell area by unit and class and flip-flops by register group, from scratch
+# synthesis runs in build/area. AREA_NETLIST and AREA_FLOORPLAN take a
+# finished build's flat netlist and floorplan database instead of new ones.
+.PHONY: area-shank
+area-shank: $(CW_PLATFORM)
+	python3 $(CW_ROOT)/flow/scripts/area_by_unit.py --build $(CW_BUILD)/area \
+	  --platform-home $(CW_PLATFORM_HOME) --threads 4 \
+	  $(if $(AREA_NETLIST),--flat-netlist $(AREA_NETLIST)) \
+	  $(if $(AREA_FLOORPLAN),--floorplan-db $(AREA_FLOORPLAN))
