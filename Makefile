@@ -179,35 +179,66 @@ signoff-shank:
 	$(SIGNOFF) run signoff/$(PARTITION).toml -D variant=$(SHANK_SIGNED) -j $(JOBS_SHANK_SIGNOFF) $(RECORD) \
 	  --out $(SIGNOFF_OUT)/$(PARTITION)
 
+JOBS_TOP_SIGNOFF ?= $(JOBS)
 signoff-top:
-	$(SIGNOFF) run signoff/$(TOP).toml -D variant=$(TOP_VARIANT) -D shank=$(SHANK_SIGNED) -j $(JOBS) $(RECORD) \
+	$(SIGNOFF) run signoff/$(TOP).toml -D variant=$(TOP_VARIANT) -D shank=$(SHANK_SIGNED) -j $(JOBS_TOP_SIGNOFF) $(RECORD) \
 	  --out $(SIGNOFF_OUT)/$(TOP)
 
-# The partition's sign-off (7 threads) runs beside the top's build (8), which
-# only needs the partition's views. The top's sign-off waits for both, since
-# its levels check reads the partition's passing run and its DRC and LVS
-# then take the partitions as black boxes. The own checks come last. Each
-# step's log is in build/signoff-logs.
-SIGNOFF_SHANK_JOBS ?= 7
+# Independent steps run side by side within the machine's 15 cores. Each
+# run below gives its threads first, and the step gets them as the flow's
+# NUM_CORES, signoff's -j and the own checks' CHECK_THREADS. The flow runs
+# keep the 8 threads that their placement is reproduced with.
+#
+#   8 threads                           7 threads
+#   build-shank                         four-state checks (1)
+#   build-top, then the clock rule      signoff-shank, then the partition's
+#   and utilization checks (1, 1, 1)    timing (4) and scan flush (3) checks
+#   signoff-top
+#   top timing (7), top scan flush (4) and its failing input (4)
+#
+# The four-state runs read only the RTL. The top's sign-off waits for the
+# partition's, since its levels check reads the partition's passing run and
+# its DRC and LVS then take the partitions as black boxes. The scan flush
+# and timing checks read the netlists and parasitics of the sign-off runs,
+# so they wait for them. The top's checks also wait for the partition's,
+# so that they can take every core. Each step's log is in build/signoff-logs.
 signoff:
 	@mkdir -p build/signoff-logs; rm -f build/signoff-logs/*.result; date +%s > build/signoff-logs/started
 	@run() { \
+	  threads=$$1; shift; \
 	  for step; do \
 	    echo "signoff: $$step started"; start=$$(date +%s); \
 	    case $$step in check-*) variant=SHANK_VARIANT=$(SHANK_SIGNED);; *) variant=;; esac; \
-	    if $(MAKE) --no-print-directory $$step $$variant JOBS_SHANK_SIGNOFF=$(SIGNOFF_SHANK_JOBS) \
-	        > build/signoff-logs/$$step.log 2>&1; then verdict=passed; else verdict=FAILED; fi; \
+	    if $(MAKE) --no-print-directory $$step $$variant NUM_CORES=$$threads JOBS_SHANK_SIGNOFF=$$threads \
+	        JOBS_TOP_SIGNOFF=$$threads CHECK_THREADS=$$threads > build/signoff-logs/$$step.log 2>&1; \
+	    then verdict=passed; else verdict=FAILED; fi; \
 	    if [ $$verdict = passed ] && grep -q "^$$step: LISTED MISS," build/signoff-logs/$$step.log; then verdict=listed-miss; fi; \
 	    echo "$$verdict $$(($$(date +%s) - start))" > build/signoff-logs/$$step.result; \
-	    echo "signoff: $$step $$verdict"; \
-	    grep -h -E "^SIGNOFF |: (PASS|FAIL)" build/signoff-logs/$$step.log | tail -n 5; \
+	    report=$$(echo "signoff: $$step $$verdict"; grep -h -E "^SIGNOFF |: (PASS|FAIL)" build/signoff-logs/$$step.log | tail -n 5); \
+	    echo "$$report"; \
 	    [ $$verdict = passed ] || [ $$step != build-shank ] || return 1; \
 	  done; \
 	}; \
-	if run build-shank; then \
-	  { run build-top & run signoff-shank & wait; }; \
-	  run signoff-top $(OWN_CHECKS) $(OWN_CHECKS_BAD); \
+	run 1 check-four-state check-four-state-bad & \
+	if run 8 build-shank; then \
+	  wait; \
+	  run 7 signoff-shank & partition=$$!; \
+	  { run 8 build-top; \
+	    run 1 check-clock-rule-shank check-clock-rule-shank-bad & \
+	    run 1 check-clock-rule-top check-clock-rule-top-bad & \
+	    run 1 check-utilization-shank check-utilization-shank-bad & \
+	    wait; } & top=$$!; \
+	  wait $$partition; \
+	  { run 4 check-timing-shank check-timing-bad & \
+	    run 3 check-scan-shank check-scan-shank-bad & \
+	    wait; } & checks=$$!; \
+	  wait $$top; \
+	  run 8 signoff-top; \
+	  wait $$checks; \
+	  run 7 check-timing-top & run 4 check-scan-top & run 4 check-scan-top-bad & \
+	  wait; \
 	fi; \
+	wait; \
 	passed=0; listed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  verdict="did not run"; seconds=0; \
