@@ -2,6 +2,8 @@
   "top": "clearwing_sorter",
   "files": [
     "rtl/common/cw_clock_gate.v",
+    "rtl/common/cw_clock_gate_low.v",
+    "rtl/common/cw_latch.v",
     "rtl/common/cw_reset_sync.v",
     "rtl/common/cw_sram_256x32.v",
     "rtl/common/cw_sram_512x64.v",

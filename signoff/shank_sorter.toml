@@ -126,6 +126,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; the ports stand in the RTL with outputs tied low"
 
+# STRUCTURE
+
+[[allow]]
+what = "latch"
+names = ["u_template_bank.template*.u_entry.q*", "u_mac_array.lane*.u_result.q*",
+         "u_event_queue.u_release_entries.q*", "u_map_read.taken_entry*.u_minus.q*"]
+reason = "seldom-written stores are latch words behind gates on the inverted clock, each closing on the edge where a flip-flop with the same enable would sample (specification, Latch words)"
+
 # CROSSINGS
 
 [[crossing]]

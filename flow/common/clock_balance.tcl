@@ -28,6 +28,34 @@ proc branch_depth {iterm} {
   return [list $gate $depth]
 }
 
+# A sink behind an odd count of inverters, such as a latch under a gate on
+# the inverted clock, sees the clock's rising edge as its falling one.
+proc sink_inverted {iterm} {
+  set inverted 0
+  set current $iterm
+  while {1} {
+    set driver [[$current getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    }
+    set current [$inst findITerm [expr {[string match *lgcp* $master] ? "CLK" : "A"}]]
+    if {$current eq "NULL" || [$current getNet] eq "NULL"} {
+      break
+    }
+  }
+  return $inverted
+}
+
+proc rise_arrival {iterm} {
+  set edge [expr {[sink_inverted $iterm] ? "arrival_max_fall" : "arrival_max_rise"}]
+  return [get_property [get_pins [$iterm getName]] $edge]
+}
+
 proc clock_sinks {block} {
   set sinks {}
   foreach pin [all_registers -clock clk_core -clock_pins] {
@@ -88,7 +116,7 @@ for {set round 0} {$round < 3} {incr round} {
   set latest 0
   dict for {branch members} $sinks {
     foreach member $members {
-      set latest [expr {max($latest, [get_property [get_pins [[lindex $member 0] getName]] arrival_max_rise])}]
+      set latest [expr {max($latest, [rise_arrival [lindex $member 0]])}]
     }
   }
   set added 0
@@ -98,7 +126,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
     set earliest 1e9
     foreach member $members {
-      set earliest [expr {min($earliest, [get_property [get_pins [[lindex $member 0] getName]] arrival_max_rise])}]
+      set earliest [expr {min($earliest, [rise_arrival [lindex $member 0]])}]
     }
     if {$latest - $earliest <= $limit} {
       continue

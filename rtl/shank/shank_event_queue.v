@@ -4,6 +4,7 @@ module shank_event_queue #(
 ) (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        open,
   input  wire [11:0] open_block,
   input  wire        push,
@@ -95,7 +96,7 @@ module shank_event_queue #(
   reg [1:0]           release_flags;
   reg [3:0]           release_count;
   reg [3:0]           release_index;
-  reg [ROUNDS*19-1:0] release_entries;
+  wire [ROUNDS*19-1:0] release_entries;
 
   // a finished collect buffer that cannot move on while the release buffer drains
   assign both_held = collect_state != FREE && release_busy;
@@ -105,6 +106,26 @@ module shank_event_queue #(
 
   assign transfer = collect_state == DONE && !release_busy;
 
+  // The release entries are a latch word that closes on the edge of the
+  // transfer, where a flip-flop would sample. They are read from the edge
+  // after it.
+  wire release_clk;
+
+  cw_clock_gate_low u_release_gate (
+    .clk         (clk),
+    .enable      (transfer),
+    .test_enable (scan_en),
+    .gclk        (release_clk)
+  );
+
+  cw_latch #(
+    .WIDTH (ROUNDS*19)
+  ) u_release_entries (
+    .gate (release_clk),
+    .d    (collect_entries),
+    .q    (release_entries)
+  );
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       release_busy    <= 1'b0;
@@ -112,7 +133,6 @@ module shank_event_queue #(
       release_flags   <= 2'd0;
       release_count   <= 4'd0;
       release_index   <= 4'd0;
-      release_entries <= {(ROUNDS*19){1'b0}};
       evt_valid       <= 1'b0;
       evt_data        <= 32'd0;
     end else begin
@@ -122,7 +142,6 @@ module shank_event_queue #(
         release_flags   <= collect_flags;
         release_count   <= collect_count;
         release_index   <= 4'd0;
-        release_entries <= collect_entries;
       end
 
       if (take_item) begin

@@ -68,11 +68,23 @@ module shank_mac_array #(
   endgenerate
 
   // LANES AND RESULTS
+  // The results are latches that close on the edge where a flip-flop with
+  // result_load as its enable would sample, and they show the new sums
+  // half a cycle earlier, which no reader takes before that edge. The gate
+  // is open in the cycle after a reset, so the latches start cleared.
+  reg  result_clear;
   wire result_clk;
 
-  cw_clock_gate u_result_gate (
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      result_clear <= 1'b1;
+    else
+      result_clear <= 1'b0;
+  end
+
+  cw_clock_gate_low u_result_gate (
     .clk         (clk),
-    .enable      (result_load),
+    .enable      (result_load || result_clear),
     .test_enable (scan_en),
     .gclk        (result_clk)
   );
@@ -83,7 +95,7 @@ module shank_mac_array #(
   generate
     for (o = 0; o < LANE_COUNT; o = o + 1) begin : lane
       wire [31:0] sum;
-      reg  [31:0] result;
+      wire [31:0] result;
 
       shank_mac_lane u_lane (
         .clk           (lane_clk),
@@ -94,12 +106,13 @@ module shank_mac_array #(
         .sum           (sum)
       );
 
-      always @(posedge result_clk or negedge rst_n) begin
-        if (!rst_n)
-          result <= 32'd0;
-        else
-          result <= sum;
-      end
+      cw_latch #(
+        .WIDTH (32)
+      ) u_result (
+        .gate (result_clk),
+        .d    (sum),
+        .q    (result)
+      );
 
       assign results[32*o +: 32] = result;
     end

@@ -2,6 +2,7 @@
 module shank_map_read (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        start,
   input  wire        abort,
   output wire        score_read,
@@ -31,6 +32,7 @@ module shank_map_read (
   input  wire        block_start,      // a block is taken
   input  wire        block_follows,    // and the block before it was scanned
   input  wire        held_commit,      // the scheduler acts on the map read's outcome
+  output wire        crossing_listed,  // the next map read takes 16 cycles a template
   output reg         busy,
   output reg         winner_valid,
   output reg  [4:0]  winner_template,
@@ -87,31 +89,67 @@ module shank_map_read (
   end
 
   // READ
+  // With a crossing in the list, both candidates of a template are scored
+  // on the same pair of multipliers, one after the other, so the read
+  // pauses for eight cycles after each template, the last one included.
+  reg       paired;
   reg       reading;
   reg [7:0] read_addr;
+  reg       pausing;
+  reg [2:0] pause_count;
+  reg       read_end;             // the cycle after the last read or its pause
 
-  assign score_read = reading;
-  assign score_addr = read_addr;
+  wire [3:0] cross_full;
+
+  assign crossing_listed = |cross_full;
+  assign score_read      = reading && !pausing;
+  assign score_addr      = read_addr;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reading   <= 1'b0;
-      read_addr <= 8'd0;
+      paired      <= 1'b0;
+      reading     <= 1'b0;
+      read_addr   <= 8'd0;
+      pausing     <= 1'b0;
+      pause_count <= 3'd0;
+      read_end    <= 1'b0;
     end else if (abort) begin
-      reading <= 1'b0;
-    end else if (start) begin
-      reading   <= 1'b1;
-      read_addr <= 8'd0;
-    end else if (reading) begin
-      read_addr <= read_addr + 8'd1;
-      if (read_addr == 8'hff)
-        reading <= 1'b0;
+      reading  <= 1'b0;
+      pausing  <= 1'b0;
+      read_end <= 1'b0;
+    end else begin
+      read_end <= 1'b0;
+      if (start) begin
+        paired    <= crossing_listed;
+        reading   <= 1'b1;
+        read_addr <= 8'd0;
+        pausing   <= 1'b0;
+      end else if (reading && pausing) begin
+        pause_count <= pause_count - 3'd1;
+        if (pause_count == 3'd0) begin
+          pausing <= 1'b0;
+          if (read_addr == 8'd0) begin
+            reading  <= 1'b0;
+            read_end <= 1'b1;
+          end
+        end
+      end else if (reading) begin
+        read_addr <= read_addr + 8'd1;
+        if (paired && read_addr[2:0] == 3'd7) begin
+          pausing     <= 1'b1;
+          pause_count <= 3'd7;
+        end else if (read_addr == 8'hff) begin
+          reading  <= 1'b0;
+          read_end <= 1'b1;
+        end
+      end
     end
   end
 
   // WORD PIPELINE
   reg       word1_valid;
   reg [7:0] word1_addr;
+  reg       word1_end;
   reg       word_valid;
   reg [7:0] word_addr;
   reg       flush;
@@ -120,21 +158,24 @@ module shank_map_read (
     if (!rst_n) begin
       word1_valid  <= 1'b0;
       word1_addr   <= 8'd0;
+      word1_end    <= 1'b0;
       word_valid   <= 1'b0;
       word_addr    <= 8'd0;
       flush        <= 1'b0;
       energy_claim <= 1'b0;
     end else if (abort) begin
       word1_valid  <= 1'b0;
+      word1_end    <= 1'b0;
       word_valid   <= 1'b0;
       flush        <= 1'b0;
       energy_claim <= 1'b0;
     end else begin
-      word1_valid  <= reading;
+      word1_valid  <= score_read;
       word1_addr   <= read_addr;
+      word1_end    <= read_end;
       word_valid   <= word1_valid;
       word_addr    <= word1_addr;
-      flush        <= word_valid && word_addr == 8'hff;
+      flush        <= word1_end;
       energy_claim <= word1_valid && word1_addr[2:0] == 3'd7;
     end
   end
@@ -151,19 +192,28 @@ module shank_map_read (
   reg [3:0]  taken_valid;
   wire [63:0] taken_minus;        // a[t][-1] of each taken entry
 
+  // Each a[t][-1] is a latch word behind a gate that pulses in the low
+  // phase and closes on the edge where a flip-flop with the same enable
+  // would sample. It is written in scans and read in map reads only.
   genvar k;
   generate
     for (k = 0; k < 4; k = k + 1) begin : taken_entry
-      reg [15:0] minus;
+      wire minus_clk;
 
-      always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-          minus <= 16'd0;
-        else if (early_write && taken_valid[k] && taken[5*k +: 5] == early_template)
-          minus <= early_amplitude;
-      end
+      cw_clock_gate_low u_minus_gate (
+        .clk         (clk),
+        .enable      (early_write && taken_valid[k] && taken[5*k +: 5] == early_template),
+        .test_enable (scan_en),
+        .gclk        (minus_clk)
+      );
 
-      assign taken_minus[16*k +: 16] = minus;
+      cw_latch #(
+        .WIDTH (16)
+      ) u_minus (
+        .gate (minus_clk),
+        .d    (early_amplitude),
+        .q    (taken_minus[16*k +: 16])
+      );
     end
   endgenerate
 
@@ -311,7 +361,7 @@ module shank_map_read (
   reg  [23:0] cross_channels;
   reg  [63:0] cross_forms;
 
-  wire [3:0]  cross_full = {|cross_forms[63:48], |cross_forms[47:32], |cross_forms[31:16], |cross_forms[15:0]};
+  assign cross_full = {|cross_forms[63:48], |cross_forms[47:32], |cross_forms[31:16], |cross_forms[15:0]};
 
   // The template's first channel arrives with its E, in the cycle before
   // the template closes. Which entries lie on shared channels is
@@ -423,20 +473,20 @@ module shank_map_read (
   end
 
   // SCORES floor(a * a * E / 65536) IN TWO SERIAL PRODUCTS EACH
-  // The best candidate takes the shared multiplier and the square
-  // multiplier, and the best without offset 15 a pair of its own, in the
-  // same cycles.
+  // The best candidate takes the shared multiplier and then the square
+  // multiplier. In a paired map read the best without offset 15 goes
+  // first and the best candidate follows it through both, eight cycles
+  // behind, so that the template is decided on the square multiplier's
+  // own product, as in a map read that is not paired.
   reg                first_pending;
+  reg                late_pending;
+  reg                square_late;        // the square multiplier holds the best candidate of a pair
   wire               first_done = multiply_done && first_pending;
+  wire               late_done  = multiply_done && late_pending;
+  wire               late_load  = first_done && paired;
   wire               second_busy;
   wire               second_done;
   wire signed [56:0] second_product;
-  wire signed [47:0] other_product;
-  wire               other_busy;
-  wire               other_done;
-  wire signed [56:0] other_square;
-  wire               other_square_busy;
-  wire               other_square_done;
 
   reg  [4:0]  first_template;
   reg  [3:0]  first_offset;
@@ -445,6 +495,7 @@ module shank_map_read (
   reg         first_tested;
   reg         first_guarded;
   reg  [15:0] first_limit;
+  reg  [23:0] first_energy;
   reg         first_other_valid;
   reg  [3:0]  first_other_offset;
   reg         first_other_early;
@@ -460,12 +511,19 @@ module shank_map_read (
   reg  [3:0]  second_other_offset;
   reg         second_other_early;
   reg  [15:0] second_other_value;
+  reg  [37:0] other_score;        // score of the best without offset 15 in a paired map read
   reg  [37:0] winner_score;
   reg         cross_pending;
 
-  assign multiply_load    = closed_valid;
-  assign multiply_operand = {8'd0, energy_held};
-  assign multiply_scale   = closed_value;
+  // The read of the next template claims its E while the best candidate
+  // of a pair still waits, so that product takes the copy made at the close.
+  // The operands are selected by the pending flags, which say which load
+  // comes next, so that the multiplier's done is not in front of them.
+  wire late_next = paired && first_pending;
+
+  assign multiply_load    = closed_valid || late_load;
+  assign multiply_operand = {8'd0, late_next ? first_energy : energy_held};
+  assign multiply_scale   = late_next ? first_value : paired ? closed_other_value : closed_value;
 
   // Between map reads the square multiplier forms the crossing scores.
   shank_serial_multiplier #(
@@ -474,50 +532,24 @@ module shank_map_read (
     .clk          (clk),
     .rst_n        (rst_n),
     .clear        (abort),
-    .load         (first_done || cross_load),
+    .load         (first_done || late_done || cross_load),
     .multiplicand (product[40:0]),
-    .multiplier   (cross_load ? cross_value : first_value),
+    .multiplier   (cross_load ? cross_value : late_pending ? second_value :
+                   paired ? first_other_value : first_value),
     .product      (second_product),
     .busy         (second_busy),
     .done         (second_done)
   );
 
-  shank_serial_multiplier #(
-    .WIDTH (32)
-  ) u_other_product (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .clear        (abort),
-    .load         (closed_valid),
-    .multiplicand ({8'd0, energy_held}),
-    .multiplier   (closed_other_value),
-    .product      (other_product),
-    .busy         (other_busy),
-    .done         (other_done)
-  );
-
-  shank_serial_multiplier #(
-    .WIDTH (41)
-  ) u_other_square (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .clear        (abort),
-    .load         (other_done),
-    .multiplicand (other_product[40:0]),
-    .multiplier   (first_other_value),
-    .product      (other_square),
-    .busy         (other_square_busy),
-    .done         (other_square_done)
-  );
-
   wire [37:0] score       = second_product[53:16];
-  wire [37:0] other_score = other_square[53:16];
   wire        above       = score > {6'd0, block_threshold};
   wire        other_above = other_score > {6'd0, block_threshold};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_pending       <= 1'b0;
+      late_pending        <= 1'b0;
+      square_late         <= 1'b0;
       first_template      <= 5'd0;
       first_offset        <= 4'd0;
       first_early         <= 1'b0;
@@ -525,6 +557,7 @@ module shank_map_read (
       first_tested        <= 1'b0;
       first_guarded       <= 1'b0;
       first_limit         <= 16'd0;
+      first_energy        <= 24'd0;
       first_other_valid   <= 1'b0;
       first_other_offset  <= 4'd0;
       first_other_early   <= 1'b0;
@@ -540,11 +573,22 @@ module shank_map_read (
       second_other_offset <= 4'd0;
       second_other_early  <= 1'b0;
       second_other_value  <= 16'd0;
+      other_score         <= 38'd0;
     end else begin
       if (closed_valid)
         first_pending <= 1'b1;
       else if (first_done || abort)
         first_pending <= 1'b0;
+      // An abort wins over a load in the same cycle, so no flag of a pair
+      // outlives its map read.
+      if (abort || late_done)
+        late_pending <= 1'b0;
+      else if (late_load)
+        late_pending <= 1'b1;
+      if (abort || first_done)
+        square_late <= 1'b0;
+      else if (late_done)
+        square_late <= 1'b1;
       if (closed_valid) begin
         first_template     <= closed_template;
         first_offset       <= closed_offset;
@@ -553,6 +597,7 @@ module shank_map_read (
         first_tested       <= closed_tested;
         first_guarded      <= closed_guarded;
         first_limit        <= closed_limit;
+        first_energy       <= energy_held;
         first_other_valid  <= closed_other_valid;
         first_other_offset <= closed_other_offset;
         first_other_early  <= closed_other_early;
@@ -571,14 +616,18 @@ module shank_map_read (
         second_other_early  <= first_other_early;
         second_other_value  <= first_other_value;
       end
+      if (second_done && paired && !square_late && !cross_pending)
+        other_score <= score;
     end
   end
 
+
   // HOLD TEST AND WINNER
   // M[t] is above the short form of the offset-15 score exactly when its
-  // value is above the score itself.
+  // value is above the score itself. Only a paired map read can test a
+  // template, since M[t] is zero with the crossing list empty.
   integer    entry;
-  wire       decide     = second_done && !cross_pending && !abort;
+  wire       decide     = second_done && !cross_pending && !abort && (!paired || square_late);
   wire       crossed    = second_tested && second_limit > score;
   wire       held       = crossed && building_count != 3'd4;
   wire       use_other  = crossed && (held || !second_guarded);
@@ -696,8 +745,9 @@ module shank_map_read (
   end
 
   // BUSY
-  wire working = reading | word1_valid | word_valid | flush | judge_word | judge_flush |
-                 closed_valid | first_pending | second_busy | second_done;
+  wire working = reading | read_end | word1_valid | word1_end | word_valid | flush |
+                 judge_word | judge_flush | closed_valid | first_pending | late_pending |
+                 second_busy | second_done;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)

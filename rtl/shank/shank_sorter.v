@@ -122,6 +122,24 @@ module shank_sorter #(
     .missing_seen   (missing_seen)
   );
 
+  // ROUND GUARD
+  // A paired map read takes 16 cycles a template, so a round then starts
+  // only while at least 15 slots of the filling block are still to be
+  // stored. The slot is taken from the writer's store, a cycle after the
+  // writer's own guard, so the bound is one slot tighter than that lag.
+  wire       crossing_listed;
+  wire [9:0] stored_slot = {ring_addr[1:0], ring_lane, ring_bank, ring_addr[8:4]};
+  reg        long_open;
+
+  always @(posedge clk_core or negedge ring_rst_n) begin
+    if (!ring_rst_n)
+      long_open <= 1'b1;
+    else if (ring_store)
+      long_open <= stored_slot == 10'h3ff || stored_slot <= 10'd1007;
+  end
+
+  wire round_guard = round_open && (long_open || !crossing_listed);
+
   // MEMORY READ REGISTERS
   wire [63:0] tmpl0_rdata;
   wire [63:0] tmpl1_rdata;
@@ -289,7 +307,7 @@ module shank_sorter #(
     .ring_running     (ring_running),
     .block_complete   (block_complete),
     .complete_block   (complete_block),
-    .round_open       (round_open),
+    .round_open       (round_guard),
     .block_missing    (block_missing),
     .queue_free       (queue_free),
     .queue_held       (queue_held),
@@ -539,6 +557,7 @@ module shank_sorter #(
   shank_map_read u_map_read (
     .clk              (clk_core),
     .rst_n            (rst_core_n),
+    .scan_en          (scan_en),
     .start            (map_start),
     .abort            (abort),
     .score_read       (score_read),
@@ -568,6 +587,7 @@ module shank_sorter #(
     .block_start      (block_start),
     .block_follows    (block_follows),
     .held_commit      (held_commit),
+    .crossing_listed  (crossing_listed),
     .busy             (map_busy),
     .winner_valid     (winner_valid),
     .winner_template  (winner_template),
@@ -619,6 +639,7 @@ module shank_sorter #(
   ) u_event_queue (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .open           (queue_open),
     .open_block     (queue_block),
     .push           (queue_push),
