@@ -5,6 +5,7 @@ The plan was read against the requirements by readers who had no part in it, wor
 Each row is a fault that they showed with numbers, the change that the specification now carries, and the test or run that covers it.
 Rows R1 to R14 come from the first reading of the plan and S1 to S3 from a second one. S2a to S2g come from a reading of the boundary crossing rule that row S2 introduced, and the fix column of S2 gives the rule as it stands after them.
 C1 to C4 come from a reading of the clock routing structure of release 1.1 (specification, Clock routing) against the requirements, before its first whole build.
+A1 to A4 come from a reading of the area recovery of release 1.2 (specification, Latch words, Lanes and map, Deadline) against the requirements, before its first whole build.
 The status column gives the state at the commit that carries this file. Cases not yet built are listed in signoff/pending.
 
 .. list-table::
@@ -156,3 +157,23 @@ The status column gives the state at the commit that carries this file. Cases no
      - serious
      - Held nets are taken off their cells' pins, and lose any guide that a repair round's global route gave them, whenever the router runs. They are put back on their pins for timing and extraction.
      - trial of the main route with the nets off their pins: the router finished and wrote the design; the release 1.1 build's route stages.
+   * - A1
+     - The crossing list, the latched ``THRESHOLD`` and the score of a paired map read were latch words. Timing reads a latch from its opening edge, so their paths into the 38-bit comparisons of the winner and into M[t] had half a cycle, about 3.3 ns after the latch, the gate and the uncertainty, for 18 to 22 cells.
+     - serious
+     - The three stay flip-flops. The specification keeps latch words only where the readers have slack at half a cycle.
+     - placement of the partition in ``aging``: -2.0, -1.7 and -1.2 ns as latch words, +0.358 ns worst with them as flip-flops (runs/area-recovery.rst).
+   * - A2
+     - 178 latches of those three stores were not in the sign-off's list of allowed latches, so the structure check would fail.
+     - serious
+     - The list names the four latch stores that remain.
+     - the structure check of the release 1.2 sign-off.
+   * - A3
+     - An abort in the cycle of a load of a pair left a pending flag of the pair set, and the flag fired on the next multiplier result outside any map read. In a standalone bench of the map read, a paired map read right after an aborted one decided template 0 twice and picked another winner than the earlier design. In the partition the next scan clears the flags first.
+     - minor
+     - An abort wins over a load in the flags of a pair.
+     - bench runs of the five cases on the RTL with the fix.
+   * - A4
+     - The plan's worst block at 8 lanes, five rounds with rescans of 16 templates, comes to about 63,440 cycles when every map read is paired, over the 62,933 of a block.
+     - minor
+     - Stated in the specification (Cycle budget) as a limit of the paired map read.
+     - listed in signoff/pending, ``s2-paired-budget``. The workload's worst block takes 61,889 cycles.

@@ -136,18 +136,27 @@ Block n+1 keeps a[t][-1] beside each entry of the held list of block n.
 
    * - register
      - flip-flops
+     - latches
    * - crossing list, 4 entries of template (5 bits), first channel (6) and X' (16)
      - 108
+     - 
    * - held list of the map read in progress, 4 entries of template (5) and valid bit
      - 24
+     - 
    * - held list of block n, from its last completed map read, 4 entries of template and valid bit
      - 24
-   * - held list of block n-1, 4 entries of template, valid bit and a[t][-1] (16)
-     - 88
+     - 
+   * - held list of block n-1, 4 entries of template and valid bit, and a[t][-1] (16)
+     - 24
+     - 64
    * - ``THRESHOLD`` latched at the scan start
      - 32
+     - 
    * - total
-     - 276
+     - 212
+     - 64
+
+The offset -1 amplitudes are latch words (Latch words), since they are written in scans and read in map reads only.
 
 The entry keeps its template's first channel, so the map read compares four registers with t's first channel and does not look the four templates up.
 
@@ -214,14 +223,19 @@ The amplitude unit converts nine results in each pass, one more in the first.
 The crossing score needs two serial products (E_u x g[u], then times g[u]) and its comparisons with \|a[u][15]\| and the latched ``THRESHOLD``, 16 cycles, and the crossing list changes in the cycle after. This fits in the second pass beside the nine conversions (72 of its 256 cycles).
 After the last template of a scan run it delays the map read by 17 cycles.
 
-The map read still spends eight cycles on each template, 256 in all.
-While it reads a template's words it forms M[t] from the four entries of the crossing list, and it keeps two candidates: the best one, and the best among offsets -1 to 14, with a flag for whether offset 15 meets its own guard.
-The existing pair of serial products forms the score of the first, and a second pair of the same widths forms the score of the second in the same eight cycles.
-The hold test then passes one of the two on to the winner comparison, whether t is held or finds the held list full, so no template is read twice.
-The map read is therefore not longer than before, and the round guard of the Deadline section is unchanged.
-A map read that read such templates a second time would need eight more cycles for each. The templates left to their own guard are not limited to four, so the round guard would not cover it.
+While the map read reads a template's words it forms M[t] from the four entries of the crossing list, and it keeps two candidates: the best one, and the best among offsets -1 to 14, with a flag for whether offset 15 meets its own guard.
+The score of the best candidate takes the shared multiplier (E x a) and then the square multiplier (times a), eight cycles each.
+The second candidate's score is needed only when M[t] > 0, which needs an entry in the crossing list.
 
-``u_score`` holds a[t][0] to a[t][15] of every template and has no free word. The lists and the latched ``THRESHOLD`` are registers beside it (Crossing and held lists).
+- With the crossing list empty at the start of the map read, it spends eight cycles on each template, 256 in all, and scores the best candidate only.
+- With an entry in the list, the map read is paired. It pauses for eight cycles after the words of each template, the last one included. The second candidate goes through the two multipliers first and the best candidate follows it, eight cycles behind, so the template is decided on the square multiplier's own product as in a map read that is not paired. The map read then takes 512 cycles and ends about 24 cycles after its last read.
+
+The hold test passes one of the two on to the winner comparison, whether t is held or finds the held list full, so no template is read twice and the templates are still decided in ascending order.
+The list cannot change during a map read, because crossing scores are formed only in scan passes.
+The read of template t+1 claims its E while the second product of t waits, so E is copied at t's close for that product.
+A separate pair of multipliers for the second candidate took 34,600 um2 and 216 scan flip-flops (runs/).
+
+``u_score`` holds a[t][0] to a[t][15] of every template and has no free word. The lists and the latched ``THRESHOLD`` are registers and latch words beside it (Crossing and held lists).
 
 Scheduler
 ---------
@@ -241,6 +255,9 @@ Deadline
 
 The deadline of block n is the store of the last slot of block n+3.
 A round starts only while at least 12 slots of block n+3 are still to be stored, which leaves 737 cycles for a map read (256) and a subtract (at most about 300).
+When the crossing list holds an entry, the map read is paired (Lanes and map), and a round starts only while at least 15 slots are still to be stored.
+The deadline then comes at least 14 slot periods (860 cycles) after the check, against about 540 cycles for the map read and its tail and 300 for the subtract.
+The partition takes this guard from the writer's stores, a cycle after the writer's own guard, and the bound of 15 slots allows for that cycle.
 A subtract is never cut.
 At the deadline a map read or rescan in progress is abandoned, the done marker is queued with bit 1 set, and ``DEADLINE_EXITS`` counts one.
 No core write ever reaches block n+4's slot while the writer fills it, and no read or write of block n's scan touches block n-1's slot, which the writer fills then (Selection, Offset -1 and the ring).
@@ -292,7 +309,48 @@ Memories
      - a[t][o], two offsets a word, even offset in bits 15:0
      - {t[4:0], o[3:1]}
 
-The crossing list, the held lists with their offset -1 amplitudes and the latched ``THRESHOLD`` are registers beside ``u_score`` (Selection, Crossing and held lists).
+The crossing list, the held lists with their offset -1 amplitudes and the latched ``THRESHOLD`` are registers and latch words beside ``u_score`` (Selection, Crossing and held lists).
+
+Latch words
+~~~~~~~~~~~
+
+Storage that is written seldom and read many cycles later is held in latches rather than scan flip-flops (``sg13g2_dlhq_1``, 30.8 um2, against 63.5 um2 for ``sg13g2_sdfrbpq_1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - latches
+     - written
+   * - template parameters, 32 entries of 52 bits (``TMPL_ENERGY``, ``TMPL_SCALE``)
+     - 1,664
+     - by a register write
+   * - lane results of a template pass, 9 of 32 bits
+     - 288
+     - at the end of each pass
+   * - release buffer of the event queue, 5 entries of 19 bits
+     - 95
+     - when a collected block moves to it
+   * - offset -1 amplitudes of the held list of block n-1, 4 of 16 bits (Crossing and held lists)
+     - 64
+     - by the scan of offset -1
+   * - total
+     - 2,111
+     - 
+
+Each word has a clock gate of its own, the kit's ``sg13g2_slgcp_1`` behind an inverter of ``clk_core`` (``cw_clock_gate_low``).
+The gate takes its enable in the high phase and pulses in the low phase, so the latches open at the falling edge and close at the rising edge where a flip-flop with the same enable would sample.
+A latch word therefore takes exactly the value that such a flip-flop takes, and it shows that value half a cycle before the flip-flop would.
+No store is read in the cycle of its write, so no reader sees the difference.
+The template parameters are the exception to this rule, since the configuration block and the map read may read an entry at any edge. Their gate opens one cycle later than the flip-flop enable did, so a read sees a new entry from the same edge as before (interface, Template store). The configuration block holds the written value for three cycles after the write, which covers the later close.
+
+Timing reads a path out of a latch from its opening edge, so every latch word has half a cycle to its readers, and each enable has half a cycle from its registers to the gate.
+These paths depend on the falling edge of ``clk_core``, whose duty cycle the SDC takes as 50%. A clock at 45/55 takes 0.42 ns from each of them, which the slack of these paths at placement covers (runs/), but no run times it.
+The crossing list, the latched ``THRESHOLD`` and the paired score stay flip-flops for that reason: at placement their paths into the winner comparison and M[t] missed by 1.2 to 2.0 ns in ``aging`` as latch words, while the stores above keep 1.2 ns or more (runs/).
+
+A latch word has no reset. While ``rst_core_n`` is low every template gate is open and the entries take the configuration block's cleared value, so the parameters read zero after a reset as the interface states, provided ``clk_core`` runs during the reset, which its release synchronizers need as well. The lane results are cleared in the cycle after a reset in the same way. The release buffer and the offset -1 amplitudes start unknown, and each is written before it is read: the buffer by the transfer that starts a release, the amplitudes by the full scan of offset -1.
+
+The latches are on no scan chain. In shift every gate is held open by ``scan_en``, so each latch word follows its input once a cycle, and its readers, which are on the chains, observe it.
 
 Each macro sits behind a wrapper that ties the BIST port off and A_DLY to 1.
 Its read data go straight into a register at the macro, because A_CLK to A_DOUT takes 6.42 to 6.56 ns at the slow corner and about 7.4 ns of the 8.47 ns period with the aging derate.
@@ -337,7 +395,8 @@ Test
 ``scan_mode`` holds every asynchronous reset released and bypasses the reset synchronizers.
 ``scan_en`` selects shift.
 Chains stay within one clock domain and never end on a synchronizer's first stage.
-Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on ``scan_en``.
+Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on ``scan_en``. The gates of the latch words take an inverted ``clk_core`` (Latch words).
+The 2,111 latches of the latch words are on no chain.
 
 Budgets
 -------
@@ -371,10 +430,12 @@ At 16 lanes the partition mapped to about 40,600 logic cells in this kit, at 8 l
 The workload's worst block then takes 60,248 cycles, 96% of the period (runs/).
 The subtractor takes whole template words and writes four samples a residual word, which keeps a subtract near 170 cycles. A byte-wide subtract would need 256 cycles and break the 8-lane budget.
 
-The boundary crossing rule (Selection) adds no lane, no residual read and no map-read cycle at 8 lanes.
+The boundary crossing rule (Selection) adds no lane and no residual read at 8 lanes.
 It adds 17 cycles at the end of each scan run, at most six a block (the full scan and five rescans), 102 cycles.
-A subtract at offset -1 touches 64 residual words against up to 72, so the 737-cycle round guard of the Deadline section still holds.
-We estimate the workload's worst block at about 60,350 cycles (95.9%), pending the bench on a design that follows the rule.
+A map read with an entry in the crossing list is paired and takes 256 cycles more (Lanes and map), at most six a block, 1,536 cycles.
+A subtract at offset -1 touches 64 residual words against up to 72, so the round guards of the Deadline section hold.
+The workload forms a crossing in some blocks, and its worst block takes 61,889 cycles (98.3%), against 60,367 with a second pair of multipliers (runs/).
+The plan's worst block at 8 lanes, five rounds with rescans of 16 templates (about 61,800 cycles), no longer closes when a crossing is listed: six paired map reads and the crossing tails bring it to about 63,440 cycles, over the 62,933 of a block. Such a block reaches the deadline in its last round, which is counted in ``DEADLINE_EXITS``, and can lose its fifth spike. No case of record builds it.
 
 A spike that is held back and found at offset -1 takes a round of block n+1.
 If block n+1 carries ``ROUNDS`` spikes of its own, the round limit then leaves one spike, counted in ``LIMIT_EXITS``.
@@ -382,9 +443,8 @@ At 8 lanes, two blocks in a row with five spikes each can therefore lose one whe
 No sixth round fits at 8 lanes, since a round with a rescan of 16 templates takes about 8,600 cycles.
 The workload finds no spike at offset -1, and the backpressure run loses one spike this way in its block 3 on every shank (Verification).
 
-The 276 flip-flops of the rule (Selection, Crossing and held lists) come to about 11,800 um2 at the 42.6 um2 per flip-flop of the sizing run (runs/), 0.5% of the partition's core.
-With them the partition's starting utilization rises from 52.1% to about 52.6%, before the second pair of score products and the comparisons of the lists, which the first synthesis that follows the rule will show.
-A register for every template's crossing score and offset -1 amplitude would take 1,824 flip-flops and about 55%.
+The registers of the rule (Selection, Crossing and held lists) come to 212 flip-flops and 64 latches.
+A register for every template's crossing score and offset -1 amplitude would take 1,824 flip-flops.
 
 Event latency
 ~~~~~~~~~~~~~
