@@ -228,6 +228,81 @@ foreach port [expr {[info exists ::env(CW_PORT_BUFFERS)] ? $::env(CW_PORT_BUFFER
 }
 utl::info FLW 965 "clock_repair: $port_buffers port buffers added"
 
+# LATCH WORD GATES
+# The builder follows a clock through clock gates but stops at an inverter,
+# so it hangs the inverter in front of each latch word's gate on a leaf like
+# a register and leaves the gate's own net unbuffered. Each inverter moves
+# CW_LATCH_CLOCK_LEVELS buffers up its branch, since the inverter, the gate
+# and the gate's tree take the time of those levels. The gate, a weak cell,
+# drives one buffer of the tree's cell beside it, whose net is split by
+# position into groups of at most 8 behind further buffers until each drives
+# at most 8. The branch balance delays a branch that then arrives early.
+set latch_levels [expr {[info exists ::env(CW_LATCH_CLOCK_LEVELS)] ? $::env(CW_LATCH_CLOCK_LEVELS) : 0}]
+set latch_gates {}
+foreach inst [$block getInsts] {
+  if {![string match *lgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
+    lappend latch_gates [list $inst [$driver getInst]]
+  }
+}
+set latch_moved 0
+set latch_hosts {}
+foreach entry $latch_gates {
+  lassign $entry gate inverter
+  set pin [$inverter findITerm A]
+  set net [$pin getNet]
+  for {set level 0} {$level < $latch_levels} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|clkbuf)_} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set input [[[$driver getInst] findITerm A] getNet]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net $input
+  }
+  if {$net ne [$pin getNet]} {
+    $pin disconnect
+    $pin connect $net
+    dict lappend latch_hosts [$net getName] $pin
+    incr latch_moved
+  }
+}
+
+# Every tree net that takes inverters gets a buffer of the tree's cell
+# beside its driver in front of each group of up to 8 of them, by position,
+# so that the wires to the gates hang on those buffers and not on the tree.
+estimate_parasitics -placement
+set latch_host_buffers 0
+dict for {host pins} [expr {[info exists latch_hosts] ? $latch_hosts : {}}] {
+  set host_driver [[$block findNet $host] getFirstOutput]
+  if {$host_driver eq "NULL"} {
+    utl::error FLW 1015 "clock_repair: tree net $host has no driver"
+  }
+  lassign [$host_driver getAvgXY] found driver_x driver_y
+  set placed {}
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    lappend placed [list $pin $x $y]
+  }
+  set placed [lsort -integer -index 1 $placed]
+  for {set start 0} {$start < [llength $placed]} {incr start 8} {
+    set group [lrange $placed $start [expr {$start + 7}]]
+    set group_pins {}
+    foreach member $group {
+      lappend group_pins [get_pins [[lindex $member 0] getName]]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $group_pins \
+      -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
+      -buffer_name ${host}_latch_buffer -net_name ${host}_latch
+    incr latch_host_buffers
+  }
+}
+
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -246,6 +321,26 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 943 "clock_repair: $split buffers added under tree nets over fanout 8"
+
+estimate_parasitics -placement
+set latch_buffers 0
+foreach entry $latch_gates {
+  set gate [lindex $entry 0]
+  set net [[$gate findITerm GCLK] getNet]
+  $net setSigType CLOCK
+  lassign [[$gate findITerm GCLK] getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name [$net getName]_root_buffer -net_name [$net getName]_root
+  incr latch_buffers
+  set net [[[[lindex [input_loads [[$gate findITerm GCLK] getNet]] 0] getInst] findITerm X] getNet]
+  $net setSigType CLOCK
+  while {[llength [input_loads $net]] > 8} {
+    incr latch_buffers [split_clock_net $net $dbu]
+  }
+}
+utl::info FLW 1012 "clock_repair: [llength $latch_gates] latch word gates, $latch_moved inverters moved up to $latch_levels levels, $latch_host_buffers buffers in front of them, $latch_buffers under the gates"
+
 
 # DISTANT LOADS
 # The builder's macro tree ended with one buffer for two partitions 1.6 mm
