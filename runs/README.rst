@@ -382,5 +382,35 @@ One row per run that decided something. Timing is at the slow corner with ideal 
      - none
      - pass (main rules, partitions as black boxes); clock rule 0 strays
      - 339,110 (cells)
+   * - area-recovery
+     - partition, trial G (latch words, paired map read)
+     - uncommitted, RTL as 1adacb0 but one flag of a pair
+     - global placement
+     - / +0.358
+     - 0
+     - -0.401
+     - 
+     - not run
+     - 619,434 (cells at the floorplan, 52.35%)
+   * - area-recovery
+     - partition, base, first whole build of release 1.2
+     - a4a0ce6
+     - detailed route, stopped (post-route repair at -7.98 ns, router crash)
+     - -7.98 (post-route repair, func)
+     - 
+     - 
+     - 
+     - not run
+     - 620,008 (cells at the floorplan, 52.38%)
+   * - area-recovery
+     - partition, cts trials on that placement
+     - 399fd5c (last trial)
+     - clock tree
+     - +0.04 (after the stage's repair, func)
+     - 
+     - +0.05
+     - 
+     - not run
+     - registers 1.58 to 2.78 ns, latches 1.59 to 2.10 ns
 
-Records: sizing-lanes.rst, shank-placement.rst, top-placement.rst, shank-route-trial.rst, mutants.rst, coverage.rst, ci-rehearsal.rst, shank-route.rst, top-route.rst, signoff-pass1.rst, signoff-pass2.rst, signoff-pass3.rst, signoff-pass4.rst, shank-clock-trial.rst, rtl-freeze.rst, event-port-hold.rst, clock-rule.rst, signoff-pass5.rst, eco-round.rst, release-1.0.rst, power-up-state.rst, release-1.1.rst.
+Records: sizing-lanes.rst, shank-placement.rst, top-placement.rst, shank-route-trial.rst, mutants.rst, coverage.rst, ci-rehearsal.rst, shank-route.rst, top-route.rst, signoff-pass1.rst, signoff-pass2.rst, signoff-pass3.rst, signoff-pass4.rst, shank-clock-trial.rst, rtl-freeze.rst, event-port-hold.rst, clock-rule.rst, signoff-pass5.rst, eco-round.rst, release-1.0.rst, power-up-state.rst, release-1.1.rst, area-recovery.rst.

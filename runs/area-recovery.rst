@@ -222,6 +222,7 @@ The clock hook now moves each inverter up its branch, drives each gate's net fro
 The arrivals are late clock arrivals at the slow corner with placement parasitics after the stage's own repair (4_cts.odb), registers at the rising edge and latches at their closing edge.
 The release 1.1 build's tree reached its registers at 1.89 to 2.16 ns at the same point.
 With the latch words' branches on the tree, the branch balance of the clock hook added 114 buffers in front of clock gates, against 5 in release 1.1, and the registers behind the lane gate now arrive last (``u_mac_array.weight_word`` at 2.78 ns). The spread of 1.2 ns is far over the partition's skew share of 0.35 ns, so no whole build was started again.
+A last trial with the branch balance off (``CW_BALANCE_SKEW=10``) gives the latches at 1.12 to 1.60 ns, now early, and the registers again at 1.58 to 2.78 ns, with the registers behind the lane gate last. So the latest registers are not made late by the balance. The builder now puts only three clock gates on its macro tree (36 in release 1.1, when it followed the clock into every gate), and the lane gate's 977 registers come out about 0.6 ns later than in release 1.1; that is where the next trial should look.
 
 Not done
 --------

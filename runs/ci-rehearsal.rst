@@ -205,3 +205,7 @@ The thirteenth, on commit 979f2ca, beside the trial top's sign-off, ended ``ci: 
 
 The fourteenth, on commit 259ec67 (release 1.1's documents, the bench with its power-on reset), with the machine otherwise idle, ended ``ci: 12 passed, 1 listed misses (signoff/pending), 0 failed in 17 min 26 s`` (check-mutants-top 11 min 6 s, check-mutants-shank 6 min 20 s).
 Its function sign-off coverage equals the twelfth's: partition lines 98.5% (1,274 of 1,293) and branches 98.6% (570 of 578), top lines 98.8% (1,518 of 1,537) and branches 98.9% (696 of 704).
+
+The fifteenth, on commit a4a0ce6 (the area recovery of release 1.2), beside the first whole build of it, ended ``ci: 12 passed, 0 listed misses (signoff/pending), 1 failed in 18 min 33 s``: check-mutants-top caught 25 of 30 (83.3%, bar 85%), with the new survivor 22 in template 31's gate enable. The row ``clearwing_sorter:mutants:all`` in signoff/pending lists it since.
+The sixteenth, on commit 399fd5c, with a cts trial of 4 threads beside it, ended ``ci: 13 passed, 0 listed misses (signoff/pending), 0 failed in 18 min 30 s`` (check-mutants-top 10 min 40 s with the listed item open, check-mutants-shank 7 min 50 s). check-utilization-shank passed on CI's own floorplan at 52.38% (36,977 cells, 620,008 um2).
+Its function sign-off coverage: partition lines 98.6% and branches 98.7%, top lines 98.8% and branches 98.9%; mutants: partition 86.7% / 75%, top 83.3% (listed) / 90%.

@@ -339,3 +339,25 @@ In the release 1.1 build the second version's top (commit b0276ea) passed the cl
 The third version (commit b785510) keeps each narrow part of a segment at least the layer's spacing and half the narrow width (0.31 um) long, so the wide piece at those two entries starts at 1584.55 um.
 Its top, the detailed-route stage and after again on the same global route, passed the clock rule check with 0 shapes on 232 non-leaf nets and signed off with 30 checks, routing, DRC and LVS among them (run record Release 1.1).
 Each version was judged by the sign-off of a whole top, since the router's checker in a scratch session did not show the shorts with the partitions' obstruction.
+
+Spacing of the rule
+-------------------
+
+Requirement 7 asks for double spacing as well as double width, and sign-off's routing check holds a net with a non-default rule only to the LEF's spacing.
+The clock rule check (checks/clock_rule.tcl, commit 1da8e85) now measures it: every non-leaf shape on Metal4 and Metal5 (segments, via metal and patches) outside its net's pin access is held to twice the layer's spacing in the technology LEF, 0.42 um, against every other net's wires, vias and patches, special wires, cell and macro pins and obstructions, ports and fill on that layer. Routing blockages are not metal and are left out.
+On the release 1.1 databases, with the check's own run:
+
+.. code-block:: text
+
+   partition
+   clock_rule: spacing Metal4, 8604 non-leaf shapes against 59883 others, 0 shapes on 0 nets below 0.42 um outside pin access, smallest 0.440 um; 0 shapes below it only at pin access, smallest none
+   clock_rule: spacing Metal5, 5339 non-leaf shapes against 36837 others, 0 shapes on 0 nets below 0.42 um outside pin access, smallest 0.420 um; 0 shapes below it only at pin access, smallest none
+   clock_rule: PASS, 479 non-leaf nets, 0 offending shapes on 0 of them, 0 without the rule, 0 unrouted, 0 shapes below double spacing on 0 of them
+   top
+   clock_rule: spacing Metal4, 2795 non-leaf shapes against 43292 others, 0 shapes on 0 nets below 0.42 um outside pin access, smallest 0.440 um; 12 shapes below it only at pin access, smallest 0.000 um
+   clock_rule: spacing Metal5, 2245 non-leaf shapes against 34964 others, 0 shapes on 0 nets below 0.42 um outside pin access, smallest 0.440 um; 0 shapes below it only at pin access, smallest none
+   clock_rule: PASS, 232 non-leaf nets, 0 offending shapes on 0 of them, 0 without the rule, 0 unrouted, 0 shapes below double spacing on 0 of them
+
+The smallest distances are between two clock nets. The 12 shapes at pin access at the top are the 0.2 um Metal4 entries onto the partitions' ``clk_core`` and ``clk_smp`` pins, inside the partition abstract's Metal4 obstruction, which covers the whole outline.
+The failing input gains a neighbour wire 0.30 um from a wide clock segment, and the check then reports ``MISS: 3 shapes on 3 non-leaf nets below double spacing outside pin access`` in the partition and 1 at the top, and exits 1.
+The release 1.2 build has no figure yet, since it has not been routed.
