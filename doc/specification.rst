@@ -562,7 +562,9 @@ Its output is corrected by the clock hook before timing repair:
 
 - A tree net with more than 8 loads is split by position into groups of at most 8, each behind a new buffer, since the kit's fanout limit of 8 binds clock nets too. The builder's H-tree over a small sink region (the window's two gated branches, ``clk_smp``) ends with one buffer for 32 cluster buffers.
 - SRAMs and clock gates are clustered within 100 um only, so each SRAM has a leaf buffer of its own.
-- The builder follows the clock through clock gates but stops at an inverter, so it hangs the inverter in front of each latch word's gate (Latch words) on a leaf like a register and leaves the gate's net unbuffered. The hook moves each such inverter ``CW_LATCH_CLOCK_LEVELS`` buffers up its branch, to the top of the tree, because the inverter, the gate and the gate's own tree take about 1.7 ns, the tree's whole depth, puts a buffer beside the tree net's driver in front of each group of up to 8 inverters that land on that net, drives each gate's net from a buffer beside the gate, and splits that net by position until each buffer drives at most 8. The branch balance then delays a branch that arrives early. This does not yet meet the partition's skew share: on the placement of the first release 1.2 build the registers arrive at 1.58 to 2.78 ns and the latches at 1.59 to 2.10 ns (runs/area-recovery.rst).
+- The builder follows the clock through clock gates but stops at an inverter, so it hangs the inverter in front of each latch word's gate (Latch words) on a leaf like a register and leaves the gate's net unbuffered. The hook moves each such inverter ``CW_LATCH_CLOCK_LEVELS`` (5) buffers up its branch, because the inverter, the gate and the gate's own tree take about 1.7 ns, puts a buffer beside the tree net's driver in front of each group of up to 8 inverters that land on one net, drives each gate's net from a buffer beside the gate, and splits that net by position until each buffer drives at most 8.
+- Without a latch word's gate among its sinks, the builder left the branches of the lane and window gates about 1 ns after the registers on no gate. Those gates move ``CW_GATE_CLOCK_LEVELS`` (4) buffers up as well, and while the registers on no gate arrive more than ``CW_BALANCE_SKEW`` before the latest sink, a buffer goes in front of the register tree's root. The branch balance then delays a gated branch that arrives early.
+- This does not yet meet the partition's share. On the placement of the first release 1.2 build, after the tree stage, the registers arrive at 2.19 to 2.48 ns and the latches at 2.40 to 2.60 ns, a spread of 0.41 ns against 0.35 ns and a latest arrival of 2.60 ns against 2.3 ns, where release 1.1 had 1.89 to 2.16 ns (runs/area-recovery.rst).
 - At the top, each partition takes its own macro leaf, and a buffer stands just outside each partition clock pin. Any tree load over 400 um from its driver also gets a buffer beside it, because the builder's leaves for the few ``clk_smp`` reset stages span the die.
 - Every net of the tree that reaches no register or SRAM clock pin directly takes the rule ``CW_CLOCK_2W2S``, and global routing keeps clock nets on Metal4 and Metal5.
 

@@ -221,8 +221,27 @@ The clock hook now moves each inverter up its branch, drives each gate's net fro
 
 The arrivals are late clock arrivals at the slow corner with placement parasitics after the stage's own repair (4_cts.odb), registers at the rising edge and latches at their closing edge.
 The release 1.1 build's tree reached its registers at 1.89 to 2.16 ns at the same point.
-With the latch words' branches on the tree, the branch balance of the clock hook added 114 buffers in front of clock gates, against 5 in release 1.1, and the registers behind the lane gate now arrive last (``u_mac_array.weight_word`` at 2.78 ns). The spread of 1.2 ns is far over the partition's skew share of 0.35 ns, so no whole build was started again.
+With the latch words' branches on the tree, the branch balance of the clock hook added 114 buffers in front of clock gates, against 5 in release 1.1, and the registers behind the lane gate now arrive last (``u_mac_array.weight_word`` at 2.78 ns). The spread of 1.2 ns is far over the partition's skew share of 0.35 ns.
 A last trial with the branch balance off (``CW_BALANCE_SKEW=10``) gives the latches at 1.12 to 1.60 ns, now early, and the registers again at 1.58 to 2.78 ns, with the registers behind the lane gate last. So the latest registers are not made late by the balance. The builder now puts only three clock gates on its macro tree (36 in release 1.1, when it followed the clock into every gate), and the lane gate's 977 registers come out about 0.6 ns later than in release 1.1; that is where the next trial should look.
+Two more trials moved the lane and window gates up the tree as well (4 levels) and put buffers in front of the register tree's root while its registers arrived more than 0.24 ns before the latest sink:
+
+.. list-table::
+   :header-rows: 1
+
+   * - hook
+     - registers (ns)
+     - latches (ns)
+     - setup after repair, ``func``
+   * - gates 4 levels up, inverters 8, 4 root buffers, 3 balance rounds
+     - 2.01 to 2.43
+     - 1.59 to 2.10
+     - +0.04 ns
+   * - gates 4 levels up, inverters 5, up to 6 root buffers and 6 balance rounds (the flow's settings since)
+     - 2.19 to 2.48
+     - 2.40 to 2.60
+     - +0.04 ns
+
+The last gives a spread of 0.41 ns and a latest arrival of 2.60 ns at this stage, against the partition's share of 0.35 ns and 2.3 ns; release 1.1's tree was at 1.89 to 2.16 ns at the same point and 1.96 / 0.263 ns routed.
 
 Not done
 --------

@@ -107,10 +107,49 @@ dict for {branch members} [clock_sinks $block] {
 }
 utl::info FLW 972 "clock_balance: $leaf_buffers leaf buffers under shallow registers"
 
-# GATED BRANCHES
+# REGISTER TREE
+# Where the gated branches cannot come earlier, the registers on no gate
+# (CW_REGISTER_TREE_NET, the builder's register tree) are delayed instead: a
+# buffer goes in front of that tree's root while its latest register is more
+# than CW_BALANCE_SKEW before the latest sink of the clock.
 set limit [expr {[info exists ::env(CW_BALANCE_SKEW)] ? $::env(CW_BALANCE_SKEW) : 0.30}]
+set rounds [expr {[info exists ::env(CW_BALANCE_ROUNDS)] ? $::env(CW_BALANCE_ROUNDS) : 3}]
+set root_buffers 0
+if {[info exists ::env(CW_REGISTER_TREE_NET)]} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set latest 0
+    set free_latest 0
+    dict for {branch members} [clock_sinks $block] {
+      foreach member $members {
+        set arrival [rise_arrival [lindex $member 0]]
+        set latest [expr {max($latest, $arrival)}]
+        if {$branch eq "free"} {
+          set free_latest [expr {max($free_latest, $arrival)}]
+        }
+      }
+    }
+    if {$latest - $free_latest <= $limit} {
+      break
+    }
+    set tree_net [$block findNet $::env(CW_REGISTER_TREE_NET)]
+    if {$tree_net eq "NULL"} {
+      utl::error FLW 975 "clock_balance: no net $::env(CW_REGISTER_TREE_NET)"
+    }
+    set root [$tree_net getFirstOutput]
+    set root_pin [[$root getInst] findITerm A]
+    lassign [$root_pin getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins [$root_pin getName]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name register_tree_buffer -net_name register_tree_delay
+    utl::info FLW 976 "clock_balance: registers on no gate by [format %.3f $free_latest] ns against [format %.3f $latest] ns, root buffer $round added"
+    incr root_buffers
+  }
+}
+
+# GATED BRANCHES
 set gate_buffers 0
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < $rounds} {incr round} {
   estimate_parasitics -placement
   set sinks [clock_sinks $block]
   set latest 0

@@ -238,7 +238,9 @@ utl::info FLW 965 "clock_repair: $port_buffers port buffers added"
 # position into groups of at most 8 behind further buffers until each drives
 # at most 8. The branch balance delays a branch that then arrives early.
 set latch_levels [expr {[info exists ::env(CW_LATCH_CLOCK_LEVELS)] ? $::env(CW_LATCH_CLOCK_LEVELS) : 0}]
+set gate_levels [expr {[info exists ::env(CW_GATE_CLOCK_LEVELS)] ? $::env(CW_GATE_CLOCK_LEVELS) : 0}]
 set latch_gates {}
+set moving {}
 foreach inst [$block getInsts] {
   if {![string match *lgcp* [[$inst getMaster] getName]]} {
     continue
@@ -246,15 +248,17 @@ foreach inst [$block getInsts] {
   set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
   if {$driver ne "NULL" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
     lappend latch_gates [list $inst [$driver getInst]]
+    lappend moving [list [[$driver getInst] findITerm A] $latch_levels]
+  } else {
+    lappend moving [list [$inst findITerm CLK] $gate_levels]
   }
 }
 set latch_moved 0
 set latch_hosts {}
-foreach entry $latch_gates {
-  lassign $entry gate inverter
-  set pin [$inverter findITerm A]
+foreach entry $moving {
+  lassign $entry pin levels
   set net [$pin getNet]
-  for {set level 0} {$level < $latch_levels} {incr level} {
+  for {set level 0} {$level < $levels} {incr level} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|clkbuf)_} [[[$driver getInst] getMaster] getName]]} {
       break
@@ -339,7 +343,7 @@ foreach entry $latch_gates {
     incr latch_buffers [split_clock_net $net $dbu]
   }
 }
-utl::info FLW 1012 "clock_repair: [llength $latch_gates] latch word gates, $latch_moved inverters moved up to $latch_levels levels, $latch_host_buffers buffers in front of them, $latch_buffers under the gates"
+utl::info FLW 1012 "clock_repair: [llength $latch_gates] latch word gates, $latch_moved inverters and gates moved up to $latch_levels and $gate_levels levels, $latch_host_buffers buffers in front of them, $latch_buffers under the latch word gates"
 
 
 # DISTANT LOADS

@@ -100,11 +100,15 @@ export CW_OUTPUT_BUFFER_GAP_UM = 2
 export CW_OUTPUT_BUFFER_CELL = sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CW_COMMON_DIR)/clock_repair.tcl
-# The inverter, gate and gate tree of a latch word take about 1.7 ns, the
-# tree's whole depth, so each inverter goes to the top of its branch (trials
-# on the first release 1.2 build: 3.06 ns at the latches with the inverters
-# on leaves, 2.4 to 3.4 ns four levels up, about 2.0 ns at the registers)
-export CW_LATCH_CLOCK_LEVELS = 8
+# The inverter, gate and gate tree of a latch word take about 1.7 ns, and
+# the builder leaves the lane and window gates' branches about 1 ns after
+# the registers on no gate, so the inverters and the gates move up the tree
+# and the register tree's root takes delay buffers (trials on the first
+# release 1.2 build, runs/area-recovery.rst)
+export CW_LATCH_CLOCK_LEVELS = 5
+export CW_GATE_CLOCK_LEVELS = 4
+export CW_REGISTER_TREE_NET = clk_core_regs
+export CW_BALANCE_ROUNDS = 6
 # Registers hung one stage short and gates without a delay buffer arrive
 # up to 0.15 ns early (skew 0.43 ns in r3 against the 0.35 ns share)
 export CW_BALANCE_SKEW = 0.24
