@@ -277,6 +277,32 @@ foreach entry $moving {
   }
 }
 
+# Tree buffers that the moves left without a load come out, up the tree,
+# since the clock pass must route every net that it holds.
+set emptied 0
+while {1} {
+  set empty {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(buf|clkbuf)_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set out [[$inst findITerm X] getNet]
+    if {$out ne "NULL" && [$out getSigType] eq "CLOCK"
+        && [llength [input_loads $out]] == 0 && [llength [$out getBTerms]] == 0} {
+      lappend empty [list $inst $out]
+    }
+  }
+  if {[llength $empty] == 0} {
+    break
+  }
+  foreach entry $empty {
+    lassign $entry inst out
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+    incr emptied
+  }
+}
+
 # Every tree net that takes inverters gets a buffer of the tree's cell
 # beside its driver in front of each group of up to 8 of them, by position,
 # so that the wires to the gates hang on those buffers and not on the tree.
@@ -343,7 +369,7 @@ foreach entry $latch_gates {
     incr latch_buffers [split_clock_net $net $dbu]
   }
 }
-utl::info FLW 1012 "clock_repair: [llength $latch_gates] latch word gates, $latch_moved inverters and gates moved up to $latch_levels and $gate_levels levels, $latch_host_buffers buffers in front of them, $latch_buffers under the latch word gates"
+utl::info FLW 1012 "clock_repair: [llength $latch_gates] latch word gates, $latch_moved inverters and gates moved up to $latch_levels and $gate_levels levels, $emptied emptied tree buffers removed, $latch_host_buffers buffers in front of them, $latch_buffers under the latch word gates"
 
 
 # DISTANT LOADS
