@@ -412,5 +412,15 @@ One row per run that decided something. Timing is at the slow corner with ideal 
      - 
      - not run
      - registers 1.58 to 2.78 ns, latches 1.59 to 2.10 ns
+   * - area-recovery
+     - partition, base, build-shank alone
+     - d752a3b
+     - GDS and timing views
+     - +0.688 / +0.088 (routed, own query); +0.067 aging (flow's extraction)
+     - 0
+     - +0.035 (flow's extraction)
+     - none (21.9%)
+     - 0 (router); clock rule pass
+     - 620,008 (cells at the floorplan, 52.38%)
 
 Records: sizing-lanes.rst, shank-placement.rst, top-placement.rst, shank-route-trial.rst, mutants.rst, coverage.rst, ci-rehearsal.rst, shank-route.rst, top-route.rst, signoff-pass1.rst, signoff-pass2.rst, signoff-pass3.rst, signoff-pass4.rst, shank-clock-trial.rst, rtl-freeze.rst, event-port-hold.rst, clock-rule.rst, signoff-pass5.rst, eco-round.rst, release-1.0.rst, power-up-state.rst, release-1.1.rst, area-recovery.rst.

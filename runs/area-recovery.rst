@@ -243,11 +243,31 @@ Two more trials moved the lane and window gates up the tree as well (4 levels) a
 
 The last gives a spread of 0.41 ns and a latest arrival of 2.60 ns at this stage, against the partition's share of 0.35 ns and 2.3 ns; release 1.1's tree was at 1.89 to 2.16 ns at the same point and 1.96 / 0.263 ns routed.
 
+Routed partition
+----------------
+
+A clean clone of d752a3b ran ``make build-shank`` alone (8 threads): the partition's flow to GDS and its three timing views, from 00:37 to about 01:26.
+The first try of 0b0090a stopped in the clock pass (``clock_pass: clknet_1_0__leaf_clk_core was not routed``), because a leaf net of the builder's macro tree had lost its gates to the move up the tree; d752a3b removes tree buffers that the moves leave without a load.
+
+.. code-block:: text
+
+   [INFO FLW-1012] clock_repair: 38 latch word gates, 41 inverters and gates moved up to 5 and 4 levels, 4 emptied tree buffers removed, 8 buffers in front of them, 358 under the latch word gates
+   [INFO GRT-0096] Final congestion report: ... Total 1361870 298252 21.90% 0 / 0 / 0
+   [INFO FLW-1013] clock_route: 438 clock nets held as special wires off 1977 pins, 3978 patches and 12634 spacing obstructions, 1541 tree cells locked
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0987] route_eco: extracted slew misses 0, capacitance misses 0, setup 0.067 ns, hold 0.035 ns
+
+The flow's last extraction gives setup +0.067 ns and hold +0.035 ns in ``aging`` (release 1.1: +0.179 and +0.021 ns), and global routing has no overflow at 21.9% usage (25.2%).
+On the routed database with its SPEF at the slow corner, the clock reaches the registers at 1.948 to 2.201 ns and the latches at 2.113 to 2.295 ns in ``func``, and at 2.089 to 2.364 and 2.269 to 2.453 ns in ``aging``: a partition insertion of 2.295 / 2.453 ns and a spread of 0.347 / 0.364 ns against the budget of 2.3 / 0.35 ns (release 1.1: 1.960 / 2.098 ns and 0.263 / 0.280 ns). These are our own query's late arrivals from the clock port, without the port's driver that the clock tree check counts in, so that check would read a little more. Setup in that query is +0.688 ns (``func``) and +0.088 ns (``aging``).
+The clock rule check on it passes: ``clock_rule: PASS, 438 non-leaf nets, 0 offending shapes on 0 of them, 0 without the rule, 0 unrouted, 0 shapes below double spacing on 0 of them``, smallest spacing 0.440 um on Metal4 and 0.420 um on Metal5.
+check-utilization-shank: ``utilization: start 52.38% from 36977 cells (620008 um2) ... PASS``, final 57.57% for information.
+Sign-off was not run on this partition, and no top was built on it.
+
 Not done
 --------
 
 - The clock tree does not yet reach the latch words within the skew share. A structure that the builder balances by itself, such as a master latch open in the low phase on ``clk_core`` in front of positive latches behind ordinary gates, is flip-flop equivalent but keeps only the template entries: with the lane results, the release buffer and the offset -1 amplitudes back in flip-flops, the floorplan would come to about 636,100 um2, 53.05%.
-- No whole build of release 1.2 has passed, so no sign-off figure of it exists.
+- No whole build of release 1.2 has passed, so no sign-off figure of it exists. The routed partition above is not signed off, its clock insertion and spread in ``aging`` are 0.15 ns and 0.014 ns over the partition's budget, and its ``aging`` setup margin is 0.09 ns.
 
 - The worst block of the plan at 8 lanes, with every map read paired, no longer fits in a block (signoff/pending, ``s2-paired-budget``).
 - The duty cycle of ``clk_core`` is taken as 50%; the latch words' half-cycle paths are not timed at any other.
