@@ -261,7 +261,8 @@ The flow's last extraction gives setup +0.067 ns and hold +0.035 ns in ``aging``
 On the routed database with its SPEF at the slow corner, the clock reaches the registers at 1.948 to 2.201 ns and the latches at 2.113 to 2.295 ns in ``func``, and at 2.089 to 2.364 and 2.269 to 2.453 ns in ``aging``: a partition insertion of 2.295 / 2.453 ns and a spread of 0.347 / 0.364 ns against the budget of 2.3 / 0.35 ns (release 1.1: 1.960 / 2.098 ns and 0.263 / 0.280 ns). These are our own query's late arrivals from the clock port, without the port's driver that the clock tree check counts in, so that check would read a little more. Setup in that query is +0.688 ns (``func``) and +0.088 ns (``aging``).
 The clock rule check on it passes: ``clock_rule: PASS, 438 non-leaf nets, 0 offending shapes on 0 of them, 0 without the rule, 0 unrouted, 0 shapes below double spacing on 0 of them``, smallest spacing 0.440 um on Metal4 and 0.420 um on Metal5.
 check-utilization-shank: ``utilization: start 52.38% from 36977 cells (620008 um2) ... PASS``, final 57.57% for information.
-Sign-off was not run on this partition, and no top was built on it.
+``signoff run signoff/shank_sorter.toml -D variant=base -j 14`` (no ``--record``) on it, started at 01:28, passed every check it had finished by 02:04, 27 of them: lock, design, size, bench, structure (the latch words as listed), coverage, antenna, placement, equiv, grid, parasitics, electrical, crossings, slack (63 of 63 items, every mode and corner), corners, routing, lvs, exceptions, constrained, clocks, sdc, rtl, macros, power, gatesim (10 of 10, random starts and all ones), ir and mutants. drc was still running when the session ended, so the run has no verdict, and this record gives none of its figures.
+No top was built on this partition.
 
 Not done
 --------

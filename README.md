@@ -8,7 +8,7 @@ It is built in IHP SG13G2 at 118 MHz for a ten-year implant grade, as four ident
 
 ## Status
 
-Main carries the partition's area recovery of release 1.2, which is not signed off and not released (runs/area-recovery.rst). The RTL holds the template parameters, the lane results, the event queue's release buffer and the offset -1 amplitudes in latch words, and the map read scores both candidates of a template on one pair of multipliers, in two passes when a crossing is listed (specification, Latch words, Lanes and map). The function is unchanged: the held bench passes every case with the same events. The partition's starting utilization on the floorplan of its first whole build is 52.38% (36,977 cells, 620,008 um2), against 56.27% in release 1.1, and the partition maps to 36,320 logic cells at synthesis, buffers and ties aside. That build stopped in the partition's route stage, because the clock tree builder left the latch words' gates unbuffered. The clock hook now builds their branches. A partition-only build of d752a3b routes with no violation and no global-route overflow, meets the clock routing rule at double width and spacing, and keeps +0.088 ns of setup in `aging`, but its clock insertion and spread in `aging` (2.453 and 0.364 ns) are just over the partition's budget of 2.3 and 0.35 ns, and no whole build with sign-off has passed yet (runs/area-recovery.rst). The figures in the table below are release 1.1's.
+Main carries the partition's area recovery of release 1.2, which is not signed off and not released (runs/area-recovery.rst). The RTL holds the template parameters, the lane results, the event queue's release buffer and the offset -1 amplitudes in latch words, and the map read scores both candidates of a template on one pair of multipliers, in two passes when a crossing is listed (specification, Latch words, Lanes and map). The function is unchanged: the held bench passes every case with the same events. The partition's starting utilization on the floorplan of its first whole build is 52.38% (36,977 cells, 620,008 um2), against 56.27% in release 1.1, and the partition maps to 36,320 logic cells at synthesis, buffers and ties aside. That build stopped in the partition's route stage, because the clock tree builder left the latch words' gates unbuffered. The clock hook now builds their branches. A partition-only build of d752a3b routes with no violation and no global-route overflow, meets the clock routing rule at double width and spacing, and keeps +0.088 ns of setup in `aging`, but its clock insertion and spread in `aging` (2.453 and 0.364 ns) are just over the partition's budget of 2.3 and 0.35 ns, and no whole build with sign-off has passed yet (runs/area-recovery.rst). A sign-off run of that partition passed the 27 checks that it finished, gatesim, equivalence, structure, slack, routing and LVS among them, before the session ended during its DRC. The figures in the table below are release 1.1's.
 
 Release 1.1 is commit 357fcbe (runs/release-1.1.rst). It meets the clock routing rule at both levels: the non-leaf clock nets are routed first, alone, on Metal4 and Metal5, and held while every other net is routed, and at the top the entries into the partitions' clock pins are drawn at the rule's width (specification, Clock routing). The clock rule check finds no stray shape at either level (1,404 in the partition and 471 at the top in release 1.0). It was built in a clean clone with build/ linked to an empty folder under /var/cache: the partition once, the top three times on it, with the fixes of the first two tops' sign-off misses committed between them (runs/release-1.1.rst gives each run and commit). Both levels end in SIGNOFF PASS with `--record` (the partition with 29 checks, the top with 30) and under `signoff run --release` (`SIGNOFF PASS shank_sorter: 30 passed`, `SIGNOFF PASS clearwing_sorter: 31 passed`), and every figure that sign-off records lies within its tolerance of runs/signoff.csv. The release also gives the bench a power-on reset with an edge: with a reset low from time zero, the simulator left template parameters behind closed clock gates at their random start values, and the sign-off's gate simulation of the second top failed at one of its random seeds (runs/power-up-state.rst). No RTL changed.
 
