@@ -510,6 +510,7 @@ The partition is sized from the synthesis at 8 lanes, after the timing fixes, so
      - 2,430,500
 
 The core is 1,607.52 x 1,508.22 um (2,424,494 um2, 52.1%) inside a die of 1,627.68 x 1,530.90 um, about 13% wider and 13% taller than the first plan, because the cell count came out higher than estimated.
+The outline has been fixed since. The S2 logic then grew the partition to 38,562 logic cells and 714,471 um2 of cells at the floorplan (56.27%, release 1.1), and the area recovery of section Latch words brought it back to 36,320 logic cells at synthesis and 36,977 cells of 620,008 um2 at the floorplan, 52.38% of the core by check-utilization-shank (release 1.2; run record Area recovery).
 
 - The five SRAMs form the west column, 784.5 um wide. From the north: ``u_tmpl0`` (pins down) and ``u_tmpl1`` (mirrored, pins up) face the template channel, ``u_score`` sits against the logic column with its pins down, and ``u_resid1`` (pins down) and ``u_resid0`` (mirrored, pins up) face the residual channel at the south.
 - Every SRAM signal pin is on the macro's bottom edge, so the facing pairs share one channel. A channel's height is set from its signal nets at the Metal3 and Metal5 track pitch after the global-route adjustment, and the height left over in the column is shared between the channels. Global placement may fill at most 30% of a channel's area, which holds the SRAMs' own registers and buffers, because a net between two channels cannot cross the SRAM between them on a vertical layer. The rest of the logic goes to the column, at a placement density of 0.60.
