@@ -13,9 +13,10 @@ Views
 The netlists and parasitics are the ones that sign-off wrote and judged on that layout.
 The hand-off first checks that each sign-off report names the databases it collects, unchanged since the run, then reads every view back in a fresh session (reports/open_*.log).
 reports/BUILD records the runs, the commits that built them and the sign-off verdicts, and reports/SHA256SUMS the files.
-The present build is release 1.0 (runs/release-1.0.rst), built from a clean checkout of commit 6f1e956 by ``make signoff`` with ``signoff run --release`` at both levels; every collected file matched its sign-off hash (``2 of 2 files as signed off`` for the partition, ``7 of 7`` for the top).
+The present build is release 1.2 (runs/release-1.2.rst), built from a clean checkout of commit 05944c8 by one ``make signoff`` and released as ef8af8b, with ``signoff run --release`` at both levels; every collected file matched its sign-off hash (``2 of 2 files as signed off`` for the partition, ``7 of 7`` for the top).
+The partition is signed off (PASS). The top's sign-off is OPEN on one check, its mutants (25 of 30 caught against a bar of 85%, listed in signoff/pending), and FAIL under ``signoff run --release`` on that check alone, so its views are not signed off; release 1.1 (357fcbe) is the last build signed off at both levels, and its views can be rebuilt from that commit.
 
-The views in this note are those of the present signed-off build:
+The views in this note are those of the present build:
 
 .. begin generated build
 
@@ -28,12 +29,12 @@ The views in this note are those of the present signed-off build:
      - sign-off
    * - ``shank_sorter`` (partition)
      - ``SHANK_VARIANT``, ``SHANK_COMMIT``
-     - ``base`` at 357fcbe
+     - ``base`` at ef8af8b
      - PASS
    * - ``clearwing_sorter`` (top)
      - ``TOP_VARIANT``, ``TOP_COMMIT``
-     - ``base`` at 357fcbe
-     - PASS
+     - ``base`` at ef8af8b
+     - OPEN
 
 .. end generated build
 
@@ -78,7 +79,7 @@ The following figures and views rest on a model rather than on the layout, and a
 - The top's IR drop counts each partition by the power of its own run, not by its layout.
 - No figure rests on a typical-only SRAM model, because the kit's SRAM models exist at all three corners. Note that the fast SRAM model is characterised at -55 C, against -40 C for the standard cells.
 
-The ``clk_core`` clock tree path arcs of the top's Liberty views (1.24 to 1.34 ns at the slow corner) are about the arrival at the partitions' clock pins, not at the registers.
+The ``clk_core`` clock tree path arcs of the top's Liberty views (1.22 to 1.29 ns at the slow corner) are about the arrival at the partitions' clock pins, not at the registers.
 A chip tool that balances clocks from these arcs will place the packetizer's clock about 1.5 ns earlier than the event port registers at the slow corner. The arrival window under Clocks must be used instead.
 
 Outline and pins
@@ -397,7 +398,7 @@ The LEF also lists short shapes at the outline: the ends of the TopMetal2 straps
 The specification's IR-drop limit is 2% per rail (24 mV), shared between the levels because their drops add: 1.2% inside a partition and 0.8% at the top.
 Sign-off feeds each net over all of its pin shapes as an ideal supply, so the figures under Aging and insertion margins hold only if the chip holds every TopMetal2 strap at the supply along its length.
 TopMetal2 is the kit's highest layer and the abstract blocks it over the whole outline, so the chip can reach the straps only at their ends, and the top's TopMetal1 straps at the north and south edges.
-A strap of 6,670.56 x 4.00 um has 24.2 ohm at 0.0145 ohm per square. Fed from both ends only, at the top's 207.4 mW (run of record, four partitions included) spread evenly over the 34 straps of a net and along them, about 5.1 mA a strap, it adds about 15 mV, or 1.3% of the supply, more than the top's 0.8% share (estimate, hand arithmetic).
+A strap of 6,670.56 x 4.00 um has 24.2 ohm at 0.0145 ohm per square. Fed from both ends only, at the top's 193.0 mW (release 1.2's record run, four partitions included) spread evenly over the 34 straps of a net and along them, about 4.7 mA a strap, it adds about 14 mV, or 1.2% of the supply, more than the top's 0.8% share (estimate, hand arithmetic).
 The chip should therefore feed both the strap ends and the TopMetal1 ends, and its own IR analysis must include the block's grid.
 
 Clocks
@@ -405,7 +406,7 @@ Clocks
 
 ``clk_core``, ``clk_smp`` and ``clk_reg`` are asynchronous to each other. Each enters at one pin and has its own tree inside the block.
 
-- ``clk_core`` (118 MHz, 8.474 ns) enters at the north centre. A port buffer and a chain of ten delay buffers lead to the top's registers, balanced against the partitions' middle arrival, and taps along the north strip feed each partition's clock pin.
+- ``clk_core`` (118 MHz, 8.474 ns) enters at the north centre. A port buffer and a chain of delay buffers lead to the top's registers, balanced against the partitions' middle arrival, and taps along the north strip feed each partition's clock pin.
 - ``clk_smp`` (7.68 MHz) enters at the south centre and runs along the south strip to each partition's south pin.
 - ``clk_reg`` (12.5 MHz) stays in the north strip, west of ``clk_core``.
 - In ``shift`` every clock runs at 25 MHz (40 ns).
@@ -430,66 +431,66 @@ The last column is the window of 0.6 ns either side of the mean in which the pac
    * - ``func``
      - slow
      - 33
-     - 2.699
-     - 3.078
-     - 2.872
-     - 2.27 to 3.47
+     - 3.072
+     - 3.504
+     - 3.270
+     - 2.67 to 3.87
    * - ``func``
      - typical
      - 33
-     - 1.744
-     - 1.991
-     - 1.855
-     - 1.25 to 2.46
+     - 1.979
+     - 2.268
+     - 2.111
+     - 1.51 to 2.71
    * - ``func``
      - fast
      - 33
-     - 1.231
-     - 1.410
-     - 1.309
-     - 0.71 to 1.91
+     - 1.394
+     - 1.607
+     - 1.491
+     - 0.89 to 2.09
    * - ``aging``
      - slow
      - 33
-     - 2.699
-     - 3.303
-     - 2.982
-     - 2.38 to 3.58
+     - 3.072
+     - 3.762
+     - 3.397
+     - 2.80 to 4.00
    * - ``aging``
      - typical
      - 33
-     - 1.744
-     - 2.132
-     - 1.924
-     - 1.32 to 2.52
+     - 1.979
+     - 2.429
+     - 2.190
+     - 1.59 to 2.79
    * - ``aging``
      - fast
      - 33
-     - 1.231
-     - 1.504
-     - 1.355
-     - 0.76 to 1.96
+     - 1.394
+     - 1.716
+     - 1.545
+     - 0.94 to 2.15
    * - ``shift``
      - slow
      - 33
-     - 2.699
-     - 3.078
-     - 2.872
-     - 2.27 to 3.47
+     - 3.072
+     - 3.504
+     - 3.270
+     - 2.67 to 3.87
    * - ``shift``
      - typical
      - 33
-     - 1.744
-     - 1.991
-     - 1.855
-     - 1.25 to 2.46
+     - 1.979
+     - 2.268
+     - 2.111
+     - 1.51 to 2.71
    * - ``shift``
      - fast
      - 33
-     - 1.231
-     - 1.410
-     - 1.309
-     - 0.71 to 1.91
+     - 1.394
+     - 1.607
+     - 1.491
+     - 0.89 to 2.09
 
 Run ``base``, from the hand-off's reports.
 
@@ -562,67 +563,67 @@ The table gives the worst setup and hold slack of each interface in each mode an
      - registers output, setup / hold (ns)
    * - ``func``
      - slow
-     - +1.581 / +1.323
-     - +1.602 / +1.340
-     - +62.878 / +65.553
-     - +45.463 / +32.378
-     - +46.809 / +32.483
+     - +1.583 / +1.354
+     - +1.510 / +1.337
+     - +62.874 / +65.486
+     - +45.503 / +32.382
+     - +46.825 / +32.464
    * - ``func``
      - typical
-     - +2.643 / +0.542
-     - +2.695 / +0.609
-     - +63.660 / +65.295
-     - +46.380 / +32.209
-     - +47.184 / +32.278
+     - +2.665 / +0.540
+     - +2.608 / +0.633
+     - +63.670 / +65.246
+     - +46.404 / +32.210
+     - +47.198 / +32.266
    * - ``func``
      - fast
-     - +3.267 / +0.074
-     - +3.234 / +0.250
-     - +64.114 / +65.150
-     - +46.885 / +32.122
-     - +47.394 / +32.165
+     - +3.252 / +0.098
+     - +3.200 / +0.246
+     - +64.122 / +65.115
+     - +46.894 / +32.122
+     - +47.408 / +32.155
    * - ``aging``
      - slow
-     - +1.353 / +1.323
-     - +1.208 / +1.121
-     - +62.757 / +65.460
-     - +45.277 / +32.335
-     - +46.735 / +32.483
+     - +1.357 / +1.354
+     - +1.080 / +1.085
+     - +62.753 / +65.393
+     - +45.319 / +32.339
+     - +46.751 / +32.464
    * - ``aging``
      - typical
-     - +2.502 / +0.542
-     - +2.451 / +0.473
-     - +63.585 / +65.237
-     - +46.268 / +32.182
-     - +47.140 / +32.278
+     - +2.525 / +0.540
+     - +2.341 / +0.476
+     - +63.594 / +65.188
+     - +46.294 / +32.183
+     - +47.154 / +32.266
    * - ``aging``
      - fast
-     - +3.174 / +0.074
-     - +3.069 / +0.158
-     - +64.063 / +65.111
-     - +46.814 / +32.104
-     - +47.367 / +32.165
+     - +3.159 / +0.098
+     - +3.020 / +0.140
+     - +64.071 / +65.076
+     - +46.823 / +32.104
+     - +47.380 / +32.155
    * - ``shift``
      - slow
-     - +18.907 / +1.323
-     - +18.928 / +1.340
-     - +17.670 / +20.553
-     - +21.463 / +16.378
-     - +22.809 / +16.483
+     - +18.909 / +1.354
+     - +18.836 / +1.337
+     - +17.666 / +20.486
+     - +21.503 / +16.382
+     - +22.825 / +16.464
    * - ``shift``
      - typical
-     - +19.969 / +0.542
-     - +20.021 / +0.609
-     - +18.452 / +20.295
-     - +22.380 / +16.209
-     - +23.184 / +16.278
+     - +19.991 / +0.540
+     - +19.934 / +0.633
+     - +18.462 / +20.246
+     - +22.404 / +16.210
+     - +23.198 / +16.266
    * - ``shift``
      - fast
-     - +20.593 / +0.074
-     - +20.560 / +0.250
-     - +18.906 / +20.150
-     - +22.885 / +16.122
-     - +23.394 / +16.165
+     - +20.578 / +0.098
+     - +20.526 / +0.246
+     - +18.914 / +20.115
+     - +22.894 / +16.122
+     - +23.408 / +16.155
 
 Run ``base``, the present SDC, from the hand-off's reports.
 
@@ -663,17 +664,17 @@ Every chain was flushed in the project's own simulation on the final netlists of
    * - 0, 4, 8, 12
      - ``clk_core``
      - chain 0 of each partition
-     - 2161
+     - 1420
      - ``base``
    * - 1, 5, 9, 13
      - ``clk_core``
      - chain 1 of each partition
-     - 2161
+     - 1420
      - ``base``
    * - 2, 6, 10, 14
      - ``clk_core``
      - chain 2 of each partition
-     - 2160
+     - 1420
      - ``base``
    * - 3, 7, 11, 15
      - ``clk_smp``
@@ -722,19 +723,19 @@ Every port reaches one buffer pin and no diode:
      - ``sg13g2_buf_1/A``
      - 99
      - gate 0.1807
-     - 271
+     - 274
      - 0
    * - input
      - ``sg13g2_buf_16/A``
      - 3
      - gate 1.4508
-     - 33
+     - 38
      - 0
    * - input
      - ``sg13g2_buf_2/A``
      - 1
      - gate 0.2132
-     - 30
+     - 34
      - 0
    * - input
      - ``sg13g2_buf_4/A``
@@ -746,19 +747,19 @@ Every port reaches one buffer pin and no diode:
      - ``sg13g2_buf_8/A``
      - 4
      - gate 0.7254
-     - 151
+     - 135
      - 0
    * - input
      - ``sg13g2_dlygate4sd3_1/A``
      - 2
      - gate 0.1092
-     - 299
+     - 300
      - 2
    * - output
      - ``sg13g2_buf_1/X``
      - 45
      - diffusion 0.7086
-     - 324
+     - 322
      - 0
    * - output
      - ``sg13g2_buf_4/X``
@@ -770,13 +771,13 @@ Every port reaches one buffer pin and no diode:
      - ``sg13g2_buf_8/X``
      - 1
      - diffusion 2.8272
-     - 2532
+     - 2535
      - 0
    * - output
      - ``sg13g2_dlygate4sd3_1/X``
      - 33
      - diffusion 0.6772
-     - 178
+     - 173
      - 0
 
 .. end generated antenna
@@ -809,19 +810,19 @@ Setup at the slow corner, and the part that aging takes:
      - taken by aging (ns)
      - run
    * - partition, sign-off
-     - +0.637
-     - +0.179
-     - 0.458
+     - +0.669
+     - +0.067
+     - 0.602
      - ``base``
    * - top, sign-off, partitions by their views (estimate)
-     - +0.867
-     - +0.281
-     - 0.586
+     - +0.812
+     - +0.185
+     - 0.627
      - ``base``
    * - top, flat across the hierarchy (own check)
-     - +0.801
-     - +0.179
-     - 0.622
+     - +0.669
+     - +0.067
+     - 0.602
      - ``base on base``
 
 .. end generated margins-setup
@@ -841,62 +842,62 @@ Hold at every corner:
      - run
    * - partition, sign-off
      - ``func``
-     - +0.137
-     - +0.085
-     - +0.050
+     - +0.204
+     - +0.117
+     - +0.063
      - ``base``
    * - partition, sign-off
      - ``aging``
-     - +0.121
-     - +0.075
-     - +0.021
+     - +0.174
+     - +0.098
+     - +0.035
      - ``base``
    * - partition, sign-off
      - ``shift``
-     - +0.137
-     - +0.085
-     - +0.050
+     - +0.204
+     - +0.117
+     - +0.063
      - ``base``
    * - top, sign-off, partitions by their views (estimate)
      - ``func``
-     - +0.266
-     - +0.147
-     - +0.070
+     - +0.256
+     - +0.142
+     - +0.071
      - ``base``
    * - top, sign-off, partitions by their views (estimate)
      - ``aging``
-     - +0.223
-     - +0.121
-     - +0.047
+     - +0.213
+     - +0.116
+     - +0.052
      - ``base``
    * - top, sign-off, partitions by their views (estimate)
      - ``shift``
-     - +0.266
-     - +0.147
-     - +0.070
+     - +0.256
+     - +0.142
+     - +0.071
      - ``base``
    * - top, flat (own check)
      - ``func``
-     - +0.137
+     - +0.204
      - not run
-     - +0.030
+     - +0.022
      - ``base on base``
    * - top, flat (own check)
      - ``aging``
-     - +0.121
+     - +0.174
      - not run
-     - +0.021
+     - +0.023
      - ``base on base``
    * - top, flat (own check)
      - ``shift``
-     - +0.137
+     - +0.204
      - not run
-     - +0.030
+     - +0.022
      - ``base on base``
 
 .. end generated margins-hold
 
-The partition's hold margin at the fast corner in ``aging`` is 0.022 ns, and it reads the same flat at the top.
+The partition's hold margin at the fast corner in ``aging`` is 0.035 ns. Flat at the top the worst hold is +0.022 ns (``func`` and ``shift``) and +0.023 ns (``aging``) at the fast corner, on the event port ``evt_data[31]`` against its minimum output delay.
 
 ``clk_core`` insertion to every sink and skew at the slow corner, flat through the partitions, against the specification's 5.1 ns cap and 0.6 ns skew, and inside one partition against its 2.3 ns budget and 0.35 ns share:
 
@@ -915,41 +916,41 @@ The partition's hold margin at the fast corner in ``aging`` is 0.022 ns, and it 
      - run
    * - ``func``
      - every sink, flat from the block's pin
-     - 2.930
-     - 3.356
-     - 1.744 to the 5.1 cap
-     - 0.427
-     - 0.173 to the 0.6 limit
+     - 3.330
+     - 3.769
+     - 1.331 to the 5.1 cap
+     - 0.439
+     - 0.161 to the 0.6 limit
      - ``base`` on ``base``
    * - ``aging``
      - every sink, flat from the block's pin
-     - 3.145
-     - 3.592
-     - 1.508 to the 5.1 cap
-     - 0.446
-     - 0.154 to the 0.6 limit
+     - 3.569
+     - 4.032
+     - 1.068 to the 5.1 cap
+     - 0.463
+     - 0.137 to the 0.6 limit
      - ``base`` on ``base``
    * - ``func``
      - a partition's sinks, from the partition's pin
-     - 1.697
-     - 1.960
-     - 0.340 to the 2.3 budget
-     - 0.263
-     - 0.087 to the 0.35 share
+     - 1.974
+     - 2.346
+     - over the 2.3 budget by 0.046
+     - 0.371
+     - over the 0.35 share by 0.021
      - ``base``
    * - ``aging``
      - a partition's sinks, from the partition's pin
-     - 1.818
-     - 2.098
-     - 0.202 to the 2.3 budget
-     - 0.280
-     - 0.070 to the 0.35 share
+     - 2.117
+     - 2.506
+     - over the 2.3 budget by 0.206
+     - 0.388
+     - over the 0.35 share by 0.038
      - ``base``
 
 .. end generated margins-clock
 
 Both levels' figures include about 0.05 ns for the ``sg13g2_buf_2`` that the constraints put at each level's ``clk_core`` pin.
-The partition's skew is within its 0.35 ns share, and the flat skew within the 0.6 ns limit.
+The partition's skew, 0.371 ns in ``func`` and 0.388 ns in ``aging``, is over its 0.35 ns share and its insertion over its 2.3 ns budget (signoff/pending, ``clock-skew-shank-share``); the flat insertion and skew are within the 5.1 ns cap and the 0.6 ns limit.
 
 Clock transition at every pin of the clock trees, worst over the three modes, against the 0.5 ns limit:
 
@@ -964,14 +965,14 @@ Clock transition at every pin of the clock trees, worst over the three modes, ag
      - fast (ns, margin)
      - run
    * - partition
-     - 0.219 (0.281)
-     - 0.183 (0.317)
-     - 0.163 (0.337)
+     - 0.283 (0.217)
+     - 0.246 (0.254)
+     - 0.223 (0.277)
      - ``base``
    * - top, flat
-     - 0.219 (0.281)
-     - 0.183 (0.317)
-     - 0.163 (0.337)
+     - 0.283 (0.217)
+     - 0.246 (0.254)
+     - 0.223 (0.277)
      - ``base on base``
 
 .. end generated margins-slew
@@ -992,31 +993,31 @@ Static IR drop against each level's share of the 2% per rail:
      - run
    * - partition
      - ``VDD``
-     - 0.118
-     - 1.41
+     - 0.106
+     - 1.28
      - 1.2
-     - 1.082
+     - 1.094
      - ``base``
    * - partition
      - ``VSS``
-     - 0.093
-     - 1.11
+     - 0.096
+     - 1.15
      - 1.2
-     - 1.107
+     - 1.104
      - ``base``
    * - top (estimate)
      - ``VDD``
-     - 0.117
-     - 1.41
+     - 0.106
+     - 1.27
      - 0.8
-     - 0.683
+     - 0.694
      - ``base``
    * - top (estimate)
      - ``VSS``
-     - 0.104
-     - 1.25
+     - 0.109
+     - 1.30
      - 0.8
-     - 0.696
+     - 0.691
      - ``base``
 
 .. end generated margins-ir

@@ -272,3 +272,8 @@ Not done
 
 - The worst block of the plan at 8 lanes, with every map read paired, no longer fits in a block (signoff/pending, ``s2-paired-budget``).
 - The duty cycle of ``clk_core`` is taken as 50%; the latch words' half-cycle paths are not timed at any other.
+
+Outcome
+-------
+
+The whole build of release 1.2 (runs/release-1.2.rst) is one ``make signoff`` of 05944c8 in a clean clone, whose partition equals the partition-only build of d752a3b above (the same global-route wirelength, 2,874,852 um, and the same clock hook messages). With sign-off's own extraction, the own clock tree check reads the partition at 2.346 / 0.371 ns (``func``) and 2.506 / 0.388 ns (``aging``), with the port's driver; the row ``clock-skew-shank-share`` lists it. The partition signs off, and the top ends OPEN on its listed mutant row only.

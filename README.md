@@ -8,52 +8,52 @@ It is built in IHP SG13G2 at 118 MHz for a ten-year implant grade, as four ident
 
 ## Status
 
-Main carries the partition's area recovery of release 1.2, which is not signed off and not released (runs/area-recovery.rst). The RTL holds the template parameters, the lane results, the event queue's release buffer and the offset -1 amplitudes in latch words, and the map read scores both candidates of a template on one pair of multipliers, in two passes when a crossing is listed (specification, Latch words, Lanes and map). The function is unchanged: the held bench passes every case with the same events. The partition's starting utilization on the floorplan of its first whole build is 52.38% (36,977 cells, 620,008 um2), against 56.27% in release 1.1, and the partition maps to 36,320 logic cells at synthesis, buffers and ties aside. That build stopped in the partition's route stage, because the clock tree builder left the latch words' gates unbuffered. The clock hook now builds their branches. A partition-only build of d752a3b routes with no violation and no global-route overflow, meets the clock routing rule at double width and spacing, and keeps +0.088 ns of setup in `aging`, but its clock insertion and spread in `aging` (2.453 and 0.364 ns) are just over the partition's budget of 2.3 and 0.35 ns, and no whole build with sign-off has passed yet (runs/area-recovery.rst). A sign-off run of that partition passed the 27 checks that it finished, gatesim, equivalence, structure, slack, routing and LVS among them, before the session ended during its DRC. The figures in the table below are release 1.1's.
-
-Release 1.1 is commit 357fcbe (runs/release-1.1.rst). It meets the clock routing rule at both levels: the non-leaf clock nets are routed first, alone, on Metal4 and Metal5, and held while every other net is routed, and at the top the entries into the partitions' clock pins are drawn at the rule's width (specification, Clock routing). The clock rule check finds no stray shape at either level (1,404 in the partition and 471 at the top in release 1.0). It was built in a clean clone with build/ linked to an empty folder under /var/cache: the partition once, the top three times on it, with the fixes of the first two tops' sign-off misses committed between them (runs/release-1.1.rst gives each run and commit). Both levels end in SIGNOFF PASS with `--record` (the partition with 29 checks, the top with 30) and under `signoff run --release` (`SIGNOFF PASS shank_sorter: 30 passed`, `SIGNOFF PASS clearwing_sorter: 31 passed`), and every figure that sign-off records lies within its tolerance of runs/signoff.csv. The release also gives the bench a power-on reset with an edge: with a reset low from time zero, the simulator left template parameters behind closed clock gates at their random start values, and the sign-off's gate simulation of the second top failed at one of its random seeds (runs/power-up-state.rst). No RTL changed.
-
-Release 1.0 is commit 6f1e956 (runs/release-1.0.rst); that commit is unchanged, and its build is described there.
+Release 1.2 is commit ef8af8b (runs/release-1.2.rst), built as commit 05944c8 by one unbroken `make signoff` from a clean clone. It recovers the partition's area on the outline fixed at RTL freeze: the template parameters, the lane results, the event queue's release buffer and the offset -1 amplitudes are latch words, and the map read scores both candidates of a template on one pair of multipliers, in two passes when a crossing is listed (specification, Latch words, Lanes and map). The function and the testbench are unchanged: the held bench passes every case with the same events. The partition's starting utilization is 52.38% (36,977 cells, 620,008 um2 at the floorplan) against 56.27% in release 1.1, and it maps to 36,320 logic cells at synthesis, buffers and ties aside (38,562 in release 1.1).
+The partition ends in `SIGNOFF PASS` with `--record` (29 checks) and under `--release` (`SIGNOFF PASS shank_sorter: 30 passed`). The top ends in `SIGNOFF OPEN` with `--record` and in `SIGNOFF FAIL` under `--release` (which allows nothing open), on one check only, `mutants`: the held bench catches 25 of 30 of the top's draw against the bar of 85%, since survivor 22 inverts a latch word gate's enable that no case shows (row `clearwing_sorter:mutants:all`). So the top is not signed off in release 1.2, and release 1.1 (357fcbe) stays the last release signed off at both levels; its build is described in runs/release-1.1.rst. Release 1.0 is commit 6f1e956 (runs/release-1.0.rst).
+Every own check passes on the release 1.2 build: the clock routing rule at double width and spacing at both levels (0 stray shapes; smallest spacing 0.420 um in the partition and 0.440 um at the top, against 0.42 um), utilization, scan flush, four-state, flat timing and flat clock insertion and skew (4.032 and 0.463 ns in `aging`, limits 5.1 and 0.6 ns). The partition's own share of the skew, 0.35 ns by the specification, came out at 0.371 ns in `func` and 0.388 ns in `aging` (row `clock-skew-shank-share`).
 
 The release stands with listed misses, each a row in signoff/pending with its figure:
-- the partition's starting utilization, 56.3% against 52%, since the S2 logic grew the partition from 31,799 to 38,562 logic cells on the outline fixed at RTL freeze (met on main, as above, so the row is gone);
-- the ECO stage from disk (`make eco-shank`, `make eco-top`): on the partition it runs as an empty round and leaves the database as it was; at the top its three rounds leave two shorts between re-routed nets and clock or partition-pin wires that the router reads with losses (runs/eco-round.rst, row `eco-round`); it was not run on the release 1.1 build;
+- the top's mutants, 25 of 30 (`clearwing_sorter:mutants:all`), which keep the top OPEN with `--record` and fail it under `--release`;
+- the partition's clock spread over its 0.35 ns share (`clock-skew-shank-share`);
+- the plan's worst block at 8 lanes when every map read is paired (`s2-paired-budget`, about 63,440 cycles against 62,933; the workload's worst block takes 61,889);
+- two weaknesses of the held bench (`case-reset-length`, `bench-reset-edges`);
+- the ECO stage from disk (`make eco-shank`, `make eco-top`), which leaves a database clean only where its rounds change no cell (runs/eco-round.rst, row `eco-round`); it is not part of `make signoff`;
 - the S2 rule's reach and round limit (`s2-reach`, `s2-round-limit`) and the cases not yet built (`case-*`).
 
-Main adds these rows: the top's mutants at 25 of 30 caught with the latch words (`clearwing_sorter:mutants:all`, bar 26), the plan's worst block at 8 lanes when every map read is paired (`s2-paired-budget`, about 63,440 cycles against 62,933), and two weaknesses of the held bench (`case-reset-length`, `bench-reset-edges`).
-The hand-off views of the release build were collected and checked by `make handoff`, and doc/integration.rst gives them with their runs.
+The hand-off views of the release 1.2 build were collected by `make handoff` (the top's with its OPEN verdict), and doc/integration.rst gives them with their runs.
 Each figure below names the run in runs/ that made it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| block cycles, workload | at most 62,933 | 60,367 (main: 61,889) | bench `workload`, runs/release-1.1.rst (main: runs/area-recovery.rst) |
-| spikes per block x 16 / lanes | at least 10 | 5 x 16 / 8 = 10 | bench `workload`, runs/release-1.1.rst |
-| event latency | at most 2,666,667 ns | 2,111,528 ns (main: 2,124,409 ns) | bench `workload`, runs/release-1.1.rst (main: runs/area-recovery.rst) |
-| coverage, lines / branches | at least 90% / 90% | partition 98.5% / 98.6% (1,274 of 1,293 lines, 570 of 578 branches), top 98.8% / 98.9% (1,518 of 1,537, 696 of 704) | CI rehearsal on 259ec67, runs/ci-rehearsal.rst (as on 0578166, before the bench's power-on reset) |
-| mutants, all / control | 85% / 70% | partition 86.7% / 75%, top 86.7% / 85% | runs/release-1.1.rst |
-| partition logic cells, `LANES` = 8 | estimate 18,000 (the sign-off's cell ceiling is twice that) | 38,562 at synthesis, buffers and ties aside (6,671 flip-flops); main: 36,320 (4,449 flip-flops, 2,111 latches) | runs/release-1.1.rst (main: runs/area-by-unit-1.2.rst) |
-| top logic cells | estimate 12,000 | 11,020 at synthesis, buffers and ties aside (2,657 flip-flops) | runs/signoff-pass5.rst (synthesis unchanged since) |
-| partition setup, slow corner, `func` / `aging` | at least 0 | +0.637 / +0.179 ns | runs/release-1.1.rst |
-| partition hold, every mode and corner | at least 0 | +0.021 ns (`aging`, fast) | runs/release-1.1.rst |
-| partition data transition / SRAM output load | 1.0 ns / 64 fF | met at every corner (electrical) | runs/release-1.1.rst |
-| partition DRC, routing rules, LVS, grid, IR | clean | pass, the kit's extra rules included in the record run (density not checked) | runs/release-1.1.rst |
-| partition clock insertion / skew, slow, `func` / `aging` (own check, with the port's driver) | budget 2.3 / 0.35 ns | 1.960 / 0.263 and 2.098 / 0.280 ns | runs/release-1.1.rst |
-| partition clock transition, slow / typical / fast (own check) | 0.5 ns | 0.219 / 0.183 / 0.163 ns | runs/release-1.1.rst |
-| partition starting utilization (own check) | 52% | 56.3%, listed miss; main: 52.38% | runs/release-1.1.rst (main: runs/area-recovery.rst, first whole build) |
-| partition scan flush (own check) | every chain | 4 chains flush | runs/release-1.1.rst |
-| partition clock routing rule (own check) | Metal4/Metal5, double width and spacing | 0 lower-layer or single-width shapes on 479 non-leaf nets (1,404 on 277 in release 1.0); 0 shapes below 0.42 um outside pin access, smallest 0.420 um | runs/release-1.1.rst (spacing: the check's run on the release 1.1 database, runs/clock-rule.rst) |
-| top setup, slow corner, `func` / `aging` (partitions by their views) | at least 0 | +0.867 / +0.281 ns | runs/release-1.1.rst |
-| top hold, every mode and corner, event ports at their minimum delays | at least 0 | +0.047 ns (`aging`, fast) | runs/release-1.1.rst |
-| top data transition | 1.0 ns | met at every corner (electrical) | runs/release-1.1.rst |
-| top DRC, LVS, supply grid, routing rules, IR | clean | pass, the kit's main rules, partitions as black boxes after their own run passed | runs/release-1.1.rst |
-| `clk_core` insertion, flat to every sink, `func` / `aging`, slow (own check) | at most 5.1 ns | 3.356 / 3.592 ns | runs/release-1.1.rst |
-| `clk_core` skew, flat to every sink, `func` / `aging`, slow (own check) | at most 0.6 ns | 0.427 / 0.446 ns | runs/release-1.1.rst |
-| flat timing across the hierarchy, every mode and corner (own check) | no negative slack, hold at least +0.010 ns | pass; `aging` slow setup +0.179 ns and hold +0.021 ns (`aging`, fast), both inside the partitions | runs/release-1.1.rst |
-| clock transition at every tree pin, flat, slow / typical / fast (own check) | 0.5 ns | 0.219 / 0.183 / 0.163 ns | runs/release-1.1.rst |
-| top scan flush (own check) | every chain | 18 chains flush, 0 to 15 through the partitions | runs/release-1.1.rst |
-| top clock routing rule (own check) | Metal4/Metal5, double width and spacing | 0 lower-layer or single-width shapes on 232 non-leaf nets (471 on 91 of 235 in release 1.0); 0 shapes below 0.42 um outside pin access, smallest 0.440 um | runs/release-1.1.rst (spacing: runs/clock-rule.rst) |
-| four-state simulation (own check) | no control output unknown after reset | passes | runs/release-1.1.rst |
+| block cycles, workload | at most 62,933 | 61,889 (release 1.1: 60,367) | runs/release-1.2.rst |
+| spikes per block x 16 / lanes | at least 10 | 5 x 16 / 8 = 10 | runs/release-1.2.rst |
+| event latency | at most 2,666,667 ns | 2,124,409 ns (release 1.1: 2,111,528 ns) | runs/release-1.2.rst |
+| coverage, lines / branches | at least 90% / 90% | partition 98.6% / 98.7%, top 98.8% / 98.9% | runs/release-1.2.rst |
+| mutants, all / control | 85% / 70% | partition 86.7% / 75%, top 83.3% / 90%, listed miss (`clearwing_sorter:mutants:all`) | runs/release-1.2.rst |
+| partition logic cells, `LANES` = 8 | estimate 18,000 (the sign-off's cell ceiling is twice that) | 36,320 at synthesis, buffers and ties aside (4,449 flip-flops, 2,111 latches); release 1.1: 38,562 | runs/release-1.2.rst; runs/area-by-unit-1.2.rst |
+| top logic cells | estimate 12,000 | 11,016 at synthesis, buffers and ties aside | runs/release-1.2.rst |
+| partition setup, slow corner, `func` / `aging` | at least 0 | +0.669 / +0.067 ns | runs/release-1.2.rst |
+| partition hold, every mode and corner | at least 0 | +0.035 ns (`aging`, fast) | runs/release-1.2.rst |
+| partition data transition / SRAM output load | 1.0 ns / 64 fF | met at every corner (electrical) | runs/release-1.2.rst |
+| partition DRC, routing rules, LVS, grid, IR | clean | pass, the kit's extra rules included in the record run (density not checked) | runs/release-1.2.rst |
+| partition clock insertion / skew, slow, `func` / `aging` (own check, with the port's driver) | budget 2.3 / 0.35 ns | 2.346 / 0.371 and 2.506 / 0.388 ns, listed miss (`clock-skew-shank-share`) | runs/release-1.2.rst |
+| partition clock transition, slow / typical / fast (own check) | 0.5 ns | 0.283 / 0.246 / 0.223 ns | runs/release-1.2.rst |
+| partition starting utilization (own check) | 52% | 52.38% (release 1.1: 56.27%) | runs/release-1.2.rst |
+| partition scan flush (own check) | every chain | 4 chains flush | runs/release-1.2.rst |
+| partition clock routing rule (own check) | Metal4/Metal5, double width and spacing | 0 lower-layer or single-width shapes on 438 non-leaf nets; 0 shapes below 0.42 um outside pin access, smallest 0.440 um (Metal4) and 0.420 um (Metal5) | runs/release-1.2.rst |
+| top setup, slow corner, `func` / `aging` (partitions by their views) | at least 0 | +0.812 / +0.185 ns | runs/release-1.2.rst |
+| top hold, every mode and corner, event ports at their minimum delays | at least 0 | +0.052 ns (`aging`, fast) | runs/release-1.2.rst |
+| top data transition | 1.0 ns | met at every corner (electrical) | runs/release-1.2.rst |
+| top DRC, LVS, supply grid, routing rules, IR | clean | pass, the kit's main rules, partitions as black boxes after their own run passed | runs/release-1.2.rst |
+| `clk_core` insertion, flat to every sink, `func` / `aging`, slow (own check) | at most 5.1 ns | 3.769 / 4.032 ns | runs/release-1.2.rst |
+| `clk_core` skew, flat to every sink, `func` / `aging`, slow (own check) | at most 0.6 ns | 0.439 / 0.463 ns | runs/release-1.2.rst |
+| flat timing across the hierarchy, every mode and corner (own check) | no negative slack, hold at least +0.010 ns | pass; `aging` slow setup +0.067 ns inside the partitions, hold +0.022 ns at the event port (`func`, fast) | runs/release-1.2.rst |
+| clock transition at every tree pin, flat, slow / typical / fast (own check) | 0.5 ns | 0.283 / 0.246 / 0.223 ns | runs/release-1.2.rst |
+| top scan flush (own check) | every chain | 18 chains flush, 0 to 15 through the partitions | runs/release-1.2.rst |
+| top clock routing rule (own check) | Metal4/Metal5, double width and spacing | 0 lower-layer or single-width shapes on 237 non-leaf nets; 0 shapes below 0.42 um outside pin access, smallest 0.440 um | runs/release-1.2.rst |
+| four-state simulation (own check) | no control output unknown after reset | passes | runs/release-1.2.rst |
 
-Margins for hand-off (release 1.1): the partition keeps 0.179 ns of setup in `aging` and 0.021 ns of hold at the fast corner in `aging`, and the top 0.281 ns and 0.047 ns; flat across the hierarchy the worst hold is +0.021 ns, the `clk_core` insertion keeps 1.51 ns to the 5.1 ns cap in `aging` and the flat skew 0.154 ns to its 0.6 ns limit.
+Margins for hand-off (release 1.2): the partition keeps 0.067 ns of setup in `aging` and 0.035 ns of hold at the fast corner in `aging`, and the top 0.185 ns and 0.052 ns; flat across the hierarchy the worst hold is +0.022 ns at the event port, the `clk_core` insertion keeps 1.07 ns to the 5.1 ns cap in `aging` and the flat skew 0.137 ns to its 0.6 ns limit.
 
 Sizes, fixed at RTL freeze: partition die 1,627.68 x 1,530.90 um (core 10.08 11.34 1,617.60 1,519.56), top die 6,670.56 x 1,712.34 um (core 20.16 18.90 6,650.40 1,693.44, 3.9:1), partitions in R0 at y 52.92 um and x 20.16, 1,687.68, 3,355.20 and 5,022.72 um.
 Open items, the cases not yet built among them, are listed in signoff/pending.
@@ -65,7 +65,7 @@ Open items, the cases not yet built among them, are listed in signoff/pending.
 The test command is `make ci`, which `.ci/run` calls.
 It runs the function sign-off of both levels with coverage and mutants, the four-state simulation, the partition's flow to global placement with the floorplan and utilization checks, and early sign-off of both levels. The four-state, floorplan and utilization checks also run on their failing inputs. It prints one summary line.
 
-`make signoff` rebuilds both levels from this checkout to GDS, the partition first, runs `signoff run` at each level and every own check below, and prints one line a step, with an own check that fails as a listed miss counted apart. It runs outside CI. On the 15-core machine, the release 1.1 build took 50 minutes for the partition, 26 to 41 for each of its three tops (the detailed-route stage with the clock pass 22 to 39; the later two rebuilt from the route stage with other runs beside them), 42 for the partition's sign-off and 18 to 20 for the top's (runs/release-1.1.rst), and release 1.0's 60 and 56 minutes for the builds (runs/release-1.0.rst), but a clean-checkout run of commit 170a3a8 took 324 minutes (build-shank 127, build-top 115, signoff-shank 104 minutes), so plan for six hours. `make signoff` now runs independent steps side by side within 15 threads (the top's build beside the partition's sign-off, the own checks beside each other), which from release 1.1's step times comes to about two hours; no run of it has finished yet, since the first one on main stopped in the partition's route stage after 27 minutes.
+`make signoff` rebuilds both levels from this checkout to GDS, the partition first, runs `signoff run` at each level with `--record` and every own check below, and prints one line a step; an own check that fails as a listed miss, and a sign-off that ends OPEN on listed rows only, count apart. It runs outside CI. It runs independent steps side by side within the 15-core machine's threads (the top's build beside the partition's sign-off, the own checks beside each other). The release 1.2 build, one run from a clean clone, took 136 minutes: build-shank 40, then build-top 34 beside signoff-shank 58 (its DRC with the kit's extra rules sets that time), signoff-top 16 and the top's flat timing 21 (runs/release-1.2.rst). Plan for two and a half hours, and for about 40 minutes more for `signoff run --release` at both levels and `make handoff`. A clean-checkout run of commit 170a3a8, one step after another, took 324 minutes.
 
 Required tools, all on the project's machine image:
 
