@@ -10,7 +10,7 @@ Verdicts: the partition ends in ``SIGNOFF PASS`` with ``--record`` and under ``-
 Build
 -----
 
-One ``make signoff`` in a clean clone of 05944c8 (/work/rel15), build/ linked to an empty folder under /var/cache, started at 02:29 UTC on 2026-12-27 and not interrupted: 8 threads for each flow run, 7 for the partition's sign-off and 8 for the top's (the schedule of the Makefile's FULL SIGN-OFF section).
+One ``make signoff`` in a clean clone of 05944c8, build/ linked to an empty folder under /var/cache, started at 02:29 UTC on 2026-12-27 and not interrupted: 8 threads for each flow run, 7 for the partition's sign-off and 8 for the top's (the schedule of the Makefile's FULL SIGN-OFF section).
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +37,7 @@ One ``make signoff`` in a clean clone of 05944c8 (/work/rel15), build/ linked to
      - 17 min
    * - own checks and their failing inputs
      - 1 to 7
-     - 14 passed, each failing input failed as it must
+     - 15 passed: 8 checks, and 7 runs on failing inputs, each of which failed as it must
      - under 4 min each; the top's flat timing and clock checks 21 min
 
 ``make signoff`` counts a step as passed when its command returns 0, and ``signoff run`` returns 0 for OPEN, so its summary shows signoff-top as passed; the verdict is OPEN, as above. The summary line: ``signoff: 19 passed, 0 listed misses (signoff/pending), 0 failed in 136 min``. The Makefile now counts a step whose log says ``SIGNOFF OPEN`` as a listed miss, after this build.
@@ -174,7 +174,7 @@ Sign-off
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF FAIL clearwing_sorter (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
 
-Under ``--release`` nothing may be open, so the top's listed mutant row, OPEN in the record run, is a FAIL there. Every other check of the top passes under ``--release``, and every recorded figure of both levels equals runs/signoff.csv (record 19 of 19 and 20 of 20).
+Under ``--release`` nothing may be open, so the top's listed mutant row, OPEN in the record run, is a FAIL there. Every other check of the top passes under ``--release``, and every recorded figure of both levels lies within its tolerance of runs/signoff.csv (record 19 of 19 and 20 of 20).
 The partition's record run ran the kit's extra DRC rules (the ``--release`` run does not, on a design of over 10,000 cells); the top's DRC and LVS take the partitions as black boxes after their own run passed.
 
 The top's mutant survivors: 2, 15, 19 and 25 as in release 1.1, and 22, which inverts ``u_shank2.u_template_bank.write_enable[31]`` at its latch word gate (signoff/pending, ``clearwing_sorter:mutants:all``). The control set caught 18 of 20 (90%). The partition's draw caught 26 of 30 (86.7%, control 15 of 20, 75%).

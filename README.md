@@ -65,7 +65,7 @@ Open items, the cases not yet built among them, are listed in signoff/pending.
 The test command is `make ci`, which `.ci/run` calls.
 It runs the function sign-off of both levels with coverage and mutants, the four-state simulation, the partition's flow to global placement with the floorplan and utilization checks, and early sign-off of both levels. The four-state, floorplan and utilization checks also run on their failing inputs. It prints one summary line.
 
-`make signoff` rebuilds both levels from this checkout to GDS, the partition first, runs `signoff run` at each level with `--record` and every own check below, and prints one line a step; an own check that fails as a listed miss, and a sign-off that ends OPEN on listed rows only, count apart. It runs outside CI. It runs independent steps side by side within the 15-core machine's threads (the top's build beside the partition's sign-off, the own checks beside each other). The release 1.2 build, one run from a clean clone, took 136 minutes: build-shank 40, then build-top 34 beside signoff-shank 58 (its DRC with the kit's extra rules sets that time), signoff-top 16 and the top's flat timing 21 (runs/release-1.2.rst). Plan for two and a half hours, and for about 40 minutes more for `signoff run --release` at both levels and `make handoff`. A clean-checkout run of commit 170a3a8, one step after another, took 324 minutes.
+`make signoff` rebuilds both levels from this checkout to GDS, the partition first, runs `signoff run` at each level with `--record` and every own check below, and prints one line a step; an own check that fails as a listed miss, and a sign-off that ends OPEN on listed rows only, count apart. It runs outside CI. It runs independent steps side by side within the 15-core machine's threads (the top's build beside the partition's sign-off, the own checks beside each other). The release 1.2 build, one run from a clean clone, took 136 minutes: build-shank 40, then build-top 34 beside signoff-shank 58 (its DRC with the kit's extra rules sets that time), signoff-top 17 and the top's flat timing 21 (runs/release-1.2.rst). Plan for two and a half hours, and for about 40 minutes more for `signoff run --release` at both levels and `make handoff`. A clean-checkout run of commit 170a3a8, one step after another, took 324 minutes.
 
 Required tools, all on the project's machine image:
 
