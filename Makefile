@@ -105,7 +105,7 @@ ci:
 	    start=$$(date +%s); echo "ci: $$step started"; \
 	    if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then verdict=passed; else verdict=FAILED; fi; \
 	    if [ $$verdict = passed ] && grep -q "^$$step: LISTED MISS," $(CI_OUT)/$$step.log; then verdict=listed-miss; fi; \
-	    if [ $$verdict = passed ] && grep -q "^SIGNOFF OPEN" $(CI_OUT)/$$step.log; then verdict=listed-miss; fi; \
+	    if [ $$verdict = passed ] && grep -qE "^SIGNOFF (OPEN|PARTIAL) .*; open: " $(CI_OUT)/$$step.log; then verdict=listed-miss; fi; \
 	    seconds=$$(($$(date +%s) - start)); \
 	    echo "$$verdict $$seconds" > $(CI_OUT)/$$step.result; \
 	    echo "ci: $$step $$verdict, $$((seconds / 60)) min $$((seconds % 60)) s"; \
@@ -185,8 +185,9 @@ signoff-top:
 	$(SIGNOFF) run signoff/$(TOP).toml -D variant=$(TOP_VARIANT) -D shank=$(SHANK_SIGNED) -j $(JOBS_TOP_SIGNOFF) $(RECORD) \
 	  --out $(SIGNOFF_OUT)/$(TOP)
 
-# signoff returns 0 for SIGNOFF OPEN (every failing item listed in
-# signoff/pending), so a step whose log says so counts as a listed miss.
+# signoff returns 0 for SIGNOFF OPEN, and for SIGNOFF PARTIAL under --only,
+# where every failing item is listed in signoff/pending ('open: ...'), so a
+# step whose log says so counts as a listed miss (make ci does the same).
 #
 # Independent steps run side by side within the machine's 15 cores. Each
 # run below gives its threads first, and the step gets them as the flow's
@@ -217,7 +218,7 @@ signoff:
 	        JOBS_TOP_SIGNOFF=$$threads CHECK_THREADS=$$threads > build/signoff-logs/$$step.log 2>&1; \
 	    then verdict=passed; else verdict=FAILED; fi; \
 	    if [ $$verdict = passed ] && grep -q "^$$step: LISTED MISS," build/signoff-logs/$$step.log; then verdict=listed-miss; fi; \
-	    if [ $$verdict = passed ] && grep -q "^SIGNOFF OPEN" build/signoff-logs/$$step.log; then verdict=listed-miss; fi; \
+	    if [ $$verdict = passed ] && grep -qE "^SIGNOFF (OPEN|PARTIAL) .*; open: " build/signoff-logs/$$step.log; then verdict=listed-miss; fi; \
 	    echo "$$verdict $$(($$(date +%s) - start))" > build/signoff-logs/$$step.result; \
 	    report=$$(echo "signoff: $$step $$verdict"; grep -h -E "^SIGNOFF |: (PASS|FAIL)" build/signoff-logs/$$step.log | tail -n 5); \
 	    echo "$$report"; \
