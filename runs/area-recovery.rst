@@ -277,3 +277,38 @@ Outcome
 -------
 
 The whole build of release 1.2 (runs/release-1.2.rst) is one ``make signoff`` of 05944c8 in a clean clone, whose partition equals the partition-only build of d752a3b above (the same global-route wirelength, 2,874,852 um, and the same clock hook messages). With sign-off's own extraction, the own clock tree check reads the partition at 2.346 / 0.371 ns (``func``) and 2.506 / 0.388 ns (``aging``), with the port's driver; the row ``clock-skew-shank-share`` lists it. The partition signs off, and the top ends OPEN on its listed mutant row only.
+
+Clock share trials after release 1.2
+------------------------------------
+
+Two trials of the clock hook on release 1.2's placement (the partition-only build of d752a3b, whose placement is the release build's), each from the tree stage, with flow/scripts/clock_arrivals.tcl after the tree stage (placement parasitics, slow corner, ``func``, no port driver; a comparison between databases read the same way, not a sign-off figure):
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - settings against the configuration
+     - buffers in front of gates
+     - earliest / latest (ns)
+     - spread (ns)
+     - latest sink
+   * - base (release 1.2)
+     - as committed
+     - 7
+     - 2.042 / 2.422
+     - 0.380
+     - ``u_mac_array.lane[8].u_result``
+   * - trialL6
+     - ``CW_LATCH_CLOCK_LEVELS=6``
+     - 72
+     - 1.983 / 2.550
+     - 0.567
+     - ``u_template_bank.template[19].u_entry``
+   * - trialL6b
+     - ``CW_LATCH_CLOCK_LEVELS=6 CW_BALANCE_SKEW=0.15``
+     - 164
+     - 2.083 / 3.053
+     - 0.971
+     - ``u_template_bank.template[1].u_entry``
+
+Both were stopped in detailed routing. Moving the inverters one level higher brings the latch words' branches early, and the gated-branch balance then delays a gate while its earliest sink is more than ``CW_BALANCE_SKEW`` before the clock's latest. A latch word's own tree under its gate spreads by more than that, so such a gate takes a buffer in every round, its latest sink moves later with it, and so does the latest against which the next round judges: the balance runs away, the more so at the smaller limit. The release build's figure (0.371 ns in ``func`` by the own check) stands, and the row ``clock-skew-shank-share`` stays. A balance that judges a gate by its latest sink, or by its sinks' middle against the clock's, is the next thing to try; it was not written.
