@@ -311,4 +311,9 @@ Two trials of the clock hook on release 1.2's placement (the partition-only buil
      - 0.971
      - ``u_template_bank.template[1].u_entry``
 
-Both were stopped in detailed routing. Moving the inverters one level higher brings the latch words' branches early, and the gated-branch balance then delays a gate while its earliest sink is more than ``CW_BALANCE_SKEW`` before the clock's latest. A latch word's own tree under its gate spreads by more than that, so such a gate takes a buffer in every round, its latest sink moves later with it, and so does the latest against which the next round judges: the balance runs away, the more so at the smaller limit. The release build's figure (0.371 ns in ``func`` by the own check) stands, and the row ``clock-skew-shank-share`` stays. A balance that judges a gate by its latest sink, or by its sinks' middle against the clock's, is the next thing to try; it was not written.
+Both were stopped in detailed routing. Moving the inverters one level higher brings the latch words' branches early, and the gated-branch balance then delays a gate while its earliest sink is more than ``CW_BALANCE_SKEW`` before the clock's latest. A latch word's own tree under its gate spreads by more than that, so such a gate takes a buffer in every round, its latest sink moves later with it, and so does the latest against which the next round judges: the balance runs away, the more so at the smaller limit. Two more trials from the tree stage, each stopped after it:
+
+- trialC1, ``CW_LATCH_CLOCK_LEVELS=6 CW_BALANCE_CAP=0.12``: the gated-branch balance judges every round against the first round's latest (2.282 ns) and gives no buffer to a gate whose own latest sink is within 0.12 ns of it (flow/common/clock_balance.tcl, off unless the variable is set). 23 buffers in front of gates and 5 at the register tree's root; clock_arrivals 1.983 / 2.372 ns, spread 0.389 ns (base 0.380), latest sink ``u_template_bank.template[21].u_entry``, placed setup +0.647 ns as in base. The runaway is gone and the latest comes 50 ps earlier, but the spread does not shrink: the free registers arrive 59 ps earlier with one root buffer fewer.
+- trialC2, trialC1 with the register tree's root balanced again after the gates, against the free registers' earliest sink (a scratch edit of the hook, not kept): each root buffer moved the latest by as much as the free registers (``registers on no gate by 2.245 ns against 2.533 ns`` and so on, five buffers), because the latch words' inverters hang on the register tree below its root, so a root buffer delays both.
+
+So the spread inside the partition lies between the free registers and the latch words under the same root, and neither the root buffers nor the gate buffers close it; the release build's figure (0.371 ns in ``func`` by the own check) stands, and the row ``clock-skew-shank-share`` stays. Delaying the early free registers at their leaves, or taking the latch words' inverters off the register tree onto a branch of their own nearer the root, is the next thing to try; neither was written.

@@ -148,7 +148,15 @@ if {[info exists ::env(CW_REGISTER_TREE_NET)]} {
 }
 
 # GATED BRANCHES
+# With CW_BALANCE_CAP (ns, off by default and in the release build), every
+# round judges against the latest sink of the first round, and a gate whose
+# own latest sink is within that cap of it takes no buffer, so that a gate
+# whose tree spreads by more than CW_BALANCE_SKEW cannot take a buffer each
+# round and drag the latest along (run record Area recovery, clock share
+# trials).
 set gate_buffers 0
+set capped [expr {[info exists ::env(CW_BALANCE_CAP)] ? $::env(CW_BALANCE_CAP) : 0}]
+set target ""
 for {set round 0} {$round < $rounds} {incr round} {
   estimate_parasitics -placement
   set sinks [clock_sinks $block]
@@ -158,16 +166,28 @@ for {set round 0} {$round < $rounds} {incr round} {
       set latest [expr {max($latest, [rise_arrival [lindex $member 0]])}]
     }
   }
+  if {$target eq ""} {
+    set target $latest
+  }
+  if {$capped} {
+    set latest $target
+  }
   set added 0
   dict for {branch members} $sinks {
     if {$branch eq "free"} {
       continue
     }
     set earliest 1e9
+    set branch_latest 0
     foreach member $members {
-      set earliest [expr {min($earliest, [rise_arrival [lindex $member 0]])}]
+      set arrival [rise_arrival [lindex $member 0]]
+      set earliest [expr {min($earliest, $arrival)}]
+      set branch_latest [expr {max($branch_latest, $arrival)}]
     }
     if {$latest - $earliest <= $limit} {
+      continue
+    }
+    if {$capped && $branch_latest + $capped > $target} {
       continue
     }
     set gate [$block findInst $branch]
