@@ -210,4 +210,5 @@ The fifteenth, on commit a4a0ce6 (the area recovery of release 1.2), beside the 
 The sixteenth, on commit 399fd5c, with a cts trial of 4 threads beside it, ended ``ci: 13 passed, 0 listed misses (signoff/pending), 0 failed in 18 min 30 s`` (check-mutants-top 10 min 40 s with the listed item open, check-mutants-shank 7 min 50 s). check-utilization-shank passed on CI's own floorplan at 52.38% (36,977 cells, 620,008 um2).
 Its function sign-off coverage: partition lines 98.6% and branches 98.7%, top lines 98.8% and branches 98.9%; mutants: partition 86.7% / 75%, top 83.3% (listed) / 90%.
 
-The seventeenth, on commit 52872be (the release 1.2 record, with ``make ci`` counting a step whose log says ``SIGNOFF OPEN`` as a listed miss), with the machine otherwise idle, ended ``ci: 13 passed, 0 listed misses (signoff/pending), 0 failed in 18 min 35 s`` (check-mutants-top 11 min 16 s, check-mutants-shank 7 min 19 s). check-mutants-top still counted as passed: under ``--only`` its verdict line reads ``SIGNOFF PARTIAL clearwing_sorter (not signed off): 0 passed; open: mutants``, not OPEN. Commit b43961b then counts a PARTIAL line with ``; open: `` as a listed miss too; the pattern was run on that log (listed), on the release build's signoff-top log (listed), and on the partition's passing sign-off and the top's function run (not listed), and a ``make ci`` of the two four-state steps ran the changed recipe to its summary line; no whole rehearsal of b43961b was run.
+The seventeenth, on commit 52872be (the release 1.2 record, with ``make ci`` counting a step whose log says ``SIGNOFF OPEN`` as a listed miss), with the machine otherwise idle, ended ``ci: 13 passed, 0 listed misses (signoff/pending), 0 failed in 18 min 35 s`` (check-mutants-top 11 min 16 s, check-mutants-shank 7 min 19 s). check-mutants-top still counted as passed: under ``--only`` its verdict line reads ``SIGNOFF PARTIAL clearwing_sorter (not signed off): 0 passed; open: mutants``, not OPEN. Commit b43961b then counts a PARTIAL line with ``; open: `` as a listed miss too; the pattern was run on that log (listed), on the release build's signoff-top log (listed), and on the partition's passing sign-off and the top's function run (not listed), and a ``make ci`` of the two four-state steps ran the changed recipe to its summary line.
+The eighteenth, on commit 1e948db (after b43961b, with the clock share trials beside it for its first minutes), ended ``ci: 12 passed, 1 listed misses (signoff/pending), 0 failed in 20 min 26 s``, with ``check-mutants-top listed miss 12 min 18 s`` and check-mutants-shank 8 min 8 s. The commits after it change the clock balance hook behind a variable that is off by default, which CI does not reach (it stops at global placement), and runs/ text.
