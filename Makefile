@@ -7,6 +7,7 @@ PARTITION := shank_sorter
 
 .PHONY: all cases guard-cross lock check-function check-mutants check-early check-units ci ci-summary signoff clean
 .PHONY: check-function-shank check-function-top check-mutants-shank check-mutants-top
+.PHONY: check-regression check-regression-bad
 
 all: ci
 
@@ -40,6 +41,39 @@ check-function-shank check-function-top: check-function-%:
 
 check-mutants-shank check-mutants-top: check-mutants-%:
 	$(SIGNOFF) run signoff/$(LEVEL_$*).toml --only mutants -j $(MUTANT_JOBS) --out build/signoff-ci/$(LEVEL_$*)-mutants
+
+# LONG REGRESSION
+# Runs of the bench at RTL that take more block periods than sign-off's 40 s
+# allow. Each entry is a case in tests/cases, with the key of its row in
+# signoff/pending after a colon where that is not the run's own name; a run
+# that fails under a listed key is a listed miss.
+
+REGRESSION_RUNS := long_worst_block long_round_limit:s2-round-limit
+REGRESSION_BUILD := build/regression
+REGRESSION_JOBS ?= 3
+REGRESSION_BENCH := $(REGRESSION_BUILD)/obj/Vclearwing_tb
+
+$(REGRESSION_BENCH): $(wildcard rtl/*/*.v) tb/clearwing_tb.sv tb/run_bench.sh
+	BENCH_BUILD=$(REGRESSION_BUILD) BENCH_BUILD_ONLY=1 sh tb/run_bench.sh
+
+check-regression: $(REGRESSION_BENCH)
+	sh tb/run_regression.sh $@ $(REGRESSION_BUILD) . $(REGRESSION_JOBS) $(REGRESSION_RUNS)
+
+# The first checked event of long_worst_block one amplitude step off; the
+# run must fail there, and under a key that no row lists.
+REGRESSION_BAD := $(REGRESSION_BUILD)/bad
+check-regression-bad: $(REGRESSION_BENCH)
+	rm -rf $(REGRESSION_BAD)
+	python3 tests/cases/regression_bad/make_bad_case.py $(REGRESSION_BAD) long_worst_block
+	REGRESSION_LOGS=$(abspath $(REGRESSION_BAD))/log \
+	  sh tb/run_regression.sh $@ $(REGRESSION_BUILD) $(REGRESSION_BAD) 1 long_worst_block:wrong-expected-file \
+	  > $(REGRESSION_BAD)/run.log 2>&1; status=$$?; cat $(REGRESSION_BAD)/run.log; \
+	if [ $$status -eq 1 ] && grep -q "^$@: long_worst_block failed," $(REGRESSION_BAD)/run.log \
+	    && grep -q "^BENCH FAIL long_worst_block: unexpected event" $(REGRESSION_BAD)/log/long_worst_block.log; then \
+	  echo "$@: PASS, the regression failed on the wrong expected file"; \
+	else \
+	  echo "$@: FAIL, the regression returned $$status on the wrong expected file"; exit 1; \
+	fi
 
 # UNIT BENCHES
 # Each tb/unit/NAME/run.sh exits non-zero on a failure and prints the line
@@ -86,16 +120,18 @@ check-early: place-shank
 # CONTINUOUS INTEGRATION
 # Two groups share the machine's 15 cores. The first holds the 8 threads that
 # the partition's flow is pinned to; after early sign-off it hands them to the
-# function runs of both levels (3 each) and to the short checks (2). The second
-# runs the mutants at 7, top first because it takes longest.
+# function runs of both levels (3 each) and to the short checks (2), and the
+# long regression (3) takes the function runs' threads when they end. The
+# second runs the mutants at 7, top first because it takes longest.
 
 CI_OUT := build/ci
 CI_LAYOUT := place-shank check-floorplan-shank check-floorplan-bad-shank \
              check-utilization-shank check-utilization-shank-bad check-early
 CI_FUNCTION := check-function-shank check-function-top
 CI_SHORT := check-four-state check-four-state-bad check-units
+CI_REGRESSION := check-regression check-regression-bad
 CI_MUTANTS := check-mutants-top check-mutants-shank
-CI_STEPS := $(CI_LAYOUT) $(CI_FUNCTION) $(CI_SHORT) $(CI_MUTANTS)
+CI_STEPS := $(CI_LAYOUT) $(CI_FUNCTION) $(CI_SHORT) $(CI_REGRESSION) $(CI_MUTANTS)
 
 # Each step writes its log and a .result line (verdict, seconds) in build/ci
 ci:
@@ -113,7 +149,7 @@ ci:
 	}; \
 	export FUNCTION_JOBS=3 MUTANT_JOBS=7; \
 	{ run $(CI_LAYOUT); \
-	  for step in $(CI_FUNCTION); do run $$step & done; \
+	  { for step in $(CI_FUNCTION); do run $$step & done; wait; run $(CI_REGRESSION); } & \
 	  run $(CI_SHORT); wait; } & \
 	run $(CI_MUTANTS) & \
 	wait
@@ -153,7 +189,8 @@ OWN_CHECKS := check-scan-shank check-scan-top check-four-state \
 OWN_CHECKS_BAD := check-scan-shank-bad check-scan-top-bad check-four-state-bad \
                   check-clock-rule-shank-bad check-clock-rule-top-bad \
                   check-utilization-shank-bad check-timing-bad
-SIGNOFF_STEPS := build-shank build-top signoff-shank signoff-top $(OWN_CHECKS) $(OWN_CHECKS_BAD)
+SIGNOFF_STEPS := build-shank build-top signoff-shank signoff-top $(OWN_CHECKS) $(OWN_CHECKS_BAD) \
+                 check-regression check-regression-bad
 
 .PHONY: own-checks own-checks-bad
 own-checks: $(OWN_CHECKS)
@@ -195,17 +232,18 @@ signoff-top:
 # keep the 8 threads that their placement is reproduced with.
 #
 #   8 threads                           7 threads
-#   build-shank                         four-state checks (1)
+#   build-shank                         four-state checks (1), long
+#                                       regression and its failing input (3)
 #   build-top, then the clock rule      signoff-shank, then the partition's
 #   and utilization checks (1, 1, 1)    timing (4) and scan flush (3) checks
 #   signoff-top
 #   top timing (7), top scan flush (4) and its failing input (4)
 #
-# The four-state runs read only the RTL. The top's sign-off waits for the
-# partition's, since its levels check reads the partition's passing run and
-# its DRC and LVS then take the partitions as black boxes. The scan flush
-# and timing checks read the netlists and parasitics of the sign-off runs,
-# so they wait for them. The top's checks also wait for the partition's,
+# The four-state runs and the long regression read only the RTL. The top's
+# sign-off waits for the partition's, since its levels check reads the
+# partition's passing run and its DRC and LVS then take the partitions as
+# black boxes. The scan flush and timing checks read the netlists and
+# parasitics of the sign-off runs, so they wait for them. The top's checks also wait for the partition's,
 # so that they can take every core. Each step's log is in build/signoff-logs.
 signoff:
 	@mkdir -p build/signoff-logs; rm -f build/signoff-logs/*.result; date +%s > build/signoff-logs/started
@@ -226,6 +264,7 @@ signoff:
 	  done; \
 	}; \
 	run 1 check-four-state check-four-state-bad & \
+	run 3 check-regression check-regression-bad & \
 	if run 8 build-shank; then \
 	  wait; \
 	  run 7 signoff-shank & partition=$$!; \

@@ -44,6 +44,8 @@ module clearwing_tb;
   localparam int VAR_INCOMPLETE = 4;
   localparam int VAR_BLOCK_CYCLES = 16;
   localparam int VAR_LANES = 17;
+  localparam int VAR_DEADLINE_EXITS = 28;
+  localparam int VAR_LIMIT_EXITS = 29;
 
   // CLOCKS
   real core_period;
@@ -360,6 +362,7 @@ module clearwing_tb;
   bit group_figure [0:GROUPS-1];
   bit group_incomplete [0:GROUPS-1];
   int received_total = 0;
+  int received_checked = 0;                      // events of exact and prefix entries
   realtime latency_max = 0.0;
   bit latency_seen = 1'b0;
   int core_reset_cycles = 0;
@@ -418,6 +421,8 @@ module clearwing_tb;
     end
     if (evt_mem[index][51])
       group_true[group]++;
+    if (entry_mode(index) != MODE_ANY)
+      received_checked++;
     if (evt_mem[index][53]) begin
       epoch = evt_smp[event_epoch];
       frame = int'(evt_mem[index][31:16]);
@@ -550,8 +555,10 @@ module clearwing_tb;
       fail($sformatf("command %0d: read of %03x gave %08x, expected %s", pc, arg_a[9:0], value, expectation));
   endtask
 
-  task automatic print_figures();
+  task automatic print_figures(input bit events);
     int fewest;
+    int expected;
+    int short_blocks;
     bit any;
     fewest = 0;
     any = 1'b0;
@@ -568,6 +575,25 @@ module clearwing_tb;
       $display("FIGURE lanes %0d", vars[VAR_LANES]);
     if (latency_seen)
       $display("FIGURE event_latency_ns %0d", longint'(latency_max));
+    if (var_set[VAR_DEADLINE_EXITS])
+      $display("FIGURE deadline_exits %0d", vars[VAR_DEADLINE_EXITS]);
+    if (var_set[VAR_LIMIT_EXITS])
+      $display("FIGURE limit_exits %0d", vars[VAR_LIMIT_EXITS]);
+
+    // Events so far against the model's exact and prefix entries of the closed epochs
+    if (events) begin
+      expected = 0;
+      for (int epoch = 0; epoch <= event_epoch; epoch++)
+        for (int i = evt_base[epoch]; i < evt_base[epoch] + evt_count[epoch]; i++)
+          if (entry_mode(i) != MODE_ANY)
+            expected++;
+      short_blocks = 0;
+      for (int shank = 0; shank < 4; shank++)
+        short_blocks += vars[VAR_INCOMPLETE + shank];
+      $display("FIGURE events %0d", received_checked);
+      $display("FIGURE model_events %0d", expected);
+      $display("FIGURE blocks_short %0d", short_blocks);
+    end
   endtask
 
   initial begin
@@ -661,6 +687,8 @@ module clearwing_tb;
           field = int'((value >> arg_b) & arg_c);
           if (aux == 1 && var_set[int'(sub)])
             vars[int'(sub)] = field > vars[int'(sub)] ? field : vars[int'(sub)];
+          else if (aux == 2 && var_set[int'(sub)])
+            vars[int'(sub)] += field;
           else
             vars[int'(sub)] = field;
           var_set[int'(sub)] = 1'b1;
@@ -759,7 +787,7 @@ module clearwing_tb;
           end
         end
         OP_FIGURES: begin
-          print_figures();
+          print_figures(sub[0]);
         end
         OP_SCAN_MODE: begin
           scan_mode = sub[0];

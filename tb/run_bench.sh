@@ -22,6 +22,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   rtl/common/*.v rtl/shank/*.v rtl/top/*.v \
   tb/clearwing_tb.sv \
   > $BUILD/log/build.log 2>&1 || { grep -A3 "^%Error" $BUILD/log/build.log; exit 1; }
+[ -z "${BENCH_BUILD_ONLY:-}" ] || exit 0
 
 # RUNS
 status=0

@@ -100,6 +100,7 @@ READY_STALL_AFTER_EVENT = 2
 
 STORE_SET = 0
 STORE_MAX = 1
+STORE_ADD = 2
 
 CMP_EQ = 0
 CMP_GE = 1
@@ -110,6 +111,8 @@ VAR_RECEIVED = 0        # + shank: events received since the last core reset
 VAR_INCOMPLETE = 4      # + shank: prefix groups that lost events
 VAR_BLOCK_CYCLES = 16
 VAR_LANES = 17
+VAR_DEADLINE_EXITS = 28
+VAR_LIMIT_EXITS = 29
 VAR_EXECUTED = 20
 VAR_AT_ZERO = 21
 VAR_ADDRESS = 22
@@ -1640,12 +1643,218 @@ def build_guard_cross(run):
     run.finish()
 
 
+# LONG REGRESSION
+# Runs of many block periods, run by make check-regression rather than by sign-off's bench.
+class PairingShank(model.Shank):
+    """A shank that notes, for each map read of a block, whether the crossing list held an entry."""
+
+    def __init__(self, *args, **kwargs):
+        super().__init__(*args, **kwargs)
+        self.paired = {}
+        self.block = None
+
+    def sort_block(self, residual, block, max_subtracts=None):
+        self.block = block
+        self.paired[block] = []
+        return super().sort_block(residual, block, max_subtracts)
+
+    def map_read(self, amps, crossings, early=None):
+        self.paired[self.block].append(any(entry is not None for entry in crossings))
+        return super().map_read(amps, crossings, early)
+
+
+def pairing(epoch, setup, lane, last_block, lanes):
+    residual, _, _ = epoch.ring(lane, 0)
+    sorter = PairingShank(setup.templates, setup.threshold, lanes)
+    for block in range(last_block + 1):
+        sorter.sort_block(residual, block)
+    return sorter.paired
+
+
+def budget_figures(run, epoch_index, limits):
+    """Read the budget counters into the bench's figures, then check what the model gives."""
+    for lane in range(4):
+        run.read_store(shank_reg(lane, MAX_BLOCK_CYCLES), VAR_BLOCK_CYCLES, STORE_MAX)
+        run.read_store(shank_reg(lane, DEADLINE_EXITS), VAR_DEADLINE_EXITS, STORE_ADD)
+        run.read_store(shank_reg(lane, LIMIT_EXITS), VAR_LIMIT_EXITS, STORE_ADD)
+    run.command(OP_FIGURES, sub=1, text="figures with the events against the model's")
+    for lane in range(4):
+        run.read_var(shank_reg(lane, EVENTS), VAR_RECEIVED + lane)
+        run.check_counters(lane, {LIMIT_EXITS: limits[lane], WIDE_RESCANS: 0, QUEUE_WAITS: 0, SLIPS: 0,
+                                  MISSING_SAMPLES: 0})
+    run.read(LANE_LOST, 0)
+    for lane in range(4):
+        run.read(DROPPED + lane, 0)
+
+
+def build_long_worst_block(run):
+    """The plan's worst block at 8 lanes, in every block of a run on every shank.
+
+    Each block carries five spikes on templates whose rescan sets hold 16, one of them at offset 0,
+    which forms a crossing in the block before. The crossing stays listed through that block, so its
+    six map reads are all paired. The events are checked against the model, which has no clock, as
+    prefixes, so that a block cut at its deadline shows in the figures before the budget checks fail.
+    """
+    setups = run.make_setups(cluster_layout)
+    worst = 8
+    epoch = run.new_smp_epoch(worst + 5)
+    blocks = list(range(worst + 1))
+    for lane in range(4):
+        loaded = setups[lane].loaded()
+        for _ in range(200):
+            epoch.clear_lane(lane)
+            for block in blocks:
+                offsets = [0] + sorted(int(o) for o in run.rng.choice(range(1, 15), run.rounds - 1, replace=False))
+                for offset, t in zip(offsets, run.rng.permutation(np.resize(loaded, run.rounds))):
+                    epoch.inject(lane, int(t), setups[lane].templates[int(t)], block * BLOCK_FRAMES + offset,
+                                 run.rng.uniform(0.9, 1.5))
+            if len(epoch.truth[lane]) != run.rounds * len(blocks):
+                continue
+            results, _, _ = sort_lane(epoch, setups[lane], lane, 0, worst + 1, run.lanes)
+            if any(r.limit_exit or r.wide_rescans for r in results[:worst + 1]):
+                continue
+            if not as_injected(epoch, results, lane, blocks):
+                continue
+            paired = pairing(epoch, setups[lane], lane, worst, run.lanes)
+            if all(paired[block] == [True] * (run.rounds + 1) for block in range(worst)):
+                break
+        else:
+            raise SystemExit("%s: no stimulus pairs every map read on lane %d" % (run.name, lane))
+    results, _ = run.sort(epoch, setups, 0, worst + 2)
+
+    run.startup()
+    run.configure(setups)
+    run.wait_slot(3 * BLOCK_SLOTS - 64, text="configuration done before the first scan")
+    index = run.expect(0, results, mode=lambda shank, block: PREFIX if block <= worst else ANY,
+                       figure=lambda shank, block: block < worst)
+    run.await_epoch(index, (worst + 1) * BLOCK_NS)
+    run.wait_slot(int((worst + 4.3) * BLOCK_SLOTS), text="block %d closed" % worst)
+    budget_figures(run, index, {lane: 0 for lane in range(4)})
+
+    # the cycle budget, which the plan expects this block to miss
+    for lane in range(4):
+        run.check_var(VAR_INCOMPLETE + lane, 0, text="no block of shank %d lost a round" % lane)
+    for lane in range(4):
+        run.check_counters(lane, {DEADLINE_EXITS: 0, MAX_BLOCK_CYCLES: (8192, BLOCK_CYCLES - 737)})
+    run.finish()
+
+
+def crossing_setup(rng):
+    """Templates C and D on shared channels 40 to 48, and five spike templates on channels of their own."""
+    roles = dict(c=20, d=21, others=(3, 9, 14, 27, 30))
+    templates = [model.blank_template(8 * (t % 8)) for t in range(model.TEMPLATES)]
+    templates[roles["c"]] = spike_template(rng, 40, smooth=0.3)
+    templates[roles["d"]] = spike_template(rng, 41, smooth=0.3)
+    for t, first in zip(roles["others"], (0, 8, 16, 24, 56)):
+        templates[t] = spike_template(rng, first, smooth=0.3)
+    setup = Setup.from_templates(templates, 0)
+    setup.set_threshold(0.8)
+    return setup, roles
+
+
+def hold_at(epoch, lane, setup, roles, block, rng):
+    """D at offset 15 of block, held back by a stronger C at offset 16, so block + 1 takes D at offset -1."""
+    frame = (block + 1) * BLOCK_FRAMES
+    epoch.inject(lane, roles["c"], setup.templates[roles["c"]], frame, rng.uniform(1.4, 1.6))
+    epoch.inject(lane, roles["d"], setup.templates[roles["d"]], frame - 1, rng.uniform(0.8, 1.0))
+
+
+def scatter(epoch, lane, setup, templates, block, count, offsets, rng, gains=(0.9, 1.5)):
+    """count spikes of distinct templates at distinct offsets of block."""
+    picks = rng.choice(list(templates), count, replace=False)
+    for t, offset in zip(picks, rng.choice(list(offsets), count, replace=False)):
+        epoch.inject(lane, int(t), setup.templates[int(t)], block * BLOCK_FRAMES + int(offset), rng.uniform(*gains))
+
+
+def draw_lane(run, epoch, lane, place, accept, attempts=200):
+    for _ in range(attempts):
+        epoch.clear_lane(lane)
+        place()
+        if accept():
+            return
+    raise SystemExit("%s: no stimulus on lane %d gives the outcome" % (run.name, lane))
+
+
+def events_of(result):
+    return {(offset, t) for offset, t, _, _ in result.events}
+
+
+def build_long_round_limit(run):
+    """Two full blocks in a row with a held spike, three times on every shank (review row S2e).
+
+    Block n carries five spikes and D at offset 15, which C at offset 16 holds back. Block n + 1 carries
+    C and four more spikes, so D at offset -1 is its sixth candidate and the round limit leaves one of
+    the six, counted in LIMIT_EXITS. The events are the model's, and the last check is that of the
+    lane count's promise of five spikes a block, which the rule cannot keep here.
+    """
+    rng = run.rng
+    pairs = (0, 3, 6)
+    setups = []
+    roles = []
+    for _ in range(4):
+        setup, role = crossing_setup(rng)
+        setups.append(setup)
+        roles.append(role)
+    epoch = run.new_smp_epoch(pairs[-1] + 6)
+    for lane in range(4):
+        setup, role = setups[lane], roles[lane]
+
+        def place():
+            for block in pairs:
+                hold_at(epoch, lane, setup, role, block, rng)
+                scatter(epoch, lane, setup, role["others"], block, run.rounds, range(14), rng)
+                scatter(epoch, lane, setup, role["others"], block + 1, run.rounds - 1, range(2, 15), rng)
+
+        def accept():
+            results, _, _ = sort_lane(epoch, setup, lane, 0, pairs[-1] + 2, run.lanes)
+            by_block = {r.block: r for r in results}
+            truth = epoch.truth[lane]
+            for block in pairs:
+                own = {(frame - block * BLOCK_FRAMES, t) for frame, t in truth if frame // BLOCK_FRAMES == block}
+                own.discard((15, role["d"]))
+                if events_of(by_block[block]) != own or role["d"] not in by_block[block].held:
+                    return False
+                following = by_block[block + 1]
+                if not following.limit_exit or len(following.events) != run.rounds:
+                    return False
+                if by_block[block].limit_exit or by_block[block + 2].events:
+                    return False
+            return True
+
+        draw_lane(run, epoch, lane, place, accept)
+    results, _ = run.sort(epoch, setups, 0, pairs[-1] + 2)
+    limits = {lane: sum(r.limit_exit for r in results[lane]) for lane in range(4)}
+    for lane in range(4):
+        for block in pairs:
+            taken = events_of(results[lane][block + 1])
+            truth = {(frame - (block + 1) * BLOCK_FRAMES, t) for frame, t in epoch.truth[lane]
+                     if (frame + 1) // BLOCK_FRAMES == block + 1}
+            print("  shank %d block %d: lost %s" % (lane, block + 1, sorted(truth - taken)))
+
+    run.startup()
+    run.configure(setups)
+    run.wait_slot(3 * BLOCK_SLOTS - 64, text="configuration done before the first scan")
+    index = run.expect(0, results, figure=lambda shank, block: block - 1 in pairs)
+    run.await_epoch(index, (pairs[-1] + 3) * BLOCK_NS)
+    run.wait_slot(int((pairs[-1] + 5.5) * BLOCK_SLOTS), text="every block closed")
+    budget_figures(run, index, limits)
+    for lane in range(4):
+        run.check_counters(lane, {DEADLINE_EXITS: 0, BLOCKS: (pairs[-1] + 2, pairs[-1] + 3)})
+
+    # five spikes a block at 8 lanes, which a held spike breaks
+    for lane in range(4):
+        run.check_counters(lane, {LIMIT_EXITS: 0})
+    run.finish()
+
+
 BUILDERS = {
     "workload": build_workload,
     "boundary": build_boundary,
     "backpressure": build_backpressure,
     "lanes": build_lanes,
     "guard_cross": build_guard_cross,
+    "long_worst_block": build_long_worst_block,
+    "long_round_limit": build_long_round_limit,
 }
 
 
