@@ -1695,6 +1695,7 @@ def build_long_worst_block(run):
     six map reads are all paired. The events are checked against the model, which has no clock, as
     prefixes, so that a block cut at its deadline shows in the figures before the budget checks fail.
     """
+    run.rng = np.random.default_rng(1005)
     setups = run.make_setups(cluster_layout)
     worst = 8
     epoch = run.new_smp_epoch(worst + 5)
@@ -1787,6 +1788,7 @@ def build_long_round_limit(run):
     the six, counted in LIMIT_EXITS. The events are the model's, and the last check is that of the
     lane count's promise of five spikes a block, which the rule cannot keep here.
     """
+    run.rng = np.random.default_rng(1006)
     rng = run.rng
     pairs = (0, 3, 6)
     setups = []
@@ -1847,6 +1849,231 @@ def build_long_round_limit(run):
     run.finish()
 
 
+def kept_hold_events(epoch, setup, lane, held_block, next_block, lanes, start_block=0):
+    """Events of next_block for a shank that wrongly kept held_block's held list across the gap."""
+    residual, _, _ = epoch.ring(lane, start_block)
+    sorter = model.Shank(setup.templates, setup.threshold, lanes)
+    for block in range(start_block, held_block + 1):
+        sorter.sort_block(residual, block)
+    sorter.previous.block = next_block - 1
+    return events_of(sorter.sort_block(residual, next_block))
+
+
+def light_traffic(run, epoch, setups, roles, lanes, blocks, skip=None, count=2):
+    """count spikes a block on the five lone templates of each lane, redrawn until sorted as injected."""
+    for lane in lanes:
+        setup, role = setups[lane], roles[lane]
+
+        def place():
+            for block in blocks:
+                scatter(epoch, lane, setup, role["others"], block, count, range(12), run.rng)
+
+        def accept():
+            lane_skip = () if skip is None else skip.get(lane, ())
+            results, _, _ = sort_lane(epoch, setup, lane, 0, max(blocks) + 1, run.lanes, lane_skip)
+            return as_injected(epoch, results, lane, [b for b in blocks if b not in lane_skip])
+
+        draw_lane(run, epoch, lane, place, accept)
+
+
+def build_long_unscanned(run):
+    """Shank 2 skips the scan of block 2 between a hold and a later head.
+
+    Block 1 of shank 2 holds D back at offset 15, and D starts again at offset 15 of block 2, which
+    shank 2 does not scan (CTRL bit 0 clear from after block 1's scan to after block 2's scan start).
+    Block 3 must take no offset -1, since an unscanned block hands an empty held list on; a shank that
+    kept block 1's list would find D there. The merge waits at block 2 for shank 2 until its head shows
+    block 3 and then closes block 2 without the timeout, which is set above a block period.
+    """
+    run.rng = np.random.default_rng(1007)
+    rng = run.rng
+    setups = []
+    roles = []
+    for _ in range(4):
+        setup, role = crossing_setup(rng)
+        setups.append(setup)
+        roles.append(role)
+    skipped = 2
+    skip = {2: (skipped,)}
+    epoch = run.new_smp_epoch(9)
+    light_traffic(run, epoch, setups, roles, (0, 1, 3), range(6))
+    setup, role = setups[2], roles[2]
+
+    def place():
+        hold_at(epoch, 2, setup, role, skipped - 1, rng)
+        epoch.inject(2, role["d"], setup.templates[role["d"]], (skipped + 1) * BLOCK_FRAMES - 1, rng.uniform(1.0, 1.3))
+        for block in range(6):
+            scatter(epoch, 2, setup, role["others"], block, 2, range(12), rng)
+
+    def accept():
+        results, _, _ = sort_lane(epoch, setup, 2, 0, 6, run.lanes, skip[2])
+        by_block = {r.block: r for r in results}
+        if role["d"] not in by_block[skipped - 1].held or any(o < 0 for o, _ in events_of(by_block[skipped + 1])):
+            return False
+        kept = kept_hold_events(epoch, setup, 2, skipped - 1, skipped + 1, run.lanes)
+        if (-1, role["d"]) not in kept:
+            return False
+        for block in (0, skipped - 1, skipped + 1, skipped + 2, skipped + 3):
+            truth = {(frame - block * BLOCK_FRAMES, t) for frame, t in epoch.truth[2]
+                     if frame // BLOCK_FRAMES == block and frame % BLOCK_FRAMES < 12}
+            if not truth <= events_of(by_block[block]):
+                return False
+        return True
+
+    draw_lane(run, epoch, 2, place, accept)
+    results, _ = run.sort(epoch, setups, 0, 6, skip=skip)
+
+    run.startup()
+    run.configure(setups, timeout=100000)
+    run.wait_slot(3 * BLOCK_SLOTS - 64, text="configuration done before the first scan")
+    index = run.expect(0, results, mode=lambda shank, block: EXACT if block < 6 else ANY)
+    run.wait_slot(int((skipped + 2.6) * BLOCK_SLOTS), text="block %d scanned" % (skipped - 1))
+    run.write(shank_reg(2, CTRL), 0, text="sorting of shank 2 off for block %d" % skipped)
+    run.wait_slot(int((skipped + 3.6) * BLOCK_SLOTS), text="block %d not scanned on shank 2" % skipped)
+    run.write(shank_reg(2, CTRL), 1, text="sorting of shank 2 on for block %d" % (skipped + 1))
+    run.read(MERGE_BLOCK, 0x1000 | skipped, text="the merge waits for shank 2 at block %d" % skipped)
+    run.read(LANE_LOST, 0)
+    run.await_epoch(index, 5 * BLOCK_NS)
+    run.wait_slot(int(8.5 * BLOCK_SLOTS), text="block 5 closed")
+    run.read(LANE_LOST, 0, text="block %d closed by shank 2's later head, not by the timeout" % skipped)
+    for lane in range(4):
+        run.read(DROPPED + lane, 0)
+        run.read_var(shank_reg(lane, EVENTS), VAR_RECEIVED + lane)
+        run.check_counters(lane, {BLOCKS: 6 - (lane == 2), DEADLINE_EXITS: 0, LIMIT_EXITS: 0, QUEUE_WAITS: 0})
+    run.finish()
+
+
+def build_long_smp_restart(run):
+    """rst_smp_n alone while the merge sends block 2, with a hold in block 2 on shank 1.
+
+    The events of blocks 0 and 1 come before the reset. Block 2's events are held in the merge by an
+    evt_ready stall and may be cut. After the restart the events of the new blocks 0 to 2 must come in
+    order, and none may count in DROPPED. Shank 1's held list of block 2 must not reach the new block 0,
+    whose first samples carry D one sample early, so that a kept list would give an offset -1 event.
+    """
+    run.rng = np.random.default_rng(1008)
+    rng = run.rng
+    setups = []
+    roles = []
+    for _ in range(4):
+        setup, role = crossing_setup(rng)
+        setups.append(setup)
+        roles.append(role)
+    held = 2
+    before = run.new_smp_epoch(6)
+    light_traffic(run, before, setups, roles, (0, 2, 3), range(held + 1))
+    setup, role = setups[1], roles[1]
+
+    def place_before():
+        hold_at(before, 1, setup, role, held, rng)
+        for block in range(held + 1):
+            scatter(before, 1, setup, role["others"], block, 2 if block < held else 1, range(12), rng)
+
+    def accept_before():
+        results, _, _ = sort_lane(before, setup, 1, 0, held + 1, run.lanes)
+        return role["d"] in results[held].held and as_injected(before, results, 1, range(held))
+
+    draw_lane(run, before, 1, place_before, accept_before)
+    results_before, _ = run.sort(before, setups, 0, held)
+
+    run.startup()
+    run.configure(setups)
+    run.wait_slot(3 * BLOCK_SLOTS - 64, text="configuration done before the first scan")
+    index = run.expect(0, results_before, mode=lambda shank, block: EXACT if block < held else ANY)
+    stall_on_release(run, held, 30000)
+    run.wait_slot(int((held + 3.45) * BLOCK_SLOTS), text="block %d released, evt_ready low" % held)
+    run.read(MERGE_BLOCK, 0x1000 | held, text="the merge has block %d open" % held)
+
+    after = run.new_smp_epoch(7)
+    light_traffic(run, after, setups, roles, (0, 2, 3), range(3))
+    d_template = setup.templates[role["d"]]
+    first = d_template.first
+
+    def place_after():
+        gain = rng.uniform(1.0, 1.3)
+        after.analog[1, first:first + model.TEMPLATE_CHANNELS, 0:model.TEMPLATE_SAMPLES - 1] += \
+            gain * d_template.weights[:, 1:]
+        for block in range(3):
+            scatter(after, 1, setup, role["others"], block, 2, range(3, 12) if block == 0 else range(12), rng)
+
+    def accept_after():
+        results, _, _ = sort_lane(after, setup, 1, 0, 3, run.lanes)
+        if not as_injected(after, results, 1, range(3)):
+            return False
+        # a shank that kept the held list would take D at offset -1 of the new block 0
+        residual, _, _ = after.ring(1, 0)
+        sorter = model.Shank(setup.templates, setup.threshold, run.lanes)
+        sorter.previous = model.BlockResult(-1)
+        sorter.previous.held = [role["d"]]
+        return (-1, role["d"]) in events_of(sorter.sort_block(residual, 0))
+
+    draw_lane(run, after, 1, place_after, accept_after)
+    results_after, _ = run.sort(after, setups, 0, 3)
+    restart = run.expect(1, results_after)
+    slot = int((run.clock_ns - run.epoch_start_ns) / SLOT_NS) + 2
+    run.reset(RESET_SMP, SMP_RESET_NS, slot=slot, offset_ns=2 * SMP_NS + 30.0, new_epoch=restart,
+              text="rst_smp_n alone while the merge sends block %d" % held)
+    run.await_epoch(restart, 7 * BLOCK_NS)
+    run.wait_slot(int(6.5 * BLOCK_SLOTS), text="new block 3 closed")
+    run.read(LANE_LOST, 0)
+    run.read(MISSING, 0)
+    for lane in range(4):
+        run.read(DROPPED + lane, 0, text="nothing dropped after the sample reset on shank %d" % lane)
+        run.read_var(shank_reg(lane, EVENTS), VAR_RECEIVED + lane, CMP_GE)
+        run.check_counters(lane, {DEADLINE_EXITS: 0, LIMIT_EXITS: 0, QUEUE_WAITS: 0})
+    run.finish()
+
+
+def build_long_shank_reenable(run):
+    """SHANK_ENABLE bit 1 cleared while the merge sends block 1 and set again while it sends block 4.
+
+    Each change takes effect when the merge closes its next block, so shank 1's events of blocks 0 and
+    1 come, block 2's are flushed uncounted, block 4's arrive after the merge closed block 4 without
+    shank 1 and are dropped and counted in DROPPED1, and blocks 5 and 6 come again. Shank 1 carries no
+    spike in block 3, whose done marker may meet either change.
+    """
+    run.rng = np.random.default_rng(1009)
+    rng = run.rng
+    setups = []
+    roles = []
+    for _ in range(4):
+        setup, role = crossing_setup(rng)
+        setups.append(setup)
+        roles.append(role)
+    epoch = run.new_smp_epoch(10)
+    light_traffic(run, epoch, setups, roles, (0, 2, 3), range(7))
+    light_traffic(run, epoch, setups, roles, (1,), (0, 1, 2, 4, 5, 6))
+    results, _ = run.sort(epoch, setups, 0, 7)
+    off, on = 1, 4
+    sent = dict(results)
+    sent[1] = [r for r in results[1] if r.block <= off or r.block > on]
+    dropped = sum(len(r.events) for r in results[1] if r.block == on)
+    assert dropped and not [r for r in results[1] if r.block == on - 1][0].events
+
+    run.startup()
+    run.configure(setups)
+    run.wait_slot(3 * BLOCK_SLOTS - 64, text="configuration done before the first scan")
+    index = run.expect(0, sent, mode=lambda shank, block: EXACT if block < 7 else ANY)
+    run.wait_slot(int((off + 2.6) * BLOCK_SLOTS), text="block %d open in the merge" % off)
+    run.read(MERGE_BLOCK, 0x1000 | off)
+    run.write(SHANK_ENABLE, 0b1101, text="shank 1 off from block %d" % (off + 1))
+    run.wait_slot(int((on + 2.6) * BLOCK_SLOTS), text="block %d open in the merge" % on)
+    run.read(MERGE_BLOCK, 0x1000 | on)
+    run.read(DROPPED + 1, 0, text="flushed events of shank 1 not counted")
+    run.write(SHANK_ENABLE, 0b1111, text="shank 1 on again from block %d" % (on + 1))
+    run.await_epoch(index, 5 * BLOCK_NS)
+    run.wait_slot(int(9.5 * BLOCK_SLOTS), text="block 6 closed")
+    run.read(DROPPED + 1, dropped, text="events of shank 1 for block %d dropped and counted" % on)
+    for lane in (0, 2, 3):
+        run.read(DROPPED + lane, 0)
+    run.read(LANE_LOST, 0)
+    run.read(SHANK_ENABLE, 0xF)
+    for lane in range(4):
+        run.check_counters(lane, {EVENTS: sum(len(r.events) for r in results[lane]), DEADLINE_EXITS: 0,
+                                  LIMIT_EXITS: 0, QUEUE_WAITS: 0})
+    run.finish()
+
+
 BUILDERS = {
     "workload": build_workload,
     "boundary": build_boundary,
@@ -1855,6 +2082,9 @@ BUILDERS = {
     "guard_cross": build_guard_cross,
     "long_worst_block": build_long_worst_block,
     "long_round_limit": build_long_round_limit,
+    "long_unscanned": build_long_unscanned,
+    "long_smp_restart": build_long_smp_restart,
+    "long_shank_reenable": build_long_shank_reenable,
 }
 
 
