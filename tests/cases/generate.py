@@ -2074,6 +2074,85 @@ def build_long_shank_reenable(run):
     run.finish()
 
 
+def guard_every_template(run, full, half, seed):
+    """Every template's guard, at both sides of a block boundary, on the shanks in full with all 32 loaded.
+
+    Each loaded template carries one spike at offset 15 of a block, which its own guard must let
+    through, and one at offset 0 of a block, which its guard must keep out of offset 15 of the block
+    before. The spikes of one boundary sit in distinct regions of eight channels, four and six at
+    alternate boundaries, so that a block holds five. The other two shanks load 16 templates, two a
+    region (half), and the configuration of 6,144 words is written before rst_smp_n is released.
+    """
+    run.rng = np.random.default_rng(seed)
+    rng = run.rng
+    setups = []
+    for lane in range(4):
+        firsts = [8 * (t % 8) for t in range(model.TEMPLATES)]
+        loaded = range(model.TEMPLATES) if lane in full else half
+        setup = Setup(firsts, set(loaded), rng, smooth=0.3)
+        setup.set_threshold(0.8)
+        setups.append(setup)
+    boundaries = 14
+    epoch = run.new_smp_epoch(boundaries + 5)
+    for lane in range(4):
+        setup = setups[lane]
+        by_region = {region: [t for t in setup.loaded() if setup.templates[t].first == 8 * region]
+                     for region in range(8)}
+
+        def place():
+            late = {region: list(rng.permutation(by_region[region])) for region in range(8)}
+            early = {region: list(rng.permutation(by_region[region])) for region in range(8)}
+            for boundary in range(boundaries):
+                counts = (2, 2) if boundary % 2 == 0 else (3, 3)
+                regions = sorted((int(r) for r in rng.permutation(8)),
+                                 key=lambda r: -len(late[r]) - len(early[r]))
+                picks = []
+                for pool, count in ((late, counts[0]), (early, counts[1])):
+                    chosen = [r for r in regions if pool[r] and r not in [p[1] for p in picks]][:count]
+                    picks += [(pool, r) for r in chosen]
+                for pool, region in picks:
+                    t = int(pool[region].pop())
+                    frame = (boundary + 1) * BLOCK_FRAMES - (1 if pool is late else 0)
+                    epoch.inject(lane, t, setup.templates[t], frame, rng.uniform(0.9, 1.5))
+            if any(late.values()) or any(early.values()):
+                return False
+            return True
+
+        def accept():
+            results, _, _ = sort_lane(epoch, setup, lane, 0, boundaries + 1, run.lanes)
+            return not any(r.limit_exit for r in results) and as_injected(epoch, results, lane,
+                                                                            range(boundaries + 1))
+
+        draw_lane(run, epoch, lane, lambda: place() or epoch.clear_lane(lane), accept, attempts=400)
+    results, _ = run.sort(epoch, setups, 0, boundaries + 1)
+    for lane in range(4):
+        offsets = sorted(o for r in results[lane] for o, _, _, _ in r.events)
+        assert set(offsets) == {0, 15} and len(offsets) == 2 * len(setups[lane].loaded()), offsets
+
+    run.startup(release_smp=False)
+    run.configure(setups)
+    run.release(RESET_SMP)
+    index = run.expect(0, results, mode=lambda shank, block: EXACT if block <= boundaries else ANY)
+    run.await_epoch(index, (boundaries + 4) * BLOCK_NS)
+    run.wait_slot(int((boundaries + 4.5) * BLOCK_SLOTS), text="block %d closed" % boundaries)
+    for lane in range(4):
+        run.read_var(shank_reg(lane, EVENTS), VAR_RECEIVED + lane)
+        run.check_counters(lane, {DEADLINE_EXITS: 0, LIMIT_EXITS: 0, WIDE_RESCANS: 0, QUEUE_WAITS: 0,
+                                  SLIPS: 0, MISSING_SAMPLES: 0})
+    run.read(LANE_LOST, 0)
+    for lane in range(4):
+        run.read(DROPPED + lane, 0)
+    run.finish()
+
+
+def build_long_guard_every_template(run):
+    guard_every_template(run, (0, 1), range(16), 1010)
+
+
+def build_long_guard_every_template_2(run):
+    guard_every_template(run, (2, 3), range(16, 32), 1011)
+
+
 BUILDERS = {
     "workload": build_workload,
     "boundary": build_boundary,
@@ -2085,6 +2164,8 @@ BUILDERS = {
     "long_unscanned": build_long_unscanned,
     "long_smp_restart": build_long_smp_restart,
     "long_shank_reenable": build_long_shank_reenable,
+    "long_guard_every_template": build_long_guard_every_template,
+    "long_guard_every_template_2": build_long_guard_every_template_2,
 }
 
 
