@@ -2153,6 +2153,95 @@ def build_long_guard_every_template_2(run):
     guard_every_template(run, (2, 3), range(16, 32), 1011)
 
 
+class WideShank(model.Shank):
+    """A shank whose subtract does not saturate the residual, to show that a case depends on it."""
+
+    def subtract(self, residual, start, t, offset, amp):
+        template = self.templates[t]
+        rows = slice(template.first, template.first + model.TEMPLATE_CHANNELS)
+        columns = slice(start + offset, start + offset + model.TEMPLATE_SAMPLES)
+        residual[rows, columns] = residual[rows, columns] - model.subtracted(amp, template.weights)
+
+
+
+def saturation_templates(first, sample, sign):
+    """Two winners that drive one residual sample past the 16-bit range in the direction of sign, and an
+    observer whose event amplitude shows the saturated value.
+
+    The first winner pairs weight 127 on channel first, whose residual is 16 x 511, with weight -127 x sign
+    on channel first + 1, whose residual is 16 x 250 x sign, so that its correlation is positive and,
+    with R = 1 and shift 0, a saturates. Its subtract moves channel first + 1 by 16,256 away from zero.
+    The second carries -127 x sign there and 127 on channels first + 2 to first + 4, whose residuals of
+    16 x 511 keep its correlation positive, and its subtract takes the sample past the range. E is set
+    apart from the weights, so that the first wins round 1. The observer has weight 64 x sign on
+    first + 1 alone, and R / 2^16 = 500 / 65536 puts its a near 16,000, whose score of about 16 million
+    lies above THRESHOLD, unlike that of the 12.5% smaller residual that its own subtract leaves.
+    """
+    winner = np.zeros((model.TEMPLATE_CHANNELS, model.TEMPLATE_SAMPLES))
+    winner[0, sample] = 127
+    winner[1, sample] = -127 * sign
+    second = np.zeros_like(winner)
+    second[1, sample] = -127 * sign
+    second[2:5, sample] = 127
+    observer = np.zeros_like(winner)
+    observer[1, sample] = 64 * sign
+    return [model.Template(winner, first, 60000, 0, 1), model.Template(second, first, 30000, 0, 1),
+            model.Template(observer, first, 4096, 16, 500)]
+
+
+def build_subtract_saturation(run):
+    """A residual sample subtracted past +32767 in block 1 and past -32768 in block 2 on every shank.
+
+    Each shank places its sample at another position within the template, so that across the four
+    shanks it falls on each of the four samples of a residual word. The observer's event amplitude
+    differs by 28 steps from that of a subtract that wraps or does not saturate.
+    """
+    run.rng = np.random.default_rng(1012)
+    setups = []
+    epoch = run.new_smp_epoch(6)
+    offset = 4
+    for lane in range(4):
+        sample = 5 + lane
+        templates = [model.blank_template(8 * (t % 8)) for t in range(model.TEMPLATES)]
+        templates[1:4] = saturation_templates(0, sample, 1)
+        templates[9:12] = saturation_templates(8, sample, -1)
+        setup = Setup.from_templates(templates, 14000000)
+        setups.append(setup)
+        # with R = 1 the winners would take the noise as spikes
+        epoch.noise[lane, :16] = 0
+        for block, first, sign in ((1, 0, 1), (2, 8, -1)):
+            frame = block * BLOCK_FRAMES + offset + sample
+            epoch.analog[lane, first, frame] = 520
+            epoch.analog[lane, first + 1, frame] = 250 * sign
+            epoch.analog[lane, first + 2:first + 5, frame] = 520
+    results, _ = run.sort(epoch, setups, 0, 4)
+    for lane in range(4):
+        residual, _, _ = epoch.ring(lane, 0)
+        wide = WideShank(setups[lane].templates, setups[lane].threshold, run.lanes)
+        unsaturated = [wide.sort_block(residual, block) for block in range(5)]
+        for block, observer in ((1, 3), (2, 11)):
+            events = results[lane][block].events
+            assert [(o, t) for o, t, _, _ in events] == [(offset, observer - 2), (offset, observer - 1),
+                                                          (offset, observer)], (lane, block, events)
+            amplitudes = [model.event_amplitude(amp) for _, _, amp, _ in events]
+            wide_amplitude = model.event_amplitude(unsaturated[block].events[2][2])
+            assert amplitudes[:2] == [511, 511] and amplitudes[2] != wide_amplitude, (amplitudes, wide_amplitude)
+            print("  shank %d block %d: observer event amplitude %d, %d without saturation"
+                  % (lane, block, amplitudes[2], wide_amplitude))
+        assert not any(r.events for r in results[lane] if r.block not in (1, 2))
+
+    run.startup()
+    run.configure(setups)
+    run.wait_slot(3 * BLOCK_SLOTS - 64, text="configuration done before the first scan")
+    index = run.expect(0, results)
+    run.await_epoch(index, 3 * BLOCK_NS)
+    run.wait_slot(int(5.5 * BLOCK_SLOTS), text="block 2 closed")
+    for lane in range(4):
+        run.read_var(shank_reg(lane, EVENTS), VAR_RECEIVED + lane)
+        run.check_counters(lane, {DEADLINE_EXITS: 0, LIMIT_EXITS: 0, WIDE_RESCANS: 0})
+    run.finish()
+
+
 BUILDERS = {
     "workload": build_workload,
     "boundary": build_boundary,
@@ -2166,6 +2255,7 @@ BUILDERS = {
     "long_shank_reenable": build_long_shank_reenable,
     "long_guard_every_template": build_long_guard_every_template,
     "long_guard_every_template_2": build_long_guard_every_template_2,
+    "subtract_saturation": build_subtract_saturation,
 }
 
 
