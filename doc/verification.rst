@@ -68,6 +68,7 @@ The clocks start at different phases, ``clk_core`` at ``+period_ns`` (8.474 ns b
 - Every run starts with a power-on reset: ``rst_core_n`` is low from time zero, released at 30 ns and asserted again at 100 ns, with assertions off until 101 ns. A reset that is low from time zero has no edge, and the simulator then clears an asynchronous-reset register only at a clock edge and never behind a closed clock gate, which left template parameters at their random start values in sign-off's gate simulation (run record Power-up state); the second assertion clears every register by its edge, as the level does in silicon. The run's own commands then release the resets.
 
 The workload prints ``FIGURE block_cycles`` (the largest ``MAX_BLOCK_CYCLES`` of the four shanks), ``FIGURE spikes_per_block`` (the fewest events that match an injected spike in one sorted block), ``FIGURE lanes`` (``STATUS`` bits 12:8) and ``FIGURE event_latency_ns``.
+Runs of the long regression also print ``FIGURE deadline_exits`` and ``FIGURE limit_exits`` (the sums of the four shanks' registers), and the events received against the model's (``FIGURE events``, ``FIGURE model_events``, counting exact and prefix entries only) with the number of prefix blocks that lost a round (``FIGURE blocks_short``).
 
 Test plan
 ---------
@@ -113,11 +114,89 @@ Every sorting run needs three blocks of ring fill before its first scan, so we k
      - S2, R8, S2b, S2d, S2f, S2g
      - 3.91 ms
      - passes
+   * - ``subtract_saturation``
+     - a residual sample subtracted past +32767 in block 1 and past -32768 in block 2 on every shank, by two winners with R = 1 whose weight there is opposite to the residual, each shank at another of the four samples of a residual word; an observer template with one weight there wins round 3, and its event amplitude (249 and 250) differs from that of an unsaturated subtract (278), while a wrapped residual gives it no event
+     - 
+     - 2.94 ms
+     - pass
 
-The five runs simulate about 19.4 ms together (the generator's schedule). When the four runs without ``guard_cross`` simulated 13.8 ms, the sign-off build of the testbench took about 26 s on an idle machine, at 0.5 to 0.6 ms of simulated time for each second, and we measured 36 s at a load of about 3.
-At that rate the five runs need about 32 to 39 s, close to the 40 s that the bench is given in design.json. This has not been measured.
+The six runs simulate about 22.3 ms together (the generator's schedule).
+Built as in sign-off (``tb/run_bench.sh``), they took 22.0 s one after another at a load of 3 to 7, ``subtract_saturation`` 2.7 s of it, against the 40 s that the bench is given in design.json.
 The simulation time goes into the design itself: Verilator evaluates about 380 triggers of the design's asynchronously reset and gated flip-flops at every time step, and the testbench's own processes (mostly the three clock generators) take about 5% of the profile.
 Cases that are not built, and why, are listed in signoff/pending.
+
+Long regression
+---------------
+
+Cases that need more block periods than sign-off's 40 s allow run in a longer regression of the same testbench at RTL.
+``make check-regression`` builds the testbench once into ``build/regression``, as ``tb/run_bench.sh`` does, and runs each case of ``REGRESSION_RUNS`` in the Makefile, three at a time (``REGRESSION_JOBS``), through ``tb/run_regression.sh``.
+Every case is a ``long_`` run of ``tests/cases/generate.py``, and its expected events come from the model.
+
+A run passes when its last ``BENCH`` line is ``BENCH PASS``.
+A run that ends ``BENCH FAIL`` is a listed miss when its key, the run's name or the one given after a colon in ``REGRESSION_RUNS``, is a row of signoff/pending, and it fails otherwise.
+A run with no ``BENCH`` line fails, as does a run that passes while its key is still listed.
+The target then prints ``check-regression: LISTED MISS, ...``, which ``make ci`` and ``make signoff`` count as a listed miss.
+A run that fails earlier than its listed check still counts as a listed miss, so the log's ``BENCH FAIL`` line, which the target repeats, must be read against the reason in signoff/pending.
+
+``make check-regression-bad`` writes a copy of ``long_worst_block`` whose first checked event is one amplitude step off (``tests/cases/regression_bad/make_bad_case.py``) and passes only if the regression fails on it with an unexpected event.
+Both targets run in ``make ci`` after the function runs, and in ``make signoff`` beside the partition's build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 12 8 8 12
+
+   * - run
+     - what it covers
+     - pending row
+     - simulated
+     - wall time
+     - result
+   * - ``long_worst_block``
+     - the plan's worst block at 8 lanes on every shank, in blocks 0 to 7: five spikes a block on templates whose rescan sets hold 16, one of them at offset 0, which forms a crossing in the block before, so that all six map reads of each block are paired (checked in the model); events as prefixes, then ``DEADLINE_EXITS`` = 0 and ``MAX_BLOCK_CYCLES`` at most 62,196
+     - s2-paired-budget
+     - 6.58 ms
+     - 10 s
+     - pass: ``block_cycles`` 61,890, ``deadline_exits`` 0, ``limit_exits`` 0, 180 of the model's 180 events
+   * - ``long_round_limit``
+     - two full blocks in a row with a held spike, three times on every shank: block n carries five spikes and D at offset 15 under a stronger C at offset 16, block n+1 carries C and four more, so D at offset -1 is its sixth candidate; events and ``LIMIT_EXITS`` against the model, then ``LIMIT_EXITS`` = 0, the five spikes a block that 8 lanes are to allow
+     - s2-round-limit
+     - 6.16 ms
+     - 8 s
+     - listed miss: ``limit_exits`` 12 (3 a shank, as the model), 120 of the model's 120 events, ``spikes_per_block`` 5 of 6 in each block n+1
+   * - ``long_unscanned``
+     - shank 2 holds D back in block 1 and does not scan block 2 (``CTRL`` bit 0 clear between the scans), with D again at offset 15 of block 2: block 3 must take no offset -1 (a kept held list would, in the model); the merge waits at block 2 and closes it when shank 2's head shows block 3, with ``TIMEOUT`` at 100,000, so ``LANE_LOST`` stays 0
+     - case-s2-hold-unscanned, case-merge-later-head
+     - 4.55 ms
+     - 6 s
+     - pass
+   * - ``long_smp_restart``
+     - ``rst_smp_n`` alone at its minimum length while the merge sends block 2, held by an ``evt_ready`` stall, with D held back in block 2 on shank 1; the events of the new blocks 0 to 2 in order, ``DROPPED``, ``LANE_LOST`` and ``MISSING`` at 0; the new block 0 carries D one sample early, so a kept held list would give an offset -1 event
+     - case-reset-smp-restart-events
+     - 6.39 ms
+     - 7 s
+     - pass
+   * - ``long_shank_reenable``
+     - ``SHANK_ENABLE`` bit 1 cleared while the merge sends block 1 and set again while it sends block 4: shank 1's events of blocks 0, 1, 5 and 6 come, block 2's are flushed uncounted, and block 4's, which arrive after the merge closed block 4 without shank 1, are dropped and counted in ``DROPPED``\ 1 (2 events); shank 1 has no spike in block 3, whose done marker may meet either change
+     - case-shank-reenable
+     - 5.08 ms
+     - 6 s
+     - pass
+   * - ``long_guard_every_template``, ``long_guard_every_template_2``
+     - every template's guard: each of the 32 templates carries a spike at offset 15 of one block and one at offset 0 of another, four and six a boundary in distinct regions of eight channels, five a block; shanks 0 and 1 load all 32 in the first run and shanks 2 and 3 in the second, the others 16 (the configuration of 6,144 words is written before ``rst_smp_n`` is released)
+     - case-guard-every-template
+     - 12.94 ms each
+     - 14 and 15 s
+     - pass
+
+The wall times are those of one ``make check-regression`` on this checkout at a load of about 7, 28 s for the whole target with the three runs side by side, and 3 s for ``make check-regression-bad``.
+
+The worst block's figure does not bear out the plan.
+With every map read paired it takes 61,890 cycles, 1,043 below the 62,933 of a block, and no block reaches its deadline.
+The same case without the spike at offset 0, so that no map read is paired, takes 60,369 cycles, so the six paired map reads cost 1,521 cycles, close to the 1,536 of the plan.
+The plan's 63,440 starts from about 61,800 cycles for the unpaired block, which allows 1,024 cycles for ring-writer stalls, and the unpaired block measures 1,431 cycles less.
+The row ``s2-paired-budget`` therefore carries the measured figure, and ``long_worst_block`` is not run under it.
+
+``long_round_limit`` shows the limit of review row S2e on every draw of the case: the design sorts exactly as the model, and each block n+1 loses one of its six candidates at the round limit.
 
 Running
 -------
@@ -125,6 +204,7 @@ Running
 ``tb/run_bench.sh`` builds the testbench with Verilator over the RTL and the kit's SRAM and standard-cell models, into ``build/bench``, with the options of the sign-off build (``--timing``, ``-DFUNCTIONAL``, ``--x-initial unique``, ``-O1``), and runs the named runs or all of them with their wall time.
 ``+trace`` prints every register access and event.
 ``make guard-cross`` writes the case ``guard_cross`` alone and runs it with ``tb/run_bench.sh guard_cross``.
+``make check-regression`` runs the long regression, and ``BENCH_BUILD_ONLY=1`` makes ``tb/run_bench.sh`` stop after the build.
 
 Unit benches
 ------------
