@@ -1671,7 +1671,7 @@ def pairing(epoch, setup, lane, last_block, lanes):
     return sorter.paired
 
 
-def budget_figures(run, epoch_index, limits):
+def budget_figures(run, limits):
     """Read the budget counters into the bench's figures, then check what the model gives."""
     for lane in range(4):
         run.read_store(shank_reg(lane, MAX_BLOCK_CYCLES), VAR_BLOCK_CYCLES, STORE_MAX)
@@ -1730,9 +1730,9 @@ def build_long_worst_block(run):
                        figure=lambda shank, block: block < worst)
     run.await_epoch(index, (worst + 1) * BLOCK_NS)
     run.wait_slot(int((worst + 4.3) * BLOCK_SLOTS), text="block %d closed" % worst)
-    budget_figures(run, index, {lane: 0 for lane in range(4)})
+    budget_figures(run, {lane: 0 for lane in range(4)})
 
-    # the cycle budget, which the plan expects this block to miss
+    # the cycle budget, which the specification expects this block to miss
     for lane in range(4):
         run.check_var(VAR_INCOMPLETE + lane, 0, text="no block of shank %d lost a round" % lane)
     for lane in range(4):
@@ -1839,7 +1839,7 @@ def build_long_round_limit(run):
     index = run.expect(0, results, figure=lambda shank, block: block - 1 in pairs)
     run.await_epoch(index, (pairs[-1] + 3) * BLOCK_NS)
     run.wait_slot(int((pairs[-1] + 5.5) * BLOCK_SLOTS), text="every block closed")
-    budget_figures(run, index, limits)
+    budget_figures(run, limits)
     for lane in range(4):
         run.check_counters(lane, {DEADLINE_EXITS: 0, BLOCKS: (pairs[-1] + 2, pairs[-1] + 3)})
 
