@@ -63,7 +63,7 @@ Open items, the cases not yet built among them, are listed in signoff/pending.
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls.
-It runs the function sign-off of both levels with coverage and mutants, the four-state simulation, the partition's flow to global placement with the floorplan and utilization checks, and early sign-off of both levels. The four-state, floorplan and utilization checks also run on their failing inputs. It prints one summary line.
+It runs the function sign-off of both levels with coverage and mutants, the four-state simulation, the long regression of the testbench, the partition's flow to global placement with the floorplan and utilization checks, and early sign-off of both levels. The four-state, regression, floorplan and utilization checks also run on their failing inputs. It prints one summary line.
 
 `make signoff` rebuilds both levels from this checkout to GDS, the partition first, runs `signoff run` at each level with `--record` and every own check below, and prints one line a step; an own check that fails as a listed miss, and a sign-off that ends OPEN on listed rows only, count apart. It runs outside CI. It runs independent steps side by side within the 15-core machine's threads (the top's build beside the partition's sign-off, the own checks beside each other). The release 1.2 build, one run from a clean clone, took 136 minutes: build-shank 40, then build-top 34 beside signoff-shank 58 (its DRC with the kit's extra rules sets that time), signoff-top 17 and the top's flat timing 21 (runs/release-1.2.rst). Plan for two and a half hours, and for about 40 minutes more for `signoff run --release` at both levels and `make handoff`. A clean-checkout run of commit 170a3a8, one step after another, took 324 minutes.
 
@@ -77,6 +77,7 @@ Required tools, all on the project's machine image:
 |---|---|
 | `make cases` | regenerates the testbench's stimulus and expected results in tests/cases/ |
 | `make guard-cross` | the directed case of review row S2, which passes on the present rule |
+| `make check-regression`, `check-regression-bad` | the long regression of the testbench at RTL (doc/verification.rst, Long regression), and the same on a wrong expected file |
 | `make check-function`, `check-mutants`, `check-early` | `signoff run` with `--only lock,design,bench,coverage`, `--only mutants` and `--early` |
 | `make synth-shank` ... `final-shank`, `abstract-shank`, `eco-shank`, `connect-shank` | the partition's flow by stage, its timing views one corner a session, the post-route ECO round, and the supply connection of a finished variant |
 | `make synth-top` ... `final-top`, `abstract-top`, `eco-top`, `connect-top` | the top's flow by stage, its timing views one corner a session, the post-route ECO round, and the supply connection of a finished variant |
@@ -97,6 +98,7 @@ The own checks cover what the command does not measure:
 | clock transition at every clock-tree pin, each corner and mode | `check-clock-slew-shank`, `check-clock-slew-top` | 0.5 ns |
 | clock routing rule on each routed database | `check-clock-rule-shank`, `check-clock-rule-top` | non-leaf clock wire on Metal4 and Metal5 at double width and double spacing, lower layers only at pins |
 | starting utilization of the partition | `check-utilization-shank` | 52% |
+| long regression of the testbench at RTL | `check-regression` | every run passes or is a listed miss |
 
 Builds go to build/, which is kept out of the repository. Flow variants are chosen with `SHANK_VARIANT` and `TOP_VARIANT`, and sign-off takes them as `-D variant=` and `-D shank=`.
 
