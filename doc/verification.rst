@@ -135,7 +135,7 @@ Every case is a ``long_`` run of ``tests/cases/generate.py``, and its expected e
 A run passes when its last ``BENCH`` line is ``BENCH PASS``.
 A run that ends ``BENCH FAIL`` is a listed miss when its key, the run's name or the one given after a colon in ``REGRESSION_RUNS``, is a row of signoff/pending, and it fails otherwise.
 A run with no ``BENCH`` line fails, as does a run that passes while its key is still listed.
-The target then prints ``check-regression: LISTED MISS, ...``, which ``make ci`` and ``make signoff`` count as a listed miss.
+When no run fails and some are listed misses, the target prints ``check-regression: LISTED MISS, ...``, which ``make ci`` and ``make signoff`` count as a listed miss.
 A run that fails earlier than its listed check still counts as a listed miss, so the log's ``BENCH FAIL`` line, which the target repeats, must be read against the reason in signoff/pending.
 
 ``make check-regression-bad`` writes a copy of ``long_worst_block`` whose first checked event is one amplitude step off (``tests/cases/regression_bad/make_bad_case.py``) and passes only if the regression fails on it with an unexpected event.
@@ -147,7 +147,7 @@ Both targets run in ``make ci`` after the function runs, and in ``make signoff``
 
    * - run
      - what it covers
-     - pending row
+     - row
      - simulated
      - wall time
      - result
@@ -157,6 +157,12 @@ Both targets run in ``make ci`` after the function runs, and in ``make signoff``
      - 6.58 ms
      - 10 s
      - pass: ``block_cycles`` 61,890, ``deadline_exits`` 0, ``limit_exits`` 0, 180 of the model's 180 events
+   * - ``long_unpaired_block``
+     - the same blocks with the five spikes at offsets 1 to 14, so that no crossing forms and no map read is paired (checked in the model)
+     - s2-paired-budget
+     - 6.58 ms
+     - 7 s
+     - pass: ``block_cycles`` 60,369
    * - ``long_round_limit``
      - two full blocks in a row with a held spike, three times on every shank: block n carries five spikes and D at offset 15 under a stronger C at offset 16, block n+1 carries C and four more, so D at offset -1 is its sixth candidate; events and ``LIMIT_EXITS`` against the model, then ``LIMIT_EXITS`` = 0, the five spikes a block that 8 lanes are to allow
      - s2-round-limit
@@ -188,13 +194,13 @@ Both targets run in ``make ci`` after the function runs, and in ``make signoff``
      - 14 and 15 s
      - pass
 
-The wall times are those of one ``make check-regression`` on this checkout at a load of about 7, 28 s for the whole target with the three runs side by side, and 3 s for ``make check-regression-bad``.
+The wall times are those of one ``make check-regression`` at a load of about 7, 28 s for the whole target with three runs side by side, before ``long_unpaired_block`` was added (7 s alone), and 3 s for ``make check-regression-bad``.
 
 The worst block's figure does not bear out the plan.
 With every map read paired it takes 61,890 cycles, 1,043 below the 62,933 of a block, and no block reaches its deadline.
-The same case without the spike at offset 0, so that no map read is paired, takes 60,369 cycles, so the six paired map reads cost 1,521 cycles, close to the 1,536 of the plan.
+The same blocks without a crossing (``long_unpaired_block``) take 60,369 cycles, so the six paired map reads cost 1,521 cycles, close to the 1,536 of the plan.
 The plan's 63,440 starts from about 61,800 cycles for the unpaired block, which allows 1,024 cycles for ring-writer stalls, and the unpaired block measures 1,431 cycles less.
-The row ``s2-paired-budget`` therefore carries the measured figure, and ``long_worst_block`` is not run under it.
+The row ``s2-paired-budget`` therefore carries the measured figure, and neither run is keyed to it. Of the runs above only ``long_round_limit`` runs under the key of its row.
 
 ``long_round_limit`` shows the limit of review row S2e on every draw of the case: the design sorts exactly as the model, and each block n+1 loses one of its six candidates at the round limit.
 

@@ -1687,15 +1687,16 @@ def budget_figures(run, limits):
         run.read(DROPPED + lane, 0)
 
 
-def build_long_worst_block(run):
+def worst_block(run, paired, seed):
     """The plan's worst block at 8 lanes, in every block of a run on every shank.
 
     Each block carries five spikes on templates whose rescan sets hold 16, one of them at offset 0,
     which forms a crossing in the block before. The crossing stays listed through that block, so its
     six map reads are all paired. The events are checked against the model, which has no clock, as
     prefixes, so that a block cut at its deadline shows in the figures before the budget checks fail.
+    Without paired, the spikes start at offsets 1 to 14 and no map read is paired, for comparison.
     """
-    run.rng = np.random.default_rng(1005)
+    run.rng = np.random.default_rng(seed)
     setups = run.make_setups(cluster_layout)
     worst = 8
     epoch = run.new_smp_epoch(worst + 5)
@@ -1705,7 +1706,10 @@ def build_long_worst_block(run):
         for _ in range(200):
             epoch.clear_lane(lane)
             for block in blocks:
-                offsets = [0] + sorted(int(o) for o in run.rng.choice(range(1, 15), run.rounds - 1, replace=False))
+                if paired:
+                    offsets = [0] + sorted(int(o) for o in run.rng.choice(range(1, 15), run.rounds - 1, replace=False))
+                else:
+                    offsets = sorted(int(o) for o in run.rng.choice(range(1, 15), run.rounds, replace=False))
                 for offset, t in zip(offsets, run.rng.permutation(np.resize(loaded, run.rounds))):
                     epoch.inject(lane, int(t), setups[lane].templates[int(t)], block * BLOCK_FRAMES + offset,
                                  run.rng.uniform(0.9, 1.5))
@@ -1716,11 +1720,11 @@ def build_long_worst_block(run):
                 continue
             if not as_injected(epoch, results, lane, blocks):
                 continue
-            paired = pairing(epoch, setups[lane], lane, worst, run.lanes)
-            if all(paired[block] == [True] * (run.rounds + 1) for block in range(worst)):
+            pairs = pairing(epoch, setups[lane], lane, worst, run.lanes)
+            if all(pairs[block] == [paired] * (run.rounds + 1) for block in range(worst)):
                 break
         else:
-            raise SystemExit("%s: no stimulus pairs every map read on lane %d" % (run.name, lane))
+            raise SystemExit("%s: no stimulus gives the map reads asked for on lane %d" % (run.name, lane))
     results, _ = run.sort(epoch, setups, 0, worst + 2)
 
     run.startup()
@@ -1738,6 +1742,14 @@ def build_long_worst_block(run):
     for lane in range(4):
         run.check_counters(lane, {DEADLINE_EXITS: 0, MAX_BLOCK_CYCLES: (8192, BLOCK_CYCLES - 737)})
     run.finish()
+
+
+def build_long_worst_block(run):
+    worst_block(run, True, 1005)
+
+
+def build_long_unpaired_block(run):
+    worst_block(run, False, 1013)
 
 
 def crossing_setup(rng):
@@ -2249,6 +2261,7 @@ BUILDERS = {
     "lanes": build_lanes,
     "guard_cross": build_guard_cross,
     "long_worst_block": build_long_worst_block,
+    "long_unpaired_block": build_long_unpaired_block,
     "long_round_limit": build_long_round_limit,
     "long_unscanned": build_long_unscanned,
     "long_smp_restart": build_long_smp_restart,
