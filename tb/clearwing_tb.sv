@@ -623,7 +623,11 @@ module clearwing_tb;
       test_name = "none";
       fail("no +test=NAME");
     end
+    // A missing command file leaves the marker, which must not read as the end of a run
+    cmd_mem[0] = {8'hFF, 120'd0};
     $readmemh({"tests/cases/", test_name, ".cmd"}, cmd_mem);
+    if (cmd_mem[0][127:120] == 8'hFF)
+      fail({"no command file tests/cases/", test_name, ".cmd"});
     $readmemh({"tests/cases/", test_name, ".smp"}, smp_mem);
     $readmemh({"tests/cases/", test_name, ".evt"}, evt_mem);
     $display("clearwing_tb: %s, clk_core %0.3f ns", test_name, core_period);

@@ -11,8 +11,9 @@ ROOT=$3
 JOBS=$4
 shift 4
 PENDING=$(pwd)/signoff/pending
-BIN=$(cd "$BUILD" && pwd)/obj/Vclearwing_tb
-LOGS=${REGRESSION_LOGS:-$(cd "$BUILD" && pwd)/log}
+case $BUILD in /*) ;; *) BUILD=$(pwd)/$BUILD;; esac
+BIN=$BUILD/obj/Vclearwing_tb
+LOGS=${REGRESSION_LOGS:-$BUILD/log}
 PERIOD=${PERIOD_NS:-8.474}
 LIMIT=${REGRESSION_TIMEOUT:-600}
 
