@@ -116,13 +116,13 @@ Every sorting run needs three blocks of ring fill before its first scan, so we k
      - 3.91 ms
      - passes
    * - ``subtract_saturation``
-     - a residual sample subtracted past +32767 in block 1 and past -32768 in block 2 on every shank, by two winners with R = 1 whose weight there is opposite to the residual, each shank at another of the four samples of a residual word; an observer template with one weight there wins round 3, and its event amplitude (249 and 250) differs from that of an unsaturated subtract (278), while a wrapped residual gives it no event
+     - one residual sample subtracted past +32767 and another past -32768 in block 0 on every shank, each by two winners with R = 1 whose weight there is opposite to the residual, and each shank at another of the four samples of a residual word; an observer template with a weight on both samples wins round 5, and its event amplitude (249) differs from that of unsaturated subtracts (278), while a wrapped residual changes it too
      - 
-     - 2.94 ms
+     - 2.04 ms
      - pass
 
-The six runs simulate about 22.3 ms together (the generator's schedule).
-Built as in sign-off (``tb/run_bench.sh``), they took 22.0 s one after another at a load of 3 to 7, ``subtract_saturation`` 2.7 s of it, against the 40 s that the bench is given in design.json.
+The six runs simulate about 21.4 ms together (the generator's schedule).
+Built as in sign-off (``tb/run_bench.sh``), they took 32.4 s one after another at a load of about 10, ``subtract_saturation`` 3.0 s of it, against the 40 s that the bench is given in design.json.
 The simulation time goes into the design itself: Verilator evaluates about 380 triggers of the design's asynchronously reset and gated flip-flops at every time step, and the testbench's own processes (mostly the three clock generators) take about 5% of the profile.
 Cases that are not built, and why, are listed in signoff/pending.
 

@@ -2176,78 +2176,85 @@ class WideShank(model.Shank):
 
 
 
-def saturation_templates(first, sample, sign):
-    """Two winners that drive one residual sample past the 16-bit range in the direction of sign, and an
-    observer whose event amplitude shows the saturated value.
+def saturation_templates(first, samples):
+    """Winners that drive one residual sample past +32767 and another past -32768, and an observer whose
+    event amplitude shows both saturated values.
 
-    The first winner pairs weight 127 on channel first, whose residual is 16 x 511, with weight -127 x sign
-    on channel first + 1, whose residual is 16 x 250 x sign, so that its correlation is positive and,
-    with R = 1 and shift 0, a saturates. Its subtract moves channel first + 1 by 16,256 away from zero.
-    The second carries -127 x sign there and 127 on channels first + 2 to first + 4, whose residuals of
-    16 x 511 keep its correlation positive, and its subtract takes the sample past the range. E is set
-    apart from the weights, so that the first wins round 1. The observer has weight 64 x sign on
-    first + 1 alone, and R / 2^16 = 500 / 65536 puts its a near 16,000, whose score of about 16 million
-    lies above THRESHOLD, unlike that of the 12.5% smaller residual that its own subtract leaves.
+    The first winner of the upward pair has weight 127 on channel first, whose residual is 16 x 511,
+    and -127 on channel first + 1, whose residual is 16 x 250, so that its correlation is positive
+    and, with R = 1 and shift 0, a saturates. Its subtract raises channel first + 1 by 16,256. The
+    second carries -127 there and 127 on channels first + 2 to first + 4, whose residuals of 16 x 511
+    keep its correlation positive, and its subtract takes the sample past +32767. The downward pair
+    does the same at the second sample on channels first + 3 to first + 7, with residual -16 x 250
+    under channel first + 4 and its weights there at +127. E is set apart from the weights, so that
+    the winners take rounds 1 to 4 in the order up, down, up, down. The observer has weight 64 on the
+    upward sample and -64 on the downward one, and R / 2^16 = 250 / 65536 puts its a near 16,000,
+    whose score of about 16 million lies above THRESHOLD, unlike that of the residuals that its own
+    subtract leaves.
     """
-    winner = np.zeros((model.TEMPLATE_CHANNELS, model.TEMPLATE_SAMPLES))
-    winner[0, sample] = 127
-    winner[1, sample] = -127 * sign
-    second = np.zeros_like(winner)
-    second[1, sample] = -127 * sign
-    second[2:5, sample] = 127
-    observer = np.zeros_like(winner)
-    observer[1, sample] = 64 * sign
-    return [model.Template(winner, first, 60000, 0, 1), model.Template(second, first, 30000, 0, 1),
-            model.Template(observer, first, 4096, 16, 500)]
+    up, down = samples
+    shape = (model.TEMPLATE_CHANNELS, model.TEMPLATE_SAMPLES)
+    up_first, up_second, down_first, down_second, observer = (np.zeros(shape) for _ in range(5))
+    up_first[0, up] = 127
+    up_first[1, up] = -127
+    up_second[1, up] = -127
+    up_second[2:5, up] = 127
+    down_first[3, down] = 127
+    down_first[4, down] = 127
+    down_second[4, down] = 127
+    down_second[5:8, down] = 127
+    observer[1, up] = 64
+    observer[4, down] = -64
+    energies = (60000, 30000, 50000, 20000)
+    winners = [model.Template(weights, first, energy, 0, 1)
+               for weights, energy in zip((up_first, up_second, down_first, down_second), energies)]
+    return winners + [model.Template(observer, first, 4096, 16, 250)]
 
 
 def build_subtract_saturation(run):
-    """A residual sample subtracted past +32767 in block 1 and past -32768 in block 2 on every shank.
+    """A residual sample subtracted past +32767 and another past -32768 in block 0 on every shank.
 
-    Each shank places its sample at another position within the template, so that across the four
-    shanks it falls on each of the four samples of a residual word. The observer's event amplitude
-    differs by 28 steps from that of a subtract that wraps or does not saturate.
+    Each shank places its samples at other positions within the template, so that across the four
+    shanks they fall on each of the four samples of a residual word. The observer's event amplitude
+    differs from that of a subtract that wraps or does not saturate.
     """
     run.rng = np.random.default_rng(1012)
     setups = []
-    epoch = run.new_smp_epoch(6)
+    epoch = run.new_smp_epoch(4)
     offset = 4
+    observer = 5
     for lane in range(4):
-        sample = 5 + lane
+        samples = (5 + lane, 13 + lane)
         templates = [model.blank_template(8 * (t % 8)) for t in range(model.TEMPLATES)]
-        templates[1:4] = saturation_templates(0, sample, 1)
-        templates[9:12] = saturation_templates(8, sample, -1)
+        templates[1:6] = saturation_templates(0, samples)
         setup = Setup.from_templates(templates, 14000000)
         setups.append(setup)
         # with R = 1 the winners would take the noise as spikes
-        epoch.noise[lane, :16] = 0
-        for block, first, sign in ((1, 0, 1), (2, 8, -1)):
-            frame = block * BLOCK_FRAMES + offset + sample
-            epoch.analog[lane, first, frame] = 520
-            epoch.analog[lane, first + 1, frame] = 250 * sign
-            epoch.analog[lane, first + 2:first + 5, frame] = 520
-    results, _ = run.sort(epoch, setups, 0, 4)
+        epoch.noise[lane, :8] = 0
+        up, down = (offset + sample for sample in samples)
+        epoch.analog[lane, [0, 2, 3, 4], up] = 520
+        epoch.analog[lane, 1, up] = 250
+        epoch.analog[lane, [3, 5, 6, 7], down] = 520
+        epoch.analog[lane, 4, down] = -250
+    results, _ = run.sort(epoch, setups, 0, 2)
     for lane in range(4):
         residual, _, _ = epoch.ring(lane, 0)
         wide = WideShank(setups[lane].templates, setups[lane].threshold, run.lanes)
-        unsaturated = [wide.sort_block(residual, block) for block in range(5)]
-        for block, observer in ((1, 3), (2, 11)):
-            events = results[lane][block].events
-            assert [(o, t) for o, t, _, _ in events] == [(offset, observer - 2), (offset, observer - 1),
-                                                          (offset, observer)], (lane, block, events)
-            amplitudes = [model.event_amplitude(amp) for _, _, amp, _ in events]
-            wide_amplitude = model.event_amplitude(unsaturated[block].events[2][2])
-            assert amplitudes[:2] == [511, 511] and amplitudes[2] != wide_amplitude, (amplitudes, wide_amplitude)
-            print("  shank %d block %d: observer event amplitude %d, %d without saturation"
-                  % (lane, block, amplitudes[2], wide_amplitude))
-        assert not any(r.events for r in results[lane] if r.block not in (1, 2))
+        unsaturated = wide.sort_block(residual, 0)
+        events = results[lane][0].events
+        assert [(o, t) for o, t, _, _ in events] == [(offset, t) for t in (1, 3, 2, 4, observer)], (lane, events)
+        amplitudes = [model.event_amplitude(amp) for _, _, amp, _ in events]
+        wide_amplitude = model.event_amplitude(unsaturated.events[4][2])
+        assert amplitudes[:4] == [511] * 4 and amplitudes[4] != wide_amplitude, (amplitudes, wide_amplitude)
+        print("  shank %d: observer event amplitude %d, %d without saturation" % (lane, amplitudes[4], wide_amplitude))
+        assert not any(r.events for r in results[lane][1:])
 
     run.startup()
     run.configure(setups)
     run.wait_slot(3 * BLOCK_SLOTS - 64, text="configuration done before the first scan")
     index = run.expect(0, results)
-    run.await_epoch(index, 3 * BLOCK_NS)
-    run.wait_slot(int(5.5 * BLOCK_SLOTS), text="block 2 closed")
+    run.await_epoch(index, 2 * BLOCK_NS)
+    run.wait_slot(int(3.8 * BLOCK_SLOTS), text="block 0 closed")
     for lane in range(4):
         run.read_var(shank_reg(lane, EVENTS), VAR_RECEIVED + lane)
         run.check_counters(lane, {DEADLINE_EXITS: 0, LIMIT_EXITS: 0, WIDE_RESCANS: 0})
