@@ -123,6 +123,7 @@ Every sorting run needs three blocks of ring fill before its first scan, so we k
 
 The six runs simulate about 21.4 ms together (the generator's schedule).
 Built as in sign-off (``tb/run_bench.sh``), they took 32.4 s one after another at a load of about 10, ``subtract_saturation`` 3.0 s of it, against the 40 s that the bench is given in design.json.
+With it, function sign-off's coverage (``signoff run --only coverage`` at each level, against the same command on commit 33878d1) covers both saturation arms of the subtractor: partition lines 1,318 of 1,335 (1,316 before) and branches 592 of 597 (589), top lines 1,562 of 1,579 (1,560) and branches 718 of 723 (715).
 The simulation time goes into the design itself: Verilator evaluates about 380 triggers of the design's asynchronously reset and gated flip-flops at every time step, and the testbench's own processes (mostly the three clock generators) take about 5% of the profile.
 Cases that are not built, and why, are listed in signoff/pending.
 
