@@ -157,13 +157,13 @@ Both targets run in ``make ci`` after the function runs, and in ``make signoff``
      - the plan's worst block at 8 lanes on every shank, in blocks 0 to 7: five spikes a block on templates whose rescan sets hold 16, one of them at offset 0, which forms a crossing in the block before, so that all six map reads of each block are paired (checked in the model); events as prefixes, then ``DEADLINE_EXITS`` = 0 and ``MAX_BLOCK_CYCLES`` at most 62,196
      - s2-paired-budget
      - 6.58 ms
-     - 10 s
+     - 8 s
      - pass: ``block_cycles`` 61,890, ``deadline_exits`` 0, ``limit_exits`` 0, 180 of the model's 180 events
    * - ``long_unpaired_block``
      - the same blocks with the five spikes at offsets 1 to 14, so that no crossing forms and no map read is paired (checked in the model)
      - s2-paired-budget
      - 6.58 ms
-     - 7 s
+     - 8 s
      - pass: ``block_cycles`` 60,369
    * - ``long_round_limit``
      - two full blocks in a row with a held spike, three times on every shank: block n carries five spikes and D at offset 15 under a stronger C at offset 16, block n+1 carries C and four more, so D at offset -1 is its sixth candidate; events and ``LIMIT_EXITS`` against the model, then ``LIMIT_EXITS`` = 0, the five spikes a block that 8 lanes are to allow
@@ -175,7 +175,7 @@ Both targets run in ``make ci`` after the function runs, and in ``make signoff``
      - shank 2 holds D back in block 1 and does not scan block 2 (``CTRL`` bit 0 clear between the scans), with D again at offset 15 of block 2: block 3 must take no offset -1 (a kept held list would, in the model); the merge waits at block 2 and closes it when shank 2's head shows block 3, with ``TIMEOUT`` at 100,000, so ``LANE_LOST`` stays 0
      - case-s2-hold-unscanned, case-merge-later-head
      - 4.55 ms
-     - 6 s
+     - 4 s
      - pass
    * - ``long_smp_restart``
      - ``rst_smp_n`` alone at its minimum length while the merge sends block 2, held by an ``evt_ready`` stall, with D held back in block 2 on shank 1; the events of the new blocks 0 to 2 in order, ``DROPPED``, ``LANE_LOST`` and ``MISSING`` at 0; the new block 0 carries D one sample early, so a kept held list would give an offset -1 event
@@ -187,16 +187,16 @@ Both targets run in ``make ci`` after the function runs, and in ``make signoff``
      - ``SHANK_ENABLE`` bit 1 cleared while the merge sends block 1 and set again while it sends block 4: shank 1's events of blocks 0, 1, 5 and 6 come, block 2's are flushed uncounted, and block 4's, which arrive after the merge closed block 4 without shank 1, are dropped and counted in ``DROPPED``\ 1 (2 events); shank 1 has no spike in block 3, whose done marker may meet either change
      - case-shank-reenable
      - 5.08 ms
-     - 6 s
+     - 7 s
      - pass
    * - ``long_guard_every_template``, ``long_guard_every_template_2``
      - every template's guard: each of the 32 templates carries a spike at offset 15 of one block and one at offset 0 of another, four and six a boundary in distinct regions of eight channels, five a block; shanks 0 and 1 load all 32 in the first run and shanks 2 and 3 in the second, the others 16 (the configuration of 6,144 words is written before ``rst_smp_n`` is released)
      - case-guard-every-template
      - 12.94 ms each
-     - 14 and 15 s
+     - 15 and 16 s
      - pass
 
-The wall times are those of one ``make check-regression`` at a load of about 7, 28 s for the whole target with three runs side by side, before ``long_unpaired_block`` was added (7 s alone), and 3 s for ``make check-regression-bad``.
+The wall times are those of one ``make check-regression check-regression-bad`` on commit 308dbc2's bench at a load of about 11, 34 s for both targets with three runs side by side.
 
 The worst block's figure does not bear out the plan.
 With every map read paired it takes 61,890 cycles, 1,043 below the 62,933 of a block, and no block reaches its deadline.
