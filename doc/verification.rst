@@ -196,7 +196,7 @@ Both targets run in ``make ci`` after the function runs, and in ``make signoff``
      - 15 and 16 s
      - pass
 
-The wall times are those of one ``make check-regression check-regression-bad`` on commit 308dbc2's bench at a load of about 11, 34 s for both targets with three runs side by side.
+The wall times are those of one ``make check-regression check-regression-bad`` at a load of about 11, which took 34 s for both targets with three runs side by side.
 
 The worst block's figure does not bear out the plan.
 With every map read paired it takes 61,890 cycles, 1,043 below the 62,933 of a block, and no block reaches its deadline.
