@@ -109,7 +109,7 @@ Every sorting run needs three blocks of ring fill before its first scan, so we k
      - 
      - own scripts, not the testbench
    * - ``guard_cross``
-     - the boundary crossing rule on three shanks, with template 2 at offset 15 of block 1 on each. Shank 1: a lone spike of template 12 at offset 16 of block 1, with template 13 on the same channels scoring 0.81 of it at offset 15 and 0.63 at offset 16 and ``THRESHOLD`` at 0.3, gives one event of template 12 at timestamp 32. Template 21 at offset 15 outscores the crossing of template 20 at offset 16 and is taken in block 1. Shanks 0 and 2: template 21 at offset 15 under a spike of template 20 at offset 16 that scores 2.5 times higher is held back and found at offset -1 of block 2 (early events with timestamp 31, after the timestamp-31 events of block 1 on all shanks and before timestamp 32). Shank 1 also has five crossings in block 1, so that the fifth replaces the weakest entry of the crossing list, which sits at position 2 of the list, and template 23 is taken at offset 15 in place of the spike of template 22. Shank 2 has three more pairs like templates 12 and 13, so that a map read would hold seven templates: it holds four, template 27 is left to its own guard and template 29 is taken at offset 15. At the boundary of blocks 2 and 3 shank 2 has templates 4 and 5 on one first channel, each as a spike with an inverted spike one sample away: the guard amplitude of 4 lies one to eight above its offset-15 amplitude, which holds 5 back, and in block 3 the offset -1 amplitude of 5 lies at most seven above its offset-0 amplitude, so that bit 3 decides each comparison. Shank 0 also has template 21 at offset 9 of block 1 with the lowest amplitude that scores above ``THRESHOLD``, its candidate while its offset 15 is held back, and in block 2 template 14 at offset 15 one mantissa step below the crossing of template 12 in entry 1 of the list, which holds it back to offset -1 of block 3. Shank 3: a full block 2 with rescans of 16 templates, and ``THRESHOLD`` raised to all ones during its scan, which must not change block 2. ``evt_ready`` low for 58,000 cycles after the first early event, with the latency of the second checked
+     - the boundary crossing rule on three shanks, with template 2 at offset 15 of block 1 on each. Shank 1: a lone spike of template 12 at offset 16 of block 1, with template 13 on the same channels scoring 0.81 of it at offset 15 and 0.63 at offset 16 and ``THRESHOLD`` at 0.3, gives one event of template 12 at timestamp 32. Template 21 at offset 15 outscores the crossing of template 20 at offset 16 and is taken in block 1. Shanks 0 and 2: template 21 at offset 15 under a spike of template 20 at offset 16 that scores 2.5 times higher is held back and found at offset -1 of block 2 (early events with timestamp 31, after the timestamp-31 events of block 1 on all shanks and before timestamp 32). Shank 1 also has five crossings in block 1, so that the fifth replaces the weakest entry of the crossing list, which sits at position 2 of the list, and template 23 is taken at offset 15 in place of the spike of template 22. Shank 2 has three more pairs like templates 12 and 13, so that a map read would hold seven templates: it holds four, template 27 is left to its own guard and template 29 is taken at offset 15. At the boundary of blocks 2 and 3 shank 2 has templates 4 and 5 on one first channel, each as a spike with an inverted spike one sample away: the guard amplitude of 4 lies one to eight above its offset-15 amplitude, which holds 5 back, and in block 3 the offset -1 amplitude of 5 lies at most seven above its offset-0 amplitude, so that bit 3 decides each comparison. Shank 0 also has template 21 at offset 9 of block 1 with the lowest amplitude that scores above ``THRESHOLD``, its candidate while its offset 15 is held back, and in block 2 template 14 at offset 15 one mantissa step below the crossing of template 12 in entry 1 of the list, which holds it back to offset -1 of block 3. In block 0 of shank 0 the only crossing of the block comes from template 31, the last template of the full scan, and holds back template 30 at offset 15, whose spike at offset 8 can win only as its candidate below offset 15, so the map read after the scan must be paired although the list was filled in the scan's last pass. Shank 3: a full block 2 with rescans of 16 templates, and ``THRESHOLD`` raised to all ones during its scan, which must not change block 2. ``evt_ready`` low for 58,000 cycles after the first early event, with the latency of the second checked
      - S2, R8, S2b, S2d, S2f, S2g
      - 3.91 ms
      - passes
@@ -463,5 +463,9 @@ Those data have one user, the map read, which takes each word two cycles after i
 No specified operation therefore brings the read data of a write to any unit, and the ports and every unit's outputs stay the same.
 Only the wrapper's own read data differ, and neither the specification nor the wrapper states their value during a write, so a test there would check a rule of our own making.
 The parameters bench passes with the mutant.
+
+Of release 1.2's partition draw, survivor 3 (``abort`` stuck at 1 before the crossing square in the amplitude unit) lets the map read start before the crossing of the scan run's last template is listed, and ``guard_cross`` now catches it in block 0 of shank 0.
+Survivors 1, 97 and 104 of that draw change no port: the event queue compares the new event with unused entries of its collect buffer, which are rewritten before they are counted, the subtractor takes the winner's amplitude again while the map read holds it, and the held list count is never incremented from 4, so its bit 2 never reaches the adder.
+The run record (Mutants) gives the reasons line by line.
 
 The pending rows ``case-deadline-every-cycle``, ``case-deadline-ring-assertion``, ``case-counter-clear-collision``, ``case-sticky-clear-collision``, ``case-counter-saturation`` and ``case-parameter-write-in-map-read`` are covered at the unit level, with the limits given above. Their top-level form is still not built, and the sign-off's mutant check runs the top-level bench, so mutants 18, 94, 97 and 107 stay survivors there.

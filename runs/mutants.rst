@@ -316,3 +316,125 @@ Both meet their bar exactly. The partition's four survivors of the whole draw ar
 - 3, ``abort`` stuck at 1 before the crossing square: the map read starts ten cycles earlier after each scan run, but the crossing list is still written five cycles before its first use, so only the block's cycle count moves (60,307 against 60,367 cycles in the workload). No run checks that count to the cycle, because no document states it.
 - 10, bit 40 of ``u_other_square``'s multiplicand stuck at 0: the multiplicand is E x a with a 24-bit E and a 16-bit a, so it stays below 2^40 and the bit is never set.
 - 14 and 21, a write-pointer synchronizer stage without reset and the core reset synchronizer's first stage stuck at 1, as in the earlier draws.
+
+Partition survivors of release 1.2
+----------------------------------
+
+Release 1.2's partition draw left nine survivors::
+
+    all:     1, 3, 15, 23
+    control: 90, 91, 94, 97, 104
+
+Survivors 15, 23, 90, 91 and 94 remove a reset or hold a reset synchronizer stage, and the reset cases answer them.
+Of the other four, survivor 3 now fails in ``guard_cross``. No port shows survivors 1, 97 and 104, for the reasons below, and they still count as surviving.
+
+The lines below come from the partition's mutant bench of release 1.2 (``shank_sorter/mutants/bench0/obj/bench``), run from this tree with ``+verilator+seed+1 +verilator+rand+reset+1 +test=guard_cross +period_ns=8.474``.
+The bench selects mutant N as bit N of a mask, so ``+signoff_mutant=0`` is mutant 0 of the draw (``guard_held`` stuck at 0, caught by the workload) and not the design as it is.
+The design as it is runs with ``+signoff_mutant=150``, one past the draw, which is also what the bench runs without the option::
+
+    +signoff_mutant=3    BENCH FAIL guard_cross: unexpected event (timestamp 15 = block 0 offset 15, shank 0, template 30, amplitude 38), next expected (timestamp 8 = block 0 offset 8, shank 0, template 30, amplitude 26) at 2427.078 us
+    +signoff_mutant=150  BENCH PASS
+    +signoff_mutant=1    BENCH PASS
+    +signoff_mutant=97   BENCH PASS
+    +signoff_mutant=104  BENCH PASS
+
+Survivor 3, the crossing square
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    3,all,survived,,"rtl/shank/shank_amplitude.v:242: u_scheduler.abort stuck at 1 as the condition of 'end else if (abort) begin', in the logic of u_amplitude.cross_square"
+
+With the mutant ``cross_square`` is cleared on every edge, so the amplitude unit's ``busy`` (line 273) no longer covers the second product of a crossing score, which runs in the map read's square multiplier.
+After the last template of a scan run that product decides the crossing list. Counting from the cycle of ``cross_load`` (cycle 0), the RTL runs:
+
+- cycle 0: ``cross_running`` falls at the end of the cycle (amplitude lines 255 to 258) and ``u_square_product`` takes E x g;
+- cycle 8: ``second_done`` with ``cross_pending`` sets ``cross_enter`` (map read lines 738 to 740);
+- cycle 9: the list entry is written (lines 721 to 729) and ``cross_done`` is set (line 720);
+- cycle 10: ``cross_square`` falls (amplitude lines 259 to 262), so ``busy`` is low from cycle 11;
+- cycle 11: the scheduler sees ``run_done`` and goes to CHECK (scheduler lines 91 and 229), which raises ``map_start`` in cycle 12 (line 239);
+- cycle 13: the map read starts and takes ``paired`` from ``crossing_listed`` (map read line 123).
+
+A probe in a scratch copy of the testbench gave exactly these cycles after the full scan of block 0 in ``guard_cross`` as it was before the extension below (``cross_load`` in cycle 205,401, ``cross_enter`` in 205,410, the map read's start in 205,414).
+With the mutant ``busy`` is low from cycle 1, CHECK comes in cycle 2 and the map read starts in cycle 3, six cycles before the entry is written.
+The round guard in CHECK then also sees no listed crossing and allows 12 slots in place of 15.
+The map read still forms M[t] from the new entry, because the near entries of template 0 are registered only when its E arrives, after cycle 9, so it holds the same templates.
+But it is not paired: the second candidate of a template is never scored, and ``other_score`` keeps the value of the last paired map read (lines 619 and 620), 0 after a core reset (line 576).
+A held template whose best candidate below offset 15 would win therefore loses it, unless a stale ``other_score`` happens to beat the others.
+
+This reaches a port only when the scan run's last template lists the first crossing of the block and a held template has a winner below offset 15.
+No run had that. In the workload every map read starts 10 cycles earlier and the block's count moves (60,307 against 60,367 cycles) with the same events.
+The note on the S2 draw above, that the list is written five cycles before its first use, holds only when an earlier template of the run has already listed a crossing, so that the map read is paired anyway.
+
+Block 0 of shank 0 in ``guard_cross`` was empty, and it now carries that case.
+Templates 31 (C') and 30 (D') take the roles of templates 20 and 21 on first channels 12 and 13: C' starts at offset 16 of block 0 and its crossing, the only one of the block, holds back D' at offset 15.
+D' also starts at offset 8 with a = 1,695 (score 10,886,772 against ``THRESHOLD`` 9,224,508), below its offset 15, so that spike is D''s candidate while offset 15 is held back and the only winner of block 0.
+Block 1 takes D' at offset -1 and C' at offset 0 beside its own events, after template 2, which is still its first winner.
+With the mutant the first map read of block 0 is not paired, finds no winner and closes the block, so the event at timestamp 8 is missing.
+
+We were asked whether a stated figure lets a case check the cycle count instead.
+The specification states the 17 cycles by which the crossing score delays the map read (Lanes and map), but a block's count also holds steps whose lengths are not stated to the cycle (a subtract near 170 cycles, a paired map read ending about 24 cycles after its last read, ring writer stalls), and the model has no clock.
+A check of ``MAX_BLOCK_CYCLES`` against 60,367 would take its expected value from the design, so we wrote none. The event check needs no figure.
+
+Survivor 1, the collect buffer's insertion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    1,all,survived,,"rtl/shank/shank_event_queue.v:54: 'i < collect_count' stuck at 1 in '(i < collect_count) && (key > push_key)', in the logic of u_event_queue.later"
+
+No port shows it, because the mutant changes only entries that are never read:
+
+- Line 54: ``later[i]`` differs only for i at or above ``collect_count``, the entries that hold no event of the open block.
+- Lines 59 to 63: entry ``collect_count`` shifts up when ``later[collect_count - 1]`` is set, which is unchanged, and otherwise takes the new event, because ``i == collect_count`` already holds. Entry 0 has no shift. So every entry up to ``collect_count`` gets the same value as without the mutant.
+- Entries above ``collect_count`` may shift up or take the new event where they held before.
+- Line 85: the push raises ``collect_count`` by one, so after it every entry below the count is as without the mutant.
+- Lines 121 to 127 and 139 to 155: the release buffer takes all entries but sends only the first ``release_count``, which is ``collect_count`` at the transfer (line 143).
+- An entry at ``collect_count`` is written by the next push before it is counted, and ``open`` (lines 77 to 80) sets the count to 0 without reading an entry.
+- With ``collect_count`` at ``ROUNDS`` or more, ``i < collect_count`` holds for every entry, so the mutant is the design.
+- ``collect_free``, ``both_held`` and ``transfer`` do not depend on ``later``.
+
+Survivor 97, the subtractor's amplitude
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    97,control,survived,,"rtl/shank/shank_subtractor.v:118: 'start && !busy' stuck at 1 as the condition of 'end else if (start && !busy) begin', in the logic of u_subtractor.held_amplitude"
+
+With the mutant ``held_amplitude`` follows ``winner_amplitude`` on every edge. No port shows it, because that input does not change while the amplitude is used:
+
+- Subtractor lines 206 to 228: ``held_amplitude`` feeds only the four Booth products, whose results are registered only on ``step`` = ``busy && !freeze`` (lines 82 and 268 to 272).
+- Lines 118 to 122: in the start cycle both take ``winner_amplitude``, so a difference needs that input to change while ``busy`` is high.
+- Map read lines 638 to 666: ``winner_amplitude`` changes only on a core reset and on ``decide`` (line 630), which needs ``second_done`` of a running map read.
+- Scheduler lines 249 to 273: the subtract starts from PREPARE, which is entered only on ``map_done`` (line 92), and the map read's ``busy`` (lines 747 to 760) falls only after ``working``, which includes ``second_done``, is low. The last ``decide`` comes before that.
+- Scheduler lines 278 to 306: the state leaves SUBTRACT only when ``subtract_busy`` is low, also at a deadline, and ``map_start`` is raised only in CHECK (line 239).
+- An aborted map read clears its read and word pipelines, ``first_pending`` and the square multiplier (lines 116, 166, 580 and 534), so no ``decide`` follows an abort.
+- A sample reset resets neither the map read nor the subtractor, and a core reset resets both.
+
+So ``winner_amplitude`` holds from the start of a subtract to its end, and every step uses the same amplitude with or without the mutant.
+
+Survivor 104, the held list count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    104,control,survived,,"rtl/shank/shank_map_read.v:657: u_map_read.building_count[2] stuck at 0 in 'building_count + 3'd1', in the logic of u_map_read.building_count (Yosys's $add, pin A, bit 2 of 3)"
+
+No port shows it, because bit 2 of ``building_count`` is 0 whenever the adder's result is taken:
+
+- Lines 640 and 648: a core reset and every map read's start set ``building_count`` to 0.
+- Line 657 is its only increment, taken only when ``held`` is set (line 653).
+- Line 632: ``held`` needs ``building_count != 3'd4``.
+- From 0 the count therefore steps through 1, 2, 3 and 4 and stops at 4, so it never exceeds 4 and is incremented only from 0 to 3, where bit 2 is 0 and the mutant adds the same value.
+- Line 234 copies the count to ``completed_count``, which is the same with or without the mutant.
+
+Other runs and the two draws
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL and the testbench are unchanged. Templates 30 and 31 of shank 0 are new in ``guard_cross`` and its random draws before them are unchanged, so the run still simulates 3.91 ms, now with 29 expected events.
+The five runs pass at RTL (``BENCH_BUILD=/var/cache/clearwing/shank-survivors/bench sh tb/run_bench.sh workload boundary backpressure lanes guard_cross``, 19.3 s at a load of about 9), and ``guard_cross`` also passes from two random start states (``+verilator+rand+reset+1`` and ``2``).
+Every mutant that ``guard_cross`` caught in release 1.2's draws still fails it, and the design as it is passes on both benches::
+
+    shank_sorter      +signoff_mutant=22, 25, 26, 28, 30, 98, 99   BENCH FAIL each
+    clearwing_sorter  +signoff_mutant=1, 3, 92                     BENCH FAIL each
+    both              +signoff_mutant=150                          BENCH PASS

@@ -1422,6 +1422,10 @@ def build_guard_cross(run):
     template 2 and A start at offset 16, so A's crossing is entry 1 of the list, and template 14 (Q), on
     A's last channel and seven more, starts at offset 15 with a score one mantissa step below A's X'. Q is
     held back by that single step, the fourth template of the held list, and found at offset -1 of block 3.
+    Block 0 of shank 0 has a pair like C and D on templates 31 and 30, with a second spike of 30 at offset 3
+    to 10. The crossing of 31 is the only one of the block and is listed by the last template of the full
+    scan, so the map read after it must already be paired to score 30's spike below offset 15, the only
+    winner of block 0.
 
     Shank 3 carries a full block 2 with rescans of 16 templates, which closes block 2 late, and its
     THRESHOLD is raised during the scan of block 2, which must sort with the value latched at its scan
@@ -1577,13 +1581,35 @@ def build_guard_cross(run):
     tuned_pair(epoch, 2, v_index, stacked[v_index], (next_frame - 1, next_frame), 0.7 * u_gain,
                ((next_frame - 1, column), (next_frame, last)), v_tied, rng)
 
+    # shank 0, block 0: template 31 (C') over template 30 (D') as C over D, so that the only crossing of the
+    # block comes from the last template of the full scan. D' also starts at a low offset, a spike that wins
+    # only as D''s candidate while its offset 15 is held back.
+    late_cross, late_held = 31, 30
+    edge[late_cross] = spike_template(rng, 12, smooth=0.3)
+    edge[late_held] = spike_template(rng, 13, smooth=0.3)
+    epoch.inject(0, late_cross, edge[late_cross], BLOCK_FRAMES, rng.uniform(0.85, 0.95))
+    epoch.inject(0, late_held, edge[late_held], BLOCK_FRAMES - 1, rng.uniform(0.55, 0.65))
+    late_offset = int(rng.integers(3, 11))
+    for _ in range(40):
+        gain = rng.uniform(0.35, 0.55)
+        epoch.inject(0, late_held, edge[late_held], late_offset, gain)
+        first = sort_lane(epoch, setups[0], 0, 0, 1, run.lanes)[0][0]
+        if ([(o, t) for o, t, _, _ in first.events] == [(late_offset, late_held)] and late_held in first.held
+                and [entry[0] for entry in first.crossings if entry] == [late_cross]):
+            break
+        remove_spike(epoch, 0, late_held, edge[late_held], late_offset, gain)
+    else:
+        raise SystemExit("no spike of template %d wins block 0 on lane 0 beside its held offset 15" % late_held)
+
     raised = {lane: {} for lane in range(3)}
     raised[3] = {block + 2: 0xFFFFFFFF}
     results, _ = run.sort(epoch, setups, 0, 4, thresholds=raised)
     events = {lane: sorted((r.block, o, t) for r in results[lane] for o, t, _, _ in r.events) for lane in range(3)}
-    assert events[0] == [(block, fallback_offset, d_index), (block, 15, lone_index), (block + 1, -1, d_index),
+    assert events[0] == [(0, late_offset, late_held), (block, -1, late_held), (block, 0, late_cross),
+                         (block, fallback_offset, d_index), (block, 15, lone_index), (block + 1, -1, d_index),
                          (block + 1, 0, c_index), (block + 2, -1, q_index), (block + 2, 0, lone_index),
                          (block + 2, 0, a_index)], events[0]
+    assert results[0][0].held == [late_held] and [entry[0] for entry in results[0][0].crossings if entry] == [late_cross]
     assert d_index in results[0][block].held
     assert [entry[0] for entry in results[0][block + 1].crossings[:2]] == [lone_index, a_index]
     assert q_index in results[0][block + 1].held
@@ -1596,7 +1622,7 @@ def build_guard_cross(run):
                          (block + 2, 0, u_index)], events[2]
     assert results[2][block + 1].held == [v_index]
     assert results[2][block].held == [d_index, 22, 23, 26]
-    assert as_injected(epoch, results[0], 0, [block, block + 1, block + 2])
+    assert as_injected(epoch, results[0], 0, [0, block, block + 1, block + 2])
     assert as_injected(epoch, results[3], 3, [block, block + 1])
     for lane in range(4):
         assert not any(r.limit_exit or r.wide_rescans for r in results[lane])
