@@ -461,7 +461,7 @@ class Run:
             self.read(shank_reg(shank, STATUS), self.lanes << 8, 0x1F00,
                       text="LANES of shank %d as the cases assume" % shank)
 
-    def configure(self, setups, weights=True, timeout=58000, shanks=range(4), scales=True):
+    def configure(self, setups, weights=True, timeout=58000, shanks=range(4), scales=True, descending=False):
         for shank in shanks:
             templates = setups[shank].templates
             if weights:
@@ -474,7 +474,7 @@ class Run:
                     previous = t
             if not scales:
                 continue
-            for t in range(model.TEMPLATES):
+            for t in (reversed(range(model.TEMPLATES)) if descending else range(model.TEMPLATES)):
                 if templates[t].energy_word():
                     self.write(shank_reg(shank, TMPL_ENERGY + t), templates[t].energy_word(),
                                text="energy %d.%d" % (shank, t))
@@ -1123,8 +1123,10 @@ def build_backpressure(run):
               new_epoch=index, text="every reset together")
     run.read(TIMEOUT, TIMEOUT_RESET, text="access in the first cycle after the release")
     register_map_checks(run, {0: setups[0].loaded()})
-    run.configure(setups, shanks=[1, 2, 3])
-    run.configure(setups, weights=False, shanks=[0])
+    # Parameters go from template 31 down, so that every shank writes template 0's after template 31's.
+    # Entry 31 of the template bank must then stay closed behind its gate.
+    run.configure(setups, shanks=[1, 2, 3], descending=True)
+    run.configure(setups, weights=False, shanks=[0], descending=True)
     run.wait_slot(3 * BLOCK_SLOTS - 64, text="configuration done before the first scan")
     # Block 0's events leave about 3.5 block periods into the epoch. The stall starts once every shank
     # has sent one of them, so that blocks 0 to 2 fit each top queue and block 3 its release buffer
