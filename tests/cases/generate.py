@@ -581,10 +581,14 @@ class Run:
         smp_words = []
         evt_words = []
         tables = []
+        bases = {}
         for index, epoch in enumerate(self.smp_epochs):
-            tables.append([OP_SMPSEG << 120 | index << 112 | len(smp_words) << 64 | epoch.slots << 32,
+            words = epoch.words()
+            if words.tobytes() not in bases:
+                bases[words.tobytes()] = len(smp_words)
+                smp_words.extend(int(word) for word in words)
+            tables.append([OP_SMPSEG << 120 | index << 112 | bases[words.tobytes()] << 64 | epoch.slots << 32,
                            "sample epoch %d" % index])
-            smp_words.extend(int(word) for word in epoch.words())
         for index, epoch in enumerate(self.evt_epochs):
             tables.append([OP_EVTSEG << 120 | index << 112 | len(evt_words) << 64
                            | len(epoch.entries) << 32 | epoch.smp_epoch, "event epoch %d" % index])
@@ -1642,12 +1646,128 @@ def build_guard_cross(run):
     run.finish()
 
 
+# CROSSING ENTRY 3
+def build_crossing_rescan(run):
+    """Four crossings at the boundary of blocks 0 and 1 fill the crossing list, and a rescan forms the
+    crossing of the template in entry 3 again, which must update that entry in place.
+
+    Templates P0 to P3 (8, 12, 17 and 26) start at offset 16 on first channels 7, 16, 32 and 48, so
+    their crossings take entries 0 to 3 in that order, P0's with the smallest X'. P3 also starts at a
+    low offset and wins round 1, and its rescan forms its crossing again. Template 3 (H), on first
+    channel 0 beside P0, starts at offset 15 with a score below X'[P0], so P0's crossing holds it back
+    in every map read of block 0 and block 1 finds it at offset -1. Were P3's second crossing to take
+    another entry, it would replace P0's, and round 2 would take H at offset 15 of block 0. H's weight
+    column 0 is chosen so that the two events differ in their amplitude. Every shank carries the case.
+    """
+    rng = run.rng
+    h_index, p_indices = 3, (8, 12, 17, 26)
+    firsts = [8 * (t % 8) for t in range(model.TEMPLATES)]
+    frame = BLOCK_FRAMES
+    for _ in range(200):
+        templates = [model.blank_template(firsts[t]) for t in range(model.TEMPLATES)]
+        while True:
+            weights = spike_template(rng, 0, smooth=0.3).weights
+            if 0.03 <= (weights[:, 0] ** 2).sum() / (weights ** 2).sum() <= 0.09:
+                break
+        templates[h_index] = model.Template(weights, 0)
+        for t, first in zip(p_indices, (7, 16, 32, 48)):
+            templates[t] = spike_template(rng, first, smooth=0.3)
+        setup = Setup.from_templates(templates, 0)
+        epoch = SampleEpoch(6, rng, noise=3)
+        gains = [1.0] + [float(gain) for gain in rng.uniform(1.2, 1.4, 3)]
+        low_offset = int(rng.integers(1, 6))
+        for lane in range(4):
+            for t, gain in zip(p_indices, gains):
+                epoch.inject(lane, t, templates[t], frame, gain)
+            epoch.inject(lane, p_indices[3], templates[p_indices[3]], low_offset, 1.5)
+            epoch.inject(lane, h_index, templates[h_index], frame - 1, rng.uniform(0.6, 1.0))
+        residual, _, _ = epoch.ring(0, 0)
+        sorter = model.Shank(templates, 0, run.lanes)
+        aligned = sorter.correlate(residual, 0, h_index)[model.OFFSETS - 1]
+        setup.threshold = int(0.3 * model.score(aligned, templates[h_index]))
+
+        results = {lane: sort_lane(epoch, setup, lane, 0, 2, run.lanes)[0] for lane in range(4)}
+        first = results[0]
+        crossings = first[0].crossings
+        if [entry[0] if entry else None for entry in crossings] != list(p_indices):
+            continue
+        if min(range(4), key=lambda i: (crossings[i][1], i)) != 0:
+            continue
+        events = [(r.block, o, t) for r in first for o, t, _, _ in r.events]
+        if events[0] != (0, low_offset, p_indices[3]) or len(first[0].events) != 1 or (1, -1, h_index) not in events:
+            continue
+        if any(r.limit_exit or r.wide_rescans for lane in range(4) for r in results[lane]):
+            continue
+        if any([e[:2] for e in results[lane][1].events] != [e[:2] for e in first[1].events] for lane in range(4)):
+            continue
+        early = [a for o, t, a, _ in first[1].events if o == -1][0]
+        if abs(model.event_amplitude(early) - model.event_amplitude(aligned)) >= 3:
+            break
+    else:
+        raise SystemExit("crossing_rescan: no stimulus fills the crossing list as planned")
+    run.smp_epochs.append(epoch)
+    print("crossing_rescan: H at offset 15 has event amplitude %d, at offset -1 %d; crossings %s"
+          % (model.event_amplitude(aligned), model.event_amplitude(early), crossings))
+
+    run.startup()
+    run.configure([setup] * 4)
+    run.wait_slot(3 * BLOCK_SLOTS - 64, text="configuration done before the first scan")
+    index = run.expect(0, results)
+    run.await_epoch(index, 3 * BLOCK_NS)
+    run.clock_ns = max(run.clock_ns, run.epoch_start_ns + 5.0 * BLOCK_NS)
+    for lane in range(4):
+        run.read_var(shank_reg(lane, EVENTS), VAR_RECEIVED + lane)
+        run.check_counters(lane, {DEADLINE_EXITS: 0, LIMIT_EXITS: 0, WIDE_RESCANS: 0, QUEUE_WAITS: 0,
+                                  MISSING_SAMPLES: 0, SLIPS: 0})
+    run.finish()
+
+
+# LONGER REGRESSION
+def build_long_slips(run):
+    """Every slot a slip on all four lanes until each SLIPS counter has saturated.
+
+    Channel 0 comes without its frame mark and every other channel with one. A sample epoch
+    holds at most 32,768 slots, so three identical epochs follow each other, with rst_smp_n
+    between them, and share their words in the case file. The counters survive rst_smp_n.
+    """
+    blocks = 23
+    slots = blocks * BLOCK_SLOTS
+    # The ring writer starts at the first block boundary after a release and may miss one.
+    assert 3 * (slots - BLOCK_SLOTS) > 65535 + BLOCK_SLOTS
+
+    def slipping_epoch():
+        epoch = run.new_smp_epoch(blocks, noise=0)
+        epoch.mark[:] = ~epoch.mark
+        return run.expect(len(run.smp_epochs) - 1, {lane: [] for lane in range(4)})
+
+    slipping_epoch()
+    run.startup()
+    for lane in range(4):
+        run.write(shank_reg(lane, CTRL), 0, text="sorting of shank %d off" % lane)
+    for index in (1, 2):
+        run.wait_slot(slots - 16, text="end of sample epoch %d" % (index - 1))
+        if index == 2:
+            for lane in range(4):
+                run.read_range(shank_reg(lane, SLIPS), 2 * (slots - 16) - 2 * BLOCK_SLOTS, 2 * slots,
+                               text="SLIPS of shank %d counting" % lane)
+        slipping_epoch()
+        run.reset(RESET_SMP, SMP_RESET_NS, slot=slots - 8, offset_ns=3 * SMP_NS + 30.0, new_epoch=index,
+                  text="rst_smp_n alone, sample epoch %d next" % index)
+    run.wait_slot(slots - 16, text="end of the last sample epoch")
+    for lane in range(4):
+        run.read(shank_reg(lane, SLIPS), 0xFFFF, text="SLIPS of shank %d saturated" % lane)
+        run.check_counters(lane, {MISSING_SAMPLES: 0, BLOCKS: 0, EVENTS: 0})
+    run.finish()
+
+
 BUILDERS = {
     "workload": build_workload,
     "boundary": build_boundary,
     "backpressure": build_backpressure,
     "lanes": build_lanes,
     "guard_cross": build_guard_cross,
+    "crossing_rescan": build_crossing_rescan,
+    "long_slips": build_long_slips,
 }
 
 
