@@ -94,7 +94,7 @@ Every sorting run needs three blocks of ring fill before its first scan, so we k
      - 4.40 ms
      - pass
    * - ``backpressure``
-     - every reset together during sample traffic, templates kept through it, an access in the first cycle after the release, reset values and read and write of every register, read-only and reserved addresses, the template window with its wrap; selection templates on every shank: a fifth-round near tie, an exact tie between templates, scores one above and equal to ``THRESHOLD`` (written after block 1 closes and latched at block 2's scan start), templates 0 and 31, a shift-0 template whose spike at offset 15 of block 2 lies just below its spike at offset 16, held back by its own crossing score and found at offset -1 of block 3 as an early event on every shank, block 3 then ending on the round limit with one spike lost, a spike with bit 7 of a clear; ``evt_ready`` low for 5.7 block periods once every shank has sent an event: blocks 0 to 3 kept, block 5 waits for a queue buffer past its deadline and is closed unscanned, with ``QUEUE_WAITS`` and ``DEADLINE_EXITS`` counted, and block 6 sorted again; ``MAX_BLOCK_CYCLES`` cleared during a scan, every counter at the end
+     - every reset together during sample traffic, templates kept through it, an access in the first cycle after the release, reset values and read and write of every register, read-only and reserved addresses, the template window with its wrap; template parameters written from template 31 down, so that template 0's follow template 31's on every shank; selection templates on every shank: a fifth-round near tie, an exact tie between templates, scores one above and equal to ``THRESHOLD`` (written after block 1 closes and latched at block 2's scan start), templates 0 and 31, a shift-0 template whose spike at offset 15 of block 2 lies just below its spike at offset 16, held back by its own crossing score and found at offset -1 of block 3 as an early event on every shank, block 3 then ending on the round limit with one spike lost, a spike with bit 7 of a clear; ``evt_ready`` low for 5.7 block periods once every shank has sent an event: blocks 0 to 3 kept, block 5 waits for a queue buffer past its deadline and is closed unscanned, with ``QUEUE_WAITS`` and ``DEADLINE_EXITS`` counted, and block 6 sorted again; ``MAX_BLOCK_CYCLES`` cleared during a scan, every counter at the end
      - R1, R6, R8, R9, S2d, S2e, S2f, S2g
      - 5.38 ms
      - passed with the expected events of the earlier guard. The present ones, with the early events and ``LIMIT_EXITS`` at 3, need a design that follows the boundary crossing rule
@@ -113,9 +113,16 @@ Every sorting run needs three blocks of ring fill before its first scan, so we k
      - S2, R8, S2b, S2d, S2f, S2g
      - 3.91 ms
      - passes
+   * - ``crossing_rescan``
+     - a crossing list of four entries updated in place by a rescan, on every shank. Templates 8, 12, 17 and 26 start at offset 16 of block 0 in separate regions and fill entries 0 to 3, template 8 with the smallest X'. Template 26 also starts at a low offset and wins round 1, and its rescan forms its crossing again, which must update entry 3. Template 3, beside template 8, starts at offset 15 with a score below X'[8], is held back in both map reads of block 0 and is found at offset -1 of block 1, with an event amplitude three or more away from that of its offset 15
+     - S2
+     - 2.68 ms
+     - passes
 
-The five runs simulate about 19.4 ms together (the generator's schedule). When the four runs without ``guard_cross`` simulated 13.8 ms, the sign-off build of the testbench took about 26 s on an idle machine, at 0.5 to 0.6 ms of simulated time for each second, and we measured 36 s at a load of about 3.
-At that rate the five runs need about 32 to 39 s, close to the 40 s that the bench is given in design.json. This has not been measured.
+The six runs simulate about 22.1 ms together (the generator's schedule). When the four runs without ``guard_cross`` simulated 13.8 ms, the sign-off build of the testbench took about 26 s on an idle machine, at 0.5 to 0.6 ms of simulated time for each second, and we measured 36 s at a load of about 3.
+``tb/run_bench.sh`` ran the six runs in 25.2 s at a load of about 1.5, of which ``crossing_rescan`` took 2.6 s (run record Mutants, Release 1.2 survivors).
+
+``long_slips`` is written for the longer regression, because it simulates 36.8 ms. Every slot of the four lanes is a slip (channel 0 without its frame mark, every other channel with one) for three sample epochs of 23 blocks, with ``rst_smp_n`` alone between them, and sorting is off. ``SLIPS`` must read within range after two epochs and 65,535 on every shank at the end, after at least 67,584 slips. The three epochs share one copy of their sample words in the case file.
 The simulation time goes into the design itself: Verilator evaluates about 380 triggers of the design's asynchronously reset and gated flip-flops at every time step, and the testbench's own processes (mostly the three clock generators) take about 5% of the profile.
 Cases that are not built, and why, are listed in signoff/pending.
 
@@ -465,3 +472,7 @@ Only the wrapper's own read data differ, and neither the specification nor the w
 The parameters bench passes with the mutant.
 
 The pending rows ``case-deadline-every-cycle``, ``case-deadline-ring-assertion``, ``case-counter-clear-collision``, ``case-sticky-clear-collision``, ``case-counter-saturation`` and ``case-parameter-write-in-map-read`` are covered at the unit level, with the limits given above. Their top-level form is still not built, and the sign-off's mutant check runs the top-level bench, so mutants 18, 94, 97 and 107 stay survivors there.
+The numbers above are those of an earlier draw. ``long_slips`` gives the counter saturation a top-level form, for ``SLIPS`` alone and outside the 40 s bench.
+
+In the top's draw of release 1.2 the backpressure run catches survivor 22 (template 31's latch word left open on shank 2), ``crossing_rescan`` catches control mutant 106 (entry 3 of the crossing list without its template number), and ``long_slips`` catches survivor 19 (``SLIPS`` saturating at 65,534), which stays a survivor of the sign-off's check because that run is not in its bench.
+Survivors 2, 15 and 25 and control mutant 95 change no port at the interface's clocks. Their reasons, line by line from the RTL, are in the run record Mutants, Release 1.2 survivors.

@@ -316,3 +316,168 @@ Both meet their bar exactly. The partition's four survivors of the whole draw ar
 - 3, ``abort`` stuck at 1 before the crossing square: the map read starts ten cycles earlier after each scan run, but the crossing list is still written five cycles before its first use, so only the block's cycle count moves (60,307 against 60,367 cycles in the workload). No run checks that count to the cycle, because no document states it.
 - 10, bit 40 of ``u_other_square``'s multiplicand stuck at 0: the multiplicand is E x a with a 24-bit E and a 16-bit a, so it stays below 2^40 and the bit is never set.
 - 14 and 21, a write-pointer synchronizer stage without reset and the core reset synchronizer's first stage stuck at 1, as in the earlier draws.
+
+Release 1.2 survivors
+---------------------
+
+The top's draw of the release 1.2 RTL (commit ef8af8b) caught 25 of 30 in the whole draw, one under the bar, and 18 of 20 in the control draw::
+
+    2,all,survived,,rtl/shank/shank_window.v:179: u_shank3.u_window.last_tap is never reset
+    15,all,survived,,"rtl/top/reg_port_reg.v:33: '~acknowledge_sync' stuck at 1, in the logic of u_reg_port_reg.accept"
+    19,all,survived,,"rtl/shank/shank_counter.v:16: bit 0 of a constant inverted in 'count != 16'hffff', in the logic of u_shank1.u_config.u_slips.count (Yosys's $ne, pin B, bit 0 of 16)"
+    22,all,survived,,rtl/common/cw_clock_gate_low.v:18: u_shank2.u_template_bank.write_enable[31] inverted at pin GATE of u_shank2.u_template_bank.template[31].u_gate.u_cell
+    25,all,survived,,rtl/common/cw_sync2.v:12: u_shank0.u_read_pointer_sync.pointer_bit[1].u_sync.meta stuck at 1
+    95,control,survived,,"rtl/common/cw_sram_256x32.v:16: u_shank1.u_score.write stuck at 0 in '~write', in the logic of u_shank1.u_score.rdata"
+    106,control,survived,,"rtl/shank/shank_map_read.v:725: 'cross_place == place' stuck at 0 as the condition of 'if (cross_place == place) begin', in the logic of u_shank1.u_map_read.cross_templates"
+
+The RTL and the draw are unchanged. We changed the order of the backpressure run's parameter writes, added the run ``crossing_rescan`` to the bench and wrote ``long_slips`` for the longer regression.
+Each catch below was run on the release 1.2 sign-off's mutant bench of the top (``bench0/obj/bench`` of that draw), from this tree, with ``+verilator+seed+1 +verilator+rand+reset+1 +test=NAME +period_ns=8.474 +signoff_mutant=N``.
+That bench holds the release 1.2 testbench and reads the case files at run time, and the testbench is unchanged here.
+
+Survivor 22, template 31's latch word
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With its enable inverted, the gate of template 31's latch word (``shank_template_bank``) is open in every cycle except the one that should write it, so the word follows ``bank_value``.
+``shank_config`` loads ``bank_value`` only on a template-parameter write and holds it after that, so entry 31 ends with the last parameter written to the shank.
+Every run wrote the energy and scale words in ascending template order, so that last write was template 31's own and the entry was right.
+
+The backpressure run now writes the parameters from template 31 down on every shank.
+Template 0, one of the two strong templates of the selection blocks, is written last, so with the mutant entry 31 takes template 0's first channel and template 31's spikes are missed.
+The values are the model's, and the run's draws and expected events are unchanged::
+
+    +test=backpressure +signoff_mutant=22   BENCH FAIL backpressure: missing event (timestamp 3 = block 0 offset 3, shank 2, template 31, amplitude 449) at 2083.703 us
+    +test=backpressure +signoff_mutant=0    BENCH PASS
+
+The backpressure run still catches the mutants that it caught in release 1.2, 12, 13 and 26 of the whole draw and 94 and 99 of the control draw::
+
+    12   BENCH FAIL backpressure: missing event (timestamp 17 = block 1 offset 1, shank 2, template 20, amplitude 230) at 5141.224 us
+    13   BENCH FAIL backpressure: command 825: read of 0c0 gave 00000000, expected 3fffffff under mask ffffffff at 402.486 us
+    26   BENCH FAIL backpressure: command 724: read of 240 gave 00000008, expected 00000000 under mask ffffffff at 353.926 us
+    94   BENCH FAIL backpressure: command 2792: read of 190 gave 00000b7b, expected 00000000 under mask ffffffff at 2389.926 us
+    99   BENCH FAIL backpressure: unexpected event (timestamp 3 = block 0 offset 3, shank 2, template 31, amplitude 449), next expected (timestamp 4 = block 0 offset 4, shank 3, template 0, amplitude 421) at 5144.842 us
+
+Control mutant 106, entry 3 of the crossing list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutated compare is that of position 3, so entry 3 never takes a template number and keeps 0 from the core reset, while its first channel and X' are written.
+The number is read only by ``cross_match`` (``shank_map_read`` lines 682 to 685), which finds the entry of a template whose crossing score is formed again (specification, Crossing and held lists, rule 1).
+So the mutant needs four crossings in one block and a rescan of the fourth.
+``guard_cross`` fills the list on shank 1, but no winner there has a first channel near that of template 24 in entry 3, so template 24 is never rescanned.
+
+The new run ``crossing_rescan`` carries one case on every shank.
+Templates 8, 12, 17 and 26 start at offset 16 of block 0 on first channels 7, 16, 32 and 48, so their crossings fill entries 0 to 3, and template 8 has the smallest X'.
+Template 26 also starts at a low offset and wins round 1, and its rescan forms its crossing again.
+Template 3, on first channel 0 beside template 8, starts at offset 15 with a score below X'[8], so it is held back in both map reads of block 0 and block 1 finds it at offset -1.
+The generator draws the case again until the model gives this outcome and the early event's amplitude is at least three away from that of offset 15.
+With the mutant the second crossing of template 26 finds no entry, replaces the smallest, template 8's, and round 2 takes template 3 at offset 15 of block 0::
+
+    +test=crossing_rescan +signoff_mutant=106  BENCH FAIL crossing_rescan: unexpected event (timestamp 15 = block 0 offset 15, shank 1, template 3, amplitude 41), next expected (timestamp 15 = block 0 offset 15, shank 0, template 3, amplitude 51) at 1802.002 us
+    +test=crossing_rescan +signoff_mutant=0    BENCH PASS
+
+The run simulates 2.68 ms. It took 2.6 s on the RTL (``tb/run_bench.sh``, six runs in 25.2 s at a load of about 1.5) and 7.3 s on the mutant bench beside two other simulations.
+
+Survivor 19, ``SLIPS`` saturating at 65,534
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot counts as one slip at most (interface, Sample stream), so 65,535 slips need at least 34.1 ms of samples, and the 40 s bench cannot hold them.
+``long_slips`` (``build_long_slips`` in ``tests/cases/generate.py``) is written for the longer regression.
+Every slot of the four lanes is a slip, for three sample epochs of 23 blocks with ``rst_smp_n`` alone between them and sorting off, and ``SLIPS`` must read 65,535 on every shank at the end::
+
+    +test=long_slips +signoff_mutant=19   BENCH FAIL long_slips: command 32: read of 10e gave 0000fffe, expected 0000ffff under mask ffffffff at 36789.446 us
+    +test=long_slips +signoff_mutant=0    BENCH PASS
+
+It simulates 36.8 ms. On the RTL build of ``tb/run_bench.sh`` it passed in 41.5 s, and on the mutant bench it took 105 s (N=0) and 118 s (N=19), at a load of about 3.
+The run is not in design.json, so the mutant still survives the sign-off's check.
+
+No port shows the four others
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Survivor 15, ``~acknowledge_sync`` stuck at 1 in ``accept`` (``reg_port_reg``). Call the ``clk_reg`` edge on which ``finish`` is true E0.
+
+- Line 34: ``finish`` needs ``acknowledge_sync`` high at E0. On E0 ``request`` falls (line 88) and ``reg_ack`` rises (line 91).
+- The host sees ``reg_ack`` on the falling edge after E0 and drops ``reg_req``. On E1 ``complete`` (line 35) clears ``pending``, and ``reg_ack`` falls. The next ``reg_req`` rises on the falling edge after E1, so the first edge that can accept it is E2.
+- ``reg_port_core`` line 24 passes ``request`` through two ``clk_core`` stages, and line 68 drops ``acknowledge`` on the next edge, two to three core periods (17 to 26 ns) after E0.
+- ``acknowledge_sync`` at E2 is ``acknowledge`` sampled on E0, so the mutant accepts on E2 where the design waits for E3. At E3 ``acknowledge_sync`` is ``acknowledge`` sampled on E1, 80 ns after E0, which is low, so ``finish`` waits for the new acknowledge as in the design.
+- The mutant therefore starts every transfer after a completed one a ``clk_reg`` cycle earlier and changes nothing else.
+- After a reset ``acknowledge_sync`` is low before the first accept: ``rst_reg_n`` clears it (line 25), and a core reset clears ``acknowledge`` and holds ``core_up`` low for longer than two ``clk_reg`` cycles.
+
+It shows only with a ``clk_reg`` period below 17 to 26 ns, depending on the phase, where ``finish`` takes the old acknowledge for the new request. The interface and the requirements give ``clk_reg`` as 12.5 MHz (80 ns) and state no range, so we added no run with a faster ``clk_reg``. The unit bench ``register_port`` catches the mutant in its 20 ns segment (Verification, Register port).
+
+Survivor 25, the first stage of bit 1 of shank 0's read-pointer synchronizer stuck at 1. The write side then sees ``read_gray`` with bit 1 set.
+
+- ``shank_sample_front`` line 67: ``full`` is ``write_gray == {~read_gray[2:1], read_gray[0]}``. With the FIFO empty, the seen pointer equals ``write_gray`` in bits 2 and 0, and bit 2 cannot equal its own inverse, so ``full`` is low. It can be high only with one or three words unread.
+- Line 68 pushes once a slot, every fourth ``clk_smp`` edge.
+- ``shank_ring_writer`` line 63 pops on every ``clk_core`` edge with the FIFO not empty, without a condition, and ``write_gray`` reaches the core through two stages, so a word leaves three ``clk_core`` cycles after its push at most.
+- The new ``read_gray`` (line 65) is back on the sample side two ``clk_smp`` edges later, before the next push.
+- At the next push the FIFO is therefore empty. A reset of either side clears both pointers and the synchronizer (``fifo_rst_n`` on the sample side, the ring writer's reset on the core side).
+
+A false full needs a core period above about 87 ns, and sign-off appends ``+period_ns=8.474`` to every run, so no case can show it. The unit bench ``sample_fifo`` catches it with its pointer check (Verification, Sample FIFO).
+
+Survivor 2, ``last_tap`` of shank 3's window without its reset.
+
+- ``shank_window`` lines 182 to 187 load ``last_tap`` from ``shift_next``, zero or ``shift[15:0]`` on every ``lane_clk`` edge, never from itself, so from the first ``lane_clk`` edge after a reset it equals the design's.
+- With ``scan_mode`` low, ``lane_clk`` is gated by ``clock_enable``, which the core reset clears (``shank_scan_sequencer`` line 256), so that first edge comes with the next scan's ``run_start``.
+- On that edge the last lane's product registers take the old ``last_tap`` times ``weight_copy``, which the same reset cleared (``shank_mac_array`` line 61) and which loads only on ``lane_clk`` edges, so it is still zero there. Booth digits of zero give a product of zero (``shank_booth_product``), whatever the sample.
+
+No event, counter or register changes.
+
+Control mutant 95, the score SRAM's read enable held high during writes. The kit's model then writes through: a write also loads the written word into ``A_DOUT``.
+
+- ``score_q`` takes ``score_rdata`` on every edge (``shank_sorter`` line 167), and only the map read uses it (``shank_map_read`` lines 271 and 272), two cycles after its own read (lines 173 to 180).
+- A write changes ``A_DOUT`` after its own edge, so its word reaches a used ``score_q`` only if the map read issued a read on that edge, and then the address multiplexer (``shank_sorter`` line 738) gives the port to the write.
+- ``score_read`` is high only between ``map_start`` and the end of the read (``shank_map_read`` line 105). The scheduler raises ``map_start`` only in ``CHECK`` after ``run_done`` (``shank_scheduler`` lines 91 and 234 to 239), and ``run_busy`` includes the amplitude unit's ``busy``, which includes ``score_write`` (``shank_amplitude`` line 273).
+- Scores are written only in the jobs of a scan or rescan, which start after the map read has ended or an abort has stopped it (``shank_map_read`` line 116).
+
+So no score write falls in a cycle that issues a read, and the map read never sees the written word.
+
+Result
+~~~~~~
+
+The top's mutant check on this tree (``signoff run signoff/clearwing_sorter.toml --only mutants -j 3``, at a load of 3 to 7) meets both bars::
+
+    FAIL  mutants      2 of 3 items passed, 1088 s
+            fail pending/all: nothing fails under the pending row clearwing_sorter:mutants:all: remove the row
+            note: survivor 2 (all): rtl/shank/shank_window.v:179: u_shank3.u_window.last_tap is never reset
+            note: survivor 15 (all): rtl/top/reg_port_reg.v:33: '~acknowledge_sync' stuck at 1, in the logic of u_reg_port_reg.accept
+            note: survivor 19 (all): rtl/shank/shank_counter.v:16: bit 0 of a constant inverted in 'count != 16'hffff', ...
+            note: survivor 25 (all): rtl/common/cw_sync2.v:12: u_shank0.u_read_pointer_sync.pointer_bit[1].u_sync.meta stuck at 1
+            note: survivor 95 (control): rtl/common/cw_sram_256x32.v:16: u_shank1.u_score.write stuck at 0 in '~write', ...
+
+Its items read ``all``: 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent), and ``control``: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent).
+The check failed only on the pending row, which we removed.
+The draw tries the shortest run first, so ``crossing_rescan`` is now named as the catching run of 16 mutants of the whole draw and 16 of the control draw. Apart from 106, the release 1.2 draw had all of them caught by the other runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - release 1.2
+     - this tree
+   * - 22, template 31's latch word on shank 2
+     - survived
+     - caught, ``backpressure``
+   * - 19, ``SLIPS`` saturating at 65,534
+     - survived
+     - survived in the sign-off's bench, caught by ``long_slips`` of the longer regression
+   * - 15, 25 and 2
+     - survived
+     - survived, no port shows them at the interface's clocks
+   * - 106 (control), entry 3 of the crossing list
+     - survived
+     - caught, ``crossing_rescan``
+   * - 95 (control), score SRAM read enable
+     - survived
+     - survived, no port shows it
+   * - whole draw
+     - 25 of 30 (83.3%)
+     - 26 of 30 (86.7%)
+   * - control draw
+     - 18 of 20 (90%)
+     - 19 of 20 (95%)
+
+The whole draw meets its bar exactly, so one more survivor would fail it again. Only survivor 15 could give a margin, with a ``clk_reg`` faster than the interface states.
+The sign-off's bench check on this tree (``--only lock,design,bench``) passes with the six runs::
+
+    PASS  bench        11 of 11 items passed, 25 s
+
+Its clock items check that every run applies ``clk_reg`` at 80.0 ns, so a run with a faster ``clk_reg`` for survivor 15 would also have needed that check to allow it.
