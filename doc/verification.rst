@@ -120,11 +120,11 @@ Every sorting run needs three blocks of ring fill before its first scan, so we k
      - passes
 
 The six runs simulate about 22.1 ms together (the generator's schedule). When the four runs without ``guard_cross`` simulated 13.8 ms, the sign-off build of the testbench took about 26 s on an idle machine, at 0.5 to 0.6 ms of simulated time for each second, and we measured 36 s at a load of about 3.
-``tb/run_bench.sh`` ran the six runs in 25.2 s at a load of about 1.5, of which ``crossing_rescan`` took 2.6 s (run record Mutants, Release 1.2 survivors).
-
-``long_slips`` is written for the longer regression, because it simulates 36.8 ms. Every slot of the four lanes is a slip (channel 0 without its frame mark, every other channel with one) for three sample epochs of 23 blocks, with ``rst_smp_n`` alone between them, and sorting is off. ``SLIPS`` must read within range after two epochs and 65,535 on every shank at the end, after at least 67,584 slips. The three epochs share one copy of their sample words in the case file.
+``tb/run_bench.sh`` ran the six runs in 25.2 s at a load of about 1.5, of which ``crossing_rescan`` took 2.6 s, and the sign-off's bench check passed in 25 s (run record Mutants, Release 1.2 survivors).
 The simulation time goes into the design itself: Verilator evaluates about 380 triggers of the design's asynchronously reset and gated flip-flops at every time step, and the testbench's own processes (mostly the three clock generators) take about 5% of the profile.
 Cases that are not built, and why, are listed in signoff/pending.
+
+``long_slips`` is written for the longer regression, because it simulates 36.8 ms. Every slot of the four lanes is a slip (channel 0 without its frame mark, every other channel with one) for three sample epochs of 23 blocks, with ``rst_smp_n`` alone between them, and sorting is off. ``SLIPS`` must read within range after two epochs and 65,535 on every shank at the end, after at least 67,584 slips. The three epochs share one copy of their sample words in the case file.
 
 Running
 -------
