@@ -481,3 +481,10 @@ The sign-off's bench check on this tree (``--only lock,design,bench``) passes wi
     PASS  bench        11 of 11 items passed, 25 s
 
 Its clock items check that every run applies ``clk_reg`` at 80.0 ns, so a run with a faster ``clk_reg`` for survivor 15 would also have needed that check to allow it.
+
+The partition's check on the same tree (``signoff run signoff/shank_sorter.toml --only lock,design,bench,mutants -j 3``) leaves the survivors of release 1.2 as they were, 1, 3, 15 and 23 of the whole draw and 90, 91, 94, 97 and 104 of the control draw::
+
+    PASS  bench        10 of 10 items passed, 27 s
+    PASS  mutants      2 of 2 items passed, 1022 s
+
+Its items read ``all``: 86.667 % (at least 85), 26 of 30 caught, and ``control``: 75 % (at least 70), 15 of 20 caught.
