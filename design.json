@@ -88,7 +88,8 @@
       "+test=backpressure",
       "+test=lanes",
       "+test=guard_cross",
-      "+test=subtract_saturation"
+      "+test=subtract_saturation",
+      "+test=crossing_rescan"
     ]
   },
   "spec": "doc/specification.rst",

@@ -78,7 +78,8 @@
       "+test=backpressure",
       "+test=lanes",
       "+test=guard_cross",
-      "+test=subtract_saturation"
+      "+test=subtract_saturation",
+      "+test=crossing_rescan"
     ],
     "instance": "dut.u_shank0"
   },
