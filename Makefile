@@ -48,7 +48,7 @@ check-mutants-shank check-mutants-top: check-mutants-%:
 # signoff/pending after a colon where that is not the run's own name; a run
 # that fails under a listed key is a listed miss.
 
-REGRESSION_RUNS := long_worst_block long_unpaired_block long_round_limit:s2-round-limit long_unscanned \
+REGRESSION_RUNS := long_slips long_worst_block long_unpaired_block long_round_limit:s2-round-limit long_unscanned \
                    long_smp_restart long_shank_reenable long_guard_every_template long_guard_every_template_2
 REGRESSION_BUILD := build/regression
 REGRESSION_JOBS ?= 3
