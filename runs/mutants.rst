@@ -438,3 +438,27 @@ Every mutant that ``guard_cross`` caught in release 1.2's draws still fails it, 
     shank_sorter      +signoff_mutant=22, 25, 26, 28, 30, 98, 99   BENCH FAIL each
     clearwing_sorter  +signoff_mutant=1, 3, 92                     BENCH FAIL each
     both              +signoff_mutant=150                          BENCH PASS
+
+The partition's whole draw on this tree (``signoff run signoff/shank_sorter.toml --only mutants -j 3``, at a load of about 8) catches survivor 3 in ``guard_cross`` and leaves the other eight::
+
+    PASS  mutants      2 of 2 items passed, 909 s
+            all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+            control: 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - release 1.2
+     - this tree
+   * - all
+     - 26 of 30 (86.7%)
+     - 27 of 30 (90%)
+   * - control
+     - 15 of 20 (75%)
+     - 15 of 20 (75%)
+
+Survivors 1, 97 and 104 stay for the reasons above, and 15, 23, 90, 91 and 94 are left to the reset cases.
+
+The top's whole draw on the same tree (``signoff run signoff/clearwing_sorter.toml --only mutants -j 3``, 1,295 s) is as in release 1.2, 25 of 30 with survivors 2, 15, 19, 22 and 25, and 18 of 20 of the control draw with survivors 95 and 106.
+The extension of ``guard_cross`` therefore gains nothing at the top and loses nothing there.
