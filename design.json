@@ -87,7 +87,8 @@
       "+test=boundary",
       "+test=backpressure",
       "+test=lanes",
-      "+test=guard_cross"
+      "+test=guard_cross",
+      "+test=resets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -77,7 +77,8 @@
       "+test=boundary",
       "+test=backpressure",
       "+test=lanes",
-      "+test=guard_cross"
+      "+test=guard_cross",
+      "+test=resets"
     ],
     "instance": "dut.u_shank0"
   },

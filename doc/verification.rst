@@ -50,7 +50,7 @@ That takes one of block 3's rounds, and block 3 ends on the round limit with one
 Its third spike, in block 3, has bit 7 of a clear. Shanks 1 and 2 lose that spike at the round limit, and shanks 0 and 3 keep it.
 
 The model is run again from the next block boundary after a core reset, and from block 0 after a sample reset, as the specification's restart rule requires.
-The generator keeps its own schedule of the run and stops with an error when a timed step (a reset at a slot, the end of the configuration before the first scan) cannot be met. The testbench checks the same points and fails when the design is slower than the schedule.
+The generator keeps its own schedule of the run and stops with an error when a timed step (a reset at a slot, the end of the configuration before the first scan) cannot be met, and when a reset is held for less than its minimum (interface, Resets), counted for a release from the testbench's last power-on assertion. The testbench checks the same points and fails when the design is slower than the schedule.
 
 Testbench
 ---------
@@ -65,7 +65,7 @@ The clocks start at different phases, ``clk_core`` at ``+period_ns`` (8.474 ns b
 - ``evt_ready`` is high, random (one ``$urandom`` for four cycles), or low for a set number of cycles once a given number of events of a given block or later have been taken.
 - ``scan_mode`` is low except at the start of the boundary run, where it is raised while the resets are asserted.
 - A watchdog ends every run at 1.25 times its planned length.
-- Every run starts with a power-on reset: ``rst_core_n`` is low from time zero, released at 30 ns and asserted again at 100 ns, with assertions off until 101 ns. A reset that is low from time zero has no edge, and the simulator then clears an asynchronous-reset register only at a clock edge and never behind a closed clock gate, which left template parameters at their random start values in sign-off's gate simulation (run record Power-up state); the second assertion clears every register by its edge, as the level does in silicon. The run's own commands then release the resets.
+- Every run starts with a power-on reset. The three resets are low from time zero and released at 30 ns, and they are asserted again at 100 ns (``rst_core_n``), 200 ns (``rst_reg_n``) and 450 ns (``rst_smp_n``), with assertions off until 451 ns. A reset that is low from time zero has no edge, and the simulator then clears an asynchronous-reset register only at a clock edge and never behind a closed clock gate, which left template parameters at their random start values in sign-off's gate simulation (run record Power-up state). The second assertion clears every register by its edge, as the level does in silicon. ``rst_reg_n`` and ``rst_smp_n`` stay released until their synchronizers and release stages are up (two ``clk_reg`` and three ``clk_smp`` edges), so that the nets behind them fall as well. The sample lanes count epochs from the first release after 451 ns, so the power-on pulse is not an epoch. Each case then holds every reset for at least its minimum from its last power-on assertion before its own commands release it: ``rst_core_n`` and ``rst_reg_n`` at 640 ns, ``rst_smp_n`` at the first ``clk_smp`` falling edge after 971 ns.
 
 The workload prints ``FIGURE block_cycles`` (the largest ``MAX_BLOCK_CYCLES`` of the four shanks), ``FIGURE spikes_per_block`` (the fewest events that match an injected spike in one sorted block), ``FIGURE lanes`` (``STATUS`` bits 12:8) and ``FIGURE event_latency_ns``.
 
@@ -114,10 +114,69 @@ Every sorting run needs three blocks of ring fill before its first scan, so we k
      - 3.91 ms
      - passes
 
-The five runs simulate about 19.4 ms together (the generator's schedule). When the four runs without ``guard_cross`` simulated 13.8 ms, the sign-off build of the testbench took about 26 s on an idle machine, at 0.5 to 0.6 ms of simulated time for each second, and we measured 36 s at a load of about 3.
+   * - ``resets``
+     - every combination of resets that includes ``rst_smp_n``, each reset at exactly its minimum, in core cycles of a window write; every reset together with the sample of slot 0 in the first cycle after it; ``rst_reg_n`` alone in core cycles of a window write during the ring fill; ``rst_core_n`` alone while shanks 1 and 2 send block 0 and shanks 0 and 3 scan it, then ``rst_core_n`` with ``rst_reg_n`` in core cycles of a window write, and block 4 sorted after the restart with the frame count and templates kept; ``rst_reg_n`` alone cutting a write while block 4's events wait on a stall; ``rst_smp_n`` alone with shank 2's event held (below, Reset cases)
+     - 
+     - 4.18 ms
+     - pass
+
+The six runs simulate about 23.6 ms together (the generator's schedule). When the four runs without ``guard_cross`` simulated 13.8 ms, the sign-off build of the testbench took about 26 s on an idle machine, at 0.5 to 0.6 ms of simulated time for each second, and we measured 36 s at a load of about 3.
 At that rate the five runs need about 32 to 39 s, close to the 40 s that the bench is given in design.json. This has not been measured.
 The simulation time goes into the design itself: Verilator evaluates about 380 triggers of the design's asynchronously reset and gated flip-flops at every time step, and the testbench's own processes (mostly the three clock generators) take about 5% of the profile.
 Cases that are not built, and why, are listed in signoff/pending.
+
+Reset cases
+-----------
+
+Every reset in every case is held for at least its minimum, and the generator refuses a shorter one.
+The ``resets`` run holds each reset for exactly its minimum, 521 ns for ``rst_core_n`` and ``rst_smp_n`` and 320 ns for ``rst_reg_n``.
+Resets asserted together are asserted at one time and each is released at its own minimum.
+A trial in a transfer asserts its resets a given number of ``clk_core`` cycles after ``reg_req`` rises, over 0 to 52 cycles, which spans the request's two-stage crossing into ``clk_core``, the access, the acknowledge's crossing back, the fall of ``reg_req`` and the fall of ``reg_ack``.
+After each trial the run reads the window back: a write cut by a core reset lands once or not at all, and a write forwarded after it lands at address 0; a write cut by ``rst_reg_n`` lands once with its address step or not at all; a sample reset alone leaves the write whole. After every trial with ``rst_smp_n`` the ring writer must be running from slot 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - requirement
+     - case
+     - not covered
+   * - ``rst_reg_n`` alone in mid-traffic
+     - ``resets``: a write cut 160 ns after its request while block 4's events wait on a stall and the lanes run; the threshold written before is kept and every later event of block 4 comes. ``boundary``: in each step of a window write while blocks are sorted
+     - 
+   * - ``rst_core_n`` alone in mid-traffic
+     - ``resets``: shanks 1 and 2 have sent one event of block 0 and hold the rest on a stall, shanks 0 and 3 are scanning a full block 0, reads go on. After it no held event comes, the configuration, counters, ``LANE_LOST`` and ``MERGE_BLOCK`` read their reset values, ``STATUS`` shows no ring writer until block 4 and then the writer alone, and block 4 gives the model's events at timestamps 64 and on, so templates and the frame count were kept
+     - 
+   * - ``rst_smp_n`` alone in mid-traffic
+     - ``resets``: shank 2's event of block 4 is held on a stall. After it the event does not come, no block is open, the ring writer runs from slot 0 with the scheduler restarted, and ``THRESHOLD``, ``EVENTS``, ``BLOCKS`` and ``MISSING_SAMPLES`` keep their values. ``lanes``: while the merge has a block open
+     - the events of the new epoch's blocks (pending row ``case-reset-smp-restart-events``)
+   * - register access in the first cycle after ``rst_reg_n``
+     - ``boundary``: released 5 ns after a ``clk_reg`` rising edge, request at the next falling edge. ``resets``: request at the first falling edge after a release at exactly the minimum
+     - 
+   * - register access in the first cycle after ``rst_core_n``
+     - ``resets``: the request of a cut write held through the core reset in each core-reset trial, a read raised during every reset together, a read right after the mid-traffic core reset. ``lanes`` and ``boundary``: a request raised in the reset
+     - 
+   * - sample in the first cycle after ``rst_smp_n``
+     - ``resets``, ``backpressure`` and ``boundary``: slot 0 carries its sample in cycle 0, the first clock out of sample reset. ``resets`` checks that the ring runs from slot 0 and that no sample is missing; ``backpressure`` sorts block 0
+     - 
+   * - sample in the first cycle after ``rst_core_n``
+     - ``resets``: the mid-traffic core reset ends 10 ns before the clock that carries a sample in the middle of block 3; the ring must start at block 4
+     - a block's first sample in that cycle, where the interface leaves open whether the ring starts there or a block later
+   * - ``evt_ready`` in the first cycle after ``rst_core_n``
+     - ``resets``: high in every core-reset trial and in every reset together, with nothing to send. The bench fails on a word taken then or on ``evt_valid`` in the reset
+     - the mid-traffic core reset, where the stall holds ``evt_ready`` low
+   * - each reset at its minimum, alone, from a state left by traffic
+     - ``resets``: the three mid-traffic resets above
+     - 
+   * - resets together at their minimum, from a state left by traffic
+     - ``resets``: all three after register and sample traffic, before any scan. ``backpressure``: all three at 521 ns during sample traffic
+     - any two or three together from a scanning state
+   * - each reset in each cycle of a transfer
+     - ``rst_core_n`` alone: every core cycle of a write and every fourth of a read (``lanes``). ``rst_reg_n`` alone: every fourth core cycle of a write (``resets``), and every 20 ns from 0 to 700 ns (``boundary``). ``rst_core_n`` with ``rst_reg_n``, with ``rst_smp_n``, and all three: every fourth core cycle of a write. ``rst_smp_n`` alone and with ``rst_reg_n``: every eighth core cycle of a write, from cycle 0 and from cycle 4 (``resets``)
+     - the other core cycles of every combination but ``rst_core_n`` alone, and reads for every combination but ``rst_core_n`` alone
+
+A reset at its minimum that left a register, pipeline or handshake uncleared would show in these checks. None did on the release 1.2 RTL.
+Each mid-traffic reset costs the ring fill that follows it, so the run keeps one sorted restart (block 4 after the core reset) and ends about 5 us after its sample reset.
 
 Running
 -------

@@ -316,3 +316,49 @@ Both meet their bar exactly. The partition's four survivors of the whole draw ar
 - 3, ``abort`` stuck at 1 before the crossing square: the map read starts ten cycles earlier after each scan run, but the crossing list is still written five cycles before its first use, so only the block's cycle count moves (60,307 against 60,367 cycles in the workload). No run checks that count to the cycle, because no document states it.
 - 10, bit 40 of ``u_other_square``'s multiplicand stuck at 0: the multiplicand is E x a with a 24-bit E and a 16-bit a, so it stays below 2^40 and the bit is never set.
 - 14 and 21, a write-pointer synchronizer stage without reset and the core reset synchronizer's first stage stuck at 1, as in the earlier draws.
+
+Survivors without a reset
+-------------------------
+
+Release 1.3 adds the ``resets`` run (Verification, Reset cases), which places each reset at exactly its minimum in mid-traffic, from a state that scanning, events and register traffic have left.
+We tried it on the survivors that take a reset away or weaken it: the partition's 15, 23, 90, 91 and 94 and the top's 2.
+The mutant benches of release 1.2 read at most 16 sample epochs and the run has 45, so we ran them on a scratch copy of the case with fewer sample-reset trials (3, 2, 4 and 4 in place of 7, 7, 14 and 14) and the rest unchanged, written by a scratch copy of the generator under ``/var/cache``::
+
+    BIN +verilator+seed+1 +verilator+rand+reset+1 +test=resets +period_ns=8.474 +signoff_mutant=N
+    partition  0   BENCH PASS      top  0  BENCH PASS
+    partition 15   BENCH PASS      top  2  BENCH PASS
+    partition 23   BENCH PASS
+    partition 90   BENCH PASS
+    partition 91   BENCH PASS
+    partition 94   BENCH PASS
+
+All six survive. None can be shown at a port, for the reasons below, and each still counts as a survivor.
+A minimum reset holds for 61 ``clk_core`` cycles and four ``clk_smp`` cycles, and the clocks run through it.
+A register without its reset either keeps its value through the reset or loads its input on every edge of it; each reason covers both.
+
+- 90, ``u_scheduler.count_wide`` without reset (rtl/shank/shank_scheduler.v).
+  Line 182 clears it in every cycle out of reset, and line 296 sets it for the one cycle that ends the subtract of a round whose rescan set holds more than 16 templates.
+  Its one reader is the ``WIDE_RESCANS`` counter (rtl/shank/shank_config.v lines 92 to 94).
+  During a reset the state is ``IDLE``, so the register's input is 0, and a register that loads its input is 0 after the first edge.
+  A register that keeps its value differs only if the reset is asserted in that one cycle, which comes once in each round of about 9,000 cycles; ``WIDE_RESCANS`` would then count one after the release.
+  The cycle follows from the scheduler's own timing (passes, map reads, subtract), which no document gives to the cycle, so a case can place a reset there only by measuring the design.
+- 91, ``u_map_read.judge_even`` without reset (rtl/shank/shank_map_read.v).
+  Line 339 loads it from ``even_local`` in every cycle out of reset, and it is read only under ``!abort && judge_word`` (lines 459 to 470).
+  ``judge_word`` keeps its reset (line 318) and is 0 in the first cycle after the release, so a kept value is overwritten before it is read.
+  A register that loads its input during the reset takes 0, because ``even_local`` needs a nonzero ``even_value``, which is ``score_q`` (line 271), and the core reset clears ``score_q`` (rtl/shank/shank_sorter.v line 161).
+- 94, ``u_map_read.winner_valid`` without reset (rtl/shank/shank_map_read.v).
+  Lines 647 to 649 clear it at every map read's ``start``, and line 660 sets it on a winner.
+  The scheduler reads it only at the ``map_done`` of a map read that it started itself (rtl/shank/shank_scheduler.v lines 250 and 315), and the map read's ``main_wins`` and ``other_wins`` (lines 634 and 635) only after that start.
+  No start or decision comes during a reset, so the register keeps its value in both readings, and the first start after the release clears it before any reader sees it.
+- 15, bit 0 of ``u_write_pointer_sync`` without reset in its first stage (rtl/common/cw_sync2.v line 12).
+  The stage samples ``write_gray``, which ``fifo_rst_n`` clears (rtl/shank/shank_sample_front.v lines 70 to 73), and it is reset by ``ring_rst_n``.
+  The two are ``rst_smp_n & core_reset_smp_n`` and ``rst_core_n & smp_reset_core_n`` (rtl/shank/shank_sorter.v lines 53 and 54), and both synchronizers assert asynchronously (rtl/common/cw_reset_sync.v line 16), so either pin reset clears the write pointer and asserts ``ring_rst_n`` at the same time.
+  A stage that loads its input then holds 0 from the reset's first core edge, as the RTL's does.
+  A stage that kept its value would give the second stage the pointer bit of the last edge before the reset, for one cycle after the release. The ring writer would then read entry 0, which ``fifo_rst_n`` cleared to zero (slot index 0, no sample), start the ring on it and lose the real slot 0, and ``MISSING_SAMPLES`` would read 1.
+  The ``resets`` run asserts its sample reset in mid-traffic in the middle of a slot whose number is 2 modulo 8, where bit 0 of the write pointer's Gray code is 1 (pointer 1 or 2), and then reads ``MISSING_SAMPLES`` at 0. The mutant passes, which fits the first reading.
+- 23, ``u_core_reset_smp.meta`` stuck at 1 (rtl/common/cw_reset_sync.v line 16).
+  The second stage then takes 1 on the first ``clk_smp`` edge after the partitions leave a core reset, not the second, so the FIFO's sample side leaves the core reset one edge early.
+  The only effect is on a slot word pushed on that second edge (``push`` at ``phase`` 3, the slot's last clock, rtl/shank/shank_sample_front.v line 68), which the mutant stores and the RTL drops. If it is channel 0 of a block, the mutant starts the ring a block earlier.
+  The interface says that a core reset reaches the sample side through its synchronizer, but not in which clock of a slot the slot's word crosses, so a case that asked for the RTL's outcome would check the front end's push timing, a rule of the RTL alone. The sample FIFO unit bench accepts either block for a boundary pushed within three ``clk_smp`` periods of the release (Verification, Sample FIFO).
+  When ``rst_smp_n`` is released with or after ``rst_core_n``, the sample side waits for the sample release stage, three edges, and the early edge is hidden.
+- 2 of the top, ``u_shank3.u_window.last_tap`` without reset (rtl/shank/shank_window.v lines 177 to 190), as given above: the first ``lane_clk`` edge after any reset loads it from the shift register, which the reset cleared, or with 0, and the lane's product register takes its old value only on that edge, times the zero Booth digits of the cleared weight copies. The mid-traffic core reset of the ``resets`` run comes while shank 3 scans a full block, and the mutant passes.

@@ -52,4 +52,57 @@ The fix belongs in the bench: release and assert ``rst_core_n`` again at the pin
 In the scratch builds that bench change passed seeds 1 to 72 of the workload (the unchanged bench failed 26 of them: 15 on the first-edge assertion and 11 from the template bank), and seed 1 of the other four tests.
 The bench change (commit 8579965) is in release 1.1: both levels' sign-off runs of the release build were made with it (see the release record).
 The same three bench binaries of the top's sign-off run with it (RTL, synthesis netlist, final netlist of the third top) passed the workload at seeds 1 to 24, 72 of 72 runs; with the earlier bench the binaries of the second top's sign-off run failed 18 of the 72.
-The same trace found that the workload, guard_cross, lanes and backpressure cases release ``rst_core_n`` and ``rst_reg_n`` 300 ns after the start, shorter than the interface document's minimum lengths of 521 ns and 320 ns; that is not the cause, and is left as it is.
+The same trace found that the workload, guard_cross, lanes and backpressure cases release ``rst_core_n`` and ``rst_reg_n`` 300 ns after the start, shorter than the interface document's minimum lengths of 521 ns and 320 ns; that is not the cause, and it was left as it was until release 1.3 (below).
+
+Release 1.3 bench
+-----------------
+
+In release 1.3 every reset gets a power-on edge. The bench releases all three at 30 ns and asserts them again at 100 ns (``rst_core_n``), 200 ns (``rst_reg_n``) and 450 ns (``rst_smp_n``).
+``rst_reg_n`` and ``rst_smp_n`` stay released until their synchronizers and the partitions' release stages are up, two ``clk_reg`` and three ``clk_smp`` edges, so that the reset nets behind them fall as well and not only the pins.
+Assertions stay off until 451 ns, and the sample lanes start counting epochs after that, so the power-on pulse of ``rst_smp_n`` is not an epoch.
+The cases now release ``rst_core_n`` and ``rst_reg_n`` at 640 ns and ``rst_smp_n`` after 971 ns, at least 521, 440 and 521 ns after the last power-on assertion, and the generator stops on a shorter reset.
+The boundary case raises ``scan_mode`` during the resets, which holds them released, so its resets take hold again when ``scan_mode`` falls. It used to release ``rst_core_n`` 300 ns after that and ``rst_smp_n`` 500 ns after. It now waits 540 and 740 ns.
+
+We repeated the sweep with the test ``workload`` and seeds 1 to 72 (``+verilator+rand+reset+2 +verilator+seed+N``), two processes at a time:
+
+- RTL: the bench built by ``tb/run_bench.sh`` from the release 1.3 tree;
+- final netlist: release 1.2's sign-off build of the top's gate simulation (``gatesim/final``: the top's final netlist with the partitions from their RTL), rebuilt with the release 1.3 bench by the commands of its ``build.log.cmd`` and ``compile.log.cmd``. The design files are unchanged since release 1.2, so these netlists are the final ones.
+
+For comparison the binaries of release 1.2's sign-off ran the same seeds with the release 1.2 cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench and cases
+     - netlist
+     - failing seeds
+     - run time of one seed
+   * - release 1.2 (sign-off binaries)
+     - RTL
+     - none of 72
+     - 2.5 s mean, 3.1 s most
+   * - release 1.2 (sign-off binaries)
+     - final
+     - none of 72
+     - 4.5 s mean, 5.4 s most
+   * - release 1.3
+     - RTL
+     - none of 72
+     - 3.1 s mean, 4.1 s most
+   * - release 1.3
+     - final
+     - none of 72
+     - 4.4 s mean, 5.6 s most
+
+The times were taken on a machine shared with other jobs, at a load of 5 to 10.
+The release 1.2 final netlist already passed with the release 1.2 bench, as its sign-off did, so the sweep shows that the new power-on edges break nothing rather than that they cure a failure.
+What they add is that the partitions' sample-side and register-side nets now fall at power-on in every seed, where before they were cleared only at clock edges.
+
+We also ran every run of record on the rebuilt final netlist from all ones and from seeds 1 to 3, the starts of sign-off's gate simulation.
+All passed but one: the boundary run with the 300 ns wait after ``scan_mode`` failed at seed 3::
+
+    BENCH FAIL boundary: command 2356: read of 08e gave 0000000e, expected 00000000 under mask ffffffff at 2696.646 us
+
+``SLIPS`` of shank 0 read 14. The release 1.2 bench passes the same case and seed, so the new power-on state exposed it. With both resets held for their minimum after ``scan_mode`` falls, the boundary run passes from all four starts and from seeds 4 and 5.
+Those resets were shorter than the interface allows, so this is not a fault of the design. We did not trace which register the short reset left in the wrong state.
+

@@ -7,7 +7,7 @@ module clearwing_tb;
   localparam int SMP_DEPTH = 32768;
   localparam int EVT_DEPTH = 4096;
   localparam int GROUPS = 4096;
-  localparam int EPOCHS = 16;
+  localparam int EPOCHS = 64;
   localparam int VARS = 32;
   localparam real SMP_PERIOD = 130.208;
   localparam real REG_PERIOD = 80.0;
@@ -76,19 +76,32 @@ module clearwing_tb;
   // POWER-ON RESET
   // A reset net that starts low has no falling edge, so the simulator clears
   // an asynchronous-reset flop only at a clock edge, and never behind a
-  // closed clock gate, where silicon clears it on the level. Release and
-  // assert rst_core_n again once the clocks run, so that the second
+  // closed clock gate, where silicon clears it on the level. Every reset is
+  // released once the clocks run and asserted again, so that the second
   // assertion reaches every flop by its edge (run record Power-up state).
-  // Assertions wait for it, since the state before it is the power-up one.
+  // rst_reg_n and rst_smp_n stay released until their synchronizers and
+  // release stages are up (two clk_reg and three clk_smp edges), so that the
+  // nets behind them fall as well. Assertions and the sample epochs wait for
+  // the last assertion, since the state before it is the power-up one.
+  bit powered = 1'b0;
+
   initial begin
     $assertoff;
     #30.0;
     rst_core_n = 1'b1;
+    rst_reg_n = 1'b1;
+    rst_smp_n = 1'b1;
     #70.0;
-    rst_core_n = 1'b0;
+    rst_core_n = 1'b0;                           // 100 ns
+    #100.0;
+    rst_reg_n = 1'b0;                            // 200 ns
+    #250.0;
+    rst_smp_n = 1'b0;                            // 450 ns
     #1.0;
+    powered = 1'b1;
     $asserton;
   end
+
   logic evt_valid;
   logic evt_ready = 1'b1;
   logic [31:0] evt_data;
@@ -196,6 +209,7 @@ module clearwing_tb;
   endtask
 
   initial begin
+    wait (powered);
     forever begin
       @(posedge rst_smp_n);
       smp_release_time = $realtime;

@@ -87,6 +87,8 @@ OP_SCAN_MODE = 0x17
 RESET_CORE = 1
 RESET_SMP = 2
 RESET_REG = 4
+MINIMUM_NS = {RESET_CORE: CORE_RESET_NS, RESET_SMP: SMP_RESET_NS, RESET_REG: REG_RESET_NS}
+POWER_ON_NS = {RESET_CORE: 100.0, RESET_REG: 200.0, RESET_SMP: 450.0}    # the testbench's last power-on assertions
 
 RESET_BLOCKING = 1
 RESET_ON_REQUEST = 2
@@ -350,6 +352,7 @@ class Run:
         self.groups = 0
         self.clock_ns = 0.0
         self.epoch_start_ns = 0.0
+        self.asserted = dict(POWER_ON_NS)
 
     # command words
     def command(self, op, sub=0, aux=0, a=0, b=0, c=0, text=""):
@@ -411,6 +414,10 @@ class Run:
     def reset(self, mask, length_ns, delay=0, flags=RESET_BLOCKING, new_epoch=None, slot=None, offset_ns=0,
               text=None):
         """Assert the resets in mask for length_ns, after a delay, or offset_ns after the first edge of a slot."""
+        for bit, minimum in MINIMUM_NS.items():
+            if mask & bit and length_ns < minimum:
+                raise SystemExit("%s: reset %d held %.0f ns, under its minimum of %d ns"
+                                 % (self.name, bit, length_ns, minimum))
         if slot is not None:
             flags |= RESET_AT_SLOT
             delay = slot | int(offset_ns) << 16
@@ -428,6 +435,12 @@ class Run:
             self.epoch_start_ns = start + length_ns + RELEASE_EDGES * SMP_NS
 
     def release(self, mask):
+        for bit, minimum in MINIMUM_NS.items():
+            if mask & bit and self.asserted.get(bit) is not None:
+                if self.clock_ns - self.asserted[bit] < minimum:
+                    raise SystemExit("%s: reset %d released %.0f ns after its last assertion, under %d ns"
+                                     % (self.name, bit, self.clock_ns - self.asserted[bit], minimum))
+                self.asserted[bit] = None
         self.command(OP_RELEASE, sub=mask, text="release %d" % mask)
         if mask & RESET_SMP:
             self.clock_ns += SMP_NS
@@ -444,18 +457,20 @@ class Run:
     # configuration
     def startup(self, release_smp=True, scan_check=False):
         self.command(OP_WATCHDOG, text="watchdog")
-        self.wait_ns(300)
+        self.wait_ns(POWER_ON_NS[RESET_CORE] + CORE_RESET_NS + 19)
         if scan_check:
             # scan_mode holds every reset released, so the port answers while rst_core_n is still low
             self.command(OP_SCAN_MODE, sub=1, text="scan_mode high during the resets")
             self.release(RESET_REG)
             self.read(ID, 0xC1EA5047, text="top logic released by scan_mode")
             self.read(shank_reg(0, THRESHOLD), 0xFFFFFFFF, text="partition released by scan_mode")
+            # the resets take hold again when scan_mode falls, so their minimums count from there
             self.command(OP_SCAN_MODE, sub=0, text="scan_mode low, resets in force again")
-            self.wait_ns(300)
+            self.asserted[RESET_CORE] = self.asserted[RESET_SMP] = self.clock_ns
+            self.wait_ns(CORE_RESET_NS + 19)
         self.release(RESET_CORE | RESET_REG)
         if release_smp:
-            self.wait_ns(200)
+            self.wait_ns(max(200, self.asserted[RESET_SMP] + SMP_RESET_NS - self.clock_ns))
             self.release(RESET_SMP)
         for shank in range(4):
             self.read(shank_reg(shank, STATUS), self.lanes << 8, 0x1F00,
@@ -581,10 +596,14 @@ class Run:
         smp_words = []
         evt_words = []
         tables = []
+        bases = {}
         for index, epoch in enumerate(self.smp_epochs):
-            tables.append([OP_SMPSEG << 120 | index << 112 | len(smp_words) << 64 | epoch.slots << 32,
+            # an epoch listed again (a repeated sample reset) reuses its stream
+            if id(epoch) not in bases:
+                bases[id(epoch)] = len(smp_words)
+                smp_words.extend(int(word) for word in epoch.words())
+            tables.append([OP_SMPSEG << 120 | index << 112 | bases[id(epoch)] << 64 | epoch.slots << 32,
                            "sample epoch %d" % index])
-            smp_words.extend(int(word) for word in epoch.words())
         for index, epoch in enumerate(self.evt_epochs):
             tables.append([OP_EVTSEG << 120 | index << 112 | len(evt_words) << 64
                            | len(epoch.entries) << 32 | epoch.smp_epoch, "event epoch %d" % index])
@@ -1390,6 +1409,184 @@ def core_reset_trials(run, shank, cycles):
     run.read(TIMEOUT, TIMEOUT_RESET)
 
 
+# RESETS
+def split_reset(run, mask, **where):
+    """Assert the resets of mask at one time, each held for exactly its own minimum.
+
+    rst_reg_n, being shorter, is forked first, so that the blocking flag of the caller applies to the longer reset.
+    """
+    flags = where.pop("flags", 0)
+    new_epoch = where.pop("new_epoch", None)
+    text = where.pop("text", None)
+    if mask & RESET_REG and mask & (RESET_CORE | RESET_SMP):
+        run.reset(RESET_REG, REG_RESET_NS, flags=flags & ~RESET_BLOCKING, text=text, **where)
+        mask &= ~RESET_REG
+    run.reset(mask, max(MINIMUM_NS[bit] for bit in MINIMUM_NS if mask & bit), flags=flags, new_epoch=new_epoch,
+              text=text, **where)
+
+
+def transfer_trials(run, shank, mask, cycles, first, trial_epoch=None):
+    """The resets of mask, each at its minimum, in core cycles counted from the request of a window write.
+
+    A core reset clears TMPL_ADDR, so a write forwarded after it lands at address 0, as in the core
+    reset trials. A register reset may cut the write, which then lands once or not at all, and a
+    sample reset alone leaves it whole. After a sample reset the ring writer must run from slot 0.
+    """
+    for trial, cycle in enumerate(cycles):
+        address = first + trial
+        old = 0x3C000000 | mask << 16 | trial
+        new = 0xC3000000 | mask << 16 | trial
+        run.write(shank_reg(shank, TMPL_ADDR), address)
+        run.write(shank_reg(shank, TMPL_DATA), old)
+        run.write(shank_reg(shank, TMPL_ADDR), address)
+        split_reset(run, mask, delay=cycle, flags=RESET_ON_REQUEST | RESET_CORE_CYCLES,
+                    text="reset %d at core cycle %d of the request" % (mask, cycle))
+        if mask & RESET_SMP:
+            run.smp_epochs.append(trial_epoch)
+        run.write(shank_reg(shank, TMPL_DATA), new, text="window write cut by reset %d" % mask)
+        run.clock_ns += CORE_RESET_NS if mask & (RESET_CORE | RESET_SMP) else REG_RESET_NS
+        if mask & RESET_CORE:
+            run.read_store(shank_reg(shank, TMPL_ADDR), VAR_ADDRESS)
+            run.check_var(VAR_ADDRESS, 1, CMP_LE, text="TMPL_ADDR reset, or one write after the reset")
+            run.set_var(VAR_EXECUTED, 0)
+            run.set_var(VAR_AT_ZERO, 0)
+            run.write(shank_reg(shank, TMPL_ADDR), 0)
+            run.read_count(shank_reg(shank, TMPL_DATA), new, None, VAR_AT_ZERO, also=VAR_EXECUTED)
+            run.check_var(VAR_AT_ZERO, VAR_ADDRESS, against_var=True, text="address 0 written only by a late write")
+            run.write(shank_reg(shank, TMPL_ADDR), address)
+            run.read_count(shank_reg(shank, TMPL_DATA), new, old, VAR_EXECUTED)
+            run.check_var(VAR_EXECUTED, 1, CMP_LE, text="the write executed once or not at all")
+        elif mask & RESET_REG:
+            run.set_var(VAR_EXECUTED, 0)
+            run.set_var(VAR_AT_ZERO, 0)
+            run.read_count(shank_reg(shank, TMPL_ADDR), address + 1, address, VAR_EXECUTED)
+            run.write(shank_reg(shank, TMPL_ADDR), address)
+            run.read_count(shank_reg(shank, TMPL_DATA), new, old, VAR_AT_ZERO)
+            run.check_var(VAR_AT_ZERO, VAR_EXECUTED, against_var=True, text="written once with its address step, or not")
+        else:
+            run.read(shank_reg(shank, TMPL_ADDR), address + 1, text="write whole through the sample reset")
+            run.write(shank_reg(shank, TMPL_ADDR), address)
+            run.read(shank_reg(shank, TMPL_DATA), new)
+        if mask & RESET_SMP:
+            run.wait_slot(3, strict=False)
+            run.read(shank_reg(shank, STATUS), 1, 0x1, text="ring writer running from slot 0")
+
+
+def pointer_slot(run, after_slots, residue=2):
+    """The first slot at least after_slots ahead with the given residue modulo 8.
+
+    A reset in the middle of a slot with residue 2 finds the sample FIFO's write pointer at 1 or 2,
+    whose Gray codes (001 and 011) both have bit 0 set, so its synchronizer holds a one.
+    """
+    slot = int((run.clock_ns - run.epoch_start_ns) / SLOT_NS) + after_slots
+    return slot + (residue - slot) % 8
+
+
+def build_resets(run):
+    rng = run.rng
+    setups = []
+    for lane in range(4):
+        if lane in (0, 3):
+            firsts, loaded = cluster_layout(rng)
+        else:
+            firsts, loaded = spread_layout(rng, [8, 24, 48])
+        setup = Setup(firsts, loaded, rng, smooth=0.3)
+        setup.set_threshold(0.8)
+        setups.append(setup)
+
+    # Shanks 0 and 3 sort a full block 0 with rescans of 16, so they are still scanning when the core
+    # reset comes; the merge has skipped them after a short timeout and sends the events of shanks
+    # 1 and 2. Block 4 is the first block after the restart. Shank 2's spikes come last in each block.
+    before = run.new_smp_epoch(1)
+    trial = SampleEpoch(1, rng)
+    trial.position[:, 0] = 0
+    traffic = SampleEpoch(8, rng)
+    traffic.position[:, 0] = 0
+    final = SampleEpoch(1, rng)
+    final.position[:, 0] = 0
+    for lane in (0, 3):
+        run.fill(traffic, setups, lane, [0, 4], {0: run.rounds, 4: 1}, offsets=range(12))
+    run.fill(traffic, setups, 1, [0, 4], {0: 2, 4: 1}, offsets=range(12))
+    run.fill(traffic, setups, 2, [0, 4], 1, offsets=range(13, 15))
+    cut, _ = run.sort(traffic, setups, 0, 0)
+    restarted, _ = run.sort(traffic, setups, 4, 4)
+    sent = sum(len(r.events) for lane in range(4) for r in restarted[lane])
+
+    run.startup()
+    run.expect(0, {lane: [] for lane in range(4)})
+
+    # every combination with rst_smp_n in core cycles of a transfer, before the sorting epoch
+    transfer_trials(run, 1, RESET_SMP, range(0, 56, 8), 0x600, trial)
+    transfer_trials(run, 1, RESET_SMP | RESET_REG, range(4, 56, 8), 0x620, trial)
+    transfer_trials(run, 1, RESET_CORE | RESET_SMP, range(0, 56, 4), 0x640, trial)
+    transfer_trials(run, 1, RESET_CORE | RESET_SMP | RESET_REG, range(0, 56, 4), 0x660, trial)
+
+    # every reset together at its minimum, the sample in the first cycle after it
+    slot = pointer_slot(run, 2)
+    run.smp_epochs.append(traffic)
+    index = run.expect(len(run.smp_epochs) - 1, cut, mode=lambda shank, block: ANY)
+    split_reset(run, RESET_CORE | RESET_SMP | RESET_REG, slot=slot, offset_ns=2 * SMP_NS + 40.0,
+                flags=RESET_BLOCKING, new_epoch=index, text="every reset together")
+    run.read(TIMEOUT, TIMEOUT_RESET, text="request raised in the core reset, taken as it ends")
+    run.configure(setups, timeout=8000)
+    transfer_trials(run, 1, RESET_REG, range(0, 56, 4), 0x680)
+    run.wait_slot(3 * BLOCK_SLOTS - 64, text="configuration done before the first scan")
+
+    # rst_core_n alone while shanks 1 and 2 send block 0 and shanks 0 and 3 scan it
+    stall_on_release(run, 0, 40000)
+    run.wait_events(index, 0, 0.6 * BLOCK_NS)
+    run.clock_ns = max(run.clock_ns, run.epoch_start_ns + 3.55 * BLOCK_NS)
+    run.read(LANE_LOST, 0b1001, text="shanks 0 and 3 skipped for block 0, still scanning")
+    index = run.expect(len(run.smp_epochs) - 1, restarted, mode=lambda shank, block: ANY if shank == 2 else EXACT)
+    # released 10 ns before the second clock of the next slot, which carries that slot's sample
+    reset_slot = int((run.clock_ns - run.epoch_start_ns) / SLOT_NS) + 2
+    traffic.position[:, reset_slot + 1] = 1
+    run.reset(RESET_CORE, CORE_RESET_NS, slot=reset_slot, offset_ns=5 * SMP_NS - 10 - CORE_RESET_NS,
+              new_epoch=index, text="rst_core_n alone in mid-traffic")
+    run.read(TIMEOUT, TIMEOUT_RESET, text="access in the first cycle after the core reset")
+    run.read(LANE_LOST, 0)
+    run.read(MERGE_BLOCK, 0)
+    for lane in range(4):
+        run.read(shank_reg(lane, THRESHOLD), 0xFFFFFFFF, text="configuration reset")
+        run.read(shank_reg(lane, STATUS), 0, 0x3, text="ring writer waits for the next block, no scan")
+    run.read(shank_reg(0, TMPL_ENERGY + setups[0].loaded()[0]), 0)
+    run.read(shank_reg(1, BLOCKS), 0)
+    run.read(shank_reg(2, EVENTS), 0)
+    transfer_trials(run, 1, RESET_CORE | RESET_REG, range(0, 56, 4), 0x6A0)
+    run.configure(setups, weights=False, timeout=None)
+    run.wait_slot(4 * BLOCK_SLOTS - 32, text="core resets done before block 4")
+    run.wait_slot(4 * BLOCK_SLOTS + 8)
+    for lane in range(4):
+        run.read(shank_reg(lane, STATUS), 1, 0x3, text="ring writer running from block 4, no scan yet")
+
+    # rst_reg_n alone while block 4's events wait on a stall, each reset at its minimum
+    stall_on_release(run, 4, 6000)
+    run.wait_events(index, 0, BLOCK_NS)
+    run.clock_ns = max(run.clock_ns, run.epoch_start_ns + 7.4 * BLOCK_NS)
+    run.ready(READY_STALL_AFTER_EVENT, 40000, 4, sent - 2, text="evt_ready low before shank 2's event")
+    run.reset(RESET_REG, REG_RESET_NS, delay=160000, flags=RESET_ON_REQUEST, text="rst_reg_n alone in mid-traffic")
+    run.write(shank_reg(1, THRESHOLD), setups[1].threshold, text="write of the same threshold cut by rst_reg_n")
+    run.clock_ns += REG_RESET_NS
+    run.read(shank_reg(1, THRESHOLD), setups[1].threshold, text="access in the first cycle after the register reset")
+    run.wait_events(index, sent - 2, 0.2 * BLOCK_NS)
+
+    # rst_smp_n alone with shank 2's event held, its first sample in the first cycle after it
+    slot = pointer_slot(run, 2)
+    run.smp_epochs.append(final)
+    index = run.expect(len(run.smp_epochs) - 1, {lane: [] for lane in range(4)})
+    run.reset(RESET_SMP, SMP_RESET_NS, slot=slot, offset_ns=2 * SMP_NS + 40.0, new_epoch=index,
+              text="rst_smp_n alone in mid-traffic")
+    run.wait_slot(3, strict=False)
+    for lane in range(4):
+        run.read(shank_reg(lane, STATUS), 1, 0x3, text="ring writer running from slot 0, scheduler restarted")
+    run.read(MERGE_BLOCK, 0, 0x1000, text="no block open after the sample reset")
+    run.read(shank_reg(0, MISSING_SAMPLES), 0, text="the first sample after the reset taken")
+    run.read(shank_reg(0, THRESHOLD), setups[0].threshold, text="configuration kept")
+    run.read(shank_reg(0, EVENTS), len(restarted[0][0].events), text="counters kept")
+    run.read(shank_reg(3, BLOCKS), 1)
+    run.finish()
+
+
 # BOUNDARY CROSSING
 def build_guard_cross(run):
     """Spikes at the boundary of blocks 1 and 2 that the crossing rule decides (review row S2).
@@ -1646,6 +1843,7 @@ BUILDERS = {
     "backpressure": build_backpressure,
     "lanes": build_lanes,
     "guard_cross": build_guard_cross,
+    "resets": build_resets,
 }
 
 
