@@ -120,8 +120,45 @@ Every sorting run needs three blocks of ring fill before its first scan, so we k
      - 4.18 ms
      - pass
 
-The six runs simulate about 23.6 ms together (the generator's schedule). When the four runs without ``guard_cross`` simulated 13.8 ms, the sign-off build of the testbench took about 26 s on an idle machine, at 0.5 to 0.6 ms of simulated time for each second, and we measured 36 s at a load of about 3.
-At that rate the five runs need about 32 to 39 s, close to the 40 s that the bench is given in design.json. This has not been measured.
+The six runs simulate about 23.6 ms together (the generator's schedule).
+In the sign-off's bench check of release 1.3 (``signoff run signoff/clearwing_sorter.toml --only lock,design,bench``, at a load of about 9) they took 25.2 s together, within the 40 s that the bench is given:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - simulated (ms)
+     - sign-off bench (s)
+     - ``tb/run_bench.sh`` (s)
+   * - ``workload``
+     - 2.69
+     - 3.2
+     - 3.3
+   * - ``boundary``
+     - 4.40
+     - 5.3
+     - 4.4
+   * - ``backpressure``
+     - 5.37
+     - 5.5
+     - 6.3
+   * - ``lanes``
+     - 3.03
+     - 3.6
+     - 3.7
+   * - ``guard_cross``
+     - 3.91
+     - 3.5
+     - 4.7
+   * - ``resets``
+     - 4.18
+     - 3.9
+     - 5.0
+   * - total
+     - 23.58
+     - 25.2
+     - 27.4
+
 The simulation time goes into the design itself: Verilator evaluates about 380 triggers of the design's asynchronously reset and gated flip-flops at every time step, and the testbench's own processes (mostly the three clock generators) take about 5% of the profile.
 Cases that are not built, and why, are listed in signoff/pending.
 
@@ -163,8 +200,8 @@ After each trial the run reads the window back: a write cut by a core reset land
      - ``resets``: the mid-traffic core reset ends 10 ns before the clock that carries a sample in the middle of block 3; the ring must start at block 4
      - a block's first sample in that cycle, where the interface leaves open whether the ring starts there or a block later
    * - ``evt_ready`` in the first cycle after ``rst_core_n``
-     - ``resets``: high in every core-reset trial and in every reset together, with nothing to send. The bench fails on a word taken then or on ``evt_valid`` in the reset
-     - the mid-traffic core reset, where the stall holds ``evt_ready`` low
+     - ``resets``: high in the trials of ``rst_core_n`` with ``rst_smp_n`` and in every reset together, with nothing to send. The bench fails on a word taken then or on ``evt_valid`` in the reset. ``lanes``: its core-reset trials
+     - the mid-traffic core reset and the trials of ``rst_core_n`` with ``rst_reg_n``, where a stall holds ``evt_ready`` low
    * - each reset at its minimum, alone, from a state left by traffic
      - ``resets``: the three mid-traffic resets above
      - 

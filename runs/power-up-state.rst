@@ -98,11 +98,11 @@ The times were taken on a machine shared with other jobs, at a load of 5 to 10.
 The release 1.2 final netlist already passed with the release 1.2 bench, as its sign-off did, so the sweep shows that the new power-on edges break nothing rather than that they cure a failure.
 What they add is that the partitions' sample-side and register-side nets now fall at power-on in every seed, where before they were cleared only at clock edges.
 
-We also ran every run of record on the rebuilt final netlist from all ones and from seeds 1 to 3, the starts of sign-off's gate simulation.
-All passed but one: the boundary run with the 300 ns wait after ``scan_mode`` failed at seed 3::
+We also ran every run of record, ``resets`` among them, on the rebuilt final netlist and on the synthesis netlist (``gatesim/synth``, rebuilt the same way) from all ones and from seeds 1 to 3, the starts of sign-off's gate simulation.
+All passed but one: on the final netlist the boundary run with the 300 ns wait after ``scan_mode`` failed at seed 3::
 
     BENCH FAIL boundary: command 2356: read of 08e gave 0000000e, expected 00000000 under mask ffffffff at 2696.646 us
 
-``SLIPS`` of shank 0 read 14. The release 1.2 bench passes the same case and seed, so the new power-on state exposed it. With both resets held for their minimum after ``scan_mode`` falls, the boundary run passes from all four starts and from seeds 4 and 5.
+``SLIPS`` of shank 0 read 14. The release 1.2 bench passes the same case and seed, so the new power-on state exposed it. With both resets held for their minimum after ``scan_mode`` falls, the boundary run passes on the final netlist from all four starts and from seeds 4 to 12, and on the synthesis netlist from all four starts.
 Those resets were shorter than the interface allows, so this is not a fault of the design. We did not trace which register the short reset left in the wrong state.
 
