@@ -89,7 +89,8 @@
       "+test=lanes",
       "+test=guard_cross",
       "+test=subtract_saturation",
-      "+test=crossing_rescan"
+      "+test=crossing_rescan",
+      "+test=resets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -79,7 +79,8 @@
       "+test=lanes",
       "+test=guard_cross",
       "+test=subtract_saturation",
-      "+test=crossing_rescan"
+      "+test=crossing_rescan",
+      "+test=resets"
     ],
     "instance": "dut.u_shank0"
   },
