@@ -121,43 +121,35 @@ Every sorting run needs three blocks of ring fill before its first scan, so we k
      - pass
 
 The six runs simulate about 23.6 ms together (the generator's schedule).
-In the sign-off's bench check of release 1.3 (``signoff run signoff/clearwing_sorter.toml --only lock,design,bench``, at a load of about 9) they took 25.2 s together, within the 40 s that the bench is given:
+In the sign-off's bench check of release 1.3 (``signoff run signoff/clearwing_sorter.toml --only lock,design,bench -j 3``, at a load of about 9) they took 29.2 s together, within the 40 s that the bench is given:
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - simulated (ms)
-     - sign-off bench (s)
-     - ``tb/run_bench.sh`` (s)
+     - wall time (s)
    * - ``workload``
      - 2.69
-     - 3.2
-     - 3.3
+     - 3.4
    * - ``boundary``
      - 4.40
-     - 5.3
-     - 4.4
+     - 5.7
    * - ``backpressure``
      - 5.37
-     - 5.5
-     - 6.3
+     - 6.5
    * - ``lanes``
      - 3.03
-     - 3.6
-     - 3.7
+     - 4.0
    * - ``guard_cross``
      - 3.91
-     - 3.5
-     - 4.7
+     - 4.8
    * - ``resets``
      - 4.18
-     - 3.9
-     - 5.0
+     - 4.9
    * - total
      - 23.58
-     - 25.2
-     - 27.4
+     - 29.2
 
 The simulation time goes into the design itself: Verilator evaluates about 380 triggers of the design's asynchronously reset and gated flip-flops at every time step, and the testbench's own processes (mostly the three clock generators) take about 5% of the profile.
 Cases that are not built, and why, are listed in signoff/pending.
@@ -169,6 +161,7 @@ Every reset in every case is held for at least its minimum, and the generator re
 The ``resets`` run holds each reset for exactly its minimum, 521 ns for ``rst_core_n`` and ``rst_smp_n`` and 320 ns for ``rst_reg_n``.
 Resets asserted together are asserted at one time and each is released at its own minimum.
 A trial in a transfer asserts its resets a given number of ``clk_core`` cycles after ``reg_req`` rises, over 0 to 52 cycles, which spans the request's two-stage crossing into ``clk_core``, the access, the acknowledge's crossing back, the fall of ``reg_req`` and the fall of ``reg_ack``.
+Each trial waits 1 us after its cut write, past the end of its reset, so that a port faster than this design's six ``clk_reg`` cycles a transfer would not meet a late placement in its next access.
 After each trial the run reads the window back: a write cut by a core reset lands once or not at all, and a write forwarded after it lands at address 0; a write cut by ``rst_reg_n`` lands once with its address step or not at all; a sample reset alone leaves the write whole. After every trial with ``rst_smp_n`` the ring writer must be running from slot 0.
 
 .. list-table::

@@ -332,7 +332,8 @@ The mutant benches of release 1.2 read at most 16 sample epochs and the run has 
     partition 91   BENCH PASS
     partition 94   BENCH PASS
 
-All six survive. None can be shown at a port, for the reasons below, and each still counts as a survivor.
+All six survive, also on the mutant benches that sign-off built from the release 1.3 bench, which read the whole case (below).
+None can be shown at a port, for the reasons below, and each still counts as a survivor.
 A minimum reset holds for 61 ``clk_core`` cycles and four ``clk_smp`` cycles, and the clocks run through it.
 A register without its reset either keeps its value through the reset or loads its input on every edge of it; each reason covers both.
 
@@ -362,3 +363,27 @@ A register without its reset either keeps its value through the reset or loads i
   The interface says that a core reset reaches the sample side through its synchronizer, but not in which clock of a slot the slot's word crosses, so a case that asked for the RTL's outcome would check the front end's push timing, a rule of the RTL alone. The sample FIFO unit bench accepts either block for a boundary pushed within three ``clk_smp`` periods of the release (Verification, Sample FIFO).
   When ``rst_smp_n`` is released with or after ``rst_core_n``, the sample side waits for the sample release stage, three edges, and the early edge is hidden.
 - 2 of the top, ``u_shank3.u_window.last_tap`` without reset (rtl/shank/shank_window.v lines 177 to 190), as given above: the first ``lane_clk`` edge after any reset loads it from the shift register, which the reset cleared, or with 0, and the lane's product register takes its old value only on that edge, times the zero Booth digits of the cleared weight copies. The mid-traffic core reset of the ``resets`` run comes while shank 3 scans a full block, and the mutant passes.
+
+Both draws on the release 1.3 bench (``signoff run signoff/NAME.toml --only mutants -j 3``, six runs, at a load of about 9)::
+
+    shank_sorter      PASS  mutants  2 of 2 items passed, 1068 s
+        all 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+        control 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+    clearwing_sorter  FAIL  mutants  2 of 3 items passed, 1316 s
+        all 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+        control 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+        fail pending/all: nothing fails under the pending row clearwing_sorter:mutants:all: remove the row
+
+The partition's survivors are those of release 1.2 (1, 3, 15 and 23; control 90, 91, 94, 97 and 104).
+At the top the ``resets`` run of that tree caught survivor 15, ``~acknowledge_sync`` stuck at 1 in ``accept`` (rtl/top/reg_port_reg.v line 33), and the whole draw met its bar::
+
+    15,all,caught,test=resets,"rtl/top/reg_port_reg.v:33: '~acknowledge_sync' stuck at 1, in the logic of u_reg_port_reg.accept"
+    BENCH FAIL resets: read of 102 cut by rst_reg_n at 189.773 us
+
+That catch did not come from a fault the interface forbids.
+The mutant lets the register side accept a request while the previous acknowledge is still seen high, one ``clk_reg`` cycle early. The transfer still waits for its own acknowledge and executes once, and only its length changes: in the run's traces most back-to-back accesses took 400 ns with the mutant and 480 ns without it, and every read up to the failure returned its expected value.
+So the reason given for survivor 15 in the S2 draw above needs a correction: the register side does accept again before it sees the acknowledge low, but at 80 ns that acknowledge has fallen before ``finish`` can take it.
+The transfer trials then placed their latest resets (48 and 52 core cycles after the request) after the write had ended, in the read that followed, and the bench fails on a read cut by ``rst_reg_n``.
+The interface states no transfer rate, so a correct port of five ``clk_reg`` cycles would fail the same way.
+Each trial now waits 1 us after its cut write, past the end of its reset, before the next access. With that case the mutant passes (``+signoff_mutant=15``, BENCH PASS on the sign-off's mutant bench of the draw above), so survivor 15 stands, and the top stays at 25 of 30 with the row ``clearwing_sorter:mutants:all`` kept.
+A test of the rate itself would check a rule of the RTL alone, as for the score SRAM's read enable (Verification, Mutant survivors).

@@ -1444,7 +1444,11 @@ def transfer_trials(run, shank, mask, cycles, first, trial_epoch=None):
         if mask & RESET_SMP:
             run.smp_epochs.append(trial_epoch)
         run.write(shank_reg(shank, TMPL_DATA), new, text="window write cut by reset %d" % mask)
-        run.clock_ns += CORE_RESET_NS if mask & (RESET_CORE | RESET_SMP) else REG_RESET_NS
+        # Wait out the reset before the next access, 1 us from the cut request. A port faster than six
+        # clk_reg cycles a transfer would otherwise meet the late placements in its next access, and the
+        # interface states no rate.
+        run.clock_ns -= TRANSFER_NS
+        run.wait_ns(1000)
         if mask & RESET_CORE:
             run.read_store(shank_reg(shank, TMPL_ADDR), VAR_ADDRESS)
             run.check_var(VAR_ADDRESS, 1, CMP_LE, text="TMPL_ADDR reset, or one write after the reset")
