@@ -125,16 +125,50 @@ Every sorting run needs three blocks of ring fill before its first scan, so we k
      - S2
      - 2.68 ms
      - passes
+   * - ``resets``
+     - every combination of resets that includes ``rst_smp_n``, each reset at exactly its minimum, in core cycles of a window write; every reset together with the sample of slot 0 in the first cycle after it; ``rst_reg_n`` alone in core cycles of a window write during the ring fill; ``rst_core_n`` alone while shanks 1 and 2 send block 0 and shanks 0 and 3 scan it, then ``rst_core_n`` with ``rst_reg_n`` in core cycles of a window write, and block 4 sorted after the restart with the frame count and templates kept; ``rst_reg_n`` alone cutting a write while block 4's events wait on a stall; ``rst_smp_n`` alone with shank 2's event held (below, Reset cases)
+     - 
+     - 4.18 ms
+     - pass
 
-The six runs simulate about 21.4 ms together (the generator's schedule).
-Built as in sign-off (``tb/run_bench.sh``), they took 32.4 s one after another at a load of about 10, ``subtract_saturation`` 3.0 s of it, against the 40 s that the bench is given in design.json.
-With it, function sign-off's coverage (``signoff run --only coverage`` at each level, against the same command on commit 33878d1) covers both saturation arms of the subtractor: partition lines 1,318 of 1,335 (1,316 before) and branches 592 of 597 (589), top lines 1,562 of 1,579 (1,560) and branches 718 of 723 (715).
-The simulation time goes into the design itself: Verilator evaluates about 380 triggers of the design's asynchronously reset and gated flip-flops at every time step, and the testbench's own processes (mostly the three clock generators) take about 5% of the profile.
-Cases that are not built, and why, are listed in signoff/pending.
+The eight runs simulate about 28.3 ms together (the generator's schedule).
+Built as in sign-off (``tb/run_bench.sh``), they took 32.3 s one after another on the merged bench of release 1.3 at a load of about 2, within the 40 s that the bench is given in design.json:
 
-TIMES-FROM-CROSSING-RESCAN (to merge):
-The six runs simulate about 22.1 ms together (the generator's schedule). When the four runs without ``guard_cross`` simulated 13.8 ms, the sign-off build of the testbench took about 26 s on an idle machine, at 0.5 to 0.6 ms of simulated time for each second, and we measured 36 s at a load of about 3.
-``tb/run_bench.sh`` ran the six runs in 25.2 s at a load of about 1.5, of which ``crossing_rescan`` took 2.6 s, and the sign-off's bench check passed in 25 s (run record Mutants, Release 1.2 survivors).
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - simulated (ms)
+     - wall time (s)
+   * - ``workload``
+     - 2.69
+     - 3.5
+   * - ``boundary``
+     - 4.40
+     - 5.3
+   * - ``backpressure``
+     - 5.37
+     - 6.4
+   * - ``lanes``
+     - 3.03
+     - 3.0
+   * - ``guard_cross``
+     - 3.91
+     - 4.0
+   * - ``subtract_saturation``
+     - 2.04
+     - 2.3
+   * - ``crossing_rescan``
+     - 2.68
+     - 3.2
+   * - ``resets``
+     - 4.18
+     - 4.6
+   * - total
+     - 28.30
+     - 32.3
+
+With ``subtract_saturation``, function sign-off's coverage (``signoff run --only coverage`` at each level, against the same command on commit 33878d1) covers both saturation arms of the subtractor: partition lines 1,318 of 1,335 (1,316 before) and branches 592 of 597 (589), top lines 1,562 of 1,579 (1,560) and branches 718 of 723 (715).
 The simulation time goes into the design itself: Verilator evaluates about 380 triggers of the design's asynchronously reset and gated flip-flops at every time step, and the testbench's own processes (mostly the three clock generators) take about 5% of the profile.
 Cases that are not built, and why, are listed in signoff/pending.
 
@@ -206,8 +240,14 @@ Both targets run in ``make ci`` after the function runs, and in ``make signoff``
      - 12.94 ms each
      - 15 and 16 s
      - pass
+   * - ``long_slips``
+     - every slot of the four lanes a slip for three sample epochs of 23 blocks, sorting off: ``SLIPS`` within range after two epochs and 65,535 on every shank at the end (mutant 19 of the top's draw)
+     - 
+     - 36.80 ms
+     - 52 s
+     - pass
 
-The wall times are those of one ``make check-regression check-regression-bad`` at a load of about 11, which took 34 s for both targets with three runs side by side.
+The wall times of the first eight runs are those of one ``make check-regression check-regression-bad`` at a load of about 11, which took 34 s for both targets with three runs side by side; ``long_slips`` took 52 s beside the others in a run of the merged tree at a load of about 12.
 
 The worst block's figure does not bear out the plan.
 With every map read paired it takes 61,890 cycles, 1,043 below the 62,933 of a block, and no block reaches its deadline.
@@ -218,48 +258,6 @@ The row ``s2-paired-budget`` therefore carries the measured figure, and neither 
 ``long_round_limit`` shows the limit of review row S2e on every draw of the case: the design sorts exactly as the model, and each block n+1 loses one of its six candidates at the round limit.
 
 ``long_slips`` is written for the longer regression, because it simulates 36.8 ms. Every slot of the four lanes is a slip (channel 0 without its frame mark, every other channel with one) for three sample epochs of 23 blocks, with ``rst_smp_n`` alone between them, and sorting is off. ``SLIPS`` must read within range after two epochs and 65,535 on every shank at the end, after at least 67,584 slips. The three epochs share one copy of their sample words in the case file.
-
-MERGED-FROM-RESETS:
-
-   * - ``resets``
-     - every combination of resets that includes ``rst_smp_n``, each reset at exactly its minimum, in core cycles of a window write; every reset together with the sample of slot 0 in the first cycle after it; ``rst_reg_n`` alone in core cycles of a window write during the ring fill; ``rst_core_n`` alone while shanks 1 and 2 send block 0 and shanks 0 and 3 scan it, then ``rst_core_n`` with ``rst_reg_n`` in core cycles of a window write, and block 4 sorted after the restart with the frame count and templates kept; ``rst_reg_n`` alone cutting a write while block 4's events wait on a stall; ``rst_smp_n`` alone with shank 2's event held (below, Reset cases)
-     - 
-     - 4.18 ms
-     - pass
-
-The six runs simulate about 23.6 ms together (the generator's schedule).
-In the sign-off's bench check of release 1.3 (``signoff run signoff/clearwing_sorter.toml --only lock,design,bench -j 3``, at a load of about 9) they took 29.2 s together, within the 40 s that the bench is given:
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - simulated (ms)
-     - wall time (s)
-   * - ``workload``
-     - 2.69
-     - 3.4
-   * - ``boundary``
-     - 4.40
-     - 5.7
-   * - ``backpressure``
-     - 5.37
-     - 6.5
-   * - ``lanes``
-     - 3.03
-     - 4.0
-   * - ``guard_cross``
-     - 3.91
-     - 4.8
-   * - ``resets``
-     - 4.18
-     - 4.9
-   * - total
-     - 23.58
-     - 29.2
-
-The simulation time goes into the design itself: Verilator evaluates about 380 triggers of the design's asynchronously reset and gated flip-flops at every time step, and the testbench's own processes (mostly the three clock generators) take about 5% of the profile.
-Cases that are not built, and why, are listed in signoff/pending.
 
 Reset cases
 -----------
