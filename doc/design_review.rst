@@ -176,4 +176,4 @@ The status column gives the state at the commit that carries this file. Cases no
      - The plan's worst block at 8 lanes, five rounds with rescans of 16 templates, comes to about 63,440 cycles when every map read is paired, over the 62,933 of a block.
      - minor
      - Stated in the specification (Cycle budget) as a limit of the paired map read.
-     - listed in signoff/pending, ``s2-paired-budget``. The workload's worst block takes 61,889 cycles.
+     - listed in signoff/pending, ``s2-paired-budget``. The long regression's ``long_worst_block`` builds the block with every map read paired and measures 61,890 cycles, no deadline exit.

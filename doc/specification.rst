@@ -435,7 +435,9 @@ It adds 17 cycles at the end of each scan run, at most six a block (the full sca
 A map read with an entry in the crossing list is paired and takes 256 cycles more (Lanes and map), at most six a block, 1,536 cycles.
 A subtract at offset -1 touches 64 residual words against up to 72, so the round guards of the Deadline section hold.
 The workload forms a crossing in some blocks, and its worst block takes 61,889 cycles (98.3%), against 60,367 with a second pair of multipliers (runs/).
-The plan's worst block at 8 lanes, five rounds with rescans of 16 templates (about 61,800 cycles), no longer closes when a crossing is listed: six paired map reads and the crossing tails bring it to about 63,440 cycles, over the 62,933 of a block. Such a block reaches the deadline in its last round, which is counted in ``DEADLINE_EXITS``, and can lose its fifth spike. No case of record builds it.
+The plan's worst block at 8 lanes, five rounds with rescans of 16 templates (about 61,800 cycles), no longer closes when a crossing is listed: six paired map reads and the crossing tails bring it to about 63,440 cycles, over the 62,933 of a block. By that estimate such a block reaches the deadline in its last round, which is counted in ``DEADLINE_EXITS``, and can lose its fifth spike.
+The case of record ``long_worst_block`` (Verification, Long regression) builds it on every shank with all six map reads of each block paired and measures 61,890 cycles (98.3%) with no deadline exit, and the same blocks without a crossing take 60,369 cycles. The estimate's unpaired base of 61,800 cycles is 1,431 cycles high, while the paired reads cost 1,521 cycles, as estimated.
+The budget is to be set against this case in a later release.
 
 A spike that is held back and found at offset -1 takes a round of block n+1.
 If block n+1 carries ``ROUNDS`` spikes of its own, the round limit then leaves one spike, counted in ``LIMIT_EXITS``.
