@@ -44,11 +44,11 @@ check-mutants-shank check-mutants-top: check-mutants-%:
 
 # LONG REGRESSION
 # Runs of the bench at RTL that take more block periods than sign-off's 40 s
-# allow. Each entry is a case in tests/cases, with the key of its row in
-# signoff/pending after a colon where that is not the run's own name; a run
-# that fails under a listed key is a listed miss.
+# allow. Each entry is a case in tests/cases. A listed miss adds the key of
+# its row in signoff/pending and the number of the command it fails at, and
+# a run under a listed key that fails anywhere else fails.
 
-REGRESSION_RUNS := long_slips long_worst_block long_unpaired_block long_round_limit:s2-round-limit long_unscanned \
+REGRESSION_RUNS := long_slips long_worst_block long_unpaired_block long_round_limit:s2-round-limit:2025 long_unscanned \
                    long_smp_restart long_shank_reenable long_guard_every_template long_guard_every_template_2
 REGRESSION_BUILD := build/regression
 REGRESSION_JOBS ?= 3

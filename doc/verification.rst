@@ -56,7 +56,8 @@ Testbench
 ---------
 
 ``tb/clearwing_tb.sv`` instantiates the design as ``dut`` without parameter overrides and selects its run with ``+test=NAME``.
-A run whose command file is missing fails, rather than reading as an empty run that passes.
+A run whose command file is missing, or whose sample or event file is missing or empty, fails rather than reading as an empty run that passes.
+A case without events (``long_slips``) has one unused word in its event file, so that the file is never empty.
 The clocks start at different phases, ``clk_core`` at ``+period_ns`` (8.474 ns by default), ``clk_smp`` at 130.208 ns and ``clk_reg`` at 80 ns.
 
 - The lanes follow the sample-stream rules. Cycle 0 of the slot count is the fourth ``clk_smp`` edge that sees ``rst_smp_n`` high, a slot is four cycles, and each slot carries one valid in any of its cycles with the frame mark on channel 0.
@@ -180,10 +181,13 @@ Cases that need more block periods than sign-off's 40 s allow run in a longer re
 Every case is a ``long_`` run of ``tests/cases/generate.py``, and its expected events come from the model.
 
 A run passes when its last ``BENCH`` line is ``BENCH PASS``.
-A run that ends ``BENCH FAIL`` is a listed miss when its key, the run's name or the one given after a colon in ``REGRESSION_RUNS``, is a row of signoff/pending, and it fails otherwise.
+A listed miss is given in ``REGRESSION_RUNS`` as the run, the key of its row in signoff/pending and the number of the command it is known to fail at (``long_round_limit:s2-round-limit:2025``).
+Such a run counts as a listed miss only when its key is a row of signoff/pending and its ``BENCH FAIL`` line names that command.
+Under a listed key, a failure anywhere else fails, and so does a failure with no command given.
 A run with no ``BENCH`` line fails, as does a run that passes while its key is still listed.
+The script checks the case's three files in ``tests/cases`` before each run and fails a run that lacks one without starting it.
 When no run fails and some are listed misses, the target prints ``check-regression: LISTED MISS, ...``, which ``make ci`` and ``make signoff`` count as a listed miss.
-A run that fails earlier than its listed check still counts as a listed miss, so the log's ``BENCH FAIL`` line, which the target repeats, must be read against the reason in signoff/pending.
+The command number follows the case file, so a change to ``long_round_limit`` must carry its new number into ``REGRESSION_RUNS``.
 
 ``make check-regression-bad`` writes a copy of ``long_worst_block`` whose first checked event is one amplitude step off (``tests/cases/regression_bad/make_bad_case.py``) and passes only if the regression fails on it with an unexpected event.
 Both targets run in ``make ci`` after the function runs, and in ``make signoff`` beside the partition's build.
@@ -199,7 +203,7 @@ Both targets run in ``make ci`` after the function runs, and in ``make signoff``
      - wall time
      - result
    * - ``long_worst_block``
-     - the plan's worst block at 8 lanes on every shank, in blocks 0 to 7: five spikes a block on templates whose rescan sets hold 16, one of them at offset 0, which forms a crossing in the block before, so that all six map reads of each block are paired (checked in the model); events as prefixes, then ``DEADLINE_EXITS`` = 0 and ``MAX_BLOCK_CYCLES`` at most 62,196
+     - the plan's worst block at 8 lanes on every shank, in blocks 0 to 7: five spikes a block on templates whose rescan sets hold 16, one of them at offset 0, which forms a crossing in the block before, so that all six map reads of each block are paired (checked in the model); events as prefixes, then each shank's received count equal to the model's (45), ``DEADLINE_EXITS`` = 0 and ``MAX_BLOCK_CYCLES`` from 59,356 (the plan's 60,380 for five rounds with rescans of 16, less 1,024) to 62,196
      - s2-paired-budget
      - 6.58 ms
      - 8 s

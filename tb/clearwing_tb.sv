@@ -642,8 +642,15 @@ module clearwing_tb;
     $readmemh({"tests/cases/", test_name, ".cmd"}, cmd_mem);
     if (cmd_mem[0][127:120] == 8'hFF)
       fail({"no command file tests/cases/", test_name, ".cmd"});
+    // No sample or event word has bit 63 set, so the marker left in word 0 shows a missing or empty file
+    smp_mem[0] = '1;
+    evt_mem[0] = '1;
     $readmemh({"tests/cases/", test_name, ".smp"}, smp_mem);
     $readmemh({"tests/cases/", test_name, ".evt"}, evt_mem);
+    if (&smp_mem[0])
+      fail({"missing or empty sample file tests/cases/", test_name, ".smp"});
+    if (&evt_mem[0])
+      fail({"missing or empty event file tests/cases/", test_name, ".evt"});
     $display("clearwing_tb: %s, clk_core %0.3f ns", test_name, core_period);
 
     for (pc = 0; pc < CMD_DEPTH && !finished; pc++) begin

@@ -628,9 +628,10 @@ class Run:
         with open(os.path.join(directory, self.name + ".smp"), "w") as out:
             out.write(header)
             out.writelines("%016x\n" % word for word in smp_words)
+        # A run without events gets one unused word, since the testbench fails on an empty file
         with open(os.path.join(directory, self.name + ".evt"), "w") as out:
             out.write(header)
-            out.writelines("%016x\n" % word for word in evt_words)
+            out.writelines("%016x\n" % word for word in evt_words or [0])
 
 
 def planned_cycles(run, spikes, rescan_templates):
@@ -1916,6 +1917,9 @@ def budget_figures(run, limits):
         run.read(DROPPED + lane, 0)
 
 
+BUDGET_MARGIN = 1024        # cycles under the plan, far less than one rescan
+
+
 def worst_block(run, paired, seed):
     """The plan's worst block at 8 lanes, in every block of a run on every shank.
 
@@ -1965,11 +1969,22 @@ def worst_block(run, paired, seed):
     run.wait_slot(int((worst + 4.3) * BLOCK_SLOTS), text="block %d closed" % worst)
     budget_figures(run, {lane: 0 for lane in range(4)})
 
+    # Prefix entries fail only on a gap, so events lost at the end of a block are counted here.
+    if any(r.events for lane in range(4) for r in results[lane] if r.block > worst):
+        raise SystemExit("%s: the model finds events after block %d" % (run.name, worst))
+    counts = {lane: sum(len(r.events) for r in results[lane]) for lane in range(4)}
+    for lane in range(4):
+        run.check_var(VAR_RECEIVED + lane, counts[lane], text="shank %d sent the model's %d events"
+                      % (lane, counts[lane]))
+
     # the cycle budget, which the specification expects this block to miss
     for lane in range(4):
         run.check_var(VAR_INCOMPLETE + lane, 0, text="no block of shank %d lost a round" % lane)
+    # A block that loses a round or a rescan reads thousands of cycles under the plan, which the full blocks
+    # meet to within a few cycles.
+    floor = planned_cycles(run, run.rounds, 16) - BUDGET_MARGIN
     for lane in range(4):
-        run.check_counters(lane, {DEADLINE_EXITS: 0, MAX_BLOCK_CYCLES: (8192, BLOCK_CYCLES - 737)})
+        run.check_counters(lane, {DEADLINE_EXITS: 0, MAX_BLOCK_CYCLES: (floor, BLOCK_CYCLES - 737)})
     run.finish()
 
 
