@@ -50,7 +50,7 @@ That takes one of block 3's rounds, and block 3 ends on the round limit with one
 Its third spike, in block 3, has bit 7 of a clear. Shanks 1 and 2 lose that spike at the round limit, and shanks 0 and 3 keep it.
 
 The model is run again from the next block boundary after a core reset, and from block 0 after a sample reset, as the specification's restart rule requires.
-The generator keeps its own schedule of the run and stops with an error when a timed step (a reset at a slot, the end of the configuration before the first scan) cannot be met, and when a reset is held for less than its minimum (interface, Resets), counted for a release from the testbench's last power-on assertion. The testbench checks the same points and fails when the design is slower than the schedule.
+The generator keeps its own schedule of the run and stops with an error when a timed step (a reset at a slot, the end of the configuration before the first scan) cannot be met, and when a reset is held for less than its minimum (interface, Resets), counted for a release from the testbench's last power-on assertion. A rise of ``scan_mode`` counts as a release of every reset then asserted, because ``scan_mode`` holds every reset released, and a reset still asserted when ``scan_mode`` falls counts its minimum from the fall, so the generator refuses the boundary run's earlier rise at 640 ns, 190 ns into ``rst_smp_n``. The testbench checks the same points and fails when the design is slower than the schedule.
 
 Testbench
 ---------
@@ -64,9 +64,9 @@ The clocks start at different phases, ``clk_core`` at ``+period_ns`` (8.474 ns b
 - The event monitor takes a word on each rising edge with ``evt_valid`` and ``evt_ready`` high and fails on a missing, extra, reordered or wrong event. It also fails when ``evt_valid`` is high in a core reset, when a word that was not taken changes or is withdrawn, and when an event leaves later than 2,666,667 ns after the ``clk_smp`` edge that delivered channel 0 of its first frame.
 - ``reg_ack`` must stay high until ``reg_req`` falls, unless a reset intervenes, and ``reg_rdata`` must not change while ``reg_ack`` is high.
 - ``evt_ready`` is high, random (one ``$urandom`` for four cycles), or low for a set number of cycles once a given number of events of a given block or later have been taken.
-- ``scan_mode`` is low except at the start of the boundary run, where it is raised while the resets are asserted.
+- ``scan_mode`` is low except at the start of the boundary run, where it is raised at 990 ns, after every power-on assertion has had its minimum, and lowered while ``rst_core_n`` and ``rst_smp_n`` are still asserted.
 - A watchdog ends every run at 1.25 times its planned length.
-- Every run starts with a power-on reset. The three resets are low from time zero and released at 30 ns, and they are asserted again at 100 ns (``rst_core_n``), 200 ns (``rst_reg_n``) and 450 ns (``rst_smp_n``), with assertions off until 451 ns. A reset that is low from time zero has no edge, and the simulator then clears an asynchronous-reset register only at a clock edge and never behind a closed clock gate, which left template parameters at their random start values in sign-off's gate simulation (run record Power-up state). The second assertion clears every register by its edge, as the level does in silicon. ``rst_reg_n`` and ``rst_smp_n`` stay released until their synchronizers and release stages are up (two ``clk_reg`` and three ``clk_smp`` edges), so that the nets behind them fall as well. The sample lanes count epochs from the first release after 451 ns, so the power-on pulse is not an epoch. Each case then holds every reset for at least its minimum from its last power-on assertion before its own commands release it: ``rst_core_n`` and ``rst_reg_n`` at 640 ns, ``rst_smp_n`` at the first ``clk_smp`` falling edge after 971 ns.
+- Every run starts with a power-on reset. The three resets are low from time zero and released at 30 ns, and they are asserted again at 100 ns (``rst_core_n``), 200 ns (``rst_reg_n``) and 450 ns (``rst_smp_n``), with assertions off until 451 ns. A reset that is low from time zero has no edge, and the simulator then clears an asynchronous-reset register only at a clock edge and never behind a closed clock gate, which left template parameters at their random start values in sign-off's gate simulation (run record Power-up state). The second assertion clears every register by its edge, as the level does in silicon. ``rst_reg_n`` and ``rst_smp_n`` stay released until their synchronizers and release stages are up (two ``clk_reg`` and three ``clk_smp`` edges), so that the nets behind them fall as well. The sample lanes count epochs from the first release after 451 ns, so the power-on pulse is not an epoch. Each case then holds every reset for at least its minimum from its last power-on assertion before its own commands release it: ``rst_core_n`` and ``rst_reg_n`` at 640 ns, ``rst_smp_n`` at the first ``clk_smp`` falling edge after 971 ns. In the boundary run the rise of ``scan_mode`` at 990 ns ends all three power-on pulses.
 
 The workload prints ``FIGURE block_cycles`` (the largest ``MAX_BLOCK_CYCLES`` of the four shanks), ``FIGURE spikes_per_block`` (the fewest events that match an injected spike in one sorted block), ``FIGURE lanes`` (``STATUS`` bits 12:8) and ``FIGURE event_latency_ns``.
 Runs of the long regression also print ``FIGURE deadline_exits`` and ``FIGURE limit_exits`` (the sums of the four shanks' registers), and the events received against the model's (``FIGURE events``, ``FIGURE model_events``, counting exact and prefix entries only) with the number of prefix blocks that lost a round (``FIGURE blocks_short``).
@@ -262,7 +262,8 @@ The row ``s2-paired-budget`` therefore carries the measured figure, and neither 
 Reset cases
 -----------
 
-Every reset in every case is held for at least its minimum, and the generator refuses a shorter one.
+Every reset in every case is held for at least its minimum, and the generator refuses a shorter one, also one that a rise of ``scan_mode`` would end early.
+A copy of the testbench with a monitor of each reset's low time (``scan_mode`` counted as a release) found no pulse under its minimum in the eight bench runs of release 1.3, apart from the unpowered 30 ns at time zero. The shortest were 521 ns for ``rst_core_n`` and ``rst_smp_n`` and 320 ns for ``rst_reg_n``.
 The ``resets`` run holds each reset for exactly its minimum, 521 ns for ``rst_core_n`` and ``rst_smp_n`` and 320 ns for ``rst_reg_n``.
 Resets asserted together are asserted at one time and each is released at its own minimum.
 A trial in a transfer asserts its resets a given number of ``clk_core`` cycles after ``reg_req`` rises, over 0 to 52 cycles, which spans the request's two-stage crossing into ``clk_core``, the access, the acknowledge's crossing back, the fall of ``reg_req`` and the fall of ``reg_ack``.
@@ -283,7 +284,7 @@ After each trial the run reads the window back: a write cut by a core reset land
      - ``resets``: shanks 1 and 2 have sent one event of block 0 and hold the rest on a stall, shanks 0 and 3 are scanning a full block 0, reads go on. After it no held event comes, the configuration, counters, ``LANE_LOST`` and ``MERGE_BLOCK`` read their reset values, ``STATUS`` shows no ring writer until block 4 and then the writer alone, and block 4 gives the model's events at timestamps 64 and on, so templates and the frame count were kept
      - 
    * - ``rst_smp_n`` alone in mid-traffic
-     - ``resets``: shank 2's event of block 4 is held on a stall. After it the event does not come, no block is open, the ring writer runs from slot 0 with the scheduler restarted, and ``THRESHOLD``, ``EVENTS``, ``BLOCKS`` and ``MISSING_SAMPLES`` keep their values. ``lanes``: while the merge has a block open
+     - ``resets``: shank 2's event of block 4 is held on a stall, and shank 2's ``EVENTS`` must read the model's count for block 4 (one) before the reset, so the run fails when shank 2 does not sort (seen with shank 2's ``THRESHOLD`` at 0x7FFFFFFF). After it the event does not come, no block is open, the ring writer runs from slot 0 with the scheduler restarted, and ``THRESHOLD``, ``EVENTS``, ``BLOCKS`` and ``MISSING_SAMPLES`` keep their values. ``lanes``: while the merge has a block open
      - the events of the new epoch's blocks (pending row ``case-reset-smp-restart-events``)
    * - register access in the first cycle after ``rst_reg_n``
      - ``boundary``: released 5 ns after a ``clk_reg`` rising edge, request at the next falling edge. ``resets``: request at the first falling edge after a release at exactly the minimum

@@ -449,6 +449,18 @@ class Run:
             self.clock_ns += SMP_NS
             self.epoch_start_ns = self.clock_ns + (RELEASE_EDGES - 1) * SMP_NS
 
+    def scan_mode(self, high, text):
+        """scan_mode holds every reset released, so its rise ends each asserted reset as a release would."""
+        for bit, minimum in MINIMUM_NS.items():
+            if self.asserted.get(bit) is None:
+                continue
+            if high and self.clock_ns - self.asserted[bit] < minimum:
+                raise SystemExit("%s: reset %d released by scan_mode %.0f ns after its last assertion, under %d ns"
+                                 % (self.name, bit, self.clock_ns - self.asserted[bit], minimum))
+            if not high:
+                self.asserted[bit] = self.clock_ns
+        self.command(OP_SCAN_MODE, sub=int(high), text=text)
+
     def ready(self, mode, parameter=0, block=0, after=1, text=None):
         self.command(OP_READY, sub=mode, a=parameter, b=block, c=after,
                      text=text or "evt_ready mode %d %d" % (mode, parameter))
@@ -462,14 +474,14 @@ class Run:
         self.command(OP_WATCHDOG, text="watchdog")
         self.wait_ns(POWER_ON_NS[RESET_CORE] + CORE_RESET_NS + 19)
         if scan_check:
-            # scan_mode holds every reset released, so the port answers while rst_core_n is still low
-            self.command(OP_SCAN_MODE, sub=1, text="scan_mode high during the resets")
+            # scan_mode rises once rst_smp_n, asserted last at power-on, has had its minimum
+            self.wait_ns(POWER_ON_NS[RESET_SMP] + SMP_RESET_NS + 19 - self.clock_ns)
+            self.scan_mode(True, text="scan_mode high during the resets")
             self.release(RESET_REG)
             self.read(ID, 0xC1EA5047, text="top logic released by scan_mode")
             self.read(shank_reg(0, THRESHOLD), 0xFFFFFFFF, text="partition released by scan_mode")
             # the resets take hold again when scan_mode falls, so their minimums count from there
-            self.command(OP_SCAN_MODE, sub=0, text="scan_mode low, resets in force again")
-            self.asserted[RESET_CORE] = self.asserted[RESET_SMP] = self.clock_ns
+            self.scan_mode(False, text="scan_mode low, resets in force again")
             self.wait_ns(CORE_RESET_NS + 19)
         self.release(RESET_CORE | RESET_REG)
         if release_smp:
@@ -1578,6 +1590,7 @@ def build_resets(run):
     run.clock_ns += REG_RESET_NS
     run.read(shank_reg(1, THRESHOLD), setups[1].threshold, text="access in the first cycle after the register reset")
     run.wait_events(index, sent - 2, 0.2 * BLOCK_NS)
+    run.read(shank_reg(2, EVENTS), len(restarted[2][0].events), text="shank 2 sorted block 4 as the model")
 
     # rst_smp_n alone with shank 2's event held, its first sample in the first cycle after it
     slot = pointer_slot(run, 2)

@@ -2647,15 +2647,16 @@
 01000000000001010094ceac00000000  // 2645 write of the same threshold cut by rst_reg_n
 02000000000001010094ceacffffffff  // 2646 access in the first cycle after the register reset
 0b020000000000020000006a00000000  // 2647 wait for entry 2 of event epoch 2
-07020011012c1da20007f32800000003  // 2648 rst_smp_n alone in mid-traffic
-052c0000000000030000000000000000  // 2649 wait for slot 3
-02000000000000840000000100000003  // 2650 ring writer running from slot 0, scheduler restarted
-02000000000001040000000100000003  // 2651 ring writer running from slot 0, scheduler restarted
-02000000000001840000000100000003  // 2652 ring writer running from slot 0, scheduler restarted
-02000000000002040000000100000003  // 2653 ring writer running from slot 0, scheduler restarted
-02000000000000050000000000001000  // 2654 no block open after the sample reset
-020000000000008f00000000ffffffff  // 2655 the first sample after the reset taken
-0200000000000081009603a4ffffffff  // 2656 configuration kept
-020000000000008900000001ffffffff  // 2657 counters kept
-020000000000020800000001ffffffff  // 2658 read 208
-00000000000000000000000000000000  // 2659 end
+020000000000018900000001ffffffff  // 2648 shank 2 sorted block 4 as the model
+07020011012c1da20007f32800000003  // 2649 rst_smp_n alone in mid-traffic
+052c0000000000030000000000000000  // 2650 wait for slot 3
+02000000000000840000000100000003  // 2651 ring writer running from slot 0, scheduler restarted
+02000000000001040000000100000003  // 2652 ring writer running from slot 0, scheduler restarted
+02000000000001840000000100000003  // 2653 ring writer running from slot 0, scheduler restarted
+02000000000002040000000100000003  // 2654 ring writer running from slot 0, scheduler restarted
+02000000000000050000000000001000  // 2655 no block open after the sample reset
+020000000000008f00000000ffffffff  // 2656 the first sample after the reset taken
+0200000000000081009603a4ffffffff  // 2657 configuration kept
+020000000000008900000001ffffffff  // 2658 counters kept
+020000000000020800000001ffffffff  // 2659 read 208
+00000000000000000000000000000000  // 2660 end
