@@ -6,6 +6,7 @@ Each row is a fault that they showed with numbers, the change that the specifica
 Rows R1 to R14 come from the first reading of the plan and S1 to S3 from a second one. S2a to S2g come from a reading of the boundary crossing rule that row S2 introduced, and the fix column of S2 gives the rule as it stands after them.
 C1 to C4 come from a reading of the clock routing structure of release 1.1 (specification, Clock routing) against the requirements, before its first whole build.
 A1 to A4 come from a reading of the area recovery of release 1.2 (specification, Latch words, Lanes and map, Deadline) against the requirements, before its first whole build.
+V1 to V5 come from a reading of the new and changed cases of release 1.3 against the interface and the specification, before its release build. Each looked for cases that cannot fail, resets shorter than the interface states, expected values taken from the design and checks that stop early or skip a shank.
 The status column gives the state at the commit that carries this file. Cases not yet built are listed in signoff/pending.
 
 .. list-table::
@@ -177,3 +178,28 @@ The status column gives the state at the commit that carries this file. Cases no
      - minor
      - Stated in the specification (Cycle budget) as a limit of the paired map read.
      - listed in signoff/pending, ``s2-paired-budget``. The long regression's ``long_worst_block`` builds the block with every map read paired and measures 61,890 cycles, no deadline exit.
+   * - V1
+     - ``long_worst_block`` and ``long_unpaired_block`` passed with no event at all. Their entries are prefixes, a prefix never received is not counted when the run ends, the received count was printed but not compared, and ``MAX_BLOCK_CYCLES`` was accepted from 8,192 up. With every ``THRESHOLD`` at all ones the case passed with 0 of 180 events and 16,760 cycles.
+     - serious
+     - After block 8 closes, each shank's received count must equal the model's (45). ``MAX_BLOCK_CYCLES`` must lie within 59,356 and 62,196, the plan's five rounds with rescans of 16 templates less 1,024 cycles, up to the deadline.
+     - long regression: the case with every ``THRESHOLD`` at all ones fails at command 1759 (bench variable 0 is 0 against 45); the case itself passes with 180 of 180 events and 61,890 cycles.
+   * - V2
+     - The long regression counted any failure of a run under a listed key as a listed miss, so ``long_round_limit`` could not fail: a wrong expected event or a missing case file read as its known miss.
+     - serious
+     - A listed run names its key and the command of its known failing check (``long_round_limit:s2-round-limit:2025``). Any other failure fails, and a run whose ``.cmd``, ``.smp`` or ``.evt`` file is missing fails without being started.
+     - ``tb/run_regression.sh`` on a copy with a wrong first event (failed, not at its listed check) and on a folder without the case files (failed, not run); ``make check-regression`` keeps ``long_round_limit`` as a listed miss at command 2025.
+   * - V3
+     - A missing ``.smp`` or ``.evt`` file gave only a simulator warning, so a case whose expected events were lost passed; ``long_slips``, which expects no event, passed without its file.
+     - serious
+     - The testbench sets word 0 of each memory to all ones before loading it and fails when it is still there. The generator writes one unused word into an event file without events.
+     - bench: ``long_slips`` without its ``.evt`` and ``guard_cross`` without its ``.smp`` or ``.evt`` fail (missing or empty file).
+   * - V4
+     - In ``boundary`` the power-on ``rst_smp_n`` pulse lasted 190 ns, against 521 ns, because ``scan_mode`` rose at 640 ns and holds every reset released. The generator's length check did not count that rise as a release.
+     - serious
+     - The generator counts a rise of ``scan_mode`` as the release of every reset still asserted and refuses a short one. ``scan_mode`` now rises at 990 ns.
+     - the generator stops on the old timing (reset 2 released by ``scan_mode`` 190 ns after its last assertion); a scratch bench that prints every reset's low time shows no pulse under its minimum in the eight runs.
+   * - V5
+     - ``resets`` expected no event of shank 2 exactly, so a shank 2 that never sorted again after the resets passed.
+     - serious
+     - Before the sample reset the run reads shank 2's ``EVENTS`` against the model's count (1).
+     - bench: the case with shank 2's ``THRESHOLD`` at all ones fails at command 2648 (read of 189 gave 0, expected 1); the case itself passes.
