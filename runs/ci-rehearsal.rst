@@ -212,3 +212,6 @@ Its function sign-off coverage: partition lines 98.6% and branches 98.7%, top li
 
 The seventeenth, on commit 52872be (the release 1.2 record, with ``make ci`` counting a step whose log says ``SIGNOFF OPEN`` as a listed miss), with the machine otherwise idle, ended ``ci: 13 passed, 0 listed misses (signoff/pending), 0 failed in 18 min 35 s`` (check-mutants-top 11 min 16 s, check-mutants-shank 7 min 19 s). check-mutants-top still counted as passed: under ``--only`` its verdict line reads ``SIGNOFF PARTIAL clearwing_sorter (not signed off): 0 passed; open: mutants``, not OPEN. Commit b43961b then counts a PARTIAL line with ``; open: `` as a listed miss too; the pattern was run on that log (listed), on the release build's signoff-top log (listed), and on the partition's passing sign-off and the top's function run (not listed), and a ``make ci`` of the two four-state steps ran the changed recipe to its summary line.
 The eighteenth, on commit 1e948db (after b43961b, with the clock share trials beside it for its first minutes), ended ``ci: 12 passed, 1 listed misses (signoff/pending), 0 failed in 20 min 26 s``, with ``check-mutants-top listed miss 12 min 18 s`` and check-mutants-shank 8 min 8 s. The commits after it change the clock balance hook behind a variable that is off by default, which CI does not reach (it stops at global placement), and runs/ text.
+
+The nineteenth, on commit 225aad4 (the release 1.3 bench: eight runs in sign-off's bench and the long regression in ``make ci``), beside the first 40 minutes of the release build, ended ``ci: 14 passed, 1 listed misses (signoff/pending), 0 failed in 22 min 59 s``. check-regression was the listed miss (``long_round_limit``, row ``s2-round-limit``) in 1 min 38 s, check-mutants-top passed in 13 min 30 s and check-mutants-shank in 9 min 29 s.
+Function sign-off: partition lines 98.7% and branches 99.2%, top lines 98.9% and branches 99.3%, with 31.4 and 29.3 s of RTL simulation for the eight runs; mutants: partition 90% / 75%, top 86.7% / 95%.
