@@ -1,6 +1,6 @@
 name,figure,value
 clearwing_sorter,bench_block_cycles,61889
-clearwing_sorter,bench_event_latency_ns,2.12441e+06
+clearwing_sorter,bench_event_latency_ns,2.12444e+06
 clearwing_sorter,bench_lanes,8
 clearwing_sorter,bench_spikes_per_block,5
 clearwing_sorter,cell_area_um2,339422
@@ -11,14 +11,14 @@ clearwing_sorter,exceptions,11
 clearwing_sorter,hold_slack_ns,0.051765
 clearwing_sorter,max_delays_ns,48.474
 clearwing_sorter,period_ns,8.474
-clearwing_sorter,power_mw,192.969
+clearwing_sorter,power_mw,192.982
 clearwing_sorter,setup_slack_ns,0.185178
 clearwing_sorter,spike_capacity,10
 clearwing_sorter,synth_cells,12215
 clearwing_sorter,timed_endpoints,17957
 clearwing_sorter,wire_length_um,1.69753e+06
 shank_sorter,bench_block_cycles,61889
-shank_sorter,bench_event_latency_ns,2.12441e+06
+shank_sorter,bench_event_latency_ns,2.12444e+06
 shank_sorter,bench_lanes,8
 shank_sorter,bench_spikes_per_block,5
 shank_sorter,cell_area_um2,746069
@@ -26,11 +26,11 @@ shank_sorter,core_area_um2,2.42449e+06
 shank_sorter,die_area_um2,2.49182e+06
 shank_sorter,excepted_endpoints,352
 shank_sorter,exceptions,5
-shank_sorter,hold_slack_ns,0.035324
+shank_sorter,hold_slack_ns,0.035332
 shank_sorter,max_delays_ns,48.474
 shank_sorter,period_ns,8.474
-shank_sorter,power_mw,41.0711
+shank_sorter,power_mw,41.0745
 shank_sorter,setup_slack_ns,0.067367
 shank_sorter,synth_cells,45544
 shank_sorter,timed_endpoints,48575
-shank_sorter,wire_length_um,2.08171e+06
+shank_sorter,wire_length_um,2.08172e+06
