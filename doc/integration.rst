@@ -13,8 +13,8 @@ Views
 The netlists and parasitics are the ones that sign-off wrote and judged on that layout.
 The hand-off first checks that each sign-off report names the databases it collects, unchanged since the run, then reads every view back in a fresh session (reports/open_*.log).
 reports/BUILD records the runs, the commits that built them and the sign-off verdicts, and reports/SHA256SUMS the files.
-The present build is release 1.2 (runs/release-1.2.rst), built from a clean checkout of commit 05944c8 by one ``make signoff`` and released as ef8af8b, with ``signoff run --release`` at both levels; every collected file matched its sign-off hash (``2 of 2 files as signed off`` for the partition, ``7 of 7`` for the top).
-The partition is signed off (PASS). The top's sign-off is OPEN on one check, its mutants (25 of 30 caught against a bar of 85%, listed in signoff/pending), and FAIL under ``signoff run --release`` on that check alone, so its views are not signed off; release 1.1 (357fcbe) is the last build signed off at both levels, and its views can be rebuilt from that commit.
+The present build is release 1.3 (runs/release-1.3.rst), built from a clean checkout of commit 225aad4 by one ``make signoff``, with ``signoff run --release`` at both levels; every collected file matched its sign-off hash (``2 of 2 files as signed off`` for the partition, ``7 of 7`` for the top).
+Both levels are signed off (PASS with ``--record`` and under ``signoff run --release``). The design files are release 1.2's, and so are the top's views. The partition's routed wires differ slightly from release 1.2's, since its detailed route did not repeat (runs/release-1.3.rst, Layout figures against release 1.2), and its timing views differ with them, by at most 7.3 ps in an entry of the slow view.
 
 The views in this note are those of the present build:
 
@@ -29,12 +29,12 @@ The views in this note are those of the present build:
      - sign-off
    * - ``shank_sorter`` (partition)
      - ``SHANK_VARIANT``, ``SHANK_COMMIT``
-     - ``base`` at ef8af8b
+     - ``base`` at 225aad4
      - PASS
    * - ``clearwing_sorter`` (top)
      - ``TOP_VARIANT``, ``TOP_COMMIT``
-     - ``base`` at ef8af8b
-     - OPEN
+     - ``base`` at 225aad4
+     - PASS
 
 .. end generated build
 
@@ -398,7 +398,7 @@ The LEF also lists short shapes at the outline: the ends of the TopMetal2 straps
 The specification's IR-drop limit is 2% per rail (24 mV), shared between the levels because their drops add: 1.2% inside a partition and 0.8% at the top.
 Sign-off feeds each net over all of its pin shapes as an ideal supply, so the figures under Aging and insertion margins hold only if the chip holds every TopMetal2 strap at the supply along its length.
 TopMetal2 is the kit's highest layer and the abstract blocks it over the whole outline, so the chip can reach the straps only at their ends, and the top's TopMetal1 straps at the north and south edges.
-A strap of 6,670.56 x 4.00 um has 24.2 ohm at 0.0145 ohm per square. Fed from both ends only, at the top's 193.0 mW (release 1.2's record run, four partitions included) spread evenly over the 34 straps of a net and along them, about 4.7 mA a strap, it adds about 14 mV, or 1.2% of the supply, more than the top's 0.8% share (estimate, hand arithmetic).
+A strap of 6,670.56 x 4.00 um has 24.2 ohm at 0.0145 ohm per square. Fed from both ends only, at the top's 193.0 mW (release 1.3's record run, four partitions included) spread evenly over the 34 straps of a net and along them, about 4.7 mA a strap, it adds about 14 mV, or 1.2% of the supply, more than the top's 0.8% share (estimate, hand arithmetic).
 The chip should therefore feed both the strap ends and the TopMetal1 ends, and its own IR analysis must include the block's grid.
 
 Clocks
@@ -935,12 +935,12 @@ The partition's hold margin at the fast corner in ``aging`` is 0.035 ns. Flat at
      - 1.974
      - 2.346
      - over the 2.3 budget by 0.046
-     - 0.371
-     - over the 0.35 share by 0.021
+     - 0.372
+     - over the 0.35 share by 0.022
      - ``base``
    * - ``aging``
      - a partition's sinks, from the partition's pin
-     - 2.117
+     - 2.118
      - 2.506
      - over the 2.3 budget by 0.206
      - 0.388
@@ -950,7 +950,7 @@ The partition's hold margin at the fast corner in ``aging`` is 0.035 ns. Flat at
 .. end generated margins-clock
 
 Both levels' figures include about 0.05 ns for the ``sg13g2_buf_2`` that the constraints put at each level's ``clk_core`` pin.
-The partition's skew, 0.371 ns in ``func`` and 0.388 ns in ``aging``, is over its 0.35 ns share and its insertion over its 2.3 ns budget (signoff/pending, ``clock-skew-shank-share``); the flat insertion and skew are within the 5.1 ns cap and the 0.6 ns limit.
+The partition's skew, 0.372 ns in ``func`` and 0.388 ns in ``aging``, is over its 0.35 ns share and its insertion over its 2.3 ns budget (signoff/pending, ``clock-skew-shank-share``); the flat insertion and skew are within the 5.1 ns cap and the 0.6 ns limit.
 
 Clock transition at every pin of the clock trees, worst over the three modes, against the 0.5 ns limit:
 

@@ -442,5 +442,25 @@ One row per run that decided something. Timing is at the slow corner with ideal 
      - none
      - pass (main rules, partitions as black boxes); clock rule 0 strays; OPEN on mutants (listed) with --record, FAIL on mutants alone under --release
      - 339,422 (cells)
+   * - release-1.3
+     - partition, base (clean clone, one make signoff)
+     - 225aad4 (released as RELCOMMIT)
+     - sign-off, --record and --release
+     - +0.669 / +0.067
+     - 0
+     - +0.035 (aging, fast)
+     - none
+     - pass (extra rules in the record run); clock rule 0 strays; detailed route differs slightly from release 1.2's
+     - 746,069 (cells); 620,008 at the floorplan, 52.38%
+   * - release-1.3
+     - top, base (same make signoff)
+     - 225aad4 (released as RELCOMMIT)
+     - sign-off, --record and --release
+     - +0.812 / +0.185
+     - 0
+     - +0.052 (aging, fast)
+     - none
+     - pass (main rules, partitions as black boxes); clock rule 0 strays
+     - 339,422 (cells)
 
-Records: sizing-lanes.rst, shank-placement.rst, top-placement.rst, shank-route-trial.rst, mutants.rst, coverage.rst, ci-rehearsal.rst, shank-route.rst, top-route.rst, signoff-pass1.rst, signoff-pass2.rst, signoff-pass3.rst, signoff-pass4.rst, shank-clock-trial.rst, rtl-freeze.rst, event-port-hold.rst, clock-rule.rst, signoff-pass5.rst, eco-round.rst, release-1.0.rst, power-up-state.rst, release-1.1.rst, area-recovery.rst, release-1.2.rst.
+Records: sizing-lanes.rst, shank-placement.rst, top-placement.rst, shank-route-trial.rst, mutants.rst, coverage.rst, ci-rehearsal.rst, shank-route.rst, top-route.rst, signoff-pass1.rst, signoff-pass2.rst, signoff-pass3.rst, signoff-pass4.rst, shank-clock-trial.rst, rtl-freeze.rst, event-port-hold.rst, clock-rule.rst, signoff-pass5.rst, eco-round.rst, release-1.0.rst, power-up-state.rst, release-1.1.rst, area-recovery.rst, release-1.2.rst, release-1.3.rst.

@@ -8,52 +8,57 @@ It is built in IHP SG13G2 at 118 MHz for a ten-year implant grade, as four ident
 
 ## Status
 
-Release 1.2 is commit ef8af8b (runs/release-1.2.rst), built as commit 05944c8 by one unbroken `make signoff` from a clean clone. It recovers the partition's area on the outline fixed at RTL freeze: the template parameters, the lane results, the event queue's release buffer and the offset -1 amplitudes are latch words, and the map read scores both candidates of a template on one pair of multipliers, in two passes when a crossing is listed (specification, Latch words, Lanes and map). The function and the testbench are unchanged: the held bench passes every case with the same events. The partition's starting utilization is 52.38% (36,977 cells, 620,008 um2 at the floorplan) against 56.27% in release 1.1, and it maps to 36,320 logic cells at synthesis, buffers and ties aside (38,562 in release 1.1).
-The partition ends in `SIGNOFF PASS` with `--record` (29 checks) and under `--release` (`SIGNOFF PASS shank_sorter: 30 passed`). The top ends in `SIGNOFF OPEN` with `--record` and in `SIGNOFF FAIL` under `--release` (which allows nothing open), on one check only, `mutants`: the held bench catches 25 of 30 of the top's draw against the bar of 85%, since survivor 22 inverts a latch word gate's enable that no case shows (row `clearwing_sorter:mutants:all`). So the top is not signed off in release 1.2, and release 1.1 (357fcbe) stays the last release signed off at both levels; its build is described in runs/release-1.1.rst. Release 1.0 is commit 6f1e956 (runs/release-1.0.rst).
-Every own check passes on the release 1.2 build: the clock routing rule at double width and spacing at both levels (0 stray shapes; smallest spacing 0.420 um in the partition and 0.440 um at the top, against 0.42 um), utilization, scan flush, four-state, flat timing and flat clock insertion and skew (4.032 and 0.463 ns in `aging`, limits 5.1 and 0.6 ns). The partition's own share of the skew, 0.35 ns by the specification, came out at 0.371 ns in `func` and 0.388 ns in `aging` (row `clock-skew-shank-share`).
+Release 1.3 is commit RELCOMMIT (runs/release-1.3.rst), built as commit 225aad4 by one unbroken `make signoff` from a clean clone. Both levels are signed off: `SIGNOFF PASS` with `--record` (29 and 30 checks) and under `--release` (`SIGNOFF PASS shank_sorter: 30 passed`, `SIGNOFF PASS clearwing_sorter: 31 passed`). Its RTL, constraints and flow are release 1.2's, and its layout figures equal release 1.2's but for the partition's detailed route, which does not repeat from run to run (runs/release-1.3.rst, Layout figures against release 1.2). It is a bench release:
+- every case holds each reset for at least its minimum, all three resets get a power-on edge, and the `resets` run places each reset at exactly its minimum in mid-traffic, in the cycles of a register transfer and with an access in the first cycle after (doc/verification.rst, Reset cases);
+- new and extended cases catch the top's survivors 22 and 106 and the partition's survivor 3, so the top's draw reaches 26 of 30 (86.7%, bar 85%) and 19 of 20 of its control mutants, and the partition's 27 of 30 and 15 of 20 (runs/mutants.rst);
+- a long regression of the same testbench at RTL (`make check-regression`, in `make ci` and `make signoff`) carries the cases that need more block periods, among them the plan's worst block at 8 lanes, which measures 61,890 cycles with every map read paired and no deadline exit;
+- the review of the new cases found five faults (design review, V1 to V5), each fixed before the build.
+
+Release 1.2 (ef8af8b, runs/release-1.2.rst) recovered the partition's area on the frozen outline: its starting utilization is 52.38% (36,977 cells, 620,008 um2 at the floorplan) against 56.27% in release 1.1. Its top failed `--release` on its mutants alone. Release 1.1 (357fcbe, runs/release-1.1.rst) was the last release before 1.3 signed off at both levels. Release 1.0 is commit 6f1e956 (runs/release-1.0.rst).
+Every own check passes on the release 1.3 build: the clock routing rule at double width and spacing at both levels (0 stray shapes), utilization, scan flush, four-state, flat timing and flat clock insertion and skew (4.032 and 0.463 ns in `aging`, limits 5.1 and 0.6 ns). The partition's own share of the skew, 0.35 ns by the specification, came out at 0.372 ns in `func` and 0.388 ns in `aging` (row `clock-skew-shank-share`).
 
 The release stands with listed misses, each a row in signoff/pending with its figure:
-- the top's mutants, 25 of 30 (`clearwing_sorter:mutants:all`), which keep the top OPEN with `--record` and fail it under `--release`;
 - the partition's clock spread over its 0.35 ns share (`clock-skew-shank-share`);
-- the plan's worst block at 8 lanes when every map read is paired (`s2-paired-budget`, about 63,440 cycles against 62,933; the workload's worst block takes 61,889);
-- two weaknesses of the held bench (`case-reset-length`, `bench-reset-edges`);
+- the cycle budget of the plan's worst block (`s2-paired-budget`): the plan put it at about 63,440 cycles against 62,933, and the case of record measures 61,890; the budget is to be set against that case in a later release;
+- the S2 rule's round limit (`s2-round-limit`): two full blocks in a row with a held spike lose one spike, `LIMIT_EXITS` 3 a shank in `long_round_limit`, the one listed miss of the long regression;
+- the S2 rule's reach (`s2-reach`);
 - the ECO stage from disk (`make eco-shank`, `make eco-top`), which leaves a database clean only where its rounds change no cell (runs/eco-round.rst, row `eco-round`); it is not part of `make signoff`;
-- the S2 rule's reach and round limit (`s2-reach`, `s2-round-limit`) and the cases not yet built (`case-*`).
+- two cases not built, `case-lanes-16` (a 16-lane build needs an RTL change) and `case-max-block-cycles-clear` (the interface states no outcome).
 
-The hand-off views of the release 1.2 build were collected by `make handoff` (the top's with its OPEN verdict), and doc/integration.rst gives them with their runs.
+The hand-off views of the release 1.3 build were collected by `make handoff`, and doc/integration.rst gives them with their runs.
 Each figure below names the run in runs/ that made it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| block cycles, workload | at most 62,933 | 61,889 (release 1.1: 60,367) | runs/release-1.2.rst |
-| spikes per block x 16 / lanes | at least 10 | 5 x 16 / 8 = 10 | runs/release-1.2.rst |
-| event latency | at most 2,666,667 ns | 2,124,409 ns (release 1.1: 2,111,528 ns) | runs/release-1.2.rst |
-| coverage, lines / branches | at least 90% / 90% | partition 98.6% / 98.7%, top 98.8% / 98.9% | runs/release-1.2.rst |
-| mutants, all / control | 85% / 70% | partition 86.7% / 75%, top 83.3% / 90%, listed miss (`clearwing_sorter:mutants:all`) | runs/release-1.2.rst |
-| partition logic cells, `LANES` = 8 | estimate 18,000 (the sign-off's cell ceiling is twice that) | 36,320 at synthesis, buffers and ties aside (4,449 flip-flops, 2,111 latches); release 1.1: 38,562 | runs/release-1.2.rst; runs/area-by-unit-1.2.rst |
-| top logic cells | estimate 12,000 | 11,016 at synthesis, buffers and ties aside | runs/release-1.2.rst |
-| partition setup, slow corner, `func` / `aging` | at least 0 | +0.669 / +0.067 ns | runs/release-1.2.rst |
-| partition hold, every mode and corner | at least 0 | +0.035 ns (`aging`, fast) | runs/release-1.2.rst |
-| partition data transition / SRAM output load | 1.0 ns / 64 fF | met at every corner (electrical) | runs/release-1.2.rst |
-| partition DRC, routing rules, LVS, grid, IR | clean | pass, the kit's extra rules included in the record run (density not checked) | runs/release-1.2.rst |
-| partition clock insertion / skew, slow, `func` / `aging` (own check, with the port's driver) | budget 2.3 / 0.35 ns | 2.346 / 0.371 and 2.506 / 0.388 ns, listed miss (`clock-skew-shank-share`) | runs/release-1.2.rst |
-| partition clock transition, slow / typical / fast (own check) | 0.5 ns | 0.283 / 0.246 / 0.223 ns | runs/release-1.2.rst |
-| partition starting utilization (own check) | 52% | 52.38% (release 1.1: 56.27%) | runs/release-1.2.rst |
-| partition scan flush (own check) | every chain | 4 chains flush | runs/release-1.2.rst |
-| partition clock routing rule (own check) | Metal4/Metal5, double width and spacing | 0 lower-layer or single-width shapes on 438 non-leaf nets; 0 shapes below 0.42 um outside pin access, smallest 0.440 um (Metal4) and 0.420 um (Metal5) | runs/release-1.2.rst |
-| top setup, slow corner, `func` / `aging` (partitions by their views) | at least 0 | +0.812 / +0.185 ns | runs/release-1.2.rst |
-| top hold, every mode and corner, event ports at their minimum delays | at least 0 | +0.052 ns (`aging`, fast) | runs/release-1.2.rst |
-| top data transition | 1.0 ns | met at every corner (electrical) | runs/release-1.2.rst |
-| top DRC, LVS, supply grid, routing rules, IR | clean | pass, the kit's main rules, partitions as black boxes after their own run passed | runs/release-1.2.rst |
-| `clk_core` insertion, flat to every sink, `func` / `aging`, slow (own check) | at most 5.1 ns | 3.769 / 4.032 ns | runs/release-1.2.rst |
-| `clk_core` skew, flat to every sink, `func` / `aging`, slow (own check) | at most 0.6 ns | 0.439 / 0.463 ns | runs/release-1.2.rst |
-| flat timing across the hierarchy, every mode and corner (own check) | no negative slack, hold at least +0.010 ns | pass; `aging` slow setup +0.067 ns inside the partitions, hold +0.022 ns at the event port (`func`, fast) | runs/release-1.2.rst |
-| clock transition at every tree pin, flat, slow / typical / fast (own check) | 0.5 ns | 0.283 / 0.246 / 0.223 ns | runs/release-1.2.rst |
-| top scan flush (own check) | every chain | 18 chains flush, 0 to 15 through the partitions | runs/release-1.2.rst |
-| top clock routing rule (own check) | Metal4/Metal5, double width and spacing | 0 lower-layer or single-width shapes on 237 non-leaf nets; 0 shapes below 0.42 um outside pin access, smallest 0.440 um | runs/release-1.2.rst |
-| four-state simulation (own check) | no control output unknown after reset | passes | runs/release-1.2.rst |
+| block cycles, workload | at most 62,933 | 61,889 (release 1.1: 60,367); the plan's worst block, every map read paired, 61,890 (long regression) | runs/release-1.3.rst |
+| spikes per block x 16 / lanes | at least 10 | 5 x 16 / 8 = 10 | runs/release-1.3.rst |
+| event latency | at most 2,666,667 ns | 2,124,439 ns (release 1.2: 2,124,409 ns, before the longer power-on resets) | runs/release-1.3.rst |
+| coverage, lines / branches | at least 90% / 90% | partition 98.7% / 99.2%, top 98.9% / 99.3% | runs/release-1.3.rst |
+| mutants, all / control | 85% / 70% | partition 90% / 75%, top 86.7% / 95% (release 1.2: 86.7% / 75% and 83.3% / 90%) | runs/release-1.3.rst |
+| partition logic cells, `LANES` = 8 | estimate 18,000 (the sign-off's cell ceiling is twice that) | 36,320 at synthesis, buffers and ties aside (4,449 flip-flops, 2,111 latches); release 1.1: 38,562 | runs/release-1.3.rst; runs/area-by-unit-1.2.rst |
+| top logic cells | estimate 12,000 | 11,016 at synthesis, buffers and ties aside | runs/release-1.3.rst |
+| partition setup, slow corner, `func` / `aging` | at least 0 | +0.669 / +0.067 ns | runs/release-1.3.rst |
+| partition hold, every mode and corner | at least 0 | +0.035 ns (`aging`, fast) | runs/release-1.3.rst |
+| partition data transition / SRAM output load | 1.0 ns / 64 fF | met at every corner (electrical) | runs/release-1.3.rst |
+| partition DRC, routing rules, LVS, grid, IR | clean | pass, the kit's extra rules included in the record run (density not checked) | runs/release-1.3.rst |
+| partition clock insertion / skew, slow, `func` / `aging` (own check, with the port's driver) | budget 2.3 / 0.35 ns | 2.346 / 0.372 and 2.506 / 0.388 ns, listed miss (`clock-skew-shank-share`) | runs/release-1.3.rst |
+| partition clock transition, slow / typical / fast (own check) | 0.5 ns | 0.283 / 0.246 / 0.223 ns | runs/release-1.3.rst |
+| partition starting utilization (own check) | 52% | 52.38% (release 1.1: 56.27%) | runs/release-1.3.rst |
+| partition scan flush (own check) | every chain | 4 chains flush | runs/release-1.3.rst |
+| partition clock routing rule (own check) | Metal4/Metal5, double width and spacing | 0 lower-layer or single-width shapes on 438 non-leaf nets; 0 shapes below 0.42 um outside pin access, smallest 0.440 um (Metal4) and 0.420 um (Metal5) | runs/release-1.3.rst |
+| top setup, slow corner, `func` / `aging` (partitions by their views) | at least 0 | +0.812 / +0.185 ns | runs/release-1.3.rst |
+| top hold, every mode and corner, event ports at their minimum delays | at least 0 | +0.052 ns (`aging`, fast) | runs/release-1.3.rst |
+| top data transition | 1.0 ns | met at every corner (electrical) | runs/release-1.3.rst |
+| top DRC, LVS, supply grid, routing rules, IR | clean | pass, the kit's main rules, partitions as black boxes after their own run passed | runs/release-1.3.rst |
+| `clk_core` insertion, flat to every sink, `func` / `aging`, slow (own check) | at most 5.1 ns | 3.769 / 4.032 ns | runs/release-1.3.rst |
+| `clk_core` skew, flat to every sink, `func` / `aging`, slow (own check) | at most 0.6 ns | 0.439 / 0.463 ns | runs/release-1.3.rst |
+| flat timing across the hierarchy, every mode and corner (own check) | no negative slack, hold at least +0.010 ns | pass; `aging` slow setup +0.067 ns inside the partitions, hold +0.022 ns at the event port (`func`, fast) | runs/release-1.3.rst |
+| clock transition at every tree pin, flat, slow / typical / fast (own check) | 0.5 ns | 0.283 / 0.246 / 0.223 ns | runs/release-1.3.rst |
+| top scan flush (own check) | every chain | 18 chains flush, 0 to 15 through the partitions | runs/release-1.3.rst |
+| top clock routing rule (own check) | Metal4/Metal5, double width and spacing | 0 lower-layer or single-width shapes on 237 non-leaf nets; 0 shapes below 0.42 um outside pin access, smallest 0.440 um | runs/release-1.3.rst |
+| four-state simulation (own check) | no control output unknown after reset | passes | runs/release-1.3.rst |
 
-Margins for hand-off (release 1.2): the partition keeps 0.067 ns of setup in `aging` and 0.035 ns of hold at the fast corner in `aging`, and the top 0.185 ns and 0.052 ns; flat across the hierarchy the worst hold is +0.022 ns at the event port, the `clk_core` insertion keeps 1.07 ns to the 5.1 ns cap in `aging` and the flat skew 0.137 ns to its 0.6 ns limit.
+Margins for hand-off (release 1.3, as in release 1.2): the partition keeps 0.067 ns of setup in `aging` and 0.035 ns of hold at the fast corner in `aging`, and the top 0.185 ns and 0.052 ns; flat across the hierarchy the worst hold is +0.022 ns at the event port, the `clk_core` insertion keeps 1.07 ns to the 5.1 ns cap in `aging` and the flat skew 0.137 ns to its 0.6 ns limit.
 
 Sizes, fixed at RTL freeze: partition die 1,627.68 x 1,530.90 um (core 10.08 11.34 1,617.60 1,519.56), top die 6,670.56 x 1,712.34 um (core 20.16 18.90 6,650.40 1,693.44, 3.9:1), partitions in R0 at y 52.92 um and x 20.16, 1,687.68, 3,355.20 and 5,022.72 um.
 Open items, the cases not yet built among them, are listed in signoff/pending.
@@ -65,7 +70,7 @@ Open items, the cases not yet built among them, are listed in signoff/pending.
 The test command is `make ci`, which `.ci/run` calls.
 It runs the function sign-off of both levels with coverage and mutants, the four-state simulation, the long regression of the testbench, the partition's flow to global placement with the floorplan and utilization checks, and early sign-off of both levels. The four-state, regression, floorplan and utilization checks also run on their failing inputs. It prints one summary line.
 
-`make signoff` rebuilds both levels from this checkout to GDS, the partition first, runs `signoff run` at each level with `--record` and every own check below, and prints one line a step; an own check that fails as a listed miss, and a sign-off that ends OPEN on listed rows only, count apart. It runs outside CI. It runs independent steps side by side within the 15-core machine's threads (the top's build beside the partition's sign-off, the own checks beside each other). The release 1.2 build, one run from a clean clone, took 136 minutes: build-shank 40, then build-top 34 beside signoff-shank 58 (its DRC with the kit's extra rules sets that time), signoff-top 17 and the top's flat timing 21 (runs/release-1.2.rst). Plan for two and a half hours, and for about 40 minutes more for `signoff run --release` at both levels and `make handoff`. A clean-checkout run of commit 170a3a8, one step after another, took 324 minutes.
+`make signoff` rebuilds both levels from this checkout to GDS, the partition first, runs `signoff run` at each level with `--record` and every own check below, and prints one line a step; an own check that fails as a listed miss, and a sign-off that ends OPEN on listed rows only, count apart. It runs outside CI. It runs independent steps side by side within the 15-core machine's threads (the top's build beside the partition's sign-off, the own checks beside each other). The release 1.3 build, one run from a clean clone, took 151 minutes: build-shank 47 (a CI run beside it slowed it), then build-top 37 beside signoff-shank 63 (its DRC with the kit's extra rules sets that time), signoff-top 20 and the top's flat timing 20 (runs/release-1.3.rst); release 1.2's took 136. Plan for two and a half hours, and for about 45 minutes more for `signoff run --release` at both levels and `make handoff`. A clean-checkout run of commit 170a3a8, one step after another, took 324 minutes.
 
 Required tools, all on the project's machine image:
 
