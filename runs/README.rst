@@ -444,7 +444,7 @@ One row per run that decided something. Timing is at the slow corner with ideal 
      - 339,422 (cells)
    * - release-1.3
      - partition, base (clean clone, one make signoff)
-     - 225aad4 (released as RELCOMMIT)
+     - 225aad4 (released as 86999bf)
      - sign-off, --record and --release
      - +0.669 / +0.067
      - 0
@@ -454,7 +454,7 @@ One row per run that decided something. Timing is at the slow corner with ideal 
      - 746,069 (cells); 620,008 at the floorplan, 52.38%
    * - release-1.3
      - top, base (same make signoff)
-     - 225aad4 (released as RELCOMMIT)
+     - 225aad4 (released as 86999bf)
      - sign-off, --record and --release
      - +0.812 / +0.185
      - 0

@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-Release 1.3 is commit RELCOMMIT. Its RTL, constraints, flow configuration and sign-off limits are those of release 1.2; the flow scripts add only the clock balance cap (``CW_BALANCE_CAP``, off by default and in this build) and a script that reads clock arrivals, which the build does not run. Its testbench, cases and long regression are those of 225aad4, the commit that was built; the commits after it add runs/signoff.csv from the build's record runs and the records.
+Release 1.3 is commit 86999bf. Its RTL, constraints, flow configuration and sign-off limits are those of release 1.2; the flow scripts add only the clock balance cap (``CW_BALANCE_CAP``, off by default and in this build) and a script that reads clock arrivals, which the build does not run. Its testbench, cases and long regression are those of 225aad4, the commit that was built; the commits after it add runs/signoff.csv from the build's record runs and the records, and the commit after 86999bf names it in them.
 It is a bench release. Every case now holds each reset for at least its minimum, the three resets get power-on edges, a ``resets`` run places each reset at its minimum in mid-traffic, new cases answer mutant survivors of both levels, and a long regression of the same testbench at RTL carries the cases that need more block periods than sign-off's 40 s (Verification, Reset cases and Long regression; run record Mutants, Release 1.2 survivors and after).
 
 Verdicts: both levels end in ``SIGNOFF PASS`` with ``--record`` and under ``--release``. Release 1.3 is the first release since 1.1 that is signed off at both levels.

@@ -8,7 +8,7 @@ It is built in IHP SG13G2 at 118 MHz for a ten-year implant grade, as four ident
 
 ## Status
 
-Release 1.3 is commit RELCOMMIT (runs/release-1.3.rst), built as commit 225aad4 by one unbroken `make signoff` from a clean clone. Both levels are signed off: `SIGNOFF PASS` with `--record` (29 and 30 checks) and under `--release` (`SIGNOFF PASS shank_sorter: 30 passed`, `SIGNOFF PASS clearwing_sorter: 31 passed`). Its RTL, constraints and flow are release 1.2's, and its layout figures equal release 1.2's but for the partition's detailed route, which does not repeat from run to run (runs/release-1.3.rst, Layout figures against release 1.2). It is a bench release:
+Release 1.3 is commit 86999bf (runs/release-1.3.rst), built as commit 225aad4 by one unbroken `make signoff` from a clean clone. Both levels are signed off: `SIGNOFF PASS` with `--record` (29 and 30 checks) and under `--release` (`SIGNOFF PASS shank_sorter: 30 passed`, `SIGNOFF PASS clearwing_sorter: 31 passed`). Its RTL, constraints and flow are release 1.2's, and its layout figures equal release 1.2's but for the partition's detailed route, which does not repeat from run to run (runs/release-1.3.rst, Layout figures against release 1.2). It is a bench release:
 - every case holds each reset for at least its minimum, all three resets get a power-on edge, and the `resets` run places each reset at exactly its minimum in mid-traffic, in the cycles of a register transfer and with an access in the first cycle after (doc/verification.rst, Reset cases);
 - new and extended cases catch the top's survivors 22 and 106 and the partition's survivor 3, so the top's draw reaches 26 of 30 (86.7%, bar 85%) and 19 of 20 of its control mutants, and the partition's 27 of 30 and 15 of 20 (runs/mutants.rst);
 - a long regression of the same testbench at RTL (`make check-regression`, in `make ci` and `make signoff`) carries the cases that need more block periods, among them the plan's worst block at 8 lanes, which measures 61,890 cycles with every map read paired and no deadline exit;
