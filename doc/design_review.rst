@@ -176,8 +176,8 @@ The status column gives the state at the commit that carries this file. Cases no
    * - A4
      - The plan's worst block at 8 lanes, five rounds with rescans of 16 templates, comes to about 63,440 cycles when every map read is paired, over the 62,933 of a block.
      - minor
-     - Stated in the specification (Cycle budget) as a limit of the paired map read.
-     - listed in signoff/pending, ``s2-paired-budget``. The long regression's ``long_worst_block`` builds the block with every map read paired and measures 61,890 cycles, no deadline exit.
+     - The specification (Cycle budget) sets the 8-lane budget against the case of record ``long_worst_block`` in place of the estimate. The row ``s2-paired-budget`` is closed.
+     - long regression: ``long_worst_block`` builds the block with every map read paired and measures 61,890 cycles, 1,043 (1.7%) inside the 62,933, with no deadline exit and 180 of 180 events. ``long_unpaired_block`` measures 60,369 cycles for the same blocks unpaired, so the six paired map reads cost 1,521.
    * - V1
      - ``long_worst_block`` and ``long_unpaired_block`` passed with no event at all. Their entries are prefixes, a prefix never received is not counted when the run ends, the received count was printed but not compared, and ``MAX_BLOCK_CYCLES`` was accepted from 8,192 up. With every ``THRESHOLD`` at all ones the case passed with 0 of 180 events and 16,760 cycles.
      - serious

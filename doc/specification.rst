@@ -202,7 +202,7 @@ Offset -1 and the ring
 
 While block n is scanned, the writer fills block n+3 into block n-1's slot one frame at a time.
 Ring position s_n - 1, sample 15 of block n-1, therefore stays intact until frame 15 of block n+3 is stored, in slots 960 to 1,023 of the fill (channel c at slot 960 + c), about 59,000 + 61.5 c cycles after the scan start.
-The workload's worst block runs for 60,248 cycles (runs/), so its last rescans come after that point, and an offset -1 over all 32 weights would depend on the cycle at which each rescan runs, which neither the model nor the testbench can follow.
+The workload's worst block runs for 61,889 cycles (runs/) and the plan's worst block at 8 lanes for 61,890 (Cycle budget), so their last rescans come after that point, and an offset -1 over all 32 weights would depend on the cycle at which each rescan runs, which neither the model nor the testbench can follow.
 Offset -1 therefore leaves weight column 0 out (Arithmetic) and reads samples 0 to 30 of block n only.
 A subtract at offset -1 writes samples 0 to 30 with template columns 1 to 31, which are words 0 to 7 of each channel (64 words). The word of positions s_n - 4 to s_n - 1 is never written, and block n-1 is closed by then and never read again.
 
@@ -424,25 +424,50 @@ The table gives the plan at 16 lanes. The measured figure is ``FIGURE block_cycl
    * - total, against 62,933
      - about 55,800 (11% margin)
 
-At 8 lanes the scan takes two passes, so five rounds fill about 61,800 cycles (2% margin).
+At 8 lanes every scan run takes two passes, so a block has room for five rounds instead of ten.
 Sixteen lanes give the larger margin, but the first synthesis decided the lane count.
 At 16 lanes the partition mapped to about 40,600 logic cells in this kit, at 8 lanes to 30,751, against the estimate of 18,000, so 8 lanes are built (``LANES`` = 8, ``ROUNDS`` = 5).
-The workload's worst block then takes 60,248 cycles, 96% of the period (runs/).
 The subtractor takes whole template words and writes four samples a residual word, which keeps a subtract near 170 cycles. A byte-wide subtract would need 256 cycles and break the 8-lane budget.
 
 The boundary crossing rule (Selection) adds no lane and no residual read at 8 lanes.
 It adds 17 cycles at the end of each scan run, at most six a block (the full scan and five rescans), 102 cycles.
+These tails run after every scan run, whether or not a crossing forms.
 A map read with an entry in the crossing list is paired and takes 256 cycles more (Lanes and map), at most six a block, 1,536 cycles.
 A subtract at offset -1 touches 64 residual words against up to 72, so the round guards of the Deadline section hold.
+
+The 8-lane budget is set by the plan's worst block: five rounds, each with a rescan of 16 templates, and a crossing listed before every map read, so that all six map reads of the block are paired.
+Its case of record is ``long_worst_block`` of the long regression, which builds this block on every shank in blocks 0 to 7.
+``long_unpaired_block`` builds the same blocks with no crossing, so that no map read is paired (Verification, Long regression).
+The table gives the budget at 8 lanes from these two runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+     - run
+   * - worst block, no map read paired (crossing tails included)
+     - 60,369
+     - ``long_unpaired_block``
+   * - six paired map reads
+     - 1,521
+     - difference of the two runs
+   * - worst block, every map read paired
+     - 61,890
+     - ``long_worst_block``
+   * - margin against 62,933
+     - 1,043 (1.7%)
+     -
+
+The plan's worst block at 8 lanes therefore takes 61,890 of the 62,933 cycles of a block with every map read paired, which leaves a margin of 1,043 cycles (1.7%).
+Because the crossing tails are in both runs, the 1,521 cycles are the cost of the six paired map reads alone, 15 below the 1,536 allowed for them.
+No block of ``long_worst_block`` reaches its deadline (``DEADLINE_EXITS`` = 0), and every shank gives the 45 events of the model.
 The workload forms a crossing in some blocks, and its worst block takes 61,889 cycles (98.3%), against 60,367 with a second pair of multipliers (runs/).
-The plan's worst block at 8 lanes, five rounds with rescans of 16 templates (about 61,800 cycles), no longer closes when a crossing is listed: six paired map reads and the crossing tails bring it to about 63,440 cycles, over the 62,933 of a block. By that estimate such a block reaches the deadline in its last round, which is counted in ``DEADLINE_EXITS``, and can lose its fifth spike.
-The case of record ``long_worst_block`` (Verification, Long regression) builds it on every shank with all six map reads of each block paired and measures 61,890 cycles (98.3%) with no deadline exit, and the same blocks without a crossing take 60,369 cycles. The estimate's unpaired base of 61,800 cycles is 1,431 cycles high, while the paired reads cost 1,521 cycles, as estimated.
-The budget is to be set against this case in a later release.
 
 A spike that is held back and found at offset -1 takes a round of block n+1.
 If block n+1 carries ``ROUNDS`` spikes of its own, the round limit then leaves one spike, counted in ``LIMIT_EXITS``.
 At 8 lanes, two blocks in a row with five spikes each can therefore lose one when a spike at offset 15 of the first is held back. This falls short of the five spikes a block that the lane count is to allow, and is a known limit of the rule (design review, S2e).
-No sixth round fits at 8 lanes, since a round with a rescan of 16 templates takes about 8,600 cycles.
+No sixth round fits at 8 lanes, since a round with a rescan of 16 templates takes about 8,600 cycles and the worst block leaves 1,043.
 The workload finds no spike at offset -1, and the backpressure run loses one spike this way in its block 3 on every shank (Verification).
 
 The registers of the rule (Selection, Crossing and held lists) come to 212 flip-flops and 64 latches.

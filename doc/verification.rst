@@ -16,7 +16,7 @@ The model has no clock.
 A deadline is modelled as a cap on the subtractions of one block, so the generator can list every outcome that a deadline can give.
 A block that waits for a queue buffer past its deadline and is closed unscanned has a cap of zero.
 Other blocks are kept inside their period.
-At 8 lanes the workload's blocks take about 60,200 of the 62,933 cycles, and the other runs' blocks about half of that.
+At 8 lanes the workload's worst block takes 61,889 of the 62,933 cycles, and the other runs' blocks about half of that.
 
 Cases
 -----
@@ -204,13 +204,13 @@ Both targets run in ``make ci`` after the function runs, and in ``make signoff``
      - result
    * - ``long_worst_block``
      - the plan's worst block at 8 lanes on every shank, in blocks 0 to 7: five spikes a block on templates whose rescan sets hold 16, one of them at offset 0, which forms a crossing in the block before, so that all six map reads of each block are paired (checked in the model); events as prefixes, then each shank's received count equal to the model's (45), ``DEADLINE_EXITS`` = 0 and ``MAX_BLOCK_CYCLES`` from 59,356 (the plan's 60,380 for five rounds with rescans of 16, less 1,024) to 62,196
-     - s2-paired-budget
+     - 
      - 6.58 ms
      - 8 s
      - pass: ``block_cycles`` 61,890, ``deadline_exits`` 0, ``limit_exits`` 0, 180 of the model's 180 events
    * - ``long_unpaired_block``
      - the same blocks with the five spikes at offsets 1 to 14, so that no crossing forms and no map read is paired (checked in the model)
-     - s2-paired-budget
+     - 
      - 6.58 ms
      - 8 s
      - pass: ``block_cycles`` 60,369
@@ -253,11 +253,11 @@ Both targets run in ``make ci`` after the function runs, and in ``make signoff``
 
 The wall times of the first eight runs are those of one ``make check-regression check-regression-bad`` at a load of about 11, which took 34 s for both targets with three runs side by side; ``long_slips`` took 52 s beside the others in a run of the merged tree at a load of about 12.
 
-The worst block's figure does not bear out the plan.
-With every map read paired it takes 61,890 cycles, 1,043 below the 62,933 of a block, and no block reaches its deadline.
+The worst block's figures set the cycle budget at 8 lanes (specification, Cycle budget).
+With every map read paired it takes 61,890 cycles, 1,043 (1.7%) below the 62,933 of a block, and no block reaches its deadline.
 The same blocks without a crossing (``long_unpaired_block``) take 60,369 cycles, so the six paired map reads cost 1,521 cycles, close to the 1,536 of the plan.
-The plan's 63,440 starts from about 61,800 cycles for the unpaired block, which allows 1,024 cycles for ring-writer stalls, and the unpaired block measures 1,431 cycles less.
-The row ``s2-paired-budget`` therefore carries the measured figure, and neither run is keyed to it. Of the runs above only ``long_round_limit`` runs under the key of its row.
+The plan's earlier estimate of about 63,440 cycles started from about 61,800 for the unpaired block, 1,431 more than measured, and the budget no longer uses it.
+The row ``s2-paired-budget`` is closed by this budget, and neither run is keyed to a row. Of the runs above only ``long_round_limit`` runs under the key of its row.
 
 ``long_round_limit`` shows the limit of review row S2e on every draw of the case: the design sorts exactly as the model, and each block n+1 loses one of its six candidates at the round limit.
 

@@ -19,18 +19,20 @@ Every own check passes on the release 1.3 build: the clock routing rule at doubl
 
 The release stands with listed misses, each a row in signoff/pending with its figure:
 - the partition's clock spread over its 0.35 ns share (`clock-skew-shank-share`);
-- the cycle budget of the plan's worst block (`s2-paired-budget`): the plan put it at about 63,440 cycles against 62,933, and the case of record measures 61,890; the budget is to be set against that case in a later release;
 - the S2 rule's round limit (`s2-round-limit`): two full blocks in a row with a held spike lose one spike, `LIMIT_EXITS` 3 a shank in `long_round_limit`, the one listed miss of the long regression;
 - the S2 rule's reach (`s2-reach`);
 - the ECO stage from disk (`make eco-shank`, `make eco-top`), which leaves a database clean only where its rounds change no cell (runs/eco-round.rst, row `eco-round`); it is not part of `make signoff`;
 - two cases not built, `case-lanes-16` (a 16-lane build needs an RTL change) and `case-max-block-cycles-clear` (the interface states no outcome).
+
+Release 1.3 also listed the cycle budget of the plan's worst block at 8 lanes (`s2-paired-budget`). The specification (Cycle budget) now sets that budget against the case of record `long_worst_block`, 61,890 of 62,933 cycles, and the row is closed. The long regression of the next release build checks that the case still passes.
 
 The hand-off views of the release 1.3 build were collected by `make handoff`, and doc/integration.rst gives them with their runs.
 Each figure below names the run in runs/ that made it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| block cycles, workload | at most 62,933 | 61,889 (release 1.1: 60,367); the plan's worst block, every map read paired, 61,890 (long regression) | runs/release-1.3.rst |
+| block cycles, workload | at most 62,933 | 61,889 (release 1.1: 60,367) | runs/release-1.3.rst |
+| block cycles, the plan's worst block at 8 lanes, every map read paired (cycle budget) | at most 62,933 | 61,890 of 62,933, 1,043 cycles (1.7%) margin, no deadline exit (case `long_worst_block`) | runs/release-1.3.rst |
 | spikes per block x 16 / lanes | at least 10 | 5 x 16 / 8 = 10 | runs/release-1.3.rst |
 | event latency | at most 2,666,667 ns | 2,124,439 ns (release 1.2: 2,124,409 ns, before the longer power-on resets) | runs/release-1.3.rst |
 | coverage, lines / branches | at least 90% / 90% | partition 98.7% / 99.2%, top 98.9% / 99.3% | runs/release-1.3.rst |
