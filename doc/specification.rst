@@ -354,6 +354,7 @@ The latches are on no scan chain. In shift every gate is held open by ``scan_en`
 
 Each macro sits behind a wrapper that ties the BIST port off and A_DLY to 1.
 Its read data go straight into a register at the macro, because A_CLK to A_DOUT takes 6.42 to 6.56 ns at the slow corner and about 7.4 ns of the 8.47 ns period with the aging derate.
+After global placement each of these 288 registers is moved beside its pin, just outside the macro's halo, since placement had pulled some of them up to 470 um towards their readers, and the output buffers and a repair buffer on those nets took 0.26 ns from the template reads in ``aging`` (run record Release 1.4).
 
 Top
 ---
@@ -590,9 +591,9 @@ Its output is corrected by the clock hook before timing repair:
 
 - A tree net with more than 8 loads is split by position into groups of at most 8, each behind a new buffer, since the kit's fanout limit of 8 binds clock nets too. The builder's H-tree over a small sink region (the window's two gated branches, ``clk_smp``) ends with one buffer for 32 cluster buffers.
 - SRAMs and clock gates are clustered within 100 um only, so each SRAM has a leaf buffer of its own.
-- The builder follows the clock through clock gates but stops at an inverter, so it hangs the inverter in front of each latch word's gate (Latch words) on a leaf like a register and leaves the gate's net unbuffered. The hook moves each such inverter ``CW_LATCH_CLOCK_LEVELS`` (5) buffers up its branch, because the inverter, the gate and the gate's own tree take about 1.7 ns, puts a buffer beside the tree net's driver in front of each group of up to 8 inverters that land on one net, drives each gate's net from a buffer beside the gate, and splits that net by position until each buffer drives at most 8.
-- Without a latch word's gate among its sinks, the builder left the branches of the lane and window gates about 1 ns after the registers on no gate. Those gates move ``CW_GATE_CLOCK_LEVELS`` (4) buffers up as well, and while the registers on no gate arrive more than ``CW_BALANCE_SKEW`` before the latest sink, a buffer goes in front of the register tree's root. The branch balance then delays a gated branch that arrives early.
-- This does not yet meet the partition's share. On the placement of the first release 1.2 build, after the tree stage, the registers arrive at 2.19 to 2.48 ns and the latches at 2.40 to 2.60 ns, a spread of 0.41 ns against 0.35 ns and a latest arrival of 2.60 ns against 2.3 ns, where release 1.1 had 1.89 to 2.16 ns (runs/area-recovery.rst).
+- The builder follows the clock through clock gates but stops at an inverter, so it hangs the inverter in front of each latch word's gate (Latch words) on a register leaf, and it puts the lane and window gates on a macro tree behind a chain of delay buffers. Each gate's branch is moved to the net of the ``clk_core`` port buffer instead (``CW_GATE_BRANCH_PORT``): the inverter in front of a latch word's gate, or the gate's own clock pin, hangs there behind a buffer for each group of up to 8 by position, placed at the group's centre. Each gate's net is driven from a buffer beside the gate and split by position until each buffer drives at most 8.
+- The registers on no gate keep the builder's register tree, with no delay buffers at its root. The gate branches then arrive up to 0.6 ns before those registers, so the branch balance puts buffers in front of each group's buffer while the group's latest sink is more than half a buffer's delay before the latest register on no gate, legalizing them after each round, and then delays single gates whose earliest sink is more than ``CW_BALANCE_SKEW`` (0.24 ns) before the latest sink.
+- Release 1.3 hung the latch words' inverters five levels up the register tree, below six delay buffers at its root that held the registers back to the latch words. The latch words' branch then ran from the port at the north edge to the tree's root in the middle of the core and back, and every root buffer delayed both, so the partition spread 0.372 ns (``func``) against its 0.35 ns share (run record Release 1.4).
 - At the top, each partition takes its own macro leaf, and a buffer stands just outside each partition clock pin. Any tree load over 400 um from its driver also gets a buffer beside it, because the builder's leaves for the few ``clk_smp`` reset stages span the die.
 - Every net of the tree that reaches no register or SRAM clock pin directly takes the rule ``CW_CLOCK_2W2S``, and global routing keeps clock nets on Metal4 and Metal5.
 

@@ -147,6 +147,78 @@ if {[info exists ::env(CW_REGISTER_TREE_NET)]} {
   }
 }
 
+# GATE BRANCH GROUPS
+# The gate branches start at the port buffer (clock_repair.tcl) and reach
+# their sinks up to 0.7 ns before the registers on no gate. A buffer goes in
+# front of a group's buffer while the group's latest sink stays more than
+# half a buffer's delay before the latest register on no gate. The buffers
+# are legalized each round, so that the next round reads them where they
+# stand: stacked at one spot, four buffers read 0.3 ns short once placed.
+proc branch_group {gate} {
+  set current [$gate findITerm CLK]
+  while {1} {
+    set driver [[$current getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match gate_branch_*_buffer* [$inst getName]]} {
+      return $inst
+    }
+    set current [$inst findITerm A]
+    if {$current eq "NULL"} {
+      return ""
+    }
+  }
+}
+
+set group_buffers 0
+for {set round 0} {$round < 12} {incr round} {
+  estimate_parasitics -placement
+  set free_latest 0
+  set group_latest {}
+  dict for {branch members} [clock_sinks $block] {
+    set branch_latest 0
+    foreach member $members {
+      set branch_latest [expr {max($branch_latest, [rise_arrival [lindex $member 0]])}]
+    }
+    if {$branch eq "free"} {
+      set free_latest $branch_latest
+      continue
+    }
+    set group [branch_group [$block findInst $branch]]
+    if {$group eq ""} {
+      continue
+    }
+    set name [$group getName]
+    if {![dict exists $group_latest $name] || [dict get $group_latest $name] < $branch_latest} {
+      dict set group_latest $name $branch_latest
+    }
+  }
+  set added 0
+  dict for {name latest} $group_latest {
+    set group [$block findInst $name]
+    set input [get_pins [[$group findITerm A] getName]]
+    set step [expr {[get_property [get_pins [[$group findITerm X] getName]] arrival_max_rise]
+                    - [get_property $input arrival_max_rise]}]
+    if {$free_latest - $latest <= $step / 2} {
+      continue
+    }
+    lassign [[$group findITerm A] getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $input \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${name}_delay -net_name ${name}_delay
+    utl::info FLW 1018 "clock_balance: group $name latest [format %.3f $latest] ns against [format %.3f $free_latest] ns, buffer $round added"
+    incr added
+  }
+  incr group_buffers $added
+  if {$added == 0} {
+    break
+  }
+  detailed_placement
+}
+utl::info FLW 1019 "clock_balance: $group_buffers buffers in front of gate branch groups"
+
 # GATED BRANCHES
 # With CW_BALANCE_CAP (ns, off by default and in the release build), every
 # round judges against the latest sink of the first round, and a gate whose
@@ -203,6 +275,7 @@ for {set round 0} {$round < $rounds} {incr round} {
   if {$added == 0} {
     break
   }
+  detailed_placement
 }
 utl::info FLW 974 "clock_balance: $gate_buffers buffers in front of clock gates"
 detailed_placement

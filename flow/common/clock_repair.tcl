@@ -228,110 +228,111 @@ foreach port [expr {[info exists ::env(CW_PORT_BUFFERS)] ? $::env(CW_PORT_BUFFER
 }
 utl::info FLW 965 "clock_repair: $port_buffers port buffers added"
 
-# LATCH WORD GATES
-# The builder follows a clock through clock gates but stops at an inverter,
-# so it hangs the inverter in front of each latch word's gate on a leaf like
-# a register and leaves the gate's own net unbuffered. Each inverter moves
-# CW_LATCH_CLOCK_LEVELS buffers up its branch, since the inverter, the gate
-# and the gate's tree take the time of those levels. The gate, a weak cell,
-# drives one buffer of the tree's cell beside it, whose net is split by
-# position into groups of at most 8 behind further buffers until each drives
-# at most 8. The branch balance delays a branch that then arrives early.
-set latch_levels [expr {[info exists ::env(CW_LATCH_CLOCK_LEVELS)] ? $::env(CW_LATCH_CLOCK_LEVELS) : 0}]
-set gate_levels [expr {[info exists ::env(CW_GATE_CLOCK_LEVELS)] ? $::env(CW_GATE_CLOCK_LEVELS) : 0}]
+# GATE BRANCHES
+# The builder stops at an inverter, so it hangs the inverter in front of each
+# latch word's gate on a register leaf, and it puts the lane and window gates
+# on a macro tree behind eight delay buffers. The latch words' inverters then
+# sat below the register tree's root, and the balance delayed both with each
+# root buffer (0.6 ns of them in release 1.3). Each gate's branch now starts
+# at the clock port's buffer: the inverter in front of a latch word's gate, or
+# the gate's own CLK pin, is moved there behind a buffer of the tree's cell
+# for each group of up to 8 by position, placed at the group's centre. The
+# branch balance then delays each gate to the registers on no gate.
+set branch_port [expr {[info exists ::env(CW_GATE_BRANCH_PORT)] ? $::env(CW_GATE_BRANCH_PORT) : ""}]
 set latch_gates {}
-set moving {}
+set branch_pins {}
 foreach inst [$block getInsts] {
   if {![string match *lgcp* [[$inst getMaster] getName]]} {
     continue
   }
-  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
-    lappend latch_gates [list $inst [$driver getInst]]
-    lappend moving [list [[$driver getInst] findITerm A] $latch_levels]
-  } else {
-    lappend moving [list [$inst findITerm CLK] $gate_levels]
-  }
-}
-set latch_moved 0
-set latch_hosts {}
-foreach entry $moving {
-  lassign $entry pin levels
-  set net [$pin getNet]
-  for {set level 0} {$level < $levels} {incr level} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|clkbuf)_} [[[$driver getInst] getMaster] getName]]} {
+  set attach [$inst findITerm CLK]
+  set current $attach
+  while {1} {
+    set driver [[$current getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
       break
     }
-    set input [[[$driver getInst] findITerm A] getNet]
-    if {$input eq "NULL"} {
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      lappend latch_gates [list $inst [$driver getInst]]
+      set attach [[$driver getInst] findITerm A]
       break
     }
-    set net $input
+    if {![regexp {^sg13g2_(buf|clkbuf)_} $master]} {
+      break
+    }
+    set current [[$driver getInst] findITerm A]
   }
-  if {$net ne [$pin getNet]} {
-    $pin disconnect
-    $pin connect $net
-    dict lappend latch_hosts [$net getName] $pin
-    incr latch_moved
-  }
+  dict set branch_pins [$attach getName] $attach
 }
 
-# Tree buffers that the moves left without a load come out, up the tree,
-# since the clock pass must route every net that it holds.
+set branch_buffers 0
 set emptied 0
-while {1} {
-  set empty {}
-  foreach inst [$block getInsts] {
-    if {![regexp {^sg13g2_(buf|clkbuf)_} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set out [[$inst findITerm X] getNet]
-    if {$out ne "NULL" && [$out getSigType] eq "CLOCK"
-        && [llength [input_loads $out]] == 0 && [llength [$out getBTerms]] == 0} {
-      lappend empty [list $inst $out]
-    }
+if {$branch_port ne ""} {
+  set port_loads [input_loads [[$block findBTerm $branch_port] getNet]]
+  if {[llength $port_loads] != 1} {
+    utl::error FLW 1016 "clock_repair: $branch_port drives [llength $port_loads] loads, not its port buffer alone"
   }
-  if {[llength $empty] == 0} {
-    break
-  }
-  foreach entry $empty {
-    lassign $entry inst out
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $out
-    incr emptied
-  }
-}
-
-# Every tree net that takes inverters gets a buffer of the tree's cell
-# beside its driver in front of each group of up to 8 of them, by position,
-# so that the wires to the gates hang on those buffers and not on the tree.
-estimate_parasitics -placement
-set latch_host_buffers 0
-dict for {host pins} [expr {[info exists latch_hosts] ? $latch_hosts : {}}] {
-  set host_driver [[$block findNet $host] getFirstOutput]
-  if {$host_driver eq "NULL"} {
-    utl::error FLW 1015 "clock_repair: tree net $host has no driver"
-  }
-  lassign [$host_driver getAvgXY] found driver_x driver_y
+  set trunk [[[[lindex $port_loads 0] getInst] findITerm X] getNet]
   set placed {}
-  foreach pin $pins {
+  dict for {name pin} $branch_pins {
+    $pin disconnect
     lassign [$pin getAvgXY] found x y
     lappend placed [list $pin $x $y]
   }
+
+  # Tree buffers that the moves left without a load come out, up the tree,
+  # since the clock pass must route every net that it holds.
+  while {1} {
+    set empty {}
+    foreach inst [$block getInsts] {
+      if {![regexp {^sg13g2_(buf|clkbuf)_} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set out [[$inst findITerm X] getNet]
+      if {$out ne "NULL" && [$out getSigType] eq "CLOCK"
+          && [llength [input_loads $out]] == 0 && [llength [$out getBTerms]] == 0} {
+        lappend empty [list $inst $out]
+      }
+    }
+    if {[llength $empty] == 0} {
+      break
+    }
+    foreach entry $empty {
+      lassign $entry inst out
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+      incr emptied
+    }
+  }
+
   set placed [lsort -integer -index 1 $placed]
   for {set start 0} {$start < [llength $placed]} {incr start 8} {
     set group [lrange $placed $start [expr {$start + 7}]]
-    set group_pins {}
+    set sum_x 0
+    set sum_y 0
     foreach member $group {
-      lappend group_pins [get_pins [[lindex $member 0] getName]]
+      incr sum_x [lindex $member 1]
+      incr sum_y [lindex $member 2]
     }
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $group_pins \
-      -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
-      -buffer_name ${host}_latch_buffer -net_name ${host}_latch
-    incr latch_host_buffers
+    set count [llength $group]
+    set name gate_branch_$branch_buffers
+    set buffer [odb::dbInst_create $block $tree_master ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $trunk
+    [$buffer findITerm X] connect $net
+    foreach member $group {
+      [lindex $member 0] connect $net
+    }
+    $buffer setLocation [expr {$sum_x / $count - [$tree_master getWidth] / 2}] [expr {$sum_y / $count}]
+    $buffer setPlacementStatus PLACED
+    incr branch_buffers
   }
+  global_connect
+  detailed_placement
 }
+utl::info FLW 1017 "clock_repair: [dict size $branch_pins] gate branches moved to $branch_port behind $branch_buffers buffers, $emptied emptied tree buffers removed"
 
 set split 0
 foreach net [$block getNets] {
@@ -369,7 +370,7 @@ foreach entry $latch_gates {
     incr latch_buffers [split_clock_net $net $dbu]
   }
 }
-utl::info FLW 1012 "clock_repair: [llength $latch_gates] latch word gates, $latch_moved inverters and gates moved up to $latch_levels and $gate_levels levels, $emptied emptied tree buffers removed, $latch_host_buffers buffers in front of them, $latch_buffers under the latch word gates"
+utl::info FLW 1012 "clock_repair: [llength $latch_gates] latch word gates, $latch_buffers buffers under them"
 
 
 # DISTANT LOADS

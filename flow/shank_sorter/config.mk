@@ -100,13 +100,9 @@ export CW_OUTPUT_BUFFER_GAP_UM = 2
 export CW_OUTPUT_BUFFER_CELL = sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CW_COMMON_DIR)/clock_repair.tcl
-# The inverter, gate and gate tree of a latch word take about 1.7 ns, and
-# the builder leaves the lane and window gates' branches about 1 ns after
-# the registers on no gate, so the inverters and the gates move up the tree
-# and the register tree's root takes delay buffers (trials on the first
-# release 1.2 build, runs/area-recovery.rst)
-export CW_LATCH_CLOCK_LEVELS = 5
-export CW_GATE_CLOCK_LEVELS = 4
+# Every clock gate's branch, and the inverter in front of a latch word's
+# gate, starts at the clk_core port buffer (clock_repair.tcl)
+export CW_GATE_BRANCH_PORT = clk_core
 export CW_REGISTER_TREE_NET = clk_core_regs
 export CW_BALANCE_ROUNDS = 6
 # Registers hung one stage short and gates without a delay buffer arrive

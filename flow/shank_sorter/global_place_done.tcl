@@ -8,4 +8,5 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+source [file join [file dirname [file normalize [info script]]] sram_capture.tcl]
 source [file join [file dirname [file normalize [info script]]] .. common scan_stitch.tcl]
