@@ -46,7 +46,7 @@ CHECK_LATENCY_CORNERS ?= slow
 CHECK_SLEW_MODES ?= func aging shift
 CHECK_SLEW_CORNERS ?= slow typ fast
 CHECK_FLAT_MODES ?= func aging shift
-CHECK_FLAT_CORNERS ?= slow fast
+CHECK_FLAT_CORNERS ?= slow typ fast
 # latency, slew or both, judged in the flat timing sessions as well
 CHECK_FLAT_CLOCK ?=
 

@@ -31,8 +31,22 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-set_clock_uncertainty -setup 0.25 [all_clocks]
-set_clock_uncertainty -hold 0.05 [all_clocks]
+set setup_uncertainty 0.25
+set hold_uncertainty 0.05
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+
+# clk_core duty cycle
+# The SoC may deliver clk_core at 45/55, so its fall can come 5% of the period early or late. Paths between the two
+# edges (latch words and their gates' enables) take that error on top of the base figure, because an uncertainty
+# between the edges replaces the clock's own. The tree's own rise against fall is in the propagated clock.
+if {$mode ne "shift"} {
+  set duty_error [expr {0.05 * $core_period}]
+  foreach {launch capture} {-rise_from -fall_to -fall_from -rise_to} {
+    set_clock_uncertainty $launch clk_core $capture clk_core -setup [expr {$setup_uncertainty + $duty_error}]
+    set_clock_uncertainty $launch clk_core $capture clk_core -hold [expr {$hold_uncertainty + $duty_error}]
+  }
+}
 
 set_max_transition 1.0 [current_design]
 set_max_transition -clock_path 0.5 [all_clocks]

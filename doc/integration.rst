@@ -411,6 +411,9 @@ Clocks
 - ``clk_reg`` (12.5 MHz) stays in the north strip, west of ``clk_core``.
 - In ``shift`` every clock runs at 25 MHz (40 ns).
 
+The SoC must deliver ``clk_core`` at the block's pin with a duty cycle between 45/55 and 55/45 (high time 3.81 to 4.66 ns), because the latch words' paths between the two edges are timed at that error (specification, Clocking, Duty cycle).
+Any distortion of the fall against the rise in the block's own tree is already in the block's timing and does not count against this figure.
+
 The packetizer shares the ``clk_core`` root and takes the events synchronously, so its registers must see the edge within 0.6 ns of the block's event port registers.
 The table gives the arrival at those registers from the edge at the ``clk_core`` pin, with the constraints' ``sg13g2_buf_2`` driving the pin, in each mode and corner.
 Earliest is the early (minimum) arrival, latest the late (maximum) one, and mean the average over all of the top's ``clk_core`` registers of the midpoint between the two, from which the port budgets count.

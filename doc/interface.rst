@@ -25,7 +25,7 @@ Top ports
      - 1
      -
      - north
-     - core clock, 118 MHz (8.474 ns)
+     - core clock, 118 MHz (8.474 ns), duty cycle 45/55 to 55/45 at the pin
    * - ``rst_core_n``
      - in
      - 1

@@ -345,7 +345,7 @@ No store is read in the cycle of its write, so no reader sees the difference.
 The template parameters are the exception to this rule, since the configuration block and the map read may read an entry at any edge. Their gate opens one cycle later than the flip-flop enable did, so a read sees a new entry from the same edge as before (interface, Template store). The configuration block holds the written value for three cycles after the write, which covers the later close.
 
 Timing reads a path out of a latch from its opening edge, so every latch word has half a cycle to its readers, and each enable has half a cycle from its registers to the gate.
-These paths depend on the falling edge of ``clk_core``, whose duty cycle the SDC takes as 50%. A clock at 45/55 takes 0.42 ns from each of them, which the slack of these paths at placement covers (runs/), but no run times it.
+These paths depend on the falling edge of ``clk_core``, so they are timed with the duty-cycle error of section Clocking, Duty cycle, which takes 0.42 ns from each of them.
 The crossing list, the latched ``THRESHOLD`` and the paired score stay flip-flops for that reason: at placement their paths into the winner comparison and M[t] missed by 1.2 to 2.0 ns in ``aging`` as latch words, while the stores above keep 1.2 ns or more (runs/).
 
 A latch word has no reset. While ``rst_core_n`` is low every template gate is open and the entries take the configuration block's cleared value, so the parameters read zero after a reset as the interface states, provided ``clk_core`` runs during the reset, which its release synchronizers need as well. The lane results are cleared in the cycle after a reset in the same way. The release buffer and the offset -1 amplitudes start unknown, and each is written before it is read: the buffer by the transfer that starts a release, the amplitudes by the full scan of offset -1.
@@ -556,6 +556,21 @@ The aging derate stretches clock cells by 8% on top of OCV, so an insertion that
 
 Skew is limited to 0.6 ns, because the packetizer shares the root and takes events synchronously. It is split as 0.35 ns inside a partition, gated branches balanced against free ones, and 0.25 ns across the partition pins and the top's registers.
 The tree is built and repaired to 0.2 ns transition at the slow corner, since the clock-pin slew limit at the typical corner is 150 ps and typical slews are about 0.65 of slow ones. Clock gates drive at most about five sinks or one buffer, and that level counts in the insertion budget.
+
+Duty cycle
+~~~~~~~~~~
+
+``clk_core`` must keep a duty cycle between 45/55 and 55/45 at the block's port, so its fall may come up to 5% of the period (0.424 ns) before or after the middle of the cycle.
+The paths between the two edges are the latch words' data in and out and their gates' enables (Latch words).
+In ``func`` and ``aging`` the constraints time them at both levels with that error added to the base uncertainty, setup at 0.674 ns and hold at 0.474 ns, for a rise to a fall and for a fall to a rise alike.
+Paths from an edge to the same edge keep the base uncertainty, and so does a latch word's hold check, which is made at its closing edge.
+The tree inside the block can also move its fall against its rise, and that is not part of the error, because propagated timing already holds it.
+At a partition's own sign-off the error is taken at the partition's pin. The top's tree delays the fall by a further 0.03 to 0.04 ns there (``func``, slow corner), which the flat timing check includes.
+``shift`` is timed at 50%, since its paths between the edges keep more than 16 ns of slack at 40 ns.
+
+A latch word that borrows is charged the error at its closing edge and on the path through it too, although the closing edge is a rise and does not move with the duty cycle. This is pessimistic by up to 0.42 ns. No latch word borrows in release 1.3.
+
+On the release 1.3 layout the error takes 0.424 ns from each of these paths. The least slack left is 0.218 ns, flat in ``aging`` at the slow corner, from lane 0's result latch into the amplitude operand.
 
 Tree construction
 ~~~~~~~~~~~~~~~~~
