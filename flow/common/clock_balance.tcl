@@ -108,10 +108,12 @@ dict for {branch members} [clock_sinks $block] {
 utl::info FLW 972 "clock_balance: $leaf_buffers leaf buffers under shallow registers"
 
 # REGISTER TREE
-# Where the gated branches cannot come earlier, the registers on no gate
-# (CW_REGISTER_TREE_NET, the builder's register tree) are delayed instead: a
-# buffer goes in front of that tree's root while its latest register is more
-# than CW_BALANCE_SKEW before the latest sink of the clock.
+# The registers on no gate (CW_REGISTER_TREE_NET, the builder's register
+# tree) are delayed to the lane and window gates, whose own trees are about
+# as deep: a buffer goes in front of that tree's root while its latest
+# register is more than half a buffer's delay before the latest sink that
+# sees the clock's rising edge. The latch words do not count, since the
+# balance below delays them.
 set limit [expr {[info exists ::env(CW_BALANCE_SKEW)] ? $::env(CW_BALANCE_SKEW) : 0.30}]
 set rounds [expr {[info exists ::env(CW_BALANCE_ROUNDS)] ? $::env(CW_BALANCE_ROUNDS) : 3}]
 set root_buffers 0
@@ -122,14 +124,21 @@ if {[info exists ::env(CW_REGISTER_TREE_NET)]} {
     set free_latest 0
     dict for {branch members} [clock_sinks $block] {
       foreach member $members {
-        set arrival [rise_arrival [lindex $member 0]]
+        set iterm [lindex $member 0]
+        if {[sink_inverted $iterm]} {
+          continue
+        }
+        set arrival [rise_arrival $iterm]
         set latest [expr {max($latest, $arrival)}]
         if {$branch eq "free"} {
           set free_latest [expr {max($free_latest, $arrival)}]
         }
       }
     }
-    if {$latest - $free_latest <= $limit} {
+    set tree_root [[$block findNet $::env(CW_REGISTER_TREE_NET)] getFirstOutput]
+    set step [expr {[get_property [get_pins [$tree_root getName]] arrival_max_rise]
+                    - [get_property [get_pins [[[$tree_root getInst] findITerm A] getName]] arrival_max_rise]}]
+    if {$latest - $free_latest <= $step / 2} {
       break
     }
     set tree_net [$block findNet $::env(CW_REGISTER_TREE_NET)]
@@ -144,14 +153,15 @@ if {[info exists ::env(CW_REGISTER_TREE_NET)]} {
       -buffer_name register_tree_buffer -net_name register_tree_delay
     utl::info FLW 976 "clock_balance: registers on no gate by [format %.3f $free_latest] ns against [format %.3f $latest] ns, root buffer $round added"
     incr root_buffers
+    detailed_placement
   }
 }
 
 # GATE BRANCH GROUPS
 # The gate branches start at the port buffer (clock_repair.tcl) and reach
-# their sinks up to 0.7 ns before the registers on no gate. A buffer goes in
-# front of a group's buffer while the group's latest sink stays more than
-# half a buffer's delay before the latest register on no gate. The buffers
+# their sinks up to 0.7 ns before the registers. A buffer goes in front of a
+# group's buffer while the group's latest sink stays more than half a
+# buffer's delay before the latest sink that sees the clock's rising edge. The buffers
 # are legalized each round, so that the next round reads them where they
 # stand: stacked at one spot, four buffers read 0.3 ns short once placed.
 proc branch_group {gate} {
@@ -180,10 +190,13 @@ for {set round 0} {$round < 12} {incr round} {
   dict for {branch members} [clock_sinks $block] {
     set branch_latest 0
     foreach member $members {
-      set branch_latest [expr {max($branch_latest, [rise_arrival [lindex $member 0]])}]
+      set arrival [rise_arrival [lindex $member 0]]
+      set branch_latest [expr {max($branch_latest, $arrival)}]
+      if {![sink_inverted [lindex $member 0]]} {
+        set free_latest [expr {max($free_latest, $arrival)}]
+      }
     }
     if {$branch eq "free"} {
-      set free_latest $branch_latest
       continue
     }
     set group [branch_group [$block findInst $branch]]
@@ -207,7 +220,7 @@ for {set round 0} {$round < 12} {incr round} {
     lassign [[$group findITerm A] getAvgXY] found x y
     insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $input \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name ${name}_delay -net_name ${name}_delay
+      -buffer_name ${name}_delay_buffer -net_name ${name}_delay
     utl::info FLW 1018 "clock_balance: group $name latest [format %.3f $latest] ns against [format %.3f $free_latest] ns, buffer $round added"
     incr added
   }
@@ -216,6 +229,9 @@ for {set round 0} {$round < 12} {incr round} {
     break
   }
   detailed_placement
+}
+if {$round == 12} {
+  utl::warn FLW 1023 "clock_balance: gate branch groups still early after 12 rounds"
 }
 utl::info FLW 1019 "clock_balance: $group_buffers buffers in front of gate branch groups"
 

@@ -247,21 +247,28 @@ foreach inst [$block getInsts] {
   }
   set attach [$inst findITerm CLK]
   set current $attach
+  set inverter ""
   while {1} {
-    set driver [[$current getNet] getFirstOutput]
+    set net [$current getNet]
+    set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       break
     }
     set master [[[$driver getInst] getMaster] getName]
-    if {[string match sg13g2_inv_* $master]} {
-      lappend latch_gates [list $inst [$driver getInst]]
-      set attach [[$driver getInst] findITerm A]
-      break
-    }
-    if {![regexp {^sg13g2_(buf|clkbuf)_} $master]} {
-      break
+    if {[string match sg13g2_inv_* $master] && $inverter eq ""} {
+      set inverter [$driver getInst]
+      set attach [$inverter findITerm A]
+    } elseif {![regexp {^sg13g2_(buf|clkbuf)_} $master]} {
+      utl::error FLW 1022 "clock_repair: [$inst getName] is clocked through [[$driver getInst] getName] ($master)"
     }
     set current [[$driver getInst] findITerm A]
+  }
+  if {$inverter ne ""} {
+    lappend latch_gates [list $inst $inverter]
+  }
+  set source [expr {[llength [$net getBTerms]] == 1 ? [[lindex [$net getBTerms] 0] getName] : ""}]
+  if {$branch_port eq "" || $source ne $branch_port} {
+    continue
   }
   dict set branch_pins [$attach getName] $attach
 }
@@ -282,7 +289,17 @@ if {$branch_port ne ""} {
   }
 
   # Tree buffers that the moves left without a load come out, up the tree,
-  # since the clock pass must route every net that it holds.
+  # since the clock pass must route every net that it holds. The builder's
+  # dummy loads (an inverter whose output is open) count as no load, and go
+  # with their buffer.
+  proc dummy_load {inst} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        return 0
+      }
+    }
+    return 1
+  }
   while {1} {
     set empty {}
     foreach inst [$block getInsts] {
@@ -290,25 +307,46 @@ if {$branch_port ne ""} {
         continue
       }
       set out [[$inst findITerm X] getNet]
-      if {$out ne "NULL" && [$out getSigType] eq "CLOCK"
-          && [llength [input_loads $out]] == 0 && [llength [$out getBTerms]] == 0} {
-        lappend empty [list $inst $out]
+      if {$out eq "NULL" || [$out getSigType] ne "CLOCK" || [llength [$out getBTerms]] > 0} {
+        continue
+      }
+      set dummies {}
+      foreach load [input_loads $out] {
+        if {[dummy_load [$load getInst]]} {
+          lappend dummies [$load getInst]
+        }
+      }
+      if {[llength $dummies] == [llength [input_loads $out]]} {
+        lappend empty [list $inst $out $dummies]
       }
     }
     if {[llength $empty] == 0} {
       break
     }
     foreach entry $empty {
-      lassign $entry inst out
+      lassign $entry inst out dummies
+      foreach dummy $dummies {
+        odb::dbInst_destroy $dummy
+      }
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $out
       incr emptied
     }
   }
 
+  # Groups by position, in columns of x and then runs of y, as for a split
+  set groups {}
+  set columns [expr {int(ceil(sqrt(([llength $placed] + 7) / 8)))}]
+  set per_column [expr {int(ceil(double([llength $placed]) / $columns))}]
   set placed [lsort -integer -index 1 $placed]
-  for {set start 0} {$start < [llength $placed]} {incr start 8} {
-    set group [lrange $placed $start [expr {$start + 7}]]
+  for {set c 0} {$c < $columns} {incr c} {
+    set column [lrange $placed [expr {$c * $per_column}] [expr {($c + 1) * $per_column - 1}]]
+    set column [lsort -integer -index 2 $column]
+    for {set start 0} {$start < [llength $column]} {incr start 8} {
+      lappend groups [lrange $column $start [expr {$start + 7}]]
+    }
+  }
+  foreach group $groups {
     set sum_x 0
     set sum_y 0
     foreach member $group {
