@@ -581,6 +581,7 @@ The aging derate stretches clock cells by 8% on top of OCV, so an insertion that
      - 5.1
 
 Skew is limited to 0.6 ns, because the packetizer shares the root and takes events synchronously. It is split as 0.35 ns inside a partition, gated branches balanced against free ones, and 0.25 ns across the partition pins and the top's registers.
+The partition's own clock tree check holds its share, 2.3 ns of insertion and 0.35 ns of skew from its ``clk_core`` pin with the port's driver, at the slow corner in both ``func`` and ``aging``. The ``aging`` figure is held to the ``func`` budget, since the tree has that much room.
 The tree is built and repaired to 0.2 ns transition at the slow corner, since the clock-pin slew limit at the typical corner is 150 ps and typical slews are about 0.65 of slow ones. Clock gates drive at most about five sinks or one buffer, and that level counts in the insertion budget.
 
 Duty cycle

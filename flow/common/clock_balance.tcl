@@ -236,30 +236,30 @@ if {$round == 12} {
 utl::info FLW 1019 "clock_balance: $group_buffers buffers in front of gate branch groups"
 
 # GATED BRANCHES
-# With CW_BALANCE_CAP (ns, off by default and in the release build), every
-# round judges against the latest sink of the first round, and a gate whose
-# own latest sink is within that cap of it takes no buffer, so that a gate
-# whose tree spreads by more than CW_BALANCE_SKEW cannot take a buffer each
-# round and drag the latest along (run record Area recovery, clock share
-# trials).
+# A buffer goes in front of a gate while its earliest sink is more than
+# CW_BALANCE_SKEW before the latest sink of the first round. A gate whose own
+# latest sink would then pass that latest by more than half a buffer's delay
+# takes none: the lane gate's own tree can spread by more than the limit, and
+# it would otherwise take a buffer each round and drag every other gate
+# along (latest 1.882 to 2.147 ns in six rounds on the first release 1.4
+# build).
 set gate_buffers 0
-set capped [expr {[info exists ::env(CW_BALANCE_CAP)] ? $::env(CW_BALANCE_CAP) : 0}]
+set tree_root [[$block findNet $::env(CW_REGISTER_TREE_NET)] getFirstOutput]
+set step [expr {[get_property [get_pins [$tree_root getName]] arrival_max_rise]
+                - [get_property [get_pins [[[$tree_root getInst] findITerm A] getName]] arrival_max_rise]}]
 set target ""
 for {set round 0} {$round < $rounds} {incr round} {
   estimate_parasitics -placement
   set sinks [clock_sinks $block]
-  set latest 0
-  dict for {branch members} $sinks {
-    foreach member $members {
-      set latest [expr {max($latest, [rise_arrival [lindex $member 0]])}]
+  if {$target eq ""} {
+    set target 0
+    dict for {branch members} $sinks {
+      foreach member $members {
+        set target [expr {max($target, [rise_arrival [lindex $member 0]])}]
+      }
     }
   }
-  if {$target eq ""} {
-    set target $latest
-  }
-  if {$capped} {
-    set latest $target
-  }
+  set latest $target
   set added 0
   dict for {branch members} $sinks {
     if {$branch eq "free"} {
@@ -275,7 +275,7 @@ for {set round 0} {$round < $rounds} {incr round} {
     if {$latest - $earliest <= $limit} {
       continue
     }
-    if {$capped && $branch_latest + $capped > $target} {
+    if {$branch_latest + $step / 2 > $target} {
       continue
     }
     set gate [$block findInst $branch]
