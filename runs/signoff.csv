@@ -3,34 +3,34 @@ clearwing_sorter,bench_block_cycles,61889
 clearwing_sorter,bench_event_latency_ns,2.12444e+06
 clearwing_sorter,bench_lanes,8
 clearwing_sorter,bench_spikes_per_block,5
-clearwing_sorter,cell_area_um2,339422
+clearwing_sorter,cell_area_um2,339387
 clearwing_sorter,core_area_um2,1.11026e+07
 clearwing_sorter,die_area_um2,1.14223e+07
 clearwing_sorter,excepted_endpoints,548
 clearwing_sorter,exceptions,11
-clearwing_sorter,hold_slack_ns,0.051765
+clearwing_sorter,hold_slack_ns,0.052533
 clearwing_sorter,max_delays_ns,48.474
 clearwing_sorter,period_ns,8.474
-clearwing_sorter,power_mw,192.982
-clearwing_sorter,setup_slack_ns,0.185178
+clearwing_sorter,power_mw,190.874
+clearwing_sorter,setup_slack_ns,0.200545
 clearwing_sorter,spike_capacity,10
 clearwing_sorter,synth_cells,12215
 clearwing_sorter,timed_endpoints,17957
-clearwing_sorter,wire_length_um,1.69753e+06
+clearwing_sorter,wire_length_um,1.69363e+06
 shank_sorter,bench_block_cycles,61889
 shank_sorter,bench_event_latency_ns,2.12444e+06
 shank_sorter,bench_lanes,8
 shank_sorter,bench_spikes_per_block,5
-shank_sorter,cell_area_um2,746069
+shank_sorter,cell_area_um2,740992
 shank_sorter,core_area_um2,2.42449e+06
 shank_sorter,die_area_um2,2.49182e+06
 shank_sorter,excepted_endpoints,352
 shank_sorter,exceptions,5
-shank_sorter,hold_slack_ns,0.035332
+shank_sorter,hold_slack_ns,0.050735
 shank_sorter,max_delays_ns,48.474
 shank_sorter,period_ns,8.474
-shank_sorter,power_mw,41.0745
-shank_sorter,setup_slack_ns,0.067367
+shank_sorter,power_mw,40.6014
+shank_sorter,setup_slack_ns,0.100284
 shank_sorter,synth_cells,45544
 shank_sorter,timed_endpoints,48575
-shank_sorter,wire_length_um,2.08172e+06
+shank_sorter,wire_length_um,2.09713e+06
