@@ -7,6 +7,7 @@ Rows R1 to R14 come from the first reading of the plan and S1 to S3 from a secon
 C1 to C4 come from a reading of the clock routing structure of release 1.1 (specification, Clock routing) against the requirements, before its first whole build.
 A1 to A4 come from a reading of the area recovery of release 1.2 (specification, Latch words, Lanes and map, Deadline) against the requirements, before its first whole build.
 V1 to V5 come from a reading of the new and changed cases of release 1.3 against the interface and the specification, before its release build. Each looked for cases that cannot fail, resets shorter than the interface states, expected values taken from the design and checks that stop early or skip a shank.
+V6 and V7 come from a reading of release 1.4's clock hook, constraints and flat timing setup against the requirements and the specification (Clocking, Latch words, Insertion and skew, Tree construction), before its release build. It looked for edge pairs left untimed, errors applied in one direction only, gate enable checks gone missing, skew figures that leave out a sink class and balances that read placement estimates. It found no serious fault in the constraints.
 The status column gives the state at the commit that carries this file. Cases not yet built are listed in signoff/pending.
 
 .. list-table::
@@ -203,3 +204,14 @@ The status column gives the state at the commit that carries this file. Cases no
      - serious
      - Before the sample reset the run reads shank 2's ``EVENTS`` against the model's count (1).
      - bench: the case with shank 2's ``THRESHOLD`` at all ones fails at command 2648 (read of 189 gave 0, expected 1); the case itself passes.
+   * - V6
+     - The gate branches' move left the builder's macro tree on the ``clk_core`` trunk, because its last buffer drove a dummy load inverter (``clkload0``, output open) that counted as a load. Ten ``sg13g2_buf_16`` behind the port buffer toggled at 118 MHz for nothing, with about 1.2 mm of double-width clock wire, and took one of the trunk's 8 load slots.
+     - serious
+     - The hook counts a load whose cell has no connected output as no load, and removes such loads with the buffers that the moves leave empty.
+     - tree stage of attempt G on release 1.3's placement and of the release build: ``41 gate branches moved to clk_core behind 6 buffers, 14 emptied tree buffers removed`` (4 before the fix), and no tree net of ``clk_core`` ends in an open output.
+   * - V7
+     - The branch balance reads placement estimates only, while the share became binding. Attempt E read 0.246 / 0.254 ns of spread (``func`` / ``aging``) by placement estimates and 0.336 / 0.362 ns by global-route parasitics, and release 1.3 had read 0.250 ns at global route against 0.388 ns routed, so neither estimate bounds the routed spread.
+     - serious
+     - The balance keeps placement estimates, which read release 1.3's routed spread within 0.01 ns where global-route parasitics read it 0.14 ns small, and the share binds in the own clock tree check on the routed build with sign-off's extraction, so a miss fails the build. Every balance round is legalized before the next one reads it, and no gate is pushed past the first round's latest sink.
+     - attempt G routed (flow extraction): 0.329 / 0.356 ns against 0.240 / 0.263 ns by placement estimates; release 1.4 build, ``check-timing-shank``: ``PASS clock latency shank_sorter func slow_1p08V_125C: insertion 1.881 ns, skew 0.283 ns`` and ``aging``: 2.016 / 0.307 ns.
+

@@ -13,8 +13,8 @@ Views
 The netlists and parasitics are the ones that sign-off wrote and judged on that layout.
 The hand-off first checks that each sign-off report names the databases it collects, unchanged since the run, then reads every view back in a fresh session (reports/open_*.log).
 reports/BUILD records the runs, the commits that built them and the sign-off verdicts, and reports/SHA256SUMS the files.
-The present build is release 1.3 (runs/release-1.3.rst), built from a clean checkout of commit 225aad4 by one ``make signoff``, with ``signoff run --release`` at both levels; every collected file matched its sign-off hash (``2 of 2 files as signed off`` for the partition, ``7 of 7`` for the top).
-Both levels are signed off (PASS with ``--record`` and under ``signoff run --release``). The design files are release 1.2's, and so are the top's views. The partition's routed wires differ slightly from release 1.2's, since its detailed route did not repeat (runs/release-1.3.rst, Layout figures against release 1.2), and its timing views differ with them, by at most 7.3 ps in an entry of the slow view.
+The present build is release 1.4 (runs/release-1.4.rst), built from a clean checkout of commit 82a7540 by one ``make signoff``, with ``signoff run --release`` at both levels; every collected file matched its sign-off hash (``2 of 2 files as signed off`` for the partition, ``7 of 7`` for the top).
+Sign-off passes at both levels (PASS with ``--record`` and under ``signoff run --release``), but the project's flat timing check misses hold at the event output ``evt_data[31]`` by 0.018 ns at the fast corner (signoff/pending, ``flat-hold-event-port``), so the build is not signed off. Release 1.3 (86999bf) is the last build signed off at both levels, and its views differ from these in the partition's clock tree, its SRAM capture registers and the constraints' duty-cycle error.
 
 The views in this note are those of the present build:
 
@@ -29,11 +29,11 @@ The views in this note are those of the present build:
      - sign-off
    * - ``shank_sorter`` (partition)
      - ``SHANK_VARIANT``, ``SHANK_COMMIT``
-     - ``base`` at 225aad4
+     - ``base`` at 82a7540
      - PASS
    * - ``clearwing_sorter`` (top)
      - ``TOP_VARIANT``, ``TOP_COMMIT``
-     - ``base`` at 225aad4
+     - ``base`` at 82a7540
      - PASS
 
 .. end generated build
@@ -134,7 +134,7 @@ North edge, with the register port west of ``clk_core`` and the event port east 
      - 0.20
      - 2997.60 to 3046.56
      - 2.88
-     - ``sg13g2_buf_1``, ``sg13g2_buf_4``, ``sg13g2_buf_8``, ``sg13g2_dlygate4sd3_1``
+     - ``sg13g2_buf_1``, ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8``
    * - ``scan_out[0]`` to ``scan_out[17]``
      - output
      - Metal4
@@ -434,66 +434,66 @@ The last column is the window of 0.6 ns either side of the mean in which the pac
    * - ``func``
      - slow
      - 33
-     - 3.072
-     - 3.504
-     - 3.270
-     - 2.67 to 3.87
+     - 2.598
+     - 2.977
+     - 2.763
+     - 2.16 to 3.36
    * - ``func``
      - typical
      - 33
-     - 1.979
-     - 2.268
-     - 2.111
-     - 1.51 to 2.71
+     - 1.675
+     - 1.915
+     - 1.784
+     - 1.18 to 2.38
    * - ``func``
      - fast
      - 33
-     - 1.394
-     - 1.607
-     - 1.491
-     - 0.89 to 2.09
+     - 1.178
+     - 1.345
+     - 1.257
+     - 0.66 to 1.86
    * - ``aging``
      - slow
      - 33
-     - 3.072
-     - 3.762
-     - 3.397
-     - 2.80 to 4.00
+     - 2.598
+     - 3.195
+     - 2.869
+     - 2.27 to 3.47
    * - ``aging``
      - typical
      - 33
-     - 1.979
-     - 2.429
-     - 2.190
-     - 1.59 to 2.79
+     - 1.675
+     - 2.051
+     - 1.850
+     - 1.25 to 2.45
    * - ``aging``
      - fast
      - 33
-     - 1.394
-     - 1.716
-     - 1.545
-     - 0.94 to 2.15
+     - 1.178
+     - 1.437
+     - 1.302
+     - 0.70 to 1.90
    * - ``shift``
      - slow
      - 33
-     - 3.072
-     - 3.504
-     - 3.270
-     - 2.67 to 3.87
+     - 2.598
+     - 2.977
+     - 2.763
+     - 2.16 to 3.36
    * - ``shift``
      - typical
      - 33
-     - 1.979
-     - 2.268
-     - 2.111
-     - 1.51 to 2.71
+     - 1.675
+     - 1.915
+     - 1.784
+     - 1.18 to 2.38
    * - ``shift``
      - fast
      - 33
-     - 1.394
-     - 1.607
-     - 1.491
-     - 0.89 to 2.09
+     - 1.178
+     - 1.345
+     - 1.257
+     - 0.66 to 1.86
 
 Run ``base``, from the hand-off's reports.
 
@@ -566,67 +566,67 @@ The table gives the worst setup and hold slack of each interface in each mode an
      - registers output, setup / hold (ns)
    * - ``func``
      - slow
-     - +1.583 / +1.354
-     - +1.510 / +1.337
-     - +62.874 / +65.486
-     - +45.503 / +32.382
-     - +46.825 / +32.464
+     - +1.546 / +1.325
+     - +1.633 / +1.298
+     - +62.846 / +65.443
+     - +45.378 / +32.383
+     - +46.799 / +32.459
    * - ``func``
      - typical
-     - +2.665 / +0.540
-     - +2.608 / +0.633
-     - +63.670 / +65.246
-     - +46.404 / +32.210
-     - +47.198 / +32.266
+     - +2.640 / +0.532
+     - +2.704 / +0.590
+     - +63.647 / +65.214
+     - +46.337 / +32.211
+     - +47.179 / +32.264
    * - ``func``
      - fast
-     - +3.252 / +0.098
-     - +3.200 / +0.246
-     - +64.122 / +65.115
-     - +46.894 / +32.122
-     - +47.408 / +32.155
+     - +3.267 / +0.072
+     - +3.256 / +0.231
+     - +64.110 / +65.092
+     - +46.862 / +32.123
+     - +47.390 / +32.156
    * - ``aging``
      - slow
-     - +1.357 / +1.354
-     - +1.080 / +1.085
-     - +62.753 / +65.393
-     - +45.319 / +32.339
-     - +46.751 / +32.464
+     - +1.315 / +1.325
+     - +1.243 / +1.079
+     - +62.725 / +65.350
+     - +45.185 / +32.340
+     - +46.724 / +32.459
    * - ``aging``
      - typical
-     - +2.525 / +0.540
-     - +2.341 / +0.476
-     - +63.594 / +65.188
-     - +46.294 / +32.183
-     - +47.154 / +32.266
+     - +2.498 / +0.532
+     - +2.462 / +0.454
+     - +63.572 / +65.156
+     - +46.222 / +32.184
+     - +47.134 / +32.264
    * - ``aging``
      - fast
-     - +3.159 / +0.098
-     - +3.020 / +0.140
-     - +64.071 / +65.076
-     - +46.823 / +32.104
-     - +47.380 / +32.155
+     - +3.174 / +0.072
+     - +3.093 / +0.140
+     - +64.059 / +65.053
+     - +46.789 / +32.105
+     - +47.362 / +32.156
    * - ``shift``
      - slow
-     - +18.909 / +1.354
-     - +18.836 / +1.337
-     - +17.666 / +20.486
-     - +21.503 / +16.382
-     - +22.825 / +16.464
+     - +18.872 / +1.325
+     - +18.959 / +1.298
+     - +17.638 / +20.443
+     - +21.378 / +16.383
+     - +22.799 / +16.459
    * - ``shift``
      - typical
-     - +19.991 / +0.540
-     - +19.934 / +0.633
-     - +18.462 / +20.246
-     - +22.404 / +16.210
-     - +23.198 / +16.266
+     - +19.966 / +0.532
+     - +20.030 / +0.590
+     - +18.439 / +20.214
+     - +22.337 / +16.211
+     - +23.179 / +16.264
    * - ``shift``
      - fast
-     - +20.578 / +0.098
-     - +20.526 / +0.246
-     - +18.914 / +20.115
-     - +22.894 / +16.122
-     - +23.408 / +16.155
+     - +20.593 / +0.072
+     - +20.582 / +0.231
+     - +18.902 / +20.092
+     - +22.862 / +16.123
+     - +23.391 / +16.156
 
 Run ``base``, the present SDC, from the hand-off's reports.
 
@@ -724,7 +724,7 @@ Every port reaches one buffer pin and no diode:
      - diodes
    * - input
      - ``sg13g2_buf_1/A``
-     - 99
+     - 98
      - gate 0.1807
      - 274
      - 0
@@ -732,13 +732,13 @@ Every port reaches one buffer pin and no diode:
      - ``sg13g2_buf_16/A``
      - 3
      - gate 1.4508
-     - 38
+     - 37
      - 0
    * - input
      - ``sg13g2_buf_2/A``
-     - 1
+     - 2
      - gate 0.2132
-     - 34
+     - 271
      - 0
    * - input
      - ``sg13g2_buf_4/A``
@@ -748,16 +748,16 @@ Every port reaches one buffer pin and no diode:
      - 0
    * - input
      - ``sg13g2_buf_8/A``
-     - 4
+     - 5
      - gate 0.7254
-     - 135
+     - 573
      - 0
    * - input
      - ``sg13g2_dlygate4sd3_1/A``
-     - 2
+     - 1
      - gate 0.1092
-     - 300
-     - 2
+     - 27
+     - 0
    * - output
      - ``sg13g2_buf_1/X``
      - 45
@@ -774,13 +774,13 @@ Every port reaches one buffer pin and no diode:
      - ``sg13g2_buf_8/X``
      - 1
      - diffusion 2.8272
-     - 2535
+     - 2530
      - 0
    * - output
      - ``sg13g2_dlygate4sd3_1/X``
      - 33
      - diffusion 0.6772
-     - 173
+     - 181
      - 0
 
 .. end generated antenna
@@ -813,19 +813,19 @@ Setup at the slow corner, and the part that aging takes:
      - taken by aging (ns)
      - run
    * - partition, sign-off
-     - +0.669
-     - +0.067
-     - 0.602
+     - +0.388
+     - +0.100
+     - 0.288
      - ``base``
    * - top, sign-off, partitions by their views (estimate)
-     - +0.812
-     - +0.185
-     - 0.627
+     - +0.796
+     - +0.201
+     - 0.595
      - ``base``
    * - top, flat across the hierarchy (own check)
-     - +0.669
-     - +0.067
-     - 0.602
+     - +0.427
+     - +0.139
+     - 0.288
      - ``base on base``
 
 .. end generated margins-setup
@@ -845,62 +845,62 @@ Hold at every corner:
      - run
    * - partition, sign-off
      - ``func``
-     - +0.204
-     - +0.117
+     - +0.181
+     - +0.103
      - +0.063
      - ``base``
    * - partition, sign-off
      - ``aging``
-     - +0.174
-     - +0.098
-     - +0.035
+     - +0.118
+     - +0.076
+     - +0.051
      - ``base``
    * - partition, sign-off
      - ``shift``
-     - +0.204
-     - +0.117
+     - +0.182
+     - +0.103
      - +0.063
      - ``base``
    * - top, sign-off, partitions by their views (estimate)
      - ``func``
-     - +0.256
-     - +0.142
-     - +0.071
+     - +0.270
+     - +0.150
+     - +0.066
      - ``base``
    * - top, sign-off, partitions by their views (estimate)
      - ``aging``
-     - +0.213
-     - +0.116
-     - +0.052
+     - +0.227
+     - +0.123
+     - +0.053
      - ``base``
    * - top, sign-off, partitions by their views (estimate)
      - ``shift``
-     - +0.256
-     - +0.142
-     - +0.071
+     - +0.270
+     - +0.150
+     - +0.066
      - ``base``
    * - top, flat (own check)
      - ``func``
-     - +0.204
+     - +0.181
+     - +0.103
      - not run
-     - +0.022
      - ``base on base``
    * - top, flat (own check)
      - ``aging``
-     - +0.174
+     - +0.118
+     - +0.077
      - not run
-     - +0.023
      - ``base on base``
    * - top, flat (own check)
      - ``shift``
-     - +0.204
+     - +0.182
+     - +0.103
      - not run
-     - +0.022
      - ``base on base``
 
 .. end generated margins-hold
 
-The partition's hold margin at the fast corner in ``aging`` is 0.035 ns. Flat at the top the worst hold is +0.022 ns (``func`` and ``shift``) and +0.023 ns (``aging``) at the fast corner, on the event port ``evt_data[31]`` against its minimum output delay.
+The partition's hold margin at the fast corner in ``aging`` is 0.051 ns. Flat at the top the worst hold is -0.018 ns (``func`` and ``shift``) and -0.019 ns (``aging``) at the fast corner, on the event port ``evt_data[31]`` against its minimum output delay, a listed miss (``flat-hold-event-port``). At the top with the partitions' views the same path keeps +0.066 ns, because the port's delays there refer to a top register at 1.195 ns, and flat to a partition register at 1.280 ns. Until a later build closes it, ``evt_data[31]`` changes up to 0.018 ns before the interface's earliest output time at the fast corner, and ``evt_valid`` and ``evt_data[25]`` keep only 0.014 and 0.017 ns over it.
 
 ``clk_core`` insertion to every sink and skew at the slow corner, flat through the partitions, against the specification's 5.1 ns cap and 0.6 ns skew, and inside one partition against its 2.3 ns budget and 0.35 ns share:
 
@@ -919,41 +919,41 @@ The partition's hold margin at the fast corner in ``aging`` is 0.035 ns. Flat at
      - run
    * - ``func``
      - every sink, flat from the block's pin
-     - 3.330
-     - 3.769
-     - 1.331 to the 5.1 cap
-     - 0.439
-     - 0.161 to the 0.6 limit
+     - 2.827
+     - 3.270
+     - 1.830 to the 5.1 cap
+     - 0.444
+     - 0.156 to the 0.6 limit
      - ``base`` on ``base``
    * - ``aging``
      - every sink, flat from the block's pin
-     - 3.569
-     - 4.032
-     - 1.068 to the 5.1 cap
-     - 0.463
-     - 0.137 to the 0.6 limit
+     - 3.034
+     - 3.503
+     - 1.597 to the 5.1 cap
+     - 0.469
+     - 0.131 to the 0.6 limit
      - ``base`` on ``base``
    * - ``func``
      - a partition's sinks, from the partition's pin
-     - 1.974
-     - 2.346
-     - over the 2.3 budget by 0.046
-     - 0.372
-     - over the 0.35 share by 0.022
+     - 1.597
+     - 1.881
+     - 0.419 to the 2.3 budget
+     - 0.283
+     - 0.067 to the 0.35 share
      - ``base``
    * - ``aging``
      - a partition's sinks, from the partition's pin
-     - 2.118
-     - 2.506
-     - over the 2.3 budget by 0.206
-     - 0.388
-     - over the 0.35 share by 0.038
+     - 1.710
+     - 2.016
+     - 0.284 to the 2.3 budget
+     - 0.307
+     - 0.043 to the 0.35 share
      - ``base``
 
 .. end generated margins-clock
 
 Both levels' figures include about 0.05 ns for the ``sg13g2_buf_2`` that the constraints put at each level's ``clk_core`` pin.
-The partition's skew, 0.372 ns in ``func`` and 0.388 ns in ``aging``, is over its 0.35 ns share and its insertion over its 2.3 ns budget (signoff/pending, ``clock-skew-shank-share``); the flat insertion and skew are within the 5.1 ns cap and the 0.6 ns limit.
+The partition's skew, 0.283 ns in ``func`` and 0.307 ns in ``aging``, is within its 0.35 ns share and its insertion within its 2.3 ns budget. Flat, the insertion keeps 1.60 ns to the 5.1 ns cap in ``aging`` and the skew 0.131 ns to the 0.6 ns limit (release 1.3: 1.07 and 0.137 ns), because the partitions' clocks arrive 0.13 to 0.22 ns after the top's registers.
 
 Clock transition at every pin of the clock trees, worst over the three modes, against the 0.5 ns limit:
 
@@ -968,14 +968,14 @@ Clock transition at every pin of the clock trees, worst over the three modes, ag
      - fast (ns, margin)
      - run
    * - partition
-     - 0.283 (0.217)
-     - 0.246 (0.254)
-     - 0.223 (0.277)
+     - 0.235 (0.265)
+     - 0.203 (0.297)
+     - 0.184 (0.316)
      - ``base``
    * - top, flat
-     - 0.283 (0.217)
-     - 0.246 (0.254)
-     - 0.223 (0.277)
+     - 0.235 (0.265)
+     - 0.203 (0.297)
+     - 0.184 (0.316)
      - ``base on base``
 
 .. end generated margins-slew
@@ -996,31 +996,31 @@ Static IR drop against each level's share of the 2% per rail:
      - run
    * - partition
      - ``VDD``
-     - 0.106
-     - 1.28
+     - 0.103
+     - 1.24
      - 1.2
-     - 1.094
+     - 1.097
      - ``base``
    * - partition
      - ``VSS``
-     - 0.096
-     - 1.15
+     - 0.105
+     - 1.26
      - 1.2
-     - 1.104
+     - 1.095
      - ``base``
    * - top (estimate)
      - ``VDD``
-     - 0.106
-     - 1.27
+     - 0.114
+     - 1.37
      - 0.8
-     - 0.694
+     - 0.686
      - ``base``
    * - top (estimate)
      - ``VSS``
-     - 0.109
-     - 1.30
+     - 0.111
+     - 1.33
      - 0.8
-     - 0.691
+     - 0.689
      - ``base``
 
 .. end generated margins-ir

@@ -595,9 +595,9 @@ The tree inside the block can also move its fall against its rise, and that is n
 At a partition's own sign-off the error is taken at the partition's pin. The top's tree delays the fall by a further 0.03 to 0.04 ns there (``func``, slow corner), which the flat timing check includes.
 ``shift`` is timed at 50%, since its paths between the edges keep more than 16 ns of slack at 40 ns.
 
-A latch word that borrows is charged the error at its closing edge and on the path through it too, although the closing edge is a rise and does not move with the duty cycle. This is pessimistic by up to 0.42 ns. No latch word borrows in release 1.3.
+A latch word that borrows is charged the error at its closing edge and on the path through it too, although the closing edge is a rise and does not move with the duty cycle. This is pessimistic by up to 0.42 ns. No latch word borrows in release 1.3 or 1.4.
 
-On the release 1.3 layout the error takes 0.424 ns from each of these paths. The least slack left is 0.218 ns, flat in ``aging`` at the slow corner, from lane 0's result latch into the amplitude operand.
+On the release 1.3 layout the error took 0.424 ns from each of these paths, and the least slack left was 0.218 ns, flat in ``aging`` at the slow corner. On the release 1.4 layout the least is 0.100 ns, in the partition in ``aging`` at the slow corner, at the enable of the offset -1 word's gate, whose clock pin now hangs near the port and sees the fall early (run record Release 1.4).
 
 Tree construction
 ~~~~~~~~~~~~~~~~~
@@ -643,7 +643,7 @@ The non-leaf nets are therefore routed before every other net, on Metal4 and Met
 The ECO stage from disk keeps every cell of a non-leaf net locked through its rounds, so that no clock net is routed again there.
 The three earlier attempts, which worked on the router after a tree and a signal route were in place, are in the run record.
 
-As built in release 1.1, the clock pass routes 479 non-leaf nets in the partition and 232 at the top, with one antenna diode in the partition (after one repair) and none at the top, and the clock rule check finds no stray shape at either level. The tree's figures: partition ``clk_core`` insertion and skew 1.960 / 0.263 ns (``func``) and 2.098 / 0.280 ns (``aging``) at the slow corner, flat to every sink 3.356 / 0.427 ns and 3.592 / 0.446 ns, and the largest clock transition 0.219 / 0.183 / 0.163 ns at the slow, typical and fast corners (run record Release 1.1).
+As built in release 1.4, the clock pass routes 430 non-leaf nets in the partition and 230 at the top, and the clock rule check finds no stray shape at either level. The partition's ``clk_core`` insertion and skew are 1.881 / 0.283 ns (``func``) and 2.016 / 0.307 ns (``aging``) at the slow corner, and its largest clock transition 0.235 / 0.203 / 0.184 ns at the slow, typical and fast corners (run record Release 1.4). Release 1.1's tree had 1.960 / 0.263 ns and 2.098 / 0.280 ns, and release 1.3's 2.346 / 0.372 ns and 2.506 / 0.388 ns.
 
 Power
 -----

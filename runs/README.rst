@@ -462,5 +462,35 @@ One row per run that decided something. Timing is at the slow corner with ideal 
      - none
      - pass (main rules, partitions as black boxes); clock rule 0 strays
      - 339,422 (cells)
+   * - release-1.4 attempt G
+     - partition, trialG (release 1.3's placement with the SRAM capture move)
+     - 3ae977e
+     - finish (flow extraction)
+     - route ECO +0.233 (aging)
+     - 0
+     - +0.039 (route ECO)
+     - none
+     - 0 after route; clock 1.470 to 1.799 / 1.573 to 1.929 ns (func / aging), spread 0.329 / 0.356 ns by the flow's extraction
+     - 
+   * - release-1.4
+     - partition, base (clean clone, one make signoff)
+     - 82a7540 (released as REL14_COMMIT)
+     - sign-off, --record and --release
+     - +0.388 / +0.100
+     - 0
+     - +0.051 (aging, fast)
+     - none
+     - pass (extra rules in the record run); clock rule 0 strays; clock 1.881 / 0.283 and 2.016 / 0.307 ns (own check)
+     - 740,992 (cells); 620,008 at the floorplan, 52.38%
+   * - release-1.4
+     - top, base (same make signoff)
+     - 82a7540 (released as REL14_COMMIT)
+     - sign-off, --record and --release
+     - +0.796 / +0.201
+     - 0
+     - +0.053 (aging, fast)
+     - none
+     - pass (main rules, partitions as black boxes); clock rule 0 strays; flat clock 3.270 / 0.444 and 3.503 / 0.469 ns
+     - 339,387 (cells)
 
-Records: sizing-lanes.rst, shank-placement.rst, top-placement.rst, shank-route-trial.rst, mutants.rst, coverage.rst, ci-rehearsal.rst, shank-route.rst, top-route.rst, signoff-pass1.rst, signoff-pass2.rst, signoff-pass3.rst, signoff-pass4.rst, shank-clock-trial.rst, rtl-freeze.rst, event-port-hold.rst, clock-rule.rst, signoff-pass5.rst, eco-round.rst, release-1.0.rst, power-up-state.rst, release-1.1.rst, area-recovery.rst, release-1.2.rst, release-1.3.rst.
+Records: sizing-lanes.rst, shank-placement.rst, top-placement.rst, shank-route-trial.rst, mutants.rst, coverage.rst, ci-rehearsal.rst, shank-route.rst, top-route.rst, signoff-pass1.rst, signoff-pass2.rst, signoff-pass3.rst, signoff-pass4.rst, shank-clock-trial.rst, rtl-freeze.rst, event-port-hold.rst, clock-rule.rst, signoff-pass5.rst, eco-round.rst, release-1.0.rst, power-up-state.rst, release-1.1.rst, area-recovery.rst, release-1.2.rst, release-1.3.rst, release-1.4.rst.

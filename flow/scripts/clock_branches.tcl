@@ -60,7 +60,10 @@ while {[llength $pending] > 0} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {![branch_tree_cell $master]} {
-      lappend sinks [list $iterm $depth $inverted $gate $inverter]
+      # Antenna diodes load the net and clock nothing
+      if {![string match *antenna* $master]} {
+        lappend sinks [list $iterm $depth $inverted $gate $inverter]
+      }
       continue
     }
     if {[regexp {lgcp} $master]} {
