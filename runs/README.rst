@@ -474,7 +474,7 @@ One row per run that decided something. Timing is at the slow corner with ideal 
      - 
    * - release-1.4
      - partition, base (clean clone, one make signoff)
-     - 82a7540 (released as REL14_COMMIT)
+     - 82a7540 (released as cabffa1)
      - sign-off, --record and --release
      - +0.388 / +0.100
      - 0
@@ -484,7 +484,7 @@ One row per run that decided something. Timing is at the slow corner with ideal 
      - 740,992 (cells); 620,008 at the floorplan, 52.38%
    * - release-1.4
      - top, base (same make signoff)
-     - 82a7540 (released as REL14_COMMIT)
+     - 82a7540 (released as cabffa1)
      - sign-off, --record and --release
      - +0.796 / +0.201
      - 0

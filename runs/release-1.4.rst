@@ -1,7 +1,7 @@
 Release 1.4
 ===========
 
-Release 1.4 is a clock and timing job on release 1.3's RTL and testbench, both unchanged.
+Release 1.4 is commit cabffa1, built as commit 82a7540. It is a clock and timing job on release 1.3's RTL and testbench, both unchanged.
 It moves the partition's gate branches off the register tree, places the SRAM capture registers at their pins, and times the half-cycle paths at the duty-cycle error of ``clk_core``.
 
 Release build

@@ -8,7 +8,7 @@ It is built in IHP SG13G2 at 118 MHz for a ten-year implant grade, as four ident
 
 ## Status
 
-Release 1.4 is commit REL14_COMMIT (runs/release-1.4.rst), built as commit 82a7540 by one unbroken `make signoff` from a clean clone. Sign-off passes at both levels, with `--record` (`SIGNOFF PASS shank_sorter: 29 passed`, `SIGNOFF PASS clearwing_sorter: 30 passed`) and under `--release` (`SIGNOFF PASS shank_sorter: 30 passed`, `SIGNOFF PASS clearwing_sorter: 31 passed`), but one of the project's own checks fails, so release 1.4 is not signed off: flat timing across the hierarchy misses hold by 0.018 ns at the top's event output `evt_data[31]` at the fast corner (row `flat-hold-event-port`, runs/release-1.4.rst, Event port hold). Release 1.3 stays the last release signed off at both levels. It is a clock and timing release on release 1.3's RTL and testbench:
+Release 1.4 is commit cabffa1 (runs/release-1.4.rst), built as commit 82a7540 by one unbroken `make signoff` from a clean clone. Sign-off passes at both levels, with `--record` (`SIGNOFF PASS shank_sorter: 29 passed`, `SIGNOFF PASS clearwing_sorter: 30 passed`) and under `--release` (`SIGNOFF PASS shank_sorter: 30 passed`, `SIGNOFF PASS clearwing_sorter: 31 passed`), but one of the project's own checks fails, so release 1.4 is not signed off: flat timing across the hierarchy misses hold by 0.018 ns at the top's event output `evt_data[31]` at the fast corner (row `flat-hold-event-port`, runs/release-1.4.rst, Event port hold). Release 1.3 stays the last release signed off at both levels. It is a clock and timing release on release 1.3's RTL and testbench:
 - every clock gate's branch, and the inverter in front of each latch word's gate, now starts at the `clk_core` port buffer instead of five levels up the register tree, and the register tree has no delay buffers at its root but those that bring it to the lane gate; the partition's clock comes in at 1.881 / 2.016 ns with a spread of 0.283 / 0.307 ns (`func` / `aging`, own check), within its 2.3 / 0.35 ns share, against 2.346 / 2.506 and 0.372 / 0.388 ns in release 1.3 (runs/release-1.4.rst, Partition clock tree);
 - the 288 SRAM capture registers stand beside their pins, which takes the template SRAM reads off the partition's worst paths in `aging` (they had lost 0.112 ns to long data wires since release 1.1, not to the clock);
 - the paths between the two edges of `clk_core`, into and out of the latch words and at their gates' enables, are timed at a 45/55 duty cycle at both levels and in the flat timing check, and the SoC must keep the clock within that at the pin (specification, Clocking, Duty cycle);
