@@ -4,6 +4,7 @@ module shank_event_queue #(
 ) (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        restart,         // sample reset, synchronous
   input  wire        scan_en,
   input  wire        open,
   input  wire [11:0] open_block,
@@ -73,6 +74,9 @@ module shank_event_queue #(
       collect_state <= FREE;
       collect_block <= 12'd0;
       collect_flags <= 2'd0;
+      collect_count <= 4'd0;
+    end else if (restart) begin
+      collect_state <= FREE;
       collect_count <= 4'd0;
     end else if (open) begin
       collect_state <= OPEN;
@@ -155,6 +159,11 @@ module shank_event_queue #(
         end
       end else if (evt_ready) begin
         evt_valid <= 1'b0;
+      end
+
+      if (restart) begin
+        release_busy <= 1'b0;
+        evt_valid    <= 1'b0;
       end
     end
   end

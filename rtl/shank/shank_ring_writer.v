@@ -1,7 +1,8 @@
 // Core side of the sample FIFO, storing residuals into the ring.
 module shank_ring_writer (
   input  wire         clk,
-  input  wire         rst_n,           // core reset and synchronized sample reset
+  input  wire         rst_n,
+  input  wire         restart,         // sample reset, synchronous
   input  wire [135:0] fifo_words,
   input  wire [2:0]   write_gray,      // sample write pointer, synchronized
   output reg  [2:0]   read_gray,
@@ -45,6 +46,19 @@ module shank_ring_writer (
       store_addr     <= 9'd0;
       store_residual <= 16'd0;
       store_lane     <= 2'd0;
+      running        <= 1'b0;
+      blocks_stored  <= 2'd0;
+      block_complete <= 1'b0;
+      complete_block <= 12'd0;
+      round_open     <= 1'b1;
+      block_missing  <= 8'd0;
+      fill_slot      <= 2'd0;
+      slip_seen      <= 1'b0;
+      missing_seen   <= 1'b0;
+    end else if (restart) begin
+      read_binary    <= 3'd0;
+      read_gray      <= 3'd0;
+      store_valid    <= 1'b0;
       running        <= 1'b0;
       blocks_stored  <= 2'd0;
       block_complete <= 1'b0;

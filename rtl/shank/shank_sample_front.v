@@ -2,7 +2,7 @@
 module shank_sample_front (
   input  wire         clk_smp,
   input  wire         rst_smp_n,
-  input  wire         fifo_rst_n,
+  input  wire         restart,        // core reset, synchronous to clk_smp
   input  wire [9:0]   smp_data,
   input  wire         smp_valid,
   input  wire         smp_frame,
@@ -67,14 +67,17 @@ module shank_sample_front (
   wire       full       = (write_gray == {~read_gray[2:1], read_gray[0]});
   wire       push       = (phase == 2'd3) && !full;
 
-  always @(posedge clk_smp or negedge fifo_rst_n) begin
-    if (!fifo_rst_n) begin
+  always @(posedge clk_smp or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
       write_binary <= 3'd0;
       write_gray   <= 3'd0;
       entry0       <= 34'd0;
       entry1       <= 34'd0;
       entry2       <= 34'd0;
       entry3       <= 34'd0;
+    end else if (restart) begin
+      write_binary <= 3'd0;
+      write_gray   <= 3'd0;
     end else if (push) begin
       write_binary <= write_next;
       write_gray   <= write_next ^ (write_next >> 1);

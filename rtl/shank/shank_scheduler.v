@@ -4,6 +4,7 @@ module shank_scheduler #(
 ) (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        restart,         // sample reset, synchronous
   input  wire        enable,
   input  wire        ring_running,
   input  wire        block_complete,
@@ -42,6 +43,7 @@ module shank_scheduler #(
   output reg         subtract_start,
   output reg  [5:0]  subtract_channel,
   input  wire        subtract_busy,
+  input  wire        subtract_changed,
   output reg         scan_started,
   output reg         count_blocks,
   output reg         count_events,
@@ -101,6 +103,11 @@ module shank_scheduler #(
   // READY BLOCKS
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      ready_valid  <= 1'b0;
+      next_block   <= 12'd0;
+      ready_block  <= 12'd0;
+      wait_counted <= 1'b0;
+    end else if (restart) begin
       ready_valid  <= 1'b0;
       next_block   <= 12'd0;
       ready_block  <= 12'd0;
@@ -286,7 +293,10 @@ module shank_scheduler #(
             run_mask[member_slot] <= member;
             member_count          <= member_count + {5'd0, member};
           end
-          if (!subtract_busy && !subtract_start && member_index[5] && !member_valid) begin
+          if (!subtract_busy && !subtract_start && member_index[5] && !member_valid && !subtract_changed) begin
+            close_deadline <= deadline;
+            state          <= CLOSE;
+          end else if (!subtract_busy && !subtract_start && member_index[5] && !member_valid) begin
             queue_push     <= 1'b1;
             push_offset    <= winner_offset;
             push_early     <= winner_early;
@@ -338,6 +348,30 @@ module shank_scheduler #(
       // across one.
       if (!ring_running)
         last_scanned <= 1'b0;
+
+      // A sample reset drops the block in hand without closing it, and stops the
+      // scan or map read that runs for it.
+      if (restart) begin
+        state          <= IDLE;
+        scanned        <= 1'b0;
+        last_scanned   <= 1'b0;
+        scan_started   <= 1'b0;
+        abort          <= 1'b1;
+        run_start      <= 1'b0;
+        map_start      <= 1'b0;
+        block_start    <= 1'b0;
+        held_commit    <= 1'b0;
+        subtract_start <= 1'b0;
+        queue_open     <= 1'b0;
+        queue_push     <= 1'b0;
+        queue_close    <= 1'b0;
+        count_blocks   <= 1'b0;
+        count_events   <= 1'b0;
+        count_deadline <= 1'b0;
+        count_limit    <= 1'b0;
+        count_wide     <= 1'b0;
+        cycles_valid   <= 1'b0;
+      end
     end
   end
 

@@ -31,27 +31,29 @@ module shank_sorter #(
   assign scan_out = 4'd0;
 
   // RESETS
-  // Each side of the sample FIFO is reset by its own reset and by the
-  // other side's, so the pointers always restart together.
-  wire smp_reset_core_n;
-  wire core_reset_smp_n;
+  // Each side of the sample FIFO is also cleared by the other side's reset, so the
+  // pointers always restart together. The other side's reset arrives as a level
+  // through a two-stage synchronizer and clears only on this side's clock edge,
+  // so that it never clears part of a running domain between two edges.
+  wire smp_in_core_n;
+  wire core_in_smp_n;
 
-  cw_reset_sync u_smp_reset_core (
-    .clk       (clk_core),
-    .rst_n_in  (rst_smp_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (smp_reset_core_n)
+  cw_sync2 u_smp_in_core (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (rst_smp_n),
+    .q     (smp_in_core_n)
   );
 
-  cw_reset_sync u_core_reset_smp (
-    .clk       (clk_smp),
-    .rst_n_in  (rst_core_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (core_reset_smp_n)
+  cw_sync2 u_core_in_smp (
+    .clk   (clk_smp),
+    .rst_n (rst_smp_n),
+    .d     (rst_core_n),
+    .q     (core_in_smp_n)
   );
 
-  wire ring_rst_n = rst_core_n & smp_reset_core_n;
-  wire fifo_rst_n = rst_smp_n & core_reset_smp_n;
+  wire smp_restart  = !scan_mode && !smp_in_core_n;
+  wire fifo_restart = !scan_mode && !core_in_smp_n;
 
   // SAMPLE FIFO
   wire [135:0] fifo_words;
@@ -63,7 +65,7 @@ module shank_sorter #(
   shank_sample_front u_sample_front (
     .clk_smp    (clk_smp),
     .rst_smp_n  (rst_smp_n),
-    .fifo_rst_n (fifo_rst_n),
+    .restart    (fifo_restart),
     .smp_data   (smp_data),
     .smp_valid  (smp_valid),
     .smp_frame  (smp_frame),
@@ -74,14 +76,14 @@ module shank_sorter #(
 
   shank_gray_sync u_write_pointer_sync (
     .clk      (clk_core),
-    .rst_n    (ring_rst_n),
+    .rst_n    (rst_core_n),
     .gray_in  (write_gray),
     .gray_out (write_gray_core)
   );
 
   shank_gray_sync u_read_pointer_sync (
     .clk      (clk_smp),
-    .rst_n    (fifo_rst_n),
+    .rst_n    (rst_smp_n),
     .gray_in  (read_gray),
     .gray_out (read_gray_smp)
   );
@@ -103,7 +105,8 @@ module shank_sorter #(
 
   shank_ring_writer u_ring_writer (
     .clk            (clk_core),
-    .rst_n          (ring_rst_n),
+    .rst_n          (rst_core_n),
+    .restart        (smp_restart),
     .fifo_words     (fifo_words),
     .write_gray     (write_gray_core),
     .read_gray      (read_gray),
@@ -131,8 +134,10 @@ module shank_sorter #(
   wire [9:0] stored_slot = {ring_addr[1:0], ring_lane, ring_bank, ring_addr[8:4]};
   reg        long_open;
 
-  always @(posedge clk_core or negedge ring_rst_n) begin
-    if (!ring_rst_n)
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n)
+      long_open <= 1'b1;
+    else if (smp_restart)
       long_open <= 1'b1;
     else if (ring_store)
       long_open <= stored_slot == 10'h3ff || stored_slot <= 10'd1007;
@@ -297,12 +302,14 @@ module shank_sorter #(
   wire        subtract_start;
   wire [5:0]  subtract_channel;
   wire        subtract_busy;
+  wire        subtract_changed;
 
   shank_scheduler #(
     .LANES (LANES)
   ) u_scheduler (
     .clk              (clk_core),
     .rst_n            (rst_core_n),
+    .restart          (smp_restart),
     .enable           (enable),
     .ring_running     (ring_running),
     .block_complete   (block_complete),
@@ -341,6 +348,7 @@ module shank_sorter #(
     .subtract_start   (subtract_start),
     .subtract_channel (subtract_channel),
     .subtract_busy    (subtract_busy),
+    .subtract_changed (subtract_changed),
     .scan_started     (scan_started),
     .count_blocks     (count_blocks),
     .count_events     (count_events),
@@ -610,6 +618,7 @@ module shank_sorter #(
   shank_subtractor u_subtractor (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
+    .restart        (smp_restart),
     .start          (subtract_start),
     .template       (winner_template),
     .offset         (winner_offset),
@@ -630,7 +639,8 @@ module shank_sorter #(
     .resid_mask     (subtract_mask),
     .resid0_q       (resid0_q),
     .resid1_q       (resid1_q),
-    .busy           (subtract_busy)
+    .busy           (subtract_busy),
+    .changed        (subtract_changed)
   );
 
   // EVENT QUEUE
@@ -639,6 +649,7 @@ module shank_sorter #(
   ) u_event_queue (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
+    .restart        (smp_restart),
     .scan_en        (scan_en),
     .open           (queue_open),
     .open_block     (queue_block),

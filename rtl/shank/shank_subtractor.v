@@ -2,6 +2,7 @@
 module shank_subtractor (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        restart,         // sample reset, synchronous
   input  wire        start,
   input  wire [4:0]  template,
   input  wire [3:0]  offset,
@@ -22,7 +23,8 @@ module shank_subtractor (
   output wire [63:0] resid_mask,
   input  wire [63:0] resid0_q,
   input  wire [63:0] resid1_q,
-  output reg         busy
+  output reg         busy,
+  output reg         changed          // a stored sample differs from its value before
 );
 
   // Every residual word takes two steps. The first fetches weights and
@@ -115,6 +117,12 @@ module shank_subtractor (
       write_valid     <= 1'b0;
       write_lanes     <= 4'd0;
       write_target    <= 10'd0;
+    end else if (restart) begin
+      busy           <= 1'b0;
+      feeding        <= 1'b0;
+      load_valid     <= 1'b0;
+      multiply_valid <= 1'b0;
+      write_valid    <= 1'b0;
     end else if (start && !busy) begin
       busy           <= 1'b1;
       held_template  <= template;
@@ -174,6 +182,7 @@ module shank_subtractor (
   reg  [29:0] product_low;        // {carry, upper >>> 4, lower >>> 8}
   reg  [29:0] product_high;
   reg  [63:0] result_word;
+  reg  [3:0]  result_differs;     // lanes of result_word that differ from their residual
 
   wire [63:0]  fetched = (load_word == 4'd8) ? 64'd0 : template_q;
   wire [63:0]  earlier = (load_word == 4'd0) ? 64'd0 : {previous_top, 40'd0};
@@ -265,6 +274,7 @@ module shank_subtractor (
       product_low   <= 30'd0;
       product_high  <= 30'd0;
       result_word   <= 64'd0;
+      result_differs <= 4'd0;
     end else if (step) begin
       digits_low   <= next_low;
       digits_high  <= next_high;
@@ -277,11 +287,24 @@ module shank_subtractor (
         end
         residual_word[31:0] <= residual_word[63:32];
         result_word[31:0]   <= {new_high, new_low};
+        result_differs[1:0] <= {new_high != residual_word[31:16], new_low != residual_word[15:0]};
       end else begin
-        residual_word      <= load_target[9] ? resid1_q : resid0_q;
-        result_word[63:32] <= {new_high, new_low};
+        residual_word       <= load_target[9] ? resid1_q : resid0_q;
+        result_word[63:32]  <= {new_high, new_low};
+        result_differs[3:2] <= {new_high != residual_word[31:16], new_low != residual_word[15:0]};
       end
     end
+  end
+
+  // CHANGE FLAG
+  // A winner whose subtract stores no changed sample ends the round loop.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      changed <= 1'b0;
+    else if (start && !busy)
+      changed <= 1'b0;
+    else if (step && !phase && write_valid)
+      changed <= changed | |(result_differs & write_lanes);
   end
 
   assign resid_data = result_word;

@@ -29,9 +29,7 @@ module clearwing_sorter (
   wire [3:0]   shank_smp_rst_n;
   wire         reg_rst_n;
   wire         core_up_reg;
-  wire         link_reg_rst_n;
-  wire         link_core_rst_n;
-  wire         merge_rst_n;
+  wire         merge_restart;
 
   wire         port_request;
   wire         port_acknowledge;
@@ -80,16 +78,13 @@ module clearwing_sorter (
     .shank_smp_rst_n  (shank_smp_rst_n),
     .reg_rst_n        (reg_rst_n),
     .core_up_reg      (core_up_reg),
-    .link_reg_rst_n   (link_reg_rst_n),
-    .link_core_rst_n  (link_core_rst_n),
-    .merge_rst_n      (merge_rst_n)
+    .merge_restart    (merge_restart)
   );
 
   // REGISTER PORT
   reg_port_reg u_reg_port_reg (
     .clk_reg       (clk_reg),
     .reg_rst_n     (reg_rst_n),
-    .link_rst_n    (link_reg_rst_n),
     .core_up       (core_up_reg),
     .reg_req       (reg_req),
     .reg_write     (reg_write),
@@ -108,7 +103,6 @@ module clearwing_sorter (
   reg_port_core u_reg_port_core (
     .clk_core      (clk_core),
     .core_rst_n    (core_rst_n),
-    .link_rst_n    (link_core_rst_n),
     .request       (port_request),
     .command_write (command_write),
     .command_addr  (command_addr),
@@ -145,7 +139,8 @@ module clearwing_sorter (
   // EVENT MERGE
   event_merge u_event_merge (
     .clk_core          (clk_core),
-    .core_rst_n        (merge_rst_n),
+    .core_rst_n        (core_rst_n),
+    .restart           (merge_restart),
     .shank_valid       (shank_valid),
     .shank_data        (shank_data),
     .shank_ready       (shank_ready),

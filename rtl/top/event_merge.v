@@ -2,6 +2,7 @@
 module event_merge (
   input  wire         clk_core,
   input  wire         core_rst_n,
+  input  wire         restart,        // sample reset, synchronous to clk_core
   input  wire [3:0]   shank_valid,
   input  wire [127:0] shank_data,
   output wire [3:0]   shank_ready,
@@ -24,6 +25,7 @@ module event_merge (
 
   reg  [1:0]   phase;
   reg  [3:0]   taken;          // enables taken at the last block change
+  reg  [3:0]   taken_before;   // enables taken at the block change before
   reg  [3:0]   skip;           // skipped for the current block after the timeout
   reg  [19:0]  timer;
   reg          expired;
@@ -84,7 +86,7 @@ module event_merge (
   // DECISION
   // One decision every four cycles, so that the classification has caught up with the
   // previous decision's pops and block change before it is used again.
-  wire decide = phase == 2'd3;
+  wire decide = (phase == 2'd3) & ~restart;
 
   wire [3:0] active = taken & ~skip;
   wire [3:0] droppable = taken & (class_older | (skip & class_current));
@@ -92,6 +94,12 @@ module event_merge (
   wire [3:0] waiting_event = active & class_current & ~class_done;
   wire [3:0] closing_marker = active & class_current & class_done;
   wire [3:0] showing = active & class_present & ~class_older;
+
+  // Entries of a block that a shank was not taken for are discarded without a count. That
+  // covers a shank left out of the open block and the older entries of a shank just taken again.
+  wire [3:0] joined = taken & ~taken_before;
+  wire [3:0] stale = ~taken & class_present & (class_older | class_current);
+  wire [3:0] silent = joined & class_older;
 
   wire any_drop = |droppable;
   wire all_present = ~|empty;
@@ -150,9 +158,11 @@ module event_merge (
   end
 
   // QUEUE CONTROL
-  // A shank disabled at a block change, or while no block is open, is flushed.
-  assign pop = ({4{do_drop}} & droppable) | ({4{do_send}} & chosen_select) | ({4{do_move}} & closing_marker);
-  assign flush = {4{do_move | do_refresh}} & ~shank_enable;
+  // A shank disabled at a block change, or while no block is open, is flushed, and every
+  // queue is flushed while the sample reset holds.
+  assign pop = ({4{do_drop}} & droppable) | ({4{do_send}} & chosen_select) | ({4{do_move}} & closing_marker) |
+               ({4{decide & open}} & stale);
+  assign flush = ({4{do_move | do_refresh}} & ~shank_enable) | {4{restart}};
 
   assign send = do_send;
   assign send_data = {stamp, chosen, chosen_payload};
@@ -161,6 +171,7 @@ module event_merge (
   timestamp u_timestamp (
     .clk_core    (clk_core),
     .core_rst_n  (core_rst_n),
+    .clear       (restart),
     .load        (do_open),
     .first_block (first_block),
     .advance     (do_move),
@@ -184,6 +195,9 @@ module event_merge (
     if (!core_rst_n) begin
       timer <= 20'd0;
       expired <= 1'b0;
+    end else if (restart) begin
+      timer <= 20'd0;
+      expired <= 1'b0;
     end else begin
       if (~waiting | do_move | do_skip) begin
         timer <= 20'd0;
@@ -200,6 +214,7 @@ module event_merge (
     if (!core_rst_n) begin
       phase <= 2'd0;
       taken <= 4'd0;
+      taken_before <= 4'd0;
       skip <= 4'd0;
       lane_lost_set <= 4'd0;
       missing_set <= 4'd0;
@@ -207,18 +222,25 @@ module event_merge (
     end else begin
       phase <= phase + 2'd1;
 
-      if (do_move | do_refresh) begin
+      if (restart) begin
+        taken <= 4'd0;
+        taken_before <= 4'd0;
+      end else if (do_move) begin
         taken <= shank_enable;
+        taken_before <= taken;
+      end else if (do_refresh) begin
+        taken <= shank_enable;
+        taken_before <= shank_enable;
       end
 
-      if (do_move | do_refresh) begin
+      if (restart | do_move | do_refresh) begin
         skip <= 4'd0;
       end else if (do_skip) begin
         skip <= skip | empty;
       end
 
       lane_lost_set <= {4{do_skip}} & empty;
-      dropped_increment <= {4{do_drop}} & droppable & ~class_done;
+      dropped_increment <= {4{do_drop}} & droppable & ~class_done & ~silent;
 
       for (marker = 0; marker < 4; marker = marker + 1) begin
         missing_set[marker] <= shank_valid[marker] & shank_ready[marker] & shank_data[marker*32 + 30] & shank_data[marker*32];

@@ -2,7 +2,6 @@
 module reg_port_core (
   input  wire        clk_core,
   input  wire        core_rst_n,
-  input  wire        link_rst_n,
   input  wire        request,
   input  wire        command_write,
   input  wire [9:0]  command_addr,
@@ -19,11 +18,9 @@ module reg_port_core (
   reg  busy;
   reg  withdrawn;       // the request fell while its access ran
 
-  // The synchronizer is also cleared by the register side's reset, so the core ignores
-  // the request line while that side is in reset.
   cw_sync2 u_request_sync (
     .clk   (clk_core),
-    .rst_n (link_rst_n),
+    .rst_n (core_rst_n),
     .d     (request),
     .q     (request_sync)
   );

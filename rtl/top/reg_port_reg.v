@@ -2,8 +2,7 @@
 module reg_port_reg (
   input  wire        clk_reg,
   input  wire        reg_rst_n,
-  input  wire        link_rst_n,
-  input  wire        core_up,
+  input  wire        core_up,         // synchronous to clk_reg
   input  wire        reg_req,
   input  wire        reg_write,
   input  wire [9:0]  reg_addr,
@@ -34,8 +33,8 @@ module reg_port_reg (
   wire finish = pending & ~executed & request & acknowledge_sync;
   wire complete = pending & executed & ~reg_req;
 
-  // A core reset clears request before the core answers. The transfer is then answered
-  // once the core is back, without a second execution, and a read returns zero.
+  // A core reset withdraws a request that the core has not answered. The transfer is then
+  // answered once the core is back, without a second execution, and a read returns zero.
   wire abandon = pending & ~executed & ~request & core_up & ~acknowledge_sync;
 
   // TRANSFER STATE
@@ -75,14 +74,16 @@ module reg_port_reg (
   end
 
   // LINK TO THE CORE
-  // Both flops are cleared as soon as the core enters reset, so reg_ack stays low and
-  // the request is withdrawn for as long as the core is in reset.
-  always @(posedge clk_reg or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  // The request is withdrawn for as long as the core is seen in reset. An acknowledge
+  // already raised stays until reg_req falls, since the host may have taken it.
+  always @(posedge clk_reg or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
       request <= 1'b0;
       reg_ack <= 1'b0;
     end else begin
-      if (accept) begin
+      if (!core_up) begin
+        request <= 1'b0;
+      end else if (accept) begin
         request <= 1'b1;
       end else if (acknowledge_sync) begin
         request <= 1'b0;

@@ -11,16 +11,13 @@ module reset_control (
   output wire [3:0] shank_core_rst_n,
   output wire [3:0] shank_smp_rst_n,
   output wire       reg_rst_n,         // register side of the port
-  output wire       core_up_reg,       // core out of reset, on clk_reg
-  output wire       link_reg_rst_n,    // register side or core in reset, on clk_reg
-  output wire       link_core_rst_n,   // core or register side in reset, on clk_core
-  output wire       merge_rst_n        // core or sample reset, on clk_core
+  output wire       core_up_reg,       // core out of reset, synchronous to clk_reg
+  output wire       merge_restart      // sample reset, synchronous to clk_core
 );
 
   wire core_sync_n;
   wire smp_sync_n;
   wire core_in_reg_n;
-  wire reg_in_core_n;
   wire smp_in_core_n;
 
   // SYNCHRONIZERS
@@ -45,28 +42,23 @@ module reset_control (
     .rst_n_out (reg_rst_n)
   );
 
-  // The register side releases two clk_reg edges after rst_core_n rises, which is later
-  // than the core's three clk_core edges, so it never forwards into a core still in reset.
-  cw_reset_sync u_core_in_reg (
-    .clk       (clk_reg),
-    .rst_n_in  (rst_core_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (core_in_reg_n)
+  // CROSS-DOMAIN VIEWS
+  // A reset seen from another clock domain is a level through a two-stage synchronizer
+  // and acts there only as a synchronous clear, so that it never clears part of a running
+  // domain between two of its edges. The register side sees the core leave reset two
+  // clk_reg edges after rst_core_n rises, later than the core's three clk_core edges.
+  cw_sync2 u_core_in_reg (
+    .clk   (clk_reg),
+    .rst_n (reg_rst_n),
+    .d     (rst_core_n),
+    .q     (core_in_reg_n)
   );
 
-  cw_reset_sync u_reg_in_core (
-    .clk       (clk_core),
-    .rst_n_in  (rst_reg_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (reg_in_core_n)
-  );
-
-  // A sample reset restarts the block numbers, so the merge restarts with them.
-  cw_reset_sync u_smp_in_core (
-    .clk       (clk_core),
-    .rst_n_in  (rst_smp_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (smp_in_core_n)
+  cw_sync2 u_smp_in_core (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (rst_smp_n),
+    .q     (smp_in_core_n)
   );
 
   // RELEASE STAGE
@@ -114,10 +106,7 @@ module reset_control (
 
   assign core_rst_n = scan_mode ? 1'b1 : top_released;
 
-  // PORT VIEWS
-  assign core_up_reg = core_in_reg_n;
-  assign link_reg_rst_n = reg_rst_n & core_in_reg_n;
-  assign link_core_rst_n = core_rst_n & reg_in_core_n;
-  assign merge_rst_n = core_rst_n & smp_in_core_n;
+  assign core_up_reg = scan_mode | core_in_reg_n;
+  assign merge_restart = ~scan_mode & ~smp_in_core_n;
 
 endmodule

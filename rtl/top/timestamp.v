@@ -2,6 +2,7 @@
 module timestamp (
   input  wire        clk_core,
   input  wire        core_rst_n,
+  input  wire        clear,
   input  wire        load,
   input  wire [11:0] first_block,
   input  wire        advance,
@@ -19,6 +20,10 @@ module timestamp (
 
   always @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      block <= 12'd0;
+      block_before <= 12'd0;
+      open <= 1'b0;
+    end else if (clear) begin
       block <= 12'd0;
       block_before <= 12'd0;
       open <= 1'b0;
