@@ -114,14 +114,15 @@ check-timing-shank check-timing-top: check-timing-%:
 	test $$failed -eq 0
 
 # FAILING CASES
-# Each must end with status 1 and the named miss, in one mode at the slow corner, on the partition's inputs.
+# Each must end with status 1 and the named miss, in one mode at the slow corner (the hold floor at the fast
+# corner), on the partition's inputs.
 
 CHECK_BAD_OUT = $(CHECK_OUT)/shank_sorter/cases
 CHECK_BAD_CLOCK_NET ?= clknet_*leaf*clk_core*
 CHECK_BAD_FACTOR ?= 20
 CHECK_BAD_PERIOD ?= 6.0
 
-.PHONY: check-clock-tree-bad check-flat-timing-bad check-timing-bad check-timing-shank-bad
+.PHONY: check-clock-tree-bad check-flat-timing-bad check-flat-timing-hold-bad check-timing-bad check-timing-shank-bad
 
 # A clock wire twenty times as long as routed
 check-clock-tree-bad: CHECK_BAD_ENV = CW_CHECK_CLOCK="latency slew" CW_CHECK_SPEF=$(CHECK_BAD_OUT)/long_clock_wire.spef
@@ -142,5 +143,18 @@ check-flat-timing-bad:
 	$(call check_sessions,flat_timing_bad,shank,flat_timing.tcl,func,slow,$(CHECK_BAD_ENV)); \
 	test $$status -eq 1 && grep -q '^MISS: setup WNS' $$directory.rpt
 
-check-timing-bad: check-clock-tree-bad check-flat-timing-bad
+# The hold uncertainty raised until the worst hold slack at the fast corner is 0.005 ns, inside the 0.010 ns floor
+CHECK_BAD_HOLD_TARGET ?= 0.005
+check-flat-timing-hold-bad: CHECK_BAD_ENV = CW_CHECK_SDC=$(CHECK_BAD_OUT)/hold_floor.sdc
+check-flat-timing-hold-bad:
+	@mkdir -p $(CHECK_BAD_OUT)
+	$(call check_sessions,flat_timing_hold_base,shank,flat_timing.tcl,func,fast,); \
+	test $$status -eq 0
+	tclsh $(CHECK_ROOT)/tests/cases/flat_timing_bad/hold_floor.tcl \
+	  $(CHECK_SHANK_SDC) $(CHECK_BAD_OUT)/hold_floor.sdc \
+	  $(CHECK_OUT)/shank_sorter/flat_timing_hold_base/func_fast.rpt $(CHECK_BAD_HOLD_TARGET)
+	$(call check_sessions,flat_timing_hold_bad,shank,flat_timing.tcl,func,fast,$(CHECK_BAD_ENV)); \
+	test $$status -eq 1 && grep -q '^MISS: hold WNS 0\.00[0-9] ns below 0\.010 ns' $$directory.rpt
+
+check-timing-bad: check-clock-tree-bad check-flat-timing-bad check-flat-timing-hold-bad
 check-timing-shank-bad: check-timing-bad

@@ -9,21 +9,29 @@ read_parasitics
 set worst_count [setting CW_CHECK_WORST 10]
 
 # SLACK
+# Setup must not be negative, and hold must keep the floor that covers the small differences between this
+# session's parasitics and sign-off's. Endpoints counts the paths below the floor.
+set hold_floor [setting CW_CHECK_HOLD_FLOOR 0.010]
+if {![string is double -strict $hold_floor]} {
+  check_fault "CW_CHECK_HOLD_FLOOR is not a number: $hold_floor"
+  set hold_floor 0.0
+}
 
 report_line ""
-report_line [format "%-6s %9s %11s %10s" check "WNS (ns)" "TNS (ns)" endpoints]
+report_line [format "%-6s %9s %11s %10s %9s" check "WNS (ns)" "TNS (ns)" endpoints "floor"]
 set slack_figures {}
-foreach {check side} {setup max hold min} {
+foreach {check side floor} [list setup max 0.0 hold min $hold_floor] {
   set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
   set failing 0
-  foreach path [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+  foreach path [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max [expr {$floor - 1e-6}]] {
     incr failing
   }
-  report_line [format "%-6s %9.3f %11.3f %10d" $check $worst $total $failing]
+  report_line [format "%-6s %9.3f %11.3f %10d %9.3f" $check $worst $total $failing $floor]
   lappend slack_figures "$check WNS [ns $worst] TNS [ns $total]"
-  if {$worst < 0.0} {
-    limit_miss "$check WNS [ns $worst] ns, TNS [ns $total] ns over $failing endpoints"
+  if {$worst < $floor} {
+    limit_miss "$check WNS [ns $worst] ns below [ns $floor] ns, TNS [ns $total] ns, $failing endpoints below the floor"
   }
 }
 

@@ -148,9 +148,9 @@ foreach {clock period bits} [list clk_core $core_period $scan_core_bits \
 
 # RESETS
 
-# The reset ports are asynchronous and reach only two-stage reset synchronizers: each one in its own clock, rst_core_n
-# and rst_reg_n also one on the other side of the register port, and rst_smp_n also the merge's on clk_core. The
-# release is bounded by one clk_core period, the shortest, so both stages of a synchronizer see it within one cycle.
+# The reset ports are asynchronous and reach only two-stage synchronizers: a reset synchronizer in their own clock,
+# and for rst_core_n and rst_smp_n also a level synchronizer on clk_reg and clk_core. Each path is bounded by one
+# clk_core period, the shortest, so both stages of a synchronizer see a change within one cycle.
 set reset_inputs [get_ports {rst_core_n rst_smp_n rst_reg_n}]
 set_max_delay -ignore_clock_latency -from $reset_inputs $core_period
 # The synchronizer, not a hold margin, keeps a release apart from the clock edge.
@@ -164,13 +164,13 @@ set_false_path -hold -from $reset_inputs
 set_max_delay -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core] $core_period
 # The hold check between unrelated clocks has no meaning; the synchronizer sets the order.
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
-# The acknowledge, the read data and the core's reset state cross back the same way.
+# The acknowledge and the read data cross back the same way.
 set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg] $core_period
 # The hold check between unrelated clocks has no meaning; the synchronizer sets the order.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # clk_smp and clk_core meet only inside the partitions, where each side's reset also clears the other side of the
-# sample FIFO through a reset synchronizer. The partition's timing view ties its rst_smp_n to clk_core and its
+# sample FIFO through a two-stage synchronizer. The partition's timing view ties its rst_smp_n to clk_core and its
 # rst_core_n to clk_smp, so the top's release stages drive crossings. Each is bounded by one clk_core period.
 set_max_delay -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_core] $core_period
 # The hold check between unrelated clocks has no meaning; the partition's synchronizer sets the order.

@@ -110,8 +110,8 @@ set_input_delay {*}$sample_reference -min $sample_budget $sample_inputs
 
 # resets
 # Each partition's release stages sit beside its reset pins, so the top takes a quarter of the clk_core period. That
-# leaves the reset tree most of a cycle, and the release of rst_smp_n, which also feeds the core side's reset
-# synchronizer, stays well inside that crossing's bound of one clk_core period.
+# leaves the reset tree most of a cycle, and rst_smp_n, which also feeds the core side's two-stage synchronizer,
+# stays well inside that crossing's bound of one clk_core period.
 set reset_share [expr {0.25 * $core_period}]
 set_input_delay {*}$core_reference -max $reset_share [get_ports rst_core_n]
 set_input_delay {*}$core_reference -min 0.0 [get_ports rst_core_n]
@@ -137,7 +137,8 @@ set_output_delay {*}$sample_reference -min 0.0 [get_ports {scan_out[3]}]
 # CLOCK CROSSINGS
 
 # clk_smp and clk_core are asynchronous. The ring writer's FIFO crosses Gray pointers through two-stage synchronizers
-# and reads its words only behind the synchronized pointer, and each side's reset is synchronized into the other.
+# and reads its words only behind the synchronized pointer, and each side's reset crosses into the other as a level
+# through a two-stage synchronizer.
 # Each crossing path is bounded by one clk_core period, no longer than either clock's period, so a pointer's bits land
 # in the order they changed and a FIFO word settles before the synchronized pointer that covers it is used.
 set_max_delay -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_core] $core_period

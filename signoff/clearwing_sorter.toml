@@ -105,10 +105,22 @@ extra_rules = false
 # CROSSINGS
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n"]
+to = ["u_reset_control.u_core_in_reg.meta"]
+reason = "the core reset as a level into clk_reg through a cw_sync2, where the register side withdraws a forwarded request synchronously"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_smp_n"]
+to = ["u_reset_control.u_smp_in_core.meta"]
+reason = "the sample reset as a level into clk_core through a cw_sync2, where it clears the merge synchronously"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_smp_n", "rst_reg_n"]
 modes = ["func", "aging"]
-reason = "outside pins, asserted asynchronously; each reaches only two-stage reset synchronizers: in its own clock, on the other side of the register port for rst_core_n and rst_reg_n, and on clk_core for the merge for rst_smp_n"
+reason = "outside pins, asserted asynchronously; each reaches only the two-stage reset synchronizer of its own clock"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -124,7 +136,7 @@ reason = "command and read data are held from before the level that covers them 
 scheme = "other"
 from = ["u_reset_control.release_stages*"]
 to = ["u_shank*"]
-reason = "released partition resets; inside shank_sorter each reaches the other clock only through a cw_reset_sync, which the partition's own sign-off checks"
+reason = "released partition resets; inside shank_sorter each reaches the other clock only as a level through a cw_sync2, which the partition's own sign-off checks"
 
 # TEST
 

@@ -138,8 +138,8 @@ reason = "seldom-written stores are latch words behind gates on the inverted clo
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_sample_front.write_*", "u_ring_writer.read_*"]
-reason = "Gray-coded pointers of the sample FIFO, each bit through a cw_sync2; synthesis may take a Gray pointer's top bit from its binary count, which is the same bit"
+from = ["u_sample_front.write_gray*", "u_sample_front.write_*[2]", "u_ring_writer.read_gray*", "u_ring_writer.read_*[2]"]
+reason = "Gray-coded pointers of the sample FIFO, each bit through a cw_sync2; bit 2 of a Gray pointer equals bit 2 of its binary count, so synthesis may keep either register for it, and the lower binary bits are not named"
 
 [[crossing]]
 scheme = "qualified"
@@ -147,18 +147,16 @@ from = ["u_sample_front.entry*"]
 reason = "sample FIFO words, read only behind the synchronized write pointer"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_core_n"]
-to = ["u_core_reset_smp.meta", "u_core_reset_smp.sync"]
-modes = ["func", "aging"]
-reason = "the core reset also clears the sample side of the FIFO, through a reset synchronizer on clk_smp"
+to = ["u_core_in_smp.meta"]
+reason = "the core reset as a level into clk_smp through a cw_sync2, where it clears the sample side of the FIFO synchronously"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_smp_n"]
-to = ["u_smp_reset_core.meta", "u_smp_reset_core.sync"]
-modes = ["func", "aging"]
-reason = "the sample reset also clears the core side of the FIFO, through a reset synchronizer on clk_core"
+to = ["u_smp_in_core.meta"]
+reason = "the sample reset as a level into clk_core through a cw_sync2, where it clears the ring writer, the scheduler, the subtractor's control and the event queue synchronously"
 
 # COVERAGE
 
