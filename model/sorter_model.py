@@ -259,13 +259,18 @@ class Shank:
         skipped = 1 if offset < 0 else 0
         columns = slice(start + offset + skipped, start + offset + TEMPLATE_SAMPLES)
         weights = template.weights[:, skipped:]
-        residual[rows, columns] = saturate(residual[rows, columns] - subtracted(amp, weights), 16)
+        before = residual[rows, columns].copy()
+        residual[rows, columns] = saturate(before - subtracted(amp, weights), 16)
+        return bool((residual[rows, columns] != before).any())
 
     def rescan_set(self, winner):
         return [t for t in range(TEMPLATES) if self.shares(winner, t)]
 
     def sort_block(self, residual, block, max_subtracts=None):
         """Full scan, rounds and the final map read of one block, in place on the residual.
+
+        A winner whose subtract changes no residual sample is not an event and ends the rounds without a
+        final map read, so it counts no LIMIT_EXITS.
 
         The model has no clock. max_subtracts stands for a deadline that comes after that many
         subtracts, so a caller can list every outcome a deadline can give. A cap of zero completes
@@ -290,7 +295,10 @@ class Shank:
             if winner is None:
                 return result
             t, offset, amp, _ = winner
-            self.subtract(residual, start, t, offset, amp)
+            # A winner that leaves the residual as it was would win every later round, so it ends the block
+            # unqueued, as a map read without a winner does.
+            if not self.subtract(residual, start, t, offset, amp):
+                return result
             result.events.append((offset, t, amp, round_index))
             rescan = self.rescan_set(t)
             if len(rescan) > 16:

@@ -2429,7 +2429,9 @@ class WideShank(model.Shank):
         template = self.templates[t]
         rows = slice(template.first, template.first + model.TEMPLATE_CHANNELS)
         columns = slice(start + offset, start + offset + model.TEMPLATE_SAMPLES)
-        residual[rows, columns] = residual[rows, columns] - model.subtracted(amp, template.weights)
+        before = residual[rows, columns].copy()
+        residual[rows, columns] = before - model.subtracted(amp, template.weights)
+        return bool((residual[rows, columns] != before).any())
 
 
 
@@ -2515,6 +2517,60 @@ def build_subtract_saturation(run):
     for lane in range(4):
         run.read_var(shank_reg(lane, EVENTS), VAR_RECEIVED + lane)
         run.check_counters(lane, {DEADLINE_EXITS: 0, LIMIT_EXITS: 0, WIDE_RESCANS: 0})
+    run.finish()
+
+
+class UnendingShank(model.Shank):
+    """A shank that queues a winner whose subtract changes nothing, to show that a case depends on the rule."""
+
+    def subtract(self, residual, start, t, offset, amp):
+        super().subtract(residual, start, t, offset, amp)
+        return True
+
+
+def build_long_unchanged_subtract(run):
+    """A winner whose subtract rounds to zero on every sample, on shank 0.
+
+    Template 0 has every weight 16 on first channel 10 (E = 65,536, R = 32,768, shift 23), so a is the sum
+    of the sample codes under it and each sample loses a / 16 rounded. Channels 10 to 17 carry codes 8 to
+    24 in frames 36 to 67 (block 2 from offset 4) with every frame summing to 88, and four codes one higher,
+    two in frame 36 and two in frame 67. The first subtract (a = 2,820) leaves a = 4 at offset 4, whose
+    subtract changes nothing, so block 2 gives one event and ends without LIMIT_EXITS. Blocks 3 and 4 find
+    only such winners too. Every other template of every shank has R = 0 and every other sample is 0.
+    """
+    firsts = [8 * (t % 8) for t in range(model.TEMPLATES)]
+    blank = [model.blank_template(firsts[t]) for t in range(model.TEMPLATES)]
+    flat = model.Template(np.full((model.TEMPLATE_CHANNELS, model.TEMPLATE_SAMPLES), 16), 10)
+    assert (flat.energy, flat.scale, flat.shift) == (65536, 32768, 23)
+    setups = [Setup.from_templates([flat] + blank[1:], 0)] + [Setup.from_templates(blank, 0) for _ in range(3)]
+
+    epoch = run.new_smp_epoch(9, noise=0)
+    start = 2 * BLOCK_FRAMES + 4
+    for frame in range(start, start + model.TEMPLATE_SAMPLES):
+        codes = run.rng.permutation([8, 8, 8, 8, 8, 8, 16, 24])
+        epoch.analog[0, 10:18, frame] = codes
+    for channel, frame in ((11, start), (15, start), (12, start + 31), (16, start + 31)):
+        epoch.analog[0, channel, frame] += 1
+    results, _ = run.sort(epoch, setups, 0, 4)
+    events = [(r.block, o, t, int(a)) for r in results[0] for o, t, a, _ in r.events]
+    assert events == [(2, 4, 0, 2820)], events
+    assert not any(r.limit_exit for lane in range(4) for r in results[lane])
+    residual, _, _ = epoch.ring(0, 0)
+    unending = UnendingShank(setups[0].templates, 0, run.lanes)
+    repeated = [unending.sort_block(residual, block) for block in range(5)]
+    assert [int(a) for _, _, a, _ in repeated[2].events] == [2820] + [4] * (run.rounds - 1) and repeated[2].limit_exit
+    print("  without the rule: %s" % [[(o, int(a)) for o, _, a, _ in r.events] for r in repeated if r.events])
+
+    run.startup()
+    run.configure(setups)
+    run.wait_slot(3 * BLOCK_SLOTS - 64, text="configuration done before the first scan")
+    index = run.expect(0, results)
+    run.await_epoch(index, 4 * BLOCK_NS)
+    run.wait_slot(int(7.6 * BLOCK_SLOTS), text="block 4 closed")
+    run.read(shank_reg(0, EVENTS), 1, text="one event for the patch")
+    for lane in range(4):
+        run.check_counters(lane, {BLOCKS: 5, LIMIT_EXITS: 0, DEADLINE_EXITS: 0, WIDE_RESCANS: 0})
+        run.read(DROPPED + lane, 0)
     run.finish()
 
 
@@ -2650,6 +2706,7 @@ BUILDERS = {
     "crossing_rescan": build_crossing_rescan,
     "long_slips": build_long_slips,
     "resets": build_resets,
+    "long_unchanged_subtract": build_long_unchanged_subtract,
 }
 
 
@@ -2672,6 +2729,7 @@ SEEDS = {
     "subtract_saturation": 1013,
     "long_slips": 1006,
     "resets": 1005,
+    "long_unchanged_subtract": 1017,
 }
 
 
