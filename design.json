@@ -90,7 +90,8 @@
       "+test=guard_cross",
       "+test=subtract_saturation",
       "+test=crossing_rescan",
-      "+test=resets"
+      "+test=resets",
+      "+test=reset_after_ack"
     ]
   },
   "spec": "doc/specification.rst",

@@ -329,6 +329,30 @@ module clearwing_tb;
     ack_data = reg_rdata;
   end
 
+  // reg_ack across a core reset
+  // A core reset gives no exemption here. Only the register side's own reset
+  // may end an acknowledge early.
+  realtime ack_rise_time = 0.0;
+  int acks_in_request = 0;
+
+  always @(posedge reg_req)
+    acks_in_request = 0;
+
+  always @(posedge reg_ack) begin
+    ack_rise_time = $realtime;
+    if (reg_req)
+      acks_in_request++;
+    if (powered && rst_reg_n && acks_in_request > 1)
+      fail("second reg_ack for one request");
+  end
+
+  always @(negedge reg_ack) begin
+    if (powered && rst_reg_n && reg_req)
+      fail("reg_ack fell while reg_req was high");
+    if (powered && rst_reg_n && $realtime - ack_rise_time < REG_PERIOD - 1.0)
+      fail($sformatf("reg_ack high for only %0.1f ns", $realtime - ack_rise_time));
+  end
+
   // EVENT READY
   int ready_mode = 0;
   int ready_probability = 256;
@@ -521,7 +545,10 @@ module clearwing_tb;
                              input longint length_ps, input int new_epoch, input int requests_before);
     if (flags[1])
       wait (requests_raised > requests_before);
-    if (flags[2]) begin
+    if (flags[5]) begin
+      @(posedge reg_ack);
+      #(delay / 1000.0);
+    end else if (flags[2]) begin
       repeat (delay) @(posedge clk_core);
       #1.0;
     end else if (flags[4]) begin

@@ -95,6 +95,7 @@ RESET_ON_REQUEST = 2
 RESET_CORE_CYCLES = 4
 RESET_ALIGN_REG = 8
 RESET_AT_SLOT = 16
+RESET_AFTER_ACK = 32
 
 READY_HIGH = 0
 READY_RANDOM = 1
@@ -1610,6 +1611,29 @@ def build_resets(run):
     run.finish()
 
 
+def build_reset_after_ack(run):
+    """rst_core_n a few ns after the clk_reg edge that raises reg_ack of a THRESHOLD read, on every shank.
+
+    The register side has raised reg_ack before it sees the reset, so the read completes with the value
+    read before the reset, reg_ack stays high until reg_req falls and is raised once. The next read,
+    raised during the reset, returns THRESHOLD's reset value. Each shank takes another delay within the
+    clk_reg cycle that follows the edge.
+    """
+    epoch = run.new_smp_epoch(1)
+    run.expect(0, {lane: [] for lane in range(4)})
+    run.startup()
+    value = 0x38EA9E12
+    for shank, delay_ns in zip(range(4), (3.0, 21.0, 47.0, 76.0)):
+        run.write(shank_reg(shank, THRESHOLD), value, text="THRESHOLD of shank %d" % shank)
+        run.reset(RESET_CORE, CORE_RESET_NS, delay=int(delay_ns * 1000), flags=RESET_ON_REQUEST | RESET_AFTER_ACK,
+                  text="rst_core_n %.0f ns after the edge that raises reg_ack" % delay_ns)
+        run.read(shank_reg(shank, THRESHOLD), value, text="read acknowledged before the core reset")
+        run.read(shank_reg(shank, THRESHOLD), 0xFFFFFFFF, text="THRESHOLD of shank %d reset" % shank)
+        run.clock_ns += CORE_RESET_NS
+    run.read(ID, 0xC1EA5047)
+    run.finish()
+
+
 # BOUNDARY CROSSING
 def build_guard_cross(run):
     """Spikes at the boundary of blocks 1 and 2 that the crossing rule decides (review row S2).
@@ -2706,6 +2730,7 @@ BUILDERS = {
     "crossing_rescan": build_crossing_rescan,
     "long_slips": build_long_slips,
     "resets": build_resets,
+    "reset_after_ack": build_reset_after_ack,
     "long_unchanged_subtract": build_long_unchanged_subtract,
 }
 
@@ -2729,6 +2754,7 @@ SEEDS = {
     "subtract_saturation": 1013,
     "long_slips": 1006,
     "resets": 1005,
+    "reset_after_ack": 1014,
     "long_unchanged_subtract": 1017,
 }
 
