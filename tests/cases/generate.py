@@ -21,6 +21,7 @@ BLOCK_FRAMES = model.FRAMES_PER_BLOCK
 BLOCK_SLOTS = model.SLOTS_PER_BLOCK
 BLOCK_NS = BLOCK_SLOTS * SLOT_NS
 BLOCK_CYCLES = 62933
+CORE_NS = 8.474
 TRANSFER_NS = 480.0          # four-phase transfer, six clk_reg cycles through both synchronizers
 CORE_RESET_NS = 521
 SMP_RESET_NS = 521
@@ -2322,8 +2323,8 @@ def build_long_shank_reenable(run):
 
     Each change takes effect when the merge closes its next block, so shank 1's events of blocks 0 and
     1 come, block 2's are flushed uncounted, block 4's arrive after the merge closed block 4 without
-    shank 1 and are dropped and counted in DROPPED1, and blocks 5 and 6 come again. Shank 1 carries no
-    spike in block 3, whose done marker may meet either change.
+    shank 1 and are discarded, also uncounted, since shank 1 was not taken for block 4, and blocks 5
+    and 6 come again. Shank 1 carries no spike in block 3, whose done marker may meet either change.
     """
     run.rng = np.random.default_rng(1009)
     rng = run.rng
@@ -2340,8 +2341,8 @@ def build_long_shank_reenable(run):
     off, on = 1, 4
     sent = dict(results)
     sent[1] = [r for r in results[1] if r.block <= off or r.block > on]
-    dropped = sum(len(r.events) for r in results[1] if r.block == on)
-    assert dropped and not [r for r in results[1] if r.block == on - 1][0].events
+    discarded = sum(len(r.events) for r in results[1] if r.block == on)
+    assert discarded and not [r for r in results[1] if r.block == on - 1][0].events
 
     run.startup()
     run.configure(setups)
@@ -2356,9 +2357,54 @@ def build_long_shank_reenable(run):
     run.write(SHANK_ENABLE, 0b1111, text="shank 1 on again from block %d" % (on + 1))
     run.await_epoch(index, 5 * BLOCK_NS)
     run.wait_slot(int(9.5 * BLOCK_SLOTS), text="block 6 closed")
-    run.read(DROPPED + 1, dropped, text="events of shank 1 for block %d dropped and counted" % on)
+    run.read(DROPPED + 1, 0, text="events of shank 1 for block %d discarded uncounted" % on)
     for lane in (0, 2, 3):
         run.read(DROPPED + lane, 0)
+    run.read(LANE_LOST, 0)
+    run.read(SHANK_ENABLE, 0xF)
+    for lane in range(4):
+        run.check_counters(lane, {EVENTS: sum(len(r.events) for r in results[lane]), DEADLINE_EXITS: 0,
+                                  LIMIT_EXITS: 0, QUEUE_WAITS: 0})
+    run.finish()
+
+
+def build_long_shank_disable_rounds(run):
+    """SHANK_ENABLE bit 1 cleared during the rounds of block 1 and set again during those of block 3.
+
+    Every shank sorts four spikes a block in rescan sets of 16, so a block takes about 51,600 cycles and
+    the merge holds block 1 and block 3 open while the writes land about 30,000 cycles after their scan
+    starts, which MERGE_BLOCK confirms. Shank 1 is then left out of blocks 2 and 3: none of their events
+    leave, also those of block 3 that reach the merge after the shank is enabled again, and none counts in
+    DROPPED1. Shank 1's events of blocks 1, 4 and 5 leave.
+    """
+    setups = run.make_setups(cluster_layout)
+    epoch = run.new_smp_epoch(10)
+    for lane in range(4):
+        run.fill(epoch, setups, lane, range(6), 4)
+    results, _ = run.sort(epoch, setups, 0, 5)
+    off, on = 1, 3
+    sent = dict(results)
+    sent[1] = [r for r in results[1] if r.block <= off or r.block > on]
+    for lane in range(4):
+        assert not any(r.limit_exit or r.wide_rescans for r in results[lane])
+        assert all(len(r.events) == 4 for r in results[lane])
+
+    run.startup()
+    run.configure(setups)
+    run.wait_slot(3 * BLOCK_SLOTS - 64, text="configuration done before the first scan")
+    index = run.expect(0, sent)
+    cycles = 30000
+    offset_slots = int(cycles * CORE_NS / SLOT_NS)
+    run.wait_slot((off + 3) * BLOCK_SLOTS + offset_slots, text="%d cycles into block %d" % (cycles, off))
+    run.write(SHANK_ENABLE, 0b1101, text="shank 1 off during block %d" % off)
+    run.read(MERGE_BLOCK, 0x1000 | off, text="the merge still has block %d open" % off)
+    run.wait_slot((on + 3) * BLOCK_SLOTS + offset_slots, text="%d cycles into block %d" % (cycles, on))
+    run.write(SHANK_ENABLE, 0b1111, text="shank 1 on again during block %d" % on)
+    run.read(MERGE_BLOCK, 0x1000 | on, text="the merge still has block %d open" % on)
+    run.await_epoch(index, 5 * BLOCK_NS)
+    run.wait_slot(int(8.9 * BLOCK_SLOTS), text="block 5 closed")
+    for lane in range(4):
+        run.read(DROPPED + lane, 0, text="nothing of shank %d counted in DROPPED" % lane)
     run.read(LANE_LOST, 0)
     run.read(SHANK_ENABLE, 0xF)
     for lane in range(4):
@@ -2731,6 +2777,7 @@ BUILDERS = {
     "long_slips": build_long_slips,
     "resets": build_resets,
     "reset_after_ack": build_reset_after_ack,
+    "long_shank_disable_rounds": build_long_shank_disable_rounds,
     "long_unchanged_subtract": build_long_unchanged_subtract,
 }
 
@@ -2755,6 +2802,7 @@ SEEDS = {
     "long_slips": 1006,
     "resets": 1005,
     "reset_after_ack": 1014,
+    "long_shank_disable_rounds": 1016,
     "long_unchanged_subtract": 1017,
 }
 
