@@ -315,16 +315,19 @@ class Shank:
 
 
 # MERGE
-def merged_events(results_by_shank):
+def merged_events(results_by_shank, cut=None):
     """Merge order of all events: block, offset (-1 first), shank, then the partition's order (template, detection).
 
     results_by_shank maps a shank to its BlockResults. Returns tuples
     (timestamp, shank, template, round, amplitude a, word, block), where block is the block that found
-    the event, one above the timestamp's for an early event.
+    the event, one above the timestamp's for an early event. cut is the block in progress at a sample
+    reset, which restarts the numbering: no event of it or of a later block is merged.
     """
     events = []
     for shank, results in results_by_shank.items():
         for result in results:
+            if cut is not None and result.block >= cut:
+                continue
             for offset, t, amp, round_index in result.events:
                 timestamp = (result.block * FRAMES_PER_BLOCK + offset) & 0xFFFF
                 word = event_word(timestamp, shank, t, event_amplitude(amp))

@@ -567,14 +567,14 @@ class Run:
             counts[lane] = (missing, slips)
         return results, counts
 
-    def expect(self, smp_index, results, mode=None, figure=None, latency=None):
+    def expect(self, smp_index, results, mode=None, figure=None, latency=None, cut=None):
         mode = mode or (lambda shank, block: EXACT)
         figure = figure or (lambda shank, block: False)
         latency = latency or (lambda shank, block: True)
         epoch = EventEpoch(smp_index)
         truth = self.smp_epochs[smp_index].truth
         groups = {}
-        for timestamp, shank, t, round_index, amp, word, block in model.merged_events(results):
+        for timestamp, shank, t, round_index, amp, word, block in model.merged_events(results, cut):
             if (shank, block) not in groups:
                 groups[(shank, block)] = self.groups
                 self.groups += 1
@@ -2318,6 +2318,119 @@ def build_long_smp_restart(run):
     run.finish()
 
 
+def build_long_smp_reset_rounds(run):
+    """rst_smp_n alone at its minimum while every shank is in the rounds of block 3.
+
+    Every shank sorts five spikes a block, in rescan sets of 16. The reset falls about 28,000 cycles
+    after block 3's scan start, when each shank has queued the first of its events. None of block 3's
+    events may leave, the block counts no BLOCKS and no DEADLINE_EXITS, and the merge opens at block 0
+    of the new numbering and sends every event of the new blocks 0 to 4.
+    """
+    setups = run.make_setups(cluster_layout)
+    interrupted = 3
+    before = run.new_smp_epoch(interrupted + 4)
+    for lane in range(4):
+        run.fill(before, setups, lane, range(interrupted + 1), run.rounds)
+    results_before, _ = run.sort(before, setups, 0, interrupted)
+    for lane in range(4):
+        assert not any(r.limit_exit or r.wide_rescans for r in results_before[lane])
+
+    run.startup()
+    run.configure(setups)
+    run.wait_slot(3 * BLOCK_SLOTS - 64, text="configuration done before the first scan")
+    index = run.expect(0, results_before, cut=interrupted)
+    run.await_epoch(index, (interrupted + 1) * BLOCK_NS)
+    run.clock_ns = max(run.clock_ns, run.epoch_start_ns + (interrupted + 3) * BLOCK_NS)
+    for lane in range(4):
+        run.read(shank_reg(lane, BLOCKS), interrupted, text="blocks 0 to %d closed on shank %d" % (interrupted - 1, lane))
+
+    after = run.new_smp_epoch(9)
+    for lane in range(4):
+        run.fill(after, setups, lane, range(5), run.rounds)
+    results_after, _ = run.sort(after, setups, 0, 4)
+    restart = run.expect(1, results_after)
+    scan_start = (interrupted + 3) * BLOCK_SLOTS
+    cycles = 28000
+    slot = scan_start + int(cycles * CORE_NS / SLOT_NS)
+    run.reset(RESET_SMP, SMP_RESET_NS, slot=slot, offset_ns=2 * SMP_NS + 30.0, new_epoch=restart,
+              text="rst_smp_n alone %d cycles into block %d" % (cycles, interrupted))
+    run.wait_ns(2000)
+    run.read(MERGE_BLOCK, 0, 0x1000, text="no block open after the sample reset")
+    for lane in range(4):
+        run.read(shank_reg(lane, BLOCKS), interrupted, text="block %d not counted on shank %d" % (interrupted, lane))
+    run.await_epoch(restart, 9 * BLOCK_NS)
+    run.clock_ns = max(run.clock_ns, run.epoch_start_ns + 8.0 * BLOCK_NS)
+    for lane in range(4):
+        run.read(shank_reg(lane, BLOCKS), interrupted + 5, text="new blocks 0 to 4 closed on shank %d" % lane)
+    run.read(LANE_LOST, 0)
+    for lane in range(4):
+        run.read(DROPPED + lane, 0, text="nothing dropped around the sample reset on shank %d" % lane)
+        run.read_var(shank_reg(lane, EVENTS), VAR_RECEIVED + lane, CMP_GE)
+        run.check_counters(lane, {DEADLINE_EXITS: 0, LIMIT_EXITS: 0, QUEUE_WAITS: 0})
+    run.finish(figures=True)
+
+
+def build_long_smp_reset_queued(run):
+    """rst_smp_n alone while blocks 1 to 4 wait in the queues behind a low evt_ready.
+
+    Every shank sorts five spikes a block in blocks 0 to 4. evt_ready goes low once block 0 has left,
+    so the merge offers the first event of block 1 and holds it, blocks 1 to 3 fill the top's queues
+    and block 4 waits in the partitions' buffers. The reset falls after block 4 has closed, while block
+    5 waits for a buffer (or, on a shank whose queues kept room, is being scanned), and evt_ready rises
+    after it. The word on offer must still leave, and nothing else of the old numbering, block 5 counts
+    no BLOCKS, and every event of the new blocks 0 to 3 must follow.
+    """
+    setups = run.make_setups(cluster_layout)
+    last = 4
+    before = run.new_smp_epoch(10)
+    for lane in range(4):
+        run.fill(before, setups, lane, range(last + 1), run.rounds)
+    results_before, _ = run.sort(before, setups, 0, last)
+    first_held = [event for event in model.merged_events(results_before) if event[6] == 1][0]
+    sent = {}
+    for lane in range(4):
+        assert not any(r.limit_exit or r.wide_rescans for r in results_before[lane])
+        sent[lane] = [r for r in results_before[lane] if r.block == 0]
+        if lane == first_held[1]:
+            offer = model.BlockResult(1)
+            offer.events = [e for e in results_before[lane][1].events if (e[1], e[3]) == first_held[2:4]]
+            sent[lane].append(offer)
+
+    run.startup()
+    run.configure(setups)
+    run.wait_slot(3 * BLOCK_SLOTS - 64, text="configuration done before the first scan")
+    index = run.expect(0, sent, latency=lambda shank, block: block == 0)
+    block_0 = len(run.evt_epochs[index].entries) - 2
+    run.wait_events(index, block_0, 2 * BLOCK_NS)
+    run.clock_ns = max(run.clock_ns, run.epoch_start_ns + 4.0 * BLOCK_NS)
+    run.ready(READY_RANDOM, 0, text="evt_ready low from block 1 on")
+
+    run.wait_slot(int((last + 4.02) * BLOCK_SLOTS), text="block %d closed" % last)
+    for lane in range(4):
+        run.read(shank_reg(lane, BLOCKS), last + 1, text="blocks 0 to %d closed on shank %d" % (last, lane))
+
+    after = run.new_smp_epoch(8)
+    for lane in range(4):
+        run.fill(after, setups, lane, range(4), run.rounds)
+    results_after, _ = run.sort(after, setups, 0, 3)
+    restart = run.expect(1, results_after)
+    run.reset(RESET_SMP, SMP_RESET_NS, slot=int((last + 4.08) * BLOCK_SLOTS), offset_ns=2 * SMP_NS + 30.0,
+              new_epoch=restart, text="rst_smp_n alone while block %d waits for a queue buffer" % (last + 1))
+    run.ready(READY_HIGH, text="evt_ready high after the sample reset")
+    run.wait_ns(2000)
+    for lane in range(4):
+        run.read(shank_reg(lane, BLOCKS), last + 1, text="block %d not counted on shank %d" % (last + 1, lane))
+    run.await_epoch(restart, 8 * BLOCK_NS)
+    run.clock_ns = max(run.clock_ns, run.epoch_start_ns + 7.0 * BLOCK_NS)
+    for lane in range(4):
+        run.read(shank_reg(lane, BLOCKS), last + 5, text="new blocks 0 to 3 closed on shank %d" % lane)
+    run.read(LANE_LOST, 0)
+    for lane in range(4):
+        run.read(DROPPED + lane, 0, text="nothing dropped around the sample reset on shank %d" % lane)
+        run.check_counters(lane, {DEADLINE_EXITS: 0, LIMIT_EXITS: 0})
+    run.finish(figures=True)
+
+
 def build_long_shank_reenable(run):
     """SHANK_ENABLE bit 1 cleared while the merge sends block 1 and set again while it sends block 4.
 
@@ -2777,6 +2890,8 @@ BUILDERS = {
     "long_slips": build_long_slips,
     "resets": build_resets,
     "reset_after_ack": build_reset_after_ack,
+    "long_smp_reset_rounds": build_long_smp_reset_rounds,
+    "long_smp_reset_queued": build_long_smp_reset_queued,
     "long_shank_disable_rounds": build_long_shank_disable_rounds,
     "long_unchanged_subtract": build_long_unchanged_subtract,
 }
@@ -2802,6 +2917,8 @@ SEEDS = {
     "long_slips": 1006,
     "resets": 1005,
     "reset_after_ack": 1014,
+    "long_smp_reset_rounds": 1015,
+    "long_smp_reset_queued": 1018,
     "long_shank_disable_rounds": 1016,
     "long_unchanged_subtract": 1017,
 }
