@@ -49,7 +49,8 @@ check-mutants-shank check-mutants-top: check-mutants-%:
 # a run under a listed key that fails anywhere else fails.
 
 REGRESSION_RUNS := long_slips long_worst_block long_unpaired_block long_round_limit:s2-round-limit:2025 long_unscanned \
-                   long_smp_restart long_shank_reenable long_guard_every_template long_guard_every_template_2
+                   long_smp_restart long_shank_reenable long_guard_every_template long_guard_every_template_2 \
+                   long_smp_reset_rounds long_smp_reset_queued long_shank_disable_rounds long_unchanged_subtract
 REGRESSION_BUILD := build/regression
 REGRESSION_JOBS ?= 3
 REGRESSION_BENCH := $(REGRESSION_BUILD)/obj/Vclearwing_tb

@@ -11,6 +11,8 @@ Reference model
 It stores each slot as a residual, scans every template at the 16 offsets and the guard, and offset -1 for the templates that the block before held back, and runs ``ROUNDS`` rounds of map read, subtract and rescan, then the final map read that counts ``LIMIT_EXITS``.
 It counts ``WIDE_RESCANS``, missing samples and slips, packs event words and merges the shanks in the order of the merge (block, offset with early entries first, shank, template, detection), which is the interface's order.
 It changes the crossing list after every pass over offset 16 in template order, as the scan and rescans do, builds a held list in each map read, and takes one ``THRESHOLD`` for each block, the value latched at the block's scan start.
+A winner whose subtract leaves every residual sample that it stores unchanged is not queued and ends the block's rounds, as a map read without a winner does, so it counts no ``LIMIT_EXITS``.
+After a sample reset the merge takes no event of the block in progress or of a later block of the old numbering (``cut`` of the merge order).
 
 The model has no clock.
 A deadline is modelled as a cap on the subtractions of one block, so the generator can list every outcome that a deadline can give.
@@ -63,7 +65,7 @@ The clocks start at different phases, ``clk_core`` at ``+period_ns`` (8.474 ns b
 - The lanes follow the sample-stream rules. Cycle 0 of the slot count is the fourth ``clk_smp`` edge that sees ``rst_smp_n`` high, a slot is four cycles, and each slot carries one valid in any of its cycles with the frame mark on channel 0.
 - The register host is four-phase. It raises the next request on the ``clk_reg`` falling edge at which it sees ``reg_ack`` low, so back-to-back transfers run at the port's own rate of six ``clk_reg`` cycles. Every 16th request is held one cycle after ``reg_ack`` rises.
 - The event monitor takes a word on each rising edge with ``evt_valid`` and ``evt_ready`` high and fails on a missing, extra, reordered or wrong event. It also fails when ``evt_valid`` is high in a core reset, when a word that was not taken changes or is withdrawn, and when an event leaves later than 2,666,667 ns after the ``clk_smp`` edge that delivered channel 0 of its first frame.
-- ``reg_ack`` must stay high until ``reg_req`` falls, unless a reset intervenes, and ``reg_rdata`` must not change while ``reg_ack`` is high.
+- ``reg_ack`` must stay high until ``reg_req`` falls, and ``reg_rdata`` must not change while ``reg_ack`` is high. This check, sampled on ``clk_reg``, is waived for four cycles after a reset. A second monitor watches the levels themselves and is waived only while ``rst_reg_n`` is low: it fails when ``reg_ack`` falls while ``reg_req`` is high, when ``reg_ack`` falls less than one ``clk_reg`` period after it rose, and when one request is acknowledged twice. On release 1.4 it also stops ``lanes`` and ``resets`` in their core-reset trials, where the core reset cleared ``reg_ack`` under a high ``reg_req``. A core reset can be placed a set time after the edge that raises ``reg_ack``.
 - ``evt_ready`` is high, random (one ``$urandom`` for four cycles), or low for a set number of cycles once a given number of events of a given block or later have been taken.
 - ``scan_mode`` is low except at the start of the boundary run, where it is raised at 990 ns, after every power-on assertion has had its minimum, and lowered while ``rst_core_n`` and ``rst_smp_n`` are still asserted.
 - A watchdog ends every run at 1.25 times its planned length.
@@ -106,6 +108,11 @@ Every sorting run needs three blocks of ring fill before its first scan, so we k
      - R6, R7, R8, R9, S1, S3
      - 3.03 ms
      - pass
+   * - ``reset_after_ack``
+     - ``rst_core_n`` at its minimum 3, 21, 47 and 76 ns after the ``clk_reg`` edge that raises ``reg_ack`` of a ``THRESHOLD`` read holding 0x38EA9E12, one shank each: the read completes with that value, ``reg_ack`` stays high until ``reg_req`` falls and rises once, and the next read, raised during the reset, gives the reset value
+     - R9, S3
+     - 0.01 ms
+     - release 1.4 fails (``reg_ack`` cleared by the core reset 3 ns after it rose); the corrected register port passes
    * - (flow)
      - insertion, skew and clock slew to every sink, routing overflow of the pin channels
      - R5, R11, R12, R14
@@ -168,6 +175,8 @@ Built as in sign-off (``tb/run_bench.sh``), they took 32.3 s one after another o
    * - total
      - 28.30
      - 32.3
+
+``reset_after_ack``, the ninth run, simulates 0.01 ms and takes 0.03 s.
 
 With ``subtract_saturation``, function sign-off's coverage (``signoff run --only coverage`` at each level, against the same command on commit 33878d1) covers both saturation arms of the subtractor: partition lines 1,318 of 1,335 (1,316 before) and branches 592 of 597 (589), top lines 1,562 of 1,579 (1,560) and branches 718 of 723 (715).
 The simulation time goes into the design itself: Verilator evaluates about 380 triggers of the design's asynchronously reset and gated flip-flops at every time step, and the testbench's own processes (mostly the three clock generators) take about 5% of the profile.
@@ -233,11 +242,35 @@ Both targets run in ``make ci`` after the function runs, and in ``make signoff``
      - 7 s
      - pass
    * - ``long_shank_reenable``
-     - ``SHANK_ENABLE`` bit 1 cleared while the merge sends block 1 and set again while it sends block 4: shank 1's events of blocks 0, 1, 5 and 6 come, block 2's are flushed uncounted, and block 4's, which arrive after the merge closed block 4 without shank 1, are dropped and counted in ``DROPPED``\ 1 (2 events); shank 1 has no spike in block 3, whose done marker may meet either change
+     - ``SHANK_ENABLE`` bit 1 cleared while the merge sends block 1 and set again while it sends block 4: shank 1's events of blocks 0, 1, 5 and 6 come, block 2's are flushed uncounted, and block 4's, which arrive after the merge closed block 4 without shank 1, are discarded, also uncounted, because shank 1 was not taken for block 4 (``DROPPED``\ 1 = 0); shank 1 has no spike in block 3, whose done marker may meet either change
      - case-shank-reenable
      - 5.08 ms
      - 7 s
-     - pass
+     - pass. Release 1.4 counted the 2 events of block 4 in ``DROPPED``\ 1, which this case expected until the rule changed
+   * - ``long_shank_disable_rounds``
+     - four spikes a block on every shank in rescan sets of 16 (about 51,600 cycles a block); ``SHANK_ENABLE`` written 0xD about 30,000 cycles after block 1's scan start and 0xF as long after block 3's, each while ``MERGE_BLOCK`` still shows that block open: shank 1 is left out of blocks 2 and 3, none of their events leave, also those of block 3 that reach the merge after the shank is enabled again, ``DROPPED`` stays 0 on every shank, and shank 1's events of blocks 1, 4 and 5 leave
+     - 
+     - 4.76 ms
+     - 11 s
+     - release 1.4 fails, ``DROPPED``\ 1 reads 4; the corrected merge passes
+   * - ``long_smp_reset_rounds``
+     - five spikes a block on every shank in rescan sets of 16; ``rst_smp_n`` alone at its minimum about 28,000 cycles after block 3's scan start, when every shank has queued the first event of block 3: no event of block 3 leaves, ``BLOCKS`` stays at 3 through the reset, and the new blocks 0 to 4 give every event of the model, with ``DEADLINE_EXITS``, ``LIMIT_EXITS``, ``QUEUE_WAITS`` and ``DROPPED`` at 0 and ``BLOCKS`` at 8
+     - case-reset-smp-restart-events
+     - 7.72 ms
+     - 16 s
+     - release 1.4 fails, sending block 3's events (timestamps 49 to 62) after the reset; the corrected merge passes
+   * - ``long_smp_reset_queued``
+     - five spikes a block on every shank; ``evt_ready`` low once block 0 has left, so the first event of block 1 waits on the port, blocks 1 to 3 fill the top's queues and block 4 the partitions' buffers; ``rst_smp_n`` alone after block 4 has closed, while block 5 waits for a buffer (or is scanned on the shank whose word is on the port), then ``evt_ready`` high: the word on the port leaves, nothing else of the old numbering, ``BLOCKS`` stays at 5 through the reset, and the new blocks 0 to 3 give every event of the model (the waiting word is not held to the latency limit)
+     - case-reset-smp-restart-events
+     - 8.05 ms
+     - 18 s
+     - release 1.4 fails, sending old events of block 3 after the reset; the corrected merge passes
+   * - ``long_unchanged_subtract``
+     - shank 0 loads one template, every weight 16 on first channel 10 (E = 65,536, R = 32,768, shift 23), and ``THRESHOLD`` 0; codes 8 to 24 on channels 10 to 17 in frames 36 to 67, each frame summing to 88, with four codes one higher, and every other sample 0: the first subtract (a = 2,820) leaves a = 4 at offset 4, whose subtract rounds to zero on every sample, so block 2 gives one event and blocks 3 and 4 none, with ``LIMIT_EXITS`` at 0 (the model without the rule gives five events and a limit exit in block 2)
+     - 
+     - 4.06 ms
+     - 9 s
+     - release 1.4 fails on the second event of block 2 (a = 4); the corrected subtractor passes
    * - ``long_guard_every_template``, ``long_guard_every_template_2``
      - every template's guard: each of the 32 templates carries a spike at offset 15 of one block and one at offset 0 of another, four and six a boundary in distinct regions of eight channels, five a block; shanks 0 and 1 load all 32 in the first run and shanks 2 and 3 in the second, the others 16 (the configuration of 6,144 words is written before ``rst_smp_n`` is released)
      - case-guard-every-template
@@ -251,7 +284,7 @@ Both targets run in ``make ci`` after the function runs, and in ``make signoff``
      - 52 s
      - pass
 
-The wall times of the first eight runs are those of one ``make check-regression check-regression-bad`` at a load of about 11, which took 34 s for both targets with three runs side by side; ``long_slips`` took 52 s beside the others in a run of the merged tree at a load of about 12.
+The wall times of the last four runs are those of one regression of all thirteen, five side by side. The wall times of the first eight runs are those of one ``make check-regression check-regression-bad`` at a load of about 11, which took 34 s for both targets with three runs side by side; ``long_slips`` took 52 s beside the others in a run of the merged tree at a load of about 12.
 
 The worst block's figures set the cycle budget at 8 lanes (specification, Cycle budget).
 With every map read paired it takes 61,890 cycles, 1,043 (1.7%) below the 62,933 of a block, and no block reaches its deadline.
@@ -288,8 +321,8 @@ After each trial the run reads the window back: a write cut by a core reset land
      - ``resets``: shanks 1 and 2 have sent one event of block 0 and hold the rest on a stall, shanks 0 and 3 are scanning a full block 0, reads go on. After it no held event comes, the configuration, counters, ``LANE_LOST`` and ``MERGE_BLOCK`` read their reset values, ``STATUS`` shows no ring writer until block 4 and then the writer alone, and block 4 gives the model's events at timestamps 64 and on, so templates and the frame count were kept
      - 
    * - ``rst_smp_n`` alone in mid-traffic
-     - ``resets``: shank 2's event of block 4 is held on a stall, and shank 2's ``EVENTS`` must read the model's count for block 4 (one) before the reset, so the run fails when shank 2 does not sort (seen with shank 2's ``THRESHOLD`` at 0x7FFFFFFF). After it the event does not come, no block is open, the ring writer runs from slot 0 with the scheduler restarted, and ``THRESHOLD``, ``EVENTS``, ``BLOCKS`` and ``MISSING_SAMPLES`` keep their values. ``lanes``: while the merge has a block open
-     - the events of the new epoch's blocks (pending row ``case-reset-smp-restart-events``)
+     - ``resets``: shank 2's event of block 4 is held on a stall, and shank 2's ``EVENTS`` must read the model's count for block 4 (one) before the reset, so the run fails when shank 2 does not sort (seen with shank 2's ``THRESHOLD`` at 0x7FFFFFFF). After it the event does not come, no block is open, the ring writer runs from slot 0 with the scheduler restarted, and ``THRESHOLD``, ``EVENTS``, ``BLOCKS`` and ``MISSING_SAMPLES`` keep their values. ``lanes``: while the merge has a block open. Long regression: the events of the new blocks after a reset in the rounds of a block (``long_smp_reset_rounds``), and with four blocks queued behind a low ``evt_ready`` (``long_smp_reset_queued``)
+     - 
    * - register access in the first cycle after ``rst_reg_n``
      - ``boundary``: released 5 ns after a ``clk_reg`` rising edge, request at the next falling edge. ``resets``: request at the first falling edge after a release at exactly the minimum
      - 
@@ -312,7 +345,7 @@ After each trial the run reads the window back: a write cut by a core reset land
      - ``resets``: all three after register and sample traffic, before any scan. ``backpressure``: all three at 521 ns during sample traffic
      - any two or three together from a scanning state
    * - each reset in each cycle of a transfer
-     - ``rst_core_n`` alone: every core cycle of a write and every fourth of a read (``lanes``). ``rst_reg_n`` alone: every fourth core cycle of a write (``resets``), and every 20 ns from 0 to 700 ns (``boundary``). ``rst_core_n`` with ``rst_reg_n``, with ``rst_smp_n``, and all three: every fourth core cycle of a write. ``rst_smp_n`` alone and with ``rst_reg_n``: every eighth core cycle of a write, from cycle 0 and from cycle 4 (``resets``)
+     - ``rst_core_n`` alone: every core cycle of a write and every fourth of a read (``lanes``). ``rst_reg_n`` alone: every fourth core cycle of a write (``resets``), and every 20 ns from 0 to 700 ns (``boundary``). ``rst_core_n`` with ``rst_reg_n``, with ``rst_smp_n``, and all three: every fourth core cycle of a write. ``rst_smp_n`` alone and with ``rst_reg_n``: every eighth core cycle of a write, from cycle 0 and from cycle 4 (``resets``). ``rst_core_n`` alone 3, 21, 47 and 76 ns after the ``clk_reg`` edge that raises ``reg_ack`` of a read (``reset_after_ack``)
      - the other core cycles of every combination but ``rst_core_n`` alone, and reads for every combination but ``rst_core_n`` alone
 
 A reset at its minimum that left a register, pipeline or handshake uncleared would show in these checks. None did on the release 1.2 RTL.
