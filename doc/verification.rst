@@ -431,6 +431,7 @@ Register port
 ~~~~~~~~~~~~~
 
 ``tb/unit/register_port`` holds ``reset_control``, ``reg_port_reg``, ``reg_port_core``, ``register_block`` and shank 0's ``shank_config``.
+They are connected without the link resets of release 1.4, so each side of the port sees the other's reset only through a synchronizer.
 A model of the template store grants a window access in one cycle of three at random and keeps its contents through a reset. Shanks 1 to 3 are replaced by stubs that answer in one cycle.
 ``clk_core``, ``clk_reg`` and ``clk_smp`` run at 8.474, 80 and 130.208 ns with phases drawn from the seed.
 The host is four-phase. It changes its outputs on the falling edge of ``clk_reg``, drops ``reg_req`` once it sees ``reg_ack`` and raises the next request in the first cycle that ``reg_ack`` is low. A reset of the register side abandons its transfer.
@@ -450,7 +451,7 @@ The bench checks:
 - a transfer that no reset met after its request rose executes exactly once, also when it was raised during a reset, and a read returns the model's value;
 - a transfer met by ``rst_core_n`` is still acknowledged and executes once or not at all, and a read returns its value or zero;
 - the reads after each trial return the model's ``TMPL_ADDR`` and ``SHANK_ENABLE``, so a window access run twice shows at the port;
-- ``reg_ack`` is low whenever ``rst_core_n`` or the core's own reset is low, rises only while ``reg_req`` is high, falls only after ``reg_req`` falls, and ``reg_rdata`` holds while it is high;
+- ``reg_ack`` rises only while ``reg_req`` is high, and not once the register side has seen a core reset (three ``clk_reg`` periods after ``rst_core_n`` falls) until the core is back. It falls only after ``reg_req`` falls, also across a core reset, so an acknowledge raised before the register side saw the reset stays, and only ``rst_reg_n`` may end it early. ``reg_rdata`` holds while it is high;
 - no access starts while ``rst_reg_n`` is low;
 - the forwarded request rises only while the core's acknowledge is low, and the acknowledge rises only while the request is high.
 
@@ -483,7 +484,9 @@ Planted faults under ``build/unit/register_port-fault`` (seed 1):
    * - forwarded request no longer withdrawn by a core reset, the fault of review row S3
      - ``UNIT FAIL register_port: transfer 82 (write of 083) executed twice at 50.258 us``
    * - ``reg_ack`` reset by the register side's reset only, the fault of review row R9
-     - ``UNIT FAIL register_port: reg_ack is high after rst_core_n fell at 92.221 us``
+     - ``UNIT FAIL register_port: reg_ack is high after rst_core_n fell at 92.221 us`` (a check of the earlier rule, under which a core reset cleared ``reg_ack``)
+   * - release 1.4's port, whose core reset clears a raised ``reg_ack`` at once, under the present checks
+     - ``UNIT FAIL register_port: reg_ack fell while reg_req was high at 92.221 us``
    * - mutant 13 of the sign-off run: ``~acknowledge_sync`` stuck at 1 in ``accept``
      - ``UNIT FAIL register_port: transfer 3887 (read of 083) acknowledged after 0 executions at 2623.424 us``
 

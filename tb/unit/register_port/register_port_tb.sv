@@ -73,9 +73,7 @@ module register_port_tb;
   wire [3:0] shank_smp_rst_n;
   wire       reg_rst_n;
   wire       core_up_reg;
-  wire       link_reg_rst_n;
-  wire       link_core_rst_n;
-  wire       merge_rst_n;
+  wire       merge_restart;
 
   reset_control u_reset_control (
     .clk_core         (clk_core),
@@ -90,9 +88,7 @@ module register_port_tb;
     .shank_smp_rst_n  (shank_smp_rst_n),
     .reg_rst_n        (reg_rst_n),
     .core_up_reg      (core_up_reg),
-    .link_reg_rst_n   (link_reg_rst_n),
-    .link_core_rst_n  (link_core_rst_n),
-    .merge_rst_n      (merge_rst_n)
+    .merge_restart    (merge_restart)
   );
 
   wire        port_request;
@@ -110,7 +106,6 @@ module register_port_tb;
   reg_port_reg u_reg_port_reg (
     .clk_reg       (clk_reg),
     .reg_rst_n     (reg_rst_n),
-    .link_rst_n    (link_reg_rst_n),
     .core_up       (core_up_reg),
     .reg_req       (reg_req),
     .reg_write     (reg_write),
@@ -129,7 +124,6 @@ module register_port_tb;
   reg_port_core u_reg_port_core (
     .clk_core      (clk_core),
     .core_rst_n    (core_rst_n),
-    .link_rst_n    (link_core_rst_n),
     .request       (port_request),
     .command_write (command_write),
     .command_addr  (command_addr),
@@ -398,11 +392,11 @@ module register_port_tb;
   bit          ack_before = 1'b0;
   bit          request_before = 1'b0;
   logic [31:0] rdata_before = 32'd0;
-  real         reset_time = -1.0e9;
+  real         reg_reset_time = -1.0e9;         // last edge of rst_reg_n
+  real         core_fall_time = -1.0e9;
 
-  function automatic bit core_in_reset();
-    return !rst_core_n || !core_rst_n;
-  endfunction
+  always @(rst_reg_n) reg_reset_time = $realtime;
+  always @(negedge rst_core_n) core_fall_time = $realtime;
 
   // The host changes reg_req only on the falling edge, so the value at the
   // rising edge is the one the port sampled.
@@ -414,23 +408,25 @@ module register_port_tb;
         fail("reg_ack rose without a request");
       if (ack_before && reg_ack && reg_rdata != rdata_before)
         fail($sformatf("reg_rdata changed from %08x to %08x while reg_ack was high", rdata_before, reg_rdata));
-      if (ack_before && !reg_ack && request_before && $realtime - reset_time > 2.0 * reg_half)
+      if (ack_before && !reg_ack && request_before && rst_reg_n && $realtime - reg_reset_time > 2.0 * reg_half)
         fail("reg_ack fell while reg_req was high");
     end
     ack_before = reg_ack;
     rdata_before = reg_rdata;
   end
 
-  // A reset asserted at a clock edge reaches its registers later in that time step.
-  always @(negedge clk_reg or negedge clk_core) begin
-    if (checking && core_in_reset() && reg_ack && $realtime != reset_time)
-      fail("reg_ack is high while the core is in reset");
+  // An acknowledge that the register side raised before it saw a core reset
+  // stays until reg_req falls. It sees the reset two clk_reg edges after
+  // rst_core_n falls, and from the third edge on raises none until the core
+  // is back.
+  always @(posedge reg_ack) begin
+    if (checking && !rst_core_n && $realtime - core_fall_time > 6.0 * reg_half)
+      fail("reg_ack rose while the core was in reset");
   end
 
-  always @(negedge rst_core_n) begin
-    #0.01;
-    if (checking && reg_ack)
-      fail("reg_ack is high after rst_core_n fell");
+  always @(negedge reg_ack) begin
+    if (checking && rst_reg_n && reg_req)
+      fail("reg_ack fell while reg_req was high");
   end
 
   // While the register side is in reset, no access may start.
@@ -567,7 +563,6 @@ module register_port_tb;
   task automatic pulse(input int kind);
     if (trace)
       $display("%0.3f us: %s asserted", $realtime / 1000.0, kind_name[kind]);
-    reset_time = $realtime;
     garbage_reset = 1'b1;
     if (kind != KIND_REG) begin
       rst_core_n = 1'b0;
@@ -587,7 +582,6 @@ module register_port_tb;
       #(CORE_RESET_LENGTH - REG_RESET_LENGTH);
       rst_core_n = 1'b1;
     end
-    reset_time = $realtime;
   endtask
 
   task automatic run_type(input int kind_type);
@@ -680,8 +674,6 @@ module register_port_tb;
   task automatic scramble_reg();
     u_reset_control.u_reg_sync.meta = 1'(next_random());
     u_reset_control.u_reg_sync.sync = 1'(next_random());
-    u_reset_control.u_reg_in_core.meta = 1'(next_random());
-    u_reset_control.u_reg_in_core.sync = 1'(next_random());
     u_reg_port_reg.u_acknowledge_sync.meta = 1'(next_random());
     u_reg_port_reg.u_acknowledge_sync.sync = 1'(next_random());
     u_reg_port_reg.pending = 1'(next_random());
