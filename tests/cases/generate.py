@@ -21,6 +21,7 @@ BLOCK_FRAMES = model.FRAMES_PER_BLOCK
 BLOCK_SLOTS = model.SLOTS_PER_BLOCK
 BLOCK_NS = BLOCK_SLOTS * SLOT_NS
 BLOCK_CYCLES = 62933
+CORE_NS = 8.474
 TRANSFER_NS = 480.0          # four-phase transfer, six clk_reg cycles through both synchronizers
 CORE_RESET_NS = 521
 SMP_RESET_NS = 521
@@ -95,6 +96,7 @@ RESET_ON_REQUEST = 2
 RESET_CORE_CYCLES = 4
 RESET_ALIGN_REG = 8
 RESET_AT_SLOT = 16
+RESET_AFTER_ACK = 32
 
 READY_HIGH = 0
 READY_RANDOM = 1
@@ -565,14 +567,14 @@ class Run:
             counts[lane] = (missing, slips)
         return results, counts
 
-    def expect(self, smp_index, results, mode=None, figure=None, latency=None):
+    def expect(self, smp_index, results, mode=None, figure=None, latency=None, cut=None):
         mode = mode or (lambda shank, block: EXACT)
         figure = figure or (lambda shank, block: False)
         latency = latency or (lambda shank, block: True)
         epoch = EventEpoch(smp_index)
         truth = self.smp_epochs[smp_index].truth
         groups = {}
-        for timestamp, shank, t, round_index, amp, word, block in model.merged_events(results):
+        for timestamp, shank, t, round_index, amp, word, block in model.merged_events(results, cut):
             if (shank, block) not in groups:
                 groups[(shank, block)] = self.groups
                 self.groups += 1
@@ -1610,6 +1612,29 @@ def build_resets(run):
     run.finish()
 
 
+def build_reset_after_ack(run):
+    """rst_core_n a few ns after the clk_reg edge that raises reg_ack of a THRESHOLD read, on every shank.
+
+    The register side has raised reg_ack before it sees the reset, so the read completes with the value
+    read before the reset, reg_ack stays high until reg_req falls and is raised once. The next read,
+    raised during the reset, returns THRESHOLD's reset value. Each shank takes another delay within the
+    clk_reg cycle that follows the edge.
+    """
+    epoch = run.new_smp_epoch(1)
+    run.expect(0, {lane: [] for lane in range(4)})
+    run.startup()
+    value = 0x38EA9E12
+    for shank, delay_ns in zip(range(4), (3.0, 21.0, 47.0, 76.0)):
+        run.write(shank_reg(shank, THRESHOLD), value, text="THRESHOLD of shank %d" % shank)
+        run.reset(RESET_CORE, CORE_RESET_NS, delay=int(delay_ns * 1000), flags=RESET_ON_REQUEST | RESET_AFTER_ACK,
+                  text="rst_core_n %.0f ns after the edge that raises reg_ack" % delay_ns)
+        run.read(shank_reg(shank, THRESHOLD), value, text="read acknowledged before the core reset")
+        run.read(shank_reg(shank, THRESHOLD), 0xFFFFFFFF, text="THRESHOLD of shank %d reset" % shank)
+        run.clock_ns += CORE_RESET_NS
+    run.read(ID, 0xC1EA5047)
+    run.finish()
+
+
 # BOUNDARY CROSSING
 def build_guard_cross(run):
     """Spikes at the boundary of blocks 1 and 2 that the crossing rule decides (review row S2).
@@ -2293,13 +2318,126 @@ def build_long_smp_restart(run):
     run.finish()
 
 
+def build_long_smp_reset_rounds(run):
+    """rst_smp_n alone at its minimum while every shank is in the rounds of block 3.
+
+    Every shank sorts five spikes a block, in rescan sets of 16. The reset falls about 28,000 cycles
+    after block 3's scan start, when each shank has queued the first of its events. None of block 3's
+    events may leave, the block counts no BLOCKS and no DEADLINE_EXITS, and the merge opens at block 0
+    of the new numbering and sends every event of the new blocks 0 to 4.
+    """
+    setups = run.make_setups(cluster_layout)
+    interrupted = 3
+    before = run.new_smp_epoch(interrupted + 4)
+    for lane in range(4):
+        run.fill(before, setups, lane, range(interrupted + 1), run.rounds)
+    results_before, _ = run.sort(before, setups, 0, interrupted)
+    for lane in range(4):
+        assert not any(r.limit_exit or r.wide_rescans for r in results_before[lane])
+
+    run.startup()
+    run.configure(setups)
+    run.wait_slot(3 * BLOCK_SLOTS - 64, text="configuration done before the first scan")
+    index = run.expect(0, results_before, cut=interrupted)
+    run.await_epoch(index, (interrupted + 1) * BLOCK_NS)
+    run.clock_ns = max(run.clock_ns, run.epoch_start_ns + (interrupted + 3) * BLOCK_NS)
+    for lane in range(4):
+        run.read(shank_reg(lane, BLOCKS), interrupted, text="blocks 0 to %d closed on shank %d" % (interrupted - 1, lane))
+
+    after = run.new_smp_epoch(9)
+    for lane in range(4):
+        run.fill(after, setups, lane, range(5), run.rounds)
+    results_after, _ = run.sort(after, setups, 0, 4)
+    restart = run.expect(1, results_after)
+    scan_start = (interrupted + 3) * BLOCK_SLOTS
+    cycles = 28000
+    slot = scan_start + int(cycles * CORE_NS / SLOT_NS)
+    run.reset(RESET_SMP, SMP_RESET_NS, slot=slot, offset_ns=2 * SMP_NS + 30.0, new_epoch=restart,
+              text="rst_smp_n alone %d cycles into block %d" % (cycles, interrupted))
+    run.wait_ns(2000)
+    run.read(MERGE_BLOCK, 0, 0x1000, text="no block open after the sample reset")
+    for lane in range(4):
+        run.read(shank_reg(lane, BLOCKS), interrupted, text="block %d not counted on shank %d" % (interrupted, lane))
+    run.await_epoch(restart, 9 * BLOCK_NS)
+    run.clock_ns = max(run.clock_ns, run.epoch_start_ns + 8.0 * BLOCK_NS)
+    for lane in range(4):
+        run.read(shank_reg(lane, BLOCKS), interrupted + 5, text="new blocks 0 to 4 closed on shank %d" % lane)
+    run.read(LANE_LOST, 0)
+    for lane in range(4):
+        run.read(DROPPED + lane, 0, text="nothing dropped around the sample reset on shank %d" % lane)
+        run.read_var(shank_reg(lane, EVENTS), VAR_RECEIVED + lane, CMP_GE)
+        run.check_counters(lane, {DEADLINE_EXITS: 0, LIMIT_EXITS: 0, QUEUE_WAITS: 0})
+    run.finish(figures=True)
+
+
+def build_long_smp_reset_queued(run):
+    """rst_smp_n alone while blocks 1 to 4 wait in the queues behind a low evt_ready.
+
+    Every shank sorts five spikes a block in blocks 0 to 4. evt_ready goes low once block 0 has left,
+    so the merge offers the first event of block 1 and holds it, blocks 1 to 3 fill the top's queues
+    and block 4 waits in the partitions' buffers. The reset falls after block 4 has closed, while block
+    5 waits for a buffer (or, on a shank whose queues kept room, is being scanned), and evt_ready rises
+    after it. The word on offer must still leave, and nothing else of the old numbering, block 5 counts
+    no BLOCKS, and every event of the new blocks 0 to 3 must follow.
+    """
+    setups = run.make_setups(cluster_layout)
+    last = 4
+    before = run.new_smp_epoch(10)
+    for lane in range(4):
+        run.fill(before, setups, lane, range(last + 1), run.rounds)
+    results_before, _ = run.sort(before, setups, 0, last)
+    first_held = [event for event in model.merged_events(results_before) if event[6] == 1][0]
+    sent = {}
+    for lane in range(4):
+        assert not any(r.limit_exit or r.wide_rescans for r in results_before[lane])
+        sent[lane] = [r for r in results_before[lane] if r.block == 0]
+        if lane == first_held[1]:
+            offer = model.BlockResult(1)
+            offer.events = [e for e in results_before[lane][1].events if (e[1], e[3]) == first_held[2:4]]
+            sent[lane].append(offer)
+
+    run.startup()
+    run.configure(setups)
+    run.wait_slot(3 * BLOCK_SLOTS - 64, text="configuration done before the first scan")
+    index = run.expect(0, sent, latency=lambda shank, block: block == 0)
+    block_0 = len(run.evt_epochs[index].entries) - 2
+    run.wait_events(index, block_0, 2 * BLOCK_NS)
+    run.clock_ns = max(run.clock_ns, run.epoch_start_ns + 4.0 * BLOCK_NS)
+    run.ready(READY_RANDOM, 0, text="evt_ready low from block 1 on")
+
+    run.wait_slot(int((last + 4.02) * BLOCK_SLOTS), text="block %d closed" % last)
+    for lane in range(4):
+        run.read(shank_reg(lane, BLOCKS), last + 1, text="blocks 0 to %d closed on shank %d" % (last, lane))
+
+    after = run.new_smp_epoch(8)
+    for lane in range(4):
+        run.fill(after, setups, lane, range(4), run.rounds)
+    results_after, _ = run.sort(after, setups, 0, 3)
+    restart = run.expect(1, results_after)
+    run.reset(RESET_SMP, SMP_RESET_NS, slot=int((last + 4.08) * BLOCK_SLOTS), offset_ns=2 * SMP_NS + 30.0,
+              new_epoch=restart, text="rst_smp_n alone while block %d waits for a queue buffer" % (last + 1))
+    run.ready(READY_HIGH, text="evt_ready high after the sample reset")
+    run.wait_ns(2000)
+    for lane in range(4):
+        run.read(shank_reg(lane, BLOCKS), last + 1, text="block %d not counted on shank %d" % (last + 1, lane))
+    run.await_epoch(restart, 8 * BLOCK_NS)
+    run.clock_ns = max(run.clock_ns, run.epoch_start_ns + 7.0 * BLOCK_NS)
+    for lane in range(4):
+        run.read(shank_reg(lane, BLOCKS), last + 5, text="new blocks 0 to 3 closed on shank %d" % lane)
+    run.read(LANE_LOST, 0)
+    for lane in range(4):
+        run.read(DROPPED + lane, 0, text="nothing dropped around the sample reset on shank %d" % lane)
+        run.check_counters(lane, {DEADLINE_EXITS: 0, LIMIT_EXITS: 0})
+    run.finish(figures=True)
+
+
 def build_long_shank_reenable(run):
     """SHANK_ENABLE bit 1 cleared while the merge sends block 1 and set again while it sends block 4.
 
     Each change takes effect when the merge closes its next block, so shank 1's events of blocks 0 and
     1 come, block 2's are flushed uncounted, block 4's arrive after the merge closed block 4 without
-    shank 1 and are dropped and counted in DROPPED1, and blocks 5 and 6 come again. Shank 1 carries no
-    spike in block 3, whose done marker may meet either change.
+    shank 1 and are discarded, also uncounted, since shank 1 was not taken for block 4, and blocks 5
+    and 6 come again. Shank 1 carries no spike in block 3, whose done marker may meet either change.
     """
     run.rng = np.random.default_rng(1009)
     rng = run.rng
@@ -2316,8 +2454,8 @@ def build_long_shank_reenable(run):
     off, on = 1, 4
     sent = dict(results)
     sent[1] = [r for r in results[1] if r.block <= off or r.block > on]
-    dropped = sum(len(r.events) for r in results[1] if r.block == on)
-    assert dropped and not [r for r in results[1] if r.block == on - 1][0].events
+    discarded = sum(len(r.events) for r in results[1] if r.block == on)
+    assert discarded and not [r for r in results[1] if r.block == on - 1][0].events
 
     run.startup()
     run.configure(setups)
@@ -2332,9 +2470,54 @@ def build_long_shank_reenable(run):
     run.write(SHANK_ENABLE, 0b1111, text="shank 1 on again from block %d" % (on + 1))
     run.await_epoch(index, 5 * BLOCK_NS)
     run.wait_slot(int(9.5 * BLOCK_SLOTS), text="block 6 closed")
-    run.read(DROPPED + 1, dropped, text="events of shank 1 for block %d dropped and counted" % on)
+    run.read(DROPPED + 1, 0, text="events of shank 1 for block %d discarded uncounted" % on)
     for lane in (0, 2, 3):
         run.read(DROPPED + lane, 0)
+    run.read(LANE_LOST, 0)
+    run.read(SHANK_ENABLE, 0xF)
+    for lane in range(4):
+        run.check_counters(lane, {EVENTS: sum(len(r.events) for r in results[lane]), DEADLINE_EXITS: 0,
+                                  LIMIT_EXITS: 0, QUEUE_WAITS: 0})
+    run.finish()
+
+
+def build_long_shank_disable_rounds(run):
+    """SHANK_ENABLE bit 1 cleared during the rounds of block 1 and set again during those of block 3.
+
+    Every shank sorts four spikes a block in rescan sets of 16, so a block takes about 51,600 cycles and
+    the merge holds block 1 and block 3 open while the writes land about 30,000 cycles after their scan
+    starts, which MERGE_BLOCK confirms. Shank 1 is then left out of blocks 2 and 3: none of their events
+    leave, also those of block 3 that reach the merge after the shank is enabled again, and none counts in
+    DROPPED1. Shank 1's events of blocks 1, 4 and 5 leave.
+    """
+    setups = run.make_setups(cluster_layout)
+    epoch = run.new_smp_epoch(10)
+    for lane in range(4):
+        run.fill(epoch, setups, lane, range(6), 4)
+    results, _ = run.sort(epoch, setups, 0, 5)
+    off, on = 1, 3
+    sent = dict(results)
+    sent[1] = [r for r in results[1] if r.block <= off or r.block > on]
+    for lane in range(4):
+        assert not any(r.limit_exit or r.wide_rescans for r in results[lane])
+        assert all(len(r.events) == 4 for r in results[lane])
+
+    run.startup()
+    run.configure(setups)
+    run.wait_slot(3 * BLOCK_SLOTS - 64, text="configuration done before the first scan")
+    index = run.expect(0, sent)
+    cycles = 30000
+    offset_slots = int(cycles * CORE_NS / SLOT_NS)
+    run.wait_slot((off + 3) * BLOCK_SLOTS + offset_slots, text="%d cycles into block %d" % (cycles, off))
+    run.write(SHANK_ENABLE, 0b1101, text="shank 1 off during block %d" % off)
+    run.read(MERGE_BLOCK, 0x1000 | off, text="the merge still has block %d open" % off)
+    run.wait_slot((on + 3) * BLOCK_SLOTS + offset_slots, text="%d cycles into block %d" % (cycles, on))
+    run.write(SHANK_ENABLE, 0b1111, text="shank 1 on again during block %d" % on)
+    run.read(MERGE_BLOCK, 0x1000 | on, text="the merge still has block %d open" % on)
+    run.await_epoch(index, 5 * BLOCK_NS)
+    run.wait_slot(int(8.9 * BLOCK_SLOTS), text="block 5 closed")
+    for lane in range(4):
+        run.read(DROPPED + lane, 0, text="nothing of shank %d counted in DROPPED" % lane)
     run.read(LANE_LOST, 0)
     run.read(SHANK_ENABLE, 0xF)
     for lane in range(4):
@@ -2429,7 +2612,9 @@ class WideShank(model.Shank):
         template = self.templates[t]
         rows = slice(template.first, template.first + model.TEMPLATE_CHANNELS)
         columns = slice(start + offset, start + offset + model.TEMPLATE_SAMPLES)
-        residual[rows, columns] = residual[rows, columns] - model.subtracted(amp, template.weights)
+        before = residual[rows, columns].copy()
+        residual[rows, columns] = before - model.subtracted(amp, template.weights)
+        return bool((residual[rows, columns] != before).any())
 
 
 
@@ -2515,6 +2700,60 @@ def build_subtract_saturation(run):
     for lane in range(4):
         run.read_var(shank_reg(lane, EVENTS), VAR_RECEIVED + lane)
         run.check_counters(lane, {DEADLINE_EXITS: 0, LIMIT_EXITS: 0, WIDE_RESCANS: 0})
+    run.finish()
+
+
+class UnendingShank(model.Shank):
+    """A shank that queues a winner whose subtract changes nothing, to show that a case depends on the rule."""
+
+    def subtract(self, residual, start, t, offset, amp):
+        super().subtract(residual, start, t, offset, amp)
+        return True
+
+
+def build_long_unchanged_subtract(run):
+    """A winner whose subtract rounds to zero on every sample, on shank 0.
+
+    Template 0 has every weight 16 on first channel 10 (E = 65,536, R = 32,768, shift 23), so a is the sum
+    of the sample codes under it and each sample loses a / 16 rounded. Channels 10 to 17 carry codes 8 to
+    24 in frames 36 to 67 (block 2 from offset 4) with every frame summing to 88, and four codes one higher,
+    two in frame 36 and two in frame 67. The first subtract (a = 2,820) leaves a = 4 at offset 4, whose
+    subtract changes nothing, so block 2 gives one event and ends without LIMIT_EXITS. Blocks 3 and 4 find
+    only such winners too. Every other template of every shank has R = 0 and every other sample is 0.
+    """
+    firsts = [8 * (t % 8) for t in range(model.TEMPLATES)]
+    blank = [model.blank_template(firsts[t]) for t in range(model.TEMPLATES)]
+    flat = model.Template(np.full((model.TEMPLATE_CHANNELS, model.TEMPLATE_SAMPLES), 16), 10)
+    assert (flat.energy, flat.scale, flat.shift) == (65536, 32768, 23)
+    setups = [Setup.from_templates([flat] + blank[1:], 0)] + [Setup.from_templates(blank, 0) for _ in range(3)]
+
+    epoch = run.new_smp_epoch(9, noise=0)
+    start = 2 * BLOCK_FRAMES + 4
+    for frame in range(start, start + model.TEMPLATE_SAMPLES):
+        codes = run.rng.permutation([8, 8, 8, 8, 8, 8, 16, 24])
+        epoch.analog[0, 10:18, frame] = codes
+    for channel, frame in ((11, start), (15, start), (12, start + 31), (16, start + 31)):
+        epoch.analog[0, channel, frame] += 1
+    results, _ = run.sort(epoch, setups, 0, 4)
+    events = [(r.block, o, t, int(a)) for r in results[0] for o, t, a, _ in r.events]
+    assert events == [(2, 4, 0, 2820)], events
+    assert not any(r.limit_exit for lane in range(4) for r in results[lane])
+    residual, _, _ = epoch.ring(0, 0)
+    unending = UnendingShank(setups[0].templates, 0, run.lanes)
+    repeated = [unending.sort_block(residual, block) for block in range(5)]
+    assert [int(a) for _, _, a, _ in repeated[2].events] == [2820] + [4] * (run.rounds - 1) and repeated[2].limit_exit
+    print("  without the rule: %s" % [[(o, int(a)) for o, _, a, _ in r.events] for r in repeated if r.events])
+
+    run.startup()
+    run.configure(setups)
+    run.wait_slot(3 * BLOCK_SLOTS - 64, text="configuration done before the first scan")
+    index = run.expect(0, results)
+    run.await_epoch(index, 4 * BLOCK_NS)
+    run.wait_slot(int(7.6 * BLOCK_SLOTS), text="block 4 closed")
+    run.read(shank_reg(0, EVENTS), 1, text="one event for the patch")
+    for lane in range(4):
+        run.check_counters(lane, {BLOCKS: 5, LIMIT_EXITS: 0, DEADLINE_EXITS: 0, WIDE_RESCANS: 0})
+        run.read(DROPPED + lane, 0)
     run.finish()
 
 
@@ -2650,6 +2889,11 @@ BUILDERS = {
     "crossing_rescan": build_crossing_rescan,
     "long_slips": build_long_slips,
     "resets": build_resets,
+    "reset_after_ack": build_reset_after_ack,
+    "long_smp_reset_rounds": build_long_smp_reset_rounds,
+    "long_smp_reset_queued": build_long_smp_reset_queued,
+    "long_shank_disable_rounds": build_long_shank_disable_rounds,
+    "long_unchanged_subtract": build_long_unchanged_subtract,
 }
 
 
@@ -2672,6 +2916,11 @@ SEEDS = {
     "subtract_saturation": 1013,
     "long_slips": 1006,
     "resets": 1005,
+    "reset_after_ack": 1014,
+    "long_smp_reset_rounds": 1015,
+    "long_smp_reset_queued": 1018,
+    "long_shank_disable_rounds": 1016,
+    "long_unchanged_subtract": 1017,
 }
 
 
