@@ -62,7 +62,7 @@ The status column gives the state at the commit that carries this file. Cases no
    * - R9
      - Across a reset of one domain, ``reg_ack`` can rise with data from logic in reset, or a window write runs twice and shifts the rest of a template by one word.
      - minor
-     - ``reg_ack`` is held low while the core is in reset, and the core side ignores the request while the register side is in reset. Minimum reset lengths are specified.
+     - The register side forwards no request while it sees the core in reset, and the core side sees no request while the register side is in reset. Each side learns of the other's reset through a two-stage synchronizer (row W2). Minimum reset lengths are specified.
      - bench runs ``boundary`` (``rst_reg_n`` in each step of a window write) and ``lanes`` (``rst_core_n`` in each of 52 core cycles from ``reg_req`` rising to ``reg_ack`` falling): each transfer executes once or not at all.
    * - R10
      - An eleventh spike in a block, left by the round limit, is reported one block late at offset 0, and nothing counts it.
@@ -137,7 +137,7 @@ The status column gives the state at the commit that carries this file. Cases no
    * - S3
      - A core reset after the core has executed a template-window write, but before its acknowledge has crossed, makes the core execute the write again after the reset, at the reset template address.
      - serious
-     - A core reset withdraws a forwarded request at the register side. After the reset the request is acknowledged without being executed again. Requests raised during the reset are forwarded afterwards.
+     - A core reset withdraws a forwarded request at the register side. After the reset the request is acknowledged without being executed again. Requests raised once the register side sees the reset, two or three ``clk_reg`` edges after it falls, are forwarded afterwards (row W2).
      - bench run ``lanes``: a core reset in each cycle of a forwarded window write; ``TMPL_ADDR`` shows one execution or none.
    * - C1
      - A non-leaf net whose route from the clock pass breaks the antenna rule is a special net while the stage's antenna repair runs, and that repair passes special nets by (ANT-0014). In the trial pass on the partition, ``clknet_1_1__leaf_clk_core`` read a Metal4 ratio of 274 against 180 at a clock gate's ``CLK`` pin and would have reached sign-off unrepaired.

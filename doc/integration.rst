@@ -644,7 +644,7 @@ Their minimum lengths, what each one clears and what it leaves are given in the 
 - At power-up the chip must hold all three resets until all three clocks run, then for at least those lengths. They may then be released in any order.
 - ``rst_smp_n`` sets the sample numbering: slot 0 starts at the fourth rising edge of ``clk_smp`` that sees it released (interface, Sample stream). The front end must start its frames from that edge, with channel 0 of frame 0 in slot 0.
 - The host may raise its first request once ``rst_reg_n`` is released. A request raised while the core is still in reset waits, with ``reg_ack`` low, until the core leaves reset.
-- No reset clears the SRAMs, so the templates survive every reset. ``rst_core_n`` returns the configuration registers to their reset values, with ``THRESHOLD`` at all ones so that nothing is sorted, and the host must write them again after it.
+- No reset clears the SRAMs, so the templates survive every reset. ``rst_core_n`` returns the configuration registers to their reset values, with every template's parameters at zero, so that nothing is sorted until the host writes them again.
 
 Scan
 ----

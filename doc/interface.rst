@@ -250,7 +250,7 @@ Its resets arrive already synchronized, released on the same clock edge in every
      - 1
      - ``clk_smp``
      - south
-     - sample reset, released synchronously
+     - sample reset, released synchronously. Cycle 0 of the sample stream is the first rising edge of ``clk_smp`` that sees it high.
    * - ``smp_data``
      - in
      - 10
@@ -308,7 +308,7 @@ Clock cycle i, counted from 0 at the fourth rising edge that sees ``rst_smp_n`` 
 Slot s carries channel s mod 64 of frame s/64, so a frame is 64 slots or 256 clocks, 33.33 us, and a block is 16 frames.
 The front end drives ``smp_valid`` high for one clock within the slot, with the sample on ``smp_data``, and raises ``smp_frame`` with it in the slot of channel 0.
 If several clocks of one slot carry ``smp_valid``, the last one is taken.
-A slot without ``smp_valid`` is a missing sample: it is stored as zero and counted.
+A slot without ``smp_valid`` is a missing sample: it is stored as zero and counted. It is never a slip.
 A frame mark in a slot of any channel other than 0, or a channel-0 sample without a mark, is counted as a slip.
 The sample is still placed by its slot, so a slip never moves data.
 The four lanes share the slot count, so every partition numbers the same frames and blocks.
@@ -387,11 +387,15 @@ A new request may start once ``reg_ack`` is low.
 The request is carried to ``clk_core`` through a two-stage synchronizer and the data are taken while it is held. The acknowledge comes back the same way.
 A read returns its data in ``reg_rdata`` while ``reg_ack`` is high.
 
-Each transfer executes once or not at all:
+Each transfer executes once or not at all.
+The register side decides each case on its own rising edges of ``clk_reg``.
+It sees the core's reset state through a two-stage synchronizer, two or three rising edges of ``clk_reg`` after ``rst_core_n`` falls or rises:
 
-- While the core is in reset, ``reg_ack`` stays low and no request is forwarded. A request raised then is forwarded once the core has left reset.
-- If a core reset arrives while a request is forwarded and not yet acknowledged, the register side withdraws it. After the core has left reset, it acknowledges the request without executing it again. A write may then have executed once or not at all, and a read returns zero.
-- While the register side is in reset, the core side ignores the request line, so nothing executes.
+- A request counts as forwarded from the first rising edge of ``clk_reg`` at which the register side takes it with the core out of reset. It counts as acknowledged once ``reg_ack`` is high at a rising edge of ``clk_reg``.
+- While the core is in reset, no request is forwarded. A request raised then is forwarded once the core has left reset.
+- If a core reset arrives while a request is forwarded and not yet acknowledged, the register side withdraws it. After the core has left reset, it acknowledges the request without executing it again. A write may then have executed once or not at all, and a read returns zero. This also holds for a request taken in the edges before the register side sees the reset.
+- Once raised, ``reg_ack`` stays high until ``reg_req`` falls, also through a core reset, and ``reg_rdata`` holds the data it was raised with.
+- A register-side reset drops the request line at once. The core sees it fall two or three rising edges of ``clk_core`` later, so an access that it starts in those edges executes once and is never acknowledged. After that nothing executes until the register side is out of reset.
 
 Addresses are in 32-bit words.
 Addresses 0x000 to 0x07F are the top's registers, 0x080 + 0x80 k to 0x0FF + 0x80 k belong to shank k (k = 0 to 3), and 0x280 to 0x3FF are reserved.
@@ -417,7 +421,7 @@ Top registers
      - ``SHANK_ENABLE``
      - RW
      - 0xF
-     - bit k: the merge waits for shank k. A change takes effect at the next block that the merge closes, and a newly disabled shank's queue is flushed then.
+     - bit k: the merge waits for shank k. A change takes effect at the next block that the merge closes, and a newly disabled shank's queue is flushed then. Entries of the blocks that shank k was left out of are discarded without counting, also after it is enabled again.
    * - 0x002
      - ``LANE_LOST``
      - RW1C
@@ -442,7 +446,7 @@ Top registers
      - ``DROPPED``\ k
      - R, write clears
      - 0
-     - events of shank k dropped because they came after their block was closed, 16 bits, saturating
+     - events of shank k dropped because they came after their block was closed, for a block that shank k was taken for, 16 bits, saturating
 
 Shank registers
 ~~~~~~~~~~~~~~~
@@ -461,12 +465,12 @@ Offsets are within the shank's region (``cfg_addr``).
      - ``CTRL``
      - RW
      - 1
-     - bit 0: sorting enabled. With it clear, no block is scanned and no done marker is sent, and the ring keeps filling.
+     - bit 0: sorting enabled. With it clear, no block is scanned and no done marker is sent, and the ring keeps filling. A block whose scan has started is finished, with its events and done marker.
    * - 0x01
      - ``THRESHOLD``
      - RW
      - 0xFFFFFFFF
-     - a candidate wins only with a score above this value. Each block's scan start latches the value for the whole block, so a write takes effect at the next scan start. A write executed in the cycle of a scan start reaches that block or the next, in no fixed order.
+     - a candidate wins only with a score above this value. A score of 2^32 or more is always above it. Each block's scan start latches the value for the whole block, so a write takes effect at the next scan start. A write executed in the cycle of a scan start reaches that block or the next, in no fixed order.
    * - 0x02
      - ``TMPL_ADDR``
      - RW
@@ -570,7 +574,7 @@ Resets
    * - ``rst_smp_n``
      - 4 ``clk_smp`` periods (521 ns)
      - the frame count, each sample FIFO on both sides, and through a synchronizer each partition's scheduler and event queue and the merge's queues and open block, because block numbers restart from 0
-     - configuration, counters and the SRAM contents; the core restarts its ring at the next block boundary
+     - configuration, counters and the SRAM contents; a word on offer at ``evt_data``, which stays until it is taken; the core restarts its ring at the next block boundary
    * - ``rst_reg_n``
      - 4 ``clk_reg`` periods (320 ns)
      - the register side of the port
@@ -578,6 +582,8 @@ Resets
 
 Each minimum covers three periods of the slowest clock that the reset must reach, with one period of margin.
 The resets are asserted asynchronously and released through two-stage synchronizers.
+Where a reset reaches another clock's logic (``rst_core_n`` the register side and the sample side of each FIFO, ``rst_smp_n`` the core side of each partition and the merge), it crosses as a level through a two-stage synchronizer and clears that logic only on that clock's edge, two to three edges after it is asserted.
+A sample reset drops the blocks in hand. No event of the old numbering leaves after it, apart from a word already on offer, and the block that a partition was sorting gets no done marker and counts nothing.
 The top releases ``rst_core_n`` and ``rst_smp_n`` to the four partitions through one more register stage each, so all partitions leave reset on the same edge.
 
 After a core reset or a sample reset, the core side of each partition waits for channel 0 of a frame at a block boundary (frame count a multiple of 16) and starts writing the ring there.

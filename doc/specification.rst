@@ -97,7 +97,7 @@ A map read takes the winner of the round from the score map, the guard amplitude
 
 The held list of block n is the one of the last map read that block n completed, the final map read included.
 Block n+1 takes offset -1 for exactly these templates.
-The list is empty after any reset, and a block that is not scanned (sorting off, or closed while it waits for a queue buffer) hands an empty list to the next.
+The list is empty after any reset, and a block that is not scanned (sorting off, or closed while it waits for a queue buffer) hands an empty list to the next, as does a block that reaches its deadline before its first map read completes.
 
 An inverted spike gives a < 0 and is never selected or subtracted. Its template's crossing score stays 0, because g < 0 fails g > \|a[15]\|.
 A template whose R_t is zero has a = 0 at every offset, so it is never a candidate and its crossing score is 0.
@@ -248,6 +248,7 @@ For block n the scheduler runs:
 #. The done marker.
 
 The loop ends early when a map read finds no winner.
+It also ends when the subtract of a winner stores no changed sample, because every scaled weight rounds to zero or every sample it reaches is already saturated that way. That winner is not queued and not counted, and the block closes as after a map read without a winner. Otherwise the unchanged residual would give the same winner in every later round.
 A rescan set of more than 16 templates counts one ``WIDE_RESCANS``.
 
 Deadline
@@ -278,11 +279,13 @@ Ring writer
 
 The sample side counts slots from the release of ``rst_smp_n`` (interface, Sample stream) and survives a core reset.
 For every slot it passes one word through a four-entry asynchronous FIFO with Gray-coded pointers: the residual, a present flag, a slip flag and the slot's frame count and channel.
-The FIFO is reset as one unit: each side is reset by its own reset and by the other's, synchronized into its clock.
+The FIFO is reset as one unit: each side is reset by its own reset and cleared by the other side's, which reaches it as a level through a two-stage synchronizer and acts only on its own clock's edge.
 
 The core side stores each word at ring position (frame mod 64) of its channel, a zero residual for a missing sample.
 After any reset it starts at a word of channel 0 whose frame count is a multiple of 16, and the scheduler starts once three blocks are stored from there.
-A sample reset, synchronized into ``clk_core``, also clears the scheduler and the event queue, because the stored blocks no longer match the new block numbers. Configuration and counters stay.
+A sample reset, synchronized into ``clk_core`` in the same way, also clears the scheduler, the subtractor's control and the event queue, because the stored blocks no longer match the new block numbers.
+The block in hand is dropped with the events found so far. It gets no done marker and counts nothing, and a scan or map read in progress is abandoned.
+Configuration and counters stay.
 The writer's store takes priority over the core's other access to the residual store in that cycle.
 A block's missing samples and slips are counted, and a missing sample sets bit 0 of the block's done marker.
 
@@ -367,13 +370,14 @@ Merge
 Each shank has a 16-entry queue at the top, more than one block of events (11 entries at 16 lanes).
 The merge sends block B, starting with the block of the first entry that reaches any queue after a reset.
 
-- An entry older than B (block difference modulo 4096 of 2048 or more) is dropped at the head of its queue. Events dropped so count in ``DROPPED``.
+- An entry older than B (block difference modulo 4096 of 2048 or more) is dropped at the head of its queue. Events dropped so count in ``DROPPED``, except those of a block that the shank was not taken for.
 - When every enabled shank that is not skipped shows an entry of block B at its head, the merge sends the event with the lowest offset, early entries before offset 0, the lowest shank on a tie. When all those heads are done markers, it removes them and moves to block B+1.
 - A shank whose head is an entry of a later block than B has finished with B.
 - While an enabled shank's queue is empty and another enabled shank shows an entry of block B or later, a timer runs. It restarts whenever that wait ends. After ``TIMEOUT`` cycles, every enabled shank with an empty queue is skipped for block B and its ``LANE_LOST`` bit is set. Its later entries of block B are dropped.
 - A done marker with bit 0 set sets the shank's ``MISSING`` bit.
 - ``SHANK_ENABLE`` is taken when the merge moves to a new block. A disabled shank's queue is flushed without counting. With every shank disabled the merge closes its block and opens again at the first entry of an enabled shank.
-- A sample reset flushes the queues and closes the open block, since block numbers restart from 0.
+- Entries of a block that a shank was not taken for are discarded without counting, also when the host enables the shank again before they reach the head. While a shank is left out of block B, its entries of B and older blocks go as they reach the head, and in the first block that takes it again, its entries of older blocks.
+- A sample reset, synchronized into ``clk_core``, flushes the queues and closes the open block, since block numbers restart from 0. A word already in the output register stays until it is taken.
 
 The top forms the timestamp as 16 x block + offset, less 16 for an early entry, modulo 65536.
 An early entry of block B therefore carries the timestamp of offset 15 of block B-1, whose events the merge has already sent.
@@ -387,7 +391,9 @@ Register port and configuration bus
 
 The register side forwards ``reg_req`` to the core through a synchronizer as a level, and the core side executes the access once on its rising edge, holds the read data and returns an acknowledge level.
 The register side raises ``reg_ack`` from the synchronized acknowledge, with ``reg_rdata`` taken from the held data, which are stable by then.
-The core's reset state is synchronized into the register side, and the register side's reset state into the core, to give the reset rules of the interface.
+The core's reset state is synchronized into the register side, which withdraws a forwarded request on its own clock edge and keeps an acknowledge that it has raised until ``reg_req`` falls.
+The register side's reset clears its request level, which the core sees fall through the request synchronizer two or three edges later.
+These give the reset rules of the interface.
 Shank accesses go out on the ``cfg_`` bus to the addressed partition.
 
 Test
