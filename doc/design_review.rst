@@ -8,6 +8,7 @@ C1 to C4 come from a reading of the clock routing structure of release 1.1 (spec
 A1 to A4 come from a reading of the area recovery of release 1.2 (specification, Latch words, Lanes and map, Deadline) against the requirements, before its first whole build.
 V1 to V5 come from a reading of the new and changed cases of release 1.3 against the interface and the specification, before its release build. Each looked for cases that cannot fail, resets shorter than the interface states, expected values taken from the design and checks that stop early or skip a shank.
 V6 and V7 come from a reading of release 1.4's clock hook, constraints and flat timing setup against the requirements and the specification (Clocking, Latch words, Insertion and skew, Tree construction), before its release build. It looked for edge pairs left untimed, errors applied in one direction only, gate enable checks gone missing, skew figures that leave out a sink class and balances that read placement estimates. It found no serious fault in the constraints.
+W1 to W5 come from a reading of release 1.4's RTL against the interface and the specification (Resets, Register port, Merge, Scheduler). Each gives legal input that breaks a stated rule. W2 cannot be shown by an RTL simulation, because a simulator settles an asynchronous clear at once, and no clocked timing check starts at an unclocked pin.
 The status column gives the state at the commit that carries this file. Cases not yet built are listed in signoff/pending.
 
 .. list-table::
@@ -214,4 +215,28 @@ The status column gives the state at the commit that carries this file. Cases no
      - serious
      - The balance keeps placement estimates, which read release 1.3's routed spread within 0.01 ns where global-route parasitics read it 0.14 ns small, and the share binds in the own clock tree check on the routed build with sign-off's extraction, so a miss fails the build. Every balance round is legalized before the next one reads it, and no gate is pushed past the first round's latest sink.
      - attempt G routed (flow extraction): 0.329 / 0.356 ns against 0.240 / 0.263 ns by placement estimates; release 1.4 build, ``check-timing-shank``: ``PASS clock latency shank_sorter func slow_1p08V_125C: insertion 1.881 ns, skew 0.283 ns`` and ``aging``: 2.016 / 0.307 ns.
-
+   * - W1
+     - A sample reset in the rounds of block 3 left each partition's scheduler and event queue running. The partitions closed block 3 with its events so far (one counted a ``DEADLINE_EXITS``), the top sent them after the reset, and the merge then dropped every event of the new blocks 0 to 3 as older than block 3, counting them in ``DROPPED``. With blocks queued behind a low ``evt_ready``, block 4's events came out after the reset and the new blocks 0 to 3 never did.
+     - serious
+     - The sample reset, synchronized into ``clk_core``, clears the scheduler, the subtractor's control and the event queue on the clock's edge. The block in hand gets no done marker and counts nothing.
+     - long regression: ``long_smp_reset_rounds`` (reset in the rounds of block 3) and ``long_smp_reset_queued`` (reset with blocks 1 to 4 queued) fail on release 1.4 with an old event after the reset (timestamp 54, and 59) and pass.
+   * - W2
+     - Resets taken across clock domains cleared running logic at any point of the other clock's cycle: the merge on the sample reset while the output register kept loading from it, the ring writer on the sample reset while the scheduler, subtractor, counters and residual SRAMs' write port kept running, the core side's request synchronizer on the register-side reset while the access registers kept loading, and the register side's request and acknowledge on the core reset while its transfer state kept running. A clear between two arrivals can send a valid event word with a wrong timestamp, store a ring word at a half-changed address or execute a write that the host never asked for.
+     - serious
+     - A reset reaches another clock domain only as a level through a ``cw_sync2`` and acts there as a synchronous clear: the sample reset on ``clk_core`` for the merge and for each partition's core side, the core reset on ``clk_smp`` for each FIFO's sample side and on ``clk_reg`` for the register side. The register-side reset clears only its own request level. The interface states the two or three edges that each view lags.
+     - review of the RTL, since no simulation shows it; sign-off's crossing check holds each new level synchronizer to its structure (partition and top configurations), and ``reset_after_ack``, ``lanes``, ``resets`` and the register port unit bench check the port's rules as built.
+   * - W3
+     - A core reset 3 ns after the ``clk_reg`` edge that raised ``reg_ack`` cleared it before the host could see it. About nine cycles later the register side acknowledged the read again, with the value from before the reset.
+     - minor
+     - ``reg_ack`` and the request are reset by the register side's reset only. The register side withdraws an unanswered request on its own edge once it sees the core reset, and an acknowledge already raised stays until ``reg_req`` falls.
+     - bench run ``reset_after_ack`` fails on release 1.4 (``reg_ack fell while reg_req was high at 3.809 us``) and passes, and the acknowledge monitor of every run checks the four-phase rule across core resets.
+   * - W4
+     - A shank disabled in block 1 and enabled again in block 3 had its entries of the blocks it missed still queued. They reached the head as older than the merge's block and were counted in ``DROPPED`` (4 in the case, up to 9).
+     - minor
+     - The merge discards without counting the entries of a block that a shank was not taken for: those of the open block and older ones while the shank is left out, and the older ones in the first block that takes it again.
+     - long regression: ``long_shank_disable_rounds`` fails on release 1.4 (``DROPPED1`` 4, expected 0) and passes; ``long_shank_reenable`` now expects 0 for its block 4.
+   * - W5
+     - With ``THRESHOLD`` 0, a winner whose subtract rounds to zero at every weight left the residual unchanged and won every later round. One patch gave 15 events and 3 ``LIMIT_EXITS`` over three blocks.
+     - minor
+     - The subtractor flags a stored sample that differs from its value before. A winner whose subtract stores none is not queued, and the block's round loop ends there (specification, Scheduler).
+     - long regression: ``long_unchanged_subtract`` fails on release 1.4 (an event at timestamp 36 with amplitude 0, none expected) and passes.
