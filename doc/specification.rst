@@ -255,12 +255,17 @@ Deadline
 ~~~~~~~~
 
 The deadline of block n is the store of the last slot of block n+3.
-A round starts only while at least 12 slots of block n+3 are still to be stored, which leaves 737 cycles for a map read (256) and a subtract (at most about 300).
+A round starts only while at least 12 slots of block n+3 are still to be stored.
+The check can come just before the twelfth-last slot is stored, so this leaves at least 11 slot periods (676 cycles) for a map read (256 cycles and its tail) and a subtract (at most 155 cycles: 150 steps, and one frozen step for each of up to three ring stores).
 When the crossing list holds an entry, the map read is paired (Lanes and map), and a round starts only while at least 15 slots are still to be stored.
-The deadline then comes at least 14 slot periods (860 cycles) after the check, against about 540 cycles for the map read and its tail and 300 for the subtract.
+The deadline then comes at least 14 slot periods (860 cycles) after the check, against about 545 cycles for the map read and its tail and 155 for the subtract.
 The partition takes this guard from the writer's stores, a cycle after the writer's own guard, and the bound of 15 slots allows for that cycle.
-A subtract is never cut.
-At the deadline a map read or rescan in progress is abandoned, the done marker is queued with bit 1 set, and ``DEADLINE_EXITS`` counts one.
+A subtract is never cut, and with these guards a deadline never meets one.
+
+At the deadline a scan, rescan or map read in progress is abandoned.
+The scheduler closes the block on the second edge after the store of the deadline slot, and on the next edge the done marker, with bit 1 set, is in the event queue, ``DEADLINE_EXITS`` counts one and ``MAX_BLOCK_CYCLES`` takes the block's count.
+That count runs from the scan start, so a block closed at its deadline reads at most P + 1, where P is the time between the stores of the last slots of two blocks.
+With ``clk_core`` at 118 MHz and ``clk_smp`` at 7.68 MHz, P is 62,933 or 62,934 cycles, so ``MAX_BLOCK_CYCLES`` stays at or below 62,935. The testbench's period of 8.474 ns gives P of 62,937 or 62,938 and a largest reading of 62,939.
 No core write ever reaches block n+4's slot while the writer fills it, and no read or write of block n's scan touches block n-1's slot, which the writer fills then (Selection, Offset -1 and the ring).
 At a deadline exit the held list is the one of the last map read that the block completed.
 
