@@ -71,16 +71,19 @@ module shank_sample_front (
     if (!rst_smp_n) begin
       write_binary <= 3'd0;
       write_gray   <= 3'd0;
-      entry0       <= 34'd0;
-      entry1       <= 34'd0;
-      entry2       <= 34'd0;
-      entry3       <= 34'd0;
     end else if (restart) begin
       write_binary <= 3'd0;
       write_gray   <= 3'd0;
     end else if (push) begin
       write_binary <= write_next;
       write_gray   <= write_next ^ (write_next >> 1);
+    end
+  end
+
+  // The entries have no reset. The core side still reads for two or three of its edges
+  // after a sample reset, and must then find the words that were pushed.
+  always @(posedge clk_smp) begin
+    if (push && !restart) begin
       case (write_binary[1:0])
         2'd0: entry0 <= slot_word;
         2'd1: entry1 <= slot_word;

@@ -74,7 +74,11 @@ module shank_sorter #(
     .fifo_words (fifo_words)
   );
 
-  shank_gray_sync u_write_pointer_sync (
+  // A sample reset clears the write pointer at once, and the core must not see that
+  // before its own clear, which takes two or three edges, so this view has a third stage.
+  shank_gray_sync #(
+    .STAGES (3)
+  ) u_write_pointer_sync (
     .clk      (clk_core),
     .rst_n    (rst_core_n),
     .gray_in  (write_gray),
