@@ -53,9 +53,7 @@ module sample_fifo_tb;
   wire [3:0] shank_smp_rst_n;
   wire       reg_rst_n;
   wire       core_up_reg;
-  wire       link_reg_rst_n;
-  wire       link_core_rst_n;
-  wire       merge_rst_n;
+  wire       merge_restart;
 
   reset_control u_reset_control (
     .clk_core         (clk_core),
@@ -70,33 +68,31 @@ module sample_fifo_tb;
     .shank_smp_rst_n  (shank_smp_rst_n),
     .reg_rst_n        (reg_rst_n),
     .core_up_reg      (core_up_reg),
-    .link_reg_rst_n   (link_reg_rst_n),
-    .link_core_rst_n  (link_core_rst_n),
-    .merge_rst_n      (merge_rst_n)
+    .merge_restart    (merge_restart)
   );
 
   // Partition 0's sample FIFO, connected as in shank_sorter
   wire partition_core_n = shank_core_rst_n[0];
   wire partition_smp_n = shank_smp_rst_n[0];
-  wire smp_reset_core_n;
-  wire core_reset_smp_n;
+  wire smp_in_core_n;
+  wire core_in_smp_n;
 
-  cw_reset_sync u_smp_reset_core (
-    .clk       (clk_core),
-    .rst_n_in  (partition_smp_n),
-    .scan_mode (1'b0),
-    .rst_n_out (smp_reset_core_n)
+  cw_sync2 u_smp_in_core (
+    .clk   (clk_core),
+    .rst_n (partition_core_n),
+    .d     (partition_smp_n),
+    .q     (smp_in_core_n)
   );
 
-  cw_reset_sync u_core_reset_smp (
-    .clk       (clk_smp),
-    .rst_n_in  (partition_core_n),
-    .scan_mode (1'b0),
-    .rst_n_out (core_reset_smp_n)
+  cw_sync2 u_core_in_smp (
+    .clk   (clk_smp),
+    .rst_n (partition_smp_n),
+    .d     (partition_core_n),
+    .q     (core_in_smp_n)
   );
 
-  wire ring_rst_n = partition_core_n & smp_reset_core_n;
-  wire fifo_rst_n = partition_smp_n & core_reset_smp_n;
+  wire smp_restart = !smp_in_core_n;
+  wire fifo_restart = !core_in_smp_n;
 
   wire [135:0] fifo_words;
   wire [2:0]   write_gray;
@@ -107,7 +103,7 @@ module sample_fifo_tb;
   shank_sample_front u_sample_front (
     .clk_smp    (clk_smp),
     .rst_smp_n  (partition_smp_n),
-    .fifo_rst_n (fifo_rst_n),
+    .restart    (fifo_restart),
     .smp_data   (smp_data),
     .smp_valid  (smp_valid),
     .smp_frame  (smp_frame),
@@ -118,14 +114,14 @@ module sample_fifo_tb;
 
   shank_gray_sync u_write_pointer_sync (
     .clk      (clk_core),
-    .rst_n    (ring_rst_n),
+    .rst_n    (partition_core_n),
     .gray_in  (write_gray),
     .gray_out (write_gray_core)
   );
 
   shank_gray_sync u_read_pointer_sync (
     .clk      (clk_smp),
-    .rst_n    (fifo_rst_n),
+    .rst_n    (partition_smp_n),
     .gray_in  (read_gray),
     .gray_out (read_gray_smp)
   );
@@ -146,7 +142,8 @@ module sample_fifo_tb;
 
   shank_ring_writer u_ring_writer (
     .clk            (clk_core),
-    .rst_n          (ring_rst_n),
+    .rst_n          (partition_core_n),
+    .restart        (smp_restart),
     .fifo_words     (fifo_words),
     .write_gray     (write_gray_core),
     .read_gray      (read_gray),
@@ -278,10 +275,73 @@ module sample_fifo_tb;
   bit  step_seen [KINDS][1:STEPS];
   int  delayed_restarts = 0;
   real latest_missed = 0.0;                   // ns from a release to a boundary it missed
+  bit  continuing = 1'b0;                     // the stores before the reset were checked
+  int  leftover_stores = 0;
+  int  phantom_stores = 0;
+  string phantom_text = "";
 
   // A reset asserted at a clock edge reaches its registers later in that time step.
   function automatic bit in_reset();
     return (!rst_core_n || !rst_smp_n) && $realtime != reset_edge_time;
+  endfunction
+
+  // OTHER SIDE'S RESET
+  // Each side sees the partition's other reset through a two-stage synchronizer and
+  // is cleared on its own edges, from the third edge after that reset falls to the
+  // second after it rises. A first stage that resolves late moves either end one
+  // edge later, so the clear may act from edge 3 and must hold from edge 4, and
+  // must hold to edge 2 and may last to edge 3 after the release.
+  localparam int CLEAR_FIRST = 3;
+  localparam int CLEAR_HELD = 4;
+
+  int smp_edges_core = 0;                     // clk_core edges since partition_smp_n changed
+  int smp_low_edges_core = 0;                 // clk_core edges in its last low period
+  int core_edges_smp = 0;                     // clk_smp edges since partition_core_n changed
+  int core_low_edges_smp = 0;
+
+  always @(partition_smp_n) begin
+    if (partition_smp_n)
+      smp_low_edges_core = smp_edges_core;
+    smp_edges_core = 0;
+  end
+
+  always @(partition_core_n) begin
+    if (partition_core_n)
+      core_low_edges_smp = core_edges_smp;
+    core_edges_smp = 0;
+  end
+
+  always @(posedge clk_core) smp_edges_core = smp_edges_core + 1;
+  always @(posedge clk_smp) core_edges_smp = core_edges_smp + 1;
+
+  function automatic bit smp_clear_may();
+    return (!partition_smp_n && smp_edges_core >= CLEAR_FIRST) ||
+           (partition_smp_n && smp_edges_core <= CLEAR_HELD - 1 && smp_low_edges_core >= CLEAR_FIRST);
+  endfunction
+
+  function automatic bit smp_clear_held();
+    return (!partition_smp_n && smp_edges_core >= CLEAR_HELD) ||
+           (partition_smp_n && smp_edges_core <= CLEAR_FIRST - 1 && smp_low_edges_core >= CLEAR_HELD);
+  endfunction
+
+  function automatic bit core_clear_may();
+    return (!partition_core_n && core_edges_smp >= CLEAR_FIRST) ||
+           (partition_core_n && core_edges_smp <= CLEAR_HELD - 1 && core_low_edges_smp >= CLEAR_FIRST);
+  endfunction
+
+  function automatic bit core_clear_held();
+    return (!partition_core_n && core_edges_smp >= CLEAR_HELD) ||
+           (partition_core_n && core_edges_smp <= CLEAR_FIRST - 1 && core_low_edges_smp >= CLEAR_HELD);
+  endfunction
+
+  // The ring writer is held by its own reset at once and by the sample reset from
+  // the fourth clk_core edge. Before that it may still store words pushed earlier.
+  function automatic bit writer_held();
+    return (!rst_core_n && $realtime != reset_edge_time) || !partition_core_n || smp_clear_held();
+  endfunction
+
+  function automatic bit writer_pending();
+    return !writer_held() && !partition_smp_n && smp_edges_core < CLEAR_HELD;
   endfunction
 
   // STORE CHECK
@@ -295,18 +355,37 @@ module sample_fifo_tb;
     int first;
     int index;
     bit expected_complete;
+    bit leftover;
     logic [15:0] residual;
     if (checking) begin
-      if (in_reset() && running)
-        fail("running is set during a reset");
-      if (store_valid) begin
+      if (writer_held() && (running || read_gray != 3'd0))
+        fail($sformatf("running %0b read pointer %03b while the ring writer is held in reset", running, read_gray));
+      if (store_valid && !restarted && writer_pending() && !continuing) begin
+        // a word of the random start state, stored before the sample reset is seen
+      end else if (store_valid && !restarted && writer_pending() &&
+                   ({store_bank, store_addr[8:4]} != next_slot % 64 ||
+                    {store_addr[3:0], store_lane} != (next_slot / 64) % 64)) begin
+        // A word that was never pushed, stored before the sample reset's clear reaches
+        // the ring writer. It is counted so that the other checks go on, and the bench
+        // fails at its end.
+        phantom_stores = phantom_stores + 1;
+        if (phantom_stores == 1)
+          phantom_text = $sformatf("channel %0d position %0d residual %04x missing %0b at clk_core edge %0d after the sample reset, %0.3f us, where %s was next",
+                                   {store_bank, store_addr[8:4]}, {store_addr[3:0], store_lane}, store_residual,
+                                   missing_seen, smp_edges_core, $realtime / 1000.0, slot_text(next_slot));
+      end else if (store_valid) begin
         channel = {store_bank, store_addr[8:4]};
         position = {store_addr[3:0], store_lane};
-        if (in_reset())
+        if (writer_held())
           fail($sformatf("store of channel %0d position %0d during a reset", channel, position));
 
+        // A word pushed before a sample reset may still be stored until its clear acts.
+        leftover = !restarted && writer_pending();
+        if (leftover)
+          leftover_stores = leftover_stores + 1;
+
         // restart
-        if (!restarted) begin
+        if (!restarted && !writer_pending()) begin
           if (channel != 0 || position % 16 != 0)
             fail($sformatf("restart at channel %0d position %0d, not at a block boundary", channel, position));
           first = ((pushed_slot + 1023) / 1024) * 1024;
@@ -334,7 +413,8 @@ module sample_fifo_tb;
         index = next_slot % SLOTS;
         residual = slot_present[index] ? {{2{slot_sample[index][9]}}, slot_sample[index], 4'd0} : 16'd0;
         if (channel != next_slot % 64 || position != (next_slot / 64) % 64)
-          fail($sformatf("stored channel %0d position %0d, expected %s", channel, position, slot_text(next_slot)));
+          fail($sformatf("stored channel %0d position %0d, expected %s%s", channel, position, slot_text(next_slot),
+                         leftover ? $sformatf(", at clk_core edge %0d after the sample reset", smp_edges_core) : ""));
         if (store_residual !== residual)
           fail($sformatf("residual %04x for %s, expected %04x", store_residual, slot_text(next_slot), residual));
         if (missing_seen !== !slot_present[index] || slip_seen !== slot_slip[index])
@@ -358,7 +438,7 @@ module sample_fifo_tb;
       end else if (block_complete) begin
         fail("block_complete without a store");
       end
-      if (!in_reset() && running !== restarted)
+      if (!writer_held() && !writer_pending() && running !== restarted)
         fail($sformatf("running is %0b, expected %0b", running, restarted));
     end
   end
@@ -387,7 +467,7 @@ module sample_fifo_tb;
   real      core_edge_two_before = 0.0;
 
   always @(write_gray) begin
-    if (checking && fifo_rst_n && write_changes > 0 &&
+    if (checking && partition_smp_n && !(write_gray == 3'd0 && core_clear_may()) && write_changes > 0 &&
         $countones(write_gray ^ write_change_value[(write_changes - 1) % CHANGES]) != 1)
       fail($sformatf("write pointer moved from %03b to %03b", write_change_value[(write_changes - 1) % CHANGES], write_gray));
     write_change_time[write_changes % CHANGES] = $realtime;
@@ -396,7 +476,7 @@ module sample_fifo_tb;
   end
 
   always @(read_gray) begin
-    if (checking && ring_rst_n && read_changes > 0 &&
+    if (checking && partition_core_n && !(read_gray == 3'd0 && smp_clear_may()) && read_changes > 0 &&
         $countones(read_gray ^ read_change_value[(read_changes - 1) % CHANGES]) != 1)
       fail($sformatf("read pointer moved from %03b to %03b", read_change_value[(read_changes - 1) % CHANGES], read_gray));
     read_change_time[read_changes % CHANGES] = $realtime;
@@ -405,8 +485,8 @@ module sample_fifo_tb;
   end
 
   // release times of the two synchronizers' resets
-  always @(posedge ring_rst_n) ring_reset_time = $realtime;
-  always @(posedge fifo_rst_n) fifo_reset_time = $realtime;
+  always @(posedge partition_core_n) ring_reset_time = $realtime;
+  always @(posedge partition_smp_n) fifo_reset_time = $realtime;
 
   always @(posedge clk_core) begin
     core_edge_two_before = core_edge_before;
@@ -442,16 +522,35 @@ module sample_fifo_tb;
   // A synchronizer released since the earlier of the two edges may still show zero.
   always @(negedge clk_core) begin
     if (checking && core_edge_two_before > 0.0 &&
-        !(write_gray_core == 3'd0 && (!ring_rst_n || ring_reset_time >= core_edge_two_before)) &&
+        !(write_gray_core == 3'd0 && (!partition_core_n || ring_reset_time >= core_edge_two_before)) &&
         !held_write(write_gray_core, core_edge_two_before, core_edge_before))
       fail($sformatf("write pointer seen on clk_core as %03b, a value it did not hold", write_gray_core));
   end
 
   always @(negedge clk_smp) begin
     if (checking && smp_edge_two_before > 0.0 &&
-        !(read_gray_smp == 3'd0 && (!fifo_rst_n || fifo_reset_time >= smp_edge_two_before)) &&
+        !(read_gray_smp == 3'd0 && (!partition_smp_n || fifo_reset_time >= smp_edge_two_before)) &&
         !held_read(read_gray_smp, smp_edge_two_before, smp_edge_before))
       fail($sformatf("read pointer seen on clk_smp as %03b, a value it did not hold", read_gray_smp));
+  end
+
+  // CLEARS ON OWN EDGES
+  // A pointer changes only at its own clock edge, also when the other side's reset
+  // clears it, and the write side is held at zero while the core reset is seen.
+  always @(write_gray or u_sample_front.write_binary) begin
+    if (checking && partition_smp_n && $realtime != smp_edge_time)
+      fail($sformatf("write pointer changed to %03b between clk_smp edges", write_gray));
+  end
+
+  always @(read_gray or running or store_valid) begin
+    if (checking && partition_core_n && $realtime != core_edge_time)
+      fail($sformatf("ring writer changed (read pointer %03b) between clk_core edges", read_gray));
+  end
+
+  always @(negedge clk_smp) begin
+    if (checking && core_clear_held() && (write_gray != 3'd0 || u_sample_front.write_binary != 3'd0))
+      fail($sformatf("write pointer %03b on clk_smp edge %0d after partition_core_n %s", write_gray,
+                     core_edges_smp, partition_core_n ? "rose" : "fell"));
   end
 
   // TRANSFER STEP
@@ -485,16 +584,16 @@ module sample_fifo_tb;
     u_reset_control.u_core_sync.sync = 1'(next_random());
     u_reset_control.release_stages[0].core_released = 1'(next_random());
     u_reset_control.top_released = 1'(next_random());
-    u_core_reset_smp.meta = 1'(next_random());
-    u_core_reset_smp.sync = 1'(next_random());
+    u_smp_in_core.meta = 1'(next_random());
+    u_smp_in_core.sync = 1'(next_random());
   endtask
 
   task automatic scramble_smp();
     u_reset_control.u_smp_sync.meta = 1'(next_random());
     u_reset_control.u_smp_sync.sync = 1'(next_random());
     u_reset_control.release_stages[0].smp_released = 1'(next_random());
-    u_smp_reset_core.meta = 1'(next_random());
-    u_smp_reset_core.sync = 1'(next_random());
+    u_core_in_smp.meta = 1'(next_random());
+    u_core_in_smp.sync = 1'(next_random());
     u_sample_front.phase = 2'(next_random());
     u_sample_front.channel = 6'(next_random());
     u_sample_front.frame = 16'(next_random());
@@ -504,8 +603,10 @@ module sample_fifo_tb;
   endtask
 
   task automatic scramble_fifo();
+    // A side that the other's reset clears only at its own edges runs on for two
+    // or three of them, so each binary pointer is kept paired with its Gray code.
     u_sample_front.write_binary = 3'(next_random());
-    u_sample_front.write_gray = 3'(next_random());
+    u_sample_front.write_gray = u_sample_front.write_binary ^ (u_sample_front.write_binary >> 1);
     u_sample_front.entry0 = {2'(next_random()), next_random()};
     u_sample_front.entry1 = {2'(next_random()), next_random()};
     u_sample_front.entry2 = {2'(next_random()), next_random()};
@@ -523,7 +624,7 @@ module sample_fifo_tb;
     u_read_pointer_sync.pointer_bit[1].u_sync.sync = 1'(next_random());
     u_read_pointer_sync.pointer_bit[2].u_sync.sync = 1'(next_random());
     u_ring_writer.read_binary = 3'(next_random());
-    u_ring_writer.read_gray = 3'(next_random());
+    u_ring_writer.read_gray = u_ring_writer.read_binary ^ (u_ring_writer.read_binary >> 1);
     u_ring_writer.store_valid = 1'(next_random());
     u_ring_writer.store_bank = 1'(next_random());
     u_ring_writer.store_addr = 9'(next_random());
@@ -555,6 +656,7 @@ module sample_fifo_tb;
     step = transfer_step();
     step_seen[kind][step] = 1'b1;
     trials[kind] = trials[kind] + 1;
+    continuing = checking && restarted;
     restarted = 1'b0;
     checking = 1'b1;
     case (kind)
@@ -721,8 +823,12 @@ module sample_fifo_tb;
     end
     $display("restarts one block after a boundary pushed within 3 clk_smp of the release: %0d (latest %0.1f ns after it)",
              delayed_restarts, latest_missed);
+    $display("words stored after a sample reset, before its clear reached the ring writer: %0d", leftover_stores);
     $display("seed %0d, %0.3f ms simulated", seed, $realtime / 1.0e6);
-    $display("UNIT PASS sample_fifo");
+    if (phantom_stores > 0)
+      fail($sformatf("%0d words stored after a sample reset were never pushed, the first %s", phantom_stores, phantom_text));
+    else
+      $display("UNIT PASS sample_fifo");
     finished = 1'b1;
     $finish;
   end
