@@ -318,6 +318,10 @@ module register_port_tb;
   bit          transfer_abandoned;
   bit          transfer_closed = 1'b1;
   bit          transfer_acknowledged;
+  bit          transfer_taken;                 // the register side has sampled the request
+  int          transfer_taken_edge;            // at this clk_reg edge after rst_core_n fell
+  bit          transfer_forwarded_in_reset;    // taken while it still saw the core up in reset
+  bit          transfer_either;                // taken at the edge where it may see either
   logic [31:0] transfer_data;
   bit          checking = 1'b0;
   bit          garbage = 1'b0;                 // a random start's own accesses may still run
@@ -402,6 +406,40 @@ module register_port_tb;
   // rising edge is the one the port sampled.
   always @(posedge clk_reg) request_before = reg_req;
 
+  // The register side sees rst_core_n fall two clk_reg edges later, or three if the
+  // first stage resolves late. A request that it takes at the first or second edge
+  // after the fall is forwarded into the reset and withdrawn, so it is acknowledged
+  // after the core is back without executing. One taken from the fourth edge on
+  // waits for the core and executes once, and at the third either may happen.
+  localparam int CORE_SEEN_EDGES = 2;
+
+  int forwarded_in_reset = 0;
+  int core_fall_reg_edges = 0;                  // clk_reg edges since rst_core_n fell
+  bit core_fall_clean = 1'b0;                   // the register side was out of reset since
+  bit reg_closed = 1'b0;                        // no request taken since rst_reg_n fell
+
+  always @(negedge rst_core_n) begin
+    core_fall_reg_edges = 0;
+    core_fall_clean = reg_rst_n;
+  end
+
+  always @(negedge reg_rst_n) core_fall_clean = 1'b0;
+
+  always @(posedge clk_reg) begin
+    core_fall_reg_edges = core_fall_reg_edges + 1;
+    if (reg_req && reg_rst_n)
+      reg_closed = 1'b0;
+    if (transfer_busy && !transfer_taken && reg_req && reg_rst_n) begin
+      transfer_taken = 1'b1;
+      transfer_taken_edge = core_fall_reg_edges;
+      if (!rst_core_n && core_fall_clean && core_fall_reg_edges <= CORE_SEEN_EDGES) begin
+        transfer_forwarded_in_reset = 1'b1;
+        forwarded_in_reset = forwarded_in_reset + 1;
+      end else if (!rst_core_n && core_fall_clean && core_fall_reg_edges == CORE_SEEN_EDGES + 1)
+        transfer_either = 1'b1;
+    end
+  end
+
   always @(negedge clk_reg) begin
     if (checking) begin
       if (!ack_before && reg_ack && !request_before)
@@ -429,15 +467,28 @@ module register_port_tb;
       fail("reg_ack fell while reg_req was high");
   end
 
-  // While the register side is in reset, no access may start.
-  real reg_assert_time = 0.0;
-  real core_edge_time = 0.0;
+  // A register-side reset clears the forwarded request at once, and the core sees it
+  // fall through its two-stage synchronizer. An access may start at the first two
+  // clk_core edges after rst_reg_n falls, or the third if the first stage resolves
+  // late, and then none until the register side takes a new request.
+  localparam int SYNC_EDGES = 3;
 
-  always @(posedge clk_core) core_edge_time = $realtime;
+  int  starts_after_reg_reset = 0;
+  int  reg_fall_core_edges = 0;                 // clk_core edges since rst_reg_n fell
+
+  always @(negedge rst_reg_n) begin
+    reg_fall_core_edges = 0;
+    reg_closed = 1'b1;
+  end
+
+  always @(posedge clk_core) reg_fall_core_edges = reg_fall_core_edges + 1;
 
   always @(negedge clk_core) begin
-    if (checking && !garbage && !rst_reg_n && reg_assert_time < core_edge_time && access_start)
-      fail("an access started while rst_reg_n was low");
+    if (checking && !garbage && reg_closed && reg_fall_core_edges > SYNC_EDGES && access_start)
+      fail($sformatf("an access started at clk_core edge %0d after rst_reg_n fell, with no request taken since",
+                     reg_fall_core_edges));
+    if (checking && !garbage && reg_closed && access_start)
+      starts_after_reg_reset = starts_after_reg_reset + 1;
   end
 
   // Each side waits for the other to return to zero.
@@ -446,9 +497,21 @@ module register_port_tb;
       fail("request raised while the core still acknowledges the previous transfer");
   end
 
-  always @(posedge port_acknowledge) begin
-    if (checking && !garbage && !port_request)
-      fail("acknowledge raised without a request");
+  // The core's acknowledge is high after a clk_core edge only while its synchronizer
+  // shows the request, which is the request as it stood two edges earlier, or three
+  // if the first stage resolves late. It may so rise for a request already withdrawn.
+  bit [3:0] request_at_edge = 4'd0;             // port_request at the last four clk_core edges
+  bit       acknowledge_before = 1'b0;
+  int       withdrawn_acknowledges = 0;
+
+  always @(posedge clk_core) request_at_edge = {request_at_edge[2:0], port_request};
+
+  always @(negedge clk_core) begin
+    if (checking && !garbage && port_acknowledge && !request_at_edge[2] && !request_at_edge[3])
+      fail("core acknowledge high two and three clk_core edges after the request fell");
+    if (checking && !garbage && port_acknowledge && !acknowledge_before && !port_request)
+      withdrawn_acknowledges = withdrawn_acknowledges + 1;
+    acknowledge_before = port_acknowledge;
   end
 
   // HOST
@@ -464,8 +527,11 @@ module register_port_tb;
     transfer_closed = 1'b1;
     if (transfer_executions == 0)
       not_executed = not_executed + 1;
-    if (!transfer_abandoned && !transfer_core_after && transfer_executions != 1)
+    if (!transfer_abandoned && !transfer_core_after && !transfer_forwarded_in_reset && !transfer_either &&
+        transfer_executions != 1)
       fail($sformatf("%s acknowledged after %0d executions", transfer_text(), transfer_executions));
+    if (transfer_forwarded_in_reset && transfer_executions != 0)
+      fail($sformatf("%s, forwarded into a core reset, executed %0d times", transfer_text(), transfer_executions));
   endtask
 
   task automatic transfer(input bit write, input logic [9:0] addr, input logic [31:0] wdata);
@@ -482,6 +548,9 @@ module register_port_tb;
     transfer_abandoned = 1'b0;
     transfer_closed = 1'b0;
     transfer_acknowledged = 1'b0;
+    transfer_taken = 1'b0;
+    transfer_forwarded_in_reset = 1'b0;
+    transfer_either = 1'b0;
     if (!rst_core_n || !rst_reg_n)
       raised_in_reset = raised_in_reset + 1;
 
@@ -519,10 +588,14 @@ module register_port_tb;
 
     // A core reset after the request may leave the transfer unexecuted, and
     // a read then returns zero.
-    if (!transfer_core_after && transfer_executions != 1)
+    if (!transfer_core_after && !transfer_forwarded_in_reset && !transfer_either && transfer_executions != 1)
       fail($sformatf("%s acknowledged after %0d executions", transfer_text(), transfer_executions));
+    if (transfer_forwarded_in_reset && (transfer_executions != 0 || (!write && transfer_data != 32'd0)))
+      fail($sformatf("%s, taken at clk_reg edge %0d after rst_core_n fell, acknowledged with %08x after %0d executions",
+                     transfer_text(), transfer_taken_edge, transfer_data, transfer_executions));
     if (!write) begin
-      if (transfer_core_after && transfer_data == 32'd0 && (transfer_executions == 0 || transfer_value != 32'd0)) begin
+      if ((transfer_core_after || transfer_forwarded_in_reset || transfer_either) && transfer_data == 32'd0 &&
+          (transfer_executions == 0 || transfer_value != 32'd0)) begin
         abandoned_reads = abandoned_reads + 1;
       end else if (transfer_executions == 0) begin
         fail($sformatf("%s returned %08x without being executed", transfer_text(), transfer_data));
@@ -546,10 +619,7 @@ module register_port_tb;
 
   always @(negedge rst_core_n) transfer_core_after = 1'b1;
 
-  always @(negedge rst_reg_n) begin
-    reg_assert_time = $realtime;
-    transfer_reg_after = 1'b1;
-  end
+  always @(negedge rst_reg_n) transfer_reg_after = 1'b1;
 
   task automatic check_state();
     @(negedge clk_reg);
@@ -847,6 +917,8 @@ module register_port_tb;
 
     $display("%0d transfers, %0d executions, %0d raised during a reset, %0d not executed, %0d reads answered with zero",
              transfer_count, executions_total, raised_in_reset, not_executed, abandoned_reads);
+    $display("%0d requests forwarded into a core reset, %0d accesses started after rst_reg_n fell, %0d core acknowledges raised after the request fell",
+             forwarded_in_reset, starts_after_reg_reset, withdrawn_acknowledges);
     $display("seed %0d, %0.3f ms simulated", seed, $realtime / 1.0e6);
     $display("UNIT PASS register_port");
     finished = 1'b1;
