@@ -369,7 +369,7 @@ The benches look inside their units where that is needed, but every expected val
 Sample FIFO
 ~~~~~~~~~~~
 
-``tb/unit/sample_fifo`` holds the top's reset synchronizers (``reset_control``) and partition 0's sample FIFO, connected as in ``shank_sorter``: the two cross-domain reset synchronizers, ``shank_sample_front``, the two pointer synchronizers and ``shank_ring_writer``.
+``tb/unit/sample_fifo`` holds the top's reset synchronizers (``reset_control``) and partition 0's sample FIFO, connected as in ``shank_sorter``: the two ``cw_sync2`` through which each side sees the other's reset, ``shank_sample_front``, the two pointer synchronizers and ``shank_ring_writer``.
 ``clk_core`` and ``clk_smp`` run at 8.474 and 130.208 ns with phases drawn from the seed.
 The lane follows the sample-stream rules with random samples in a random clock of each slot. About one slot in 16 has no sample, one in 11 has a second, earlier valid and one in 32 carries its frame mark out of place.
 
@@ -381,7 +381,10 @@ After the power-up from random values, six rounds of each kind start from a rand
 
 The bench checks:
 
-- no word is stored and ``running`` is low while either reset is low;
+- the ring writer is idle (no store, ``running`` low, read pointer zero) while ``rst_core_n`` is low, and while the sample reset holds it. That reset clears it only on ``clk_core`` edges, through a two-stage synchronizer, so the clear may act from the third edge after the partition's sample reset falls and must hold from the fourth, until the second edge after it rises (the third if the first stage resolves late);
+- the write pointer is zero in the same window of ``clk_smp`` edges after the partition's core reset falls and rises, and a pointer jumps to zero only at those edges;
+- every pointer and the ring writer change only at their own clock edges while their own reset is high;
+- a word stored at the first three ``clk_core`` edges after a sample reset, before its clear acts, must be the next slot pushed. A word that was never pushed is counted, the other checks go on, and the bench fails at its end;
 - the first word stored after a reset is channel 0 of the first block boundary pushed after the last reset ended. The next boundary is accepted instead only if the first one was pushed within three ``clk_smp`` periods of the release, while the FIFO's write side may still wait for its synchronizer (up to three ``clk_core`` and two ``clk_smp`` edges, about 285 ns);
 - every later word is the next slot, with its channel, ring position, bank and address, its residual (16 times the sample, or zero for a missing sample) and its missing and slip flags, so no word is added, lost or stale;
 - every slot pushed is stored within one slot;
@@ -401,21 +404,30 @@ The bench repeats the connections of ``shank_sorter`` rather than instantiating 
    * - ``sh tb/unit/sample_fifo/run.sh 1``
      - 281 (70, 70, 71 and 70 of the four kinds, each with all six steps)
      - 79.5 ms
-     - pass, 23 s build and 13 s run at a load of about 17
-   * - seeds 2 to 5
+     - fail, 3 words stored after a sample reset that were never pushed, the first at 1675.803 us
+   * - seeds 2 and 3
      - 281 each
-     - 79.7 to 80.1 ms
-     - pass, 13 to 17 s each; seed 3 restarted one block later once, after a boundary pushed 281.5 ns after a core reset ended
+     - 79.8 and 80.1 ms
+     - fail, 3 such words each; seed 3 also restarted one block later once, after a boundary pushed 281.5 ns after a core reset ended
+
+Every other check passes on seeds 1 to 5 when such words are skipped.
+The word is the FIFO entry that ``rst_smp_n`` zeroed, stored at ``clk_core`` edge 2 after the sample reset as channel 0, ring position 0, residual 0 and missing.
+The write side clears its entries and pointer at once, while the ring writer still compares its read pointer with the old write pointer through the synchronizer until its own clear acts at edge 3.
+The interface says that no sample is stored during either reset, so the bench stays failing until the RTL is changed. The miss is row ``sample-fifo-phantom-store`` of signoff/pending.
 
 Most of the time goes into the core-alone sweep, because each of its trials waits for a block boundary twice.
 
-Planted faults, each in a copy of the RTL under ``build/unit/sample_fifo-fault`` with ``RTL=`` pointing the bench at it (seed 1):
+Planted faults, each in a copy of the RTL under ``build/unit`` with ``RTL=`` pointing the bench at it (seed 1). The last three rows were run on release 1.4's reset wiring:
 
 .. list-table::
    :header-rows: 1
 
    * - fault
      - first failure
+   * - ``restart`` of ``shank_sample_front`` tied to 0, so a core reset leaves the write pointer running
+     - ``UNIT FAIL sample_fifo: write pointer 001 on clk_smp edge 4 after partition_core_n fell at 6746.401 us``
+   * - ``restart`` of ``shank_ring_writer`` tied to 0, so a sample reset leaves the ring writer running
+     - ``UNIT FAIL sample_fifo: running 1 read pointer 101 while the ring writer is held in reset at 1616.307 us``
    * - FIFO write side reset by ``rst_smp_n`` only, the fault of review row R6
      - ``UNIT FAIL sample_fifo: restart at position 16, expected slot 2048 (frame 32 channel 0), the first block boundary after the reset at 6746.517 us``
    * - slot count reset with the FIFO, so ``rst_core_n`` clears it
@@ -450,10 +462,12 @@ The bench checks:
 - every execution belongs to the open transfer, and none runs twice;
 - a transfer that no reset met after its request rose executes exactly once, also when it was raised during a reset, and a read returns the model's value;
 - a transfer met by ``rst_core_n`` is still acknowledged and executes once or not at all, and a read returns its value or zero;
+- a request that the register side first takes at the first or second ``clk_reg`` edge after ``rst_core_n`` falls still sees the core up and is forwarded into the reset. It is acknowledged after the core is back, executes zero times, and a read returns zero. Taken at the third edge, either outcome is accepted, and from the fourth edge it waits and executes exactly once;
 - the reads after each trial return the model's ``TMPL_ADDR`` and ``SHANK_ENABLE``, so a window access run twice shows at the port;
 - ``reg_ack`` rises only while ``reg_req`` is high, and not once the register side has seen a core reset (three ``clk_reg`` periods after ``rst_core_n`` falls) until the core is back. It falls only after ``reg_req`` falls, also across a core reset, so an acknowledge raised before the register side saw the reset stays, and only ``rst_reg_n`` may end it early. ``reg_rdata`` holds while it is high;
-- no access starts while ``rst_reg_n`` is low;
-- the forwarded request rises only while the core's acknowledge is low, and the acknowledge rises only while the request is high.
+- after ``rst_reg_n`` falls, an access may start only at the first three ``clk_core`` edges (the core's request synchronizer, plus one edge for a late first stage), and none after that until the register side takes a new request;
+- the forwarded request rises only while the core's acknowledge is low;
+- the core's acknowledge is high after a ``clk_core`` edge only if the forwarded request was high two or three edges earlier. It may so rise for a request that a reset has already withdrawn, and it falls with the synchronized request.
 
 The 20 ns segment runs ``clk_reg`` at four times the interface's 12.5 MHz, outside the specified clocks.
 We keep it because it checks the handshake's own rule, that a new request waits until the previous acknowledge has left the register side's synchronizer. At 80 ns the core drops its acknowledge within about three ``clk_core`` cycles of the request falling, before the register side can accept again, so the rule is never tested there. No reset is applied in this segment.
@@ -466,12 +480,12 @@ We keep it because it checks the handshake's own rule, that a new request waits 
      - simulated
      - result
    * - ``sh tb/unit/register_port/run.sh 1``
-     - 1,152 reset offsets, 108 raised requests, 24 random starts, 3,935 transfers, 104 not executed, 67 reads answered with zero
-     - 2.64 ms
-     - pass, 40 s build and 1 s run at a load of about 23
-   * - seeds 2 to 7
-     - the same trials
-     - 2.6 ms
+     - 1,152 reset offsets, 108 raised requests, 24 random starts, 3,936 transfers, 119 not executed, 78 reads answered with zero; 24 requests forwarded into a core reset, 9 accesses started after ``rst_reg_n`` fell, 10 core acknowledges raised after the request fell
+     - 2.68 ms
+     - pass, 24 s build and 1 s run
+   * - seeds 2 and 3
+     - the same trials, 27 and 26 requests forwarded into a core reset
+     - 2.68 ms
      - pass, about 1 s each
 
 Planted faults under ``build/unit/register_port-fault`` (seed 1):
@@ -482,7 +496,11 @@ Planted faults under ``build/unit/register_port-fault`` (seed 1):
    * - fault
      - first failure
    * - forwarded request no longer withdrawn by a core reset, the fault of review row S3
-     - ``UNIT FAIL register_port: transfer 82 (write of 083) executed twice at 50.258 us``
+     - ``UNIT FAIL register_port: transfer 46 (write of 083), taken at clk_reg edge 1 after rst_core_n fell, acknowledged with 00000000 after 1 executions at 24.894 us``
+   * - forwarded request kept through ``rst_reg_n``
+     - ``UNIT FAIL register_port: an access started at clk_core edge 67 after rst_reg_n fell, with no request taken since at 1614.147 us``
+   * - core's request synchronizer lengthened to four stages
+     - ``UNIT FAIL register_port: core acknowledge high two and three clk_core edges after the request fell at 1.291 us``
    * - ``reg_ack`` reset by the register side's reset only, the fault of review row R9
      - ``UNIT FAIL register_port: reg_ack is high after rst_core_n fell at 92.221 us`` (a check of the earlier rule, under which a core reset cleared ``reg_ack``)
    * - release 1.4's port, whose core reset clears a raised ``reg_ack`` at once, under the present checks
