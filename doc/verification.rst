@@ -266,11 +266,11 @@ Both targets run in ``make ci`` after the function runs, and in ``make signoff``
      - 18 s
      - release 1.4 fails, sending old events of block 3 after the reset; the corrected merge passes
    * - ``long_unchanged_subtract``
-     - shank 0 loads one template, every weight 16 on first channel 10 (E = 65,536, R = 32,768, shift 23), and ``THRESHOLD`` 0; codes 8 to 24 on channels 10 to 17 in frames 36 to 67, each frame summing to 88, with four codes one higher, and every other sample 0: the first subtract (a = 2,820) leaves a = 4 at offset 4, whose subtract rounds to zero on every sample, so block 2 gives one event and blocks 3 and 4 none, with ``LIMIT_EXITS`` at 0 (the model without the rule gives five events and a limit exit in block 2)
+     - shank 0 loads one template, every weight 16 on first channel 10 (E = 65,536, R = 32,768, shift 23), and ``THRESHOLD`` 0; codes 8 to 24 on channels 10 to 17 in frames 36 to 67, each frame summing to 88, with four codes one higher, and every other sample 0: the first subtract (a = 2,820) leaves a = 4 at offset 4, whose subtract rounds to zero on every sample, so block 2 gives one event and blocks 3 and 4 none, with ``LIMIT_EXITS`` at 0 (the model without the rule gives five events and a limit exit in block 2). Shank 1 (``THRESHOLD`` 100,000) has a pair of winners with R = 1 that take channel 20 of frame 49 to -32,768 in rounds 1 and 2 of block 2, then a winner (a = 95) whose only non-zero product is 1 on that sample, so nothing changes and block 2 ends with the pair's two events. A winner with a > 0 always has a sample that pulls its correlation up, so its other products must round to zero
      - 
-     - 4.06 ms
-     - 9 s
-     - release 1.4 fails on the second event of block 2 (a = 4); the corrected subtractor passes
+     - 4.07 ms
+     - 10 s
+     - release 1.4 fails on the second event of block 2 (shank 0, a = 4); the corrected subtractor passes. A copy whose change flag is set by any non-zero product, not by a changed stored value, passes shank 0 and fails on shank 1's third winner
    * - ``long_guard_every_template``, ``long_guard_every_template_2``
      - every template's guard: each of the 32 templates carries a spike at offset 15 of one block and one at offset 0 of another, four and six a boundary in distinct regions of eight channels, five a block; shanks 0 and 1 load all 32 in the first run and shanks 2 and 3 in the second, the others 16 (the configuration of 6,144 words is written before ``rst_smp_n`` is released)
      - case-guard-every-template

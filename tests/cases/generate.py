@@ -2711,21 +2711,56 @@ class UnendingShank(model.Shank):
         return True
 
 
-def build_long_unchanged_subtract(run):
-    """A winner whose subtract rounds to zero on every sample, on shank 0.
+def saturated_templates(first, column):
+    """The downward pair of saturation_templates at one column, and a winner W that finds only the
+    saturated sample left to change.
 
-    Template 0 has every weight 16 on first channel 10 (E = 65,536, R = 32,768, shift 23), so a is the sum
-    of the sample codes under it and each sample loses a / 16 rounded. Channels 10 to 17 carry codes 8 to
-    24 in frames 36 to 67 (block 2 from offset 4) with every frame summing to 88, and four codes one higher,
-    two in frame 36 and two in frame 67. The first subtract (a = 2,820) leaves a = 4 at offset 4, whose
-    subtract changes nothing, so block 2 gives one event and ends without LIMIT_EXITS. Blocks 3 and 4 find
-    only such winners too. Every other template of every shank has R = 0 and every other sample is 0.
+    A (E = 50,000) has weight 127 on channels first + 3 and first + 4, and B (E = 20,000) on channels
+    first + 4 to first + 7, both with R = 1 and shift 0. W has weight 2 on the sample that B saturates
+    at -32,768 and weight 1 on seven samples of each of channels first to first + 2, placed on a Golomb
+    ruler (shifted by two columns a channel), so that W peaks at the offset of the pair only.
+    A winner with a > 0 cannot find every sample it changes at its limit, since each such sample adds
+    a negative product to its correlation. W's weight-1 samples carry its correlation, and with a
+    between 64 and 127 their products round to zero while the weight-2 product is 1.
+    """
+    shape = (model.TEMPLATE_CHANNELS, model.TEMPLATE_SAMPLES)
+    down_first, down_second, winner = (np.zeros(shape) for _ in range(3))
+    down_first[3:5, column] = 127
+    down_second[4:8, column] = 127
+    winner[4, column] = 2
+    ruler = (0, 1, 4, 10, 18, 23, 25)
+    for channel in range(3):
+        for mark in ruler:
+            winner[channel, mark + 2 * channel] = 1
+    return [model.Template(down_first, first, 50000, 0, 1), model.Template(down_second, first, 20000, 0, 1),
+            model.Template(winner, first, 1000000, 16, 59)], ruler
+
+
+def build_long_unchanged_subtract(run):
+    """A winner whose subtract changes no sample, on shank 0 by rounding and on shank 1 by saturation.
+
+    Shank 0: template 0 has every weight 16 on first channel 10 (E = 65,536, R = 32,768, shift 23), so a
+    is the sum of the sample codes under it and each sample loses a / 16 rounded. Channels 10 to 17 carry
+    codes 8 to 24 in frames 36 to 67 (block 2 from offset 4) with every frame summing to 88, and four codes
+    one higher, two in frame 36 and two in frame 67. The first subtract (a = 2,820) leaves a = 4 at offset
+    4, whose subtract changes nothing, so block 2 gives one event and ends without LIMIT_EXITS. Blocks 3
+    and 4 find only such winners too.
+
+    Shank 1 (THRESHOLD 100,000): templates 1 and 2 (A and B of saturated_templates, first channel 16,
+    column 13) take rounds 1 and 2 of block 2 at offset 4, and B's subtract leaves channel 20 of frame 49
+    at -32,768. In round 3 W (template 3) wins there with a = 95. Its products are 1 on that sample and 0
+    elsewhere, so the stored values stay and block 2 ends with the pair's two events. The residual codes
+    are 511 on channels 19 and 21 to 23 and -250 on channel 20 in frame 49, and 511 under W's weight-1
+    samples. Every other template of every shank has R = 0 and every other sample is 0.
     """
     firsts = [8 * (t % 8) for t in range(model.TEMPLATES)]
     blank = [model.blank_template(firsts[t]) for t in range(model.TEMPLATES)]
     flat = model.Template(np.full((model.TEMPLATE_CHANNELS, model.TEMPLATE_SAMPLES), 16), 10)
     assert (flat.energy, flat.scale, flat.shift) == (65536, 32768, 23)
-    setups = [Setup.from_templates([flat] + blank[1:], 0)] + [Setup.from_templates(blank, 0) for _ in range(3)]
+    saturated, ruler = saturated_templates(16, 13)
+    setups = [Setup.from_templates([flat] + blank[1:], 0),
+              Setup.from_templates([blank[0]] + saturated + blank[4:], 100000)]
+    setups += [Setup.from_templates(blank, 0) for _ in range(2)]
 
     epoch = run.new_smp_epoch(9, noise=0)
     start = 2 * BLOCK_FRAMES + 4
@@ -2734,15 +2769,28 @@ def build_long_unchanged_subtract(run):
         epoch.analog[0, 10:18, frame] = codes
     for channel, frame in ((11, start), (15, start), (12, start + 31), (16, start + 31)):
         epoch.analog[0, channel, frame] += 1
+
+    # saturated sample on shank 1
+    epoch.analog[1, [19, 21, 22, 23], start + 13] = 511
+    epoch.analog[1, 20, start + 13] = -250
+    for channel in range(3):
+        for mark in ruler:
+            epoch.analog[1, 16 + channel, start + mark + 2 * channel] = 511
+
     results, _ = run.sort(epoch, setups, 0, 4)
     events = [(r.block, o, t, int(a)) for r in results[0] for o, t, a, _ in r.events]
     assert events == [(2, 4, 0, 2820)], events
+    events = [(r.block, o, t, int(a)) for r in results[1] for o, t, a, _ in r.events]
+    assert events == [(2, 4, 1, 32767), (2, 4, 2, 32767)], events
     assert not any(r.limit_exit for lane in range(4) for r in results[lane])
-    residual, _, _ = epoch.ring(0, 0)
-    unending = UnendingShank(setups[0].templates, 0, run.lanes)
-    repeated = [unending.sort_block(residual, block) for block in range(5)]
-    assert [int(a) for _, _, a, _ in repeated[2].events] == [2820] + [4] * (run.rounds - 1) and repeated[2].limit_exit
-    print("  without the rule: %s" % [[(o, int(a)) for o, _, a, _ in r.events] for r in repeated if r.events])
+    for lane, last in ((0, 4), (1, 95)):
+        residual, _, _ = epoch.ring(lane, 0)
+        unending = UnendingShank(setups[lane].templates, setups[lane].threshold, run.lanes)
+        repeated = [unending.sort_block(residual, block) for block in range(5)]
+        amplitudes = [int(a) for _, _, a, _ in repeated[2].events]
+        assert amplitudes[-1] == last and len(amplitudes) == run.rounds and repeated[2].limit_exit, (lane, amplitudes)
+        print("  shank %d without the rule: %s" % (lane, [[(o, t, int(a)) for o, t, a, _ in r.events]
+                                                         for r in repeated if r.events]))
 
     run.startup()
     run.configure(setups)
@@ -2751,6 +2799,7 @@ def build_long_unchanged_subtract(run):
     run.await_epoch(index, 4 * BLOCK_NS)
     run.wait_slot(int(7.6 * BLOCK_SLOTS), text="block 4 closed")
     run.read(shank_reg(0, EVENTS), 1, text="one event for the patch")
+    run.read(shank_reg(1, EVENTS), 2, text="two events for the saturating pair")
     for lane in range(4):
         run.check_counters(lane, {BLOCKS: 5, LIMIT_EXITS: 0, DEADLINE_EXITS: 0, WIDE_RESCANS: 0})
         run.read(DROPPED + lane, 0)
