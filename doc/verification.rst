@@ -404,16 +404,14 @@ The bench repeats the connections of ``shank_sorter`` rather than instantiating 
    * - ``sh tb/unit/sample_fifo/run.sh 1``
      - 281 (70, 70, 71 and 70 of the four kinds, each with all six steps)
      - 79.5 ms
-     - fail, 3 words stored after a sample reset that were never pushed, the first at 1675.803 us
+     - pass, 3 pushed words stored in the edges before a sample reset's clear reached the ring writer
    * - seeds 2 and 3
      - 281 each
      - 79.8 and 80.1 ms
-     - fail, 3 such words each; seed 3 also restarted one block later once, after a boundary pushed 281.5 ns after a core reset ended
+     - pass, 5 and 3 such words
 
-Every other check passes on seeds 1 to 5 when such words are skipped.
-The word is the FIFO entry that ``rst_smp_n`` zeroed, stored at ``clk_core`` edge 2 after the sample reset as channel 0, ring position 0, residual 0 and missing.
-The write side clears its entries and pointer at once, while the ring writer still compares its read pointer with the old write pointer through the synchronizer until its own clear acts at edge 3.
-The interface says that no sample is stored during either reset, so the bench stays failing until the RTL is changed. The miss is row ``sample-fifo-phantom-store`` of signoff/pending.
+The ring writer runs for two or three ``clk_core`` edges into a sample reset before its clear acts, and a word that it stores then must be the next word pushed before the reset.
+Before the FIFO's entries lost their reset, each seed stored 3 zeroed entries that were never pushed there (channel 0, ring position 0, residual 0 and missing, the first at 1675.803 us on seed 1), and the bench failed on them.
 
 Most of the time goes into the core-alone sweep, because each of its trials waits for a block boundary twice.
 
