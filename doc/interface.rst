@@ -588,4 +588,4 @@ The top releases ``rst_core_n`` and ``rst_smp_n`` to the four partitions through
 
 After a core reset or a sample reset, the core side of each partition waits for channel 0 of a frame at a block boundary (frame count a multiple of 16) and starts writing the ring there.
 It scans nothing until three complete blocks are stored, so the first block scanned is the first block written, and its events come about four block periods after the restart.
-No port takes a transfer while the logic behind it is in reset: ``evt_valid`` is low during a core reset, and samples are not stored during either reset.
+No port takes a transfer while the logic behind it is in reset: ``evt_valid`` is low during a core reset, and no sample is stored during a core reset, or during a sample reset from the third ``clk_core`` edge after it is asserted. A word stored before that was pushed before the reset.
