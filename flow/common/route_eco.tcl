@@ -10,6 +10,10 @@
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 
+# The routed database before any round, so that the rounds can be run again
+# without the detailed route
+write_db [file join $::env(RESULTS_DIR) 5_2_route_before_eco.odb]
+
 # Clock nets held by clock_route.tcl are on their pins for timing and off
 # them while the router runs
 set ::cw_held [expr {[info procs cw_clock_on] ne ""}]
@@ -202,10 +206,27 @@ proc cw_eco_round {block round} {
   cw_read_spefs $spefs
   cw_delete_spefs $spefs
   cw_driver_buffers $block
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
   repair_timing -setup -hold -setup_margin $::env(CW_ECO_SETUP_MARGIN) -hold_margin $::env(CW_ECO_HOLD_MARGIN) \
-    -repair_tns 100 -skip_pin_swap
+    -repair_tns 100 -skip_pin_swap -match_cell_footprint
+
+  # Only new and resized cells are legalized. The router's pin access data of a
+  # cell that legalization moved crashed the incremental global route in
+  # release 1.5's first build (signal 11 in updateDirtyPAData, 235 cells moved
+  # for 16 new), so every other cell is locked in place while it runs.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
 
   # NETS TO ROUTE AGAIN
