@@ -186,7 +186,7 @@ proc cw_eco_round {block round} {
   report_worst_slack -max
   report_worst_slack -min
   report_check_types -max_slew -max_capacitance -max_fanout -violators
-  if {$round > 1 && ![cw_violations]} {
+  if {![cw_violations]} {
     cw_delete_spefs $spefs
     utl::info FLW 988 "route_eco: round $round not needed"
     return 0
@@ -278,7 +278,7 @@ proc cw_eco_round {block round} {
 }
 
 for {set round 1} {$round <= $cw_rounds} {incr round} {
-  if {[cw_eco_round $block $round] == 0 && $round > 1} {
+  if {[cw_eco_round $block $round] == 0} {
     break
   }
 }

@@ -114,6 +114,8 @@ export CW_PORT_BUFFERS = clk_core clk_smp scan_in[0] scan_in[1] scan_in[2] scan_
 # Aging binds both setup and hold, so every repair after the tree takes it
 export CW_REPAIR_MODE = aging
 export HOLD_SLACK_MARGIN = 0.05
+# after global route only (global_route.tcl)
+export CW_GRT_HOLD_MARGIN = 0.15
 export SETUP_SLACK_MARGIN = 0.0
 
 # Routed slew read up to 1.53 ns on nets repaired to 1.0 ns on estimates
@@ -126,7 +128,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(CW_COMMON_DIR)/global_route.tcl
 # while the other nets are routed
 export PRE_DETAIL_ROUTE_TCL = $(CW_COMMON_DIR)/clock_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(CW_COMMON_DIR)/route_eco.tcl
-export CW_ECO_HOLD_MARGIN = 0.05
+export CW_ECO_HOLD_MARGIN = 0.02
 # The detailed-route stage keeps only its own variables, CW_ ones among them
 export CW_ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 # The post-route repair reads the slow corner's max-RC and the fast corner's
