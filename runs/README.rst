@@ -493,4 +493,4 @@ One row per run that decided something. Timing is at the slow corner with ideal 
      - pass (main rules, partitions as black boxes); clock rule 0 strays; flat clock 3.270 / 0.444 and 3.503 / 0.469 ns
      - 339,387 (cells)
 
-Records: sizing-lanes.rst, shank-placement.rst, top-placement.rst, shank-route-trial.rst, mutants.rst, coverage.rst, ci-rehearsal.rst, shank-route.rst, top-route.rst, signoff-pass1.rst, signoff-pass2.rst, signoff-pass3.rst, signoff-pass4.rst, shank-clock-trial.rst, rtl-freeze.rst, event-port-hold.rst, clock-rule.rst, signoff-pass5.rst, eco-round.rst, release-1.0.rst, power-up-state.rst, release-1.1.rst, area-recovery.rst, release-1.2.rst, release-1.3.rst, release-1.4.rst.
+Records: sizing-lanes.rst, shank-placement.rst, top-placement.rst, shank-route-trial.rst, mutants.rst, coverage.rst, ci-rehearsal.rst, shank-route.rst, top-route.rst, signoff-pass1.rst, signoff-pass2.rst, signoff-pass3.rst, signoff-pass4.rst, shank-clock-trial.rst, rtl-freeze.rst, event-port-hold.rst, clock-rule.rst, signoff-pass5.rst, eco-round.rst, release-1.0.rst, power-up-state.rst, release-1.1.rst, area-recovery.rst, release-1.2.rst, release-1.3.rst, release-1.4.rst, rtl-repair-1.5.rst, route-eco-crash.rst.

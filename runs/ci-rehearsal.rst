@@ -215,3 +215,6 @@ The eighteenth, on commit 1e948db (after b43961b, with the clock share trials be
 
 The nineteenth, on commit 225aad4 (the release 1.3 bench: eight runs in sign-off's bench and the long regression in ``make ci``), beside the first 40 minutes of the release build, ended ``ci: 14 passed, 1 listed misses (signoff/pending), 0 failed in 22 min 59 s``. check-regression was the listed miss (``long_round_limit``, row ``s2-round-limit``) in 1 min 38 s, check-mutants-top passed in 13 min 30 s and check-mutants-shank in 9 min 29 s.
 Function sign-off: partition lines 98.7% and branches 99.2%, top lines 98.9% and branches 99.3%, with 31.4 and 29.3 s of RTL simulation for the eight runs; mutants: partition 90% / 75%, top 86.7% / 95%.
+
+The twenty-second, on commit 0498a52 (release 1.5's RTL repairs, testbench and unit benches), beside two route trials of 8 threads each, ended ``ci: 14 passed, 1 listed misses (signoff/pending), 0 failed in 38 min 4 s``. check-regression was the listed miss (``long_round_limit``) in 2 min 39 s, check-mutants-top passed in 20 min 3 s and check-mutants-shank in 18 min 1 s, both slowed by the trials.
+Function sign-off: partition lines 98.6% and branches 99.0%, top lines 98.8% and branches 99.2%; mutants: partition 93.3% / 75%, top 90% / 95% (runs/mutants.rst, Release 1.5 draws).
