@@ -8,6 +8,17 @@ It is built in IHP SG13G2 at 118 MHz for a ten-year implant grade, as four ident
 
 ## Status
 
+The RTL at this commit is release 1.5's, which is not yet built. It repairs five faults of release 1.4 at the resets, the merge and the round loop (design review, W1 to W5; runs/rtl-repair-1.5.rst):
+- a sample reset clears each partition's scheduler and event queue with the merge, so no event of the old numbering follows it;
+- a reset reaches another clock domain only as a level through a two-stage synchronizer, and acts there on that domain's clock edge;
+- a core reset no longer cuts an acknowledge that the register side has raised;
+- a shank enabled again has the entries of the blocks it missed discarded without a count;
+- a winner whose subtract changes no residual sample is not reported and ends the block's round loop.
+
+Each has a case that fails on release 1.4 and passes now, and the specification and interface state the rules as built.
+Its release build stopped in the partition's route stage, where OpenROAD crashed in the post-route repair. The flow now leaves that repair almost nothing to do, and a trial routed the partition with it (runs/route-eco-crash.rst), but no layout of this RTL has been signed off.
+The verdicts and figures below are release 1.4's, built from release 1.4's RTL, and are not figures of this RTL.
+
 Release 1.4 is commit cabffa1 (runs/release-1.4.rst), built as commit 82a7540 by one unbroken `make signoff` from a clean clone. Sign-off passes at both levels, with `--record` (`SIGNOFF PASS shank_sorter: 29 passed`, `SIGNOFF PASS clearwing_sorter: 30 passed`) and under `--release` (`SIGNOFF PASS shank_sorter: 30 passed`, `SIGNOFF PASS clearwing_sorter: 31 passed`), but one of the project's own checks fails, so release 1.4 is not signed off: flat timing across the hierarchy misses hold by 0.018 ns at the top's event output `evt_data[31]` at the fast corner (row `flat-hold-event-port`, runs/release-1.4.rst, Event port hold). Release 1.3 stays the last release signed off at both levels. It is a clock and timing release on release 1.3's RTL and testbench:
 - every clock gate's branch, and the inverter in front of each latch word's gate, now starts at the `clk_core` port buffer instead of five levels up the register tree, and the register tree has no delay buffers at its root but those that bring it to the lane gate; the partition's clock comes in at 1.881 / 2.016 ns with a spread of 0.283 / 0.307 ns (`func` / `aging`, own check), within its 2.3 / 0.35 ns share, against 2.346 / 2.506 and 0.372 / 0.388 ns in release 1.3 (runs/release-1.4.rst, Partition clock tree);
 - the 288 SRAM capture registers stand beside their pins, which takes the template SRAM reads off the partition's worst paths in `aging` (they had lost 0.112 ns to long data wires since release 1.1, not to the clock);
@@ -22,7 +33,7 @@ The release stands with listed misses, each a row in signoff/pending with its fi
 - flat hold at the top's event output (`flat-hold-event-port`): -0.018 ns against +0.010 ns, because the partitions' clocks now arrive 0.13 to 0.22 ns after the top's registers and the port's delays follow the mean arrival, which flat lies inside a partition; the fix changes the top's clock hook and needs a new build;
 - the S2 rule's round limit (`s2-round-limit`): two full blocks in a row with a held spike lose one spike, `LIMIT_EXITS` 3 a shank in `long_round_limit`, the one listed miss of the long regression;
 - the S2 rule's reach (`s2-reach`);
-- the ECO stage from disk (`make eco-shank`, `make eco-top`), which leaves a database clean only where its rounds change no cell (runs/eco-round.rst, row `eco-round`); it is not part of `make signoff`;
+- the ECO stage from disk (`make eco-shank`, `make eco-top`), which leaves a database clean only where its rounds change no cell (runs/eco-round.rst, row `eco-round`); it is not part of `make signoff`, and its last runs were on the build of commit 10961a2 with the stage of commit 8f2fe4b;
 - two cases not built, `case-lanes-16` (a 16-lane build needs an RTL change) and `case-max-block-cycles-clear` (the interface states no outcome).
 
 The rows `clock-skew-shank-share` and `s2-paired-budget` of release 1.3 are closed.
@@ -100,7 +111,7 @@ The own checks cover what the command does not measure:
 |---|---|---|
 | scan flush of every chain, final netlists | `check-scan-shank`, `check-scan-top` | every chain flushes after its length |
 | four-state simulation (Icarus) | `check-four-state` | no control output unknown after reset |
-| flat timing across the hierarchy, every mode and corner | `check-flat-timing-shank`, `check-flat-timing-top` | no negative slack |
+| flat timing across the hierarchy, every mode and corner | `check-flat-timing-shank`, `check-flat-timing-top` | no negative setup slack, hold at least +0.010 ns |
 | `clk_core` insertion and skew to every sink, flat, `func` and `aging`, slow corner | `check-clock-latency-shank`, `check-clock-latency-top` | 5.1 ns, 0.6 ns |
 | clock transition at every clock-tree pin, each corner and mode | `check-clock-slew-shank`, `check-clock-slew-top` | 0.5 ns |
 | clock routing rule on each routed database | `check-clock-rule-shank`, `check-clock-rule-top` | non-leaf clock wire on Metal4 and Metal5 at double width and double spacing, lower layers only at pins |
