@@ -61,3 +61,40 @@ The crash needs no particular kind of net or cell: leaving diode nets, SRAM nets
 We did not find its cause in the router.
 The flow therefore leaves the post-route repair almost nothing to do: the repair after global route takes a hold margin of 0.15 ns (``CW_GRT_HOLD_MARGIN``), which cost 560 hold buffers for 992 endpoints there against 94 for 105 and 9,259 um2 (0.7%) of cell area, and the post-route repair runs a round only where the extracted design misses its margin, 0.02 ns of hold (``CW_ECO_HOLD_MARGIN``, 0.05 before). That is trial g3's setting.
 The release build on this flow has not run yet, and the top's post-route repair, which uses the same script, is untested with these changes.
+
+Trial g3 through sign-off
+-------------------------
+
+Trial g3's partition was finished (fill, final database) and judged with ``signoff run signoff/shank_sorter.toml -D variant=base`` in the trial's clone, without ``--record``.
+It is a trial on the repaired RTL and the flow of this record, with the tree stage taken from the stopped build of 5e92581, not a release run.
+Every check that ran passed except ``record``, which compares with release 1.4's recorded figures (setup +0.280 ns against +0.100 ns, 348 excepted endpoints against 352). ``drc`` and ``lvs`` could not run, because the trial's stage list left out the GDS::
+
+   PASS  crossings    8 of 8 items passed
+   PASS  slack        63 of 63 items passed
+   PASS  electrical   28 of 28 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  gatesim      16 of 16 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF FAIL shank_sorter (not signed off): 27 passed; failed: drc, lvs, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial g3
+     - release 1.4
+   * - setup, slow corner, ``func`` / ``aging``
+     - +0.586 / +0.280 ns
+     - +0.388 / +0.100 ns
+   * - hold, fast corner, ``func`` / ``aging``
+     - +0.042 / +0.023 ns
+     - +0.051 (``aging``)
+   * - utilization (sign-off)
+     - 57.93%
+     -
+   * - power
+     - 40.88 mW
+     - 40.60 mW
+
+The crossing check passed with the new entries for the reset levels and the narrowed sample FIFO entry.
