@@ -98,3 +98,5 @@ Every check that ran passed except ``record``, which compares with release 1.4's
      - 40.60 mW
 
 The crossing check passed with the new entries for the reset levels and the narrowed sample FIFO entry.
+
+A later run on the trial's GDS (``signoff run ... --only drc,lvs``) gave ``PASS  lvs  11 of 11 items passed, 479 s``. Its DRC had not finished when the session ended, so DRC was not judged on this layout.
