@@ -18,19 +18,19 @@ clearwing_sorter,synth_cells,12215
 clearwing_sorter,timed_endpoints,17957
 clearwing_sorter,wire_length_um,1.69363e+06
 shank_sorter,bench_block_cycles,61889
-shank_sorter,bench_event_latency_ns,2.12444e+06
+shank_sorter,bench_event_latency_ns,2.12443e+06
 shank_sorter,bench_lanes,8
 shank_sorter,bench_spikes_per_block,5
-shank_sorter,cell_area_um2,740992
+shank_sorter,cell_area_um2,754616
 shank_sorter,core_area_um2,2.42449e+06
 shank_sorter,die_area_um2,2.49182e+06
-shank_sorter,excepted_endpoints,352
+shank_sorter,excepted_endpoints,348
 shank_sorter,exceptions,5
-shank_sorter,hold_slack_ns,0.050735
+shank_sorter,hold_slack_ns,0.022918
 shank_sorter,max_delays_ns,48.474
 shank_sorter,period_ns,8.474
-shank_sorter,power_mw,40.6014
-shank_sorter,setup_slack_ns,0.100284
-shank_sorter,synth_cells,45544
-shank_sorter,timed_endpoints,48575
-shank_sorter,wire_length_um,2.09713e+06
+shank_sorter,power_mw,40.88
+shank_sorter,setup_slack_ns,0.280473
+shank_sorter,synth_cells,45799
+shank_sorter,timed_endpoints,48249
+shank_sorter,wire_length_um,2.1119e+06
