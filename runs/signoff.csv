@@ -1,22 +1,22 @@
 name,figure,value
 clearwing_sorter,bench_block_cycles,61889
-clearwing_sorter,bench_event_latency_ns,2.12444e+06
+clearwing_sorter,bench_event_latency_ns,2.12443e+06
 clearwing_sorter,bench_lanes,8
 clearwing_sorter,bench_spikes_per_block,5
-clearwing_sorter,cell_area_um2,339387
+clearwing_sorter,cell_area_um2,340407
 clearwing_sorter,core_area_um2,1.11026e+07
 clearwing_sorter,die_area_um2,1.14223e+07
-clearwing_sorter,excepted_endpoints,548
+clearwing_sorter,excepted_endpoints,536
 clearwing_sorter,exceptions,11
-clearwing_sorter,hold_slack_ns,0.052533
+clearwing_sorter,hold_slack_ns,0.051426
 clearwing_sorter,max_delays_ns,48.474
 clearwing_sorter,period_ns,8.474
-clearwing_sorter,power_mw,190.874
-clearwing_sorter,setup_slack_ns,0.200545
+clearwing_sorter,power_mw,192.135
+clearwing_sorter,setup_slack_ns,0.136941
 clearwing_sorter,spike_capacity,10
-clearwing_sorter,synth_cells,12215
-clearwing_sorter,timed_endpoints,17957
-clearwing_sorter,wire_length_um,1.69363e+06
+clearwing_sorter,synth_cells,12300
+clearwing_sorter,timed_endpoints,17985
+clearwing_sorter,wire_length_um,1.70134e+06
 shank_sorter,bench_block_cycles,61889
 shank_sorter,bench_event_latency_ns,2.12443e+06
 shank_sorter,bench_lanes,8
