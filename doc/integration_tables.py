@@ -98,11 +98,19 @@ def slews(checks, design):
 
 
 def flat(checks, design):
+    """{(mode, corner): (setup WNS, hold WNS, hold floor)} from each session's table of the flat
+    timing report, which stands whether the session passed or missed its floors."""
     path = checks / "timing" / design / "flat_timing.rpt"
+    sections = re.split(r"^design ", Path(path).read_text(), flags=re.MULTILINE)[1:]
     found = {}
-    for _, mode, corner, setup, hold in check_lines(
-            path, rf"^(PASS|FAIL) flat timing {design} (\S+) (\S+): setup WNS (-?[\d.]+) TNS -?[\d.]+; hold WNS (-?[\d.]+)"):
-        found[(mode, corner)] = (float(setup), float(hold))
+    for section in sections:
+        head = re.match(rf"{design}, mode (\S+), corner (\S+)", section)
+        setup = re.search(r"^setup +(-?[\d.]+) +-?[\d.]+ +\d+ +(-?[\d.]+)$", section, re.MULTILINE)
+        hold = re.search(r"^hold +(-?[\d.]+) +-?[\d.]+ +\d+ +(-?[\d.]+)$", section, re.MULTILINE)
+        if head and setup and hold:
+            found[(head.group(1), head.group(2))] = (float(setup.group(1)), float(hold.group(1)), float(hold.group(2)))
+    if not found:
+        raise MissingFigure(f"{path}: no session table of setup and hold")
     return found
 
 
@@ -295,8 +303,11 @@ def margins_hold(reports, flats, record):
     for mode in MODES:
         values = []
         for corner in CORNERS:
-            values.append(signed(flats["clearwing_sorter"][(mode, corner)][1])
-                          if (mode, corner) in flats["clearwing_sorter"] else "not run")
+            if (mode, corner) not in flats["clearwing_sorter"]:
+                values.append("not run")
+                continue
+            _, hold, floor = flats["clearwing_sorter"][(mode, corner)]
+            values.append(signed(hold) + (f", below the {floor:.3f} floor" if hold < floor else ""))
         rows.append(["top, flat (own check)", f"``{mode}``"] + values + [f"``{run}``"])
     return table(["level", "mode", "slow (ns)", "typical (ns)", "fast (ns)", "run"], rows)
 
