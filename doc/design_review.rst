@@ -224,7 +224,7 @@ The status column gives the state at the commit that carries this file. Cases no
      - Resets taken across clock domains cleared running logic at any point of the other clock's cycle: the merge on the sample reset while the output register kept loading from it, the ring writer on the sample reset while the scheduler, subtractor, counters and residual SRAMs' write port kept running, the core side's request synchronizer on the register-side reset while the access registers kept loading, and the register side's request and acknowledge on the core reset while its transfer state kept running. A clear between two arrivals can send a valid event word with a wrong timestamp, store a ring word at a half-changed address or execute a write that the host never asked for.
      - serious
      - A reset reaches another clock domain only as a level through a ``cw_sync2`` and acts there as a synchronous clear: the sample reset on ``clk_core`` for the merge and for each partition's core side, the core reset on ``clk_smp`` for each FIFO's sample side and on ``clk_reg`` for the register side. The register-side reset clears only its own request level. The sample FIFO's entries keep no reset and the core's view of its write pointer has a third stage, so the ring writer, which runs for two or three edges into a sample reset, stores only words that were pushed. The interface states the two or three edges that each view lags.
-     - review of the RTL, since no simulation shows it; sign-off's crossing check holds each new level synchronizer to its structure (partition and top configurations), ``reset_after_ack``, ``lanes``, ``resets`` and the register port unit bench check the port's rules as built, and the sample FIFO unit bench checks that a word stored in those edges was pushed (it failed with 3 zeroed entries stored a seed before the entries lost their reset).
+     - review of the RTL, since no simulation shows it; sign-off's crossing check holds each new level synchronizer to its structure (partition and top configurations; 8 of 8 and 10 of 10 on the release 1.5 build), ``reset_after_ack``, ``lanes``, ``resets`` and the register port unit bench check the port's rules as built, and the sample FIFO unit bench checks that a word stored in those edges was pushed (it failed with 3 zeroed entries stored a seed before the entries lost their reset).
    * - W3
      - A core reset 3 ns after the ``clk_reg`` edge that raised ``reg_ack`` cleared it before the host could see it. About nine cycles later the register side acknowledged the read again, with the value from before the reset.
      - minor

@@ -13,8 +13,8 @@ Views
 The netlists and parasitics are the ones that sign-off wrote and judged on that layout.
 The hand-off first checks that each sign-off report names the databases it collects, unchanged since the run, then reads every view back in a fresh session (reports/open_*.log).
 reports/BUILD records the runs, the commits that built them and the sign-off verdicts, and reports/SHA256SUMS the files.
-The present build is release 1.4 (runs/release-1.4.rst), built from a clean checkout of commit 82a7540 by one ``make signoff``, with ``signoff run --release`` at both levels; every collected file matched its sign-off hash (``2 of 2 files as signed off`` for the partition, ``7 of 7`` for the top).
-Sign-off passes at both levels (PASS with ``--record`` and under ``signoff run --release``), but the project's flat timing check misses hold at the event output ``evt_data[31]`` by 0.018 ns at the fast corner (signoff/pending, ``flat-hold-event-port``), so the build is not signed off. Release 1.3 (86999bf) is the last build signed off at both levels, and its views differ from these in the partition's clock tree, its SRAM capture registers and the constraints' duty-cycle error.
+The present build is release 1.5 (runs/release-1.5.rst), built from a clean checkout of commit 9ba747b by one ``make signoff``, with ``signoff run --release`` at both levels; every collected file matched its sign-off hash (``2 of 2 files as signed off`` for the partition, ``7 of 7`` for the top).
+Sign-off passes at both levels (PASS with ``--record`` and under ``signoff run --release``), but the project's flat timing check reads hold slacks of -0.050 ns at the event output ``evt_data[27]`` and -0.040 ns at ``evt_valid`` against its +0.010 ns floor at the fast corner (signoff/pending, ``flat-hold-event-port``), so the build is not signed off. Release 1.3 (86999bf) is the last build signed off at both levels; its views differ from these in the partition's clock tree, its SRAM capture registers, the constraints' duty-cycle error and release 1.5's RTL repairs.
 
 The views in this note are those of the present build:
 
@@ -29,11 +29,11 @@ The views in this note are those of the present build:
      - sign-off
    * - ``shank_sorter`` (partition)
      - ``SHANK_VARIANT``, ``SHANK_COMMIT``
-     - ``base`` at 82a7540
+     - ``base`` at 9ba747b
      - PASS
    * - ``clearwing_sorter`` (top)
      - ``TOP_VARIANT``, ``TOP_COMMIT``
-     - ``base`` at 82a7540
+     - ``base`` at 9ba747b
      - PASS
 
 .. end generated build
@@ -134,14 +134,14 @@ North edge, with the register port west of ``clk_core`` and the event port east 
      - 0.20
      - 2997.60 to 3046.56
      - 2.88
-     - ``sg13g2_buf_1``, ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8``
+     - ``sg13g2_buf_1``, ``sg13g2_buf_4``, ``sg13g2_buf_8``
    * - ``scan_out[0]`` to ``scan_out[17]``
      - output
      - Metal4
      - 0.20
      - 3049.44 to 3098.40
      - 2.88
-     - ``sg13g2_buf_1``, ``sg13g2_buf_4``, ``sg13g2_buf_8``
+     - ``sg13g2_buf_1``, ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8``
    * - ``rst_reg_n``
      - input
      - Metal4
@@ -298,7 +298,7 @@ South edge, with each lane under the sample pins of its partition:
      - 0.20
      - 3345.12
      -
-     - ``sg13g2_buf_1``
+     - ``sg13g2_buf_4``
    * - ``smp_data[20]`` to ``smp_data[29]``
      - input
      - Metal4
@@ -398,7 +398,7 @@ The LEF also lists short shapes at the outline: the ends of the TopMetal2 straps
 The specification's IR-drop limit is 2% per rail (24 mV), shared between the levels because their drops add: 1.2% inside a partition and 0.8% at the top.
 Sign-off feeds each net over all of its pin shapes as an ideal supply, so the figures under Aging and insertion margins hold only if the chip holds every TopMetal2 strap at the supply along its length.
 TopMetal2 is the kit's highest layer and the abstract blocks it over the whole outline, so the chip can reach the straps only at their ends, and the top's TopMetal1 straps at the north and south edges.
-A strap of 6,670.56 x 4.00 um has 24.2 ohm at 0.0145 ohm per square. Fed from both ends only, at the top's 193.0 mW (release 1.3's record run, four partitions included) spread evenly over the 34 straps of a net and along them, about 4.7 mA a strap, it adds about 14 mV, or 1.2% of the supply, more than the top's 0.8% share (estimate, hand arithmetic).
+A strap of 6,670.56 x 4.00 um has 24.2 ohm at 0.0145 ohm per square. Fed from both ends only, at the top's 192.1 mW (release 1.5's record run, four partitions included) spread evenly over the 34 straps of a net and along them, about 4.7 mA a strap, it adds about 14 mV, or 1.2% of the supply, more than the top's 0.8% share (estimate, hand arithmetic).
 The chip should therefore feed both the strap ends and the TopMetal1 ends, and its own IR analysis must include the block's grid.
 
 Clocks
@@ -434,66 +434,66 @@ The last column is the window of 0.6 ns either side of the mean in which the pac
    * - ``func``
      - slow
      - 33
-     - 2.598
-     - 2.977
-     - 2.763
-     - 2.16 to 3.36
+     - 2.577
+     - 2.998
+     - 2.753
+     - 2.15 to 3.35
    * - ``func``
      - typical
      - 33
-     - 1.675
-     - 1.915
-     - 1.784
+     - 1.664
+     - 1.937
+     - 1.778
      - 1.18 to 2.38
    * - ``func``
      - fast
      - 33
-     - 1.178
-     - 1.345
-     - 1.257
-     - 0.66 to 1.86
+     - 1.173
+     - 1.366
+     - 1.254
+     - 0.65 to 1.85
    * - ``aging``
      - slow
      - 33
-     - 2.598
-     - 3.195
-     - 2.869
-     - 2.27 to 3.47
+     - 2.577
+     - 3.217
+     - 2.859
+     - 2.26 to 3.46
    * - ``aging``
      - typical
      - 33
-     - 1.675
-     - 2.051
-     - 1.850
-     - 1.25 to 2.45
+     - 1.664
+     - 2.073
+     - 1.844
+     - 1.24 to 2.44
    * - ``aging``
      - fast
      - 33
-     - 1.178
-     - 1.437
-     - 1.302
+     - 1.173
+     - 1.458
+     - 1.298
      - 0.70 to 1.90
    * - ``shift``
      - slow
      - 33
-     - 2.598
-     - 2.977
-     - 2.763
-     - 2.16 to 3.36
+     - 2.577
+     - 2.998
+     - 2.753
+     - 2.15 to 3.35
    * - ``shift``
      - typical
      - 33
-     - 1.675
-     - 1.915
-     - 1.784
+     - 1.664
+     - 1.937
+     - 1.778
      - 1.18 to 2.38
    * - ``shift``
      - fast
      - 33
-     - 1.178
-     - 1.345
-     - 1.257
-     - 0.66 to 1.86
+     - 1.173
+     - 1.366
+     - 1.254
+     - 0.65 to 1.85
 
 Run ``base``, from the hand-off's reports.
 
@@ -566,67 +566,67 @@ The table gives the worst setup and hold slack of each interface in each mode an
      - registers output, setup / hold (ns)
    * - ``func``
      - slow
-     - +1.546 / +1.325
-     - +1.633 / +1.298
-     - +62.846 / +65.443
-     - +45.378 / +32.383
-     - +46.799 / +32.459
+     - +1.601 / +1.301
+     - +1.668 / +1.307
+     - +62.385 / +65.778
+     - +45.310 / +32.382
+     - +46.839 / +32.469
    * - ``func``
      - typical
-     - +2.640 / +0.532
-     - +2.704 / +0.590
-     - +63.647 / +65.214
-     - +46.337 / +32.211
-     - +47.179 / +32.264
+     - +2.671 / +0.524
+     - +2.713 / +0.608
+     - +63.337 / +65.439
+     - +46.278 / +32.211
+     - +47.202 / +32.268
    * - ``func``
      - fast
-     - +3.267 / +0.072
-     - +3.256 / +0.231
-     - +64.110 / +65.092
-     - +46.862 / +32.123
-     - +47.390 / +32.156
+     - +3.259 / +0.089
+     - +3.271 / +0.230
+     - +63.900 / +65.250
+     - +46.820 / +32.124
+     - +47.405 / +32.157
    * - ``aging``
      - slow
-     - +1.315 / +1.325
-     - +1.243 / +1.079
-     - +62.725 / +65.350
-     - +45.185 / +32.340
-     - +46.724 / +32.459
+     - +1.377 / +1.301
+     - +1.288 / +1.098
+     - +62.242 / +65.685
+     - +45.114 / +32.339
+     - +46.766 / +32.469
    * - ``aging``
      - typical
-     - +2.498 / +0.532
-     - +2.462 / +0.454
-     - +63.572 / +65.156
-     - +46.222 / +32.184
-     - +47.134 / +32.264
+     - +2.555 / +0.505
+     - +2.455 / +0.498
+     - +63.248 / +65.382
+     - +46.158 / +32.185
+     - +47.159 / +32.268
    * - ``aging``
      - fast
-     - +3.174 / +0.072
-     - +3.093 / +0.140
-     - +64.059 / +65.053
-     - +46.789 / +32.105
-     - +47.362 / +32.156
+     - +3.167 / +0.089
+     - +3.112 / +0.142
+     - +63.841 / +65.211
+     - +46.744 / +32.106
+     - +47.378 / +32.157
    * - ``shift``
      - slow
-     - +18.872 / +1.325
-     - +18.959 / +1.298
-     - +17.638 / +20.443
-     - +21.378 / +16.383
-     - +22.799 / +16.459
+     - +18.927 / +1.301
+     - +18.994 / +1.307
+     - +17.177 / +20.778
+     - +21.310 / +16.382
+     - +22.839 / +16.469
    * - ``shift``
      - typical
-     - +19.966 / +0.532
-     - +20.030 / +0.590
-     - +18.439 / +20.214
-     - +22.337 / +16.211
-     - +23.179 / +16.264
+     - +19.998 / +0.524
+     - +20.039 / +0.608
+     - +18.129 / +20.439
+     - +22.278 / +16.211
+     - +23.202 / +16.268
    * - ``shift``
      - fast
-     - +20.593 / +0.072
-     - +20.582 / +0.231
-     - +18.902 / +20.092
-     - +22.862 / +16.123
-     - +23.391 / +16.156
+     - +20.585 / +0.089
+     - +20.597 / +0.230
+     - +18.692 / +20.250
+     - +22.820 / +16.124
+     - +23.405 / +16.157
 
 Run ``base``, the present SDC, from the hand-off's reports.
 
@@ -667,17 +667,17 @@ Every chain was flushed in the project's own simulation on the final netlists of
    * - 0, 4, 8, 12
      - ``clk_core``
      - chain 0 of each partition
-     - 1420
+     - 1423
      - ``base``
    * - 1, 5, 9, 13
      - ``clk_core``
      - chain 1 of each partition
-     - 1420
+     - 1423
      - ``base``
    * - 2, 6, 10, 14
      - ``clk_core``
      - chain 2 of each partition
-     - 1420
+     - 1422
      - ``base``
    * - 3, 7, 11, 15
      - ``clk_smp``
@@ -687,7 +687,7 @@ Every chain was flushed in the project's own simulation on the final netlists of
    * - 16
      - ``clk_core``
      - top
-     - 2562
+     - 2565
      - ``base``
    * - 17
      - ``clk_reg``
@@ -726,7 +726,7 @@ Every port reaches one buffer pin and no diode:
      - ``sg13g2_buf_1/A``
      - 98
      - gate 0.1807
-     - 274
+     - 358
      - 0
    * - input
      - ``sg13g2_buf_16/A``
@@ -736,51 +736,57 @@ Every port reaches one buffer pin and no diode:
      - 0
    * - input
      - ``sg13g2_buf_2/A``
-     - 2
+     - 1
      - gate 0.2132
-     - 271
+     - 31
      - 0
    * - input
      - ``sg13g2_buf_4/A``
-     - 10
+     - 11
      - gate 0.3146
-     - 110
+     - 128
      - 0
    * - input
      - ``sg13g2_buf_8/A``
      - 5
      - gate 0.7254
-     - 573
+     - 596
      - 0
    * - input
      - ``sg13g2_dlygate4sd3_1/A``
      - 1
      - gate 0.1092
-     - 27
+     - 44
      - 0
    * - output
      - ``sg13g2_buf_1/X``
-     - 45
+     - 43
      - diffusion 0.7086
-     - 322
+     - 410
+     - 0
+   * - output
+     - ``sg13g2_buf_2/X``
+     - 2
+     - diffusion 0.7068
+     - 389
      - 0
    * - output
      - ``sg13g2_buf_4/X``
      - 5
      - diffusion 1.4136
-     - 1329
+     - 1330
      - 0
    * - output
      - ``sg13g2_buf_8/X``
      - 1
      - diffusion 2.8272
-     - 2530
+     - 2528
      - 0
    * - output
      - ``sg13g2_dlygate4sd3_1/X``
      - 33
      - diffusion 0.6772
-     - 181
+     - 142
      - 0
 
 .. end generated antenna
@@ -813,19 +819,19 @@ Setup at the slow corner, and the part that aging takes:
      - taken by aging (ns)
      - run
    * - partition, sign-off
-     - +0.388
-     - +0.100
-     - 0.288
+     - +0.586
+     - +0.280
+     - 0.306
      - ``base``
    * - top, sign-off, partitions by their views (estimate)
-     - +0.796
-     - +0.201
-     - 0.595
+     - +0.778
+     - +0.137
+     - 0.641
      - ``base``
    * - top, flat across the hierarchy (own check)
-     - +0.427
-     - +0.139
-     - 0.288
+     - +0.542
+     - +0.137
+     - 0.405
      - ``base on base``
 
 .. end generated margins-setup
@@ -845,62 +851,62 @@ Hold at every corner:
      - run
    * - partition, sign-off
      - ``func``
-     - +0.181
-     - +0.103
-     - +0.063
+     - +0.206
+     - +0.119
+     - +0.042
      - ``base``
    * - partition, sign-off
      - ``aging``
-     - +0.118
-     - +0.076
+     - +0.183
+     - +0.095
+     - +0.023
+     - ``base``
+   * - partition, sign-off
+     - ``shift``
+     - +0.206
+     - +0.119
+     - +0.042
+     - ``base``
+   * - top, sign-off, partitions by their views (estimate)
+     - ``func``
+     - +0.260
+     - +0.146
+     - +0.066
+     - ``base``
+   * - top, sign-off, partitions by their views (estimate)
+     - ``aging``
+     - +0.218
+     - +0.119
      - +0.051
      - ``base``
-   * - partition, sign-off
-     - ``shift``
-     - +0.182
-     - +0.103
-     - +0.063
-     - ``base``
-   * - top, sign-off, partitions by their views (estimate)
-     - ``func``
-     - +0.270
-     - +0.150
-     - +0.066
-     - ``base``
-   * - top, sign-off, partitions by their views (estimate)
-     - ``aging``
-     - +0.227
-     - +0.123
-     - +0.053
-     - ``base``
    * - top, sign-off, partitions by their views (estimate)
      - ``shift``
-     - +0.270
-     - +0.150
+     - +0.260
+     - +0.146
      - +0.066
      - ``base``
    * - top, flat (own check)
      - ``func``
-     - +0.181
-     - +0.103
-     - not run
+     - +0.206
+     - +0.119
+     - -0.050, below the 0.010 floor
      - ``base on base``
    * - top, flat (own check)
      - ``aging``
-     - +0.118
-     - +0.077
-     - not run
+     - +0.183
+     - +0.095
+     - -0.050, below the 0.010 floor
      - ``base on base``
    * - top, flat (own check)
      - ``shift``
-     - +0.182
-     - +0.103
-     - not run
+     - +0.206
+     - +0.119
+     - -0.050, below the 0.010 floor
      - ``base on base``
 
 .. end generated margins-hold
 
-The partition's hold margin at the fast corner in ``aging`` is 0.051 ns. Flat at the top the worst hold is -0.018 ns (``func`` and ``shift``) and -0.019 ns (``aging``) at the fast corner, on the event port ``evt_data[31]`` against its minimum output delay, a listed miss (``flat-hold-event-port``). At the top with the partitions' views the same path keeps +0.066 ns, because the port's delays there refer to a top register at 1.195 ns, and flat to a partition register at 1.280 ns. Until a later build closes it, ``evt_data[31]`` changes up to 0.018 ns before the interface's earliest output time at the fast corner, and ``evt_valid`` and ``evt_data[25]`` keep only 0.014 and 0.017 ns over it.
+The partition's hold margin at the fast corner in ``aging`` is 0.023 ns. Flat at the top the worst hold is -0.050 ns in every mode at the fast corner, on the event port ``evt_data[27]`` against its minimum output delay, and -0.040 ns on ``evt_valid``, a listed miss (``flat-hold-event-port``). At the top with the partitions' views the same path keeps +0.066 ns, because the port's delays there refer to a top register at 1.192 ns, and flat to an SRAM clock pin of ``u_shank1`` at 1.308 ns. Until a later build closes it, ``evt_data[27]`` changes up to 0.050 ns, and ``evt_valid`` up to 0.040 ns, before the interface's earliest output time at the fast corner.
 
 ``clk_core`` insertion to every sink and skew at the slow corner, flat through the partitions, against the specification's 5.1 ns cap and 0.6 ns skew, and inside one partition against its 2.3 ns budget and 0.35 ns share:
 
@@ -919,41 +925,41 @@ The partition's hold margin at the fast corner in ``aging`` is 0.051 ns. Flat at
      - run
    * - ``func``
      - every sink, flat from the block's pin
-     - 2.827
-     - 3.270
-     - 1.830 to the 5.1 cap
-     - 0.444
-     - 0.156 to the 0.6 limit
+     - 2.811
+     - 3.268
+     - 1.832 to the 5.1 cap
+     - 0.457
+     - 0.143 to the 0.6 limit
      - ``base`` on ``base``
    * - ``aging``
      - every sink, flat from the block's pin
-     - 3.034
-     - 3.503
-     - 1.597 to the 5.1 cap
-     - 0.469
-     - 0.131 to the 0.6 limit
+     - 3.016
+     - 3.492
+     - 1.608 to the 5.1 cap
+     - 0.476
+     - 0.124 to the 0.6 limit
      - ``base`` on ``base``
    * - ``func``
      - a partition's sinks, from the partition's pin
-     - 1.597
-     - 1.881
-     - 0.419 to the 2.3 budget
-     - 0.283
-     - 0.067 to the 0.35 share
+     - 1.574
+     - 1.866
+     - 0.434 to the 2.3 budget
+     - 0.292
+     - 0.058 to the 0.35 share
      - ``base``
    * - ``aging``
      - a partition's sinks, from the partition's pin
-     - 1.710
-     - 2.016
-     - 0.284 to the 2.3 budget
-     - 0.307
-     - 0.043 to the 0.35 share
+     - 1.682
+     - 1.994
+     - 0.306 to the 2.3 budget
+     - 0.312
+     - 0.038 to the 0.35 share
      - ``base``
 
 .. end generated margins-clock
 
 Both levels' figures include about 0.05 ns for the ``sg13g2_buf_2`` that the constraints put at each level's ``clk_core`` pin.
-The partition's skew, 0.283 ns in ``func`` and 0.307 ns in ``aging``, is within its 0.35 ns share and its insertion within its 2.3 ns budget. Flat, the insertion keeps 1.60 ns to the 5.1 ns cap in ``aging`` and the skew 0.131 ns to the 0.6 ns limit (release 1.3: 1.07 and 0.137 ns), because the partitions' clocks arrive 0.13 to 0.22 ns after the top's registers.
+The partition's skew, 0.292 ns in ``func`` and 0.312 ns in ``aging``, is within its 0.35 ns share and its insertion within its 2.3 ns budget. Flat, the insertion keeps 1.61 ns to the 5.1 ns cap in ``aging`` and the skew 0.124 ns to the 0.6 ns limit (release 1.4: 1.60 and 0.131 ns), because the partitions' clocks arrive after the top's registers.
 
 Clock transition at every pin of the clock trees, worst over the three modes, against the 0.5 ns limit:
 
@@ -968,14 +974,14 @@ Clock transition at every pin of the clock trees, worst over the three modes, ag
      - fast (ns, margin)
      - run
    * - partition
-     - 0.235 (0.265)
-     - 0.203 (0.297)
-     - 0.184 (0.316)
+     - 0.262 (0.238)
+     - 0.228 (0.272)
+     - 0.206 (0.294)
      - ``base``
    * - top, flat
-     - 0.235 (0.265)
-     - 0.203 (0.297)
-     - 0.184 (0.316)
+     - 0.262 (0.238)
+     - 0.228 (0.272)
+     - 0.206 (0.294)
      - ``base on base``
 
 .. end generated margins-slew
@@ -996,31 +1002,31 @@ Static IR drop against each level's share of the 2% per rail:
      - run
    * - partition
      - ``VDD``
-     - 0.103
-     - 1.24
+     - 0.089
+     - 1.07
      - 1.2
-     - 1.097
+     - 1.111
      - ``base``
    * - partition
      - ``VSS``
-     - 0.105
-     - 1.26
+     - 0.083
+     - 1.00
      - 1.2
-     - 1.095
+     - 1.117
      - ``base``
    * - top (estimate)
      - ``VDD``
-     - 0.114
-     - 1.37
+     - 0.120
+     - 1.44
      - 0.8
-     - 0.686
+     - 0.680
      - ``base``
    * - top (estimate)
      - ``VSS``
-     - 0.111
-     - 1.33
+     - 0.100
+     - 1.20
      - 0.8
-     - 0.689
+     - 0.700
      - ``base``
 
 .. end generated margins-ir

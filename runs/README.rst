@@ -492,5 +492,25 @@ One row per run that decided something. Timing is at the slow corner with ideal 
      - none
      - pass (main rules, partitions as black boxes); clock rule 0 strays; flat clock 3.270 / 0.444 and 3.503 / 0.469 ns
      - 339,387 (cells)
+   * - release-1.5
+     - partition, base (clean clone, one make signoff)
+     - 9ba747b (released as the commit that adds runs/release-1.5.rst)
+     - sign-off, --record and --release
+     - +0.586 / +0.280
+     - 0
+     - +0.023 (aging, fast)
+     - none
+     - pass (extra rules in the record run); clock rule 0 strays; clock 1.866 / 0.292 and 1.994 / 0.312 ns (own check)
+     - 754,616 (cells); 52.55% at the floorplan
+   * - release-1.5
+     - top, base (same make signoff)
+     - 9ba747b (released as the commit that adds runs/release-1.5.rst)
+     - sign-off, --record and --release
+     - +0.778 / +0.137
+     - 0
+     - +0.051 (aging, fast); flat -0.050 at the event port
+     - none
+     - pass (main rules, partitions as black boxes); clock rule 0 strays; flat clock 3.268 / 0.457 and 3.492 / 0.476 ns
+     - 340,407 (cells)
 
-Records: sizing-lanes.rst, shank-placement.rst, top-placement.rst, shank-route-trial.rst, mutants.rst, coverage.rst, ci-rehearsal.rst, shank-route.rst, top-route.rst, signoff-pass1.rst, signoff-pass2.rst, signoff-pass3.rst, signoff-pass4.rst, shank-clock-trial.rst, rtl-freeze.rst, event-port-hold.rst, clock-rule.rst, signoff-pass5.rst, eco-round.rst, release-1.0.rst, power-up-state.rst, release-1.1.rst, area-recovery.rst, release-1.2.rst, release-1.3.rst, release-1.4.rst, rtl-repair-1.5.rst, route-eco-crash.rst.
+Records: sizing-lanes.rst, shank-placement.rst, top-placement.rst, shank-route-trial.rst, mutants.rst, coverage.rst, ci-rehearsal.rst, shank-route.rst, top-route.rst, signoff-pass1.rst, signoff-pass2.rst, signoff-pass3.rst, signoff-pass4.rst, shank-clock-trial.rst, rtl-freeze.rst, event-port-hold.rst, clock-rule.rst, signoff-pass5.rst, eco-round.rst, release-1.0.rst, power-up-state.rst, release-1.1.rst, area-recovery.rst, release-1.2.rst, release-1.3.rst, release-1.4.rst, rtl-repair-1.5.rst, route-eco-crash.rst, release-1.5.rst.

@@ -60,7 +60,7 @@ The routed design is the same in every trial until the repair, since the router 
 The crash needs no particular kind of net or cell: leaving diode nets, SRAM nets or repair_design out did not avoid it, and a repair that changed 7 cells did not crash.
 We did not find its cause in the router.
 The flow therefore leaves the post-route repair almost nothing to do: the repair after global route takes a hold margin of 0.15 ns (``CW_GRT_HOLD_MARGIN``), which cost 560 hold buffers for 992 endpoints there against 94 for 105 and 9,259 um2 (0.7%) of cell area, and the post-route repair runs a round only where the extracted design misses its margin, 0.02 ns of hold (``CW_ECO_HOLD_MARGIN``, 0.05 before). That is trial g3's setting.
-The release build on this flow has not run yet, and the top's post-route repair, which uses the same script, is untested with these changes.
+The release 1.5 build ran on this flow without a crash: the partition's repair changed 8 cells in one round, as in trial g3, and the top's 68, 32 and 26 cells in three rounds (runs/release-1.5.rst, Route stage).
 
 Trial g3 through sign-off
 -------------------------

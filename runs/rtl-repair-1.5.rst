@@ -3,7 +3,7 @@ Release 1.5 RTL repairs
 
 Release 1.5 repairs five faults of release 1.4's RTL at the resets, the merge and the round loop (design review, W1 to W5).
 The RTL of this record is that of commit 985c1b5 and later; the testbench, model and cases are those of commit 5e92581 and later.
-The release build of this RTL has not finished: its partition stopped in the route stage (Release build, below), so no figure of the README comes from this RTL yet.
+Its release build is that of release 1.5 (runs/release-1.5.rst), after three earlier starts stopped (Release build, below).
 
 Repairs
 -------
@@ -66,6 +66,6 @@ Three clean clones started ``make signoff``:
 
 The partition's route stage crashed in OpenROAD's incremental global route after the post-route repair (runs/route-eco-crash.rst). The flow now leaves that repair almost nothing to do, and trial g3 routed the partition with it.
 The four-state checks and the long regression ran before each stop and passed (``check-regression: 12 passed, 1 listed misses``).
-No layout of this RTL has been signed off, so the sign-off verdicts and figures of the README are still release 1.4's.
+A fourth clean clone, of 9ba747b, ran ``make signoff`` unbroken and is the release 1.5 build: both levels pass sign-off, and the flat timing check fails hold at the event port (runs/release-1.5.rst).
 
 CI rehearsal 22, a clean clone of 0498a52 with an empty HOME, beside two route trials: ``ci: 14 passed, 1 listed misses (signoff/pending), 0 failed in 38 min 4 s``. The later commits change the route stage's settings and the documents, which CI does not run.

@@ -8,70 +8,64 @@ It is built in IHP SG13G2 at 118 MHz for a ten-year implant grade, as four ident
 
 ## Status
 
-The RTL at this commit is release 1.5's, which is not yet built. It repairs five faults of release 1.4 at the resets, the merge and the round loop (design review, W1 to W5; runs/rtl-repair-1.5.rst):
+Release 1.5 (runs/release-1.5.rst) is built as commit 9ba747b by one unbroken `make signoff` from a clean clone. Sign-off passes at both levels, with `--record` (`SIGNOFF PASS shank_sorter: 29 passed`, `SIGNOFF PASS clearwing_sorter: 30 passed`) and under `--release` (`SIGNOFF PASS shank_sorter: 30 passed`, `SIGNOFF PASS clearwing_sorter: 31 passed`), but one of the project's own checks fails, so release 1.5 is not signed off: flat timing across the hierarchy reads hold slacks of -0.050 ns at the top's event output `evt_data[27]` and -0.040 ns at `evt_valid`, against its +0.010 ns floor at the fast corner (row `flat-hold-event-port`, runs/release-1.5.rst, Event port hold). Release 1.3 stays the last release signed off at both levels.
+Release 1.5 repairs five faults of release 1.4's RTL at the resets, the merge and the round loop (design review, W1 to W5; runs/rtl-repair-1.5.rst):
 - a sample reset clears each partition's scheduler and event queue with the merge, so no event of the old numbering follows it;
 - a reset reaches another clock domain only as a level through a two-stage synchronizer, and acts there on that domain's clock edge;
 - a core reset no longer cuts an acknowledge that the register side has raised;
 - a shank enabled again has the entries of the blocks it missed discarded without a count;
 - a winner whose subtract changes no residual sample is not reported and ends the block's round loop.
 
-Each has a case that fails on release 1.4 and passes now, and the specification and interface state the rules as built.
-Its release build stopped in the partition's route stage, where OpenROAD crashed in the post-route repair. The flow now leaves that repair almost nothing to do, and a trial routed the partition with it (runs/route-eco-crash.rst), but no layout of this RTL has been signed off.
-The verdicts and figures below are release 1.4's, built from release 1.4's RTL, and are not figures of this RTL.
+Each has a case that fails on release 1.4 and passes on release 1.5, and the specification and interface state the rules as built.
+The sample FIFO's crossing entry names only its Gray pointers and the pointers' top bits, and passed on this build's netlist (crossings 8 of 8). The flat timing check applies its +0.010 ns hold floor, and its failing input, a partition hold of 0.005 ns, failed there in this build.
+The route stage repairs hold after global route with a 0.15 ns margin and after routing with 0.02 ns, where the extracted design misses it, since OpenROAD's incremental router crashed after post-route repairs of 90 cells or more (runs/route-eco-crash.rst); in this build the partition's repair changed 8 cells, and the top's 68, 32 and 26 in three rounds, without a crash.
 
-Release 1.4 is commit cabffa1 (runs/release-1.4.rst), built as commit 82a7540 by one unbroken `make signoff` from a clean clone. Sign-off passes at both levels, with `--record` (`SIGNOFF PASS shank_sorter: 29 passed`, `SIGNOFF PASS clearwing_sorter: 30 passed`) and under `--release` (`SIGNOFF PASS shank_sorter: 30 passed`, `SIGNOFF PASS clearwing_sorter: 31 passed`), but one of the project's own checks fails, so release 1.4 is not signed off: flat timing across the hierarchy misses hold by 0.018 ns at the top's event output `evt_data[31]` at the fast corner (row `flat-hold-event-port`, runs/release-1.4.rst, Event port hold). Release 1.3 stays the last release signed off at both levels. It is a clock and timing release on release 1.3's RTL and testbench:
-- every clock gate's branch, and the inverter in front of each latch word's gate, now starts at the `clk_core` port buffer instead of five levels up the register tree, and the register tree has no delay buffers at its root but those that bring it to the lane gate; the partition's clock comes in at 1.881 / 2.016 ns with a spread of 0.283 / 0.307 ns (`func` / `aging`, own check), within its 2.3 / 0.35 ns share, against 2.346 / 2.506 and 0.372 / 0.388 ns in release 1.3 (runs/release-1.4.rst, Partition clock tree);
-- the 288 SRAM capture registers stand beside their pins, which takes the template SRAM reads off the partition's worst paths in `aging` (they had lost 0.112 ns to long data wires since release 1.1, not to the clock);
-- the paths between the two edges of `clk_core`, into and out of the latch words and at their gates' enables, are timed at a 45/55 duty cycle at both levels and in the flat timing check, and the SoC must keep the clock within that at the pin (specification, Clocking, Duty cycle);
-- the specification's cycle budget at 8 lanes is set against the case of record `long_worst_block`, 61,890 of 62,933 cycles;
-- a review of the clock hook and constraints found two faults in the hook (design review, V6 and V7), both fixed before the build.
-
-Release 1.3 (86999bf, runs/release-1.3.rst) was the bench release that first signed off both levels with the held testbench. Release 1.2 (ef8af8b, runs/release-1.2.rst) recovered the partition's area on the frozen outline (starting utilization 52.38%). Release 1.1 is 357fcbe (runs/release-1.1.rst) and release 1.0 is 6f1e956 (runs/release-1.0.rst).
-The other own checks pass on the release 1.4 build: the clock routing rule at both levels (0 stray shapes), the partition's clock share, utilization, scan flush, four-state, and flat clock insertion and skew (3.503 and 0.469 ns in `aging`, limits 5.1 and 0.6 ns; the skew keeps 0.131 ns against release 1.3's 0.137 ns).
+Release 1.4 (cabffa1, runs/release-1.4.rst) was a clock and timing release on release 1.3's RTL, and failed the same flat hold check with -0.018 ns at `evt_data[31]`. Release 1.3 (86999bf, runs/release-1.3.rst) was the bench release that first signed off both levels with the held testbench. Release 1.2 (ef8af8b, runs/release-1.2.rst) recovered the partition's area on the frozen outline. Release 1.1 is 357fcbe (runs/release-1.1.rst) and release 1.0 is 6f1e956 (runs/release-1.0.rst).
+The other own checks pass on the release 1.5 build: the clock routing rule at both levels (0 stray shapes), the partition's clock share, utilization, scan flush, four-state, and flat clock insertion and skew (3.492 and 0.476 ns in `aging`, limits 5.1 and 0.6 ns; the skew keeps 0.124 ns against release 1.4's 0.131 ns).
 
 The release stands with listed misses, each a row in signoff/pending with its figure:
-- flat hold at the top's event output (`flat-hold-event-port`): -0.018 ns against +0.010 ns, because the partitions' clocks now arrive 0.13 to 0.22 ns after the top's registers and the port's delays follow the mean arrival, which flat lies inside a partition; the fix changes the top's clock hook and needs a new build;
+- flat hold at the top's event outputs (`flat-hold-event-port`): -0.050 ns against +0.010 ns, because the partitions' clocks arrive after the top's registers and the port's delays follow the mean arrival, which flat lies inside a partition; the fix changes the top's clock hook and needs a new build;
 - the S2 rule's round limit (`s2-round-limit`): two full blocks in a row with a held spike lose one spike, `LIMIT_EXITS` 3 a shank in `long_round_limit`, the one listed miss of the long regression;
 - the S2 rule's reach (`s2-reach`);
 - the ECO stage from disk (`make eco-shank`, `make eco-top`), which leaves a database clean only where its rounds change no cell (runs/eco-round.rst, row `eco-round`); it is not part of `make signoff`, and its last runs were on the build of commit 10961a2 with the stage of commit 8f2fe4b;
 - two cases not built, `case-lanes-16` (a 16-lane build needs an RTL change) and `case-max-block-cycles-clear` (the interface states no outcome).
 
-The rows `clock-skew-shank-share` and `s2-paired-budget` of release 1.3 are closed.
-The hand-off views of the release 1.4 build were collected by `make handoff`, and doc/integration.rst gives them with their runs.
+The row `layout-1.5` is closed by this build.
+The hand-off views of the release 1.5 build were collected by `make handoff`, and doc/integration.rst gives them with their runs.
 Each figure below names the run in runs/ that made it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| block cycles, workload | at most 62,933 | 61,889 (release 1.1: 60,367) | runs/release-1.4.rst |
-| block cycles, the plan's worst block at 8 lanes, every map read paired (cycle budget) | at most 62,933 | 61,890 of 62,933, 1,043 cycles (1.7%) margin, no deadline exit (case `long_worst_block`) | runs/release-1.4.rst |
-| spikes per block x 16 / lanes | at least 10 | 5 x 16 / 8 = 10 | runs/release-1.4.rst |
-| event latency | at most 2,666,667 ns | 2,124,439 ns (release 1.2: 2,124,409 ns, before the longer power-on resets) | runs/release-1.4.rst |
-| coverage, lines / branches | at least 90% / 90% | partition 98.7% / 99.2%, top 98.9% / 99.3% | runs/release-1.4.rst |
-| mutants, all / control | 85% / 70% | partition 90% / 75%, top 86.7% / 95% (release 1.2: 86.7% / 75% and 83.3% / 90%) | runs/release-1.4.rst |
-| partition logic cells, `LANES` = 8 | estimate 18,000 (the sign-off's cell ceiling is twice that) | 36,320 at synthesis, buffers and ties aside (4,449 flip-flops, 2,111 latches); release 1.1: 38,562 | runs/release-1.3.rst; runs/area-by-unit-1.2.rst |
-| top logic cells | estimate 12,000 | 11,016 at synthesis, buffers and ties aside | runs/release-1.4.rst |
-| partition setup, slow corner, `func` / `aging` | at least 0 | +0.388 / +0.100 ns, at the offset -1 word's gate enable with the duty-cycle error; template SRAM reads +0.497 ns in `aging` (release 1.3: +0.669 / +0.067 ns) | runs/release-1.4.rst |
-| partition hold, every mode and corner | at least 0 | +0.051 ns (`aging`, fast) | runs/release-1.4.rst |
-| partition data transition / SRAM output load | 1.0 ns / 64 fF | met at every corner (electrical) | runs/release-1.4.rst |
-| partition DRC, routing rules, LVS, grid, IR | clean | pass, the kit's extra rules included in the record run (density not checked) | runs/release-1.4.rst |
-| partition clock insertion / skew, slow, `func` / `aging` (own check, with the port's driver) | budget 2.3 / 0.35 ns in both modes | 1.881 / 0.283 and 2.016 / 0.307 ns (release 1.3: 2.346 / 0.372 and 2.506 / 0.388 ns) | runs/release-1.4.rst |
-| partition clock transition, slow / typical / fast (own check) | 0.5 ns | 0.235 / 0.203 / 0.184 ns | runs/release-1.4.rst |
-| partition starting utilization (own check) | 52% | 52.38% (release 1.1: 56.27%) | runs/release-1.4.rst |
-| partition scan flush (own check) | every chain | 4 chains flush | runs/release-1.4.rst |
-| partition clock routing rule (own check) | Metal4/Metal5, double width and spacing | 0 lower-layer or single-width shapes on 430 non-leaf nets; 0 shapes below 0.42 um outside pin access, smallest 0.435 um (Metal4) and 0.420 um (Metal5) | runs/release-1.4.rst |
-| top setup, slow corner, `func` / `aging` (partitions by their views) | at least 0 | +0.796 / +0.201 ns | runs/release-1.4.rst |
-| top hold, every mode and corner, event ports at their minimum delays | at least 0 | +0.053 ns (`aging`, fast) | runs/release-1.4.rst |
-| top data transition | 1.0 ns | met at every corner (electrical) | runs/release-1.4.rst |
-| top DRC, LVS, supply grid, routing rules, IR | clean | pass, the kit's main rules, partitions as black boxes after their own run passed | runs/release-1.4.rst |
-| `clk_core` insertion, flat to every sink, `func` / `aging`, slow (own check) | at most 5.1 ns | 3.270 / 3.503 ns (release 1.3: 3.769 / 4.032 ns) | runs/release-1.4.rst |
-| `clk_core` skew, flat to every sink, `func` / `aging`, slow (own check) | at most 0.6 ns | 0.444 / 0.469 ns (release 1.3: 0.439 / 0.463 ns) | runs/release-1.4.rst |
-| flat timing across the hierarchy, every mode and corner (own check) | no negative slack, hold at least +0.010 ns | **fails**: hold -0.018 ns at the event port `evt_data[31]` (`func`, fast), listed miss (`flat-hold-event-port`); `aging` slow setup +0.139 ns at a latch word's gate enable with the duty-cycle error | runs/release-1.4.rst |
-| clock transition at every tree pin, flat, slow / typical / fast (own check) | 0.5 ns | 0.235 / 0.203 / 0.184 ns | runs/release-1.4.rst |
-| top scan flush (own check) | every chain | 18 chains flush, 0 to 15 through the partitions | runs/release-1.4.rst |
-| top clock routing rule (own check) | Metal4/Metal5, double width and spacing | 0 lower-layer or single-width shapes on 230 non-leaf nets; 0 shapes below 0.42 um outside pin access, smallest 0.480 um (Metal4) and 0.440 um (Metal5) | runs/release-1.4.rst |
-| four-state simulation (own check) | no control output unknown after reset | passes | runs/release-1.4.rst |
+| block cycles, workload | at most 62,933 | 61,889 (release 1.1: 60,367) | runs/release-1.5.rst |
+| block cycles, the plan's worst block at 8 lanes, every map read paired (cycle budget) | at most 62,933 | 61,890 of 62,933, 1,043 cycles (1.7%) margin, no deadline exit (case `long_worst_block`) | runs/release-1.5.rst |
+| spikes per block x 16 / lanes | at least 10 | 5 x 16 / 8 = 10 | runs/release-1.5.rst |
+| event latency | at most 2,666,667 ns | 2,124,430 ns (release 1.4: 2,124,439 ns) | runs/release-1.5.rst |
+| coverage, lines / branches | at least 90% / 90% | partition 98.6% / 99.0%, top 98.8% / 99.2% | runs/release-1.5.rst |
+| mutants, all / control | 85% / 70% | partition 93.3% / 75%, top 90% / 95% (release 1.4: 90% / 75% and 86.7% / 95%) | runs/release-1.5.rst |
+| partition logic cells, `LANES` = 8 | estimate 18,000 (the sign-off's cell ceiling is twice that) | 36,585 at synthesis, buffers and ties aside, 6,568 registers (release 1.4: 36,320; release 1.1: 38,562) | runs/release-1.5.rst; runs/area-by-unit-1.2.rst |
+| top logic cells | estimate 12,000 | 11,095 at synthesis, buffers and ties aside (release 1.4: 11,016) | runs/release-1.5.rst |
+| partition setup, slow corner, `func` / `aging` | at least 0 | +0.586 / +0.280 ns, at the input `evt_ready` into the event queue; template 19's latch word into the sequencer +0.284 ns in `aging` (release 1.4: +0.388 / +0.100 ns) | runs/release-1.5.rst |
+| partition hold, every mode and corner | at least 0 | +0.023 ns (`aging`, fast), at a residual SRAM's data input (release 1.4: +0.051 ns) | runs/release-1.5.rst |
+| partition data transition / SRAM output load | 1.0 ns / 64 fF | met at every corner (electrical) | runs/release-1.5.rst |
+| partition DRC, routing rules, LVS, grid, IR | clean | pass, the kit's extra rules included in the record run (density not checked); IR drop 1.070 mV | runs/release-1.5.rst |
+| partition clock insertion / skew, slow, `func` / `aging` (own check, with the port's driver) | budget 2.3 / 0.35 ns in both modes | 1.866 / 0.292 and 1.994 / 0.312 ns (release 1.4: 1.881 / 0.283 and 2.016 / 0.307 ns) | runs/release-1.5.rst |
+| partition clock transition, slow / typical / fast (own check) | 0.5 ns | 0.262 / 0.228 / 0.206 ns | runs/release-1.5.rst |
+| partition starting utilization (own check) | 52% | 52.55% (release 1.4: 52.38%) | runs/release-1.5.rst |
+| partition scan flush (own check) | every chain | 4 chains flush | runs/release-1.5.rst |
+| partition clock routing rule (own check) | Metal4/Metal5, double width and spacing | 0 lower-layer or single-width shapes on 427 non-leaf nets; 0 shapes below 0.42 um outside pin access, smallest 0.440 um (Metal4) and 0.435 um (Metal5) | runs/release-1.5.rst |
+| top setup, slow corner, `func` / `aging` (partitions by their views) | at least 0 | +0.778 / +0.137 ns, from the merge into the event output register (release 1.4: +0.796 / +0.201 ns) | runs/release-1.5.rst |
+| top hold, every mode and corner, event ports at their minimum delays | at least 0 | +0.051 ns (`aging`, fast) | runs/release-1.5.rst |
+| top data transition | 1.0 ns | met at every corner (electrical) | runs/release-1.5.rst |
+| top DRC, LVS, supply grid, routing rules, IR | clean | pass, the kit's main rules, partitions as black boxes after their own run passed; IR drop 1.440 mV | runs/release-1.5.rst |
+| `clk_core` insertion, flat to every sink, `func` / `aging`, slow (own check) | at most 5.1 ns | 3.268 / 3.492 ns (release 1.4: 3.270 / 3.503 ns) | runs/release-1.5.rst |
+| `clk_core` skew, flat to every sink, `func` / `aging`, slow (own check) | at most 0.6 ns | 0.457 / 0.476 ns (release 1.4: 0.444 / 0.469 ns) | runs/release-1.5.rst |
+| flat timing across the hierarchy, every mode and corner (own check) | no negative slack, hold at least +0.010 ns | **fails**: hold -0.050 ns at the event port `evt_data[27]` and -0.040 ns at `evt_valid` (fast, every mode), listed miss (`flat-hold-event-port`); `aging` slow setup +0.137 ns from the merge into the event output | runs/release-1.5.rst |
+| clock transition at every tree pin, flat, slow / typical / fast (own check) | 0.5 ns | 0.262 / 0.228 / 0.206 ns | runs/release-1.5.rst |
+| top scan flush (own check) | every chain | 18 chains flush, 0 to 15 through the partitions | runs/release-1.5.rst |
+| top clock routing rule (own check) | Metal4/Metal5, double width and spacing | 0 lower-layer or single-width shapes on 232 non-leaf nets; 0 shapes below 0.42 um outside pin access, smallest 0.440 um (Metal4) and 0.420 um (Metal5) | runs/release-1.5.rst |
+| four-state simulation (own check) | no control output unknown after reset | passes | runs/release-1.5.rst |
 
-Margins for hand-off (release 1.4): the partition keeps 0.100 ns of setup in `aging` (at a latch word's gate enable with the duty-cycle error; 0.407 ns on whole-cycle paths and 0.491 ns on the template SRAM reads) and 0.051 ns of hold at the fast corner in `aging`, and the top 0.201 ns and 0.053 ns; flat across the hierarchy the worst hold is -0.018 ns at the event port (listed miss), the `clk_core` insertion keeps 1.60 ns to the 5.1 ns cap in `aging` and the flat skew 0.131 ns to its 0.6 ns limit.
+Margins for hand-off (release 1.5): the partition keeps 0.280 ns of setup in `aging` (at the input `evt_ready`; 0.284 ns at a template latch word) and 0.023 ns of hold at the fast corner in `aging`, and the top 0.137 ns and 0.051 ns; flat across the hierarchy the worst hold is -0.050 ns at the event port (listed miss), the `clk_core` insertion keeps 1.61 ns to the 5.1 ns cap in `aging` and the flat skew 0.124 ns to its 0.6 ns limit.
 
 Sizes, fixed at RTL freeze: partition die 1,627.68 x 1,530.90 um (core 10.08 11.34 1,617.60 1,519.56), top die 6,670.56 x 1,712.34 um (core 20.16 18.90 6,650.40 1,693.44, 3.9:1), partitions in R0 at y 52.92 um and x 20.16, 1,687.68, 3,355.20 and 5,022.72 um.
 Open items, the cases not yet built among them, are listed in signoff/pending.
@@ -83,7 +77,7 @@ Open items, the cases not yet built among them, are listed in signoff/pending.
 The test command is `make ci`, which `.ci/run` calls.
 It runs the function sign-off of both levels with coverage and mutants, the four-state simulation, the long regression of the testbench, the partition's flow to global placement with the floorplan and utilization checks, and early sign-off of both levels. The four-state, regression, floorplan and utilization checks also run on their failing inputs. It prints one summary line.
 
-`make signoff` rebuilds both levels from this checkout to GDS, the partition first, runs `signoff run` at each level with `--record` and every own check below, and prints one line a step; an own check that fails as a listed miss, and a sign-off that ends OPEN on listed rows only, count apart. It runs outside CI. It runs independent steps side by side within the 15-core machine's threads (the top's build beside the partition's sign-off, the own checks beside each other). The release 1.3 build, one run from a clean clone, took 151 minutes: build-shank 47 (a CI run beside it slowed it), then build-top 37 beside signoff-shank 63 (its DRC with the kit's extra rules sets that time), signoff-top 20 and the top's flat timing 20 (runs/release-1.3.rst); release 1.2's took 136. Plan for two and a half hours, and for about 45 minutes more for `signoff run --release` at both levels and `make handoff`. A clean-checkout run of commit 170a3a8, one step after another, took 324 minutes.
+`make signoff` rebuilds both levels from this checkout to GDS, the partition first, runs `signoff run` at each level with `--record` and every own check below, and prints one line a step; an own check that fails as a listed miss, and a sign-off that ends OPEN on listed rows only, count apart. It runs outside CI. It runs independent steps side by side within the 15-core machine's threads (the top's build beside the partition's sign-off, the own checks beside each other). The release 1.5 build, one run from a clean clone, took 208 minutes: build-shank 49, then build-top 40 beside signoff-shank 90 (its DRC with the kit's extra rules sets that time), signoff-top 29 and the top's flat timing 40 (runs/release-1.5.rst); release 1.4's took 173 and release 1.3's 151. Plan for three and a half hours, and for about an hour and a half more for `signoff run --release` at both levels (the partition's can run beside the top's checks) and `make handoff`. A clean-checkout run of commit 170a3a8, one step after another, took 324 minutes.
 
 Required tools, all on the project's machine image:
 
