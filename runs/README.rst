@@ -494,7 +494,7 @@ One row per run that decided something. Timing is at the slow corner with ideal 
      - 339,387 (cells)
    * - release-1.5
      - partition, base (clean clone, one make signoff)
-     - 9ba747b (released as the commit that adds runs/release-1.5.rst)
+     - 9ba747b (released as d7b9edc)
      - sign-off, --record and --release
      - +0.586 / +0.280
      - 0
@@ -504,7 +504,7 @@ One row per run that decided something. Timing is at the slow corner with ideal 
      - 754,616 (cells); 52.55% at the floorplan
    * - release-1.5
      - top, base (same make signoff)
-     - 9ba747b (released as the commit that adds runs/release-1.5.rst)
+     - 9ba747b (released as d7b9edc)
      - sign-off, --record and --release
      - +0.778 / +0.137
      - 0

@@ -1,7 +1,7 @@
 Release 1.5
 ===========
 
-Release 1.5 is the commit that adds this record, built as commit 9ba747b.
+Release 1.5 is commit d7b9edc, built as commit 9ba747b.
 It repairs five faults of release 1.4's RTL at the resets, the merge and the round loop (design review, W1 to W5; runs/rtl-repair-1.5.rst), narrows the sample FIFO's pointer waiver to the Gray pointers and the pointers' top bits, and makes the flat timing check apply its +0.010 ns hold floor.
 The route stage repairs hold after global route with a 0.15 ns margin and after routing with 0.02 ns, so that the post-route repair has little to change (runs/route-eco-crash.rst).
 

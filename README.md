@@ -8,7 +8,7 @@ It is built in IHP SG13G2 at 118 MHz for a ten-year implant grade, as four ident
 
 ## Status
 
-Release 1.5 (runs/release-1.5.rst) is built as commit 9ba747b by one unbroken `make signoff` from a clean clone. Sign-off passes at both levels, with `--record` (`SIGNOFF PASS shank_sorter: 29 passed`, `SIGNOFF PASS clearwing_sorter: 30 passed`) and under `--release` (`SIGNOFF PASS shank_sorter: 30 passed`, `SIGNOFF PASS clearwing_sorter: 31 passed`), but one of the project's own checks fails, so release 1.5 is not signed off: flat timing across the hierarchy reads hold slacks of -0.050 ns at the top's event output `evt_data[27]` and -0.040 ns at `evt_valid`, against its +0.010 ns floor at the fast corner (row `flat-hold-event-port`, runs/release-1.5.rst, Event port hold). Release 1.3 stays the last release signed off at both levels.
+Release 1.5 is commit d7b9edc (runs/release-1.5.rst), built as commit 9ba747b by one unbroken `make signoff` from a clean clone. Sign-off passes at both levels, with `--record` (`SIGNOFF PASS shank_sorter: 29 passed`, `SIGNOFF PASS clearwing_sorter: 30 passed`) and under `--release` (`SIGNOFF PASS shank_sorter: 30 passed`, `SIGNOFF PASS clearwing_sorter: 31 passed`), but one of the project's own checks fails, so release 1.5 is not signed off: flat timing across the hierarchy reads hold slacks of -0.050 ns at the top's event output `evt_data[27]` and -0.040 ns at `evt_valid`, against its +0.010 ns floor at the fast corner (row `flat-hold-event-port`, runs/release-1.5.rst, Event port hold). Release 1.3 stays the last release signed off at both levels.
 Release 1.5 repairs five faults of release 1.4's RTL at the resets, the merge and the round loop (design review, W1 to W5; runs/rtl-repair-1.5.rst):
 - a sample reset clears each partition's scheduler and event queue with the merge, so no event of the old numbering follows it;
 - a reset reaches another clock domain only as a level through a two-stage synchronizer, and acts there on that domain's clock edge;
