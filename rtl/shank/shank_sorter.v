@@ -74,8 +74,8 @@ module shank_sorter #(
     .fifo_words (fifo_words)
   );
 
-  // A sample reset clears the write pointer at once, and the core must not see that
-  // before its own clear, which takes two or three edges, so this view has a third stage.
+  // A reset clears a pointer at once, in several bits, and the other side must not see
+  // that before its own clear, which takes two or three edges, so each view has a third stage.
   shank_gray_sync #(
     .STAGES (3)
   ) u_write_pointer_sync (
@@ -85,7 +85,9 @@ module shank_sorter #(
     .gray_out (write_gray_core)
   );
 
-  shank_gray_sync u_read_pointer_sync (
+  shank_gray_sync #(
+    .STAGES (3)
+  ) u_read_pointer_sync (
     .clk      (clk_smp),
     .rst_n    (rst_smp_n),
     .gray_in  (read_gray),

@@ -92,7 +92,6 @@ module register_block (
     if (!core_rst_n) begin
       cfg_req <= 4'd0;
       access_done <= 1'b0;
-      access_rdata <= 32'd0;
     end else begin
       access_done <= 1'b0;
 
@@ -102,13 +101,20 @@ module register_block (
         cfg_req <= 4'd0;
       end
 
-      if (access_start & ~shank_access) begin
+      if ((access_start & ~shank_access) | cfg_done) begin
         access_done <= 1'b1;
-        access_rdata <= (top_access & ~access_write) ? local_data : 32'd0;
-      end else if (cfg_done) begin
-        access_done <= 1'b1;
-        access_rdata <= access_write ? 32'd0 : shank_data;
       end
+    end
+  end
+
+  // READ DATA TO THE REGISTER SIDE
+  // No reset: clk_reg may still take the word in the edges before it sees a core reset,
+  // so the reset must not clear it under that edge.
+  always @(posedge clk_core) begin
+    if (access_start & ~shank_access) begin
+      access_rdata <= (top_access & ~access_write) ? local_data : 32'd0;
+    end else if (cfg_done) begin
+      access_rdata <= access_write ? 32'd0 : shank_data;
     end
   end
 
