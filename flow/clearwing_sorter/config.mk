@@ -125,6 +125,10 @@ export CW_CLOCK_THROUGH = shank_sorter
 # The partitions' clk_core pins are balanced to the top's registers with the
 # slow view's clock tree paths
 export CW_BALANCE_VIEW = $(CW_SHANK_VIEWS)/shank_sorter_slow.lib
+# Every repair after the tree holds the event outputs against the flat
+# reference of clk_core (flow/common/flat_reference.tcl)
+export CW_FLAT_REFERENCE_CLOCK = clk_core
+export CW_FLAT_REFERENCE_PORTS = evt_valid evt_data*
 # Partition clock pins and tree loads over 400 um away get buffers of their own
 export CW_CLOCK_FAR_UM = 400
 export HOLD_SLACK_MARGIN = 0.05

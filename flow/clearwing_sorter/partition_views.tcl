@@ -46,6 +46,8 @@ set_clock_latency -source 0 [all_clocks]
 file mkdir $::env(CW_VIEWS)
 set library $::env(CW_VIEWS)/shank_sorter_$::env(CW_CORNER).lib
 write_timing_model $library
+source [file join [file dirname [file normalize [info script]]] .. common clock_means.tcl]
+cw_write_clock_means $::env(CW_VIEWS)/shank_sorter_$::env(CW_CORNER)_clocks.txt
 
 # Without a tree the timer reads the unbuffered clock net as an insertion of
 # about 10 ns and takes it off every output arc at an ideal-clocked top, so

@@ -37,6 +37,14 @@ set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
   $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+
+# CLOCK ARRIVALS FOR THE LEVEL ABOVE
+# The port delays of the level above are referred to the sink nearest the
+# mean arrival of every register, flat. The view has no registers, so each
+# clock's register count and mean arrival from its port go beside it
+# (flow/common/flat_reference.tcl).
+source [file join [file dirname [file normalize [info script]]] clock_means.tcl]
+cw_write_clock_means $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_${corner}_clocks.txt
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 }

@@ -560,6 +560,7 @@ if {[info exists ::env(CW_REPAIR_MODE)]} {
   set ::SIGNOFF_MODE $::env(CW_REPAIR_MODE)
 }
 source $::env(CW_SDC_FILE)
+source [file join [file dirname [file normalize [info script]]] flat_reference.tcl]
 
 # The test controls stay free while repairing, so that shift paths get their
 # hold repair too. Sign-off holds them per mode by case analysis.

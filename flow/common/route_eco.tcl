@@ -182,6 +182,7 @@ proc cw_eco_round {block round} {
   set spefs [cw_extract $round]
   cw_read_spefs $spefs
   source $::env(CW_SDC_FILE)
+  source [file join $::cw_eco_dir flat_reference.tcl]
   unset_case_analysis [get_ports {scan_mode scan_en}]
   report_worst_slack -max
   report_worst_slack -min
@@ -298,6 +299,7 @@ set spefs [cw_extract final]
 cw_read_spefs $spefs
 cw_delete_spefs $spefs
 source $::env(CW_SDC_FILE)
+source [file join $::cw_eco_dir flat_reference.tcl]
 unset_case_analysis [get_ports {scan_mode scan_en}]
 cw_violations
 report_worst_slack -max
