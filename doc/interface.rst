@@ -391,9 +391,10 @@ Each transfer executes once or not at all.
 The register side decides each case on its own rising edges of ``clk_reg``.
 It sees the core's reset state through a two-stage synchronizer, two or three rising edges of ``clk_reg`` after ``rst_core_n`` falls or rises:
 
-- A request counts as forwarded from the first rising edge of ``clk_reg`` at which the register side takes it with the core out of reset. It counts as acknowledged once ``reg_ack`` is high at a rising edge of ``clk_reg``.
+- A request counts as forwarded from the first rising edge of ``clk_reg`` at which the register side takes it with the core out of reset. It counts as acknowledged from the rising edge of ``clk_reg`` that raises ``reg_ack``.
 - While the core is in reset, no request is forwarded. A request raised then is forwarded once the core has left reset.
-- If a core reset arrives while a request is forwarded and not yet acknowledged, the register side withdraws it. After the core has left reset, it acknowledges the request without executing it again. A write may then have executed once or not at all, and a read returns zero. This also holds for a request taken in the edges before the register side sees the reset.
+- A forwarded request completes as without a reset if the register side has taken the core's acknowledge into its synchronizer at a rising edge of ``clk_reg`` before ``rst_core_n`` falls. ``reg_ack`` then rises on its usual edge, while the core is in reset, and a read returns the value read. A reset at that edge may give either outcome.
+- Otherwise a core reset withdraws a forwarded request that is not yet acknowledged. After the core has left reset, the register side acknowledges the request without executing it again. A write may then have executed once or not at all, and a read returns zero. This also holds for a request taken in the edges before the register side sees the reset.
 - Once raised, ``reg_ack`` stays high until ``reg_req`` falls, also through a core reset, and ``reg_rdata`` holds the data it was raised with.
 - A register-side reset drops the request line at once. The core sees it fall two or three rising edges of ``clk_core`` later, so an access that it starts in those edges executes once and is never acknowledged. After that nothing executes until the register side is out of reset.
 

@@ -434,7 +434,7 @@ Planted faults, each in a copy of the RTL under ``build/unit`` with ``RTL=`` poi
      - ``UNIT FAIL sample_fifo: read pointer seen on clk_smp as 010, a value it did not hold at 1.366 us``
 
 Mutant 25 is caught only by the pointer check. With that check taken out of a scratch copy of the bench, the mutant passed every other check over seeds 1 and 2.
-It cannot be seen in the stored words at the specified clocks. The mutant only makes the write side see the FIFO full with one or three words unread. The core pops every word within about four ``clk_core`` cycles of its push and the read pointer is back two ``clk_smp`` edges later, so the FIFO is empty at every push, and a reset of either domain empties both sides together. A false full would need a core period above about 87 ns.
+It cannot be seen in the stored words at the specified clocks. The mutant only makes the write side see the FIFO full with one or three words unread. The core pops every word within about four ``clk_core`` cycles of its push and the read pointer is back three ``clk_smp`` edges later, so the FIFO is empty at every push, and a reset of either domain empties both sides together. A false full would need a core period above about 87 ns.
 The sign-off's mutant check runs the top-level bench, so mutant 25 stays a survivor there.
 
 Register port

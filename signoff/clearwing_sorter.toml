@@ -130,7 +130,7 @@ reason = "four-phase request and acknowledge levels of the register port, each t
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port_reg.command_*", "u_register_block.access_rdata*"]
-reason = "command and read data are held from before the level that covers them rises until after it falls, and are taken only on the synchronized request or acknowledge"
+reason = "command and read data have no reset and are held from before the level that covers them rises until after the other side has taken them, also across a reset of either side; each is taken only on the synchronized request or acknowledge"
 
 [[crossing]]
 scheme = "other"

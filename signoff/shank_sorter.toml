@@ -139,7 +139,7 @@ reason = "seldom-written stores are latch words behind gates on the inverted clo
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_sample_front.write_gray*", "u_sample_front.write_*[2]", "u_ring_writer.read_gray*", "u_ring_writer.read_*[2]"]
-reason = "Gray-coded pointers of the sample FIFO, each bit through a cw_sync2; bit 2 of a Gray pointer equals bit 2 of its binary count, so synthesis may keep either register for it, and the lower binary bits are not named"
+reason = "Gray-coded pointers of the sample FIFO, each bit through a cw_sync2 and a third stage; a reset clears a pointer in several bits at once, and the third stage holds that from the other side until its own synchronous clear; bit 2 of a Gray pointer equals bit 2 of its binary count, so synthesis may keep either register for it, and the lower binary bits are not named"
 
 [[crossing]]
 scheme = "qualified"
