@@ -91,7 +91,8 @@
       "+test=subtract_saturation",
       "+test=crossing_rescan",
       "+test=resets",
-      "+test=reset_after_ack"
+      "+test=reset_after_ack",
+      "+test=reset_in_ack_crossing"
     ]
   },
   "spec": "doc/specification.rst",

@@ -66,6 +66,7 @@ The clocks start at different phases, ``clk_core`` at ``+period_ns`` (8.474 ns b
 - The register host is four-phase. It raises the next request on the ``clk_reg`` falling edge at which it sees ``reg_ack`` low, so back-to-back transfers run at the port's own rate of six ``clk_reg`` cycles. Every 16th request is held one cycle after ``reg_ack`` rises.
 - The event monitor takes a word on each rising edge with ``evt_valid`` and ``evt_ready`` high and fails on a missing, extra, reordered or wrong event. It also fails when ``evt_valid`` is high in a core reset, when a word that was not taken changes or is withdrawn, and when an event leaves later than 2,666,667 ns after the ``clk_smp`` edge that delivered channel 0 of its first frame.
 - ``reg_ack`` must stay high until ``reg_req`` falls, and ``reg_rdata`` must not change while ``reg_ack`` is high. This check, sampled on ``clk_reg``, is waived for four cycles after a reset. A second monitor watches the levels themselves and is waived only while ``rst_reg_n`` is low: it fails when ``reg_ack`` falls while ``reg_req`` is high, when ``reg_ack`` falls less than one ``clk_reg`` period after it rose, and when one request is acknowledged twice. On release 1.4 it also stops ``lanes`` and ``resets`` in their core-reset trials, where the core reset cleared ``reg_ack`` under a high ``reg_req``. A core reset can be placed a set time after the edge that raises ``reg_ack``.
+- A read can be given the number of ``clk_reg`` cycles from raising ``reg_req`` to the falling edge at which the host sees ``reg_ack``, and fails on any other. An idle read takes four, with ``reg_ack`` raised on the fourth rising edge after the request.
 - ``evt_ready`` is high, random (one ``$urandom`` for four cycles), or low for a set number of cycles once a given number of events of a given block or later have been taken.
 - ``scan_mode`` is low except at the start of the boundary run, where it is raised at 990 ns, after every power-on assertion has had its minimum, and lowered while ``rst_core_n`` and ``rst_smp_n`` are still asserted.
 - A watchdog ends every run at 1.25 times its planned length.
@@ -113,6 +114,11 @@ Every sorting run needs three blocks of ring fill before its first scan, so we k
      - R9, S3
      - 0.01 ms
      - release 1.4 fails (``reg_ack`` cleared by the core reset 3 ns after it rose); the corrected register port passes
+   * - ``reset_in_ack_crossing``
+     - ``rst_core_n`` at its minimum 122 to 316 ns after ``reg_req`` rises for an idle ``THRESHOLD`` read, while its acknowledge crosses into ``clk_reg``, at ten delays, six on shank 3 and four on shanks 0 to 2: the read gives the value written just before it with ``reg_ack`` four cycles after the request, as without the reset, and the next read, raised during the reset, gives the reset value
+     - R9, W2
+     - 0.04 ms
+     - release 1.5 fails at the first trial (``reg_rdata`` zero with ``reg_ack`` at its usual edge), and a copy of the bench that goes on past a miss shows the same in all eight trials placed before ``reg_ack`` rises; the mended read data pass
    * - (flow)
      - insertion, skew and clock slew to every sink, routing overflow of the pin channels
      - R5, R11, R12, R14
@@ -176,7 +182,7 @@ Built as in sign-off (``tb/run_bench.sh``), they took 32.3 s one after another o
      - 28.30
      - 32.3
 
-``reset_after_ack``, the ninth run, simulates 0.01 ms and takes 0.03 s.
+``reset_after_ack``, the ninth run, simulates 0.01 ms and takes 0.03 s, and ``reset_in_ack_crossing``, the tenth, simulates 0.04 ms and takes 0.1 s.
 
 With ``subtract_saturation``, function sign-off's coverage (``signoff run --only coverage`` at each level, against the same command on commit 33878d1) covers both saturation arms of the subtractor: partition lines 1,318 of 1,335 (1,316 before) and branches 592 of 597 (589), top lines 1,562 of 1,579 (1,560) and branches 718 of 723 (715).
 The simulation time goes into the design itself: Verilator evaluates about 380 triggers of the design's asynchronously reset and gated flip-flops at every time step, and the testbench's own processes (mostly the three clock generators) take about 5% of the profile.
@@ -345,7 +351,7 @@ After each trial the run reads the window back: a write cut by a core reset land
      - ``resets``: all three after register and sample traffic, before any scan. ``backpressure``: all three at 521 ns during sample traffic
      - any two or three together from a scanning state
    * - each reset in each cycle of a transfer
-     - ``rst_core_n`` alone: every core cycle of a write and every fourth of a read (``lanes``). ``rst_reg_n`` alone: every fourth core cycle of a write (``resets``), and every 20 ns from 0 to 700 ns (``boundary``). ``rst_core_n`` with ``rst_reg_n``, with ``rst_smp_n``, and all three: every fourth core cycle of a write. ``rst_smp_n`` alone and with ``rst_reg_n``: every eighth core cycle of a write, from cycle 0 and from cycle 4 (``resets``). ``rst_core_n`` alone 3, 21, 47 and 76 ns after the ``clk_reg`` edge that raises ``reg_ack`` of a read (``reset_after_ack``)
+     - ``rst_core_n`` alone: every core cycle of a write and every fourth of a read (``lanes``). ``rst_reg_n`` alone: every fourth core cycle of a write (``resets``), and every 20 ns from 0 to 700 ns (``boundary``). ``rst_core_n`` with ``rst_reg_n``, with ``rst_smp_n``, and all three: every fourth core cycle of a write. ``rst_smp_n`` alone and with ``rst_reg_n``: every eighth core cycle of a write, from cycle 0 and from cycle 4 (``resets``). ``rst_core_n`` alone 3, 21, 47 and 76 ns after the ``clk_reg`` edge that raises ``reg_ack`` of a read (``reset_after_ack``), and at ten delays from 122 to 316 ns after ``reg_req`` rises for a read, while its acknowledge crosses into ``clk_reg`` (``reset_in_ack_crossing``)
      - the other core cycles of every combination but ``rst_core_n`` alone, and reads for every combination but ``rst_core_n`` alone
 
 A reset at its minimum that left a register, pipeline or handshake uncleared would show in these checks. None did on the release 1.2 RTL.

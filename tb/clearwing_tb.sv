@@ -244,6 +244,7 @@ module clearwing_tb;
   // REGISTER PORT HOST
   int requests_raised = 0;
   realtime host_free_time = -1.0;
+  int ack_cycles = 0;                            // from raising reg_req to the falling edge that sees reg_ack
 
   task automatic reg_access(input bit write, input logic [9:0] addr, input logic [31:0] data,
                             output logic [31:0] rdata, output bit aborted);
@@ -265,6 +266,7 @@ module clearwing_tb;
     reg_req = 1'b1;
     requests_raised++;
     guard = 0;
+    ack_cycles = 0;
     forever begin
       @(negedge clk_reg or negedge rst_reg_n);
       if (!rst_reg_n) begin
@@ -272,6 +274,7 @@ module clearwing_tb;
         aborted = 1'b1;
         return;
       end
+      ack_cycles++;
       if (clk_reg == 1'b0 && reg_ack)
         break;
       if (++guard > ACK_TIMEOUT)
@@ -289,7 +292,8 @@ module clearwing_tb;
     end
     reg_req = 1'b0;
     if (trace)
-      $display("%0.3f us: %s %03x %08x", $realtime / 1000.0, write ? "write" : "read ", addr, write ? data : rdata);
+      $display("%0.3f us: %s %03x %08x, reg_ack in %0d cycles", $realtime / 1000.0, write ? "write" : "read ", addr,
+               write ? data : rdata, ack_cycles);
     guard = 0;
     forever begin
       @(negedge clk_reg or negedge rst_reg_n);
@@ -725,6 +729,9 @@ module clearwing_tb;
         OP_READ: begin
           reg_read(arg_a[9:0], value);
           check_read(value, (value & arg_c) == arg_b, $sformatf("%08x under mask %08x", arg_b, arg_c));
+          if (sub != 0 && ack_cycles != int'(sub))
+            fail($sformatf("command %0d: reg_ack of the read of %03x seen after %0d clk_reg cycles, expected %0d", pc,
+                           arg_a[9:0], ack_cycles, sub));
         end
         OP_READ_RANGE: begin
           reg_read(arg_a[9:0], value);

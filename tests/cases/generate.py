@@ -22,6 +22,7 @@ BLOCK_SLOTS = model.SLOTS_PER_BLOCK
 BLOCK_NS = BLOCK_SLOTS * SLOT_NS
 BLOCK_CYCLES = 62933
 CORE_NS = 8.474
+REG_NS = 80.0
 TRANSFER_NS = 480.0          # four-phase transfer, six clk_reg cycles through both synchronizers
 CORE_RESET_NS = 521
 SMP_RESET_NS = 521
@@ -368,8 +369,9 @@ class Run:
         self.command(OP_WRITE, a=addr, b=data, text="write %03x" % addr if text is None else text)
         self.clock_ns += TRANSFER_NS
 
-    def read(self, addr, expect, mask=0xFFFFFFFF, text=None):
-        self.command(OP_READ, a=addr, b=expect & mask, c=mask, text=text or "read %03x" % addr)
+    def read(self, addr, expect, mask=0xFFFFFFFF, cycles=0, text=None):
+        """cycles, if not 0, is the number of clk_reg cycles from raising reg_req to seeing reg_ack."""
+        self.command(OP_READ, sub=cycles, a=addr, b=expect & mask, c=mask, text=text or "read %03x" % addr)
         self.clock_ns += TRANSFER_NS
 
     def read_range(self, addr, low, high, text=None):
@@ -1630,6 +1632,45 @@ def build_reset_after_ack(run):
                   text="rst_core_n %.0f ns after the edge that raises reg_ack" % delay_ns)
         run.read(shank_reg(shank, THRESHOLD), value, text="read acknowledged before the core reset")
         run.read(shank_reg(shank, THRESHOLD), 0xFFFFFFFF, text="THRESHOLD of shank %d reset" % shank)
+        run.clock_ns += CORE_RESET_NS
+    run.read(ID, 0xC1EA5047)
+    run.finish()
+
+
+def build_reset_in_ack_crossing(run):
+    """rst_core_n while the acknowledge of a THRESHOLD read crosses into clk_reg.
+
+    The host raises reg_req at a falling edge of clk_reg, half a cycle after the rising edge E0. With
+    the port idle, the register side takes the request at E1, the core answers before E2, the
+    acknowledge passes the register side's two stages at E2 and E3, and reg_ack rises at E4, so the
+    host sees it four cycles after raising reg_req. A core reset that falls after E2 reaches the
+    register side at E4 at the earliest, so the read completes as without it: reg_ack at E4 with the
+    value read. The delays run from 2 ns after E2 to 3.95 cycles after reg_req rose, past E4.
+
+    Each trial first reads the register without a reset, which shows the usual edge, then writes a
+    second value, so that no earlier transfer returned the word that the cut read expects. The next
+    read, raised during the reset, returns THRESHOLD's reset value. Shank 3 takes most delays.
+    """
+    run.new_smp_epoch(1)
+    run.expect(0, {lane: [] for lane in range(4)})
+    run.startup()
+    idle_ns = 3 * REG_NS
+    usual_cycles = 4
+    trials = ((3, 2.025), (0, 2.4), (3, 2.725), (1, 2.975), (3, 3.025), (2, 3.4), (3, 3.725), (3, 3.975),
+              (0, 4.025), (3, 4.45))
+    for shank, cycles in trials:
+        address = shank_reg(shank, THRESHOLD)
+        first, second = (int(word) for word in run.rng.integers(1, 0xFFFFFFFF, 2, dtype=np.uint64))
+        run.write(address, first, text="THRESHOLD of shank %d" % shank)
+        run.wait_ns(idle_ns)
+        run.read(address, first, cycles=usual_cycles, text="reg_ack of an idle read without a reset")
+        run.write(address, second, text="THRESHOLD of shank %d again" % shank)
+        run.wait_ns(idle_ns)
+        delay_ns = (cycles - 0.5) * REG_NS
+        run.reset(RESET_CORE, CORE_RESET_NS, delay=int(delay_ns * 1000), flags=RESET_ON_REQUEST,
+                  text="rst_core_n %.3f clk_reg cycles after the edge before the request" % cycles)
+        run.read(address, second, cycles=usual_cycles, text="read acknowledged before the core reset is seen")
+        run.read(address, 0xFFFFFFFF, text="THRESHOLD of shank %d reset" % shank)
         run.clock_ns += CORE_RESET_NS
     run.read(ID, 0xC1EA5047)
     run.finish()
@@ -2939,6 +2980,7 @@ BUILDERS = {
     "long_slips": build_long_slips,
     "resets": build_resets,
     "reset_after_ack": build_reset_after_ack,
+    "reset_in_ack_crossing": build_reset_in_ack_crossing,
     "long_smp_reset_rounds": build_long_smp_reset_rounds,
     "long_smp_reset_queued": build_long_smp_reset_queued,
     "long_shank_disable_rounds": build_long_shank_disable_rounds,
@@ -2970,6 +3012,7 @@ SEEDS = {
     "long_smp_reset_queued": 1018,
     "long_shank_disable_rounds": 1016,
     "long_unchanged_subtract": 1017,
+    "reset_in_ack_crossing": 1019,
 }
 
 
