@@ -240,3 +240,8 @@ The status column gives the state at the commit that carries this file. Cases no
      - minor
      - The subtractor flags a stored sample that differs from its value before. A winner whose subtract stores none is not queued, and the block's round loop ends there (specification, Scheduler).
      - long regression: ``long_unchanged_subtract`` fails on release 1.4 (an event at timestamp 36 with amplitude 0, none expected) and passes.
+   * - W6
+     - A core reset in the two or three ``clk_reg`` edges before the register side saw it still let the register side finish a read whose acknowledge had come back, and take the read data while the reset cleared them asynchronously. The read returned zero about a cycle after the reset, and in the netlist a reset near that edge could give a word of old and cleared bits, or a metastable one. The sample side's view of the FIFO read pointer had the same exposure to a core reset.
+     - minor
+     - The read data to the register side have no reset, as the command has none, so a read whose acknowledge the register side has taken before the reset returns the value read on its usual edge. The sample side's read-pointer view has a third stage, as the core's write-pointer view has, so a pointer cleared by the core reset reaches the sample side only after its own synchronous clear. The interface states both outcomes of a core reset and when each applies.
+     - bench run ``reset_in_ack_crossing`` fails on release 1.5 (``read of 201 gave 00000000, expected a6c1c19e``) and passes; no simulation shows the mixed word, so the crossing entries state why each register they name is safe across a reset, and sign-off's crossing check holds their structure.
