@@ -395,7 +395,7 @@ Register port and configuration bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The register side forwards ``reg_req`` to the core through a synchronizer as a level, and the core side executes the access once on its rising edge, holds the read data and returns an acknowledge level.
-The register side raises ``reg_ack`` from the synchronized acknowledge, with ``reg_rdata`` taken from the held data, which are stable by then.
+The register side raises ``reg_ack`` from the synchronized acknowledge, with ``reg_rdata`` taken from the held data, which are stable by then. The held data have no reset, because the register side can still take them in the edges before it sees a core reset.
 The core's reset state is synchronized into the register side, which withdraws a forwarded request on its own clock edge and keeps an acknowledge that it has raised until ``reg_req`` falls.
 The register side's reset clears its request level, which the core sees fall through the request synchronizer two or three edges later.
 These give the reset rules of the interface.
