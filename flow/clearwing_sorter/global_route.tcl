@@ -7,7 +7,10 @@ source [file join [file dirname [file normalize [info script]]] .. common global
 # event port the strip's first row over shank 1's north pins overflowed by
 # one track at 0.3 (cfg_rdata[28] and its output buffer), so Metal3 keeps 0.2.
 set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal5 0.1
+# Metal5 overflowed by one horizontal track at 0.1 in release 1.6's first
+# build (26 nets on 25 tracks at x 2,938 um, y 1,613 to 1,627 um, over the
+# merge's queue 1), with the layer 21% used, so it gives up 0.05.
+set_global_routing_layer_adjustment Metal5 0.05
 
 # ANTENNA DIODES AT THE PARTITION EDGES
 # A partition's abstract has no antenna values, so check_antennas cannot see
