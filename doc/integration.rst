@@ -14,7 +14,7 @@ The netlists and parasitics are the ones that sign-off wrote and judged on that 
 The hand-off first checks that each sign-off report names the databases it collects, unchanged since the run, then reads every view back in a fresh session (reports/open_*.log).
 reports/BUILD records the runs, the commits that built them and the sign-off verdicts, and reports/SHA256SUMS the files.
 The present build is release 1.5 (runs/release-1.5.rst), built from a clean checkout of commit 9ba747b by one ``make signoff``, with ``signoff run --release`` at both levels; every collected file matched its sign-off hash (``2 of 2 files as signed off`` for the partition, ``7 of 7`` for the top).
-Sign-off passes at both levels (PASS with ``--record`` and under ``signoff run --release``), but the project's flat timing check reads hold slacks of -0.050 ns at the event output ``evt_data[27]`` and -0.040 ns at ``evt_valid`` against its +0.010 ns floor at the fast corner (signoff/pending, ``flat-hold-event-port``), so the build is not signed off. Release 1.3 (86999bf) is the last build signed off at both levels; its views differ from these in the partition's clock tree, its SRAM capture registers, the constraints' duty-cycle error and release 1.5's RTL repairs.
+Sign-off passes at both levels (PASS with ``--record`` and under ``signoff run --release``), but the project's flat timing check reads hold slacks of -0.050 ns at the event output ``evt_data[27]`` and -0.040 ns at ``evt_valid`` against its +0.010 ns floor at the fast corner (signoff/pending, ``flat-hold-event-port``), so the build is not signed off. Release 1.6 (runs/release-1.6.rst) meets that hold and misses the partition's clock skew budget instead, and its views have not been collected here. Release 1.3 (86999bf) is the last build signed off at both levels; its views differ from these in the partition's clock tree, its SRAM capture registers, the constraints' duty-cycle error and release 1.5's RTL repairs.
 
 The views in this note are those of the present build:
 

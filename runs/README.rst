@@ -512,5 +512,25 @@ One row per run that decided something. Timing is at the slow corner with ideal 
      - none
      - pass (main rules, partitions as black boxes); clock rule 0 strays; flat clock 3.268 / 0.457 and 3.492 / 0.476 ns
      - 340,407 (cells)
+   * - release-1.6
+     - partition, base (clean clone, make signoff)
+     - ba2037e, top resumed at 1d47a62
+     - sign-off, --record and --release
+     - +0.647 (flat check) / +0.348
+     - 0
+     - +0.022 (aging, fast)
+     - none
+     - pass; clock skew 0.358 / 0.381 ns over the 0.35 ns budget (own check)
+     - 751,893 (cells)
+   * - release-1.6
+     - top, base (same make signoff)
+     - 1d47a62
+     - sign-off, --record
+     - +0.602 (flat check) / +0.209
+     - 0
+     - +0.051 (aging, fast); flat +0.022, event port met
+     - none after 1d47a62 (1 on Metal5 before)
+     - pass; flat clock 3.286 / 0.473 ns (func)
+     - 341,374 (cells)
 
-Records: sizing-lanes.rst, shank-placement.rst, top-placement.rst, shank-route-trial.rst, mutants.rst, coverage.rst, ci-rehearsal.rst, shank-route.rst, top-route.rst, signoff-pass1.rst, signoff-pass2.rst, signoff-pass3.rst, signoff-pass4.rst, shank-clock-trial.rst, rtl-freeze.rst, event-port-hold.rst, clock-rule.rst, signoff-pass5.rst, eco-round.rst, release-1.0.rst, power-up-state.rst, release-1.1.rst, area-recovery.rst, release-1.2.rst, release-1.3.rst, release-1.4.rst, rtl-repair-1.5.rst, route-eco-crash.rst, release-1.5.rst.
+Records: sizing-lanes.rst, shank-placement.rst, top-placement.rst, shank-route-trial.rst, mutants.rst, coverage.rst, ci-rehearsal.rst, shank-route.rst, top-route.rst, signoff-pass1.rst, signoff-pass2.rst, signoff-pass3.rst, signoff-pass4.rst, shank-clock-trial.rst, rtl-freeze.rst, event-port-hold.rst, clock-rule.rst, signoff-pass5.rst, eco-round.rst, release-1.0.rst, power-up-state.rst, release-1.1.rst, area-recovery.rst, release-1.2.rst, release-1.3.rst, release-1.4.rst, rtl-repair-1.5.rst, route-eco-crash.rst, release-1.5.rst, release-1.6.rst.

@@ -8,7 +8,11 @@ It is built in IHP SG13G2 at 118 MHz for a ten-year implant grade, as four ident
 
 ## Status
 
-Release 1.5 is commit d7b9edc (runs/release-1.5.rst), built as commit 9ba747b by one unbroken `make signoff` from a clean clone. Sign-off passes at both levels, with `--record` (`SIGNOFF PASS shank_sorter: 29 passed`, `SIGNOFF PASS clearwing_sorter: 30 passed`) and under `--release` (`SIGNOFF PASS shank_sorter: 30 passed`, `SIGNOFF PASS clearwing_sorter: 31 passed`), but one of the project's own checks fails, so release 1.5 is not signed off: flat timing across the hierarchy reads hold slacks of -0.050 ns at the top's event output `evt_data[27]` and -0.040 ns at `evt_valid`, against its +0.010 ns floor at the fast corner (row `flat-hold-event-port`, runs/release-1.5.rst, Event port hold). Release 1.3 stays the last release signed off at both levels.
+Release 1.6 is built as commit 1d47a62 (runs/release-1.6.rst). Sign-off passes at both levels with `--record` (`SIGNOFF PASS shank_sorter: 29 passed`, `SIGNOFF PASS clearwing_sorter: 30 passed`) and for the partition under `--release` (30 passed). The project's flat timing check now passes in every mode and corner, the event port included (worst flat hold +0.022 ns, inside the partitions), but its clock latency check reads the partition's `clk_core` skew at 0.358 ns in `func` and 0.381 ns in `aging`, over the partition's 0.35 ns budget (row `partition-clock-skew`), so release 1.6 is not signed off. The build's `make signoff` stopped once in the top's global routing (one Metal5 overflow), and the top was resumed at 1d47a62 from its tree stage.
+Release 1.6 takes the register port's read data off the core reset, so a read whose acknowledge the register side took before a core reset returns the value read on its usual edge (case `reset_in_ack_crossing`, which fails on release 1.5), gives the sample side's read-pointer view a third stage, and has the top repair the event outputs' hold against the flat reference of `clk_core`.
+The table below still gives release 1.5's figures except where it names release 1.6. The top's `--release` run, `make handoff`, the integration note's tables and the pictures were not redone for release 1.6.
+
+Release 1.5 is commit d7b9edc (runs/release-1.5.rst), built as commit 9ba747b by one unbroken `make signoff` from a clean clone. Sign-off passes at both levels, with `--record` (`SIGNOFF PASS shank_sorter: 29 passed`, `SIGNOFF PASS clearwing_sorter: 30 passed`) and under `--release` (`SIGNOFF PASS shank_sorter: 30 passed`, `SIGNOFF PASS clearwing_sorter: 31 passed`), but one of the project's own checks fails, so release 1.5 is not signed off: flat timing across the hierarchy reads hold slacks of -0.050 ns at the top's event output `evt_data[27]` and -0.040 ns at `evt_valid`, against its +0.010 ns floor at the fast corner (row `flat-hold-event-port`, closed by release 1.6; runs/release-1.5.rst, Event port hold). Release 1.3 stays the last release signed off at both levels.
 Release 1.5 repairs five faults of release 1.4's RTL at the resets, the merge and the round loop (design review, W1 to W5; runs/rtl-repair-1.5.rst):
 - a sample reset clears each partition's scheduler and event queue with the merge, so no event of the old numbering follows it;
 - a reset reaches another clock domain only as a level through a two-stage synchronizer, and acts there on that domain's clock edge;
@@ -24,7 +28,7 @@ Release 1.4 (cabffa1, runs/release-1.4.rst) was a clock and timing release on re
 The other own checks pass on the release 1.5 build: the clock routing rule at both levels (0 stray shapes), the partition's clock share, utilization, scan flush, four-state, and flat clock insertion and skew (3.492 and 0.476 ns in `aging`, limits 5.1 and 0.6 ns; the skew keeps 0.124 ns against release 1.4's 0.131 ns).
 
 The release stands with listed misses, each a row in signoff/pending with its figure:
-- flat hold at the top's event outputs (`flat-hold-event-port`): -0.050 ns against +0.010 ns, because the partitions' clocks arrive after the top's registers and the port's delays follow the mean arrival, which flat lies inside a partition; the fix changes the top's clock hook and needs a new build;
+- the partition's clock skew (`partition-clock-skew`, release 1.6): 0.358 / 0.381 ns against the 0.35 ns budget, from the map read's minus gates, which the tree stage's balance left early; the fix is in the partition's tree stage and needs a new build;
 - the S2 rule's round limit (`s2-round-limit`): two full blocks in a row with a held spike lose one spike, `LIMIT_EXITS` 3 a shank in `long_round_limit`, the one listed miss of the long regression;
 - the S2 rule's reach (`s2-reach`);
 - the ECO stage from disk (`make eco-shank`, `make eco-top`), which leaves a database clean only where its rounds change no cell (runs/eco-round.rst, row `eco-round`); it is not part of `make signoff`, and its last runs were on the build of commit 10961a2 with the stage of commit 8f2fe4b;
@@ -48,7 +52,7 @@ Each figure below names the run in runs/ that made it.
 | partition hold, every mode and corner | at least 0 | +0.023 ns (`aging`, fast), at a residual SRAM's data input (release 1.4: +0.051 ns) | runs/release-1.5.rst |
 | partition data transition / SRAM output load | 1.0 ns / 64 fF | met at every corner (electrical) | runs/release-1.5.rst |
 | partition DRC, routing rules, LVS, grid, IR | clean | pass, the kit's extra rules included in the record run (density not checked); IR drop 1.070 mV | runs/release-1.5.rst |
-| partition clock insertion / skew, slow, `func` / `aging` (own check, with the port's driver) | budget 2.3 / 0.35 ns in both modes | 1.866 / 0.292 and 1.994 / 0.312 ns (release 1.4: 1.881 / 0.283 and 2.016 / 0.307 ns) | runs/release-1.5.rst |
+| partition clock insertion / skew, slow, `func` / `aging` (own check, with the port's driver) | budget 2.3 / 0.35 ns in both modes | **misses the skew**: 1.897 / 0.358 and 2.030 / 0.381 ns (release 1.5: 1.866 / 0.292 and 1.994 / 0.312 ns), row `partition-clock-skew` | runs/release-1.6.rst |
 | partition clock transition, slow / typical / fast (own check) | 0.5 ns | 0.262 / 0.228 / 0.206 ns | runs/release-1.5.rst |
 | partition starting utilization (own check) | 52% | 52.55% (release 1.4: 52.38%) | runs/release-1.5.rst |
 | partition scan flush (own check) | every chain | 4 chains flush | runs/release-1.5.rst |
@@ -58,8 +62,8 @@ Each figure below names the run in runs/ that made it.
 | top data transition | 1.0 ns | met at every corner (electrical) | runs/release-1.5.rst |
 | top DRC, LVS, supply grid, routing rules, IR | clean | pass, the kit's main rules, partitions as black boxes after their own run passed; IR drop 1.440 mV | runs/release-1.5.rst |
 | `clk_core` insertion, flat to every sink, `func` / `aging`, slow (own check) | at most 5.1 ns | 3.268 / 3.492 ns (release 1.4: 3.270 / 3.503 ns) | runs/release-1.5.rst |
-| `clk_core` skew, flat to every sink, `func` / `aging`, slow (own check) | at most 0.6 ns | 0.457 / 0.476 ns (release 1.4: 0.444 / 0.469 ns) | runs/release-1.5.rst |
-| flat timing across the hierarchy, every mode and corner (own check) | no negative slack, hold at least +0.010 ns | **fails**: hold -0.050 ns at the event port `evt_data[27]` and -0.040 ns at `evt_valid` (fast, every mode), listed miss (`flat-hold-event-port`); `aging` slow setup +0.137 ns from the merge into the event output | runs/release-1.5.rst |
+| `clk_core` skew, flat to every sink, `func`, slow (own check) | at most 0.6 ns | 0.473 ns (release 1.5: 0.457 ns) | runs/release-1.6.rst |
+| flat timing across the hierarchy, every mode and corner (own check) | no negative slack, hold at least +0.010 ns | passes: worst hold +0.022 ns (`aging`, fast) at a residual SRAM's mask input, the event port met; `aging` slow setup +0.209 ns (release 1.5: hold -0.050 ns at the event port) | runs/release-1.6.rst |
 | clock transition at every tree pin, flat, slow / typical / fast (own check) | 0.5 ns | 0.262 / 0.228 / 0.206 ns | runs/release-1.5.rst |
 | top scan flush (own check) | every chain | 18 chains flush, 0 to 15 through the partitions | runs/release-1.5.rst |
 | top clock routing rule (own check) | Metal4/Metal5, double width and spacing | 0 lower-layer or single-width shapes on 232 non-leaf nets; 0 shapes below 0.42 um outside pin access, smallest 0.440 um (Metal4) and 0.420 um (Metal5) | runs/release-1.5.rst |
