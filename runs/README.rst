@@ -525,7 +525,7 @@ One row per run that decided something. Timing is at the slow corner with ideal 
    * - release-1.6
      - top, base (same make signoff)
      - 1d47a62
-     - sign-off, --record
+     - sign-off, --record and --release
      - +0.602 (flat check) / +0.209
      - 0
      - +0.051 (aging, fast); flat +0.022, event port met

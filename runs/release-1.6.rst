@@ -87,7 +87,7 @@ A clean rebuild of 1d47a62 makes the same databases, since the stages before glo
      -
      - ``signoff: 15 passed, 1 listed misses (signoff/pending), 5 failed in 177 min``, of which build-top and the two top clock rule steps passed when run again
 
-The record runs wrote runs/signoff.csv (commit 3f96014). ``signoff run --release`` of the partition then gave ``SIGNOFF PASS shank_sorter: 30 passed`` (record 19 of 19).
+The record runs wrote runs/signoff.csv (commit 3f96014). ``signoff run --release`` then ran in the same clone, each level in a folder of its own: the partition gave ``SIGNOFF PASS shank_sorter: 30 passed`` (record 19 of 19) and the top ``SIGNOFF PASS clearwing_sorter: 31 passed``.
 
 Partition clock skew
 --------------------
@@ -131,4 +131,4 @@ Figures
      - 754,616 / 340,407 um2
      - 751,893 / 341,374 um2
 
-Not done in this session: the top's ``signoff run --release`` had not finished when this record was written, ``make handoff`` was not run, the integration note's tables were not regenerated from this build, and the layout pictures are release 1.5's.
+Not done in this session: ``make handoff`` was not run, the integration note's tables were not regenerated from this build, and the layout pictures are release 1.5's.

@@ -8,9 +8,9 @@ It is built in IHP SG13G2 at 118 MHz for a ten-year implant grade, as four ident
 
 ## Status
 
-Release 1.6 is built as commit 1d47a62 (runs/release-1.6.rst). Sign-off passes at both levels with `--record` (`SIGNOFF PASS shank_sorter: 29 passed`, `SIGNOFF PASS clearwing_sorter: 30 passed`) and for the partition under `--release` (30 passed). The project's flat timing check now passes in every mode and corner, the event port included (worst flat hold +0.022 ns, inside the partitions), but its clock latency check reads the partition's `clk_core` skew at 0.358 ns in `func` and 0.381 ns in `aging`, over the partition's 0.35 ns budget (row `partition-clock-skew`), so release 1.6 is not signed off. The build's `make signoff` stopped once in the top's global routing (one Metal5 overflow), and the top was resumed at 1d47a62 from its tree stage.
+Release 1.6 is built as commit 1d47a62 (runs/release-1.6.rst). Sign-off passes at both levels with `--record` (`SIGNOFF PASS shank_sorter: 29 passed`, `SIGNOFF PASS clearwing_sorter: 30 passed`) and under `--release` (`SIGNOFF PASS shank_sorter: 30 passed`, `SIGNOFF PASS clearwing_sorter: 31 passed`). The project's flat timing check now passes in every mode and corner, the event port included (worst flat hold +0.022 ns, inside the partitions), but its clock latency check reads the partition's `clk_core` skew at 0.358 ns in `func` and 0.381 ns in `aging`, over the partition's 0.35 ns budget (row `partition-clock-skew`), so release 1.6 is not signed off. The build's `make signoff` stopped once in the top's global routing (one Metal5 overflow), and the top was resumed at 1d47a62 from its tree stage.
 Release 1.6 takes the register port's read data off the core reset, so a read whose acknowledge the register side took before a core reset returns the value read on its usual edge (case `reset_in_ack_crossing`, which fails on release 1.5), gives the sample side's read-pointer view a third stage, and has the top repair the event outputs' hold against the flat reference of `clk_core`.
-The table below still gives release 1.5's figures except where it names release 1.6. The top's `--release` run, `make handoff`, the integration note's tables and the pictures were not redone for release 1.6.
+The table below still gives release 1.5's figures except where it names release 1.6. `make handoff`, the integration note's tables and the pictures were not redone for release 1.6.
 
 Release 1.5 is commit d7b9edc (runs/release-1.5.rst), built as commit 9ba747b by one unbroken `make signoff` from a clean clone. Sign-off passes at both levels, with `--record` (`SIGNOFF PASS shank_sorter: 29 passed`, `SIGNOFF PASS clearwing_sorter: 30 passed`) and under `--release` (`SIGNOFF PASS shank_sorter: 30 passed`, `SIGNOFF PASS clearwing_sorter: 31 passed`), but one of the project's own checks fails, so release 1.5 is not signed off: flat timing across the hierarchy reads hold slacks of -0.050 ns at the top's event output `evt_data[27]` and -0.040 ns at `evt_valid`, against its +0.010 ns floor at the fast corner (row `flat-hold-event-port`, closed by release 1.6; runs/release-1.5.rst, Event port hold). Release 1.3 stays the last release signed off at both levels.
 Release 1.5 repairs five faults of release 1.4's RTL at the resets, the merge and the round loop (design review, W1 to W5; runs/rtl-repair-1.5.rst):
