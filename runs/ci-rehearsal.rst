@@ -222,3 +222,5 @@ Function sign-off: partition lines 98.6% and branches 99.0%, top lines 98.8% and
 The twenty-third, on commit 909f909 (the release 1.5 build's commit 9ba747b with the partition's record figures in runs/signoff.csv), beside the partition's ``--release`` run, the top's flat timing check and ``make handoff``, ended ``ci: 14 passed, 1 listed misses (signoff/pending), 0 failed in 33 min 39 s``, with check-mutants-top 20 min 35 s and check-mutants-shank 13 min 4 s. The commits after it change runs/signoff.csv, the integration tables' generator, documents, pictures and signoff/pending, none of which a CI step reads but signoff/pending, whose rows the listed misses name.
 
 The twenty-fourth, on commit 22c9d99 (main after release 1.5's record and the hash that names it), with the machine otherwise idle, ended ``ci: 14 passed, 1 listed misses (signoff/pending), 0 failed in 25 min 48 s``, with check-mutants-top 14 min 33 s and check-mutants-shank 11 min 15 s. The commit after it adds this paragraph only.
+
+The twenty-fifth, on commit 78f54a6 (release 1.6: the mended RTL, the case reset_in_ack_crossing, the top's flat-reference hold repair and the release record), beside the top's ``--release`` run, ended ``ci: 14 passed, 1 listed misses (signoff/pending), 0 failed in 26 min 45 s``, with check-mutants-top 15 min 11 s and check-mutants-shank 11 min 34 s. The commits after it change the release record, the README and this paragraph only.
