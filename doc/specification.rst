@@ -619,7 +619,7 @@ Its output is corrected by the clock hook before timing repair:
 - A tree net with more than 8 loads is split by position into groups of at most 8, each behind a new buffer, since the kit's fanout limit of 8 binds clock nets too. The builder's H-tree over a small sink region (the window's two gated branches, ``clk_smp``) ends with one buffer for 32 cluster buffers.
 - SRAMs and clock gates are clustered within 100 um only, so each SRAM has a leaf buffer of its own.
 - The builder follows the clock through clock gates but stops at an inverter, so it hangs the inverter in front of each latch word's gate (Latch words) on a register leaf, and it puts the lane and window gates on a macro tree behind a chain of delay buffers. Each gate's branch is moved to the net of the ``clk_core`` port buffer instead (``CW_GATE_BRANCH_PORT``): the inverter in front of a latch word's gate, or the gate's own clock pin, hangs there behind a buffer for each group of up to 8 by position (columns of x, then runs of y), placed at the group's centre. The builder's macro tree, left with only its dummy loads, is removed. Each gate's net is driven from a buffer beside the gate and split by position until each buffer drives at most 8.
-- The registers on no gate keep the builder's register tree. A delay buffer goes at its root only while those registers arrive more than ``CW_BALANCE_SKEW`` before the latest sink, which no longer happens. The gate branches then arrive up to 0.6 ns before those registers, so the branch balance puts buffers in front of each group's buffer while the group's latest sink is more than half a buffer's delay before the latest register on no gate, legalizing them after each round, and then delays single gates whose earliest sink is more than ``CW_BALANCE_SKEW`` (0.24 ns) before the latest sink.
+- The registers on no gate keep the builder's register tree. A delay buffer goes at its root only while those registers arrive more than half a buffer's delay before the latest sink that sees the clock's rising edge. The gate branches then arrive up to 0.6 ns before those registers, so the branch balance puts buffers in front of each group's buffer while the group's latest sink, one buffer's delay later, would still be at or before the latest register on no gate, legalizing them after each round. It then delays single clock gates, one buffer a round (``CW_BALANCE_ROUNDS``), against the target of the clock's latest sink in the first of those rounds. A gate takes a buffer where its latest sink one buffer's delay later would still be at or before the target, or where it holds the clock's earliest sink and the skew would fall. After each round the buffers are legalized and the branches read again: a buffer whose branch now passes the target and the round's latest sink, without a smaller skew than with that branch back by the delay it gained, is taken out again, and its gate takes no more. A gate whose clock pin hangs alone on an inverter, as a latch word's gate does, takes its buffers in front of the inverter. The balance reads placement estimates with the clock's wires at ``CW_BALANCE_CLOCK_RC``, Metal4 at the double width of ``CW_CLOCK_2W2S``, since the flow's single-width estimate put the builder's own trees, whose delay lies in long non-leaf nets, 0.12 to 0.14 ns later than routing did in the release 1.6 build, against 0.0 to 0.06 ns for the latch words.
 - Release 1.3 hung the latch words' inverters five levels up the register tree, below six delay buffers at its root that held the registers back to the latch words. The latch words' branch then ran from the port at the north edge to the tree's root in the middle of the core and back, and every root buffer delayed both, so the partition spread 0.372 ns (``func``) against its 0.35 ns share (run record Release 1.4).
 - At the top, each partition takes its own macro leaf, and a buffer stands just outside each partition clock pin. Any tree load over 400 um from its driver also gets a buffer beside it, because the builder's leaves for the few ``clk_smp`` reset stages span the die.
 - Every net of the tree that reaches no register or SRAM clock pin directly takes the rule ``CW_CLOCK_2W2S``, and global routing keeps clock nets on Metal4 and Metal5.

@@ -469,7 +469,7 @@ utl::info FLW 945 "clock_repair: $swapped small tree buffers sized to sg13g2_buf
 detailed_placement
 
 # BRANCH BALANCE
-if {[info exists ::env(CW_BALANCE_SKEW)]} {
+if {[info exists ::env(CW_BALANCE_ROUNDS)]} {
   source [file join [file dirname [info script]] clock_balance.tcl]
 }
 

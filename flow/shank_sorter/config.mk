@@ -104,10 +104,15 @@ export POST_CTS_TCL = $(CW_COMMON_DIR)/clock_repair.tcl
 # gate, starts at the clk_core port buffer (clock_repair.tcl)
 export CW_GATE_BRANCH_PORT = clk_core
 export CW_REGISTER_TREE_NET = clk_core_regs
-export CW_BALANCE_ROUNDS = 6
 # Registers hung one stage short and gates without a delay buffer arrive
-# up to 0.15 ns early (skew 0.43 ns in r3 against the 0.35 ns share)
-export CW_BALANCE_SKEW = 0.24
+# up to 0.15 ns early (skew 0.43 ns in r3 against the 0.35 ns share): the
+# branch balance (clock_balance.tcl) delays them, a gate by up to one
+# buffer a round
+export CW_BALANCE_ROUNDS = 10
+# Clock wires as the balance reads them, in kohm and pF per um: Metal4 at
+# the double width of CW_CLOCK_2W2S, half the platform's Metal4 resistance
+# (6.314E-04) at its capacitance
+export CW_BALANCE_CLOCK_RC = 3.157E-04 1.665E-04
 export CW_CLOCK_PORTS = clk_core clk_smp
 export CW_PORT_BUFFERS = clk_core clk_smp scan_in[0] scan_in[1] scan_in[2] scan_in[3] \
                          scan_out[0] scan_out[1] scan_out[2] scan_out[3]
