@@ -13,8 +13,8 @@ Views
 The netlists and parasitics are the ones that sign-off wrote and judged on that layout.
 The hand-off first checks that each sign-off report names the databases it collects, unchanged since the run, then reads every view back in a fresh session (reports/open_*.log).
 reports/BUILD records the runs, the commits that built them and the sign-off verdicts, and reports/SHA256SUMS the files.
-The present build is release 1.5 (runs/release-1.5.rst), built from a clean checkout of commit 9ba747b by one ``make signoff``, with ``signoff run --release`` at both levels; every collected file matched its sign-off hash (``2 of 2 files as signed off`` for the partition, ``7 of 7`` for the top).
-Sign-off passes at both levels (PASS with ``--record`` and under ``signoff run --release``), but the project's flat timing check reads hold slacks of -0.050 ns at the event output ``evt_data[27]`` and -0.040 ns at ``evt_valid`` against its +0.010 ns floor at the fast corner (signoff/pending, ``flat-hold-event-port``), so the build is not signed off. Release 1.6 (runs/release-1.6.rst) meets that hold and misses the partition's clock skew budget instead, and its views have not been collected here. Release 1.3 (86999bf) is the last build signed off at both levels; its views differ from these in the partition's clock tree, its SRAM capture registers, the constraints' duty-cycle error and release 1.5's RTL repairs.
+The present build is release 1.7 (runs/release-1.7.rst), built from a clean checkout of commit b441196 by one ``make signoff``, with ``signoff run --release`` at both levels; every collected file matched its sign-off hash (``2 of 2 files as signed off`` for the partition, ``7 of 7`` for the top).
+Sign-off passes at both levels (PASS with ``--record`` and under ``signoff run --release``), and so do the project's own checks: flat timing across the hierarchy in every mode and corner, and the clock latency check, with the partition's ``clk_core`` skew at 0.275 ns in ``func`` and 0.289 ns in ``aging`` within its 0.35 ns share.
 
 The views in this note are those of the present build:
 
@@ -29,11 +29,11 @@ The views in this note are those of the present build:
      - sign-off
    * - ``shank_sorter`` (partition)
      - ``SHANK_VARIANT``, ``SHANK_COMMIT``
-     - ``base`` at 9ba747b
+     - ``base`` at b441196
      - PASS
    * - ``clearwing_sorter`` (top)
      - ``TOP_VARIANT``, ``TOP_COMMIT``
-     - ``base`` at 9ba747b
+     - ``base`` at b441196
      - PASS
 
 .. end generated build
@@ -127,7 +127,7 @@ North edge, with the register port west of ``clk_core`` and the event port east 
      - 0.20
      - 2994.72
      -
-     - ``sg13g2_buf_2``
+     - ``sg13g2_buf_1``
    * - ``scan_in[0]`` to ``scan_in[17]``
      - input
      - Metal4
@@ -141,7 +141,7 @@ North edge, with the register port west of ``clk_core`` and the event port east 
      - 0.20
      - 3049.44 to 3098.40
      - 2.88
-     - ``sg13g2_buf_1``, ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8``
+     - ``sg13g2_buf_1``, ``sg13g2_buf_4``, ``sg13g2_buf_8``
    * - ``rst_reg_n``
      - input
      - Metal4
@@ -398,7 +398,7 @@ The LEF also lists short shapes at the outline: the ends of the TopMetal2 straps
 The specification's IR-drop limit is 2% per rail (24 mV), shared between the levels because their drops add: 1.2% inside a partition and 0.8% at the top.
 Sign-off feeds each net over all of its pin shapes as an ideal supply, so the figures under Aging and insertion margins hold only if the chip holds every TopMetal2 strap at the supply along its length.
 TopMetal2 is the kit's highest layer and the abstract blocks it over the whole outline, so the chip can reach the straps only at their ends, and the top's TopMetal1 straps at the north and south edges.
-A strap of 6,670.56 x 4.00 um has 24.2 ohm at 0.0145 ohm per square. Fed from both ends only, at the top's 192.1 mW (release 1.5's record run, four partitions included) spread evenly over the 34 straps of a net and along them, about 4.7 mA a strap, it adds about 14 mV, or 1.2% of the supply, more than the top's 0.8% share (estimate, hand arithmetic).
+A strap of 6,670.56 x 4.00 um has 24.2 ohm at 0.0145 ohm per square. Fed from both ends only, at the top's 192.0 mW (release 1.7's record run, four partitions included) spread evenly over the 34 straps of a net and along them, about 4.7 mA a strap, it adds about 14 mV, or 1.2% of the supply, more than the top's 0.8% share (estimate, hand arithmetic).
 The chip should therefore feed both the strap ends and the TopMetal1 ends, and its own IR analysis must include the block's grid.
 
 Clocks
@@ -434,66 +434,66 @@ The last column is the window of 0.6 ns either side of the mean in which the pac
    * - ``func``
      - slow
      - 33
-     - 2.577
-     - 2.998
-     - 2.753
-     - 2.15 to 3.35
+     - 2.582
+     - 2.959
+     - 2.758
+     - 2.16 to 3.36
    * - ``func``
      - typical
      - 33
-     - 1.664
-     - 1.937
-     - 1.778
+     - 1.672
+     - 1.915
+     - 1.783
      - 1.18 to 2.38
    * - ``func``
      - fast
      - 33
-     - 1.173
-     - 1.366
-     - 1.254
-     - 0.65 to 1.85
+     - 1.183
+     - 1.354
+     - 1.258
+     - 0.66 to 1.86
    * - ``aging``
      - slow
      - 33
-     - 2.577
-     - 3.217
-     - 2.859
+     - 2.582
+     - 3.175
+     - 2.863
      - 2.26 to 3.46
    * - ``aging``
      - typical
      - 33
-     - 1.664
-     - 2.073
-     - 1.844
-     - 1.24 to 2.44
+     - 1.672
+     - 2.049
+     - 1.848
+     - 1.25 to 2.45
    * - ``aging``
      - fast
      - 33
-     - 1.173
-     - 1.458
-     - 1.298
+     - 1.183
+     - 1.445
+     - 1.303
      - 0.70 to 1.90
    * - ``shift``
      - slow
      - 33
-     - 2.577
-     - 2.998
-     - 2.753
-     - 2.15 to 3.35
+     - 2.582
+     - 2.959
+     - 2.758
+     - 2.16 to 3.36
    * - ``shift``
      - typical
      - 33
-     - 1.664
-     - 1.937
-     - 1.778
+     - 1.672
+     - 1.915
+     - 1.783
      - 1.18 to 2.38
    * - ``shift``
      - fast
      - 33
-     - 1.173
-     - 1.366
-     - 1.254
-     - 0.65 to 1.85
+     - 1.183
+     - 1.354
+     - 1.258
+     - 0.66 to 1.86
 
 Run ``base``, from the hand-off's reports.
 
@@ -566,67 +566,67 @@ The table gives the worst setup and hold slack of each interface in each mode an
      - registers output, setup / hold (ns)
    * - ``func``
      - slow
-     - +1.601 / +1.301
-     - +1.668 / +1.307
-     - +62.385 / +65.778
-     - +45.310 / +32.382
-     - +46.839 / +32.469
+     - +1.450 / +1.496
+     - +1.611 / +1.323
+     - +62.516 / +65.431
+     - +45.644 / +32.381
+     - +46.825 / +32.471
    * - ``func``
      - typical
-     - +2.671 / +0.524
-     - +2.713 / +0.608
-     - +63.337 / +65.439
-     - +46.278 / +32.211
-     - +47.202 / +32.268
+     - +2.580 / +0.673
+     - +2.697 / +0.597
+     - +63.422 / +65.223
+     - +46.496 / +32.208
+     - +47.194 / +32.274
    * - ``func``
      - fast
-     - +3.259 / +0.089
-     - +3.271 / +0.230
-     - +63.900 / +65.250
-     - +46.820 / +32.124
-     - +47.405 / +32.157
+     - +3.212 / +0.198
+     - +3.262 / +0.222
+     - +63.951 / +65.116
+     - +46.957 / +32.119
+     - +47.401 / +32.164
    * - ``aging``
      - slow
-     - +1.377 / +1.301
-     - +1.288 / +1.098
-     - +62.242 / +65.685
-     - +45.114 / +32.339
-     - +46.766 / +32.469
+     - +1.213 / +1.496
+     - +1.221 / +1.107
+     - +62.378 / +65.338
+     - +45.472 / +32.337
+     - +46.751 / +32.471
    * - ``aging``
      - typical
-     - +2.555 / +0.505
-     - +2.455 / +0.498
-     - +63.248 / +65.382
-     - +46.158 / +32.185
-     - +47.159 / +32.268
+     - +2.433 / +0.673
+     - +2.456 / +0.463
+     - +63.336 / +65.166
+     - +46.394 / +32.181
+     - +47.150 / +32.274
    * - ``aging``
      - fast
-     - +3.167 / +0.089
-     - +3.112 / +0.142
-     - +63.841 / +65.211
-     - +46.744 / +32.106
-     - +47.378 / +32.157
+     - +3.116 / +0.198
+     - +3.099 / +0.132
+     - +63.893 / +65.077
+     - +46.891 / +32.102
+     - +47.374 / +32.164
    * - ``shift``
      - slow
-     - +18.927 / +1.301
-     - +18.994 / +1.307
-     - +17.177 / +20.778
-     - +21.310 / +16.382
-     - +22.839 / +16.469
+     - +18.776 / +1.496
+     - +18.937 / +1.323
+     - +17.308 / +20.431
+     - +21.644 / +16.381
+     - +22.825 / +16.471
    * - ``shift``
      - typical
-     - +19.998 / +0.524
-     - +20.039 / +0.608
-     - +18.129 / +20.439
-     - +22.278 / +16.211
-     - +23.202 / +16.268
+     - +19.906 / +0.673
+     - +20.023 / +0.597
+     - +18.214 / +20.223
+     - +22.496 / +16.208
+     - +23.194 / +16.274
    * - ``shift``
      - fast
-     - +20.585 / +0.089
-     - +20.597 / +0.230
-     - +18.692 / +20.250
-     - +22.820 / +16.124
-     - +23.405 / +16.157
+     - +20.538 / +0.198
+     - +20.588 / +0.222
+     - +18.743 / +20.116
+     - +22.957 / +16.119
+     - +23.401 / +16.164
 
 Run ``base``, the present SDC, from the hand-off's reports.
 
@@ -682,7 +682,7 @@ Every chain was flushed in the project's own simulation on the final netlists of
    * - 3, 7, 11, 15
      - ``clk_smp``
      - chain 3 of each partition
-     - 181
+     - 184
      - ``base``
    * - 16
      - ``clk_core``
@@ -724,69 +724,57 @@ Every port reaches one buffer pin and no diode:
      - diodes
    * - input
      - ``sg13g2_buf_1/A``
-     - 98
+     - 99
      - gate 0.1807
-     - 358
+     - 270
      - 0
    * - input
      - ``sg13g2_buf_16/A``
      - 3
      - gate 1.4508
-     - 37
-     - 0
-   * - input
-     - ``sg13g2_buf_2/A``
-     - 1
-     - gate 0.2132
-     - 31
+     - 38
      - 0
    * - input
      - ``sg13g2_buf_4/A``
      - 11
      - gate 0.3146
-     - 128
+     - 146
      - 0
    * - input
      - ``sg13g2_buf_8/A``
      - 5
      - gate 0.7254
-     - 596
+     - 585
      - 0
    * - input
      - ``sg13g2_dlygate4sd3_1/A``
      - 1
      - gate 0.1092
-     - 44
+     - 43
      - 0
    * - output
      - ``sg13g2_buf_1/X``
-     - 43
+     - 45
      - diffusion 0.7086
-     - 410
-     - 0
-   * - output
-     - ``sg13g2_buf_2/X``
-     - 2
-     - diffusion 0.7068
-     - 389
+     - 310
      - 0
    * - output
      - ``sg13g2_buf_4/X``
      - 5
      - diffusion 1.4136
-     - 1330
+     - 1322
      - 0
    * - output
      - ``sg13g2_buf_8/X``
      - 1
      - diffusion 2.8272
-     - 2528
+     - 2532
      - 0
    * - output
      - ``sg13g2_dlygate4sd3_1/X``
      - 33
      - diffusion 0.6772
-     - 142
+     - 95
      - 0
 
 .. end generated antenna
@@ -819,19 +807,19 @@ Setup at the slow corner, and the part that aging takes:
      - taken by aging (ns)
      - run
    * - partition, sign-off
-     - +0.586
-     - +0.280
-     - 0.306
+     - +0.645
+     - +0.348
+     - 0.298
      - ``base``
    * - top, sign-off, partitions by their views (estimate)
-     - +0.778
-     - +0.137
-     - 0.641
+     - +0.812
+     - +0.168
+     - 0.644
      - ``base``
    * - top, flat across the hierarchy (own check)
-     - +0.542
-     - +0.137
-     - 0.405
+     - +0.600
+     - +0.168
+     - 0.432
      - ``base on base``
 
 .. end generated margins-setup
@@ -851,62 +839,62 @@ Hold at every corner:
      - run
    * - partition, sign-off
      - ``func``
-     - +0.206
-     - +0.119
-     - +0.042
+     - +0.251
+     - +0.123
+     - +0.051
      - ``base``
    * - partition, sign-off
      - ``aging``
-     - +0.183
-     - +0.095
-     - +0.023
+     - +0.229
+     - +0.089
+     - +0.028
      - ``base``
    * - partition, sign-off
      - ``shift``
-     - +0.206
-     - +0.119
-     - +0.042
-     - ``base``
-   * - top, sign-off, partitions by their views (estimate)
-     - ``func``
-     - +0.260
-     - +0.146
-     - +0.066
-     - ``base``
-   * - top, sign-off, partitions by their views (estimate)
-     - ``aging``
-     - +0.218
-     - +0.119
+     - +0.251
+     - +0.123
      - +0.051
      - ``base``
    * - top, sign-off, partitions by their views (estimate)
+     - ``func``
+     - +0.260
+     - +0.144
+     - +0.072
+     - ``base``
+   * - top, sign-off, partitions by their views (estimate)
+     - ``aging``
+     - +0.217
+     - +0.118
+     - +0.053
+     - ``base``
+   * - top, sign-off, partitions by their views (estimate)
      - ``shift``
      - +0.260
-     - +0.146
-     - +0.066
+     - +0.144
+     - +0.072
      - ``base``
    * - top, flat (own check)
      - ``func``
-     - +0.206
-     - +0.119
-     - -0.050, below the 0.010 floor
+     - +0.251
+     - +0.123
+     - +0.051
      - ``base on base``
    * - top, flat (own check)
      - ``aging``
-     - +0.183
-     - +0.095
-     - -0.050, below the 0.010 floor
+     - +0.217
+     - +0.089
+     - +0.028
      - ``base on base``
    * - top, flat (own check)
      - ``shift``
-     - +0.206
-     - +0.119
-     - -0.050, below the 0.010 floor
+     - +0.251
+     - +0.123
+     - +0.051
      - ``base on base``
 
 .. end generated margins-hold
 
-The partition's hold margin at the fast corner in ``aging`` is 0.023 ns. Flat at the top the worst hold is -0.050 ns in every mode at the fast corner, on the event port ``evt_data[27]`` against its minimum output delay, and -0.040 ns on ``evt_valid``, a listed miss (``flat-hold-event-port``). At the top with the partitions' views the same path keeps +0.066 ns, because the port's delays there refer to a top register at 1.192 ns, and flat to an SRAM clock pin of ``u_shank1`` at 1.308 ns. Until a later build closes it, ``evt_data[27]`` changes up to 0.050 ns, and ``evt_valid`` up to 0.040 ns, before the interface's earliest output time at the fast corner.
+The partition's hold margin at the fast corner in ``aging`` is 0.028 ns, at a residual SRAM's mask input. Flat at the top the worst hold is the same 0.028 ns inside each partition, and no event output port is among the ten worst hold endpoints of any fast session (in ``aging`` the tenth keeps +0.054 ns), so every session passes the flat check's +0.010 ns floor (run record Release 1.7).
 
 ``clk_core`` insertion to every sink and skew at the slow corner, flat through the partitions, against the specification's 5.1 ns cap and 0.6 ns skew, and inside one partition against its 2.3 ns budget and 0.35 ns share:
 
@@ -925,41 +913,41 @@ The partition's hold margin at the fast corner in ``aging`` is 0.023 ns. Flat at
      - run
    * - ``func``
      - every sink, flat from the block's pin
-     - 2.811
-     - 3.268
-     - 1.832 to the 5.1 cap
-     - 0.457
-     - 0.143 to the 0.6 limit
+     - 2.808
+     - 3.248
+     - 1.852 to the 5.1 cap
+     - 0.440
+     - 0.160 to the 0.6 limit
      - ``base`` on ``base``
    * - ``aging``
      - every sink, flat from the block's pin
-     - 3.016
-     - 3.492
-     - 1.608 to the 5.1 cap
-     - 0.476
-     - 0.124 to the 0.6 limit
+     - 3.014
+     - 3.468
+     - 1.632 to the 5.1 cap
+     - 0.453
+     - 0.147 to the 0.6 limit
      - ``base`` on ``base``
    * - ``func``
      - a partition's sinks, from the partition's pin
-     - 1.574
-     - 1.866
-     - 0.434 to the 2.3 budget
-     - 0.292
-     - 0.058 to the 0.35 share
+     - 1.566
+     - 1.840
+     - 0.460 to the 2.3 budget
+     - 0.275
+     - 0.075 to the 0.35 share
      - ``base``
    * - ``aging``
      - a partition's sinks, from the partition's pin
-     - 1.682
-     - 1.994
-     - 0.306 to the 2.3 budget
-     - 0.312
-     - 0.038 to the 0.35 share
+     - 1.674
+     - 1.963
+     - 0.337 to the 2.3 budget
+     - 0.289
+     - 0.061 to the 0.35 share
      - ``base``
 
 .. end generated margins-clock
 
 Both levels' figures include about 0.05 ns for the ``sg13g2_buf_2`` that the constraints put at each level's ``clk_core`` pin.
-The partition's skew, 0.292 ns in ``func`` and 0.312 ns in ``aging``, is within its 0.35 ns share and its insertion within its 2.3 ns budget. Flat, the insertion keeps 1.61 ns to the 5.1 ns cap in ``aging`` and the skew 0.124 ns to the 0.6 ns limit (release 1.4: 1.60 and 0.131 ns), because the partitions' clocks arrive after the top's registers.
+The partition's skew, 0.275 ns in ``func`` and 0.289 ns in ``aging``, is within its 0.35 ns share and its insertion within its 2.3 ns budget. Flat, the insertion keeps 1.63 ns to the 5.1 ns cap in ``aging`` and the skew 0.160 ns to the 0.6 ns limit in ``func`` (0.147 ns in ``aging``), because the partitions' clocks arrive after the top's registers.
 
 Clock transition at every pin of the clock trees, worst over the three modes, against the 0.5 ns limit:
 
@@ -974,14 +962,14 @@ Clock transition at every pin of the clock trees, worst over the three modes, ag
      - fast (ns, margin)
      - run
    * - partition
-     - 0.262 (0.238)
-     - 0.228 (0.272)
-     - 0.206 (0.294)
+     - 0.277 (0.223)
+     - 0.245 (0.255)
+     - 0.226 (0.274)
      - ``base``
    * - top, flat
-     - 0.262 (0.238)
-     - 0.228 (0.272)
-     - 0.206 (0.294)
+     - 0.277 (0.223)
+     - 0.245 (0.255)
+     - 0.226 (0.274)
      - ``base on base``
 
 .. end generated margins-slew
@@ -1002,31 +990,31 @@ Static IR drop against each level's share of the 2% per rail:
      - run
    * - partition
      - ``VDD``
-     - 0.089
-     - 1.07
+     - 0.099
+     - 1.19
      - 1.2
-     - 1.111
+     - 1.101
      - ``base``
    * - partition
      - ``VSS``
-     - 0.083
-     - 1.00
+     - 0.180
+     - 2.17
      - 1.2
-     - 1.117
+     - 1.019
      - ``base``
    * - top (estimate)
      - ``VDD``
-     - 0.120
-     - 1.44
+     - 0.112
+     - 1.35
      - 0.8
-     - 0.680
+     - 0.688
      - ``base``
    * - top (estimate)
      - ``VSS``
-     - 0.100
-     - 1.20
+     - 0.096
+     - 1.15
      - 0.8
-     - 0.700
+     - 0.704
      - ``base``
 
 .. end generated margins-ir

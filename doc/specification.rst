@@ -608,7 +608,7 @@ At a partition's own sign-off the error is taken at the partition's pin. The top
 
 A latch word that borrows is charged the error at its closing edge and on the path through it too, although the closing edge is a rise and does not move with the duty cycle. This is pessimistic by up to 0.42 ns. No latch word borrows in release 1.3 or 1.4.
 
-On the release 1.3 layout the error took 0.424 ns from each of these paths, and the least slack left was 0.218 ns, flat in ``aging`` at the slow corner. On the release 1.4 layout the least was 0.100 ns, at the enable of the offset -1 word's gate, whose clock pin hangs near the port and sees the fall early. On the release 1.5 layout the least is 0.284 ns, in the partition in ``aging`` at the slow corner, from template 19's latch word into the sequencer (run record Release 1.5).
+On the release 1.3 layout the error took 0.424 ns from each of these paths, and the least slack left was 0.218 ns, flat in ``aging`` at the slow corner. On the release 1.4 layout the least was 0.100 ns, at the enable of the offset -1 word's gate, whose clock pin hangs near the port and sees the fall early. On the release 1.5 layout the least was 0.284 ns, and on the release 1.7 layout it is 0.348 ns, in the partition in ``aging`` at the slow corner, from template 19's latch word into the sequencer (run record Release 1.7).
 
 Tree construction
 ~~~~~~~~~~~~~~~~~
@@ -654,7 +654,7 @@ The non-leaf nets are therefore routed before every other net, on Metal4 and Met
 The ECO stage from disk keeps every cell of a non-leaf net locked through its rounds, so that no clock net is routed again there.
 The three earlier attempts, which worked on the router after a tree and a signal route were in place, are in the run record.
 
-As built in release 1.5, the clock pass routes 427 non-leaf nets in the partition and 232 at the top, and the clock rule check finds no stray shape at either level. The partition's ``clk_core`` insertion and skew are 1.866 / 0.292 ns (``func``) and 1.994 / 0.312 ns (``aging``) at the slow corner, and its largest clock transition 0.262 / 0.228 / 0.206 ns at the slow, typical and fast corners (run record Release 1.5). Release 1.4's tree had 1.881 / 0.283 ns and 2.016 / 0.307 ns, release 1.1's 1.960 / 0.263 ns and 2.098 / 0.280 ns, and release 1.3's 2.346 / 0.372 ns and 2.506 / 0.388 ns.
+As built in release 1.7, the clock pass routes 443 non-leaf nets in the partition and 228 at the top, and the clock rule check finds no stray shape at either level. The partition's ``clk_core`` insertion and skew are 1.840 / 0.275 ns (``func``) and 1.963 / 0.289 ns (``aging``) at the slow corner, and its largest clock transition 0.277 / 0.245 / 0.226 ns at the slow, typical and fast corners (run record Release 1.7). Release 1.6's tree had 1.897 / 0.358 ns and 2.030 / 0.381 ns, over the 0.35 ns budget, release 1.5's 1.866 / 0.292 ns and 1.994 / 0.312 ns, and release 1.4's 1.881 / 0.283 ns and 2.016 / 0.307 ns.
 
 Power
 -----

@@ -532,5 +532,25 @@ One row per run that decided something. Timing is at the slow corner with ideal 
      - none after 1d47a62 (1 on Metal5 before)
      - pass; flat clock 3.286 / 0.473 ns (func)
      - 341,374 (cells)
+   * - release-1.7
+     - partition, base (clean clone, make signoff)
+     - b441196
+     - sign-off, --record and --release
+     - +0.645 / +0.348
+     - 0
+     - +0.028 (aging, fast)
+     - none
+     - pass; clock skew 0.275 / 0.289 ns within the 0.35 ns budget (own check)
+     - 752,274 (cells)
+   * - release-1.7
+     - top, base (same make signoff)
+     - b441196
+     - sign-off, --record and --release
+     - +0.812 / +0.168
+     - 0
+     - +0.053 (aging, fast); flat +0.028 inside the partitions
+     - none
+     - pass; flat clock 3.248 / 0.440 ns (func)
+     - 340,588 (cells)
 
-Records: sizing-lanes.rst, shank-placement.rst, top-placement.rst, shank-route-trial.rst, mutants.rst, coverage.rst, ci-rehearsal.rst, shank-route.rst, top-route.rst, signoff-pass1.rst, signoff-pass2.rst, signoff-pass3.rst, signoff-pass4.rst, shank-clock-trial.rst, rtl-freeze.rst, event-port-hold.rst, clock-rule.rst, signoff-pass5.rst, eco-round.rst, release-1.0.rst, power-up-state.rst, release-1.1.rst, area-recovery.rst, release-1.2.rst, release-1.3.rst, release-1.4.rst, rtl-repair-1.5.rst, route-eco-crash.rst, release-1.5.rst, release-1.6.rst.
+Records: sizing-lanes.rst, shank-placement.rst, top-placement.rst, shank-route-trial.rst, mutants.rst, coverage.rst, ci-rehearsal.rst, shank-route.rst, top-route.rst, signoff-pass1.rst, signoff-pass2.rst, signoff-pass3.rst, signoff-pass4.rst, shank-clock-trial.rst, rtl-freeze.rst, event-port-hold.rst, clock-rule.rst, signoff-pass5.rst, eco-round.rst, release-1.0.rst, power-up-state.rst, release-1.1.rst, area-recovery.rst, release-1.2.rst, release-1.3.rst, release-1.4.rst, rtl-repair-1.5.rst, route-eco-crash.rst, release-1.5.rst, release-1.6.rst, release-1.7.rst.
